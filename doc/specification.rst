@@ -1,0 +1,517 @@
+=======================
+Koloa-THP Specification
+=======================
+
+1. Design
+=========
+
+Koloa-THP is the four-stream Tomlinson-Harashima precoder (THP) of a
+line-of-sight MIMO backhaul transmitter. It is one flat block, ``koloa_thp``,
+on IHP SG13G2 with a 140 MHz core clock, ten 256x48 single-port SRAM macros
+(RM_IHPSG13_1P_256x48_c2_bm_bist) and about 31,000 standard cells taken only
+from the approved cell list of section 12.
+
+The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
+one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
+four streams against the channel of the subcarrier's subband and sends one
+128-bit vector of four complex samples to the IFFT. The far-end receiver
+returns a 4x4 complex channel estimate per subband over the return link. A
+factorization engine turns each set of 64 estimates into rotation and feedback
+coefficients in a shadow bank, which becomes active at an OFDM symbol boundary.
+Control and status registers sit behind an AXI4-Lite slave.
+
+The ports, registers and stream formats are given in the Koloa-THP Interface
+Specification. The connection of the block into the chip is given in the
+Koloa-THP Integration Notes.
+
+2. Function
+===========
+
+2.1 Channel factorization
+-------------------------
+
+For each subband the engine computes the LQ factorization H = L Q of the
+channel estimate H, where L is lower triangular and Q is unitary. It does this
+as the QR factorization of the conjugate transpose, H^H = Q_r R, by complex
+Givens rotations in one pipelined CORDIC unit. Then L = R^H and Q^H = Q_r. The
+Givens steps leave the diagonal of R real and non-negative.
+
+The engine stores two coefficient sets per subband:
+
+* the rotation q(i,k) = Q^H(i,k), a 4x4 complex matrix,
+* the feedback b(k,j) = L(k,j) / L(k,k) = conj(R(j,k)) / R(k,k) for j < k,
+  six complex values.
+
+2.2 Precoding
+-------------
+
+The mapper turns index u of each stream into the point s(k), whose I and Q
+parts are the odd integers 2u - 63 of the 64x64 grid. The cancellation unit
+forms the precoded symbols
+
+* v(0) = s(0),
+* v(k) = mod(s(k) - sum over j < k of b(k,j) v(j)), k = 1, 2, 3,
+
+where mod reduces I and Q separately into [-64, 64). The rotation array then
+forms x = Q^H v, and the four samples x(0) to x(3) leave as one beat.
+
+2.3 Receiver's view
+-------------------
+
+The channel delivers y = H x = L Q Q^H v = L v. Row k of that product is
+L(k,k) (v(k) + sum over j < k of b(k,j) v(j)), which equals L(k,k) times s(k)
+plus a multiple of 128 in I and Q. After the receiver scales stream k by
+1/L(k,k) and applies the same modulo, it recovers s(k). The scaling and the
+receiver's modulo are outside the block.
+
+3. Number Formats
+=================
+
+Every complex quantity is carried as a pair of two's complement numbers, I and
+Q, of the same format. Format sM.F below means a signed number with M integer
+bits after the sign and F fraction bits. The formats are listed in the table
+below.
+
+=================== ========= ======================= ==============================
+Quantity            Width     Format                  Range and rule
+=================== ========= ======================= ==============================
+Index u             6 + 6     unsigned                bits [11:6] to I, [5:0] to Q
+Point s, symbol v   16        s6.9                    [-64, 64)
+Rotation q          12        s0.11                   +1 saturates to 2047/2048
+Feedback b          16        s3.12                   saturated to [-8, 8), flagged
+Estimate on link    16        integer                 two's complement
+Estimate stored     12        integer                 saturate((x + 8) >>> 4)
+Output x            16        s8.7                    saturated, flagged
+=================== ========= ======================= ==============================
+
+The modulo of the cancellation is free, because the span of 128 is the full
+range of the 16-bit s6.9 format and the reduction is the two's complement wrap.
+
+The cancellation sum is exact. Each product b(k,j) v(j) of an s3.12 and an s6.9
+number has 21 fraction bits, s(k) is aligned to the same weight, and v(k) is the
+16-bit wrap of the sum rounded half-up to 9 fraction bits.
+
+The rotation sum of four s0.11 by s6.9 products (20 fraction bits) is kept at
+full precision, rounded half-up to 7 fraction bits and saturated to 16 bits.
+Each saturation sets its flag in the SAT_FLAGS register.
+
+4. Vector Schedule and Latency
+==============================
+
+4.1 Slot
+--------
+
+With ROT_MACS = 2 a vector occupies a slot of eight core cycles, two per
+stream, and the block accepts one vector every eight cycles. Subcarrier n
+belongs to subband s = n / 4 (integer division). Coefficient addresses depend
+only on n, so the rotation and feedback words are read ahead of the vector and
+do not add to its latency.
+
+One pipelined complex multiplier forms the six feedback products of a vector in
+six consecutive cycles, in the order b(3,0) v(0), b(1,0) v(0), b(2,0) v(0),
+b(2,1) v(1), b(3,1) v(1), b(3,2) v(2). The step from v(k) through
+b(k+1,k) v(k) and the subtraction to v(k+1) takes exactly two cycles. Its first
+cycle forms the partial products in carry-save form and its second sums them
+with the terms computed earlier into the new v.
+
+CMAC m (m = 0, 1) accumulates x(2m) and x(2m+1). For each stream it forms
+q(2m,k) v(k) in one cycle and q(2m+1,k) v(k) in the next, so each CMAC is busy
+in eight consecutive cycles of every slot. The v(k) register is duplicated for
+each CMAC to split its load.
+
+4.2 Latency
+-----------
+
+Cycle 0 is the cycle in which the input buffer's address is registered at the
+macro. A value listed at cycle c is held in a register during cycle c. The
+planned schedule is given in the table below.
+
+========== ==================================================
+Cycle      Step
+========== ==================================================
+0          Input buffer address registered at the macro
+1          Read word captured in the macro's channel
+2          Word carried to the datapath and decoded
+3          s(0) to s(3) and v(0) registered
+4 to 11    Rotation products, two per stream in each CMAC
+6, 8, 10   v(1), v(2), v(3) registered
+12 to 13   Last accumulation and rounding
+14         Vector entered into the output queue
+========== ==================================================
+
+The latency from cycle 0 to the vector's entry into the output queue must not
+exceed 16 cycles, which is the bound set by the modem's frame timing. An RTL
+assertion checks the bound. Time spent waiting for ifft_ready is not counted,
+because it is not latency of the precoder.
+
+4.3 Back-pressure
+-----------------
+
+The output queue holds every vector in flight. The sequencer starts a vector
+only when the queue has room for it, so the recurrence never stalls in the
+middle of a vector and ifft_ready drives no pipeline enable.
+
+5. Coefficient Sets
+===================
+
+5.1 Bank swap
+-------------
+
+Rotation and feedback coefficients are held in two banks. Bank 0 is the "a"
+macros (u_rot0a, u_rot1a, u_fba) and bank 1 the "b" macros. One bank is active
+and is read by the datapath, and the other is the shadow bank, which the engine
+writes.
+
+The engine may write the shadow bank only while the sequencer reports it free.
+The shadow bank is free when no finished set is waiting and the last read of it
+by a vector of an earlier symbol has completed. After the engine's last write of
+a set, the sequencer swaps the banks at the next symbol boundary, or at once
+when no symbol is in progress. The first set after reset becomes active by the
+second rule, because no symbol can enter before a set is active.
+
+Every coefficient read carries the bank bit of its own vector, taken when the
+vector's symbol starts. Reads that straddle a symbol boundary therefore use the
+set that their symbol started with.
+
+While a finished set waits for its swap, the engine does not start the next
+set. A further estimate set can still be received into the estimate buffer.
+When that buffer is also full, the report FIFO holds the return link off.
+
+5.2 Estimate buffer ownership
+-----------------------------
+
+One estimate set is held in u_est0 (subbands 0 to 31) and u_est1 (subbands 32
+to 63). The estimate writer and the engine share the two halves by these rules:
+
+* The engine may start a set only after beat 1023 of that set has been stored
+  together with rpt_last. A set that ends early, late or without rpt_last is
+  dropped and counted, and never becomes active.
+* When the engine takes the set, both halves belong to it.
+* Each half is released for writing when the engine has finished reading it.
+  The writer may then store the next set's beats into that half.
+
+Because each macro is single-port, the writer and the engine never access one
+macro in the same cycle. The rules above ensure this, and an assertion in the
+SRAM wrapper checks it.
+
+5.3 Engine cycle count
+----------------------
+
+The plan estimates about 150 CORDIC operations and 12 divisions per subband, at
+least 10,500 core cycles for a set of 64 subbands (plan estimate). A symbol at
+full rate lasts 2,048 core cycles, so a new set can be swapped in at most every
+five to six symbols. The cycle count of the built engine is given here once it
+is measured. The SET_CYCLES register reports the count of the last set.
+
+6. Memories
+===========
+
+All ten macros are 256x48 single-port SRAMs. Each is placed once inside the
+wrapper thp_sram, which ties the BIST inputs low, the bit mask (A_BM) high and
+A_DLY high, registers every request and captures the read word in a register.
+A read requested in cycle t gives its data in cycle t+3, held until the next
+read completes. A write in cycle t is seen by a read requested in cycle t+1 or
+later. If a write and a read are requested in one cycle the write is done, and
+an assertion fires.
+
+The instances and their contents are listed in the table below.
+
+======================= ================= =======================================
+Memory                  Instances         Word
+======================= ================= =======================================
+Input buffers           u_inbuf0,         word n holds the framer word of
+                        u_inbuf1          subcarrier n
+Estimate buffers        u_est0, u_est1    two estimate entries
+Rotation, rows 0 and 1  u_rot0a, u_rot0b  word 4s+k holds q(1,k), q(0,k)
+Rotation, rows 2 and 3  u_rot1a, u_rot1b  word 4s+k holds q(3,k), q(2,k)
+Feedback                u_fba, u_fbb      words 4s to 4s+3 hold the six b of
+                                          subband s
+======================= ================= =======================================
+
+The packing of each word is given in the table below. A 24-bit complex entry
+holds I in its low 12 bits and Q in its high 12 bits.
+
+================ ===================== ==========================================
+Memory           Address               Bits
+================ ===================== ==========================================
+u_inbuf0/1       n                     [12k+11:12k] index of stream k
+u_est0           8 (s mod 32) + w      [23:0] entry 2w, [47:24] entry 2w+1
+u_est1           8 (s mod 32) + w      as u_est0, for s = 32 to 63
+u_rot0a/b        4s + k                [23:0] q(0,k), [47:24] q(1,k)
+u_rot1a/b        4s + k                [23:0] q(2,k), [47:24] q(3,k)
+u_fba/b          4s + w, w = 0 to 3    192-bit string {w3, w2, w1, w0}
+================ ===================== ==========================================
+
+Estimate entry e (0 to 15) of a subband is H(e / 4, e mod 4), row-major. In the
+192-bit feedback string, coefficient c in the order b(1,0), b(2,0), b(2,1),
+b(3,0), b(3,1), b(3,2) occupies bits [32c+31:32c], with I in the low 16 bits
+and Q in the high 16 bits.
+
+The two active rotation macros deliver 96 coefficient bits per cycle of a
+stream slot. The memories and their packing do not change with ROT_MACS.
+
+7. Clocks
+=========
+
+7.1 Domains
+-----------
+
+The block has three clocks, listed in the table below.
+
+============ ============ ============ =============== ==========================
+SDC clock    Port         Period       Uncertainty     Relation
+                                       setup / hold
+============ ============ ============ =============== ==========================
+core_clk     clk          7.142 ns     0.21 / 0.05 ns  main clock, 140 MHz
+axi_clk      s_axi_aclk   14.284 ns    0.42 / 0.05 ns  70 MHz, synchronous
+rpt_clk      rpt_clk      8.0 ns       0.25 / 0.05 ns  125 MHz, asynchronous
+============ ============ ============ =============== ==========================
+
+7.2 Phase of the AXI clock
+--------------------------
+
+s_axi_aclk is divided outside the block from the source of clk and enters on
+its own port. Every rising edge of s_axi_aclk coincides with a rising edge of
+clk, so it rises with every other clk edge. The constraints create axi_clk with
+twice the core period and time every path between core_clk and axi_clk as a
+single-cycle path of 7.142 ns.
+
+The arrival of s_axi_aclk at its port may differ from that of clk by at most
+0.20 ns either way. The constraints add this 0.20 ns to the setup and to the
+hold uncertainty of every path between core_clk and axi_clk, in both
+directions. Inside the block the axi_clk tree is balanced against core_clk at
+the registers where the two domains meet. The integrator must hold the port
+arrival difference as a chip-level constraint.
+
+7.3 Report clock
+----------------
+
+rpt_clk is asynchronous to both other clocks. Only the Gray-coded pointers of
+the report FIFO and the reset and handshake levels cross, each through the
+two-flop synchronizer thp_sync. These crossings are bounded by maximum delay
+constraints and have no hold check.
+
+8. Resets
+=========
+
+8.1 Synchronizers
+-----------------
+
+Each clock domain has its own active-low reset port and one reset synchronizer,
+thp_reset_sync, of two flops. The synchronized reset is asserted and released
+only right after an edge of its own clock, which must run during reset, so a
+reset never changes a register at a random phase against the clock that reads
+it. Every other flop with a reset uses an asynchronous reset pin driven by the
+synchronized reset of its domain. A domain that reacts to the reset of another
+sees it only through thp_sync. In shift mode test_mode passes each port reset
+straight to its domain.
+
+8.2 Reset of one domain alone
+-----------------------------
+
+The effect of each reset asserted alone is given in the table below.
+
+=============== ===================================================================
+Reset           Effect
+=============== ===================================================================
+rst_n           clears the datapath, sequencer, engine, estimate writer, report
+                FIFO read side and register file, and marks both banks invalid
+s_axi_aresetn   returns the AXI slave to idle and drops outstanding responses,
+                and leaves the register file unchanged
+rpt_rst_n       clears the report FIFO, and the estimate writer drops a partial
+                set
+=============== ===================================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* sym_ready is low until a valid coefficient set is active,
+* rpt_ready is low while either side of the report FIFO is in reset, and until
+  both pointers are cleared,
+* awready, wready and arready are low while either the AXI or the core domain is
+  in reset.
+
+After any reset the symbol input discards words up to and including the next
+sym_last, and the estimate writer discards beats up to and including the next
+rpt_last. Framing is thus regained without a reset of the neighbours.
+
+8.3 Core reset sequence
+-----------------------
+
+A core reset first closes the AXI and report ports and only then resets the
+core, so that no port accepts a transfer that the core cannot finish. The
+sequence is run by thp_reset_ctrl in core_clk:
+
+1. rst_n low is synchronized into core_clk as the request core_rst_req.
+2. thp_reset_ctrl raises core_quiesce. The AXI slave drops awready, wready and
+   arready at its next edge and accepts no new transfer. A register access
+   already handed to the core is completed first. The report side receives
+   core_quiesce through thp_sync and drops rpt_ready.
+3. Each side answers with an idle level. The AXI answer (axi_idle) is read
+   directly, because the two clocks are synchronous. The report answer
+   (rpt_idle) is synchronized back into core_clk.
+4. When both answers are seen, the internal core reset core_rst_n is asserted.
+   It is held for at least eight core cycles and until rst_n is seen high.
+5. After core_rst_n is released, core_quiesce falls. The AXI side reopens when
+   it sees the core out of reset. The report side reopens when it sees the core
+   out of reset and both FIFO pointers are cleared.
+
+8.4 Minimum reset lengths
+-------------------------
+
+Each reset must be held long enough for every clock, pipeline and handshake it
+must clear. The minimum lengths follow from the synchronizer depths and the
+handshakes above and are stated here for the built reset controller.
+
+9. Modes
+========
+
+The block has two modes, named func and shift in the constraints and in
+sign-off. Their settings are listed in the table below.
+
+======= ============================ ========= ========= ==================
+Mode    Clocks                       scan_en   test_mode Use
+======= ============================ ========= ========= ==================
+func    7.142, 14.284 and 8.0 ns     0         0         operation
+shift   every clock port at 40 ns    1         1         scan shift
+======= ============================ ========= ========= ==================
+
+In shift mode test_mode bypasses the reset synchronizers and scan_en enables
+every clock gate and selects the scan input of every flop.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The die is a rectangle with a ratio of 1.6:1, with its long edge on the west.
+The starting utilization of 52% counts cells and macros over the core area. The
+macro area is 10 x 596.48 x 118.78 um, or 0.7085 mm2. With the plan's estimate
+of 0.55 mm2 of cells, the core is (0.55 + 0.7085) / 0.52 = 2.420 mm2.
+
+The die is W by 1.6 W, and a margin of 17.5 um for the power ring is left on
+every side, so the core is (W - 35) by (1.6 W - 35) um. Solving for the core
+area gives the sizes in the table below.
+
+============ ============ ============ ============
+Outline      Width (um)   Height (um)  Area (mm2)
+============ ============ ============ ============
+Die          1258.3       2013.3       2.533
+Core         1223.3       1978.3       2.420
+============ ============ ============ ============
+
+These sizes rest on the plan's cell area estimate. The outline is recomputed
+from the first synthesis and fixed at RTL freeze.
+
+10.2 Macro column
+-----------------
+
+The ten macros stand in one column against the east edge of the core. Each
+macro has its signal pins on one long edge, so the macros are placed in facing
+pairs, unrotated or mirrored, with the pin edges of a pair on both sides of a
+common channel of 80 um. Back-to-back macros are 10 um apart under a placement
+blockage. From north to south the pairs are the estimate buffers, rotation bank
+0, rotation bank 1, the feedback pair and the input buffers. The column is
+5 x (2 x 118.78 + 80) + 4 x 10 = 1627.8 um tall, and it leaves a band of about
+627 um on the west for the logic.
+
+The use of each region is given in the table below.
+
+================================ ==============================================
+Region                           Content
+================================ ==============================================
+Channels between facing macros   capture, address and write registers of
+                                 thp_sram, the bank multiplexer, ties and hold
+                                 buffers
+West band, south                 symbol input, mapper and cancellation, beside
+                                 the feedback and input buffer channels
+West band, middle                rotation array and output queue, beside the
+                                 rotation channels and the IFFT pins
+North-west and north-east        register interface, report FIFO, estimate
+                                 writer and engine, beside the estimate channel
+================================ ==============================================
+
+10.3 Pins
+---------
+
+The symbol and IFFT pins are on the west edge, in the framer's and the IFFT's
+port order, with the symbol pins opposite the input buffer channel and the IFFT
+pins opposite the rotation channels. The AXI4-Lite pins are on the north edge
+to the west and the report pins to the east. Clock, reset and scan pins are on
+the south edge. The exact order is given in the Koloa-THP Integration Notes.
+
+10.4 Power grid
+---------------
+
+Signals route on Metal1 to Metal5. The power grid uses the Metal1 rails,
+Metal5 straps, TopMetal1 and TopMetal2, with the block's supply pins on
+TopMetal2. The macros' supply pins are on Metal4 and are joined by Metal5
+straps that cross them. Static IR drop must stay within 3% on each rail.
+
+11. Clock Tree, Scan and Clock Gating
+=====================================
+
+11.1 Early SRAM clock
+---------------------
+
+At the slow corner the macros need 5.3 to 5.5 ns from clock to read data, and
+1.04 ns of hold on data and 0.89 ns on address at slews of 0.1 to 0.15 ns. Hold
+into the macros binds at the slow corner. The SRAM clock pins therefore hang on
+an early branch of the core tree that reaches them about 1.0 ns before the
+register leaves at the slow corner (0.9 ns after derating). The plan estimates
+that this leaves about 0.16 ns of data hold margin, 1.5 ns on the read path
+and 4.9 ns on address and enable setup, where a tree without the early branch
+would need about 40,000 um2 of hold buffers (plan estimates).
+
+Hold buffers must stay under 8% of the cell area. The share is measured on
+every layout.
+
+11.2 Scan
+---------
+
+Every flop is a scan flop of the sg13g2_sdfrbpq family. The flops form eight
+chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
+global placement. A chain stays in one clock domain or has a lockup latch
+where it crosses, and no chain ends on the first stage of a synchronizer.
+
+11.3 Clock gating
+-----------------
+
+Clock gates are sg13g2_slgcp_1 cells, placed only through the wrapper
+thp_clock_gate, with the test enable (SCE) on scan_en. The engine, the estimate
+writer, the register file and the datapath are gated when idle.
+
+12. Approved Cell List
+======================
+
+The product is qualified only on the foundry's yield-approved cell list. A
+script run at build time writes copies of every Liberty file and a dont-use
+list in which these cells are removed:
+
+* sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_nor4_2,
+* sg13g2_and4_1, sg13g2_and4_2, sg13g2_or4_1, sg13g2_or4_2,
+* sg13g2_a221oi_1,
+* sg13g2_inv_1, sg13g2_buf_1,
+* sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd3_1,
+* sg13g2_sdfbbp_1, sg13g2_sdfrbp_1, sg13g2_sdfrbp_2.
+
+Synthesis, placement, tree building, repair and filling all read the same
+list. Tap, tie, fill and antenna cells are exempt. Decap cells are not used as
+fill. No instance outside the list may remain in the final netlist.
+
+13. Sizing
+==========
+
+The parameter ROT_MACS sets the number of rotation CMACs (1 or 2) and is kept
+at 2. At 1 the sixteen products of a vector run one per cycle, the rate falls
+to one vector per 16 cycles and the latency grows to about 21 cycles, over the
+16-cycle bound. Choosing the setting by cell count alone could therefore give
+up both the throughput and the latency targets. The cell count at ROT_MACS = 2
+is recorded against the estimate of 31,000 cells and does not select the
+structure.
+
+14. Status
+==========
+
+RTL freeze has not been declared. The outline of section 10 is fixed at RTL
+freeze and joins the sign-off limits then.
