@@ -1,0 +1,269 @@
+==================================
+Koloa-THP Interface Specification
+==================================
+
+1. Overview
+===========
+
+The block ``koloa_thp`` has four functional interfaces and a test interface.
+The framer writes symbols on a 48-bit valid/ready stream, the precoded vectors
+leave on a 128-bit valid/ready stream to the IFFT, the return link delivers
+channel estimates on a 32-bit valid/ready stream in its own clock, and the
+registers are read and written over AXI4-Lite. Every stream transfers a word in
+a cycle where valid and ready are both high at the rising edge of its clock.
+
+Every input is registered on its own clock before use, and every output comes
+straight from a register of its own clock. No path runs from an input port to
+an output port, and no core_clk register drives an AXI output.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The ports are listed in the table below. A clock entry names the SDC clock on
+which the port is timed. The reset inputs are asynchronous and are
+synchronized inside the block.
+
+=============== ==== ===== ========== ==============================================
+Name            Dir  Width Clock      Description
+=============== ==== ===== ========== ==============================================
+clk             in   1     core_clk   core clock, 140 MHz
+rst_n           in   1     async      core reset, active low
+sym_data        in   48    core_clk   four 12-bit indices, stream k in
+                                      [12k+11:12k]
+sym_last        in   1     core_clk   high on the word of subcarrier 255
+sym_valid       in   1     core_clk   sym_data and sym_last are valid
+sym_ready       out  1     core_clk   the block accepts a word
+ifft_data       out  128   core_clk   four complex samples, x(k) I in
+                                      [32k+15:32k], Q in [32k+31:32k+16]
+ifft_last       out  1     core_clk   high on the beat of subcarrier 255
+ifft_valid      out  1     core_clk   ifft_data and ifft_last are valid
+ifft_ready      in   1     core_clk   the IFFT accepts a beat
+rpt_clk         in   1     rpt_clk    report clock, 125 MHz, asynchronous
+rpt_rst_n       in   1     async      report reset, active low
+rpt_data        in   32    rpt_clk    estimate entry, I in [15:0], Q in [31:16]
+rpt_valid       in   1     rpt_clk    rpt_data and rpt_last are valid
+rpt_last        in   1     rpt_clk    high on beat 1023 of a set
+rpt_ready       out  1     rpt_clk    the block accepts a beat
+s_axi_aclk      in   1     axi_clk    AXI clock, 70 MHz, from the clk source
+s_axi_aresetn   in   1     async      AXI reset, active low
+s_axi_awaddr    in   8     axi_clk    write byte address, bits [1:0] ignored
+s_axi_awvalid   in   1     axi_clk    write address valid
+s_axi_awready   out  1     axi_clk    write address accepted
+s_axi_wdata     in   32    axi_clk    write data
+s_axi_wstrb     in   4     axi_clk    write byte lane strobes
+s_axi_wvalid    in   1     axi_clk    write data valid
+s_axi_wready    out  1     axi_clk    write data accepted
+s_axi_bresp     out  2     axi_clk    write response, always OKAY (00)
+s_axi_bvalid    out  1     axi_clk    write response valid
+s_axi_bready    in   1     axi_clk    write response accepted
+s_axi_araddr    in   8     axi_clk    read byte address, bits [1:0] ignored
+s_axi_arvalid   in   1     axi_clk    read address valid
+s_axi_arready   out  1     axi_clk    read address accepted
+s_axi_rdata     out  32    axi_clk    read data
+s_axi_rresp     out  2     axi_clk    read response, always OKAY (00)
+s_axi_rvalid    out  1     axi_clk    read data valid
+s_axi_rready    in   1     axi_clk    read data accepted
+scan_en         in   1     core_clk   scan shift enable and clock gate test enable
+test_mode       in   1     core_clk   bypasses the reset synchronizers
+scan_in         in   8     core_clk   scan chain inputs
+scan_out        out  8     core_clk   scan chain outputs
+=============== ==== ===== ========== ==============================================
+
+The AXI4-Lite protection inputs (AxPROT) are not provided. In the RTL scan_in
+is unconnected and scan_out is tied low. The chains are stitched in the layout
+flow and drive scan_out there.
+
+2.2 Port timing
+---------------
+
+The budgets in the table below count from the mean clock arrival at the port
+registers. Every input is driven by an sg13g2_buf_4 and every output drives
+20 fF. The ready signal that runs against a stream is held to the budget of
+its stream.
+
+=============== ========== ================= =================
+Ports           Clock      Input delay (ns)  Output delay (ns)
+=============== ========== ================= =================
+sym_*           core_clk   2.9               2.9
+ifft_*          core_clk   3.2               3.2
+rpt_*           rpt_clk    4.0               4.0
+s_axi_*         axi_clk    7.9               7.9
+scan_*          core_clk   12.0 in shift     12.0 in shift
+=============== ========== ================= =================
+
+3. Stream Formats
+=================
+
+3.1 Symbol stream
+-----------------
+
+An OFDM symbol is 256 words, subcarrier 0 first, with sym_last high on the word
+of subcarrier 255 and low on every other word. Each word holds the index of
+stream k (k = 0 to 3) in bits [12k+11:12k]. Within an index, bits [11:6] select
+the I level and bits [5:0] the Q level, each in natural binary. Level u maps to
+the odd integer 2u - 63.
+
+A symbol is malformed when sym_last is high on a word other than 255, or when
+word 255 arrives without sym_last. A malformed symbol is dropped whole, counted
+in SYMS_DROPPED, and the input then discards words up to and including the next
+sym_last. sym_ready is low while no coefficient set is active.
+
+3.2 IFFT stream
+---------------
+
+A precoded symbol is 256 beats in subcarrier order, with ifft_last high on the
+beat of subcarrier 255. Each beat holds x(k) for k = 0 to 3, with I in bits
+[32k+15:32k] and Q in bits [32k+31:32k+16], each a 16-bit s8.7 number (value =
+raw / 128). ifft_valid stays high and ifft_data stays stable until the beat is
+taken.
+
+3.3 Report stream
+-----------------
+
+An estimate set is 1024 beats, one complex entry per beat, with I in bits
+[15:0] and Q in bits [31:16] as 16-bit two's complement. Beat b (0 to 1023)
+carries entry H(r, c) of subband b / 16, where e = b mod 16, r = e / 4 and
+c = e mod 4. The beats are thus subband-major and row-major within each 4x4
+matrix. rpt_last must be high on beat 1023 and low on every other beat.
+
+A set is malformed when rpt_last is high on a beat other than 1023, or when
+beat 1023 arrives without rpt_last. A malformed set is dropped, counted in
+SETS_DROPPED, and the writer then discards beats up to and including the next
+rpt_last. A dropped set never becomes active. While CTRL.EST_EN is 0 every set
+is accepted from the link and discarded whole.
+
+Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. A saturated entry
+sets SAT_FLAGS.EST_SAT.
+
+4. Registers
+============
+
+4.1 Register map
+----------------
+
+The registers are 32 bits wide at the byte offsets given in the table below.
+Unmapped offsets read 0, and writes to them are ignored. WSTRB is honored by
+byte lane on RW registers. Every response is OKAY. The register file is in
+core_clk and is cleared only by the core reset.
+
+====== ============= ====== ========== ===========================================
+Offset Name          Access Reset      Fields
+====== ============= ====== ========== ===========================================
+0x00   ID            RO     0x4B545001 [31:0] block identifier
+0x04   CTRL          RW     0x00000001 [0] EST_EN, [1] CLR_COUNTS
+0x08   STATUS        RO     0x00000000 [0] COEF_VALID, [1] ACTIVE_BANK,
+                                       [2] SWAP_PENDING, [3] ENGINE_BUSY,
+                                       [4] EST_SET_READY
+0x0C   SETS_DONE     RO     0x00000000 [15:0] sets swapped in, wraps
+0x10   SETS_DROPPED  RO     0x00000000 [15:0] malformed sets, saturates at 0xFFFF
+0x14   SYMS_DROPPED  RO     0x00000000 [15:0] malformed symbols, saturates at
+                                       0xFFFF
+0x18   SAT_FLAGS     RW1C   0x00000000 [0] FB_SAT, [1] EST_SAT, [2] OUT_SAT,
+                                       [3] Q_SAT
+0x1C   VECTORS       RO     0x00000000 [31:0] output beats sent, wraps
+0x20   SET_CYCLES    RO     0x00000000 [31:0] core cycles of the engine's last set
+0x24   SCRATCH       RW     0x00000000 [31:0] free for software
+====== ============= ====== ========== ===========================================
+
+Bits not listed read 0.
+
+4.2 Fields
+----------
+
+The fields are defined in the table below.
+
+================= =================================================================
+Field             Meaning
+================= =================================================================
+EST_EN            1 stores received sets for the engine, 0 discards every new set
+CLR_COUNTS        writing 1 clears SETS_DONE, SETS_DROPPED, SYMS_DROPPED and
+                  VECTORS, reads 0
+COEF_VALID        a coefficient set is active and symbols are accepted
+ACTIVE_BANK       bank read by the datapath, 0 for the "a" macros, 1 for "b"
+SWAP_PENDING      a finished set waits for a symbol boundary
+ENGINE_BUSY       the engine is factorizing a set
+EST_SET_READY     a whole well-formed set is stored and not yet taken
+FB_SAT            a feedback coefficient was saturated
+EST_SAT           a stored estimate entry was saturated
+OUT_SAT           an output sample was saturated
+Q_SAT             a rotation coefficient was saturated
+================= =================================================================
+
+5. Throughput and Latency
+=========================
+
+With ROT_MACS = 2 the block sustains one vector every eight core cycles, 17.5
+million vectors per second at 140 MHz, so a symbol of 256 vectors takes 2,048
+core cycles. The sustained rate is reached with sym_valid and ifft_ready held
+high.
+
+The latency from the read of the input buffer to the vector's entry into the
+output queue is at most 16 core cycles. Time in the output queue while
+ifft_ready is low is not counted.
+
+6. Concurrent Requests
+======================
+
+6.1 Registers
+-------------
+
+AXI requests reach the register file through one request and acknowledge
+handshake in each direction. The outcomes where requests meet are given in the
+table below.
+
+=============================================== ===================================
+Requests                                        Outcome
+=============================================== ===================================
+read and write of one register pending in one   the write is done first, and the
+core cycle                                      read returns the new value
+read and write of one register, handed over in  each is done in the order handed
+different cycles                                over
+=============================================== ===================================
+
+6.2 Memories and coefficient banks
+----------------------------------
+
+Each macro is single-port, so no two units access one macro in one cycle. The
+protocol below ensures it, and an assertion in the SRAM wrapper checks it.
+
+=============================================== ===================================
+Requests                                        Outcome
+=============================================== ===================================
+framer write and datapath read of one input     cannot meet, a buffer is written
+buffer                                          only after its last read
+estimate writer and engine on one estimate      cannot meet, a half is written only
+macro                                           before the engine takes the set or
+                                                after the engine releases that half
+engine write and datapath read of one           cannot meet, the engine writes only
+coefficient macro                               the shadow bank, and only while it
+                                                is free
+bank swap and engine write                      cannot meet, a swap follows only
+                                                the engine's last write of a set
+=============================================== ===================================
+
+6.3 Resets against transfers
+----------------------------
+
+A reset of one domain can meet a transfer in flight on any port. The outcomes
+are given in the table below.
+
+================ ================== ===========================================
+Reset            Transfer           Outcome
+================ ================== ===========================================
+rst_n            AXI transfer       a register access already handed to the
+                                    core is completed, no new address or data
+                                    is accepted until the core leaves reset
+rst_n            report beat        rpt_ready falls, the partial set is dropped
+rst_n            symbol word        sym_ready falls, the partial symbol is lost
+rst_n            output beat        the output queue is cleared and a beat not
+                                    yet taken is lost
+s_axi_aresetn    AXI transfer       a write is done whole or not at all, and an
+                                    outstanding response is dropped
+s_axi_aresetn    other streams      no effect
+rpt_rst_n        report beat        rpt_ready falls at once, the partial set is
+                                    dropped
+rpt_rst_n        other streams      no effect
+================ ================== ===========================================
