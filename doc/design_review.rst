@@ -1,0 +1,209 @@
+=======================
+Koloa-THP Design Review
+=======================
+
+1. Scope
+========
+
+The plan of the block was reviewed against the requirements before any design
+work, by working concrete cases through it and recomputing its budgets. Each
+finding below gives the case that fails, its severity, the fix made in the
+plan or the reason for none, and the test or run that covers it. A serious
+finding breaks the function, a target or a requirement of the block. A minor
+finding is a weakness of a budget or a check.
+
+Tests marked (planned) are not yet in the testbench. Runs marked (planned)
+have not yet been made.
+
+2. Review of the Plan
+=====================
+
+The findings of the review of the plan are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The rotation applied x = Q v with H = L Q, so the receiver saw
+       L Q Q v instead of L v. With H = diag(j, 1, 1, 1) the point 63+1j was
+       decoded as -63-1j.
+     - Serious
+     - The rotation applies x = Q^H v = Q_r v, where H^H = Q_r R. The engine
+       stores Q^H, so word 4s+k of u_rot0 holds column k of rows 0 and 1.
+     - Closed-loop test through a model receiver on random, ill-conditioned
+       and diagonal channels, checking that every index is recovered
+       (planned)
+   * - R2
+     - With ROT_MACS = 1 the sixteen products of a vector run one per cycle,
+       so the beat leaves at about cycle 21, over the 16-cycle bound, and the
+       rate is one vector per 16 cycles against the goal of 8. A choice by
+       cell count selects 1 once the count at 2 exceeds about 33,500.
+     - Serious
+     - ROT_MACS is kept at 2 (S3). The cost of 1 is stated in the
+       specification.
+     - Latency assertion in every testbench run, and the sustained workload
+       run for cycles per vector (planned)
+   * - R3
+     - The first set after reset could never become active. sym_ready was low
+       until a set was active, a set swapped only at a symbol boundary, and no
+       symbol could enter.
+     - Serious
+     - A finished set swaps in at once when no symbol is in progress.
+     - Test from reset with a first estimate set and then traffic, with no
+       other stimulus (planned)
+   * - R4
+     - A core reset in mid-symbol lost framing for good. The framer resumed at
+       word 100, which was stored as subcarrier 0. The estimate writer had the
+       same fault after a report reset at beat 600 or a malformed set.
+     - Serious
+     - sym_last and ifft_last were added. After any reset the symbol input
+       discards words up to the next sym_last and the estimate writer beats up
+       to the next rpt_last. A set with rpt_last off beat 1023 is dropped and
+       counted.
+     - Tests of a core reset at word 100, a report reset at beat 600, rpt_last
+       at beat 500 and a set without rpt_last (planned)
+   * - R5
+     - An asynchronously asserted reset changed registers read by another
+       domain at a random phase. An AXI reset during a write could change the
+       strobe and address inside the setup window of the register file.
+     - Serious
+     - Each reset is asserted and released in step with its own clock. Another
+       domain sees a reset only through a two-flop synchronizer, and each side
+       of the report FIFO is cleared from its own synchronized reset.
+     - Tests asserting each reset in every cycle of an AXI write and of a
+       report transfer, then reading the register file back (planned)
+   * - R6
+     - The locked cell ceiling of 62,000 lets synthesis reach 93,000 cells,
+       three times the planned size.
+     - Minor
+     - None. The ceiling stays at twice the estimate, because synthesis
+       settings alone move the count by half. The count is tracked against
+       31,000.
+     - Cell count of the first synthesis, recorded in runs/ (planned)
+   * - R7
+     - One bank select cannot serve reads that straddle a symbol boundary.
+       Subcarrier 255 would mix columns of two sets, or subcarrier 0 the new
+       Q with the old b.
+     - Minor
+     - Every read carries the bank bit of its own vector, and the released
+       bank goes to the engine only after its last read.
+     - Test swapping a set in the middle of full-rate traffic and checking
+       subcarriers 255 and 0 (planned)
+   * - R8
+     - The 16-cycle latency assertion would fire under ordinary IFFT
+       back-pressure.
+     - Minor
+     - The assertion runs from the input buffer read to the vector's entry
+       into the output queue.
+     - Latency assertion under random ifft_ready (planned)
+   * - R9
+     - A finished set waiting for a symbol boundary while the framer was idle
+       blocked the engine and the link without limit.
+     - Minor
+     - Covered by the fix of R3.
+     - Test holding the framer idle while one set completes and another
+       arrives (planned)
+   * - R10
+     - A diagonal channel gives q = +1, outside [-1, 1), which wrapped to -1.
+       An estimate entry of 32767 overflowed when rounded to 12 bits.
+     - Minor
+     - q saturates to 2047/2048 and the estimate rounding saturates.
+     - Diagonal channel and full-scale estimate cases (planned)
+   * - R11
+     - An AXI input-to-output path, or a core register driving an AXI output,
+       cannot meet 7.9 ns in and 7.9 ns out at 70 MHz.
+     - Minor
+     - Every port is registered on its own clock, inputs and outputs alike.
+     - Port budget timing of the sign-off run (planned)
+   * - R12
+     - An early SRAM clock of 0.5 ns left about 2,000 hold buffers, because
+       data hold into the macros is 1.04 ns at the slow corner.
+     - Minor
+     - The SRAM branch is about 1.0 ns early at the slow corner, and the hold
+       buffer share is measured on every layout.
+     - Hold buffer area check of each layout run (planned)
+   * - R13
+     - Duplicating v(k) still leaves about 28 loads on each copy, against a
+       fanout limit of 8.
+     - Minor
+     - Two buffer levels are counted in the first cycle of the recurrence and
+       of the CMAC.
+     - Setup timing of the recurrence in synthesis and sign-off (planned)
+   * - R14
+     - The 1.6:1 ratio had been applied to the core, which gives a die of
+       1.583:1.
+     - Minor
+     - The ratio applies to the die, about 1258 x 2014 um with a margin of
+       17.5 um.
+     - Floorplan check of the placed design in CI (planned)
+   * - R15
+     - The engine needs at least 10,500 cycles for a set, so a set can swap in
+       at most every five to six symbols.
+     - Minor
+     - The specification states the cycle count that the RTL reaches.
+     - Engine unit test reporting the cycles of a set (planned)
+
+3. Second Review of the Plan
+============================
+
+A second review of the plan, after the fixes above, found the four faults in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The AXI and report ports still accepted transfers after the core domain
+       had entered reset. An AXI write accepted while rst_n was low was
+       answered OKAY but never reached the register file, and report beats
+       were taken into a FIFO whose read side was in reset.
+     - Serious
+     - A core reset first quiesces both ports. The AXI slave and the report
+       side stop accepting transfers, finish what was handed to the core and
+       answer idle, and only then is the core reset asserted. They reopen
+       after the core leaves reset.
+     - Tests asserting rst_n in every cycle of an AXI write and of a report
+       transfer, and an access in the first cycle after the reset ends
+       (planned)
+   * - S2
+     - An estimate set dropped after the engine had factorized part of it
+       could end up active. The engine began on the first half while the
+       second was still arriving, and a misplaced rpt_last then dropped the
+       set after coefficients from it had been written.
+     - Serious
+     - The engine starts a set only after beat 1023 has been stored with
+       rpt_last. A dropped set is never taken.
+     - Tests with rpt_last at beat 500 and with no rpt_last, checking that
+       SETS_DONE and the active coefficients do not change (planned)
+   * - S3
+     - Choosing ROT_MACS by the cell count nearest 31,000 could select 1 and
+       give up the throughput goal and the latency bound for a size figure.
+     - Serious
+     - ROT_MACS is kept at 2. The cell count is recorded against the 31,000
+       estimate and does not select the structure.
+     - Cell count of the first synthesis, and the sustained workload run
+       (planned)
+   * - S4
+     - Paths between core_clk and axi_clk were timed with zero skew between
+       two clock ports fed from a divider outside the block. Any difference
+       in arrival at the ports went straight into the hold and setup margin
+       of those paths.
+     - Serious
+     - The arrival of s_axi_aclk may differ from that of clk by at most
+       0.20 ns either way. The constraints add 0.20 ns to the setup and hold
+       uncertainty of the paths between the two clocks, and the limit is
+       handed to the integrator as a constraint.
+     - Timing of the paths between the two clocks in the sign-off run
+       (planned)
