@@ -1,0 +1,7 @@
+rtl/thp_sync.sv
+rtl/thp_reset_sync.sv
+rtl/thp_clock_gate.sv
+rtl/thp_reset_ctrl.sv
+rtl/thp_axi.sv
+rtl/thp_regs.sv
+tests/unit/regs/tb_regs.sv
