@@ -1,0 +1,114 @@
+# -----------------------------------------------------------------------------
+# koloa_thp_func.sdc    Functional mode constraints of koloa_thp
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# axi_clk is divided outside the block from the source of clk, so its edges
+# fall on every other core_clk edge and paths between the two are timed as
+# single-cycle paths of one core period
+create_clock -name core_clk -period  7.142 [get_ports clk]
+create_clock -name axi_clk  -period 14.284 [get_ports s_axi_aclk]
+create_clock -name rpt_clk  -period  8.000 [get_ports rpt_clk]
+
+set_clock_uncertainty -setup 0.21 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.42 [get_clocks axi_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks rpt_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks rpt_clk]
+
+# The chip may deliver s_axi_aclk up to 0.20 ns before or after clk, so that
+# much is added to both checks between the two clocks
+set_clock_uncertainty -setup 0.62 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold  0.25 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.41 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  0.25 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable is held low in operation, so clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# Test mode is held low in operation, so every domain takes its reset from
+# its own synchronizer
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] koloa_thp_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Symbol port
+set core_outside [at_mean_arrival core_clk]
+set symbol_inputs [get_ports {sym_data[*] sym_last sym_valid}]
+set_input_delay  {*}$core_outside -max 2.9 $symbol_inputs
+set_input_delay  {*}$core_outside -min 0.0 $symbol_inputs
+set_output_delay {*}$core_outside -max 2.9 [get_ports sym_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports sym_ready]
+
+# IFFT port
+set ifft_outputs [get_ports {ifft_data[*] ifft_last ifft_valid}]
+set_input_delay  {*}$core_outside -max 3.2 [get_ports ifft_ready]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports ifft_ready]
+set_output_delay {*}$core_outside -max 3.2 $ifft_outputs
+set_output_delay {*}$core_outside -min 0.0 $ifft_outputs
+
+# Test ports, idle in operation
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core_outside -max 3.5 $test_inputs
+set_input_delay  {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Report port
+set rpt_outside [at_mean_arrival rpt_clk]
+set report_inputs [get_ports {rpt_data[*] rpt_last rpt_valid}]
+set_input_delay  {*}$rpt_outside -max 4.0 $report_inputs
+set_input_delay  {*}$rpt_outside -min 0.0 $report_inputs
+set_output_delay {*}$rpt_outside -max 4.0 [get_ports rpt_ready]
+set_output_delay {*}$rpt_outside -min 0.0 [get_ports rpt_ready]
+
+# AXI4-Lite port
+set axi_outside [at_mean_arrival axi_clk]
+set axi_inputs [get_ports {
+    s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+    s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready
+}]
+set axi_outputs [get_ports {
+    s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
+}]
+set_input_delay  {*}$axi_outside -max 7.9 $axi_inputs
+set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
+set_output_delay {*}$axi_outside -max 7.9 $axi_outputs
+set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+
+# -----------------------------------------------------------------------------
+# Reset ports
+# -----------------------------------------------------------------------------
+
+# The three resets are asynchronous at the ports and, with test mode low,
+# reach nothing but the first stage of their own reset synchronizer. Their
+# input delay of zero only gives the bound below a start.
+set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$rpt_outside  0.0 [get_ports rpt_rst_n]
+set_input_delay {*}$axi_outside  0.0 [get_ports s_axi_aresetn]
+
+set reset_ports  [get_ports {rst_n rpt_rst_n s_axi_aresetn}]
+set reset_stages [get_pins {
+    u_core_rst_sync.stage1_q*/D u_rpt_rst_sync.stage1_q*/D u_axi_rst_sync.stage1_q*/D
+}]
+
+# One core period from the port keeps the wire to the first stage short
+set_max_delay 7.142 -ignore_clock_latency -from $reset_ports -to $reset_stages
+
+# The reset has no phase to the clock, so hold is not checked
+set_false_path -hold -from $reset_ports -to $reset_stages

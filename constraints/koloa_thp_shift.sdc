@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# koloa_thp_shift.sdc    Scan shift mode constraints of koloa_thp
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# The tester drives every clock port at 25 MHz in step
+create_clock -name core_clk -period 40.0 [get_ports clk]
+create_clock -name axi_clk  -period 40.0 [get_ports s_axi_aclk]
+create_clock -name rpt_clk  -period 40.0 [get_ports rpt_clk]
+
+set_clock_uncertainty -setup 0.21 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.42 [get_clocks axi_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks rpt_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks rpt_clk]
+
+# The 0.20 ns limit between the arrivals of clk and s_axi_aclk holds in test
+# as well
+set_clock_uncertainty -setup 0.62 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold  0.25 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.41 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  0.25 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable is high through the shift, so every flop takes its scan input
+# and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode is high, so each reset port drives its domain directly and the
+# tester controls the resets
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] koloa_thp_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Core clock ports
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {
+    rst_n sym_data[*] sym_last sym_valid ifft_ready
+    scan_en test_mode scan_in[*]
+}]
+set core_outputs [get_ports {sym_ready ifft_data[*] ifft_last ifft_valid scan_out[*]}]
+set_input_delay  {*}$core_outside -max 12.0 $core_inputs
+set_input_delay  {*}$core_outside -min  0.0 $core_inputs
+set_output_delay {*}$core_outside -max 12.0 $core_outputs
+set_output_delay {*}$core_outside -min  0.0 $core_outputs
+
+# Report clock ports
+set rpt_outside [at_mean_arrival rpt_clk]
+set report_inputs [get_ports {rpt_rst_n rpt_data[*] rpt_last rpt_valid}]
+set_input_delay  {*}$rpt_outside -max 12.0 $report_inputs
+set_input_delay  {*}$rpt_outside -min  0.0 $report_inputs
+set_output_delay {*}$rpt_outside -max 12.0 [get_ports rpt_ready]
+set_output_delay {*}$rpt_outside -min  0.0 [get_ports rpt_ready]
+
+# AXI clock ports
+set axi_outside [at_mean_arrival axi_clk]
+set axi_inputs [get_ports {
+    s_axi_aresetn s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
+    s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready
+}]
+set axi_outputs [get_ports {
+    s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
+}]
+set_input_delay  {*}$axi_outside -max 12.0 $axi_inputs
+set_input_delay  {*}$axi_outside -min  0.0 $axi_inputs
+set_output_delay {*}$axi_outside -max 12.0 $axi_outputs
+set_output_delay {*}$axi_outside -min  0.0 $axi_outputs
