@@ -1,0 +1,19 @@
+rtl/thp_sync.sv
+rtl/thp_reset_sync.sv
+rtl/thp_clock_gate.sv
+rtl/thp_sram.sv
+rtl/thp_sym_in.sv
+rtl/thp_rpt_fifo.sv
+rtl/thp_est_wr.sv
+rtl/thp_seq.sv
+rtl/thp_mapper.sv
+rtl/thp_cancel.sv
+rtl/thp_cmac.sv
+rtl/thp_rotate.sv
+rtl/thp_out.sv
+rtl/thp_cordic.sv
+rtl/thp_factor.sv
+rtl/thp_reset_ctrl.sv
+rtl/thp_axi.sv
+rtl/thp_regs.sv
+rtl/koloa_thp.sv
