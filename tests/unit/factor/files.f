@@ -1,0 +1,3 @@
+rtl/thp_cordic.sv
+rtl/thp_factor.sv
+tests/unit/factor/tb_factor.sv
