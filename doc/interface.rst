@@ -12,9 +12,11 @@ channel estimates on a 32-bit valid/ready stream in its own clock, and the
 registers are read and written over AXI4-Lite. Every stream transfers a word in
 a cycle where valid and ready are both high at the rising edge of its clock.
 
-Every input is registered on its own clock before use, and every output comes
-straight from a register of its own clock. No path runs from an input port to
-an output port, and no core_clk register drives an AXI output.
+Every input is sampled by registers of its own clock, and every output comes
+straight from a register of its own clock. The ready inputs (ifft_ready,
+s_axi_bready and s_axi_rready) drive register enables directly, as the
+valid/ready handshake requires. No path runs from an input port to an output
+port, and no core_clk register drives an AXI output.
 
 2. Ports
 ========
@@ -107,9 +109,20 @@ the I level and bits [5:0] the Q level, each in natural binary. Level u maps to
 the odd integer 2u - 63.
 
 A symbol is malformed when sym_last is high on a word other than 255, or when
-word 255 arrives without sym_last. A malformed symbol is dropped whole, counted
-in SYMS_DROPPED, and the input then discards words up to and including the next
-sym_last. sym_ready is low while no coefficient set is active.
+word 255 arrives without sym_last. A malformed symbol is dropped whole and
+counted in SYMS_DROPPED. Framing resumes as follows:
+
+* an early sym_last ends the malformed symbol, and the next word is word 0 of
+  a new symbol,
+* a word 255 without sym_last starts a hunt, in which words are discarded up
+  to and including the next word with sym_last.
+
+After every reset the input also hunts, and words discarded in a hunt are not
+counted. The first symbol after a reset is therefore lost as framing.
+
+sym_ready is low while no coefficient set is active, and while the input
+buffer that the next word goes to still holds a symbol that has not been
+read.
 
 3.2 IFFT stream
 ---------------
@@ -131,9 +144,26 @@ matrix. rpt_last must be high on beat 1023 and low on every other beat.
 
 A set is malformed when rpt_last is high on a beat other than 1023, or when
 beat 1023 arrives without rpt_last. A malformed set is dropped, counted in
-SETS_DROPPED, and the writer then discards beats up to and including the next
-rpt_last. A dropped set never becomes active. While CTRL.EST_EN is 0 every set
-is accepted from the link and discarded whole.
+SETS_DROPPED, and never becomes active. Framing resumes as for symbols:
+
+* an early rpt_last ends the malformed set, and the next beat is beat 0 of a
+  new set,
+* a beat 1023 without rpt_last starts a hunt, in which beats are discarded up
+  to and including the next beat with rpt_last.
+
+After every reset and every clear of the report FIFO the writer also hunts,
+and beats discarded in a hunt are not counted. The first set after a reset is
+therefore lost as framing, and a set cut by a reset is not counted.
+
+CTRL.EST_EN is sampled at beat 0 of each set. A set that begins while it is 0
+is taken from the link and discarded whole, without a count. A change of
+EST_EN in the middle of a set takes effect at the next set.
+
+The report FIFO holds eight beats, and rpt_ready falls when it could not take
+the beat that may already be in its port register. The FIFO fills, and
+rpt_ready falls, while the estimate writer holds a whole set that the engine
+has not yet taken, or waits for the engine to release the half that the next
+beat goes to.
 
 Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. A saturated entry
 sets SAT_FLAGS.EST_SAT.
@@ -145,9 +175,10 @@ sets SAT_FLAGS.EST_SAT.
 ----------------
 
 The registers are 32 bits wide at the byte offsets given in the table below.
-Unmapped offsets read 0, and writes to them are ignored. WSTRB is honored by
-byte lane on RW registers. Every response is OKAY. The register file is in
-core_clk and is cleared only by the core reset.
+Unmapped offsets read 0, and writes to them are ignored. Every response is
+OKAY. SCRATCH is written by byte lane as WSTRB selects. The fields of CTRL and
+SAT_FLAGS lie in byte lane 0 and are written only when WSTRB[0] is 1. The
+register file is in core_clk and is cleared only by the core reset.
 
 ====== ============= ====== ========== ===========================================
 Offset Name          Access Reset      Fields
@@ -192,6 +223,21 @@ OUT_SAT           an output sample was saturated
 Q_SAT             a rotation coefficient was saturated
 ================= =================================================================
 
+4.3 AXI4-Lite transfers
+-----------------------
+
+The slave takes one write and one read at a time, and its write and read
+channels are independent. A write needs both s_axi_awvalid and s_axi_wvalid.
+s_axi_awready and s_axi_wready are raised together for one cycle, starting at
+the second rising edge of s_axi_aclk at which both valids are high, so the
+master must hold both valids until the handshake as AXI4-Lite requires. After
+the handshake the write is handed to the register file, and s_axi_bvalid
+rises once the register file has done it. The slave opens the next write only
+after the response has been accepted. A read is handled in the same way with
+s_axi_arvalid, s_axi_arready and the read data channel. The read value is
+sampled in the register file at one core_clk edge between the address
+handshake and s_axi_rvalid.
+
 5. Throughput and Latency
 =========================
 
@@ -211,16 +257,24 @@ ifft_ready is low is not counted.
 -------------
 
 AXI requests reach the register file through one request and acknowledge
-handshake in each direction. The outcomes where requests meet are given in the
-table below.
+handshake for writes and one for reads. The outcomes where requests meet on one
+register are given in the table below.
 
 =============================================== ===================================
 Requests                                        Outcome
 =============================================== ===================================
-read and write of one register pending in one   the write is done first, and the
-core cycle                                      read returns the new value
-read and write of one register, handed over in  each is done in the order handed
-different cycles                                over
+read and write handshakes on one s_axi_aclk     the write is done first, and the
+edge                                            read returns the new value one core
+                                                cycle later
+read and write handshakes on different edges    each is done in the order of its
+                                                handshake
+write of CLR_COUNTS in the cycle of a counted   the clear wins and the event is not
+event                                           counted
+write of 1 to a SAT_FLAGS bit in the cycle in   the flag stays set
+which that flag is raised
+read of STATUS, a counter or SET_CYCLES in the  the value at the sampling edge is
+cycle in which it changes                       returned, either the old or the new,
+                                                the order is free
 =============================================== ===================================
 
 6.2 Memories and coefficient banks
@@ -253,17 +307,40 @@ are given in the table below.
 ================ ================== ===========================================
 Reset            Transfer           Outcome
 ================ ================== ===========================================
-rst_n            AXI transfer       a register access already handed to the
-                                    core is completed, no new address or data
-                                    is accepted until the core leaves reset
-rst_n            report beat        rpt_ready falls, the partial set is dropped
-rst_n            symbol word        sym_ready falls, the partial symbol is lost
-rst_n            output beat        the output queue is cleared and a beat not
-                                    yet taken is lost
-s_axi_aresetn    AXI transfer       a write is done whole or not at all, and an
-                                    outstanding response is dropped
-s_axi_aresetn    other streams      no effect
-rpt_rst_n        report beat        rpt_ready falls at once, the partial set is
-                                    dropped
-rpt_rst_n        other streams      no effect
+rst_n            AXI transfer       A handshake already opened is completed
+                                    and done by the register file before the
+                                    core reset, which then clears its effect.
+                                    Its response is given as usual. No new
+                                    handshake opens until one core cycle after
+                                    the core reset ends.
+rst_n            report beat        rpt_ready falls once the quiesce level has
+                                    crossed into rpt_clk. Beats in the FIFO and
+                                    the partial set are dropped without a
+                                    count, and the writer hunts again.
+rst_n            symbol word        sym_ready falls when the core reset is
+                                    asserted. The partial symbol is lost, and
+                                    the input hunts again.
+rst_n            output beat        ifft_valid falls when the core reset is
+                                    asserted. A beat not yet taken is lost, and
+                                    the symbol ends without ifft_last.
+s_axi_aresetn    AXI transfer       The slave returns to idle and drops any
+                                    response. A write that the register file
+                                    has sampled is done whole, any other is not
+                                    done at all. The register file is unchanged
+                                    otherwise.
+s_axi_aresetn    other ports        no effect
+rpt_rst_n        report beat        rpt_ready falls when the report reset is
+                                    asserted. Beats in the FIFO and the partial
+                                    set are dropped without a count, and a
+                                    whole set already stored is kept.
+rpt_rst_n        other ports        no effect
 ================ ================== ===========================================
+
+A transfer offered in the first cycle after a reset ends is held off, not
+lost, until its port opens. The ports open as follows:
+
+* the AXI slave after its own reset, at once, and after a core reset, one core
+  cycle after core_rst_n is released,
+* rpt_ready when both sides of the FIFO are out of reset, the clear handshake
+  of its pointers has finished and core_quiesce is low,
+* sym_ready when a coefficient set is active.

@@ -277,10 +277,19 @@ twice the core period and time every path between core_clk and axi_clk as a
 single-cycle path of 7.142 ns.
 
 The arrival of s_axi_aclk at its port may differ from that of clk by at most
-0.20 ns either way. The constraints add this 0.20 ns to the setup and to the
-hold uncertainty of every path between core_clk and axi_clk, in both
-directions. Inside the block the axi_clk tree is balanced against core_clk at
-the registers where the two domains meet. The integrator must hold the port
+0.20 ns either way. The constraints add this 0.20 ns to the uncertainty of the
+capturing clock on every path between core_clk and axi_clk, for setup and for
+hold, which gives the figures in the table below.
+
+============ ============ =============== ===============
+From         To           Setup (ns)      Hold (ns)
+============ ============ =============== ===============
+core_clk     axi_clk      0.42 + 0.20     0.05 + 0.20
+axi_clk      core_clk     0.21 + 0.20     0.05 + 0.20
+============ ============ =============== ===============
+
+Inside the block the axi_clk tree is balanced against core_clk at the
+registers where the two domains meet. The integrator must hold the port
 arrival difference as a chip-level constraint.
 
 7.3 Report clock
@@ -330,9 +339,17 @@ No port accepts a transfer while the logic behind it is in reset:
 * awready, wready and arready are low while either the AXI or the core domain is
   in reset.
 
-After any reset the symbol input discards words up to and including the next
-sym_last, and the estimate writer discards beats up to and including the next
-rpt_last. Framing is thus regained without a reset of the neighbours.
+After every reset, power-up included, the symbol input hunts for framing. It
+discards words up to and including the first word with sym_last that it
+accepts. In the same way the estimate writer discards beats up to and
+including the first beat with rpt_last that it takes from the report FIFO, and
+it starts this hunt again whenever the FIFO is cleared by a report or core
+reset. The first symbol and the first estimate set after every reset are
+therefore framing and are lost. Framing is regained without a reset of the
+neighbours. Words and beats discarded by a hunt are not counted in
+SYMS_DROPPED or SETS_DROPPED, so a set cut by a reset is not counted either.
+Only a malformed symbol or set that arrives after framing is gained is
+counted.
 
 8.3 Core reset sequence
 -----------------------
@@ -341,19 +358,28 @@ A core reset first closes the AXI and report ports and only then resets the
 core, so that no port accepts a transfer that the core cannot finish. The
 sequence is run by thp_reset_ctrl in core_clk:
 
-1. rst_n low is synchronized into core_clk as the request core_rst_req.
-2. thp_reset_ctrl raises core_quiesce. The AXI slave drops awready, wready and
-   arready at its next edge and accepts no new transfer. A register access
-   already handed to the core is completed first. The report side receives
-   core_quiesce through thp_sync and drops rpt_ready.
+1. rst_n low is synchronized into core_clk by u_core_rst_sync as the request
+   core_rst_req_n.
+2. thp_reset_ctrl raises core_quiesce in the next cycle. The AXI slave opens
+   no new handshake from its next edge on. A handshake already opened is
+   completed, handed to the register file and answered. The report side
+   receives core_quiesce through thp_sync and drops rpt_ready.
 3. Each side answers with an idle level. The AXI answer (axi_idle) is read
    directly, because the two clocks are synchronous. The report answer
-   (rpt_idle) is synchronized back into core_clk.
+   (rpt_idle) is synchronized back into core_clk. The controller looks at the
+   answers only after 16 core cycles in the quiesce state, because an idle
+   answer from before the request can still be in the report synchronizers.
 4. When both answers are seen, the internal core reset core_rst_n is asserted.
-   It is held for at least eight core cycles and until rst_n is seen high.
-5. After core_rst_n is released, core_quiesce falls. The AXI side reopens when
-   it sees the core out of reset. The report side reopens when it sees the core
-   out of reset and both FIFO pointers are cleared.
+5. core_rst_n is released when the request has been high for 28 consecutive
+   core cycles. core_quiesce falls one cycle later. The AXI side then reopens.
+   The report side reopens when it sees core_quiesce low and the clear
+   handshake of the FIFO pointers has finished.
+
+The request also runs through a line of 28 flops without reset. Its far end
+resets the controller itself, which sets the controller's state at power-up
+and asserts core_rst_n 28 cycles after the request even if an idle answer
+never comes, for instance because rpt_clk has stopped. In shift mode
+(test_mode = 1) core_rst_n follows rst_n directly.
 
 8.4 Minimum reset lengths
 -------------------------
