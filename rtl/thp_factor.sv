@@ -355,9 +355,26 @@ module thp_factor (
     logic [10:0]       mask;
     logic [3:0]        shift;
 
-    assign read_en   = state == SCAN || state == LOAD;
-    assign read_load = state == LOAD;
-    assign read_word = word;
+    // The next subband's exponent scan runs under the reverse pass
+    logic        prefetch;
+    logic [3:0]  prefetch_count;
+    logic [5:0]  read_subband;
+
+    assign prefetch     = state == REVERSE && !prefetch_count[3] && subband != 6'd63;
+    assign read_en      = state == SCAN || state == LOAD || prefetch;
+    assign read_load    = state == LOAD;
+    assign read_word    = prefetch ? prefetch_count[2:0] : word;
+    assign read_subband = prefetch ? subband + 6'd1 : subband;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prefetch_count <= 4'd0;
+        end else if (state == UNIT) begin
+            prefetch_count <= 4'd0;
+        end else if (prefetch) begin
+            prefetch_count <= prefetch_count + 4'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -368,8 +385,8 @@ module thp_factor (
             pipe_valid    <= 4'b0000;
             est_valid     <= 1'b0;
         end else begin
-            est0_rd_en    <= read_en && !subband[5];
-            est1_rd_en    <= read_en && subband[5];
+            est0_rd_en    <= read_en && !read_subband[5];
+            est1_rd_en    <= read_en && read_subband[5];
             half_read     <= 2'b00;
             if (read_load && word == 3'd7 && subband[4:0] == 5'd31) begin
                 half_read[subband[5]] <= 1'b1;
@@ -381,10 +398,10 @@ module thp_factor (
     end
 
     always_ff @(posedge clk) begin
-        est0_rd_addr <= {subband[4:0], read_word};
-        est1_rd_addr <= {subband[4:0], read_word};
+        est0_rd_addr <= {read_subband[4:0], read_word};
+        est1_rd_addr <= {read_subband[4:0], read_word};
         pipe_load    <= {pipe_load[2:0], read_load};
-        pipe_half    <= {pipe_half[2:0], subband[5]};
+        pipe_half    <= {pipe_half[2:0], read_subband[5]};
         pipe_word[0] <= read_word;
         pipe_word[1] <= pipe_word[0];
         pipe_word[2] <= pipe_word[1];
@@ -405,7 +422,7 @@ module thp_factor (
     end
 
     always_ff @(posedge clk) begin
-        if (state == SCAN && word == 3'd0) begin
+        if ((state == SCAN && word == 3'd0) || (prefetch && prefetch_count == 4'd0)) begin
             mask <= '0;
         end else if (est_valid && !est_load) begin
             mask <= mask | word_mask;
@@ -441,12 +458,14 @@ module thp_factor (
 
     div_phase_t        div_phase;
     logic [2:0]        coef;
-    logic [4:0]        div_step;
-    logic [23:0]       divisor;
-    logic [23:0]       partial_re;
-    logic [23:0]       partial_im;
-    logic [16:0]       quotient_re;
-    logic [16:0]       quotient_im;
+    logic [3:0]        div_step;
+    logic [24:0]       divisor1;
+    logic [24:0]       divisor2;
+    logic [24:0]       divisor3;
+    logic [24:0]       partial_re;
+    logic [24:0]       partial_im;
+    logic [17:0]       quotient_re;
+    logic [17:0]       quotient_im;
     logic              negative_re;
     logic              negative_im;
     logic              pivot_zero;
@@ -472,37 +491,49 @@ module thp_factor (
     assign numerator_im = regs[{coef_rows[1:0], coef_rows[3:2], 1'b1}];
     assign denominator  = regs[{coef_rows[3:2], coef_rows[3:2], 1'b0}];
 
-    function automatic logic [23:0] magnitude(input logic [WIDTH-1:0] value);
+    function automatic logic [24:0] magnitude(input logic [WIDTH-1:0] value);
         logic [WIDTH-1:0] positive;
         positive  = value[WIDTH-1] ? -value : value;
-        magnitude = 24'(positive);
+        magnitude = 25'(positive);
     endfunction
 
-    function automatic logic [16:0] divide_step_quotient(input logic [15:0] quotient, input logic [23:0] partial,
-                                                        input logic [23:0] divisor_value);
-        divide_step_quotient = {quotient, partial >= divisor_value};
-    endfunction
-
-    function automatic logic [23:0] divide_step_partial(input logic [23:0] partial, input logic [23:0] divisor_value);
+    // Radix-4 restoring step: {digit, next partial remainder}
+    function automatic logic [26:0] divide_step(input logic [24:0] partial, input logic [24:0] one,
+                                                input logic [24:0] two, input logic [24:0] three);
+        logic [1:0]  digit;
         logic [22:0] remainder;
-        remainder           = 23'(partial >= divisor_value ? partial - divisor_value : partial);
-        divide_step_partial = {remainder, 1'b0};
+        if (partial >= three) begin
+            digit     = 2'd3;
+            remainder = 23'(partial - three);
+        end else if (partial >= two) begin
+            digit     = 2'd2;
+            remainder = 23'(partial - two);
+        end else if (partial >= one) begin
+            digit     = 2'd1;
+            remainder = 23'(partial - one);
+        end else begin
+            digit     = 2'd0;
+            remainder = 23'(partial);
+        end
+        divide_step = {digit, remainder, 2'b00};
     endfunction
 
     // Rounds the 2^-13 quotient to s3.12 and saturates. A zero pivot gives 0.
-    function automatic logic [16:0] divide_result(input logic [16:0] quotient, input logic negative,
+    function automatic logic [16:0] divide_result(input logic [17:0] quotient, input logic negative,
                                                   input logic zero);
+        logic        overflow;
         logic [15:0] rounded;
         logic [15:0] value;
         logic        saturated;
-        rounded = {1'b0, quotient[15:1]} + 16'(quotient[0]);
+        rounded  = {1'b0, quotient[15:1]} + 16'(quotient[0]);
+        overflow = quotient[17] || quotient[16];
         if (zero) begin
             value     = 16'd0;
             saturated = 1'b1;
         end else if (negative) begin
-            value     = quotient[16] ? 16'h8000 : -rounded;
-            saturated = quotient[16];
-        end else if (quotient[16] || rounded[15]) begin
+            value     = overflow ? 16'h8000 : -rounded;
+            saturated = overflow;
+        end else if (overflow || rounded[15]) begin
             value     = 16'h7FFF;
             saturated = 1'b1;
         end else begin
@@ -524,20 +555,20 @@ module thp_factor (
         if (!rst_n) begin
             div_phase <= DIV_LOAD;
             coef      <= 3'd0;
-            div_step  <= 5'd0;
+            div_step  <= 4'd0;
         end else if (state != DIVIDE) begin
             div_phase <= DIV_LOAD;
             coef      <= 3'd0;
-            div_step  <= 5'd0;
+            div_step  <= 4'd0;
         end else begin
             case (div_phase)
                 DIV_LOAD: begin
                     div_phase <= DIV_STEP;
-                    div_step  <= 5'd0;
+                    div_step  <= 4'd0;
                 end
                 DIV_STEP: begin
-                    div_step <= div_step + 5'd1;
-                    if (div_step == 5'd16) begin
+                    div_step <= div_step + 4'd1;
+                    if (div_step == 4'd8) begin
                         div_phase <= DIV_END;
                     end
                 end
@@ -558,15 +589,17 @@ module thp_factor (
                     negative_re <= numerator_re[WIDTH-1];
                     negative_im <= !numerator_im[WIDTH-1] && numerator_im != '0;
                     pivot_zero  <= denominator[WIDTH-1] || denominator == '0;
-                    divisor     <= {1'b0, denominator, 3'b000};
+                    divisor1    <= {2'b00, denominator, 3'b000};
+                    divisor2    <= {1'b0, denominator, 4'b0000};
+                    divisor3    <= {2'b00, denominator, 3'b000} + {1'b0, denominator, 4'b0000};
                     quotient_re <= '0;
                     quotient_im <= '0;
                 end
                 DIV_STEP: begin
-                    quotient_re <= divide_step_quotient(quotient_re[15:0], partial_re, divisor);
-                    quotient_im <= divide_step_quotient(quotient_im[15:0], partial_im, divisor);
-                    partial_re  <= divide_step_partial(partial_re, divisor);
-                    partial_im  <= divide_step_partial(partial_im, divisor);
+                    {quotient_re[1:0], partial_re} <= divide_step(partial_re, divisor1, divisor2, divisor3);
+                    {quotient_im[1:0], partial_im} <= divide_step(partial_im, divisor1, divisor2, divisor3);
+                    quotient_re[17:2]              <= quotient_re[15:0];
+                    quotient_im[17:2]              <= quotient_im[15:0];
                 end
                 default: begin
                     previous <= coefficient;
@@ -775,7 +808,7 @@ module thp_factor (
                     if (word == 3'd3) begin
                         word    <= 3'd0;
                         subband <= subband + 6'd1;
-                        state   <= subband == 6'd63 ? FINISH : SCAN;
+                        state   <= subband == 6'd63 ? FINISH : LOAD;
                     end
                 end
                 default: begin

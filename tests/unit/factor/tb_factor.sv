@@ -117,7 +117,7 @@ module tb_factor;
     int          fb_sat_count;
     logic        expected_bank;
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             if (rot_wr_en == 2'b11 || fb_wr_en == 2'b11) begin
                 fail("both banks written at once");
