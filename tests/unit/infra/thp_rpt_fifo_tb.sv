@@ -56,6 +56,10 @@ module thp_rpt_fifo_tb;
 
   initial begin
     int unsigned phase;
+    int unsigned seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     phase = $urandom_range(0, 7000);
     #(phase * 1ps);
     forever #(rpt_half) rpt_clk = ~rpt_clk;
@@ -243,6 +247,10 @@ module thp_rpt_fifo_tb;
 
     // Deliberate fault: the core reset without quiesce loses beats
     if (test == "noquiesce") begin
+      ready_pct = 100;
+      valid_pct = 100;
+      wait (rpt_ready);
+      @(posedge clk);
       core_hold <= 1'b1;
       run(10);
       core_hold <= 1'b0;

@@ -1,0 +1,176 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# run.sh    Unit testbenches of the infrastructure units
+# ---------------------------------------------------------------------------
+#
+# Usage: tests/unit/infra/run.sh [verilator|simulator|all]
+# The simulator runs need SIM_RUN, the simulator's compile-and-run command,
+# which is called as: $SIM_RUN -DFUNCTIONAL -top TOP FILES... +PLUSARGS...
+# A run passes when its output ends with BENCH PASS. Every fault run must fail.
+
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+mode=${1:-all}
+build=${UNIT_BUILD:-$root/build/unit_infra}
+jobs=${UNIT_JOBS:-2}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+bench=$root/tests/unit/infra
+rtl=$root/rtl
+
+mkdir -p "$build"
+
+# ---------------------------------------------------------------------------
+# Benches: name, RTL files, kit models
+# ---------------------------------------------------------------------------
+
+sram_models="$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+cell_models="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+
+declare -A files
+files[thp_sync]="$rtl/thp_sync.sv"
+files[thp_reset_sync]="$rtl/thp_reset_sync.sv"
+files[thp_clock_gate]="$rtl/thp_clock_gate.sv $cell_models"
+files[thp_sram]="$rtl/thp_sram.sv $sram_models"
+files[thp_sym_in]="$rtl/thp_sym_in.sv $rtl/thp_sram.sv $sram_models"
+files[thp_rpt_fifo]="$rtl/thp_rpt_fifo.sv $rtl/thp_sync.sv $rtl/thp_reset_sync.sv"
+files[thp_est_wr]="$rtl/thp_est_wr.sv $rtl/thp_clock_gate.sv $rtl/thp_sram.sv $sram_models $cell_models"
+
+# Runs: bench, expected result, plusargs
+runs=(
+  "thp_sync            pass"
+  "thp_reset_sync      pass"
+  "thp_clock_gate      pass"
+  "thp_sram            pass"
+  "thp_sram            fail +test=collide"
+  "thp_sym_in          pass"
+  "thp_sym_in          fail +test=norelease"
+  "thp_rpt_fifo        pass +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
+  "thp_rpt_fifo        pass +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+  "thp_rpt_fifo        pass +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+  "thp_rpt_fifo        fail +test=noquiesce"
+  "thp_est_wr          pass"
+  "thp_est_wr          fail +test=nodone"
+)
+
+# Faults planted in a copy of one RTL file: bench, file, sed expression
+faults=(
+  "thp_sync        thp_sync.sv        s/assign q = stage2_q/assign q = stage1_q/"
+  "thp_reset_sync  thp_reset_sync.sv  s/stage2_q <= stage1_q/stage2_q <= async_rst_n/"
+  "thp_clock_gate  thp_clock_gate.sv  s/.GATE (enable)/.GATE (1'b1)/"
+)
+
+# ---------------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------------
+
+failures=0
+
+judge() {
+  local label=$1 expect=$2 log=$3 status=$4
+  local verdict=fail
+  if [ "$status" -eq 0 ] && [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS')" -eq 1 ] \
+     && ! grep -q 'BENCH FAIL' "$log"; then
+    verdict=pass
+  fi
+  if [ "$verdict" = "$expect" ]; then
+    printf 'ok    %-44s %s as expected\n' "$label" "$verdict"
+  else
+    printf 'FAIL  %-44s %s, expected %s (%s)\n' "$label" "$verdict" "$expect" "$log"
+    failures=$((failures + 1))
+  fi
+}
+
+verilate() {
+  local name=$1 dir=$2
+  shift 2
+  rm -f "$dir/sim"
+  verilator --binary --timing -j 1 -CFLAGS -O0 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+    --top-module "${name}_tb" -Mdir "$dir" -o sim "$bench/${name}_tb.sv" "$@" \
+    > "$dir.build.log" 2>&1
+}
+export -f verilate
+export bench
+
+# ---------------------------------------------------------------------------
+# Verilator
+# ---------------------------------------------------------------------------
+
+if [ "$mode" = verilator ] || [ "$mode" = all ]; then
+  # Faulty copies are built beside the clean benches
+  for entry in "${faults[@]}"; do
+    read -r name file expression <<< "$entry"
+    copy=$build/fault_$name
+    mkdir -p "$copy"
+    sed "$expression" "$rtl/$file" > "$copy/$file"
+  done
+
+  {
+    for name in "${!files[@]}"; do
+      echo "$name $build/vl_$name ${files[$name]}"
+    done
+    for entry in "${faults[@]}"; do
+      read -r name file expression <<< "$entry"
+      copy=$build/fault_$name
+      list=${files[$name]/$rtl\/$file/$copy\/$file}
+      echo "$name $copy/obj $list"
+    done
+  } | xargs -P "$jobs" -L 1 bash -c 'verilate "$@"' verilate
+
+  for entry in "${runs[@]}"; do
+    read -r name expect plusargs <<< "$entry"
+    log=$build/vl_${name}${plusargs// /}.log
+    if [ -x "$build/vl_$name/sim" ]; then
+      timeout 60 "$build/vl_$name/sim" $plusargs > "$log" 2>&1
+      status=$?
+    else
+      echo "build failed, see $build/vl_$name.build.log" > "$log"
+      status=1
+    fi
+    judge "verilator $name $plusargs" "$expect" "$log" "$status"
+  done
+
+  for entry in "${faults[@]}"; do
+    read -r name file expression <<< "$entry"
+    copy=$build/fault_$name
+    if cmp -s "$rtl/$file" "$copy/$file"; then
+      echo "FAIL  fault $name: the expression changed nothing"
+      failures=$((failures + 1))
+      continue
+    fi
+    log=$copy/run.log
+    if [ -x "$copy/obj/sim" ]; then
+      timeout 60 "$copy/obj/sim" > "$log" 2>&1
+      status=$?
+    else
+      echo "build failed" > "$log"
+      status=1
+    fi
+    judge "verilator $name with fault in $file" fail "$log" "$status"
+  done
+fi
+
+# ---------------------------------------------------------------------------
+# Simulator
+# ---------------------------------------------------------------------------
+
+if [ "$mode" = simulator ] || [ "$mode" = all ]; then
+  if [ -z "${SIM_RUN:-}" ]; then
+    echo "FAIL  simulator runs: SIM_RUN is not set"
+    failures=$((failures + 1))
+  else
+    for entry in "${runs[@]}"; do
+      read -r name expect plusargs <<< "$entry"
+      plusargs=$(echo "$plusargs" | tr ' ' '\n' | grep -v '^+verilator' | tr '\n' ' ' | sed 's/ *$//')
+      log=$build/sim_${name}${plusargs// /}.log
+      timeout 120 $SIM_RUN -DFUNCTIONAL -top "${name}_tb" "$bench/${name}_tb.sv" ${files[$name]} \
+        $plusargs > "$log" 2>&1
+      judge "simulator $name $plusargs" "$expect" "$log" $?
+    done
+  fi
+fi
+
+echo "$failures unexpected results"
+[ "$failures" -eq 0 ]
