@@ -53,14 +53,32 @@ synchronized to its own clock inside the block, which both asserts and
 releases it on an edge of that clock. The resets may be asserted and released
 in any order, alone or together.
 
-The effect of each reset alone, and its outcome against a transfer in flight,
-are given in the Koloa-THP Interface Specification. The minimum length of each
-reset is derived in the Koloa-THP Specification, section 8.4. A shorter pulse
+The minimum low time of each reset is given in the table below. Its
+derivation is in the Koloa-THP Specification, section 8.4, and a shorter pulse
 is not supported.
 
-After a core reset the block accepts symbols only when a coefficient set has
-become active, which needs one whole estimate set from the return link and one
-run of the factorization engine.
+=============== ==================== ============================
+Reset           Clock that must run  Minimum low time
+=============== ==================== ============================
+rst_n           clk                  2 core cycles (14.3 ns)
+s_axi_aresetn   s_axi_aclk           16 AXI cycles (229 ns)
+rpt_rst_n       rpt_clk              2 rpt_clk cycles (16 ns)
+=============== ==================== ============================
+
+All three resets must be asserted at power-up. The core outputs (sym_ready and
+the ifft_* outputs) are undefined until 30 core cycles after rst_n falls, so
+the framer and the IFFT must ignore them until then. The core reset closes the
+AXI and report ports before it resets the core and waits for their answers. The
+report answer arrives in time while rpt_clk runs at 54 MHz or faster. With a
+slower or stopped rpt_clk the core reset is forced 30 core cycles after rst_n
+falls, and any beat that enters the report FIFO meanwhile is cleared with it.
+
+The effect of each reset alone, and its outcome against a transfer in flight,
+are given in the Koloa-THP Interface Specification, section 6.3. After every
+reset the first symbol and the first estimate set are discarded as framing.
+The block therefore accepts symbols after a core reset only when the return
+link has sent two estimate sets, the first for framing and the second for the
+engine, and the engine has finished the second.
 
 4. Pin Order
 ============
@@ -94,15 +112,17 @@ Neighbour         Requirement
 ================= ==================================================================
 Framer            sends symbols of exactly 256 words with sym_last on word 255,
                   keeps sym_data and sym_last stable while sym_valid is high and
-                  sym_ready is low, and tolerates sym_ready low for as long as no
-                  coefficient set is active
+                  sym_ready is low, tolerates sym_ready low for as long as no
+                  coefficient set is active, and accepts that the first symbol
+                  after a core reset is discarded as framing
 IFFT              accepts 256-beat symbols marked by ifft_last. After a core reset
                   in the middle of a symbol it must resynchronize on the next
                   beat, because the beats not yet sent are lost
 Return link       sends sets of exactly 1024 beats in the order of the Koloa-THP
                   Interface Specification, section 3.3, with rpt_last on beat
-                  1023, and tolerates rpt_ready low for as long as the estimate
-                  buffer is full or either side is in reset
+                  1023, tolerates rpt_ready low for as long as the estimate
+                  buffer is full or either side is in reset, and accepts that the
+                  first set after a core or report reset is discarded as framing
 AXI master        uses 32-bit aligned accesses with AxPROT ignored, and accepts
                   that an access not yet accepted is held off while the core is in
                   reset

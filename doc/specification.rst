@@ -362,31 +362,114 @@ sequence is run by thp_reset_ctrl in core_clk:
    core_rst_req_n.
 2. thp_reset_ctrl raises core_quiesce in the next cycle. The AXI slave opens
    no new handshake from its next edge on. A handshake already opened is
-   completed, handed to the register file and answered. The report side
-   receives core_quiesce through thp_sync and drops rpt_ready.
+   completed and handed to the register file. The report side receives
+   core_quiesce through thp_sync and drops rpt_ready.
 3. Each side answers with an idle level. The AXI answer (axi_idle) is read
    directly, because the two clocks are synchronous. The report answer
-   (rpt_idle) is synchronized back into core_clk. The controller looks at the
-   answers only after 16 core cycles in the quiesce state, because an idle
-   answer from before the request can still be in the report synchronizers.
+   (rpt_idle) is synchronized back into core_clk. The controller ignores the
+   answers for 16 core cycles (QUIESCE_WAIT), because an idle answer from
+   before the request can still be in the report synchronizers.
 4. When both answers are seen, the internal core reset core_rst_n is asserted.
 5. core_rst_n is released when the request has been high for 28 consecutive
-   core cycles. core_quiesce falls one cycle later. The AXI side then reopens.
-   The report side reopens when it sees core_quiesce low and the clear
-   handshake of the FIFO pointers has finished.
+   core cycles (REQUEST_LINE). core_quiesce falls one cycle later and the AXI
+   side reopens. The report side reopens when it sees core_quiesce low and the
+   clear handshake of the FIFO pointers has finished.
 
-The request also runs through a line of 28 flops without reset. Its far end
-resets the controller itself, which sets the controller's state at power-up
-and asserts core_rst_n 28 cycles after the request even if an idle answer
-never comes, for instance because rpt_clk has stopped. In shift mode
-(test_mode = 1) core_rst_n follows rst_n directly.
+Once the request has been low for one cycle, the whole sequence runs to its
+end, whatever the further length of rst_n. The request also runs through a
+line of 28 flops without reset. Its far end resets the controller itself,
+which defines the controller's state at power-up and asserts core_rst_n even
+if an idle answer never comes, for instance because rpt_clk has stopped. In
+shift mode (test_mode = 1) core_rst_n follows rst_n directly.
+
+The events of the sequence are given in the table below, counted in core_clk
+edges. Edge 1 is the first edge that samples rst_n low, or high for the
+release.
+
+=================== ============ ==============================================
+Phase               Edge         Event
+=================== ============ ==============================================
+after rst_n falls   2            core_rst_req_n low
+                    3            core_quiesce high
+                    4 to 18      idle answers ignored
+                    19           first edge that reads both answers,
+                                 core_rst_n low after it when both are idle
+                    30           core_rst_n forced low by the request line
+after rst_n rises   2            core_rst_req_n high
+                    31           core_rst_n released
+                    32           core_quiesce low, ports may reopen
+=================== ============ ==============================================
+
+If rst_n is low for at least 19 core cycles, core_rst_n is already asserted
+when rst_n rises, and the release follows at edge 31. A request of one cycle
+holds core_rst_n low for 13 cycles and a two-cycle rst_n pulse for 14. The
+hold is never shorter than eight cycles.
+
+The 16-cycle wait covers the slowest answer. The first clean sample of
+core_quiesce in rpt_clk comes up to two rpt_clk periods after it rises, because
+the first synchronizer stage can resolve to the old value. Three more rpt_clk
+edges take it through the second stage, drop rpt_ready and raise rpt_idle,
+which then crosses back in up to three core periods. The answer must be in
+place at edge 19, which is 16 core periods after core_quiesce rose::
+
+    5 T_rpt + 3 T_core <= 16 T_core, so T_rpt <= 13 T_core / 5 = 18.6 ns.
+
+At 125 MHz the answer takes 5 x 8.0 + 3 x 7.142 = 61.4 ns, 8.6 core cycles. The
+same wait keeps a stale idle answer from being taken for as long as rpt_clk is
+faster than about 22 MHz. The AXI answer is in place by edge 14 in the worst
+case, a write and a read both handed over in the first AXI cycle after
+core_quiesce rose. The response channels are not waited for, so a master that
+holds s_axi_bready or s_axi_rready low cannot hold the core reset off.
+
+If rpt_clk is slower than 54 MHz the sequence waits past edge 19, and below
+29 MHz, or with rpt_clk stopped, the request line forces the core reset while
+rpt_ready can still be high. Up to two beats can then enter the FIFO, and they
+are cleared with it.
 
 8.4 Minimum reset lengths
 -------------------------
 
-Each reset must be held long enough for every clock, pipeline and handshake it
-must clear. The minimum lengths follow from the synchronizer depths and the
-handshakes above and are stated here for the built reset controller.
+Each reset must be held low for at least the time given in the table below.
+The clocks of the domain must run while the reset is low.
+
+=============== =================== ===========================================
+Reset           Minimum low time    Set by
+=============== =================== ===========================================
+rst_n           2 core cycles,      capture by u_core_rst_sync, after which the
+                14.3 ns             sequence is self-timed
+s_axi_aresetn   16 AXI cycles,      the AXI4-Lite protocol, the slave itself
+                229 ns              needs three
+rpt_rst_n       2 rpt_clk cycles,   capture by u_rpt_rst_sync, after which the
+                16 ns               FIFO clear handshake runs to its end
+=============== =================== ===========================================
+
+A low level held across one core edge, with setup and hold met at the first
+synchronizer stage, is taken as a request, so two cycles guarantee one clean
+sample. Everything that must finish before the core is reset, every
+synchronizer of the report round trip, the slowest report clock and an AXI
+access already accepted, is covered inside the sequence by the 16-cycle wait
+of section 8.3 and not by the length of rst_n.
+
+The AXI slave is cleared within two s_axi_aclk edges of sampling its reset,
+and a request cleared there has its acknowledge low within one core cycle
+more. The next request waits for that acknowledge in any case.
+
+The report reset is taken in two rpt_clk edges. The write side of the FIFO then
+holds its clear request until the core side has answered through its
+synchronizers, which takes about three core and three rpt_clk periods, and
+rpt_ready stays low until the clear is done, whatever the length of rpt_rst_n.
+
+8.5 Power-up
+------------
+
+The registers of the controller are reset by the far end of the request line,
+which settles from core_rst_req_n alone. Whatever the power-up state, a
+captured rst_n pulse reaches the far end at edge 30 and puts the controller
+into its reset state with core_rst_n low. Every core register is therefore
+defined 30 core edges after rst_n falls, for any pulse of at least two cycles.
+Before that edge the core outputs sym_ready, ifft_valid, ifft_last and
+ifft_data can take any value. The AXI and report sides come up closed under
+their own resets, so all three resets must be asserted at power-up.
 
 9. Modes
 ========
