@@ -77,18 +77,23 @@ module thp_reset_ctrl #(
           end
         end
 
-        // Release only once no low request is left in the line, so the line
-        // cannot reset the sequencer again after the ports have reopened.
-        S_RESET: begin
+        S_RELEASE: begin
+          state_q   <= S_RUN;
+          quiesce_q <= 1'b0;
+        end
+
+        // S_RESET, and an unknown state in simulation. Release only once no
+        // low request is left in the line, so the line cannot reset the
+        // sequencer again after the ports have reopened.
+        default: begin
           if (line_clear && core_rst_req_n) begin
             state_q   <= S_RELEASE;
             reset_q_n <= 1'b1;
+          end else begin
+            state_q   <= S_RESET;
+            quiesce_q <= 1'b1;
+            reset_q_n <= 1'b0;
           end
-        end
-
-        default: begin
-          state_q   <= S_RUN;
-          quiesce_q <= 1'b0;
         end
       endcase
     end
