@@ -1,0 +1,2 @@
+-f rtl/files.f
+tests/unit/regs/tb_top_smoke.sv
