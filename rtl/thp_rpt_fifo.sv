@@ -34,6 +34,10 @@ module thp_rpt_fifo (
   logic        wr_ack_q;
   logic        rpt_idle_q;
 
+  logic [3:0]  rd_gray_q;
+  logic        rd_clear_q;
+  logic        rd_ack_q;
+
   logic [3:0]  rd_gray_sync;
   logic        rd_clear_sync;
   logic        rd_ack_sync;
@@ -169,9 +173,6 @@ module thp_rpt_fifo (
   // ===========================================================================
 
   logic [3:0]  rd_bin_q;
-  logic [3:0]  rd_gray_q;
-  logic        rd_clear_q;
-  logic        rd_ack_q;
   logic [3:0]  wr_gray_seen_q;
   logic        out_valid_q;
   logic [32:0] out_data_q;

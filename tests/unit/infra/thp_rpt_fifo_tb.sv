@@ -88,8 +88,14 @@ module thp_rpt_fifo_tb;
   int          accepted = 0;
   bit          source_on = 1'b0;
 
+  realtime accept_time [int unsigned];
+  realtime latency_min = 1.0e9;
+  realtime latency_max = 0.0;
+  bit      measure = 1'b0;
+
   always @(posedge rpt_clk) begin
     if (rpt_valid && rpt_ready) begin
+      accept_time[next_serial] = $realtime;
       accepted++;
       if (!rst_n || !rpt_rst_n) begin
         fail("beat accepted while a side is in reset");
@@ -127,6 +133,13 @@ module thp_rpt_fifo_tb;
       end else if (fifo_data[31:0] != last_popped + 1) begin
         fail($sformatf("beat %0d after %0d", fifo_data[31:0], last_popped));
       end
+      if (measure && accept_time.exists(fifo_data[31:0])) begin
+        realtime latency;
+        latency = $realtime - accept_time[fifo_data[31:0]];
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+      end
+      if (accept_time.exists(fifo_data[31:0])) accept_time.delete(fifo_data[31:0]);
       last_popped     = fifo_data[31:0];
       reset_since_pop = 1'b0;
     end
@@ -189,6 +202,7 @@ module thp_rpt_fifo_tb;
     string test;
     int    start;
     int    reopen;
+    int    reopen_max = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
     end
@@ -206,8 +220,11 @@ module thp_rpt_fifo_tb;
     // Throughput with the sink always ready
     wait (rpt_ready);
     start = accepted;
+    measure = 1'b1;
     repeat (1000) @(posedge rpt_clk);
+    measure = 1'b0;
     $display("thp_rpt_fifo_tb: %0d beats in 1000 rpt_clk cycles", accepted - start);
+    $display("thp_rpt_fifo_tb: port to pop %0.1f to %0.1f ns", latency_min, latency_max);
     if (accepted - start < 990) fail("FIFO does not sustain the report rate");
 
     // Random stalls on both sides
@@ -225,9 +242,11 @@ module thp_rpt_fifo_tb;
       start = $time;
       wait (rpt_ready);
       reopen = ($time - start) / 8;
-      if (i == 0) $display("thp_rpt_fifo_tb: report side open %0d rpt_clk cycles after release", reopen);
+      if (reopen > reopen_max) reopen_max = reopen;
       run($urandom_range(20, 200));
     end
+
+    $display("thp_rpt_fifo_tb: rpt_ready back at most %0d rpt_clk cycles after the port reset", reopen_max);
 
     // Core resets through the controller, alone, in mid-traffic
     for (int i = 0; i < 20; i++) begin
