@@ -95,3 +95,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are 32-bit aligned and the byte offset is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[16]", "rpt_data[17]", "rpt_data[18]"]
+reason = "an estimate is stored as (x + 8) >>> 4, so the three lowest bits of I and Q cannot change it"
