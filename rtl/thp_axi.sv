@@ -95,17 +95,10 @@ module thp_axi (
     if (!rst_n) begin
       write_open_q  <= 1'b0;
       write_taken_q <= 1'b0;
-      wr_req        <= 1'b0;
       s_axi_bvalid  <= 1'b0;
     end else begin
       write_open_q  <= write_start;
       write_taken_q <= write_open_q;
-
-      if (write_taken_q && aw_valid_q && w_valid_q) begin
-        wr_req <= 1'b1;
-      end else if (wr_ack) begin
-        wr_req <= 1'b0;
-      end
 
       if (wr_req && wr_ack) begin
         s_axi_bvalid <= 1'b1;
@@ -115,8 +108,36 @@ module thp_axi (
     end
   end
 
-  // Payload without reset, so an AXI reset can never leave part of a word
-  // behind a request that the register file is about to sample.
+  // ---------------------------------------------------------------------------
+  // Requests to the register file
+  // ---------------------------------------------------------------------------
+
+  // The requests are cleared by the AXI reset synchronously, and the payload
+  // has no reset, so every change that the register file can sample comes
+  // from an axi_clk edge on a timed path. An asynchronous clear would reach
+  // core_clk through an untimed clear arc and could split a write across the
+  // register file's flops.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_req <= 1'b0;
+      rd_req <= 1'b0;
+    end else begin
+      if (write_taken_q && aw_valid_q && w_valid_q) begin
+        wr_req <= 1'b1;
+      end else if (wr_ack) begin
+        wr_req <= 1'b0;
+      end
+
+      if (read_taken_q && ar_valid_q) begin
+        rd_req <= 1'b1;
+      end else if (rd_ack) begin
+        rd_req <= 1'b0;
+      end
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
   always_ff @(posedge clk) begin
     if (write_taken_q) begin
       wr_addr <= aw_addr_q;
@@ -149,17 +170,10 @@ module thp_axi (
     if (!rst_n) begin
       read_open_q  <= 1'b0;
       read_taken_q <= 1'b0;
-      rd_req       <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
       read_open_q  <= read_start;
       read_taken_q <= read_open_q;
-
-      if (read_taken_q && ar_valid_q) begin
-        rd_req <= 1'b1;
-      end else if (rd_ack) begin
-        rd_req <= 1'b0;
-      end
 
       if (rd_req && rd_ack) begin
         s_axi_rvalid <= 1'b1;
@@ -175,8 +189,10 @@ module thp_axi (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_req && rd_ack) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_rdata <= 32'd0;
+    end else if (rd_req && rd_ack) begin
       s_axi_rdata <= rd_data;
     end
   end

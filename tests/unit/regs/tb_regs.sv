@@ -418,16 +418,18 @@ module tb_regs;
     rst_n = 1'b1;
   endtask
 
-  task automatic axi_reset(input int low_cycles);
+  task automatic axi_reset(input int low_cycles, input int master_lag = 0);
     @(posedge s_axi_aclk);
     #1;
     s_axi_aresetn = 1'b0;
+    repeat (master_lag) @(posedge s_axi_aclk);
+    #1;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_bready  = 1'b0;
     s_axi_rready  = 1'b0;
-    repeat (low_cycles) @(posedge s_axi_aclk);
+    repeat (low_cycles - master_lag) @(posedge s_axi_aclk);
     #1;
     s_axi_aresetn = 1'b1;
   endtask
@@ -666,8 +668,14 @@ module tb_regs;
     bit done;
     bit done_before = 1'b0;
 
+    // A master whose own reset acts up to two cycles late can still
+    // complete a handshake after s_axi_aresetn has fallen
     pulse_events(3, 1'b1, 1'b0, 1'b0, 1'b0);
-    for (int cut = 0; cut <= 12; cut++) begin
+    for (int trial = 0; trial <= 38; trial++) begin
+      int cut;
+      int lag;
+      cut = trial % 13;
+      lag = trial / 13;
       axi_write(SCRATCH, OLD_VALUE, 4'hF);
       writes_before = core_writes;
       @(posedge s_axi_aclk);
@@ -686,7 +694,7 @@ module tb_regs;
           s_axi_wvalid  = 1'b0;
         end
       end
-      axi_reset(16);
+      axi_reset(16, lag);
       repeat (3) @(posedge s_axi_aclk);
       done = (core_writes != writes_before);
       axi_read(SCRATCH, value);
@@ -696,11 +704,11 @@ module tb_regs;
       if ((value === NEW_VALUE) != done) begin
         fail($sformatf("AXI reset at cycle %0d: SCRATCH %08h against %0d core writes", cut, value, core_writes - writes_before));
       end
-      if (done_before && !done) begin
+      if (cut > 0 && done_before && !done) begin
         fail($sformatf("AXI reset at cycle %0d dropped a write that an earlier cut kept", cut));
       end
       done_before = done;
-      $display("axi reset cut %0d: write %s", cut, done ? "done" : "dropped");
+      $display("axi reset cut %0d, master lag %0d: write %s", cut, lag, done ? "done" : "dropped");
       read_check(CTRL, 32'h1);
       read_check(SETS_DONE, 32'd3);
     end
