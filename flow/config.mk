@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# config.mk    Layout settings of koloa_thp for the ORFS flow
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME     = koloa_thp
+export DESIGN_NICKNAME = koloa_thp
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SCRIPTS   = $(PROJECT_DIR)/flow
+export LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/koloa_thp_flow.sdc
+SRAM           = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_DIR       = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+# Every stage reads the approved cell list: the filtered Liberty copies below
+# and the dont-use list, which the platform extends with its own.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(CELLLIST_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(CELLLIST_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES       = $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export DONT_USE_CELLS  = $(shell cat $(CELLLIST_DIR)/dont_use.txt)
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Die and core come from the synthesized area (floorplan.py).
+include $(FLOORPLAN_MK)
+
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO    = 0 0
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+export SKIP_REPORT_METRICS    = 0
