@@ -1,0 +1,212 @@
+# -----------------------------------------------------------------------------
+# Makefile    Build, layout and checks of the koloa_thp block
+# -----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN      := koloa_thp
+PROJECT_DIR := $(abspath .)
+BUILD_DIR   := $(shell mkdir -p build && cd build && pwd -P)
+THREADS     ?= 6
+ROT_MACS    ?= 2
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+RTL_FILELIST ?= rtl/files.f
+RTL_FILES     = $(abspath $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILELIST)))
+FLOW_SDC     ?= $(PROJECT_DIR)/constraints/koloa_thp_flow.sdc
+FUNC_SDC      = $(PROJECT_DIR)/constraints/koloa_thp_func.sdc
+COMMON_SDC    = $(PROJECT_DIR)/constraints/koloa_thp_common.sdc
+SHIFT_SDC     = $(PROJECT_DIR)/constraints/koloa_thp_shift.sdc
+SDC_FILES     = $(FLOW_SDC) $(FUNC_SDC) $(COMMON_SDC) $(SHIFT_SDC)
+SIGNOFF_TOML  = signoff/koloa_thp.toml
+
+# -----------------------------------------------------------------------------
+# Kit and cell list
+# -----------------------------------------------------------------------------
+
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM          = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_LEF      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+SRAM_SLOW_LIB = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+CELLLIST_DIR ?= $(BUILD_DIR)/celllist
+SLOW_LIB      = $(CELLLIST_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+DONT_USE      = $(CELLLIST_DIR)/dont_use.txt
+CELLLIST      = $(DONT_USE) $(SLOW_LIB) \
+                $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(CELLLIST_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+$(DONT_USE): scripts/cell_list.py
+	python3 scripts/cell_list.py write $(CELLLIST_DIR)
+
+celllist: $(DONT_USE)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage runs again on new content and not on new dates.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+FLOW_DIR     = $(BUILD_DIR)/flow
+SYNTH_DIR    = $(FLOW_DIR)/synth_rot$(ROT_MACS)
+NETLIST      = $(SYNTH_DIR)/netlist.v
+
+$(SYNTH_DIR)/inputs.sha: $(CELLLIST) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(CELLLIST) tools/synth.tcl tools/tools.mk,ROT_MACS=$(ROT_MACS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(SYNTH_DIR),$(ROT_MACS))
+	python3 scripts/cell_list.py netlist $@
+
+synth: $(NETLIST)
+
+# Logic cells at both rotation settings, buffers and ties aside
+synth-count:
+	$(MAKE) synth ROT_MACS=1
+	$(MAKE) synth ROT_MACS=2
+	python3 flow/cell_count.py $(FLOW_DIR)/synth_rot1/netlist.v $(FLOW_DIR)/synth_rot2/netlist.v
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement
+# -----------------------------------------------------------------------------
+
+ORFS_DIR     = $(FLOW_DIR)/orfs
+RESULTS      = $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/base
+REPORTS      = $(ORFS_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
+LOGS         = $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/base
+FLOORPLAN_MK = $(FLOW_DIR)/floorplan.mk
+PLACED_DIR   = $(FLOW_DIR)/placed
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ORFS_DIR) \
+       PROJECT_DIR=$(PROJECT_DIR) CELLLIST_DIR=$(CELLLIST_DIR) \
+       FLOORPLAN_MK=$(FLOORPLAN_MK) LAYOUT_SDC=$(FLOW_SDC) NUM_CORES=$(THREADS) \
+       OPENROAD_EXE=$(PNR_EXE)
+
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) flow/config.mk flow/floorplan.py \
+                   flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+                   flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk
+
+$(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sha
+	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIB) \
+	  --macro-lef $(SRAM_LEF) --out $(FLOORPLAN_MK)
+	rm -rf $(ORFS_DIR) && mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.sha flow/config.mk flow/scan_stitch.tcl \
+               flow/write_views.tcl
+
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.done FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sha
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+	mkdir -p $(PLACED_DIR)
+	VIEW_DB=$(RESULTS)/3_place.odb VIEW_OUT=$(PLACED_DIR) $(PNR_RUN) flow/write_views.tcl \
+	  > $(PLACED_DIR)/write_views.log 2>&1
+	cp $(REPORTS)/scan_chains.txt $(PLACED_DIR)/
+	touch $@
+
+floorplan: $(FLOW_DIR)/floorplan.done
+place: $(FLOW_DIR)/place.done
+
+# -----------------------------------------------------------------------------
+# Checks of the placed design
+# -----------------------------------------------------------------------------
+
+CHECK_DIR = $(FLOW_DIR)/checks
+
+# Unconstrained endpoints, unmatched constraints, macros and supplies
+check-place: $(FLOW_DIR)/place.done
+	@mkdir -p $(CHECK_DIR)
+	CHECK_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" CHECK_DB=$(RESULTS)/3_place.odb \
+	CHECK_SDC=$(FLOW_SDC) CHECK_OUT=$(CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/check_place.tcl > $(CHECK_DIR)/check_place.log 2>&1 \
+	  || { tail -25 $(CHECK_DIR)/check_place.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/check_place.log
+	python3 scripts/cell_list.py netlist $(PLACED_DIR)/placed.v
+
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+                  --floorplan $(FLOORPLAN_MK) --config flow/config.mk \
+                  --chains $(PLACED_DIR)/scan_chains.txt
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/place.done
+	$(FLOORPLAN_CHECK) $(PLACED_DIR)/placed.def
+
+# The same check must reject a copy with one SRAM turned and one pin moved
+# along its edge
+check-floorplan-fails: $(FLOW_DIR)/place.done
+	@mkdir -p $(CHECK_DIR)
+	sed -E -e '/^    - u_rot0a\.u_macro /s/\) N ;/) FS ;/' \
+	       -e '/^    - sym_data\[0\] /,/;/s/FIXED \( ([0-9]+) [0-9]+ \)/FIXED ( \1 900000 )/' \
+	  $(PLACED_DIR)/placed.def > $(CHECK_DIR)/placed_broken.def
+	if $(FLOORPLAN_CHECK) $(CHECK_DIR)/placed_broken.def; then \
+	  echo "check_floorplan.py passed a broken floorplan"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Equivalence and early sign-off
+# -----------------------------------------------------------------------------
+
+EQUIV_DIR = $(FLOW_DIR)/equiv
+
+equiv: $(FLOW_DIR)/place.done
+	$(call equivalence,$(EQUIV_DIR),$(PLACED_DIR)/placed.v,$(SYNTH_DIR))
+
+early: $(FLOW_DIR)/place.done
+	signoff run $(SIGNOFF_TOML) --early $(PLACED_DIR)/placed.def --out $(FLOW_DIR)/early
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+# The drawing is cut to 32 colours to keep the committed picture small
+picture: $(FLOW_DIR)/place.done
+	QT_QPA_PLATFORM=offscreen IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
+	IMAGE_DEF=$(PLACED_DIR)/placed.def IMAGE_OUT=$(PLACED_DIR)/layout.png \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(PLACED_DIR)/layout.png +dither -colors 32 runs/layout.png
+	@ls -l runs/layout.png
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci-flow: check-place check-floorplan check-floorplan-fails equiv early
+
+ci-signoff:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench
+
+ci: ci-signoff ci-flow
+
+.PHONY: celllist synth synth-count floorplan place check-place check-floorplan \
+        check-floorplan-fails equiv early picture ci-flow ci-signoff ci FORCE

@@ -1,0 +1,531 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_floorplan.py    Placed design against the floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+UTILIZATION      = 0.52
+UTILIZATION_TOL  = 0.005
+ASPECT           = 1.6
+ASPECT_TOL       = 0.005
+PLACED_MAX       = 0.70
+CHANNEL_UM       = 80.0
+BACK_GAP_UM      = 10.0
+CHAIN_COUNT      = 8
+SIGNAL_LAYERS    = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
+GRID_LAYERS      = {'Metal1', 'Metal5', 'TopMetal1', 'TopMetal2'}
+SUPPLY_PIN_LAYER = 'TopMetal2'
+SRAM             = 'RM_IHPSG13_1P_256x48_c2_bm_bist'
+
+# SRAM pairs from north to south, upper macro first
+PAIRS = [
+    ('u_est0', 'u_est1'),
+    ('u_rot0a', 'u_rot0b'),
+    ('u_rot1a', 'u_rot1b'),
+    ('u_fba', 'u_fbb'),
+    ('u_inbuf0', 'u_inbuf1'),
+]
+
+# Port order along each edge: west south to north, north and south west to east
+EDGE_ORDER = {
+    'west': ['sym_data', 'sym_last', 'sym_valid', 'sym_ready',
+             'ifft_data', 'ifft_last', 'ifft_valid', 'ifft_ready'],
+    'north': ['s_axi_aclk', 's_axi_aresetn',
+              's_axi_awaddr', 's_axi_awvalid', 's_axi_awready',
+              's_axi_wdata', 's_axi_wstrb', 's_axi_wvalid', 's_axi_wready',
+              's_axi_bresp', 's_axi_bvalid', 's_axi_bready',
+              's_axi_araddr', 's_axi_arvalid', 's_axi_arready',
+              's_axi_rdata', 's_axi_rresp', 's_axi_rvalid', 's_axi_rready',
+              'rpt_clk', 'rpt_rst_n', 'rpt_data', 'rpt_valid', 'rpt_last', 'rpt_ready'],
+    'south': ['clk', 'rst_n', 'scan_en', 'test_mode', 'scan_in', 'scan_out'],
+}
+
+SCAN_FLOP   = re.compile(r'^sg13g2_sdfrbpq_\d$')
+LOCKUP      = re.compile(r'^sg13g2_dllrq_\d$')
+BUFFER      = re.compile(r'^sg13g2_buf_\d+$')
+CLOCK_GATE  = re.compile(r'^sg13g2_slgcp_\d$')
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+
+def read_lef(paths):
+    masters = {}
+    name = pin = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'MACRO':
+                name = words[1]
+                masters[name] = {'size': (0.0, 0.0), 'outputs': set(), 'class': ''}
+            elif name and words[0] == 'CLASS' and not masters[name]['class']:
+                masters[name]['class'] = words[1]
+            elif name and words[0] == 'SIZE':
+                masters[name]['size'] = (float(words[1]), float(words[3]))
+            elif name and words[0] == 'PIN':
+                pin = words[1]
+            elif name and pin and words[:2] == ['DIRECTION', 'OUTPUT']:
+                masters[name]['outputs'].add(pin)
+            elif words[0] == 'END' and len(words) > 1 and words[1] == name:
+                name = pin = None
+    return masters
+
+
+def read_make_settings(paths):
+    settings = {}
+    for path in paths:
+        for line in open(path):
+            match = re.match(r'\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$', line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+            match = re.match(r'#\s*(\w+)\s*=\s*([\d.]+)', line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {'components': {}, 'pins': {}, 'blockages': [], 'nets': {}, 'special': {},
+              'rows': []}
+    design['units'] = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
+    design['die'] = tuple(int(value) for value in die.groups())
+
+    for match in re.finditer(r'^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)',
+                             text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        design['rows'].append((x, y, x + count_x * step_x, y + max(count_y - 1, 0) * step_y))
+
+    section = re.search(r'^COMPONENTS \d+ ;(.*?)^END COMPONENTS', text, re.M | re.S).group(1)
+    for match in re.finditer(r'- (\S+) (\S+)(.*?);', section, re.S):
+        name, master, rest = match.groups()
+        place = re.search(r'\+ (PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', rest)
+        status, x, y, orient = place.groups() if place else ('UNPLACED', 0, 0, 'N')
+        design['components'][name] = {'master': master, 'status': status,
+                                      'x': int(x), 'y': int(y), 'orient': orient}
+
+    section = re.search(r'^PINS \d+ ;(.*?)^END PINS', text, re.M | re.S).group(1)
+    for block in section.split('\n    - ')[1:]:
+        name = block.split()[0]
+        layer = re.search(r'\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', block)
+        place = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', block)
+        design['pins'][name] = {
+            'layer': layer.group(1) if layer else None,
+            'at': (int(place.group(1)), int(place.group(2))) if place else None,
+            'special': '+ SPECIAL' in block,
+            'use': (re.search(r'\+ USE (\w+)', block) or [None, 'SIGNAL'])[1],
+        }
+
+    match = re.search(r'^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES', text, re.M | re.S)
+    if match:
+        for rect in re.finditer(r'- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)',
+                                match.group(1)):
+            design['blockages'].append(tuple(int(value) for value in rect.groups()))
+
+    section = re.search(r'^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS', text, re.M | re.S)
+    if section:
+        for block in section.group(1).split('\n    - ')[1:]:
+            name = block.split()[0]
+            # Wires only: a via is written on its lower layer with width 0
+            design['special'][name] = {layer for layer, width in
+                                       re.findall(r'(?:ROUTED|NEW) (\w+) (\d+)', block)
+                                       if int(width) > 0}
+
+    section = re.search(r'^NETS \d+ ;(.*?)^END NETS', text, re.M | re.S).group(1)
+    for block in section.split('\n    - ')[1:]:
+        name = block.split()[0]
+        terminals = re.findall(r'\( (\S+) (\S+) \)', block.split('+')[0])
+        layers = set(re.findall(r'(?:ROUTED|NEW) (\w+)', block))
+        design['nets'][name] = {'terminals': terminals, 'layers': layers}
+    return design
+
+
+# -----------------------------------------------------------------------------
+# Geometry
+# -----------------------------------------------------------------------------
+
+def bbox(component, masters, units):
+    width, height = masters[component['master']]['size']
+    width, height = round(width * units), round(height * units)
+    if component['orient'] in ('E', 'W', 'FE', 'FW'):
+        width, height = height, width
+    return (component['x'], component['y'], component['x'] + width, component['y'] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(a, b):
+    return b[0] <= a[0] and b[1] <= a[1] and a[2] <= b[2] and a[3] <= b[3]
+
+
+def port_key(name):
+    match = re.match(r'^(\w+)\[(\d+)\]$', name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def check_outline(design, masters, settings, faults, figures):
+    units = design['units']
+    die = design['die']
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    core = (min(row[0] for row in design['rows']), min(row[1] for row in design['rows']),
+            max(row[2] for row in design['rows']), max(row[3] for row in design['rows']))
+    expected = [round(float(value) * units) for value in settings['CORE_AREA'].split()]
+    row_height = round(3.78 * units)
+    if (core[0], core[1], core[2]) != tuple(expected[:3]) or core[3] + row_height != expected[3]:
+        faults.append(f'rows span {core}, not the core {expected} of the floorplan')
+    aspect = die_height / die_width
+    figures['die_um'] = f'{die_width:.2f} x {die_height:.2f}'
+    figures['aspect'] = f'{aspect:.4f}'
+    if abs(aspect - ASPECT) > ASPECT_TOL:
+        faults.append(f'die aspect {aspect:.4f} is not {ASPECT}')
+
+    start = float(settings['utilization'])
+    figures['start_utilization'] = f'{100 * start:.2f}%'
+    if abs(start - UTILIZATION) > UTILIZATION_TOL:
+        faults.append(f'starting utilization {100 * start:.2f}% is not {100 * UTILIZATION:.0f}%')
+
+    core_area = (expected[2] - expected[0]) * (expected[3] - expected[1]) / units ** 2
+    area = 0.0
+    for component in design['components'].values():
+        master = masters.get(component['master'])
+        if master is None:
+            faults.append(f'no LEF for {component["master"]}')
+            continue
+        if master['class'] in ('CORE', 'BLOCK'):
+            area += master['size'][0] * master['size'][1]
+    placed = area / core_area
+    figures['placed_utilization'] = f'{100 * placed:.2f}%'
+    if placed > PLACED_MAX:
+        faults.append(f'placed utilization {100 * placed:.2f}% is over {100 * PLACED_MAX:.0f}%')
+
+
+def check_macros(design, masters, faults, figures):
+    units = design['units']
+    components = design['components']
+    rows = design['rows']
+    core_ux = max(row[2] for row in rows)
+    core_ly = min(row[1] for row in rows)
+    boxes = {}
+    for upper, lower in PAIRS:
+        for wrapper, orient in ((upper, 'N'), (lower, 'FS')):
+            name = f'{wrapper}.u_macro'
+            component = components.get(name)
+            if component is None or component['master'] != SRAM:
+                faults.append(f'no SRAM {name}')
+                continue
+            if component['orient'] != orient:
+                faults.append(f'{name} is placed {component["orient"]}, its pin edge must '
+                              f'face the channel ({orient})')
+            if component['status'] not in ('FIXED', 'FIRM', 'COVER'):
+                faults.append(f'{name} is not fixed')
+            boxes[wrapper] = bbox(component, masters, units)
+    if len(boxes) != 2 * len(PAIRS):
+        return
+
+    xs = {box[0] for box in boxes.values()}
+    if len(xs) != 1 or max(box[2] for box in boxes.values()) != core_ux:
+        faults.append('SRAMs do not stand in one column against the east edge of the core')
+    if boxes[PAIRS[-1][1]][1] != core_ly:
+        faults.append('SRAM column does not start at the south edge of the core')
+
+    for upper, lower in PAIRS:
+        channel = (boxes[upper][1] - boxes[lower][3]) / units
+        if abs(channel - CHANNEL_UM) > 0.01:
+            faults.append(f'channel between {upper} and {lower} is {channel:.2f} um')
+    for (_, above), (below, _) in zip(PAIRS, PAIRS[1:]):
+        gap = (boxes[above][1] - boxes[below][3]) / units
+        if abs(gap - BACK_GAP_UM) > 0.01:
+            faults.append(f'gap between {above} and {below} is {gap:.2f} um')
+        keepout = (boxes[above][0], boxes[below][3], boxes[above][2], boxes[above][1])
+        if not any(inside(keepout, blockage) for blockage in design['blockages']):
+            faults.append(f'gap between {above} and {below} has no placement blockage')
+    figures['macros'] = {wrapper: (box[0] / units, box[1] / units) for wrapper, box in boxes.items()}
+
+    for name, component in components.items():
+        master = masters.get(component['master'])
+        if not master or master['class'] != 'CORE':
+            continue
+        box = bbox(component, masters, units)
+        for blockage in design['blockages']:
+            if overlaps(box, blockage):
+                faults.append(f'cell {name} lies in a keep-out')
+                break
+
+
+def check_pins(design, faults):
+    units = design['units']
+    die = design['die']
+    edges = {'west': [], 'north': [], 'south': [], 'east': []}
+    for name, pin in design['pins'].items():
+        if pin['special']:
+            if pin['layer'] != SUPPLY_PIN_LAYER:
+                faults.append(f'supply pin {name} is on {pin["layer"]}, not {SUPPLY_PIN_LAYER}')
+            continue
+        if pin['at'] is None:
+            faults.append(f'pin {name} is not placed')
+            continue
+        if pin['layer'] not in SIGNAL_LAYERS:
+            faults.append(f'pin {name} is on {pin["layer"]}')
+        x, y = pin['at']
+        distances = {'west': x - die[0], 'east': die[2] - x, 'south': y - die[1], 'north': die[3] - y}
+        edge = min(distances, key=distances.get)
+        edges[edge].append((y if edge in ('west', 'east') else x, name))
+
+    for edge, names in EDGE_ORDER.items():
+        placed = [name for _, name in sorted(edges[edge])]
+        expected = sorted((name for name in design['pins'] if not design['pins'][name]['special']
+                           and port_key(name)[0] in names),
+                          key=lambda name: (names.index(port_key(name)[0]), port_key(name)[1]))
+        if placed != expected:
+            wrong = next((index for index, (a, b) in enumerate(zip(placed, expected)) if a != b),
+                         min(len(placed), len(expected)))
+            faults.append(f'{edge} edge order differs from position {wrong} on: '
+                          f'{placed[wrong:wrong + 3]} where {expected[wrong:wrong + 3]} belong')
+    if edges['east']:
+        faults.append(f'pins on the east edge: {[name for _, name in edges["east"]][:5]}')
+
+    # Wide ports sit opposite their channels
+    pins = design['pins']
+    components = design['components']
+    def channel_span(upper, lower):
+        top = components[f'{upper}.u_macro']['y']
+        bottom = components[f'{lower}.u_macro']['y'] + round(118.78 * units)
+        return bottom, top
+    symbol = [pins[name]['at'][1] for name in pins if name.startswith('sym_') and pins[name]['at']]
+    low, high = channel_span('u_inbuf0', 'u_inbuf1')
+    if symbol and not (low - 30 * units <= min(symbol) and max(symbol) <= high + 30 * units):
+        faults.append('symbol pins are not opposite the input-buffer channel')
+    ifft = [pins[name]['at'][1] for name in pins if name.startswith('ifft_') and pins[name]['at']]
+    low, _ = channel_span('u_rot1a', 'u_rot1b')
+    _, high = channel_span('u_rot0a', 'u_rot0b')
+    if ifft and not (low <= min(ifft) and max(ifft) <= high):
+        faults.append('IFFT pins do not span the rotation channels')
+
+
+def check_layers(design, settings, faults):
+    low = settings.get('MIN_ROUTING_LAYER')
+    high = settings.get('MAX_ROUTING_LAYER')
+    if low not in SIGNAL_LAYERS or high != SIGNAL_LAYERS[-1]:
+        faults.append(f'routing layers {low} to {high}, not within Metal1 to Metal5')
+    for name, net in design['nets'].items():
+        above = net['layers'] - set(SIGNAL_LAYERS)
+        if above:
+            faults.append(f'net {name} is routed on {sorted(above)}')
+            break
+    for name, layers in design['special'].items():
+        if not layers:
+            faults.append(f'supply net {name} has no grid')
+        extra = layers - GRID_LAYERS
+        if extra:
+            faults.append(f'supply net {name} uses {sorted(extra)}')
+        for layer in GRID_LAYERS:
+            if layer not in layers:
+                faults.append(f'supply net {name} has no {layer}')
+
+
+def check_scan(design, masters, chains_file, faults, figures):
+    components = design['components']
+    nets = design['nets']
+    net_of = {}
+    loads = {}
+    driver = {}
+    for name, net in nets.items():
+        for instance, pin in net['terminals']:
+            net_of[(instance, pin)] = name
+            if instance == 'PIN':
+                if port_key(pin)[0] != 'scan_out' and pin not in ('scan_out',):
+                    driver.setdefault(name, ('PIN', pin))
+                continue
+            master = masters.get(components[instance]['master'], {'outputs': set()})
+            if pin in master['outputs']:
+                driver[name] = (instance, pin)
+            else:
+                loads.setdefault(name, []).append((instance, pin))
+
+    def clock_root(instance):
+        net = net_of.get((instance, 'CLK'))
+        for _ in range(100):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == 'PIN':
+                return pin
+            master = components[source]['master']
+            if CLOCK_GATE.match(master):
+                net = net_of.get((source, 'CLK'))
+            elif BUFFER.match(master) or master.startswith('sg13g2_inv'):
+                net = net_of.get((source, 'A'))
+            else:
+                return None
+        return None
+
+    def next_stage(net):
+        """Scan flops and lockup latches reached from a net through buffers."""
+        found = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for instance, pin in loads.get(current, []):
+                master = components[instance]['master']
+                if SCAN_FLOP.match(master) and pin == 'SCD':
+                    found.append(instance)
+                elif LOCKUP.match(master) and pin == 'D':
+                    found.append(instance)
+                elif BUFFER.match(master):
+                    pending.append(net_of.get((instance, 'X')))
+        return found
+
+    def reaches_port(net, port):
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if ('PIN', port) in nets[current]['terminals']:
+                return True
+            for instance, pin in loads.get(current, []):
+                if BUFFER.match(components[instance]['master']):
+                    pending.append(net_of.get((instance, 'X')))
+        return False
+
+    flops = {name for name, component in components.items() if SCAN_FLOP.match(component['master'])}
+    if not flops:
+        faults.append('no scan flops')
+        return
+    plain = [name for name, component in components.items()
+             if re.match(r'^sg13g2_dfrbpq?_\d$', component['master'])]
+    if plain:
+        faults.append(f'{len(plain)} flops without scan, such as {plain[0]}')
+
+    scan_en = net_of.get(('PIN', 'scan_en'))
+    for flop in sorted(flops):
+        net = net_of.get((flop, 'SCE'))
+        steps = 0
+        while net is not None and net != scan_en and steps < 20:
+            source = driver.get(net, (None, None))[0]
+            net = net_of.get((source, 'A')) if source and source != 'PIN' else None
+            steps += 1
+        if net != scan_en:
+            faults.append(f'scan enable of {flop} does not come from scan_en')
+            break
+
+    seen = set()
+    lengths = []
+    for chain in range(CHAIN_COUNT):
+        start = net_of.get(('PIN', f'scan_in[{chain}]'))
+        if start is None:
+            faults.append(f'scan_in[{chain}] drives nothing')
+            continue
+        members = []
+        domains = []
+        current = start
+        last = None
+        while True:
+            stages = next_stage(current)
+            if not stages:
+                break
+            if len(stages) > 1:
+                faults.append(f'chain {chain} forks after {last}')
+                break
+            stage = stages[0]
+            if LOCKUP.match(components[stage]['master']):
+                domains.append(None)
+                current = net_of.get((stage, 'Q'))
+                continue
+            if stage in seen:
+                faults.append(f'{stage} lies on two chains')
+                break
+            seen.add(stage)
+            members.append(stage)
+            root = clock_root(stage)
+            if domains and domains[-1] is not None and root != domains[-1]:
+                faults.append(f'chain {chain} changes clock at {stage} without a lockup latch')
+            domains.append(root)
+            last = stage
+            current = net_of.get((stage, 'Q'))
+            if current is None:
+                break
+        lengths.append(len(members))
+        if last is None:
+            faults.append(f'chain {chain} is empty')
+            continue
+        if current is None or not reaches_port(current, f'scan_out[{chain}]'):
+            faults.append(f'chain {chain} does not end on scan_out[{chain}]')
+        functional = [(instance, pin) for instance, pin in loads.get(current, [])
+                      if not BUFFER.match(components[instance]['master'])]
+        if len(functional) == 1 and functional[0][1] == 'D' and \
+                SCAN_FLOP.match(components[functional[0][0]]['master']):
+            faults.append(f'chain {chain} ends on {last}, which feeds only a flop (synchronizer stage)')
+
+    missing = flops - seen
+    if missing:
+        faults.append(f'{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}')
+    figures['chains'] = lengths
+
+    listed = {}
+    for line in open(chains_file):
+        words = line.split()
+        if words and words[0] == 'chain':
+            listed.setdefault(int(words[1]), []).append(words[2].replace('\\', ''))
+    if sum(len(members) for members in listed.values()) != len(seen):
+        faults.append(f'{chains_file} lists {sum(len(m) for m in listed.values())} flops, '
+                      f'the layout chains {len(seen)}')
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description='Hold a placed DEF to the floorplan and scan targets.')
+    parser.add_argument('def_file')
+    parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--floorplan', required=True, help='make fragment written by flow/floorplan.py')
+    parser.add_argument('--config', required=True, help='flow/config.mk')
+    parser.add_argument('--chains', required=True, help='chain report of the stitching step')
+    args = parser.parse_args()
+
+    faults = []
+    figures = {}
+    try:
+        masters = read_lef(args.lef)
+        settings = read_make_settings([args.config, args.floorplan])
+        design = read_def(args.def_file)
+        check_outline(design, masters, settings, faults, figures)
+        check_macros(design, masters, faults, figures)
+        check_pins(design, faults)
+        check_layers(design, settings, faults)
+        check_scan(design, masters, args.chains, faults, figures)
+    except (OSError, KeyError, AttributeError, ValueError) as error:
+        print(f'check_floorplan: FAIL: could not read the inputs ({error!r})')
+        return 1
+
+    for name, value in figures.items():
+        print(f'check_floorplan: {name:20} {value}')
+    if faults:
+        for fault in faults[:30]:
+            print(f'check_floorplan: FAIL: {fault}')
+        print(f'check_floorplan: FAIL, {len(faults)} faults')
+        return 1
+    print('check_floorplan: PASS')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
