@@ -108,44 +108,6 @@ module thp_axi (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Requests to the register file
-  // ---------------------------------------------------------------------------
-
-  // The requests are cleared by the AXI reset synchronously, and the payload
-  // has no reset, so every change that the register file can sample comes
-  // from an axi_clk edge on a timed path. An asynchronous clear would reach
-  // core_clk through an untimed clear arc and could split a write across the
-  // register file's flops.
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_req <= 1'b0;
-      rd_req <= 1'b0;
-    end else begin
-      if (write_taken_q && aw_valid_q && w_valid_q) begin
-        wr_req <= 1'b1;
-      end else if (wr_ack) begin
-        wr_req <= 1'b0;
-      end
-
-      if (read_taken_q && ar_valid_q) begin
-        rd_req <= 1'b1;
-      end else if (rd_ack) begin
-        rd_req <= 1'b0;
-      end
-    end
-  end
-  /* verilator lint_on SYNCASYNCNET */
-
-  always_ff @(posedge clk) begin
-    if (write_taken_q) begin
-      wr_addr <= aw_addr_q;
-      wr_data <= w_data_q;
-      wr_strb <= w_strb_q;
-    end
-  end
-
   assign s_axi_awready = write_open_q;
   assign s_axi_wready  = write_open_q;
   assign s_axi_bresp   = 2'b00;
@@ -199,6 +161,44 @@ module thp_axi (
 
   assign s_axi_arready = read_open_q;
   assign s_axi_rresp   = 2'b00;
+
+  // ---------------------------------------------------------------------------
+  // Requests to the register file
+  // ---------------------------------------------------------------------------
+
+  // The requests are cleared by the AXI reset synchronously, and the payload
+  // has no reset, so every change that the register file can sample comes
+  // from an axi_clk edge on a timed path. An asynchronous clear would reach
+  // core_clk through an untimed clear arc and could split a write across the
+  // register file's flops.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_req <= 1'b0;
+      rd_req <= 1'b0;
+    end else begin
+      if (write_taken_q && aw_valid_q && w_valid_q) begin
+        wr_req <= 1'b1;
+      end else if (wr_ack) begin
+        wr_req <= 1'b0;
+      end
+
+      if (read_taken_q && ar_valid_q) begin
+        rd_req <= 1'b1;
+      end else if (rd_ack) begin
+        rd_req <= 1'b0;
+      end
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge clk) begin
+    if (write_taken_q) begin
+      wr_addr <= aw_addr_q;
+      wr_data <= w_data_q;
+      wr_strb <= w_strb_q;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Idle answer to the reset controller
