@@ -172,6 +172,8 @@ module thp_rpt_fifo_tb;
   // ---------------------------------------------------------------------------
 
   // Report port reset of a given number of rpt_clk cycles at a random phase
+  int core_reopen_max = 0;
+
   task automatic report_reset(input int cycles);
     #($urandom_range(0, 8000) * 1ps);
     rpt_port_rst_n = 1'b0;
@@ -192,6 +194,17 @@ module thp_rpt_fifo_tb;
     core_hold <= 1'b0;
     repeat (2) @(posedge clk);
     core_quiesce <= 1'b0;
+    fork
+      begin
+        int waited;
+        waited = 0;
+        while (fifo_reset) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited > core_reopen_max) core_reopen_max = waited;
+      end
+    join_none
   endtask
 
   task automatic run(input int cycles);
@@ -254,6 +267,8 @@ module thp_rpt_fifo_tb;
       core_reset($urandom_range(1, 8));
       run($urandom_range(20, 200));
     end
+
+    $display("thp_rpt_fifo_tb: core side open at most %0d core_clk cycles after the core reset ends", core_reopen_max + 2);
 
     // Both resets together and overlapping
     for (int i = 0; i < 10; i++) begin
