@@ -46,13 +46,15 @@ set_max_delay 7.142 -ignore_clock_latency -to $report_sync_stages
 # Hold means nothing between clocks of arbitrary phase
 set_false_path -hold -to $report_sync_stages
 
-# A FIFO slot is read no earlier than three core cycles after its write
-# pointer moves, through the synchronizer and the pointer register.
+# A FIFO slot is read into the output register no earlier than three core
+# cycles after its write pointer moves, through the synchronizer and the
+# pointer register.
 set report_slots [get_cells {u_rpt_fifo.slot_q*}]
+set report_reads [get_pins {u_rpt_fifo.out_data_q*/D}]
 
 # One core period leaves two core cycles between the slot settling and the
 # earliest read that its pointer allows
-set_max_delay 7.142 -ignore_clock_latency -from $report_slots -to [get_clocks core_clk]
+set_max_delay 7.142 -ignore_clock_latency -from $report_slots -to $report_reads
 
 # Hold means nothing between clocks of arbitrary phase
-set_false_path -hold -from $report_slots -to [get_clocks core_clk]
+set_false_path -hold -from $report_slots -to $report_reads
