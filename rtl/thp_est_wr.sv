@@ -73,13 +73,13 @@ module thp_est_wr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_q      <= 10'd0;
-      hunting_q   <= 1'b1;
-      set_held_q  <= 1'b0;
-      half_free_q <= 2'b11;
-      dropped_q   <= 1'b0;
-      sat_q       <= 1'b0;
-      wr_en_q     <= 2'b00;
+      beat_q        <= 10'd0;
+      hunting_q     <= 1'b1;
+      set_held_q    <= 1'b0;
+      half_free_q   <= 2'b11;
+      dropped_q     <= 1'b0;
+      sat_q         <= 1'b0;
+      wr_en_q       <= 2'b00;
       est_set_ready <= 1'b0;
     end else begin
       dropped_q <= 1'b0;
