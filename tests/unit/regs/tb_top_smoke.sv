@@ -132,6 +132,19 @@ module tb_top_smoke;
     end
   end
 
+  // Ports stay closed through the internal core reset
+  always @(posedge rpt_clk) begin
+    if (!dut.core_rst_n && rpt_ready) begin
+      fail("rpt_ready high while the core is in reset");
+    end
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (!dut.core_rst_n && (s_axi_awready || s_axi_arready)) begin
+      fail("AXI ready high while the core is in reset");
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // AXI reads
   // ---------------------------------------------------------------------------
@@ -256,6 +269,51 @@ module tb_top_smoke;
     axi_read(8'h0C, value);
     if (value != 32'd1) fail($sformatf("SETS_DONE %0d", value));
 
+    // Core reset in the middle of a set. The rest of the cut set frames the
+    // link again, so one more set is enough.
+    fork
+      send_set();
+      begin
+        repeat (300) @(posedge rpt_clk);
+        @(posedge clk);
+        #1000;
+        rst_n = 1'b0;
+        wait_cycles = 0;
+        while (dut.core_rst_n) begin
+          @(posedge clk);
+          wait_cycles++;
+        end
+        $display("core reset %0d edges after rst_n fell, with the report link busy", wait_cycles);
+        @(posedge clk);
+        #1000;
+        rst_n = 1'b1;
+      end
+    join
+    send_set();
+    beats = 0;
+    lasts = 0;
+    wait_cycles = 0;
+    while (!sym_ready && wait_cycles < 120000) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (!sym_ready) fail("no coefficient set after the core reset");
+    @(posedge clk);
+    send_symbol();
+    send_symbol();
+    send_symbol();
+    wait_cycles = 0;
+    while (beats < 512 && wait_cycles < 10000) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    repeat (200) @(posedge clk);
+    axi_read(8'h1C, value);
+    $display("after the core reset: output beats %0d, VECTORS %0d", beats, value);
+    if (beats != 512 || value != 32'd512) fail("expected 512 beats after the core reset");
+    axi_read(8'h0C, value);
+    if (value != 32'd1) fail($sformatf("SETS_DONE %0d after the core reset", value));
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -266,7 +324,7 @@ module tb_top_smoke;
   end
 
   initial begin
-    #(64'd3_000_000_000);
+    #(64'd6_000_000_000);
     $display("BENCH FAIL: watchdog");
     $error("watchdog");
     $finish;
