@@ -114,3 +114,8 @@ reason = "accesses are 32-bit aligned and the byte offset is ignored"
 what   = "unread_input"
 names  = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[16]", "rpt_data[17]", "rpt_data[18]"]
 reason = "an estimate is stored as (x + 8) >>> 4, so the three lowest bits of I and Q cannot change it"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the next"
