@@ -9,9 +9,9 @@ design  = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def   = "build/flow/results/6_final.def"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/synth_rot2/netlist.v"
+def   = "build/flow/orfs/results/ihp-sg13g2/koloa_thp/base/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/koloa_thp/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Corners
