@@ -84,9 +84,10 @@ module thp_reset_ctrl #(
 
         // S_RESET, and an unknown state in simulation. Release only once no
         // low request is left in the line, so the line cannot reset the
-        // sequencer again after the ports have reopened.
+        // sequencer again after the ports have reopened. A power-up state of
+        // S_RESET with the reset released asserts it first.
         default: begin
-          if (line_clear && core_rst_req_n) begin
+          if (line_clear && core_rst_req_n && !reset_q_n) begin
             state_q   <= S_RELEASE;
             reset_q_n <= 1'b1;
           end else begin
