@@ -19,8 +19,16 @@ module tb_regs;
   int   rpt_half   = 4000;
   bit   rpt_stop   = 1'b0;
 
+  // Every rising edge of s_axi_aclk falls on a rising edge of clk
   initial forever #(CORE_HALF) clk = ~clk;
-  initial forever #(AXI_HALF) s_axi_aclk = ~s_axi_aclk;
+
+  initial begin
+    #(CORE_HALF);
+    forever begin
+      s_axi_aclk = ~s_axi_aclk;
+      #(AXI_HALF);
+    end
+  end
 
   initial begin
     #(1234);
@@ -659,6 +667,54 @@ module tb_regs;
     end
   endtask
 
+  // Handshake timing, counted in AXI edges from the first edge that samples
+  // the valids high
+  task automatic test_latency();
+    int edge_count;
+    int aw_edge;
+    int b_edge;
+    int ar_edge;
+    int r_edge;
+
+    aw_edge = 0;
+    b_edge  = 0;
+    ar_edge = 0;
+    r_edge  = 0;
+    @(posedge s_axi_aclk);
+    #1;
+    s_axi_awaddr  = SCRATCH;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = 32'h1A7E_0001;
+    s_axi_wstrb   = 4'hF;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    s_axi_araddr  = SCRATCH;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b1;
+    for (edge_count = 1; edge_count <= 12; edge_count++) begin
+      @(posedge s_axi_aclk);
+      if (s_axi_awvalid && s_axi_awready) aw_edge = edge_count;
+      if (s_axi_arvalid && s_axi_arready) ar_edge = edge_count;
+      if (s_axi_bvalid) b_edge = edge_count;
+      if (s_axi_rvalid) begin
+        r_edge = edge_count;
+        check32("read beside a write", s_axi_rdata, 32'h1A7E_0001);
+      end
+      #1;
+      if (aw_edge != 0) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (ar_edge != 0) s_axi_arvalid = 1'b0;
+      if (b_edge != 0) s_axi_bready = 1'b0;
+      if (r_edge != 0) s_axi_rready = 1'b0;
+    end
+    $display("latency: AW/W handshake at edge %0d, B at %0d, AR at %0d, R at %0d", aw_edge, b_edge, ar_edge, r_edge);
+    if (aw_edge != 3 || b_edge != 6 || ar_edge != 3 || r_edge != 7) begin
+      fail("handshake timing differs from the interface figures");
+    end
+  endtask
+
   // AXI reset in every cycle of a write and of a read
   task automatic test_axi_reset_in_write();
     localparam logic [31:0] OLD_VALUE = 32'h5A5A_5A59;
@@ -938,6 +994,7 @@ module tb_regs;
     test_counters();
     test_same_cycle();
     test_write_read_order();
+    test_latency();
     test_axi_reset_in_write();
     test_core_reset_in_write();
     test_sequence();

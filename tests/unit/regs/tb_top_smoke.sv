@@ -18,8 +18,16 @@ module tb_top_smoke;
   logic s_axi_aclk = 1'b0;
   logic rpt_clk    = 1'b0;
 
+  // Every rising edge of s_axi_aclk falls on a rising edge of clk
   initial forever #(CORE_HALF) clk = ~clk;
-  initial forever #(AXI_HALF) s_axi_aclk = ~s_axi_aclk;
+
+  initial begin
+    #(CORE_HALF);
+    forever begin
+      s_axi_aclk = ~s_axi_aclk;
+      #(AXI_HALF);
+    end
+  end
 
   initial begin
     #(1234);
