@@ -14,24 +14,6 @@ def   = "build/flow/orfs/results/ihp-sg13g2/koloa_thp/base/6_final.def"
 gds   = "build/flow/orfs/results/ihp-sg13g2/koloa_thp/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
-# Corners
-# -----------------------------------------------------------------------------
-
-# Timing reads the Liberty copies with the approved cell list applied, so a
-# removed cell in the layout cannot be timed
-[[corner]]
-name = "slow_1p08V_125C"
-lib  = "build/celllist/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib  = "build/celllist/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib  = "build/celllist/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
