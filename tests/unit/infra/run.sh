@@ -22,7 +22,8 @@ rtl=$root/rtl
 mkdir -p "$build"
 
 # ---------------------------------------------------------------------------
-# Benches: name, RTL files, kit models
+# Benches: name, RTL files, kit models. A name ending in _late runs the same
+# bench with synchronizers whose first stage may resolve one edge late.
 # ---------------------------------------------------------------------------
 
 sram_models="$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -35,6 +36,7 @@ files[thp_clock_gate]="$rtl/thp_clock_gate.sv $cell_models"
 files[thp_sram]="$rtl/thp_sram.sv $sram_models"
 files[thp_sym_in]="$rtl/thp_sym_in.sv $rtl/thp_sram.sv $sram_models"
 files[thp_rpt_fifo]="$rtl/thp_rpt_fifo.sv $rtl/thp_sync.sv $rtl/thp_reset_sync.sv"
+files[thp_rpt_fifo_late]="$rtl/thp_rpt_fifo.sv $bench/thp_sync_late.sv $rtl/thp_reset_sync.sv"
 files[thp_est_wr]="$rtl/thp_est_wr.sv $rtl/thp_clock_gate.sv $rtl/thp_sram.sv $sram_models $cell_models"
 
 # Runs: bench, expected result, plusargs
@@ -50,15 +52,20 @@ runs=(
   "thp_rpt_fifo        pass +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
   "thp_rpt_fifo        pass +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
   "thp_rpt_fifo        fail +test=noquiesce"
+  "thp_rpt_fifo_late   pass +min_rate=800 +seed=4 +verilator+seed+4"
+  "thp_rpt_fifo_late   pass +min_rate=800 +seed=5 +verilator+seed+5"
   "thp_est_wr          pass"
   "thp_est_wr          fail +test=nodone"
 )
 
-# Faults planted in a copy of one RTL file: bench, file, sed expression
+# Faults planted in a copy of one RTL file: bench, file, plusargs (comma
+# separated, - for none), sed expression. The last one removes both guards
+# against a write pointer that reaches the core before wr_clear.
 faults=(
-  "thp_sync        thp_sync.sv        s/assign q = stage2_q/assign q = stage1_q/"
-  "thp_reset_sync  thp_reset_sync.sv  s/stage2_q <= stage1_q/stage2_q <= async_rst_n/"
-  "thp_clock_gate  thp_clock_gate.sv  s/.GATE (enable)/.GATE (1'b1)/"
+  "thp_sync           thp_sync.sv        -  s/assign q = stage2_q/assign q = stage1_q/"
+  "thp_reset_sync     thp_reset_sync.sv  -  s/stage2_q <= stage1_q/stage2_q <= async_rst_n/"
+  "thp_clock_gate     thp_clock_gate.sv  -  s/.GATE (enable)/.GATE (1'b1)/"
+  "thp_rpt_fifo_late  thp_rpt_fifo.sv    +min_rate=800,+seed=1  s/(wr_gray_seen_q != rd_gray_q)/(wr_gray_sync != rd_gray_q)/;s/ \& ~wr_clear_sync \& ~rd_ack_q;/ \& ~rd_ack_q;/"
 )
 
 # ---------------------------------------------------------------------------
@@ -88,7 +95,7 @@ verilate() {
   rm -f "$dir/sim"
   verilator --binary --timing -j 1 -CFLAGS -O0 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
-    --top-module "${name}_tb" -Mdir "$dir" -o sim "$bench/${name}_tb.sv" "$@" \
+    --top-module "${name%_late}_tb" -Mdir "$dir" -o sim "$bench/${name%_late}_tb.sv" "$@" \
     > "$dir.build.log" 2>&1
 }
 export -f verilate
@@ -101,7 +108,7 @@ export bench
 if [ "$mode" = verilator ] || [ "$mode" = all ]; then
   # Faulty copies are built beside the clean benches
   for entry in "${faults[@]}"; do
-    read -r name file expression <<< "$entry"
+    read -r name file args expression <<< "$entry"
     copy=$build/fault_$name
     mkdir -p "$copy"
     sed "$expression" "$rtl/$file" > "$copy/$file"
@@ -112,7 +119,7 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
       echo "$name $build/vl_$name ${files[$name]}"
     done
     for entry in "${faults[@]}"; do
-      read -r name file expression <<< "$entry"
+      read -r name file args expression <<< "$entry"
       copy=$build/fault_$name
       list=${files[$name]/$rtl\/$file/$copy\/$file}
       echo "$name $copy/obj $list"
@@ -133,8 +140,10 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
   done
 
   for entry in "${faults[@]}"; do
-    read -r name file expression <<< "$entry"
+    read -r name file args expression <<< "$entry"
     copy=$build/fault_$name
+    plusargs=""
+    [ "$args" != - ] && plusargs=${args//,/ }
     if cmp -s "$rtl/$file" "$copy/$file"; then
       echo "FAIL  fault $name: the expression changed nothing"
       failures=$((failures + 1))
@@ -142,7 +151,7 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
     fi
     log=$copy/run.log
     if [ -x "$copy/obj/sim" ]; then
-      timeout 60 "$copy/obj/sim" > "$log" 2>&1
+      timeout 60 "$copy/obj/sim" $plusargs > "$log" 2>&1
       status=$?
     else
       echo "build failed" > "$log"
@@ -165,7 +174,7 @@ if [ "$mode" = simulator ] || [ "$mode" = all ]; then
       read -r name expect plusargs <<< "$entry"
       plusargs=$(echo "$plusargs" | tr ' ' '\n' | grep -v '^+verilator' | tr '\n' ' ' | sed 's/ *$//')
       log=$build/sim_${name}${plusargs// /}.log
-      timeout 120 $SIM_RUN -DFUNCTIONAL -top "${name}_tb" "$bench/${name}_tb.sv" ${files[$name]} \
+      timeout 120 $SIM_RUN -DFUNCTIONAL -top "${name%_late}_tb" "$bench/${name%_late}_tb.sv" ${files[$name]} \
         $plusargs > "$log" 2>&1
       judge "simulator $name $plusargs" "$expect" "$log" $?
     done

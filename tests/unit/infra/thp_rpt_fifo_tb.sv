@@ -213,11 +213,15 @@ module thp_rpt_fifo_tb;
 
   initial begin
     string test;
+    int    min_rate;
     int    start;
     int    reopen;
     int    reopen_max = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
+    end
+    if (!$value$plusargs("min_rate=%d", min_rate)) begin
+      min_rate = 990;
     end
 
     // Power-up: every reset together
@@ -238,7 +242,7 @@ module thp_rpt_fifo_tb;
     measure = 1'b0;
     $display("thp_rpt_fifo_tb: %0d beats in 1000 rpt_clk cycles", accepted - start);
     $display("thp_rpt_fifo_tb: port to pop %0.1f to %0.1f ns", latency_min, latency_max);
-    if (accepted - start < 990) fail("FIFO does not sustain the report rate");
+    if (accepted - start < min_rate) fail("FIFO does not sustain the report rate");
 
     // Random stalls on both sides
     valid_pct = 70;
@@ -251,7 +255,14 @@ module thp_rpt_fifo_tb;
     // Report resets at the minimum length, alone, in mid-traffic
     for (int i = 0; i < 20; i++) begin
       ready_pct = $urandom_range(20, 100);
+
+      // Every other reset hits an empty FIFO, where a stale slot is exposed
+      if (i % 2 == 1) begin
+        source_on = 1'b0;
+        run(30);
+      end
       report_reset(3);
+      source_on = 1'b1;
       start = $time;
       wait (rpt_ready);
       reopen = ($time - start) / 8;
