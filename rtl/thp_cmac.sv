@@ -2,8 +2,7 @@
 // thp_cmac.sv    Complex multiply-accumulate of the rotation array
 // ---------------------------------------------------------------------------
 module thp_cmac #(
-    parameter int ACCS       = 2,
-    parameter int INDEX_BITS = (ACCS > 2) ? 2 : 1
+    parameter int ACCS = 2
 ) (
     input  logic               clk,
     input  logic [23:0]        coef,
@@ -11,7 +10,6 @@ module thp_cmac #(
     input  logic [31:0]        v_in,
     input  logic               acc_load,
     input  logic               acc_first,
-    input  logic [INDEX_BITS-1:0] acc_index,
     output logic [ACCS*62-1:0] acc_data
 );
 
@@ -22,10 +20,10 @@ module thp_cmac #(
     // sum without overflow.
     localparam int WIDTH  = 31;
     localparam int DIGITS = 6;
-    localparam int ROWS   = 2 * DIGITS + 1;
-    localparam int LEVELS = 5;
+    localparam int ROWS   = 2 * DIGITS + 2;
+    localparam int LEVELS = 6;
 
-    localparam int COUNT [0:LEVELS] = '{13, 9, 6, 4, 3, 2};
+    localparam int COUNT [0:LEVELS] = '{14, 10, 7, 5, 4, 3, 2};
 
     localparam logic [WIDTH-1:0] ROUND_HALF = WIDTH'(1) << 12;
 
@@ -150,9 +148,20 @@ module thp_cmac #(
     end
 
     // -----------------------------------------------------------------------
-    // Product, first cycle
+    // Product and accumulation, first cycle
     // -----------------------------------------------------------------------
-    // re = qI vI - qQ vQ, im = qI vQ + qQ vI, left in carry-save form
+    // re = qI vI - qQ vQ, im = qI vQ + qQ vI. The running sum of the same
+    // output enters the tree as one more row, so the second cycle is a plain
+    // carry-propagate add. The first product of an output starts from 2^12,
+    // the rounding half of the final shift by 13.
+    logic [WIDTH-1:0] ring_re [ACCS];
+    logic [WIDTH-1:0] ring_im [ACCS];
+    logic [WIDTH-1:0] running_re;
+    logic [WIDTH-1:0] running_im;
+
+    assign running_re = acc_first ? ROUND_HALF : ring_re[ACCS-2];
+    assign running_im = acc_first ? ROUND_HALF : ring_im[ACCS-2];
+
     logic [ROWS*WIDTH-1:0] rows_re;
     logic [ROWS*WIDTH-1:0] rows_im;
 
@@ -166,8 +175,10 @@ module thp_cmac #(
             rows_im[i*WIDTH +: WIDTH]          = booth_row(one_i[i], two_i[i], neg_i[i], v_copy[31:16], 2 * i);
             rows_im[(DIGITS+i)*WIDTH +: WIDTH] = booth_row(one_q[i], two_q[i], neg_q[i], v_copy[15:0], 2 * i);
         end
-        rows_re[2*DIGITS*WIDTH +: WIDTH] = BIAS | WIDTH'(negsum_re);
-        rows_im[2*DIGITS*WIDTH +: WIDTH] = BIAS | WIDTH'(negsum_im);
+        rows_re[2*DIGITS*WIDTH +: WIDTH]     = BIAS | WIDTH'(negsum_re);
+        rows_im[2*DIGITS*WIDTH +: WIDTH]     = BIAS | WIDTH'(negsum_im);
+        rows_re[(2*DIGITS+1)*WIDTH +: WIDTH] = running_re;
+        rows_im[(2*DIGITS+1)*WIDTH +: WIDTH] = running_im;
     end
 
     assign tree_re = compress(rows_re);
@@ -186,33 +197,24 @@ module thp_cmac #(
     // -----------------------------------------------------------------------
     // Accumulation, second cycle
     // -----------------------------------------------------------------------
-    // The first product of an output starts from 2^12, the rounding half of
-    // the final shift by 13.
-    logic [WIDTH-1:0] acc_re [ACCS];
-    logic [WIDTH-1:0] acc_im [ACCS];
-    logic [WIDTH-1:0] start_re;
-    logic [WIDTH-1:0] start_im;
-    logic [WIDTH-1:0] total_re;
-    logic [WIDTH-1:0] total_im;
-
-    assign start_re = acc_first ? ROUND_HALF : acc_re[acc_index];
-    assign start_im = acc_first ? ROUND_HALF : acc_im[acc_index];
-
-    assign total_re = start_re + sum_re_q + carry_re_q;
-    assign total_im = start_im + sum_im_q + carry_im_q;
-
+    // The sums form a ring in product order. Products of one vector come in
+    // consecutive cycles, so the sum of the same output is always at
+    // position ACCS-2 when its next product is formed.
     always_ff @(posedge clk) begin
-        for (int a = 0; a < ACCS; a++) begin
-            if (acc_load && acc_index == INDEX_BITS'(a)) begin
-                acc_re[a] <= total_re;
-                acc_im[a] <= total_im;
+        if (acc_load) begin
+            ring_re[0] <= sum_re_q + carry_re_q;
+            ring_im[0] <= sum_im_q + carry_im_q;
+            for (int a = 1; a < ACCS; a++) begin
+                ring_re[a] <= ring_re[a-1];
+                ring_im[a] <= ring_im[a-1];
             end
         end
     end
 
+    // After the last product, output a sits at ring position ACCS-1-a
     always_comb begin
         for (int a = 0; a < ACCS; a++) begin
-            acc_data[62*a +: 62] = {acc_im[a], acc_re[a]};
+            acc_data[62*a +: 62] = {ring_im[ACCS-1-a], ring_re[ACCS-1-a]};
         end
     end
 

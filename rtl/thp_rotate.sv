@@ -26,7 +26,6 @@ module thp_rotate #(
     localparam int PRODUCTS   = 4 / ROT_MACS;
     localparam int SPAN       = 4 * PRODUCTS;
     localparam int STAGES     = SPAN + 3;
-    localparam int INDEX_BITS = (PRODUCTS > 2) ? 2 : 1;
     localparam int ACC_WIDTH  = 31;
 
     // stage[n] is high in cycle n+3 of a vector, timeline[n] in cycle n+2.
@@ -54,7 +53,6 @@ module thp_rotate #(
     logic [3:0]            v_stream;
     logic                  acc_load;
     logic                  acc_first;
-    logic [INDEX_BITS-1:0] acc_index;
 
     logic                  coef_high_next;
     logic                  coef_rot1_next;
@@ -62,7 +60,6 @@ module thp_rotate #(
     logic [3:0]            v_stream_next;
     logic                  acc_load_next;
     logic                  acc_first_next;
-    logic [INDEX_BITS-1:0] acc_index_next;
 
     always_comb begin
         coef_high_next = 1'b0;
@@ -71,7 +68,6 @@ module thp_rotate #(
         v_stream_next  = '0;
         acc_load_next  = 1'b0;
         acc_first_next = 1'b0;
-        acc_index_next = '0;
         for (int j = 0; j < SPAN; j++) begin
             if (j % 2 == 1) begin
                 coef_high_next = coef_high_next | timeline[j];
@@ -84,12 +80,11 @@ module thp_rotate #(
                 v_stream_next[j / PRODUCTS] = timeline[j];
             end
         end
+        for (int j = 1; j < PRODUCTS + 1; j++) begin
+            acc_first_next = acc_first_next | timeline[j];
+        end
         for (int j = 2; j < SPAN + 2; j++) begin
-            acc_load_next  = acc_load_next | timeline[j];
-            acc_index_next = acc_index_next | ({INDEX_BITS{timeline[j]}} & INDEX_BITS'((j - 2) % PRODUCTS));
-            if (j < PRODUCTS + 2) begin
-                acc_first_next = acc_first_next | timeline[j];
-            end
+            acc_load_next = acc_load_next | timeline[j];
         end
     end
 
@@ -101,7 +96,6 @@ module thp_rotate #(
             v_stream  <= '0;
             acc_load  <= 1'b0;
             acc_first <= 1'b0;
-            acc_index <= '0;
         end else begin
             coef_high <= coef_high_next;
             coef_rot1 <= coef_rot1_next;
@@ -109,7 +103,6 @@ module thp_rotate #(
             v_stream  <= v_stream_next;
             acc_load  <= acc_load_next;
             acc_first <= acc_first_next;
-            acc_index <= acc_index_next;
             assert (!(v_take && v_stream[0] && !v_valid[0]));
             assert (!(ROT_MACS == 2 && v_take && (v_stream[3:1] & ~v_valid[3:1]) != 3'b000));
         end
@@ -161,8 +154,7 @@ module thp_rotate #(
         assign coef = coef_high ? word[47:24] : word[23:0];
 
         thp_cmac #(
-            .ACCS       (PRODUCTS),
-            .INDEX_BITS (INDEX_BITS)
+            .ACCS (PRODUCTS)
         ) u_cmac (
             .clk       (clk),
             .coef      (coef),
@@ -170,7 +162,6 @@ module thp_rotate #(
             .v_in      (v_source),
             .acc_load  (acc_load),
             .acc_first (acc_first),
-            .acc_index (acc_index),
             .acc_data  (acc_data[m])
         );
     end
