@@ -144,7 +144,7 @@ module thp_rpt_fifo (
   // ---------------------------------------------------------------------------
 
   // wr_clear_q asks the core side to clear its read pointer after a report
-  // reset. wr_ack_q answers the same request from the core side.
+  // reset. wr_ack_q answers rd_clear_q, the same request from the core side.
   always_ff @(posedge rpt_clk or negedge rpt_rst_n) begin
     if (!rpt_rst_n) begin
       wr_clear_q <= 1'b1;

@@ -231,6 +231,7 @@ module thp_est_wr_tb;
     end
 
     repeat (4) @(negedge clk);
+    if ($isunknown({fifo_ready, est_set_ready, est_wr_en, set_dropped, est_sat})) fail("control output unknown in reset");
     rst_n = 1'b1;
 
     // Tail of a set before the first rpt_last is discarded

@@ -227,6 +227,7 @@ module thp_rpt_fifo_tb;
     // Power-up: every reset together
     repeat (6) @(posedge clk);
     armed = 1'b1;
+    if ($isunknown({rpt_ready, rpt_idle, fifo_valid, fifo_reset})) fail("control output unknown in reset");
     rpt_port_rst_n  = 1'b1;
     core_port_rst_n = 1'b1;
     core_hold    <= 1'b0;

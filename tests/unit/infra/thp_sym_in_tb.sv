@@ -218,6 +218,7 @@ module thp_sym_in_tb;
     end
 
     repeat (4) @(negedge clk);
+    if ($isunknown({sym_ready, inbuf_full, inbuf_wr_en, sym_dropped})) fail("control output unknown in reset");
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
     if (sym_ready) fail("sym_ready high before coef_valid");
