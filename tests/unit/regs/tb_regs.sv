@@ -204,8 +204,9 @@ module tb_regs;
   // Report side stand-in
   // ---------------------------------------------------------------------------
 
-  // Quiesce taken into the report clock, echoed from a register and taken
-  // back, as the report FIFO answers. report_open stands for its ready.
+  // Quiesce taken into the report clock and answered as the report FIFO
+  // does: the ready register falls, then the idle register rises and is
+  // taken back into core_clk.
   logic quiesce_rpt;
   logic idle_rpt_q;
   logic report_open;
@@ -219,9 +220,11 @@ module tb_regs;
 
   always_ff @(posedge rpt_clk or negedge rpt_side_rst_n) begin
     if (!rpt_side_rst_n) begin
-      idle_rpt_q <= 1'b1;
+      report_open <= 1'b0;
+      idle_rpt_q  <= 1'b1;
     end else begin
-      idle_rpt_q <= quiesce_rpt;
+      report_open <= ~quiesce_rpt;
+      idle_rpt_q  <= quiesce_rpt & ~report_open;
     end
   end
 
@@ -232,7 +235,6 @@ module tb_regs;
     .q     (rpt_idle)
   );
 
-  assign report_open = rpt_side_rst_n & ~quiesce_rpt;
 
   // ---------------------------------------------------------------------------
   // Scoreboard helpers
@@ -849,6 +851,8 @@ module tb_regs;
   endtask
 
   // Reset controller timing, report side cases and test mode
+  int slow_halves[3] = '{9000, 13000, 16500};
+
   task automatic test_sequence();
     int edges;
     int low_edges;
@@ -918,6 +922,38 @@ module tb_regs;
       join
       wait_core_running();
       repeat (shift) @(posedge clk);
+    end
+    rpt_half = 4000;
+
+    // Report clock at the slowest relation for which the reset comes at a
+    // fixed edge (18 ns), and below it, where only the forced reset is fixed
+    foreach (slow_halves[i]) begin
+      rpt_half = slow_halves[i];
+      for (int shift = 0; shift < 7; shift++) begin
+        repeat (shift) @(posedge clk);
+        #(1000 * shift);
+        @(posedge clk);
+        #(1000);
+        rst_n = 1'b0;
+        edges = 0;
+        while (core_rst_n) begin
+          @(posedge clk);
+          edges++;
+        end
+        #(1000);
+        rst_n = 1'b1;
+        if (rpt_half <= 9000 && edges != 20) begin
+          fail($sformatf("report clock %0d ps: core reset after %0d edges", 2 * rpt_half, edges));
+        end
+        if (edges > 31) begin
+          fail($sformatf("report clock %0d ps: core reset after %0d edges", 2 * rpt_half, edges));
+        end
+        wait_core_running();
+        // Let the report side reopen, so that its answer has to make the
+        // whole round trip next time
+        repeat (100) @(posedge clk);
+      end
+      $display("report clock %0d ps: last core reset after %0d edges", 2 * rpt_half, edges);
     end
     rpt_half = 4000;
 
