@@ -2,11 +2,9 @@
 # ---------------------------------------------------------------------------
 # run.sh    Unit testbenches of the infrastructure units
 # ---------------------------------------------------------------------------
-#
-# Usage: tests/unit/infra/run.sh [verilator|simulator|all]
-# The simulator runs need SIM_RUN, the simulator's compile-and-run command,
-# which is called as: $SIM_RUN -DFUNCTIONAL -top TOP FILES... +PLUSARGS...
-# A run passes when its output ends with BENCH PASS. Every fault run must fail.
+
+# The simulator is called as $SIM_RUN -DFUNCTIONAL -top TOP FILES... +ARGS...,
+# with SIM_RUN taken from the environment.
 
 set -u
 
