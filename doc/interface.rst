@@ -227,16 +227,49 @@ Q_SAT             a rotation coefficient was saturated
 -----------------------
 
 The slave takes one write and one read at a time, and its write and read
-channels are independent. A write needs both s_axi_awvalid and s_axi_wvalid.
-s_axi_awready and s_axi_wready are raised together for one cycle, starting at
-the second rising edge of s_axi_aclk at which both valids are high, so the
-master must hold both valids until the handshake as AXI4-Lite requires. After
-the handshake the write is handed to the register file, and s_axi_bvalid
-rises once the register file has done it. The slave opens the next write only
-after the response has been accepted. A read is handled in the same way with
-s_axi_arvalid, s_axi_arready and the read data channel. The read value is
-sampled in the register file at one core_clk edge between the address
-handshake and s_axi_rvalid.
+channels are independent, so a write and a read can be in flight together.
+awvalid, wvalid, arvalid and the address, data and strobe inputs go straight
+into registers. s_axi_bready and s_axi_rready act at the edge that samples
+them, through one gate in front of the bvalid and rvalid registers.
+
+The steps of a write are given in the table below. Edge 1 is the first
+s_axi_aclk edge that samples both s_axi_awvalid and s_axi_wvalid high. The
+slave waits for both valids, which may rise in either order, so the master
+must not wait for a ready before raising the other valid.
+
+============== ==============================================================
+AXI edge       Write
+============== ==============================================================
+1              both valids sampled high
+2              s_axi_awready and s_axi_wready rise together for one cycle
+3              address and data handshake
+4              request handed to the register file with address, data and
+               strobes
+4 + 1 core     register written
+5              s_axi_bvalid rises, held until s_axi_bready
+6              earliest response handshake
+============== ==============================================================
+
+The next write is opened only after s_axi_bvalid has fallen, so with
+s_axi_bready held high the slave takes one write every five AXI cycles.
+
+The steps of a read are given in the table below. Edge 1 is the first edge
+that samples s_axi_arvalid high.
+
+============== ==============================================================
+AXI edge       Read
+============== ==============================================================
+1              s_axi_arvalid sampled high
+2              s_axi_arready rises for one cycle
+3              address handshake
+4              request handed to the register file
+4 + 1 core     register value sampled, one core cycle later if a write is
+               served in that cycle
+5 (6)          s_axi_rvalid rises with s_axi_rdata, held until s_axi_rready
+============== ==============================================================
+
+The read returns the value of the register at the core edge that serves it.
+Reads have no side effects.
 
 5. Throughput and Latency
 =========================
@@ -249,6 +282,14 @@ high.
 The latency from the read of the input buffer to the vector's entry into the
 output queue is at most 16 core cycles. Time in the output queue while
 ifft_ready is low is not counted.
+
+The report FIFO took 999 beats in 1000 rpt_clk cycles in its unit bench
+(tests/unit/infra/thp_rpt_fifo_tb.sv) with the core side always ready, and
+854 when every synchronizer bit was taken one edge late. A beat reaches the
+estimate writer one rpt_clk cycle plus four to five core cycles after it is
+accepted. An estimate set therefore needs at least 1024 rpt_clk cycles
+(8.2 us) on the link, and the engine then takes 37,066 core cycles (265 us)
+to factorize it.
 
 6. Concurrent Requests
 ======================
@@ -263,11 +304,10 @@ register are given in the table below.
 =============================================== ===================================
 Requests                                        Outcome
 =============================================== ===================================
-read and write handshakes on one s_axi_aclk     the write is done first, and the
-edge                                            read returns the new value one core
-                                                cycle later
-read and write handshakes on different edges    each is done in the order of its
-                                                handshake
+read handshake at the same s_axi_aclk edge as   the write is done first, and the
+the write handshake, or later                   read returns the new value
+read handshake one edge or more before the      the read returns the old value
+write handshake
 write of CLR_COUNTS in the cycle of a counted   the clear wins and the event is not
 event                                           counted
 write of 1 to a SAT_FLAGS bit in the cycle in   the flag stays set
@@ -324,10 +364,11 @@ rst_n            output beat        ifft_valid falls when the core reset is
                                     asserted. A beat not yet taken is lost, and
                                     the symbol ends without ifft_last.
 s_axi_aresetn    AXI transfer       The slave returns to idle and drops any
-                                    response. A write that the register file
-                                    has sampled is done whole, any other is not
-                                    done at all. The register file is unchanged
-                                    otherwise.
+                                    response. A write whose handshake is at or
+                                    before the first edge that samples
+                                    s_axi_aresetn low is done whole, and any
+                                    other write is not done at all. The
+                                    register file is unchanged otherwise.
 s_axi_aresetn    other ports        no effect
 rpt_rst_n        report beat        rpt_ready falls when the report reset is
                                     asserted. Beats in the FIFO and the partial
@@ -339,8 +380,10 @@ rpt_rst_n        other ports        no effect
 A transfer offered in the first cycle after a reset ends is held off, not
 lost, until its port opens. The ports open as follows:
 
-* the AXI slave after its own reset, at once, and after a core reset, one core
-  cycle after core_rst_n is released,
+* the AXI slave after its own reset at once, so that the earliest handshake of
+  a transfer offered in the first cycle is at the fifth AXI edge after
+  s_axi_aresetn rises, and after a core reset at the first AXI edge that
+  samples core_quiesce low, 32 core edges after rst_n rises,
 * rpt_ready when both sides of the FIFO are out of reset, the clear handshake
   of its pointers has finished and core_quiesce is low,
 * sym_ready when a coefficient set is active.

@@ -34,13 +34,40 @@ For each subband the engine computes the LQ factorization H = L Q of the
 channel estimate H, where L is lower triangular and Q is unitary. It does this
 as the QR factorization of the conjugate transpose, H^H = Q_r R, by complex
 Givens rotations in one pipelined CORDIC unit. Then L = R^H and Q^H = Q_r. The
-Givens steps leave the diagonal of R real and non-negative.
+rotations leave the diagonal of R real and non-negative.
 
 The engine stores two coefficient sets per subband:
 
 * the rotation q(i,k) = Q^H(i,k), a 4x4 complex matrix,
 * the feedback b(k,j) = L(k,j) / L(k,k) = conj(R(j,k)) / R(k,k) for j < k,
   six complex values.
+
+The engine handles one subband at a time in these steps:
+
+1. Scan. The eight estimate words are read, and the smallest number of
+   redundant sign bits over all 32 components sets one left shift for the
+   whole matrix. A power-of-two scale of H therefore gives identical
+   coefficients. From the second subband on, the scan runs under the reverse
+   pass of the subband before.
+2. Load. The words are read again, shifted, and stored as A = H^H in a register
+   file of 32 real values in s2.17.
+3. Forward pass. Sixteen angle events in nine levels reduce A to R. A phase
+   event makes a complex entry real and turns the rest of its row by the same
+   angle, and a Givens event zeroes one entry of a column against the pivot
+   row. The pass takes 64 CORDIC operations, and the direction word of each
+   event is kept.
+4. Division. The six b(k,j) = conj(R(j,k)) / R(k,k) are formed in packing order
+   by two radix-4 restoring dividers, one for I and one for Q, in 11 cycles a
+   coefficient. Each feedback word is written as soon as its parts exist.
+5. Reverse pass. The register file is set to the identity, and the 16 stored
+   direction words are applied in reverse order with every micro-rotation
+   inverted, which leaves Q_r = Q^H in place after 88 CORDIC operations.
+6. Rotation words. The q(i,k) are rounded and written, one column k to u_rot0
+   and u_rot1 in each of four cycles.
+
+The CORDIC runs 16 iterations, one per pipeline stage, on a 23-bit datapath
+with a 180-degree pre-rotation and a gain correction in every operation. Its
+latency is 19 cycles. The schedule does not depend on the data.
 
 2.2 Precoding
 -------------
@@ -93,7 +120,25 @@ number has 21 fraction bits, s(k) is aligned to the same weight, and v(k) is the
 
 The rotation sum of four s0.11 by s6.9 products (20 fraction bits) is kept at
 full precision, rounded half-up to 7 fraction bits and saturated to 16 bits.
+
+The engine rounds and saturates its results by the rules in the table below.
 Each saturation sets its flag in the SAT_FLAGS register.
+
+=============== ================================================================
+Result          Rule
+=============== ================================================================
+q               (raw + 2^5) >> 6 from s2.17, clamped to [-2048, 2047], Q_SAT
+                set for a clamped word pair
+b               magnitude floor(abs(num) 2^13 / R(k,k)) rounded half-up to
+                2^-12, then the sign applied
+b saturation    abs(num) >= 8 R(k,k) gives 32767 or -32768 and FB_SAT
+zero pivot      R(k,k) <= 0 gives b(k,j) = 0 for every j and FB_SAT
+zero column     vectoring of (0, 0) gives a fixed direction word, so Q stays
+                unitary
+=============== ================================================================
+
+For the channel diag(j, 1, 1, 1) the engine gives q(0,0) = -j exactly and
+q(k,k) = 2047 for k = 1 to 3 with Q_SAT, and every b is 0.
 
 4. Vector Schedule and Latency
 ==============================
@@ -197,11 +242,18 @@ SRAM wrapper checks it.
 5.3 Engine cycle count
 ----------------------
 
-The plan estimates about 150 CORDIC operations and 12 divisions per subband, at
-least 10,500 core cycles for a set of 64 subbands (plan estimate). A symbol at
-full rate lasts 2,048 core cycles, so a new set can be swapped in at most every
-five to six symbols. The cycle count of the built engine is given here once it
-is measured. The SET_CYCLES register reports the count of the last set.
+The engine takes 37,066 core cycles for a set, 579 per subband and 10 more
+for the scan of the first subband (engine unit bench in tests/unit/factor,
+line FIGURE set_cycles, and the same count read from SET_CYCLES by the
+top-level smoke test). That is 265 us at 140 MHz. A symbol at full rate lasts
+2,048 core cycles, so a new set can become active at most once every 18.1
+symbol periods. The plan had estimated at least 10,500 cycles. The engine
+starts its operations in order, and an operation that needs the result of
+another waits out the 19-cycle CORDIC latency, so the CORDIC is idle for most
+of each subband.
+
+SET_CYCLES counts from the cycle in which the engine takes a set to the cycle
+of its last write, and ENGINE_BUSY is high over the same cycles.
 
 6. Memories
 ===========
@@ -323,12 +375,13 @@ The effect of each reset asserted alone is given in the table below.
 =============== ===================================================================
 Reset           Effect
 =============== ===================================================================
-rst_n           clears the datapath, sequencer, engine, estimate writer, report
-                FIFO read side and register file, and marks both banks invalid
+rst_n           closes the AXI and report ports, then clears the datapath,
+                sequencer, engine, estimate writer, register file and both
+                sides of the report FIFO, and marks both banks invalid
 s_axi_aresetn   returns the AXI slave to idle and drops outstanding responses,
                 and leaves the register file unchanged
-rpt_rst_n       clears the report FIFO, and the estimate writer drops a partial
-                set
+rpt_rst_n       clears both sides of the report FIFO, and the estimate writer
+                drops a partial set but keeps a whole set already stored
 =============== ===================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -437,8 +490,8 @@ Reset           Minimum low time    Set by
 =============== =================== ===========================================
 rst_n           2 core cycles,      capture by u_core_rst_sync, after which the
                 14.3 ns             sequence is self-timed
-s_axi_aresetn   16 AXI cycles,      the AXI4-Lite protocol, the slave itself
-                229 ns              needs three
+s_axi_aresetn   16 AXI cycles,      the AXI master and interconnect that share
+                229 ns              the reset, the slave itself needs three
 rpt_rst_n       2 rpt_clk cycles,   capture by u_rpt_rst_sync, after which the
                 16 ns               FIFO clear handshake runs to its end
 =============== =================== ===========================================
@@ -452,7 +505,8 @@ of section 8.3 and not by the length of rst_n.
 
 The AXI slave is cleared within two s_axi_aclk edges of sampling its reset,
 and a request cleared there has its acknowledge low within one core cycle
-more. The next request waits for that acknowledge in any case.
+more. The next request waits for that acknowledge in any case. The figure of
+16 cycles leaves room for the master and interconnect on the same reset.
 
 The report reset is taken in two rpt_clk edges. The write side of the FIFO then
 holds its clear request until the core side has answered through its
