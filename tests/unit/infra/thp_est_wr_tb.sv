@@ -129,6 +129,7 @@ module thp_est_wr_tb;
   int          read_halves [$];
   logic [47:0] words [$];
   int          engine_gap = 0;
+  bit          engine_busy = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
@@ -151,6 +152,7 @@ module thp_est_wr_tb;
       @(negedge clk);
       if (rst_n && est_set_ready) begin
         automatic logic [47:0] want [$];
+        engine_busy = 1'b1;
         repeat ($urandom_range(0, 20)) @(negedge clk);
         est_start = 1'b1;
         @(negedge clk);
@@ -187,6 +189,7 @@ module thp_est_wr_tb;
           end
         end
         sets_read++;
+        engine_busy = 1'b0;
       end
     end
   end
@@ -254,7 +257,7 @@ module thp_est_wr_tb;
     send(1024, 1023);
 
     // est_en low for one whole set
-    wait (!est_set_ready && dut.half_free_q == 2'b11);
+    wait (!est_set_ready && !engine_busy);
     est_en = 1'b0;
     send(1024, 1023);
     est_en = 1'b1;

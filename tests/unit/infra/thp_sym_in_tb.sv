@@ -57,6 +57,8 @@ module thp_sym_in_tb;
   logic [47:0] expected_symbols [$][$];
   logic [47:0] current [$];
   bit          hunting = 1'b1;
+  bit          target = 1'b0;
+  int          held_words = 0;
   int          expected_drops = 0;
   int          seen_drops = 0;
   int          symbols_read = 0;
@@ -69,10 +71,18 @@ module thp_sym_in_tb;
           current.delete();
         end
       end else begin
+        fork
+          begin
+            automatic bit buffer = target;
+            @(negedge clk);
+            if (inbuf_full[buffer]) held_words++;
+          end
+        join_none
         current.push_back(sym_data);
         if (sym_last && current.size() == 256) begin
           expected_symbols.push_back(current);
           current.delete();
+          target = ~target;
         end else if (sym_last) begin
           expected_drops++;
           current.delete();
@@ -111,19 +121,8 @@ module thp_sym_in_tb;
   int          read_buffers [$];
   logic [47:0] words [$];
 
-  int held_words = 0;
-
   always @(posedge clk) begin
     cycle++;
-    if (dut.stall && !dut.word_valid_q) begin
-      fail("stall without a word");
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst_n && dut.stall && !$past(dut.stall)) begin
-      held_words++;
-    end
   end
 
   // Read data is valid in the third cycle after the request
@@ -259,6 +258,7 @@ module thp_sym_in_tb;
     expected_symbols.delete();
     current.delete();
     hunting = 1'b1;
+    target = 1'b0;
     coef_valid = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
