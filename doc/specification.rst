@@ -114,12 +114,18 @@ Output x            16        s8.7                    saturated, flagged
 The modulo of the cancellation is free, because the span of 128 is the full
 range of the 16-bit s6.9 format and the reduction is the two's complement wrap.
 
-The cancellation sum is exact. Each product b(k,j) v(j) of an s3.12 and an s6.9
-number has 21 fraction bits, s(k) is aligned to the same weight, and v(k) is the
-16-bit wrap of the sum rounded half-up to 9 fraction bits.
+The cancellation and rotation sums are exact. With raw integer values, the
+datapath computes
 
-The rotation sum of four s0.11 by s6.9 products (20 fraction bits) is kept at
-full precision, rounded half-up to 7 fraction bits and saturated to 16 bits.
+* v(k) = wrap16(floor((s(k) 2^12 + 2^11 - sum over j < k of b(k,j) v(j)) / 2^12)),
+* x(i) = sat16(floor((sum over k of q(i,k) v(k) + 2^12) / 2^13)).
+
+Each feedback product of an s3.12 and an s6.9 number has 21 fraction bits, so
+v(k) is the sum rounded half-up to 9 fraction bits and wrapped to 16 bits, the
+wrap being the modulo. Each rotation product of an s0.11 and an s6.9 number has
+20 fraction bits, so x(i) is the sum of four products rounded half-up to 7
+fraction bits and saturated to [-32768, 32767]. OUT_SAT is set for a vector in
+which any of its eight components saturated.
 
 The engine rounds and saturates its results by the rules in the table below.
 Each saturation sets its flag in the SAT_FLAGS register.
@@ -148,53 +154,69 @@ q(k,k) = 2047 for k = 1 to 3 with Q_SAT, and every b is 0.
 
 With ROT_MACS = 2 a vector occupies a slot of eight core cycles, two per
 stream, and the block accepts one vector every eight cycles. Subcarrier n
-belongs to subband s = n / 4 (integer division). Coefficient addresses depend
-only on n, so the rotation and feedback words are read ahead of the vector and
-do not add to its latency.
+belongs to subband s = n / 4 (integer division). Every macro read of a vector
+is requested inside its own slot. Coefficient addresses depend only on n, so
+the rotation and feedback words are read alongside the input word and do not
+add to the latency.
+
+The sequencer reads the feedback words of subband s in the order 4s+2, 4s,
+4s+1, 4s+3, so that the coefficients arrive in the order of their products.
+It reads rotation word 4s+k of both active rotation macros once for each
+stream k.
 
 One pipelined complex multiplier forms the six feedback products of a vector in
 six consecutive cycles, in the order b(3,0) v(0), b(1,0) v(0), b(2,0) v(0),
 b(2,1) v(1), b(3,1) v(1), b(3,2) v(2). The step from v(k) through
 b(k+1,k) v(k) and the subtraction to v(k+1) takes exactly two cycles. Its first
-cycle forms the partial products in carry-save form and its second sums them
-with the terms computed earlier into the new v.
+cycle forms the Booth partial products and reduces them to carry-save form,
+and its second adds them to the terms computed earlier into the new v.
 
 CMAC m (m = 0, 1) accumulates x(2m) and x(2m+1). For each stream it forms
 q(2m,k) v(k) in one cycle and q(2m+1,k) v(k) in the next, so each CMAC is busy
 in eight consecutive cycles of every slot. The v(k) register is duplicated for
-each CMAC to split its load.
+each CMAC to split its load. The complex products are plain products, without
+conjugation.
 
 4.2 Latency
 -----------
 
 Cycle 0 is the cycle in which the input buffer's address is registered at the
-macro. A value listed at cycle c is held in a register during cycle c. The
-planned schedule is given in the table below.
+macro, so the sequencer requests the read in cycle -1. A value listed at cycle
+c is held in a register during cycle c. The slot of a vector spans cycles -1
+to 6, and the next vector's slot starts in cycle 7. The schedule at
+ROT_MACS = 2 is given in the table below.
 
-========== ==================================================
+========== ==============================================================
 Cycle      Step
-========== ==================================================
-0          Input buffer address registered at the macro
-1          Read word captured in the macro's channel
-2          Word carried to the datapath and decoded
-3          s(0) to s(3) and v(0) registered
-4 to 11    Rotation products, two per stream in each CMAC
+========== ==============================================================
+-1         input word and first feedback word requested
+0          input buffer address registered at the macro
+2          input word and first feedback word at the datapath
+3          s(0) to s(3) and v(0) registered, first feedback product
+4 to 11    rotation products, two per stream in each CMAC
 6, 8, 10   v(1), v(2), v(3) registered
-12 to 13   Last accumulation and rounding
-14         Vector entered into the output queue
-========== ==================================================
+12         last accumulation
+13         rounding and saturation, vector pushed to the output queue
+14         vector held in the output queue, and valid at ifft_data when
+           the queue was empty and the IFFT ready
+========== ==============================================================
 
-The latency from cycle 0 to the vector's entry into the output queue must not
-exceed 16 cycles, which is the bound set by the modem's frame timing. An RTL
-assertion checks the bound. Time spent waiting for ifft_ready is not counted,
-because it is not latency of the precoder.
+The latency from cycle 0 to the vector's entry into the output queue is 14
+cycles. It must not exceed 16 cycles, which is the bound set by the modem's
+frame timing, and an assertion in the output queue checks the bound in every
+cycle. Time spent waiting for ifft_ready is not counted, because it is not
+latency of the precoder.
 
 4.3 Back-pressure
 -----------------
 
-The output queue holds every vector in flight. The sequencer starts a vector
-only when the queue has room for it, so the recurrence never stalls in the
-middle of a vector and ifft_ready drives no pipeline enable.
+The output queue holds four vectors, the port register and three entries. A
+vector takes a credit when the sequencer starts it and returns it one cycle
+after its beat is sent. At most three vectors are in flight at one vector per
+eight cycles, so a ready IFFT never stalls the sequencer. When the IFFT holds
+ifft_ready low, the sequencer starts a vector only when a credit is free, so
+the recurrence never stalls in the middle of a vector and ifft_ready drives no
+pipeline enable.
 
 5. Coefficient Sets
 ===================
@@ -208,11 +230,22 @@ and is read by the datapath, and the other is the shadow bank, which the engine
 writes.
 
 The engine may write the shadow bank only while the sequencer reports it free.
-The shadow bank is free when no finished set is waiting and the last read of it
-by a vector of an earlier symbol has completed. After the engine's last write of
-a set, the sequencer swaps the banks at the next symbol boundary, or at once
-when no symbol is in progress. The first set after reset becomes active by the
-second rule, because no symbol can enter before a set is active.
+The shadow bank is free when no finished set is waiting for its swap, no vector
+in its slot uses the shadow bank, and the last read request of that bank is at
+least four cycles old, so that the read has completed.
+
+After the engine's last write of a set, the sequencer swaps the banks in the
+first cycle in which no symbol is in progress. A symbol is in progress from the
+start of its vector 0 until the start of its vector 255. In back-to-back
+traffic the swap therefore comes in the cycle after vector 255 starts, and the
+new set is used from vector 0 of the next symbol. With the sequencer idle the
+swap comes two cycles after the engine's last write request. The first set after
+reset becomes active by this rule, because no symbol can enter before a set is
+active.
+
+In the swap cycle the active bank changes, only the new active bank is marked
+valid, and SETS_DONE counts the swap in the next cycle. COEF_VALID rises with
+the first swap after a core reset and stays high until the next core reset.
 
 Every coefficient read carries the bank bit of its own vector, taken when the
 vector's symbol starts. Reads that straddle a symbol boundary therefore use the
@@ -666,9 +699,9 @@ fill. No instance outside the list may remain in the final netlist.
 ==========
 
 The parameter ROT_MACS sets the number of rotation CMACs (1 or 2) and is kept
-at 2. At 1 the sixteen products of a vector run one per cycle, the rate falls
-to one vector per 16 cycles and the latency grows to about 21 cycles, over the
-16-cycle bound. Choosing the setting by cell count alone could therefore give
+at 2. At 1 the slot is 16 cycles, the single CMAC forms the sixteen products of
+a vector one per cycle, the rate falls to one vector per 16 cycles and the
+latency grows to 22 cycles, over the 16-cycle bound. Choosing the setting by cell count alone could therefore give
 up both the throughput and the latency targets. The cell count at ROT_MACS = 2
 is recorded against the estimate of 31,000 cells and does not select the
 structure.
