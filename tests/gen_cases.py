@@ -131,12 +131,17 @@ def coefficients(beats):
     return rotation, feedback, flags
 
 
-def precode_symbol(words, rotation, feedback):
-    """The 256 output beats of one symbol, read back from the memory words as the datapath reads them."""
+def precode_symbol(words, rotation, feedback, wrong_rotation=False):
+    """The 256 output beats of one symbol, read back from the memory words as the datapath reads them.
+
+    wrong_rotation applies Q instead of Q^H, the fault that the model receiver must catch.
+    """
     beats, saturated = [], False
     for subcarrier, word in enumerate(words):
         subband = subcarrier // 4
         q = datapath.unpack_rotation([pair[0] for pair in rotation[subband]], [pair[1] for pair in rotation[subband]])
+        if wrong_rotation:
+            q = [[(q[k][i][0], -q[k][i][1]) for k in range(4)] for i in range(4)]
         b = datapath.unpack_feedback(feedback[subband])
         beat, flagged = datapath.precode(word, q, b)
         beats.append(beat)
@@ -212,6 +217,13 @@ def main():
                 print(f"  subcarrier {subcarrier}: sent {sent}, recovered {got}")
             failed |= bool(errors)
         flag_lines.append((f"set {name}: SAT_FLAGS", [flags]))
+
+        # The receiver must reject x = Q v, which decodes diag(j,1,1,1) wrongly
+        if name == "diagonal":
+            wrong, _ = precode_symbol(symbols["random"], rotation, feedback, wrong_rotation=True)
+            errors, _ = receiver.check_symbol(matrices, symbols["random"], wrong, skipped[name])
+            print(f"set {name:16} with x = Q v: {len(errors)} subcarriers lost, as they must be")
+            failed |= not errors
         print(f"set {name:16} SAT_FLAGS 0x{flags:x}")
 
     # The testbench tells sets apart by whole symbols and needs every subband to differ
