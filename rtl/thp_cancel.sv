@@ -117,14 +117,22 @@ module thp_cancel (
     logic [6:0] step;
     logic       use_point;
 
+    // The checks wait for one edge after reset, so that the unknown reset
+    // at the first edge of a four-state simulation skips them.
+    logic       checks_on;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step      <= '0;
             use_point <= 1'b0;
+            checks_on <= 1'b0;
         end else begin
             step      <= {step[5:0], word_valid};
             use_point <= word_valid | step[0] | step[1];
-            assert (!(word_valid && (|step)));
+            checks_on <= 1'b1;
+            if (checks_on) begin
+                assert (!(word_valid && (|step)));
+            end
         end
     end
 

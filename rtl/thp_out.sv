@@ -127,13 +127,16 @@ module thp_out #(
     // Latency check
     // -----------------------------------------------------------------------
     // Start times of the vectors in flight, oldest first. These registers
-    // feed only the assertions.
+    // feed only the assertions, which run from the second edge after reset
+    // so that the unknown reset at the first edge of a four-state simulation
+    // skips them.
     logic [4:0] now;
     logic [4:0] stamp [DEPTH];
     logic [1:0] stamp_head;
     logic [1:0] stamp_tail;
     logic [2:0] stamp_count;
     logic [4:0] age;
+    logic       checks_on;
 
     assign age = now - stamp[stamp_head];
 
@@ -143,6 +146,7 @@ module thp_out #(
             stamp_head  <= '0;
             stamp_tail  <= '0;
             stamp_count <= '0;
+            checks_on   <= 1'b0;
         end else begin
             now <= now + 5'd1;
             if (vec_start) begin
@@ -152,10 +156,13 @@ module thp_out #(
                 stamp_head <= stamp_head + 2'd1;
             end
             stamp_count <= stamp_count + {2'b00, vec_start} - {2'b00, x_push};
-            assert (stamp_count == 3'd0 || age <= 5'(LATENCY_LIMIT));
-            assert (!(x_push && stamp_count == 3'd0));
-            assert (!(vec_start && credits == 3'(DEPTH)));
-            assert (!(store && fill == 2'(ENTRIES) && !take_entry));
+            checks_on   <= 1'b1;
+            if (checks_on) begin
+                assert (stamp_count == 3'd0 || age <= 5'(LATENCY_LIMIT));
+                assert (!(x_push && stamp_count == 3'd0));
+                assert (!(vec_start && credits == 3'(DEPTH)));
+                assert (!(store && fill == 2'(ENTRIES) && !take_entry));
+            end
         end
     end
 

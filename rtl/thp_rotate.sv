@@ -54,6 +54,10 @@ module thp_rotate #(
     logic                  acc_load;
     logic                  acc_first;
 
+    // The checks wait for one edge after reset, so that the unknown reset
+    // at the first edge of a four-state simulation skips them.
+    logic                  checks_on;
+
     logic                  coef_high_next;
     logic                  coef_rot1_next;
     logic                  v_take_next;
@@ -96,6 +100,7 @@ module thp_rotate #(
             v_stream  <= '0;
             acc_load  <= 1'b0;
             acc_first <= 1'b0;
+            checks_on <= 1'b0;
         end else begin
             coef_high <= coef_high_next;
             coef_rot1 <= coef_rot1_next;
@@ -103,8 +108,11 @@ module thp_rotate #(
             v_stream  <= v_stream_next;
             acc_load  <= acc_load_next;
             acc_first <= acc_first_next;
-            assert (!(v_take && v_stream[0] && !v_valid[0]));
-            assert (!(ROT_MACS == 2 && v_take && (v_stream[3:1] & ~v_valid[3:1]) != 3'b000));
+            checks_on <= 1'b1;
+            if (checks_on) begin
+                assert (!(v_take && v_stream[0] && !v_valid[0]));
+                assert (!(ROT_MACS == 2 && v_take && (v_stream[3:1] & ~v_valid[3:1]) != 3'b000));
+            end
         end
     end
 

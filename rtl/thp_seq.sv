@@ -61,6 +61,10 @@ module thp_seq #(
     // -----------------------------------------------------------------------
     logic [1:0] bank_valid;
     logic [1:0] drain;
+
+    // The checks wait for one edge after reset, so that the unknown reset
+    // at the first edge of a four-state simulation skips them.
+    logic       checks_on;
     logic       swap_now;
     logic       shadow_busy;
 
@@ -275,6 +279,7 @@ module thp_seq #(
         if (!rst_n) begin
             drain       <= 2'd3;
             shadow_free <= 1'b0;
+            checks_on   <= 1'b0;
         end else begin
             if (shadow_busy | swap_now) begin
                 drain <= 2'd0;
@@ -282,8 +287,11 @@ module thp_seq #(
                 drain <= drain + 2'd1;
             end
             shadow_free <= (drain == 2'd3) & ~shadow_busy & ~swap_now & ~swap_pending & ~set_done;
-            assert (!(set_done && swap_pending));
-            assert (!(start && running && phase != LAST_PHASE));
+            checks_on   <= 1'b1;
+            if (checks_on) begin
+                assert (!(set_done && swap_pending));
+                assert (!(start && running && phase != LAST_PHASE));
+            end
         end
     end
 
