@@ -95,27 +95,23 @@ module thp_rpt_fifo (
   // Storage and write pointer
   // ---------------------------------------------------------------------------
 
-  logic       write;
   logic [3:0] wr_bin_next;
   logic [3:0] rd_bin_sync;
   logic [3:0] occupancy;
   logic       write_open;
 
-  // A beat still in the port register when the core side asks for a clear
-  // is dropped with the rest of the contents.
-  assign write = beat_valid_q & ~rd_clear_sync;
-
   always_ff @(posedge rpt_clk) begin
-    if (write) begin
+    if (beat_valid_q) begin
       slot_q[wr_bin_q[2:0]] <= beat_q;
     end
   end
 
+  // A clear wins over a beat in the port register, which is lost with the rest
   always_comb begin
     wr_bin_next = wr_bin_q;
     if (rd_clear_sync) begin
       wr_bin_next = 4'd0;
-    end else if (write) begin
+    end else if (beat_valid_q) begin
       wr_bin_next = wr_bin_q + 4'd1;
     end
   end
@@ -164,7 +160,7 @@ module thp_rpt_fifo (
       rpt_idle_q <= 1'b1;
     end else begin
       rpt_ready  <= write_open & ~quiesce_sync & (occupancy + {3'd0, rpt_ready} <= 4'd7);
-      rpt_idle_q <= quiesce_sync & ~rpt_ready;
+      rpt_idle_q <= quiesce_sync;
     end
   end
 

@@ -245,6 +245,11 @@ module thp_est_wr_tb;
     engine_gap = 1;
     send(1024, 1023);
     valid_pct = 100;
+
+    // A slow engine: the writer must wait for half 1 while it is still read
+    engine_gap = 3;
+    send(1024, 1023);
+    send(1024, 1023);
     engine_gap = 0;
 
     // Malformed sets
@@ -286,7 +291,7 @@ module thp_est_wr_tb;
     if (est_set_ready || expected_sets.size() != 0) fail("sets left undelivered");
     if (seen_drops != expected_drops) fail($sformatf("%0d drops, expected %0d", seen_drops, expected_drops));
     if (seen_sats != expected_sats) fail($sformatf("%0d saturations, expected %0d", seen_sats, expected_sats));
-    if (errors == 0 && sets_read >= 9) begin
+    if (errors == 0 && sets_read >= 11) begin
       $display("thp_est_wr_tb: %0d sets, %0d drops, %0d saturated beats", sets_read, seen_drops, seen_sats);
       $display("BENCH PASS");
     end else begin
