@@ -4,6 +4,7 @@
 module thp_cancel (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         word_valid,
     input  logic [127:0] point,
     input  logic [47:0]  fb_data,
@@ -137,6 +138,19 @@ module thp_cancel (
     end
 
     // -----------------------------------------------------------------------
+    // Datapath clock
+    // -----------------------------------------------------------------------
+    // Every datapath register below loads only in cycles 2 to 9 of a vector.
+    logic data_clk;
+
+    thp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (word_valid | (|step)),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    // -----------------------------------------------------------------------
     // Coefficient select and Booth encoding
     // -----------------------------------------------------------------------
     // Order of use: b30, b10, b20, b21, b31, b32 from words 2, 0, 0+1, 1,
@@ -145,7 +159,7 @@ module thp_cancel (
     logic [15:0] hold_word2;
     logic [31:0] coef;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         if (word_valid) begin
             hold_word2 <= fb_data[47:32];
         end
@@ -183,7 +197,7 @@ module thp_cancel (
 
     // The products are subtracted, so the digits of b_I are stored negated
     // and those of b_Q are negated where they form the imaginary part.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         {neg_i, two_i, one_i} <= {~code_i[3*DIGITS-1:2*DIGITS], code_i[2*DIGITS-1:0]};
         {neg_q, two_q, one_q} <= code_q;
         negsum_re             <= spread_sum(~code_i[3*DIGITS-1:2*DIGITS], code_q[3*DIGITS-1:2*DIGITS]);
@@ -224,7 +238,7 @@ module thp_cancel (
     logic [WIDTH-1:0] sum_im_q;
     logic [WIDTH-1:0] carry_im_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         {carry_re_q, sum_re_q} <= tree_re;
         {carry_im_q, sum_im_q} <= tree_im;
     end
@@ -265,7 +279,7 @@ module thp_cancel (
     assign total_re = start_re + sum_re_q + carry_re_q;
     assign total_im = start_im + sum_im_q + carry_im_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         if (step[1] | step[5]) begin
             acc_a_re <= total_re;
             acc_a_im <= total_im;

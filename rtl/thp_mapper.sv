@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module thp_mapper (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         word_valid,
     input  logic [47:0]  word_data,
     output logic [127:0] point
@@ -11,11 +12,17 @@ module thp_mapper (
     // Only the index is stored. A level 2u - 63 is {~u[5], u[4:0], 1} in
     // seven bits, and its nine fraction bits are zero.
     logic [47:0] index;
+    logic        index_clk;
 
-    always_ff @(posedge clk) begin
-        if (word_valid) begin
-            index <= word_data;
-        end
+    thp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (word_valid),
+        .scan_en   (scan_en),
+        .gated_clk (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+        index <= word_data;
     end
 
     always_comb begin

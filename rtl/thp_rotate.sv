@@ -6,6 +6,7 @@ module thp_rotate #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         word_valid,
     input  logic         word_last,
     input  logic [47:0]  rot0_data,
@@ -117,6 +118,24 @@ module thp_rotate #(
     end
 
     // -----------------------------------------------------------------------
+    // CMAC clocks
+    // -----------------------------------------------------------------------
+    // The CMAC registers load only while a vector is in stages 0 to SPAN+1.
+    logic                 gate_enable;
+    logic [ROT_MACS-1:0]  cmac_clk;
+
+    assign gate_enable = |stage[SPAN+1:0];
+
+    for (genvar m = 0; m < ROT_MACS; m++) begin : g_gate
+        thp_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (gate_enable),
+            .scan_en   (scan_en),
+            .gated_clk (cmac_clk[m])
+        );
+    end
+
+    // -----------------------------------------------------------------------
     // Held streams for a single CMAC
     // -----------------------------------------------------------------------
     // With one CMAC, v(1..3) arrive before the CMAC reaches them and wait here.
@@ -125,7 +144,7 @@ module thp_rotate #(
     if (ROT_MACS == 1) begin : g_hold
         logic [31:0] v_hold [1:3];
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge cmac_clk[0]) begin
             for (int k = 1; k < 4; k++) begin
                 if (v_valid[k]) begin
                     v_hold[k] <= v_next;
@@ -164,7 +183,7 @@ module thp_rotate #(
         thp_cmac #(
             .ACCS (PRODUCTS)
         ) u_cmac (
-            .clk       (clk),
+            .clk       (cmac_clk[m]),
             .coef      (coef),
             .v_load    (v_take),
             .v_in      (v_source),

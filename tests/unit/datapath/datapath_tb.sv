@@ -159,6 +159,7 @@ module datapath_tb;
 
     thp_mapper u_mapper (
         .clk        (clk),
+        .scan_en    (1'b0),
         .word_valid (word_valid),
         .word_data  (word_data),
         .point      (point)
@@ -167,6 +168,7 @@ module datapath_tb;
     thp_cancel u_cancel (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .word_valid (word_valid),
         .point      (point),
         .fb_data    (fb_data),
@@ -177,6 +179,7 @@ module datapath_tb;
     thp_rotate #(.ROT_MACS(ROT_MACS)) u_rotate (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .word_valid (word_valid),
         .word_last  (word_last),
         .rot0_data  (rot0_data),

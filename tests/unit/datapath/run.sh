@@ -19,7 +19,10 @@ rtl=$root/rtl
 mkdir -p "$build"
 cd "$root"
 
-sources="$rtl/thp_seq.sv $rtl/thp_mapper.sv $rtl/thp_cancel.sv $rtl/thp_cmac.sv $rtl/thp_rotate.sv $rtl/thp_out.sv"
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+models="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+sources="$rtl/thp_clock_gate.sv $rtl/thp_seq.sv $rtl/thp_mapper.sv $rtl/thp_cancel.sv $rtl/thp_cmac.sv"
+sources="$sources $rtl/thp_rotate.sv $rtl/thp_out.sv"
 benches="$bench/datapath_tb_ram.sv $bench/datapath_tb.sv"
 
 failed=0
@@ -69,8 +72,8 @@ run_verilator() {
     local dir=$build/verilator_$name
     rm -rf "$dir"
     mkdir -p "$dir"
-    if ! timeout 300 verilator --binary --timing -j 2 -Wno-fatal --assert -GROT_MACS="$macs" \
-            --top-module datapath_tb --Mdir "$dir" -o datapath_tb $files $benches \
+    if ! timeout 300 verilator --binary --timing -j 2 -Wno-fatal --assert -DFUNCTIONAL -GROT_MACS="$macs" \
+            --top-module datapath_tb --Mdir "$dir" -o datapath_tb $files $models $benches \
             > "$dir/build.log" 2>&1; then
         echo "FAIL  verilator $name: build failed (log $dir/build.log)"
         failed=1
@@ -89,7 +92,7 @@ run_simulator() {
         failed=1
         return
     fi
-    timeout 300 $SIM_RUN -top datapath_tb -GROT_MACS="$macs" $files $benches \
+    timeout 300 $SIM_RUN -DFUNCTIONAL -top datapath_tb -GROT_MACS="$macs" $files $models $benches \
         +vectors="$vectors" > "$dir/run.log" 2>&1
     judge "simulator $name" "$want" "$dir/run.log"
 }
