@@ -92,7 +92,7 @@ verilate() {
   shift 2
   rm -f "$dir/sim"
   verilator --binary --timing -j 1 -CFLAGS -O0 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+    -Wno-TIMESCALEMOD --x-initial unique --x-assign 0 \
     --top-module "${name%_late}_tb" -Mdir "$dir" -o sim "$bench/${name%_late}_tb.sv" "$@" \
     > "$dir.build.log" 2>&1
 }

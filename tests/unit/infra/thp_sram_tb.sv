@@ -7,11 +7,12 @@
 module thp_sram_tb;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        wr_en = 1'b0;
+  // Reset and requests start unknown, as at the first edge of a top-level run
+  logic        rst_n = 1'bx;
+  logic        wr_en = 1'bx;
   logic [7:0]  wr_addr = '0;
   logic [47:0] wr_data = '0;
-  logic        rd_en = 1'b0;
+  logic        rd_en = 1'bx;
   logic [7:0]  rd_addr = '0;
   logic [47:0] rd_data;
 
@@ -83,7 +84,11 @@ module thp_sram_tb;
       model[i] = 'x;
     end
 
-    repeat (3) step();
+    step();
+    rst_n = 1'b0;
+    wr_en = 1'b0;
+    rd_en = 1'b0;
+    repeat (2) step();
     rst_n = 1'b1;
     repeat (2) step();
 
