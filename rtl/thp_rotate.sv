@@ -121,8 +121,8 @@ module thp_rotate #(
     // CMAC clocks
     // -----------------------------------------------------------------------
     // The CMAC registers load only while a vector is in stages 0 to SPAN+1.
-    logic                 gate_enable;
-    logic [ROT_MACS-1:0]  cmac_clk;
+    logic                gate_enable;
+    logic [ROT_MACS-1:0] cmac_clk;
 
     assign gate_enable = |stage[SPAN+1:0];
 
