@@ -1,10 +1,16 @@
 # -----------------------------------------------------------------------------
-# koloa_thp_flow.sdc    Layout flow constraints with the test pins free
+# koloa_thp_flow.sdc    Layout flow constraints with scan enable free
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] koloa_thp_func.sdc]
 
-# Scan enable and test mode are left free in the layout flow, so that timing
-# repair also sees the scan paths and fixes their hold
+# Scan enable is left free in the layout flow, so that timing repair also
+# sees the scan paths and fixes their hold. Test mode stays low.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+
+# scan_en is timed against core_clk, which has no fixed phase to rpt_clk, so
+# its paths into the report domain are bounded by one rpt_clk period instead
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks rpt_clk]
+
+# Hold means nothing between clocks of arbitrary phase
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks rpt_clk]
