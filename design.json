@@ -77,7 +77,10 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sweep_axi",
       "+test=sweep_rpt",
-      "+test=idle_sets"
+      "+test=idle_sets",
+      "+test=backpressure +seed=3 +rpt_period_ns=15.0",
+      "+test=rpt_reset +seed=4 +rpt_period_ns=7.05",
+      "+test=core_phases"
     ]
   },
   "spec": "doc/specification.rst",
