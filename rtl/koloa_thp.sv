@@ -256,6 +256,7 @@ module koloa_thp #(
 
   thp_mapper u_mapper (
     .clk        (clk),
+    .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_data  (word_data),
     .point      (point)
@@ -264,6 +265,7 @@ module koloa_thp #(
   thp_cancel u_cancel (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .word_valid (word_valid),
     .point      (point),
     .fb_data    (fb_data),
@@ -274,6 +276,7 @@ module koloa_thp #(
   thp_rotate #(.ROT_MACS(ROT_MACS)) u_rotate (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_last  (word_last),
     .rot0_data  (rot0_data),
