@@ -79,7 +79,7 @@ module thp_cancel (
         return sum;
     endfunction
 
-    function automatic logic [2*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows);
+    function automatic logic [2*WIDTH-2:0] compress(input logic [ROWS*WIDTH-1:0] rows);
         logic [WIDTH-1:0] level [ROWS];
         logic [WIDTH-1:0] next  [ROWS];
         logic [WIDTH-1:0] a;
@@ -108,7 +108,7 @@ module thp_cancel (
             end
             level = next;
         end
-        return {level[1], level[0]};
+        return {level[1][WIDTH-1:1], level[0]};
     endfunction
 
     // -----------------------------------------------------------------------
@@ -214,8 +214,8 @@ module thp_cancel (
     logic [ROWS*WIDTH-1:0] rows_re;
     logic [ROWS*WIDTH-1:0] rows_im;
 
-    logic [2*WIDTH-1:0] tree_re;
-    logic [2*WIDTH-1:0] tree_im;
+    logic [2*WIDTH-2:0] tree_re;
+    logic [2*WIDTH-2:0] tree_im;
 
     assign multiplicand = use_point ? point[31:0] : v_mul;
 
@@ -233,14 +233,17 @@ module thp_cancel (
     assign tree_re = compress(rows_re);
     assign tree_im = compress(rows_im);
 
+    // The carry word of the last tree level always ends in zero.
     logic [WIDTH-1:0] sum_re_q;
-    logic [WIDTH-1:0] carry_re_q;
+    logic [WIDTH-1:1] carry_re_q;
     logic [WIDTH-1:0] sum_im_q;
-    logic [WIDTH-1:0] carry_im_q;
+    logic [WIDTH-1:1] carry_im_q;
 
     always_ff @(posedge data_clk) begin
-        {carry_re_q, sum_re_q} <= tree_re;
-        {carry_im_q, sum_im_q} <= tree_im;
+        sum_re_q   <= tree_re[WIDTH-1:0];
+        carry_re_q <= tree_re[2*WIDTH-2:WIDTH];
+        sum_im_q   <= tree_im[WIDTH-1:0];
+        carry_im_q <= tree_im[2*WIDTH-2:WIDTH];
     end
 
     // -----------------------------------------------------------------------
@@ -276,8 +279,8 @@ module thp_cancel (
         end
     end
 
-    assign total_re = start_re + sum_re_q + carry_re_q;
-    assign total_im = start_im + sum_im_q + carry_im_q;
+    assign total_re = start_re + sum_re_q + {carry_re_q, 1'b0};
+    assign total_im = start_im + sum_im_q + {carry_im_q, 1'b0};
 
     always_ff @(posedge data_clk) begin
         if (step[1] | step[5]) begin

@@ -79,7 +79,7 @@ module thp_cmac #(
         return sum;
     endfunction
 
-    function automatic logic [2*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows);
+    function automatic logic [2*WIDTH-2:0] compress(input logic [ROWS*WIDTH-1:0] rows);
         logic [WIDTH-1:0] level [ROWS];
         logic [WIDTH-1:0] next  [ROWS];
         logic [WIDTH-1:0] a;
@@ -108,7 +108,7 @@ module thp_cmac #(
             end
             level = next;
         end
-        return {level[1], level[0]};
+        return {level[1][WIDTH-1:1], level[0]};
     endfunction
 
     // -----------------------------------------------------------------------
@@ -165,8 +165,8 @@ module thp_cmac #(
     logic [ROWS*WIDTH-1:0] rows_re;
     logic [ROWS*WIDTH-1:0] rows_im;
 
-    logic [2*WIDTH-1:0] tree_re;
-    logic [2*WIDTH-1:0] tree_im;
+    logic [2*WIDTH-2:0] tree_re;
+    logic [2*WIDTH-2:0] tree_im;
 
     always_comb begin
         for (int i = 0; i < DIGITS; i++) begin
@@ -184,14 +184,17 @@ module thp_cmac #(
     assign tree_re = compress(rows_re);
     assign tree_im = compress(rows_im);
 
+    // The carry word of the last tree level always ends in zero.
     logic [WIDTH-1:0] sum_re_q;
-    logic [WIDTH-1:0] carry_re_q;
+    logic [WIDTH-1:1] carry_re_q;
     logic [WIDTH-1:0] sum_im_q;
-    logic [WIDTH-1:0] carry_im_q;
+    logic [WIDTH-1:1] carry_im_q;
 
     always_ff @(posedge clk) begin
-        {carry_re_q, sum_re_q} <= tree_re;
-        {carry_im_q, sum_im_q} <= tree_im;
+        sum_re_q   <= tree_re[WIDTH-1:0];
+        carry_re_q <= tree_re[2*WIDTH-2:WIDTH];
+        sum_im_q   <= tree_im[WIDTH-1:0];
+        carry_im_q <= tree_im[2*WIDTH-2:WIDTH];
     end
 
     // -----------------------------------------------------------------------
@@ -202,8 +205,8 @@ module thp_cmac #(
     // position ACCS-2 when its next product is formed.
     always_ff @(posedge clk) begin
         if (acc_load) begin
-            ring_re[0] <= sum_re_q + carry_re_q;
-            ring_im[0] <= sum_im_q + carry_im_q;
+            ring_re[0] <= sum_re_q + {carry_re_q, 1'b0};
+            ring_im[0] <= sum_im_q + {carry_im_q, 1'b0};
             for (int a = 1; a < ACCS; a++) begin
                 ring_re[a] <= ring_re[a-1];
                 ring_im[a] <= ring_im[a-1];

@@ -21,9 +21,10 @@ module thp_out #(
     // -----------------------------------------------------------------------
     // Sizes
     // -----------------------------------------------------------------------
-    // The port register and three entries hold four vectors, one more than
-    // can be in flight at one vector per eight cycles.
-    localparam int ENTRIES = 3;
+    // The port register and two entries hold three vectors, as many as can
+    // be in flight at one vector per eight cycles: a credit is held for 17
+    // cycles from vec_start to its return.
+    localparam int ENTRIES = 2;
     localparam int DEPTH   = ENTRIES + 1;
 
     // Cycles from the input-buffer address (cycle 0) to the first cycle in
@@ -34,8 +35,8 @@ module thp_out #(
     // Queue entries
     // -----------------------------------------------------------------------
     logic [128:0] entry [ENTRIES];
-    logic [1:0]   write_ptr;
-    logic [1:0]   read_ptr;
+    logic         write_ptr;
+    logic         read_ptr;
     logic [1:0]   fill;
 
     logic head_free;
@@ -50,24 +51,10 @@ module thp_out #(
     assign take_entry  = head_free & ~queue_empty;
     assign store       = x_push & ~bypass;
 
-    function automatic logic [1:0] advance(input logic [1:0] pointer);
-        return (pointer == 2'(ENTRIES - 1)) ? 2'd0 : pointer + 2'd1;
-    endfunction
-
-    logic [128:0] head_entry;
-
     always_ff @(posedge clk) begin
         if (store) begin
             entry[write_ptr] <= {x_last, x_data};
         end
-    end
-
-    always_comb begin
-        case (read_ptr)
-            2'd0:    head_entry = entry[0];
-            2'd1:    head_entry = entry[1];
-            default: head_entry = entry[2];
-        endcase
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -77,10 +64,10 @@ module thp_out #(
             fill      <= '0;
         end else begin
             if (store) begin
-                write_ptr <= advance(write_ptr);
+                write_ptr <= ~write_ptr;
             end
             if (take_entry) begin
-                read_ptr <= advance(read_ptr);
+                read_ptr <= ~read_ptr;
             end
             fill <= fill + {1'b0, store} - {1'b0, take_entry};
         end
@@ -97,7 +84,7 @@ module thp_out #(
         end else if (head_free) begin
             ifft_valid <= x_push | ~queue_empty;
             if (take_entry) begin
-                {ifft_last, ifft_data} <= head_entry;
+                {ifft_last, ifft_data} <= entry[read_ptr];
             end else if (bypass) begin
                 {ifft_last, ifft_data} <= {x_last, x_data};
             end
@@ -109,7 +96,7 @@ module thp_out #(
     // -----------------------------------------------------------------------
     // A credit is taken when the sequencer starts a vector and returned one
     // cycle after its beat, so ifft_ready reaches no sequencer decision.
-    logic [2:0] credits;
+    logic [1:0] credits;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -117,11 +104,11 @@ module thp_out #(
             credits  <= '0;
         end else begin
             vec_sent <= ifft_valid & ifft_ready;
-            credits  <= credits + {2'b00, vec_start} - {2'b00, vec_sent};
+            credits  <= credits + {1'b0, vec_start} - {1'b0, vec_sent};
         end
     end
 
-    assign out_room = (credits < 3'(DEPTH));
+    assign out_room = (credits < 2'(DEPTH));
 
     // -----------------------------------------------------------------------
     // Latency check
@@ -131,7 +118,7 @@ module thp_out #(
     // so that the unknown reset at the first edge of a four-state simulation
     // skips them.
     logic [4:0] now;
-    logic [4:0] stamp [DEPTH];
+    logic [4:0] stamp [4];
     logic [1:0] stamp_head;
     logic [1:0] stamp_tail;
     logic [2:0] stamp_count;
@@ -160,7 +147,7 @@ module thp_out #(
             if (checks_on) begin
                 assert (stamp_count == 3'd0 || age <= 5'(LATENCY_LIMIT));
                 assert (!(x_push && stamp_count == 3'd0));
-                assert (!(vec_start && credits == 3'(DEPTH)));
+                assert (!(vec_start && credits == 2'(DEPTH)));
                 assert (!(store && fill == 2'(ENTRIES) && !take_entry));
             end
         end

@@ -77,7 +77,7 @@ module thp_rotate #(
             if (j % 2 == 1) begin
                 coef_high_next = coef_high_next | timeline[j];
             end
-            if (PRODUCTS == 4 && (j % 4) / 2 == 1) begin
+            if ((j % 4) / 2 == 1) begin
                 coef_rot1_next = coef_rot1_next | timeline[j];
             end
             if (j % PRODUCTS == 0) begin
@@ -96,7 +96,6 @@ module thp_rotate #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coef_high <= 1'b0;
-            coef_rot1 <= 1'b0;
             v_take    <= 1'b0;
             v_stream  <= '0;
             acc_load  <= 1'b0;
@@ -104,7 +103,6 @@ module thp_rotate #(
             checks_on <= 1'b0;
         end else begin
             coef_high <= coef_high_next;
-            coef_rot1 <= coef_rot1_next;
             v_take    <= v_take_next;
             v_stream  <= v_stream_next;
             acc_load  <= acc_load_next;
@@ -115,6 +113,19 @@ module thp_rotate #(
                 assert (!(ROT_MACS == 2 && v_take && (v_stream[3:1] & ~v_valid[3:1]) != 3'b000));
             end
         end
+    end
+
+    // Only a single CMAC reads rows 2 and 3 from u_rot1 in turn
+    if (ROT_MACS == 1) begin : g_rot1_select
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                coef_rot1 <= 1'b0;
+            end else begin
+                coef_rot1 <= coef_rot1_next;
+            end
+        end
+    end else begin : g_rot1_fixed
+        assign coef_rot1 = 1'b0;
     end
 
     // -----------------------------------------------------------------------
