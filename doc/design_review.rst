@@ -12,8 +12,9 @@ plan or the reason for none, and the test or run that covers it. A serious
 finding breaks the function, a target or a requirement of the block. A minor
 finding is a weakness of a budget or a check.
 
-Tests marked (planned) are not yet in the testbench. Runs marked (planned)
-have not yet been made.
+A run named +test=NAME is a run of the top-level testbench. All twelve runs
+pass in the testbench step of sign-off. Entries marked (planned) have not yet
+been run.
 
 2. Review of the Plan
 =====================
@@ -36,9 +37,11 @@ The findings of the review of the plan are listed in the table below.
      - Serious
      - The rotation applies x = Q^H v = Q_r v, where H^H = Q_r R. The engine
        stores Q^H, so word 4s+k of u_rot0 holds column k of rows 0 and 1.
-     - Closed-loop test through a model receiver on random, ill-conditioned
-       and diagonal channels, checking that every index is recovered
-       (planned)
+     - The case generator passes every expected symbol of the random,
+       ill-conditioned and diagonal sets through the model receiver and fails
+       on a lost index, and it requires the receiver to reject x = Q v on the
+       diagonal channel. Runs +test=workload and +test=backpressure compare
+       every output symbol with those cases.
    * - R2
      - With ROT_MACS = 1 the sixteen products of a vector run one per cycle,
        so the beat leaves at about cycle 21, over the 16-cycle bound, and the
@@ -47,16 +50,17 @@ The findings of the review of the plan are listed in the table below.
      - Serious
      - ROT_MACS is kept at 2 (S3). The cost of 1 is stated in the
        specification.
-     - Latency assertion in every testbench run, and the sustained workload
-       run for cycles per vector (planned)
+     - Latency assertion of the output queue in every run, and
+       +test=workload, which measures 8.000 cycles per vector over 6,144
+       beats
    * - R3
      - The first set after reset could never become active. sym_ready was low
        until a set was active, a set swapped only at a symbol boundary, and no
        symbol could enter.
      - Serious
      - A finished set swaps in at once when no symbol is in progress.
-     - Test from reset with a first estimate set and then traffic, with no
-       other stimulus (planned)
+     - +test=workload sends two sets back to back from reset, the first for
+       framing, then traffic, with no register access. +test=idle_sets
    * - R4
      - A core reset in mid-symbol lost framing for good. The framer resumed at
        word 100, which was stored as subcarrier 0. The estimate writer had the
@@ -66,8 +70,8 @@ The findings of the review of the plan are listed in the table below.
        discards words up to the next sym_last and the estimate writer beats up
        to the next rpt_last. A set with rpt_last off beat 1023 is dropped and
        counted.
-     - Tests of a core reset at word 100, a report reset at beat 600, rpt_last
-       at beat 500 and a set without rpt_last (planned)
+     - +test=core_reset (word 100), +test=rpt_reset (rpt_last at beat 500, a
+       set without rpt_last, report reset at beat 600), +test=core_phases
    * - R5
      - An asynchronously asserted reset changed registers read by another
        domain at a random phase. An AXI reset during a write could change the
@@ -76,8 +80,10 @@ The findings of the review of the plan are listed in the table below.
      - Each reset is asserted and released in step with its own clock. Another
        domain sees a reset only through a two-flop synchronizer, and each side
        of the report FIFO is cleared from its own synchronized reset.
-     - Tests asserting each reset in every cycle of an AXI write and of a
-       report transfer, then reading the register file back (planned)
+     - +test=sweep_axi (each reset started in each of 24 core cycles of an
+       AXI write, and the AXI reset in each of 12 cycles of a read),
+       +test=sweep_rpt (each reset at 16 steps across a report beat),
+       +test=axi_reset
    * - R6
      - The locked cell ceiling of 62,000 lets synthesis reach 93,000 cells,
        three times the planned size.
@@ -93,28 +99,29 @@ The findings of the review of the plan are listed in the table below.
      - Minor
      - Every read carries the bank bit of its own vector, and the released
        bank goes to the engine only after its last read.
-     - Test swapping a set in the middle of full-rate traffic and checking
-       subcarriers 255 and 0 (planned)
+     - +test=workload swaps the second set in the middle of full-rate traffic,
+       and every symbol must match one set whole. +test=backpressure
    * - R8
      - The 16-cycle latency assertion would fire under ordinary IFFT
        back-pressure.
      - Minor
      - The assertion runs from the input buffer read to the vector's entry
        into the output queue.
-     - Latency assertion under random ifft_ready (planned)
+     - Latency assertion in +test=backpressure, with ifft_ready low 45% of
+       the time and a 4,000-cycle stall
    * - R9
      - A finished set waiting for a symbol boundary while the framer was idle
        blocked the engine and the link without limit.
      - Minor
      - Covered by the fix of R3.
-     - Test holding the framer idle while one set completes and another
-       arrives (planned)
+     - +test=idle_sets
    * - R10
      - A diagonal channel gives q = +1, outside [-1, 1), which wrapped to -1.
        An estimate entry of 32767 overflowed when rounded to 12 bits.
      - Minor
      - q saturates to 2047/2048 and the estimate rounding saturates.
-     - Diagonal channel and full-scale estimate cases (planned)
+     - The diagonal set of +test=backpressure, with estimates of 32767 on
+       even subbands, which must raise EST_SAT and Q_SAT
    * - R11
      - An AXI input-to-output path, or a core register driving an AXI output,
        cannot meet 7.9 ns in and 7.9 ns out at 70 MHz.
@@ -147,7 +154,8 @@ The findings of the review of the plan are listed in the table below.
        at most every five to six symbols.
      - Minor
      - The specification states the cycle count that the RTL reaches.
-     - Engine unit test reporting the cycles of a set (planned)
+     - Engine unit bench and +test=workload, which report 37,066 cycles a
+       set. The specification states the figure.
 
 3. Second Review of the Plan
 ============================
@@ -174,9 +182,9 @@ the table below.
        side stop accepting transfers, finish what was handed to the core and
        answer idle, and only then is the core reset asserted. They reopen
        after the core leaves reset.
-     - Tests asserting rst_n in every cycle of an AXI write and of a report
-       transfer, and an access in the first cycle after the reset ends
-       (planned)
+     - Port closure monitors in every run, +test=core_reset,
+       +test=sweep_axi, +test=sweep_rpt and +test=reset_min, which makes a
+       write in the first cycle after the core reset
    * - S2
      - An estimate set dropped after the engine had factorized part of it
        could end up active. The engine began on the first half while the
@@ -185,16 +193,16 @@ the table below.
      - Serious
      - The engine starts a set only after beat 1023 has been stored with
        rpt_last. A dropped set is never taken.
-     - Tests with rpt_last at beat 500 and with no rpt_last, checking that
-       SETS_DONE and the active coefficients do not change (planned)
+     - +test=rpt_reset sends a set without rpt_last while the engine works
+       on the set before, and checks that it is counted and never used
    * - S3
      - Choosing ROT_MACS by the cell count nearest 31,000 could select 1 and
        give up the throughput goal and the latency bound for a size figure.
      - Serious
      - ROT_MACS is kept at 2. The cell count is recorded against the 31,000
        estimate and does not select the structure.
-     - Cell count of the first synthesis, and the sustained workload run
-       (planned)
+     - +test=workload at ROT_MACS = 2 (8.000 cycles per vector), and the
+       cell count of the first synthesis recorded in runs/ (planned)
    * - S4
      - Paths between core_clk and axi_clk were timed with zero skew between
        two clock ports fed from a divider outside the block. Any difference
@@ -205,5 +213,6 @@ the table below.
        0.20 ns either way. The constraints add 0.20 ns to the setup and hold
        uncertainty of the paths between the two clocks, and the limit is
        handed to the integrator as a constraint.
-     - Timing of the paths between the two clocks in the sign-off run
-       (planned)
+     - The uncertainty settings of the func and shift constraints, checked
+       by the early sign-off on the synthesized netlist. Timing of the paths
+       between the two clocks in the sign-off run (planned)
