@@ -205,8 +205,8 @@ module tb_regs;
   // ---------------------------------------------------------------------------
 
   // Quiesce taken into the report clock and answered as the report FIFO
-  // does: the ready register falls, then the idle register rises and is
-  // taken back into core_clk.
+  // does: the ready register falls and the idle register rises at the same
+  // edge, and idle is taken back into core_clk.
   logic quiesce_rpt;
   logic idle_rpt_q;
   logic report_open;
@@ -224,7 +224,7 @@ module tb_regs;
       idle_rpt_q  <= 1'b1;
     end else begin
       report_open <= ~quiesce_rpt;
-      idle_rpt_q  <= quiesce_rpt & ~report_open;
+      idle_rpt_q  <= quiesce_rpt;
     end
   end
 
@@ -851,7 +851,7 @@ module tb_regs;
   endtask
 
   // Reset controller timing, report side cases and test mode
-  int slow_halves[3] = '{9000, 13000, 16500};
+  int slow_halves[4] = '{9000, 13000, 16500, 21000};
 
   task automatic test_sequence();
     int edges;
