@@ -91,6 +91,17 @@ plus a multiple of 128 in I and Q. After the receiver scales stream k by
 1/L(k,k) and applies the same modulo, it recovers s(k). The scaling and the
 receiver's modulo are outside the block.
 
+2.4 Channel range
+-----------------
+
+The feedback format holds abs(b) below 8. A channel that needs a larger b
+saturates it, sets FB_SAT and loses indices. With the block's word widths, a
+noise-free link recovered every index of the ill-conditioned case set
+(condition number 10) with a margin of 0.57 of the distance to the slicing
+boundary, checked through the model receiver by the case generator
+(tests/gen_cases.py). Channels of condition number about 17 lost 3 to 15 of
+the 256 indices of a symbol on stream 3 in the same receiver.
+
 3. Number Formats
 =================
 
