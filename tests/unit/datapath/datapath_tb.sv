@@ -55,7 +55,7 @@ module datapath_tb;
 
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
-            folder = "build/datapath/vectors";
+            folder = "tests/cases/datapath";
         end
         $readmemh({folder, "/sets.hex"}, set_words);
         $readmemh({folder, "/symbols.hex"}, symbol_words);

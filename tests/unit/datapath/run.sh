@@ -31,13 +31,21 @@ failed=0
 # Vectors
 # ---------------------------------------------------------------------------
 
+# The committed cases must be what the model gives now
+cases=$root/tests/cases/datapath
 python3 "$bench/gen_vectors.py" "$build/vectors" || exit 1
+for file in sets.hex symbols.hex expected.hex; do
+    if ! cmp -s "$cases/$file" "$build/vectors/$file"; then
+        echo "FAIL  tests/cases/datapath/$file differs from the model's vectors"
+        failed=1
+    fi
+done
 
 # A bad vector set for the fault run: one beat of symbol 0 changed
 mkdir -p "$build/bad"
-cp "$build/vectors/sets.hex" "$build/vectors/symbols.hex" "$build/bad/"
-awk 'NR == 77 { $0 = substr($0, 1, 32) (substr($0, 33, 1) == "0" ? "1" : "0") } { print }' \
-    "$build/vectors/expected.hex" > "$build/bad/expected.hex"
+cp "$cases/sets.hex" "$cases/symbols.hex" "$build/bad/"
+awk 'NR == 78 { $0 = substr($0, 1, 32) (substr($0, 33, 1) == "0" ? "1" : "0") } { print }' \
+    "$cases/expected.hex" > "$build/bad/expected.hex"
 
 # An RTL fault: the rounding half of the cancellation dropped
 mkdir -p "$build/fault"
@@ -105,10 +113,10 @@ for tool in verilator simulator; do
     if [ "$mode" != all ] && [ "$mode" != "$tool" ]; then
         continue
     fi
-    run_$tool macs2       pass 2 "$build/vectors" "$sources"
-    run_$tool macs1       pass 1 "$build/vectors" "$sources"
-    run_$tool bad_vectors fail 2 "$build/bad"     "$sources"
-    run_$tool rtl_fault   fail 2 "$build/vectors" "$fault_sources"
+    run_$tool macs2       pass 2 "$cases"     "$sources"
+    run_$tool macs1       pass 1 "$cases"     "$sources"
+    run_$tool bad_vectors fail 2 "$build/bad" "$sources"
+    run_$tool rtl_fault   fail 2 "$cases"     "$fault_sources"
 done
 
 if [ "$failed" -ne 0 ]; then
