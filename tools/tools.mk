@@ -21,7 +21,7 @@ define synthesize
 	DESIGN_NAME=$(DESIGN) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) ROT_MACS=$(2) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" SYNTH_DONT_USE=$(DONT_USE) \
-	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -40 $(1)/synth.log; exit 1; }
 	@if grep -n 'SDC-002' $(1)/synth.log; then \
@@ -37,16 +37,22 @@ endef
 # The checker refuses inputs in its working folder and paths through links,
 # so the inputs go one folder below a real path. Scan is proved in
 # functional mode: scan_en is held low and the scan outputs are taken off
-# both sides.
+# both sides. Where the reference findings name an x (an unused arm, an
+# undriven bit), that x may take any value; else the netlist must agree for
+# every value of it, which no netlist does.
 define equivalence
 	@rm -rf $(1) && mkdir -p $(1)/inputs
 	$(SYNTH_EXE) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
 	  -G ROT_MACS=$(ROT_MACS) --remove-port scan_out \
-	  --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(RTL_FILES) \
+	  --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(SYNTH_RTL) \
 	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	python3 $(PROJECT_DIR)/tools/drop_port.py scan_out $(2) $(1)/inputs/netlist.v
 	cp -r $(3)/stages $(1)/inputs/stages
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/inputs/findings.txt; then \
+	  golden_x=dont_care; fi; \
 	sed -e 's|@STD_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
+	    -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
 	    $(PROJECT_DIR)/tools/equiv_job.yaml > $(1)/job.yaml
 	cd $(1) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1 \
