@@ -70,15 +70,22 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 FLOW_DIR     = $(BUILD_DIR)/flow
+HANDOFF_DIR  = $(FLOW_DIR)/results
 SYNTH_DIR    = $(FLOW_DIR)/synth_rot$(ROT_MACS)
 NETLIST      = $(SYNTH_DIR)/netlist.v
 
 $(SYNTH_DIR)/inputs.sha: $(CELLLIST) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(CELLLIST) tools/synth.tcl tools/tools.mk,ROT_MACS=$(ROT_MACS))
 
+# Synthesis and the equivalence reference read one copy of the sources, so
+# that an edit during a run cannot set them apart
+SYNTH_RTL    = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(call synthesize,$(SYNTH_DIR),$(ROT_MACS))
 	python3 scripts/cell_list.py netlist $@
+	mkdir -p $(HANDOFF_DIR) && cp $@ $(HANDOFF_DIR)/1_synth_rot$(ROT_MACS).v
 
 synth: $(NETLIST)
 
@@ -107,7 +114,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) flow/config.mk flow/floorplan.py \
                    flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-                   flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk
+                   flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -122,7 +129,7 @@ $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sha
 	touch $@
 
 PLACE_INPUTS = $(FLOW_DIR)/floorplan.sha flow/config.mk flow/scan_stitch.tcl \
-               flow/write_views.tcl
+               flow/place_repair.tcl flow/write_views.tcl
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.done FORCE
 	$(call stamp,$(PLACE_INPUTS))
@@ -134,6 +141,9 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sha
 	VIEW_DB=$(RESULTS)/3_place.odb VIEW_OUT=$(PLACED_DIR) $(PNR_RUN) flow/write_views.tcl \
 	  > $(PLACED_DIR)/write_views.log 2>&1
 	cp $(REPORTS)/scan_chains.txt $(PLACED_DIR)/
+	cp $(NETLIST) $(HANDOFF_DIR)/1_synth.v
+	cp $(PLACED_DIR)/placed.def $(HANDOFF_DIR)/3_place.def
+	cp $(PLACED_DIR)/placed.v $(HANDOFF_DIR)/3_place.v
 	touch $@
 
 floorplan: $(FLOW_DIR)/floorplan.done
@@ -173,6 +183,16 @@ check-floorplan-fails: $(FLOW_DIR)/place.done
 	if $(FLOORPLAN_CHECK) $(CHECK_DIR)/placed_broken.def; then \
 	  echo "check_floorplan.py passed a broken floorplan"; exit 1; fi
 
+# Setup at the slow corner, from the flow constraints with placement parasitics
+TIMING_DIR = $(FLOW_DIR)/timing
+
+timing: $(FLOW_DIR)/place.done
+	@mkdir -p $(TIMING_DIR)
+	TIMING_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" TIMING_DB=$(RESULTS)/3_place.odb \
+	TIMING_SDC=$(FLOW_SDC) TIMING_OUT=$(TIMING_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/report_timing.tcl > $(TIMING_DIR)/report_timing.log 2>&1
+	@cat $(TIMING_DIR)/summary.txt
+
 # -----------------------------------------------------------------------------
 # Equivalence and early sign-off
 # -----------------------------------------------------------------------------
@@ -209,4 +229,4 @@ ci-signoff:
 ci: ci-signoff ci-flow
 
 .PHONY: celllist synth synth-count floorplan place check-place check-floorplan \
-        check-floorplan-fails equiv early picture ci-flow ci-signoff ci FORCE
+        check-floorplan-fails timing equiv early picture ci-flow ci-signoff ci FORCE

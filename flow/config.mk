@@ -55,5 +55,6 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
 
 export SKIP_REPORT_METRICS    = 0
