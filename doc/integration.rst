@@ -69,9 +69,11 @@ All three resets must be asserted at power-up. The core outputs (sym_ready and
 the ifft_* outputs) are undefined until 30 core cycles after rst_n falls, so
 the framer and the IFFT must ignore them until then. The core reset closes the
 AXI and report ports before it resets the core and waits for their answers. The
-report answer arrives in time while rpt_clk runs at 54 MHz or faster. With a
+report answer arrives in time while rpt_clk runs at 43 MHz or faster. With a
 slower or stopped rpt_clk the core reset is forced 30 core cycles after rst_n
-falls, and any beat that enters the report FIFO meanwhile is cleared with it.
+falls. Below 23.4 MHz the report port can then still be open when the core
+reset starts, and any beat that enters the report FIFO meanwhile is cleared
+with it.
 
 The effect of each reset alone, and its outcome against a transfer in flight,
 are given in the Koloa-THP Interface Specification, section 6.3. After every

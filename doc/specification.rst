@@ -221,10 +221,11 @@ latency of the precoder.
 4.3 Back-pressure
 -----------------
 
-The output queue holds four vectors, the port register and three entries. A
-vector takes a credit when the sequencer starts it and returns it one cycle
-after its beat is sent. At most three vectors are in flight at one vector per
-eight cycles, so a ready IFFT never stalls the sequencer. When the IFFT holds
+The output queue holds three vectors, the port register and two entries. A
+vector takes a credit when the sequencer starts it (cycle -1) and returns it
+one cycle after its beat is sent, so with a ready IFFT a credit is held for 17
+cycles. Three credits are therefore exactly enough at one vector per eight
+cycles, and a ready IFFT never stalls the sequencer. When the IFFT holds
 ifft_ready low, the sequencer starts a vector only when a credit is free, so
 the recurrence never stalls in the middle of a vector and ifft_ready drives no
 pipeline enable.
@@ -504,24 +505,27 @@ hold is never shorter than eight cycles.
 
 The 16-cycle wait covers the slowest answer. The first clean sample of
 core_quiesce in rpt_clk comes up to two rpt_clk periods after it rises, because
-the first synchronizer stage can resolve to the old value. Three more rpt_clk
-edges take it through the second stage, drop rpt_ready and raise rpt_idle,
-which then crosses back in up to three core periods. The answer must be in
-place at edge 19, which is 16 core periods after core_quiesce rose::
+the first synchronizer stage can resolve to the old value. The second stage
+follows one rpt_clk edge later, and at the next edge rpt_ready falls and the
+idle answer rises. The answer then crosses back in up to three core periods.
+It must be in place at edge 19, which is 16 core periods after core_quiesce
+rose::
 
-    5 T_rpt + 3 T_core <= 16 T_core, so T_rpt <= 13 T_core / 5 = 18.6 ns.
+    4 T_rpt + 3 T_core <= 16 T_core, so T_rpt <= 13 T_core / 4 = 23.2 ns (43 MHz).
 
-At 125 MHz the answer takes 5 x 8.0 + 3 x 7.142 = 61.4 ns, 8.6 core cycles. The
+At 125 MHz the answer takes 4 x 8.0 + 3 x 7.142 = 53.4 ns, 7.5 core cycles. The
 same wait keeps a stale idle answer from being taken for as long as rpt_clk is
-faster than about 22 MHz. The AXI answer is in place by edge 14 in the worst
+faster than 1 / 46 ns (21.7 MHz), because the sample behind an answer read at
+edge 19 was taken at least 13 T_core - 2 T_rpt after core_quiesce rose. The AXI answer is in place by edge 14 in the worst
 case, a write and a read both handed over in the first AXI cycle after
 core_quiesce rose. The response channels are not waited for, so a master that
 holds s_axi_bready or s_axi_rready low cannot hold the core reset off.
 
-If rpt_clk is slower than 54 MHz the sequence waits past edge 19, and below
-29 MHz, or with rpt_clk stopped, the request line forces the core reset while
-rpt_ready can still be high. Up to two beats can then enter the FIFO, and they
-are cleared with it.
+If rpt_clk is slower than 43 MHz the sequence can wait past edge 19. The
+forced reset at edge 30 still finds the report side closed while
+4 T_rpt + 3 T_core <= 27 T_core, that is down to 23.4 MHz. Below that, or with
+rpt_clk stopped, the core reset can start while rpt_ready is still high. Up to
+two beats can then enter the FIFO, and they are cleared with it.
 
 8.4 Minimum reset lengths
 -------------------------
@@ -685,8 +689,23 @@ where it crosses, and no chain ends on the first stage of a synchronizer.
 -----------------
 
 Clock gates are sg13g2_slgcp_1 cells, placed only through the wrapper
-thp_clock_gate, with the test enable (SCE) on scan_en. The engine, the estimate
-writer, the register file and the datapath are gated when idle.
+thp_clock_gate, with the test enable (SCE) on scan_en. The gated groups are
+listed in the table below.
+
+==================== ===========================================================
+Unit                 Clock enabled
+==================== ===========================================================
+thp_mapper           while a word is decoded
+thp_cancel           while a vector is in the recurrence
+thp_rotate           while a vector is in the CMACs
+thp_est_wr           data registers, in the cycle of a stored beat of the parity
+thp_regs             CTRL and SCRATCH, in a cycle that writes one of them, and
+                     during reset
+==================== ===========================================================
+
+The engine is not gated. A flop with an asynchronous reset on a gated clock
+must have its gate enabled during reset, so that a simulation that starts
+with the reset already low still loads the reset value.
 
 12. Approved Cell List
 ======================
