@@ -360,7 +360,7 @@ module datapath_tb;
     end
 
     always @(posedge clk) begin
-        if (set_swapped) begin
+        if (rst_n && set_swapped) begin
             if (in_symbol || swap_deadline == 0) begin
                 $error("swap in cycle %0d inside a symbol or without a set", cycle);
             end
@@ -379,7 +379,7 @@ module datapath_tb;
                 boundary_swaps = boundary_swaps + 1;
             end
         end
-        if (|inbuf_rd_en && inbuf_rd_addr == 8'd0) begin
+        if (rst_n && |inbuf_rd_en && inbuf_rd_addr == 8'd0) begin
             int chosen;
             chosen = -1;
             for (int c = 0; c < sets_done; c++) begin
@@ -396,13 +396,13 @@ module datapath_tb;
             symbols_started = symbols_started + 1;
             in_symbol       = 1'b1;
         end
-        if (|inbuf_rd_en && inbuf_rd_addr == 8'd255) begin
+        if (rst_n && |inbuf_rd_en && inbuf_rd_addr == 8'd255) begin
             in_symbol = 1'b0;
             if (swap_wanted && swap_deadline == 0) begin
                 swap_deadline = cycle + 3;
             end
         end
-        if (set_swapped) begin
+        if (rst_n && set_swapped) begin
             swap_wanted = 1'b0;
         end
     end

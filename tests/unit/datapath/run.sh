@@ -75,20 +75,28 @@ judge() {
     fi
 }
 
+# Builds are shared between runs of the same RTL and setting
+declare -A built
+
 run_verilator() {
-    local name=$1 want=$2 macs=$3 vectors=$4 files=$5
-    local dir=$build/verilator_$name
-    rm -rf "$dir"
-    mkdir -p "$dir"
-    if ! timeout 300 verilator --binary --timing -j 2 -Wno-fatal --assert -DFUNCTIONAL -GROT_MACS="$macs" \
-            --top-module datapath_tb --Mdir "$dir" -o datapath_tb $files $models $benches \
-            > "$dir/build.log" 2>&1; then
-        echo "FAIL  verilator $name: build failed (log $dir/build.log)"
-        failed=1
-        return
+    local name=$1 want=$2 macs=$3 vectors=$4 files=$5 plusargs=${6:-}
+    local key="$macs $files"
+    local dir=${built[$key]:-}
+    if [ -z "$dir" ]; then
+        dir=$build/verilator_$name
+        rm -rf "$dir"
+        mkdir -p "$dir"
+        if ! timeout 300 verilator --binary --timing -j 2 -Wno-fatal --assert -DFUNCTIONAL -GROT_MACS="$macs" \
+                --top-module datapath_tb --Mdir "$dir" -o datapath_tb $files $models $benches \
+                > "$dir/build.log" 2>&1; then
+            echo "FAIL  verilator $name: build failed (log $dir/build.log)"
+            failed=1
+            return
+        fi
+        built[$key]=$dir
     fi
-    timeout 120 "$dir/datapath_tb" +vectors="$vectors" > "$dir/run.log" 2>&1
-    judge "verilator $name" "$want" "$dir/run.log"
+    timeout 120 "$dir/datapath_tb" +vectors="$vectors" $plusargs > "$build/verilator_$name.log" 2>&1
+    judge "verilator $name" "$want" "$build/verilator_$name.log"
 }
 
 run_simulator() {
@@ -118,6 +126,12 @@ for tool in verilator simulator; do
     run_$tool bad_vectors fail 2 "$build/bad" "$sources"
     run_$tool rtl_fault   fail 2 "$cases"     "$fault_sources"
 done
+
+# Random start states before reset, in Verilator only
+if [ "$mode" = all ] || [ "$mode" = verilator ]; then
+    run_verilator random2 pass 2 "$cases" "$sources" "+verilator+rand+reset+2 +verilator+seed+3"
+    run_verilator ones1   pass 1 "$cases" "$sources" "+verilator+rand+reset+1"
+fi
 
 if [ "$failed" -ne 0 ]; then
     echo "datapath unit bench: FAIL"
