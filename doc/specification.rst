@@ -7,9 +7,9 @@ Koloa-THP Specification
 
 Koloa-THP is the four-stream Tomlinson-Harashima precoder (THP) of a
 line-of-sight MIMO backhaul transmitter. It is one flat block, ``koloa_thp``,
-on IHP SG13G2 with a 140 MHz core clock, ten 256x48 single-port SRAM macros
-(RM_IHPSG13_1P_256x48_c2_bm_bist) and about 31,000 standard cells taken only
-from the approved cell list of section 12.
+on IHP SG13G2 with a 140 MHz core clock and ten 256x48 single-port SRAM macros
+(RM_IHPSG13_1P_256x48_c2_bm_bist). Its standard cells, planned at about 31,000,
+are taken only from the approved cell list of section 12.
 
 The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
 one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
@@ -36,7 +36,7 @@ as the QR factorization of the conjugate transpose, H^H = Q_r R, by complex
 Givens rotations in one pipelined CORDIC unit. Then L = R^H and Q^H = Q_r. The
 rotations leave the diagonal of R real and non-negative.
 
-The engine stores two coefficient sets per subband:
+The engine stores two kinds of coefficient for each subband:
 
 * the rotation q(i,k) = Q^H(i,k), a 4x4 complex matrix,
 * the feedback b(k,j) = L(k,j) / L(k,k) = conj(R(j,k)) / R(k,k) for j < k,
@@ -274,8 +274,8 @@ One estimate set is held in u_est0 (subbands 0 to 31) and u_est1 (subbands 32
 to 63). The estimate writer and the engine share the two halves by these rules:
 
 * The engine may start a set only after beat 1023 of that set has been stored
-  together with rpt_last. A set that ends early, late or without rpt_last is
-  dropped and counted, and never becomes active.
+  together with rpt_last. A set whose rpt_last comes early, or is missing at
+  beat 1023, is dropped and counted, and never becomes active.
 * When the engine takes the set, both halves belong to it.
 * Each half is released for writing when the engine has finished reading it.
   The writer may then store the next set's beats into that half.
@@ -288,9 +288,9 @@ SRAM wrapper checks it.
 ----------------------
 
 The engine takes 37,066 core cycles for a set, 579 per subband and 10 more
-for the scan of the first subband (engine unit bench in tests/unit/factor,
-line FIGURE set_cycles, and the same count read from SET_CYCLES by the
-top-level smoke test). That is 265 us at 140 MHz. A symbol at full rate lasts
+for the scan of the first subband. The engine unit bench (tests/unit/factor)
+and the +test=workload run of the testbench, which reads SET_CYCLES, both
+report this figure. That is 265 us at 140 MHz. A symbol at full rate lasts
 2,048 core cycles, so a new set can become active at most once every 18.1
 symbol periods. The plan had estimated at least 10,500 cycles. The engine
 starts its operations in order, and an operation that needs the result of
@@ -392,10 +392,14 @@ arrival difference as a chip-level constraint.
 7.3 Report clock
 ----------------
 
-rpt_clk is asynchronous to both other clocks. Only the Gray-coded pointers of
-the report FIFO and the reset and handshake levels cross, each through the
-two-flop synchronizer thp_sync. These crossings are bounded by maximum delay
-constraints and have no hold check.
+rpt_clk is asynchronous to both other clocks, and only the report FIFO
+crosses between them. Its Gray-coded pointers, its clear requests and
+acknowledges, the quiesce level and the idle answer each cross through the
+two-flop synchronizer thp_sync. The FIFO words cross as held data, which the
+core side reads no earlier than three core cycles after the write pointer
+moves. The constraints bound every one of these paths to one core period
+(7.142 ns), the shorter of the two periods, so that the bits of one Gray step
+arrive within one period of either clock, and they have no hold check.
 
 8. Resets
 =========
