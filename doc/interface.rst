@@ -159,14 +159,14 @@ CTRL.EST_EN is sampled at beat 0 of each set. A set that begins while it is 0
 is taken from the link and discarded whole, without a count. A change of
 EST_EN in the middle of a set takes effect at the next set.
 
-The report FIFO holds eight beats, and rpt_ready falls when it could not take
-the beat that may already be in its port register. The FIFO fills, and
-rpt_ready falls, while the estimate writer holds a whole set that the engine
-has not yet taken, or waits for the engine to release the half that the next
-beat goes to.
+The report FIFO holds eight beats. rpt_ready comes from a register and is
+high only while the FIFO has room for one more beat besides the one that may
+already be in its port register. The FIFO fills, and rpt_ready falls, while
+the estimate writer holds a whole set that the engine has not yet taken, or
+waits for the engine to release the half that the next beat goes to.
 
-Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. A saturated entry
-sets SAT_FLAGS.EST_SAT.
+Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. Only values of
+32760 and above saturate, to 2047, and set SAT_FLAGS.EST_SAT.
 
 4. Registers
 ============
@@ -347,33 +347,41 @@ are given in the table below.
 ================ ================== ===========================================
 Reset            Transfer           Outcome
 ================ ================== ===========================================
-rst_n            AXI transfer       A handshake already opened is completed
-                                    and done by the register file before the
-                                    core reset, which then clears its effect.
-                                    Its response is given as usual. No new
-                                    handshake opens until one core cycle after
-                                    the core reset ends.
-rst_n            report beat        rpt_ready falls once the quiesce level has
-                                    crossed into rpt_clk. Beats in the FIFO and
-                                    the partial set are dropped without a
-                                    count, and the writer hunts again.
-rst_n            symbol word        sym_ready falls when the core reset is
-                                    asserted. The partial symbol is lost, and
-                                    the input hunts again.
-rst_n            output beat        ifft_valid falls when the core reset is
+rst_n            AXI transfer       The ready outputs are low from core edge 6
+                                    after rst_n falls. A handshake completed
+                                    before then is done by the register file
+                                    before the core reset, which then clears
+                                    its effect, and its response is given as
+                                    usual, also during the core reset. No new
+                                    handshake opens until core_quiesce falls,
+                                    32 core edges after rst_n rises.
+rst_n            report beat        rpt_ready is low from 6 core edges and 4
+                                    rpt_clk edges after rst_n falls. Beats in
+                                    the FIFO and the partial set are dropped
+                                    without a count, and the writer hunts
+                                    again.
+rst_n            symbol word        sym_ready falls when core_rst_n is
+                                    asserted, 19 to 30 core edges after rst_n
+                                    falls. The partial symbol is lost, and the
+                                    input hunts again.
+rst_n            output beat        ifft_valid falls when core_rst_n is
                                     asserted. A beat not yet taken is lost, and
                                     the symbol ends without ifft_last.
-s_axi_aresetn    AXI transfer       The slave returns to idle and drops any
-                                    response. A write whose handshake is at or
-                                    before the first edge that samples
-                                    s_axi_aresetn low is done whole, and any
-                                    other write is not done at all. The
-                                    register file is unchanged otherwise.
+s_axi_aresetn    AXI transfer       The slave is idle, with its ready and
+                                    response valid outputs low, from 3 AXI
+                                    cycles after s_axi_aresetn falls, and any
+                                    response is dropped. A write whose
+                                    handshake is at or before the first edge
+                                    that samples s_axi_aresetn low is done
+                                    whole, and any other write is not done at
+                                    all. The register file is unchanged
+                                    otherwise.
 s_axi_aresetn    other ports        no effect
-rpt_rst_n        report beat        rpt_ready falls when the report reset is
-                                    asserted. Beats in the FIFO and the partial
-                                    set are dropped without a count, and a
-                                    whole set already stored is kept.
+rpt_rst_n        report beat        rpt_ready is low from 3 rpt_clk cycles
+                                    after rpt_rst_n falls. Beats in the FIFO
+                                    and the partial set are dropped without a
+                                    count, and a whole set already stored is
+                                    kept.
 rpt_rst_n        other ports        no effect
 ================ ================== ===========================================
 
