@@ -193,6 +193,17 @@ timing: $(FLOW_DIR)/place.done
 	  $(PNR_RUN) flow/report_timing.tcl > $(TIMING_DIR)/report_timing.log 2>&1
 	@cat $(TIMING_DIR)/summary.txt
 
+# Congestion of the placed design at global route, outside CI
+ROUTE_DIR = $(FLOW_DIR)/route_check
+
+route-check: $(FLOW_DIR)/place.done
+	@mkdir -p $(ROUTE_DIR)
+	ROUTE_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" ROUTE_DB=$(RESULTS)/3_place.odb \
+	ROUTE_SDC=$(FLOW_SDC) ROUTE_OUT=$(ROUTE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/route_check.tcl > $(ROUTE_DIR)/route_check.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/route_check.log; exit 1; }
+	@grep -i 'overflow' $(ROUTE_DIR)/route_check.log | tail -3
+
 # -----------------------------------------------------------------------------
 # Equivalence and early sign-off
 # -----------------------------------------------------------------------------
@@ -218,15 +229,46 @@ picture: $(FLOW_DIR)/place.done
 	@ls -l runs/layout.png
 
 # -----------------------------------------------------------------------------
+# Unit benches
+# -----------------------------------------------------------------------------
+
+UNIT_DIR = $(BUILD_DIR)/unit
+
+unit-infra:
+	UNIT_BUILD=$(UNIT_DIR)/infra SIM_RUN="$(SIM_RUN)" tests/unit/infra/run.sh all
+
+unit-datapath:
+	UNIT_BUILD=$(UNIT_DIR)/datapath SIM_RUN="$(SIM_RUN)" tests/unit/datapath/run.sh all
+
+unit-factor:
+	$(MAKE) -C tests/unit/factor all SIM_RUN="$(SIM_RUN)"
+
+unit-regs:
+	$(call simulate,$(UNIT_DIR)/regs/tb_regs.log,tb_regs,-f tests/unit/regs/files.f)
+
+unit-smoke:
+	$(call simulate,$(UNIT_DIR)/regs/tb_top_smoke.log,tb_top_smoke,\
+	  $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SIM_SRAM)/$(SRAM).v \
+	  -f tests/unit/regs/smoke.f)
+
+unit: unit-infra unit-datapath unit-factor unit-regs unit-smoke
+
+check-cell-list:
+	mkdir -p $(BUILD_DIR)/cell_list_test
+	sh tests/unit/cell_list/test_cell_list.sh $(BUILD_DIR)/cell_list_test
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 ci-flow: check-place check-floorplan check-floorplan-fails equiv early
 
-ci-signoff:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench
+ci-signoff: celllist
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function
 
-ci: ci-signoff ci-flow
+ci: ci-signoff unit check-cell-list ci-flow
 
 .PHONY: celllist synth synth-count floorplan place check-place check-floorplan \
-        check-floorplan-fails timing equiv early picture ci-flow ci-signoff ci FORCE
+        check-floorplan-fails timing route-check equiv early picture unit unit-infra unit-datapath \
+        unit-factor unit-regs unit-smoke check-cell-list ci-flow ci-signoff ci FORCE
+include flow/backend.mk
