@@ -58,3 +58,30 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
 
 export SKIP_REPORT_METRICS    = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+
+# The SRAM clock pins are built as a branch of their own after the register
+# tree, ahead of it by SRAM_CLOCK_LEAD at the slow corner (post_cts.tcl).
+# The kit's fanout limit of 8 holds on clock nets too.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_ROOT_CELL   = sg13g2_buf_16
+export SRAM_CLOCK_LEAD        = 1.0
+export CLOCK_DELAY_CELL       = sg13g2_buf_4
+
+# Hold into the SRAMs needs a margin at the slow corner
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0
+
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break rule M1.b, so the rows get plain fill cells only
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL               = 0

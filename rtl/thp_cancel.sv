@@ -69,7 +69,7 @@ module thp_cancel (
         return WIDTH'(row) << shift;
     endfunction
 
-    function automatic logic [15:0] spread_sum(input logic [DIGITS-1:0] first,
+    function automatic logic [15:0] pair_sum(input logic [DIGITS-1:0] first,
                                                input logic [DIGITS-1:0] second);
         logic [15:0] sum;
         for (int i = 0; i < DIGITS; i++) begin
@@ -186,8 +186,8 @@ module thp_cancel (
     logic [DIGITS-1:0] one_q;
     logic [DIGITS-1:0] two_q;
     logic [DIGITS-1:0] neg_q;
-    logic [15:0]       negsum_re;
-    logic [15:0]       negsum_im;
+    logic [15:0]       correction_re;
+    logic [15:0]       correction_im;
 
     logic [3*DIGITS-1:0] code_i;
     logic [3*DIGITS-1:0] code_q;
@@ -200,8 +200,8 @@ module thp_cancel (
     always_ff @(posedge data_clk) begin
         {neg_i, two_i, one_i} <= {~code_i[3*DIGITS-1:2*DIGITS], code_i[2*DIGITS-1:0]};
         {neg_q, two_q, one_q} <= code_q;
-        negsum_re             <= spread_sum(~code_i[3*DIGITS-1:2*DIGITS], code_q[3*DIGITS-1:2*DIGITS]);
-        negsum_im             <= spread_sum(~code_i[3*DIGITS-1:2*DIGITS], ~code_q[3*DIGITS-1:2*DIGITS]);
+        correction_re         <= pair_sum(~code_i[3*DIGITS-1:2*DIGITS], code_q[3*DIGITS-1:2*DIGITS]);
+        correction_im         <= pair_sum(~code_i[3*DIGITS-1:2*DIGITS], ~code_q[3*DIGITS-1:2*DIGITS]);
     end
 
     // -----------------------------------------------------------------------
@@ -226,8 +226,8 @@ module thp_cancel (
             rows_im[i*WIDTH +: WIDTH]          = booth_row(one_i[i], two_i[i], neg_i[i], multiplicand[31:16], 2 * i);
             rows_im[(DIGITS+i)*WIDTH +: WIDTH] = booth_row(one_q[i], two_q[i], ~neg_q[i], multiplicand[15:0], 2 * i);
         end
-        rows_re[2*DIGITS*WIDTH +: WIDTH] = BIAS | WIDTH'(negsum_re);
-        rows_im[2*DIGITS*WIDTH +: WIDTH] = BIAS | WIDTH'(negsum_im);
+        rows_re[2*DIGITS*WIDTH +: WIDTH] = BIAS | WIDTH'(correction_re);
+        rows_im[2*DIGITS*WIDTH +: WIDTH] = BIAS | WIDTH'(correction_im);
     end
 
     assign tree_re = compress(rows_re);

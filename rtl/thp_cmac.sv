@@ -69,7 +69,7 @@ module thp_cmac #(
         return WIDTH'(row) << shift;
     endfunction
 
-    function automatic logic [11:0] spread_sum(input logic [DIGITS-1:0] first,
+    function automatic logic [11:0] pair_sum(input logic [DIGITS-1:0] first,
                                                input logic [DIGITS-1:0] second);
         logic [11:0] sum;
         for (int i = 0; i < DIGITS; i++) begin
@@ -120,8 +120,8 @@ module thp_cmac #(
     logic [DIGITS-1:0] one_q;
     logic [DIGITS-1:0] two_q;
     logic [DIGITS-1:0] neg_q;
-    logic [11:0]       negsum_re;
-    logic [11:0]       negsum_im;
+    logic [11:0]       correction_re;
+    logic [11:0]       correction_im;
 
     logic [3*DIGITS-1:0] code_i;
     logic [3*DIGITS-1:0] code_q;
@@ -132,8 +132,8 @@ module thp_cmac #(
     always_ff @(posedge clk) begin
         {neg_i, two_i, one_i} <= code_i;
         {neg_q, two_q, one_q} <= code_q;
-        negsum_re             <= spread_sum(code_i[3*DIGITS-1:2*DIGITS], ~code_q[3*DIGITS-1:2*DIGITS]);
-        negsum_im             <= spread_sum(code_i[3*DIGITS-1:2*DIGITS], code_q[3*DIGITS-1:2*DIGITS]);
+        correction_re         <= pair_sum(code_i[3*DIGITS-1:2*DIGITS], ~code_q[3*DIGITS-1:2*DIGITS]);
+        correction_im         <= pair_sum(code_i[3*DIGITS-1:2*DIGITS], code_q[3*DIGITS-1:2*DIGITS]);
     end
 
     // -----------------------------------------------------------------------
@@ -175,8 +175,8 @@ module thp_cmac #(
             rows_im[i*WIDTH +: WIDTH]          = booth_row(one_i[i], two_i[i], neg_i[i], v_copy[31:16], 2 * i);
             rows_im[(DIGITS+i)*WIDTH +: WIDTH] = booth_row(one_q[i], two_q[i], neg_q[i], v_copy[15:0], 2 * i);
         end
-        rows_re[2*DIGITS*WIDTH +: WIDTH]     = BIAS | WIDTH'(negsum_re);
-        rows_im[2*DIGITS*WIDTH +: WIDTH]     = BIAS | WIDTH'(negsum_im);
+        rows_re[2*DIGITS*WIDTH +: WIDTH]     = BIAS | WIDTH'(correction_re);
+        rows_im[2*DIGITS*WIDTH +: WIDTH]     = BIAS | WIDTH'(correction_im);
         rows_re[(2*DIGITS+1)*WIDTH +: WIDTH] = running_re;
         rows_im[(2*DIGITS+1)*WIDTH +: WIDTH] = running_im;
     end

@@ -1,0 +1,131 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl    Early SRAM branch, clock balance and timing repair
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_measure.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Loads of a clock port net other than the given instance
+proc port_loads {port skip} {
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getInst] getName] ne $skip} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Puts one buffer between a clock port and the root of its tree, next to the
+# root, and returns the buffer's input
+proc delay_root {port skip name} {
+  set loads [port_loads $port $skip]
+  if {[llength $loads] != 1} {
+    utl::error FLW 951 "Port $port drives [llength $loads] tree roots, expected one."
+  }
+  set root [lindex $loads 0]
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$root getInst] getLocation] x y
+  set load "[[$root getInst] getName]/[[$root getMTerm] getName]"
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $load] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${name}_delay -net_name ${name}_delay
+}
+
+# -----------------------------------------------------------------------------
+# Early SRAM branch
+# -----------------------------------------------------------------------------
+
+# The SRAMs need about 1 ns of hold on their inputs at the slow corner, and
+# the tree builder would clock them with the registers. Their clock pins get
+# a tree of their own, fed from the clock port ahead of the register tree.
+set port_net  [[$block findBTerm clk] getNet]
+set sram_net  [odb::dbNet_create $block sram_clk]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_ROOT_CELL)] \
+                 sram_clk_root]
+[$sram_root findITerm A] connect $port_net
+[$sram_root findITerm X] connect $sram_net
+
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box   [$clock_pin getBBox]
+$sram_root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(10.0 * $dbu)}]
+$sram_root setPlacementStatus PLACED
+
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    [$inst findITerm A_CLK] connect $sram_net
+    incr sram_count
+  }
+}
+global_connect
+
+clock_tree_synthesis -clk_nets sram_clk -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Register tree delay
+# -----------------------------------------------------------------------------
+
+# Buffers ahead of the register tree set how far the SRAM branch leads it
+set registers [register_clock_pins core_clk]
+set srams     [sram_clock_pins]
+set target    $::env(SRAM_CLOCK_LEAD)
+for {set stage 0} {$stage < 16} {incr stage} {
+  set lead [expr {[mean_arrival $registers] - [mean_arrival $srams]}]
+  if {$lead >= $target - 0.05} {
+    break
+  }
+  delay_root clk sram_clk_root core_clk
+  estimate_parasitics -placement
+}
+utl::info FLW 952 [format "SRAM branch leads the registers by %.3f ns with %d delay buffers." \
+                     $lead $stage]
+
+# -----------------------------------------------------------------------------
+# AXI clock balance
+# -----------------------------------------------------------------------------
+
+# The AXI tree is much shallower than the core tree. Its root is delayed
+# until the AXI registers are clocked with the core registers they exchange
+# data with.
+set meeting [core_pins_meeting_axi]
+set axi     [register_clock_pins axi_clk]
+for {set stage 0} {$stage < 24} {incr stage} {
+  set behind [expr {[mean_arrival $meeting] - [mean_arrival $axi]}]
+  if {$behind <= 0.05} {
+    break
+  }
+  delay_root s_axi_aclk "" axi_clk
+  estimate_parasitics -placement
+}
+utl::info FLW 953 [format "axi_clk registers within %.3f ns of core_clk with %d delay buffers." \
+                     $behind $stage]
+
+# -----------------------------------------------------------------------------
+# Constraints with the built tree
+# -----------------------------------------------------------------------------
+
+# The port delays take their reference pins from the built tree
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+report_clock_figures
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_figures
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
