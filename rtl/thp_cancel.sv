@@ -40,7 +40,7 @@ module thp_cancel (
     localparam logic [WIDTH-1:0] BIAS = bias_word();
 
     // -----------------------------------------------------------------------
-    // Booth and carry-save helpers
+    // Booth and carry-save functions
     // -----------------------------------------------------------------------
     function automatic logic [3*DIGITS-1:0] booth_encode(input logic [15:0] coef);
         logic [DIGITS-1:0] one;

@@ -75,7 +75,7 @@ judge() {
     fi
 }
 
-# Builds are shared between runs of the same RTL and setting
+# A build is reused by every run of the same RTL and setting
 declare -A built
 
 run_verilator() {
