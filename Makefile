@@ -35,8 +35,9 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM          = RM_IHPSG13_1P_256x48_c2_bm_bist
-SRAM_LEF      = $(PLATFORM_DIR)/lef/$(SRAM).lef
-SRAM_SLOW_LIB = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_LEF      = $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_SLOW_LIB = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
 CELLLIST_DIR ?= $(BUILD_DIR)/celllist
 SLOW_LIB      = $(CELLLIST_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -44,6 +45,8 @@ DONT_USE      = $(CELLLIST_DIR)/dont_use.txt
 CELLLIST      = $(DONT_USE) $(SLOW_LIB) \
                 $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(CELLLIST_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+KIT_FILES     = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SRAM_SLOW_LIB)
 
 $(DONT_USE): scripts/cell_list.py
 	python3 scripts/cell_list.py write $(CELLLIST_DIR)
@@ -75,7 +78,8 @@ SYNTH_DIR    = $(FLOW_DIR)/synth_rot$(ROT_MACS)
 NETLIST      = $(SYNTH_DIR)/netlist.v
 
 $(SYNTH_DIR)/inputs.sha: $(CELLLIST) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(CELLLIST) tools/synth.tcl tools/tools.mk,ROT_MACS=$(ROT_MACS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(CELLLIST) $(KIT_FILES) tools/synth.tcl tools/tools.mk,\
+	  ROT_MACS=$(ROT_MACS))
 
 # Synthesis and the equivalence reference read one copy of the sources, so
 # that an edit during a run cannot set them apart
@@ -112,7 +116,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOORPLAN_MK=$(FLOORPLAN_MK) LAYOUT_SDC=$(FLOW_SDC) NUM_CORES=$(THREADS) \
        OPENROAD_EXE=$(PNR_EXE)
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) flow/config.mk flow/floorplan.py \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) $(KIT_FILES) flow/config.mk flow/floorplan.py \
                    flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                    flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl
 

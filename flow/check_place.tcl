@@ -13,12 +13,13 @@ set block [ord::get_db_block]
 # Constraints that match nothing
 # Every object query of the SDC is counted, so that a pattern which finds no
 # port, pin, cell, net or clock fails here instead of passing as a warning.
+# A query with -quiet states that it may find nothing.
 set ::unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query checked_$query
   proc $query {args} [string map [list QUERY $query] {
     set result [checked_QUERY {*}$args]
-    if {[llength $result] == 0} {
+    if {[llength $result] == 0 && "-quiet" ni $args} {
       lappend ::unmatched "QUERY $args"
     }
     return $result

@@ -9,7 +9,11 @@ export PLATFORM        = ihp-sg13g2
 FLOW_SCRIPTS   = $(PROJECT_DIR)/flow
 export LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/koloa_thp_flow.sdc
 SRAM           = RM_IHPSG13_1P_256x48_c2_bm_bist
-SRAM_DIR       = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# SRAM views come from the kit. The platform's copy of the slow Liberty gives
+# max_capacitance in farads against a pF unit, which sets a limit of zero on
+# every read data pin.
+SRAM_DIR       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # -----------------------------------------------------------------------------
 # Libraries

@@ -88,13 +88,33 @@ foreach source [dict keys $domains] {
   }
 }
 
-# Units of followers, ordered by a serpentine over 40 um bands within each
-# domain; the core domain, the largest, comes last.
-set ordered {}
-set sizes [lmap source [dict keys $domains] {list $source [llength [dict get $domains $source]]}]
-foreach source [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}] {
+# Chains per clock domain, in proportion to its flops and at least one each,
+# so that no chain changes clock and no lockup latch is needed
+set flop_count 0
+foreach source [dict keys $domains] {
+  incr flop_count [llength [dict get $domains $source]]
+}
+if {[dict size $domains] > $chain_count} {
+  utl::error FLW 934 "[dict size $domains] clock domains for $chain_count chains."
+}
+set sizes [lsort -integer -decreasing -index 1 \
+  [lmap source [dict keys $domains] {list $source [llength [dict get $domains $source]]}]]
+set shares [dict create]
+set given 0
+foreach size $sizes {
+  lassign $size source count
+  set share [expr {max(1, int(round($chain_count * $count / double($flop_count))))}]
+  dict set shares $source $share
+  incr given $share
+}
+set largest [lindex $sizes 0 0]
+dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - $given}]
+
+# Units of followers within each domain, in a serpentine over 40 um bands
+proc serpentine {flops band_height} {
+  upvar follower follower followed followed
   set keyed {}
-  foreach flop [dict get $domains $source] {
+  foreach flop $flops {
     if {[dict exists $followed $flop]} {
       continue
     }
@@ -105,30 +125,10 @@ foreach source [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}] {
     lassign [[lindex $unit 0] getLocation] x y
     set band [expr {$y / $band_height}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $source $unit]
+    lappend keyed [list $band $along $unit]
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lrange $entry 2 3]
-  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
-
-set flop_count 0
-foreach source [dict keys $domains] {
-  incr flop_count [llength [dict get $domains $source]]
-}
-set chain_length [expr {int(ceil($flop_count / double($chain_count)))}]
-
-# Cells for lockup latches and chain ends
-set latch_master    [$db findMaster sg13g2_dllrq_1]
-set tie_master      [$db findMaster sg13g2_tiehi]
-set ::buffer_master [$db findMaster sg13g2_buf_2]
-
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set chain 0
-set length 0
-set previous NULL
-set previous_source ""
-set latches 0
 
 proc start_chain {chain flop} {
   set block [ord::get_db_block]
@@ -166,57 +166,50 @@ proc end_chain {chain flop} {
       }
     }
   }
-  set buffer [odb::dbInst_create $block $::buffer_master "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect [q_net $flop]
   [$buffer findITerm X] connect $net
   $buffer setLocation {*}[$flop getLocation]
   $buffer setPlacementStatus PLACED
 }
 
-foreach entry $ordered {
-  lassign $entry source unit
-  if {$previous ne "NULL" && $length + [llength $unit] > $chain_length && $chain < $chain_count - 1} {
-    end_chain $chain $previous
-    incr chain
-    set length 0
-    set previous NULL
-  }
-  foreach flop $unit {
-    if {$previous eq "NULL"} {
-      start_chain $chain $flop
-    } elseif {$source ne $previous_source} {
-      # Lockup latch where the chain changes clock: transparent while the
-      # launching clock is low, so that the capturing flop sees the old bit.
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
-      set tie   [odb::dbInst_create $block $tie_master "scan_lockup_tie_$latches"]
-      set high  [odb::dbNet_create $block "scan_lockup_high_$latches"]
-      set latch_net [odb::dbNet_create $block "scan_lockup_q_$latches"]
-      [$tie findITerm L_HI] connect $high
-      [$latch findITerm RESET_B] connect $high
-      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-      [$latch findITerm D] connect [q_net $previous]
-      [$latch findITerm Q] connect $latch_net
-      [$flop findITerm SCD] connect $latch_net
-      foreach cell [list $latch $tie] {
-        $cell setLocation {*}[$previous getLocation]
-        $cell setPlacementStatus PLACED
-      }
-      puts $report "lockup [$latch getName] $previous_source -> $source"
-      incr latches
-    } else {
-      [$flop findITerm SCD] connect [q_net $previous]
+# Stitch: each domain's serpentine is cut into its chains between units
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set chain 0
+foreach size $sizes {
+  set source [lindex $size 0]
+  set units [serpentine [dict get $domains $source] $band_height]
+  set count [llength [dict get $domains $source]]
+  set chains [dict get $shares $source]
+  set length [expr {int(ceil($count / double($chains)))}]
+  set filled 0
+  set previous NULL
+  set last_chain [expr {$chain + $chains - 1}]
+  foreach unit $units {
+    if {$previous ne "NULL" && $filled + [llength $unit] > $length && $chain < $last_chain} {
+      end_chain $chain $previous
+      incr chain
+      set filled 0
+      set previous NULL
     }
-    puts $report "chain $chain [$flop getName] $source"
-    set previous $flop
-    set previous_source $source
-    incr length
+    foreach flop $unit {
+      if {$previous eq "NULL"} {
+        start_chain $chain $flop
+      } else {
+        [$flop findITerm SCD] connect [q_net $previous]
+      }
+      puts $report "chain $chain [$flop getName] $source"
+      set previous $flop
+      incr filled
+    }
   }
+  end_chain $chain $previous
+  incr chain
 }
-end_chain $chain $previous
 close $report
 global_connect
 
-if {$chain != $chain_count - 1} {
-  utl::error FLW 932 "Stitched [expr {$chain + 1}] chains, not $chain_count."
+if {$chain != $chain_count} {
+  utl::error FLW 932 "Stitched $chain chains, not $chain_count."
 }
-utl::info FLW 933 "Stitched $flop_count flops into $chain_count chains of up to $chain_length, with $latches lockup latches."
+utl::info FLW 933 "Stitched $flop_count flops into $chain_count chains: [join [lmap size $sizes {list [lindex $size 0] [lindex $size 1] flops [dict get $shares [lindex $size 0]] chains}] {, }]."

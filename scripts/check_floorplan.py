@@ -50,6 +50,7 @@ EDGE_ORDER = {
 SCAN_FLOP   = re.compile(r'^sg13g2_sdfrbpq_\d$')
 LOCKUP      = re.compile(r'^sg13g2_dllrq_\d$')
 BUFFER      = re.compile(r'^sg13g2_buf_\d+$')
+INVERTER    = re.compile(r'^sg13g2_inv_\d+$')
 CLOCK_GATE  = re.compile(r'^sg13g2_slgcp_\d$')
 
 
@@ -371,37 +372,43 @@ def check_scan(design, masters, chains_file, faults, figures):
             master = components[source]['master']
             if CLOCK_GATE.match(master):
                 net = net_of.get((source, 'CLK'))
-            elif BUFFER.match(master) or master.startswith('sg13g2_inv'):
+            elif passes(master):
                 net = net_of.get((source, 'A'))
             else:
                 return None
         return None
 
+    def passes(master):
+        return BUFFER.match(master) or INVERTER.match(master)
+
     def next_stage(net):
-        """Scan flops and lockup latches reached from a net through buffers."""
+        """Scan flops and lockup latches reached from a net through buffers and inverters."""
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         while pending:
-            current = pending.pop()
+            current, inversions = pending.pop()
             for instance, pin in loads.get(current, []):
                 master = components[instance]['master']
-                if SCAN_FLOP.match(master) and pin == 'SCD':
-                    found.append(instance)
-                elif LOCKUP.match(master) and pin == 'D':
-                    found.append(instance)
-                elif BUFFER.match(master):
-                    pending.append(net_of.get((instance, 'X')))
+                if (SCAN_FLOP.match(master) and pin == 'SCD') or (LOCKUP.match(master) and pin == 'D'):
+                    found.append((instance, inversions % 2))
+                elif passes(master):
+                    output = 'Y' if INVERTER.match(master) else 'X'
+                    pending.append((net_of.get((instance, output)),
+                                    inversions + bool(INVERTER.match(master))))
         return found
 
     def reaches_port(net, port):
-        pending = [net]
+        pending = [(net, 0)]
         while pending:
-            current = pending.pop()
+            current, inversions = pending.pop()
             if ('PIN', port) in nets[current]['terminals']:
-                return True
+                return inversions % 2 == 0
             for instance, pin in loads.get(current, []):
-                if BUFFER.match(components[instance]['master']):
-                    pending.append(net_of.get((instance, 'X')))
+                master = components[instance]['master']
+                if passes(master):
+                    output = 'Y' if INVERTER.match(master) else 'X'
+                    pending.append((net_of.get((instance, output)),
+                                    inversions + bool(INVERTER.match(master))))
         return False
 
     flops = {name for name, component in components.items() if SCAN_FLOP.match(component['master'])}
@@ -443,7 +450,9 @@ def check_scan(design, masters, chains_file, faults, figures):
             if len(stages) > 1:
                 faults.append(f'chain {chain} forks after {last}')
                 break
-            stage = stages[0]
+            stage, inverted = stages[0]
+            if inverted:
+                faults.append(f'chain {chain} inverts its data before {stage}')
             if LOCKUP.match(components[stage]['master']):
                 domains.append(None)
                 current = net_of.get((stage, 'Q'))
@@ -468,7 +477,7 @@ def check_scan(design, masters, chains_file, faults, figures):
         if current is None or not reaches_port(current, f'scan_out[{chain}]'):
             faults.append(f'chain {chain} does not end on scan_out[{chain}]')
         functional = [(instance, pin) for instance, pin in loads.get(current, [])
-                      if not BUFFER.match(components[instance]['master'])]
+                      if not passes(components[instance]['master'])]
         if len(functional) == 1 and functional[0][1] == 'D' and \
                 SCAN_FLOP.match(components[functional[0][0]]['master']):
             faults.append(f'chain {chain} ends on {last}, which feeds only a flop (synchronizer stage)')
