@@ -1,0 +1,168 @@
+# -----------------------------------------------------------------------------
+# eco.tcl    Timing repair on the routed database
+# -----------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set cells    $::env(CELLLIST_DIR)
+set sram     RM_IHPSG13_1P_256x48_c2_bm_bist
+
+define_corners slow fast
+read_liberty -corner slow $cells/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+read_db $::env(ECO_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+source $platform/setRC.tcl
+
+set handle [open $cells/dont_use.txt]
+set_dont_use [concat [read $handle] sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
+close $handle
+
+set eco_margin_hold  0.0
+set eco_margin_setup 0.0
+set port_buffer_cell sg13g2_buf_2
+set fill_cells       {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set block            [ord::get_db_block]
+
+# Pins of every signal net, to find the nets that the repair touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Extraction reaches the timer only through a written and reread SPEF
+proc extract_for_timing {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_OUT)/$name.spef
+  read_spef $::env(ECO_OUT)/$name.spef
+  puts [format "eco_figure %-6s setup %.3f hold %.3f ns" $name \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# -----------------------------------------------------------------------------
+# Timing of the routed database
+# -----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_for_timing routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_OUT)/eco_before_electrical.rpt
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# Port buffers
+# Hold repair on the routed database can take the buffer off an input port
+# and leave the port on a register pin, which the boundary rules forbid.
+# Every signal port that switches gets a buffer of its own again.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    if {[string match sg13g2_tie* [$master getName]]} {
+      set bare 0
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    lappend port_buffers [$bterm getName]
+  }
+}
+utl::info FLW 962 "Buffered [llength $port_buffers] ports: $port_buffers"
+
+# Each repair runs only where the routed database misses, so that cells on
+# paths that meet are left as they were routed
+repair_design
+if {[sta::worst_slack -max] < $eco_margin_setup} {
+  repair_timing -setup -setup_margin $eco_margin_setup
+}
+if {[sta::worst_slack -min] < $eco_margin_hold} {
+  repair_timing -hold -hold_margin $eco_margin_hold
+}
+
+# Only new and resized cells move, the rest stay where they were routed
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reroute of the touched nets
+# -----------------------------------------------------------------------------
+
+# The router keeps the wires of a net whose pins did not change, so every net
+# that gained, lost or moved a pin has its wires taken off first
+set after [net_pins]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+utl::info FLW 961 "ECO touched $touched nets."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
+check_antennas
+
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# -----------------------------------------------------------------------------
+# Timing after the ECO
+# -----------------------------------------------------------------------------
+
+extract_for_timing eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_OUT)/eco_after_electrical.rpt
+
+write_db  $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
