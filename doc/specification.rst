@@ -600,35 +600,43 @@ every clock gate and selects the scan input of every flop.
 ------------
 
 The die is a rectangle with a ratio of 1.6:1, with its long edge on the west.
-The starting utilization of 52% counts cells and macros over the core area. The
-macro area is 10 x 596.48 x 118.78 um, or 0.7085 mm2. With the plan's estimate
-of 0.55 mm2 of cells, the core is (0.55 + 0.7085) / 0.52 = 2.420 mm2.
+The starting utilization of 52% counts cells and macros over the core area.
+The ten macros take 10 x 596.48 x 118.78 = 708,499 um2.
 
-The die is W by 1.6 W, and a margin of 17.5 um for the power ring is left on
-every side, so the core is (W - 35) by (1.6 W - 35) um. Solving for the core
-area gives the sizes in the table below.
+The power ring needs a margin of 20.16 um (42 Metal2 tracks) on the east and
+west and 22.68 um (six rows) on the north and south. For a die of W by 1.6 W
+the core is (W - 40.32) by (1.6 W - 45.36) um, and its area must equal the
+cell and macro area divided by 0.52. The layout flow (flow/floorplan.py)
+solves this for W from the cell area of the synthesized netlist, rounds the
+core width up to whole sites (0.48 um) and the core height to the nearest
+whole row (3.78 um). The outlines for the plan's cell estimate and for the first
+synthesis (run 01 in runs/, ROT_MACS = 2) are given in the table below.
 
-============ ============ ============ ============
-Outline      Width (um)   Height (um)  Area (mm2)
-============ ============ ============ ============
-Die          1258.3       2013.3       2.533
-Core         1223.3       1978.3       2.420
-============ ============ ============ ============
+=================== ============ ================== ================== ===========
+Basis               Cells (um2)  Core (um)          Die (um)           Utilization
+=================== ============ ================== ================== ===========
+plan estimate       550,000      1224.00 x 1976.94  1264.32 x 2022.30  52.0%
+first synthesis     669,957      1281.60 x 2071.44  1321.92 x 2116.80  51.9%
+=================== ============ ================== ================== ===========
 
-These sizes rest on the plan's cell area estimate. The outline is recomputed
-from the first synthesis and fixed at RTL freeze.
+The first synthesis has 22% more cell area than the plan, so the die grows to
+2.80 mm2. The outline is recomputed from every synthesis until RTL freeze, and
+is then fixed.
 
 10.2 Macro column
 -----------------
 
 The ten macros stand in one column against the east edge of the core. Each
-macro has its signal pins on one long edge, so the macros are placed in facing
-pairs, unrotated or mirrored, with the pin edges of a pair on both sides of a
-common channel of 80 um. Back-to-back macros are 10 um apart under a placement
-blockage. From north to south the pairs are the estimate buffers, rotation bank
-0, rotation bank 1, the feedback pair and the input buffers. The column is
-5 x (2 x 118.78 + 80) + 4 x 10 = 1627.8 um tall, and it leaves a band of about
-627 um on the west for the logic.
+macro has its signal pins on its south edge on Metal2, so the macros are
+placed in facing pairs. The upper macro of a pair is unrotated (R0) and the
+lower one mirrored about the x axis (MX), so that both pin edges face a common
+channel of 80 um. Back-to-back macros are 10 um apart under a placement
+blockage, and every macro has a placement halo of 5 um for pin access. From
+north to south the pairs are the estimate buffers, rotation bank 0, rotation
+bank 1, the feedback pair and the input buffers, placed from the south edge of
+the core upwards. The column is 5 x (2 x 118.78 + 80) + 4 x 10 = 1627.8 um
+tall, which leaves about 444 um of the first synthesis's core free above it,
+and the logic has a band of 685 um on the west.
 
 The use of each region is given in the table below.
 
@@ -649,19 +657,26 @@ North-west and north-east        register interface, report FIFO, estimate
 10.3 Pins
 ---------
 
-The symbol and IFFT pins are on the west edge, in the framer's and the IFFT's
-port order, with the symbol pins opposite the input buffer channel and the IFFT
-pins opposite the rotation channels. The AXI4-Lite pins are on the north edge
-to the west and the report pins to the east. Clock, reset and scan pins are on
-the south edge. The exact order is given in the Koloa-THP Integration Notes.
+The pins are placed by flow/pin_place.tcl from the placed macros. The symbol
+and IFFT pins are on the west edge on Metal3, in the framer's and the IFFT's
+port order. The symbol pins are centred on the input buffer channel at a pitch
+of 1.68 um, and the IFFT pins are spread between the centres of the two
+rotation channels. On the north edge, on Metal4 at a pitch of 2.88 um, the
+AXI4-Lite pins are centred on the logic band and the report pins on the macro
+column. Clock, reset and scan pins are on the south edge on Metal4 at the same
+pitch. The order along each edge is given in the Koloa-THP Integration Notes.
 
 10.4 Power grid
 ---------------
 
-Signals route on Metal1 to Metal5. The power grid uses the Metal1 rails,
-Metal5 straps, TopMetal1 and TopMetal2, with the block's supply pins on
-TopMetal2. The macros' supply pins are on Metal4 and are joined by Metal5
-straps that cross them. Static IR drop must stay within 3% on each rail.
+Signals route on Metal2 to Metal5, and Metal1 is left to the cells and their
+rails. The power grid has the Metal1 rails, TopMetal1 and TopMetal2 straps of
+2.2 um at a pitch of 75.6 um, and a ring of 5.0 um on TopMetal1 and TopMetal2.
+The block's supply pins are on TopMetal2. The macros' supply pins (VDD!,
+VDDARRAY! and VSS!) run upright on Metal4, so Metal5 straps of 2.0 um at a
+pitch of 20 um cross every macro and are joined to the TopMetal1 straps above.
+That pitch puts at least one VDD strap over both the periphery and the array
+pins in either orientation. Static IR drop must stay within 3% on each rail.
 
 11. Clock Tree, Scan and Clock Gating
 =====================================
@@ -686,8 +701,22 @@ every layout.
 
 Every flop is a scan flop of the sg13g2_sdfrbpq family. The flops form eight
 chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
-global placement. A chain stays in one clock domain or has a lockup latch
-where it crosses, and no chain ends on the first stage of a synchronizer.
+global placement. Each chain stays within one clock, so no lockup latch is
+needed and no scan path runs between clocks. The chains are shared out to the
+clocks in proportion to their flops, with at least one each, as the table below
+shows for run 03 in runs/.
+
+========== ============ ========== ===============
+Chains     Clock        Flops      Flops a chain
+========== ============ ========== ===============
+0 to 5     core_clk     6,132      1,022
+6          rpt_clk      272        272
+7          axi_clk      142        142
+========== ============ ========== ===============
+
+The longest chain of 1,022 flops is 25% longer than eight equal chains would
+be, which lengthens the shift by as much. No chain ends on the first stage of a
+synchronizer.
 
 11.3 Clock gating
 -----------------
