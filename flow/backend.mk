@@ -137,3 +137,16 @@ final: $(LAYOUT_DIR)/final.done
 eco: $(LAYOUT_DIR)/eco.done
 
 .PHONY: cts route final eco handoff signoff-run routed-picture
+
+# -----------------------------------------------------------------------------
+# Clock and hold-buffer figures of the ECO database
+# -----------------------------------------------------------------------------
+
+clock-figures: $(LAYOUT_DIR)/eco.done
+	REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(ECO_RESULTS)/6_final.spef \
+	LAYOUT_SDC=$(FLOW_SDC) CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_figures.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/clock_figures.log; exit 1; }
+	@grep clock_figure $(LAYOUT_DIR)/clock_figures.log
+
+.PHONY: clock-figures

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_measure.tcl    Clock arrivals and hold-buffer share of the layout
+# clock_measure.tcl    Clock arrivals, root delays and hold-buffer share
 # -----------------------------------------------------------------------------
 
 # Late arrivals are those of the slow corner, derates included.
@@ -78,6 +78,46 @@ proc hold_buffer_share {} {
     }
   }
   return [list $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+}
+
+# Loads of a clock port net other than the given instance
+proc port_loads {port skip} {
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getInst] getName] ne $skip} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Puts one buffer between a clock port and the root of its tree, next to the
+# root
+proc delay_root {port skip name cell} {
+  set loads [port_loads $port $skip]
+  if {[llength $loads] != 1} {
+    utl::error FLW 951 "Port $port drives [llength $loads] tree roots, expected one."
+  }
+  set root [lindex $loads 0]
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$root getInst] getLocation] x y
+  set load "[[$root getInst] getName]/[[$root getMTerm] getName]"
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${name}_delay -net_name ${name}_delay
+}
+
+# Mean delay of one buffer of a root delay chain
+proc delay_stage {name} {
+  set total 0.0
+  set count 0
+  foreach inst [get_cells ${name}_delay*] {
+    set input  [get_property [get_pins [get_full_name $inst]/A] arrival_max_rise]
+    set output [get_property [get_pins [get_full_name $inst]/X] arrival_max_rise]
+    set total  [expr {$total + $output - $input}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
 }
 
 proc report_clock_figures {} {

@@ -16,6 +16,7 @@ read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] clock_measure.tcl]
 
 set handle [open $cells/dont_use.txt]
 set_dont_use [concat [read $handle] sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
@@ -24,6 +25,7 @@ close $handle
 set eco_margin_hold  0.0
 set eco_margin_setup 0.0
 set port_buffer_cell sg13g2_buf_2
+set delay_cell       sg13g2_buf_4
 set fill_cells       {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set block            [ord::get_db_block]
 
@@ -71,6 +73,28 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# AXI clock balance
+# The tree stage balances axi_clk against core_clk on estimated wires, which
+# make the long core tree later than it routes. With extracted wires the AXI
+# root delay is shortened or lengthened by whole buffers.
+set meeting [core_pins_meeting_axi]
+set axi     [register_clock_pins axi_clk]
+set stage   [delay_stage axi_clk]
+set behind  [expr {[mean_arrival $meeting] - [mean_arrival $axi]}]
+set change  [expr {$stage > 0.0 ? round($behind / $stage) : 0}]
+if {$change < 0} {
+  set chain [lrange [lsort [lmap inst [get_cells axi_clk_delay*] {get_full_name $inst}]] \
+               0 [expr {-$change - 1}]]
+  if {[llength $chain] == -$change} {
+    remove_buffers [get_cells $chain]
+  }
+}
+for {set count 0} {$count < $change} {incr count} {
+  delay_root s_axi_aclk "" axi_clk $delay_cell
+}
+utl::info FLW 963 [format "axi_clk registers %.3f ns after core_clk, root delay changed by %d buffers of %.3f ns." \
+                     [expr {-$behind}] $change $stage]
 
 # Port buffers
 # Hold repair on the routed database can take the buffer off an input port

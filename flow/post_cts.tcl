@@ -7,33 +7,6 @@ source [file join [file dirname [info script]] clock_measure.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Loads of a clock port net other than the given instance
-proc port_loads {port skip} {
-  set loads {}
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    if {[[$iterm getInst] getName] ne $skip} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Puts one buffer between a clock port and the root of its tree, next to the
-# root, and returns the buffer's input
-proc delay_root {port skip name} {
-  set loads [port_loads $port $skip]
-  if {[llength $loads] != 1} {
-    utl::error FLW 951 "Port $port drives [llength $loads] tree roots, expected one."
-  }
-  set root [lindex $loads 0]
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[$root getInst] getLocation] x y
-  set load "[[$root getInst] getName]/[[$root getMTerm] getName]"
-  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $load] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name ${name}_delay -net_name ${name}_delay
-}
-
 # -----------------------------------------------------------------------------
 # Early SRAM branch
 # -----------------------------------------------------------------------------
@@ -78,7 +51,7 @@ for {set stage 0} {$stage < 16} {incr stage} {
   if {$lead >= $target - 0.05} {
     break
   }
-  delay_root clk sram_clk_root core_clk
+  delay_root clk sram_clk_root core_clk $::env(CLOCK_DELAY_CELL)
   estimate_parasitics -placement
 }
 utl::info FLW 952 [format "SRAM branch leads the registers by %.3f ns with %d delay buffers." \
@@ -98,7 +71,7 @@ for {set stage 0} {$stage < 24} {incr stage} {
   if {$behind <= 0.05} {
     break
   }
-  delay_root s_axi_aclk "" axi_clk
+  delay_root s_axi_aclk "" axi_clk $::env(CLOCK_DELAY_CELL)
   estimate_parasitics -placement
 }
 utl::info FLW 953 [format "axi_clk registers within %.3f ns of core_clk with %d delay buffers." \
