@@ -85,24 +85,35 @@ engine, and the engine has finished the second.
 4. Pin Order
 ============
 
-The pin order is written by the layout flow from the port lists of the
-neighbouring blocks. The edges and the order along each edge are given in the
-table below.
+The pins are placed by the layout flow, in the order of the port lists of the
+neighbouring blocks. The edges, layers and the order along each edge are given
+in the table below. A bus runs from bit 0 upwards.
 
-====== ================ ====================================================
-Edge   Direction        Pins in order
-====== ================ ====================================================
-West   south to north   sym_data[0] to sym_data[47], sym_last, sym_valid,
-                        sym_ready, ifft_data[0] to ifft_data[127],
-                        ifft_last, ifft_valid, ifft_ready
-North  west to east     AXI4-Lite ports (s_axi_*), then report ports
-                        (rpt_*)
-South  west to east     clk, rst_n, scan_en, test_mode, scan_in, scan_out
-====== ================ ====================================================
+====== ======== ================ ==============================================
+Edge   Layer    Direction        Pins in order
+====== ======== ================ ==============================================
+West   Metal3   south to north   sym_data[0] to sym_data[47], sym_last,
+                                 sym_valid, sym_ready, then ifft_data[0] to
+                                 ifft_data[127], ifft_last, ifft_valid,
+                                 ifft_ready
+North  Metal4   west to east     s_axi_aclk, s_axi_aresetn, s_axi_awaddr,
+                                 s_axi_awvalid, s_axi_awready, s_axi_wdata,
+                                 s_axi_wstrb, s_axi_wvalid, s_axi_wready,
+                                 s_axi_bresp, s_axi_bvalid, s_axi_bready,
+                                 s_axi_araddr, s_axi_arvalid, s_axi_arready,
+                                 s_axi_rdata, s_axi_rresp, s_axi_rvalid,
+                                 s_axi_rready, then rpt_clk, rpt_rst_n,
+                                 rpt_data, rpt_valid, rpt_last, rpt_ready
+South  Metal4   west to east     clk, rst_n, scan_en, test_mode, scan_in,
+                                 scan_out
+====== ======== ================ ==============================================
 
-The symbol pins face the input buffer channel and the IFFT pins face the
-rotation channels, so the framer and the IFFT should be placed beside the west
-edge in the same order.
+The symbol pins are centred on the input buffer channel at a pitch of
+1.68 um, and the IFFT pins are spread between the centres of the two rotation
+channels. The AXI pins are centred on the logic band and the report pins on
+the macro column, at a pitch of 2.88 um, as are the south pins. The framer
+and the IFFT should be placed beside the west edge in the same order, to keep
+the wide buses short.
 
 5. Neighbours
 =============
@@ -135,17 +146,28 @@ Test controller   drives scan_en and test_mode high and every clock port at 25 M
 6. Hand-off Views
 =================
 
-The views in the table below are built from a clean checkout by the Makefile.
+The views in the table below are built from a clean checkout by make handoff,
+from the database after the layout ECO. They are written to the hand-off
+folder of the build and are not kept in the repository.
 
 ====================== =============================================================
 View                   Content
 ====================== =============================================================
 GDS                    layout of the block, merged with the cell and macro layouts
 LEF                    abstract of the block with its pins and obstructions
-Liberty                timing model of the block at the slow and fast corners
-Netlist                final Verilog netlist with scan stitched
+Liberty                timing model of the block at the slow (1.08 V, 125 C),
+                       typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+Netlist                final Verilog netlist with the scan chains stitched
 SPEF                   extracted parasitics of the final layout
+DEF                    placed and routed design, which holds the pin order
 SDC                    constraints of the func and shift modes
-Pin order              the pin order of section 4
-Cell-list script       the script that applies the approved cell list to the library
+Cell-list script       scripts/cell_list.py, which applies the approved cell list
+                       to the library and checks a netlist against it
 ====================== =============================================================
+
+The parasitic rules of the kit hold one RC model, so the one SPEF serves every
+corner. The Liberty views are made from a copy of the constraints without the
+boundary driving cell, because that cell names the slow library and would be
+counted into every arc at the other corners. The integrator must apply the
+clock phase limit of section 2.2 at the chip level, because no block view can
+carry it.

@@ -68,15 +68,17 @@ s_axi_rdata     out  32    axi_clk    read data
 s_axi_rresp     out  2     axi_clk    read response, always OKAY (00)
 s_axi_rvalid    out  1     axi_clk    read data valid
 s_axi_rready    in   1     axi_clk    read data accepted
-scan_en         in   1     core_clk   scan shift enable and clock gate test enable
-test_mode       in   1     core_clk   bypasses the reset synchronizers
-scan_in         in   8     core_clk   scan chain inputs
-scan_out        out  8     core_clk   scan chain outputs
+scan_en         in   1     static     scan shift enable and clock gate test enable
+test_mode       in   1     static     bypasses the reset synchronizers
+scan_in         in   8     per chain  scan chain inputs
+scan_out        out  8     per chain  scan chain outputs
 =============== ==== ===== ========== ==============================================
 
-The AXI4-Lite protection inputs (AxPROT) are not provided. In the RTL scan_in
+The AXI4-Lite protection inputs (AxPROT) are not provided. scan_en and
+test_mode are held low in operation and high in scan shift. In the RTL scan_in
 is unconnected and scan_out is tied low. The chains are stitched in the layout
-flow and drive scan_out there.
+flow and drive scan_out there. Chains 0 to 5 shift on clk, chain 6 on rpt_clk
+and chain 7 on s_axi_aclk, which all run from the one tester clock in shift.
 
 2.2 Port timing
 ---------------

@@ -769,6 +769,20 @@ up both the throughput and the latency targets. The cell count at ROT_MACS = 2
 is recorded against the estimate of 31,000 cells and does not select the
 structure.
 
+The first synthesis (run 01 in runs/) counted the logic cells, buffers and
+ties aside, at both settings, as the table below shows.
+
+========== ============ ========== ================ ==================
+ROT_MACS   Logic cells  Registers  Against 31,000   Against 62,000
+========== ============ ========== ================ ==================
+1          35,499       6,466      1.15 x           0.57 x
+2          38,848       6,546      1.25 x           0.63 x
+========== ============ ========== ================ ==================
+
+The count at 2 is 25% over the estimate and well under the ceiling of 62,000.
+The setting at 1 would save 3,349 cells, 9% of the block, at the cost of both
+targets. The engine is the largest departure from the plan's unit estimates.
+
 14. Status
 ==========
 
