@@ -764,10 +764,11 @@ fill. No instance outside the list may remain in the final netlist.
 The parameter ROT_MACS sets the number of rotation CMACs (1 or 2) and is kept
 at 2. At 1 the slot is 16 cycles, the single CMAC forms the sixteen products of
 a vector one per cycle, the rate falls to one vector per 16 cycles and the
-latency grows to 22 cycles, over the 16-cycle bound. Choosing the setting by cell count alone could therefore give
-up both the throughput and the latency targets. The cell count at ROT_MACS = 2
-is recorded against the estimate of 31,000 cells and does not select the
-structure.
+latency grows to 22 cycles, over the 16-cycle bound. A second review of the
+plan showed that choosing the setting by cell count can give up both the
+throughput and the latency targets. The cell count at ROT_MACS = 2 is
+therefore recorded against the estimate of 31,000 cells and does not select
+the structure.
 
 The first synthesis (run 01 in runs/) counted the logic cells, buffers and
 ties aside, at both settings, as the table below shows.
