@@ -169,6 +169,28 @@ check-place: $(FLOW_DIR)/place.done
 	@tail -1 $(CHECK_DIR)/check_place.log
 	python3 scripts/cell_list.py netlist $(PLACED_DIR)/placed.v
 
+# The same checks must reject a copy with an SRAM on its partner, a register
+# off its ground, an unconstrained output and a constraint on no port
+check-place-fails: $(FLOW_DIR)/place.done
+	@rm -rf $(CHECK_DIR)/broken && mkdir -p $(CHECK_DIR)/broken/sdc
+	cp $(SDC_FILES) $(CHECK_DIR)/broken/sdc/
+	echo 'unset_output_delay -clock core_clk [get_ports {ifft_data[0]}]' \
+	  >> $(CHECK_DIR)/broken/sdc/$(notdir $(FLOW_SDC))
+	echo 'set_false_path -hold -from [get_ports no_such_port]' \
+	  >> $(CHECK_DIR)/broken/sdc/$(notdir $(FLOW_SDC))
+	BREAK_DB=$(RESULTS)/3_place.odb BREAK_OUT=$(CHECK_DIR)/broken/3_place.odb \
+	  $(PNR_RUN) flow/break_place.tcl > $(CHECK_DIR)/broken/break_place.log 2>&1
+	CHECK_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" CHECK_DB=$(CHECK_DIR)/broken/3_place.odb \
+	CHECK_SDC=$(CHECK_DIR)/broken/sdc/$(notdir $(FLOW_SDC)) CHECK_OUT=$(CHECK_DIR)/broken \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/check_place.tcl > $(CHECK_DIR)/broken/check_place.log 2>&1; \
+	  status=$$?; grep -A20 'check_place:' $(CHECK_DIR)/broken/check_place.log | head -12; \
+	  test $$status -ne 0 || { echo "check_place.tcl passed a broken layout"; exit 1; }
+	@for fault in 'constraint matches nothing' 'constraint gaps' 'overlap' 'not fixed' \
+	              'is not on a GROUND net'; do \
+	  grep -q "$$fault" $(CHECK_DIR)/broken/check_place.txt \
+	    || { echo "check_place.tcl missed: $$fault"; exit 1; }; done
+
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEF) --lef $(SRAM_LEF) \
                   --floorplan $(FLOORPLAN_MK) --config flow/config.mk \
                   --chains $(PLACED_DIR)/scan_chains.txt
@@ -265,7 +287,7 @@ check-cell-list:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci-flow: check-place check-floorplan check-floorplan-fails equiv early
+ci-flow: check-place check-place-fails check-floorplan check-floorplan-fails equiv early
 
 ci-signoff: celllist
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function
@@ -273,6 +295,6 @@ ci-signoff: celllist
 ci: ci-signoff unit check-cell-list ci-flow
 
 .PHONY: celllist synth synth-count floorplan place check-place check-floorplan \
-        check-floorplan-fails timing route-check equiv early picture unit unit-infra unit-datapath \
+        check-place-fails check-floorplan-fails timing route-check equiv early picture unit unit-infra unit-datapath \
         unit-factor unit-regs unit-smoke check-cell-list ci-flow ci-signoff ci FORCE
 include flow/backend.mk
