@@ -1,6 +1,9 @@
 # ---------------------------------------------------------------------------
 # Makefile    Factorization engine unit bench
 # ---------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/factor
 FILES   := $(ROOT)/tests/unit/factor/files.f
@@ -23,8 +26,9 @@ verilator:
 	cd $(ROOT) && $(BUILD)/verilator/tb_factor | tee $(BUILD)/verilator.log
 	grep -qx "BENCH PASS" $(BUILD)/verilator.log
 
-# SIM_RUN comes from the tool include and takes the file list and the top
+# SIM_RUN comes from the tool include
 sim:
 	test -n "$(SIM_RUN)"
-	cd $(ROOT) && $(SIM_RUN) $(FILES) tb_factor | tee $(BUILD)/sim.log
+	mkdir -p $(BUILD)
+	cd $(ROOT) && $(SIM_RUN) -top tb_factor -f $(FILES) | tee $(BUILD)/sim.log
 	grep -qx "BENCH PASS" $(BUILD)/sim.log
