@@ -230,6 +230,17 @@ route-check: $(FLOW_DIR)/place.done
 	  || { tail -20 $(ROUTE_DIR)/route_check.log; exit 1; }
 	@grep -i 'overflow' $(ROUTE_DIR)/route_check.log | tail -3
 
+# Static IR drop at the slow corner supply, outside CI
+IR_DIR = $(FLOW_DIR)/ir_check
+
+ir-check: $(FLOW_DIR)/place.done
+	@mkdir -p $(IR_DIR)
+	IR_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" IR_DB=$(RESULTS)/3_place.odb IR_SDC=$(FLOW_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/ir_check.tcl > $(IR_DIR)/ir_check.log 2>&1 \
+	  || { tail -20 $(IR_DIR)/ir_check.log; exit 1; }
+	@grep -E 'Net |Total power|Worstcase IR|Percentage' $(IR_DIR)/ir_check.log
+
 # -----------------------------------------------------------------------------
 # Equivalence and early sign-off
 # -----------------------------------------------------------------------------
@@ -295,6 +306,6 @@ ci-signoff: celllist
 ci: ci-signoff unit check-cell-list ci-flow
 
 .PHONY: celllist synth synth-count floorplan place check-place check-floorplan \
-        check-place-fails check-floorplan-fails timing route-check equiv early picture unit unit-infra unit-datapath \
+        check-place-fails check-floorplan-fails timing route-check ir-check equiv early picture unit unit-infra unit-datapath \
         unit-factor unit-regs unit-smoke check-cell-list ci-flow ci-signoff ci FORCE
 include flow/backend.mk

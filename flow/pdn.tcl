@@ -13,13 +13,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails, TopMetal1 and TopMetal2 straps and ring, with the
-# block's supply pins on TopMetal2
+# block's supply pins on TopMetal2. TopMetal1 runs at half the platform's
+# pitch, because the Metal1 rails between straps set most of the drop.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 
 add_pdn_ring   -grid core_grid -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
                -core_offsets 4.5
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6 \
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2  -pitch 37.8 -offset 13.6 \
                -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 2.2  -pitch 75.6 -offset 13.6 \
                -extend_to_core_ring
