@@ -73,7 +73,7 @@ $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.done FORCE
 $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) LAYOUT_SDC=$(FLOW_SDC) \
-	CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(LAYOUT_DIR)/eco.log; exit 1; }
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds > $(LAYOUT_DIR)/eco_final.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/eco_final.log; exit 1; }
@@ -85,25 +85,26 @@ $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# Views of the ECO database. The timing views come from a copy of the
-# constraints without the boundary driver, which names the slow library and
-# would be counted into every arc at the other corners.
-HANDOFF_DIR     = $(LAYOUT_DIR)/handoff
-HANDOFF_SDC_DIR = $(HANDOFF_DIR)/constraints
-HANDOFF_CORNERS = slow typ fast
+# Views of the ECO database, written to the hand-off folder beside the
+# synthesized netlist. The timing views come from a copy of the constraints
+# without the boundary driver, which names the slow library and would be
+# counted into every arc at the other corners.
+VIEW_SDC_DIR = $(LAYOUT_DIR)/view_constraints
+VIEW_CORNERS = slow typ fast
 
 $(LAYOUT_DIR)/handoff.done: $(LAYOUT_DIR)/eco.done $(SDC_FILES) flow/handoff.tcl
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_DIR)
-	cp $(SDC_FILES) $(HANDOFF_SDC_DIR)/
-	sed -i '/^set_driving_cell/d' $(HANDOFF_SDC_DIR)/koloa_thp_common.sdc
+	rm -rf $(VIEW_SDC_DIR) && mkdir -p $(VIEW_SDC_DIR) $(HANDOFF_DIR)
+	cp $(SDC_FILES) $(VIEW_SDC_DIR)/
+	sed -i '/^set_driving_cell/d' $(VIEW_SDC_DIR)/koloa_thp_common.sdc
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(HANDOFF_DIR)/
 	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
-	for corner in $(HANDOFF_CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 	  HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
-	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/koloa_thp_func.sdc CELLLIST_DIR=$(CELLLIST_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -30 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  HANDOFF_SDC=$(VIEW_SDC_DIR)/koloa_thp_func.sdc CELLLIST_DIR=$(CELLLIST_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(PNR_RUN) -threads $(LAYOUT_THREADS) \
+	    flow/handoff.tcl > $(LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -30 $(LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	touch $@
 
@@ -116,8 +117,8 @@ handoff: $(LAYOUT_DIR)/handoff.done
 SIGNOFF_OUT ?= $(LAYOUT_DIR)/signoff
 
 # One whole run takes up to an hour and 31 GB, so only one may run at a time
-signoff-run: $(LAYOUT_DIR)/eco.done
-	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) > $(LAYOUT_DIR)/signoff_run.log 2>&1; \
+signoff-run: $(LAYOUT_DIR)/handoff.done
+	signoff run $(SIGNOFF_TOML) -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT) > $(LAYOUT_DIR)/signoff_run.log 2>&1; \
 	  status=$$?; tail -60 $(LAYOUT_DIR)/signoff_run.log; exit $$status
 
 # -----------------------------------------------------------------------------
@@ -144,7 +145,7 @@ eco: $(LAYOUT_DIR)/eco.done
 
 clock-figures: $(LAYOUT_DIR)/eco.done
 	REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(ECO_RESULTS)/6_final.spef \
-	LAYOUT_SDC=$(FLOW_SDC) CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_SDC=$(FLOW_SDC) CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_figures.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/clock_figures.log; exit 1; }
 	@grep clock_figure $(LAYOUT_DIR)/clock_figures.log

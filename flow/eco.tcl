@@ -8,9 +8,9 @@ set sram     RM_IHPSG13_1P_256x48_c2_bm_bist
 
 define_corners slow fast
 read_liberty -corner slow $cells/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(SRAM_DIR)/lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+read_liberty -corner fast $::env(SRAM_DIR)/lib/${sram}_fast_1p32V_m55C.lib
 read_db $::env(ECO_DB)
 
 set ::clock_tree_built 1

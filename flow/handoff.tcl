@@ -23,7 +23,7 @@ set sram_lib [dict get {
 } $corner]
 
 read_liberty $cells/$cell_lib
-read_liberty $platform/lib/$sram_lib
+read_liberty $::env(SRAM_DIR)/lib/$sram_lib
 read_db $::env(HANDOFF_DB)
 
 set ::clock_tree_built 1
