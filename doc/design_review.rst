@@ -52,7 +52,8 @@ The findings of the review of the plan are listed in the table below.
        specification.
      - Latency assertion of the output queue in every run, and
        +test=workload, which measures 8.000 cycles per vector over 6,144
-       beats. Run 01 in runs/ records the cell counts at both settings.
+       beats. The run record First Synthesis of the RTL gives the cell counts
+       at both settings.
    * - R3
      - The first set after reset could never become active. sym_ready was low
        until a set was active, a set swapped only at a symbol boundary, and no
@@ -91,7 +92,8 @@ The findings of the review of the plan are listed in the table below.
      - None. The ceiling stays at twice the estimate, because synthesis
        settings alone move the count by half. The count is tracked against
        31,000.
-     - Run 01 in runs/: 38,848 logic cells at ROT_MACS = 2, 1.25 times the
+     - Run record First Synthesis of the RTL: 38,848 logic cells at
+       ROT_MACS = 2, 1.25 times the
        estimate and 0.63 times the ceiling
    * - R7
      - One bank select cannot serve reads that straddle a symbol boundary.
@@ -142,7 +144,8 @@ The findings of the review of the plan are listed in the table below.
      - Minor
      - Two buffer levels are counted in the first cycle of the recurrence and
        of the CMAC.
-     - Run 02 in runs/: the recurrence into the CMAC register copies missed
+     - Run record Setup Timing at Placement: the recurrence into the CMAC
+       register copies missed
        by 0.177 ns at placement before setup repair and met after it.
        Sign-off timing (planned)
    * - R14
@@ -204,9 +207,9 @@ the table below.
      - Serious
      - ROT_MACS is kept at 2. The cell count is recorded against the 31,000
        estimate and does not select the structure.
-     - +test=workload at ROT_MACS = 2 (8.000 cycles per vector), and run 01
-       in runs/, which records 38,848 and 35,499 logic cells at the two
-       settings and keeps 2
+     - +test=workload at ROT_MACS = 2 (8.000 cycles per vector), and the
+       run record First Synthesis of the RTL, which gives 38,848 and 35,499
+       logic cells at the two settings and keeps 2
    * - S4
      - Paths between core_clk and axi_clk were timed with zero skew between
        two clock ports fed from a divider outside the block. Any difference

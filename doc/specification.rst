@@ -385,9 +385,10 @@ core_clk     axi_clk      0.42 + 0.20     0.05 + 0.20
 axi_clk      core_clk     0.21 + 0.20     0.05 + 0.20
 ============ ============ =============== ===============
 
-Inside the block the axi_clk tree is balanced against core_clk at the
-registers where the two domains meet. The integrator must hold the port
-arrival difference as a chip-level constraint.
+Inside the block the axi_clk tree is delayed onto the core tree, so that the
+AXI registers are clocked with the core registers they exchange data with
+(section 11.1). The integrator must hold the port arrival difference as a
+chip-level constraint.
 
 7.3 Report clock
 ----------------
@@ -609,19 +610,23 @@ the core is (W - 40.32) by (1.6 W - 45.36) um, and its area must equal the
 cell and macro area divided by 0.52. The layout flow (flow/floorplan.py)
 solves this for W from the cell area of the synthesized netlist, rounds the
 core width up to whole sites (0.48 um) and the core height to the nearest
-whole row (3.78 um). The outlines for the plan's cell estimate and for the first
-synthesis (run 01 in runs/, ROT_MACS = 2) are given in the table below.
+whole row (3.78 um). The outlines for the plan's cell estimate, for the run
+record First Synthesis of the RTL and for the synthesis behind the routed
+layout are given in the table below.
 
 =================== ============ ================== ================== ===========
 Basis               Cells (um2)  Core (um)          Die (um)           Utilization
 =================== ============ ================== ================== ===========
 plan estimate       550,000      1224.00 x 1976.94  1264.32 x 2022.30  52.0%
 first synthesis     669,957      1281.60 x 2071.44  1321.92 x 2116.80  51.9%
+routed layout       667,904      1280.64 x 2067.66  1320.96 x 2113.02  52.0%
 =================== ============ ================== ================== ===========
 
-The first synthesis has 22% more cell area than the plan, so the die grows to
-2.80 mm2. The outline is recomputed from every synthesis until RTL freeze, and
-is then fixed.
+The synthesized cell area is 21% over the plan, so the die grows to
+2.79 mm2. Rounding the core to rows leaves the die at 1.5996:1. The
+utilization rises to 58.5% after scan insertion, buffering and repair (run
+record Clock Tree and Route to GDS). The outline is recomputed from every
+synthesis until RTL freeze, and is then fixed.
 
 10.2 Macro column
 -----------------
@@ -633,10 +638,11 @@ lower one mirrored about the x axis (MX), so that both pin edges face a common
 channel of 80 um. Back-to-back macros are 10 um apart under a placement
 blockage, and every macro has a placement halo of 5 um for pin access. From
 north to south the pairs are the estimate buffers, rotation bank 0, rotation
-bank 1, the feedback pair and the input buffers, placed from the south edge of
-the core upwards. The column is 5 x (2 x 118.78 + 80) + 4 x 10 = 1627.8 um
-tall, which leaves about 444 um of the first synthesis's core free above it,
-and the logic has a band of 685 um on the west.
+bank 1, the feedback pair and the input buffers. The column is flush with
+the east and south edges of the core and is 5 x (2 x 118.78 + 80) + 4 x 10 =
+1627.8 um tall. In the routed layout it leaves 440 um of the core free above
+it for the engine and the register interface, and a band of 684 um on the
+west for the logic.
 
 The use of each region is given in the table below.
 
@@ -660,8 +666,8 @@ North-west and north-east        register interface, report FIFO, estimate
 The pins are placed by flow/pin_place.tcl from the placed macros. The symbol
 and IFFT pins are on the west edge on Metal3, in the framer's and the IFFT's
 port order. The symbol pins are centred on the input buffer channel at a pitch
-of 1.68 um, and the IFFT pins are spread between the centres of the two
-rotation channels. On the north edge, on Metal4 at a pitch of 2.88 um, the
+of 1.68 um, and the IFFT pins are spread at 2.10 um between the centres of the
+two rotation channels. On the north edge, on Metal4 at a pitch of 2.88 um, the
 AXI4-Lite pins are centred on the logic band and the report pins on the macro
 column. Clock, reset and scan pins are on the south edge on Metal4 at the same
 pitch. The order along each edge is given in the Koloa-THP Integration Notes.
@@ -670,9 +676,14 @@ pitch. The order along each edge is given in the Koloa-THP Integration Notes.
 ---------------
 
 Signals route on Metal2 to Metal5, and Metal1 is left to the cells and their
-rails. The power grid has the Metal1 rails, TopMetal1 and TopMetal2 straps of
-2.2 um at a pitch of 75.6 um, and a ring of 5.0 um on TopMetal1 and TopMetal2.
-The block's supply pins are on TopMetal2. The macros' supply pins (VDD!,
+rails. The power grid has the Metal1 rails, TopMetal1 straps of 2.2 um at a
+pitch of 37.8 um, TopMetal2 straps of 2.2 um at 75.6 um, and a ring of 5.0 um
+on TopMetal1 and TopMetal2. The block's supply pins are on TopMetal2. The
+TopMetal1 pitch is half that of TopMetal2, because the drop is set mostly by
+the Metal1 rails between straps. The static IR estimate of the placed design,
+vectorless and without the clock tree, fell from 2.58% to 0.95% on VDD and
+from 2.46% to 0.92% on VSS with the shorter pitch (run record TopMetal1 Strap
+Pitch). The macros' supply pins (VDD!,
 VDDARRAY! and VSS!) run upright on Metal4, so Metal5 straps of 2.0 um at a
 pitch of 20 um cross every macro and are joined to the TopMetal1 straps above.
 That pitch puts at least one VDD strap over both the periphery and the array
@@ -681,20 +692,42 @@ pins in either orientation. Static IR drop must stay within 3% on each rail.
 11. Clock Tree, Scan and Clock Gating
 =====================================
 
-11.1 Early SRAM clock
----------------------
+11.1 Clock tree
+---------------
 
 At the slow corner the macros need 5.3 to 5.5 ns from clock to read data, and
 1.04 ns of hold on data and 0.89 ns on address at slews of 0.1 to 0.15 ns. Hold
-into the macros binds at the slow corner. The SRAM clock pins therefore hang on
-an early branch of the core tree that reaches them about 1.0 ns before the
-register leaves at the slow corner (0.9 ns after derating). The plan estimates
-that this leaves about 0.16 ns of data hold margin, 1.5 ns on the read path
-and 4.9 ns on address and enable setup, where a tree without the early branch
-would need about 40,000 um2 of hold buffers (plan estimates).
+into the macros therefore binds at the slow corner, and the SRAM clock pins
+hang on an early branch that reaches them about 1.0 ns before the registers.
+The plan estimated that this leaves about 0.16 ns of data hold margin, 1.5 ns
+on the read path and 4.9 ns on address and enable setup, where a tree without
+the early branch would need about 40,000 um2 of hold buffers.
 
-Hold buffers must stay under 8% of the cell area. The share is measured on
-every layout.
+The layout flow takes the ten SRAM clock pins off the core clock before the
+tree is built, so that the builder balances only the registers, and then
+gives them a branch of their own from the clock port (flow/cts.tcl and
+flow/post_cts.tcl). Delay buffers are put ahead of the register tree until the
+SRAM branch leads it by 1.0 ns. In the same way, delay buffers are put ahead of
+the axi_clk tree until the AXI registers are clocked with the core registers
+they exchange data with. The routed figures at the slow corner, derates
+included, are given in the table below (run record Clock Tree and Route to
+GDS, after the layout ECO).
+
+====================================== ==================
+Figure                                 Routed
+====================================== ==================
+register tree mean arrival             1.832 ns
+SRAM branch mean arrival               0.845 ns
+SRAM lead over the registers           0.987 ns
+AXI registers after the core registers 0.033 ns
+hold buffers                           1,859 cells, 17,311 um2
+hold buffer share of cell area         2.06%
+====================================== ==================
+
+Hold buffers must stay under 8% of the cell area, and the share is measured on
+every layout. With the stock tree, which balanced the SRAM pins with the
+registers and built a shallow axi_clk tree 1.37 ns ahead of the core tree, the
+share was 2.74% after the tree stage against 1.25% with the project tree.
 
 11.2 Scan
 ---------
@@ -704,7 +737,7 @@ chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
 needed and no scan path runs between clocks. The chains are shared out to the
 clocks in proportion to their flops, with at least one each, as the table below
-shows for run 03 in runs/.
+shows for the run record One Clock for Each Scan Chain.
 
 ========== ============ ========== ===============
 Chains     Clock        Flops      Flops a chain
@@ -770,8 +803,8 @@ throughput and the latency targets. The cell count at ROT_MACS = 2 is
 therefore recorded against the estimate of 31,000 cells and does not select
 the structure.
 
-The first synthesis (run 01 in runs/) counted the logic cells, buffers and
-ties aside, at both settings, as the table below shows.
+The first synthesis counted the logic cells, buffers and ties aside, at both
+settings, as the table below shows (run record First Synthesis of the RTL).
 
 ========== ============ ========== ================ ==================
 ROT_MACS   Logic cells  Registers  Against 31,000   Against 62,000
