@@ -137,7 +137,9 @@ The findings of the review of the plan are listed in the table below.
      - Minor
      - The SRAM branch is about 1.0 ns early at the slow corner, and the hold
        buffer share is measured on every layout.
-     - Hold buffer area check of each layout run (planned)
+     - Run record Clock Tree and Route to GDS: the routed SRAM branch leads
+       the registers by 0.987 ns, and hold buffers take 2.06% of the cell
+       area
    * - R13
      - Duplicating v(k) still leaves about 28 loads on each copy, against a
        fanout limit of 8.
@@ -154,7 +156,9 @@ The findings of the review of the plan are listed in the table below.
      - Minor
      - The ratio applies to the die, about 1258 x 2014 um with a margin of
        17.5 um.
-     - Floorplan check of the placed design in CI (planned)
+     - The floorplan check of the placed design in CI (make
+       check-floorplan), which a copy with a turned macro and a moved pin
+       must fail
    * - R15
      - The engine needs at least 10,500 cycles for a set, so a set can swap in
        at most every five to six symbols.

@@ -147,8 +147,8 @@ Test controller   drives scan_en and test_mode high and every clock port at 25 M
 =================
 
 The views in the table below are built from a clean checkout by make handoff,
-from the database after the layout ECO. They are written to the hand-off
-folder of the build and are not kept in the repository.
+from the database after the layout ECO. They are written to build/flow/results
+beside the synthesized netlist and are not kept in the repository.
 
 ====================== =============================================================
 View                   Content
