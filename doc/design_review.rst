@@ -137,7 +137,7 @@ The findings of the review of the plan are listed in the table below.
      - Minor
      - The SRAM branch is about 1.0 ns early at the slow corner, and the hold
        buffer share is measured on every layout.
-     - Run record Clock Tree and Route to GDS: the routed SRAM branch leads
+     - Run record Clock Tree and Route to GDS: the routed SRAM branch is ahead of
        the registers by 0.987 ns, and hold buffers take 2.06% of the cell
        area
    * - R13

@@ -707,7 +707,7 @@ The layout flow takes the ten SRAM clock pins off the core clock before the
 tree is built, so that the builder balances only the registers, and then
 gives them a branch of their own from the clock port (flow/cts.tcl and
 flow/post_cts.tcl). Delay buffers are put ahead of the register tree until the
-SRAM branch leads it by 1.0 ns. In the same way, delay buffers are put ahead of
+SRAM branch is 1.0 ns ahead of it. In the same way, delay buffers are put ahead of
 the axi_clk tree until the AXI registers are clocked with the core registers
 they exchange data with. The routed figures at the slow corner, derates
 included, are given in the table below (run record Clock Tree and Route to
@@ -718,7 +718,7 @@ Figure                                 Routed
 ====================================== ==================
 register tree mean arrival             1.832 ns
 SRAM branch mean arrival               0.845 ns
-SRAM lead over the registers           0.987 ns
+SRAM branch ahead of the registers     0.987 ns
 AXI registers after the core registers 0.033 ns
 hold buffers                           1,859 cells, 17,311 um2
 hold buffer share of cell area         2.06%
@@ -735,7 +735,7 @@ share was 2.74% after the tree stage against 1.25% with the project tree.
 Every flop is a scan flop of the sg13g2_sdfrbpq family. The flops form eight
 chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
-needed and no scan path runs between clocks. The chains are shared out to the
+needed and no scan path runs between clocks. The chains are divided among the
 clocks in proportion to their flops, with at least one each, as the table below
 shows for the run record One Clock for Each Scan Chain.
 
