@@ -109,8 +109,8 @@ South  Metal4   west to east     clk, rst_n, scan_en, test_mode, scan_in,
 ====== ======== ================ ==============================================
 
 The symbol pins are centred on the input buffer channel at a pitch of
-1.68 um, and the IFFT pins are spread between the centres of the two rotation
-channels. The AXI pins are centred on the logic band and the report pins on
+1.68 um, and the IFFT pins are spread at 2.10 um between the centres of the
+two rotation channels. The AXI pins are centred on the logic band and the report pins on
 the macro column, at a pitch of 2.88 um, as are the south pins. The framer
 and the IFFT should be placed beside the west edge in the same order, to keep
 the wide buses short.
@@ -128,20 +128,27 @@ Framer            sends symbols of exactly 256 words with sym_last on word 255,
                   sym_ready is low, tolerates sym_ready low for as long as no
                   coefficient set is active, and accepts that the first symbol
                   after a core reset is discarded as framing
-IFFT              accepts 256-beat symbols marked by ifft_last. After a core reset
-                  in the middle of a symbol it must resynchronize on the next
-                  beat, because the beats not yet sent are lost
+IFFT              accepts 256-beat symbols marked by ifft_last, and takes the
+                  first beat after a core reset as subcarrier 0, because a symbol
+                  cut by the reset ends without ifft_last
 Return link       sends sets of exactly 1024 beats in the order of the Koloa-THP
                   Interface Specification, section 3.3, with rpt_last on beat
                   1023, tolerates rpt_ready low for as long as the estimate
                   buffer is full or either side is in reset, and accepts that the
                   first set after a core or report reset is discarded as framing
-AXI master        uses 32-bit aligned accesses with AxPROT ignored, and accepts
-                  that an access not yet accepted is held off while the core is in
-                  reset
-Test controller   drives scan_en and test_mode high and every clock port at 25 MHz
-                  for scan shift, and holds scan_en and test_mode low in operation
+AXI master        uses 32-bit aligned accesses with AxPROT ignored, raises
+                  s_axi_awvalid and s_axi_wvalid without waiting for a ready,
+                  because the slave waits for both, and accepts that an access
+                  not yet accepted is held off while the core is in reset
+Test controller   drives scan_en and test_mode high and every clock port from one
+                  25 MHz tester clock for scan shift, and holds scan_en and
+                  test_mode low in operation
 ================= ==================================================================
+
+Chains 0 to 5 shift on clk, chain 6 on rpt_clk and chain 7 on s_axi_aclk. The
+longest chain held 1,022 flops in the run record One Clock for Each Scan
+Chain. The order of the flops changes with every placement and is reported by
+the layout flow.
 
 6. Hand-off Views
 =================
