@@ -413,9 +413,11 @@ thp_reset_sync, of two flops. The synchronized reset is asserted and released
 only right after an edge of its own clock, which must run during reset, so a
 reset never changes a register at a random phase against the clock that reads
 it. Every other flop with a reset uses an asynchronous reset pin driven by the
-synchronized reset of its domain. A domain that reacts to the reset of another
-sees it only through thp_sync. In shift mode test_mode passes each port reset
-straight to its domain.
+reset of its domain, which in the core is core_rst_n from the reset controller
+of section 8.3. The report side sees the state of the core, and the core the
+state of the report side, only through thp_sync. The AXI slave reads the core's
+quiesce level directly, because axi_clk is synchronous to core_clk. In shift
+mode test_mode passes each port reset straight to its domain.
 
 8.2 Reset of one domain alone
 -----------------------------
