@@ -309,3 +309,4 @@ ci: ci-signoff unit check-cell-list ci-flow
         check-place-fails check-floorplan-fails timing route-check ir-check equiv early picture unit unit-infra unit-datapath \
         unit-factor unit-regs unit-smoke check-cell-list ci-flow ci-signoff ci FORCE
 include flow/backend.mk
+include scripts/checks.mk
