@@ -1,8 +1,14 @@
 # -----------------------------------------------------------------------------
-# checks.mk    Own sign-off checks
+# checks.mk    Own sign-off checks and the full sign-off run
 # -----------------------------------------------------------------------------
 
 CHECKS_DIR = $(BUILD_DIR)/checks
+
+# The final layout is the ECO database, which sign-off also reads
+FINAL_DONE    ?= $(LAYOUT_DIR)/eco.done
+FINAL_RESULTS ?= $(ECO_RESULTS)
+FINAL_DEF      = $(FINAL_RESULTS)/6_final.def
+FINAL_NETLIST  = $(FINAL_RESULTS)/6_final.v
 
 SIM_MACROS = $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SIM_SRAM)/$(SRAM).v
 
@@ -80,5 +86,135 @@ check-reset-known-fails:
 	  echo "the reset check passed RTL with a control register left without reset"; exit 1; fi
 	@grep -h 'FAIL' $(CHECKS_DIR)/reset_known_broken/rtl.log
 
+# -----------------------------------------------------------------------------
+# Layout checks
+# -----------------------------------------------------------------------------
+
+# Any layout after hold repair, the final one by default
+LAYOUT_CHECK_DEF  ?= $(FINAL_DEF)
+LAYOUT_CHECK_DONE ?= $(FINAL_DONE)
+LAYOUT_CHECK_DIR  ?= $(CHECKS_DIR)/layout
+
+LEF_FILES     = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+SRAM_FAST_LIB = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+FAST_LIB      = $(CELLLIST_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Corners as sign-off times them: libraries and the capacitance scale of the
+# extraction rules
+CORNER_LIBS_slow  = $(SLOW_LIB) $(SRAM_SLOW_LIB)
+CORNER_LIBS_fast  = $(FAST_LIB) $(SRAM_FAST_LIB)
+CORNER_SCALE_slow = 1.12
+CORNER_SCALE_fast = 0.88
+MODE_SDC_func     = $(FUNC_SDC)
+MODE_SDC_shift    = $(SHIFT_SDC)
+
+# $(call layout_run,SCRIPT,CORNER,MODE,SDC,NAME)
+# One session for each corner and mode. The report is shown, or the end of
+# the log where the session wrote none.
+define layout_run
+	CHECK_DEF=$(LAYOUT_CHECK_DEF) CHECK_LEFS="$(LEF_FILES)" CHECK_LIBS="$(CORNER_LIBS_$(strip $(2)))" \
+	CHECK_SDC=$(strip $(4)) CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	CHECK_RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules CHECK_CAP_SCALE=$(CORNER_SCALE_$(strip $(2))) \
+	CHECK_CORNER=$(strip $(2)) CHECK_MODE=$(strip $(3)) CHECK_SKEW_LIMIT=$(SKEW_LIMIT) \
+	CHECK_REPORT=$(LAYOUT_CHECK_DIR)/$(strip $(5)).txt \
+	  openroad -no_splash -threads 3 -exit $(1) > $(LAYOUT_CHECK_DIR)/$(strip $(5)).log 2>&1 || status=1; \
+	cat $(LAYOUT_CHECK_DIR)/$(strip $(5)).txt 2>/dev/null \
+	  || { tail -5 $(LAYOUT_CHECK_DIR)/$(strip $(5)).log; status=1; }; \
+
+endef
+
+# Hold buffers
+HOLD_LIMIT_PCT ?= 8
+
+check-hold-area: $(LAYOUT_CHECK_DONE)
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	python3 scripts/hold_area.py $(LAYOUT_CHECK_DEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  --limit-pct $(HOLD_LIMIT_PCT) --report $(LAYOUT_CHECK_DIR)/hold_area.txt
+
+# The same check must reject a limit below the measured share
+check-hold-area-fails: $(LAYOUT_CHECK_DONE)
+	@mkdir -p $(CHECKS_DIR)
+	if python3 scripts/hold_area.py $(LAYOUT_CHECK_DEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	     --limit-pct 0.01 --report $(CHECKS_DIR)/hold_area_tight.txt > /dev/null; then \
+	  echo "the hold-buffer check passed a limit of 0.01 %"; exit 1; fi
+	@tail -1 $(CHECKS_DIR)/hold_area_tight.txt
+
+# Skew and slack between core_clk and axi_clk. The hold uncertainty between
+# them is 0.25 ns, of which the port arrival limit takes 0.20 ns, so the two
+# trees may differ by 0.05 ns at the registers where they meet.
+SKEW_LIMIT ?= 0.05
+SKEW_CORNERS = slow fast
+
+check-clock-skew: $(LAYOUT_CHECK_DONE)
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	status=0; \
+	$(foreach corner,$(SKEW_CORNERS),$(call layout_run,scripts/clock_skew.tcl,$(corner),func,$(FUNC_SDC),clock_skew_$(corner))) \
+	exit $$status
+
+# The same check must reject a skew limit of 1 ps
+check-clock-skew-fails: $(LAYOUT_CHECK_DONE)
+	@mkdir -p $(CHECKS_DIR)
+	if $(MAKE) --no-print-directory check-clock-skew SKEW_LIMIT=0.001 SKEW_CORNERS=slow \
+	     LAYOUT_CHECK_DIR=$(CHECKS_DIR)/clock_skew_tight > $(CHECKS_DIR)/clock_skew_tight.log 2>&1; then \
+	  echo "the skew check passed a limit of 1 ps"; exit 1; fi
+	@grep -h 'pairs over' $(CHECKS_DIR)/clock_skew_tight/clock_skew_slow.txt
+
+# Clock-path slew at every corner and mode
+SLEW_SDC_func  ?= $(FUNC_SDC)
+SLEW_SDC_shift ?= $(SHIFT_SDC)
+SLEW_RUNS      ?= func:slow func:fast shift:slow shift:fast
+
+check-clock-slew: $(LAYOUT_CHECK_DONE)
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	status=0; \
+	$(foreach run,$(SLEW_RUNS),$(call layout_run,scripts/clock_slew.tcl,$(lastword $(subst :, ,$(run))),\
+	  $(firstword $(subst :, ,$(run))),$(SLEW_SDC_$(firstword $(subst :, ,$(run)))),\
+	  clock_slew_$(subst :,_,$(run)))) \
+	exit $$status
+
+# The same check must reject constraints that limit clock slew to 20 ps
+check-clock-slew-fails: $(LAYOUT_CHECK_DONE)
+	@mkdir -p $(CHECKS_DIR)
+	if $(MAKE) --no-print-directory check-clock-slew SLEW_RUNS=func:slow \
+	     SLEW_SDC_func=$(PROJECT_DIR)/tests/cases/checks/clock_slew_limit.sdc \
+	     LAYOUT_CHECK_DIR=$(CHECKS_DIR)/clock_slew_tight > $(CHECKS_DIR)/clock_slew_tight.log 2>&1; then \
+	  echo "the clock slew check passed a limit of 20 ps"; exit 1; fi
+	@tail -1 $(CHECKS_DIR)/clock_slew_tight/clock_slew_func_slow.txt
+
+# Floorplan targets and the approved cell list on the final layout
+check-final-floorplan: $(FINAL_DONE)
+	$(FLOORPLAN_CHECK) $(FINAL_DEF)
+
+check-final-cells: $(FINAL_DONE)
+	python3 scripts/cell_list.py netlist $(FINAL_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Full sign-off
+# -----------------------------------------------------------------------------
+
+OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew \
+             check-clock-slew check-final-floorplan check-final-cells
+
+# The chain report of the placed design also describes the final netlist,
+# because the stages after placement do not restitch
+FINAL_CHECKS = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DONE=$(FINAL_DONE)
+
+# From a clean checkout to GDS, then sign-off and every own check. Each
+# check runs even after another has failed, and any failure fails the target.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_OUT=$(BUILD_DIR)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || { status=1; echo "=== $$check: FAIL"; }; \
+	done; \
+	exit $$status
+
+own-checks-fails:
+	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails check-hold-area-fails \
+	  check-clock-skew-fails check-clock-slew-fails
+
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
-        check-reset-known-fails
+        check-reset-known-fails check-hold-area check-hold-area-fails check-clock-skew \
+        check-clock-skew-fails check-clock-slew check-clock-slew-fails check-final-floorplan \
+        check-final-cells signoff own-checks-fails
