@@ -65,9 +65,11 @@ s_axi_aresetn   s_axi_aclk           16 AXI cycles (229 ns)
 rpt_rst_n       rpt_clk              2 rpt_clk cycles (16 ns)
 =============== ==================== ============================
 
-All three resets must be asserted at power-up. The core outputs (sym_ready and
-the ifft_* outputs) are undefined until 30 core cycles after rst_n falls, so
-the framer and the IFFT must ignore them until then. The core reset closes the
+All three resets must be asserted together at power-up, and rpt_rst_n must
+then stay low until at least 30 core cycles (214 ns) after rst_n falls. The
+core outputs (sym_ready and the ifft_* outputs) are undefined until 30 core
+cycles after rst_n falls, so the framer and the IFFT must ignore them until
+then. The core reset closes the
 AXI and report ports before it resets the core and waits for their answers. The
 report answer arrives in time while rpt_clk runs at 43 MHz or faster. With a
 slower or stopped rpt_clk the core reset is forced 30 core cycles after rst_n

@@ -577,8 +577,19 @@ captured rst_n pulse reaches the far end at edge 30 and puts the controller
 into its reset state with core_rst_n low. Every core register is therefore
 defined 30 core edges after rst_n falls, for any pulse of at least two cycles.
 Before that edge the core outputs sym_ready, ifft_valid, ifft_last and
-ifft_data can take any value. The AXI and report sides come up closed under
-their own resets, so all three resets must be asserted at power-up.
+ifft_data can take any value.
+
+All three resets must be asserted together at power-up. The AXI slave opens
+only while core_quiesce is low, and its minimum reset of 16 AXI cycles already
+spans the 30 core edges. The report side, however, runs its clear handshake
+against the core side of the FIFO, which is undefined until edge 30. At
+power-up rpt_rst_n must therefore be held low until at least 30 core cycles
+(214 ns) after rst_n falls. With a shorter report reset rpt_ready can rise
+before the core is defined, and a four-state simulation of the synthesized
+netlist leaves it unknown. A beat taken then would be cleared when the core
+reset starts, but the port would have accepted a transfer while the logic
+behind it was in reset. The minimum lengths of section 8.4 apply to every
+later reset.
 
 9. Modes
 ========
