@@ -27,7 +27,7 @@ module thp_cordic #(
     // ------------------------------------------------------------------------
     // Stage registers
     // ------------------------------------------------------------------------
-    logic                 valid     [ITERATIONS+1];
+    logic [ITERATIONS:0]  valid;
     logic                 vectoring [ITERATIONS+1];
     logic [ITERATIONS:0]  angle     [ITERATIONS+1];
     logic [TAG_WIDTH-1:0] tag       [ITERATIONS+1];
