@@ -6,3 +6,10 @@ place_repair,placement,2,,807629,0.269,0.000,-0.745,0,,02_placement_setup.rst
 place_chain_per_clock,placement,2,,807803,-5.072,-10.125,-0.739,0,,03_scan_chain_clocks.rst
 place_chain_per_clock_sdc,placement,2,,803556,0.528,0.000,-0.735,,,03_scan_chain_clocks.rst
 place_topmetal1_37p8,placement,2,,808010,-5.094,-10.165,-0.736,0,,05_power_grid.rst
+tree_stock,clock tree,2,,,-6.420,,0.020,,,06_clock_tree.rst
+tree_sram_branch,clock tree,2,,,-6.770,-11.360,0.040,,,06_clock_tree.rst
+global_route,global route,2,,841355,-6.126,-10.874,0.028,1,,06_clock_tree.rst
+detailed_route,detailed route,2,,841551,-5.887,-10.593,-0.030,1,0,06_clock_tree.rst
+eco,eco,2,,841540,-5.881,-10.591,0.032,,0,07_first_signoff.rst
+signoff1,sign-off,2,38682,842373,0.892,0.000,0.047,,0,07_first_signoff.rst
+signoff2,sign-off,2,38682,841540,-5.960,-10.352,0.026,,0,07_first_signoff.rst
