@@ -78,6 +78,24 @@ foreach pair $pairs {
   lappend skews [list $skew {*}$pair]
 }
 
+# Arrivals of the registers on either side, for comparison with the tree
+# builder's own figures
+puts $report "Late clock arrival of the registers where the clocks meet"
+foreach {clock registers} [list core_clk $core_registers axi_clk $axi_registers] {
+  set names [lsort -unique [concat \
+    [lmap pair $pairs {if {[lindex $pair 0] eq $clock} {lindex $pair 1} else {continue}}] \
+    [lmap pair $pairs {if {[lindex $pair 2] eq $clock} {lindex $pair 3} else {continue}}]]]
+  set arrivals [lmap name $names {get_property [dict get $registers $name] arrival_max_rise}]
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  puts $report [format "  %-8s %5d registers  mean %6.3f  min %6.3f  max %6.3f ns" $clock \
+                  [llength $arrivals] [expr {$total / [llength $arrivals]}] \
+                  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts $report ""
+
 puts $report "Skew at register pairs, capture arrival less launch arrival"
 foreach direction {{axi_clk core_clk} {core_clk axi_clk}} {
   set group [lmap entry $skews {
