@@ -17,6 +17,11 @@ proc arrival_range {pins} {
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+proc range_middle {pins} {
+  lassign [arrival_range $pins] low high
+  return [expr {($low + $high) / 2.0}]
+}
+
 # Clock pins of the scan flip-flops of one clock
 proc register_clock_pins {clock} {
   set pins {}
@@ -136,6 +141,10 @@ proc report_clock_figures {} {
           [expr {[mean_arrival $registers] - [mean_arrival $srams]}]]
   puts [format "clock_figure core_minus_axi    %.3f ns" \
           [expr {[mean_arrival $meeting] - [mean_arrival $axi]}]]
+  lassign [arrival_range $meeting] early late
+  lassign [arrival_range $axi] axi_early axi_late
+  puts [format "clock_figure axi_pair_skew     %.3f to %.3f ns" \
+          [expr {$axi_early - $late}] [expr {$axi_late - $early}]]
   lassign [hold_buffer_share] count area share
   puts [format "clock_figure hold_buffers      %d cells  %.0f um2  %.2f %% of cell area" \
           $count $area $share]

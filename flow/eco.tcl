@@ -26,6 +26,7 @@ set eco_margin_hold  0.0
 set eco_margin_setup 0.0
 set port_buffer_cell sg13g2_buf_2
 set delay_cell       sg13g2_buf_4
+set delay_sizes      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fill_cells       {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set block            [ord::get_db_block]
 
@@ -77,11 +78,12 @@ global_route -start_incremental
 # AXI clock balance
 # The tree stage balances axi_clk against core_clk on estimated wires, which
 # make the long core tree later than it routes. With extracted wires the AXI
-# root delay is shortened or lengthened by whole buffers.
+# root delay is shortened or lengthened by whole buffers, aiming at the
+# middle of the spread of the core registers that meet the AXI registers.
 set meeting [core_pins_meeting_axi]
 set axi     [register_clock_pins axi_clk]
 set stage   [delay_stage axi_clk]
-set behind  [expr {[mean_arrival $meeting] - [mean_arrival $axi]}]
+set behind  [expr {[range_middle $meeting] - [mean_arrival $axi]}]
 set change  [expr {$stage > 0.0 ? round($behind / $stage) : 0}]
 if {$change < 0} {
   set chain [lrange [lsort [lmap inst [get_cells axi_clk_delay*] {get_full_name $inst}]] \
@@ -93,8 +95,26 @@ if {$change < 0} {
 for {set count 0} {$count < $change} {incr count} {
   delay_root s_axi_aclk "" axi_clk $delay_cell
 }
-utl::info FLW 963 [format "axi_clk registers %.3f ns after core_clk, root delay changed by %d buffers of %.3f ns." \
-                     [expr {-$behind}] $change $stage]
+
+# The buffer next to the port then takes the size that leaves the AXI
+# registers nearest that middle, for steps finer than a whole buffer
+set head [[lindex [port_loads s_axi_aclk ""] 0] getInst]
+if {[string match axi_clk_delay* [$head getName]]} {
+  set best_cell ""
+  set best_gap  1.0e9
+  foreach cell $delay_sizes {
+    replace_cell [get_cells [$head getName]] $cell
+    set gap [expr {abs([range_middle $meeting] - [mean_arrival $axi])}]
+    if {$gap < $best_gap} {
+      set best_cell $cell
+      set best_gap  $gap
+    }
+  }
+  replace_cell [get_cells [$head getName]] $best_cell
+}
+utl::info FLW 963 [format "axi_clk registers %.3f ns after core_clk, root delay changed by %d buffers of %.3f ns, now %.3f ns." \
+                     [expr {-$behind}] $change $stage \
+                     [expr {[mean_arrival $axi] - [range_middle $meeting]}]]
 
 # Port buffers
 # Hold repair on the routed database can take the buffer off an input port
