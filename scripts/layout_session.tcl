@@ -4,7 +4,7 @@
 
 # Inputs come from the environment so that make can run one session for each
 # corner and mode, as sign-off does.
-foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_RC} {
+foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_RC CHECK_REPORT} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 2
@@ -52,10 +52,11 @@ source $::env(CHECK_SDC)
 # Parasitics
 # -----------------------------------------------------------------------------
 
-source $::env(CHECK_RC)
-
 # A routed layout is extracted with the kit flow's rules, its capacitance
-# scaled for the corner as sign-off extracts it. A placed one is estimated.
+# scaled for the corner as sign-off extracts it. The timer sees extracted
+# values only through a SPEF read back. A placed layout is estimated from
+# the flow's layer values, which are read only then, because they also set
+# every via to 2 mOhm.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -69,10 +70,15 @@ if {$routed} {
     exit 2
   }
   set scale $::env(CHECK_CAP_SCALE)
+  set spef  [file rootname $::env(CHECK_REPORT)].spef
   extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
   adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set ::parasitics "extracted, capacitance x $scale"
 } else {
+  source $::env(CHECK_RC)
   estimate_parasitics -placement
   set ::parasitics "estimated from placement"
 }
