@@ -387,8 +387,11 @@ axi_clk      core_clk     0.21 + 0.20     0.05 + 0.20
 
 Inside the block the axi_clk tree is delayed onto the core tree, so that the
 AXI registers are clocked with the core registers they exchange data with
-(section 11.1). The integrator must hold the port arrival difference as a
-chip-level constraint.
+(section 11.1). The clock arrivals at such a pair of registers may differ by
+at most 0.05 ns at either corner, because 0.20 ns of the 0.25 ns hold
+uncertainty between the two clocks is taken by the port arrival difference.
+The integrator must hold the port arrival difference as a chip-level
+constraint.
 
 7.3 Report clock
 ----------------
@@ -720,22 +723,33 @@ The layout flow takes the ten SRAM clock pins off the core clock before the
 tree is built, so that the builder balances only the registers, and then
 gives them a branch of their own from the clock port (flow/cts.tcl and
 flow/post_cts.tcl). Delay buffers are put ahead of the register tree until the
-SRAM branch is 1.0 ns ahead of it. In the same way, delay buffers are put ahead of
-the axi_clk tree until the AXI registers are clocked with the core registers
-they exchange data with. The routed figures at the slow corner, derates
-included, are given in the table below (run record Clock Tree and Route to
-GDS, after the layout ECO).
+SRAM branch is 1.0 ns ahead of it. A chain of sg13g2_buf_4 delay buffers at
+the root of the axi_clk tree brings the AXI registers to the arrival of the
+core registers they exchange data with. The tree is built on placement
+parasitics, which put the core tree about 0.25 ns later than extraction does,
+so the layout ECO trims the AXI chain on the extracted layout (11 buffers
+after the ECO). The routed figures at the slow corner, derates included, are
+given in the table below (run records Clock Tree and Route to GDS, and First
+Sign-Off and the ECO).
 
-====================================== ==================
-Figure                                 Routed
-====================================== ==================
+====================================== =========================
+Figure                                 Routed, after the ECO
+====================================== =========================
 register tree mean arrival             1.832 ns
 SRAM branch mean arrival               0.845 ns
 SRAM branch ahead of the registers     0.987 ns
 AXI registers after the core registers 0.033 ns
 hold buffers                           1,859 cells, 17,311 um2
 hold buffer share of cell area         2.06%
-====================================== ==================
+====================================== =========================
+
+The skew between the two trees is still open. The flow's own clock figures
+put every core and AXI register pair within -0.024 to +0.052 ns after the
+ECO. The project's skew check (make check-clock-skew), which times the routed
+layout with its extracted parasitics, read the AXI registers 0.39 to 0.47 ns
+later than the core registers at the slow corner on the same layout, over the
+0.05 ns limit, with a hold miss of 0.074 ns from core_clk to axi_clk at the
+fast corner. The figure stands open until the two measurements agree.
 
 Hold buffers must stay under 8% of the cell area, and the share is measured on
 every layout. With the stock tree, which balanced the SRAM pins with the
