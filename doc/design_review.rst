@@ -13,8 +13,8 @@ finding breaks the function, a target or a requirement of the block. A minor
 finding is a weakness of a budget or a check.
 
 A run named +test=NAME is a run of the top-level testbench. All twelve runs
-pass in the testbench step of sign-off. Entries marked (planned) have not yet
-been run.
+pass in the testbench step of sign-off. Run records are named by their
+titles. An entry marked (open) names a check that has not yet passed.
 
 2. Review of the Plan
 =====================
@@ -130,7 +130,9 @@ The findings of the review of the plan are listed in the table below.
        cannot meet 7.9 ns in and 7.9 ns out at 70 MHz.
      - Minor
      - Every port is registered on its own clock, inputs and outputs alike.
-     - Port budget timing of the sign-off run (planned)
+     - Run record First Sign-Off and the ECO: the first whole sign-off run
+       passed slack, port budgets included, in both modes at all three
+       corners
    * - R12
      - An early SRAM clock of 0.5 ns left about 2,000 hold buffers, because
        data hold into the macros is 1.04 ns at the slow corner.
@@ -147,9 +149,9 @@ The findings of the review of the plan are listed in the table below.
      - Two buffer levels are counted in the first cycle of the recurrence and
        of the CMAC.
      - Run record Setup Timing at Placement: the recurrence into the CMAC
-       register copies missed
-       by 0.177 ns at placement before setup repair and met after it.
-       Sign-off timing (planned)
+       register copies missed by 0.177 ns at placement before setup repair
+       and met after it. The first whole sign-off run passed setup (run
+       record First Sign-Off and the ECO).
    * - R14
      - The 1.6:1 ratio had been applied to the core, which gives a die of
        1.583:1.
@@ -224,6 +226,8 @@ the table below.
        0.20 ns either way. The constraints add 0.20 ns to the setup and hold
        uncertainty of the paths between the two clocks, and the limit is
        handed to the integrator as a constraint.
-     - The uncertainty settings of the func and shift constraints, checked
-       by the early sign-off on the synthesized netlist. Timing of the paths
-       between the two clocks in the sign-off run (planned)
+     - The func and shift constraints carry the 0.20 ns, and the first whole
+       sign-off run passed slack with them (run record First Sign-Off and
+       the ECO). The project's skew check (make check-clock-skew) holds the
+       two trees within 0.05 ns of each other and has not yet passed on the
+       routed layout (open).
