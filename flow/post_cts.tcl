@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
     incr sram_count
   }
 }
+if {$sram_count != 10} {
+  utl::error FLW 954 "Expected 10 SRAMs on the early branch, found $sram_count."
+}
 global_connect
 
 clock_tree_synthesis -clk_nets sram_clk -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
