@@ -145,6 +145,7 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sha
 	VIEW_DB=$(RESULTS)/3_place.odb VIEW_OUT=$(PLACED_DIR) $(PNR_RUN) flow/write_views.tcl \
 	  > $(PLACED_DIR)/write_views.log 2>&1
 	cp $(REPORTS)/scan_chains.txt $(PLACED_DIR)/
+	mkdir -p $(HANDOFF_DIR)
 	cp $(NETLIST) $(HANDOFF_DIR)/1_synth.v
 	cp $(PLACED_DIR)/placed.def $(HANDOFF_DIR)/3_place.def
 	cp $(PLACED_DIR)/placed.v $(HANDOFF_DIR)/3_place.v
@@ -251,7 +252,7 @@ equiv: $(FLOW_DIR)/place.done
 	$(call equivalence,$(EQUIV_DIR),$(PLACED_DIR)/placed.v,$(SYNTH_DIR))
 
 early: $(FLOW_DIR)/place.done
-	signoff run $(SIGNOFF_TOML) --early $(PLACED_DIR)/placed.def --out $(FLOW_DIR)/early
+	signoff run -j $(THREADS) $(SIGNOFF_TOML) --early $(PLACED_DIR)/placed.def --out $(FLOW_DIR)/early
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -301,7 +302,8 @@ check-cell-list:
 ci-flow: check-place check-place-fails check-floorplan check-floorplan-fails equiv early
 
 ci-signoff: celllist
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function
+	signoff run -j $(THREADS) $(SIGNOFF_TOML) --only lock,design,bench,mutants \
+	  --out $(BUILD_DIR)/ci/function
 
 ci: ci-signoff unit check-cell-list ci-flow
 

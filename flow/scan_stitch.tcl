@@ -3,7 +3,6 @@
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 set chain_count 8
@@ -80,8 +79,17 @@ foreach source [dict keys $domains] {
     }
     set load [lindex $loads 0]
     set next [$load getInst]
-    if {[[$load getMTerm] getName] eq "D" && [dict exists $members $next]
-        && $next ne $flop && ![dict exists $followed $next]} {
+    if {[[$load getMTerm] getName] ne "D" || ![dict exists $members $next]
+        || [dict exists $followed $next]} {
+      continue
+    }
+
+    # A ring of such flops stays open at one place, or it would form no unit
+    set step $next
+    while {[dict exists $follower $step] && $step ne $flop} {
+      set step [dict get $follower $step]
+    }
+    if {$step ne $flop} {
       dict set follower $flop $next
       dict set followed $next 1
     }
