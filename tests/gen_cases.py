@@ -34,6 +34,7 @@ Q_SAT = 8
 # Channels
 # ---------------------------------------------------------------------------
 FULL_SCALE = 32767
+DEAD_SUBBAND = 40
 
 
 def gaussian(random, shape):
@@ -61,7 +62,11 @@ def random_set(random, peak=24000, condition_limit=6.0):
 
 
 def ill_conditioned_set(random, singular=(1.0, 0.5, 0.25, 0.1)):
-    """Channels of condition number 10, as a near line-of-sight link gives."""
+    """Channels of condition number 10, as a near line-of-sight link gives.
+
+    Subband DEAD_SUBBAND has no signal on its last receive row, so that its
+    L(3,3) is exactly zero and the engine takes the zero pivot rule.
+    """
     subbands = []
     while len(subbands) < 64:
         left, _ = numpy.linalg.qr(gaussian(random, (4, 4)))
@@ -69,6 +74,7 @@ def ill_conditioned_set(random, singular=(1.0, 0.5, 0.25, 0.1)):
         matrix = left @ numpy.diag(singular) @ right.conj().T
         if feedback_peak(matrix) < 6.0:
             subbands.append(scaled(matrix, 26000))
+    subbands[DEAD_SUBBAND][3] = 0
     return subbands
 
 
@@ -197,7 +203,8 @@ def main():
         "corners": corner_symbol(random),
         "random_second": random_symbol(random),
     }
-    skipped = {"diagonal": {63}}
+    # Streams that no receiver can recover: a dead row, and two nearly equal rows
+    skipped = {"ill_conditioned": {DEAD_SUBBAND}, "diagonal": {63}}
 
     estimates, expected, flag_lines, failed = [], [], [], False
     outputs = {}
