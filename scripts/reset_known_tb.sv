@@ -18,6 +18,10 @@ module reset_known_tb;
   localparam int AXI_RESET_CYCLES  = 16;
   localparam int RPT_RESET_CYCLES  = 2;
 
+  // At power-up the report reset must also cover the 30 core cycles in
+  // which the core side of the report FIFO is still undefined
+  localparam int POWER_UP_CORE_CYCLES = 30;
+
   // The core sequence releases its reset at core edge 31 after rst_n rises
   // and drops quiesce at edge 32, so nothing is judged before edge 32. Each
   // domain also needs the two stages of its own reset synchronizer.
@@ -200,9 +204,14 @@ module reset_known_tb;
   // ---------------------------------------------------------------------------
 
   // Each reset is asserted at a falling edge of its own clock and held low
-  // for exactly its minimum number of rising edges
+  // for its minimum number of rising edges, the report reset for its
+  // power-up minimum
   initial begin
+    real core_reset_start;
+    int  rpt_cycles;
     repeat (3) @(negedge clk);
+    core_reset_start = $realtime;
+    rpt_cycles = 0;
     fork
       begin
         rst_n = 1'b0;
@@ -218,13 +227,17 @@ module reset_known_tb;
       end
       begin
         @(negedge rpt_clk) rpt_rst_n = 1'b0;
-        repeat (RPT_RESET_CYCLES) @(posedge rpt_clk);
+        while (rpt_cycles < RPT_RESET_CYCLES
+               || $realtime < core_reset_start + POWER_UP_CORE_CYCLES * CORE_NS) begin
+          @(posedge rpt_clk);
+          rpt_cycles++;
+        end
         @(negedge rpt_clk) rpt_rst_n = 1'b1;
         rpt_edges = 0;
       end
     join
     $display("resets released at %0.3f ns: rst_n %0d, s_axi_aresetn %0d, rpt_rst_n %0d cycles",
-             $realtime, CORE_RESET_CYCLES, AXI_RESET_CYCLES, RPT_RESET_CYCLES);
+             $realtime, CORE_RESET_CYCLES, AXI_RESET_CYCLES, rpt_cycles);
   end
 
   // ---------------------------------------------------------------------------
