@@ -61,12 +61,15 @@ set_input_delay  {*}$core_outside -min 0.0 [get_ports ifft_ready]
 set_output_delay {*}$core_outside -max 3.2 $ifft_outputs
 set_output_delay {*}$core_outside -min 0.0 $ifft_outputs
 
-# Test ports, idle in operation
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Test ports, idle in operation. Chains 0 to 5 hold core_clk flops, chain 6
+# the report flops and chain 7 the AXI flops, so each scan port is timed
+# against the clock of the flops at its end of the chain.
+set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay  {*}$core_outside -max 3.5 $test_inputs
 set_input_delay  {*}$core_outside -min 0.0 $test_inputs
-set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 3.5 $test_outputs
+set_output_delay {*}$core_outside -min 0.0 $test_outputs
 
 # Report port
 set rpt_outside [at_mean_arrival rpt_clk]
@@ -75,6 +78,12 @@ set_input_delay  {*}$rpt_outside -max 4.0 $report_inputs
 set_input_delay  {*}$rpt_outside -min 0.0 $report_inputs
 set_output_delay {*}$rpt_outside -max 4.0 [get_ports rpt_ready]
 set_output_delay {*}$rpt_outside -min 0.0 [get_ports rpt_ready]
+
+# Scan chain of the report flops, idle in operation
+set_input_delay  {*}$rpt_outside -max 3.5 [get_ports {scan_in[6]}]
+set_input_delay  {*}$rpt_outside -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$rpt_outside -max 3.5 [get_ports {scan_out[6]}]
+set_output_delay {*}$rpt_outside -min 0.0 [get_ports {scan_out[6]}]
 
 # AXI4-Lite port
 set axi_outside [at_mean_arrival axi_clk]
@@ -90,6 +99,12 @@ set_input_delay  {*}$axi_outside -max 7.9 $axi_inputs
 set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
 set_output_delay {*}$axi_outside -max 7.9 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+
+# Scan chain of the AXI flops, idle in operation
+set_input_delay  {*}$axi_outside -max 3.5 [get_ports {scan_in[7]}]
+set_input_delay  {*}$axi_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_outside -max 3.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # -----------------------------------------------------------------------------
 # Reset ports

@@ -45,13 +45,17 @@ source [file join [file dirname [info script]] koloa_thp_common.sdc]
 
 source /opt/signoff/sdc.tcl
 
-# Core clock ports
+# Core clock ports. Scan chains 0 to 5 shift core_clk flops, chain 6 the
+# report flops and chain 7 the AXI flops.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {
     rst_n sym_data[*] sym_last sym_valid ifft_ready
-    scan_en test_mode scan_in[*]
+    scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
 }]
-set core_outputs [get_ports {sym_ready ifft_data[*] ifft_last ifft_valid scan_out[*]}]
+set core_outputs [get_ports {
+    sym_ready ifft_data[*] ifft_last ifft_valid
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+}]
 set_input_delay  {*}$core_outside -max 12.0 $core_inputs
 set_input_delay  {*}$core_outside -min  0.0 $core_inputs
 set_output_delay {*}$core_outside -max 12.0 $core_outputs
@@ -59,21 +63,21 @@ set_output_delay {*}$core_outside -min  0.0 $core_outputs
 
 # Report clock ports
 set rpt_outside [at_mean_arrival rpt_clk]
-set report_inputs [get_ports {rpt_rst_n rpt_data[*] rpt_last rpt_valid}]
+set report_inputs [get_ports {rpt_rst_n rpt_data[*] rpt_last rpt_valid scan_in[6]}]
 set_input_delay  {*}$rpt_outside -max 12.0 $report_inputs
 set_input_delay  {*}$rpt_outside -min  0.0 $report_inputs
-set_output_delay {*}$rpt_outside -max 12.0 [get_ports rpt_ready]
-set_output_delay {*}$rpt_outside -min  0.0 [get_ports rpt_ready]
+set_output_delay {*}$rpt_outside -max 12.0 [get_ports {rpt_ready scan_out[6]}]
+set_output_delay {*}$rpt_outside -min  0.0 [get_ports {rpt_ready scan_out[6]}]
 
 # AXI clock ports
 set axi_outside [at_mean_arrival axi_clk]
 set axi_inputs [get_ports {
     s_axi_aresetn s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
-    s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready
+    s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready scan_in[7]
 }]
 set axi_outputs [get_ports {
     s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
-    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[7]
 }]
 set_input_delay  {*}$axi_outside -max 12.0 $axi_inputs
 set_input_delay  {*}$axi_outside -min  0.0 $axi_inputs

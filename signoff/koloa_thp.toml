@@ -9,9 +9,13 @@ design  = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/synth_rot2/netlist.v"
-def   = "build/flow/orfs/results/ihp-sg13g2/koloa_thp/base/6_final.def"
-gds   = "build/flow/orfs/results/ihp-sg13g2/koloa_thp/base/6_final.gds"
+synth = "build/flow/results/1_synth.v"
+def   = "build/flow/results/6_final.def"
+gds   = "build/flow/results/6_final.gds"
+
+# Over 10,000 cells a release leaves the kit's extra rules out too
+[decks]
+extra_rules = false
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -96,8 +100,3 @@ reason = "accesses are 32-bit aligned and the byte offset is ignored"
 what   = "unread_input"
 names  = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[16]", "rpt_data[17]", "rpt_data[18]"]
 reason = "an estimate is stored as (x + 8) >>> 4, so the three lowest bits of I and Q cannot change it"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock to the next"
