@@ -105,8 +105,6 @@ CORNER_LIBS_slow  = $(SLOW_LIB) $(SRAM_SLOW_LIB)
 CORNER_LIBS_fast  = $(FAST_LIB) $(SRAM_FAST_LIB)
 CORNER_SCALE_slow = 1.12
 CORNER_SCALE_fast = 0.88
-MODE_SDC_func     = $(FUNC_SDC)
-MODE_SDC_shift    = $(SHIFT_SDC)
 
 # $(call layout_run,SCRIPT,CORNER,MODE,SDC,NAME)
 # One session for each corner and mode. The report is shown, or the end of
@@ -117,7 +115,7 @@ define layout_run
 	CHECK_RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules CHECK_CAP_SCALE=$(CORNER_SCALE_$(strip $(2))) \
 	CHECK_CORNER=$(strip $(2)) CHECK_MODE=$(strip $(3)) CHECK_SKEW_LIMIT=$(SKEW_LIMIT) \
 	CHECK_REPORT=$(LAYOUT_CHECK_DIR)/$(strip $(5)).txt \
-	  openroad -no_splash -threads 3 -exit $(1) > $(LAYOUT_CHECK_DIR)/$(strip $(5)).log 2>&1 || status=1; \
+	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(LAYOUT_CHECK_DIR)/$(strip $(5)).log 2>&1 || status=1; \
 	cat $(LAYOUT_CHECK_DIR)/$(strip $(5)).txt 2>/dev/null \
 	  || { tail -5 $(LAYOUT_CHECK_DIR)/$(strip $(5)).log; status=1; }; \
 
