@@ -229,5 +229,6 @@ the table below.
      - The func and shift constraints carry the 0.20 ns, and the first whole
        sign-off run passed slack with them (run record First Sign-Off and
        the ECO). The project's skew check (make check-clock-skew) holds the
-       two trees within 0.05 ns of each other and has not yet passed on the
-       routed layout (open).
+       two trees within 0.05 ns of each other. It reads up to 0.135 ns on
+       the routed layout, with positive slack on every path between the
+       clocks (open).

@@ -743,13 +743,16 @@ hold buffers                           1,859 cells, 17,311 um2
 hold buffer share of cell area         2.06%
 ====================================== =========================
 
-The skew between the two trees is still open. The flow's own clock figures
-put every core and AXI register pair within -0.024 to +0.052 ns after the
-ECO. The project's skew check (make check-clock-skew), which times the routed
-layout with its extracted parasitics, read the AXI registers 0.39 to 0.47 ns
-later than the core registers at the slow corner on the same layout, over the
-0.05 ns limit, with a hold miss of 0.074 ns from core_clk to axi_clk at the
-fast corner. The figure stands open until the two measurements agree.
+The skew between the two trees is still open. The flow's own clock figures,
+on extracted wires without corner scaling, put every core and AXI register
+pair within -0.024 to +0.052 ns after the ECO. The project's skew check (make
+check-clock-skew) scales the extracted capacitance by 1.12 at the slow corner
+and 0.88 at the fast one, as sign-off does, and the deep core tree then slows
+more than the AXI tree. On the same layout it reads the core registers 0.053
+to 0.135 ns after the AXI registers they meet at the slow corner and 0.067 to
+0.119 ns at the fast corner, over the 0.05 ns limit. Every path between the
+two clocks still has positive slack, with at least 0.192 ns of hold at the
+fast corner.
 
 Hold buffers must stay under 8% of the cell area, and the share is measured on
 every layout. With the stock tree, which balanced the SRAM pins with the
