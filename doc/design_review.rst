@@ -41,7 +41,7 @@ The findings of the review of the plan are listed in the table below.
        ill-conditioned and diagonal sets through the model receiver and fails
        on a lost index, and it requires the receiver to reject x = Q v on the
        diagonal channel. Runs +test=workload and +test=backpressure compare
-       every output symbol with those cases.
+       each output symbol with those cases.
    * - R2
      - With ROT_MACS = 1 the sixteen products of a vector run one per cycle,
        so the beat leaves at about cycle 21, over the 16-cycle bound, and the
@@ -103,7 +103,7 @@ The findings of the review of the plan are listed in the table below.
      - Every read carries the bank bit of its own vector, and the released
        bank goes to the engine only after its last read.
      - +test=workload swaps the second set in the middle of full-rate traffic,
-       and every symbol must match one set whole. +test=backpressure
+       and each symbol must match one set whole. +test=backpressure
    * - R8
      - The 16-cycle latency assertion would fire under ordinary IFFT
        back-pressure.
@@ -138,7 +138,7 @@ The findings of the review of the plan are listed in the table below.
        data hold into the macros is 1.04 ns at the slow corner.
      - Minor
      - The SRAM branch is about 1.0 ns early at the slow corner, and the hold
-       buffer share is measured on every layout.
+       buffer share is measured on each layout.
      - Run record Clock Tree and Route to GDS: the routed SRAM branch is ahead of
        the registers by 0.987 ns, and hold buffers take 2.06% of the cell
        area
@@ -194,7 +194,7 @@ the table below.
        side stop accepting transfers, finish what was handed to the core and
        answer idle, and only then is the core reset asserted. They reopen
        after the core leaves reset.
-     - Port closure monitors in every run, +test=core_reset,
+     - Port closure monitors in all runs, +test=core_reset,
        +test=sweep_axi, +test=sweep_rpt and +test=reset_min, which makes a
        write in the first cycle after the core reset
    * - S2
@@ -230,5 +230,5 @@ the table below.
        sign-off run passed slack with them (run record First Sign-Off and
        the ECO). The project's skew check (make check-clock-skew) holds the
        two trees within 0.05 ns of each other. It reads up to 0.135 ns on
-       the routed layout, with positive slack on every path between the
+       the routed layout, with positive slack on all paths between the
        clocks (open).

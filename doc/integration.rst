@@ -31,17 +31,17 @@ rpt_clk      rpt_clk      125 MHz (8.0 ns)   return link, asynchronous
 2.2 Phase of s_axi_aclk
 -----------------------
 
-The block times every path between core_clk and axi_clk as a single-cycle path
+The block times all paths between core_clk and axi_clk as a single-cycle path
 of one core period. This holds only if s_axi_aclk and clk keep a fixed phase at
 the block's ports:
 
 * every rising edge of s_axi_aclk coincides with a rising edge of clk, so that
   s_axi_aclk rises with every other clk edge,
 * the arrival of s_axi_aclk at its port differs from the arrival of clk at its
-  port by at most 0.20 ns, early or late, at every corner.
+  port by at most 0.20 ns, early or late, at all corners.
 
-The block's constraints add 0.20 ns to the setup and hold uncertainty of every
-path between the two clocks and are met with that margin. The chip's clock
+The block's constraints add 0.20 ns to the setup and hold uncertainty of all
+paths between the two clocks and are met with that margin. The chip's clock
 tree must meet the arrival limit, and the integrator must add it as a
 chip-level constraint between the two clock ports.
 
@@ -142,14 +142,14 @@ AXI master        uses 32-bit aligned accesses with AxPROT ignored, raises
                   s_axi_awvalid and s_axi_wvalid without waiting for a ready,
                   because the slave waits for both, and accepts that an access
                   not yet accepted is held off while the core is in reset
-Test controller   drives scan_en and test_mode high and every clock port from one
+Test controller   drives scan_en and test_mode high and all clock ports from one
                   25 MHz tester clock for scan shift, and holds scan_en and
                   test_mode low in operation
 ================= ==================================================================
 
 Chains 0 to 5 shift on clk, chain 6 on rpt_clk and chain 7 on s_axi_aclk. The
 longest chain held 1,022 flops in the run record One Clock for Each Scan
-Chain. The order of the flops changes with every placement and is reported by
+Chain. The order of the flops changes with each placement and is reported by
 the layout flow.
 
 6. Hand-off Views
@@ -174,9 +174,9 @@ Cell-list script       scripts/cell_list.py, which applies the approved cell lis
                        to the library and checks a netlist against it
 ====================== =============================================================
 
-The parasitic rules of the kit hold one RC model, so the one SPEF serves every
-corner. The Liberty views are made from a copy of the constraints without the
+The parasitic rules of the kit hold one RC model, so the one SPEF serves all
+corners. The Liberty views are made from a copy of the constraints without the
 boundary driving cell, because that cell names the slow library and would be
-counted into every arc at the other corners. The integrator must apply the
+counted into all arcs at the other corners. The integrator must apply the
 clock phase limit of section 2.2 at the chip level, because no block view can
 carry it.

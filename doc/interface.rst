@@ -9,7 +9,7 @@ The block ``koloa_thp`` has four functional interfaces and a test interface.
 The framer writes symbols on a 48-bit valid/ready stream, the precoded vectors
 leave on a 128-bit valid/ready stream to the IFFT, the return link delivers
 channel estimates on a 32-bit valid/ready stream in its own clock, and the
-registers are read and written over AXI4-Lite. Every stream transfers a word in
+registers are read and written over AXI4-Lite. Each stream transfers a word in
 a cycle where valid and ready are both high at the rising edge of its clock.
 
 Every input is sampled by registers of its own clock, and every output comes
@@ -84,7 +84,7 @@ and chain 7 on s_axi_aclk, which all run from the one tester clock in shift.
 ---------------
 
 The budgets in the table below count from the mean clock arrival at the port
-registers. Every input is driven by an sg13g2_buf_4 and every output drives
+registers. All inputs are driven by an sg13g2_buf_4 and all outputs drive
 20 fF. The ready signal that runs against a stream is held to the budget of
 its stream.
 
@@ -177,7 +177,7 @@ Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. Only values of
 ----------------
 
 The registers are 32 bits wide at the byte offsets given in the table below.
-Unmapped offsets read 0, and writes to them are ignored. Every response is
+Unmapped offsets read 0, and writes to them are ignored. All responses are
 OKAY. SCRATCH is written by byte lane as WSTRB selects. The fields of CTRL and
 SAT_FLAGS lie in byte lane 0 and are written only when WSTRB[0] is 1. The
 register file is in core_clk and is cleared only by the core reset.

@@ -60,13 +60,13 @@ The engine handles one subband at a time in these steps:
    by two radix-4 restoring dividers, one for I and one for Q, in 11 cycles a
    coefficient. Each feedback word is written as soon as its parts exist.
 5. Reverse pass. The register file is set to the identity, and the 16 stored
-   direction words are applied in reverse order with every micro-rotation
+   direction words are applied in reverse order with each micro-rotation
    inverted, which leaves Q_r = Q^H in place after 88 CORDIC operations.
 6. Rotation words. The q(i,k) are rounded and written, one column k to u_rot0
    and u_rot1 in each of four cycles.
 
 The CORDIC runs 16 iterations, one per pipeline stage, on a 23-bit datapath
-with a 180-degree pre-rotation and a gain correction in every operation. Its
+with a 180-degree pre-rotation and a gain correction in each operation. Its
 latency is 19 cycles. The schedule does not depend on the data.
 
 2.2 Precoding
@@ -96,7 +96,7 @@ receiver's modulo are outside the block.
 
 The feedback format holds abs(b) below 8. A channel that needs a larger b
 saturates it, sets FB_SAT and loses indices. With the block's word widths, a
-noise-free link recovered every index of the ill-conditioned case set
+noise-free link recovered all indices of the ill-conditioned case set
 (condition number 10) with a margin of 0.57 of the distance to the slicing
 boundary, checked through the model receiver by the case generator
 (tests/gen_cases.py). Channels of condition number about 17 lost 3 to 15 of
@@ -105,7 +105,7 @@ the 256 indices of a symbol on stream 3 in the same receiver.
 3. Number Formats
 =================
 
-Every complex quantity is carried as a pair of two's complement numbers, I and
+Each complex quantity is carried as a pair of two's complement numbers, I and
 Q, of the same format. Format sM.F below means a signed number with M integer
 bits after the sign and F fraction bits. The formats are listed in the table
 below.
@@ -149,13 +149,13 @@ q               (raw + 2^5) >> 6 from s2.17, clamped to [-2048, 2047], Q_SAT
 b               magnitude floor(abs(num) 2^13 / R(k,k)) rounded half-up to
                 2^-12, then the sign applied
 b saturation    abs(num) >= 8 R(k,k) gives 32767 or -32768 and FB_SAT
-zero pivot      R(k,k) <= 0 gives b(k,j) = 0 for every j and FB_SAT
+zero pivot      R(k,k) <= 0 gives b(k,j) = 0 for all j and FB_SAT
 zero column     vectoring of (0, 0) gives a fixed direction word, so Q stays
                 unitary
 =============== ================================================================
 
 For the channel diag(j, 1, 1, 1) the engine gives q(0,0) = -j exactly and
-q(k,k) = 2047 for k = 1 to 3 with Q_SAT, and every b is 0.
+q(k,k) = 2047 for k = 1 to 3 with Q_SAT, and all b are 0.
 
 4. Vector Schedule and Latency
 ==============================
@@ -165,8 +165,8 @@ q(k,k) = 2047 for k = 1 to 3 with Q_SAT, and every b is 0.
 
 With ROT_MACS = 2 a vector occupies a slot of eight core cycles, two per
 stream, and the block accepts one vector every eight cycles. Subcarrier n
-belongs to subband s = n / 4 (integer division). Every macro read of a vector
-is requested inside its own slot. Coefficient addresses depend only on n, so
+belongs to subband s = n / 4 (integer division). All macro reads of a vector
+are requested inside its slot. Coefficient addresses depend only on n, so
 the rotation and feedback words are read alongside the input word and do not
 add to the latency.
 
@@ -184,7 +184,7 @@ and its second adds them to the terms computed earlier into the new v.
 
 CMAC m (m = 0, 1) accumulates x(2m) and x(2m+1). For each stream it forms
 q(2m,k) v(k) in one cycle and q(2m+1,k) v(k) in the next, so each CMAC is busy
-in eight consecutive cycles of every slot. The v(k) register is duplicated for
+in eight consecutive cycles of each slot. The v(k) register is duplicated for
 each CMAC to split its load. The complex products are plain products, without
 conjugation.
 
@@ -259,7 +259,7 @@ In the swap cycle the active bank changes, only the new active bank is marked
 valid, and SETS_DONE counts the swap in the next cycle. COEF_VALID rises with
 the first swap after a core reset and stays high until the next core reset.
 
-Every coefficient read carries the bank bit of its own vector, taken when the
+Each coefficient read carries the bank bit of its own vector, taken when the
 vector's symbol starts. Reads that straddle a symbol boundary therefore use the
 set that their symbol started with.
 
@@ -305,7 +305,7 @@ of its last write, and ENGINE_BUSY is high over the same cycles.
 
 All ten macros are 256x48 single-port SRAMs. Each is placed once inside the
 wrapper thp_sram, which ties the BIST inputs low, the bit mask (A_BM) high and
-A_DLY high, registers every request and captures the read word in a register.
+A_DLY high, registers each request and captures the read word in a register.
 A read requested in cycle t gives its data in cycle t+3, held until the next
 read completes. A write in cycle t is seen by a read requested in cycle t+1 or
 later. If a write and a read are requested in one cycle the write is done, and
@@ -370,12 +370,12 @@ rpt_clk      rpt_clk      8.0 ns       0.25 / 0.05 ns  125 MHz, asynchronous
 s_axi_aclk is divided outside the block from the source of clk and enters on
 its own port. Every rising edge of s_axi_aclk coincides with a rising edge of
 clk, so it rises with every other clk edge. The constraints create axi_clk with
-twice the core period and time every path between core_clk and axi_clk as a
+twice the core period and time all paths between core_clk and axi_clk as a
 single-cycle path of 7.142 ns.
 
 The arrival of s_axi_aclk at its port may differ from that of clk by at most
 0.20 ns either way. The constraints add this 0.20 ns to the uncertainty of the
-capturing clock on every path between core_clk and axi_clk, for setup and for
+capturing clock on all paths between core_clk and axi_clk, for setup and for
 hold, which gives the figures in the table below.
 
 ============ ============ =============== ===============
@@ -401,7 +401,7 @@ crosses between them. Its Gray-coded pointers, its clear requests and
 acknowledges, the quiesce level and the idle answer each cross through the
 two-flop synchronizer thp_sync. The FIFO words cross as held data, which the
 core side reads no earlier than three core cycles after the write pointer
-moves. The constraints bound every one of these paths to one core period
+moves. The constraints bound each of these paths to one core period
 (7.142 ns), the shorter of the two periods, so that the bits of one Gray step
 arrive within one period of either clock, and they have no hold check.
 
@@ -415,7 +415,7 @@ Each clock domain has its own active-low reset port and one reset synchronizer,
 thp_reset_sync, of two flops. The synchronized reset is asserted and released
 only right after an edge of its own clock, which must run during reset, so a
 reset never changes a register at a random phase against the clock that reads
-it. Every other flop with a reset uses an asynchronous reset pin driven by the
+it. All other flops with a reset use an asynchronous reset pin driven by the
 reset of its domain, which in the core is core_rst_n from the reset controller
 of section 8.3. The report side sees the state of the core, and the core the
 state of the report side, only through thp_sync. The AXI slave reads the core's
@@ -577,7 +577,7 @@ rpt_ready stays low until the clear is done, whatever the length of rpt_rst_n.
 The registers of the controller are reset by the far end of the request line,
 which settles from core_rst_req_n alone. Whatever the power-up state, a
 captured rst_n pulse reaches the far end at edge 30 and puts the controller
-into its reset state with core_rst_n low. Every core register is therefore
+into its reset state with core_rst_n low. All core registers are therefore
 defined 30 core edges after rst_n falls, for any pulse of at least two cycles.
 Before that edge the core outputs sym_ready, ifft_valid, ifft_last and
 ifft_data can take any value.
@@ -591,8 +591,8 @@ power-up rpt_rst_n must therefore be held low until at least 30 core cycles
 before the core is defined, and a four-state simulation of the synthesized
 netlist leaves it unknown. A beat taken then would be cleared when the core
 reset starts, but the port would have accepted a transfer while the logic
-behind it was in reset. The minimum lengths of section 8.4 apply to every
-later reset.
+behind it was in reset. The minimum lengths of section 8.4 apply to all
+later resets.
 
 9. Modes
 ========
@@ -608,7 +608,7 @@ shift   every clock port at 40 ns    1         1         scan shift
 ======= ============================ ========= ========= ==================
 
 In shift mode test_mode bypasses the reset synchronizers and scan_en enables
-every clock gate and selects the scan input of every flop.
+all clock gates and selects the scan input of all flops.
 
 10. Floorplan
 =============
@@ -641,7 +641,7 @@ routed layout       667,904      1280.64 x 2067.66  1320.96 x 2113.02  52.0%
 The synthesized cell area is 21% over the plan, so the die grows to
 2.79 mm2. Rounding the core to rows leaves the die at 1.5996:1. The
 utilization rises to 58.5% after scan insertion, buffering and repair (run
-record Clock Tree and Route to GDS). The outline is recomputed from every
+record Clock Tree and Route to GDS). The outline is recomputed from each
 synthesis until RTL freeze, and is then fixed.
 
 10.2 Macro column
@@ -652,7 +652,7 @@ macro has its signal pins on its south edge on Metal2, so the macros are
 placed in facing pairs. The upper macro of a pair is unrotated (R0) and the
 lower one mirrored about the x axis (MX), so that both pin edges face a common
 channel of 80 um. Back-to-back macros are 10 um apart under a placement
-blockage, and every macro has a placement halo of 5 um for pin access. From
+blockage, and each macro has a placement halo of 5 um for pin access. From
 north to south the pairs are the estimate buffers, rotation bank 0, rotation
 bank 1, the feedback pair and the input buffers. The column is flush with
 the east and south edges of the core and is 5 x (2 x 118.78 + 80) + 4 x 10 =
@@ -701,7 +701,7 @@ vectorless and without the clock tree, fell from 2.58% to 0.95% on VDD and
 from 2.46% to 0.92% on VSS with the shorter pitch (run record TopMetal1 Strap
 Pitch). The macros' supply pins (VDD!,
 VDDARRAY! and VSS!) run upright on Metal4, so Metal5 straps of 2.0 um at a
-pitch of 20 um cross every macro and are joined to the TopMetal1 straps above.
+pitch of 20 um cross each macro and are joined to the TopMetal1 straps above.
 That pitch puts at least one VDD strap over both the periphery and the array
 pins in either orientation. Static IR drop must stay within 3% on each rail.
 
@@ -744,14 +744,14 @@ hold buffer share of cell area         2.06%
 ====================================== =========================
 
 The skew between the two trees is still open. The flow's own clock figures,
-on extracted wires without corner scaling, put every core and AXI register
-pair within -0.024 to +0.052 ns after the ECO. The project's skew check (make
+on extracted wires without corner scaling, put all core and AXI register
+pairs within -0.024 to +0.052 ns after the ECO. The project's skew check (make
 check-clock-skew) scales the extracted capacitance by 1.12 at the slow corner
 and 0.88 at the fast one, as sign-off does, and the deep core tree then slows
 more than the AXI tree. On the same layout it reads the core registers 0.053
 to 0.135 ns after the AXI registers they meet at the slow corner and 0.067 to
-0.119 ns at the fast corner, over the 0.05 ns limit. Every path between the
-two clocks still has positive slack, with at least 0.192 ns of hold at the
+0.119 ns at the fast corner, over the 0.05 ns limit. All paths between the
+two clocks still have positive slack, with at least 0.192 ns of hold at the
 fast corner.
 
 Hold buffers must stay under 8% of the cell area, and the share is measured on
@@ -807,7 +807,7 @@ with the reset already low still loads the reset value.
 ======================
 
 The product is qualified only on the foundry's yield-approved cell list. A
-script run at build time writes copies of every Liberty file and a dont-use
+script run at build time writes copies of all Liberty files and a dont-use
 list in which these cells are removed:
 
 * sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_nor4_2,
