@@ -2,7 +2,10 @@
 # clock_measure.tcl    Clock arrivals, root delays and hold-buffer share
 # -----------------------------------------------------------------------------
 
-# Late arrivals are those of the slow corner, derates included.
+# Late arrivals are those of the slow corner, derates included, unless a
+# corner is named.
+
+set ::flow_scripts [file dirname [file normalize [info script]]]
 
 proc mean_arrival {pins} {
   set total 0.0
@@ -15,6 +18,40 @@ proc mean_arrival {pins} {
 proc arrival_range {pins} {
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Late rising arrival at a pin in one corner
+proc corner_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    utl::error FLW 955 "No rising arrival at [get_full_name $pin] in corner $corner."
+  }
+  return $late
+}
+
+proc corner_range {pins corner} {
+  set arrivals [lmap pin $pins {corner_arrival $pin $corner}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Worst skew, either sign, between an AXI register and a core register that
+# it meets
+proc axi_pair_skew {meeting axi corner} {
+  lassign [corner_range $meeting $corner] early late
+  lassign [corner_range $axi $corner] axi_early axi_late
+  return [list [expr {$axi_early - $late}] [expr {$axi_late - $early}]]
+}
+
+# Parasitics of each corner from one nominal extraction: the slow corner takes
+# 1.12 times its capacitance and the fast corner 0.88 times, as sign-off does
+proc read_corner_spefs {nominal} {
+  set base [file rootname $nominal]
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $::flow_scripts/spef_scale.py $nominal ${base}_$corner.spef $factor
+    read_spef -corner $corner ${base}_$corner.spef
+  }
 }
 
 proc range_middle {pins} {
@@ -112,19 +149,6 @@ proc delay_root {port skip name cell} {
     -buffer_name ${name}_delay -net_name ${name}_delay
 }
 
-# Mean delay of one buffer of a root delay chain
-proc delay_stage {name} {
-  set total 0.0
-  set count 0
-  foreach inst [get_cells ${name}_delay*] {
-    set input  [get_property [get_pins [get_full_name $inst]/A] arrival_max_rise]
-    set output [get_property [get_pins [get_full_name $inst]/X] arrival_max_rise]
-    set total  [expr {$total + $output - $input}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
-
 proc report_clock_figures {} {
   set registers [register_clock_pins core_clk]
   set srams     [sram_clock_pins]
@@ -141,10 +165,10 @@ proc report_clock_figures {} {
           [expr {[mean_arrival $registers] - [mean_arrival $srams]}]]
   puts [format "clock_figure core_minus_axi    %.3f ns" \
           [expr {[mean_arrival $meeting] - [mean_arrival $axi]}]]
-  lassign [arrival_range $meeting] early late
-  lassign [arrival_range $axi] axi_early axi_late
-  puts [format "clock_figure axi_pair_skew     %.3f to %.3f ns" \
-          [expr {$axi_early - $late}] [expr {$axi_late - $early}]]
+  foreach corner {slow fast} {
+    lassign [axi_pair_skew $meeting $axi $corner] low high
+    puts [format "clock_figure axi_pair_skew     %-4s %.3f to %.3f ns" $corner $low $high]
+  }
   lassign [hold_buffer_share] count area share
   puts [format "clock_figure hold_buffers      %d cells  %.0f um2  %.2f %% of cell area" \
           $count $area $share]

@@ -17,6 +17,6 @@ read_db $::env(REPORT_DB)
 
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-read_spef $::env(REPORT_SPEF)
+read_corner_spefs $::env(REPORT_SPEF)
 
 report_clock_figures

@@ -46,11 +46,12 @@ proc net_pins {} {
   return $pins
 }
 
-# Extraction reaches the timer only through a written and reread SPEF
+# Extraction reaches the timer only through a written and reread SPEF, one
+# copy for each corner
 proc extract_for_timing {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(ECO_OUT)/$name.spef
-  read_spef $::env(ECO_OUT)/$name.spef
+  read_corner_spefs $::env(ECO_OUT)/$name.spef
   puts [format "eco_figure %-6s setup %.3f hold %.3f ns" $name \
           [sta::worst_slack -max] [sta::worst_slack -min]]
 }
@@ -78,43 +79,80 @@ global_route -start_incremental
 # AXI clock balance
 # The tree stage balances axi_clk against core_clk on estimated wires, which
 # make the long core tree later than it routes. With extracted wires the AXI
-# root delay is shortened or lengthened by whole buffers, aiming at the
-# middle of the spread of the core registers that meet the AXI registers.
-set meeting [core_pins_meeting_axi]
-set axi     [register_clock_pins axi_clk]
-set stage   [delay_stage axi_clk]
-set behind  [expr {[range_middle $meeting] - [mean_arrival $axi]}]
-set change  [expr {$stage > 0.0 ? round($behind / $stage) : 0}]
-if {$change < 0} {
-  set chain [lrange [lsort [lmap inst [get_cells axi_clk_delay*] {get_full_name $inst}]] \
-               0 [expr {-$change - 1}]]
-  if {[llength $chain] == -$change} {
-    remove_buffers [get_cells $chain]
-  }
-}
-for {set count 0} {$count < $change} {incr count} {
-  delay_root s_axi_aclk "" axi_clk $delay_cell
-}
-
-# The buffer next to the port then takes the size that leaves the AXI
-# registers nearest that middle, for steps finer than a whole buffer
-set head [[lindex [port_loads s_axi_aclk ""] 0] getInst]
-if {[string match axi_clk_delay* [$head getName]]} {
-  set best_cell ""
-  set best_gap  1.0e9
-  foreach cell $delay_sizes {
-    replace_cell [get_cells [$head getName]] $cell
-    set gap [expr {abs([range_middle $meeting] - [mean_arrival $axi])}]
-    if {$gap < $best_gap} {
-      set best_cell $cell
-      set best_gap  $gap
+# root delay is lengthened or shortened by whole buffers, and the buffers
+# next to the port are then sized, for the least skew between any AXI
+# register and a core register that it meets, at either corner.
+proc balance_cost {meeting axi} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    foreach skew [axi_pair_skew $meeting $axi $corner] {
+      set worst [expr {max($worst, abs($skew))}]
     }
   }
-  replace_cell [get_cells [$head getName]] $best_cell
+  return $worst
 }
-utl::info FLW 963 [format "axi_clk registers %.3f ns after core_clk, root delay changed by %d buffers of %.3f ns, now %.3f ns." \
-                     [expr {-$behind}] $change $stage \
-                     [expr {[mean_arrival $axi] - [range_middle $meeting]}]]
+
+proc axi_chain_head {} {
+  set head [[lindex [port_loads s_axi_aclk ""] 0] getInst]
+  return [expr {[string match axi_clk_delay* [$head getName]] ? [$head getName] : ""}]
+}
+
+set meeting [core_pins_meeting_axi]
+set axi     [register_clock_pins axi_clk]
+set start   [balance_cost $meeting $axi]
+set cost    $start
+set change  0
+
+for {set step 0} {$step < 8} {incr step} {
+  delay_root s_axi_aclk "" axi_clk $delay_cell
+  set longer [balance_cost $meeting $axi]
+  if {$longer < $cost} {
+    set cost $longer
+    incr change
+    continue
+  }
+  remove_buffers [get_cells [axi_chain_head]]
+  break
+}
+set lengthened [expr {$change > 0}]
+for {set step 0} {!$lengthened && $step < 8 && [axi_chain_head] ne ""} {incr step} {
+  set head [axi_chain_head]
+  remove_buffers [get_cells $head]
+  set shorter [balance_cost $meeting $axi]
+  if {$shorter < $cost} {
+    set cost $shorter
+    incr change -1
+    continue
+  }
+  delay_root s_axi_aclk "" axi_clk $delay_cell
+  break
+}
+
+# The two buffers next to the port are then sized in turn
+set sized {}
+set head [axi_chain_head]
+if {$head ne ""} {
+  lappend sized $head
+  foreach iterm [[[[[ord::get_db_block] findInst $head] findITerm X] getNet] getITerms] {
+    if {[string match axi_clk_delay* [[$iterm getInst] getName]] && ![$iterm isOutputSignal]} {
+      lappend sized [[$iterm getInst] getName]
+    }
+  }
+}
+foreach name $sized {
+  set best_cell [get_property [get_cells $name] ref_name]
+  foreach cell $delay_sizes {
+    replace_cell [get_cells $name] $cell
+    set trial [balance_cost $meeting $axi]
+    if {$trial < $cost} {
+      set best_cell $cell
+      set cost      $trial
+    }
+  }
+  replace_cell [get_cells $name] $best_cell
+}
+utl::info FLW 963 [format "AXI pair skew %.3f ns, now %.3f ns, with %+d root delay buffers." \
+                     $start $cost $change]
 
 # Port buffers
 # Hold repair on the routed database can take the buffer off an input port
