@@ -23,7 +23,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Clock tree
 # -----------------------------------------------------------------------------
 
-CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_SDC) flow/config.mk flow/cts.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk flow/cts.tcl \
              flow/post_cts.tcl flow/clock_measure.tcl
 
 $(LAYOUT_DIR)/cts.sha: $(FLOW_DIR)/place.done FORCE
