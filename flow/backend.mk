@@ -13,6 +13,18 @@ LAYOUT_LOGS     = $(LAYOUT_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 ECO_RESULTS     = $(LAYOUT_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 LAYOUT_THREADS ?= 4
 
+# Parasitics for the ECO and the clock figures come from the open extractor,
+# as sign-off's do
+EXTRACT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+# $(call extract,DEF,OUT_PREFIX,LOG)
+define extract
+	EXTRACT_DEF=$(1) EXTRACT_OUT=$(2) EXTRACT_LEFS="$(EXTRACT_LEFS)" \
+	EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/extract.tcl > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+endef
+
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
          PROJECT_DIR=$(PROJECT_DIR) CELLLIST_DIR=$(CELLLIST_DIR) \
@@ -65,14 +77,16 @@ $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/route.done
 
 # The ECO edits a copy of the final database into the fill stage of its own
 # variant, whose report and GDS steps then run as usual
-ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl
+ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl
 
 $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.done FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(call extract,$(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_DIR)/routed,$(LAYOUT_DIR)/extract_routed.log)
 	ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) LAYOUT_SDC=$(FLOW_SDC) \
+	ECO_SPEF=$(LAYOUT_DIR)/routed \
 	CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(LAYOUT_DIR)/eco.log; exit 1; }
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds > $(LAYOUT_DIR)/eco_final.log 2>&1 \
@@ -144,7 +158,8 @@ eco: $(LAYOUT_DIR)/eco.done
 # -----------------------------------------------------------------------------
 
 clock-figures: $(LAYOUT_DIR)/eco.done
-	REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(ECO_RESULTS)/6_final.spef \
+	$(call extract,$(ECO_RESULTS)/6_final.def,$(LAYOUT_DIR)/final,$(LAYOUT_DIR)/extract_final.log)
+	REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(LAYOUT_DIR)/final \
 	LAYOUT_SDC=$(FLOW_SDC) CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_figures.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/clock_figures.log; exit 1; }

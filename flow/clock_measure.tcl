@@ -5,8 +5,6 @@
 # Late arrivals are those of the slow corner, derates included, unless a
 # corner is named.
 
-set ::flow_scripts [file dirname [file normalize [info script]]]
-
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -44,13 +42,11 @@ proc axi_pair_skew {meeting axi corner} {
   return [list [expr {$axi_early - $late}] [expr {$axi_late - $early}]]
 }
 
-# Parasitics of each corner from one nominal extraction: the slow corner takes
-# 1.12 times its capacitance and the fast corner 0.88 times, as sign-off does
-proc read_corner_spefs {nominal} {
-  set base [file rootname $nominal]
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    exec python3 $::flow_scripts/spef_scale.py $nominal ${base}_$corner.spef $factor
-    read_spef -corner $corner ${base}_$corner.spef
+# Parasitics of each corner, written by extract.tcl as PREFIX_slow.spef and
+# PREFIX_fast.spef
+proc read_corner_spefs {prefix} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
 

@@ -26,7 +26,7 @@ set eco_margin_hold  0.0
 set eco_margin_setup 0.0
 set port_buffer_cell sg13g2_buf_2
 set delay_cell       sg13g2_buf_4
-set delay_sizes      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set delay_sizes      {2 4 8 16}
 set fill_cells       {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set block            [ord::get_db_block]
 
@@ -46,22 +46,15 @@ proc net_pins {} {
   return $pins
 }
 
-# Extraction reaches the timer only through a written and reread SPEF, one
-# copy for each corner
-proc extract_for_timing {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(ECO_OUT)/$name.spef
-  read_corner_spefs $::env(ECO_OUT)/$name.spef
-  puts [format "eco_figure %-6s setup %.3f hold %.3f ns" $name \
-          [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-
 # -----------------------------------------------------------------------------
 # Timing of the routed database
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_for_timing routed
+# Parasitics come from the open extractor, which sign-off also uses: the
+# router's own extraction reads the long core tree about 0.06 ns earlier,
+# which is enough to unbalance the AXI registers against the core.
+read_corner_spefs $::env(ECO_SPEF)
+puts [format "eco_figure routed setup %.3f hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_OUT)/eco_before_electrical.rpt
 
 # -----------------------------------------------------------------------------
@@ -79,9 +72,9 @@ global_route -start_incremental
 # AXI clock balance
 # The tree stage balances axi_clk against core_clk on estimated wires, which
 # make the long core tree later than it routes. With extracted wires the AXI
-# root delay is lengthened or shortened by whole buffers, and the buffers
-# next to the port are then sized, for the least skew between any AXI
-# register and a core register that it meets, at either corner.
+# root delay is lengthened or shortened by whole buffers for the least skew
+# between any AXI register and a core register that it meets, at either
+# corner.
 proc balance_cost {meeting axi} {
   set worst 0.0
   foreach corner {slow fast} {
@@ -128,31 +121,59 @@ for {set step 0} {!$lengthened && $step < 8 && [axi_chain_head] ne ""} {incr ste
   break
 }
 
-# The two buffers next to the port are then sized in turn
-set sized {}
-set head [axi_chain_head]
-if {$head ne ""} {
-  lappend sized $head
-  foreach iterm [[[[[ord::get_db_block] findInst $head] findITerm X] getNet] getITerms] {
-    if {[string match axi_clk_delay* [[$iterm getInst] getName]] && ![$iterm isOutputSignal]} {
-      lappend sized [[$iterm getInst] getName]
+# Finer steps come from sizing: each buffer of the delay chain in turn, then
+# each level of the AXI tree as a whole, where the cells drive real loads
+set levels {}
+set nets [list [[[ord::get_db_block] findBTerm s_axi_aclk] getNet]]
+while {[llength $nets]} {
+  set level {}
+  set next_nets {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend level [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend next_nets [$output getNet]
+        }
+      }
     }
   }
+  if {[llength $level]} {
+    if {[string match axi_clk_delay* [lindex $level 0]]} {
+      lappend levels {*}[lmap name $level {list $name}]
+    } else {
+      lappend levels $level
+    }
+  }
+  set nets $next_nets
 }
-foreach name $sized {
-  set best_cell [get_property [get_cells $name] ref_name]
-  foreach cell $delay_sizes {
-    replace_cell [get_cells $name] $cell
+foreach level [concat $levels $levels] {
+  regexp {^(sg13g2_(buf|inv)_)} [get_property [get_cells [lindex $level 0]] ref_name] -> family
+  set best_cells [lmap name $level {get_property [get_cells $name] ref_name}]
+  foreach size $delay_sizes {
+    foreach name $level {
+      replace_cell [get_cells $name] $family$size
+    }
     set trial [balance_cost $meeting $axi]
     if {$trial < $cost} {
-      set best_cell $cell
-      set cost      $trial
+      set best_cells [lrepeat [llength $level] $family$size]
+      set cost       $trial
     }
   }
-  replace_cell [get_cells $name] $best_cell
+  foreach name $level cell $best_cells {
+    replace_cell [get_cells $name] $cell
+  }
 }
 utl::info FLW 963 [format "AXI pair skew %.3f ns, now %.3f ns, with %+d root delay buffers." \
                      $start $cost $change]
+foreach corner {slow fast} {
+  utl::info FLW 964 [format "AXI less core arrival at %s: %.3f to %.3f ns." $corner \
+                       {*}[axi_pair_skew $meeting $axi $corner]]
+}
 
 # Port buffers
 # Hold repair on the routed database can take the buffer off an input port
@@ -240,11 +261,8 @@ check_placement
 global_connect
 
 # -----------------------------------------------------------------------------
-# Timing after the ECO
+# Database of the ECO variant
 # -----------------------------------------------------------------------------
-
-extract_for_timing eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_OUT)/eco_after_electrical.rpt
 
 write_db  $::env(ECO_OUT)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
