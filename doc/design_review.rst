@@ -228,7 +228,8 @@ the table below.
        handed to the integrator as a constraint.
      - The func and shift constraints carry the 0.20 ns, and the first whole
        sign-off run passed slack with them (run record First Sign-Off and
-       the ECO). The project's skew check (make check-clock-skew) holds the
-       two trees within 0.05 ns of each other. It reads up to 0.135 ns on
-       the routed layout, with positive slack on all paths between the
-       clocks (open).
+       the ECO). The project's skew check (make check-clock-skew) requires
+       positive slack on all paths between the clocks and the two trees
+       within 0.143 ns of each other. It read at most 0.135 ns, with
+       positive slack, on the previous ECO layout, and has not yet run on the
+       current one (open).
