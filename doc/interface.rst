@@ -12,12 +12,12 @@ channel estimates on a 32-bit valid/ready stream in its own clock, and the
 registers are read and written over AXI4-Lite. Each stream transfers a word in
 a cycle where valid and ready are both high at the rising edge of its clock.
 
-Data outputs (ifft_data, ifft_last and s_axi_rdata) are undefined while their
-valid is low. Every input is sampled by registers of its own clock, and every
-output comes straight from a register of its own clock. The ready inputs (ifft_ready,
+Every input is sampled by registers of its own clock, and every output comes
+straight from a register of its own clock. The ready inputs (ifft_ready,
 s_axi_bready and s_axi_rready) drive register enables directly, as the
 valid/ready handshake requires. No path runs from an input port to an output
-port, and no core_clk register drives an AXI output.
+port, and no core_clk register drives an AXI output. The data outputs
+(ifft_data, ifft_last and s_axi_rdata) are undefined while their valid is low.
 
 2. Ports
 ========

@@ -138,7 +138,7 @@ wrap being the modulo. Each rotation product of an s0.11 and an s6.9 number has
 fraction bits and saturated to [-32768, 32767]. OUT_SAT is set for a vector in
 which any of its eight components saturated. With a unitary Q no legal input
 reaches it, because each component is at most 64 times the sum of abs(qI) +
-abs(qQ) over a row, which is at most sqrt(8) = 2.83, so abs(x) stays below 182
+abs(qQ) over a row, which is at most sqrt(8) = 2.83, so abs(x) is at most 181
 against the limit of 256. The flag guards against a fault in the
 coefficients.
 
