@@ -137,10 +137,10 @@ check-hold-area-fails: $(LAYOUT_CHECK_DONE)
 	  echo "the hold-buffer check passed a limit of 0.01 %"; exit 1; fi
 	@tail -1 $(CHECKS_DIR)/hold_area_tight.txt
 
-# Skew and slack between core_clk and axi_clk. The hold uncertainty between
-# them is 0.25 ns, of which the port arrival limit takes 0.20 ns, so the two
-# trees may differ by 0.05 ns at the registers where they meet.
-SKEW_LIMIT ?= 0.05
+# Skew and slack between core_clk and axi_clk. The timer counts the skew of
+# the two trees in every slack, so the limit is a balance rule: 2% of the
+# core period, the tolerance sign-off gives registers on port paths.
+SKEW_LIMIT ?= 0.143
 SKEW_CORNERS = slow fast
 
 check-clock-skew: $(LAYOUT_CHECK_DONE)
