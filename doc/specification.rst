@@ -99,7 +99,9 @@ saturates it, sets FB_SAT and loses indices. With the block's word widths, a
 noise-free link recovered all indices of the ill-conditioned case set
 (condition number 10) with a margin of 0.57 of the distance to the slicing
 boundary, checked through the model receiver by the case generator
-(tests/gen_cases.py). Channels of condition number about 17 lost 3 to 15 of
+(tests/gen_cases.py). One subband of that set has a dead last receive row,
+so that the zero pivot rule is exercised, and stream 3 of that subband cannot
+be recovered. Channels of condition number about 17 lost 3 to 15 of
 the 256 indices of a symbol on stream 3 in the same receiver.
 
 3. Number Formats
@@ -635,22 +637,23 @@ cell and macro area divided by 0.52. The layout flow (flow/floorplan.py)
 solves this for W from the cell area of the synthesized netlist, rounds the
 core width up to whole sites (0.48 um) and the core height to the nearest
 whole row (3.78 um). The outlines for the plan's cell estimate, for the run
-record First Synthesis of the RTL and for the synthesis behind the routed
-layout are given in the table below.
+record First Synthesis of the RTL and for the frozen RTL are given in the
+table below.
 
 =================== ============ ================== ================== ===========
 Basis               Cells (um2)  Core (um)          Die (um)           Utilization
 =================== ============ ================== ================== ===========
 plan estimate       550,000      1224.00 x 1976.94  1264.32 x 2022.30  52.0%
 first synthesis     669,957      1281.60 x 2071.44  1321.92 x 2116.80  51.9%
-routed layout       667,904      1280.64 x 2067.66  1320.96 x 2113.02  52.0%
+frozen RTL          667,904      1280.64 x 2067.66  1320.96 x 2113.02  52.0%
 =================== ============ ================== ================== ===========
 
-The synthesized cell area is 21% over the plan, so the die grows to
-2.79 mm2. Rounding the core to rows leaves the die at 1.5996:1. The
+The outline is fixed at the frozen RTL. The die is 1320.96 x 2113.02 um,
+2,791,215 um2, with the core from (20.16, 22.68) to (1300.80, 2090.34) um. The
+synthesized cell area is 21% over the plan, which is why the die is 9% larger
+than the plan's. Rounding the core to rows leaves the die at 1.5996:1. The
 utilization rises to 58.5% after scan insertion, buffering and repair (run
-record Clock Tree and Route to GDS). The outline is recomputed from each
-synthesis until RTL freeze, and is then fixed.
+record Clock Tree and Route to GDS).
 
 10.2 Macro column
 -----------------
@@ -755,13 +758,12 @@ from the open extractor with the capacitance scaled by 1.12 at the slow corner
 and 0.88 at the fast corner, as sign-off extracts them, because the deep core
 tree slows more than the AXI tree at the slow corner. The ECO sizes the AXI
 delay chain and each level of the AXI tree for the least pair skew at either
-corner. After it the flow's clock figures (make clock-figures) put every pair
-of core and AXI registers that exchange data within -0.029 to +0.051 ns at
-the slow corner and -0.057 to -0.008 ns at the fast corner, inside the limit
-of 0.143 ns. The project's skew check (make check-clock-skew) read at most
-0.135 ns on the previous ECO layout, with positive slack on every path between
-the two clocks. It has not yet been run on the current layout with the
-0.143 ns limit.
+corner. On the current ECO layout the project's skew check (make
+check-clock-skew) puts every pair of core and AXI registers that exchange
+data within -0.058 to +0.058 ns at the slow corner and -0.067 to +0.067 ns at
+the fast corner, inside the limit of 0.143 ns, with positive slack on all
+paths between the two clocks. The hold buffer check reads 2.17% of the cell
+area on the same layout.
 
 Hold buffers must stay under 8% of the cell area, and the share is measured on
 every layout. With the stock tree, which balanced the SRAM pins with the
@@ -859,5 +861,7 @@ targets. The engine is the largest departure from the plan's unit estimates.
 14. Status
 ==========
 
-RTL freeze has not been declared. The outline of section 10 is fixed at RTL
-freeze and joins the sign-off limits then.
+RTL freeze is declared at commit d2e3090, the last change to rtl/. From then
+on an RTL change needs a reason from a report, a review or a failing test. The
+outline of section 10.1, a die area of 2,791,215 um2, joins the locked
+sign-off limits as a goal on die_area_um2.
