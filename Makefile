@@ -302,7 +302,7 @@ check-cell-list:
 ci-flow: check-place check-place-fails check-floorplan check-floorplan-fails equiv early
 
 ci-signoff: celllist
-	signoff run -j $(THREADS) $(SIGNOFF_TOML) --only lock,design,bench,mutants \
+	signoff run -j $(THREADS) $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD_DIR)/ci/function
 
 ci: ci-signoff unit check-cell-list ci-flow
