@@ -13,3 +13,4 @@ detailed_route,detailed route,2,,841551,-5.887,-10.593,-0.030,1,0,06_clock_tree.
 eco,eco,2,,841540,-5.881,-10.591,0.032,,0,07_first_signoff.rst
 signoff1,sign-off,2,38682,842373,0.892,0.000,0.047,,0,07_first_signoff.rst
 signoff2,sign-off,2,38682,841540,-5.960,-10.352,0.026,,0,07_first_signoff.rst
+signoff3,sign-off,2,38682,838010,0.691,0.000,0.075,,0,09_signoff_pass.rst
