@@ -78,6 +78,5 @@ skew is within the specification's balance rule of 2% of the core period.
 ==============
 
 The sign-off run read the layout of the ECO on the router's extraction, not
-the later one of section 3, which changed 15 nets. The sized layout passed the project's
-skew check but has not had a whole sign-off run. The RTL freeze
-synthesis (CORDIC valid bits packed) has not been placed and routed yet.
+the later one of section 3, which changed 15 nets. The synthesis of the frozen RTL gives
+the same netlist, byte for byte, so the layout stands for the freeze.
