@@ -24,7 +24,7 @@ check-hold-area        2.17% of cell area (limit 8%)         pass
 check-clock-skew       pair skew -0.067 to 0.067 ns          pass
 check-clock-slew       no clock-path limit in the SDC        pass
 check-final-cells      49,611 instances on the list          pass
-check-final-floorplan  placed utilization 97.11%             fail
+check-final-floorplan  placed utilization 58.40%             pass
 =====================  ====================================  ========
 
 Every check also failed once on a broken input of its ``-fails`` target.
@@ -78,7 +78,8 @@ hold at least 0.111 ns at the fast corner.
 4. Open Items
 =============
 
-check-final-floorplan fails because the placed utilization of the final
-layout counts fill cells. The whole sign-off run that ``make signoff``
-starts was not part of these runs. A CTS database before routing was not
-checked.
+The floorplan check first failed on the final layout, at a placed
+utilization of 97.11%, because it counted the fill cells. It now reads a
+copy of the final DEF without them (58.40%). The whole sign-off run that
+``make signoff`` starts was not part of these runs. A CTS database before
+routing was not checked.

@@ -179,9 +179,13 @@ check-clock-slew-fails: $(LAYOUT_CHECK_DONE)
 	  echo "the clock slew check passed a limit of 20 ps"; exit 1; fi
 	@tail -1 $(CHECKS_DIR)/clock_slew_tight/clock_slew_func_slow.txt
 
-# Floorplan targets and the approved cell list on the final layout
+# Floorplan targets and the approved cell list on the final layout. The
+# floorplan check counts every core cell in its placed utilization, so it
+# reads a copy of the final layout without the fill cells.
 check-final-floorplan: $(FINAL_DONE)
-	$(FLOORPLAN_CHECK) $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	grep -v '^ *- [^ ]* sg13g2_fill_[0-9]* ' $(FINAL_DEF) > $(CHECKS_DIR)/final_without_fill.def
+	$(FLOORPLAN_CHECK) $(CHECKS_DIR)/final_without_fill.def
 
 check-final-cells: $(FINAL_DONE)
 	python3 scripts/cell_list.py netlist $(FINAL_NETLIST)
