@@ -74,9 +74,25 @@ The two corners cannot both be centred by cells alone, because the core
 tree speeds up less than the AXI chain from slow to fast. The remaining
 skew is within the specification's balance rule of 2% of the core period.
 
-4. Not Checked
+4. Hand-off Run
+===============
+
+The layout of section 3 was then signed off as handed over, with
+``make signoff-run`` on the block's configuration and the hand-off folder.
+It passed every check, including the record against the figures of the
+first pass, which moved by less than 0.01%:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS koloa_thp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup and hold slack are unchanged (0.691 and 0.075 ns), and the cell area
+is 837,970 um2. The synthesis of the frozen RTL gives the same netlist,
+byte for byte, so the layout stands for the freeze.
+
+5. Not Checked
 ==============
 
-The sign-off run read the layout of the ECO on the router's extraction, not
-the later one of section 3, which changed 15 nets. The synthesis of the frozen RTL gives
-the same netlist, byte for byte, so the layout stands for the freeze.
+Metal fill, the density rules, the kit's extra DRC rules and the stricter
+antenna deck were not run.

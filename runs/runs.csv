@@ -14,3 +14,4 @@ eco,eco,2,,841540,-5.881,-10.591,0.032,,0,07_first_signoff.rst
 signoff1,sign-off,2,38682,842373,0.892,0.000,0.047,,0,07_first_signoff.rst
 signoff2,sign-off,2,38682,841540,-5.960,-10.352,0.026,,0,07_first_signoff.rst
 signoff3,sign-off,2,38682,838010,0.691,0.000,0.075,,0,09_signoff_pass.rst
+signoff4,sign-off,2,38682,837970,0.691,0.000,0.075,,0,09_signoff_pass.rst
