@@ -10,21 +10,23 @@ Run 08: Own Checks on the ECO Layout
 1. Runs
 =======
 
-The project's own checks (scripts/checks.mk) were run on the placed design,
-on the synthesized netlist and on the routed layout after the ECO, once from
-a clean clone and once on a copy of the current ECO database. The table
-below lists the final state of each.
+The project's own checks (scripts/checks.mk) were first run on the placed
+design, on the synthesized netlist and on routed layouts after the ECO.
+Then ``make signoff`` ran from a clean clone (3 threads, 27 minutes). It
+rebuilt the block to GDS, gave SIGNOFF PASS (setup slack 0.719 ns, hold
+0.080 ns) and ran every own check on the ECO layout. The table below gives
+the figures of that run.
 
 =====================  ====================================  ========
 Check                  Figure                                Result
 =====================  ====================================  ========
 check-scan-shift       6 x 1022, 272 and 142 flops           pass
 check-reset-known      17 control outputs, RTL and netlist   pass
-check-hold-area        2.17% of cell area (limit 8%)         pass
-check-clock-skew       pair skew -0.067 to 0.067 ns          pass
+check-hold-area        2.26% of cell area (limit 8%)         pass
+check-clock-skew       pair skew -0.058 to 0.068 ns          pass
 check-clock-slew       no clock-path limit in the SDC        pass
-check-final-cells      49,611 instances on the list          pass
-check-final-floorplan  placed utilization 58.40%             pass
+check-final-floorplan  placed utilization 58.48%             pass
+check-final-cells      49,520 instances on the list          pass
 =====================  ====================================  ========
 
 Every check also failed once on a broken input of its ``-fails`` target.
@@ -67,19 +69,20 @@ Reading                            Core mean (ns)  Pair skew (ns)
 =================================  ==============  ==================
 without parasitics (first ECO)     1.344           -0.467 to -0.393
 with SPEF read back (first ECO)    1.983           0.053 to 0.135
-with SPEF read back (current ECO)  1.964           -0.058 to 0.058
+with SPEF read back (23:39 ECO)    1.964           -0.058 to 0.058
+clean build of the whole run       1.919           -0.058 to 0.068
 =================================  ==============  ==================
 
 The first limit of 0.05 ns was replaced by 2% of the core period
-(0.143 ns), the balance rule of the Specification (section 7.2). On the
-current ECO every setup and hold slack between the two clocks is positive,
-hold at least 0.111 ns at the fast corner.
+(0.143 ns), the balance rule of the Specification (section 7.2). In the
+whole run every setup and hold slack between the two clocks is positive,
+hold at least 0.087 ns at the fast corner.
 
 4. Open Items
 =============
 
 The floorplan check first failed on the final layout, at a placed
 utilization of 97.11%, because it counted the fill cells. It now reads a
-copy of the final DEF without them (58.40%). The whole sign-off run that
-``make signoff`` starts was not part of these runs. A CTS database before
-routing was not checked.
+copy of the final DEF without them. A CTS database before routing was not
+checked, and the reset check covers the three resets asserted together at
+power-up only.
