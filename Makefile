@@ -108,6 +108,10 @@ RESULTS      = $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS      = $(ORFS_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 LOGS         = $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/base
 FLOORPLAN_MK = $(FLOW_DIR)/floorplan.mk
+
+# Core outline fixed at the RTL freeze (d2e3090), a die of 1320.96 x 2113.02 um.
+# Leave it empty to size the core from the synthesized area again.
+FROZEN_CORE ?= 1280.64 2067.66
 PLACED_DIR   = $(FLOW_DIR)/placed
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -121,11 +125,11 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) $(KIT_FILES) flow/config.
                    flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS))
+	$(call stamp,$(FLOORPLAN_INPUTS),FROZEN_CORE=$(FROZEN_CORE))
 
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sha
 	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIB) \
-	  --macro-lef $(SRAM_LEF) --out $(FLOORPLAN_MK)
+	  --macro-lef $(SRAM_LEF) --out $(FLOORPLAN_MK) $(if $(FROZEN_CORE),--core $(FROZEN_CORE))
 	rm -rf $(ORFS_DIR) && mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	echo "source $(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc

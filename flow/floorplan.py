@@ -62,6 +62,8 @@ def main():
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--macro-lef', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--core', nargs=2, type=float, metavar=('WIDTH', 'HEIGHT'),
+                        help='core size in um, fixed once the RTL is frozen')
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -90,8 +92,12 @@ def main():
     c = 4 * MARGIN_X * MARGIN_Y - core_target
     die_width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     core_width = math.ceil((die_width - 2 * MARGIN_X) / SITE_WIDTH) * SITE_WIDTH
+    core_height = round((ASPECT * (core_width + 2 * MARGIN_X) - 2 * MARGIN_Y) / ROW_HEIGHT) * ROW_HEIGHT
+
+    # The outline frozen with the RTL wins; its utilization is only reported
+    if args.core:
+        core_width, core_height = args.core
     die_width = core_width + 2 * MARGIN_X
-    core_height = round((ASPECT * die_width - 2 * MARGIN_Y) / ROW_HEIGHT) * ROW_HEIGHT
     die_height = core_height + 2 * MARGIN_Y
     utilization = (cell_area + macro_area) / (core_width * core_height)
 
