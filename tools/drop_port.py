@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# drop_port.py    Copy of a netlist with one output port made internal
+# drop_port.py    Netlist copy with one output port made internal
 # -----------------------------------------------------------------------------
 
 import re
