@@ -110,7 +110,7 @@ LOGS         = $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/base
 FLOORPLAN_MK = $(FLOW_DIR)/floorplan.mk
 
 # Core outline fixed at the RTL freeze (d2e3090), a die of 1320.96 x 2113.02 um.
-# Leave it empty to size the core from the synthesized area again.
+# An empty value sizes the core from the synthesized area, as before the freeze.
 FROZEN_CORE ?= 1280.64 2067.66
 PLACED_DIR   = $(FLOW_DIR)/placed
 

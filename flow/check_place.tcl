@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# check_place.tcl    Landing checks of the placed database
+# check_place.tcl    Checks of the placed database
 # -----------------------------------------------------------------------------
 
 set failures {}

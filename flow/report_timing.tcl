@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# report_timing.tcl    Setup timing of the placed design at the slow corner
+# report_timing.tcl    Slow-corner setup timing of the placed design
 # -----------------------------------------------------------------------------
 
 foreach lib $::env(TIMING_LIBS) {

@@ -1,3 +1,6 @@
+// -----------------------------------------------------------------------------
+// files.f        RTL sources of koloa_thp in compile order
+// -----------------------------------------------------------------------------
 rtl/thp_sync.sv
 rtl/thp_reset_sync.sv
 rtl/thp_clock_gate.sv

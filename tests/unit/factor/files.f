@@ -1,3 +1,6 @@
+// -----------------------------------------------------------------------------
+// files.f        Sources of the engine unit bench
+// -----------------------------------------------------------------------------
 rtl/thp_cordic.sv
 rtl/thp_factor.sv
 tests/unit/factor/tb_factor.sv

@@ -1,3 +1,6 @@
+// -----------------------------------------------------------------------------
+// files.f        Sources of the register interface unit bench
+// -----------------------------------------------------------------------------
 rtl/thp_sync.sv
 rtl/thp_reset_sync.sv
 rtl/thp_clock_gate.sv

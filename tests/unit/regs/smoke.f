@@ -1,2 +1,5 @@
+// -----------------------------------------------------------------------------
+// smoke.f        Sources of the top-level smoke test
+// -----------------------------------------------------------------------------
 -f rtl/files.f
 tests/unit/regs/tb_top_smoke.sv
