@@ -18,6 +18,25 @@ gds   = "build/flow/results/6_final.gds"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# Timing reads the Liberty copies with the approved cell list applied, so a
+# removed cell in the layout cannot be timed. Every make target that runs
+# sign-off builds the cell list first.
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "build/celllist/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "build/celllist/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "build/celllist/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
