@@ -3,9 +3,9 @@
    03_scan_chain_clocks.rst    Scan chains kept within one clock each
    -----------------------------------------------------------------------------
 
-====================================
+=====================================
 Run 03: One Clock for Each Scan Chain
-====================================
+=====================================
 
 1. Cause
 ========
@@ -45,13 +45,13 @@ table below shows the placed slack with the committed constraints and with
 a copy that references scan_in[6], scan_out[6] to rpt_clk and scan_in[7],
 scan_out[7] to axi_clk.
 
-==============================  ====================  ==================
+==============================  =====================  ==================
 Figure                          Committed constraints  Ports on own clock
-==============================  ====================  ==================
-Worst setup slack (ns)          -5.072                +0.528
-Total negative slack (ns)       -10.125               0.000
-Failing endpoints               2                     0
-==============================  ====================  ==================
+==============================  =====================  ==================
+Worst setup slack (ns)          -5.072                 +0.528
+Total negative slack (ns)       -10.125                0.000
+Failing endpoints               2                      0
+==============================  =====================  ==================
 
 The two failing endpoints are scan_out[6] and the first flop of chain 6.
 Every other endpoint has 0.62 ns or more.

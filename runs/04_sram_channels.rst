@@ -3,9 +3,9 @@
    04_sram_channels.rst    Routability of the SRAM column at global route
    -----------------------------------------------------------------------------
 
-=================================
+=====================================
 Run 04: SRAM Channels at Global Route
-=================================
+=====================================
 
 1. Arrangement
 ==============
@@ -18,8 +18,9 @@ kit, so the wider channels were kept and checked before any other change.
 2. Run
 ======
 
-The placed design of run 03 was routed globally on Metal2 to Metal5, with
-capacity adjustments of 0.65, 0.5, 0.15 and 0.15 (``make route-check``).
+The placed design of the run record One Clock for Each Scan Chain was
+routed globally on Metal2 to Metal5, with capacity adjustments of 0.65, 0.5,
+0.15 and 0.15 (``make route-check``).
 
 3. Result
 =========

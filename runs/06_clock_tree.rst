@@ -63,7 +63,7 @@ violation, and no antenna violation was left.
 =================
 
 The table below gives the figures of the routed database after the ECO of
-run 07, with extracted parasitics.
+the run record First Sign-Off and the ECO, with extracted parasitics.
 
 =====================================  ================
 Figure                                 Routed
@@ -81,8 +81,8 @@ Wire length                            2.28 m
 
 Placement parasitics overstate the long core tree by about 0.25 ns against
 extraction, while the AXI root delay is nearly all cell delay. The AXI
-registers therefore came out 0.29 ns late after routing, which the ECO of
-run 07 mended.
+registers therefore came out 0.29 ns late after routing, which the ECO
+mended (run record First Sign-Off and the ECO).
 
 5. Not Checked
 ==============

@@ -93,5 +93,8 @@ sign-off configuration, not in the layout.
 
 The first run's layout was not taken through the ECO, and the second run's
 layout was not signed off with constraints that know the per-clock chains.
-DRC ran without the kit's extra rules, as at a release of a block over
-10,000 cells. Density rules and metal fill were not run.
+Metal fill and the density rules were not run, because no target asks for
+them and the sign-off configuration does not enable density. DRC ran without
+the kit's extra rules, which are left out as at a release of a block over
+10,000 cells. The kit's stricter antenna deck was not run, because it takes
+about half an hour and is not part of sign-off.

@@ -11,25 +11,26 @@ Run 08: Own Checks on the ECO Layout
 =======
 
 The project's own checks (scripts/checks.mk) were first run on the placed
-design, on the synthesized netlist and on routed layouts after the ECO.
-Then ``make signoff`` ran from a clean clone (3 threads, 27 minutes). It
-rebuilt the block to GDS, gave SIGNOFF PASS (setup slack 0.719 ns, hold
-0.080 ns) and ran every own check on the ECO layout. The table below gives
-the figures of that run.
+design, on the synthesized netlist and on routed layouts after the ECO. Every
+check also failed once on a broken input of its ``-fails`` target. The checks
+are listed in the table below.
 
-=====================  ====================================  ========
-Check                  Figure                                Result
-=====================  ====================================  ========
-check-scan-shift       6 x 1022, 272 and 142 flops           pass
-check-reset-known      17 control outputs, RTL and netlist   pass
-check-hold-area        2.26% of cell area (limit 8%)         pass
-check-clock-skew       pair skew -0.058 to 0.068 ns          pass
-check-clock-slew       no clock-path limit in the SDC        pass
-check-final-floorplan  placed utilization 58.48%             pass
-check-final-cells      49,520 instances on the list          pass
-=====================  ====================================  ========
+=====================  ========================================================
+Check                  Judges
+=====================  ========================================================
+check-scan-shift       every chain shifts a pattern through its whole length
+check-reset-known      control outputs known after the minimum resets
+check-hold-area        hold buffer share of the cell area, at most 8%
+check-clock-skew       pair skew of core and AXI registers, within 0.143 ns
+check-clock-slew       clock-path slew against the limit in the constraints
+check-final-floorplan  placed utilization of the final layout
+check-final-cells      every instance of the final netlist on the cell list
+=====================  ========================================================
 
-Every check also failed once on a broken input of its ``-fails`` target.
+Sections 2 to 4 give the three checks that needed a change before they
+passed. The whole ``make signoff`` from a clean checkout, with every own
+check on its final layout, is recorded in the run record Sign-Off From a
+Clean Checkout.
 
 2. Report Clock Ready After Power-Up
 ====================================
@@ -70,19 +71,27 @@ Reading                            Core mean (ns)  Pair skew (ns)
 without parasitics (first ECO)     1.344           -0.467 to -0.393
 with SPEF read back (first ECO)    1.983           0.053 to 0.135
 with SPEF read back (23:39 ECO)    1.964           -0.058 to 0.058
-clean build of the whole run       1.919           -0.058 to 0.068
+clean checkout (see below)         1.919           -0.058 to 0.068
 =================================  ==============  ==================
 
 The first limit of 0.05 ns was replaced by 2% of the core period
-(0.143 ns), the balance rule of the Specification (section 7.2). In the
-whole run every setup and hold slack between the two clocks is positive,
-hold at least 0.087 ns at the fast corner.
+(0.143 ns), the balance rule of the Specification (section 7.2). The last
+row is the layout of the run record Sign-Off From a Clean Checkout, in which
+every setup and hold slack between the two clocks is positive, hold at least
+0.087 ns at the fast corner.
 
-4. Open Items
-=============
+4. Floorplan Check on the Final Layout
+======================================
 
 The floorplan check first failed on the final layout, at a placed
 utilization of 97.11%, because it counted the fill cells. It now reads a
-copy of the final DEF without them. A CTS database before routing was not
-checked, and the reset check covers the three resets asserted together at
-power-up only.
+copy of the final DEF without them.
+
+5. Not Checked
+==============
+
+The layout checks were not run on the database of the clock tree stage
+before routing, because they are pointed at the layout that sign-off reads.
+The reset check covers only the three resets asserted together at power-up,
+the case of the Specification (section 8.5). A reset of one domain alone is
+exercised by the testbench runs, not by the four-state check.

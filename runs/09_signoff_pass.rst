@@ -1,6 +1,6 @@
 ..
    -----------------------------------------------------------------------------
-   09_signoff_pass.rst    Whole sign-off pass and the AXI balance on extracted wires
+   09_signoff_pass.rst    Sign-off pass and AXI balance on extracted wires
    -----------------------------------------------------------------------------
 
 =============================================
@@ -94,5 +94,8 @@ byte for byte, so the layout stands for the freeze.
 5. Not Checked
 ==============
 
-Metal fill, the density rules, the kit's extra DRC rules and the stricter
-antenna deck were not run.
+Metal fill and the density rules were not run, because no target asks for
+them and the sign-off configuration does not enable density. DRC ran without
+the kit's extra rules, which are left out as at a release of a block over
+10,000 cells. The kit's stricter antenna deck was not run, because it takes
+about half an hour and is not part of sign-off.

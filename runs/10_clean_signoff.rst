@@ -1,6 +1,6 @@
 ..
    -----------------------------------------------------------------------------
-   10_clean_signoff.rst    Whole sign-off from a clean checkout of the frozen RTL
+   10_clean_signoff.rst    Sign-off from a clean checkout of the frozen RTL
    -----------------------------------------------------------------------------
 
 ==============================================
@@ -43,9 +43,10 @@ Hold slack, func, fast                 0.086 ns
 Hold slack, shift, fast                0.080 ns
 Clock skew, port skew                  0.163 ns, 0.071 ns
 Clock slew at the typical corner       58 ps
+Synthesized cells                      41,224
 Logic cells, registers                 38,682, 6,546
 Standard cell area                     840,100 um2
-Die                                    1320.96 x 2113.02 um
+Die                                    1320.96 x 2113.02 um (1.5996:1)
 Utilization                            58.5%
 Wire length, vias                      2.29 m, 354,826
 Power of the workload                  56.1 mW
@@ -54,6 +55,9 @@ Lines, branches covered                99.8%, 99.2%
 Mutants caught, all and control        29 of 30, 17 of 20
 DRC and router violations              0
 =====================================  ======================
+
+The mutants left alive and the argument for each are given in the run record
+Mutant Survivors.
 
 3. Own Checks
 =============
@@ -74,6 +78,9 @@ Every own check of ``make signoff`` passed on the final layout:
    check_floorplan: placed_utilization   58.48%
    check_floorplan: PASS
 
+The skew lines above are those of the slow corner. At the fast corner every
+pair lies within -0.018 to 0.044 ns, against the limit of 0.143 ns.
+
 The reset check found every control output known after the minimum resets
 on the RTL and on the synthesized netlist. The clock-path slew check had
 nothing to judge, because the constraints set no clock-path slew limit.
@@ -81,7 +88,22 @@ nothing to judge, because the constraints set no clock-path slew limit.
 4. Not Checked
 ==============
 
-Metal fill, the density rules, the kit's extra DRC rules (left out as at a
-release of a block over 10,000 cells) and the stricter antenna deck of the
-kit were not run. The hand-off Liberty views were written but not used at
-a higher level.
+Metal fill and the density rules were not run, because no target asks for
+them and the sign-off configuration does not enable density. DRC ran without
+the kit's extra rules, which are left out as at a release of a block over
+10,000 cells. The kit's stricter antenna deck was not run, because it takes
+about half an hour and is not part of sign-off.
+
+The own layout checks ran on the final layout only, not on the database of
+the clock tree stage, because ``make signoff`` points them at the layout
+that sign-off reads. The reset check covers only the three resets asserted
+together at power-up, the case of the Specification (section 8.5). A reset
+of one domain alone is exercised by the testbench runs, not by the
+four-state check. The hand-off Liberty views were written but not used at a
+higher level, because the block is the only level of the project.
+
+This run timed the layout on the kit's full Liberty files. Two later flow
+changes were not run through sign-off: timing on the approved Liberty
+copies (commit 67df79e), and the core held at 1280.64 x 2067.66 um
+(commit 4799230). The core held is the one derived here from the frozen
+netlist, so the floorplan is expected, not shown, to be unchanged.
