@@ -13,8 +13,8 @@ finding breaks the function, a target or a requirement of the block. A minor
 finding is a weakness of a budget or a check.
 
 A run named +test=NAME is a run of the top-level testbench. All twelve runs
-pass in the testbench step of sign-off. Run records are named by their
-titles.
+pass in the testbench step of sign-off (run record Sign-Off From a Clean
+Checkout). Run records are named by their titles.
 
 2. Review of the Plan
 =====================
@@ -44,7 +44,7 @@ The findings of the review of the plan are listed in the table below.
        each output symbol with those cases.
    * - R2
      - With ROT_MACS = 1 the sixteen products of a vector run one per cycle,
-       so the beat leaves at about cycle 21, over the 16-cycle bound, and the
+       so the latency grows to 22 cycles, over the 16-cycle bound, and the
        rate is one vector per 16 cycles against the goal of 8. A choice by
        cell count selects 1 once the count at 2 exceeds about 33,500.
      - Serious
@@ -139,9 +139,10 @@ The findings of the review of the plan are listed in the table below.
      - Minor
      - The SRAM branch is about 1.0 ns early at the slow corner, and the hold
        buffer share is measured on each layout.
-     - Run record Clock Tree and Route to GDS: the routed SRAM branch is ahead of
-       the registers by 0.987 ns, and hold buffers take 2.06% of the cell
-       area
+     - Run record Clock Tree and Route to GDS: the routed SRAM branch is
+       ahead of the registers by 0.987 ns. Hold buffers take 2.26% of the
+       cell area (1,975 cells) in the run record Sign-Off From a Clean
+       Checkout
    * - R13
      - Duplicating v(k) still leaves about 28 loads on each copy, against a
        fanout limit of 8.
@@ -156,8 +157,10 @@ The findings of the review of the plan are listed in the table below.
      - The 1.6:1 ratio had been applied to the core, which gives a die of
        1.583:1.
      - Minor
-     - The ratio applies to the die, about 1258 x 2014 um with a margin of
-       17.5 um.
+     - The ratio applies to the die, by the plan's own estimate about
+       1258 x 2014 um with a margin of 17.5 um. The fixed outline is
+       1320.96 x 2113.02 um (1.5996:1) in the run record Sign-Off From a
+       Clean Checkout.
      - The floorplan check of the placed design in CI (make
        check-floorplan), which a copy with a turned macro and a moved pin
        must fail
@@ -230,5 +233,6 @@ the table below.
        sign-off run passed slack with them (run record First Sign-Off and
        the ECO). The project's skew check (make check-clock-skew) requires
        positive slack on all paths between the clocks and the two trees
-       within 0.143 ns of each other. It passes on the current ECO layout
-       with pairs within 0.067 ns.
+       within 0.143 ns of each other. It passes in the run record Sign-Off
+       From a Clean Checkout, with pairs within -0.058 to 0.068 ns at the
+       slow corner and -0.018 to 0.044 ns at the fast corner.

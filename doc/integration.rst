@@ -179,4 +179,5 @@ corners. The Liberty views are made from a copy of the constraints without the
 boundary driving cell, because that cell names the slow library and would be
 counted into all arcs at the other corners. The integrator must apply the
 clock phase limit of section 2.2 at the chip level, because no block view can
-carry it.
+carry it. The Liberty views were written in the run record Sign-Off From a
+Clean Checkout but have not been used at a higher level.

@@ -633,27 +633,33 @@ The ten macros take 10 x 596.48 x 118.78 = 708,499 um2.
 The power ring needs a margin of 20.16 um (42 Metal2 tracks) on the east and
 west and 22.68 um (six rows) on the north and south. For a die of W by 1.6 W
 the core is (W - 40.32) by (1.6 W - 45.36) um, and its area must equal the
-cell and macro area divided by 0.52. The layout flow (flow/floorplan.py)
-solves this for W from the cell area of the synthesized netlist, rounds the
-core width up to whole sites (0.48 um) and the core height to the nearest
-whole row (3.78 um). The outlines for the plan's cell estimate, for the run
-record First Synthesis of the RTL and for the frozen RTL are given in the
-table below.
+cell and macro area divided by 0.52. Until the RTL freeze the layout flow
+(flow/floorplan.py) solved this for W from the cell area of each synthesized
+netlist, rounded the core width up to whole sites (0.48 um) and the core
+height to the nearest whole row (3.78 um). After the freeze the flow holds
+the core at 1280.64 x 2067.66 um (make variable FROZEN_CORE in the Makefile,
+commit 4799230) instead of sizing it from each synthesis. The outlines that
+the derivation gives for the plan's cell estimate, for the run record First
+Synthesis of the RTL and for the frozen RTL are given in the table below.
 
 =================== ============ ================== ================== ===========
 Basis               Cells (um2)  Core (um)          Die (um)           Utilization
 =================== ============ ================== ================== ===========
-plan estimate       550,000      1224.00 x 1976.94  1264.32 x 2022.30  52.0%
+plan cell estimate  550,000      1224.00 x 1976.94  1264.32 x 2022.30  52.0%
 first synthesis     669,957      1281.60 x 2071.44  1321.92 x 2116.80  51.9%
 frozen RTL          667,904      1280.64 x 2067.66  1320.96 x 2113.02  52.0%
 =================== ============ ================== ================== ===========
 
+The first row applies these margins to the plan's cell estimate. The plan's
+own estimate of the die, with a ring margin of 17.5 um, was about
+1258 x 2014 um.
+
 The outline is fixed at the frozen RTL. The die is 1320.96 x 2113.02 um,
 2,791,215 um2, with the core from (20.16, 22.68) to (1300.80, 2090.34) um. The
 synthesized cell area is 21% over the plan, which is why the die is 9% larger
-than the plan's. Rounding the core to rows leaves the die at 1.5996:1. The
-utilization rises to 58.5% after scan insertion, buffering and repair (run
-record Clock Tree and Route to GDS).
+than the first row of the table. Rounding the core to rows leaves the die at
+1.5996:1. The utilization rises to 58.5% after scan insertion, buffering and
+repair (run record Sign-Off From a Clean Checkout).
 
 10.2 Macro column
 -----------------
@@ -740,30 +746,31 @@ core registers they exchange data with. The tree is built on placement
 parasitics, which put the core tree about 0.25 ns later than extraction does,
 so the layout ECO trims the AXI chain on the extracted layout (11 buffers
 after the ECO). The routed figures at the slow corner, derates included, are
-given in the table below (run records Clock Tree and Route to GDS, and First
-Sign-Off and the ECO).
+given in the table below. The tree figures are those of the run records
+Clock Tree and Route to GDS, and First Sign-Off and the ECO. The hold buffers
+are given for that layout and for the layout of the run record Sign-Off From
+a Clean Checkout.
 
-====================================== =========================
-Figure                                 Routed, after the ECO
-====================================== =========================
-register tree mean arrival             1.832 ns
-SRAM branch mean arrival               0.845 ns
-SRAM branch ahead of the registers     0.987 ns
-hold buffers                           1,859 cells, 17,311 um2
-hold buffer share of cell area         2.06%
-====================================== =========================
+====================================== ========================= =========================
+Figure                                 First ECO layout          Clean checkout
+====================================== ========================= =========================
+register tree mean arrival             1.832 ns                  not read
+SRAM branch mean arrival               0.845 ns                  not read
+SRAM branch ahead of the registers     0.987 ns                  not read
+hold buffers                           1,859 cells, 17,311 um2   1,975 cells, 18,946 um2
+hold buffer share of cell area         2.06%                     2.26%
+====================================== ========================= =========================
 
 The balance of the AXI tree against the core tree is measured on parasitics
 from the open extractor with the capacitance scaled by 1.12 at the slow corner
 and 0.88 at the fast corner, as sign-off extracts them, because the deep core
 tree slows more than the AXI tree at the slow corner. The ECO sizes the AXI
 delay chain and each level of the AXI tree for the least pair skew at either
-corner. On the current ECO layout the project's skew check (make
-check-clock-skew) puts every pair of core and AXI registers that exchange
-data within -0.058 to +0.058 ns at the slow corner and -0.067 to +0.067 ns at
-the fast corner, inside the limit of 0.143 ns, with positive slack on all
-paths between the two clocks. The hold buffer check reads 2.17% of the cell
-area on the same layout.
+corner. In the run record Sign-Off From a Clean Checkout the project's skew
+check (make check-clock-skew) puts every pair of core and AXI registers that
+exchange data within -0.058 to 0.068 ns at the slow corner and -0.018 to
+0.044 ns at the fast corner, inside the limit of 0.143 ns, with positive
+slack on all paths between the two clocks.
 
 Hold buffers must stay under 8% of the cell area, and the share is measured on
 every layout. With the stock tree, which balanced the SRAM pins with the
@@ -830,7 +837,15 @@ list in which these cells are removed:
 
 Synthesis, placement, tree building, repair and filling all read the same
 list. Tap, tie, fill and antenna cells are exempt. Decap cells are not used as
-fill. No instance outside the list may remain in the final netlist.
+fill. No instance outside the list may remain in the final netlist, which a
+check of the final netlist enforces.
+
+Sign-off times the layout on the approved Liberty copies, listed as the
+corners of the sign-off configuration (signoff/koloa_thp.toml, restored in
+commit 67df79e). The whole sign-off runs of the run records First Sign-Off
+and the ECO, Whole Sign-Off Pass and AXI Balance, and Sign-Off From a Clean
+Checkout timed it on the kit's full Liberty files. No whole sign-off run has
+yet been made on the copies.
 
 13. Sizing
 ==========
@@ -842,7 +857,8 @@ latency grows to 22 cycles, over the 16-cycle bound. A second review of the
 plan showed that choosing the setting by cell count can give up both the
 throughput and the latency targets. The cell count at ROT_MACS = 2 is
 therefore recorded against the estimate of 31,000 cells and does not select
-the structure.
+the structure. The frozen RTL gives 38,682 logic cells and 41,224 cells in
+all (run record Sign-Off From a Clean Checkout).
 
 The first synthesis counted the logic cells, buffers and ties aside, at both
 settings, as the table below shows (run record First Synthesis of the RTL).
@@ -863,5 +879,7 @@ targets. The engine is the largest departure from the plan's unit estimates.
 
 RTL freeze is declared at commit d2e3090, the last change to rtl/. From then
 on an RTL change needs a reason from a report, a review or a failing test. The
-outline of section 10.1, a die area of 2,791,215 um2, joins the locked
-sign-off limits as a goal on die_area_um2.
+outline of section 10.1 is fixed at the freeze. Its die area of
+2,791,215 um2 is recorded in the sign-off record figures (runs/signoff.csv,
+die_area_um2), and the locked sign-off limits do not yet carry it as a
+goal.
