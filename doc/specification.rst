@@ -101,8 +101,24 @@ noise-free link recovered all indices of the ill-conditioned case set
 boundary, checked through the model receiver by the case generator
 (tests/gen_cases.py). One subband of that set has a dead last receive row,
 so that the zero pivot rule is exercised, and stream 3 of that subband cannot
-be recovered. Channels of condition number about 17 lost 3 to 15 of
-the 256 indices of a symbol on stream 3 in the same receiver.
+be recovered.
+
+The sweep of the model over the condition number (model/condition_sweep.py,
+seed 2027, one random symbol over 64 random channels at each condition, with
+singular values 1, 0.5, 0.25 and 1/condition) gave the losses in the table
+below on a noise-free link.
+
+=========  ===========================  ======
+Condition  Subcarriers lost of 256      Margin
+=========  ===========================  ======
+6          0                            0.752
+10         0                            0.522
+12         0                            0.341
+14         1                            0.105
+17         6                            0.006
+20         6                            0.015
+30         58                           0.005
+=========  ===========================  ======
 
 3. Number Formats
 =================
