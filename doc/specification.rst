@@ -860,8 +860,10 @@ Sign-off times the layout on the approved Liberty copies, listed as the
 corners of the sign-off configuration (signoff/koloa_thp.toml, restored in
 commit 67df79e). The whole sign-off runs of the run records First Sign-Off
 and the ECO, Whole Sign-Off Pass and AXI Balance, and Sign-Off From a Clean
-Checkout timed it on the kit's full Liberty files. No whole sign-off run has
-yet been made on the copies.
+Checkout timed it on the flow platform's copies of the kit's Liberty. The run
+record Sign-Off on the Approved Liberty times the same layout on the
+approved copies, which read 0.533 ns of setup slack against 0.719 ns, and
+passes every check.
 
 13. Sizing
 ==========

@@ -102,8 +102,8 @@ of one domain alone is exercised by the testbench runs, not by the
 four-state check. The hand-off Liberty views were written but not used at a
 higher level, because the block is the only level of the project.
 
-This run timed the layout on the kit's full Liberty files. Two later flow
-changes were not run through sign-off: timing on the approved Liberty
-copies (commit 67df79e), and the core held at 1280.64 x 2067.66 um
-(commit 4799230). The core held is the one derived here from the frozen
-netlist, so the floorplan is expected, not shown, to be unchanged.
+This run timed the layout on the flow platform's copies of the kit's
+Liberty. The two later flow changes, timing on the approved Liberty copies
+(commit 67df79e) and the core held at 1280.64 x 2067.66 um (commit 4799230),
+were run through sign-off in the run record Sign-Off on the Approved
+Liberty, whose layout came out the same as this one.

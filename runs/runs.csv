@@ -16,3 +16,4 @@ signoff2,sign-off,2,38682,841540,-5.960,-10.352,0.026,,0,07_first_signoff.rst
 signoff3,sign-off,2,38682,838010,0.691,0.000,0.075,,0,09_signoff_pass.rst
 signoff4,sign-off,2,38682,837970,0.691,0.000,0.075,,0,09_signoff_pass.rst
 signoff_clean,sign-off,2,38682,840100,0.719,0.000,0.080,,0,10_clean_signoff.rst
+signoff_approved_liberty,sign-off,2,38682,840100,0.533,0.000,0.065,,0,12_approved_liberty.rst

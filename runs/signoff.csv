@@ -6,11 +6,11 @@ koloa_thp,core_area_um2,2.64793e+06
 koloa_thp,die_area_um2,2.79121e+06
 koloa_thp,excepted_endpoints,170
 koloa_thp,exceptions,10
-koloa_thp,hold_slack_ns,0.079826
+koloa_thp,hold_slack_ns,0.064963
 koloa_thp,max_delays_ns,7.142
 koloa_thp,period_ns,7.142
-koloa_thp,power_mw,56.1003
-koloa_thp,setup_slack_ns,0.719049
+koloa_thp,power_mw,56.8338
+koloa_thp,setup_slack_ns,0.53284
 koloa_thp,synth_cells,41224
 koloa_thp,timed_endpoints,29242
 koloa_thp,wire_length_um,2.28642e+06
