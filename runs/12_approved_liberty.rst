@@ -38,7 +38,12 @@ factorization engine, slack 0.533 ns). The two sets of Liberty files are
 separate copies of the kit's tables, and the approved copies are the ones
 that synthesis, placement, the tree and repair read, so sign-off now sees
 the same cells as the flow. The same layout was then run once more with
-``--record``, which renewed runs/signoff.csv with these figures.
+``--record``, which renewed runs/signoff.csv with these figures, and a third
+time without it, which compared every figure with the renewed record:
+
+.. code-block:: text
+
+   SIGNOFF PASS koloa_thp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The table below compares the main figures of the two timing libraries on
 the same layout.

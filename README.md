@@ -25,8 +25,9 @@ from a clean checkout of commit 67df79e rebuilt it to GDS and every own
 check of the project passed. Its sign-off run passed every check but the
 comparison with the recorded figures, because that commit moved sign-off
 timing onto the approved Liberty copies. A second whole run on the same
-layout with `--record` ended SIGNOFF PASS and renewed runs/signoff.csv (run
-record Sign-Off on the Approved Liberty in runs/). The RTL is frozen at
+layout with `--record` renewed runs/signoff.csv, and a third whole run
+then ended SIGNOFF PASS with all 30 checks, the record included (run record
+Sign-Off on the Approved Liberty in runs/). The RTL is frozen at
 commit d2e3090, so a later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. The outline fixed at the freeze is a
 die of 1320.96 x 2113.02 um (2,791,215 um2) with a core of
