@@ -316,3 +316,4 @@ ci: ci-signoff unit check-cell-list ci-flow
         unit-factor unit-regs unit-smoke check-cell-list ci-flow ci-signoff ci FORCE
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/reports.mk
