@@ -8,8 +8,10 @@ Koloa-THP Specification
 Koloa-THP is the four-stream Tomlinson-Harashima precoder (THP) of a
 line-of-sight MIMO backhaul transmitter. It is one flat block, ``koloa_thp``,
 on IHP SG13G2 with a 140 MHz core clock and ten 256x48 single-port SRAM macros
-(RM_IHPSG13_1P_256x48_c2_bm_bist). Its standard cells, planned at about 31,000,
-are taken only from the approved cell list of section 12.
+(RM_IHPSG13_1P_256x48_c2_bm_bist). The synthesized netlist of the frozen RTL
+holds 38,682 logic cells, buffers and ties aside (38,848 at the first
+synthesis, against an early estimate of about 31,000), all taken from the
+approved cell list of section 12. Section 13 gives the count of each unit.
 
 The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
 one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
@@ -890,14 +892,65 @@ ROT_MACS   Logic cells  Registers  Against 31,000   Against 62,000
 
 The count at 2 is 25% over the estimate and well under the ceiling of 62,000.
 The setting at 1 would save 3,349 cells, 9% of the block, at the cost of both
-targets. The engine is the largest departure from the plan's unit estimates.
+targets.
+
+The table below gives the logic cells and registers of each unit in the
+synthesized netlist of the frozen RTL against the unit estimates of the first
+plan (make unit-cells, scripts/unit_cells.py). Registers keep their source
+names and are counted exactly. Combinational cells carry no unit in their
+names, so each is given to the units whose registers, macros or outputs it
+drives before the next register. A cell that drives several units is shared
+among them in equal parts, and the column Shared gives those parts. The unit
+estimates add up to 30,300 cells.
+
+===================== ======== =========== ========== ======== ============
+Unit                  Estimate Logic cells Registers  Shared   Against plan
+===================== ======== =========== ========== ======== ============
+Symbol input          600      219         64         3        0.36 x
+Mapper                400      144         48         0        0.36 x
+Cancellation          4,000    5,159       374        347      1.29 x
+Rotation array        9,000    8,609       642        370      0.96 x
+Output queue          1,200    1,536       395        20       1.28 x
+Sequencer             800      218         82         3        0.27 x
+SRAM wrappers         2,500    2,200       1,070      40       0.88 x
+Report input          1,200    1,328       397        14       1.11 x
+Factorization engine  9,000    18,000      3,112      0        2.00 x
+Register interface    1,500    1,114       291        6        0.74 x
+Wrapped cells         100      63          34         15       0.63 x
+Reset controller      none     93          37         1
+Total                 30,300   38,682      6,546
+===================== ======== =========== ========== ======== ============
+
+The factorization engine is the only unit far over its estimate. It is 9,000
+cells over, more than the 8,382 cells by which the whole block exceeds the
+sum of the estimates, because several smaller units come in under theirs.
+The same report, broken down inside the engine, shows where its cells go:
+
+* The CORDIC of 16 iterations is unrolled into a pipeline of one stage for
+  each iteration, with 23-bit x and y paths, the angle path and a 15-bit tag
+  in every stage. It holds 8,455 logic cells and 1,551 registers, of which
+  the x and y adders and their registers take 5,955 cells.
+* The working matrix of 32 words of 20 bits, with the multiplexers that feed
+  any two words to the CORDIC and the write-back logic, takes 3,692 cells and
+  640 registers.
+* The stored rotation angles take 902 cells and 272 registers.
+* The complex division and partial products that form the feedback
+  coefficients (partial, quotient, divisor and saturation registers) take
+  about 2,300 cells.
+* The coefficient formatting for the three coefficient memories takes about
+  900 cells.
+
+The CORDIC pipeline alone is close to the whole estimate for the engine. As
+section 5.3 says, the engine starts its operations in order and waits out the
+CORDIC latency between dependent ones, so the pipeline is idle for most of
+each subband. The engine keeps this structure with the frozen RTL, and the
+block stays under the ceiling of 62,000 cells.
 
 14. Status
 ==========
 
 RTL freeze is declared at commit d2e3090, the last change to rtl/. From then
 on an RTL change needs a reason from a report, a review or a failing test. The
-outline of section 10.1 is fixed at the freeze. Its die area of
-2,791,215 um2 is recorded in the sign-off record figures (runs/signoff.csv,
-die_area_um2), and the locked sign-off limits do not yet carry it as a
-goal.
+outline of section 10.1 is fixed at the freeze. The locked sign-off limits
+carry its die area of 2,791,215 um2 as the goal die_area_um2, at most
+2,791,300 um2.
