@@ -181,25 +181,94 @@ proc end_chain {chain flop} {
   $buffer setPlacementStatus PLACED
 }
 
-# Stitch: each domain's serpentine is cut into its chains between units
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set chain 0
+# Reset pin driven by a reset net rather than by a tie cell
+proc reset_driven {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Cut each domain's serpentine into its chains between units
+set chain_units {}
+set chain_sources {}
 foreach size $sizes {
   set source [lindex $size 0]
-  set units [serpentine [dict get $domains $source] $band_height]
   set count [llength [dict get $domains $source]]
   set chains [dict get $shares $source]
   set length [expr {int(ceil($count / double($chains)))}]
+  set units {}
   set filled 0
-  set previous NULL
-  set last_chain [expr {$chain + $chains - 1}]
-  foreach unit $units {
-    if {$previous ne "NULL" && $filled + [llength $unit] > $length && $chain < $last_chain} {
-      end_chain $chain $previous
-      incr chain
+  set cut 1
+  foreach unit [serpentine [dict get $domains $source] $band_height] {
+    if {[llength $units] > 0 && $filled + [llength $unit] > $length && $cut < $chains} {
+      lappend chain_units $units
+      lappend chain_sources $source
+      set units {}
       set filled 0
-      set previous NULL
+      incr cut
     }
+    lappend units $unit
+    incr filled [llength $unit]
+  }
+  lappend chain_units $units
+  lappend chain_sources $source
+}
+
+# A chain must end on a flop that its domain's reset clears, or scan_out stays
+# unknown after reset in functional mode. Where the serpentine ends on a flop
+# without reset, the unit ending on a reset flop that lies nearest to that
+# end is moved there.
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set chain 0
+foreach units $chain_units source $chain_sources {
+  set last [expr {[llength $units] - 1}]
+  set chosen -1
+  if {[reset_driven [lindex $units $last end]]} {
+    set chosen $last
+  } else {
+    lassign [[lindex $units $last end] getLocation] end_x end_y
+    for {set index 0} {$index < $last} {incr index} {
+      if {![reset_driven [lindex $units $index end]]} {
+        continue
+      }
+      lassign [[lindex $units $index 0] getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$chosen < 0 || $distance < $nearest} {
+        set chosen $index
+        set nearest $distance
+      }
+    }
+  }
+  if {$chosen < 0} {
+    utl::error FLW 935 "Chain $chain has no flop with a reset to end on."
+  }
+  set moved [expr {$last - $chosen}]
+  set units [concat [lreplace $units $chosen $chosen] [list [lindex $units $chosen]]]
+
+  set previous NULL
+  foreach unit $units {
     foreach flop $unit {
       if {$previous eq "NULL"} {
         start_chain $chain $flop
@@ -208,10 +277,10 @@ foreach size $sizes {
       }
       puts $report "chain $chain [$flop getName] $source"
       set previous $flop
-      incr filled
     }
   }
   end_chain $chain $previous
+  utl::info FLW 936 "Chain $chain ends on [$previous getName], taken from $moved units before the end."
   incr chain
 }
 close $report
