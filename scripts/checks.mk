@@ -45,30 +45,33 @@ check-scan-shift-fails: $(SCAN_DONE)
 	@grep -h 'FAIL' $(CHECKS_DIR)/scan_shift_swapped/report.txt
 
 # -----------------------------------------------------------------------------
-# Control outputs after reset
+# Outputs after reset
 # -----------------------------------------------------------------------------
 
+# The RTL ties scan_out low, so the chain ends are judged only on a stitched
+# netlist, the placed one by default
 RESET_RTL     ?= $(RTL_FILES)
-RESET_NETLIST ?= $(NETLIST)
-RESET_DONE    ?= $(NETLIST)
+RESET_NETLIST ?= $(PLACED_DIR)/placed.v
+RESET_DONE    ?= $(FLOW_DIR)/place.done
 RESET_DIR     ?= $(CHECKS_DIR)/reset_known
 
 reset-known-sim:
 	$(call simulate,$(RESET_DIR)/$(RESET_VIEW).log,reset_known_tb,$(RESET_FILES) scripts/reset_known_tb.sv)
 
-# $(call reset_known,VIEW,FILES)
+# $(call reset_known,VIEW,FILES,SOURCE)
 define reset_known
 	$(MAKE) --no-print-directory reset-known-sim RESET_VIEW=$(1) RESET_FILES="$(2)" RESET_DIR=$(RESET_DIR); \
 	python3 scripts/sim_report.py --log $(RESET_DIR)/$(1).log --status $$? \
-	  --report $(RESET_DIR)/$(1).txt --title "Control outputs after reset, $(1)" \
-	  --input view=$(1) --keep '^output |^resets |^judged |control outputs'
+	  --report $(RESET_DIR)/$(1).txt --title "Outputs after reset, $(1)" \
+	  --input view=$(1) --input source=$(3) --outputs $(PROJECT_DIR)/rtl/$(DESIGN).sv \
+	  --keep '^output |^resets |^judged |outputs unknown'
 endef
 
 check-reset-known: $(RESET_DONE)
 	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
 	status=0; \
-	$(call reset_known,rtl,$(SIM_MACROS) $(RESET_RTL)) || status=1; \
-	$(call reset_known,netlist,$(SIM_MACROS) $(RESET_NETLIST)) || status=1; \
+	$(call reset_known,rtl,$(SIM_MACROS) $(RESET_RTL),$(RTL_FILELIST)) || status=1; \
+	$(call reset_known,netlist,$(SIM_MACROS) $(RESET_NETLIST),$(RESET_NETLIST)) || status=1; \
 	exit $$status
 
 # The same check must reject a copy of the RTL in which the AXI write
@@ -85,6 +88,32 @@ check-reset-known-fails:
 	     > $(CHECKS_DIR)/reset_known_broken.log 2>&1; then \
 	  echo "the reset check passed RTL with a control register left without reset"; exit 1; fi
 	@grep -h 'FAIL' $(CHECKS_DIR)/reset_known_broken/rtl.log
+
+# The same check must reject a copy of the stitched netlist in which chain 1
+# ends on a flop whose reset pin is tied off
+check-reset-known-fails-scan: $(RESET_DONE)
+	@rm -rf $(CHECKS_DIR)/reset_known_unreset && mkdir -p $(CHECKS_DIR)/reset_known_unreset
+	python3 scripts/scan_chains.py unreset --chain 1 $(SCAN_CHAINS) $(RESET_NETLIST) \
+	  $(CHECKS_DIR)/reset_known_unreset/netlist.v
+	if $(MAKE) --no-print-directory reset-known-sim RESET_VIEW=netlist RESET_DIR=$(CHECKS_DIR)/reset_known_unreset \
+	     RESET_FILES="$(SIM_MACROS) $(CHECKS_DIR)/reset_known_unreset/netlist.v" \
+	     > $(CHECKS_DIR)/reset_known_unreset.log 2>&1; then \
+	  echo "the reset check passed a chain that ends on a flop without reset"; exit 1; fi
+	@grep -h "FAIL" $(CHECKS_DIR)/reset_known_unreset/netlist.log
+	grep -q "^output scan_out\[1\] .*FAIL" $(CHECKS_DIR)/reset_known_unreset/netlist.log
+
+# The same check must reject a passing log of the RTL without its sym_ready line
+check-reset-known-fails-ports:
+	@rm -rf $(CHECKS_DIR)/reset_known_ports && mkdir -p $(CHECKS_DIR)/reset_known_ports
+	$(MAKE) --no-print-directory reset-known-sim RESET_VIEW=rtl RESET_DIR=$(CHECKS_DIR)/reset_known_ports \
+	  RESET_FILES="$(SIM_MACROS) $(RESET_RTL)"
+	grep -v '^output sym_ready ' $(CHECKS_DIR)/reset_known_ports/rtl.log > $(CHECKS_DIR)/reset_known_ports/short.log
+	if python3 scripts/sim_report.py --log $(CHECKS_DIR)/reset_known_ports/short.log --status 0 \
+	     --report $(CHECKS_DIR)/reset_known_ports/short.txt --title "Outputs after reset, sym_ready left out" \
+	     --outputs $(PROJECT_DIR)/rtl/$(DESIGN).sv --keep '^output ' > /dev/null; then \
+	  echo "the reset check passed a log without sym_ready"; exit 1; fi
+	@tail -1 $(CHECKS_DIR)/reset_known_ports/short.txt
+	grep -qx "FAIL: outputs not judged: sym_ready" $(CHECKS_DIR)/reset_known_ports/short.txt
 
 # -----------------------------------------------------------------------------
 # Layout checks
@@ -199,7 +228,8 @@ OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew
 
 # The chain report of the placed design also describes the final netlist,
 # because the stages after placement do not restitch
-FINAL_CHECKS = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DONE=$(FINAL_DONE)
+FINAL_CHECKS = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DONE=$(FINAL_DONE) \
+               RESET_NETLIST=$(FINAL_NETLIST) RESET_DONE=$(FINAL_DONE)
 
 # From a clean checkout to GDS, then sign-off and every own check. Each
 # check runs even after another has failed, and any failure fails the target.
@@ -213,10 +243,11 @@ signoff:
 	exit $$status
 
 own-checks-fails:
-	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails check-hold-area-fails \
+	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails \
+	  check-reset-known-fails-scan check-reset-known-fails-ports check-hold-area-fails \
 	  check-clock-skew-fails check-clock-slew-fails
 
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
-        check-reset-known-fails check-hold-area check-hold-area-fails check-clock-skew \
+        check-reset-known-fails check-reset-known-fails-scan check-reset-known-fails-ports check-hold-area check-hold-area-fails check-clock-skew \
         check-clock-skew-fails check-clock-slew check-clock-slew-fails check-final-floorplan \
         check-final-cells signoff own-checks-fails

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// reset_known_tb.sv    Control outputs known after minimum-length resets
+// reset_known_tb.sv    Every output known after minimum-length resets
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -133,14 +133,19 @@ module reset_known_tb;
   // Outputs under check
   // ---------------------------------------------------------------------------
 
-  localparam int OUTPUTS = 17;
+  // Every output port, grouped by the clock that it leaves on. Scan chains 0
+  // to 5 shift on clk, chain 6 on rpt_clk and chain 7 on s_axi_aclk. A vector
+  // port counts as unknown when any of its bits is.
+  localparam int CORE_OUTPUTS = 10;
+  localparam int AXI_OUTPUTS  = 9;
+  localparam int OUTPUTS      = CORE_OUTPUTS + AXI_OUTPUTS + 2;
 
   string names [OUTPUTS] = '{
-    "sym_ready", "ifft_valid", "ifft_last",
-    "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]",
-    "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]",
-    "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid",
-    "rpt_ready"
+    "sym_ready", "ifft_valid", "ifft_last", "ifft_data",
+    "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]",
+    "s_axi_awready", "s_axi_wready", "s_axi_bresp", "s_axi_bvalid", "s_axi_arready",
+    "s_axi_rdata", "s_axi_rresp", "s_axi_rvalid", "scan_out[7]",
+    "rpt_ready", "scan_out[6]"
   };
 
   int unknown_after [OUTPUTS];
@@ -156,7 +161,7 @@ module reset_known_tb;
   end
 
   // Outputs are sampled half a cycle after the rising edge of their clock
-  function automatic void sample(int index, logic value, int own_edges);
+  function automatic void sample(int index, logic [127:0] value, int own_edges);
     last_sample[index] = own_edges;
     if ($isunknown(value)) begin
       last_unknown[index] = own_edges;
@@ -170,21 +175,27 @@ module reset_known_tb;
     sample(0, sym_ready, core_edges);
     sample(1, ifft_valid, core_edges);
     sample(2, ifft_last, core_edges);
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      sample(3 + bit_index, scan_out[bit_index], core_edges);
+    sample(3, ifft_data, core_edges);
+    for (int chain = 0; chain < 6; chain++) begin
+      sample(4 + chain, scan_out[chain], core_edges);
     end
   end
 
   always @(negedge s_axi_aclk) begin
-    sample(11, s_axi_awready, axi_edges);
-    sample(12, s_axi_wready, axi_edges);
+    sample(10, s_axi_awready, axi_edges);
+    sample(11, s_axi_wready, axi_edges);
+    sample(12, s_axi_bresp, axi_edges);
     sample(13, s_axi_bvalid, axi_edges);
     sample(14, s_axi_arready, axi_edges);
-    sample(15, s_axi_rvalid, axi_edges);
+    sample(15, s_axi_rdata, axi_edges);
+    sample(16, s_axi_rresp, axi_edges);
+    sample(17, s_axi_rvalid, axi_edges);
+    sample(18, scan_out[7], axi_edges);
   end
 
   always @(negedge rpt_clk) begin
-    sample(16, rpt_ready, rpt_edges);
+    sample(19, rpt_ready, rpt_edges);
+    sample(20, scan_out[6], rpt_edges);
   end
 
   function automatic string padded(string text, int width);
@@ -194,8 +205,8 @@ module reset_known_tb;
   endfunction
 
   function automatic string clock_of(int index);
-    if (index < 11) return "clk";
-    if (index < 16) return "s_axi_aclk";
+    if (index < CORE_OUTPUTS) return "clk";
+    if (index < CORE_OUTPUTS + AXI_OUTPUTS) return "s_axi_aclk";
     return "rpt_clk";
   endfunction
 
@@ -273,7 +284,7 @@ module reset_known_tb;
       end
     end
 
-    $display("%0d of %0d control outputs unknown after reset", failures, OUTPUTS);
+    $display("%0d of %0d outputs unknown after reset", failures, OUTPUTS);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

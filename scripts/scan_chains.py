@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# scan_chains.py    Chain lengths and a broken netlist copy
+# scan_chains.py    Chain lengths and broken netlist copies
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -75,8 +75,50 @@ def swap(arguments):
           f"and {second} (chain {shortest})")
 
 
+STATEMENT = re.compile(r'^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)')
+
+
+def pins_of(statement):
+    return {pin.group(1): pin for pin in PIN.finditer(statement.group(3))}
+
+
+# scan_out[chain] is driven instead from the last flop of its chain whose reset
+# pin is held by a tie cell, as a stitching without the reset rule could leave it
+def unreset(arguments):
+    chains = read_chains(arguments.chains)
+    text = open(arguments.netlist).read()
+    statements = list(STATEMENT.finditer(text))
+    tied = {pins['L_HI'].group(2).strip() for statement in statements
+            if statement.group(1).startswith('sg13g2_tiehi')
+            for pins in [pins_of(statement)] if 'L_HI' in pins}
+    flops = {statement.group(2).lstrip('\\'): pins_of(statement) for statement in statements
+             if statement.group(1).startswith('sg13g2_sdfrbpq_')}
+
+    port = f'scan_out[{arguments.chain}]'
+    driver = None
+    for statement in statements:
+        pins = pins_of(statement)
+        if 'A' in pins and any(pin.group(2).strip() == port for name, pin in pins.items() if name != 'A'):
+            driver = statement, pins['A']
+    if driver is None:
+        sys.exit(f"scan_chains: no buffer drives {port}")
+
+    flop = next((name for name in reversed(chains[arguments.chain])
+                 if flops[name]['RESET_B'].group(2).strip() in tied), None)
+    if flop is None:
+        sys.exit(f"scan_chains: chain {arguments.chain} has no flop with its reset tied off")
+    q_net = flops[flop]['Q'].group(2)
+
+    statement, pin = driver
+    start = statement.start(3) + pin.start(2)
+    end = statement.start(3) + pin.end(2)
+    open(arguments.output, 'w').write(text[:start] + q_net + text[end:])
+    print(f"scan_chains: {port} now driven by {flop}, whose reset is tied off")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Scan chain lengths, or a netlist copy with two scan inputs swapped.")
+    parser = argparse.ArgumentParser(description="Scan chain lengths, or a netlist copy with a broken chain.")
     commands = parser.add_subparsers(dest='command', required=True)
     command = commands.add_parser('lengths', help="simulator arguments with each chain's length")
     command.add_argument('chains')
@@ -86,6 +128,12 @@ def main():
     command.add_argument('netlist')
     command.add_argument('output')
     command.set_defaults(run=swap)
+    command = commands.add_parser('unreset', help="netlist copy with one chain ending on a flop without reset")
+    command.add_argument('chains')
+    command.add_argument('netlist')
+    command.add_argument('output')
+    command.add_argument('--chain', type=int, default=1)
+    command.set_defaults(run=unreset)
     arguments = parser.parse_args()
     arguments.run(arguments)
 

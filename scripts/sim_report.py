@@ -7,6 +7,20 @@ import argparse
 import re
 import sys
 
+OUTPUT_PORT = re.compile(r'^\s*output\s+(?:logic|wire|reg)?\s*(?:signed\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)', re.M)
+
+
+# A port is judged when a result line names it whole or names each of its bits
+def unjudged_outputs(source, results):
+    named = {line.split()[1] for line in results if line.startswith('output ') and len(line.split()) > 1}
+    missing = []
+    for match in OUTPUT_PORT.finditer(open(source).read()):
+        high, low, name = match.groups()
+        bits = [f'{name}[{index}]' for index in range(int(low), int(high) + 1)] if high else []
+        if name not in named and not (bits and all(bit in named for bit in bits)):
+            missing.append(name)
+    return missing
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the report of a check bench and give its verdict.")
@@ -16,6 +30,7 @@ def main():
     parser.add_argument('--title', required=True)
     parser.add_argument('--input', action='append', default=[], help="NAME=VALUE line for the header")
     parser.add_argument('--keep', required=True, help="pattern of the result lines to keep")
+    parser.add_argument('--outputs', help="source of the top module, each of whose outputs needs an 'output NAME' line")
     arguments = parser.parse_args()
 
     try:
@@ -42,6 +57,10 @@ def main():
         problem = verdicts[-1]
     elif arguments.status != 0:
         problem = f"simulation ended with status {arguments.status}"
+    if arguments.outputs and not problem:
+        missing = unjudged_outputs(arguments.outputs, results)
+        if missing:
+            problem = f"outputs not judged: {' '.join(missing)}"
 
     with open(arguments.report, 'w') as report:
         report.write(f"{arguments.title}\n\n")
