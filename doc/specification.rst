@@ -801,7 +801,7 @@ chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
 needed and no scan path runs between clocks. The chains are divided among the
 clocks in proportion to their flops, with at least one each, as the table below
-shows for the run record One Clock for Each Scan Chain.
+shows for the placed design of the run record Scan Chains Ending on Reset Flops.
 
 ========== ============ ========== ===============
 Chains     Clock        Flops      Flops a chain
@@ -812,8 +812,22 @@ Chains     Clock        Flops      Flops a chain
 ========== ============ ========== ===============
 
 The longest chain of 1,022 flops is 25% longer than eight equal chains would
-be, which lengthens the shift by as much. No chain ends on the first stage of a
-synchronizer.
+be, which lengthens the shift by as much.
+
+Every chain ends on a flop whose reset pin is driven by the reset of its clock
+domain, so scan_out is known once the resets of sections 8.4 and 8.5 have been
+applied with test_mode and scan_en low. Flops without reset, such as data
+pipelines and the request line of thp_reset_ctrl, can hold any value after
+reset. The stitching keeps a flop whose output feeds only the D input of one
+flop of its own clock, such as the first stage of a synchronizer, directly
+ahead of that flop, so no chain ends on such a stage. Where the location
+order ends a chain on a flop without reset, the group of flops that ends on a
+reset flop and starts nearest to that end is moved to the end of the chain.
+The move leaves the chain lengths unchanged.
+
+In the RTL scan_out is tied low. The four-state reset check (make
+check-reset-known) therefore judges the chain ends only on a stitched
+netlist, the placed one by default and the final one in make signoff.
 
 11.3 Clock gating
 -----------------
