@@ -77,12 +77,12 @@ falls. Below 23.4 MHz the report port can then still be open when the core
 reset starts, and any beat that enters the report FIFO meanwhile is cleared
 with it.
 
-The effect of each reset alone, and its outcome against a transfer in flight,
-are given in the Koloa-THP Interface Specification, section 6.3. After every
-reset the first symbol and the first estimate set are discarded as framing.
-The block therefore accepts symbols after a core reset only when the return
-link has sent two estimate sets, the first for framing and the second for the
-engine, and the engine has finished the second.
+The effect of each reset alone, its outcome against a transfer in flight and
+the streams that it makes hunt for framing are given in the Koloa-THP
+Interface Specification, section 6.3. A core reset makes the symbol and report
+streams hunt, so the block accepts symbols after it only when the return link
+has sent the rpt_last that ends the hunt and then a whole estimate set, and
+the engine has finished that set.
 
 4. Pin Order
 ============

@@ -120,8 +120,8 @@ counted in SYMS_DROPPED. Framing resumes as follows:
 * a word 255 without sym_last starts a hunt, in which words are discarded up
   to and including the next word with sym_last.
 
-After every reset the input also hunts, and words discarded in a hunt are not
-counted. The first symbol after a reset is therefore lost as framing.
+The input also hunts after the resets given in section 6.3, and words
+discarded in a hunt are not counted.
 
 sym_ready is low while no coefficient set is active, and while the input
 buffer that the next word goes to still holds a symbol that has not been
@@ -154,9 +154,9 @@ SETS_DROPPED, and never becomes active. Framing resumes as for symbols:
 * a beat 1023 without rpt_last starts a hunt, in which beats are discarded up
   to and including the next beat with rpt_last.
 
-After every reset and every clear of the report FIFO the writer also hunts,
-and beats discarded in a hunt are not counted. The first set after a reset is
-therefore lost as framing, and a set cut by a reset is not counted.
+The writer also hunts after the resets given in section 6.3, and beats
+discarded in a hunt are not counted, so a set cut by a reset is not counted
+either.
 
 CTRL.EST_EN is sampled at beat 0 of each set. A set that begins while it is 0
 is taken from the link and discarded whole, without a count. A change of
@@ -387,6 +387,37 @@ rpt_rst_n        report beat        rpt_ready is low from 3 rpt_clk cycles
                                     kept.
 rpt_rst_n        other ports        no effect
 ================ ================== ===========================================
+
+A reset also decides the framing of each stream after it. The streams that
+each reset disturbs are given in the table below. A stream marked unchanged
+loses, repeats and delays no word or beat, and the symbol input and the
+estimate writer keep their framing through that reset.
+
+================ ===================== ===================== =====================
+Reset            Symbol stream         IFFT stream           Report stream
+================ ===================== ===================== =====================
+rst_n            hunts to the first    cut symbol ends       hunts to the first
+                 sym_last              without ifft_last     rpt_last
+s_axi_aresetn    unchanged             unchanged             unchanged
+rpt_rst_n        unchanged             unchanged             hunts to the first
+                                                             rpt_last
+================ ===================== ===================== =====================
+
+The hunt of the symbol input ends with the first word with sym_last that the
+block accepts after the reset, and the next word is word 0 of a symbol. The
+rest of the symbol that the framer was sending when the reset came is
+therefore lost, or the whole next symbol if the reset fell between two
+symbols. After a core reset the IFFT stream starts again at subcarrier 0.
+
+The hunt of the estimate writer ends with the first beat with rpt_last that
+the writer takes from the report FIFO after the reset. A set is cut when its
+rpt_last has not left the FIFO at the reset, and its stored beats and the
+beats in the FIFO are dropped. If the return link goes on with the rest of a
+cut set, the hunt ends on the rpt_last of that set and the next set is kept.
+After a reset between two sets the whole next set is discarded. After a
+report reset a set that is already stored whole, or already taken by the
+engine, is kept and becomes active as usual, and the active set stays in use
+until then.
 
 A transfer offered in the first cycle after a reset ends is held off, not
 lost, until its port opens. The ports open as follows:

@@ -473,17 +473,17 @@ No port accepts a transfer while the logic behind it is in reset:
 * awready, wready and arready are low while either the AXI or the core domain is
   in reset.
 
-After every reset, power-up included, the symbol input hunts for framing. It
+The symbol input and the estimate writer regain framing by a hunt. The input
 discards words up to and including the first word with sym_last that it
-accepts. In the same way the estimate writer discards beats up to and
-including the first beat with rpt_last that it takes from the report FIFO, and
-it starts this hunt again whenever the FIFO is cleared by a report or core
-reset. The first symbol and the first estimate set after every reset are
-therefore framing and are lost. Framing is regained without a reset of the
-neighbours. Words and beats discarded by a hunt are not counted in
-SYMS_DROPPED or SETS_DROPPED, so a set cut by a reset is not counted either.
-Only a malformed symbol or set that arrives after framing is gained is
-counted.
+accepts, and it hunts after a core reset, power-up included. The writer
+discards beats up to and including the first beat with rpt_last that it takes
+from the report FIFO, and it hunts after a core reset and whenever the FIFO is
+cleared. Which reset makes which stream hunt, and what that costs at the
+ports, is given in the Koloa-THP Interface Specification, section 6.3.
+Framing is regained without a reset of the neighbours. Words and beats
+discarded by a hunt are not counted in SYMS_DROPPED or SETS_DROPPED, so a set
+cut by a reset is not counted either. Only a malformed symbol or set that
+arrives after framing is gained is counted.
 
 8.3 Core reset sequence
 -----------------------
