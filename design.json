@@ -78,8 +78,8 @@
       "+test=sweep_axi",
       "+test=sweep_rpt",
       "+test=idle_sets",
-      "+test=backpressure +seed=3 +rpt_period_ns=15.0",
-      "+test=rpt_reset +seed=4 +rpt_period_ns=7.05",
+      "+test=axi_reset_symbol +rpt_period_ns=15.0",
+      "+test=rpt_reset_symbol +rpt_period_ns=7.05",
       "+test=core_phases"
     ]
   },
