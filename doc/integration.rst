@@ -128,16 +128,18 @@ Neighbour         Requirement
 Framer            sends symbols of exactly 256 words with sym_last on word 255,
                   keeps sym_data and sym_last stable while sym_valid is high and
                   sym_ready is low, tolerates sym_ready low for as long as no
-                  coefficient set is active, and accepts that the first symbol
-                  after a core reset is discarded as framing
+                  coefficient set is active, and accepts the loss of framing
+                  after a core reset that the Koloa-THP Interface
+                  Specification, section 6.3, gives
 IFFT              accepts 256-beat symbols marked by ifft_last, and takes the
                   first beat after a core reset as subcarrier 0, because a symbol
                   cut by the reset ends without ifft_last
 Return link       sends sets of exactly 1024 beats in the order of the Koloa-THP
                   Interface Specification, section 3.3, with rpt_last on beat
                   1023, tolerates rpt_ready low for as long as the estimate
-                  buffer is full or either side is in reset, and accepts that the
-                  first set after a core or report reset is discarded as framing
+                  buffer is full or either side is in reset, and accepts the loss
+                  of framing after a core or report reset that the Koloa-THP
+                  Interface Specification, section 6.3, gives
 AXI master        uses 32-bit aligned accesses with AxPROT ignored, raises
                   s_axi_awvalid and s_axi_wvalid without waiting for a ready,
                   because the slave waits for both, and accepts that an access
