@@ -127,20 +127,3 @@ set_max_delay 7.142 -ignore_clock_latency -from $reset_ports -to $reset_stages
 
 # The reset has no phase to the clock, so hold is not checked
 set_false_path -hold -from $reset_ports -to $reset_stages
-
-# -----------------------------------------------------------------------------
-# Scan lockup latches
-# -----------------------------------------------------------------------------
-
-# Where a scan chain passes from one clock to the next, a lockup latch drives
-# the scan input of the next flop. With scan enable low nothing is captured
-# there, but the path is still checked, also between clocks without a fixed
-# phase. The latches appear only after stitching.
-set lockup_outputs [get_pins -quiet {scan_lockup_*/Q}]
-if {[llength $lockup_outputs]} {
-    # One core period bounds the step, as on every other crossing
-    set_max_delay 7.142 -ignore_clock_latency -through $lockup_outputs
-
-    # Hold means nothing between clocks of arbitrary phase
-    set_false_path -hold -through $lockup_outputs
-}
