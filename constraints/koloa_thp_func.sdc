@@ -27,6 +27,10 @@ set_clock_uncertainty -hold  0.25 -from [get_clocks core_clk] -to [get_clocks ax
 set_clock_uncertainty -setup 0.41 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
 set_clock_uncertainty -hold  0.25 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
 
+# The SRAM hold figures that set the early SRAM branch hold for clock slews up
+# to 0.15 ns (Koloa-THP Specification, section 11.4)
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------

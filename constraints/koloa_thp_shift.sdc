@@ -25,6 +25,9 @@ set_clock_uncertainty -hold  0.25 -from [get_clocks core_clk] -to [get_clocks ax
 set_clock_uncertainty -setup 0.41 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
 set_clock_uncertainty -hold  0.25 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
 
+# The tree is the one of functional mode, held to the same limit
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------

@@ -745,9 +745,10 @@ pins in either orientation. Static IR drop must stay within 3% on each rail.
 ---------------
 
 At the slow corner the macros need 5.3 to 5.5 ns from clock to read data, and
-1.04 ns of hold on data and 0.89 ns on address at slews of 0.1 to 0.15 ns. Hold
-into the macros therefore binds at the slow corner, and the SRAM clock pins
-hang on an early branch that reaches them about 1.0 ns before the registers.
+1.04 ns of hold on data and 0.89 ns on address at clock slews up to 0.15 ns, the
+limit of section 11.4. Hold into the macros therefore binds at the slow corner,
+and the SRAM clock pins hang on an early branch that reaches them about 1.0 ns
+before the registers.
 The plan estimated that this leaves about 0.16 ns of data hold margin, 1.5 ns
 on the read path and 4.9 ns on address and enable setup, where a tree without
 the early branch would need about 40,000 um2 of hold buffers.
@@ -836,6 +837,59 @@ thp_regs             CTRL and SCRATCH, in a cycle that writes one of them, and
 The engine is not gated. A flop with an asynchronous reset on a gated clock
 must have its gate enabled during reset, so that a simulation that starts
 with the reset already low still loads the reset value.
+
+11.4 Clock-path slew
+--------------------
+
+Each clock of both modes has a clock-path slew limit of 0.15 ns
+(set_max_transition -clock_path in the functional and shift constraints). The
+limit applies at all three corners to each pin of the clock tree: the clock
+ports, the tree buffers, the clock gates and the clock pins of registers and
+macros.
+
+The SRAMs set the limit. Their setup and hold at A_CLK are characterized
+against the clock slew, and at the slow corner the hold on address and enables
+grows by about 0.09 ns for each 0.1 ns of clock slew. The early SRAM branch of
+section 11.1 was sized on the hold figures at clock slews up to 0.15 ns, so the
+limit keeps the SRAM clock pins inside that window. The registers and the clock
+gate depend less on the clock slew. Their constraint tables have no breakpoint
+between 0.019 and 0.516 ns, so their figures are interpolated over the whole
+range.
+
+The table below gives figures at the slow corner (1.08 V, 125 C) for three
+clock slews. They are read from the kit's SRAM Liberty and the approved
+Liberty copies at a data slew of 0.1 ns, with 10 fF of load on SRAM outputs
+and 23 fF on cell outputs.
+
+===================================== ========== ========== ==========
+Arc at the slow corner                0.10 ns    0.15 ns    0.20 ns
+===================================== ========== ========== ==========
+SRAM A_ADDR hold, rising              0.848 ns   0.893 ns   0.937 ns
+SRAM A_MEN hold, falling              0.376 ns   0.422 ns   0.468 ns
+SRAM A_DIN hold, rising               1.025 ns   1.039 ns   1.052 ns
+SRAM A_CLK to A_DOUT, rising          5.323 ns   5.337 ns   5.350 ns
+sg13g2_sdfrbpq_1 CLK to Q             0.437 ns   0.459 ns   0.478 ns
+sg13g2_sdfrbpq_1 D hold, falling      -0.235 ns  -0.220 ns  -0.205 ns
+sg13g2_sdfrbpq_1 D setup, falling     0.342 ns   0.325 ns   0.308 ns
+sg13g2_slgcp_1 CLK to GCLK, rising    0.259 ns   0.278 ns   0.295 ns
+sg13g2_slgcp_1 GATE setup, falling    0.196 ns   0.180 ns   0.164 ns
+===================================== ========== ========== ==========
+
+A tighter limit would gain little. From 0.15 to 0.10 ns the address hold falls
+by 0.045 ns and the register clock-to-output delay by 0.022 ns, while the
+leaves of the tree would have to drive fewer pins. The clock gate
+sg13g2_slgcp_1 comes in one size and reaches 0.143 ns on its output with 20 fF
+of load at the slow corner, so a gate can drive only a small cluster or one
+buffer. Clock slews at the typical corner are about 0.65 to 0.75 times those at
+the slow corner, so the limit is tighter than the 0.15 ns at typical that the
+clock check of sign-off sets on clock pins.
+
+The tree builder takes the limit from the constraints as its aim. The
+project's slew check (make check-clock-slew) reads the slew at each pin of the
+clock nets of the routed layout, in both modes, extracted with 1.12, 1.00 and
+0.88 times the nominal capacitance at the slow, typical and fast corners. It
+fails where a pin is over the limit, where a clock has no limit, where a pin
+of a clock net is reached by no clock, or where no pin is found.
 
 12. Approved Cell List
 ======================
