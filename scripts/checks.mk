@@ -96,14 +96,18 @@ LAYOUT_CHECK_DONE ?= $(FINAL_DONE)
 LAYOUT_CHECK_DIR  ?= $(CHECKS_DIR)/layout
 
 LEF_FILES     = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+SRAM_TYP_LIB  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_FAST_LIB = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+TYP_LIB       = $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 FAST_LIB      = $(CELLLIST_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Corners as sign-off times them: libraries and the capacitance scale of the
 # extraction rules
 CORNER_LIBS_slow  = $(SLOW_LIB) $(SRAM_SLOW_LIB)
+CORNER_LIBS_typ   = $(TYP_LIB) $(SRAM_TYP_LIB)
 CORNER_LIBS_fast  = $(FAST_LIB) $(SRAM_FAST_LIB)
 CORNER_SCALE_slow = 1.12
+CORNER_SCALE_typ  = 1.00
 CORNER_SCALE_fast = 0.88
 
 # $(call layout_run,SCRIPT,CORNER,MODE,SDC,NAME)
@@ -160,7 +164,7 @@ check-clock-skew-fails: $(LAYOUT_CHECK_DONE)
 # Clock-path slew at every corner and mode
 SLEW_SDC_func  ?= $(FUNC_SDC)
 SLEW_SDC_shift ?= $(SHIFT_SDC)
-SLEW_RUNS      ?= func:slow func:fast shift:slow shift:fast
+SLEW_RUNS      ?= func:slow func:typ func:fast shift:slow shift:typ shift:fast
 
 check-clock-slew: $(LAYOUT_CHECK_DONE)
 	@mkdir -p $(LAYOUT_CHECK_DIR)
@@ -178,6 +182,20 @@ check-clock-slew-fails: $(LAYOUT_CHECK_DONE)
 	     LAYOUT_CHECK_DIR=$(CHECKS_DIR)/clock_slew_tight > $(CHECKS_DIR)/clock_slew_tight.log 2>&1; then \
 	  echo "the clock slew check passed a limit of 20 ps"; exit 1; fi
 	@tail -1 $(CHECKS_DIR)/clock_slew_tight/clock_slew_func_slow.txt
+
+# It must also reject a copy of the constraints without the clock-path limit
+SLEW_BARE_DIR = $(CHECKS_DIR)/constraints_without_slew_limit
+
+check-clock-slew-no-limit-fails: $(LAYOUT_CHECK_DONE)
+	@rm -rf $(SLEW_BARE_DIR) && mkdir -p $(SLEW_BARE_DIR)
+	cp $(SDC_FILES) $(SLEW_BARE_DIR)/
+	sed -i '/^ *set_max_transition .*-clock_path/d' $(SLEW_BARE_DIR)/*.sdc
+	! cmp -s $(FUNC_SDC) $(SLEW_BARE_DIR)/$(notdir $(FUNC_SDC))
+	if $(MAKE) --no-print-directory check-clock-slew SLEW_RUNS=func:slow \
+	     SLEW_SDC_func=$(SLEW_BARE_DIR)/$(notdir $(FUNC_SDC)) \
+	     LAYOUT_CHECK_DIR=$(CHECKS_DIR)/clock_slew_no_limit > $(CHECKS_DIR)/clock_slew_no_limit.log 2>&1; then \
+	  echo "the clock slew check passed constraints without a clock-path limit"; exit 1; fi
+	@tail -1 $(CHECKS_DIR)/clock_slew_no_limit/clock_slew_func_slow.txt
 
 # Floorplan targets and the approved cell list on the final layout. The
 # floorplan check counts every core cell in its placed utilization, so it
@@ -214,9 +232,10 @@ signoff:
 
 own-checks-fails:
 	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails check-hold-area-fails \
-	  check-clock-skew-fails check-clock-slew-fails
+	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails
 
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
         check-reset-known-fails check-hold-area check-hold-area-fails check-clock-skew \
-        check-clock-skew-fails check-clock-slew check-clock-slew-fails check-final-floorplan \
+        check-clock-skew-fails check-clock-slew check-clock-slew-fails check-clock-slew-no-limit-fails \
+        check-final-floorplan \
         check-final-cells signoff own-checks-fails
