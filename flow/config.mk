@@ -69,7 +69,8 @@ export SKIP_REPORT_METRICS    = 0
 
 # The SRAM clock pins are built as a branch of their own after the register
 # tree, ahead of it by SRAM_CLOCK_LEAD at the slow corner (post_cts.tcl).
-# The kit's fanout limit of 8 holds on clock nets too.
+# The kit's fanout limit of 8 holds on clock nets too. The tree builder aims
+# at the clock-path slew limit of the constraints.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_CLUSTER_SIZE       = 8

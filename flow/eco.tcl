@@ -122,7 +122,10 @@ for {set step 0} {!$lengthened && $step < 8 && [axi_chain_head] ne ""} {incr ste
 }
 
 # Finer steps come from sizing: each buffer of the delay chain in turn, then
-# each level of the AXI tree as a whole, where the cells drive real loads
+# each level of the AXI tree as a whole, where the cells drive real loads.
+# A size that adds a slew violation is refused, because the smaller cells can
+# break the clock-path limit on the tree nets.
+set slew_faults [sta::max_slew_violation_count]
 set levels {}
 set nets [list [[[ord::get_db_block] findBTerm s_axi_aclk] getNet]]
 while {[llength $nets]} {
@@ -159,7 +162,7 @@ foreach level [concat $levels $levels] {
       replace_cell [get_cells $name] $family$size
     }
     set trial [balance_cost $meeting $axi]
-    if {$trial < $cost} {
+    if {$trial < $cost && [sta::max_slew_violation_count] <= $slew_faults} {
       set best_cells [lrepeat [llength $level] $family$size]
       set cost       $trial
     }
