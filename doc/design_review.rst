@@ -13,8 +13,8 @@ finding breaks the function, a target or a requirement of the block. A minor
 finding is a weakness of a budget or a check.
 
 A run named +test=NAME is a run of the top-level testbench. All twelve runs
-pass in the testbench step of sign-off (run record Sign-Off From a Clean
-Checkout). Run records are named by their titles.
+pass in the testbench step of sign-off (run record Release 1.0 Sign-Off).
+Run records are named by their titles.
 
 2. Review of the Plan
 =====================
@@ -175,7 +175,7 @@ The findings of the review of the plan are listed in the table below.
 3. Second Review of the Plan
 ============================
 
-A second review of the plan, after the fixes above, found the four faults in
+A second review of the plan, after the fixes above, found the five faults in
 the table below.
 
 .. list-table::
@@ -236,3 +236,102 @@ the table below.
        within 0.143 ns of each other. It passes in the run record Sign-Off
        From a Clean Checkout, with pairs within -0.058 to 0.068 ns at the
        slow corner and -0.018 to 0.044 ns at the fast corner.
+   * - S5
+     - An AXI reset or a report reset alone had no stated effect on the
+       framing of the streams. The Integration Notes and the Specification
+       discarded the first symbol and the first estimate set after every
+       reset, while the Interface Specification gave an AXI reset no effect
+       on other ports, so a framer could not tell whether a symbol sent
+       across an AXI or report reset would be kept.
+     - Serious
+     - No RTL change. Only the core reset makes the symbol input hunt. The
+       core and report resets make the estimate writer hunt to the first
+       rpt_last that it takes, so a report reset costs the set that it cuts,
+       or the next whole set when it falls between sets, and keeps a set
+       already stored. An AXI reset makes no stream hunt. The Koloa-THP
+       Interface Specification, section 6.3, states this, and the Koloa-THP
+       Specification, section 8.2, and the Koloa-THP Integration Notes,
+       sections 3 and 5, refer to it.
+     - +test=axi_reset_symbol (AXI reset of 16 AXI cycles during a write,
+       with the framer and the IFFT in mid-symbol and the link in mid-set)
+       and +test=rpt_reset_symbol (report resets with a set stored behind
+       the engine's, in mid-set and between sets). Each compares every
+       output symbol with the model, requires a beat every 8 cycles across
+       the reset and checks the symbol, beat and register counts.
+
+4. Review of the Signed-Off Block
+=================================
+
+A reading of the signed-off block at commit 042e882 (documents,
+constraints, flow, checks and the routed picture, with no run) found the
+faults in the table below. Each was then reproduced or measured by the run
+named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Three scan chains ended on flops without reset, so scan_out[1], [2]
+       and [4] stayed unknown after reset in functional mode. A chip-level
+       gate simulation with X checks stops on them. The reset check judged
+       only control outputs, and only on netlists before scan.
+     - Serious
+     - The scan stitching ends every chain on a flop cleared by its
+       domain's reset. The reset check judges every output port, scan_out
+       included, on the stitched netlist.
+     - make check-reset-known on the placed netlist and in make signoff on
+       the final one, and check-reset-known-fails-scan, which fails on a
+       copy whose chain 1 ends on a flop without reset (run record Scan
+       Chains Ending on Reset Flops)
+   * - C2
+     - The constraints set no clock-path slew limit, so the clock slew check
+       judged nothing and passed. The SRAM hold figures that size the early
+       SRAM branch hold only up to a clock slew of 0.15 ns, and the tree
+       reached 0.177 ns on 32 pins at the slow corner.
+     - Minor
+     - A limit of 0.15 ns on every clock in both modes, derived in the
+       Koloa-THP Specification, section 11.4. The tree builder aims at it,
+       and the ECO sizing of the AXI tree refuses a size that breaks it.
+     - make check-clock-slew at three corners in both modes,
+       check-clock-slew-fails and check-clock-slew-no-limit-fails (run
+       record Clock-Path Slew Limit)
+   * - C3
+     - The functional constraints kept a scan lockup latch section, guarded
+       by -quiet, that could match nothing, because every chain holds one
+       clock. Such a constraint hides a later mistake from the check for
+       constraints that match nothing.
+     - Minor
+     - The section is removed.
+     - The sdc check of sign-off and check-place, which fail on a
+       constraint that matches nothing
+   * - C4
+     - The documents disagreed on which reset frames which stream, and case
+       S5 of the second review had no row.
+     - Serious
+     - See S5.
+     - See S5.
+   * - C5
+     - The specification still planned about 31,000 cells, while the block
+       counts 38,682 logic cells, and gave no count by unit.
+     - Minor
+     - The Koloa-THP Specification, sections 1 and 13, give the measured
+       count and a table of each unit against the plan's unit estimates,
+       with what costs the engine its cells. The design is neither padded
+       nor cut.
+     - make unit-cells on the synthesized netlist of the frozen RTL
+   * - C6
+     - The factorization engine, the largest unit, has no clock gate, and
+       the estimate writer gates only its data registers, while the plan
+       gates both when idle.
+     - Minor
+     - Not fixed, because the RTL is frozen for release 1.0. The Koloa-THP
+       Specification, section 11.3, gives the workload power, the engine's
+       share of it and its duty cycle, and the README lists the item as
+       open.
+     - make unit-power on the power report of the release sign-off run

@@ -18,3 +18,4 @@ signoff4,sign-off,2,38682,837970,0.691,0.000,0.075,,0,09_signoff_pass.rst
 signoff_clean,sign-off,2,38682,840100,0.719,0.000,0.080,,0,10_clean_signoff.rst
 signoff_approved_liberty,sign-off,2,38682,840100,0.533,0.000,0.065,,0,12_approved_liberty.rst
 place_reset_chain_ends,placement,2,,803772,0.511,0.000,-0.738,,,13_scan_chain_ends.rst
+slew_limit,eco,2,,,0.523,0.000,0.057,,,14_clock_slew_limit.rst
