@@ -104,25 +104,107 @@ $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
 # without the boundary driver, which names the slow library and would be
 # counted into every arc at the other corners.
 VIEW_SDC_DIR = $(LAYOUT_DIR)/view_constraints
+HANDOFF_WORK = $(LAYOUT_DIR)/handoff
 VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift
+VIEW_LEFS    = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+PIN_ORDER    = $(HANDOFF_DIR)/$(DESIGN)_pins.txt
 
-$(LAYOUT_DIR)/handoff.done: $(LAYOUT_DIR)/eco.done $(SDC_FILES) flow/handoff.tcl
-	rm -rf $(VIEW_SDC_DIR) && mkdir -p $(VIEW_SDC_DIR) $(HANDOFF_DIR)
+VIEW_LIBS_slow = $(CELLLIST_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+VIEW_LIBS_typ  = $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+VIEW_LIBS_fast = $(CELLLIST_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+HANDOFF_INPUTS = $(SDC_FILES) flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl \
+                 scripts/check_views.py scripts/check_views.tcl scripts/pin_order.py \
+                 scripts/cell_list.py doc/integration.rst
+
+# $(call check_views,VIEWS,WORK)
+# Reads back every view in VIEWS, each session with the hand-off views alone
+# and the kit's libraries, and compares the port slack with that under the
+# modes' own constraints from the hand-off work folder
+VIEW_SESSION = VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS_slow="$(VIEW_LIBS_slow)" VIEW_LIBS_typ="$(VIEW_LIBS_typ)" \
+               VIEW_LIBS_fast="$(VIEW_LIBS_fast)" openroad -no_splash -threads $(LAYOUT_THREADS) \
+               -exit scripts/check_views.tcl
+
+define check_views
+	rm -rf $(2) && mkdir -p $(2) && cp $(HANDOFF_WORK)/reference_*.txt $(2)/
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/check_views.py wrapper --netlist $(1)/6_final.v \
+	    --sdc $(1)/$(DESIGN)_func_$$corner.sdc --verilog $(2)/wrapper.v \
+	    --port-sdc $(2)/wrapper_$$corner.sdc || status=1; \
+	  for session in model:func $(addprefix flat:,$(VIEW_MODES)); do \
+	    kind=$${session%:*}; mode=$${session#*:}; log=$(2)/$${kind}_$${mode}_$$corner.log; \
+	    VIEW_KIND=$$kind VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(1) VIEW_WORK=$(2) \
+	      $(VIEW_SESSION) > $$log 2>&1 || { grep -m3 -i error $$log; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/check_views.py check --views $(1) --work $(2) --report $(2)/report.txt || status=1; \
+	python3 scripts/pin_order.py check $(1)/6_final.def $(1)/$(DESIGN)_pins.txt doc/integration.rst \
+	  || status=1; \
+	exit $$status
+endef
+
+$(LAYOUT_DIR)/handoff.done: $(LAYOUT_DIR)/eco.done $(HANDOFF_INPUTS)
+	rm -rf $(VIEW_SDC_DIR) $(HANDOFF_WORK) && mkdir -p $(VIEW_SDC_DIR) $(HANDOFF_WORK) $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/$(DESIGN)*.* $(HANDOFF_DIR)/6_final.* $(HANDOFF_DIR)/cell_list.py
 	cp $(SDC_FILES) $(VIEW_SDC_DIR)/
 	sed -i '/^set_driving_cell/d' $(VIEW_SDC_DIR)/koloa_thp_common.sdc
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(HANDOFF_DIR)/
+	cp scripts/cell_list.py $(HANDOFF_DIR)/
+	HANDOFF_DEF=$(HANDOFF_DIR)/6_final.def HANDOFF_LEFS="$(VIEW_LEFS)" HANDOFF_OUT=$(HANDOFF_DIR) \
+	HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/handoff_spef.tcl \
+	  > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	  HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
 	  HANDOFF_SDC=$(VIEW_SDC_DIR)/koloa_thp_func.sdc CELLLIST_DIR=$(CELLLIST_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(PNR_RUN) -threads $(LAYOUT_THREADS) \
-	    flow/handoff.tcl > $(LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
-	    || { tail -30 $(LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
+	  SRAM_DIR=$(SRAM_DIR) $(PNR_RUN) -threads $(LAYOUT_THREADS) \
+	    flow/handoff.tcl > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
 	done
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	  SDC_MODE=$(mode) SDC_CORNER=$(corner) SDC_LEFS="$(VIEW_LEFS)" SDC_LIBS="$(VIEW_LIBS_$(corner))" \
+	  SDC_DEF=$(HANDOFF_DIR)/6_final.def SDC_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
+	  SDC_SOURCE=$(PROJECT_DIR)/constraints/$(DESIGN)_$(mode).sdc \
+	  SDC_OUT=$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc \
+	  SDC_SLACK=$(HANDOFF_WORK)/reference_$(mode)_$(corner).txt \
+	    openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log; exit 1; }; \
+	  )) true
+	@grep -h 'handoff_sdc:' $(HANDOFF_WORK)/sdc_*.log
+	python3 scripts/cell_list.py netlist $(HANDOFF_DIR)/6_final.v
+	python3 scripts/pin_order.py write $(HANDOFF_DIR)/6_final.def $(PIN_ORDER)
+	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
 	touch $@
 
 handoff: $(LAYOUT_DIR)/handoff.done
+
+# Read-back of the views as they stand, or of VIEW_CHECK_VIEWS
+VIEW_CHECK_VIEWS ?= $(HANDOFF_DIR)
+VIEW_CHECK_WORK  ?= $(HANDOFF_WORK)/check
+
+check-views: $(LAYOUT_DIR)/handoff.done
+	$(call check_views,$(VIEW_CHECK_VIEWS),$(VIEW_CHECK_WORK))
+
+# The same read-back must reject a copy of the views with one fault each: a
+# LEF pin moved, a supply pin made a signal, a setup arc gone, an output made
+# an input, clock-to-output 5 ns longer, a bus one bit short, two DEF pins
+# swapped and an output delay gone
+VIEW_FAULTS = lef_pin lef_supply slow_setup typ_direction fast_output netlist def_order sdc
+BROKEN_DIR  = $(HANDOFF_WORK)/broken
+
+check-views-fails: $(LAYOUT_DIR)/handoff.done
+	@rm -rf $(BROKEN_DIR) && mkdir -p $(BROKEN_DIR)
+	@for fault in $(VIEW_FAULTS); do \
+	  python3 scripts/break_views.py $(HANDOFF_DIR) $(BROKEN_DIR)/$$fault $$fault || exit 1; \
+	  if $(MAKE) --no-print-directory -o $(LAYOUT_DIR)/handoff.done check-views \
+	       VIEW_CHECK_VIEWS=$(BROKEN_DIR)/$$fault VIEW_CHECK_WORK=$(BROKEN_DIR)/$${fault}_check \
+	       > $(BROKEN_DIR)/$$fault.log 2>&1; then \
+	    echo "check_views passed the views with fault $$fault"; exit 1; fi; \
+	  grep -h -m3 'FAIL ' $(BROKEN_DIR)/$$fault.log; \
+	done
 
 # -----------------------------------------------------------------------------
 # Sign-off run
@@ -151,7 +233,7 @@ route: $(LAYOUT_DIR)/route.done
 final: $(LAYOUT_DIR)/final.done
 eco: $(LAYOUT_DIR)/eco.done
 
-.PHONY: cts route final eco handoff signoff-run routed-picture
+.PHONY: cts route final eco handoff check-views check-views-fails signoff-run routed-picture
 
 # -----------------------------------------------------------------------------
 # Clock and hold-buffer figures of the ECO database

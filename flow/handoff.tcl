@@ -1,12 +1,11 @@
 # -----------------------------------------------------------------------------
-# handoff.tcl    Abstract, parasitics and timing view of one corner
+# handoff.tcl    Abstract and timing view of one corner
 # -----------------------------------------------------------------------------
 
 # One corner is loaded a session. With several corners loaded, a view takes
 # the slow corner's clock-to-output at the fast one and hides hold misses at
 # the level above.
 set corner   $::env(HANDOFF_CORNER)
-set platform $::env(PLATFORM_DIR)
 set cells    $::env(CELLLIST_DIR)
 set out      $::env(HANDOFF_OUT)
 set design   koloa_thp
@@ -26,18 +25,37 @@ read_liberty $cells/$cell_lib
 read_liberty $::env(SRAM_DIR)/lib/$sram_lib
 read_db $::env(HANDOFF_DB)
 
+# Constraints on this corner's parasitics, as sign-off reads them. The SPEF
+# is read again after the SDC, because a load set after it is not timed.
+set spef $out/${design}_$corner.spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+read_spef $spef
 
-# Parasitics and abstract
-# The rules hold one RC model, so the same parasitics serve every corner.
+# Abstract and netlist
+# The netlist keeps the antenna diodes, whose pins the parasitics name, and
+# leaves out the cells that have no signal pin.
 if {$corner eq "slow"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$design.spef
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      set type [$master getType]
+      if {$signals == 0 || $type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/6_final.v
 }
-read_spef $out/$design.spef
 
 # Timing view
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

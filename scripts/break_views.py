@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# break_views.py    Copies of the hand-off views with one fault
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+DESIGN = 'koloa_thp'
+
+
+def pin_block(text, name, start='PIN', end='END'):
+    match = re.search(rf'^  {start} {re.escape(name)}\n.*?^  {end} {re.escape(name)}\n', text, re.S | re.M)
+    if not match:
+        raise ValueError(f'{name} not found')
+    return match
+
+
+def liberty_pin(text, name):
+    match = re.search(rf'^    pin\("{re.escape(name)}"\) \{{\n.*?^    \}}\n', text, re.S | re.M)
+    if not match:
+        raise ValueError(f'{name} not found')
+    return match
+
+
+def lef_pin_moved(text):
+    block = pin_block(text, 'sym_valid')
+    moved = re.sub(r'RECT  0 ([\d.]+) ', lambda m: f'RECT  0 {float(m.group(1)) + 8.4:.2f} ', block.group(0))
+    return text[:block.start()] + moved + text[block.end():]
+
+
+def lef_supply_signal(text):
+    block = pin_block(text, 'VDD')
+    return text[:block.start()] + block.group(0).replace('USE POWER', 'USE SIGNAL') + text[block.end():]
+
+
+def liberty_no_setup(text):
+    block = liberty_pin(text, 'sym_valid')
+    pin = re.sub(r'\n      timing\(\) \{\n        related_pin : "clk";\n        timing_type : setup_rising;.*?\n      \}',
+                 '', block.group(0), flags=re.S)
+    if pin == block.group(0):
+        raise ValueError('sym_valid has no setup arc to remove')
+    return text[:block.start()] + pin + text[block.end():]
+
+
+def liberty_direction(text):
+    block = liberty_pin(text, 'sym_ready')
+    return text[:block.start()] + block.group(0).replace('direction : output;', 'direction : input;', 1) \
+        + text[block.end():]
+
+
+def liberty_slow_output(text):
+    block = liberty_pin(text, 'ifft_valid')
+
+    def later(match):
+        values = re.sub(r'-?\d+\.\d+', lambda v: f'{float(v.group(0)) + 5.0:.5f}', match.group(2))
+        return match.group(1) + values + match.group(3)
+    pin = re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\n)(.*?)(\n        \})', later, block.group(0), flags=re.S)
+    return text[:block.start()] + pin + text[block.end():]
+
+
+def netlist_width(text):
+    broken = text.replace('input [47:0] sym_data;', 'input [46:0] sym_data;', 1)
+    if broken == text:
+        raise ValueError('sym_data declaration not found')
+    return broken
+
+
+def def_pins_swapped(text):
+    places = {}
+    for name in ('sym_data[0]', 'sym_data[1]'):
+        match = re.search(rf'- {re.escape(name)} \+ NET.*?(\+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) \w+)', text, re.S)
+        places[name] = match
+    first, second = places['sym_data[0]'], places['sym_data[1]']
+    return (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)]
+            + first.group(1) + text[second.end(1):])
+
+
+def sdc_no_output_delay(text):
+    kept = [line for line in text.splitlines()
+            if not (line.startswith('set_output_delay') and '{sym_ready}' in line)]
+    if len(kept) == len(text.splitlines()):
+        raise ValueError('no output delay on sym_ready')
+    return '\n'.join(kept) + '\n'
+
+
+CASES = {
+    'lef_pin':       (f'{DESIGN}.lef', lef_pin_moved),
+    'lef_supply':    (f'{DESIGN}.lef', lef_supply_signal),
+    'slow_setup':    (f'{DESIGN}_slow.lib', liberty_no_setup),
+    'typ_direction': (f'{DESIGN}_typ.lib', liberty_direction),
+    'fast_output':   (f'{DESIGN}_fast.lib', liberty_slow_output),
+    'netlist':       ('6_final.v', netlist_width),
+    'def_order':     ('6_final.def', def_pins_swapped),
+    'sdc':           (f'{DESIGN}_func_fast.sdc', sdc_no_output_delay),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('views')
+    parser.add_argument('out')
+    parser.add_argument('case', choices=sorted(CASES))
+    args = parser.parse_args()
+
+    views, out = Path(args.views), Path(args.out)
+    shutil.rmtree(out, ignore_errors=True)
+    out.mkdir(parents=True)
+    name, fault = CASES[args.case]
+    for path in views.iterdir():
+        if path.name != name:
+            (out / path.name).symlink_to(path.resolve())
+    text = (views / name).read_text()
+    broken = fault(text)
+    if broken == text:
+        raise SystemExit(f'break_views: {args.case} changed nothing')
+    (out / name).write_text(broken)
+
+    # The pin order is written from the layout, so a moved pin reaches it too
+    if name == '6_final.def':
+        (out / f'{DESIGN}_pins.txt').unlink()
+        subprocess.run([sys.executable, str(Path(__file__).with_name('pin_order.py')), 'write',
+                        str(out / name), str(out / f'{DESIGN}_pins.txt')], check=True)
+    print(f'break_views: {args.case}: {name} broken in {out}')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,520 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_views.py    Hand-off views read back against each other
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+DESIGN       = 'koloa_thp'
+CORNERS      = ('slow', 'typ', 'fast')
+MODES        = ('func', 'shift')
+MODEL_MODE   = 'func'
+SUPPLIES     = {'VDD': 'POWER', 'VSS': 'GROUND'}
+SUPPLY_LAYER = 'TopMetal2'
+PLACE_TOL_UM = 0.001
+
+# Port slack read from the hand-off SDC must equal the slack under the mode's
+# own constraints to the digit that both tables give
+SDC_TOL_NS = 0.00011
+
+# Model against flat block, derived in the Koloa-THP Integration Notes,
+# section 7.3, from the port nets and the model's own tables, and this much
+# for the model's table steps
+MODEL_TABLE_NS = 0.010
+
+# Lines of the hand-off SDC that name only ports and clocks, which is all
+# that a wrapper around the Liberty model can take
+PORT_COMMANDS = ('create_clock', 'set_clock_uncertainty', 'set_propagated_clock',
+                 'set_input_delay', 'set_output_delay', 'set_load', 'set_driving_cell',
+                 'set_case_analysis', 'set_timing_derate')
+
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failures = 0
+
+    def fail(self, text):
+        self.failures += 1
+        self.lines.append(f'FAIL  {text}')
+
+    def note(self, text):
+        self.lines.append(f'      {text}')
+
+
+def bits(name):
+    match = re.fullmatch(r'(.+)\[(\d+)\]', name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def shape(ports):
+    buses = {}
+    for name, direction in ports.items():
+        base, index = bits(name)
+        buses.setdefault(base, [direction, set()])
+        if index is not None:
+            buses[base][1].add(index)
+    return {base: (direction, len(indices)) for base, (direction, indices) in buses.items()}
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    body = re.search(r'module\s+' + DESIGN + r'\s*\((.*?)\);(.*?)endmodule', text, re.S)
+    if not body:
+        raise ValueError(f'{path}: no module {DESIGN}')
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r'^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);', body.group(2), re.M):
+        for name in (n.strip() for n in names.split(',')):
+            if msb:
+                for index in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                    ports[f'{name}[{index}]'] = direction
+            else:
+                ports[name] = direction
+    return ports
+
+
+def read_lef(path):
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == 'MACRO' and words[1] != DESIGN:
+            raise ValueError(f'{path}: macro {words[1]}, not {DESIGN}')
+        if words[0] == 'SIZE':
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == 'PIN':
+            pin = {'direction': None, 'use': 'SIGNAL', 'shapes': []}
+            pins[words[1]] = pin
+        elif words[0] == 'END' and pin is not None and len(words) > 1 and words[1] in pins:
+            pin = None
+        elif pin is not None and words[0] == 'DIRECTION':
+            pin['direction'] = words[1].lower()
+        elif pin is not None and words[0] == 'USE':
+            pin['use'] = words[1]
+        elif pin is not None and words[0] == 'LAYER':
+            layer = words[1]
+        elif pin is not None and words[0] == 'RECT':
+            pin['shapes'].append((layer, tuple(round(float(v), 3) for v in words[1:5])))
+    if size is None:
+        raise ValueError(f'{path}: no SIZE')
+    return size, pins
+
+
+ORIENT = {
+    'N':  lambda x, y: (x, y),   'S':  lambda x, y: (-x, -y),
+    'W':  lambda x, y: (-y, x),  'E':  lambda x, y: (y, -x),
+    'FN': lambda x, y: (-x, y),  'FS': lambda x, y: (x, -y),
+    'FW': lambda x, y: (y, x),   'FE': lambda x, y: (-y, -x),
+}
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    die = [float(v) / units for v in re.search(
+        r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text).groups()]
+    section = re.search(r'^PINS \d+ ;(.*?)^END PINS', text, re.S | re.M)
+    if not section:
+        raise ValueError(f'{path}: no PINS section')
+    pins = {}
+    for entry in section.group(1).split(';'):
+        head = re.search(r'-\s+(\S+)\s+\+ NET', entry)
+        if not head:
+            continue
+        direction = re.search(r'DIRECTION (\w+)', entry)
+        use = re.search(r'USE (\w+)', entry)
+        place = re.search(r'(?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)', entry)
+        shapes = []
+        for layer, *box in re.findall(
+                r'LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', entry):
+            box = [int(v) for v in box]
+            if place:
+                turn = ORIENT[place.group(3)]
+                x0, y0 = int(place.group(1)), int(place.group(2))
+                corners = [turn(box[0], box[1]), turn(box[2], box[3])]
+                box = [min(c[0] for c in corners) + x0, min(c[1] for c in corners) + y0,
+                       max(c[0] for c in corners) + x0, max(c[1] for c in corners) + y0]
+            shapes.append((layer, tuple(round(v / units, 3) for v in box)))
+        pins[head.group(1)] = {
+            'direction': direction.group(1).lower() if direction else None,
+            'use': use.group(1) if use else 'SIGNAL',
+            'shapes': shapes,
+        }
+    return die, pins
+
+
+def read_liberty(path):
+    cells = {}
+    templates = {}
+    stack = []
+    pin = None
+    timing = None
+    table = None
+    for line in Path(path).read_text().splitlines():
+        group = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+        if group:
+            kind, name = group.groups()
+            stack.append(kind)
+            if kind == 'lu_table_template':
+                table = templates.setdefault(name, {})
+            elif kind == 'cell':
+                cell = cells.setdefault(name, {'pins': {}, 'pg_pins': {}})
+            elif kind == 'pin' and 'cell' in stack:
+                pin = {'direction': None, 'arcs': set(), 'load_slope': 0.0}
+                cell['pins'][name] = pin
+            elif kind == 'pg_pin':
+                pin = {'pg_type': None}
+                cell['pg_pins'][name] = pin
+            elif kind == 'timing' and pin is not None:
+                timing = {}
+            elif kind in ('cell_rise', 'cell_fall') and timing is not None:
+                table = {'template': templates.get(name, {})}
+            continue
+        index = re.match(r'\s*(index_[12]|values)\s*\(\s*"([^"]*)"', line)
+        if index and table is not None:
+            table.setdefault(index.group(1), [float(v) for v in index.group(2).split(',')])
+        attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+        if attribute and stack and stack[-1] == 'lu_table_template':
+            table[attribute.group(1)] = attribute.group(2)
+        elif attribute and pin is not None:
+            key, value = attribute.groups()
+            if stack and stack[-1] == 'timing' and timing is not None:
+                timing[key] = value
+            elif stack and stack[-1] in ('pin', 'pg_pin'):
+                pin[key] = value
+        if '}' in line:
+            for _ in range(line.count('}')):
+                kind = stack.pop() if stack else None
+                if kind in ('cell_rise', 'cell_fall') and table is not None:
+                    pin['load_slope'] = max(pin['load_slope'], load_slope(table))
+                    table = None
+                elif kind == 'lu_table_template':
+                    table = None
+                elif kind == 'timing' and timing is not None:
+                    pin['arcs'].add((timing.get('related_pin'), timing.get('timing_type')))
+                    timing = None
+                elif kind in ('pin', 'pg_pin'):
+                    pin = None
+    if DESIGN not in cells:
+        raise ValueError(f'{path}: no cell {DESIGN}')
+    return cells[DESIGN]
+
+
+def load_slope(table):
+    """Delay per pF of output load at the first two loads of a delay table"""
+    template = table['template']
+    row = table.get('values', [])
+    if template.get('variable_2') == 'total_output_net_capacitance' and len(row) > 1:
+        loads = template['index_2']
+    elif template.get('variable_1') == 'total_output_net_capacitance' and len(row) > 1:
+        loads = template['index_1']
+    else:
+        return 0.0
+    return (row[1] - row[0]) / (loads[1] - loads[0])
+
+
+def sdc_ports(text):
+    return [braced or bare for braced, bare in re.findall(r'get_ports (?:\{([^}]*)\}|([^\s\]]+))', text)]
+
+
+def read_sdc(path):
+    clocks = {}
+    delays = {}
+    cases = {}
+    bounded = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith('#'):
+            continue
+        if words[0] == 'create_clock':
+            name = re.search(r'-name (\S+)', line).group(1)
+            clocks[name] = sdc_ports(line)[0]
+        elif words[0] in ('set_input_delay', 'set_output_delay'):
+            if '-reference_pin' in line:
+                raise ValueError(f'{path}: a delay still counts from a reference pin')
+            clock = re.search(r'-clock \[get_clocks \{(\S+)\}\]', line).group(1)
+            for port in sdc_ports(line):
+                delays.setdefault(port, set()).add(clock)
+        elif words[0] == 'set_case_analysis':
+            for port in sdc_ports(line):
+                cases[port] = words[1]
+        elif words[0] == 'set_max_delay':
+            source = line.split('-to')[0]
+            bounded.update(sdc_ports(source))
+    return clocks, delays, cases, bounded
+
+
+def read_port_nets(path, ports):
+    """Total resistance (ohm) and capacitance (pF) of each port's net"""
+    names = {}
+    nets = {}
+    section = None
+    net = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == '*NAME_MAP':
+            section = 'map'
+        elif section == 'map' and words[0][1:].isdigit():
+            names[words[0]] = words[1].replace('\\', '')
+        elif words[0] == '*D_NET':
+            section = None
+            name = names.get(words[1], words[1].replace('\\', ''))
+            net = [0.0, float(words[2])] if name in ports else None
+            if net is not None:
+                nets[name] = net
+        elif words[0] == '*RES':
+            section = 'res'
+        elif words[0] in ('*CAP', '*CONN', '*END'):
+            section = None
+        elif section == 'res' and net is not None and len(words) == 4:
+            net[0] += float(words[3])
+    return nets
+
+
+def read_slack(path):
+    table = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith('#') or not line.strip():
+            continue
+        port, setup, hold = line.split()
+        table[port] = tuple(None if v == 'none' else float(v) for v in (setup, hold))
+    if not table:
+        raise ValueError(f'{path}: no ports')
+    return table
+
+
+# -----------------------------------------------------------------------------
+# Wrapper around the Liberty model
+# -----------------------------------------------------------------------------
+
+def write_wrapper(args):
+    ports = shape(read_netlist(args.netlist))
+    names = sorted(ports)
+    lines = [f'module {DESIGN}_wrapper ({", ".join(names)});']
+    for base in names:
+        direction, width = ports[base]
+        lines.append(f'  {direction} {f"[{width - 1}:0] " if width else ""}{base};')
+    connections = ', '.join(f'.{base}({base})' for base in names)
+    lines += [f'  {DESIGN} u_block ({connections});', 'endmodule', '']
+    Path(args.verilog).write_text('\n'.join(lines))
+
+    kept = [f'current_design {DESIGN}_wrapper']
+    for line in Path(args.sdc).read_text().splitlines():
+        if line.split()[:1] and line.split()[0] in PORT_COMMANDS:
+            kept.append(line)
+    Path(args.port_sdc).write_text('\n'.join(kept) + '\n')
+    return 0
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def compare_ports(report, reference, name, ports):
+    expected = shape(reference)
+    found = shape(ports)
+    for base in sorted(set(expected) | set(found)):
+        if base not in found:
+            report.fail(f'{name}: port {base} missing')
+        elif base not in expected:
+            report.fail(f'{name}: port {base} not in the netlist')
+        elif found[base] != expected[base]:
+            report.fail(f'{name}: port {base} is {found[base][0]} of width {found[base][1]}, '
+                        f'the netlist has {expected[base][0]} of width {expected[base][1]}')
+
+
+def check_geometry(report, lef_size, lef_pins, die, def_pins):
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abs(lef_size[0] - width) > PLACE_TOL_UM or abs(lef_size[1] - height) > PLACE_TOL_UM:
+        report.fail(f'LEF size {lef_size[0]} x {lef_size[1]} um, die {width} x {height} um')
+    for name in sorted(set(lef_pins) & set(def_pins)):
+        lef_shapes = sorted(lef_pins[name]['shapes'])
+        def_shapes = sorted((layer, tuple(round(v - o, 3) for v, o in zip(box, die[:2] * 2)))
+                            for layer, box in def_pins[name]['shapes'])
+        if lef_shapes != def_shapes and name not in SUPPLIES:
+            report.fail(f'LEF pin {name} at {lef_shapes[:1]}, DEF pin at {def_shapes[:1]}')
+    for name, use in SUPPLIES.items():
+        pin = lef_pins.get(name)
+        if pin is None:
+            report.fail(f'LEF: supply pin {name} missing')
+            continue
+        layers = {layer for layer, _ in pin['shapes']}
+        if pin['use'] != use or layers != {SUPPLY_LAYER}:
+            report.fail(f'LEF: supply pin {name} is {pin["use"]} on {sorted(layers)}, '
+                        f'not {use} on {SUPPLY_LAYER}')
+
+
+def check_arcs(report, corner, liberty, clocks, delays, cases, quiet):
+    ports_of = {clock: port for clock, port in clocks.items()}
+    missing = 0
+    for port in sorted(delays):
+        pin = liberty['pins'].get(port)
+        if pin is None or port in cases or port in quiet:
+            continue
+        for clock in sorted(delays[port]):
+            related = ports_of[clock]
+            if pin['direction'] == 'input':
+                needed = ('setup_rising', 'hold_rising')
+            else:
+                needed = ('rising_edge',)
+            for kind in needed:
+                if (related, kind) not in pin['arcs']:
+                    report.fail(f'{corner} Liberty: {port} has no {kind} arc from {related}')
+                    missing += 1
+    return missing
+
+
+def compare_slack(report, label, left, right, tolerance, ports):
+    worst = 0.0
+    for port in ports:
+        for side, index in (('setup', 0), ('hold', 1)):
+            a, b = left.get(port, (None, None))[index], right.get(port, (None, None))[index]
+            if (a is None) != (b is None):
+                report.fail(f'{label}: {port} {side} slack {a} against {b}')
+                continue
+            if a is None:
+                continue
+            worst = max(worst, abs(a - b))
+            if abs(a - b) > tolerance:
+                report.fail(f'{label}: {port} {side} slack {a:.4f} against {b:.4f} ns')
+    return worst
+
+
+def check_timing(report, views, work, corner, mode, netlist, libraries):
+    sdc = views / f'{DESIGN}_{mode}_{corner}.sdc'
+    clocks, delays, cases, bounded = read_sdc(sdc)
+    for port in netlist:
+        if port not in delays and port not in clocks.values() and port not in cases:
+            report.fail(f'{sdc.name}: port {port} has no delay')
+    reference = read_slack(work / f'reference_{mode}_{corner}.txt')
+    flat = read_slack(work / f'flat_{mode}_{corner}.txt')
+    worst = compare_slack(report, f'{mode} {corner} SDC', flat, reference, SDC_TOL_NS,
+                          sorted(set(reference) | set(flat)))
+    report.note(f'{sdc.name}: port slack within {worst:.4f} ns of the mode\'s own SDC')
+    if mode != MODEL_MODE:
+        return
+
+    # Ports that the flat block leaves untimed carry no arc
+    quiet = {port for port, slack in reference.items() if slack == (None, None)}
+    data = [port for port in sorted(delays)
+            if port not in cases and port not in quiet and port not in bounded
+            and port not in clocks.values()]
+    missing = check_arcs(report, corner, libraries[corner], clocks, delays, cases, quiet)
+    model = read_slack(work / f'model_func_{corner}.txt')
+
+    # The model lumps each input net's capacitance on its pin, where the flat
+    # block sees it behind the net's resistance, and its output arcs already
+    # hold the port net, which the level above loads again with the pin
+    liberty = libraries[corner]
+    nets = read_port_nets(views / f'{DESIGN}_{corner}.spef', set(data) | set(clocks.values()))
+    for port in sorted(set(data) | set(clocks.values())):
+        if port not in nets:
+            report.fail(f'{corner} SPEF: no net for port {port}')
+
+    def elmore(port):
+        resistance, capacitance = nets.get(port, (0.0, 0.0))
+        return resistance * capacitance * 1e-3 / 2
+
+    spare = []
+    for port in data:
+        pin = liberty['pins'].get(port, {'direction': None})
+        if pin['direction'] == 'output':
+            boundary = pin['load_slope'] * float(pin.get('capacitance', 0.0))
+        else:
+            boundary = elmore(port)
+        related = clocks[sorted(delays[port])[0]]
+        tolerance = boundary + elmore(related) + MODEL_TABLE_NS
+        difference = compare_slack(report, f'{corner} model', model, reference, tolerance, [port])
+        spare.append((tolerance - difference, port))
+    misses = [port for port in data
+              if any(s is not None and s < 0 for s in model.get(port, ()))
+              and all(s is None or s >= 0 for s in reference[port])]
+    for port in misses:
+        report.fail(f'{corner} model: {port} misses with its budget, '
+                    f'flat block slack {reference[port]}')
+    report.note(f'{corner} Liberty: {len(data)} data ports, {missing} arcs missing, '
+                f'model against flat block: least margin {min(spare)[0]:.4f} ns ({min(spare)[1]})')
+    if corner == CORNERS[0]:
+        untimed = sorted(quiet - set(cases) - set(clocks.values()))
+        report.note(f'no timed path in the block, no arc needed: {" ".join(untimed) or "none"}')
+        report.note(f'held by case analysis: {" ".join(sorted(cases)) or "none"}')
+        report.note(f'bounded by set_max_delay, not compared with the model: '
+                    f'{" ".join(sorted(bounded)) or "none"}')
+
+
+def check(args):
+    report = Report()
+    views = Path(args.views)
+    work = Path(args.work)
+
+    netlist = read_netlist(views / '6_final.v')
+    lef_size, lef_pins = read_lef(views / f'{DESIGN}.lef')
+    die, def_pins = read_def(views / '6_final.def')
+    libraries = {corner: read_liberty(views / f'{DESIGN}_{corner}.lib') for corner in CORNERS}
+
+    # Ports of every view
+    def signal(pins):
+        return {name: pin['direction'] for name, pin in pins.items() if name not in SUPPLIES}
+    compare_ports(report, netlist, 'LEF', signal(lef_pins))
+    compare_ports(report, netlist, 'DEF', signal(def_pins))
+    for corner, liberty in libraries.items():
+        compare_ports(report, netlist, f'{corner} Liberty',
+                      {name: pin['direction'] for name, pin in liberty['pins'].items()})
+    report.note(f'ports: {len(netlist)} bits in {len(shape(netlist))} ports of the netlist')
+
+    # Abstract against layout
+    check_geometry(report, lef_size, lef_pins, die, def_pins)
+    report.note(f'abstract: {lef_size[0]} x {lef_size[1]} um, {len(lef_pins)} pins')
+
+    # Constraints, port slack and arcs at each corner
+    for corner in CORNERS:
+        for mode in MODES:
+            try:
+                check_timing(report, views, work, corner, mode, netlist, libraries)
+            except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
+                report.fail(f'{mode} {corner}: cannot read the constraints or port slack: {error}')
+
+    verdict = 'FAIL' if report.failures else 'PASS'
+    report.lines.append(f'check_views: {verdict}, {report.failures} failures')
+    text = '\n'.join(report.lines) + '\n'
+    Path(args.report).write_text(text)
+    print(text, end='')
+    return 1 if report.failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest='command', required=True)
+    wrapper = commands.add_parser('wrapper')
+    wrapper.add_argument('--netlist', required=True)
+    wrapper.add_argument('--sdc', required=True)
+    wrapper.add_argument('--verilog', required=True)
+    wrapper.add_argument('--port-sdc', required=True)
+    checking = commands.add_parser('check')
+    checking.add_argument('--views', required=True)
+    checking.add_argument('--work', required=True)
+    checking.add_argument('--report', required=True)
+    args = parser.parse_args()
+    try:
+        return write_wrapper(args) if args.command == 'wrapper' else check(args)
+    except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
+        print(f'check_views: FAIL, cannot read the views: {error}')
+        return 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())

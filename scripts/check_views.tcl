@@ -1,0 +1,79 @@
+# -----------------------------------------------------------------------------
+# check_views.tcl    Port slack from the hand-off views
+# -----------------------------------------------------------------------------
+
+# A flat session reads the final netlist and its corner parasitics, a model
+# session the corner's Liberty model inside a wrapper. Neither reads the
+# layout or the sign-off helper, so the hand-off views and the kit's
+# libraries must serve alone.
+foreach name {VIEW_KIND VIEW_MODE VIEW_CORNER VIEW_DIR VIEW_WORK VIEW_LEFS} {
+  if {![info exists ::env($name)]} {
+    puts "ERROR: $name is not set"
+    exit 2
+  }
+}
+set kind   $::env(VIEW_KIND)
+set mode   $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set views  $::env(VIEW_DIR)
+set work   $::env(VIEW_WORK)
+set libs   $::env(VIEW_LIBS_$corner)
+set lefs   $::env(VIEW_LEFS)
+
+# The kit's technology and cell LEFs first, then the SRAM's or, around the
+# model, the block's abstract
+read_lef [lindex $lefs 0]
+read_lef [lindex $lefs 1]
+if {$kind eq "flat"} {
+  foreach lef [lrange $lefs 2 end] {
+    read_lef $lef
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_verilog $views/6_final.v
+  link_design koloa_thp
+  read_sdc $views/koloa_thp_${mode}_$corner.sdc
+  read_spef $views/koloa_thp_$corner.spef
+} else {
+  read_lef $views/koloa_thp.lef
+  read_liberty [lindex $libs 0]
+  read_liberty $views/koloa_thp_$corner.lib
+  read_verilog $work/wrapper.v
+  link_design koloa_thp_wrapper
+  read_sdc $work/wrapper_$corner.sdc
+}
+
+# Port slack, none for a clock port or a port that reaches no register. The
+# timer still gives an unread input the negative of its arrival.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_full_name [get_property $clock sources]]
+}
+
+proc port_slack {port side} {
+  if {[get_full_name $port] in $::clock_ports} {
+    return none
+  }
+  if {[get_property $port direction] eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay $side]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay $side]
+  }
+  if {[llength $paths] == 0} {
+    return none
+  }
+  return [format %.4f [get_property $port slack_$side]]
+}
+
+set rows {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  lappend rows "[get_full_name $port] [port_slack $port max] [port_slack $port min]"
+}
+set table [open $work/${kind}_${mode}_$corner.txt w]
+puts $table "# port  setup_slack  hold_slack  ($kind, $mode, $corner)"
+puts $table [join [lsort $rows] "\n"]
+close $table
+
+report_worst_slack -max
+report_worst_slack -min
