@@ -119,12 +119,17 @@ HANDOFF_INPUTS = $(SDC_FILES) flow/handoff.tcl flow/handoff_spef.tcl flow/handof
                  scripts/cell_list.py doc/integration.rst
 
 # $(call check_views,VIEWS,WORK)
-# Reads back every view in VIEWS, each session with the hand-off views alone
-# and the kit's libraries, and compares the port slack with that under the
-# modes' own constraints from the hand-off work folder
-VIEW_SESSION = VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS_slow="$(VIEW_LIBS_slow)" VIEW_LIBS_typ="$(VIEW_LIBS_typ)" \
-               VIEW_LIBS_fast="$(VIEW_LIBS_fast)" openroad -no_splash -threads $(LAYOUT_THREADS) \
-               -exit scripts/check_views.tcl
+# Reads back every view in VIEWS and compares the port slack with that under
+# the modes' own constraints from the hand-off work folder. The sessions run
+# side by side on one thread each, and each reads the hand-off views alone
+# with the kit's libraries.
+VIEW_SESSION_ENV = VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS_slow="$(VIEW_LIBS_slow)" \
+                   VIEW_LIBS_typ="$(VIEW_LIBS_typ)" VIEW_LIBS_fast="$(VIEW_LIBS_fast)"
+VIEW_SESSION     = VIEW_CORNER=$$0 VIEW_KIND=$${1%:*} VIEW_MODE=$${1\#*:} \
+                   log=$$VIEW_WORK/$${1%:*}_$${1\#*:}_$$0.log; \
+                   export VIEW_CORNER VIEW_KIND VIEW_MODE; \
+                   openroad -no_splash -threads 1 -exit scripts/check_views.tcl > $$log 2>&1 \
+                   || { grep -m3 -i error $$log; echo "failed: $$log"; exit 1; }
 
 define check_views
 	rm -rf $(2) && mkdir -p $(2) && cp $(HANDOFF_WORK)/reference_*.txt $(2)/
@@ -133,12 +138,11 @@ define check_views
 	  python3 scripts/check_views.py wrapper --netlist $(1)/6_final.v \
 	    --sdc $(1)/$(DESIGN)_func_$$corner.sdc --verilog $(2)/wrapper.v \
 	    --port-sdc $(2)/wrapper_$$corner.sdc || status=1; \
-	  for session in model:func $(addprefix flat:,$(VIEW_MODES)); do \
-	    kind=$${session%:*}; mode=$${session#*:}; log=$(2)/$${kind}_$${mode}_$$corner.log; \
-	    VIEW_KIND=$$kind VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(1) VIEW_WORK=$(2) \
-	      $(VIEW_SESSION) > $$log 2>&1 || { grep -m3 -i error $$log; status=1; }; \
-	  done; \
 	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  for session in model:func $(addprefix flat:,$(VIEW_MODES)); do echo $$corner $$session; done; \
+	done | $(VIEW_SESSION_ENV) VIEW_DIR=$(1) VIEW_WORK=$(2) \
+	  xargs -P $(LAYOUT_THREADS) -L 1 sh -c '$(VIEW_SESSION)' || status=1; \
 	python3 scripts/check_views.py check --views $(1) --work $(2) --report $(2)/report.txt || status=1; \
 	python3 scripts/pin_order.py check $(1)/6_final.def $(1)/$(DESIGN)_pins.txt doc/integration.rst \
 	  || status=1; \

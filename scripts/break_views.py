@@ -29,7 +29,9 @@ def liberty_pin(text, name):
 
 def lef_pin_moved(text):
     block = pin_block(text, 'sym_valid')
-    moved = re.sub(r'RECT  0 ([\d.]+) ', lambda m: f'RECT  0 {float(m.group(1)) + 8.4:.2f} ', block.group(0))
+    moved = re.sub(r'RECT  ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;',
+                   lambda m: f'RECT  {m.group(1)} {float(m.group(2)) + 8.4:.2f} '
+                             f'{m.group(3)} {float(m.group(4)) + 8.4:.2f} ;', block.group(0))
     return text[:block.start()] + moved + text[block.end():]
 
 

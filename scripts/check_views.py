@@ -21,8 +21,8 @@ PLACE_TOL_UM = 0.001
 SDC_TOL_NS = 0.00011
 
 # Model against flat block, derived in the Koloa-THP Integration Notes,
-# section 7.3, from the port nets and the model's own tables, and this much
-# for the model's table steps
+# section 7.3, from the input and clock port nets, and this much for the
+# model's table steps
 MODEL_TABLE_NS = 0.010
 
 # Lines of the hand-off SDC that name only ports and clocks, which is all
@@ -157,38 +157,27 @@ def read_def(path):
 
 def read_liberty(path):
     cells = {}
-    templates = {}
     stack = []
     pin = None
     timing = None
-    table = None
     for line in Path(path).read_text().splitlines():
         group = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
         if group:
             kind, name = group.groups()
             stack.append(kind)
-            if kind == 'lu_table_template':
-                table = templates.setdefault(name, {})
-            elif kind == 'cell':
+            if kind == 'cell':
                 cell = cells.setdefault(name, {'pins': {}, 'pg_pins': {}})
             elif kind == 'pin' and 'cell' in stack:
-                pin = {'direction': None, 'arcs': set(), 'load_slope': 0.0}
+                pin = {'direction': None, 'arcs': set()}
                 cell['pins'][name] = pin
             elif kind == 'pg_pin':
                 pin = {'pg_type': None}
                 cell['pg_pins'][name] = pin
             elif kind == 'timing' and pin is not None:
                 timing = {}
-            elif kind in ('cell_rise', 'cell_fall') and timing is not None:
-                table = {'template': templates.get(name, {})}
             continue
-        index = re.match(r'\s*(index_[12]|values)\s*\(\s*"([^"]*)"', line)
-        if index and table is not None:
-            table.setdefault(index.group(1), [float(v) for v in index.group(2).split(',')])
         attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
-        if attribute and stack and stack[-1] == 'lu_table_template':
-            table[attribute.group(1)] = attribute.group(2)
-        elif attribute and pin is not None:
+        if attribute and pin is not None:
             key, value = attribute.groups()
             if stack and stack[-1] == 'timing' and timing is not None:
                 timing[key] = value
@@ -197,12 +186,7 @@ def read_liberty(path):
         if '}' in line:
             for _ in range(line.count('}')):
                 kind = stack.pop() if stack else None
-                if kind in ('cell_rise', 'cell_fall') and table is not None:
-                    pin['load_slope'] = max(pin['load_slope'], load_slope(table))
-                    table = None
-                elif kind == 'lu_table_template':
-                    table = None
-                elif kind == 'timing' and timing is not None:
+                if kind == 'timing' and timing is not None:
                     pin['arcs'].add((timing.get('related_pin'), timing.get('timing_type')))
                     timing = None
                 elif kind in ('pin', 'pg_pin'):
@@ -210,19 +194,6 @@ def read_liberty(path):
     if DESIGN not in cells:
         raise ValueError(f'{path}: no cell {DESIGN}')
     return cells[DESIGN]
-
-
-def load_slope(table):
-    """Delay per pF of output load at the first two loads of a delay table"""
-    template = table['template']
-    row = table.get('values', [])
-    if template.get('variable_2') == 'total_output_net_capacitance' and len(row) > 1:
-        loads = template['index_2']
-    elif template.get('variable_1') == 'total_output_net_capacitance' and len(row) > 1:
-        loads = template['index_1']
-    else:
-        return 0.0
-    return (row[1] - row[0]) / (loads[1] - loads[0])
 
 
 def sdc_ports(text):
@@ -324,6 +295,11 @@ def write_wrapper(args):
 # Checks
 # -----------------------------------------------------------------------------
 
+def describe(port):
+    direction, width = port
+    return f'{direction} of width {width}' if width else f'{direction} scalar'
+
+
 def compare_ports(report, reference, name, ports):
     expected = shape(reference)
     found = shape(ports)
@@ -333,8 +309,8 @@ def compare_ports(report, reference, name, ports):
         elif base not in expected:
             report.fail(f'{name}: port {base} not in the netlist')
         elif found[base] != expected[base]:
-            report.fail(f'{name}: port {base} is {found[base][0]} of width {found[base][1]}, '
-                        f'the netlist has {expected[base][0]} of width {expected[base][1]}')
+            report.fail(f'{name}: port {base} is {describe(found[base])}, '
+                        f'the netlist has {describe(expected[base])}')
 
 
 def check_geometry(report, lef_size, lef_pins, die, def_pins):
@@ -416,10 +392,8 @@ def check_timing(report, views, work, corner, mode, netlist, libraries):
     missing = check_arcs(report, corner, libraries[corner], clocks, delays, cases, quiet)
     model = read_slack(work / f'model_func_{corner}.txt')
 
-    # The model lumps each input net's capacitance on its pin, where the flat
-    # block sees it behind the net's resistance, and its output arcs already
-    # hold the port net, which the level above loads again with the pin
-    liberty = libraries[corner]
+    # The model lumps the capacitance of each input and clock port net on its
+    # pin, where the flat block sees it behind the net's resistance
     nets = read_port_nets(views / f'{DESIGN}_{corner}.spef', set(data) | set(clocks.values()))
     for port in sorted(set(data) | set(clocks.values())):
         if port not in nets:
@@ -431,11 +405,7 @@ def check_timing(report, views, work, corner, mode, netlist, libraries):
 
     spare = []
     for port in data:
-        pin = liberty['pins'].get(port, {'direction': None})
-        if pin['direction'] == 'output':
-            boundary = pin['load_slope'] * float(pin.get('capacitance', 0.0))
-        else:
-            boundary = elmore(port)
+        boundary = elmore(port) if netlist[port] == 'input' else 0.0
         related = clocks[sorted(delays[port])[0]]
         tolerance = boundary + elmore(related) + MODEL_TABLE_NS
         difference = compare_slack(report, f'{corner} model', model, reference, tolerance, [port])
