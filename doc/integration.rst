@@ -117,6 +117,14 @@ the macro column, at a pitch of 2.88 um, as are the south pins. The framer
 and the IFFT should be placed beside the west edge in the same order, to keep
 the wide buses short.
 
+make handoff writes the pin order of the final layout to koloa_thp_pins.txt
+with scripts/pin_order.py, which reads 6_final.def. Each line gives a port,
+its edge, layer, centre and place along the edge, counted south to north on
+the west edge and west to east on the north and south edges. The same script
+reads the table above and fails the hand-off where the layout differs from it
+in edge, layer or order. A change of pin order must therefore be made in this
+table and in the pin placement script together.
+
 5. Neighbours
 =============
 
@@ -156,28 +164,251 @@ the layout flow.
 =================
 
 The views in the table below are built from a clean checkout by make handoff,
-from the database after the layout ECO. They are written to build/flow/results
-beside the synthesized netlist and are not kept in the repository.
+from the database after the layout ECO, and make handoff then reads them back
+(section 7.4). They are written to build/flow/results beside the synthesized
+netlist and are not kept in the repository. make signoff builds them too,
+because the sign-off run depends on the hand-off.
 
-====================== =============================================================
-View                   Content
-====================== =============================================================
-GDS                    layout of the block, merged with the cell and macro layouts
-LEF                    abstract of the block with its pins and obstructions
-Liberty                timing model of the block at the slow (1.08 V, 125 C),
-                       typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-Netlist                final Verilog netlist with the scan chains stitched
-SPEF                   extracted parasitics of the final layout
-DEF                    placed and routed design, which holds the pin order
-SDC                    constraints of the func and shift modes
-Cell-list script       scripts/cell_list.py, which applies the approved cell list
-                       to the library and checks a netlist against it
-====================== =============================================================
+================ ============================ ================ ==============================
+View             File                         Corner or mode   Written by
+================ ============================ ================ ==============================
+GDS              6_final.gds                  none             GDS step of the ECO variant
+LEF abstract     koloa_thp.lef                none             write_abstract_lef,
+                                                               flow/handoff.tcl
+Liberty model    koloa_thp_slow.lib           slow             write_timing_model,
+                 koloa_thp_typ.lib            typ              flow/handoff.tcl, one corner
+                 koloa_thp_fast.lib           fast             a session
+Netlist          6_final.v                    none             write_verilog,
+                                                               flow/handoff.tcl
+SPEF             koloa_thp_slow.spef          slow, C x 1.12   extract_parasitics,
+                 koloa_thp_typ.spef           typ, C x 1.00    flow/handoff_spef.tcl
+                 koloa_thp_fast.spef          fast, C x 0.88
+DEF              6_final.def                  none             ECO stage
+SDC              koloa_thp_func_CORNER.sdc    func at each     write_sdc,
+                                              corner           flow/handoff_sdc.tcl
+                 koloa_thp_shift_CORNER.sdc   shift at each
+                                              corner
+Pin order        koloa_thp_pins.txt           none             scripts/pin_order.py
+Cell-list script cell_list.py                 none             copy of scripts/cell_list.py
+================ ============================ ================ ==============================
 
-The parasitic rules of the kit hold one RC model, so the one SPEF serves all
-corners. The Liberty views are made from a copy of the constraints without the
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C), with the SRAM views of the kit at 125 C, 25 C and -55 C.
+The kit's extraction rules hold one nominal RC model. Sign-off times the slow
+corner with 1.12 times its capacitance and the fast corner with 0.88 times,
+so each SPEF is extracted in the same way from 6_final.def, and each Liberty
+model is written from the SPEF of its own corner. A model is written in a
+session that loads only its own corner, because with several corners loaded
+the fast model takes the slow clock-to-output delay.
+
+The netlist holds the 42 antenna diodes (sg13g2_antennanp) of the layout,
+because the SPEF names their pins, and leaves out filler and tap cells. The
+layout flow's own 6_final.v leaves the diodes out, and read with the SPEF it
+annotates the nets that carry one only in part.
+
+The Liberty models are made from a copy of the func constraints without the
 boundary driving cell, because that cell names the slow library and would be
-counted into all arcs at the other corners. The integrator must apply the
+counted into every arc at the other corners. The integrator must apply the
 clock phase limit of section 2.2 at the chip level, because no block view can
-carry it. The Liberty views were written in the run record Sign-Off From a
-Clean Checkout but have not been used at a higher level.
+carry it. Metal fill is not part of the hand-off (section 8).
+
+7. Timing Views
+===============
+
+7.1 Port Budgets
+----------------
+
+The port budgets of the block count from the mean clock arrival at the port
+registers, as sign-off counts them. The mode constraints name a reference
+register of each clock, the one whose clock arrival lies nearest the mean,
+and give each port delay from its clock pin. The timer takes the late clock
+arrival at that pin for a -max delay and the early arrival for a -min delay.
+
+A chip tool has no view of that register, so each hand-off SDC gives every
+port delay from the clock edge at the block's clock port instead. The
+reference arrival is added to an input delay and taken off an output delay.
+The arrivals depend on the clock tree, so an SDC holds only for its own
+corner and for the layout that it was written from. The table below gives
+the arrivals of the layout of commit a67e275, read by make handoff on this
+branch.
+
+========== ========== ================ ================
+Clock      Corner     Late arrival     Early arrival
+========== ========== ================ ================
+core_clk   slow       1.930 ns         1.710 ns
+core_clk   typ        1.224 ns         1.073 ns
+core_clk   fast       0.801 ns         0.698 ns
+axi_clk    slow       1.911 ns         1.704 ns
+axi_clk    typ        1.190 ns         1.058 ns
+axi_clk    fast       0.802 ns         0.712 ns
+rpt_clk    slow       0.491 ns         0.427 ns
+rpt_clk    typ        0.315 ns         0.272 ns
+rpt_clk    fast       0.214 ns         0.183 ns
+========== ========== ================ ================
+
+The symbol input budget of 2.9 ns therefore appears in
+koloa_thp_func_slow.sdc as an input delay of 4.830 ns (-max) and 1.710 ns
+(-min). Each hand-off SDC also holds the clocks, uncertainties, derates, case
+analysis, boundary driver and load, and the exceptions of its mode, which name
+pins of the hand-off netlist. It reads in a plain OpenROAD session with the
+hand-off netlist, the SPEF of its corner and the kit's libraries, without the
+sign-off command's own Tcl file.
+
+7.2 Liberty Models
+------------------
+
+Each model holds the func mode. Its delay arcs carry no on-chip variation, so
+the chip must apply the block's derates to the model instance as to any cell
+(0.95 early and 1.05 late on cell delays). scan_en and test_mode are held low
+by case analysis in that mode and have no arcs. The unread inputs
+(s_axi_awaddr[1:0], s_axi_araddr[1:0], rpt_data[2:0] and rpt_data[18:16])
+and the constant outputs s_axi_bresp and s_axi_rresp have no arcs either.
+Shift-mode timing must use the netlist with the SPEF and the shift SDC.
+
+write_timing_model leaves out exceptions with -to or -through. The reset
+ports are bounded inside the block by a set_max_delay of one core period to
+the first synchronizer stage, and the models give them a plain setup and
+hold arc against their clock instead. The resets are asynchronous (section 3),
+and the chip must not time them as synchronous inputs.
+
+7.3 Model Tolerance
+-------------------
+
+A model and the flat block differ only where a port net meets the driver
+outside. An input arc holds its port net from an ideal edge, and the model
+pin carries the whole net capacitance. The driver at the chip therefore sees
+the capacitance lumped, where in the flat block part of it lies behind the
+wire resistance. The difference is bounded by the net's Elmore delay,
+R x C / 2 from the SPEF of the corner. The clock port's net enters every arc
+of its clock in the same way. An output arc holds its port net and its
+driver, so an output differs only through its clock.
+
+The tolerance of a port is therefore the Elmore delay of its own net (inputs
+only), plus that of its clock's port net, plus 10 ps for the linear
+interpolation between the model's table steps. The table below gives the
+largest terms of the layout of commit a67e275 at the slow corner.
+
+====================== =============== ============== ================
+Net                    Resistance      Capacitance    R x C / 2
+====================== =============== ============== ================
+scan_in[6] (input)     716 ohm         0.213 pF       76 ps
+scan_in[5] (input)     574 ohm         0.150 pF       43 ps
+clk (clock)            446 ohm         0.061 pF       14 ps
+s_axi_aclk (clock)     254 ohm         0.016 pF       2 ps
+rpt_clk (clock)        163 ohm         0.014 pF       1 ps
+====================== =============== ============== ================
+
+In that layout the model and the flat block differed by at most 37.5 ps
+(scan_in[6], setup at the slow corner), and by at most 10.6 ps at an output
+(ifft_data, setup at the slow corner). The smallest margin to the tolerance
+was 6.4 ps (rpt_ready at the slow corner, whose nets are short, so that the
+10 ps of interpolation carries it).
+
+7.4 Read-back
+-------------
+
+make handoff ends with scripts/check_views.py, which reads the LEF, the three
+models, the netlist, the DEF, the SPEF and the SDC files, and fails where they
+disagree. It checks the items in the table below.
+
+============================= ===================================================
+Views                         Check
+============================= ===================================================
+Netlist, LEF, DEF, Liberty    every port present with the same direction and
+                              width
+LEF, DEF                      LEF size equal to the die, each LEF pin on the
+                              layer and at the place of its DEF pin, VDD and VSS
+                              on TopMetal2 as power and ground
+SDC, netlist                  every port given a delay, a clock or a case value
+SDC, netlist, SPEF            port slack read from the hand-off views alone
+                              within 0.1 ps of that under the mode's own
+                              constraints on the layout, in both modes at every
+                              corner
+Liberty, SDC                  setup and hold arcs on every timed data input and a
+                              clock-to-output arc on every timed data output,
+                              against the clock of the port in the SDC
+Liberty, SDC, SPEF            port slack of the model inside a wrapper, with its
+                              budget and the chip's derates, within the tolerance
+                              of section 7.3 of the flat block, and never negative
+                              where the flat block passes
+DEF, pin order                the order of section 4
+============================= ===================================================
+
+The port slack under the mode's own constraints comes from a session that
+reads the layout as sign-off does: the final DEF, the corner's SPEF, the
+committed mode SDC with the sign-off command's Tcl file, one corner at a
+time. It is not taken from a sign-off report. make check-views-fails breaks a
+copy of each view in turn (a LEF pin moved, VDD made a signal pin, a setup arc
+removed, an output made an input, a clock-to-output arc 5 ns longer, a bus one
+bit short in the netlist, two DEF pins swapped, an output delay removed) and
+fails unless the read-back rejects every copy.
+
+8. Metal Fill
+=============
+
+The block is handed over without metal fill, and the kit's density rules
+were not run on it. Its rows are filled with filler cells, but no layer holds
+density fill, and the density of its layers was not measured. The chip's fill
+must therefore be inserted into the block's area on the merged GDS and bring
+every layer within the kit's density rules, in windows that cross the block's
+edge too. The abstract obstructs every layer from Metal1 to TopMetal2 over
+the whole die, so the chip routes no wire over the block, and a fill step
+that works from the abstract inserts nothing there.
+
+The table below lists what the chip's fill must allow for inside the block.
+
+==================== ============================ ==========================================
+Object               Layers                       Requirement
+==================== ============================ ==========================================
+SRAM column          Metal1 to Metal4             no fill inside the ten SRAM outlines,
+                                                  which the SRAM abstract obstructs on
+                                                  these layers (x 704.32 to 1300.80 um,
+                                                  y 22.68 to 1650.48 um)
+Signal wiring        Metal1 to Metal5             fill at the kit's spacing from every wire
+Power grid           Metal1 rails, Metal5 over    fill at the kit's spacing, and no fill
+                     the SRAMs, TopMetal1,        that joins the VDD and VSS straps
+                     TopMetal2
+Supply pins          TopMetal2                    VDD and VSS stripes of 2.2 um across the
+                                                  full width, every 75.6 um: no fill on
+                                                  them, and room for the chip's vias
+Signal pins          Metal3 (west), Metal4        no fill on a pin or in the path of the
+                     (north, south)               chip's wire to it
+==================== ============================ ==========================================
+
+The block's timing was signed off without fill. The coupling capacitance that
+fill adds was not analysed, and the hand-off SPEF does not include it.
+
+9. Scan Test
+============
+
+Every flop of the block is a scan flop (sg13g2_sdfrbpq) on one of eight
+chains. Each chain holds the flops of one clock only, so no chain has a
+lockup latch. The table below gives the chains of the layout of commit
+a67e275 as the layout flow reported them for this branch's make handoff
+(build/flow/placed/scan_chains.txt). The lengths can change with the
+stitching, so the report of the final layout governs.
+
+======= ============ ============= ============ ===========
+Chain   Scan input   Scan output   Clock port   Flops
+======= ============ ============= ============ ===========
+0 to 5  scan_in[n]   scan_out[n]   clk          1,022 each
+6       scan_in[6]   scan_out[6]   rpt_clk      272
+7       scan_in[7]   scan_out[7]   s_axi_aclk   142
+======= ============ ============= ============ ===========
+
+The test controller must drive the block as follows:
+
+* test_mode is held high for the whole test. Each reset port then drives its
+  domain directly, and the tester controls the resets.
+* scan_en is held high while the chains shift. Every flop then takes its scan
+  input and every clock gate is open.
+* clk, s_axi_aclk and rpt_clk are driven from one 25 MHz tester clock, in
+  step, while the chains shift. A chain shifts one flop on each rising edge.
+* A full load takes 1,022 shift cycles, the length of the longest chain.
+  The shorter chains must be padded at their scan inputs.
+* Outside test, scan_en and test_mode are held low.
+
+Only the shift is constrained and signed off (mode shift, 40 ns on every
+clock, 12.0 ns of input and output budget on the scan ports). Capture with
+scan_en low at the functional period was not constrained as a mode of its
+own, and no test patterns were generated.
