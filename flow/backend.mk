@@ -207,7 +207,8 @@ check-views-fails: $(LAYOUT_DIR)/handoff.done
 	       VIEW_CHECK_VIEWS=$(BROKEN_DIR)/$$fault VIEW_CHECK_WORK=$(BROKEN_DIR)/$${fault}_check \
 	       > $(BROKEN_DIR)/$$fault.log 2>&1; then \
 	    echo "check_views passed the views with fault $$fault"; exit 1; fi; \
-	  grep -h -m3 'FAIL ' $(BROKEN_DIR)/$$fault.log; \
+	  grep -h -m3 '^FAIL ' $(BROKEN_DIR)/$$fault.log \
+	    || { echo "the check failed on fault $$fault without naming it"; exit 1; }; \
 	done
 
 # -----------------------------------------------------------------------------
