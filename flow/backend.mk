@@ -218,8 +218,12 @@ check-views-fails: $(LAYOUT_DIR)/handoff.done
 SIGNOFF_OUT ?= $(LAYOUT_DIR)/signoff
 
 # One whole run takes up to an hour and 31 GB, so only one may run at a time
+# SIGNOFF_ARGS passes --record or --release to a whole run
+SIGNOFF_ARGS ?=
+
 signoff-run: $(LAYOUT_DIR)/handoff.done
-	signoff run $(SIGNOFF_TOML) -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT) > $(LAYOUT_DIR)/signoff_run.log 2>&1; \
+	signoff run $(SIGNOFF_TOML) -j $(LAYOUT_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  > $(LAYOUT_DIR)/signoff_run.log 2>&1; \
 	  status=$$?; tail -60 $(LAYOUT_DIR)/signoff_run.log; exit $$status
 
 # -----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 # A flat session reads the final netlist and its corner parasitics, a model
 # session the corner's Liberty model inside a wrapper. Neither reads the
-# layout or the sign-off helper, so the hand-off views and the kit's
+# layout or the sign-off command's procedures, so the hand-off views and the kit's
 # libraries must serve alone.
 foreach name {VIEW_KIND VIEW_MODE VIEW_CORNER VIEW_DIR VIEW_WORK VIEW_LEFS} {
   if {![info exists ::env($name)]} {

@@ -263,7 +263,7 @@ signoff:
 own-checks-fails:
 	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails \
 	  check-reset-known-fails-scan check-reset-known-fails-ports check-hold-area-fails \
-	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails
+	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails check-views-fails
 
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
         check-reset-known-fails check-reset-known-fails-scan check-reset-known-fails-ports \
