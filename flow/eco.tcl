@@ -39,7 +39,8 @@ proc net_pins {} {
     }
     set names {}
     foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
     }
     dict set pins [$net getName] [lsort $names]
   }
@@ -177,6 +178,52 @@ foreach corner {slow fast} {
   utl::info FLW 964 [format "AXI less core arrival at %s: %.3f to %.3f ns." $corner \
                        {*}[axi_pair_skew $meeting $axi $corner]]
 }
+
+# Clock-path slew
+# The tree is built on placement parasitics. Extracted at the slow corner, a
+# few tree nets can end just over the clock-path limit of the constraints
+# (0.15 ns), so the driver of each tree net with a pin within 5 ps of it is
+# upsized one step, in up to three rounds.
+set clock_slew_target 0.145
+set buffer_sizes      {2 4 8 16}
+set upsized           {}
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/X]
+    if {![sta::is_clock $output]} {
+      continue
+    }
+    set worst [get_property $output slew_max]
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+    }
+    if {$worst > $clock_slew_target} {
+      lappend drivers [list [$inst getName] $worst]
+    }
+  }
+  if {![llength $drivers]} {
+    break
+  }
+  foreach entry $drivers {
+    lassign $entry name worst
+    regexp {^sg13g2_buf_(\d+)$} [get_property [get_cells $name] ref_name] -> size
+    set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
+    if {$next eq ""} {
+      utl::warn FLW 966 [format "Clock net of %s at %.3f ns, no larger buffer." $name $worst]
+      continue
+    }
+    replace_cell [get_cells $name] sg13g2_buf_$next
+    lappend upsized "$name:$next"
+  }
+}
+utl::info FLW 965 "Upsized [llength $upsized] clock tree buffers for slew: $upsized"
 
 # Port buffers
 # Hold repair on the routed database can take the buffer off an input port
