@@ -157,10 +157,8 @@ Test controller   drives scan_en and test_mode high and all clock ports from one
                   test_mode low in operation
 ================= ==================================================================
 
-Chains 0 to 5 shift on clk, chain 6 on rpt_clk and chain 7 on s_axi_aclk. The
-longest chain held 1,022 flops in the run record One Clock for Each Scan
-Chain. The order of the flops changes with each placement and is reported by
-the layout flow.
+Chains 0 to 5 shift on clk, chain 6 on rpt_clk and chain 7 on s_axi_aclk.
+Section 9 gives the scan test protocol and the chain lengths.
 
 6. Hand-off Views
 =================
@@ -231,25 +229,25 @@ port delay from the clock edge at the block's clock port instead. The
 reference arrival is added to an input delay and taken off an output delay.
 The arrivals depend on the clock tree, so an SDC holds only for its own
 corner and for the layout that it was written from. The table below gives
-the arrivals of the layout of commit a67e275, read by make handoff on this
-branch.
+the arrivals of the final layout of the run record Release 1.0 Sign-Off, as
+make handoff read them.
 
 ========== ========== ================ ================
 Clock      Corner     Late arrival     Early arrival
 ========== ========== ================ ================
-core_clk   slow       1.930 ns         1.710 ns
-core_clk   typ        1.224 ns         1.073 ns
-core_clk   fast       0.801 ns         0.698 ns
-axi_clk    slow       1.911 ns         1.704 ns
-axi_clk    typ        1.190 ns         1.058 ns
-axi_clk    fast       0.802 ns         0.712 ns
-rpt_clk    slow       0.491 ns         0.427 ns
-rpt_clk    typ        0.315 ns         0.272 ns
-rpt_clk    fast       0.214 ns         0.183 ns
+core_clk   slow       2.008 ns         1.779 ns
+core_clk   typ        1.274 ns         1.122 ns
+core_clk   fast       0.852 ns         0.747 ns
+axi_clk    slow       2.035 ns         1.814 ns
+axi_clk    typ        1.271 ns         1.130 ns
+axi_clk    fast       0.863 ns         0.766 ns
+rpt_clk    slow       0.492 ns         0.428 ns
+rpt_clk    typ        0.316 ns         0.273 ns
+rpt_clk    fast       0.215 ns         0.184 ns
 ========== ========== ================ ================
 
 The symbol input budget of 2.9 ns therefore appears in
-koloa_thp_func_slow.sdc as an input delay of 4.830 ns (-max) and 1.710 ns
+koloa_thp_func_slow.sdc as an input delay of 4.908 ns (-max) and 1.779 ns
 (-min). Each hand-off SDC also holds the clocks, uncertainties, derates, case
 analysis, boundary driver and load, and the exceptions of its mode, which name
 pins of the hand-off netlist. It reads in a plain OpenROAD session with the
@@ -288,23 +286,25 @@ driver, so an output differs only through its clock.
 The tolerance of a port is therefore the Elmore delay of its own net (inputs
 only), plus that of its clock's port net, plus 10 ps for the linear
 interpolation between the model's table steps. The table below gives the
-largest terms of the layout of commit a67e275 at the slow corner.
+largest terms of the final layout of the run record Release 1.0 Sign-Off at
+the slow corner.
 
 ====================== =============== ============== ================
 Net                    Resistance      Capacitance    R x C / 2
 ====================== =============== ============== ================
-scan_in[6] (input)     716 ohm         0.213 pF       76 ps
-scan_in[5] (input)     574 ohm         0.150 pF       43 ps
-clk (clock)            446 ohm         0.061 pF       14 ps
-s_axi_aclk (clock)     254 ohm         0.016 pF       2 ps
-rpt_clk (clock)        163 ohm         0.014 pF       1 ps
+scan_in[6] (input)     589 ohm         0.148 pF       44 ps
+scan_in[5] (input)     527 ohm         0.144 pF       38 ps
+s_axi_aclk (clock)     232 ohm         0.020 pF       2 ps
+rpt_clk (clock)        165 ohm         0.014 pF       1 ps
+clk (clock)            159 ohm         0.004 pF       0.3 ps
 ====================== =============== ============== ================
 
-In that layout the model and the flat block differed by at most 37.5 ps
-(scan_in[6], setup at the slow corner), and by at most 10.6 ps at an output
-(ifft_data, setup at the slow corner). The smallest margin to the tolerance
-was 6.4 ps (rpt_ready at the slow corner, whose nets are short, so that the
-10 ps of interpolation carries it).
+In that layout the model and the flat block differed by at most 27.9 ps at
+an input (sym_last, setup at the slow corner), and by at most 6.8 ps at an
+output (s_axi_wready, setup at the slow corner). The smallest margin to the
+tolerance was 5.5 ps (s_axi_wready at the slow corner, whose nets are short,
+so that the 10 ps of interpolation carries it). The 10 ps is not derived: it
+is set above the largest difference seen at a port with short nets.
 
 7.4 Read-back
 -------------
@@ -385,18 +385,19 @@ fill adds was not analysed, and the hand-off SPEF does not include it.
 
 Every flop of the block is a scan flop (sg13g2_sdfrbpq) on one of eight
 chains. Each chain holds the flops of one clock only, so no chain has a
-lockup latch. The table below gives the chains of the layout of commit
-a67e275 as the layout flow reported them for this branch's make handoff
-(build/flow/placed/scan_chains.txt). The lengths can change with the
-stitching, so the report of the final layout governs.
+lockup latch, and each ends on a flop cleared by its domain's reset, so that
+scan_out is known after reset in operation. The table below gives the chains
+of the final layout of the run record Release 1.0 Sign-Off, from the layout
+flow's chain report (build/flow/placed/scan_chains.txt). The lengths can
+change with each placement, so the report of the layout handed over governs.
 
-======= ============ ============= ============ ===========
+======= ============ ============= ============ ==================
 Chain   Scan input   Scan output   Clock port   Flops
-======= ============ ============= ============ ===========
-0 to 5  scan_in[n]   scan_out[n]   clk          1,022 each
+======= ============ ============= ============ ==================
+0 to 5  scan_in[n]   scan_out[n]   clk          1,020 to 1,025
 6       scan_in[6]   scan_out[6]   rpt_clk      272
 7       scan_in[7]   scan_out[7]   s_axi_aclk   142
-======= ============ ============= ============ ===========
+======= ============ ============= ============ ==================
 
 The test controller must drive the block as follows:
 
@@ -406,7 +407,7 @@ The test controller must drive the block as follows:
   input and every clock gate is open.
 * clk, s_axi_aclk and rpt_clk are driven from one 25 MHz tester clock, in
   step, while the chains shift. A chain shifts one flop on each rising edge.
-* A full load takes 1,022 shift cycles, the length of the longest chain.
+* A full load takes 1,025 shift cycles, the length of the longest chain.
   The shorter chains must be padded at their scan inputs.
 * Outside test, scan_en and test_mode are held low.
 

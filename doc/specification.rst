@@ -677,7 +677,7 @@ The outline is fixed at the frozen RTL. The die is 1320.96 x 2113.02 um,
 synthesized cell area is 21% over the plan, which is why the die is 9% larger
 than the first row of the table. Rounding the core to rows leaves the die at
 1.5996:1. The utilization rises to 58.5% after scan insertion, buffering and
-repair (run record Sign-Off From a Clean Checkout).
+repair (run record Release 1.0 Sign-Off).
 
 10.2 Macro column
 -----------------
@@ -767,17 +767,17 @@ so the layout ECO trims the AXI chain on the extracted layout (11 buffers
 after the ECO). The routed figures at the slow corner, derates included, are
 given in the table below. The tree figures are those of the run records
 Clock Tree and Route to GDS, and First Sign-Off and the ECO. The hold buffers
-are given for that layout and for the layout of the run record Sign-Off From
-a Clean Checkout.
+are given for that layout and for the final layout of the run record Release
+1.0 Sign-Off.
 
 ====================================== ========================= =========================
-Figure                                 First ECO layout          Clean checkout
+Figure                                 First ECO layout          Release 1.0
 ====================================== ========================= =========================
 register tree mean arrival             1.832 ns                  not read
 SRAM branch mean arrival               0.845 ns                  not read
 SRAM branch ahead of the registers     0.987 ns                  not read
-hold buffers                           1,859 cells, 17,311 um2   1,975 cells, 18,946 um2
-hold buffer share of cell area         2.06%                     2.26%
+hold buffers                           1,859 cells, 17,311 um2   1,799 cells, 17,001 um2
+hold buffer share of cell area         2.06%                     2.02%
 ====================================== ========================= =========================
 
 The balance of the AXI tree against the core tree is measured on parasitics
@@ -785,10 +785,10 @@ from the open extractor with the capacitance scaled by 1.12 at the slow corner
 and 0.88 at the fast corner, as sign-off extracts them, because the deep core
 tree slows more than the AXI tree at the slow corner. The ECO sizes the AXI
 delay chain and each level of the AXI tree for the least pair skew at either
-corner. In the run record Sign-Off From a Clean Checkout the project's skew
-check (make check-clock-skew) puts every pair of core and AXI registers that
-exchange data within -0.058 to 0.068 ns at the slow corner and -0.018 to
-0.044 ns at the fast corner, inside the limit of 0.143 ns, with positive
+corner. In the run record Release 1.0 Sign-Off the project's skew check
+(make check-clock-skew) puts every pair of core and AXI registers that
+exchange data within -0.053 to 0.054 ns at the slow corner and -0.006 to
+0.047 ns at the fast corner, inside the limit of 0.143 ns, with positive
 slack on all paths between the two clocks.
 
 Hold buffers must stay under 8% of the cell area, and the share is measured on
@@ -804,17 +804,19 @@ chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
 needed and no scan path runs between clocks. The chains are divided among the
 clocks in proportion to their flops, with at least one each, as the table below
-shows for the placed design of the run record Scan Chains Ending on Reset Flops.
+shows for the final layout of the run record Release 1.0 Sign-Off. A chain is
+cut only between the groups of flops described below, so the core_clk chains
+differ by a few flops.
 
-========== ============ ========== ===============
+========== ============ ========== ================
 Chains     Clock        Flops      Flops a chain
-========== ============ ========== ===============
-0 to 5     core_clk     6,132      1,022
+========== ============ ========== ================
+0 to 5     core_clk     6,132      1,020 to 1,025
 6          rpt_clk      272        272
 7          axi_clk      142        142
-========== ============ ========== ===============
+========== ============ ========== ================
 
-The longest chain of 1,022 flops is 25% longer than eight equal chains would
+The longest chain of 1,025 flops is 25% longer than eight equal chains would
 be, which lengthens the shift by as much.
 
 Every chain ends on a flop whose reset pin is driven by the reset of its clock
@@ -850,9 +852,39 @@ thp_regs             CTRL and SCRATCH, in a cycle that writes one of them, and
                      during reset
 ==================== ===========================================================
 
-The engine is not gated. A flop with an asynchronous reset on a gated clock
+The engine is not gated, and the estimate writer gates only its data
+registers, while the plan gated both when idle. The RTL is frozen for release
+1.0, so this stays open. A flop with an asynchronous reset on a gated clock
 must have its gate enabled during reset, so that a simulation that starts
 with the reset already low still loads the reset value.
+
+The cost of the missing gates is given by the workload power of sign-off, in
+the run record Release 1.0 Sign-Off. Sign-off simulates the +test=workload
+run of the testbench on the final netlist (637.7 us at the core period) and
+reports 57.0 mW at the typical corner, 13.6 mW of it in the clock tree. Its
+power report breaks the total down by instance, and make unit-power sums it
+by unit, with each combinational cell shared among units as in section 13.
+The table below gives the largest shares.
+
+=========================== ========= ========
+Part                        Power     Share
+=========================== ========= ========
+Factorization engine        17.9 mW   31.4%
+Clock tree buffers          13.6 mW   23.8%
+SRAM wrappers and macros    7.1 mW    12.5%
+Rotation array              7.0 mW    12.3%
+Cancellation                3.6 mW    6.3%
+Other units and buffers     7.8 mW    13.7%
+=========================== ========= ========
+
+The engine's share includes the clock pins of its 3,112 registers, 48% of
+all registers, but not the tree buffers that drive them, which the report
+gives to no unit. In the workload the engine factorizes two sets of 37,066
+cycles each, 529.5 us of engine time in the 637.7 us run. At the workload's
+set rate of one set every 318.8 us, the engine's duty cycle is therefore
+83%. The engine's registers are clocked in every cycle, busy or idle, so a
+lower set rate in operation leaves its clock power in place while its
+switching power falls.
 
 11.4 Clock-path slew
 --------------------
@@ -900,8 +932,13 @@ buffer. Clock slews at the typical corner are about 0.65 to 0.75 times those at
 the slow corner, so the limit is tighter than the 0.15 ns at typical that the
 clock check of sign-off sets on clock pins.
 
-The tree builder takes the limit from the constraints as its aim. The
-project's slew check (make check-clock-slew) reads the slew at each pin of the
+The tree builder takes the limit from the constraints as its aim, but it
+builds the tree on placement parasitics. The layout ECO therefore upsizes the
+driver of each tree net that ends within 5 ps of the limit on extracted
+slow-corner parasitics. In the run record Release 1.0 Sign-Off it upsized two
+leaf drivers, whose five leaf buffers had read 0.151 ns, and the worst pin
+then read 0.144 ns at the slow corner, 0.100 ns at the typical corner and
+0.074 ns at the fast corner. The project's slew check (make check-clock-slew) reads the slew at each pin of the
 clock nets of the routed layout, in both modes, extracted with 1.12, 1.00 and
 0.88 times the nominal capacitance at the slow, typical and fast corners. It
 fails where a pin is over the limit, where a clock has no limit, where a pin
@@ -933,7 +970,8 @@ and the ECO, Whole Sign-Off Pass and AXI Balance, and Sign-Off From a Clean
 Checkout timed it on the flow platform's copies of the kit's Liberty. The run
 record Sign-Off on the Approved Liberty times the same layout on the
 approved copies, which read 0.533 ns of setup slack against 0.719 ns, and
-passes every check.
+passes every check. The final layout of the run record Release 1.0 Sign-Off
+is timed on the approved copies too.
 
 13. Sizing
 ==========
