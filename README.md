@@ -19,11 +19,12 @@ edge and the AXI4-Lite and report pins on the north edge.
 
 ## Release 1.0
 
-Release 1.0 is signed off. `make signoff` from a clean checkout of the
-release commit rebuilt the block from RTL to GDS, ended SIGNOFF PASS and
-passed every own check of the project, and `make handoff` within it read the
-hand-off views back without a failure (run record Release 1.0 Sign-Off, which
-names the commit). Every figure in this README comes from that run unless
+Release 1.0 is the block at commit 8bad249, and it is signed off.
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
+rebuilt the block from RTL to GDS, ended SIGNOFF PASS with all 30 checks
+that apply, the record included, and passed every own check of the
+project. The hand-off step within it read the views back without a failure
+(run record Release 1.0 Sign-Off). Every figure in this README comes from that run unless
 its row names another. The RTL is frozen at commit d2e3090, and the outline
 fixed at the freeze is a die of 1320.96 x 2113.02 um with a core of
 1280.64 x 2067.66 um.
