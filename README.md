@@ -92,6 +92,9 @@ notes or the run records:
   the largest difference seen, not derived (Integration Notes, section 7).
 - Capture at the functional period with scan_en low is not constrained as a
   mode of its own, and no test patterns were generated.
+- A report reset that comes while the rpt_last of a set is still in the
+  report FIFO cuts that set (Interface Specification, section 6.3). The rule
+  is read from the RTL, and no testbench run makes that case.
 - With the 12-bit estimate and coefficient formats, the model receiver
   starts to lose indices at a channel condition number of about 14, while
   condition 12 and below are recovered (Specification, section 2.4).
