@@ -122,13 +122,18 @@ HANDOFF_INPUTS = $(SDC_FILES) flow/handoff.tcl flow/handoff_spef.tcl flow/handof
 # Reads back every view in VIEWS and compares the port slack with that under
 # the modes' own constraints from the hand-off work folder. The sessions run
 # side by side on one thread each, and each reads the hand-off views alone
-# with the kit's libraries.
+# with the kit's libraries. At the models' table points the flat block is
+# timed twice: by openroad, as sign-off times it, and by the layout tool,
+# whose timer wrote the models (session kind router).
 VIEW_SESSION_ENV = VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS_slow="$(VIEW_LIBS_slow)" \
-                   VIEW_LIBS_typ="$(VIEW_LIBS_typ)" VIEW_LIBS_fast="$(VIEW_LIBS_fast)"
+                   VIEW_LIBS_typ="$(VIEW_LIBS_typ)" VIEW_LIBS_fast="$(VIEW_LIBS_fast)" \
+                   VIEW_ROUTER="$(PNR_EXE)"
+VIEW_SESSIONS    = model:func $(addprefix flat:,$(VIEW_MODES)) model:table flat:table router:table
 VIEW_SESSION     = VIEW_CORNER=$$0 VIEW_KIND=$${1%:*} VIEW_MODE=$${1\#*:} \
                    log=$$VIEW_WORK/$${1%:*}_$${1\#*:}_$$0.log; \
                    export VIEW_CORNER VIEW_KIND VIEW_MODE; \
-                   openroad -no_splash -threads 1 -exit scripts/check_views.tcl > $$log 2>&1 \
+                   timer=openroad; [ $$VIEW_KIND = router ] && timer=$$VIEW_ROUTER; \
+                   $$timer -no_splash -threads 1 -exit scripts/check_views.tcl > $$log 2>&1 \
                    || { grep -m3 -i error $$log; echo "failed: $$log"; exit 1; }
 
 define check_views
@@ -137,10 +142,11 @@ define check_views
 	for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/check_views.py wrapper --netlist $(1)/6_final.v \
 	    --sdc $(1)/$(DESIGN)_func_$$corner.sdc --verilog $(2)/wrapper.v \
-	    --port-sdc $(2)/wrapper_$$corner.sdc || status=1; \
+	    --port-sdc $(2)/wrapper_$$corner.sdc --wrapper-table-sdc $(2)/wrapper_table_$$corner.sdc \
+	    --table-sdc $(2)/table_$$corner.sdc || status=1; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \
-	  for session in model:func $(addprefix flat:,$(VIEW_MODES)); do echo $$corner $$session; done; \
+	  for session in $(VIEW_SESSIONS); do echo $$corner $$session; done; \
 	done | $(VIEW_SESSION_ENV) VIEW_DIR=$(1) VIEW_WORK=$(2) \
 	  xargs -P $(LAYOUT_THREADS) -L 1 sh -c '$(VIEW_SESSION)' || status=1; \
 	python3 scripts/check_views.py check --views $(1) --work $(2) --report $(2)/report.txt || status=1; \
@@ -194,9 +200,10 @@ check-views: $(LAYOUT_DIR)/handoff.done
 
 # The same read-back must reject a copy of the views with one fault each: a
 # LEF pin moved, a supply pin made a signal, a setup arc gone, an output made
-# an input, clock-to-output 5 ns longer, a bus one bit short, two DEF pins
-# swapped and an output delay gone
-VIEW_FAULTS = lef_pin lef_supply slow_setup typ_direction fast_output netlist def_order sdc
+# an input, clock-to-output 5 ns longer, setup constraints 1 ps short, a bus
+# one bit short, two DEF pins swapped and an output delay gone
+VIEW_FAULTS = lef_pin lef_supply slow_setup typ_direction fast_output slow_setup_1ps netlist \
+              def_order sdc
 BROKEN_DIR  = $(HANDOFF_WORK)/broken
 
 check-views-fails: $(LAYOUT_DIR)/handoff.done

@@ -65,6 +65,23 @@ def liberty_slow_output(text):
     return text[:block.start()] + pin + text[block.end():]
 
 
+def liberty_optimistic(text):
+    """Setup constraints of one input 1 ps short: a model optimistic by less
+    than any sign-off margin, which only the table points show"""
+    block = liberty_pin(text, 'ifft_ready')
+
+    def shorter(match):
+        values = re.sub(r'-?\d+\.\d+', lambda v: f'{float(v.group(0)) - 0.001:.5f}', match.group(2))
+        return match.group(1) + values + match.group(3)
+    setup = re.search(r'timing_type : setup_rising;.*?\n      \}', block.group(0), re.S)
+    if not setup:
+        raise ValueError('ifft_ready has no setup arc')
+    arc = re.sub(r'((?:rise|fall)_constraint\(\w+\) \{\n)(.*?)(\n        \})', shorter,
+                 setup.group(0), flags=re.S)
+    pin = block.group(0)[:setup.start()] + arc + block.group(0)[setup.end():]
+    return text[:block.start()] + pin + text[block.end():]
+
+
 def netlist_width(text):
     broken = text.replace('input [47:0] sym_data;', 'input [46:0] sym_data;', 1)
     if broken == text:
@@ -96,6 +113,7 @@ CASES = {
     'slow_setup':    (f'{DESIGN}_slow.lib', liberty_no_setup),
     'typ_direction': (f'{DESIGN}_typ.lib', liberty_direction),
     'fast_output':   (f'{DESIGN}_fast.lib', liberty_slow_output),
+    'slow_setup_1ps': (f'{DESIGN}_slow.lib', liberty_optimistic),
     'netlist':       ('6_final.v', netlist_width),
     'def_order':     ('6_final.def', def_pins_swapped),
     'sdc':           (f'{DESIGN}_func_fast.sdc', sdc_no_output_delay),

@@ -20,10 +20,16 @@ PLACE_TOL_UM = 0.001
 # own constraints to the digit that both tables give
 SDC_TOL_NS = 0.00011
 
-# Model against flat block, derived in the Koloa-THP Integration Notes,
-# section 7.3, from the input and clock port nets, and this much for the
-# model's table steps
-MODEL_TABLE_NS = 0.010
+# Model against flat block at the model's own table points, derived in the
+# Koloa-THP Integration Notes, section 7.3: the two slack tables round to
+# 0.05 ps each and the model's values to 0.005 ps, so a model that holds the
+# flat block's timing agrees with it to this much
+TABLE_TOL_NS = 0.00011
+
+# At the table points every input and clock port sees an ideal edge and every
+# output no load outside the block
+TABLE_LINES = ('set_input_transition 0 [all_inputs]', 'set_load 0 [all_outputs]')
+TABLE_DROPPED = ('set_driving_cell', 'set_input_transition', 'set_load')
 
 # Lines of the hand-off SDC that name only ports and clocks, which is all
 # that a wrapper around the Liberty model can take
@@ -283,11 +289,20 @@ def write_wrapper(args):
     lines += [f'  {DESIGN} u_block ({connections});', 'endmodule', '']
     Path(args.verilog).write_text('\n'.join(lines))
 
+    lines = Path(args.sdc).read_text().splitlines()
     kept = [f'current_design {DESIGN}_wrapper']
-    for line in Path(args.sdc).read_text().splitlines():
+    for line in lines:
         if line.split()[:1] and line.split()[0] in PORT_COMMANDS:
             kept.append(line)
     Path(args.port_sdc).write_text('\n'.join(kept) + '\n')
+
+    # The same constraints at the model's table points, for the wrapper and
+    # for the flat block
+    def at_table(source):
+        return '\n'.join([line for line in source if line.split()[:1] and
+                          line.split()[0] not in TABLE_DROPPED] + list(TABLE_LINES)) + '\n'
+    Path(args.wrapper_table_sdc).write_text(at_table(kept))
+    Path(args.table_sdc).write_text(at_table(lines))
     return 0
 
 
@@ -390,40 +405,88 @@ def check_timing(report, views, work, corner, mode, netlist, libraries):
             if port not in cases and port not in quiet and port not in bounded
             and port not in clocks.values()]
     missing = check_arcs(report, corner, libraries[corner], clocks, delays, cases, quiet)
+    report.note(f'{corner} Liberty: {len(data)} data ports, {missing} arcs missing')
+    check_table_points(report, views, work, corner, netlist, data)
+
+    # Under the hand-off constraints the model must neither miss where the
+    # flat block passes nor pass where it misses. Their difference comes from
+    # the driver outside, which sees each port net lumped on the model pin.
     model = read_slack(work / f'model_func_{corner}.txt')
-
-    # The model lumps the capacitance of each input and clock port net on its
-    # pin, where the flat block sees it behind the net's resistance
-    nets = read_port_nets(views / f'{DESIGN}_{corner}.spef', set(data) | set(clocks.values()))
-    for port in sorted(set(data) | set(clocks.values())):
-        if port not in nets:
-            report.fail(f'{corner} SPEF: no net for port {port}')
-
-    def elmore(port):
-        resistance, capacitance = nets.get(port, (0.0, 0.0))
-        return resistance * capacitance * 1e-3 / 2
-
-    spare = []
+    rows = []
     for port in data:
-        boundary = elmore(port) if netlist[port] == 'input' else 0.0
-        related = clocks[sorted(delays[port])[0]]
-        tolerance = boundary + elmore(related) + MODEL_TABLE_NS
-        difference = compare_slack(report, f'{corner} model', model, reference, tolerance, [port])
-        spare.append((tolerance - difference, port))
-    misses = [port for port in data
-              if any(s is not None and s < 0 for s in model.get(port, ()))
-              and all(s is None or s >= 0 for s in reference[port])]
-    for port in misses:
-        report.fail(f'{corner} model: {port} misses with its budget, '
-                    f'flat block slack {reference[port]}')
-    report.note(f'{corner} Liberty: {len(data)} data ports, {missing} arcs missing, '
-                f'model against flat block: least margin {min(spare)[0]:.4f} ns ({min(spare)[1]})')
+        for side, index in (('setup', 0), ('hold', 1)):
+            flat, lumped = reference[port][index], model.get(port, (None, None))[index]
+            if (flat is None) != (lumped is None):
+                report.fail(f'{corner} model: {port} {side} slack {lumped} against flat block {flat}')
+                continue
+            if flat is None:
+                continue
+            rows.append((lumped - flat, port, side))
+            if lumped < 0 <= flat:
+                report.fail(f'{corner} model: {port} misses {side} with its budget '
+                            f'({lumped:.4f} ns), the flat block passes ({flat:.4f} ns)')
+            if flat < 0 <= lumped:
+                report.fail(f'{corner} model: {port} passes {side} with its budget '
+                            f'({lumped:.4f} ns), the flat block misses ({flat:.4f} ns)')
+    if not rows:
+        report.fail(f'{corner} model: no port slack to compare')
+        return
+    nets = read_port_nets(views / f'{DESIGN}_{corner}.spef', set(data))
+    for label, (difference, port, side) in (('least', min(rows)), ('most', max(rows))):
+        resistance, capacitance = nets.get(port, (0.0, 0.0))
+        report.note(f'{corner} model under the hand-off SDC: {label} {difference * 1000:+.1f} ps '
+                    f'against the flat block ({port} {side}, port net {resistance:.0f} ohm, '
+                    f'{capacitance * 1000:.0f} fF)')
     if corner == CORNERS[0]:
         untimed = sorted(quiet - set(cases) - set(clocks.values()))
         report.note(f'no timed path in the block, no arc needed: {" ".join(untimed) or "none"}')
         report.note(f'held by case analysis: {" ".join(sorted(cases)) or "none"}')
         report.note(f'bounded by set_max_delay, not compared with the model: '
                     f'{" ".join(sorted(bounded)) or "none"}')
+
+
+def check_table_points(report, views, work, corner, netlist, data):
+    """Model against the flat block at the model's own table points
+
+    The model holds the flat block as the layout tool's timer saw it, so it is
+    compared with a session of that timer; sign-off's timer differs from it by
+    the timer term, which is reported. Only the late clock-to-output arcs may
+    lie above the flat block (pessimistic), and by how much is reported."""
+    model = read_slack(work / f'model_table_{corner}.txt')
+    router = read_slack(work / f'router_table_{corner}.txt')
+    signoff = read_slack(work / f'flat_table_{corner}.txt')
+    pessimism = []
+    timer = []
+    for port in data:
+        for side, index in (('setup', 0), ('hold', 1)):
+            values = [table.get(port, (None, None))[index] for table in (model, router, signoff)]
+            if len({value is None for value in values}) > 1:
+                report.fail(f'{corner} table points: {port} {side} slack model {values[0]}, '
+                            f'layout tool {values[1]}, sign-off timer {values[2]}')
+                continue
+            if values[0] is None:
+                continue
+            lumped, flat, other = values
+            error = lumped - flat
+            timer.append((flat - other, port, side))
+            late_output = netlist[port] == 'output' and side == 'setup'
+            if error > TABLE_TOL_NS or (not late_output and error < -TABLE_TOL_NS):
+                report.fail(f'{corner} table points: {port} {side} slack {lumped:.4f} ns in the '
+                            f'model, {flat:.4f} ns in the flat block')
+            if late_output:
+                pessimism.append((error, port))
+    if not timer:
+        report.fail(f'{corner} table points: no port slack to compare')
+        return
+    report.note(f'{corner} table points: inputs and early output arcs within '
+                f'{TABLE_TOL_NS * 1000:.2f} ps of the flat block')
+    if pessimism:
+        least = min(pessimism)
+        report.note(f'{corner} table points: late output arcs up to {-least[0] * 1000:.1f} ps '
+                    f'pessimistic ({least[1]})')
+    low, high = min(timer), max(timer)
+    report.note(f'{corner} timer term: layout tool minus sign-off timer {low[0] * 1000:+.1f} ps '
+                f'({low[1]} {low[2]}) to {high[0] * 1000:+.1f} ps ({high[1]} {high[2]})')
 
 
 def check(args):
@@ -474,6 +537,8 @@ def main():
     wrapper.add_argument('--sdc', required=True)
     wrapper.add_argument('--verilog', required=True)
     wrapper.add_argument('--port-sdc', required=True)
+    wrapper.add_argument('--wrapper-table-sdc', required=True)
+    wrapper.add_argument('--table-sdc', required=True)
     checking = commands.add_parser('check')
     checking.add_argument('--views', required=True)
     checking.add_argument('--work', required=True)

@@ -5,7 +5,10 @@
 # A flat session reads the final netlist and its corner parasitics, a model
 # session the corner's Liberty model inside a wrapper. Neither reads the
 # layout or the sign-off command's procedures, so the hand-off views and the kit's
-# libraries must serve alone.
+# libraries must serve alone. A router session is a flat session run in the
+# layout tool, whose timer wrote the models. Mode table stands for the func
+# constraints at the models' own table points: an ideal edge at every input
+# and no load outside the outputs.
 foreach name {VIEW_KIND VIEW_MODE VIEW_CORNER VIEW_DIR VIEW_WORK VIEW_LEFS} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
@@ -24,7 +27,7 @@ set lefs   $::env(VIEW_LEFS)
 # model, the block's abstract
 read_lef [lindex $lefs 0]
 read_lef [lindex $lefs 1]
-if {$kind eq "flat"} {
+if {$kind in {flat router}} {
   foreach lef [lrange $lefs 2 end] {
     read_lef $lef
   }
@@ -33,7 +36,11 @@ if {$kind eq "flat"} {
   }
   read_verilog $views/6_final.v
   link_design koloa_thp
-  read_sdc $views/koloa_thp_${mode}_$corner.sdc
+  if {$mode eq "table"} {
+    read_sdc $work/table_$corner.sdc
+  } else {
+    read_sdc $views/koloa_thp_${mode}_$corner.sdc
+  }
   read_spef $views/koloa_thp_$corner.spef
 } else {
   read_lef $views/koloa_thp.lef
@@ -41,7 +48,11 @@ if {$kind eq "flat"} {
   read_liberty $views/koloa_thp_$corner.lib
   read_verilog $work/wrapper.v
   link_design koloa_thp_wrapper
-  read_sdc $work/wrapper_$corner.sdc
+  if {$mode eq "table"} {
+    read_sdc $work/wrapper_table_$corner.sdc
+  } else {
+    read_sdc $work/wrapper_$corner.sdc
+  }
 }
 
 # Port slack, none for a clock port or a port that reaches no register. The
