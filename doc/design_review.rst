@@ -13,7 +13,7 @@ finding breaks the function, a target or a requirement of the block. A minor
 finding is a weakness of a budget or a check.
 
 A run named +test=NAME is a run of the top-level testbench. All twelve runs
-pass in the testbench step of sign-off (run record Release 1.0 Sign-Off).
+pass in the testbench step of sign-off (run record Release 1.0 Final Sign-Off).
 Run records are named by their titles.
 
 2. Review of the Plan

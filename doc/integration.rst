@@ -229,7 +229,7 @@ port delay from the clock edge at the block's clock port instead. The
 reference arrival is added to an input delay and taken off an output delay.
 The arrivals depend on the clock tree, so an SDC holds only for its own
 corner and for the layout that it was written from. The table below gives
-the arrivals of the final layout of the run record Release 1.0 Sign-Off, as
+the arrivals of the final layout of the run record Release 1.0 Final Sign-Off, as
 make handoff read them.
 
 ========== ========== ================ ================
@@ -274,37 +274,61 @@ and the chip must not time them as synchronous inputs.
 7.3 Model Tolerance
 -------------------
 
-A model and the flat block differ only where a port net meets the driver
-outside. An input arc holds its port net from an ideal edge, and the model
-pin carries the whole net capacitance. The driver at the chip therefore sees
-the capacitance lumped, where in the flat block part of it lies behind the
-wire resistance. The difference is bounded by the net's Elmore delay,
-R x C / 2 from the SPEF of the corner. The clock port's net enters every arc
-of its clock in the same way. An output arc holds its port net and its
-driver, so an output differs only through its clock.
+Each model is written by the layout tool's timer from the flat block with
+the corner's SPEF, one corner a session (section 6). Its arcs are tables:
+setup and hold against the clock port's and the data port's transition,
+clock-to-output against the clock port's transition and the load outside.
+At a table point the model holds a timing of the flat block, so the model
+and the flat block can be compared there without any interpolation, and
+their difference has three sources.
 
-The tolerance of a port is therefore the Elmore delay of its own net (inputs
-only), plus that of its clock's port net, plus 10 ps for the linear
-interpolation between the model's table steps. The table below gives the
-largest terms of the final layout of the run record Release 1.0 Sign-Off at
-the slow corner.
+1. Rounding. The read-back prints port slack to 0.1 ps and the model gives
+   its values to 0.01 ps, so a model that holds the flat block's timing
+   agrees with it to within 0.11 ps.
+2. Timer. The layout tool's timer and sign-off's (OpenROAD) differ slightly
+   on the same netlist and parasitics. At the largest, the hold check of
+   sym_data[43] at the slow corner, the two give an a22oi gate on the early
+   path a different output slew. The difference at each port is measured,
+   not bounded, by timing the flat block in both (the timer term).
+3. Late clock-to-output arcs. The model writer gives every late
+   clock-to-output arc a constant surplus over the flat block, the same at
+   every point of the table (0.2 to 2.6 ps at the slow corner). Its cause
+   inside the writer was not found. It makes the model pessimistic for
+   setup, never optimistic.
 
-====================== =============== ============== ================
-Net                    Resistance      Capacitance    R x C / 2
-====================== =============== ============== ================
-scan_in[6] (input)     589 ohm         0.148 pF       44 ps
-scan_in[5] (input)     527 ohm         0.144 pF       38 ps
-s_axi_aclk (clock)     232 ohm         0.020 pF       2 ps
-rpt_clk (clock)        165 ohm         0.014 pF       1 ps
-clk (clock)            159 ohm         0.004 pF       0.3 ps
-====================== =============== ============== ================
+The tolerance between a model and the flat block at the table points is
+therefore 0.11 ps against the layout tool's timing for every input arc and
+every early output arc, on both sides, and 0.11 ps on the optimistic side
+for the late output arcs. Against sign-off's timer the timer term adds to
+it. The read-back (section 7.4) checks this at all three corners, and a
+model whose setup constraints at one input are 1 ps short fails it.
 
-In that layout the model and the flat block differed by at most 27.9 ps at
-an input (sym_last, setup at the slow corner), and by at most 6.8 ps at an
-output (s_axi_wready, setup at the slow corner). The smallest margin to the
-tolerance was 5.5 ps (s_axi_wready at the slow corner, whose nets are short,
-so that the 10 ps of interpolation carries it). The 10 ps is not derived: it
-is set above the largest difference seen at a port with short nets.
+Off the table points a chip tool interpolates between table steps, and the
+driver outside sees the whole port net lumped on the model pin, where in the
+flat block part of it lies behind the wire's resistance. No bound of that
+difference is derived here. The read-back reports it under the hand-off SDC
+(a sg13g2_buf_4 drives each input, 20 fF loads each output), and it fails
+where it turns a pass into a miss or a miss into a pass. The table below
+gives the figures of the final layout of the run record Release 1.0 Final
+Sign-Off.
+
+======== ============ ================ ========================================
+Corner   Late output  Timer term       Model against flat block, hand-off SDC
+         surplus
+======== ============ ================ ========================================
+slow     2.6 ps       -5.3 to +1.4 ps  -27.9 ps (sym_last setup) to +25.7 ps
+                                       (sym_last hold), net 761 ohm, 96 fF
+typ      1.9 ps       -2.4 to +0.8 ps  -21.8 ps (scan_in[1] setup) to +19.2 ps
+                                       (sym_data[29] hold)
+fast     1.4 ps       -0.9 to +0.3 ps  -14.0 ps (scan_in[6] setup) to +12.4 ps
+                                       (scan_in[6] hold), net 589 ohm, 104 fF
+======== ============ ================ ========================================
+
+The large differences under a driver are all at inputs with long port nets
+(sym_data, sym_last, scan_in), and their sign makes the model optimistic for
+hold at those inputs. A chip that drives them with a weak cell or a long wire
+of its own should time those ports on the netlist with the SPEF of the
+corner, or keep the margin of this table on their hold checks.
 
 7.4 Read-back
 -------------
@@ -329,10 +353,12 @@ SDC, netlist, SPEF            port slack read from the hand-off views alone
 Liberty, SDC                  setup and hold arcs on every timed data input and a
                               clock-to-output arc on every timed data output,
                               against the clock of the port in the SDC
-Liberty, SDC, SPEF            port slack of the model inside a wrapper, with its
-                              budget and the chip's derates, within the tolerance
-                              of section 7.3 of the flat block, and never negative
-                              where the flat block passes
+Liberty, SDC, SPEF            port slack of the model inside a wrapper at its
+                              table points within the tolerance of section 7.3
+                              of the flat block as the layout tool times it;
+                              under the hand-off SDC, with its budget and the
+                              chip's derates, never negative where the flat
+                              block passes, never positive where it misses
 DEF, pin order                the order of section 4
 ============================= ===================================================
 
@@ -341,9 +367,10 @@ reads the layout as sign-off does: the final DEF, the corner's SPEF, the
 committed mode SDC with the sign-off command's Tcl file, one corner at a
 time. It is not taken from a sign-off report. make check-views-fails breaks a
 copy of each view in turn (a LEF pin moved, VDD made a signal pin, a setup arc
-removed, an output made an input, a clock-to-output arc 5 ns longer, a bus one
-bit short in the netlist, two DEF pins swapped, an output delay removed) and
-fails unless the read-back rejects every copy.
+removed, an output made an input, a clock-to-output arc 5 ns longer, the setup
+constraints of one input 1 ps short, a bus one bit short in the netlist, two
+DEF pins swapped, an output delay removed) and fails unless the read-back
+rejects every copy.
 
 8. Metal Fill
 =============
@@ -387,7 +414,7 @@ Every flop of the block is a scan flop (sg13g2_sdfrbpq) on one of eight
 chains. Each chain holds the flops of one clock only, so no chain has a
 lockup latch, and each ends on a flop cleared by its domain's reset, so that
 scan_out is known after reset in operation. The table below gives the chains
-of the final layout of the run record Release 1.0 Sign-Off, from the layout
+of the final layout of the run record Release 1.0 Final Sign-Off, from the layout
 flow's chain report (build/flow/placed/scan_chains.txt). The lengths can
 change with each placement, so the report of the layout handed over governs.
 

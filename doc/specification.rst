@@ -677,7 +677,7 @@ The outline is fixed at the frozen RTL. The die is 1320.96 x 2113.02 um,
 synthesized cell area is 21% over the plan, which is why the die is 9% larger
 than the first row of the table. Rounding the core to rows leaves the die at
 1.5996:1. The utilization rises to 58.5% after scan insertion, buffering and
-repair (run record Release 1.0 Sign-Off).
+repair (run record Release 1.0 Final Sign-Off).
 
 10.2 Macro column
 -----------------
@@ -785,7 +785,7 @@ from the open extractor with the capacitance scaled by 1.12 at the slow corner
 and 0.88 at the fast corner, as sign-off extracts them, because the deep core
 tree slows more than the AXI tree at the slow corner. The ECO sizes the AXI
 delay chain and each level of the AXI tree for the least pair skew at either
-corner. In the run record Release 1.0 Sign-Off the project's skew check
+corner. In the run record Release 1.0 Final Sign-Off the project's skew check
 (make check-clock-skew) puts every pair of core and AXI registers that
 exchange data within -0.053 to 0.054 ns at the slow corner and -0.006 to
 0.047 ns at the fast corner, inside the limit of 0.143 ns, with positive
@@ -804,7 +804,7 @@ chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
 needed and no scan path runs between clocks. The chains are divided among the
 clocks in proportion to their flops, with at least one each, as the table below
-shows for the final layout of the run record Release 1.0 Sign-Off. A chain is
+shows for the final layout of the run record Release 1.0 Final Sign-Off. A chain is
 cut only between the groups of flops described below, so the core_clk chains
 differ by a few flops.
 
@@ -859,7 +859,7 @@ must have its gate enabled during reset, so that a simulation that starts
 with the reset already low still loads the reset value.
 
 The cost of the missing gates is given by the workload power of sign-off, in
-the run record Release 1.0 Sign-Off. Sign-off simulates the +test=workload
+the run record Release 1.0 Final Sign-Off. Sign-off simulates the +test=workload
 run of the testbench on the final netlist (637.7 us at the core period) and
 reports 57.0 mW at the typical corner, 13.6 mW of it in the clock tree. Its
 power report breaks the total down by instance, and make unit-power sums it
@@ -935,7 +935,7 @@ clock check of sign-off sets on clock pins.
 The tree builder takes the limit from the constraints as its aim, but it
 builds the tree on placement parasitics. The layout ECO therefore upsizes the
 driver of each tree net that ends within 5 ps of the limit on extracted
-slow-corner parasitics. In the run record Release 1.0 Sign-Off it upsized two
+slow-corner parasitics. In the run record Release 1.0 Final Sign-Off it upsized two
 leaf drivers, whose five leaf buffers had read 0.151 ns, and the worst pin
 then read 0.144 ns at the slow corner, 0.100 ns at the typical corner and
 0.074 ns at the fast corner. The project's slew check (make check-clock-slew) reads the slew at each pin of the
@@ -970,7 +970,7 @@ and the ECO, Whole Sign-Off Pass and AXI Balance, and Sign-Off From a Clean
 Checkout timed it on the flow platform's copies of the kit's Liberty. The run
 record Sign-Off on the Approved Liberty times the same layout on the
 approved copies, which read 0.533 ns of setup slack against 0.719 ns, and
-passes every check. The final layout of the run record Release 1.0 Sign-Off
+passes every check. The final layout of the run record Release 1.0 Final Sign-Off
 is timed on the approved copies too.
 
 13. Sizing

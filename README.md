@@ -88,8 +88,13 @@ notes or the run records:
   18.1 OFDM symbol periods.
 - The hand-off views were read back against the flat block but not used at a
   chip level. The models hold the func mode only and carry no on-chip
-  variation, and the 10 ps interpolation term of their tolerance is set from
-  the largest difference seen, not derived (Integration Notes, section 7).
+  variation (Integration Notes, section 7). Their tolerance against the flat
+  block is derived at their own table points only. Between table points and
+  under a driver outside, where each port net is lumped on the model pin, the
+  difference is reported but not bounded: up to 28 ps at the inputs with the
+  longest port nets, optimistic for hold there. The late clock-to-output arcs
+  lie up to 2.6 ps above the flat block at every table point, for a cause
+  inside the model writer that was not found.
 - Capture at the functional period with scan_en low is not constrained as a
   mode of its own, and no test patterns were generated.
 - A report reset that comes while the rpt_last of a set is still in the
