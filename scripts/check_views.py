@@ -431,7 +431,10 @@ def check_timing(report, views, work, corner, mode, netlist, libraries):
     if not rows:
         report.fail(f'{corner} model: no port slack to compare')
         return
-    nets = read_port_nets(views / f'{DESIGN}_{corner}.spef', set(data))
+    nets = read_port_nets(views / f'{DESIGN}_{corner}.spef', set(data) | set(clocks.values()))
+    for port in sorted(set(data) | set(clocks.values())):
+        if port not in nets:
+            report.fail(f'{corner} SPEF: no net for port {port}')
     for label, (difference, port, side) in (('least', min(rows)), ('most', max(rows))):
         resistance, capacitance = nets.get(port, (0.0, 0.0))
         report.note(f'{corner} model under the hand-off SDC: {label} {difference * 1000:+.1f} ps '
