@@ -20,3 +20,4 @@ signoff_approved_liberty,sign-off,2,38682,840100,0.533,0.000,0.065,,0,12_approve
 place_reset_chain_ends,placement,2,,803772,0.511,0.000,-0.738,,,13_scan_chain_ends.rst
 slew_limit,eco,2,,,0.523,0.000,0.057,,,14_clock_slew_limit.rst
 release_1_0,sign-off,2,38682,840933,0.508,0.000,0.054,,0,15_release_signoff.rst
+release_1_0_final,sign-off,2,38682,840933,0.508,0.000,0.054,,0,16_release_final_signoff.rst

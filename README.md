@@ -13,18 +13,18 @@ coefficients, which swap in at an OFDM symbol boundary.
 ![Routed layout of koloa_thp](runs/routed.png)
 
 The picture shows the final routed block of the run record Release 1.0
-Sign-Off in runs/: the SRAM column on the east edge in facing pairs, the
+Final Sign-Off in runs/: the SRAM column on the east edge in facing pairs, the
 datapath and engine in the west band, the symbol and IFFT pins on the west
 edge and the AXI4-Lite and report pins on the north edge.
 
 ## Release 1.0
 
-Release 1.0 is the block at commit 8bad249, and it is signed off.
+Release 1.0 is the block at commit f905730, and it is signed off.
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
 rebuilt the block from RTL to GDS, ended SIGNOFF PASS with all 30 checks
 that apply, the record included, and passed every own check of the
 project. The hand-off step within it read the views back without a failure
-(run record Release 1.0 Sign-Off). Every figure in this README comes from that run unless
+(run record Release 1.0 Final Sign-Off). Every figure in this README comes from that run unless
 its row names another. The RTL is frozen at commit d2e3090, and the outline
 fixed at the freeze is a die of 1320.96 x 2113.02 um with a core of
 1280.64 x 2067.66 um.
@@ -33,23 +33,23 @@ The table gives the targets against the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz) | +0.508 ns slack (func, slow corner) | Release 1.0 Sign-Off |
-| Hold at the fast corner | 0 ns slack | +0.054 ns (func and shift) | Release 1.0 Sign-Off |
+| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz) | +0.508 ns slack (func, slow corner) | Release 1.0 Final Sign-Off |
+| Hold at the fast corner | 0 ns slack | +0.054 ns (func and shift) | Release 1.0 Final Sign-Off |
 | Throughput | 8 cycles a vector | 8.000 cycles a vector | testbench run `test=workload` |
 | Latency, input-buffer read to output queue | 16 cycles | 14 cycles by the schedule (Specification, section 4), the bound of 16 asserted in every run | testbench, all runs |
 | Engine time for one set of 64 subbands | stated by the design | 37,066 core cycles | testbench `SET_CYCLES` |
-| Logic cells (buffers and ties aside) | ceiling 62,000 (estimate about 31,000) | 38,682 | Release 1.0 Sign-Off; by unit in Specification, section 13 |
-| Die area | at most 2,791,300 um2 | 2,791,215 um2 | Release 1.0 Sign-Off |
-| Die aspect and starting utilization | 1.6:1, 52% | 1.5996:1, 51.98% | Release 1.0 Sign-Off, `make check-final-floorplan` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | Release 1.0 Sign-Off |
-| Static IR drop per rail | 3% | 0.78 mV (0.065%) | Release 1.0 Sign-Off |
-| Hold buffers | under 8% of cell area | 2.02% | Release 1.0 Sign-Off, `make check-hold-area` |
-| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.144 ns slow, 0.100 ns typical, 0.074 ns fast | Release 1.0 Sign-Off, `make check-clock-slew` |
-| Skew of AXI against core registers that meet | 0.143 ns | -0.053 to 0.054 ns slow, -0.006 to 0.047 ns fast | Release 1.0 Sign-Off, `make check-clock-skew` |
-| Outputs known after reset, scan_out included | every output | 21 of 21 ports on the final netlist | Release 1.0 Sign-Off, `make check-reset-known` |
-| Workload power at typical | stated by the design | 57.0 mW, engine 17.9 mW (Specification, section 11.3) | Release 1.0 Sign-Off, `make unit-power` |
-| Cells outside the approved list | none | none | Release 1.0 Sign-Off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passing | Release 1.0 Sign-Off |
+| Logic cells (buffers and ties aside) | ceiling 62,000 (estimate about 31,000) | 38,682 | Release 1.0 Final Sign-Off; by unit in Specification, section 13 |
+| Die area | at most 2,791,300 um2 | 2,791,215 um2 | Release 1.0 Final Sign-Off |
+| Die aspect and starting utilization | 1.6:1, 52% | 1.5996:1, 51.98% | Release 1.0 Final Sign-Off, `make check-final-floorplan` |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | Release 1.0 Final Sign-Off |
+| Static IR drop per rail | 3% | 0.78 mV (0.065%) | Release 1.0 Final Sign-Off |
+| Hold buffers | under 8% of cell area | 2.02% | Release 1.0 Final Sign-Off, `make check-hold-area` |
+| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.144 ns slow, 0.100 ns typical, 0.074 ns fast | Release 1.0 Final Sign-Off, `make check-clock-slew` |
+| Skew of AXI against core registers that meet | 0.143 ns | -0.053 to 0.054 ns slow, -0.006 to 0.047 ns fast | Release 1.0 Final Sign-Off, `make check-clock-skew` |
+| Outputs known after reset, scan_out included | every output | 21 of 21 ports on the final netlist | Release 1.0 Final Sign-Off, `make check-reset-known` |
+| Workload power at typical | stated by the design | 57.0 mW, engine 17.9 mW (Specification, section 11.3) | Release 1.0 Final Sign-Off, `make unit-power` |
+| Cells outside the approved list | none | none | Release 1.0 Final Sign-Off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passing | Release 1.0 Final Sign-Off |
 
 ROT_MACS is kept at 2. At 1 the block would save 3,349 logic cells but take
 16 cycles a vector and about 22 cycles of latency, which misses both the
