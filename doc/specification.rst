@@ -838,27 +838,110 @@ netlist, the placed one by default and the final one in make signoff.
 -----------------
 
 Clock gates are sg13g2_slgcp_1 cells, placed only through the wrapper
-thp_clock_gate, with the test enable (SCE) on scan_en. The gated groups are
-listed in the table below.
+thp_clock_gate, with the test enable (SCE) on scan_en, so that every gated
+register shifts in shift mode. The gate's latch follows the enable while the
+clock is low and holds it while the clock is high. An enable that is high in
+a cycle therefore passes the rising edge that ends that cycle, and a gate
+opens in the same cycle as the load that it serves, never earlier. Every
+enable is formed from core_clk registers of its own unit, so the enable
+path starts at a register clocked by the same tree as the gate.
 
-==================== ===========================================================
-Unit                 Clock enabled
-==================== ===========================================================
-thp_mapper           while a word is decoded
-thp_cancel           while a vector is in the recurrence
-thp_rotate           while a vector is in the CMACs
-thp_est_wr           data registers, in the cycle of a stored beat of the parity
-thp_regs             CTRL and SCRATCH, in a cycle that writes one of them, and
-                     during reset
-==================== ===========================================================
+A gated register loads correctly for one of two reasons, given for each
+group in the tables below:
 
-The engine is not gated, and the estimate writer gates only its data
-registers, while the plan gated both when idle. The RTL is frozen for release
-1.0, so this stays open. A flop with an asynchronous reset on a gated clock
-must have its gate enabled during reset, so that a simulation that starts
-with the reset already low still loads the reset value.
+* Load condition. The enable is the condition under which the register is
+  assigned, so the register loads in exactly the cycles in which it loaded
+  before it was gated, and holds otherwise.
+* Valid data. The register loaded in every cycle before it was gated. It now
+  loads only when the valid bit that travels with it is set, and every reader
+  of the register qualifies it with that valid bit, so a value from a cycle
+  with the gate closed is never used.
 
-The cost of the missing gates is given by the workload power of sign-off, in
+A register with an asynchronous reset on a gated clock has its gate enabled
+while the reset is asserted, so that a simulation that starts with the reset
+already low still loads the reset value. The valid bits of the engine and its
+control registers (state, counters, write enables and the CORDIC valid chain)
+stay on the free clock.
+
+The gated groups outside the factorization engine are listed in the table
+below.
+
+==================== =================================================== ==========
+Unit                 Clock enabled                                        Registers
+==================== =================================================== ==========
+thp_mapper           while a word is decoded                              48
+thp_cancel           while a vector is in the recurrence                  366
+thp_rotate           while a vector is in the CMACs                       624
+thp_est_wr           data registers, in the cycle of a stored beat of     80
+                     the parity
+thp_est_wr           control, in a cycle that pops or resets the          19
+                     estimate FIFO, starts a set, frees a half, changes
+                     the set-ready flag or clears a pulse, and during
+                     reset (load condition)
+thp_regs             CTRL and SCRATCH, in a cycle that writes one of      33
+                     them, and during reset
+==================== =================================================== ==========
+
+The estimate writer's control gate opens for any change of its registers.
+One term, a change of the set-ready flag, is implied by the others in every
+reachable state: the flag rises in the cycle after the last beat of a set,
+whose write pulse opens the gate anyway, and it falls with the set start.
+No test can therefore tell that term apart. It is kept so that the enable
+names the change condition of every register of the group.
+
+The factorization engine has 77 gates, over 2,994 of its 3,112 registers.
+The table below lists them with the count of cycles in which each opens for
+one estimate set of 37,066 cycles, as the engine unit bench measures them.
+A subband takes 579 cycles (section 5.3).
+
+====================== =============================== ======== ============ ==========================================
+Gate                   Registers                       Count    Opens a set  Enable
+====================== =============================== ======== ============ ==========================================
+CORDIC stage 0         direction, angle, tag, x, y     79       9,728        an operation issues (valid data)
+CORDIC stage 1 to 16   same, one gate each             1,261    9,728 each   valid of the stage before (valid data)
+CORDIC gain            angle, tag, x and y halves      120      9,728        valid of stage 16 (valid data)
+CORDIC output          angle, tag, x, y                72       9,728        gain valid (valid data)
+Operation              direction, event, locations     15       9,728        the generator loads an operation
+Scoreboard             busy, angle busy                48       16,064       an issue, a result, or reset
+Angle 0 to 15          one stored angle each           272      64 each      a vectoring result of that event
+Word 0 to 31           one matrix word each            640      23,552 all   identity, estimate load, result
+Estimate address       both read addresses             16       1,024        a read (valid data)
+Read pipeline          load, half, word of 4 stages    20       1,406        a read or a read in flight (valid data)
+Estimate word          word, load flag, index          52       1,024        read data arrives (valid data)
+Exponent mask          mask                            11       576          a scan word arrives, or the mask clears
+Division               partials, quotients, divisors   196      4,224        the DIVIDE state
+Rotation words         address and two data words      104      256          the ROTATE state (valid data)
+Feedback word          address and data                56       256          a feedback write
+Set counter            cycle count                     32       37,067       a set is worked on or taken, or reset
+====================== =============================== ======== ============ ==========================================
+
+The counts follow from the schedule of section 2.1. The forward pass issues
+64 CORDIC operations a subband: 16 vectorings and 48 rotations of the
+columns right of each pivot, one for each complex column and two for each of
+a Givens pair. The reverse pass issues 88 rotations over the four columns of
+the identity. The 152 operations of each of the 64 subbands give 9,728 a
+set, so each stage gate of the pipeline is open in 26% of the set's cycles.
+A matrix word opens once for the identity, once for its estimate load and
+once for each CORDIC result written to it, 368 openings a subband over the
+32 words. An angle opens once a subband, when its event's vectoring result
+arrives. The division runs 11 cycles for each of six coefficients, the
+rotation words four cycles and the feedback words four writes a subband.
+The estimate address opens for the eight reads of each subband's load and
+for the eight of the next subband's scan under the reverse pass, 1,024 reads
+a set with the scan of subband 0. Between sets every engine gate is closed
+except the scoreboard's, which opens only with an operation or a reset.
+
+In the valid-data groups the readers are these. Stage n+1 reads stage n
+under valid[n], the gain stage reads stage 16 under its valid, and the engine
+writes a result into the matrix, the angles and the scoreboard only under the
+output valid. A memory takes the read address with its read enable, which
+is registered in the same cycle as the address. The read pipeline and the
+estimate word are read only under the pipeline's valid bits. The coefficient
+memories take the rotation words only with rot_wr_en, which is set in the
+ROTATE cycles that load them. The set counter is read only when a set ends,
+and a take clears it, so its value between sets is never used.
+
+The cost of the missing gates in release 1.0 is given by the workload power of sign-off, in
 the run record Release 1.0 Final Sign-Off. Sign-off simulates the +test=workload
 run of the testbench on the final netlist (637.7 us at the core period) and
 reports 57.0 mW at the typical corner, 13.6 mW of it in the clock tree. Its
@@ -882,9 +965,7 @@ all registers, but not the tree buffers that drive them, which the report
 gives to no unit. In the workload the engine factorizes two sets of 37,066
 cycles each, 529.5 us of engine time in the 637.7 us run. At the workload's
 set rate of one set every 318.8 us, the engine's duty cycle is therefore
-83%. The engine's registers are clocked in every cycle, busy or idle, so a
-lower set rate in operation leaves its clock power in place while its
-switching power falls.
+83%. In release 1.0 the engine's registers were clocked in every cycle, busy or idle.
 
 11.4 Clock-path slew
 --------------------
