@@ -347,6 +347,7 @@ module koloa_thp #(
   thp_factor u_factor (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .est_set_ready (est_set_ready),
     .est_start     (est_start),
     .est_half_done (est_half_done),

@@ -9,6 +9,7 @@ module thp_cordic #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
     input  logic                    in_valid,
     input  logic                    in_vectoring,
     input  logic [ITERATIONS:0]     in_angle,
@@ -53,7 +54,17 @@ module thp_cordic #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Each stage's data registers load only behind a valid operation
+    logic stage0_clk;
+
+    thp_clock_gate u_stage0_gate (
+        .clk       (clk),
+        .enable    (in_valid),
+        .scan_en   (scan_en),
+        .gated_clk (stage0_clk)
+    );
+
+    always_ff @(posedge stage0_clk) begin
         vectoring[0] <= in_vectoring;
         angle[0]     <= {negate, in_angle[ITERATIONS-1:0]};
         tag[0]       <= in_tag;
@@ -68,6 +79,7 @@ module thp_cordic #(
         logic                 up;
         logic signed [CW-1:0] x_shift;
         logic signed [CW-1:0] y_shift;
+        logic                 stage_clk;
 
         assign up      = vectoring[i] ? y[i][CW-1] : angle[i][i];
         assign x_shift = x[i] >>> i;
@@ -81,7 +93,14 @@ module thp_cordic #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        thp_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (valid[i]),
+            .scan_en   (scan_en),
+            .gated_clk (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk) begin
             vectoring[i+1] <= vectoring[i];
             tag[i+1]       <= tag[i];
             angle[i+1]     <= angle[i];
@@ -123,7 +142,24 @@ module thp_cordic #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic gain_clk;
+    logic out_clk;
+
+    thp_clock_gate u_gain_gate (
+        .clk       (clk),
+        .enable    (valid[ITERATIONS]),
+        .scan_en   (scan_en),
+        .gated_clk (gain_clk)
+    );
+
+    thp_clock_gate u_out_gate (
+        .clk       (clk),
+        .enable    (gain_valid),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
         gain_angle <= angle[ITERATIONS];
         gain_tag   <= tag[ITERATIONS];
         x_high     <= (x_last >>> 1) + (x_last >>> 3) - (x_last >>> 6) - (x_last >>> 9);
@@ -135,7 +171,7 @@ module thp_cordic #(
     assign x_sum = WIDTH'((x_high + x_low) >>> GUARD);
     assign y_sum = WIDTH'((y_high + y_low) >>> GUARD);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge out_clk) begin
         out_angle <= gain_angle;
         out_tag   <= gain_tag;
         out_x     <= x_sum;

@@ -71,7 +71,23 @@ module thp_est_wr (
   assign pop        = fifo_valid & fifo_ready;
   assign store      = pop & ~discard;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control registers load only in a cycle that can change one of them. The
+  // gate is open during reset, so that the reset value loads in a simulation
+  // that starts with the reset low.
+  logic control_load;
+  logic control_clk;
+
+  assign control_load = ~rst_n | fifo_reset | pop | est_start | (|est_half_done) |
+                        (set_held_q ^ est_set_ready) | dropped_q | sat_q | (|wr_en_q);
+
+  thp_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_load),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_q        <= 10'd0;
       hunting_q     <= 1'b1;

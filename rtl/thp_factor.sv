@@ -4,6 +4,7 @@
 module thp_factor (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        est_set_ready,
     output logic        est_start,
@@ -185,13 +186,20 @@ module thp_factor (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (op_load) begin
-            op_vectoring <= next_vectoring;
-            op_event     <= next_event;
-            op_loc_x     <= next_loc_x;
-            op_loc_y     <= next_loc_y;
-        end
+    logic op_clk;
+
+    thp_clock_gate u_op_gate (
+        .clk       (clk),
+        .enable    (op_load),
+        .scan_en   (scan_en),
+        .gated_clk (op_clk)
+    );
+
+    always_ff @(posedge op_clk) begin
+        op_vectoring <= next_vectoring;
+        op_event     <= next_event;
+        op_loc_x     <= next_loc_x;
+        op_loc_y     <= next_loc_y;
     end
 
     // Forward levels run 0 to 8, vectoring of every event first, then the
@@ -285,6 +293,7 @@ module thp_factor (
     ) u_cordic (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .in_valid     (issue),
         .in_vectoring (op_vectoring),
         .in_angle     (issue_angle),
@@ -303,7 +312,19 @@ module thp_factor (
     assign done_loc_x     = done_tag[9:5];
     assign done_loc_y     = done_tag[4:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The scoreboard changes only when an operation enters or leaves the
+    // CORDIC. Its gate is open during reset, so that the reset value loads
+    // in a simulation that starts with the reset low.
+    logic score_clk;
+
+    thp_clock_gate u_score_gate (
+        .clk       (clk),
+        .enable    (!rst_n || issue || done_valid),
+        .scan_en   (scan_en),
+        .gated_clk (score_clk)
+    );
+
+    always_ff @(posedge score_clk or negedge rst_n) begin
         if (!rst_n) begin
             busy       <= '0;
             angle_busy <= '0;
@@ -325,11 +346,18 @@ module thp_factor (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < 16; e++) begin
-            if (done_valid && done_vectoring && done_event == 4'(e)) begin
-                angles[e] <= done_angle;
-            end
+    for (genvar e = 0; e < 16; e++) begin : g_angle
+        logic angle_clk;
+
+        thp_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (done_valid && done_vectoring && done_event == 4'(e)),
+            .scan_en   (scan_en),
+            .gated_clk (angle_clk)
+        );
+
+        always_ff @(posedge angle_clk) begin
+            angles[e] <= done_angle;
         end
     end
 
@@ -397,18 +425,49 @@ module thp_factor (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic address_clk;
+    logic pipe_clk;
+    logic est_clk;
+
+    thp_clock_gate u_address_gate (
+        .clk       (clk),
+        .enable    (read_en),
+        .scan_en   (scan_en),
+        .gated_clk (address_clk)
+    );
+
+    thp_clock_gate u_pipe_gate (
+        .clk       (clk),
+        .enable    (read_en || pipe_valid[2:0] != 3'b000),
+        .scan_en   (scan_en),
+        .gated_clk (pipe_clk)
+    );
+
+    thp_clock_gate u_est_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[3]),
+        .scan_en   (scan_en),
+        .gated_clk (est_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
         est0_rd_addr <= {read_subband[4:0], read_word};
         est1_rd_addr <= {read_subband[4:0], read_word};
+    end
+
+    always_ff @(posedge pipe_clk) begin
         pipe_load    <= {pipe_load[2:0], read_load};
         pipe_half    <= {pipe_half[2:0], read_subband[5]};
         pipe_word[0] <= read_word;
         pipe_word[1] <= pipe_word[0];
         pipe_word[2] <= pipe_word[1];
         pipe_word[3] <= pipe_word[2];
-        est_load     <= pipe_load[3];
-        est_word     <= pipe_word[3];
-        est_data     <= pipe_half[3] ? est1_rd_data : est0_rd_data;
+    end
+
+    always_ff @(posedge est_clk) begin
+        est_load <= pipe_load[3];
+        est_word <= pipe_word[3];
+        est_data <= pipe_half[3] ? est1_rd_data : est0_rd_data;
     end
 
     // Normalization: the widest component decides one left shift for all
@@ -421,12 +480,27 @@ module thp_factor (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if ((state == SCAN && word == 3'd0) || (prefetch && prefetch_count == 4'd0)) begin
+    logic mask_clear;
+    logic mask_clk;
+
+    assign mask_clear = (state == SCAN && word == 3'd0) || (prefetch && prefetch_count == 4'd0);
+
+    thp_clock_gate u_mask_gate (
+        .clk       (clk),
+        .enable    (mask_clear || (est_valid && !est_load)),
+        .scan_en   (scan_en),
+        .gated_clk (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+        if (mask_clear) begin
             mask <= '0;
-        end else if (est_valid && !est_load) begin
+        end else begin
             mask <= mask | word_mask;
         end
+    end
+
+    always_ff @(posedge clk) begin
         shift <= 4'd11;
         for (int p = 0; p < 11; p++) begin
             if (mask[p]) begin
@@ -580,32 +654,39 @@ module thp_factor (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == DIVIDE) begin
-            case (div_phase)
-                DIV_LOAD: begin
-                    partial_re  <= magnitude(numerator_re);
-                    partial_im  <= magnitude(numerator_im);
-                    negative_re <= numerator_re[WIDTH-1];
-                    negative_im <= !numerator_im[WIDTH-1] && numerator_im != '0;
-                    pivot_zero  <= denominator[WIDTH-1] || denominator == '0;
-                    divisor1    <= {2'b00, denominator, 3'b000};
-                    divisor2    <= {1'b0, denominator, 4'b0000};
-                    divisor3    <= {2'b00, denominator, 3'b000} + {1'b0, denominator, 4'b0000};
-                    quotient_re <= '0;
-                    quotient_im <= '0;
-                end
-                DIV_STEP: begin
-                    {quotient_re[1:0], partial_re} <= divide_step(partial_re, divisor1, divisor2, divisor3);
-                    {quotient_im[1:0], partial_im} <= divide_step(partial_im, divisor1, divisor2, divisor3);
-                    quotient_re[17:2]              <= quotient_re[15:0];
-                    quotient_im[17:2]              <= quotient_im[15:0];
-                end
-                default: begin
-                    previous <= coefficient;
-                end
-            endcase
-        end
+    logic divide_clk;
+
+    thp_clock_gate u_divide_gate (
+        .clk       (clk),
+        .enable    (state == DIVIDE),
+        .scan_en   (scan_en),
+        .gated_clk (divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
+        case (div_phase)
+            DIV_LOAD: begin
+                partial_re  <= magnitude(numerator_re);
+                partial_im  <= magnitude(numerator_im);
+                negative_re <= numerator_re[WIDTH-1];
+                negative_im <= !numerator_im[WIDTH-1] && numerator_im != '0;
+                pivot_zero  <= denominator[WIDTH-1] || denominator == '0;
+                divisor1    <= {2'b00, denominator, 3'b000};
+                divisor2    <= {1'b0, denominator, 4'b0000};
+                divisor3    <= {2'b00, denominator, 3'b000} + {1'b0, denominator, 4'b0000};
+                quotient_re <= '0;
+                quotient_im <= '0;
+            end
+            DIV_STEP: begin
+                {quotient_re[1:0], partial_re} <= divide_step(partial_re, divisor1, divisor2, divisor3);
+                {quotient_im[1:0], partial_im} <= divide_step(partial_im, divisor1, divisor2, divisor3);
+                quotient_re[17:2]              <= quotient_re[15:0];
+                quotient_im[17:2]              <= quotient_im[15:0];
+            end
+            default: begin
+                previous <= coefficient;
+            end
+        endcase
     end
 
     logic div_write;
@@ -674,26 +755,44 @@ module thp_factor (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic rot_clk;
+    logic fb_clk;
+
+    thp_clock_gate u_rot_gate (
+        .clk       (clk),
+        .enable    (state == ROTATE),
+        .scan_en   (scan_en),
+        .gated_clk (rot_clk)
+    );
+
+    thp_clock_gate u_fb_gate (
+        .clk       (clk),
+        .enable    (div_write),
+        .scan_en   (scan_en),
+        .gated_clk (fb_clk)
+    );
+
+    always_ff @(posedge rot_clk) begin
         rot_wr_addr  <= {subband, rot_column};
         rot0_wr_data <= rot0_word;
         rot1_wr_data <= rot1_word;
-        if (div_write) begin
-            case (coef)
-                3'd1, 3'd4: begin
-                    fb_wr_data <= {coefficient[15:0], previous};
-                end
-                default: begin
-                    fb_wr_data <= {coefficient, previous[31:16]};
-                end
-            endcase
-            case (coef)
-                3'd1:    fb_wr_addr <= {subband, 2'd0};
-                3'd2:    fb_wr_addr <= {subband, 2'd1};
-                3'd4:    fb_wr_addr <= {subband, 2'd2};
-                default: fb_wr_addr <= {subband, 2'd3};
-            endcase
-        end
+    end
+
+    always_ff @(posedge fb_clk) begin
+        case (coef)
+            3'd1, 3'd4: begin
+                fb_wr_data <= {coefficient[15:0], previous};
+            end
+            default: begin
+                fb_wr_data <= {coefficient, previous[31:16]};
+            end
+        endcase
+        case (coef)
+            3'd1:    fb_wr_addr <= {subband, 2'd0};
+            3'd2:    fb_wr_addr <= {subband, 2'd1};
+            3'd4:    fb_wr_addr <= {subband, 2'd2};
+            default: fb_wr_addr <= {subband, 2'd3};
+        endcase
     end
 
     assign rot_column = word[1:0];
@@ -708,17 +807,38 @@ module thp_factor (
     assign load_entry_low  = {est_word[0], 1'b0, est_word[2:1]};
     assign load_entry_high = {est_word[0], 1'b1, est_word[2:1]};
 
-    always_ff @(posedge clk) begin
-        for (int r = 0; r < 32; r++) begin
-            if (state == UNIT) begin
+    // One gate for each word, open in the cycles that write it
+    for (genvar r = 0; r < 32; r++) begin : g_word
+        logic unit_write;
+        logic low_write;
+        logic high_write;
+        logic x_write;
+        logic y_write;
+        logic word_clk;
+
+        assign unit_write = state == UNIT;
+        assign low_write  = est_valid && est_load && load_entry_low == 4'(r / 2);
+        assign high_write = est_valid && est_load && load_entry_high == 4'(r / 2);
+        assign x_write    = done_valid && done_loc_x == 5'(r);
+        assign y_write    = done_valid && done_loc_y == 5'(r);
+
+        thp_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (unit_write || low_write || high_write || x_write || y_write),
+            .scan_en   (scan_en),
+            .gated_clk (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            if (unit_write) begin
                 regs[r] <= (r % 10 == 0) ? WIDTH'(1 << FRACTION) : '0;
-            end else if (est_valid && est_load && r / 2 == int'(load_entry_low)) begin
+            end else if (low_write) begin
                 regs[r] <= load_value[r % 2];
-            end else if (est_valid && est_load && r / 2 == int'(load_entry_high)) begin
+            end else if (high_write) begin
                 regs[r] <= load_value[2 + r % 2];
-            end else if (done_valid && done_loc_x == 5'(r)) begin
+            end else if (x_write) begin
                 regs[r] <= done_x;
-            end else if (done_valid && done_loc_y == 5'(r)) begin
+            end else begin
                 regs[r] <= done_y;
             end
         end
@@ -733,6 +853,27 @@ module thp_factor (
     assign pass_start   = (state == LOAD_WAIT && est_valid && est_load && est_word == 3'd7) || state == UNIT;
     assign pass_reverse = state == UNIT;
 
+    // The set counter runs only while a set is worked on. Its value in idle
+    // is never read, since the take clears it.
+    logic count_clk;
+
+    thp_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (!rst_n || take || state != IDLE),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_count <= 32'd0;
+        end else if (take) begin
+            cycle_count <= 32'd0;
+        end else begin
+            cycle_count <= cycle_count + 32'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= IDLE;
@@ -740,7 +881,6 @@ module thp_factor (
             subband     <= 6'd0;
             word        <= 3'd0;
             holdoff     <= 3'd0;
-            cycle_count <= 32'd0;
             set_cycles  <= 32'd0;
             est_start   <= 1'b0;
             set_done    <= 1'b0;
@@ -748,7 +888,6 @@ module thp_factor (
         end else begin
             est_start   <= 1'b0;
             set_done    <= 1'b0;
-            cycle_count <= cycle_count + 32'd1;
             if (holdoff != '0) begin
                 holdoff <= holdoff - 3'd1;
             end
@@ -761,7 +900,6 @@ module thp_factor (
                         word        <= 3'd0;
                         est_start   <= 1'b1;
                         engine_busy <= 1'b1;
-                        cycle_count <= 32'd0;
                     end
                 end
                 SCAN: begin

@@ -57,13 +57,17 @@ runs=(
 )
 
 # Faults planted in a copy of one RTL file: bench, file, plusargs (comma
-# separated, - for none), sed expression. The last one removes both guards
-# against a write pointer that reaches the core before wr_clear.
+# separated, - for none), sed expression. The fourth removes both guards
+# against a write pointer that reaches the core before wr_clear. The last
+# three hold the writer's control gate open or drop one of its terms.
 faults=(
   "thp_sync           thp_sync.sv        -  s/assign q = stage2_q/assign q = stage1_q/"
   "thp_reset_sync     thp_reset_sync.sv  -  s/stage2_q <= stage1_q/stage2_q <= async_rst_n/"
   "thp_clock_gate     thp_clock_gate.sv  -  s/.GATE (enable)/.GATE (1'b1)/"
   "thp_rpt_fifo_late  thp_rpt_fifo.sv    +min_rate=800,+seed=1  s/(wr_gray_seen_q != rd_gray_q)/(wr_gray_sync != rd_gray_q)/;s/ \& ~wr_clear_sync \& ~rd_ack_q;/ \& ~rd_ack_q;/"
+  "thp_est_wr         thp_est_wr.sv      -  s/(control_load),/(1'b1),/"
+  "thp_est_wr         thp_est_wr.sv      -  s/ | (|wr_en_q)//"
+  "thp_est_wr         thp_est_wr.sv      -  s/ | dropped_q//"
 )
 
 # ---------------------------------------------------------------------------
@@ -105,9 +109,9 @@ export bench
 
 if [ "$mode" = verilator ] || [ "$mode" = all ]; then
   # Faulty copies are built beside the clean benches
-  for entry in "${faults[@]}"; do
-    read -r name file args expression <<< "$entry"
-    copy=$build/fault_$name
+  for index in "${!faults[@]}"; do
+    read -r name file args expression <<< "${faults[$index]}"
+    copy=$build/fault_${index}_$name
     mkdir -p "$copy"
     sed "$expression" "$rtl/$file" > "$copy/$file"
   done
@@ -116,9 +120,9 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
     for name in "${!files[@]}"; do
       echo "$name $build/vl_$name ${files[$name]}"
     done
-    for entry in "${faults[@]}"; do
-      read -r name file args expression <<< "$entry"
-      copy=$build/fault_$name
+    for index in "${!faults[@]}"; do
+      read -r name file args expression <<< "${faults[$index]}"
+      copy=$build/fault_${index}_$name
       list=${files[$name]/$rtl\/$file/$copy\/$file}
       echo "$name $copy/obj $list"
     done
@@ -137,25 +141,25 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
     judge "verilator $name $plusargs" "$expect" "$log" "$status"
   done
 
-  for entry in "${faults[@]}"; do
-    read -r name file args expression <<< "$entry"
-    copy=$build/fault_$name
+  for index in "${!faults[@]}"; do
+    read -r name file args expression <<< "${faults[$index]}"
+    copy=$build/fault_${index}_$name
     plusargs=""
     [ "$args" != - ] && plusargs=${args//,/ }
     if cmp -s "$rtl/$file" "$copy/$file"; then
-      echo "FAIL  fault $name: the expression changed nothing"
+      echo "FAIL  fault $index $name: the expression changed nothing"
       failures=$((failures + 1))
       continue
     fi
     log=$copy/run.log
-    if [ -x "$copy/obj/sim" ]; then
-      timeout 60 "$copy/obj/sim" $plusargs > "$log" 2>&1
-      status=$?
-    else
-      echo "build failed" > "$log"
-      status=1
+    if [ ! -x "$copy/obj/sim" ]; then
+      echo "FAIL  fault $index $name: the faulty copy did not build, see $copy/obj.build.log"
+      failures=$((failures + 1))
+      continue
     fi
-    judge "verilator $name with fault in $file" fail "$log" "$status"
+    timeout 60 "$copy/obj/sim" $plusargs > "$log" 2>&1
+    status=$?
+    judge "verilator $name with fault $index in $file" fail "$log" "$status"
   done
 fi
 

@@ -121,6 +121,53 @@ module thp_est_wr_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Control clock gate
+  // ---------------------------------------------------------------------------
+
+  // A change of the set-ready flag shows only after the edge that makes it,
+  // so each cycle is judged at the next rising edge.
+  bit load_due;
+  bit ready_before;
+  bit gate_open;
+  bit judged = 1'b0;
+  int gate_errors = 0;
+  int gate_openings = 0;
+  int closed_idle = 0;
+  int closed_waiting = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (judged) begin
+        bit expected;
+        expected = load_due || est_set_ready != ready_before;
+        if (gate_open != expected) begin
+          gate_errors++;
+          if (gate_errors <= 10 && gate_open) begin
+            $display("ERROR %0t: control gate open in a cycle that keeps every control register", $time);
+          end else if (gate_errors <= 10) begin
+            $display("ERROR %0t: control gate closed in a cycle that changes a control register", $time);
+          end
+        end
+        if (gate_open) begin
+          gate_openings++;
+        end else if (fifo_valid) begin
+          closed_waiting++;
+        end else begin
+          closed_idle++;
+        end
+      end
+      // pop, FIFO reset, set start, freed half, pulse to clear, reset
+      load_due = !rst_n || fifo_valid && fifo_ready || fifo_reset || est_start || est_half_done != 2'b00
+                 || set_dropped || est_sat || est_wr_en != 2'b00;
+      ready_before = est_set_ready;
+      judged = 1'b1;
+      #1;
+      gate_open = dut.u_control_gate.gated_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Engine stand-in: take the set, read half 0, then half 1
   // ---------------------------------------------------------------------------
 
@@ -252,8 +299,9 @@ module thp_est_wr_tb;
     send(1024, 1023);
     engine_gap = 0;
 
-    // Malformed sets
+    // Malformed sets, the second cut at a low entry
     send(500, 499);
+    send(601, 600);
     send(1024, 1023);
     send(1100, 1099);
     send(1024, 1023);
@@ -291,6 +339,10 @@ module thp_est_wr_tb;
     if (est_set_ready || expected_sets.size() != 0) fail("sets left undelivered");
     if (seen_drops != expected_drops) fail($sformatf("%0d drops, expected %0d", seen_drops, expected_drops));
     if (seen_sats != expected_sats) fail($sformatf("%0d saturations, expected %0d", seen_sats, expected_sats));
+    $display("thp_est_wr_tb: control gate open %0d cycles, closed %0d idle and %0d with a beat waiting",
+             gate_openings, closed_idle, closed_waiting);
+    if (gate_errors != 0) fail($sformatf("control gate wrong in %0d cycles", gate_errors));
+    if (closed_idle == 0 || closed_waiting == 0) fail("control gate never seen closed");
     if (errors == 0 && sets_read >= 11) begin
       $display("thp_est_wr_tb: %0d sets, %0d drops, %0d saturated beats", sets_read, seen_drops, seen_sats);
       $display("BENCH PASS");
