@@ -14,3 +14,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clock
 
 # Hold means nothing between clocks of arbitrary phase
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks rpt_clk]
+
+# Shift mode times the reset ports as inputs of their clocks, hold included,
+# so the layout also repairs hold from them into the reset synchronizers
+unset_path_exceptions -hold -from [get_ports {rst_n rpt_rst_n s_axi_aresetn}] \
+    -to [get_pins {u_core_rst_sync.stage1_q*/D u_rpt_rst_sync.stage1_q*/D u_axi_rst_sync.stage1_q*/D}]
