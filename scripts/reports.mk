@@ -24,6 +24,42 @@ unit-power:
 	python3 scripts/unit_power.py $(SIGNOFF_FULL)/power/instances.tsv --netlist $(FINAL_NETLIST) \
 	  --liberty $(SLOW_LIB) --liberty $(SRAM_LIBS_slow) | tee $(REPORTS_DIR)/unit_power.txt
 
+# Power with every port idle and no estimate set arriving, from a simulation
+# of the final netlist, timed on its layout with sign-off's typical
+# parasitics. POWER_IDLE_NETLIST, _DEF and _SPEF may name another layout's.
+POWER_IDLE_DIR     ?= $(REPORTS_DIR)/power_idle
+POWER_IDLE_NETLIST ?= $(FINAL_NETLIST)
+POWER_IDLE_DEF     ?= $(FINAL_DEF)
+POWER_IDLE_SPEF    ?= $(SIGNOFF_FULL)/parasitics/typ_1p20V_25C.spef
+POWER_IDLE_LIBS     = $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+power-idle: celllist
+	@rm -rf $(POWER_IDLE_DIR) && mkdir -p $(POWER_IDLE_DIR)
+	cd $(POWER_IDLE_DIR) && $(SIM_RUN) -notimingchecks $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v \
+	  $(SIM_MACROS) $(POWER_IDLE_NETLIST) $(PROJECT_DIR)/scripts/power_idle_tb.sv --top power_idle_tb --seed 1 \
+	  > sim.log 2>&1 || { tail -20 $(POWER_IDLE_DIR)/sim.log; exit 1; }
+	@grep 'BENCH' $(POWER_IDLE_DIR)/sim.log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $(POWER_IDLE_DIR)/sim.log; exit 1; }
+	test -s $(POWER_IDLE_DIR)/power_idle.vcd
+	POWER_DEF=$(POWER_IDLE_DEF) POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" POWER_LIBS="$(POWER_IDLE_LIBS)" POWER_SDC=$(FUNC_SDC) \
+	POWER_SPEF=$(POWER_IDLE_SPEF) POWER_VCD=$(POWER_IDLE_DIR)/power_idle.vcd POWER_SCOPE=power_idle_tb/dut \
+	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/power_idle.tcl > $(POWER_IDLE_DIR)/power.log 2>&1 \
+	  || { tail -20 $(POWER_IDLE_DIR)/power.log; exit 1; }
+	grep -q 'power_idle: done' $(POWER_IDLE_DIR)/power.log || { tail -20 $(POWER_IDLE_DIR)/power.log; exit 1; }
+	@sed -n '/^Group/,/^Total/p' $(POWER_IDLE_DIR)/power.log | tee $(POWER_IDLE_DIR)/power.txt
+
+# Each clock gate's place, branch and enable slack at the slow corner
+CLOCK_GATES_DIR = $(REPORTS_DIR)/clock_gates
+
+clock-gates: celllist
+	@rm -rf $(CLOCK_GATES_DIR) && mkdir -p $(CLOCK_GATES_DIR)
+	GATES_DEF=$(FINAL_DEF) GATES_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" GATES_LIBS="$(CORNER_LIBS_slow)" \
+	GATES_SDC=$(FUNC_SDC) GATES_SPEF=$(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef \
+	GATES_OUT=$(CLOCK_GATES_DIR)/gates.txt \
+	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_gates.tcl > $(CLOCK_GATES_DIR)/gates.log 2>&1 \
+	  || { tail -20 $(CLOCK_GATES_DIR)/gates.log; exit 1; }
+	grep -q 'clock_gates: done' $(CLOCK_GATES_DIR)/gates.log || { tail -20 $(CLOCK_GATES_DIR)/gates.log; exit 1; }
+	python3 scripts/clock_gates.py $(CLOCK_GATES_DIR)/gates.txt | tee $(CLOCK_GATES_DIR)/summary.txt
+
 # Five worst paths of each class, setup at the slow corner and hold at the
 # fast corner in both modes, on sign-off's own parasitics
 CLOSURE_DIR = $(REPORTS_DIR)/closure
@@ -51,4 +87,4 @@ closure-paths:
 	done
 	@cat $(CLOSURE_DIR)/*.txt | cut -c1-200
 
-.PHONY: unit-cells unit-power closure-paths
+.PHONY: unit-cells unit-power power-idle clock-gates closure-paths
