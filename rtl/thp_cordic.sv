@@ -28,12 +28,15 @@ module thp_cordic #(
     // ------------------------------------------------------------------------
     // Stage registers
     // ------------------------------------------------------------------------
-    logic [ITERATIONS:0]  valid;
-    logic                 vectoring [ITERATIONS+1];
-    logic [ITERATIONS:0]  angle     [ITERATIONS+1];
-    logic [TAG_WIDTH-1:0] tag       [ITERATIONS+1];
-    logic signed [CW-1:0] x         [ITERATIONS+1];
-    logic signed [CW-1:0] y         [ITERATIONS+1];
+    // Packed arrays, because each stage loads on a gated clock of its own,
+    // and an unpacked array written on several clocks would be taken for a
+    // memory. x and y are read as signed.
+    logic [ITERATIONS:0]                  valid;
+    logic [ITERATIONS:0]                  vectoring;
+    logic [ITERATIONS:0][ITERATIONS:0]    angle;
+    logic [ITERATIONS:0][TAG_WIDTH-1:0]   tag;
+    logic [ITERATIONS:0][CW-1:0]          x;
+    logic [ITERATIONS:0][CW-1:0]          y;
 
     // ------------------------------------------------------------------------
     // Pre-rotation by 180 degrees
@@ -82,8 +85,8 @@ module thp_cordic #(
         logic                 stage_clk;
 
         assign up      = vectoring[i] ? y[i][CW-1] : angle[i][i];
-        assign x_shift = x[i] >>> i;
-        assign y_shift = y[i] >>> i;
+        assign x_shift = $signed(x[i]) >>> i;
+        assign y_shift = $signed(y[i]) >>> i;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin

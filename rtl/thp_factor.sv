@@ -66,10 +66,13 @@ module thp_factor (
     // ------------------------------------------------------------------------
     // Register file and scoreboard
     // ------------------------------------------------------------------------
-    logic [WIDTH-1:0]      regs       [32];
-    logic [31:0]           busy;
-    logic [ITERATIONS:0]   angles     [16];
-    logic [15:0]           angle_busy;
+    // The words and angles are packed arrays, because each element is
+    // written by a process of its own behind its gate, and an unpacked array
+    // read by index would be taken for a memory
+    logic [31:0][WIDTH-1:0]    regs;
+    logic [31:0]               busy;
+    logic [15:0][ITERATIONS:0] angles;
+    logic [15:0]               angle_busy;
 
     // ------------------------------------------------------------------------
     // Rotation tables
