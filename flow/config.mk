@@ -70,12 +70,16 @@ export SKIP_REPORT_METRICS    = 0
 # The SRAM clock pins are built as a branch of their own after the register
 # tree, ahead of it by SRAM_CLOCK_LEAD at the slow corner (post_cts.tcl).
 # The kit's fanout limit of 8 holds on clock nets too. The tree builder aims
-# at the clock-path slew limit of the constraints.
+# at the clock-path slew limit of the constraints. The tree is held to
+# buffers, because the builder otherwise mixes in inverters once the
+# placement or the clustering changes.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_ROOT_CELL   = sg13g2_buf_16
+export SRAM_CLUSTER_DIAMETER  = 400
 export SRAM_CLOCK_LEAD        = 1.0
 export CLOCK_DELAY_CELL       = sg13g2_buf_4
 

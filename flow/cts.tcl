@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl    SRAM clock pins held off the register tree
+# cts.tcl    Clock gates placed and SRAM pins held off
 # -----------------------------------------------------------------------------
 
 # The SRAM clock pins are taken off the core clock before the tree is built,
@@ -21,3 +21,38 @@ if {$sram_pins != 10} {
   utl::error FLW 941 "Expected 10 SRAM clock pins on the core clock, found $sram_pins."
 }
 utl::info FLW 942 "Took $sram_pins SRAM clock pins off the core clock."
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# The gate's output is weak, so the tree builder hangs one buffer on it and
+# the leaves below that buffer. Each gate is moved to the middle of the
+# registers it clocks, because a gate left beside its enable logic costs a
+# chain of buffers out to them.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr gates
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+utl::info FLW 943 "Moved $gates clock gates to the middle of their registers."

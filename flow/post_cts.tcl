@@ -38,7 +38,10 @@ if {$sram_count != 10} {
 }
 global_connect
 
-clock_tree_synthesis -clk_nets sram_clk -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+# The SRAMs stand in mirrored pairs with their clock pins side by side, so
+# each leaf of the branch drives one pair
+clock_tree_synthesis -clk_nets sram_clk -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(SRAM_CLUSTER_DIAMETER)
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
