@@ -198,14 +198,15 @@ check-place-fails: $(FLOW_DIR)/place.done
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEF) --lef $(SRAM_LEF) \
                   --floorplan $(FLOORPLAN_MK) --config flow/config.mk \
-                  --chains $(PLACED_DIR)/scan_chains.txt
+                  --chains $(PLACED_DIR)/scan_chains.txt $(if $(FROZEN_CORE),--frozen-core $(FROZEN_CORE))
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/place.done
 	$(FLOORPLAN_CHECK) $(PLACED_DIR)/placed.def
 
 # The same check must reject a copy with one SRAM turned and one pin moved
-# along its edge
+# along its edge, and a floorplan whose logic has grown past 52% of the
+# frozen outline
 check-floorplan-fails: $(FLOW_DIR)/place.done
 	@mkdir -p $(CHECK_DIR)
 	sed -E -e '/^    - u_rot0a\.u_macro /s/\) N ;/) FS ;/' \
@@ -213,6 +214,11 @@ check-floorplan-fails: $(FLOW_DIR)/place.done
 	  $(PLACED_DIR)/placed.def > $(CHECK_DIR)/placed_broken.def
 	if $(FLOORPLAN_CHECK) $(CHECK_DIR)/placed_broken.def; then \
 	  echo "check_floorplan.py passed a broken floorplan"; exit 1; fi
+	sed -E 's/^# utilization( *)= .*/# utilization\1= 0.5400/' $(FLOORPLAN_MK) > $(CHECK_DIR)/floorplan_grown.mk
+	if $(FLOORPLAN_CHECK:$(FLOORPLAN_MK)=$(CHECK_DIR)/floorplan_grown.mk) $(PLACED_DIR)/placed.def \
+	     > $(CHECK_DIR)/floorplan_grown.log; then \
+	  echo "check_floorplan.py passed logic grown past the frozen outline"; exit 1; fi
+	grep 'over 52% in the frozen outline' $(CHECK_DIR)/floorplan_grown.log
 
 # Setup at the slow corner, from the flow constraints with placement parasitics
 TIMING_DIR = $(FLOW_DIR)/timing

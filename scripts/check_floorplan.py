@@ -181,7 +181,7 @@ def port_key(name):
 # Checks
 # -----------------------------------------------------------------------------
 
-def check_outline(design, masters, settings, faults, figures):
+def check_outline(design, masters, settings, frozen_core, faults, figures):
     units = design['units']
     die = design['die']
     die_width = (die[2] - die[0]) / units
@@ -198,9 +198,19 @@ def check_outline(design, masters, settings, faults, figures):
     if abs(aspect - ASPECT) > ASPECT_TOL:
         faults.append(f'die aspect {aspect:.4f} is not {ASPECT}')
 
+    # Once the outline is frozen, logic that shrinks lowers the starting
+    # utilization, and only logic that grows past the plan breaks it
     start = float(settings['utilization'])
     figures['start_utilization'] = f'{100 * start:.2f}%'
-    if abs(start - UTILIZATION) > UTILIZATION_TOL:
+    if frozen_core:
+        core_size = ((core[2] - core[0]) / units, (core[3] + row_height - core[1]) / units)
+        if any(abs(size - frozen) > 0.005 for size, frozen in zip(core_size, frozen_core)):
+            faults.append(f'core {core_size[0]:.2f} x {core_size[1]:.2f} um is not the frozen '
+                          f'{frozen_core[0]:.2f} x {frozen_core[1]:.2f} um')
+        if start > UTILIZATION + UTILIZATION_TOL:
+            faults.append(f'starting utilization {100 * start:.2f}% is over {100 * UTILIZATION:.0f}% '
+                          f'in the frozen outline')
+    elif abs(start - UTILIZATION) > UTILIZATION_TOL:
         faults.append(f'starting utilization {100 * start:.2f}% is not {100 * UTILIZATION:.0f}%')
 
     core_area = (expected[2] - expected[0]) * (expected[3] - expected[1]) / units ** 2
@@ -508,6 +518,8 @@ def main():
     parser.add_argument('--floorplan', required=True, help='make fragment written by flow/floorplan.py')
     parser.add_argument('--config', required=True, help='flow/config.mk')
     parser.add_argument('--chains', required=True, help='chain report of the stitching step')
+    parser.add_argument('--frozen-core', nargs=2, type=float, metavar=('WIDTH', 'HEIGHT'),
+                        help='core size in um fixed at the RTL freeze')
     args = parser.parse_args()
 
     faults = []
@@ -516,7 +528,7 @@ def main():
         masters = read_lef(args.lef)
         settings = read_make_settings([args.config, args.floorplan])
         design = read_def(args.def_file)
-        check_outline(design, masters, settings, faults, figures)
+        check_outline(design, masters, settings, args.frozen_core, faults, figures)
         check_macros(design, masters, faults, figures)
         check_pins(design, faults)
         check_layers(design, settings, faults)
