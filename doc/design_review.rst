@@ -330,8 +330,83 @@ named in its row.
        the estimate writer gates only its data registers, while the plan
        gates both when idle.
      - Minor
-     - Not fixed, because the RTL is frozen for release 1.0. The Koloa-THP
-       Specification, section 11.3, gives the workload power, the engine's
-       share of it and its duty cycle, and the README lists the item as
-       open.
-     - make unit-power on the power report of the release sign-off run
+     - Left open in release 1.0, whose RTL was frozen. Fixed in release
+       1.1: the RTL freeze was lifted for this change alone, and the engine
+       and the estimate writer's control registers are gated as the
+       Koloa-THP Specification, section 11.3, states. The cases that a gate
+       can break are listed in section 5.
+     - Rows G1 to G5, and the power check of sign-off in the run record of
+       release 1.1
+
+5. Clock Gating of Release 1.1
+==============================
+
+The clock gates added for finding C6 change when 2,994 registers of the
+engine and 19 of the estimate writer load. Each gate can break the block in
+the ways listed in the table below, with the test or run that covers each.
+A gate's openings are checked cycle by cycle against the schedule of the
+Koloa-THP Specification, section 11.3, by the engine unit bench and the
+estimate writer's unit bench (make unit), which also fail on broken copies
+of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A register loses a load in the first cycle after its gate opens,
+       because the enable comes a cycle late or the gate closes a cycle
+       early.
+     - Serious
+     - Every enable is the load condition of its registers in the same
+       cycle, or the valid bit that travels with them, and the gate's latch
+       passes the edge that ends that cycle.
+     - The gate checks of both unit benches, which fail on a stage gate fed
+       by the next valid, an output gate fed by the previous one and a
+       division gate closed in its last cycle; the bit-exact comparison of
+       the engine bench; the twelve testbench runs on the RTL and, in the
+       gatesim check, on both netlists; equivalence of the netlist with the
+       RTL
+   * - G2
+     - A register with an asynchronous reset sits behind a closed gate, so a
+       simulation that starts with the reset low never loads its reset
+       value.
+     - Minor
+     - The gates of the scoreboard, the set counter and the writer's
+       control registers are open while the reset is asserted. The other
+       gated registers have no reset.
+     - The unit benches check that these gates are open in reset; make
+       check-reset-known on the placed and final netlists; the gatesim
+       check from three random starts and from all ones
+   * - G3
+     - Scan shift stops at a closed gate, so the chains through the gated
+       registers do not shift.
+     - Serious
+     - Every gate is thp_clock_gate, whose test enable is scan_en.
+     - make check-scan-shift, which shifts a pattern through all eight
+       chains, the gated registers included, on the placed and final
+       netlists
+   * - G4
+     - An enable path misses setup at its gate, which is clocked earlier
+       than the registers below it.
+     - Serious
+     - The enables start at core_clk registers of their own unit and are
+       short.
+     - The gating checks in the slack check of sign-off, in both modes at
+       every corner; make clock-gates, which gives each gate's enable slack
+       at the slow corner
+   * - G5
+     - A gate is held open while its unit is idle, which costs power and
+       changes no result.
+     - Minor
+     - Each enable opens only for a load, and the engine's gates are closed
+       between sets except the scoreboard's, which opens only with an
+       operation or a reset.
+     - The gate checks of both unit benches, which fail on copies with a
+       gate held open where no function check fails; make power-idle,
+       which gives the power with no estimate set arriving
