@@ -47,7 +47,8 @@ power-idle: celllist
 	grep -q 'power_idle: done' $(POWER_IDLE_DIR)/power.log || { tail -20 $(POWER_IDLE_DIR)/power.log; exit 1; }
 	@sed -n '/^Group/,/^Total/p' $(POWER_IDLE_DIR)/power.log | tee $(POWER_IDLE_DIR)/power.txt
 
-# Each clock gate's place, branch and enable slack at the slow corner
+# Each clock gate's place, branch and enable slack at the slow corner, and
+# the clock tree cells by kind
 CLOCK_GATES_DIR = $(REPORTS_DIR)/clock_gates
 
 clock-gates: celllist
@@ -59,6 +60,7 @@ clock-gates: celllist
 	  || { tail -20 $(CLOCK_GATES_DIR)/gates.log; exit 1; }
 	grep -q 'clock_gates: done' $(CLOCK_GATES_DIR)/gates.log || { tail -20 $(CLOCK_GATES_DIR)/gates.log; exit 1; }
 	python3 scripts/clock_gates.py $(CLOCK_GATES_DIR)/gates.txt | tee $(CLOCK_GATES_DIR)/summary.txt
+	python3 scripts/clock_tree.py $(FINAL_NETLIST) | tee $(CLOCK_GATES_DIR)/tree.txt
 
 # Five worst paths of each class, setup at the slow corner and hold at the
 # fast corner in both modes, on sign-off's own parasitics
