@@ -35,7 +35,7 @@ read_spef $::env(POWER_SPEF)
 
 # Activity of every net from the simulation window
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
-report_activity_annotation
+report_activity_annotation -report_unannotated
 report_power -digits 4
 
 puts "power_idle: done"
