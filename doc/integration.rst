@@ -229,25 +229,25 @@ port delay from the clock edge at the block's clock port instead. The
 reference arrival is added to an input delay and taken off an output delay.
 The arrivals depend on the clock tree, so an SDC holds only for its own
 corner and for the layout that it was written from. The table below gives
-the arrivals of the final layout of the run record Release 1.0 Final Sign-Off, as
-make handoff read them.
+the arrivals of the final layout of the run record Release 1.1 Sign-Off, as
+the hand-off SDC files of that run give them.
 
 ========== ========== ================ ================
 Clock      Corner     Late arrival     Early arrival
 ========== ========== ================ ================
-core_clk   slow       2.008 ns         1.779 ns
-core_clk   typ        1.274 ns         1.122 ns
-core_clk   fast       0.852 ns         0.747 ns
-axi_clk    slow       2.035 ns         1.814 ns
-axi_clk    typ        1.271 ns         1.130 ns
-axi_clk    fast       0.863 ns         0.766 ns
-rpt_clk    slow       0.492 ns         0.428 ns
-rpt_clk    typ        0.316 ns         0.273 ns
-rpt_clk    fast       0.215 ns         0.184 ns
+core_clk   slow       1.855 ns         1.640 ns
+core_clk   typ        1.189 ns         1.039 ns
+core_clk   fast       0.796 ns         0.694 ns
+axi_clk    slow       1.837 ns         1.636 ns
+axi_clk    typ        1.146 ns         1.018 ns
+axi_clk    fast       0.772 ns         0.684 ns
+rpt_clk    slow       0.534 ns         0.466 ns
+rpt_clk    typ        0.339 ns         0.294 ns
+rpt_clk    fast       0.228 ns         0.197 ns
 ========== ========== ================ ================
 
 The symbol input budget of 2.9 ns therefore appears in
-koloa_thp_func_slow.sdc as an input delay of 4.908 ns (-max) and 1.779 ns
+koloa_thp_func_slow.sdc as an input delay of 4.755 ns (-max) and 1.640 ns
 (-min). Each hand-off SDC also holds the clocks, uncertainties, derates, case
 analysis, boundary driver and load, and the exceptions of its mode, which name
 pins of the hand-off netlist. It reads in a plain OpenROAD session with the
@@ -286,13 +286,13 @@ their difference has three sources.
    its values to 0.01 ps, so a model that holds the flat block's timing
    agrees with it to within 0.11 ps.
 2. Timer. The layout tool's timer and sign-off's (OpenROAD) differ slightly
-   on the same netlist and parasitics. At the largest, the hold check of
-   sym_data[43] at the slow corner, the two give an a22oi gate on the early
-   path a different output slew. The difference at each port is measured,
+   on the same netlist and parasitics. In release 1.0 the largest, the hold
+   check of sym_data[43] at the slow corner, came from an a22oi gate on the
+   early path, to which the two gave a different output slew. The difference at each port is measured,
    not bounded, by timing the flat block in both (the timer term).
 3. Late clock-to-output arcs. The model writer gives every late
    clock-to-output arc a constant surplus over the flat block, the same at
-   every point of the table (0.2 to 2.6 ps at the slow corner). Its cause
+   every point of the table (up to 2.5 ps at the slow corner). Its cause
    inside the writer was not found. It makes the model pessimistic for
    setup, never optimistic.
 
@@ -309,19 +309,19 @@ flat block part of it lies behind the wire's resistance. No bound of that
 difference is derived here. The read-back reports it under the hand-off SDC
 (a sg13g2_buf_4 drives each input, 20 fF loads each output), and it fails
 where it turns a pass into a miss or a miss into a pass. The table below
-gives the figures of the final layout of the run record Release 1.0 Final
+gives the figures of the final layout of the run record Release 1.1
 Sign-Off.
 
 ======== ============ ================ ========================================
 Corner   Late output  Timer term       Model against flat block, hand-off SDC
          surplus
 ======== ============ ================ ========================================
-slow     2.6 ps       -5.3 to +1.4 ps  -27.9 ps (sym_last setup) to +25.7 ps
-                                       (sym_last hold), net 761 ohm, 96 fF
-typ      1.9 ps       -2.4 to +0.8 ps  -21.8 ps (scan_in[1] setup) to +19.2 ps
-                                       (sym_data[29] hold)
-fast     1.4 ps       -0.9 to +0.3 ps  -14.0 ps (scan_in[6] setup) to +12.4 ps
-                                       (scan_in[6] hold), net 589 ohm, 104 fF
+slow     2.5 ps       -5.7 to +0.9 ps  -36.1 ps (scan_in[3] setup) to +35.2 ps
+                                       (scan_in[3] hold), net 738 ohm, 175 fF
+typ      1.8 ps       -2.6 to +1.0 ps  -32.2 ps (scan_in[3] setup) to +26.5 ps
+                                       (scan_in[3] hold), 156 fF
+fast     1.2 ps       -1.0 to +0.2 ps  -23.7 ps (scan_in[3] setup) to +19.0 ps
+                                       (scan_in[3] hold), 123 fF
 ======== ============ ================ ========================================
 
 The large differences under a driver are all at inputs with long port nets
@@ -414,14 +414,14 @@ Every flop of the block is a scan flop (sg13g2_sdfrbpq) on one of eight
 chains. Each chain holds the flops of one clock only, so no chain has a
 lockup latch, and each ends on a flop cleared by its domain's reset, so that
 scan_out is known after reset in operation. The table below gives the chains
-of the final layout of the run record Release 1.0 Final Sign-Off, from the layout
+of the final layout of the run record Release 1.1 Sign-Off, from the layout
 flow's chain report (build/flow/placed/scan_chains.txt). The lengths can
 change with each placement, so the report of the layout handed over governs.
 
 ======= ============ ============= ============ ==================
 Chain   Scan input   Scan output   Clock port   Flops
 ======= ============ ============= ============ ==================
-0 to 5  scan_in[n]   scan_out[n]   clk          1,020 to 1,025
+0 to 5  scan_in[n]   scan_out[n]   clk          1,016 to 1,028
 6       scan_in[6]   scan_out[6]   rpt_clk      272
 7       scan_in[7]   scan_out[7]   s_axi_aclk   142
 ======= ============ ============= ============ ==================
@@ -434,7 +434,7 @@ The test controller must drive the block as follows:
   input and every clock gate is open.
 * clk, s_axi_aclk and rpt_clk are driven from one 25 MHz tester clock, in
   step, while the chains shift. A chain shifts one flop on each rising edge.
-* A full load takes 1,025 shift cycles, the length of the longest chain.
+* A full load takes 1,028 shift cycles, the length of the longest chain.
   The shorter chains must be padded at their scan inputs.
 * Outside test, scan_en and test_mode are held low.
 

@@ -8,10 +8,11 @@ Koloa-THP Specification
 Koloa-THP is the four-stream Tomlinson-Harashima precoder (THP) of a
 line-of-sight MIMO backhaul transmitter. It is one flat block, ``koloa_thp``,
 on IHP SG13G2 with a 140 MHz core clock and ten 256x48 single-port SRAM macros
-(RM_IHPSG13_1P_256x48_c2_bm_bist). The synthesized netlist of the frozen RTL
-holds 38,682 logic cells, buffers and ties aside (38,848 at the first
-synthesis, against an early estimate of about 31,000), all taken from the
-approved cell list of section 12. Section 13 gives the count of each unit.
+(RM_IHPSG13_1P_256x48_c2_bm_bist). The synthesized netlist of release 1.1
+holds 37,097 logic cells, buffers and ties aside (38,682 in release 1.0 and
+38,848 at the first synthesis, against an early estimate of about 31,000),
+all taken from the approved cell list of section 12. Section 13 gives the
+count of each unit.
 
 The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
 one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
@@ -666,6 +667,7 @@ Basis               Cells (um2)  Core (um)          Die (um)           Utilizati
 plan cell estimate  550,000      1224.00 x 1976.94  1264.32 x 2022.30  52.0%
 first synthesis     669,957      1281.60 x 2071.44  1321.92 x 2116.80  51.9%
 frozen RTL          667,904      1280.64 x 2067.66  1320.96 x 2113.02  52.0%
+release 1.1 RTL     651,765      1280.64 x 2067.66  1320.96 x 2113.02  51.4%
 =================== ============ ================== ================== ===========
 
 The first row applies these margins to the plan's cell estimate. The plan's
@@ -678,6 +680,12 @@ synthesized cell area is 21% over the plan, which is why the die is 9% larger
 than the first row of the table. Rounding the core to rows leaves the die at
 1.5996:1. The utilization rises to 58.5% after scan insertion, buffering and
 repair (run record Release 1.0 Final Sign-Off).
+
+Release 1.1 keeps this outline. Its clock gates take the place of the hold
+multiplexers of the gated registers, so its cells take 2.4% less area and
+the starting utilization in the fixed outline is 51.4%. With the outline
+frozen, the floorplan check requires the frozen core and a starting
+utilization of at most 52%, so that only logic grown past the plan fails it.
 
 10.2 Macro column
 -----------------
@@ -791,6 +799,50 @@ exchange data within -0.053 to 0.054 ns at the slow corner and -0.006 to
 0.047 ns at the fast corner, inside the limit of 0.143 ns, with positive
 slack on all paths between the two clocks.
 
+In release 1.1 the tree also carries the 85 clock gates of section 11.3.
+Before the tree is built, the layout flow moves each gate to the middle of
+the registers that it clocks and legalizes it (flow/cts.tcl), because a gate
+left beside its enable logic would need a chain of buffers out to its
+registers. The gate's output is weak, so the tree builder hangs one buffer
+on it and builds a tree of its own below that buffer, with leaves of at most
+eight registers. The tree is held to buffers, since the builder otherwise
+mixes inverters in, and the SRAM branch is clustered by mirrored pair, one
+leaf for the two clock pins of a pair.
+
+The kit's fanout limit of 8 sets the size of the tree. Release 1.0 had
+1,070 tree buffers for 6,546 registers and 10 macros, six registers a buffer.
+At least 819 leaves are needed for its registers, and the tree had 849 (the
+clock slew check lists each buffer with its two pins, 2,140 in all). In
+release 1.1 each gate's registers need leaves of their own, and the registers
+of one gate can lie 500 um apart (a CORDIC stage spans the engine), so the
+tree has more buffers than in release 1.0. Most of them are below a gate and
+stop while the gate is closed. The table below compares the two trees, as
+make clock-gates counts them in the final netlists. The arrivals are those of
+the tree stage on placement parasitics at the slow corner.
+
+============================== ===================== =====================
+Figure                         Release 1.0           Release 1.1
+============================== ===================== =====================
+clock gates                    7                     85
+leaves of the free core tree   643                   290
+leaves below clock gates       150                   603
+upper levels of the core tree  172                   233
+AXI and report trees           62                    67
+SRAM branch                    28                    12
+root delay chains              15                    11
+tree buffers                   1,070                 1,216
+register tree mean arrival     2.091 ns              1.958 ns
+clock tree power, workload     13.6 mW               8.9 mW
+============================== ===================== =====================
+
+Each gate's figures are given by make clock-gates: its place, its
+registers, the buffers below it, the distance to its registers and the
+enable slack at the slow corner. In the run record Release 1.1 Sign-Off the
+registers lie 24 to 282 um from their gate on average, the tree below a gate
+adds 0.38 to 0.85 ns of insertion, and the least enable slack is 1.576 ns
+(a matrix word gate). The clock-path slew limit of section 11.4 holds after
+the gates, with 0.134 ns at the slow corner.
+
 Hold buffers must stay under 8% of the cell area, and the share is measured on
 every layout. With the stock tree, which balanced the SRAM pins with the
 registers and built a shallow axi_clk tree 1.37 ns ahead of the core tree, the
@@ -804,20 +856,20 @@ chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
 needed and no scan path runs between clocks. The chains are divided among the
 clocks in proportion to their flops, with at least one each, as the table below
-shows for the final layout of the run record Release 1.0 Final Sign-Off. A chain is
+shows for the final layout of the run record Release 1.1 Sign-Off. A chain is
 cut only between the groups of flops described below, so the core_clk chains
 differ by a few flops.
 
 ========== ============ ========== ================
 Chains     Clock        Flops      Flops a chain
 ========== ============ ========== ================
-0 to 5     core_clk     6,132      1,020 to 1,025
+0 to 5     core_clk     6,132      1,016 to 1,028
 6          rpt_clk      272        272
 7          axi_clk      142        142
 ========== ============ ========== ================
 
-The longest chain of 1,025 flops is 25% longer than eight equal chains would
-be, which lengthens the shift by as much.
+The longest chain of 1,028 flops (release 1.1) is 26% longer than eight
+equal chains would be, which lengthens the shift by as much.
 
 Every chain ends on a flop whose reset pin is driven by the reset of its clock
 domain, so scan_out is known once the resets of sections 8.4 and 8.5 have been
@@ -941,31 +993,65 @@ memories take the rotation words only with rot_wr_en, which is set in the
 ROTATE cycles that load them. The set counter is read only when a set ends,
 and a take clears it, so its value between sets is never used.
 
-The cost of the missing gates in release 1.0 is given by the workload power of sign-off, in
-the run record Release 1.0 Final Sign-Off. Sign-off simulates the +test=workload
-run of the testbench on the final netlist (637.7 us at the core period) and
-reports 57.0 mW at the typical corner, 13.6 mW of it in the clock tree. Its
-power report breaks the total down by instance, and make unit-power sums it
-by unit, with each combinational cell shared among units as in section 13.
-The table below gives the largest shares.
+Sign-off's power check simulates the +test=workload run of the testbench on
+the final netlist (637.7 us at the core period), with the activity of at
+least 95% of the pins, clock pins included, from a run without cell delays,
+so glitch power is left out. It reports the power at the typical corner on
+extracted parasitics, with the SRAMs' power from their Liberty. The table
+below gives its figures for the final layouts of the run records Release 1.0
+Final Sign-Off and Release 1.1 Sign-Off.
 
-=========================== ========= ========
-Part                        Power     Share
-=========================== ========= ========
-Factorization engine        17.9 mW   31.4%
-Clock tree buffers          13.6 mW   23.8%
-SRAM wrappers and macros    7.1 mW    12.5%
-Rotation array              7.0 mW    12.3%
-Cancellation                3.6 mW    6.3%
-Other units and buffers     7.8 mW    13.7%
-=========================== ========= ========
+=========================== ============ ============
+Figure                      Release 1.0  Release 1.1
+=========================== ============ ============
+workload power              57.02 mW     40.18 mW
+internal                    43.04 mW     29.03 mW
+switching                   13.97 mW     11.14 mW
+leakage                     0.012 mW     0.012 mW
+clock network               13.63 mW     9.18 mW
+sequential cells            33.91 mW     21.77 mW
+combinational cells         8.33 mW      8.10 mW
+macros                      1.16 mW      1.14 mW
+=========================== ============ ============
 
-The engine's share includes the clock pins of its 3,112 registers, 48% of
-all registers, but not the tree buffers that drive them, which the report
-gives to no unit. In the workload the engine factorizes two sets of 37,066
-cycles each, 529.5 us of engine time in the 637.7 us run. At the workload's
-set rate of one set every 318.8 us, the engine's duty cycle is therefore
-83%. In release 1.0 the engine's registers were clocked in every cycle, busy or idle.
+The report breaks the total down by instance, and make unit-power sums it by
+unit, with each combinational cell shared among units as in section 13 and
+the clock tree buffers listed apart. The table below gives the largest
+shares.
+
+=========================== ============ ============
+Part                        Release 1.0  Release 1.1
+=========================== ============ ============
+Factorization engine        17.93 mW     5.82 mW
+Clock tree buffers          13.57 mW     8.92 mW
+SRAM wrappers and macros    7.12 mW      6.96 mW
+Rotation array              7.02 mW      7.01 mW
+Cancellation                3.57 mW      3.56 mW
+Other units and buffers     7.81 mW      7.91 mW
+Total                       57.02 mW     40.18 mW
+=========================== ============ ============
+
+The engine's share holds the clock pins of its registers but not the tree
+buffers that drive them, which the report gives to no unit. In the workload
+the engine factorizes two sets of 37,066 cycles each, 529.5 us of engine time
+in the 637.7 us run, a duty cycle of 83%. Within a set the CORDIC stages are
+clocked in 26% of the cycles and the matrix words in far fewer, so most of
+the engine's clock power is gone even while it works, and the tree below its
+gates stops with them.
+
+The project's own power run (make power-idle) gives the power of the block
+with every port idle after reset and no estimate set arriving, so the engine
+is idle. The simulator runs the final netlist for 2,800 core cycles (20.0 us)
+with all three clocks at their periods and writes the activity of every net,
+and OpenROAD's report_power reads it with sign-off's typical parasitics and
+the typical Liberty. It counts the internal and switching power of every pin
+that toggles and the leakage of every cell. Glitches are left out, as the run
+has no cell delays, and the antenna diodes, which the simulated netlist does
+not hold, get no activity. On the final layouts of the two run records the
+block takes 44.2 mW in release 1.0 (31.8 mW in sequential cells and 12.4 mW
+in the clock network) and 20.6 mW in release 1.1 (13.7 mW and 6.9 mW). Of
+the 57.0 mW of release 1.0 in the workload, 44.2 mW therefore came from the
+clocks alone.
 
 11.4 Clock-path slew
 --------------------
@@ -1019,7 +1105,9 @@ driver of each tree net that ends within 5 ps of the limit on extracted
 slow-corner parasitics. In the run record Release 1.0 Final Sign-Off it upsized two
 leaf drivers, whose five leaf buffers had read 0.151 ns, and the worst pin
 then read 0.144 ns at the slow corner, 0.100 ns at the typical corner and
-0.074 ns at the fast corner. The project's slew check (make check-clock-slew) reads the slew at each pin of the
+0.074 ns at the fast corner. In the run record Release 1.1 Sign-Off, with the
+gates, it upsized one driver, and the worst pin read 0.134, 0.102 and 0.085
+ns. The project's slew check (make check-clock-slew) reads the slew at each pin of the
 clock nets of the routed layout, in both modes, extracted with 1.12, 1.00 and
 0.88 times the nominal capacitance at the slow, typical and fast corners. It
 fails where a pin is over the limit, where a clock has no limit, where a pin
@@ -1064,7 +1152,7 @@ latency grows to 22 cycles, over the 16-cycle bound. A second review of the
 plan showed that choosing the setting by cell count can give up both the
 throughput and the latency targets. The cell count at ROT_MACS = 2 is
 therefore recorded against the estimate of 31,000 cells and does not select
-the structure. The frozen RTL gives 38,682 logic cells and 41,224 cells in
+the structure. The RTL frozen for release 1.0 gives 38,682 logic cells and 41,224 cells in
 all (run record Sign-Off From a Clean Checkout).
 
 The first synthesis counted the logic cells, buffers and ties aside, at both
@@ -1130,14 +1218,20 @@ The same report, broken down inside the engine, shows where its cells go:
 The CORDIC pipeline alone is close to the whole estimate for the engine. As
 section 5.3 says, the engine starts its operations in order and waits out the
 CORDIC latency between dependent ones, so the pipeline is idle for most of
-each subband. The engine keeps this structure with the frozen RTL, and the
+each subband. The engine keeps this structure in both releases, and the
 block stays under the ceiling of 62,000 cells.
 
 14. Status
 ==========
 
-RTL freeze is declared at commit d2e3090, the last change to rtl/. From then
-on an RTL change needs a reason from a report, a review or a failing test. The
-outline of section 10.1 is fixed at the freeze. The locked sign-off limits
-carry its die area of 2,791,215 um2 as the goal die_area_um2, at most
-2,791,300 um2.
+RTL freeze was declared at commit d2e3090 for release 1.0. From then on an
+RTL change needs a reason from a report, a review or a failing test. The
+freeze was lifted for one change, the clock gating of section 11.3, which
+review finding C6 asked for, and the RTL of release 1.1 is that of commit
+a848358. The tables of section 13 count the release 1.0 RTL. The gated RTL of
+release 1.1 counts 37,097 logic cells and 39,389 cells in all, with the
+registers unchanged at 6,546. Its engine holds 15,940 logic cells, 2,060
+fewer than before, because the gates take the place of the multiplexers
+that held each gated register. The outline of section 10.1 stays fixed at
+the freeze of release 1.0. The locked sign-off limits carry its die area of
+2,791,215 um2 as the goal die_area_um2, at most 2,791,300 um2.
