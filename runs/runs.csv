@@ -21,3 +21,7 @@ place_reset_chain_ends,placement,2,,803772,0.511,0.000,-0.738,,,13_scan_chain_en
 slew_limit,eco,2,,,0.523,0.000,0.057,,,14_clock_slew_limit.rst
 release_1_0,sign-off,2,38682,840933,0.508,0.000,0.054,,0,15_release_signoff.rst
 release_1_0_final,sign-off,2,38682,840933,0.508,0.000,0.054,,0,16_release_final_signoff.rst
+gated_first,sign-off,2,,,0.652,,-0.002,,,17_clock_gating.rst
+gated_reset_hold,sign-off,2,,,0.765,,0.040,,,17_clock_gating.rst
+gated_tree_record,sign-off,2,37097,821666,0.658,0.000,0.029,,0,17_clock_gating.rst
+release_1_1,sign-off,2,37097,821666,0.658,0.000,0.029,,0,18_release_1_1_signoff.rst

@@ -13,43 +13,51 @@ coefficients, which swap in at an OFDM symbol boundary.
 ![Routed layout of koloa_thp](runs/routed.png)
 
 The picture shows the final routed block of the run record Release 1.0
-Final Sign-Off in runs/: the SRAM column on the east edge in facing pairs, the
+Final Sign-Off in runs/ (it was not redrawn for release 1.1, whose outline,
+macros and pins are the same): the SRAM column on the east edge in facing pairs, the
 datapath and engine in the west band, the symbol and IFFT pins on the west
 edge and the AXI4-Lite and report pins on the north edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the block at commit f905730, and it is signed off.
+Release 1.1 is the block at commit 494cbf6, and it is signed off.
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
 rebuilt the block from RTL to GDS, ended SIGNOFF PASS with all 30 checks
-that apply, the record included, and passed every own check of the
-project. The hand-off step within it read the views back without a failure
-(run record Release 1.0 Final Sign-Off). Every figure in this README comes from that run unless
-its row names another. The RTL is frozen at commit d2e3090, and the outline
-fixed at the freeze is a die of 1320.96 x 2113.02 um with a core of
-1280.64 x 2067.66 um.
+that apply, the record included, and passed every own check of the project
+and the read-back of the hand-off views (run record Release 1.1 Sign-Off).
+Every figure in this README comes from that run unless its row names
+another. Release 1.1 adds clock gates to the factorization engine and to the
+estimate writer's control registers (Specification, section 11.3), which
+cut the workload power from 57.0 to 40.2 mW. The RTL freeze of release 1.0
+was lifted for that change alone, and the outline fixed at that freeze is
+kept: a die of 1320.96 x 2113.02 um with a core of 1280.64 x 2067.66 um.
+Release 1.0 stays buildable: `git checkout f905730` and `make signoff`
+rebuild it as its run record Release 1.0 Final Sign-Off describes.
 
 The table gives the targets against the measured results.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Release 1.0 |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz) | +0.508 ns slack (func, slow corner) | Release 1.0 Final Sign-Off |
-| Hold at the fast corner | 0 ns slack | +0.054 ns (func and shift) | Release 1.0 Final Sign-Off |
-| Throughput | 8 cycles a vector | 8.000 cycles a vector | testbench run `test=workload` |
-| Latency, input-buffer read to output queue | 16 cycles | 14 cycles by the schedule (Specification, section 4), the bound of 16 asserted in every run | testbench, all runs |
-| Engine time for one set of 64 subbands | stated by the design | 37,066 core cycles | testbench `SET_CYCLES` |
-| Logic cells (buffers and ties aside) | ceiling 62,000 (estimate about 31,000) | 38,682 | Release 1.0 Final Sign-Off; by unit in Specification, section 13 |
-| Die area | at most 2,791,300 um2 | 2,791,215 um2 | Release 1.0 Final Sign-Off |
-| Die aspect and starting utilization | 1.6:1, 52% | 1.5996:1, 51.98% | Release 1.0 Final Sign-Off, `make check-final-floorplan` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | Release 1.0 Final Sign-Off |
-| Static IR drop per rail | 3% | 0.78 mV (0.065%) | Release 1.0 Final Sign-Off |
-| Hold buffers | under 8% of cell area | 2.02% | Release 1.0 Final Sign-Off, `make check-hold-area` |
-| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.144 ns slow, 0.100 ns typical, 0.074 ns fast | Release 1.0 Final Sign-Off, `make check-clock-slew` |
-| Skew of AXI against core registers that meet | 0.143 ns | -0.053 to 0.054 ns slow, -0.006 to 0.047 ns fast | Release 1.0 Final Sign-Off, `make check-clock-skew` |
-| Outputs known after reset, scan_out included | every output | 21 of 21 ports on the final netlist | Release 1.0 Final Sign-Off, `make check-reset-known` |
-| Workload power at typical | stated by the design | 57.0 mW, engine 17.9 mW (Specification, section 11.3) | Release 1.0 Final Sign-Off, `make unit-power` |
-| Cells outside the approved list | none | none | Release 1.0 Final Sign-Off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passing | Release 1.0 Final Sign-Off |
+| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz) | +0.658 ns slack (func, slow corner) | +0.508 ns |
+| Hold at the fast corner | 0 ns slack | +0.029 ns (func and shift) | +0.054 ns |
+| Throughput | 8 cycles a vector | 8.000 cycles a vector (testbench `test=workload`) | 8.000 |
+| Latency, input-buffer read to output queue | 16 cycles | 14 cycles by the schedule (Specification, section 4), the bound of 16 asserted in every run | 14 |
+| Engine time for one set of 64 subbands | at most 37,066 cycles | 37,066 core cycles (testbench `SET_CYCLES`) | 37,066 |
+| Workload power at typical | at most 48.0 mW | 40.18 mW, engine 5.82 mW, clock tree 8.92 mW (`make unit-power`) | 57.02 mW |
+| Power with no estimate set arriving | stated by the design | 20.6 mW (`make power-idle`) | 44.2 mW |
+| Logic cells (buffers and ties aside) | ceiling 62,000 (estimate about 31,000) | 37,097 | 38,682 |
+| Die area | at most 2,791,300 um2 | 2,791,215 um2 | 2,791,215 um2 |
+| Die aspect and starting utilization | 1.6:1, at most 52% in the frozen outline | 1.5996:1, 51.37% (`make check-final-floorplan`) | 1.5996:1, 51.98% |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
+| Static IR drop per rail | 3% | 0.60 mV (0.050%) | 0.78 mV |
+| Hold buffers | under 8% of cell area | 1.78% (`make check-hold-area`) | 2.02% |
+| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.134 ns slow, 0.102 ns typical, 0.085 ns fast (`make check-clock-slew`) | 0.144 ns slow |
+| Skew of AXI against core registers that meet | 0.143 ns | -0.023 to 0.031 ns slow, -0.043 to 0.044 ns fast (`make check-clock-skew`) | -0.053 to 0.054 ns slow |
+| Clock tree | fewest buffers that meet slew, skew and timing | 1,216 buffers and 85 gates (`make clock-gates`, Specification 11.1) | 1,070 buffers, 7 gates |
+| Scan | eight chains, full scan, every gate's test enable on scan_en | 8 chains of 142 to 1,028 flops, shift simulated (`make check-scan-shift`) | same |
+| Outputs known after reset, scan_out included | every output | 21 of 21 ports on the final netlist (`make check-reset-known`) | 21 of 21 |
+| Cells outside the approved list | none | none | none |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passing | SIGNOFF PASS |
 
 ROT_MACS is kept at 2. At 1 the block would save 3,349 logic cells but take
 16 cycles a vector and about 22 cycles of latency, which misses both the
@@ -77,11 +85,7 @@ notes or the run records:
   DRC rules were left out as at a release of a block over 10,000 cells, and
   the kit's stricter antenna deck, which is not part of sign-off, was not
   run.
-- The factorization engine has no clock gate and the estimate writer gates
-  only its data registers, while the plan gates both when idle. The RTL is
-  frozen for this release. The engine takes 31.4% of the workload power, at
-  a duty cycle of 83% in the workload (Specification, section 11.3).
-- The block holds 38,682 logic cells against the early estimate of 31,000,
+- The block holds 37,097 logic cells against the early estimate of 31,000,
   under the 62,000 ceiling. The engine is 9,000 cells over its estimate,
   with about half of its cells in its unrolled CORDIC pipeline, and takes
   37,066 cycles a set, so a new set can become active at most once every
@@ -91,9 +95,9 @@ notes or the run records:
   variation (Integration Notes, section 7). Their tolerance against the flat
   block is derived at their own table points only. Between table points and
   under a driver outside, where each port net is lumped on the model pin, the
-  difference is reported but not bounded: up to 28 ps at the inputs with the
+  difference is reported but not bounded: up to 36 ps at the inputs with the
   longest port nets, optimistic for hold there. The late clock-to-output arcs
-  lie up to 2.6 ps above the flat block at every table point, for a cause
+  lie up to 2.5 ps above the flat block at every table point, for a cause
   inside the model writer that was not found.
 - Capture at the functional period with scan_en low is not constrained as a
   mode of its own, and no test patterns were generated.
@@ -106,6 +110,14 @@ notes or the run records:
 - At power-up the report reset must stay low until 30 core cycles after the
   core reset falls (Integration Notes, section 3). The reset check covers
   the three resets asserted together at power-up.
+- The clock tree of release 1.1 has 146 more buffers than that of release
+  1.0, because the registers of one gate, such as a CORDIC stage, lie up to
+  508 um apart and need leaves of their own. No placement step groups them;
+  that was not tried. The rtl check of sign-off rests 10 of 21,987 compare
+  points (guard bits of CORDIC stage registers) on 20,000 random cycles and
+  not on a proof. make closure-paths reads the worst hold, scan_in[0] into
+  the scan input of u_inbuf1, at 0.022 ns where sign-off reads 0.029 ns; the
+  7 ps difference was not traced.
 - Eleven mutants over two draws (seeds 1 and 2) survive (run record Mutant
   Survivors). Each was argued to change no output under legal inputs, but
   none was proved.
@@ -127,6 +139,7 @@ layout, simulation and equivalence tools named in Koloa-THP Flow Tools
 | `make handoff` | the hand-off views and their read-back: GDS, LEF, Liberty and SPEF for each corner, netlist, DEF, SDC for each mode and corner, pin order |
 | `make own-checks-fails` | the negative cases of the own checks, each on a broken copy of its input, the hand-off views included |
 | `make unit-cells`, `make unit-power`, `make closure-paths` | cells and registers by unit, workload power by unit, and the five worst paths of each class after a whole sign-off run |
+| `make power-idle`, `make clock-gates` | power with every port idle and no estimate set arriving, and each clock gate's place, branch and enable slack with the tree cells by kind, after a whole sign-off run |
 
 Build results go to build/, which is never committed.
 
