@@ -13,7 +13,7 @@ finding breaks the function, a target or a requirement of the block. A minor
 finding is a weakness of a budget or a check.
 
 A run named +test=NAME is a run of the top-level testbench. All twelve runs
-pass in the testbench step of sign-off (run record Release 1.0 Final Sign-Off).
+pass in the testbench step of sign-off (run record Release 1.1 Sign-Off).
 Run records are named by their titles.
 
 2. Review of the Plan
@@ -335,8 +335,8 @@ named in its row.
        and the estimate writer's control registers are gated as the
        Koloa-THP Specification, section 11.3, states. The cases that a gate
        can break are listed in section 5.
-     - Rows G1 to G5, and the power check of sign-off in the run record of
-       release 1.1
+     - Rows G1 to G5, and the power check of sign-off in the run record
+       Release 1.1 Sign-Off (40.18 mW against 57.02 mW)
 
 5. Clock Gating of Release 1.1
 ==============================
