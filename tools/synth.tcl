@@ -25,6 +25,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 link_design $top
+
+# Spare cells and revision ties: the cells stay by their keep attribute; the
+# tie nets are named here, so that they keep their driver and are not folded
+# as constants into the logic that reads them.
+set_dont_touch [get_nets -quiet {u_regs.revision* spare_set.spare_c*.spare_lo}]
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build
