@@ -122,7 +122,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) $(KIT_FILES) flow/config.mk flow/floorplan.py \
                    flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-                   flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl
+                   flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl \
+                   flow/spare_keep.tcl flow/spare_place.tcl flow/spare_places.csv
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),FROZEN_CORE=$(FROZEN_CORE))
@@ -301,6 +302,15 @@ unit-smoke:
 
 unit: unit-infra unit-datapath unit-factor unit-regs unit-smoke
 
+# The committed spare places and spare-set RTL are what flow/spare_grid.py
+# writes from the frozen core and the SRAM column
+spare-grid:
+	@mkdir -p $(BUILD_DIR)/spare_grid
+	python3 flow/spare_grid.py --macro-lef $(SRAM_LEF) --csv $(BUILD_DIR)/spare_grid/spare_places.csv \
+	  --rtl $(BUILD_DIR)/spare_grid/thp_spare_set.sv
+	cmp flow/spare_places.csv $(BUILD_DIR)/spare_grid/spare_places.csv
+	cmp rtl/thp_spare_set.sv $(BUILD_DIR)/spare_grid/thp_spare_set.sv
+
 check-cell-list:
 	mkdir -p $(BUILD_DIR)/cell_list_test
 	sh tests/unit/cell_list/test_cell_list.sh $(BUILD_DIR)/cell_list_test
@@ -319,7 +329,7 @@ ci: ci-signoff unit check-cell-list ci-flow
 
 .PHONY: celllist synth synth-count floorplan place check-place check-floorplan \
         check-place-fails check-floorplan-fails timing route-check ir-check equiv early picture unit unit-infra unit-datapath \
-        unit-factor unit-regs unit-smoke check-cell-list ci-flow ci-signoff ci FORCE
+        unit-factor unit-regs unit-smoke spare-grid check-cell-list ci-flow ci-signoff ci FORCE
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/reports.mk

@@ -18,7 +18,10 @@
     "rtl/thp_factor.sv",
     "rtl/thp_reset_ctrl.sv",
     "rtl/thp_axi.sv",
+    "rtl/thp_rev_ties.sv",
     "rtl/thp_regs.sv",
+    "rtl/thp_spare_cluster.sv",
+    "rtl/thp_spare_set.sv",
     "rtl/koloa_thp.sv"
   ],
   "inc": [],

@@ -565,4 +565,14 @@ module koloa_thp #(
   // Driven by the chains once they are stitched in the flow
   assign scan_out = 8'd0;
 
+  // ---------------------------------------------------------------------------
+  // Spare cells for metal-only changes (Integration Notes, spare cells)
+  // ---------------------------------------------------------------------------
+
+  thp_spare_set spare_set (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en)
+  );
+
 endmodule

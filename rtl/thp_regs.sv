@@ -51,7 +51,15 @@ module thp_regs (
   localparam logic [7:2] ADDR_SET_CYCLES   = 6'h08;
   localparam logic [7:2] ADDR_SCRATCH      = 6'h09;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B54_5001;
+  // ID[31:8] is constant; ID[7:0] is the revision, driven by tie cells that
+  // a metal-only change can rewire (thp_rev_ties)
+  localparam logic [31:8] ID_BASE = 24'h4B_5450;
+
+  logic [7:0] revision;
+
+  thp_rev_ties u_revision (
+    .revision (revision)
+  );
 
   // ---------------------------------------------------------------------------
   // Request handshake
@@ -190,7 +198,7 @@ module thp_regs (
 
   always_comb begin
     case (rd_addr)
-      ADDR_ID:           read_value = ID_VALUE;
+      ADDR_ID:           read_value = {ID_BASE, revision};
       ADDR_CTRL:         read_value = {31'd0, est_en};
       ADDR_STATUS:       read_value = {27'd0, est_set_ready, engine_busy, swap_pending, active_bank, coef_valid};
       ADDR_SETS_DONE:    read_value = {16'd0, sets_done_q};

@@ -6,5 +6,6 @@ rtl/thp_reset_sync.sv
 rtl/thp_clock_gate.sv
 rtl/thp_reset_ctrl.sv
 rtl/thp_axi.sv
+rtl/thp_rev_ties.sv
 rtl/thp_regs.sv
 tests/unit/regs/tb_regs.sv
