@@ -40,6 +40,11 @@ export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
 # Die and core come from the synthesized area (floorplan.py).
 include $(FLOORPLAN_MK)
 
+# Spare cells and revision ties: dont_touch from the start of the floorplan,
+# placed and fixed with the rows (flow/spare_grid.py writes their places)
+export SPARE_PLACES        = $(FLOW_SCRIPTS)/spare_places.csv
+export SPARE_PLACE_TCL     = $(FLOW_SCRIPTS)/spare_place.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/spare_keep.tcl
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
@@ -83,9 +88,11 @@ export SRAM_CLUSTER_DIAMETER  = 400
 export SRAM_CLOCK_LEAD        = 1.0
 export CLOCK_DELAY_CELL       = sg13g2_buf_4
 
-# Hold into the SRAMs needs a margin at the slow corner
+# Hold into the SRAMs needs a margin at the slow corner. Setup repair aims
+# at the specification's bar of +0.5 ns with 0.05 ns for extraction: with no
+# margin, one placement left a 360 um net on a nor3_1 at +0.12 ns.
 export HOLD_SLACK_MARGIN      = 0.1
-export SETUP_SLACK_MARGIN     = 0.0
+export SETUP_SLACK_MARGIN     = 0.55
 
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -22,6 +22,18 @@ if {$sram_pins != 10} {
 }
 utl::info FLW 942 "Took $sram_pins SRAM clock pins off the core clock."
 
+# The tree builder cannot connect the clock pin of a dont_touch cell, so the
+# spare flip-flops are free while it runs; post_cts.tcl holds them again.
+# They are FIRM, so that no placement step moves them meanwhile.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_set.spare_c*.spare_dff [$inst getName]]} {
+    $inst setDoNotTouch 0
+    incr spare_flops
+  }
+}
+utl::info FLW 977 "Freed $spare_flops spare flip-flops for the tree builder."
+
 # -----------------------------------------------------------------------------
 # Clock gates
 # -----------------------------------------------------------------------------

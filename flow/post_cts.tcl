@@ -38,6 +38,21 @@ if {$sram_count != 10} {
 }
 global_connect
 
+# Spare flip-flops held again now that they hang on the tree, with the net
+# from each one's Q to the next scan input, which no repair may buffer
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_set.spare_c*.spare_dff [$inst getName]]} {
+    $inst setDoNotTouch 1
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net ne "NULL"} {
+      $q_net setDoNotTouch 1
+    }
+    incr spare_flops
+  }
+}
+utl::info FLW 978 "Held $spare_flops spare flip-flops with dont_touch after the tree."
+
 # The SRAMs stand in mirrored pairs with their clock pins side by side, so
 # each leaf of the branch drives one pair
 clock_tree_synthesis -clk_nets sram_clk -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \

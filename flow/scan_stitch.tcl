@@ -34,14 +34,47 @@ proc clock_source {net} {
   return ""
 }
 
+# A spare flip-flop's Q net, which synthesis left without a load, is named
+# after it like every spare net
 proc q_net {flop} {
   set iterm [$flop findITerm Q]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] [$flop getName]_scan_q]
-    $iterm connect $net
+    with_dont_touch_lifted $flop NULL {$iterm connect $net}
+  } elseif {[spare $flop] && [$net getName] ne "[$flop getName]_scan_q"} {
+    $net rename [$flop getName]_scan_q
   }
   return $net
+}
+
+proc spare {flop} {
+  return [string match spare_* [$flop getName]]
+}
+
+# Spare flip-flops and their tie nets are dont_touch (spare_keep.tcl), which
+# odb holds against any change of a connection: it is lifted for one change
+proc with_dont_touch_lifted {inst net script} {
+  set inst_held [$inst isDoNotTouch]
+  set net_held  [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+  $inst setDoNotTouch 0
+  if {$net_held} {
+    $net setDoNotTouch 0
+  }
+  uplevel 1 $script
+  $inst setDoNotTouch $inst_held
+  if {$net_held} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Scan input of a flop from a net, in place of the tie that synthesis gave it
+proc connect_scan_in {flop net} {
+  set iterm [$flop findITerm SCD]
+  with_dont_touch_lifted $flop [$iterm getNet] {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 # Scan flops by clock domain
@@ -146,7 +179,7 @@ proc start_chain {chain flop} {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $port connect $net
   }
-  [$flop findITerm SCD] connect $net
+  connect_scan_in $flop $net
 }
 
 # Drive scan_out[chain] from the last flop through a buffer, in place of the
@@ -181,8 +214,12 @@ proc end_chain {chain flop} {
   $buffer setPlacementStatus PLACED
 }
 
-# Reset pin driven by a reset net rather than by a tie cell
+# Reset pin driven by a reset net rather than by a tie cell. A spare
+# flip-flop ends no chain, since its Q goes only to the next scan input.
 proc reset_driven {flop} {
+  if {[spare $flop]} {
+    return 0
+  }
   set net [[$flop findITerm RESET_B] getNet]
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] > 0} {
@@ -273,7 +310,7 @@ foreach units $chain_units source $chain_sources {
       if {$previous eq "NULL"} {
         start_chain $chain $flop
       } else {
-        [$flop findITerm SCD] connect [q_net $previous]
+        connect_scan_in $flop [q_net $previous]
       }
       puts $report "chain $chain [$flop getName] $source"
       set previous $flop
@@ -285,6 +322,20 @@ foreach units $chain_units source $chain_sources {
 }
 close $report
 global_connect
+
+# The net from a spare flip-flop's Q to the next scan input gets no buffer
+set spare_flops 0
+foreach units $chain_units {
+  foreach unit $units {
+    foreach flop $unit {
+      if {[spare $flop]} {
+        [[$flop findITerm Q] getNet] setDoNotTouch 1
+        incr spare_flops
+      }
+    }
+  }
+}
+utl::info FLW 937 "Stitched $spare_flops spare flip-flops, each Q net held with dont_touch."
 
 if {$chain != $chain_count} {
   utl::error FLW 932 "Stitched $chain chains, not $chain_count."

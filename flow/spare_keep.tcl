@@ -1,0 +1,52 @@
+# -----------------------------------------------------------------------------
+# spare_keep.tcl    Spare cells and revision ties held through the floorplan
+# -----------------------------------------------------------------------------
+
+# Sourced before the floorplan stage removes dead logic and splits tie nets.
+# Every spare cell (spare_*) and revision tie cell (u_regs.u_revision.*) gets
+# dont_touch, and so does each net that one of their tie cells drives, so that
+# no stage merges, resizes, buffers, moves or removes them, and no tie net is
+# split or shared. The spare flip-flops lose dont_touch only while the clock
+# tree is built (cts.tcl) and get it back after (post_cts.tcl), since the tree
+# builder cannot connect the clock of a dont_touch cell.
+
+proc spare_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match spare_set.spare_c*.spare_* $name]
+        || [string match u_regs.u_revision.rev_* $name]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set spare_count 0
+set tie_nets 0
+foreach inst [spare_cells] {
+  $inst setDoNotTouch 1
+  incr spare_count
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $net setDoNotTouch 1
+        incr tie_nets
+      }
+    }
+  }
+}
+# Every cell of the place list (flow/spare_places.csv) must be found
+set csv [open $::env(SPARE_PLACES)]
+set expected 0
+foreach line [split [read $csv] \n] {
+  if {$line ne "" && ![string match #* $line] && ![string match instance,* $line]} {
+    incr expected
+  }
+}
+close $csv
+if {$spare_count != $expected} {
+  utl::error FLW 971 "Found $spare_count spare and revision cells, the place list holds $expected."
+}
+utl::info FLW 972 "Held $spare_count spare and revision cells and $tie_nets tie nets with dont_touch."
