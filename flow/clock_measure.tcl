@@ -129,19 +129,26 @@ proc port_loads {port skip} {
   return $loads
 }
 
-# Puts one buffer between a clock port and the root of its tree, next to the
-# root
+# Puts one buffer between a clock port and the roots of its tree, at their
+# middle. The tree builder may start a small tree with several roots.
 proc delay_root {port skip name cell} {
   set loads [port_loads $port $skip]
-  if {[llength $loads] != 1} {
-    utl::error FLW 951 "Port $port drives [llength $loads] tree roots, expected one."
+  if {[llength $loads] == 0} {
+    utl::error FLW 951 "Port $port drives no tree root."
   }
-  set root [lindex $loads 0]
   set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[$root getInst] getLocation] x y
-  set load "[[$root getInst] getName]/[[$root getMTerm] getName]"
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  set x 0
+  set y 0
+  set pins {}
+  foreach root $loads {
+    lassign [[$root getInst] getLocation] root_x root_y
+    incr x $root_x
+    incr y $root_y
+    lappend pins "[[$root getInst] getName]/[[$root getMTerm] getName]"
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+    -location [list [expr {$x / double($count * $dbu)}] [expr {$y / double($count * $dbu)}]] \
     -buffer_name ${name}_delay -net_name ${name}_delay
 }
 

@@ -23,7 +23,7 @@ set_dont_use [concat [read $handle] sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 
 close $handle
 
 set eco_margin_hold  0.0
-set eco_margin_setup 0.0
+set eco_margin_setup 0.55
 set port_buffer_cell sg13g2_buf_2
 set delay_cell       sg13g2_buf_4
 set delay_sizes      {2 4 8 16}

@@ -6,4 +6,6 @@
 # rotation array to the SRAM channels are buffered and their drivers sized
 # here, so that the placed slack reads what the tree stage will start from.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# The placement stage does not see SETUP_SLACK_MARGIN, so its value is
+# repeated here
+repair_timing -setup -setup_margin 0.55 -repair_tns 100
