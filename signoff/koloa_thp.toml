@@ -13,9 +13,8 @@ synth = "build/flow/results/1_synth.v"
 def   = "build/flow/results/6_final.def"
 gds   = "build/flow/results/6_final.gds"
 
-# Over 10,000 cells a release leaves the kit's extra rules out too
-[decks]
-extra_rules = false
+# Over 10,000 cells a release leaves the kit's extra rules out too; the
+# extra rules run from signoff/koloa_thp_extra_drc.toml
 
 # -----------------------------------------------------------------------------
 # Corners
