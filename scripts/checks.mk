@@ -242,7 +242,7 @@ check-final-cells: $(FINAL_DONE)
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew \
-             check-clock-slew check-final-floorplan check-final-cells
+             check-clock-slew check-final-floorplan check-final-cells spare-cells
 
 # The chain report of the placed design also describes the final netlist,
 # because the stages after placement do not restitch
@@ -263,7 +263,8 @@ signoff:
 own-checks-fails:
 	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails \
 	  check-reset-known-fails-scan check-reset-known-fails-ports check-hold-area-fails \
-	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails check-views-fails
+	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails check-views-fails \
+	  spare-cells-fails
 
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
         check-reset-known-fails check-reset-known-fails-scan check-reset-known-fails-ports \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# reports.mk    Unit sizes, unit power and closure paths
+# reports.mk    Unit sizes and power, closure paths and spare cells
 # -----------------------------------------------------------------------------
 
 REPORTS_DIR = $(BUILD_DIR)/reports
@@ -89,4 +89,53 @@ closure-paths:
 	done
 	@cat $(CLOSURE_DIR)/*.txt | cut -c1-200
 
-.PHONY: unit-cells unit-power power-idle clock-gates closure-paths
+# Spare clusters and revision ties of flow/spare_places.csv in the final
+# netlist, DEF and GDS, against the chains of the placed design, which the
+# stages after placement keep
+SPARE_DIR       = $(REPORTS_DIR)/spare_cells
+SPARE_NETLIST  ?= $(FINAL_NETLIST)
+SPARE_DEF      ?= $(FINAL_DEF)
+SPARE_GDS      ?= $(FINAL_RESULTS)/6_final.gds
+SPARE_CHAINS   ?= $(SCAN_CHAINS)
+SPARE_REVISION ?= 0x01
+SPARE_LEFS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+PYTHON_EXE     ?= python3
+
+# $(call spare_cells,NETLIST,DEF,REPORT)
+define spare_cells
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/spare_cells.py check \
+	  --netlist $(1) --def $(2) --gds $(SPARE_GDS) --chains $(SPARE_CHAINS) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --revision $(SPARE_REVISION) --report $(3)
+endef
+
+spare-cells:
+	@rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
+	$(call spare_cells,$(SPARE_NETLIST),$(SPARE_DEF),$(SPARE_DIR)/report.txt)
+
+# The same report must fail on a copy of netlist and DEF without one spare
+# cell, and on one with a spare input cut from its tie net
+SPARE_FAILS_DIR = $(REPORTS_DIR)/spare_cells_fails
+SPARE_REMOVED   = spare_set.spare_c10.spare_xor2
+SPARE_FLOATING  = spare_set.spare_c20.spare_nand2_0
+
+# $(call spare_fault,NAME,FAULT,PROBLEM)
+spare_copy = $(SPARE_FAILS_DIR)/$(1)/$(notdir $(2))
+
+define spare_fault
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/spare_cells.py break \
+	  --netlist $(SPARE_NETLIST) --def $(SPARE_DEF) --out $(SPARE_FAILS_DIR)/$(1) $(2)
+	if $(call spare_cells,$(call spare_copy,$(1),$(SPARE_NETLIST)),$(call spare_copy,$(1),$(SPARE_DEF)),\
+	     $(SPARE_FAILS_DIR)/$(1)/report.txt) > $(SPARE_FAILS_DIR)/$(1).log 2>&1; then \
+	  echo "the spare-cell report passed the views with $(1)"; exit 1; fi
+	grep -Fx 'FAIL netlist: $(3)' $(SPARE_FAILS_DIR)/$(1)/report.txt
+	grep -Fx 'FAIL DEF: $(3)' $(SPARE_FAILS_DIR)/$(1)/report.txt
+	@tail -1 $(SPARE_FAILS_DIR)/$(1)/report.txt
+endef
+
+spare-cells-fails:
+	@rm -rf $(SPARE_FAILS_DIR) && mkdir -p $(SPARE_FAILS_DIR)
+	$(call spare_fault,cell_removed,--remove $(SPARE_REMOVED),$(SPARE_REMOVED) is missing)
+	$(call spare_fault,input_floating,--float $(SPARE_FLOATING) A,$(SPARE_FLOATING) input A is floating)
+	@echo "spare-cells-fails: PASS"
+
+.PHONY: unit-cells unit-power power-idle clock-gates closure-paths spare-cells spare-cells-fails
