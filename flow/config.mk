@@ -88,9 +88,10 @@ export SRAM_CLUSTER_DIAMETER  = 400
 export SRAM_CLOCK_LEAD        = 1.0
 export CLOCK_DELAY_CELL       = sg13g2_buf_4
 
-# Hold into the SRAMs needs a margin at the slow corner. Setup repair aims
-# at the specification's bar of +0.5 ns with 0.05 ns for extraction: with no
-# margin, one placement left a 360 um net on a nor3_1 at +0.12 ns.
+# Hold into the SRAMs needs a margin at the slow corner. Setup repair after
+# the tree and in the ECO aims at the specification's bar of +0.5 ns with
+# 0.05 ns for extraction: with no margin, one placement left a 360 um net on
+# a nor3_1 at +0.12 ns. Placement repair keeps no margin (place_repair.tcl).
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.55
 

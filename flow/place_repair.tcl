@@ -6,6 +6,7 @@
 # rotation array to the SRAM channels are buffered and their drivers sized
 # here, so that the placed slack reads what the tree stage will start from.
 estimate_parasitics -placement
-# The placement stage does not see SETUP_SLACK_MARGIN, so its value is
-# repeated here
-repair_timing -setup -setup_margin 0.55 -repair_tns 100
+# No margin here: with the +0.55 ns of the later stages, this repair grew the
+# cell area by 18,000 um2 and the core clock tree by 157 buffers, because the
+# placed estimate reads far below the routed slack
+repair_timing -setup -repair_tns 100
