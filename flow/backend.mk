@@ -241,7 +241,8 @@ routed-picture: $(LAYOUT_DIR)/eco.done
 	QT_QPA_PLATFORM=offscreen IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
 	IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_OUT=$(LAYOUT_DIR)/routed.png \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1
-	convert $(LAYOUT_DIR)/routed.png +dither -colors 32 runs/routed.png
+	python3 flow/mark_spares.py --die $$(awk '/^layout_image: die/ {print $$3, $$4, $$5, $$6}' $(LAYOUT_DIR)/picture.log) \
+	  $(LAYOUT_DIR)/routed.png runs/routed.png
 	@ls -l runs/routed.png
 
 cts: $(LAYOUT_DIR)/cts.done
