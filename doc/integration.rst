@@ -201,10 +201,10 @@ model is written from the SPEF of its own corner. A model is written in a
 session that loads only its own corner, because with several corners loaded
 the fast model takes the slow clock-to-output delay.
 
-The netlist holds the 42 antenna diodes (sg13g2_antennanp) of the layout,
-because the SPEF names their pins, and leaves out filler and tap cells. The
-layout flow's own 6_final.v leaves the diodes out, and read with the SPEF it
-annotates the nets that carry one only in part.
+The netlist holds the antenna diodes (sg13g2_antennanp) of the layout, 49 in
+the final layout of release 1.2, because the SPEF names their pins, and leaves
+out filler and tap cells. The layout flow's own 6_final.v leaves the diodes
+out, and read with the SPEF it annotates the nets that carry one only in part.
 
 The Liberty models are made from a copy of the func constraints without the
 boundary driving cell, because that cell names the slow library and would be
@@ -407,6 +407,11 @@ Signal pins          Metal3 (west), Metal4        no fill on a pin or in the pat
 The block's timing was signed off without fill. The coupling capacitance that
 fill adds was not analysed, and the hand-off SPEF does not include it.
 
+A drc run of sign-off with the kit's extra rules enabled
+(signoff/koloa_thp_extra_drc.toml) ran 862 KLayout rules on the final layout
+of release 1.2 and found no marker (run record Release 1.2 Sign-Off). It
+checks no density either, and it does not look inside the SRAM macros.
+
 9. Scan Test
 ============
 
@@ -414,14 +419,19 @@ Every flop of the block is a scan flop (sg13g2_sdfrbpq) on one of eight
 chains. Each chain holds the flops of one clock only, so no chain has a
 lockup latch, and each ends on a flop cleared by its domain's reset, so that
 scan_out is known after reset in operation. The table below gives the chains
-of the final layout of the run record Release 1.1 Sign-Off, from the layout
+of the final layout of the run record Release 1.2 Sign-Off, from the layout
 flow's chain report (build/flow/placed/scan_chains.txt). The lengths can
 change with each placement, so the report of the layout handed over governs.
 
 ======= ============ ============= ============ ==================
 Chain   Scan input   Scan output   Clock port   Flops
 ======= ============ ============= ============ ==================
-0 to 5  scan_in[n]   scan_out[n]   clk          1,016 to 1,028
+0       scan_in[0]   scan_out[0]   clk          1,031
+1       scan_in[1]   scan_out[1]   clk          1,031
+2       scan_in[2]   scan_out[2]   clk          1,031
+3       scan_in[3]   scan_out[3]   clk          1,025
+4       scan_in[4]   scan_out[4]   clk          1,030
+5       scan_in[5]   scan_out[5]   clk          1,035
 6       scan_in[6]   scan_out[6]   rpt_clk      272
 7       scan_in[7]   scan_out[7]   s_axi_aclk   142
 ======= ============ ============= ============ ==================
@@ -434,7 +444,7 @@ The test controller must drive the block as follows:
   input and every clock gate is open.
 * clk, s_axi_aclk and rpt_clk are driven from one 25 MHz tester clock, in
   step, while the chains shift. A chain shifts one flop on each rising edge.
-* A full load takes 1,028 shift cycles, the length of the longest chain.
+* A full load takes 1,035 shift cycles, the length of the longest chain.
   The shorter chains must be padded at their scan inputs.
 * Outside test, scan_en and test_mode are held low.
 
@@ -442,3 +452,75 @@ Only the shift is constrained and signed off (mode shift, 40 ns on every
 clock, 12.0 ns of input and output budget on the scan ports). Capture with
 scan_en low at the functional period was not constrained as a mode of its
 own, and no test patterns were generated.
+
+10. Spare Cells and Revision
+============================
+
+10.1 Spare cells
+----------------
+
+The block holds 51 clusters of spare cells and a revision field set by tie
+cells, so that a later fix can be made in the metal and via layers alone.
+Each cluster is a row of 15 kit cells with a tie-low cell of its own, as the
+Koloa-THP Specification, section 10.5, describes. Of the clusters, 47 cover
+the standard-cell area, so that every standard cell lies within 200 um
+(Manhattan distance) of a cluster centre, and one more stands in each of the
+control units u_regs with u_axi, u_est_wr, u_seq and u_rpt_fifo.
+
+The spare cells and the revision tie cells are part of the hand-off netlist
+(6_final.v), DEF (6_final.def) and GDS (6_final.gds), at the places listed in
+flow/spare_places.csv. Their names are given in the table below, where NN is
+the cluster number (00 to 50), KIND the kind of cell in the table of the
+Koloa-THP Specification, section 10.5, and b the revision bit. The netlist
+writes the names as escaped identifiers.
+
+============================== ==============================================
+Object                         Name
+============================== ==============================================
+spare cell                     spare_set.spare_cNN.spare_KIND
+tie net of a cluster           spare_set.spare_cNN.spare_lo
+scan net from a spare flop     spare_set.spare_cNN.spare_dff_scan_q
+revision tie-high cell         u_regs.u_revision.rev_hi_b (sg13g2_tiehi)
+revision tie-low cell          u_regs.u_revision.rev_lo_b (sg13g2_tielo)
+revision net                   u_regs.revision[b]
+============================== ==============================================
+
+make spare-cells reads the final netlist, DEF and GDS and checks that each
+spare and revision cell is there with its master at its place, that the
+inputs of a spare cell are on the tie net of its cluster and each tie net
+stays inside its cluster, and that each revision bit is driven by its tie
+cell. It fails on any difference.
+
+Each spare flip-flop is in one of chains 0 to 5, and none ends a chain. In
+the final layout of release 1.2 chains 0 to 5 hold 11, 9, 7, 6, 4 and 14 of
+them, counted in the lengths of section 9. The chain report of the layout
+handed over governs.
+
+10.2 Metal-only change
+----------------------
+
+A change made in the metal and via layers uses the spare cells as follows:
+
+* Cells are taken from the cluster nearest to the logic that changes. For
+  each input that the change uses, only the via or wire from the tie net to
+  that pin is cut, and the pin is wired to the logic. The other branches of
+  the tie net stay, because they hold the other cells of the cluster low, and
+  the net serves no other cluster. An input may stay on the tie net where a
+  low level gives the function needed (an a21oi with B1 low is a nand2).
+* A spare register is made by cutting the flip-flop's D input from the tie
+  net and wiring it to the logic, and by wiring its Q to the new loads. Its
+  clock, reset and scan connections stay, and so does the order of its chain.
+  The flop then captures logic in scan test, so a new set of scan test
+  patterns is needed for the changed block.
+* The revision is set in the same change. For each bit that changes, the
+  wire of u_regs.revision[b] is moved to the other cell of its pair, which
+  stands beside it. A change to revision 0x02, for example, moves bit 0 from
+  rev_hi_0 to rev_lo_0 and bit 1 from rev_lo_1 to rev_hi_1.
+
+A metal-only change must leave the following untouched:
+
+* the base layers, with every cell in its place,
+* the clock tree,
+* the power grid,
+* the cells of the clusters that it does not use,
+* the revision bits that do not change.

@@ -186,7 +186,7 @@ register file is in core_clk and is cleared only by the core reset.
 ====== ============= ====== ========== ===========================================
 Offset Name          Access Reset      Fields
 ====== ============= ====== ========== ===========================================
-0x00   ID            RO     0x4B545001 [31:0] block identifier
+0x00   ID            RO     0x4B545001 [31:8] constant 0x4B5450, [7:0] REVISION
 0x04   CTRL          RW     0x00000001 [0] EST_EN, [1] CLR_COUNTS
 0x08   STATUS        RO     0x00000000 [0] COEF_VALID, [1] ACTIVE_BANK,
                                        [2] SWAP_PENDING, [3] ENGINE_BUSY,
@@ -212,6 +212,8 @@ The fields are defined in the table below.
 ================= =================================================================
 Field             Meaning
 ================= =================================================================
+REVISION          revision of the layout, 0x01 in this base, set by the metal and
+                  via layers alone (Koloa-THP Integration Notes, section 10)
 EST_EN            1 stores received sets for the engine, 0 discards every new set
 CLR_COUNTS        writing 1 clears SETS_DONE, SETS_DROPPED, SYMS_DROPPED and
                   VECTORS, reads 0

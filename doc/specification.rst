@@ -8,11 +8,12 @@ Koloa-THP Specification
 Koloa-THP is the four-stream Tomlinson-Harashima precoder (THP) of a
 line-of-sight MIMO backhaul transmitter. It is one flat block, ``koloa_thp``,
 on IHP SG13G2 with a 140 MHz core clock and ten 256x48 single-port SRAM macros
-(RM_IHPSG13_1P_256x48_c2_bm_bist). The synthesized netlist of release 1.1
-holds 37,097 logic cells, buffers and ties aside (38,682 in release 1.0 and
-38,848 at the first synthesis, against an early estimate of about 31,000),
-all taken from the approved cell list of section 12. Section 13 gives the
-count of each unit.
+(RM_IHPSG13_1P_256x48_c2_bm_bist). The synthesized netlist of release 1.2,
+with the spare cells of section 10.5, holds 37,807 logic cells, buffers and
+ties aside (37,097 in release 1.1, 38,682 in release 1.0 and 38,848 at the
+first synthesis, against an early estimate of about 31,000), all taken from
+the approved cell list of section 12. Section 13 gives the count of each
+unit.
 
 The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
 one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
@@ -659,7 +660,8 @@ height to the nearest whole row (3.78 um). After the freeze the flow holds
 the core at 1280.64 x 2067.66 um (make variable FROZEN_CORE in the Makefile,
 commit 4799230) instead of sizing it from each synthesis. The outlines that
 the derivation gives for the plan's cell estimate, for the run record First
-Synthesis of the RTL and for the frozen RTL are given in the table below.
+Synthesis of the RTL and for the frozen RTL, and the utilization of the RTL
+of each later release in the fixed outline, are given in the table below.
 
 =================== ============ ================== ================== ===========
 Basis               Cells (um2)  Core (um)          Die (um)           Utilization
@@ -668,6 +670,7 @@ plan cell estimate  550,000      1224.00 x 1976.94  1264.32 x 2022.30  52.0%
 first synthesis     669,957      1281.60 x 2071.44  1321.92 x 2116.80  51.9%
 frozen RTL          667,904      1280.64 x 2067.66  1320.96 x 2113.02  52.0%
 release 1.1 RTL     651,765      1280.64 x 2067.66  1320.96 x 2113.02  51.4%
+release 1.2 RTL     662,367      1280.64 x 2067.66  1320.96 x 2113.02  51.8%
 =================== ============ ================== ================== ===========
 
 The first row applies these margins to the plan's cell estimate. The plan's
@@ -682,10 +685,14 @@ than the first row of the table. Rounding the core to rows leaves the die at
 repair (run record Release 1.0 Final Sign-Off).
 
 Release 1.1 keeps this outline. Its clock gates take the place of the hold
-multiplexers of the gated registers, so its cells take 2.4% less area and
-the starting utilization in the fixed outline is 51.4%. With the outline
-frozen, the floorplan check requires the frozen core and a starting
-utilization of at most 52%, so that only logic grown past the plan fails it.
+multiplexers of the gated registers, so its cells take 2.4% less area and the
+starting utilization in the fixed outline is 51.4%. Release 1.2 keeps the
+outline too. Its spare cells and revision ties (section 10.5) raise the
+synthesized cell area to 662,367 um2 and the starting utilization to 51.77%,
+and its final layout reaches 58.59% (run record Release 1.2 Sign-Off). With
+the outline frozen, the floorplan check requires the frozen core and a
+starting utilization of at most 52%, so that only logic grown past the plan
+fails it.
 
 10.2 Macro column
 -----------------
@@ -748,6 +755,131 @@ pitch of 20 um cross each macro and are joined to the TopMetal1 straps above.
 That pitch puts at least one VDD strap over both the periphery and the array
 pins in either orientation. Static IR drop must stay within 3% on each rail.
 
+10.5 Spare cells and revision ties
+----------------------------------
+
+Release 1.2 is a base for later changes made in the metal and via layers
+alone. It adds 51 clusters of spare cells (thp_spare_set, instance
+spare_set) and takes the revision field of the ID register from tie cells
+(thp_rev_ties). The function and the cycle schedule do not change.
+
+Each cluster is one row of 15 kit cells, 50.88 um wide and 3.78 um high
+(192.3 um2). Its cells are listed in the table below in their order from
+west to east. The drives are the smallest on the approved cell list of
+section 12, which leaves out sg13g2_inv_1 and sg13g2_buf_1. The kind names
+the instance spare_set.spare_cNN.spare_KIND of cluster NN (00 to 50).
+
+================== ================== ===== ============
+Kind               Master             Count Width (um)
+================== ================== ===== ============
+tielo              sg13g2_tielo       1     1.92
+nand2_0, nand2_1   sg13g2_nand2_1     2     1.92 each
+nor2_0, nor2_1     sg13g2_nor2_1      2     1.92 each
+inv_0, inv_1       sg13g2_inv_2       2     1.92 each
+and2               sg13g2_and2_1      1     2.40
+or2                sg13g2_or2_1       1     2.40
+xor2               sg13g2_xor2_1      1     3.84
+mux2               sg13g2_mux2_1      1     4.80
+a21oi              sg13g2_a21oi_1     1     2.40
+o21ai              sg13g2_o21ai_1     1     2.40
+buf                sg13g2_buf_2       1     2.40
+dff                sg13g2_sdfrbpq_1   1     16.80
+cluster                               15    50.88
+================== ================== ===== ============
+
+The logic inputs of a cluster are tied low by the cluster's tie cell through
+the net spare_set.spare_cNN.spare_lo, and the logic outputs are open. The
+flip-flop has its D input tied low as well. Its clock pin is on clk, the
+ungated root of the core tree, so the tree builder balances it with the core
+registers. Its reset pin is on core_rst_n, so that the flop is known after
+reset and a register added later is reset like the registers around it. SCE
+is on scan_en, and the scan stitching puts SCD and Q into one of the
+core_clk chains of section 11.2. A spare flip-flop never ends a chain,
+because the end of a chain drives scan_out through a buffer, and its Q net,
+renamed spare_set.spare_cNN.spare_dff_scan_q, goes only to the next scan
+input. In the final layout of release 1.2 the core_clk chains hold 1,025 to
+1,035 flops, and the rpt_clk and axi_clk chains are unchanged (section 11.2).
+
+The places come from flow/spare_grid.py. It covers the standard-cell area,
+which is the frozen core less the SRAM column with its halos and gaps, with
+47 clusters, two of them in each channel between the SRAMs of a pair. By the
+script's check on samples 2 um apart, every place of that area lies within
+198 um (Manhattan distance) of a cluster centre, and the largest sampled
+distance is 197.1 um. The requirement is that every placed standard cell lie
+within 200 um of a cluster centre. The check is held 2 um inside it, because
+a cell's centre need not fall on a sample. In the final layout of release
+1.2 the farthest placed standard cell, a clock buffer at (640.80, 1619.73) um,
+lies 197.4 um from its nearest cluster centre (spare_c28), and no cell lies
+over 200 um (make spare-cells).
+
+Four more clusters stand at the centres of the control units' regions, taken
+as the median place of each unit's cells in the final layout of release 1.1.
+They are listed in the table below with their distance (Manhattan) from the
+median of their unit's cells in the final layout of release 1.2.
+
+=========== ==================== ===================== ==================
+Cluster     Units                Cluster centre (um)   From median (um)
+=========== ==================== ===================== ==================
+spare_c47   u_regs, u_axi        456.96, 2043.09       12.2
+spare_c48   u_est_wr             1004.16, 1680.21      37.8
+spare_c49   u_seq                663.36, 746.55        40.8
+spare_c50   u_rpt_fifo           994.08, 1907.01       25.6
+=========== ==================== ===================== ==================
+
+The script writes the lower-left corner of each spare and revision cell to
+flow/spare_places.csv and the cluster instances to rtl/thp_spare_set.sv.
+Both files are committed with the script, and make spare-grid runs it again
+and fails where its output differs from them.
+
+ID[31:8] is the constant 0x4B5450, and ID[7:0] is the revision, 0x01 in this
+base (Koloa-THP Interface Specification, section 4.1). Each revision bit b
+has a tie-high cell u_regs.u_revision.rev_hi_b (sg13g2_tiehi) and a tie-low
+cell u_regs.u_revision.rev_lo_b (sg13g2_tielo) side by side. The 16 cells
+form one row of 30.72 um below the u_regs cluster, with three rows between
+them, and start at the west end of the cluster. The net u_regs.revision[0] is
+wired to rev_hi_0 and the net of each other bit b to rev_lo_b, and the other
+cell of each pair has its output open. A new revision moves the wire of each
+bit that changes to the other cell of its pair, which is a change of metal
+and via layers only. Synthesis cannot fold the revision into the read logic
+of ID as a constant, because the synthesis script holds the nets
+u_regs.revision[7:0] with dont_touch and the tie cells carry the keep
+attribute. The floorplan stage holds the nets in the same way.
+
+Synthesis keeps the spare cells by their keep attribute and the tie nets
+of the clusters by dont_touch. The layout flow gives the spare and revision
+cells, and the nets that their tie cells drive, dont_touch at the start of
+the floorplan stage (flow/spare_keep.tcl), before it removes dead logic and
+splits the fan-out of tie nets. It places them with status FIRM before
+global placement (flow/spare_place.tcl, sourced by flow/tapcell.tcl). The
+spare flip-flops lose dont_touch only while the clock tree is built, because
+the tree builder cannot connect the clock pin of a dont_touch cell, and get
+it back after, together with their Q nets (flow/cts.tcl and
+flow/post_cts.tcl). No stage therefore merges, resizes, buffers, moves or
+removes a spare cell. In the final DEF of release 1.2 all 781 spare and
+revision cells stand FIXED at their listed places, the GDS holds each of
+them, and the revision reads 0x01 in the netlist and the DEF (make
+spare-cells).
+
+The 765 spare cells take 9,809 um2, 1.5% of the 651,765 um2 of synthesized
+cells of release 1.1 and 1.2% of the 842,852 um2 of cells in the final layout
+of release 1.2, and the revision ties take 116 um2. The starting utilization
+in the frozen core rises from 51.37% to 51.77%, under the 52% that the
+floorplan check allows (section 10.1).
+
+The spare cells add leakage, and the spare flip-flops add clock power at
+their clock pins. From the cell_leakage_power of each master in the typical
+Liberty, times its count, the spare cells leak 0.126 uW, about 1% of the
+block's leakage in section 11.3. In the workload of sign-off's power check
+the 51 spare flip-flops take 0.316 mW at their clock pins, and the other 714
+spare cells take leakage alone (run record Release 1.2 Sign-Off). By the same
+power of each instance, the clock tree grows from 1,216 buffers and 8.95 mW
+in release 1.1 to 1,355 buffers and 9.32 mW, the SRAM branch and the delay
+buffers included. A trace of the spare flip-flops' clocks found only 7
+buffers that serve nothing but spare flip-flops. The spare flip-flops share
+their leaf buffers with core registers, so the growth of the tree follows
+the new placement as much as the spare set (run record Spare Cells and
+Revision Ties).
+
 11. Clock Tree, Scan and Clock Gating
 =====================================
 
@@ -775,29 +907,39 @@ so the layout ECO trims the AXI chain on the extracted layout (11 buffers
 after the ECO). The routed figures at the slow corner, derates included, are
 given in the table below. The tree figures are those of the run records
 Clock Tree and Route to GDS, and First Sign-Off and the ECO. The hold buffers
-are given for that layout and for the final layout of the run record Release
-1.0 Sign-Off.
+are given for that layout and for the final layouts of the run records Release
+1.0 Sign-Off and Release 1.2 Sign-Off.
 
-====================================== ========================= =========================
-Figure                                 First ECO layout          Release 1.0
-====================================== ========================= =========================
-register tree mean arrival             1.832 ns                  not read
-SRAM branch mean arrival               0.845 ns                  not read
-SRAM branch ahead of the registers     0.987 ns                  not read
-hold buffers                           1,859 cells, 17,311 um2   1,799 cells, 17,001 um2
-hold buffer share of cell area         2.06%                     2.02%
-====================================== ========================= =========================
+====================================== ========================= ========================= =========================
+Figure                                 First ECO layout          Release 1.0               Release 1.2
+====================================== ========================= ========================= =========================
+register tree mean arrival             1.832 ns                  not read                  not read
+SRAM branch mean arrival               0.845 ns                  not read                  not read
+SRAM branch ahead of the registers     0.987 ns                  not read                  not read
+hold buffers                           1,859 cells, 17,311 um2   1,799 cells, 17,001 um2   1,485 cells, 13,706 um2
+hold buffer share of cell area         2.06%                     2.02%                     1.63%
+====================================== ========================= ========================= =========================
 
 The balance of the AXI tree against the core tree is measured on parasitics
 from the open extractor with the capacitance scaled by 1.12 at the slow corner
 and 0.88 at the fast corner, as sign-off extracts them, because the deep core
 tree slows more than the AXI tree at the slow corner. The ECO sizes the AXI
 delay chain and each level of the AXI tree for the least pair skew at either
-corner. In the run record Release 1.0 Final Sign-Off the project's skew check
-(make check-clock-skew) puts every pair of core and AXI registers that
-exchange data within -0.053 to 0.054 ns at the slow corner and -0.006 to
-0.047 ns at the fast corner, inside the limit of 0.143 ns, with positive
-slack on all paths between the two clocks.
+corner. The project's skew check (make check-clock-skew) measures the skew
+of every pair of core and AXI registers that exchange data. The table below
+gives its range on the final layouts of the run records Release 1.0 Final
+Sign-Off, Release 1.1 Sign-Off and Release 1.2 Sign-Off. Every pair lies
+inside the limit of 0.143 ns, and every path between the two clocks has
+positive slack. In release 1.2 the least of those slacks is 0.139 ns, for
+hold at the fast corner.
+
+============ ==================== ====================
+Release      Slow corner          Fast corner
+============ ==================== ====================
+1.0          -0.053 to 0.054 ns   -0.006 to 0.047 ns
+1.1          -0.023 to 0.031 ns   -0.043 to 0.044 ns
+1.2          -0.059 to 0.054 ns   -0.023 to 0.042 ns
+============ ==================== ====================
 
 In release 1.1 the tree also carries the 85 clock gates of section 11.3.
 Before the tree is built, the layout flow moves each gate to the middle of
@@ -816,24 +958,27 @@ clock slew check lists each buffer with its two pins, 2,140 in all). In
 release 1.1 each gate's registers need leaves of their own, and the registers
 of one gate can lie 500 um apart (a CORDIC stage spans the engine), so the
 tree has more buffers than in release 1.0. Most of them are below a gate and
-stop while the gate is closed. The table below compares the two trees, as
-make clock-gates counts them in the final netlists. The arrivals are those of
-the tree stage on placement parasitics at the slow corner.
+stop while the gate is closed. The table below compares the trees, as make
+clock-gates counts them in the final netlists of releases 1.0 and 1.1. The
+arrivals are those of the tree stage on placement parasitics at the slow
+corner. For release 1.2 only the gates and the tree buffers were counted in
+the final netlist, and the tree's power is that of sign-off's power of each
+instance (section 10.5).
 
-============================== ===================== =====================
-Figure                         Release 1.0           Release 1.1
-============================== ===================== =====================
-clock gates                    7                     85
-leaves of the free core tree   643                   290
-leaves below clock gates       150                   603
-upper levels of the core tree  172                   233
-AXI and report trees           62                    67
-SRAM branch                    28                    12
-root delay chains              15                    11
-tree buffers                   1,070                 1,216
-register tree mean arrival     2.091 ns              1.958 ns
-clock tree power, workload     13.6 mW               8.9 mW
-============================== ===================== =====================
+============================== ===================== ===================== =====================
+Figure                         Release 1.0           Release 1.1           Release 1.2
+============================== ===================== ===================== =====================
+clock gates                    7                     85                    85
+leaves of the free core tree   643                   290                   not read
+leaves below clock gates       150                   603                   not read
+upper levels of the core tree  172                   233                   not read
+AXI and report trees           62                    67                    not read
+SRAM branch                    28                    12                    not read
+root delay chains              15                    11                    not read
+tree buffers                   1,070                 1,216                 1,355
+register tree mean arrival     2.091 ns              1.958 ns              not read
+clock tree power, workload     13.6 mW               8.9 mW                9.3 mW
+============================== ===================== ===================== =====================
 
 Each gate's figures are given by make clock-gates: its place, its
 registers, the buffers below it, the distance to its registers and the
@@ -844,9 +989,10 @@ adds 0.38 to 0.85 ns of insertion, and the least enable slack is 1.576 ns
 the gates, with 0.134 ns at the slow corner.
 
 Hold buffers must stay under 8% of the cell area, and the share is measured on
-every layout. With the stock tree, which balanced the SRAM pins with the
-registers and built a shallow axi_clk tree 1.37 ns ahead of the core tree, the
-share was 2.74% after the tree stage against 1.25% with the project tree.
+every layout. It was 1.78% in the run record Release 1.1 Sign-Off. With the
+stock tree, which balanced the SRAM pins with the registers and built a
+shallow axi_clk tree 1.37 ns ahead of the core tree, the share was 2.74%
+after the tree stage against 1.25% with the project tree.
 
 11.2 Scan
 ---------
@@ -856,20 +1002,21 @@ chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
 needed and no scan path runs between clocks. The chains are divided among the
 clocks in proportion to their flops, with at least one each, as the table below
-shows for the final layout of the run record Release 1.1 Sign-Off. A chain is
+shows for the final layout of the run record Release 1.2 Sign-Off. A chain is
 cut only between the groups of flops described below, so the core_clk chains
-differ by a few flops.
+differ by a few flops. The core_clk chains hold the 51 spare flip-flops of
+section 10.5 as well (11, 9, 7, 6, 4 and 14 in chains 0 to 5).
 
 ========== ============ ========== ================
 Chains     Clock        Flops      Flops a chain
 ========== ============ ========== ================
-0 to 5     core_clk     6,132      1,016 to 1,028
+0 to 5     core_clk     6,183      1,025 to 1,035
 6          rpt_clk      272        272
 7          axi_clk      142        142
 ========== ============ ========== ================
 
-The longest chain of 1,028 flops (release 1.1) is 26% longer than eight
-equal chains would be, which lengthens the shift by as much.
+The longest chain of 1,035 flops (1,028 in release 1.1) is 26% longer than
+eight equal chains would be, which lengthens the shift by as much.
 
 Every chain ends on a flop whose reset pin is driven by the reset of its clock
 domain, so scan_out is known once the resets of sections 8.4 and 8.5 have been
@@ -999,42 +1146,44 @@ least 95% of the pins, clock pins included, from a run without cell delays,
 so glitch power is left out. It reports the power at the typical corner on
 extracted parasitics, with the SRAMs' power from their Liberty. The table
 below gives its figures for the final layouts of the run records Release 1.0
-Final Sign-Off and Release 1.1 Sign-Off.
+Final Sign-Off, Release 1.1 Sign-Off and Release 1.2 Sign-Off.
 
-=========================== ============ ============
-Figure                      Release 1.0  Release 1.1
-=========================== ============ ============
-workload power              57.02 mW     40.18 mW
-internal                    43.04 mW     29.03 mW
-switching                   13.97 mW     11.14 mW
-leakage                     0.012 mW     0.012 mW
-clock network               13.63 mW     9.18 mW
-sequential cells            33.91 mW     21.77 mW
-combinational cells         8.33 mW      8.10 mW
-macros                      1.16 mW      1.14 mW
-=========================== ============ ============
+=========================== ============ ============ ============
+Figure                      Release 1.0  Release 1.1  Release 1.2
+=========================== ============ ============ ============
+workload power              57.02 mW     40.18 mW     40.86 mW
+internal                    43.04 mW     29.03 mW     29.35 mW
+switching                   13.97 mW     11.14 mW     11.50 mW
+leakage                     0.012 mW     0.012 mW     0.013 mW
+clock network               13.63 mW     9.18 mW      9.55 mW
+sequential cells            33.91 mW     21.77 mW     22.06 mW
+combinational cells         8.33 mW      8.10 mW      8.13 mW
+macros                      1.16 mW      1.14 mW      1.13 mW
+=========================== ============ ============ ============
 
 The report breaks the total down by instance, and make unit-power sums it by
 unit, with each combinational cell shared among units as in section 13 and
 the clock tree buffers listed apart. The table below gives the largest
 shares.
 
-=========================== ============ ============
-Part                        Release 1.0  Release 1.1
-=========================== ============ ============
-Factorization engine        17.93 mW     5.82 mW
-Clock tree buffers          13.57 mW     8.92 mW
-SRAM wrappers and macros    7.12 mW      6.96 mW
-Rotation array              7.02 mW      7.01 mW
-Cancellation                3.57 mW      3.56 mW
-Other units and buffers     7.81 mW      7.91 mW
-Total                       57.02 mW     40.18 mW
-=========================== ============ ============
+=========================== ============ ============ ============
+Part                        Release 1.0  Release 1.1  Release 1.2
+=========================== ============ ============ ============
+Factorization engine        17.93 mW     5.82 mW      5.79 mW
+Clock tree buffers          13.57 mW     8.92 mW      9.28 mW
+SRAM wrappers and macros    7.12 mW      6.96 mW      6.92 mW
+Rotation array              7.02 mW      7.01 mW      7.08 mW
+Cancellation                3.57 mW      3.56 mW      3.61 mW
+Other units and buffers     7.81 mW      7.91 mW      8.18 mW
+Total                       57.02 mW     40.18 mW     40.86 mW
+=========================== ============ ============ ============
 
 The engine's share holds the clock pins of its registers but not the tree
-buffers that drive them, which the report gives to no unit. In the workload
-the engine factorizes two sets of 37,066 cycles each, 529.5 us of engine time
-in the 637.7 us run, a duty cycle of 83%. Within a set the CORDIC stages are
+buffers that drive them, which the report gives to no unit. In release 1.2
+the other units include the spare set, 0.32 mW, nearly all of it at the
+clock pins of the spare flip-flops. In the workload the engine factorizes
+two sets of 37,066 cycles each, 529.5 us of engine time in the 637.7 us run,
+a duty cycle of 83%. Within a set the CORDIC stages are
 clocked in 26% of the cycles and the matrix words in far fewer, so most of
 the engine's clock power is gone even while it works, and the tree below its
 gates stops with them.
@@ -1047,11 +1196,19 @@ and OpenROAD's report_power reads it with sign-off's typical parasitics and
 the typical Liberty. It counts the internal and switching power of every pin
 that toggles and the leakage of every cell. Glitches are left out, as the run
 has no cell delays, and the antenna diodes, which the simulated netlist does
-not hold, get no activity. On the final layouts of the two run records the
-block takes 44.2 mW in release 1.0 (31.8 mW in sequential cells and 12.4 mW
-in the clock network) and 20.6 mW in release 1.1 (13.7 mW and 6.9 mW). Of
-the 57.0 mW of release 1.0 in the workload, 44.2 mW therefore came from the
-clocks alone.
+not hold, get no activity. The table below gives its figures on the final
+layouts of the three run records named above.
+
+============ ============ ================ ================
+Release      Idle power   Sequential cells Clock network
+============ ============ ================ ================
+1.0          44.2 mW      31.8 mW          12.4 mW
+1.1          20.6 mW      13.7 mW          6.9 mW
+1.2          21.2 mW      14.0 mW          7.2 mW
+============ ============ ================ ================
+
+Of the 57.0 mW of release 1.0 in the workload, 44.2 mW therefore came from
+the clocks alone.
 
 11.4 Clock-path slew
 --------------------
@@ -1102,16 +1259,18 @@ clock check of sign-off sets on clock pins.
 The tree builder takes the limit from the constraints as its aim, but it
 builds the tree on placement parasitics. The layout ECO therefore upsizes the
 driver of each tree net that ends within 5 ps of the limit on extracted
-slow-corner parasitics. In the run record Release 1.0 Final Sign-Off it upsized two
-leaf drivers, whose five leaf buffers had read 0.151 ns, and the worst pin
-then read 0.144 ns at the slow corner, 0.100 ns at the typical corner and
-0.074 ns at the fast corner. In the run record Release 1.1 Sign-Off, with the
-gates, it upsized one driver, and the worst pin read 0.134, 0.102 and 0.085
-ns. The project's slew check (make check-clock-slew) reads the slew at each pin of the
-clock nets of the routed layout, in both modes, extracted with 1.12, 1.00 and
-0.88 times the nominal capacitance at the slow, typical and fast corners. It
-fails where a pin is over the limit, where a clock has no limit, where a pin
-of a clock net is reached by no clock, or where no pin is found.
+slow-corner parasitics. In the run record Release 1.0 Final Sign-Off it
+upsized two leaf drivers, whose five leaf buffers had read 0.151 ns, and the
+worst pin then read 0.144 ns at the slow corner, 0.100 ns at the typical
+corner and 0.074 ns at the fast corner. In the run record Release 1.1
+Sign-Off, with the gates, it upsized one driver, and the worst pin read 0.134,
+0.102 and 0.085 ns. In the run record Release 1.2 Sign-Off the worst pin read
+0.145, 0.097 and 0.081 ns. The project's slew check (make check-clock-slew)
+reads the slew at each pin of the clock nets of the routed layout, in both
+modes, extracted with 1.12, 1.00 and 0.88 times the nominal capacitance at the
+slow, typical and fast corners. It fails where a pin is over the limit, where
+a clock has no limit, where a pin of a clock net is reached by no clock, or
+where no pin is found.
 
 12. Approved Cell List
 ======================
@@ -1218,7 +1377,7 @@ The same report, broken down inside the engine, shows where its cells go:
 The CORDIC pipeline alone is close to the whole estimate for the engine. As
 section 5.3 says, the engine starts its operations in order and waits out the
 CORDIC latency between dependent ones, so the pipeline is idle for most of
-each subband. The engine keeps this structure in both releases, and the
+each subband. The engine keeps this structure in every release, and the
 block stays under the ceiling of 62,000 cells.
 
 14. Status
@@ -1226,12 +1385,22 @@ block stays under the ceiling of 62,000 cells.
 
 RTL freeze was declared at commit d2e3090 for release 1.0. From then on an
 RTL change needs a reason from a report, a review or a failing test. The
-freeze was lifted for one change, the clock gating of section 11.3, which
-review finding C6 asked for, and the RTL of release 1.1 is that of commit
-a848358. The tables of section 13 count the release 1.0 RTL. The gated RTL of
-release 1.1 counts 37,097 logic cells and 39,389 cells in all, with the
-registers unchanged at 6,546. Its engine holds 15,940 logic cells, 2,060
-fewer than before, because the gates take the place of the multiplexers
-that held each gated register. The outline of section 10.1 stays fixed at
-the freeze of release 1.0. The locked sign-off limits carry its die area of
-2,791,215 um2 as the goal die_area_um2, at most 2,791,300 um2.
+freeze was lifted for two changes. The first, in release 1.1, is the clock
+gating of section 11.3, which review finding C6 asked for, and the RTL of
+release 1.1 is that of commit a848358. The gated RTL of release 1.1 counts
+37,097 logic cells and 39,389 cells in all, with the registers unchanged at
+6,546. Its engine holds 15,940 logic cells, 2,060 fewer than before, because
+the gates take the place of the multiplexers that held each gated register.
+The tables of section 13 count the release 1.0 RTL.
+
+The second, in release 1.2, adds the spare clusters and the revision tie
+cells of section 10.5, which change neither the function nor the cycle
+schedule, and the RTL of release 1.2 is that of commit bb0258d. It counts
+37,807 logic cells and 40,155 cells in all, with 6,597 registers, the 51
+spare flip-flops included, and its synthesized cells take 662,367 um2. The
+final layout of release 1.2 passes sign-off (run record Release 1.2
+Sign-Off).
+
+The outline of section 10.1 stays fixed at the freeze of release 1.0. The
+locked sign-off limits carry its die area of 2,791,215 um2 as the goal
+die_area_um2, at most 2,791,300 um2.
