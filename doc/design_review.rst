@@ -13,7 +13,8 @@ finding breaks the function, a target or a requirement of the block. A minor
 finding is a weakness of a budget or a check.
 
 A run named +test=NAME is a run of the top-level testbench. All twelve runs
-pass in the testbench step of sign-off (run record Release 1.1 Sign-Off).
+pass in the testbench step of sign-off (run records Release 1.1 Sign-Off and
+Release 1.2 Sign-Off).
 Run records are named by their titles.
 
 2. Review of the Plan
@@ -410,3 +411,88 @@ of the RTL.
      - The gate checks of both unit benches, which fail on copies with a
        gate held open where no function check fails; make power-idle,
        which gives the power with no estimate set arriving
+
+6. Spare Cells and Revision of Release 1.2
+==========================================
+
+Release 1.2 adds the spare clusters and the revision tie cells of the
+Koloa-THP Specification, section 10.5. Each can break the block, or the
+metal-only change that it is made for, in the ways listed in the table
+below, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A repair step resizes, moves or removes a spare cell, or dead-logic
+       removal drops the cells whose outputs are open, so the cell that a
+       metal-only change counts on is gone or elsewhere.
+     - Serious
+     - Every spare and revision cell is dont_touch from the start of the
+       floorplan stage, before dead-logic removal, and is placed FIRM
+       before global placement. Synthesis keeps the cells by their keep
+       attribute.
+     - make spare-cells on the final netlist, DEF and GDS, which fails on
+       a copy with a spare cell removed
+   * - E2
+     - A spare flip-flop breaks the shift of its chain, because its scan
+       input or its Q is left off the chain or a repair changes the net
+       from its Q.
+     - Serious
+     - Scan stitching puts each spare flip-flop into a core_clk chain like
+       any register, never at a chain end, and holds its Q net with
+       dont_touch. Its clock is on clk and its reset on core_rst_n.
+     - make check-scan-shift on the final netlist, which flushes all eight
+       chains, the spare flip-flops included; the hold check of sign-off in
+       shift mode
+   * - E3
+     - An input of a spare cell is left floating, which can draw current
+       through the cell and leaves its output unknown.
+     - Serious
+     - The logic inputs are tied low through the tie cell of their cluster,
+       and the tie nets are dont_touch from synthesis on.
+     - make spare-cells, which fails on a copy with one input disconnected
+   * - E4
+     - One tie net serves several clusters, so that a cut made for one
+       cluster can float the inputs of another, and one tie cell drives a
+       long net across the block.
+     - Minor
+     - Each cluster has a tie cell of its own. The floorplan stage holds the
+       tie nets with dont_touch, so the split of tie fan-out cannot rewire
+       them.
+     - make spare-cells, which checks that each tie net drives only the
+       cells of its own cluster
+   * - E5
+     - Synthesis folds the revision into the read logic of ID as a
+       constant, so no metal-only change can set a new revision.
+     - Serious
+     - The synthesis script holds the nets u_regs.revision[7:0] with
+       dont_touch and keeps their tie cells, and the floorplan stage holds
+       the nets with dont_touch too.
+     - make spare-cells, which checks that each bit is driven by its tie
+       cell in the final netlist; the register unit bench and the top-level
+       testbench, which read ID as 0x4B545001
+   * - E6
+     - The clusters in the engine's region take room from its cells, so
+       that routing congestion rises or setup slack falls there.
+     - Minor
+     - None in the places, which the cover sets. The first layout with the
+       clusters read +0.12 ns of setup slack at the router's extraction on
+       a CORDIC path with a 360 um net, so setup repair after the tree and
+       in the ECO now aims at +0.55 ns. Placement repair keeps no margin,
+       because on placement parasitics it sized and buffered cells that the
+       routed design did not need.
+     - The run record Release 1.2 Sign-Off, in which global routing ends
+       with one overflowing gcell edge (Metal2, vertical) against 29 in
+       release 1.1, and the tightest area, in the engine at
+       (489.6, 1296.0) um, is at 92%. Detailed routing ends with no
+       violation. Setup slack is +0.937 ns on a cancellation path and
+       +1.026 ns on the engine's worst path, in the CORDIC, and the
+       workload power is 40.86 mW. The slack check of sign-off covers both
+       modes at every corner.
