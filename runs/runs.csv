@@ -25,3 +25,7 @@ gated_first,sign-off,2,,,0.652,,-0.002,,,17_clock_gating.rst
 gated_reset_hold,sign-off,2,,,0.765,,0.040,,,17_clock_gating.rst
 gated_tree_record,sign-off,2,37097,821666,0.658,0.000,0.029,,0,17_clock_gating.rst
 release_1_1,sign-off,2,37097,821666,0.658,0.000,0.029,,0,18_release_1_1_signoff.rst
+spares_first,eco,2,,,0.120,,0.012,,,19_spare_cells.rst
+spares_margin_all,sign-off,2,37807,849950,0.979,0.000,0.014,,0,19_spare_cells.rst
+spares_record,sign-off,2,37807,842852,0.937,0.000,0.024,1,0,19_spare_cells.rst
+release_1_2,sign-off,2,37807,842852,0.937,0.000,0.024,1,0,20_release_1_2_signoff.rst
