@@ -12,49 +12,66 @@ coefficients, which swap in at an OFDM symbol boundary.
 
 ![Routed layout of koloa_thp](runs/routed.png)
 
-The picture shows the final routed block of the run record Release 1.0
-Final Sign-Off in runs/ (it was not redrawn for release 1.1, whose outline,
-macros and pins are the same): the SRAM column on the east edge in facing pairs, the
+The picture shows the final routed block of the run record Release 1.2
+Sign-Off in runs/: the SRAM column on the east edge in facing pairs, the
 datapath and engine in the west band, the symbol and IFFT pins on the west
-edge and the AXI4-Lite and report pins on the north edge.
+edge and the AXI4-Lite and report pins on the north edge. The rings mark the
+51 spare clusters (white, and cyan for the four that belong to control
+units) and the revision ties (orange).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the block at commit 494cbf6, and it is signed off.
+Release 1.2 is the block at commit 3dd4a71, and it is signed off.
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
 rebuilt the block from RTL to GDS, ended SIGNOFF PASS with all 30 checks
-that apply, the record included, and passed every own check of the project
-and the read-back of the hand-off views (run record Release 1.1 Sign-Off).
-Every figure in this README comes from that run unless its row names
-another. Release 1.1 adds clock gates to the factorization engine and to the
-estimate writer's control registers (Specification, section 11.3), which
-cut the workload power from 57.0 to 40.2 mW. The RTL freeze of release 1.0
-was lifted for that change alone, and the outline fixed at that freeze is
-kept: a die of 1320.96 x 2113.02 um with a core of 1280.64 x 2067.66 um.
-Release 1.0 stays buildable: `git checkout f905730` and `make signoff`
-rebuild it as its run record Release 1.0 Final Sign-Off describes.
+that apply, the record included, and passed every own check of the project,
+`make spare-cells` among them, and the read-back of the hand-off views (run
+record Release 1.2 Sign-Off). Every figure in this README comes from that
+run unless its row names another.
+
+Release 1.2 is a base for changes in the metal and via layers alone. It adds
+51 clusters of spare cells, each a row of 15 kit cells with a scan
+flip-flop on the core clock tree and in a scan chain and a tie cell of its
+own, so that every placed standard cell lies within 200 um of a cluster,
+and takes the revision field ID[7:0] from pairs of tie cells (Specification,
+section 10.5; Integration Notes, section 10). The ID register still reads
+0x4B545001. The spare set is not yet used by any change. The kit's extra DRC
+rules were run on the final layout and found no marker. The function
+and the cycle schedule are those of release 1.1, the outline fixed at the
+RTL freeze of release 1.0 is kept, a die of 1320.96 x 2113.02 um with a
+core of 1280.64 x 2067.66 um, and `make closure-paths` now reads the port
+budgets as sign-off does.
+
+Older releases stay buildable: `git checkout 494cbf6` (release 1.1, which
+added the clock gates of the engine and the estimate writer) or
+`git checkout f905730` (release 1.0), then `make signoff`, rebuild them as
+their run records Release 1.1 Sign-Off and Release 1.0 Final Sign-Off
+describe.
 
 The table gives the targets against the measured results.
 
-| Target | Specification | Measured | Release 1.0 |
+| Target | Specification | Measured | Release 1.1 |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz) | +0.658 ns slack (func, slow corner) | +0.508 ns |
-| Hold at the fast corner | 0 ns slack | +0.029 ns (func and shift) | +0.054 ns |
+| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz), at least +0.5 ns | +0.937 ns slack (func, slow corner) | +0.658 ns |
+| Hold at the fast corner | 0 ns slack | +0.024 ns (func and shift) | +0.029 ns |
 | Throughput | 8 cycles a vector | 8.000 cycles a vector (testbench `test=workload`) | 8.000 |
 | Latency, input-buffer read to output queue | 16 cycles | 14 cycles by the schedule (Specification, section 4), the bound of 16 asserted in every run | 14 |
 | Engine time for one set of 64 subbands | at most 37,066 cycles | 37,066 core cycles (testbench `SET_CYCLES`) | 37,066 |
-| Workload power at typical | at most 48.0 mW | 40.18 mW, engine 5.82 mW, clock tree 8.92 mW (`make unit-power`) | 57.02 mW |
-| Power with no estimate set arriving | stated by the design | 20.6 mW (`make power-idle`) | 44.2 mW |
-| Logic cells (buffers and ties aside) | ceiling 62,000 (estimate about 31,000) | 37,097 | 38,682 |
+| Workload power at typical | at most 41.0 mW | 40.86 mW, engine 5.79 mW, clock tree 9.28 mW (`make unit-power`), spare flip-flops 0.32 mW | 40.18 mW |
+| Power with no estimate set arriving | stated by the design | 21.2 mW (`make power-idle`) | 20.6 mW |
+| Spare cells | about 50 clusters, 8,000 to 10,000 um2, every standard cell within 200 um | 51 clusters, 765 cells, 9,809 um2, largest distance 197.4 um (`make spare-cells`) | none |
+| Revision | ID[7:0] from tie cells, metal-programmable | 0x01 from 8 tie-cell pairs, read in netlist and DEF (`make spare-cells`) | constant |
+| Kit's extra DRC rules | one run, every marker explained | 862 rules, 0 markers, 768 s (run of its own, `signoff/koloa_thp_extra_drc.toml`) | not run |
+| Logic cells (buffers and ties aside) | ceiling 62,000 (estimate about 31,000) | 37,807 | 37,097 |
 | Die area | at most 2,791,300 um2 | 2,791,215 um2 | 2,791,215 um2 |
-| Die aspect and starting utilization | 1.6:1, at most 52% in the frozen outline | 1.5996:1, 51.37% (`make check-final-floorplan`) | 1.5996:1, 51.98% |
+| Die aspect and starting utilization | 1.6:1, at most 52% in the frozen outline | 1.5996:1, 51.77% (`make check-final-floorplan`) | 1.5996:1, 51.37% |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
-| Static IR drop per rail | 3% | 0.60 mV (0.050%) | 0.78 mV |
-| Hold buffers | under 8% of cell area | 1.78% (`make check-hold-area`) | 2.02% |
-| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.134 ns slow, 0.102 ns typical, 0.085 ns fast (`make check-clock-slew`) | 0.144 ns slow |
-| Skew of AXI against core registers that meet | 0.143 ns | -0.023 to 0.031 ns slow, -0.043 to 0.044 ns fast (`make check-clock-skew`) | -0.053 to 0.054 ns slow |
-| Clock tree | fewest buffers that meet slew, skew and timing | 1,216 buffers and 85 gates (`make clock-gates`, Specification 11.1) | 1,070 buffers, 7 gates |
-| Scan | eight chains, full scan, every gate's test enable on scan_en | 8 chains of 142 to 1,028 flops, shift simulated (`make check-scan-shift`) | same |
+| Static IR drop per rail | 3% | 0.545 mV (0.045%) | 0.60 mV |
+| Hold buffers | under 8% of cell area | 1.63% (`make check-hold-area`) | 1.78% |
+| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.145 ns slow, 0.097 ns typical, 0.081 ns fast (`make check-clock-slew`) | 0.134 ns slow |
+| Skew of AXI against core registers that meet | 0.143 ns | -0.059 to 0.054 ns slow, -0.023 to 0.042 ns fast (`make check-clock-skew`) | -0.023 to 0.031 ns slow |
+| Clock tree | fewest buffers that meet slew, skew and timing | 1,355 buffers and 85 gates (sign-off's power by instance) | 1,216 buffers, 85 gates |
+| Scan | eight chains, full scan, every gate's test enable on scan_en | 8 chains of 142 to 1,035 flops, the 51 spare flip-flops in chains 0 to 5, shift simulated (`make check-scan-shift`) | 142 to 1,028 |
 | Outputs known after reset, scan_out included | every output | 21 of 21 ports on the final netlist (`make check-reset-known`) | 21 of 21 |
 | Cells outside the approved list | none | none | none |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passing | SIGNOFF PASS |
@@ -82,10 +99,12 @@ notes or the run records:
 
 - Metal fill and the kit's density rules were not run, because the block is
   handed over without fill (Integration Notes, section 8). The kit's extra
-  DRC rules were left out as at a release of a block over 10,000 cells, and
-  the kit's stricter antenna deck, which is not part of sign-off, was not
-  run.
-- The block holds 37,097 logic cells against the early estimate of 31,000,
+  DRC rules were run on the final layout of release 1.2, in a drc run of
+  their own and in the whole run with --record, and found no marker; the
+  release run leaves them out as at a release of a block over 10,000
+  cells. The kit's stricter antenna deck,
+  which is not part of sign-off, was not run.
+- The block holds 37,807 logic cells against the early estimate of 31,000,
   under the 62,000 ceiling. The engine is 9,000 cells over its estimate,
   with about half of its cells in its unrolled CORDIC pipeline, and takes
   37,066 cycles a set, so a new set can become active at most once every
@@ -110,14 +129,27 @@ notes or the run records:
 - At power-up the report reset must stay low until 30 core cycles after the
   core reset falls (Integration Notes, section 3). The reset check covers
   the three resets asserted together at power-up.
-- The clock tree of release 1.1 has 146 more buffers than that of release
-  1.0, because the registers of one gate, such as a CORDIC stage, lie up to
-  508 um apart and need leaves of their own. No placement step groups them;
-  that was not tried. The rtl check of sign-off rests 10 of 21,987 compare
-  points (guard bits of CORDIC stage registers) on 20,000 random cycles and
-  not on a proof. make closure-paths reads the worst hold, scan_in[0] into
-  the scan input of u_inbuf1, at 0.022 ns where sign-off reads 0.029 ns; the
-  7 ps difference was not traced.
+- The clock tree of release 1.2 has 1,355 buffers against 1,070 in release
+  1.0. The gated registers of release 1.1 lie up to 508 um apart and need
+  leaves of their own, and no placement step groups them; that was not
+  tried. The spare flip-flops of release 1.2 sit on the ungated root all
+  over the die, and the root tree grew from 424 to 558 buffers, a change
+  that follows the placement as much as the spare set (run record Spare
+  Cells and Revision Ties).
+- The spare set is not yet used by any change. The metal-only change itself,
+  with its ECO stage on the routed database and sign-off's frozen check
+  against this base, is not part of release 1.2. The 47 clusters that cover
+  the standard-cell area come from a heuristic cover, not a proven minimum.
+  A spare flip-flop that a change uses captures logic in scan test, so that
+  change needs new test patterns.
+- flow/eco.tcl and the own reports check-views, clock-gates, power-idle and
+  the clock report of the tree stage read the constraints before the
+  parasitics. The port budgets then take another reference register than
+  sign-off does (a few ps at the ports, as make closure-paths read before
+  release 1.2). Only make closure-paths was changed.
+- One enable term of the estimate writer's control gate is implied by the
+  others in every reachable state and is kept; no test can catch it
+  (Specification, section 11.3).
 - Eleven mutants over two draws (seeds 1 and 2) survive (run record Mutant
   Survivors). Each was argued to change no output under legal inputs, but
   none was proved.
@@ -140,6 +172,8 @@ layout, simulation and equivalence tools named in Koloa-THP Flow Tools
 | `make own-checks-fails` | the negative cases of the own checks, each on a broken copy of its input, the hand-off views included |
 | `make unit-cells`, `make unit-power`, `make closure-paths` | cells and registers by unit, workload power by unit, and the five worst paths of each class after a whole sign-off run |
 | `make power-idle`, `make clock-gates` | power with every port idle and no estimate set arriving, and each clock gate's place, branch and enable slack with the tree cells by kind, after a whole sign-off run |
+| `make spare-cells`, `make spare-grid` | the spare clusters and revision ties in the final netlist, DEF and GDS (also part of `make signoff`), and the regeneration of their places and RTL compared with the committed files |
+| `signoff run signoff/koloa_thp_extra_drc.toml --only drc --out build/signoff/drc_extra` | the kit's extra DRC rules on the final layout, in a run of its own, after `make signoff` |
 
 Build results go to build/, which is never committed.
 
