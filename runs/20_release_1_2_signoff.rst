@@ -81,7 +81,12 @@ outline), the final cells and make spare-cells. The hand-off read-back
 passed. make own-checks-fails, with check-views-fails and the new
 spare-cells-fails, was run in the working build on the record run's layout,
 whose DEF equals this one, and rejected every broken copy; it was not run
-in the release clone. make unit-power and power-idle were run the same way.
+in the release clone. make unit-power, power-idle and closure-paths were
+run the same way. closure-paths, which now reads sign-off's parasitics
+before the constraints, gives the worst hold as sign-off does: 0.024 ns,
+scan_in[1] into the scan input of u_fba.rd_data[35], in both modes. The
+least hold of a spare flip-flop's Q into the next scan input is 0.076 ns
+(spare_c03 into u_factor.u_cordic.x[2]).
 
 The spare report (make spare-cells) read:
 
