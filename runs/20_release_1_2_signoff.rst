@@ -106,8 +106,15 @@ The spare report (make spare-cells) read:
 
 The unit clusters lie 12.2 um (u_regs with u_axi), 37.8 um (u_est_wr),
 40.8 um (u_seq) and 25.6 um (u_rpt_fifo) from the median place of their
-unit's cells. The spare flip-flops sit in chains 0 to 5, none at a chain
-end; the core chains hold 1,025 to 1,035 flops (release 1.1: 1,016 to
+unit's cells. The u_rpt_fifo cluster was placed at the median of the
+whole FIFO, whose two sides lie together. Measured on the final layout, the
+47 core-clock registers of the FIFO (out_data_q, out_valid_q, rd_bin_q,
+rd_gray_q, rd_ack_q, rd_clear_q, wr_gray_seen_q) have their median at
+(995.5, 1814.4) um and span 849 to 1066 um in x and 1796 to 1901 um in y
+(10th to 90th percentile); the cluster's centre, (1019.5, 1908.9) um, lies
+119 um from that median and 8 um above that span, between the core side
+and the slot array that it reads. The spare flip-flops sit in chains 0 to 5,
+none at a chain end; the core chains hold 1,025 to 1,035 flops (release 1.1: 1,016 to
 1,028).
 
 5. Figures against release 1.1

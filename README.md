@@ -140,6 +140,10 @@ notes or the run records:
   with its ECO stage on the routed database and sign-off's frozen check
   against this base, is not part of release 1.2. The 47 clusters that cover
   the standard-cell area come from a heuristic cover, not a proven minimum.
+  The extra cluster of u_rpt_fifo stands at the median of the whole FIFO,
+  119 um from the median of its core-clock registers and 8 um outside the
+  span of their middle 80% (run record Release 1.2 Sign-Off); it was not
+  moved onto the core side alone.
   A spare flip-flop that a change uses captures logic in scan test, so that
   change needs new test patterns.
 - flow/eco.tcl and the own reports check-views, clock-gates, power-idle and
