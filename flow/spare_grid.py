@@ -63,14 +63,22 @@ CLUSTER = [
 CLUSTER_W = sum(w for _, _, w in CLUSTER)
 
 # Centres of the control units' regions, in um: the median place of each
-# unit's cells in the final layout of release 1.1 (commit 494cbf6). The
-# FIFO's core side is taken as the whole FIFO, whose two sides lie together.
+# unit's cells in the final layout of release 1.1 (commit 494cbf6). For the
+# report FIFO only its core side counts, taken as its core-clock registers
+# (UNIT_CELLS), since the rest of it lies on the report clock.
 UNIT_CENTRES = [
     ('regs_axi', 'u_regs u_axi', 456.96, 2041.20),
     ('est_wr', 'u_est_wr', 1004.16, 1682.10),
     ('seq', 'u_seq', 663.36, 744.66),
-    ('rpt_fifo', 'u_rpt_fifo', 994.08, 1908.90),
+    ('rpt_fifo', 'u_rpt_fifo', 980.64, 1829.52),
 ]
+
+# Name prefixes of the cells that make a unit's region where they are not
+# all the cells of its modules
+UNIT_CELLS = {
+    'rpt_fifo': ('u_rpt_fifo.out_data_q', 'u_rpt_fifo.out_valid_q', 'u_rpt_fifo.rd_',
+                 'u_rpt_fifo.wr_gray_seen_q'),
+}
 
 # Revision ties: eight pairs of tie-high and tie-low cells in one row, the
 # pair of bit b side by side, beside the u_regs cluster

@@ -831,14 +831,18 @@ def check(args):
         report.fail('reach: no standard cell in the DEF')
 
     report.title('Control units')
-    report.add('Each unit\'s cells are the standard cells named after its modules, as for reach.')
+    report.add('Each unit\'s cells are the standard cells named after its modules, as for reach,')
+    report.add('or those of the name prefixes that flow/spare_grid.py gives in UNIT_CELLS:')
+    for unit, prefixes in getattr(grid, 'UNIT_CELLS', {}).items():
+        report.add(f'  {unit}: {" ".join(prefixes)}')
     report.add('')
     report.add(f'{"unit":10s} {"modules":14s} {"cells":>6s} {"median_x":>9s} {"median_y":>9s} '
                f'{"cluster":10s} {"centre_x":>9s} {"centre_y":>9s} {"dist_um":>8s}  box x, y (um)')
     for unit, modules, _, _ in grid.UNIT_CENTRES:
         role = 'unit:' + modules.replace(' ', '+')
         own = [cluster for cluster, rows in clusters.items() if rows[0]['role'] == role]
-        prefixes = tuple(module + '.' for module in modules.split())
+        prefixes = getattr(grid, 'UNIT_CELLS', {}).get(
+            unit, tuple(module + '.' for module in modules.split()))
         members = np.array([(x, y) for name, x, y in cells if name.startswith(prefixes)])
         if len(own) != 1:
             report.fail(f'unit {unit}: {len(own)} clusters of role {role}')
