@@ -60,7 +60,9 @@ spares, no setup margin        not read  +0.120 ns +0.012 ns 1,168      not read
 spares, +0.55 ns in every      41.24 mW  +0.979 ns +0.014 ns 1,325      849,950
 repair
 spares, +0.55 ns after the     40.86 mW  +0.937 ns +0.024 ns 1,264      842,852
-tree only (final)
+tree only
+u_rpt_fifo cluster on the      40.59 mW  +0.825 ns +0.022 ns 1,354      850,250
+FIFO's core side (final)
 ============================== ========= ========= ========= ========== ==========
 
 The core tree buffers are those that the tree builder reports for the core
@@ -82,30 +84,46 @@ clock in the tree stage's log.
   that repair sized and buffered 18,000 um2 of cells that the routed design
   did not need. Commit 12b93db leaves the placement repair without margin
   and keeps +0.55 ns after the tree and in the ECO.
-* The final layout passed sign-off with --record (runs/signoff.csv renewed
-  in commit 3dd4a71) and every own check, make spare-cells included.
+* That layout passed sign-off with --record (runs/signoff.csv renewed in
+  commit 3dd4a71) and every own check, make spare-cells included, and a
+  release run of 3dd4a71 passed too. Its u_rpt_fifo cluster, though, stood
+  at the middle of the whole FIFO, 119 um from the median of the FIFO's
+  core-clock registers, and the region asked for is the FIFO's core side.
+  Commit bf1a7e2 moves that cluster to the median of those registers in
+  release 1.1 and makes make spare-cells judge it against them.
+* The layout with the moved cluster (final) passed sign-off with --record
+  (commit 1cfc74d) and every own check. Its core tree has 90 more buffers
+  (1,083 leaves against 993), yet the tree takes less power (9.08 mW against
+  9.32 mW), and the workload power fell to 40.59 mW. Setup fell to +0.825
+  ns, now on an SRAM read (u_fbb.u_macro to u_fbb.rd_data[21]), and the
+  hold buffers rose from 1.63% to 2.46% of cell area.
 
 4. Power of the spare set
 =========================
 
 From sign-off's per-instance power of the final layout, the 51 spare
 flip-flops take 0.316 mW at their clock pins, and the 714 other spare cells
-only leakage (0.13 uW in all). The core tree took 9.32 mW against 8.95 mW in
-release 1.1 and has 1,355 buffers against 1,216 (tree, SRAM branch and delay
-buffers). A trace of each spare flip-flop's clock found only 7 buffers that
-serve nothing but a spare flip-flop; the spare flip-flops share their leaf
-buffers with core registers, and the growth of the root tree (424 to 558
-buffers) follows the placement as much as the spare set.
+only leakage (0.13 uW in all). The clock tree took 9.08 mW against 8.95 mW
+in release 1.1 and has 1,439 buffers against 1,216 (tree, SRAM branch and
+delay buffers). On the layout of 3dd4a71 a trace of each spare flip-flop's
+clock found only 7 buffers that serve nothing but a spare flip-flop; the
+spare flip-flops share their leaf buffers with core registers. The root
+tree grew from 424 buffers in release 1.1 to 558 and 538 in the last two
+layouts, with leaves of 5 and 6 registers where release 1.1 had 7 and 8,
+and the leaf count moved by 90 between two layouts that differ in one
+cluster's place. The growth follows the placement as much as the spare
+set, and its cause in the tree builder was not found.
 
 5. Routing and engine region
 ============================
 
 Global routing of the final layout ended with one overflowing gcell edge
-(Metal2, vertical), against 29 in release 1.1, and the tightest area at 92%
-of what detailed routing can fill (93% in release 1.1), at (489.6, 1296.0) um
+(Metal2, vertical), against 29 in release 1.1, and the tightest area at 97%
+of what detailed routing can fill (93% in release 1.1), at (417.6, 1281.6) um
 in the engine. Detailed routing ended with no violation. The block's worst
-setup path, +0.937 ns, runs in the cancellation unit (u_cancel.use_point to
-u_cancel.sum_re_q[19]); the engine's worst, a CORDIC path, has +1.026 ns.
+setup path, +0.825 ns, is an SRAM read (u_fbb.u_macro to
+u_fbb.rd_data[21]); the engine's worst, u_factor.word[1] to
+u_factor.rot1_wr_data[45], has +0.861 ns.
 
 6. Kit's extra DRC rules on release 1.1
 =======================================
@@ -115,8 +133,8 @@ layout of release 1.1 (signoff/koloa_thp_extra_drc.toml, --only drc, its own
 --out), to learn their time and markers: 862 KLayout rules ran in 892 s with
 -j 4 and found no marker. Commit b27e12b moved the setting that left them
 out of the block's configuration into that separate file, so every whole
-run without --release now runs them as well: both whole runs with --record
-above ran the 862 rules and found no marker. The run of their own on the
+run without --release now runs them as well: the three whole runs with
+--record above ran the 862 rules and found no marker. The run of their own on the
 final layout of release 1.2 is in the run record Release 1.2 Sign-Off.
 
 7. Not done

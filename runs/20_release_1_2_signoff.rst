@@ -11,9 +11,9 @@ Run 20: Release 1.2 Sign-Off
 1. Run
 ======
 
-A fresh clone of commit 3dd4a71 was built in an empty build folder with
+A fresh clone of commit 1cfc74d was built in an empty build folder with
 ``make signoff SIGNOFF_ARGS=--release``, at the default thread counts
-(THREADS = 6, LAYOUT_THREADS = 4). The run took 25 minutes from synthesis to
+(THREADS = 6, LAYOUT_THREADS = 4). The run took 29 minutes from synthesis to
 the last own check. runs/signoff.csv had been renewed from a
 passing whole run with --record of the same code (run record Spare Cells
 and Revision Ties), and this run built the same layout: its final DEF is
@@ -56,14 +56,14 @@ layout in a drc run of their own:
 
 .. code-block:: text
 
-   signoff run -j 4 signoff/koloa_thp_extra_drc.toml --only drc --out build/signoff/drc_extra_12
-   PASS  drc          3 of 3 items passed, 768 s
+   signoff run -j 4 signoff/koloa_thp_extra_drc.toml --only drc --out build/signoff/drc_extra_12b
+   PASS  drc          3 of 3 items passed, 1066 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
            note: density was not checked
    deck: ran 862 KLayout rules
 
 Every marker database of that run is empty (main, front-end, well and the
-six extra-rule decks; the maximum rule set reported 0 errors in 638 s). No
+six extra-rule decks; the maximum rule set reported 0 errors in 876 s). No
 marker is left to explain. The whole run with --record of the same layout
 ran the same 862 rules with no marker. The SRAMs are black boxes to the
 deck, and fill and density were not checked, as the block is handed over
@@ -74,19 +74,17 @@ without fill.
 
 Every own check passed in the release clone: scan shift through all eight
 chains and outputs known after reset (0 of 21 unknown) on the final
-netlist, hold buffers 1.63% of cell area, AXI against core skew -0.059 to
-0.054 ns slow and -0.023 to 0.042 ns fast, clock-path slew 0.145, 0.097 and
-0.081 ns, the final floorplan (starting utilization 51.77% in the frozen
+netlist, hold buffers 2.46% of cell area, AXI against core skew -0.071 to
+0.054 ns slow and -0.029 to 0.041 ns fast, clock-path slew 0.141, 0.109 and
+0.090 ns, the final floorplan (starting utilization 51.77% in the frozen
 outline), the final cells and make spare-cells. The hand-off read-back
 passed. make own-checks-fails, with check-views-fails and the new
 spare-cells-fails, was run in the working build on the record run's layout,
 whose DEF equals this one, and rejected every broken copy; it was not run
 in the release clone. make unit-power, power-idle and closure-paths were
 run the same way. closure-paths, which now reads sign-off's parasitics
-before the constraints, gives the worst hold as sign-off does: 0.024 ns,
-scan_in[1] into the scan input of u_fba.rd_data[35], in both modes. The
-least hold of a spare flip-flop's Q into the next scan input is 0.076 ns
-(spare_c03 into u_factor.u_cordic.x[2]).
+before the constraints, gives the worst hold as sign-off does: 0.022 ns,
+scan_in[1] into the scan input of u_factor.fb_wr_data[7], in both modes.
 
 The spare report (make spare-cells) read:
 
@@ -104,17 +102,11 @@ The spare report (make spare-cells) read:
    DEF         781       51        1326          663       51     0x01
    spare-cells: PASS
 
-The unit clusters lie 12.2 um (u_regs with u_axi), 37.8 um (u_est_wr),
-40.8 um (u_seq) and 25.6 um (u_rpt_fifo) from the median place of their
-unit's cells. The u_rpt_fifo cluster was placed at the median of the
-whole FIFO, whose two sides lie together. Measured on the final layout, the
-47 core-clock registers of the FIFO (out_data_q, out_valid_q, rd_bin_q,
-rd_gray_q, rd_ack_q, rd_clear_q, wr_gray_seen_q) have their median at
-(995.5, 1814.4) um and span 849 to 1066 um in x and 1796 to 1901 um in y
-(10th to 90th percentile); the cluster's centre, (1019.5, 1908.9) um, lies
-119 um from that median and 8 um above that span, between the core side
-and the slot array that it reads. The spare flip-flops sit in chains 0 to 5,
-none at a chain end; the core chains hold 1,025 to 1,035 flops (release 1.1: 1,016 to
+The unit clusters lie 17.7 um (u_regs with u_axi), 35.2 um (u_est_wr) and
+38.5 um (u_seq) from the median place of their unit's cells, and 31.6 um
+(u_rpt_fifo) from the median of the FIFO's 48 core-clock registers, inside
+the box of each region that the report checks. The spare flip-flops sit in chains 0 to 5,
+none at a chain end; the core chains hold 1,028 to 1,031 flops (release 1.1: 1,016 to
 1,028).
 
 5. Figures against release 1.1
@@ -123,19 +115,19 @@ none at a chain end; the core chains hold 1,025 to 1,035 flops (release 1.1: 1,0
 ============================== ============== ==============
 Figure                         Release 1.1    Release 1.2
 ============================== ============== ==============
-workload power, typical        40.18 mW       40.86 mW
-clock network power            9.18 mW        9.55 mW
-engine, make unit-power        5.82 mW        5.79 mW
-idle, make power-idle          20.6 mW        21.2 mW
-setup slack, func slow         +0.658 ns      +0.937 ns
-hold slack, fast               +0.029 ns      +0.024 ns
+workload power, typical        40.18 mW       40.59 mW
+clock network power            9.18 mW        9.31 mW
+engine, make unit-power        5.82 mW        5.78 mW
+idle, make power-idle          20.6 mW        21.0 mW
+setup slack, func slow         +0.658 ns      +0.825 ns
+hold slack, fast               +0.029 ns      +0.022 ns
 logic cells                    37,097         37,807
 synthesized cells              39,389         40,155
-cell area                      821,666 um2    842,852 um2
+cell area                      821,666 um2    850,250 um2
 starting utilization           51.37%         51.77%
-IR drop                        0.60 mV        0.545 mV
-hold buffers                   1.78%          1.63%
-tree buffers                   1,216          1,355
+IR drop                        0.60 mV        0.599 mV
+hold buffers                   1.78%          2.46%
+tree buffers                   1,216          1,439
 clock gates                    85             85
 spare clusters                 none           51 (9,809 um2)
 ============================== ============== ==============

@@ -27,5 +27,6 @@ gated_tree_record,sign-off,2,37097,821666,0.658,0.000,0.029,,0,17_clock_gating.r
 release_1_1,sign-off,2,37097,821666,0.658,0.000,0.029,,0,18_release_1_1_signoff.rst
 spares_first,eco,2,,,0.120,,0.012,,,19_spare_cells.rst
 spares_margin_all,sign-off,2,37807,849950,0.979,0.000,0.014,,0,19_spare_cells.rst
-spares_record,sign-off,2,37807,842852,0.937,0.000,0.024,1,0,19_spare_cells.rst
-release_1_2,sign-off,2,37807,842852,0.937,0.000,0.024,1,0,20_release_1_2_signoff.rst
+spares_record_3dd4a71,sign-off,2,37807,842852,0.937,0.000,0.024,1,0,19_spare_cells.rst
+spares_fifo_core_record,sign-off,2,37807,850250,0.825,0.000,0.022,1,0,19_spare_cells.rst
+release_1_2,sign-off,2,37807,850250,0.825,0.000,0.022,1,0,20_release_1_2_signoff.rst
