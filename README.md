@@ -21,7 +21,7 @@ units) and the revision ties (orange).
 
 ## Release 1.2
 
-Release 1.2 is the block at commit 3dd4a71, and it is signed off.
+Release 1.2 is the block at commit 1cfc74d, and it is signed off.
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
 rebuilt the block from RTL to GDS, ended SIGNOFF PASS with all 30 checks
 that apply, the record included, and passed every own check of the project,
@@ -52,26 +52,26 @@ The table gives the targets against the measured results.
 
 | Target | Specification | Measured | Release 1.1 |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz), at least +0.5 ns | +0.937 ns slack (func, slow corner) | +0.658 ns |
-| Hold at the fast corner | 0 ns slack | +0.024 ns (func and shift) | +0.029 ns |
+| Core clock, setup at slow corner with 5% OCV | 7.142 ns (140 MHz), at least +0.5 ns | +0.825 ns slack (func, slow corner) | +0.658 ns |
+| Hold at the fast corner | 0 ns slack | +0.022 ns (func and shift) | +0.029 ns |
 | Throughput | 8 cycles a vector | 8.000 cycles a vector (testbench `test=workload`) | 8.000 |
 | Latency, input-buffer read to output queue | 16 cycles | 14 cycles by the schedule (Specification, section 4), the bound of 16 asserted in every run | 14 |
 | Engine time for one set of 64 subbands | at most 37,066 cycles | 37,066 core cycles (testbench `SET_CYCLES`) | 37,066 |
-| Workload power at typical | at most 41.0 mW | 40.86 mW, engine 5.79 mW, clock tree 9.28 mW (`make unit-power`), spare flip-flops 0.32 mW | 40.18 mW |
-| Power with no estimate set arriving | stated by the design | 21.2 mW (`make power-idle`) | 20.6 mW |
+| Workload power at typical | at most 41.0 mW | 40.59 mW, engine 5.78 mW, clock tree 9.04 mW (`make unit-power`), spare flip-flops 0.32 mW | 40.18 mW |
+| Power with no estimate set arriving | stated by the design | 21.0 mW (`make power-idle`) | 20.6 mW |
 | Spare cells | about 50 clusters, 8,000 to 10,000 um2, every standard cell within 200 um | 51 clusters, 765 cells, 9,809 um2, largest distance 197.4 um (`make spare-cells`) | none |
 | Revision | ID[7:0] from tie cells, metal-programmable | 0x01 from 8 tie-cell pairs, read in netlist and DEF (`make spare-cells`) | constant |
-| Kit's extra DRC rules | one run, every marker explained | 862 rules, 0 markers, 768 s (run of its own, `signoff/koloa_thp_extra_drc.toml`) | not run |
+| Kit's extra DRC rules | one run, every marker explained | 862 rules, 0 markers (run of its own, `signoff/koloa_thp_extra_drc.toml`) | not run |
 | Logic cells (buffers and ties aside) | ceiling 62,000 (estimate about 31,000) | 37,807 | 37,097 |
 | Die area | at most 2,791,300 um2 | 2,791,215 um2 | 2,791,215 um2 |
 | Die aspect and starting utilization | 1.6:1, at most 52% in the frozen outline | 1.5996:1, 51.77% (`make check-final-floorplan`) | 1.5996:1, 51.37% |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
-| Static IR drop per rail | 3% | 0.545 mV (0.045%) | 0.60 mV |
-| Hold buffers | under 8% of cell area | 1.63% (`make check-hold-area`) | 1.78% |
-| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.145 ns slow, 0.097 ns typical, 0.081 ns fast (`make check-clock-slew`) | 0.134 ns slow |
-| Skew of AXI against core registers that meet | 0.143 ns | -0.059 to 0.054 ns slow, -0.023 to 0.042 ns fast (`make check-clock-skew`) | -0.023 to 0.031 ns slow |
-| Clock tree | fewest buffers that meet slew, skew and timing | 1,355 buffers and 85 gates (sign-off's power by instance) | 1,216 buffers, 85 gates |
-| Scan | eight chains, full scan, every gate's test enable on scan_en | 8 chains of 142 to 1,035 flops, the 51 spare flip-flops in chains 0 to 5, shift simulated (`make check-scan-shift`) | 142 to 1,028 |
+| Static IR drop per rail | 3% | 0.599 mV (0.050%) | 0.60 mV |
+| Hold buffers | under 8% of cell area | 2.46% (`make check-hold-area`) | 1.78% |
+| Clock-path slew at every tree pin | 0.15 ns, every corner and mode | 0.141 ns slow, 0.109 ns typical, 0.090 ns fast (`make check-clock-slew`) | 0.134 ns slow |
+| Skew of AXI against core registers that meet | 0.143 ns | -0.071 to 0.054 ns slow, -0.029 to 0.041 ns fast (`make check-clock-skew`) | -0.023 to 0.031 ns slow |
+| Clock tree | fewest buffers that meet slew, skew and timing | 1,439 buffers and 85 gates (sign-off's power by instance) | 1,216 buffers, 85 gates |
+| Scan | eight chains, full scan, every gate's test enable on scan_en | 8 chains of 142 to 1,031 flops, the 51 spare flip-flops in chains 0 to 5, shift simulated (`make check-scan-shift`) | 142 to 1,028 |
 | Outputs known after reset, scan_out included | every output | 21 of 21 ports on the final netlist (`make check-reset-known`) | 21 of 21 |
 | Cells outside the approved list | none | none | none |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passing | SIGNOFF PASS |
@@ -129,21 +129,17 @@ notes or the run records:
 - At power-up the report reset must stay low until 30 core cycles after the
   core reset falls (Integration Notes, section 3). The reset check covers
   the three resets asserted together at power-up.
-- The clock tree of release 1.2 has 1,355 buffers against 1,070 in release
+- The clock tree of release 1.2 has 1,439 buffers against 1,070 in release
   1.0. The gated registers of release 1.1 lie up to 508 um apart and need
   leaves of their own, and no placement step groups them; that was not
   tried. The spare flip-flops of release 1.2 sit on the ungated root all
-  over the die, and the root tree grew from 424 to 558 buffers, a change
+  over the die, and the root tree grew from 424 to 538 buffers, a change
   that follows the placement as much as the spare set (run record Spare
   Cells and Revision Ties).
 - The spare set is not yet used by any change. The metal-only change itself,
   with its ECO stage on the routed database and sign-off's frozen check
   against this base, is not part of release 1.2. The 47 clusters that cover
   the standard-cell area come from a heuristic cover, not a proven minimum.
-  The extra cluster of u_rpt_fifo stands at the median of the whole FIFO,
-  119 um from the median of its core-clock registers and 8 um outside the
-  span of their middle 80% (run record Release 1.2 Sign-Off); it was not
-  moved onto the core side alone.
   A spare flip-flop that a change uses captures logic in scan test, so that
   change needs new test patterns.
 - flow/eco.tcl and the own reports check-views, clock-gates, power-idle and
