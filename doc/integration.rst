@@ -201,7 +201,7 @@ model is written from the SPEF of its own corner. A model is written in a
 session that loads only its own corner, because with several corners loaded
 the fast model takes the slow clock-to-output delay.
 
-The netlist holds the antenna diodes (sg13g2_antennanp) of the layout, 49 in
+The netlist holds the antenna diodes (sg13g2_antennanp) of the layout, 43 in
 the final layout of release 1.2, because the SPEF names their pins, and leaves
 out filler and tap cells. The layout flow's own 6_final.v leaves the diodes
 out, and read with the SPEF it annotates the nets that carry one only in part.
@@ -429,9 +429,9 @@ Chain   Scan input   Scan output   Clock port   Flops
 0       scan_in[0]   scan_out[0]   clk          1,031
 1       scan_in[1]   scan_out[1]   clk          1,031
 2       scan_in[2]   scan_out[2]   clk          1,031
-3       scan_in[3]   scan_out[3]   clk          1,025
-4       scan_in[4]   scan_out[4]   clk          1,030
-5       scan_in[5]   scan_out[5]   clk          1,035
+3       scan_in[3]   scan_out[3]   clk          1,031
+4       scan_in[4]   scan_out[4]   clk          1,031
+5       scan_in[5]   scan_out[5]   clk          1,028
 6       scan_in[6]   scan_out[6]   rpt_clk      272
 7       scan_in[7]   scan_out[7]   s_axi_aclk   142
 ======= ============ ============= ============ ==================
@@ -444,7 +444,7 @@ The test controller must drive the block as follows:
   input and every clock gate is open.
 * clk, s_axi_aclk and rpt_clk are driven from one 25 MHz tester clock, in
   step, while the chains shift. A chain shifts one flop on each rising edge.
-* A full load takes 1,035 shift cycles, the length of the longest chain.
+* A full load takes 1,031 shift cycles, the length of the longest chain.
   The shorter chains must be padded at their scan inputs.
 * Outside test, scan_en and test_mode are held low.
 
@@ -465,7 +465,8 @@ Each cluster is a row of 15 kit cells with a tie-low cell of its own, as the
 Koloa-THP Specification, section 10.5, describes. Of the clusters, 47 cover
 the standard-cell area, so that every standard cell lies within 200 um
 (Manhattan distance) of a cluster centre, and one more stands in each of the
-control units u_regs with u_axi, u_est_wr, u_seq and u_rpt_fifo.
+control units u_regs with u_axi, u_est_wr, u_seq and u_rpt_fifo (on the core
+side of the FIFO).
 
 The spare cells and the revision tie cells are part of the hand-off netlist
 (6_final.v), DEF (6_final.def) and GDS (6_final.gds), at the places listed in
@@ -492,7 +493,7 @@ stays inside its cluster, and that each revision bit is driven by its tie
 cell. It fails on any difference.
 
 Each spare flip-flop is in one of chains 0 to 5, and none ends a chain. In
-the final layout of release 1.2 chains 0 to 5 hold 11, 9, 7, 6, 4 and 14 of
+the final layout of release 1.2 chains 0 to 5 hold 11, 9, 7, 5, 5 and 14 of
 them, counted in the lengths of section 9. The chain report of the layout
 handed over governs.
 

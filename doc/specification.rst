@@ -689,7 +689,7 @@ multiplexers of the gated registers, so its cells take 2.4% less area and the
 starting utilization in the fixed outline is 51.4%. Release 1.2 keeps the
 outline too. Its spare cells and revision ties (section 10.5) raise the
 synthesized cell area to 662,367 um2 and the starting utilization to 51.77%,
-and its final layout reaches 58.59% (run record Release 1.2 Sign-Off). With
+and its final layout reaches 58.87% (run record Release 1.2 Sign-Off). With
 the outline frozen, the floorplan check requires the frozen core and a
 starting utilization of at most 52%, so that only logic grown past the plan
 fails it.
@@ -797,8 +797,8 @@ is on scan_en, and the scan stitching puts SCD and Q into one of the
 core_clk chains of section 11.2. A spare flip-flop never ends a chain,
 because the end of a chain drives scan_out through a buffer, and its Q net,
 renamed spare_set.spare_cNN.spare_dff_scan_q, goes only to the next scan
-input. In the final layout of release 1.2 the core_clk chains hold 1,025 to
-1,035 flops, and the rpt_clk and axi_clk chains are unchanged (section 11.2).
+input. In the final layout of release 1.2 the core_clk chains hold 1,028 to
+1,031 flops, and the rpt_clk and axi_clk chains are unchanged (section 11.2).
 
 The places come from flow/spare_grid.py. It covers the standard-cell area,
 which is the frozen core less the SRAM column with its halos and gaps, with
@@ -808,22 +808,27 @@ script's check on samples 2 um apart, every place of that area lies within
 distance is 197.1 um. The requirement is that every placed standard cell lie
 within 200 um of a cluster centre. The check is held 2 um inside it, because
 a cell's centre need not fall on a sample. In the final layout of release
-1.2 the farthest placed standard cell, a clock buffer at (640.80, 1619.73) um,
+1.2 the farthest placed standard cell, _59173_ at (686.16, 1574.37) um,
 lies 197.4 um from its nearest cluster centre (spare_c28), and no cell lies
 over 200 um (make spare-cells).
 
 Four more clusters stand at the centres of the control units' regions, taken
 as the median place of each unit's cells in the final layout of release 1.1.
-They are listed in the table below with their distance (Manhattan) from the
-median of their unit's cells in the final layout of release 1.2.
+For u_rpt_fifo only the core side of the FIFO counts, because the rest of it
+runs on rpt_clk. Its region is taken as the cells named after its core-clock
+registers (out_data_q, out_valid_q, rd_bin_q, rd_gray_q, rd_ack_q, rd_clear_q
+and wr_gray_seen_q), whose median in release 1.1 is (980.64, 1829.52) um. The
+clusters are listed in the table below with their distance (Manhattan) from
+the median of the same cells in the final layout of release 1.2, 48 of them
+for u_rpt_fifo.
 
 =========== ==================== ===================== ==================
 Cluster     Units                Cluster centre (um)   From median (um)
 =========== ==================== ===================== ==================
-spare_c47   u_regs, u_axi        456.96, 2043.09       12.2
-spare_c48   u_est_wr             1004.16, 1680.21      37.8
-spare_c49   u_seq                663.36, 746.55        40.8
-spare_c50   u_rpt_fifo           994.08, 1907.01       25.6
+spare_c47   u_regs, u_axi        456.96, 2043.09       17.7
+spare_c48   u_est_wr             1004.16, 1680.21      35.2
+spare_c49   u_seq                663.36, 746.55        38.5
+spare_c50   u_rpt_fifo           980.64, 1831.41       31.6
 =========== ==================== ===================== ==================
 
 The script writes the lower-left corner of each spare and revision cell to
@@ -861,7 +866,7 @@ them, and the revision reads 0x01 in the netlist and the DEF (make
 spare-cells).
 
 The 765 spare cells take 9,809 um2, 1.5% of the 651,765 um2 of synthesized
-cells of release 1.1 and 1.2% of the 842,852 um2 of cells in the final layout
+cells of release 1.1 and 1.2% of the 850,250 um2 of cells in the final layout
 of release 1.2, and the revision ties take 116 um2. The starting utilization
 in the frozen core rises from 51.37% to 51.77%, under the 52% that the
 floorplan check allows (section 10.1).
@@ -873,12 +878,12 @@ block's leakage in section 11.3. In the workload of sign-off's power check
 the 51 spare flip-flops take 0.316 mW at their clock pins, and the other 714
 spare cells take leakage alone (run record Release 1.2 Sign-Off). By the same
 power of each instance, the clock tree grows from 1,216 buffers and 8.95 mW
-in release 1.1 to 1,355 buffers and 9.32 mW, the SRAM branch and the delay
-buffers included. A trace of the spare flip-flops' clocks found only 7
-buffers that serve nothing but spare flip-flops. The spare flip-flops share
-their leaf buffers with core registers, so the growth of the tree follows
-the new placement as much as the spare set (run record Spare Cells and
-Revision Ties).
+in release 1.1 to 1,439 buffers and 9.08 mW, the SRAM branch and the delay
+buffers included. On the earlier layout of commit 3dd4a71 a trace of the
+spare flip-flops' clocks found only 7 buffers that serve nothing but spare
+flip-flops. The spare flip-flops share their leaf buffers with core
+registers, so the growth of the tree follows the new placement as much as the
+spare set (run record Spare Cells and Revision Ties).
 
 11. Clock Tree, Scan and Clock Gating
 =====================================
@@ -916,8 +921,8 @@ Figure                                 First ECO layout          Release 1.0    
 register tree mean arrival             1.832 ns                  not read                  not read
 SRAM branch mean arrival               0.845 ns                  not read                  not read
 SRAM branch ahead of the registers     0.987 ns                  not read                  not read
-hold buffers                           1,859 cells, 17,311 um2   1,799 cells, 17,001 um2   1,485 cells, 13,706 um2
-hold buffer share of cell area         2.06%                     2.02%                     1.63%
+hold buffers                           1,859 cells, 17,311 um2   1,799 cells, 17,001 um2   2,210 cells, 20,909 um2
+hold buffer share of cell area         2.06%                     2.02%                     2.46%
 ====================================== ========================= ========================= =========================
 
 The balance of the AXI tree against the core tree is measured on parasitics
@@ -930,7 +935,7 @@ of every pair of core and AXI registers that exchange data. The table below
 gives its range on the final layouts of the run records Release 1.0 Final
 Sign-Off, Release 1.1 Sign-Off and Release 1.2 Sign-Off. Every pair lies
 inside the limit of 0.143 ns, and every path between the two clocks has
-positive slack. In release 1.2 the least of those slacks is 0.139 ns, for
+positive slack. In release 1.2 the least of those slacks is 0.130 ns, for
 hold at the fast corner.
 
 ============ ==================== ====================
@@ -938,7 +943,7 @@ Release      Slow corner          Fast corner
 ============ ==================== ====================
 1.0          -0.053 to 0.054 ns   -0.006 to 0.047 ns
 1.1          -0.023 to 0.031 ns   -0.043 to 0.044 ns
-1.2          -0.059 to 0.054 ns   -0.023 to 0.042 ns
+1.2          -0.071 to 0.054 ns   -0.029 to 0.041 ns
 ============ ==================== ====================
 
 In release 1.1 the tree also carries the 85 clock gates of section 11.3.
@@ -975,9 +980,9 @@ upper levels of the core tree  172                   233                   not r
 AXI and report trees           62                    67                    not read
 SRAM branch                    28                    12                    not read
 root delay chains              15                    11                    not read
-tree buffers                   1,070                 1,216                 1,355
+tree buffers                   1,070                 1,216                 1,439
 register tree mean arrival     2.091 ns              1.958 ns              not read
-clock tree power, workload     13.6 mW               8.9 mW                9.3 mW
+clock tree power, workload     13.6 mW               8.9 mW                9.1 mW
 ============================== ===================== ===================== =====================
 
 Each gate's figures are given by make clock-gates: its place, its
@@ -1005,17 +1010,17 @@ clocks in proportion to their flops, with at least one each, as the table below
 shows for the final layout of the run record Release 1.2 Sign-Off. A chain is
 cut only between the groups of flops described below, so the core_clk chains
 differ by a few flops. The core_clk chains hold the 51 spare flip-flops of
-section 10.5 as well (11, 9, 7, 6, 4 and 14 in chains 0 to 5).
+section 10.5 as well (11, 9, 7, 5, 5 and 14 in chains 0 to 5).
 
 ========== ============ ========== ================
 Chains     Clock        Flops      Flops a chain
 ========== ============ ========== ================
-0 to 5     core_clk     6,183      1,025 to 1,035
+0 to 5     core_clk     6,183      1,028 to 1,031
 6          rpt_clk      272        272
 7          axi_clk      142        142
 ========== ============ ========== ================
 
-The longest chain of 1,035 flops (1,028 in release 1.1) is 26% longer than
+The longest chain of 1,031 flops (1,028 in release 1.1) is 25% longer than
 eight equal chains would be, which lengthens the shift by as much.
 
 Every chain ends on a flop whose reset pin is driven by the reset of its clock
@@ -1151,13 +1156,13 @@ Final Sign-Off, Release 1.1 Sign-Off and Release 1.2 Sign-Off.
 =========================== ============ ============ ============
 Figure                      Release 1.0  Release 1.1  Release 1.2
 =========================== ============ ============ ============
-workload power              57.02 mW     40.18 mW     40.86 mW
-internal                    43.04 mW     29.03 mW     29.35 mW
-switching                   13.97 mW     11.14 mW     11.50 mW
+workload power              57.02 mW     40.18 mW     40.59 mW
+internal                    43.04 mW     29.03 mW     29.10 mW
+switching                   13.97 mW     11.14 mW     11.48 mW
 leakage                     0.012 mW     0.012 mW     0.013 mW
-clock network               13.63 mW     9.18 mW      9.55 mW
-sequential cells            33.91 mW     21.77 mW     22.06 mW
-combinational cells         8.33 mW      8.10 mW      8.13 mW
+clock network               13.63 mW     9.18 mW      9.31 mW
+sequential cells            33.91 mW     21.77 mW     22.03 mW
+combinational cells         8.33 mW      8.10 mW      8.12 mW
 macros                      1.16 mW      1.14 mW      1.13 mW
 =========================== ============ ============ ============
 
@@ -1169,13 +1174,13 @@ shares.
 =========================== ============ ============ ============
 Part                        Release 1.0  Release 1.1  Release 1.2
 =========================== ============ ============ ============
-Factorization engine        17.93 mW     5.82 mW      5.79 mW
-Clock tree buffers          13.57 mW     8.92 mW      9.28 mW
-SRAM wrappers and macros    7.12 mW      6.96 mW      6.92 mW
-Rotation array              7.02 mW      7.01 mW      7.08 mW
-Cancellation                3.57 mW      3.56 mW      3.61 mW
-Other units and buffers     7.81 mW      7.91 mW      8.18 mW
-Total                       57.02 mW     40.18 mW     40.86 mW
+Factorization engine        17.93 mW     5.82 mW      5.78 mW
+Clock tree buffers          13.57 mW     8.92 mW      9.04 mW
+SRAM wrappers and macros    7.12 mW      6.96 mW      6.91 mW
+Rotation array              7.02 mW      7.01 mW      7.05 mW
+Cancellation                3.57 mW      3.56 mW      3.59 mW
+Other units and buffers     7.81 mW      7.91 mW      8.22 mW
+Total                       57.02 mW     40.18 mW     40.59 mW
 =========================== ============ ============ ============
 
 The engine's share holds the clock pins of its registers but not the tree
@@ -1204,7 +1209,7 @@ Release      Idle power   Sequential cells Clock network
 ============ ============ ================ ================
 1.0          44.2 mW      31.8 mW          12.4 mW
 1.1          20.6 mW      13.7 mW          6.9 mW
-1.2          21.2 mW      14.0 mW          7.2 mW
+1.2          21.0 mW      14.0 mW          7.0 mW
 ============ ============ ================ ================
 
 Of the 57.0 mW of release 1.0 in the workload, 44.2 mW therefore came from
@@ -1265,7 +1270,7 @@ worst pin then read 0.144 ns at the slow corner, 0.100 ns at the typical
 corner and 0.074 ns at the fast corner. In the run record Release 1.1
 Sign-Off, with the gates, it upsized one driver, and the worst pin read 0.134,
 0.102 and 0.085 ns. In the run record Release 1.2 Sign-Off the worst pin read
-0.145, 0.097 and 0.081 ns. The project's slew check (make check-clock-slew)
+0.141, 0.109 and 0.090 ns. The project's slew check (make check-clock-slew)
 reads the slew at each pin of the clock nets of the routed layout, in both
 modes, extracted with 1.12, 1.00 and 0.88 times the nominal capacitance at the
 slow, typical and fast corners. It fails where a pin is over the limit, where
