@@ -491,8 +491,7 @@ below, with the test or run that covers each.
      - The run record Release 1.2 Sign-Off, in which global routing ends
        with one overflowing gcell edge (Metal2, vertical) against 29 in
        release 1.1, and the tightest area, in the engine at
-       (489.6, 1296.0) um, is at 92%. Detailed routing ends with no
-       violation. Setup slack is +0.937 ns on a cancellation path and
-       +1.026 ns on the engine's worst path, in the CORDIC, and the
-       workload power is 40.86 mW. The slack check of sign-off covers both
-       modes at every corner.
+       (417.6, 1281.6) um, is at 97%. Detailed routing ends with no
+       violation. Setup slack is +0.825 ns on an SRAM read and +0.861 ns
+       on the engine's worst path, and the workload power is 40.59 mW.
+       The slack check of sign-off covers both modes at every corner.
