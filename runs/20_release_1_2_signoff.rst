@@ -104,7 +104,8 @@ The spare report (make spare-cells) read:
 
 The unit clusters lie 17.7 um (u_regs with u_axi), 35.2 um (u_est_wr) and
 38.5 um (u_seq) from the median place of their unit's cells, and 31.6 um
-(u_rpt_fifo) from the median of the FIFO's 48 core-clock registers, inside
+(u_rpt_fifo) from the median of the 48 cells named after the FIFO's core-clock
+registers, inside
 the box of each region that the report checks. The spare flip-flops sit in chains 0 to 5,
 none at a chain end; the core chains hold 1,028 to 1,031 flops (release 1.1: 1,016 to
 1,028).
