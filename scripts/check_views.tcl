@@ -36,6 +36,11 @@ if {$kind in {flat router}} {
   }
   read_verilog $views/6_final.v
   link_design koloa_thp
+
+  # Parasitics before the constraints, as in sign-off, and again after them,
+  # because the reduced net models kept from the first read do not see a
+  # later set_load.
+  read_spef $views/koloa_thp_$corner.spef
   if {$mode eq "table"} {
     read_sdc $work/table_$corner.sdc
   } else {

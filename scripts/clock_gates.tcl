@@ -24,6 +24,12 @@ foreach lib $::env(GATES_LIBS) {
   read_liberty $lib
 }
 read_def $::env(GATES_DEF)
+
+# The port budgets take their reference register from the clock arrivals, so
+# the parasitics are read before the constraints. They are read again after
+# them, as in sign-off, because the reduced net models kept from the first
+# read do not see a later set_load.
+read_spef $::env(GATES_SPEF)
 set ::clock_tree_built 1
 source $::env(GATES_SDC)
 read_spef $::env(GATES_SPEF)

@@ -24,6 +24,11 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 read_def $::env(POWER_DEF)
+
+# Parasitics before the constraints, as in sign-off, and again after them,
+# because the reduced net models kept from the first read do not see a later
+# set_load.
+read_spef $::env(POWER_SPEF)
 set ::clock_tree_built 1
 source $::env(POWER_SDC)
 foreach clock [all_clocks] {
