@@ -333,3 +333,4 @@ ci: ci-signoff unit check-cell-list ci-flow
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include eco/rev2/rev2.mk

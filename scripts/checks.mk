@@ -249,8 +249,9 @@ OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DONE=$(FINAL_DONE) \
                RESET_NETLIST=$(FINAL_NETLIST) RESET_DONE=$(FINAL_DONE)
 
-# From a clean checkout to GDS, then sign-off and every own check. Each
-# check runs even after another has failed, and any failure fails the target.
+# From a clean checkout to GDS, then sign-off and every own check, first of
+# the base and then of rev2 on it. Each check runs even after another has
+# failed, and any failure fails the target.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_OUT=$(BUILD_DIR)/signoff/full || status=1; \
@@ -258,6 +259,7 @@ signoff:
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
 	exit $$status
 
 own-checks-fails:
