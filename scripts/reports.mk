@@ -91,21 +91,26 @@ closure-paths:
 
 # Spare clusters and revision ties of flow/spare_places.csv in the final
 # netlist, DEF and GDS, against the chains of the placed design, which the
-# stages after placement keep
-SPARE_DIR       = $(REPORTS_DIR)/spare_cells
-SPARE_NETLIST  ?= $(FINAL_NETLIST)
-SPARE_DEF      ?= $(FINAL_DEF)
-SPARE_GDS      ?= $(FINAL_RESULTS)/6_final.gds
-SPARE_CHAINS   ?= $(SCAN_CHAINS)
-SPARE_REVISION ?= 0x01
-SPARE_LEFS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF)
-PYTHON_EXE     ?= python3
+# stages after placement keep. On a change of the base, SPARE_USED lists the
+# spare cells that it uses, and the revision is read at the pins that the
+# revision nets of SPARE_BASE_NETLIST load. Both stay empty for the base.
+SPARE_DIR           = $(REPORTS_DIR)/spare_cells
+SPARE_NETLIST      ?= $(FINAL_NETLIST)
+SPARE_DEF          ?= $(FINAL_DEF)
+SPARE_GDS          ?= $(FINAL_RESULTS)/6_final.gds
+SPARE_CHAINS       ?= $(SCAN_CHAINS)
+SPARE_REVISION     ?= 0x01
+SPARE_USED         ?=
+SPARE_BASE_NETLIST ?=
+SPARE_LEFS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+PYTHON_EXE         ?= python3
 
 # $(call spare_cells,NETLIST,DEF,REPORT)
 define spare_cells
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/spare_cells.py check \
 	  --netlist $(1) --def $(2) --gds $(SPARE_GDS) --chains $(SPARE_CHAINS) \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --revision $(SPARE_REVISION) --report $(3)
+	  $(addprefix --lef ,$(SPARE_LEFS)) --revision $(SPARE_REVISION) \
+	  $(addprefix --used ,$(SPARE_USED)) $(addprefix --base-netlist ,$(SPARE_BASE_NETLIST)) --report $(3)
 endef
 
 spare-cells:
@@ -113,10 +118,16 @@ spare-cells:
 	$(call spare_cells,$(SPARE_NETLIST),$(SPARE_DEF),$(SPARE_DIR)/report.txt)
 
 # The same report must fail on a copy of netlist and DEF without one spare
-# cell, and on one with a spare input cut from its tie net
-SPARE_FAILS_DIR = $(REPORTS_DIR)/spare_cells_fails
-SPARE_REMOVED   = spare_set.spare_c10.spare_xor2
-SPARE_FLOATING  = spare_set.spare_c20.spare_nand2_0
+# cell, and on one with a spare input cut from its tie net. With a used
+# list, it must also fail on a copy with an input of a spare that the list
+# does not name moved to a net of the change, and on one without a used cell.
+SPARE_FAILS_DIR     = $(REPORTS_DIR)/spare_cells_fails
+SPARE_REMOVED       = spare_set.spare_c10.spare_xor2
+SPARE_FLOATING      = spare_set.spare_c20.spare_nand2_0
+SPARE_REWIRED       = spare_set.spare_c47.spare_nand2_0
+SPARE_REWIRED_NET   = _03435_
+SPARE_USED_REMOVED  = $(firstword $(shell sed -e 's/\#.*//' $(SPARE_USED)))
+SPARE_REWIRED_FAIL  = $(SPARE_REWIRED) input A is on $(SPARE_REWIRED_NET), not on its tie net
 
 # $(call spare_fault,NAME,FAULT,PROBLEM)
 spare_copy = $(SPARE_FAILS_DIR)/$(1)/$(notdir $(2))
@@ -136,6 +147,10 @@ spare-cells-fails:
 	@rm -rf $(SPARE_FAILS_DIR) && mkdir -p $(SPARE_FAILS_DIR)
 	$(call spare_fault,cell_removed,--remove $(SPARE_REMOVED),$(SPARE_REMOVED) is missing)
 	$(call spare_fault,input_floating,--float $(SPARE_FLOATING) A,$(SPARE_FLOATING) input A is floating)
+ifneq ($(SPARE_USED),)
+	$(call spare_fault,unused_rewired,--move $(SPARE_REWIRED) A $(SPARE_REWIRED_NET),$(SPARE_REWIRED_FAIL))
+	$(call spare_fault,used_removed,--remove $(SPARE_USED_REMOVED),$(SPARE_USED_REMOVED) is missing)
+endif
 	@echo "spare-cells-fails: PASS"
 
 .PHONY: unit-cells unit-power power-idle clock-gates closure-paths spare-cells spare-cells-fails

@@ -470,7 +470,8 @@ class Report:
         self.problems.append('FAIL ' + text)
 
 
-def check_connections(view, places, clusters, chains, report, flop_rows, tie_rows, registers):
+def check_connections(view, places, clusters, chains, report, flop_rows, tie_rows, registers,
+                      used=()):
     """Tie nets, logic spare inputs and outputs, and the spare flip-flops"""
     name = view.name
     masters = view.masters
@@ -515,7 +516,10 @@ def check_connections(view, places, clusters, chains, report, flop_rows, tie_row
                 continue
             if master.startswith('sg13g2_sdfrbpq'):
                 check_flop(view, instance, cluster, tie_net, chains, chain_place, report, flop_rows,
-                           registers, counts)
+                           registers, counts, instance in used)
+                continue
+            if instance in used:
+                check_used(view, instance, tie_net, report, counts)
                 continue
             for pin in masters[master]['inputs']:
                 net = view.net(instance, pin)
@@ -536,14 +540,40 @@ def check_connections(view, places, clusters, chains, report, flop_rows, tie_row
     return len(found), counts
 
 
+def check_used(view, instance, tie_net, report, counts):
+    """A used logic spare: no floating input, and no longer tied and open"""
+    name = view.name
+    master = view.masters[view.cells[instance]]
+    changed = False
+    for pin in master['inputs']:
+        net = view.net(instance, pin)
+        if net is None:
+            report.fail(f'{name}: used {instance} input {pin} is floating')
+        elif net != tie_net:
+            changed = True
+    for pin in master['outputs']:
+        net = view.net(instance, pin)
+        if net is not None and (len(view.nets[net]) > 1 or view.ports.get(net)):
+            changed = True
+    if not changed:
+        report.fail(f'{name}: used {instance} is still tied and open')
+    counts['used'] += 1
+
+
 def check_flop(view, instance, cluster, tie_net, chains, chain_place, report, flop_rows, registers,
-               counts):
+               counts, used=False):
     name = view.name
     problems = len(report.problems)
     row = {'cluster': cluster, 'instance': instance}
 
-    if view.net(instance, 'D') != tie_net or tie_net is None:
-        report.fail(f'{name}: {instance} D is on {view.net(instance, "D")}, not on its tie net')
+    # A used flop takes new logic on D and Q but keeps its clock, reset and chain
+    if not used:
+        if view.net(instance, 'D') != tie_net or tie_net is None:
+            report.fail(f'{name}: {instance} D is on {view.net(instance, "D")}, not on its tie net')
+    elif view.net(instance, 'D') is None:
+        report.fail(f'{name}: used {instance} D is floating')
+    elif view.net(instance, 'D') == tie_net:
+        report.fail(f'{name}: used {instance} D is still on its tie net')
 
     kind, source, _, passed, inversions = view.trace(view.net(instance, 'SCE'))
     if (kind, source, inversions % 2) != ('port', 'scan_en', 0):
@@ -573,6 +603,8 @@ def check_flop(view, instance, cluster, tie_net, chains, chain_place, report, fl
         row.update(chain=chain, position=f'{index + 1}/{len(members)}')
         if source != 'clk':
             report.fail(f'{name}: {instance} is in chain {chain} of {source}, not of clk')
+        if used:
+            check_scan_input(view, instance, chain, index, members, report)
         q_net = view.net(instance, 'Q')
         loads = view.loads(q_net) if q_net else []
         ports = view.ports.get(q_net, []) if q_net else []
@@ -582,14 +614,35 @@ def check_flop(view, instance, cluster, tie_net, chains, chain_place, report, fl
         else:
             following = members[index + 1][0]
             row['next'] = following
-            if loads != [(following, 'SCD')] or ports:
+            if used:
+                if (following, 'SCD') not in loads:
+                    report.fail(f'{name}: used {instance} Q does not drive {following} SCD')
+                if ports:
+                    report.fail(f'{name}: used {instance} Q drives the port ' + ', '.join(ports))
+            elif loads != [(following, 'SCD')] or ports:
                 report.fail(f'{name}: {instance} Q drives '
                             + (', '.join([f'{cell} {pin}' for cell, pin in loads] + ports) or 'nothing')
                             + f', not only {following} SCD')
     if len(report.problems) == problems:
         counts['flops ok'] += 1
+    if used:
+        counts['used'] += 1
     if view.name == 'DEF':
         flop_rows.append(row)
+
+
+def check_scan_input(view, instance, chain, index, members, report):
+    """SCD from the previous cell of the chain, through buffers only"""
+    kind, source, _, _, inversions = view.trace(view.net(instance, 'SCD'))
+    if index == 0:
+        if kind != 'port' or not source.startswith('scan_in') or inversions % 2:
+            report.fail(f'{view.name}: {instance} SCD comes from {kind} {source}, '
+                        f'not from the scan input of chain {chain}')
+        return
+    previous = members[index - 1][0]
+    if (kind, source, inversions % 2) != ('cell', previous, 0):
+        report.fail(f'{view.name}: {instance} SCD comes from {kind} {source}'
+                    + (' inverted' if inversions % 2 else '') + f', not from {previous}')
 
 
 def core_registers(view, spare_names):
@@ -667,19 +720,186 @@ def check_revision(view, places, revision, report, rows_out):
                              spare.rsplit('.', 1)[-1], 'open' if spare_net is None or not
                              (view.loads(spare_net) or view.ports.get(spare_net)) else 'used'))
 
-        # Pair side by side in one row
-        if view.name == 'DEF' and high in view.places and low in view.places:
-            _, hx, hy, ho = view.places[high]
-            _, lx, ly, lo = view.places[low]
-            masters = view.masters
-            high_box = cell_box(masters, 'sg13g2_tiehi', hx / view.scale, hy / view.scale, ho)
-            low_box = cell_box(masters, 'sg13g2_tielo', lx / view.scale, ly / view.scale, lo)
-            touching = (abs(high_box[2] - low_box[0]) < 1e-6 or abs(low_box[2] - high_box[0]) < 1e-6)
-            if hy != ly or not touching:
-                report.fail(f'DEF: revision ties of bit {bit} are not side by side in one row')
+        check_pair_place(view, bit, report)
     if known and value != revision:
         report.fail(f'{view.name}: revision reads 0x{value:02X}, expected 0x{revision:02X}')
     return value if known else None, len(bits)
+
+
+def check_pair_place(view, bit, report):
+    """Both ties of a bit side by side in one row"""
+    high = f'u_regs.u_revision.rev_hi_{bit}'
+    low = f'u_regs.u_revision.rev_lo_{bit}'
+    if view.name == 'DEF' and high in view.places and low in view.places:
+        _, hx, hy, ho = view.places[high]
+        _, lx, ly, lo = view.places[low]
+        masters = view.masters
+        high_box = cell_box(masters, 'sg13g2_tiehi', hx / view.scale, hy / view.scale, ho)
+        low_box = cell_box(masters, 'sg13g2_tielo', lx / view.scale, ly / view.scale, lo)
+        touching = (abs(high_box[2] - low_box[0]) < 1e-6 or abs(low_box[2] - high_box[0]) < 1e-6)
+        if hy != ly or not touching:
+            report.fail(f'DEF: revision ties of bit {bit} are not side by side in one row')
+
+
+def revision_loads(base, places, report):
+    """Load pins of each revision net in the base netlist"""
+    bits = sorted(int(row['role'][3:]) for row in places
+                  if row['cluster'] == 'revision' and row['master'] == 'sg13g2_tiehi')
+    loads = {}
+    for bit in bits:
+        net = f'u_regs.revision[{bit}]'
+        loads[bit] = sorted(base.loads(net)) if net in base.nets else []
+        if not loads[bit]:
+            report.fail(f'base netlist: revision net {net} has no load')
+    return loads
+
+
+def check_revision_loads(view, places, base, base_loads, revision, report, rows_out, ties_out):
+    """Revision read at the base's load pins of each bit, from the tie that
+    drives each pin now"""
+    ties = {row['instance']: row for row in places if row['cluster'] == 'revision'}
+    load_pins = {pin for pins in base_loads.values() for pin in pins}
+    value = 0
+    known = True
+    for bit, pins in base_loads.items():
+        reads = set()
+        for instance, pin in pins:
+            net = view.net(instance, pin)
+            drivers = view.drivers(net) if net else []
+            tie = drivers[0][0] if len(drivers) == 1 and drivers[0][0] in ties else None
+            if instance not in view.cells:
+                report.fail(f'{view.name}: revision load {instance} of bit {bit} is missing')
+                read = 'x'
+            elif tie is None:
+                report.fail(f'{view.name}: revision load {instance} {pin} of bit {bit} is on {net}, driven by '
+                            + (', '.join(f'{cell} {port}' for cell, port in drivers) or 'nothing')
+                            + ', not by a revision tie')
+                read = 'x'
+            else:
+                read = '1' if ties[tie]['master'] == 'sg13g2_tiehi' else '0'
+            reads.add(read)
+            if view.name == 'DEF':
+                rows_out.append((bit, f'{instance} {pin}', net or '-',
+                                 tie.rsplit('.', 1)[-1] if tie else '-', read))
+        if reads == {'1'}:
+            value |= 1 << bit
+        elif reads != {'0'}:
+            known = False
+            if len(reads - {'x'}) > 1:
+                report.fail(f'{view.name}: the loads of revision bit {bit} read both 0 and 1')
+        check_pair_place(view, bit, report)
+
+    # Each tie drives revision loads only, or nothing
+    for tie, row in sorted(ties.items(), key=lambda item: (int(item[1]['role'][3:]), item[0])):
+        if tie not in view.cells:
+            continue
+        pin = 'L_HI' if row['master'] == 'sg13g2_tiehi' else 'L_LO'
+        net = view.net(tie, pin)
+        loads = view.loads(net) if net else []
+        ports = view.ports.get(net, []) if net else []
+        stray = [f'{cell} {port}' for cell, port in loads if (cell, port) not in load_pins] + ports
+        if stray:
+            report.fail(f'{view.name}: {tie} {pin} drives ' + ', '.join(stray)[:400]
+                        + ', which is no revision load of the base')
+        # A net that lost every load keeps its wire up to the old load
+        old_loads = base.loads(net) if net in base.nets else []
+        if loads:
+            state = 'drives'
+        elif old_loads:
+            state = 'no load'
+        else:
+            state = 'open'
+        if view.name == 'DEF':
+            ties_out.append((tie, pin, net or '-', len(loads), state,
+                             ', '.join(f'{cell} {port}' for cell, port in old_loads)))
+    if known and value != revision:
+        report.fail(f'{view.name}: revision reads 0x{value:02X} at the loads, expected 0x{revision:02X}')
+    return value if known else None, len(base_loads)
+
+
+def read_used(path, places, report):
+    """Used spare cells, one a line, each with an optional reason"""
+    cells = {row['instance']: row for row in places if row['cluster'] != 'revision'}
+    used = collections.OrderedDict()
+    for number, line in enumerate(open(path), 1):
+        words = line.split('#', 1)[0].split(None, 1)
+        if not words:
+            continue
+        instance = words[0]
+        if instance not in cells:
+            report.fail(f'used list: {path}:{number}: {instance} is no spare cell of the place list')
+        elif instance in used:
+            report.fail(f'used list: {path}:{number}: {instance} is listed twice')
+        used[instance] = words[1].strip() if len(words) > 1 else ''
+    if not used:
+        report.fail(f'used list: {path} lists no cell')
+    return used
+
+
+def connection_rows(view, instance, cluster):
+    """Each pin of a used cell with its net, and the net's driver for an
+    input or its loads for an output"""
+    def short(cell):
+        prefix = f'spare_set.{cluster}.'
+        return cell[len(prefix):] if cell.startswith(prefix) else cell
+
+    master = view.masters[view.cells[instance]]
+    rows = []
+    for pin in master['inputs'] + master['outputs']:
+        net = view.net(instance, pin)
+        if net is None:
+            rows.append((pin, '-', 'open'))
+            continue
+        if pin in master['inputs']:
+            drivers = view.drivers(net)
+            source = [f'{short(cell)} {port}' for cell, port in drivers] + view.ports.get(net, [])
+            rows.append((pin, net, 'from ' + (', '.join(source) or 'nothing')))
+        else:
+            loads = [f'{short(cell)} {port}' for cell, port in view.loads(net)] + view.ports.get(net, [])
+            shown = ', '.join(loads[:4]) + (f' and {len(loads) - 4} more' if len(loads) > 4 else '')
+            rows.append((pin, net, 'to ' + (shown or 'nothing')))
+    return rows
+
+
+def check_used_views(views, used, report):
+    """Netlist and DEF connect each used cell alike"""
+    netlist, definition = views.get('netlist'), views.get('DEF')
+    if netlist is None or definition is None:
+        return
+    for instance in used:
+        if instance not in netlist.cells or instance not in definition.cells:
+            continue
+        for pin in sorted(set(netlist.pins[instance]) | set(definition.pins[instance])):
+            if netlist.net(instance, pin) != definition.net(instance, pin):
+                report.fail(f'used {instance} {pin} is on {netlist.net(instance, pin)} in the netlist, '
+                            f'on {definition.net(instance, pin)} in the DEF')
+
+
+def used_section(views, used, places, report):
+    view = views.get('DEF') or views.get('netlist')
+    rows = {row['instance']: row for row in places}
+    report.title('Used spare cells')
+    report.add('The cells of the used list, with the net on each pin, the driver of each')
+    report.add(f'input net and the loads of each output net, as the {view.name if view else "DEF"} connects them:')
+    report.add('')
+    report.add(f'{"cluster":10s} {"cell":13s} {"kind":17s} {"pin":7s} {"net":36s} connects')
+    for instance in used:
+        row = rows.get(instance)
+        if row is None:
+            continue
+        cluster = row['cluster']
+        cell = instance.rsplit('.', 1)[-1]
+        if view is None or view.cells.get(instance) != row['master']:
+            report.add(f'{cluster:10s} {cell:13s} {row["master"]:17s} missing')
+            continue
+        for index, (pin, net, connects) in enumerate(connection_rows(view, instance, cluster)):
+            lead = f'{cluster:10s} {cell:13s} {row["master"]:17s}' if index == 0 else ' ' * 42
+            report.add(f'{lead} {pin:7s} {net:36s} {connects}')
+    report.add('')
+    report.add(f'{"cluster":10s} {"cell":13s} reason')
+    for instance, reason in used.items():
+        if instance in rows:
+            report.add(f'{rows[instance]["cluster"]:10s} {instance.rsplit(".", 1)[-1]:13s} {reason or "-"}')
 
 
 def check(args):
@@ -710,6 +930,21 @@ def check(args):
         report.fail(f'chains: cannot read {args.chains}: {error}')
         chains = {}
 
+    # Change on the base: used spares and the base's revision loads
+    used = {}
+    if args.used:
+        try:
+            used = read_used(args.used, places, report)
+        except OSError as error:
+            report.fail(f'used list: cannot read {args.used}: {error}')
+    base = base_loads = None
+    if args.base_netlist:
+        try:
+            base = read_verilog(args.base_netlist, masters)
+            base_loads = revision_loads(base, places, report)
+        except (OSError, Unreadable, IndexError, ValueError) as error:
+            report.fail(f'base netlist: cannot read {args.base_netlist}: {error}')
+
     report.add('Spare cells and revision ties')
     report.add('')
     report.add(f'netlist     {args.netlist}')
@@ -718,6 +953,10 @@ def check(args):
     report.add(f'chains      {args.chains}')
     report.add(f'places      {args.places}: {len(clusters)} clusters, '
                f'{len(places) - sum(len(rows) for rows in clusters.values())} revision ties')
+    if args.used:
+        report.add(f'used        {args.used}: {len(used)} cells')
+    if args.base_netlist:
+        report.add(f'base        {args.base_netlist}')
     report.add('')
     report.add('Rules:')
     report.add(f'  reach     Every placed standard cell lies within {radius:.0f} um of a cluster centre,')
@@ -729,14 +968,28 @@ def check(args):
     report.add('  places    Each listed cell is in netlist, DEF and GDS as its master. In the DEF it')
     report.add('            stands at its listed place, FIXED or FIRM, oriented as its row. The GDS holds')
     report.add('            a reference of the master with the same origin and orientation.')
-    report.add('  ties      Every logic spare input is on its own cluster\'s tie net, which reaches no')
-    report.add('            other cluster, and every spare output is open. Revision bit b comes from')
-    report.add(f'            rev_hi_b where bit b of 0x{args.revision:02X} is 1, else from rev_lo_b, and the other')
-    report.add('            tie of the pair is open.')
+    if base is None:
+        report.add('  ties      Every logic spare input is on its own cluster\'s tie net, which reaches no')
+        report.add('            other cluster, and every spare output is open. Revision bit b comes from')
+        report.add(f'            rev_hi_b where bit b of 0x{args.revision:02X} is 1, else from rev_lo_b, and the other')
+        report.add('            tie of the pair is open.')
+    else:
+        report.add('  ties      Every logic spare input is on its own cluster\'s tie net, which reaches no')
+        report.add('            other cluster, and every spare output is open.')
+        report.add('  revision  Bit b is read at the pins that u_regs.revision[b] loads in the base netlist,')
+        report.add('            from the revision tie that drives each of them now. The bits must read')
+        report.add(f'            0x{args.revision:02X}, and every revision tie drives only such pins or nothing. A tie whose')
+        report.add('            net had a load in the base and has none now is noted.')
     report.add('  flops     D is on the tie net, SCE comes from scan_en, CLK from clk through buffers')
     report.add('            and gates, RESET_B from the reset net of most core-clock registers. Q goes')
     report.add('            only to the scan input of the next flop of its chain, and no chain ends on')
     report.add('            a spare flop.')
+    if args.used:
+        report.add('  used      The listed cells are reported with their connections instead. Each has no')
+        report.add('            floating input and is no longer all tied and open. A used flop keeps SCE,')
+        report.add('            CLK and RESET_B as above, takes SCD from the previous cell of its chain,')
+        report.add('            drives the next one\'s scan input with Q besides its new loads, and has D')
+        report.add('            off the tie net.')
 
     # Cells by kind and cluster
     def area(master):
@@ -926,11 +1179,12 @@ def check(args):
     flop_rows = []
     tie_rows = {}
     revision_rows = []
+    revision_ties = []
     revision_values = {}
     registers = {'root': None}
     report.title('Connections')
     report.add(f'{"view":8s} {"cells":>6s} {"tie_nets":>8s} {"inputs_tied":>11s} {"outputs_open":>12s} '
-               f'{"flops_ok":>8s} {"revision":>8s}')
+               f'{"flops_ok":>8s} {"revision":>8s}' + (f' {"used":>5s}' if args.used else ''))
     for name in ('netlist', 'DEF'):
         view = views.get(name)
         if view is None:
@@ -941,12 +1195,19 @@ def check(args):
         if view_registers['root'] is None:
             report.fail(f'{name}: no core-clock register with a reset')
         found, counts = check_connections(view, places, clusters, chains, report, flop_rows, tie_rows,
-                                          view_registers)
-        value, bits = check_revision(view, places, args.revision, report, revision_rows)
+                                          view_registers, used)
+        if base is not None:
+            value, bits = check_revision_loads(view, places, base, base_loads, args.revision, report,
+                                               revision_rows, revision_ties)
+        elif args.base_netlist:
+            value = None
+        else:
+            value, bits = check_revision(view, places, args.revision, report, revision_rows)
         revision_values[name] = value
         report.add(f'{name:8s} {found:6d} {counts["tie nets"]:8d} {counts["inputs tied"]:11d} '
                    f'{counts["outputs open"]:12d} {counts["flops ok"]:8d} '
-                   + (f'0x{value:02X}' if value is not None else 'unknown').rjust(8))
+                   + (f'0x{value:02X}' if value is not None else 'unknown').rjust(8)
+                   + (f' {counts["used"]:5d}' if args.used else ''))
     report.add('')
     report.add('Reset nets of the registers on the core clock, reached through buffers and')
     report.add('inverters (the core reset is the one most of them share):')
@@ -980,10 +1241,31 @@ def check(args):
                    f'{row.get("clock", "-"):20s} {row.get("reset_buffers", 0):11d} {near:>7s} '
                    f'{tie_loads:9d}  {row["next"]}')
 
+    if args.used:
+        check_used_views(views, used, report)
+        used_section(views, used, places, report)
+
     report.title('Revision')
-    report.add(f'{"bit":>3s} {"net":22s} {"driver":10s} {"reads":>5s} {"loads":>5s}  other tie')
-    for bit, net, driver, read, loads, spare, state in revision_rows:
-        report.add(f'{bit:3d} {net:22s} {driver:10s} {read:>5s} {loads:5d}  {spare} {state}')
+    if base is None:
+        report.add(f'{"bit":>3s} {"net":22s} {"driver":10s} {"reads":>5s} {"loads":>5s}  other tie')
+        for bit, net, driver, read, loads, spare, state in revision_rows:
+            report.add(f'{bit:3d} {net:22s} {driver:10s} {read:>5s} {loads:5d}  {spare} {state}')
+    else:
+        report.add('Each bit as its load pins of the base read it, and what each revision tie drives:')
+        report.add('')
+        report.add(f'{"bit":>3s} {"load pin":20s} {"net":22s} {"tie":10s} {"reads":>5s}')
+        for bit, pin, net, tie, read in revision_rows:
+            report.add(f'{bit:3d} {pin:20s} {net:22s} {tie:10s} {read:>5s}')
+        report.add('')
+        report.add(f'{"tie":10s} {"net":22s} {"loads":>5s}  state')
+        for tie, pin, net, loads, state, _ in revision_ties:
+            report.add(f'{tie.rsplit(".", 1)[-1]:10s} {net:22s} {loads:5d}  {state}')
+        notes = [row for row in revision_ties if row[4] == 'no load']
+        if notes:
+            report.add('')
+        for tie, pin, net, _, _, old in notes:
+            report.add(f'NOTE DEF: {tie} {pin} drives {net}, which loaded {old} in the base '
+                       'and has no load now')
     report.add('')
     for name, value in revision_values.items():
         report.add(f'{name:8s} reads revision ' + (f'0x{value:02X}' if value is not None else 'unknown')
@@ -1038,6 +1320,28 @@ def break_views(args):
         before = definition
         definition = re.sub(r' \( ' + re.escape(name) + ' ' + pin + r' \)', '', definition, count=1)
         changed += count + (definition != before)
+    if args.move:
+        name, pin, net = args.move
+        verilog_net = net if re.fullmatch(r'[A-Za-z_][\w$]*', net) else '\\' + net + ' '
+
+        def move_pin(match):
+            return re.sub(r'\.' + pin + r'\((?:\\\S+ |[^()]*)\)', lambda _: f'.{pin}({verilog_net})',
+                          match.group(0), count=1)
+
+        before = netlist
+        netlist = re.sub(r'\n[ \t]*\w+[ \t]+(?:' + verilog_name(name) + r')[ \t]*\(.*?\);',
+                         move_pin, netlist, count=1, flags=re.S)
+        changed += netlist != before
+        def_net = net.replace('[', '\\[').replace(']', '\\]')
+        before = definition
+        definition = re.sub(r' \( ' + re.escape(name) + ' ' + pin + r' \)', '', definition, count=1)
+        if definition != before:
+            head, nets = re.split(r'^NETS ', definition, maxsplit=1, flags=re.M)
+            nets, count = re.subn(r'^(\s*- ' + re.escape(def_net) + r')(?=\s)',
+                                  lambda match: f'{match.group(1)} ( {name} {pin} )',
+                                  nets, count=1, flags=re.M)
+            definition = head + 'NETS ' + nets
+            changed += count
     wanted = 2
     if changed < wanted:
         sys.exit(f'spare_cells.py: the fault changed only {changed} of netlist and DEF')
@@ -1060,6 +1364,8 @@ def main():
     checker.add_argument('--grid', default='flow/spare_grid.py', help='generator of the places')
     checker.add_argument('--lef', action='append', required=True)
     checker.add_argument('--revision', type=lambda text: int(text, 0), default=0x01)
+    checker.add_argument('--used', help='spare cells that a change uses, one a line with a reason')
+    checker.add_argument('--base-netlist', help='netlist whose revision loads give the bits to read')
     checker.add_argument('--report')
 
     breaker = commands.add_parser('break', help='copy netlist and DEF with one fault')
@@ -1069,6 +1375,7 @@ def main():
     fault = breaker.add_mutually_exclusive_group(required=True)
     fault.add_argument('--remove', metavar='INSTANCE')
     fault.add_argument('--float', nargs=2, metavar=('INSTANCE', 'PIN'))
+    fault.add_argument('--move', nargs=3, metavar=('INSTANCE', 'PIN', 'NET'))
 
     args = parser.parse_args()
     if args.command == 'check':
