@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 """Draws a ring round each spare cluster (white; a unit's own cluster in
 cyan) and round the revision ties (orange) of flow/spare_places.csv onto a
-picture that spans exactly the die, with ImageMagick's convert."""
+picture that spans exactly the die, with ImageMagick's convert. Clusters that
+a metal change uses (--used) get a red ring twice as large."""
 
 import argparse
 import collections
@@ -17,6 +18,7 @@ def main():
     parser.add_argument('--places', default='flow/spare_places.csv')
     parser.add_argument('--die', nargs=4, type=float, required=True, metavar=('X0', 'Y0', 'X1', 'Y1'))
     parser.add_argument('--radius', type=float, default=6.0, help='ring radius in pixels')
+    parser.add_argument('--used', nargs='*', default=[], help='clusters that a metal change uses')
     parser.add_argument('picture')
     parser.add_argument('out')
     args = parser.parse_args()
@@ -41,10 +43,13 @@ def main():
     draw = ['-fill', 'none', '-strokewidth', '2']
     for (cluster, role), (x0, y0, x1, y1) in boxes.items():
         colour = 'orange' if role == 'revision' else 'cyan' if role.startswith('unit') else 'white'
+        radius = args.radius
+        if cluster in args.used:
+            colour, radius = 'red', 2 * args.radius
         cx = ((x0 + x1) / 2 - die_x) * scale_x
         cy = height - ((y0 + y1) / 2 - die_y) * scale_y
         draw += ['-stroke', colour, '-draw',
-                 f'circle {cx:.1f},{cy:.1f} {cx + args.radius:.1f},{cy:.1f}']
+                 f'circle {cx:.1f},{cy:.1f} {cx + radius:.1f},{cy:.1f}']
     subprocess.run(['convert', args.picture] + draw + ['+dither', '-colors', '32', args.out], check=True)
     print(f'mark_spares.py: {len(boxes)} marks on {width} x {height} pixels')
 

@@ -232,11 +232,14 @@ def prune(name, elements, shapes, groups):
         while found is not None and found not in kept:
             kept.add(found)
             found = parent[found]
+    # Patches fill notches and minimum areas of the wires they sit on
     points = {point for index in kept for point in contacts(shapes[index])}
+    wires = [segment for index in kept for segment in shapes[index][0]]
     for index in range(count):
         segments, sites = shapes[index]
         if index not in kept and not sites and all(
-                x1 == x2 and y1 == y2 and (layer, x1, y1) in points
+                x1 == x2 and y1 == y2 and ((layer, x1, y1) in points
+                                           or any(on_segment(layer, x1, y1, wire) for wire in wires))
                 for layer, x1, y1, x2, y2 in segments):
             kept.add(index)
     return sorted(kept)
@@ -293,6 +296,12 @@ def command_prune(args):
         held = [index for index, (segments, sites) in enumerate(shapes)
                 if any(layer not in ROUTING_LAYERS[:4] for layer, *_ in segments)
                 or any(top not in ROUTING_LAYERS[:4] for _, top, _, _ in sites)]
+        # A via up to Metal5 keeps the Metal4 wire below it, which gives its
+        # Metal4 enclosure the minimum area
+        held += [index for index, (segments, _) in enumerate(shapes)
+                 if index not in held and any(layer == "Metal4" and (x1, y1) != (x2, y2)
+                                              for layer, x1, y1, x2, y2 in segments)
+                 and any(touches(shapes[index], shapes[via]) for via in held)]
         groups += [{index} for index in held]
         alive = prune(name, elements, shapes, groups)
         dropped = len(elements) - len(alive)

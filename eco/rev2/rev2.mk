@@ -115,7 +115,7 @@ REV2_VARIABLES = LAYOUT_DIR=$(REV2_WORK) ECO_RESULTS=$(REV2_RESULTS) HANDOFF_DIR
 
 rev2-handoff: $(REV2_WORK)/eco.done $(LAYOUT_DIR)/handoff.done
 	$(MAKE) --no-print-directory -o $(REV2_WORK)/eco.done $(REV2_VARIABLES) handoff
-	cmp $(HANDOFF_DIR)/$(DESIGN).lef $(REV2_HANDOFF)/$(DESIGN).lef
+	python3 eco/rev2/lef_same.py $(HANDOFF_DIR)/$(DESIGN).lef $(REV2_HANDOFF)/$(DESIGN).lef
 
 # -----------------------------------------------------------------------------
 # Sign-off and own checks of rev2
@@ -140,6 +140,11 @@ rev2-own-checks: $(REV2_WORK)/eco.done
 	done; \
 	exit $$status
 
+# The spare-cell report must also fail on the rev2 views with a spare that
+# the used list does not name rewired, and with a used cell removed
+rev2-own-checks-fails: $(REV2_WORK)/eco.done
+	$(MAKE) --no-print-directory -o $(REV2_WORK)/eco.done spare-cells-fails $(REV2_CHECKS)
+
 signoff-rev2:
 	status=0; \
 	$(MAKE) --no-print-directory eco-rev2 rev2-handoff || exit 1; \
@@ -148,14 +153,33 @@ signoff-rev2:
 	$(MAKE) --no-print-directory rev2-own-checks || status=1; \
 	exit $$status
 
-.PHONY: rev2-handoff rev2-own-checks signoff-rev2
+.PHONY: rev2-handoff rev2-own-checks rev2-own-checks-fails signoff-rev2
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci-signoff-rev2: celllist $(REV2_DIR)/src.done
+ci-# The spare-cell report must also fail on the rev2 views with a spare that
+# the used list does not name rewired, and with a used cell removed
+rev2-own-checks-fails: $(REV2_WORK)/eco.done
+	$(MAKE) --no-print-directory -o $(REV2_WORK)/eco.done spare-cells-fails $(REV2_CHECKS)
+
+signoff-rev2: celllist $(REV2_DIR)/src.done
 	signoff run -j $(THREADS) $(REV2_TOML) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD_DIR)/ci/rev2_function
 
 .PHONY: ci-signoff-rev2
+
+# -----------------------------------------------------------------------------
+# Layout picture of rev2
+# -----------------------------------------------------------------------------
+
+rev2-picture: $(REV2_WORK)/eco.done
+	QT_QPA_PLATFORM=offscreen IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
+	IMAGE_DEF=$(REV2_RESULTS)/6_final.def IMAGE_OUT=$(REV2_WORK)/routed.png \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(REV2_WORK)/picture.log 2>&1
+	python3 flow/mark_spares.py --die $$(awk '/^layout_image: die/ {print $$3, $$4, $$5, $$6}' $(REV2_WORK)/picture.log) \
+	  --used spare_c47 spare_c23 revision $(REV2_WORK)/routed.png runs/routed_rev2.png
+	@ls -l runs/routed_rev2.png
+
+.PHONY: rev2-picture
