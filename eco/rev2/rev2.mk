@@ -159,12 +159,7 @@ signoff-rev2:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci-# The spare-cell report must also fail on the rev2 views with a spare that
-# the used list does not name rewired, and with a used cell removed
-rev2-own-checks-fails: $(REV2_WORK)/eco.done
-	$(MAKE) --no-print-directory -o $(REV2_WORK)/eco.done spare-cells-fails $(REV2_CHECKS)
-
-signoff-rev2: celllist $(REV2_DIR)/src.done
+ci-signoff-rev2: celllist $(REV2_DIR)/src.done
 	signoff run -j $(THREADS) $(REV2_TOML) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD_DIR)/ci/rev2_function
 
