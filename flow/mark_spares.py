@@ -5,7 +5,7 @@
 """Draws a ring round each spare cluster (white; a unit's own cluster in
 cyan) and round the revision ties (orange) of flow/spare_places.csv onto a
 picture that spans exactly the die, with ImageMagick's convert. Clusters that
-a metal change uses (--used) get a red ring twice as large."""
+a metal change uses (--used) get a black ring twice as large."""
 
 import argparse
 import collections
@@ -18,7 +18,7 @@ def main():
     parser.add_argument('--places', default='flow/spare_places.csv')
     parser.add_argument('--die', nargs=4, type=float, required=True, metavar=('X0', 'Y0', 'X1', 'Y1'))
     parser.add_argument('--radius', type=float, default=6.0, help='ring radius in pixels')
-    parser.add_argument('--used', nargs='*', default=[], help='clusters that a metal change uses')
+    parser.add_argument('--used', default='', help='clusters that a metal change uses, separated by commas')
     parser.add_argument('picture')
     parser.add_argument('out')
     args = parser.parse_args()
@@ -44,8 +44,8 @@ def main():
     for (cluster, role), (x0, y0, x1, y1) in boxes.items():
         colour = 'orange' if role == 'revision' else 'cyan' if role.startswith('unit') else 'white'
         radius = args.radius
-        if cluster in args.used:
-            colour, radius = 'red', 2 * args.radius
+        if cluster in args.used.split(','):
+            colour, radius = 'black', 2 * args.radius
         cx = ((x0 + x1) / 2 - die_x) * scale_x
         cy = height - ((y0 + y1) / 2 - die_y) * scale_y
         draw += ['-stroke', colour, '-draw',

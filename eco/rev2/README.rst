@@ -47,7 +47,7 @@ rev2-handoff         the hand-off views of release 1.3, read back, and the
                      LEF compared with the base's
 rev2-own-checks      every own check on the rev2 layout
 signoff-rev2         all of the above and sign-off of koloa_thp_rev2
-rev2-picture         runs/routed_rev2.png, the used clusters ringed in red
+rev2-picture         runs/routed_rev2.png, the used clusters ringed in black
 ci-signoff-rev2      lock, design, bench, mutants and coverage of the copy
 ==================== ========================================================
 

@@ -174,7 +174,7 @@ rev2-picture: $(REV2_WORK)/eco.done
 	IMAGE_DEF=$(REV2_RESULTS)/6_final.def IMAGE_OUT=$(REV2_WORK)/routed.png \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(REV2_WORK)/picture.log 2>&1
 	python3 flow/mark_spares.py --die $$(awk '/^layout_image: die/ {print $$3, $$4, $$5, $$6}' $(REV2_WORK)/picture.log) \
-	  --used spare_c47 spare_c23 revision $(REV2_WORK)/routed.png runs/routed_rev2.png
+	  --used spare_c47,spare_c23,revision $(REV2_WORK)/routed.png runs/routed_rev2.png
 	@ls -l runs/routed_rev2.png
 
 .PHONY: rev2-picture
