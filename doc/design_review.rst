@@ -495,3 +495,151 @@ below, with the test or run that covers each.
        violation. Setup slack is +0.825 ns on an SRAM read and +0.861 ns
        on the engine's worst path, and the workload power is 40.59 mW.
        The slack check of sign-off covers both modes at every corner.
+
+7. Metal-Only Change rev2 of Release 1.3
+========================================
+
+Release 1.3 is the metal-only change rev2 on release 1.2, which the
+Koloa-THP Specification, section 10.6, describes. It can break the block, or
+fail to be a change of the metal and via layers alone, in the ways listed in
+the table below, with the test or run that covers each. The testbench, model
+and RTL named here are the copies that the change's patches give, and the
+ECO netlist and layout are those of the change's layout script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A used spare flip-flop breaks the shift of its chain, because the
+       change cuts its scan input or the branch of its Q to the next scan
+       input.
+     - Serious
+     - Only the D input of each used flip-flop leaves its tie net. Its
+       clock, reset, SCE, SCD and the branch of Q to the next scan input
+       stay, so the chain keeps its order and length.
+     - The own scan-shift check (make check-scan-shift) on the ECO netlist,
+       which flushes all eight chains with both used flip-flops in place;
+       the hold check of sign-off in shift mode on the ECO layout
+   * - V2
+     - A used spare flip-flop is left with its D on the old tie net, so its
+       flag reads 0 whatever the link does.
+     - Serious
+     - The layout script cuts the tie branch to D and wires D to the o21ai
+       of the same cluster. The patched RTL gives the spare instance the
+       flag logic on D.
+     - +test=drop_flags in the gatesim check on the ECO netlist, which
+       requires each flag to be set by its drop; sign-off's equiv and rtl on
+       the ECO netlist, which compare the flag register's next state; make
+       spare-cells on the ECO layout, which lists the spare cells that rev2
+       uses
+   * - V3
+     - A flag is not cleared by the core reset, so software reads a drop that
+       no link fault caused, or a four-state simulation leaves the flag
+       unknown.
+     - Serious
+     - Both flip-flops keep their reset pins on core_rst_n, and the patched
+       RTL resets the flags through them. CLR_COUNTS and EST_EN do not act
+       on the flags.
+     - +test=drop_flags, which reads both flags and ID after a core reset,
+       on the patched RTL in the testbench and on the ECO netlist in
+       gatesim; sign-off's equiv and rtl on the ECO netlist, which compare
+       resets
+   * - V4
+     - A drop meets the clearing write of its flag in one cycle, and the
+       flag ends cleared, so the drop is lost. A flag taken from the
+       counter's increment is not set by a drop in the cycle of a
+       CLR_COUNTS write, which the counter does not count.
+     - Serious
+     - The next state is drop OR (flag AND NOT clear), so a drop in the
+       cycle of the clearing write leaves the flag set. The flag takes the
+       drop pulse itself, so it is set in a CLR_COUNTS cycle and while the
+       counter stands at 0xFFFF, and a saturated counter does not set it
+       again once cleared.
+     - +test=drop_flags on the patched RTL in the testbench and on the ECO
+       netlist in gatesim: a drop in the cycle of its clearing write, a
+       drop in the cycle of a CLR_COUNTS write, a drop at 0xFFFF with no
+       new setting after the clear, a set discarded with EST_EN low, and no
+       clear with WSTRB[0] low or by a write of 0
+   * - V5
+     - A tie net cut for the change changes another cluster, or a cell of
+       spare_c47 or spare_c23 that the change does not use, by floating its
+       inputs, or a revision wire moves to the wrong cell of its pair.
+     - Serious
+     - Each cluster has its own tie net (row E4), and the layout script cuts
+       only the branches to the pins that it uses. Only revision bits 0 and
+       1 move. Bit 1's net moves to rev_hi_1. The base routed another net's
+       Metal2 on the only track over rev_lo_0's output, so bit 0's load
+       moves to the tie-low net of bit 3, and rev_hi_0 keeps its wire, cut
+       at the old load.
+     - make spare-cells on the ECO layout, which checks every spare cell
+       that rev2 does not use as in release 1.2 and reads revision 0x02;
+       +test=drop_flags, which reads ID as 0x4B545002
+   * - V6
+     - The router moves neighbouring nets or clock trunks, or drops the
+       Metal5 and Via4 shapes of an existing net that the change touches,
+       when only the change's new branches should be routed.
+     - Serious
+     - The layout script holds the wiring of every other net, keeps the
+       existing wires of each touched net and routes only the new branches
+       on Metal1 to Metal4.
+     - Sign-off's frozen check against the base, with keep on ports, pins,
+       pin order, outline, placement, base layers and clock tree, and layers
+       on Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2, whose
+       count of rerouted nets is held to twice the nets that the change
+       connects
+   * - V7
+     - A flag flip-flop is clocked outside the AXI window, more than
+       0.143 ns from the AXI registers that drive its clear term. The clock
+       tree is frozen and no spare cell can move a clock arrival, so no
+       metal change can correct it.
+     - Serious
+     - Both flip-flops were chosen by their clock arrivals in the base
+       layout against those AXI registers, before the gate-level plan was
+       fixed. spare_c47 arrives 0.042 ns and spare_c23 0.055 ns before
+       them at the slow corner, and 0.002 ns after and 0.005 ns before at
+       the fast corner.
+     - The own clock-skew check (make check-clock-skew) on the ECO layout,
+       with the AXI and core pairs that the change adds; the slack check of
+       sign-off between the two clocks in both modes
+   * - V8
+     - A new path from axi_clk into a flag flip-flop misses hold, and no
+       spare buffer is near, because the kit has no delay cells and the
+       change may add no cell.
+     - Serious
+     - The clusters are the nearest free ones to the logic that they join.
+       Hold repair would take spare buffers (sg13g2_buf_2) or unused
+       two-input gates with both inputs joined from nearby clusters. The
+       clear term is taken from the write-data bit after its existing hold
+       buffers where the base has them (bit 4), and no new path needed
+       repair.
+     - The hold check of sign-off at the fast corner in both modes on the
+       ECO layout; sign-off's frozen check, whose goals allow no cell added
+   * - V9
+     - equiv fails on the register that a spare flip-flop now holds,
+       because the patched RTL gives the flag a register of its own name,
+       which the ECO netlist lacks. A spare renamed in the database counts
+       in the frozen check as one cell removed and one added.
+     - Serious
+     - The patched RTL takes the spare instance itself (the same kit cell,
+       D from the flag logic, Q to the read path), so equiv and rtl match
+       the flag register by the spare's name.
+     - Sign-off's equiv of the ECO netlist against the resynthesized
+       patched RTL and its rtl against the patched RTL, with every point
+       proved
+   * - V10
+     - The patched copy drifts from the base. A base file changes, and a
+       patch applies in part or to other lines, so that rev2 is built from
+       a design that is not its base.
+     - Serious
+     - make applies the patches to a copy of the base and stops with an
+       error where a patch does not apply cleanly, rather than building a
+       partly patched copy.
+     - The patch step of make, which stops with an error when the base
+       changes under a patch; sign-off's frozen check, whose start is the base's
+       final routed database as make rebuilds it

@@ -166,7 +166,9 @@ Section 9 gives the scan test protocol and the chain lengths.
 The views in the table below are built from a clean checkout by make handoff,
 from the database after the layout ECO, and make handoff then reads them back
 (section 7.4). They are written to build/flow/results beside the synthesized
-netlist and are not kept in the repository. make signoff builds them too,
+netlist and are not kept in the repository. The views of release 1.3 are
+written in the same way from the database of the metal-only change rev2
+(section 10.3). make signoff builds them too,
 because the sign-off run depends on the hand-off.
 
 ================ ============================ ================ ==============================
@@ -451,7 +453,8 @@ The test controller must drive the block as follows:
 Only the shift is constrained and signed off (mode shift, 40 ns on every
 clock, 12.0 ns of input and output budget on the scan ports). Capture with
 scan_en low at the functional period was not constrained as a mode of its
-own, and no test patterns were generated.
+own, and no test patterns were generated. Section 10.3 gives what release 1.3
+changes for scan test.
 
 10. Spare Cells and Revision
 ============================
@@ -515,8 +518,11 @@ A change made in the metal and via layers uses the spare cells as follows:
   patterns is needed for the changed block.
 * The revision is set in the same change. For each bit that changes, the
   wire of u_regs.revision[b] is moved to the other cell of its pair, which
-  stands beside it. A change to revision 0x02, for example, moves bit 0 from
-  rev_hi_0 to rev_lo_0 and bit 1 from rev_lo_1 to rev_hi_1.
+  stands beside it. A change to revision 0x02 moves bit 1 from rev_lo_1 to
+  rev_hi_1. In the base layout another net's Metal2 runs on the only track
+  over rev_lo_0's output, so rev2 takes bit 0's 0 from the tie-low net of
+  bit 3 instead (section 10.3), and a later change that needs bit 0 at 0
+  must do the same.
 
 A metal-only change must leave the following untouched:
 
@@ -525,3 +531,61 @@ A metal-only change must leave the following untouched:
 * the power grid,
 * the cells of the clusters that it does not use,
 * the revision bits that do not change.
+
+10.3 Release 1.3
+----------------
+
+Release 1.3 is the metal-only change rev2 on release 1.2, as the Koloa-THP
+Specification, section 10.6, describes. It adds two sticky flags to
+SAT_FLAGS and sets the revision to 0x02. It uses only spare cells and
+revision ties already placed in release 1.2, and changes only Metal1 to
+Metal4 and Via1 to Via3. The table below gives what the change means for the
+chip.
+
+======================== ======================================================
+Item                     Release 1.3 against release 1.2
+======================== ======================================================
+ports, pins, pin order   unchanged (section 4)
+outline                  unchanged, 1320.96 x 2113.02 um
+port budgets             unchanged (Koloa-THP Interface Specification,
+                         section 2.2)
+clocks and resets        unchanged (sections 2 and 3)
+register map             ID reads 0x4B545002, SAT_FLAGS gains [4] SYM_DROP
+                         and [5] SET_DROP
+scan chains              same chains, lengths and order, with two spare
+                         flip-flops that now capture logic
+masks                    Metal1 to Metal4 and Via1 to Via3 changed, every
+                         other layer as in release 1.2
+======================== ======================================================
+
+The hand-off views of release 1.3 (GDS, LEF, Liberty models, netlist, SPEF
+and SDC) are written from the rev2 database as section 6 gives, and are read
+back as section 7.4 gives. The LEF abstract is equal to that of release 1.2,
+because the ports, pins and outline do not change and the abstract obstructs
+every layer over the whole die. A chip that integrates release 1.2 can
+therefore keep its floorplan. The other views must be taken from release 1.3
+as one set, and never mixed with views of release 1.2, because the netlist,
+the GDS and the parasitics of the changed nets differ, and each SDC holds
+only for the layout that it was written from (section 7.1). The chip's fill
+(section 8) must be run again on the merged GDS of release 1.3.
+
+The registers of the two revisions differ as the Koloa-THP Interface
+Specification, section 4.1, gives. Software that serves both releases should
+read REVISION first. In revision 0x01 SAT_FLAGS[5:4] read 0, so a poll of
+the drop flags alone would miss every drop there, and SYMS_DROPPED and
+SETS_DROPPED must be compared with earlier reads as before. In revision 0x02
+a write of 1 to every bit of SAT_FLAGS clears the two drop flags together
+with the four flags of release 1.2.
+
+The flags are held in spare_set.spare_c47.spare_dff (SYM_DROP) and
+spare_set.spare_c23.spare_dff (SET_DROP). Both keep their clock, reset and
+place in their scan chains, so the chains of section 9 shift as before. In
+a capture cycle, however, they now take the flag logic, where in release 1.2
+they took a tied 0. The project generates no scan patterns, and none were
+generated for release 1.3. A tester that applies patterns made for release
+1.2 must account for the captured values of these two flip-flops, by new
+patterns from the netlist of release 1.3 or by masking the two bits.
+
+On the layout of release 1.3, make spare-cells lists the spare cells that
+rev2 uses, checks every other spare cell as section 10.1 gives, and reads
+revision 0x02.

@@ -112,8 +112,9 @@ the I level and bits [5:0] the Q level, each in natural binary. Level u maps to
 the odd integer 2u - 63.
 
 A symbol is malformed when sym_last is high on a word other than 255, or when
-word 255 arrives without sym_last. A malformed symbol is dropped whole and
-counted in SYMS_DROPPED. Framing resumes as follows:
+word 255 arrives without sym_last. A malformed symbol is dropped whole,
+counted in SYMS_DROPPED and, in revision 0x02, flagged in SAT_FLAGS.SYM_DROP.
+Framing resumes as follows:
 
 * an early sym_last ends the malformed symbol, and the next word is word 0 of
   a new symbol,
@@ -121,7 +122,7 @@ counted in SYMS_DROPPED. Framing resumes as follows:
   to and including the next word with sym_last.
 
 The input also hunts after the resets given in section 6.3, and words
-discarded in a hunt are not counted.
+discarded in a hunt are neither counted nor flagged.
 
 sym_ready is low while no coefficient set is active, and while the input
 buffer that the next word goes to still holds a symbol that has not been
@@ -147,7 +148,8 @@ matrix. rpt_last must be high on beat 1023 and low on every other beat.
 
 A set is malformed when rpt_last is high on a beat other than 1023, or when
 beat 1023 arrives without rpt_last. A malformed set is dropped, counted in
-SETS_DROPPED, and never becomes active. Framing resumes as for symbols:
+SETS_DROPPED, flagged in SAT_FLAGS.SET_DROP in revision 0x02, and never becomes
+active. Framing resumes as for symbols:
 
 * an early rpt_last ends the malformed set, and the next beat is beat 0 of a
   new set,
@@ -155,12 +157,12 @@ SETS_DROPPED, and never becomes active. Framing resumes as for symbols:
   to and including the next beat with rpt_last.
 
 The writer also hunts after the resets given in section 6.3, and beats
-discarded in a hunt are not counted, so a set cut by a reset is not counted
-either.
+discarded in a hunt are neither counted nor flagged, so a set cut by a reset
+is not counted either.
 
 CTRL.EST_EN is sampled at beat 0 of each set. A set that begins while it is 0
-is taken from the link and discarded whole, without a count. A change of
-EST_EN in the middle of a set takes effect at the next set.
+is taken from the link and discarded whole, without a count or a flag. A
+change of EST_EN in the middle of a set takes effect at the next set.
 
 The report FIFO holds eight beats. rpt_ready comes from a register and is
 high only while the FIFO has room for one more beat besides the one that may
@@ -177,16 +179,20 @@ Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. Only values of
 4.1 Register map
 ----------------
 
-The registers are 32 bits wide at the byte offsets given in the table below.
-Unmapped offsets read 0, and writes to them are ignored. All responses are
-OKAY. SCRATCH is written by byte lane as WSTRB selects. The fields of CTRL and
-SAT_FLAGS lie in byte lane 0 and are written only when WSTRB[0] is 1. The
-register file is in core_clk and is cleared only by the core reset.
+The register map has two revisions, which the layout alone sets and ID
+reports. Revision 0x01 is the base of release 1.2, and revision 0x02 is the
+metal-only change rev2 of release 1.3 (Koloa-THP Specification, section
+10.6). The registers are 32 bits wide at the byte offsets given in the table
+below, which shows revision 0x02. Unmapped offsets read 0, and writes to them
+are ignored. All responses are OKAY. SCRATCH is written by byte lane as WSTRB
+selects. The fields of CTRL and SAT_FLAGS lie in byte lane 0 and are written
+only when WSTRB[0] is 1. The register file is in core_clk and is cleared only
+by the core reset.
 
 ====== ============= ====== ========== ===========================================
 Offset Name          Access Reset      Fields
 ====== ============= ====== ========== ===========================================
-0x00   ID            RO     0x4B545001 [31:8] constant 0x4B5450, [7:0] REVISION
+0x00   ID            RO     0x4B545002 [31:8] constant 0x4B5450, [7:0] REVISION
 0x04   CTRL          RW     0x00000001 [0] EST_EN, [1] CLR_COUNTS
 0x08   STATUS        RO     0x00000000 [0] COEF_VALID, [1] ACTIVE_BANK,
                                        [2] SWAP_PENDING, [3] ENGINE_BUSY,
@@ -196,13 +202,24 @@ Offset Name          Access Reset      Fields
 0x14   SYMS_DROPPED  RO     0x00000000 [15:0] malformed symbols, saturates at
                                        0xFFFF
 0x18   SAT_FLAGS     RW1C   0x00000000 [0] FB_SAT, [1] EST_SAT, [2] OUT_SAT,
-                                       [3] Q_SAT
+                                       [3] Q_SAT, [4] SYM_DROP, [5] SET_DROP
 0x1C   VECTORS       RO     0x00000000 [31:0] output beats sent, wraps
 0x20   SET_CYCLES    RO     0x00000000 [31:0] core cycles of the engine's last set
 0x24   SCRATCH       RW     0x00000000 [31:0] free for software
 ====== ============= ====== ========== ===========================================
 
 Bits not listed read 0.
+
+The two revisions differ only in the entries of the table below. Every other
+register, field, reset value and access is the same in both.
+
+======== ======= ============ ==================================================
+Revision Release ID reads     SAT_FLAGS
+======== ======= ============ ==================================================
+0x01     1.2     0x4B545001   [3:0] as above, [5:4] read 0 and writes to them
+                              are ignored
+0x02     1.3     0x4B545002   [5:0] as above
+======== ======= ============ ==================================================
 
 4.2 Fields
 ----------
@@ -212,8 +229,9 @@ The fields are defined in the table below.
 ================= =================================================================
 Field             Meaning
 ================= =================================================================
-REVISION          revision of the layout, 0x01 in this base, set by the metal and
-                  via layers alone (Koloa-THP Integration Notes, section 10)
+REVISION          revision of the layout, 0x01 in release 1.2 and 0x02 in release
+                  1.3, set by the metal and via layers alone (Koloa-THP
+                  Integration Notes, section 10)
 EST_EN            1 stores received sets for the engine, 0 discards every new set
 CLR_COUNTS        writing 1 clears SETS_DONE, SETS_DROPPED, SYMS_DROPPED and
                   VECTORS, reads 0
@@ -226,7 +244,31 @@ FB_SAT            a feedback coefficient was saturated
 EST_SAT           a stored estimate entry was saturated
 OUT_SAT           an output sample was saturated
 Q_SAT             a rotation coefficient was saturated
+SYM_DROP          a malformed symbol was dropped (revision 0x02)
+SET_DROP          a malformed estimate set was dropped (revision 0x02)
 ================= =================================================================
+
+SYM_DROP and SET_DROP let software find a link fault by polling SAT_FLAGS
+alone, without comparing SYMS_DROPPED and SETS_DROPPED with earlier reads.
+Each flag is set by the drop pulse that its counter counts, by the rules
+below.
+
+* SYM_DROP is set by the pulse that SYMS_DROPPED counts, and SET_DROP by the
+  pulse that SETS_DROPPED counts. The flag is set at the core edge that ends
+  the cycle of the pulse, the same edge at which the counter takes the
+  pulse, so it reads 1 from the next cycle on.
+* A drop sets the flag whatever the counter does. It sets the flag while the
+  counter stands at 0xFFFF, and in a cycle in which a write of CLR_COUNTS
+  clears the counter and the drop is not counted.
+* Only a new drop sets a cleared flag. A counter that stands at 0xFFFF does
+  not set it again.
+* No other event gives a drop pulse. Words and beats discarded in a hunt, and
+  a set discarded while EST_EN is 0, set neither flag.
+* A write of 1 to the bit with WSTRB[0] high clears the flag. A write of 0,
+  or a write with WSTRB[0] low, leaves it unchanged. A drop in the cycle of
+  the clearing write leaves the flag set.
+* The core reset clears both flags. A write of CLR_COUNTS or of EST_EN, and
+  an AXI or report reset, leave them unchanged.
 
 4.3 AXI4-Lite transfers
 -----------------------
@@ -315,8 +357,11 @@ read handshake one edge or more before the      the read returns the old value
 write handshake
 write of CLR_COUNTS in the cycle of a counted   the clear wins and the event is not
 event                                           counted
-write of 1 to a SAT_FLAGS bit in the cycle in   the flag stays set
-which that flag is raised
+write of CLR_COUNTS in the cycle of a dropped   the drop is not counted, and in
+symbol or set                                   revision 0x02 it sets SYM_DROP or
+                                                SET_DROP
+write of 1 to a SAT_FLAGS bit in the cycle in   the flag stays set, for every flag
+which that flag is raised                       of either revision
 read of STATUS, a counter or SET_CYCLES in the  the value at the sampling edge is
 cycle in which it changes                       returned, either the old or the new,
                                                 the order is free

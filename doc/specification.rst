@@ -13,7 +13,8 @@ with the spare cells of section 10.5, holds 37,807 logic cells, buffers and
 ties aside (37,097 in release 1.1, 38,682 in release 1.0 and 38,848 at the
 first synthesis, against an early estimate of about 31,000), all taken from
 the approved cell list of section 12. Section 13 gives the count of each
-unit.
+unit. Release 1.3 changes release 1.2 in the metal and via layers alone, on
+its spare cells and revision ties (section 10.6).
 
 The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
 one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
@@ -485,7 +486,8 @@ from the report FIFO, and it hunts after a core reset and whenever the FIFO is
 cleared. Which reset makes which stream hunt, and what that costs at the
 ports, is given in the Koloa-THP Interface Specification, section 6.3.
 Framing is regained without a reset of the neighbours. Words and beats
-discarded by a hunt are not counted in SYMS_DROPPED or SETS_DROPPED, so a set
+discarded by a hunt are not counted in SYMS_DROPPED or SETS_DROPPED, and in
+release 1.3 they set neither SYM_DROP nor SET_DROP, so a set
 cut by a reset is not counted either. Only a malformed symbol or set that
 arrives after framing is gained is counted.
 
@@ -836,8 +838,9 @@ flow/spare_places.csv and the cluster instances to rtl/thp_spare_set.sv.
 Both files are committed with the script, and make spare-grid runs it again
 and fails where its output differs from them.
 
-ID[31:8] is the constant 0x4B5450, and ID[7:0] is the revision, 0x01 in this
-base (Koloa-THP Interface Specification, section 4.1). Each revision bit b
+ID[31:8] is the constant 0x4B5450, and ID[7:0] is the revision, 0x01 in the
+base of release 1.2 and 0x02 after the change of section 10.6 (Koloa-THP
+Interface Specification, section 4.1). Each revision bit b
 has a tie-high cell u_regs.u_revision.rev_hi_b (sg13g2_tiehi) and a tie-low
 cell u_regs.u_revision.rev_lo_b (sg13g2_tielo) side by side. The 16 cells
 form one row of 30.72 um below the u_regs cluster, with three rows between
@@ -884,6 +887,148 @@ spare flip-flops' clocks found only 7 buffers that serve nothing but spare
 flip-flops. The spare flip-flops share their leaf buffers with core
 registers, so the growth of the tree follows the new placement as much as the
 spare set (run record Spare Cells and Revision Ties).
+
+10.6 Metal-only change rev2
+---------------------------
+
+Release 1.3 is the first change made on the base of release 1.2, and is
+named rev2. It adds two sticky flags to SAT_FLAGS, SYM_DROP (bit 4) and
+SET_DROP (bit 5), and sets the revision to 0x02, so that ID reads 0x4B545002
+(Koloa-THP Interface Specification, sections 4.1 and 4.2). The function and
+the cycle schedule do not change otherwise. The change uses only cells that
+the base already places: the spare cells of two clusters and the revision
+ties of bits 1 and 3. No cell is added, removed, moved or resized.
+
+Each flag is held in a spare flip-flop, which keeps its clock on clk, its
+reset on core_rst_n and its place in its scan chain. The clear term of each
+flag comes from AXI-clock registers (wr_data[4] or wr_data[5], wr_addr,
+wr_strb[0] and wr_req), so each flag flip-flop becomes the end of paths from
+axi_clk, and its clock must arrive within 0.143 ns of theirs (section 7.2).
+The change holds the clock tree, and no spare cell can move a clock arrival.
+The two flip-flops were therefore chosen by their clock arrivals in the base
+layout, among the free clusters nearest the logic that each flag joins,
+before the gate-level plan was fixed. The table below gives them, with the
+lower-left corner of each flip-flop and its clock arrival against those AXI
+registers in the base layout. Early means that the flip-flop is clocked
+before the AXI registers.
+
+========= === ============================== ================ ================ ================
+Flag      Bit Flip-flop                      Place (um)       Slow corner      Fast corner
+========= === ============================== ================ ================ ================
+SYM_DROP  4   spare_set.spare_c47.spare_dff  465.60, 2041.20  0.042 ns early   0.002 ns late
+SET_DROP  5   spare_set.spare_c23.spare_dff  527.52, 1920.24  0.055 ns early   0.005 ns early
+========= === ============================== ================ ================ ================
+
+spare_c47 is the cluster of u_regs and u_axi (section 10.5), and spare_c23 is
+a grid cluster. The pairs of core and AXI registers of the base lie within
+-0.071 to 0.054 ns of each other at the slow corner and -0.029 to 0.041 ns at
+the fast corner, against the same limit (section 11.1).
+
+Each flag takes six cells of its own cluster. Their functions are given in
+the table below, where clear is the clear term, drop the drop pulse that the
+flag's counter counts, and read the read value bit of the flag (bit 4 or 5).
+
+============== ===========================================================
+Cell           Function
+============== ===========================================================
+and2           clear = write decode of SAT_FLAGS AND wr_data bit
+inv, first     NOT flag
+o21ai          next state = NOT((clear OR NOT flag) AND NOT drop)
+dff            the flag, D from the o21ai, Q to the first inv and the a21oi
+a21oi          NOT(read OR (read-address decode of SAT_FLAGS AND flag))
+inv, second    read OR (read-address decode of SAT_FLAGS AND flag)
+============== ===========================================================
+
+The next state is drop OR (flag AND NOT clear). A drop in the cycle of a
+clearing write therefore leaves the flag set, and the flag follows the drop
+pulse itself, not the counter, so a saturated or cleared counter does not
+change it. The drop pulse is taken in its inverted form from the existing
+buffered pulse nets near the counters. The write decode of SAT_FLAGS,
+wr_data[4] and wr_data[5], the read-address decode of SAT_FLAGS and the read
+value bits are existing nets of u_regs. In the base the read value bits 4
+and 5 are 0 while SAT_FLAGS is addressed, so the OR adds the flag to
+SAT_FLAGS alone. The read path is cut at the input of the gate that ANDs the
+read value bit with the read enable, and that input now takes the output of
+the second inv. The flip-flop's Q keeps its branch to the next scan input,
+so the chains of section 11.2 keep their order and lengths.
+
+Each input that the change uses, the flip-flop's D included, leaves the tie
+net of its cluster, and the rest of that net stays. The eight other logic
+cells of spare_c47 and spare_c23 and every cell of the other clusters keep
+their ties, unless hold repair takes one of them.
+
+The revision moves two wires, as the table below shows. Bit 1's net moves
+from rev_lo_1 to rev_hi_1, and rev_lo_1's output takes the open net that
+rev_hi_1 had. Bit 0 cannot use its own pair: the base routed another net's
+Metal2 on the only track over rev_lo_0's output, and moving that net is not
+part of the change. Bit 0's load therefore moves to the tie-low net of bit 3,
+the nearest bit that reads 0 in both revisions, and rev_hi_0 keeps
+u_regs.revision[0] with its wire cut at the old load. Bits 2 to 7 stay on
+their tie-low cells.
+
+===== ========================= ================ =========================
+Bit   Load of the ID read path  Revision 0x01    Revision 0x02
+===== ========================= ================ =========================
+0     _36183_ A2                rev_hi_0         rev_lo_3 (bit 3's net)
+1     _36298_ A2                rev_lo_1         rev_hi_1
+===== ========================= ================ =========================
+
+The paths from axi_clk through the and2 and the o21ai are new hold paths
+into core_clk, timed with 0.25 ns of hold uncertainty (section 7.2). The kit
+has no delay cells, so hold repair could only take spare buffers
+(sg13g2_buf_2) or unused two-input gates with both inputs joined, from
+nearby clusters. The clear term of bit 4 takes wr_data[4] after the hold
+buffers that the base already has on it. In the rev2 layout no new path
+needed repair: at the fast corner the flag flip-flops' D inputs have hold
+slack of 0.20 ns (SYM_DROP) and 0.09 ns (SET_DROP).
+
+The change is confined to the metal and via layers below Metal5. The table
+below gives the layers that it changes and those that it holds.
+
+========================================== ==============
+Layers                                     In rev2
+========================================== ==============
+base layers, up to and including Cont      unchanged
+Metal1 to Metal4, Via1 to Via3             changed
+Metal5, Via4                               unchanged
+TopVia1, TopMetal1, TopVia2, TopMetal2     unchanged
+========================================== ==============
+
+The base's RTL, testbench, constraints and flow are not edited, so that make
+rebuilds the database of release 1.2 unchanged. The change stands in
+eco/rev2/ as patches of the RTL, the reference model and the testbench, which
+make applies to a copy under build/, and as a layout script. In the patched
+RTL the flag logic is written in thp_regs, and spare_c47 and spare_c23 become
+instances of thp_spare_cluster_ff, which holds the same cells under the same
+names with the flip-flop's D and Q brought out to that logic. Equivalence
+therefore matches each flag register by the name of its spare flip-flop. A
+flip-flop renamed in the database would instead count as one cell removed
+and one added. The patched testbench adds +test=drop_flags, which checks both
+flags and the revision by the rules of the Koloa-THP Interface Specification,
+section 4.2.
+
+The layout script starts from the final routed database of the base, as make
+rebuilds it. It finds the clusters and nets by query, connects the spare
+pins and the revision nets, and routes only the change's new branches, while
+the wiring of every other net is held and each touched net keeps its existing
+wires. A plain incremental detailed route of the routed database would move
+neighbouring nets and clock trunks whatever their wire type, and destroying
+a touched net's wiring would lose its Metal5 and Via4 shapes. The script runs
+at a fixed thread count, so that it gives the same layout each time.
+
+The change has a sign-off configuration of its own
+(signoff/koloa_thp_rev2.toml, design koloa_thp_rev2), which includes the
+locked limits as the base's does. Its [frozen] table starts from the base's
+final routed database. It keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, and holds Metal5, Via4, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 unchanged. Its goals allow no cell added,
+removed, moved or resized, and at most twice as many rerouted nets as the
+change connects. No clock net is rerouted.
+
+In scan capture the two flip-flops now take the flag logic, where in the base
+they took a tie. Their shift does not change. The project generates no scan
+patterns (Koloa-THP Integration Notes, section 9), so none are made for the
+changed block.
 
 11. Clock Tree, Scan and Clock Gating
 =====================================
@@ -1405,6 +1550,10 @@ schedule, and the RTL of release 1.2 is that of commit bb0258d. It counts
 spare flip-flops included, and its synthesized cells take 662,367 um2. The
 final layout of release 1.2 passes sign-off (run record Release 1.2
 Sign-Off).
+
+Release 1.3 is the metal-only change rev2 of section 10.6. It leaves the RTL
+of release 1.2 as it is and carries its own RTL change as a patch, which adds
+the two drop flags in spare flip-flops and sets the revision to 0x02.
 
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal
