@@ -27,6 +27,7 @@ rev2_edit.tcl        netlist edits on the base's final DEF
 def_wiring.py        trims, taps and splices the wiring of the changed nets
 rev2_route.tcl       routes the new branches with every other net held
 rev2_write.tcl       the database of the result for the report step
+lef_same.py          the LEF of the rev2 views against the base's
 rev2.mk              the make targets below
 ==================== ========================================================
 
@@ -34,7 +35,9 @@ Targets
 =======
 
 make applies every patch to a copy of rtl/, tb/ and model/ under
-build/rev2/src, and stops when one does not apply to the base. The targets
+build/rev2/src, and stops when one does not apply to the base. The
+reference model of model/ holds no register state, so it needs no patch;
+the register model that follows the change is the testbench's. The targets
 below build on a built base.
 
 ==================== ========================================================
