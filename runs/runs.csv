@@ -30,3 +30,7 @@ spares_margin_all,sign-off,2,37807,849950,0.979,0.000,0.014,,0,19_spare_cells.rs
 spares_record_3dd4a71,sign-off,2,37807,842852,0.937,0.000,0.024,1,0,19_spare_cells.rst
 spares_fifo_core_record,sign-off,2,37807,850250,0.825,0.000,0.022,1,0,19_spare_cells.rst
 release_1_2,sign-off,2,37807,850250,0.825,0.000,0.022,1,0,20_release_1_2_signoff.rst
+rev2_probe,sign-off,2,37758,850250,0.825,0.000,0.023,,3,21_rev2_change.rst
+rev2_record,sign-off,2,37758,850250,0.825,0.000,0.023,,0,21_rev2_change.rst
+release_1_3_base,sign-off,2,37807,850250,0.825,0.000,0.022,,0,22_release_1_3_signoff.rst
+release_1_3_rev2,sign-off,2,37758,850250,0.825,0.000,0.023,,0,22_release_1_3_signoff.rst
