@@ -1553,7 +1553,10 @@ Sign-Off).
 
 Release 1.3 is the metal-only change rev2 of section 10.6. It leaves the RTL
 of release 1.2 as it is and carries its own RTL change as a patch, which adds
-the two drop flags in spare flip-flops and sets the revision to 0x02.
+the two drop flags in spare flip-flops and sets the revision to 0x02. Both
+the base and rev2 ended SIGNOFF PASS in one run of make signoff from a clean
+checkout of commit 0b91d75, and the base's final layout is byte for byte
+that of release 1.2 (run record Release 1.3 Sign-Off).
 
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal
