@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=backpressure +seed=2",
       "+test=core_reset +rpt_period_ns=50.0",
-      "+test=axi_reset",
+      "+test=axi_reset,drop_flags",
       "+test=rpt_reset +rpt_phase_ns=3.3",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sweep_axi",

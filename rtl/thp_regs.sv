@@ -174,17 +174,20 @@ module thp_regs (
   // Saturation flags
   // ---------------------------------------------------------------------------
 
-  // A flag raised in the cycle of its write-one-to-clear stays set
-  logic [3:0] sat_flags_q;
-  logic [3:0] sat_events;
-  logic [3:0] sat_clear;
+  // A flag raised in the cycle of its write-one-to-clear stays set. Bits 5
+  // and 4, SET_DROP and SYM_DROP (register map of revision 0x02), are set by
+  // the same drop pulses that SETS_DROPPED and SYMS_DROPPED count, whatever
+  // those counters do, and a counter clear leaves every flag as it is.
+  logic [5:0] sat_flags_q;
+  logic [5:0] sat_events;
+  logic [5:0] sat_clear;
 
-  assign sat_events = {q_sat, out_sat, est_sat, fb_sat};
-  assign sat_clear  = write_sat_flags ? wr_data[3:0] : 4'b0000;
+  assign sat_events = {set_dropped, sym_dropped, q_sat, out_sat, est_sat, fb_sat};
+  assign sat_clear  = write_sat_flags ? wr_data[5:0] : 6'b000000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sat_flags_q <= 4'b0000;
+      sat_flags_q <= 6'b000000;
     end else begin
       sat_flags_q <= (sat_flags_q & ~sat_clear) | sat_events;
     end
@@ -204,7 +207,7 @@ module thp_regs (
       ADDR_SETS_DONE:    read_value = {16'd0, sets_done_q};
       ADDR_SETS_DROPPED: read_value = {16'd0, sets_dropped_q};
       ADDR_SYMS_DROPPED: read_value = {16'd0, syms_dropped_q};
-      ADDR_SAT_FLAGS:    read_value = {28'd0, sat_flags_q};
+      ADDR_SAT_FLAGS:    read_value = {26'd0, sat_flags_q};
       ADDR_VECTORS:      read_value = vectors_q;
       ADDR_SET_CYCLES:   read_value = set_cycles;
       ADDR_SCRATCH:      read_value = scratch_q;

@@ -460,7 +460,7 @@ module tb_regs;
   localparam logic [7:0] SCRATCH      = 8'h24;
 
   task automatic check_reset_values();
-    read_check(ID, 32'h4B54_5001);
+    read_check(ID, 32'h4B54_5002);
     read_check(CTRL, 32'h0000_0001);
     read_check(SETS_DONE, 32'h0);
     read_check(SETS_DROPPED, 32'h0);
@@ -468,6 +468,98 @@ module tb_regs;
     read_check(SAT_FLAGS, 32'h0);
     read_check(VECTORS, 32'h0);
     read_check(SCRATCH, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Drop flags
+  // ---------------------------------------------------------------------------
+
+  task automatic flags_check(input string what, input logic [31:0] want);
+    logic [31:0] value;
+    axi_read(SAT_FLAGS, value);
+    check32($sformatf("SAT_FLAGS %s", what), value, want);
+  endtask
+
+  // Events in the bit order of SAT_FLAGS
+  task automatic set_events(input logic [5:0] events);
+    {set_dropped, sym_dropped, q_sat, out_sat, est_sat, fb_sat} = events;
+  endtask
+
+  task automatic pulse_flags(input logic [5:0] events);
+    @(posedge clk);
+    #1;
+    set_events(events);
+    @(posedge clk);
+    #1;
+    set_events(6'b000000);
+  endtask
+
+  // Events held for the core edge that takes a register access (lead 0) or
+  // for the edge before it (lead 1). Lead 1 counts on the request reaching
+  // the register file one AXI edge after the address handshake, and the
+  // bench fails if it does not.
+  task automatic write_with_events(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                   input logic [5:0] events, input int lead);
+    bit due_before;
+    bit due_after;
+
+    fork
+      axi_write(addr, data, strb);
+      begin
+        if (lead == 0) begin
+          @(posedge wr_req);
+        end else begin
+          do @(posedge s_axi_aclk); while (!(s_axi_awvalid && s_axi_awready));
+          @(posedge clk);
+        end
+        #1;
+        due_before = wr_req && !wr_ack;
+        set_events(events);
+        @(posedge clk);
+        #1;
+        set_events(6'b000000);
+        due_after = wr_req && !wr_ack;
+        if (lead == 0 ? !due_before : (due_before || !due_after)) begin
+          fail($sformatf("events missed the core edge of lead %0d to the write", lead));
+        end
+      end
+    join
+  endtask
+
+  task automatic read_with_events(input logic [7:0] addr, input logic [5:0] events, input int lead,
+                                  output logic [31:0] value);
+    bit due_before;
+    bit due_after;
+
+    fork
+      axi_read(addr, value);
+      begin
+        if (lead == 0) begin
+          @(posedge rd_req);
+        end else begin
+          do @(posedge s_axi_aclk); while (!(s_axi_arvalid && s_axi_arready));
+          @(posedge clk);
+        end
+        #1;
+        due_before = rd_req && !rd_ack;
+        set_events(events);
+        @(posedge clk);
+        #1;
+        set_events(6'b000000);
+        due_after = rd_req && !rd_ack;
+        if (lead == 0 ? !due_before : (due_before || !due_after)) begin
+          fail($sformatf("events missed the core edge of lead %0d to the read", lead));
+        end
+      end
+    join
+  endtask
+
+  task automatic counts_check(input string what, input logic [31:0] sets, input logic [31:0] syms);
+    logic [31:0] value;
+    axi_read(SETS_DROPPED, value);
+    check32($sformatf("SETS_DROPPED %s", what), value, sets);
+    axi_read(SYMS_DROPPED, value);
+    check32($sformatf("SYMS_DROPPED %s", what), value, syms);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -491,7 +583,7 @@ module tb_regs;
 
     // Read-only and unmapped offsets
     axi_write(ID, 32'hFFFF_FFFF, 4'hF);
-    read_check(ID, 32'h4B54_5001);
+    read_check(ID, 32'h4B54_5002);
     axi_write(STATUS, 32'hFFFF_FFFF, 4'hF);
     axi_write(SET_CYCLES, 32'hFFFF_FFFF, 4'hF);
     read_check(SET_CYCLES, 32'h0);
@@ -541,6 +633,7 @@ module tb_regs;
     read_check(SETS_DROPPED, 32'd3);
     read_check(SYMS_DROPPED, 32'd3);
     read_check(VECTORS, 32'd8);
+    flags_check("after counted drops", 32'h30);
 
     // Clear needs lane 0 and bit 1, and CTRL reads back without it
     axi_write(CTRL, 32'h0000_0002, 4'h2);
@@ -551,6 +644,9 @@ module tb_regs;
     read_check(SETS_DROPPED, 32'd0);
     read_check(SYMS_DROPPED, 32'd0);
     read_check(VECTORS, 32'd0);
+    flags_check("after a clear of counted drops", 32'h30);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
+    flags_check("after a clear of the drop flags", 32'h00);
 
     // Saturation and wrap at 16 bits
     pulse_events(65534, 1'b1, 1'b1, 1'b0, 1'b0);
@@ -597,11 +693,11 @@ module tb_regs;
     est_sat = 1'b0;
     out_sat = 1'b0;
     q_sat   = 1'b0;
-    read_check(SAT_FLAGS, 32'hF);
+    read_check(SAT_FLAGS, 32'h3F);
     axi_write(SAT_FLAGS, 32'h5, 4'hE);
-    read_check(SAT_FLAGS, 32'hF);
+    read_check(SAT_FLAGS, 32'h3F);
     axi_write(SAT_FLAGS, 32'h5, 4'h1);
-    read_check(SAT_FLAGS, 32'hA);
+    read_check(SAT_FLAGS, 32'h3A);
     fork
       axi_write(SAT_FLAGS, 32'hF, 4'h1);
       begin
@@ -613,9 +709,137 @@ module tb_regs;
         out_sat = 1'b0;
       end
     join
-    read_check(SAT_FLAGS, 32'h4);
+    read_check(SAT_FLAGS, 32'h34);
     axi_write(SAT_FLAGS, 32'h4, 4'h1);
+    read_check(SAT_FLAGS, 32'h30);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
     read_check(SAT_FLAGS, 32'h0);
+  endtask
+
+  // SYM_DROP and SET_DROP of register map 0x02
+  task automatic test_drop_flags();
+    logic [31:0] value;
+    logic [3:0]  strobes[5] = '{4'h0, 4'h2, 4'h4, 4'h8, 4'hE};
+
+    axi_write(CTRL, 32'h3, 4'h1);
+    axi_write(SAT_FLAGS, 32'h3F, 4'h1);
+    flags_check("at start", 32'h00);
+
+    // Each pulse sets its own bit, which holds
+    pulse_flags(6'b010000);
+    flags_check("after sym_dropped", 32'h10);
+    counts_check("after sym_dropped", 32'd0, 32'd1);
+    repeat (40) @(posedge clk);
+    flags_check("SYM_DROP held", 32'h10);
+    axi_write(SAT_FLAGS, 32'h10, 4'h1);
+    flags_check("SYM_DROP cleared", 32'h00);
+    pulse_flags(6'b100000);
+    flags_check("after set_dropped", 32'h20);
+    counts_check("after set_dropped", 32'd1, 32'd1);
+    repeat (40) @(posedge clk);
+    flags_check("SET_DROP held", 32'h20);
+    pulse_flags(6'b010000);
+    flags_check("after both drops", 32'h30);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
+
+    // Other events set neither drop flag
+    pulse_events(4, 1'b1, 1'b0, 1'b0, 1'b1);
+    pulse_flags(6'b001111);
+    flags_check("after the saturation events", 32'h0F);
+    pulse_flags(6'b110000);
+    flags_check("with every flag set", 32'h3F);
+
+    // Only a write of 1 in byte lane 0 clears
+    foreach (strobes[i]) begin
+      axi_write(SAT_FLAGS, 32'hFFFF_FFFF, strobes[i]);
+      flags_check($sformatf("after a write with WSTRB %h", strobes[i]), 32'h3F);
+    end
+    axi_write(SAT_FLAGS, 32'h0000_0000, 4'hF);
+    flags_check("after a write of 0", 32'h3F);
+    axi_write(SAT_FLAGS, 32'hFFFF_FFC0, 4'hF);
+    flags_check("after a write of 0 to bits 5:0", 32'h3F);
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      axi_write(SAT_FLAGS, 32'h1 << bit_index, 4'h1);
+      flags_check($sformatf("after a clear of bit %0d", bit_index), (32'h3E << bit_index) & 32'h3F);
+    end
+
+    // Bits 3:0 and 5:4 apart
+    pulse_flags(6'b111111);
+    axi_write(SAT_FLAGS, 32'h0F, 4'hF);
+    flags_check("after a clear of bits 3:0", 32'h30);
+    pulse_flags(6'b001111);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
+    flags_check("after a clear of bits 5:4", 32'h0F);
+    axi_write(SAT_FLAGS, 32'h20, 4'h1);
+    flags_check("after a clear of SET_DROP alone", 32'h0F);
+    pulse_flags(6'b010000);
+    axi_write(SAT_FLAGS, 32'h2F, 4'h1);
+    flags_check("after a clear of all but SYM_DROP", 32'h10);
+    axi_write(SAT_FLAGS, 32'h10, 4'h1);
+
+    // A drop in the cycle of its clearing write keeps the flag, one a cycle
+    // earlier is cleared
+    pulse_flags(6'b110000);
+    write_with_events(SAT_FLAGS, 32'h30, 4'h1, 6'b010000, 0);
+    flags_check("after sym_dropped at its clear", 32'h10);
+    pulse_flags(6'b110000);
+    write_with_events(SAT_FLAGS, 32'h30, 4'h1, 6'b100000, 0);
+    flags_check("after set_dropped at its clear", 32'h20);
+    write_with_events(SAT_FLAGS, 32'h30, 4'h1, 6'b110000, 0);
+    flags_check("after both drops at their clear", 32'h30);
+    write_with_events(SAT_FLAGS, 32'h30, 4'h1, 6'b110000, 1);
+    flags_check("after drops a cycle before their clear", 32'h00);
+    write_with_events(SAT_FLAGS, 32'h10, 4'h1, 6'b100000, 0);
+    flags_check("after set_dropped at a clear of SYM_DROP", 32'h20);
+    axi_write(SAT_FLAGS, 32'h20, 4'h1);
+
+    // A flag reads 1 from the cycle after its drop
+    read_with_events(SAT_FLAGS, 6'b110000, 1, value);
+    check32("SAT_FLAGS read a cycle after the drops", value, 32'h30);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
+    read_with_events(SAT_FLAGS, 6'b110000, 0, value);
+    check32("SAT_FLAGS read in the cycle of the drops", value, 32'h00);
+    flags_check("after the drops beside a read", 32'h30);
+
+    // Writes of CTRL leave the flags
+    counts_check("before a counter clear", 32'd11, 32'd12);
+    axi_write(CTRL, 32'h3, 4'h1);
+    counts_check("after a counter clear", 32'd0, 32'd0);
+    flags_check("after a counter clear", 32'h30);
+    axi_write(CTRL, 32'h0, 4'h1);
+    axi_write(CTRL, 32'h1, 4'h1);
+    flags_check("after writes of EST_EN", 32'h30);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
+    write_with_events(CTRL, 32'h3, 4'h1, 6'b110000, 0);
+    counts_check("after drops at a counter clear", 32'd0, 32'd0);
+    flags_check("after drops at a counter clear", 32'h30);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
+
+    // Counters at 0xFFFF still pass the drops to the flags, and a count
+    // standing there sets nothing
+    pulse_events(65535, 1'b0, 1'b1, 1'b1, 1'b0);
+    counts_check("saturated", 32'hFFFF, 32'hFFFF);
+    axi_write(SAT_FLAGS, 32'h30, 4'h1);
+    repeat (40) @(posedge clk);
+    flags_check("cleared beside saturated counters", 32'h00);
+    pulse_flags(6'b010000);
+    flags_check("after sym_dropped at saturation", 32'h10);
+    pulse_flags(6'b100000);
+    flags_check("after set_dropped at saturation", 32'h30);
+    counts_check("still saturated", 32'hFFFF, 32'hFFFF);
+    write_with_events(SAT_FLAGS, 32'h30, 4'h1, 6'b110000, 0);
+    flags_check("after drops at their clear at saturation", 32'h30);
+    axi_write(CTRL, 32'h3, 4'h1);
+
+    // AXI reset leaves the flags, core reset clears them
+    pulse_flags(6'b001111);
+    flags_check("before the resets", 32'h3F);
+    axi_reset(16);
+    flags_check("after an AXI reset", 32'h3F);
+    core_reset(2);
+    wait_core_running();
+    flags_check("after a core reset", 32'h00);
+    check_reset_values();
   endtask
 
   // A read handed over at the same edge as a write sees the write. A read
@@ -1029,6 +1253,7 @@ module tb_regs;
     test_map();
     test_counters();
     test_same_cycle();
+    test_drop_flags();
     test_write_read_order();
     test_latency();
     test_axi_reset_in_write();

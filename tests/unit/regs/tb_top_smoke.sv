@@ -177,6 +177,20 @@ module tb_top_smoke;
     s_axi_rready = 1'b0;
   endtask
 
+  // Well-formed traffic and the hunt after a cut set drop nothing
+  task automatic check_no_drops(input string when);
+    logic [31:0] flags;
+    logic [31:0] sets;
+    logic [31:0] symbols;
+    axi_read(8'h18, flags);
+    axi_read(8'h10, sets);
+    axi_read(8'h14, symbols);
+    $display("%s: SAT_FLAGS %02h, SETS_DROPPED %0d, SYMS_DROPPED %0d", when, flags, sets, symbols);
+    if (flags[5:4] !== 2'b00 || sets !== 32'd0 || symbols !== 32'd0) begin
+      fail($sformatf("drops reported %s", when));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Estimate sets
   // ---------------------------------------------------------------------------
@@ -194,12 +208,12 @@ module tb_top_smoke;
     return {16'(im), 16'(re)};
   endfunction
 
-  task automatic send_set();
-    for (int beat = 0; beat < 1024; beat++) begin
+  task automatic send_set(input int beats = 1024);
+    for (int beat = 0; beat < beats; beat++) begin
       @(posedge rpt_clk);
       #1;
       rpt_data  = entry(beat);
-      rpt_last  = (beat == 1023);
+      rpt_last  = (beat == beats - 1);
       rpt_valid = 1'b1;
       do @(posedge rpt_clk); while (!rpt_ready);
       #1;
@@ -212,11 +226,11 @@ module tb_top_smoke;
   // Symbols
   // ---------------------------------------------------------------------------
 
-  task automatic send_symbol();
-    for (int word = 0; word < 256; word++) begin
+  task automatic send_symbol(input int words = 256);
+    for (int word = 0; word < words; word++) begin
       #1;
       sym_data  = {$urandom, $urandom};
-      sym_last  = (word == 255);
+      sym_last  = (word == words - 1);
       sym_valid = 1'b1;
       do @(posedge clk); while (!sym_ready);
     end
@@ -238,7 +252,7 @@ module tb_top_smoke;
     s_axi_aresetn = 1'b1;
     rpt_rst_n = 1'b1;
     axi_read(8'h00, value);
-    if (value !== 32'h4B54_5001) fail($sformatf("ID %08h", value));
+    if (value !== 32'h4B54_5002) fail($sformatf("ID %08h", value));
 
     // Control outputs are known once every reset has acted
     if ($isunknown({sym_ready, ifft_valid, rpt_ready, s_axi_awready, s_axi_wready,
@@ -281,6 +295,7 @@ module tb_top_smoke;
     if (value != 32'(beats)) fail("VECTORS differs from the beats seen");
     axi_read(8'h0C, value);
     if (value != 32'd1) fail($sformatf("SETS_DONE %0d", value));
+    check_no_drops("after the first symbols");
 
     // Core reset in the middle of a set. The rest of the cut set frames the
     // link again, so one more set is enough.
@@ -326,6 +341,22 @@ module tb_top_smoke;
     if (beats != 512 || value != 32'd512) fail("expected 512 beats after the core reset");
     axi_read(8'h0C, value);
     if (value != 32'd1) fail($sformatf("SETS_DONE %0d after the core reset", value));
+    check_no_drops("after the core reset");
+
+    // A short symbol and a short set are dropped and flagged
+    @(posedge clk);
+    send_symbol(100);
+    repeat (20) @(posedge clk);
+    axi_read(8'h18, value);
+    if (value[5:4] !== 2'b01) fail($sformatf("SAT_FLAGS %02h after a short symbol", value));
+    send_set(100);
+    repeat (20) @(posedge clk);
+    axi_read(8'h18, value);
+    if (value[5:4] !== 2'b11) fail($sformatf("SAT_FLAGS %02h after a short set", value));
+    axi_read(8'h14, value);
+    if (value != 32'd1) fail($sformatf("SYMS_DROPPED %0d after a short symbol", value));
+    axi_read(8'h10, value);
+    if (value != 32'd1) fail($sformatf("SETS_DROPPED %0d after a short set", value));
 
     if (errors == 0) begin
       $display("BENCH PASS");
