@@ -21,11 +21,26 @@ include tools/tools.mk
 RTL_FILELIST ?= rtl/files.f
 RTL_FILES     = $(abspath $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILELIST)))
 FLOW_SDC     ?= $(PROJECT_DIR)/constraints/koloa_thp_flow.sdc
-FUNC_SDC      = $(PROJECT_DIR)/constraints/koloa_thp_func.sdc
 COMMON_SDC    = $(PROJECT_DIR)/constraints/koloa_thp_common.sdc
-SHIFT_SDC     = $(PROJECT_DIR)/constraints/koloa_thp_shift.sdc
-SDC_FILES     = $(FLOW_SDC) $(FUNC_SDC) $(COMMON_SDC) $(SHIFT_SDC)
-SIGNOFF_TOML  = signoff/koloa_thp.toml
+FUNC_140_SDC  = $(PROJECT_DIR)/constraints/koloa_thp_func.sdc
+SHIFT_140_SDC = $(PROJECT_DIR)/constraints/koloa_thp_shift.sdc
+FUNC_160_SDC  = $(PROJECT_DIR)/constraints/koloa_thp_160_func.sdc
+SHIFT_160_SDC = $(PROJECT_DIR)/constraints/koloa_thp_160_shift.sdc
+
+# Speed grade of sign-off and the own checks: 140 (koloa_thp) or 160
+# (koloa_thp_160). Both judge the same layout; the grade picks the periods.
+GRADE        ?= 140
+CORE_PERIOD_140 = 7.142
+CORE_PERIOD_160 = 6.25
+CORE_PERIOD   = $(CORE_PERIOD_$(GRADE))
+GRADE_SUFFIX  = $(if $(filter 140,$(GRADE)),,_$(GRADE))
+FUNC_SDC      = $(FUNC_$(GRADE)_SDC)
+SHIFT_SDC     = $(SHIFT_$(GRADE)_SDC)
+# The layout is built against the 160 MHz grade: synthesis and the layout
+# flow take its periods (constraints/koloa_thp_flow.sdc sources the same file)
+LAYOUT_FUNC_SDC = $(FUNC_160_SDC)
+SDC_FILES     = $(FLOW_SDC) $(COMMON_SDC) $(FUNC_140_SDC) $(SHIFT_140_SDC) $(FUNC_160_SDC) $(SHIFT_160_SDC)
+SIGNOFF_TOML  = signoff/koloa_thp$(GRADE_SUFFIX).toml
 
 # -----------------------------------------------------------------------------
 # Kit and cell list
@@ -122,7 +137,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) $(KIT_FILES) flow/config.mk flow/floorplan.py \
                    flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-                   flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl \
+                   flow/pin_place.tcl flow/pin_list.py flow/pin_places.csv \
+                   flow/tapcell.tcl flow/pdn.tcl \
                    flow/spare_keep.tcl flow/spare_place.tcl flow/spare_places.csv
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
@@ -263,7 +279,9 @@ equiv: $(FLOW_DIR)/place.done
 	$(call equivalence,$(EQUIV_DIR),$(PLACED_DIR)/placed.v,$(SYNTH_DIR))
 
 early: $(FLOW_DIR)/place.done
-	signoff run -j $(THREADS) $(SIGNOFF_TOML) --early $(PLACED_DIR)/placed.def --out $(FLOW_DIR)/early
+	signoff run -j $(THREADS) signoff/koloa_thp.toml --early $(PLACED_DIR)/placed.def --out $(FLOW_DIR)/early
+	signoff run -j $(THREADS) signoff/koloa_thp_160.toml --early $(PLACED_DIR)/placed.def \
+	  --out $(FLOW_DIR)/early_160
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -321,9 +339,13 @@ check-cell-list:
 
 ci-flow: check-place check-place-fails check-floorplan check-floorplan-fails equiv early
 
+# Bench, mutants and coverage run once, with the 140 MHz description; the
+# lock and the design description are checked for both grades
 ci-signoff: celllist
-	signoff run -j $(THREADS) $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage \
+	signoff run -j $(THREADS) signoff/koloa_thp.toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD_DIR)/ci/function
+	signoff run -j $(THREADS) signoff/koloa_thp_160.toml --only lock,design \
+	  --out $(BUILD_DIR)/ci/function_160
 
 ci: ci-signoff unit check-cell-list ci-flow
 
@@ -333,4 +355,3 @@ ci: ci-signoff unit check-cell-list ci-flow
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/reports.mk
-include eco/rev2/rev2.mk

@@ -41,7 +41,7 @@ set report_sync_stages [get_pins {u_rpt_fifo.u_*_sync.stage1_q*/D}]
 
 # One core period, the shorter of the two, keeps the bits of a Gray step
 # within one period of either clock, so a sample never mixes two steps
-set_max_delay 7.142 -ignore_clock_latency -to $report_sync_stages
+set_max_delay $::koloa_core_period -ignore_clock_latency -to $report_sync_stages
 
 # Hold means nothing between clocks of arbitrary phase
 set_false_path -hold -to $report_sync_stages
@@ -54,7 +54,7 @@ set report_reads [get_pins {u_rpt_fifo.out_data_q*/D}]
 
 # One core period leaves two core cycles between the slot settling and the
 # earliest read that its pointer allows
-set_max_delay 7.142 -ignore_clock_latency -from $report_slots -to $report_reads
+set_max_delay $::koloa_core_period -ignore_clock_latency -from $report_slots -to $report_reads
 
 # Hold means nothing between clocks of arbitrary phase
 set_false_path -hold -from $report_slots -to $report_reads

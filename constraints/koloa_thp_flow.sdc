@@ -2,7 +2,9 @@
 # koloa_thp_flow.sdc    Layout flow constraints with scan enable free
 # -----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] koloa_thp_func.sdc]
+# The layout is built against the 160 MHz grade, whose periods are the
+# shorter: the 140 MHz grade then holds with 0.892 ns more on each core path
+source [file join [file dirname [info script]] koloa_thp_160_func.sdc]
 
 # Scan enable is left free in the layout flow, so that timing repair also
 # sees the scan paths and fixes their hold. Test mode stays low.

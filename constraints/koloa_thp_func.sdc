@@ -3,14 +3,28 @@
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# The core clock period of the speed grade (Koloa-THP Specification, section
+# 7.4, Speed grades). A grade's own file (koloa_thp_160_func.sdc) sets it and
+# then reads this one; read alone, this file times the 140 MHz grade. Every
+# period below is derived from it, and the port budgets stay in nanoseconds.
+if {![info exists ::koloa_core_period]} {
+    set ::koloa_core_period 7.142
+}
+set core_period $::koloa_core_period
+set axi_period  [expr {2.0 * $core_period}]
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
 # axi_clk is divided outside the block from the source of clk, so its edges
 # fall on every other core_clk edge and paths between the two are timed as
 # single-cycle paths of one core period
-create_clock -name core_clk -period  7.142 [get_ports clk]
-create_clock -name axi_clk  -period 14.284 [get_ports s_axi_aclk]
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name axi_clk  -period $axi_period  [get_ports s_axi_aclk]
 create_clock -name rpt_clk  -period  8.000 [get_ports rpt_clk]
 
 set_clock_uncertainty -setup 0.21 [get_clocks core_clk]
@@ -127,7 +141,10 @@ set reset_stages [get_pins {
 }]
 
 # One core period from the port keeps the wire to the first stage short
-set_max_delay 7.142 -ignore_clock_latency -from $reset_ports -to $reset_stages
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_stages
 
 # The reset has no phase to the clock, so hold is not checked
 set_false_path -hold -from $reset_ports -to $reset_stages
+
+# The grade is read once: the next constraints read start from the default
+unset ::koloa_core_period

@@ -3,6 +3,16 @@
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# The shift clocks are the same in both grades; the grade's core period
+# (koloa_thp_func.sdc) bounds the report crossings of the common constraints.
+if {![info exists ::koloa_core_period]} {
+    set ::koloa_core_period 7.142
+}
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
@@ -86,3 +96,6 @@ set_input_delay  {*}$axi_outside -max 12.0 $axi_inputs
 set_input_delay  {*}$axi_outside -min  0.0 $axi_inputs
 set_output_delay {*}$axi_outside -max 12.0 $axi_outputs
 set_output_delay {*}$axi_outside -min  0.0 $axi_outputs
+
+# The grade is read once: the next constraints read start from the default
+unset ::koloa_core_period

@@ -13,6 +13,9 @@ LAYOUT_LOGS     = $(LAYOUT_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 ECO_RESULTS     = $(LAYOUT_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 LAYOUT_THREADS ?= 4
 
+# Setup margin of the tree stage and the ECO, from the grade's bar
+include flow/margins.mk
+
 # Parasitics for the ECO and the clock figures come from the open extractor,
 # as sign-off's do
 EXTRACT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -35,7 +38,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Clock tree
 # -----------------------------------------------------------------------------
 
-CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk flow/cts.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk flow/margins.mk flow/cts.tcl \
              flow/post_cts.tcl flow/clock_measure.tcl
 
 $(LAYOUT_DIR)/cts.sha: $(FLOW_DIR)/place.done FORCE
@@ -77,7 +80,7 @@ $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/route.done
 
 # The ECO edits a copy of the final database into the fill stage of its own
 # variant, whose report and GDS steps then run as usual
-ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl
+ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl flow/margins.mk
 
 $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.done FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -86,7 +89,7 @@ $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	$(call extract,$(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_DIR)/routed,$(LAYOUT_DIR)/extract_routed.log)
 	ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) LAYOUT_SDC=$(FLOW_SDC) \
-	ECO_SPEF=$(LAYOUT_DIR)/routed \
+	ECO_SPEF=$(LAYOUT_DIR)/routed SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
 	CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(LAYOUT_DIR)/eco.log; exit 1; }
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds > $(LAYOUT_DIR)/eco_final.log 2>&1 \
@@ -230,8 +233,8 @@ SIGNOFF_ARGS ?=
 
 signoff-run: $(LAYOUT_DIR)/handoff.done
 	signoff run $(SIGNOFF_TOML) -j $(LAYOUT_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	  > $(LAYOUT_DIR)/signoff_run.log 2>&1; \
-	  status=$$?; tail -60 $(LAYOUT_DIR)/signoff_run.log; exit $$status
+	  > $(LAYOUT_DIR)/signoff_run$(GRADE_SUFFIX).log 2>&1; \
+	  status=$$?; tail -60 $(LAYOUT_DIR)/signoff_run$(GRADE_SUFFIX).log; exit $$status
 
 # -----------------------------------------------------------------------------
 # Layout picture of the routed design

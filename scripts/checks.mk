@@ -122,7 +122,7 @@ check-reset-known-fails-ports:
 # Any layout after hold repair, the final one by default
 LAYOUT_CHECK_DEF  ?= $(FINAL_DEF)
 LAYOUT_CHECK_DONE ?= $(FINAL_DONE)
-LAYOUT_CHECK_DIR  ?= $(CHECKS_DIR)/layout
+LAYOUT_CHECK_DIR  ?= $(CHECKS_DIR)/layout$(GRADE_SUFFIX)
 
 LEF_FILES     = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 SRAM_TYP_LIB  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -172,8 +172,9 @@ check-hold-area-fails: $(LAYOUT_CHECK_DONE)
 
 # Skew and slack between core_clk and axi_clk. The timer counts the skew of
 # the two trees in every slack, so the limit is a balance rule: 2% of the
-# core period, the tolerance sign-off gives registers on port paths.
-SKEW_LIMIT ?= 0.143
+# grade's core period (0.143 ns at 140 MHz, 0.125 ns at 160 MHz), the
+# tolerance sign-off gives registers on port paths.
+SKEW_LIMIT ?= $(shell awk 'BEGIN { printf "%.3f", 0.02 * $(CORE_PERIOD) }')
 SKEW_CORNERS = slow fast
 
 check-clock-skew: $(LAYOUT_CHECK_DONE)
@@ -242,24 +243,33 @@ check-final-cells: $(FINAL_DONE)
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew \
-             check-clock-slew check-final-floorplan check-final-cells spare-cells
+             check-clock-slew check-final-floorplan check-final-cells spare-cells closure-paths
+
+# Own checks whose figures follow the clock periods, run again at 160 MHz
+GRADE_CHECKS = check-clock-skew closure-paths
 
 # The chain report of the placed design also describes the final netlist,
 # because the stages after placement do not restitch
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DONE=$(FINAL_DONE) \
                RESET_NETLIST=$(FINAL_NETLIST) RESET_DONE=$(FINAL_DONE)
 
-# From a clean checkout to GDS, then sign-off and every own check, first of
-# the base and then of rev2 on it. Each check runs even after another has
-# failed, and any failure fails the target.
+# From a clean checkout to GDS, then sign-off and every own check at
+# 140 MHz, and sign-off and the own checks that follow the clock at 160 MHz,
+# on the same layout. Each check runs even after another has failed, and any
+# failure fails the target.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_OUT=$(BUILD_DIR)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory signoff-run GRADE=140 SIGNOFF_OUT=$(BUILD_DIR)/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || { status=1; echo "=== $$check: FAIL"; }; \
+	  $(MAKE) --no-print-directory $$check GRADE=140 $(FINAL_CHECKS) || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
+	$(MAKE) --no-print-directory signoff-run GRADE=160 SIGNOFF_OUT=$(BUILD_DIR)/signoff/full_160 || status=1; \
+	for check in $(GRADE_CHECKS); do \
+	  echo "=== $$check at 160 MHz"; \
+	  $(MAKE) --no-print-directory $$check GRADE=160 $(FINAL_CHECKS) \
+	    || { status=1; echo "=== $$check at 160 MHz: FAIL"; }; \
+	done; \
 	exit $$status
 
 own-checks-fails:

@@ -2,9 +2,9 @@
 # reports.mk    Unit sizes and power, closure paths and spare cells
 # -----------------------------------------------------------------------------
 
-REPORTS_DIR = $(BUILD_DIR)/reports
+REPORTS_DIR = $(BUILD_DIR)/reports$(GRADE_SUFFIX)
 SRAM_LIBS_slow = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-SIGNOFF_FULL  ?= $(BUILD_DIR)/signoff/full
+SIGNOFF_FULL  ?= $(BUILD_DIR)/signoff/full$(GRADE_SUFFIX)
 
 # Logic cells and registers of each unit in the synthesized netlist, with
 # the engine broken down by its parts
@@ -99,7 +99,7 @@ SPARE_NETLIST      ?= $(FINAL_NETLIST)
 SPARE_DEF          ?= $(FINAL_DEF)
 SPARE_GDS          ?= $(FINAL_RESULTS)/6_final.gds
 SPARE_CHAINS       ?= $(SCAN_CHAINS)
-SPARE_REVISION     ?= 0x01
+SPARE_REVISION     ?= 0x02
 SPARE_USED         ?=
 SPARE_BASE_NETLIST ?=
 SPARE_LEFS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF)

@@ -1,39 +1,9 @@
 # -----------------------------------------------------------------------------
-# koloa_thp.toml    Sign-off configuration of the Koloa-THP block
+# koloa_thp.toml    Sign-off configuration of the Koloa-THP block, 140 MHz
 # -----------------------------------------------------------------------------
 
-include = "signoff/koloa_thp.limits.toml"
+include = ["signoff/koloa_thp.limits.toml", "signoff/koloa_thp_block.toml"]
 design  = "design.json"
-
-# axi_clk is divided from the source of clk outside the block
-related_clocks = [["core_clk", "axi_clk"]]
-
-[files]
-synth = "build/flow/results/1_synth.v"
-def   = "build/flow/results/6_final.def"
-gds   = "build/flow/results/6_final.gds"
-
-# Over 10,000 cells a release leaves the kit's extra rules out too; the
-# extra rules run from signoff/koloa_thp_extra_drc.toml
-
-# -----------------------------------------------------------------------------
-# Corners
-# -----------------------------------------------------------------------------
-
-# Timing reads the Liberty copies with the approved cell list applied, so a
-# removed cell in the layout cannot be timed. Every make target that runs
-# sign-off builds the cell list first.
-[[corner]]
-name = "slow_1p08V_125C"
-lib  = "build/celllist/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib  = "build/celllist/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib  = "build/celllist/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -48,73 +18,10 @@ name = "shift"
 sdc  = ["constraints/koloa_thp_shift.sdc"]
 
 # -----------------------------------------------------------------------------
-# Macros
+# Goals of the grade
 # -----------------------------------------------------------------------------
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# -----------------------------------------------------------------------------
-# Clock domain crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rpt_fifo.wr_gray_q", "u_rpt_fifo.rd_gray_q"]
-reason = "FIFO pointers in Gray code, one bit changes per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rpt_fifo.wr_clear_q", "u_rpt_fifo.wr_ack_q", "u_rpt_fifo.rd_clear_q", "u_rpt_fifo.rd_ack_q"]
-reason = "FIFO clear requests and their acknowledges after a reset of either side, levels held until answered"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_ctrl.quiesce_q", "u_rpt_fifo.rpt_idle_q"]
-reason = "quiesce level of the core reset sequence and the report side's idle answer, both held levels"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_rpt_fifo.slot_q"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "rpt_rst_n", "s_axi_aresetn"]
-modes  = ["func"]
-reason = "asynchronous reset ports, each into the reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "rpt_rst_n", "s_axi_aresetn"]
-modes  = ["shift"]
-reason = "test mode passes each reset port straight to its domain, and the tester drives it in step with the shift clock"
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every AXI4-Lite response is OKAY"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "accesses are 32-bit aligned and the byte offset is ignored"
-
-[[allow]]
-what   = "unread_input"
-names  = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[16]", "rpt_data[17]", "rpt_data[18]"]
-reason = "an estimate is stored as (x + 8) >>> 4, so the three lowest bits of I and Q cannot change it"
+# Workload power at typical of release 1.2's bar
+[[goal]]
+figure = "power_mw"
+max    = 41.0
