@@ -15,6 +15,8 @@ read_liberty -corner fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $::env(SRAM_DIR)/lib/${sram}_fast_1p32V_m55C.lib
 read_db $::env(REPORT_DB)
 
+# Parasitics before the constraints and again after them, in sign-off's order
+read_corner_spefs $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 read_corner_spefs $::env(REPORT_SPEF)

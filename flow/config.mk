@@ -43,6 +43,10 @@ include $(FLOORPLAN_MK)
 # Spare cells and revision ties: dont_touch from the start of the floorplan,
 # placed and fixed with the rows (flow/spare_grid.py writes their places)
 export SPARE_PLACES        = $(FLOW_SCRIPTS)/spare_places.csv
+
+# Pins: every signal pin at its release 1.2 place (flow/pin_list.py wrote the
+# list from that layout), so that a macro move leaves them where they are
+export PIN_PLACES          = $(FLOW_SCRIPTS)/pin_places.csv
 export SPARE_PLACE_TCL     = $(FLOW_SCRIPTS)/spare_place.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/spare_keep.tcl
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
@@ -88,12 +92,17 @@ export SRAM_CLUSTER_DIAMETER  = 400
 export SRAM_CLOCK_LEAD        = 1.0
 export CLOCK_DELAY_CELL       = sg13g2_buf_4
 
-# Hold into the SRAMs needs a margin at the slow corner. Setup repair after
-# the tree and in the ECO aims at the specification's bar of +0.5 ns with
-# 0.05 ns for extraction: with no margin, one placement left a 360 um net on
-# a nor3_1 at +0.12 ns. Placement repair keeps no margin (place_repair.tcl).
+# Hold into the SRAMs needs a margin at the slow corner. The layout is built
+# against the 160 MHz grade (constraints/koloa_thp_flow.sdc). Setup repair
+# after the tree and in the ECO (flow/eco.tcl) aims at that grade's bar, the
+# +0.10 ns kept for later metal changes, with 0.05 ns for extraction
+# (flow/margins.mk): with no
+# margin, one placement left a 360 um net on a nor3_1 at +0.12 ns. The
+# 140 MHz grade then has 0.892 ns more on every core path. Placement repair
+# keeps no margin (place_repair.tcl).
+include $(PROJECT_DIR)/flow/margins.mk
 export HOLD_SLACK_MARGIN      = 0.1
-export SETUP_SLACK_MARGIN     = 0.55
+export SETUP_SLACK_MARGIN
 
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
