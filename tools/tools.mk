@@ -22,7 +22,7 @@ define synthesize
 	DESIGN_NAME=$(DESIGN) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) ROT_MACS=$(2) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" SYNTH_DONT_USE=$(DONT_USE) \
-	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_SDC=$(LAYOUT_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -40 $(1)/synth.log; exit 1; }
 	@if grep -n 'SDC-002' $(1)/synth.log; then \
