@@ -243,10 +243,11 @@ check-final-cells: $(FINAL_DONE)
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew \
-             check-clock-slew check-final-floorplan check-final-cells spare-cells closure-paths
+             check-clock-slew check-final-floorplan check-final-cells spare-cells closure-paths \
+             grade-paths
 
 # Own checks whose figures follow the clock periods, run again at 160 MHz
-GRADE_CHECKS = check-clock-skew closure-paths
+GRADE_CHECKS = check-clock-skew closure-paths grade-paths
 
 # The chain report of the placed design also describes the final netlist,
 # because the stages after placement do not restitch

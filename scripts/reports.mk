@@ -89,6 +89,32 @@ closure-paths:
 	done
 	@cat $(CLOSURE_DIR)/*.txt | cut -c1-200
 
+# Worst path of every endpoint, sorted into the path groups of the speed
+# grades (Koloa-THP Specification, section 7.4): setup at the slow corner in
+# func mode and hold at the fast corner in both modes, on sign-off's own
+# parasitics. GRADE_PATHS_DEF and SIGNOFF_FULL can name another layout.
+GRADE_PATHS_DIR  = $(REPORTS_DIR)/grade_paths
+GRADE_PATHS_DEF ?= $(FINAL_DEF)
+GRADE_PATHS_RUNS = func:slow:max:0.10 func:fast:min:0.0 shift:fast:min:0.0
+
+grade-paths:
+	@rm -rf $(GRADE_PATHS_DIR) && mkdir -p $(GRADE_PATHS_DIR)
+	set -e; for run in $(GRADE_PATHS_RUNS); do \
+	  IFS=: read mode corner delay room <<< "$$run"; \
+	  out=$(GRADE_PATHS_DIR)/$${mode}_$${corner}_$${delay}; \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; name=$(CORNER_NAME_slow);; \
+	                   fast) libs="$(CORNER_LIBS_fast)"; name=$(CORNER_NAME_fast);; esac; \
+	  case $$mode in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; esac; \
+	  PATHS_DEF=$(GRADE_PATHS_DEF) PATHS_LEFS="$(LEF_FILES)" PATHS_LIBS="$$libs" PATHS_SDC=$$sdc \
+	  PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$$name.spef PATHS_DELAY=$$delay PATHS_OUT=$$out.paths \
+	    openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/grade_paths.tcl > $$out.log 2>&1 \
+	    || { tail -20 $$out.log; exit 1; }; \
+	  grep -q 'grade_paths: done' $$out.log || { tail -20 $$out.log; exit 1; }; \
+	  python3 scripts/grade_paths.py $$out.paths --room $$room \
+	    --title "$(GRADE) MHz grade, $$mode mode, $$name, $$delay delay" > $$out.txt; \
+	done
+	@cat $(GRADE_PATHS_DIR)/*.txt
+
 # Spare clusters and revision ties of flow/spare_places.csv in the final
 # netlist, DEF and GDS, against the chains of the placed design, which the
 # stages after placement keep. On a change of the base, SPARE_USED lists the
@@ -102,14 +128,14 @@ SPARE_CHAINS       ?= $(SCAN_CHAINS)
 SPARE_REVISION     ?= 0x02
 SPARE_USED         ?=
 SPARE_BASE_NETLIST ?=
-SPARE_LEFS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+SPARE_LEFS          = $(CELL_LEF) $(SRAM_LEF)
 PYTHON_EXE         ?= python3
 
 # $(call spare_cells,NETLIST,DEF,REPORT)
 define spare_cells
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/spare_cells.py check \
 	  --netlist $(1) --def $(2) --gds $(SPARE_GDS) --chains $(SPARE_CHAINS) \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --revision $(SPARE_REVISION) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --tech-lef $(TECH_LEF) --revision $(SPARE_REVISION) \
 	  $(addprefix --used ,$(SPARE_USED)) $(addprefix --base-netlist ,$(SPARE_BASE_NETLIST)) --report $(3)
 endef
 
@@ -118,9 +144,11 @@ spare-cells:
 	$(call spare_cells,$(SPARE_NETLIST),$(SPARE_DEF),$(SPARE_DIR)/report.txt)
 
 # The same report must fail on a copy of netlist and DEF without one spare
-# cell, and on one with a spare input cut from its tie net. With a used
-# list, it must also fail on a copy with an input of a spare that the list
-# does not name moved to a net of the change, and on one without a used cell.
+# cell, on one with a spare input cut from its tie net, and on a DEF with
+# wires of another net over every Metal2 track of one open spare output. With
+# a used list, it must also fail on a copy with an input of a spare that the
+# list does not name moved to a net of the change, and on one without a used
+# cell.
 SPARE_FAILS_DIR     = $(REPORTS_DIR)/spare_cells_fails
 SPARE_REMOVED       = spare_set.spare_c10.spare_xor2
 SPARE_FLOATING      = spare_set.spare_c20.spare_nand2_0
@@ -128,8 +156,12 @@ SPARE_REWIRED       = spare_set.spare_c47.spare_nand2_0
 SPARE_REWIRED_NET   = _03435_
 SPARE_USED_REMOVED  = $(firstword $(shell sed -e 's/\#.*//' $(SPARE_USED)))
 SPARE_REWIRED_FAIL  = $(SPARE_REWIRED) input A is on $(SPARE_REWIRED_NET), not on its tie net
+SPARE_COVERED       = spare_set.spare_c10.spare_nand2_0
+SPARE_COVER_NET     = scan_en
+SPARE_COVER         = --cover $(SPARE_COVERED) Y $(SPARE_COVER_NET) $(addprefix --lef ,$(SPARE_LEFS)) \
+                      --tech-lef $(TECH_LEF)
 
-# $(call spare_fault,NAME,FAULT,PROBLEM)
+# $(call spare_fault,NAME,FAULT,PROBLEM[,VIEWS])
 spare_copy = $(SPARE_FAILS_DIR)/$(1)/$(notdir $(2))
 
 define spare_fault
@@ -138,8 +170,7 @@ define spare_fault
 	if $(call spare_cells,$(call spare_copy,$(1),$(SPARE_NETLIST)),$(call spare_copy,$(1),$(SPARE_DEF)),\
 	     $(SPARE_FAILS_DIR)/$(1)/report.txt) > $(SPARE_FAILS_DIR)/$(1).log 2>&1; then \
 	  echo "the spare-cell report passed the views with $(1)"; exit 1; fi
-	grep -Fx 'FAIL netlist: $(3)' $(SPARE_FAILS_DIR)/$(1)/report.txt
-	grep -Fx 'FAIL DEF: $(3)' $(SPARE_FAILS_DIR)/$(1)/report.txt
+	$(foreach view,$(or $(4),netlist DEF),grep -Fx 'FAIL $(view): $(3)' $(SPARE_FAILS_DIR)/$(1)/report.txt &&) true
 	@tail -1 $(SPARE_FAILS_DIR)/$(1)/report.txt
 endef
 
@@ -147,10 +178,11 @@ spare-cells-fails:
 	@rm -rf $(SPARE_FAILS_DIR) && mkdir -p $(SPARE_FAILS_DIR)
 	$(call spare_fault,cell_removed,--remove $(SPARE_REMOVED),$(SPARE_REMOVED) is missing)
 	$(call spare_fault,input_floating,--float $(SPARE_FLOATING) A,$(SPARE_FLOATING) input A is floating)
+	$(call spare_fault,output_covered,$(SPARE_COVER),$(SPARE_COVERED) output Y cannot be reached by the router,DEF)
 ifneq ($(SPARE_USED),)
 	$(call spare_fault,unused_rewired,--move $(SPARE_REWIRED) A $(SPARE_REWIRED_NET),$(SPARE_REWIRED_FAIL))
 	$(call spare_fault,used_removed,--remove $(SPARE_USED_REMOVED),$(SPARE_USED_REMOVED) is missing)
 endif
 	@echo "spare-cells-fails: PASS"
 
-.PHONY: unit-cells unit-power power-idle clock-gates closure-paths spare-cells spare-cells-fails
+.PHONY: unit-cells unit-power power-idle clock-gates closure-paths grade-paths spare-cells spare-cells-fails
