@@ -8,6 +8,7 @@ netlist, DEF and GDS, or write a copy of the netlist and DEF with one fault."""
 import argparse
 import collections
 import importlib.util
+import math
 import os
 import re
 import sys
@@ -44,15 +45,19 @@ def plain(name):
 # -----------------------------------------------------------------------------
 
 def read_lef(paths):
+    """Masters with their pins, and the pin and obstruction rectangles of
+    each layer in microns from the lower-left corner"""
     masters = {}
     for path in paths:
-        macro = pin = None
+        macro = pin = layer = None
+        obstruction = False
         for line in open(path):
-            words = line.replace(';', ' ').split()
+            words = line.split('#', 1)[0].replace(';', ' ').split()
             if not words:
                 continue
             if words[0] == 'MACRO':
-                macro = masters.setdefault(words[1], {'class': '', 'size': None, 'pins': {}})
+                macro = masters.setdefault(words[1], {'class': '', 'size': None, 'origin': (0.0, 0.0),
+                                                      'pins': {}, 'shapes': collections.defaultdict(list)})
                 name = words[1]
             elif macro is None:
                 continue
@@ -60,18 +65,36 @@ def read_lef(paths):
                 macro['class'] = words[1]
             elif words[0] == 'SIZE':
                 macro['size'] = (float(words[1]), float(words[3]))
+            elif words[0] == 'ORIGIN':
+                macro['origin'] = (float(words[1]), float(words[2]))
             elif words[0] == 'PIN':
                 pin = words[1]
                 macro['pins'][pin] = {'direction': 'INPUT', 'use': 'SIGNAL'}
+            elif words[0] == 'OBS':
+                obstruction = True
+            elif words[0] == 'LAYER' and (pin or obstruction):
+                layer = words[1]
+            elif words[0] in ('RECT', 'POLYGON') and layer and (pin or obstruction):
+                values = words[3:] if words[1] == 'MASK' else words[1:]
+                numbers = [float(value) for value in values]
+                xs, ys = numbers[0::2], numbers[1::2]
+                origin = macro['origin']
+                macro['shapes'][pin if pin else None].append(
+                    (layer, min(xs) + origin[0], min(ys) + origin[1], max(xs) + origin[0], max(ys) + origin[1]))
             elif pin and words[0] == 'DIRECTION':
                 macro['pins'][pin]['direction'] = words[1]
             elif pin and words[0] == 'USE':
                 macro['pins'][pin]['use'] = words[1]
+            elif words[0] == 'END' and len(words) == 1:
+                layer = None
+                if pin is None:
+                    obstruction = False
             elif words[0] == 'END' and len(words) > 1:
                 if words[1] == pin:
-                    pin = None
+                    pin = layer = None
                 elif words[1] == name:
-                    macro = pin = None
+                    macro = pin = layer = None
+                    obstruction = False
     for name, macro in masters.items():
         macro['inputs'] = [pin for pin, info in macro['pins'].items()
                            if info['use'] == 'SIGNAL' and info['direction'] == 'INPUT']
@@ -448,6 +471,753 @@ def row_orient(rows, x, y):
         if row_y == y and row_x <= x < row_x + length:
             return orient
     return None
+
+
+# -----------------------------------------------------------------------------
+# Router access
+# -----------------------------------------------------------------------------
+
+ROUTING_STARTS = ('ROUTED', 'FIXED', 'COVER', 'NOSHIELD')
+SPECIAL_OPTIONS = ('SHAPE', 'STYLE', 'MASK')
+
+# Shapes of other nets are gathered this far around each pin, in microns,
+# and binned in squares of ACCESS_BIN microns while the DEF is streamed
+ACCESS_MARGIN = 3.0
+ACCESS_BIN = 20.0
+ACCESS_PIN_LAYER = 'Metal1'
+
+
+def lef_tokens(path):
+    for line in open(path):
+        yield from line.split('#', 1)[0].replace(';', ' ; ').split()
+
+
+def lef_statements(tokens):
+    statement = []
+    for token in tokens:
+        if token == ';':
+            if statement:
+                yield statement
+            statement = []
+        else:
+            statement.append(token)
+    if statement:
+        yield statement
+
+
+def generated_via(params, scale=1):
+    """Shapes of a via from its rule parameters (CUTSIZE, LAYERS,
+    CUTSPACING, ENCLOSURE, ROWCOL, ORIGIN, OFFSET)"""
+    cut_x, cut_y = params['CUTSIZE']
+    bottom, cut, top = params['LAYERS']
+    space_x, space_y = params.get('CUTSPACING', (0, 0))
+    below_x, below_y, above_x, above_y = params.get('ENCLOSURE', (0, 0, 0, 0))
+    rows, columns = params.get('ROWCOL', (1, 1))
+    origin_x, origin_y = params.get('ORIGIN', (0, 0))
+    offset = params.get('OFFSET', (0, 0, 0, 0))
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    shapes = []
+    for layer, grow_x, grow_y, shift_x, shift_y in ((bottom, below_x, below_y, offset[0], offset[1]),
+                                                     (top, above_x, above_y, offset[2], offset[3]),
+                                                     (cut, 0, 0, 0, 0)):
+        x, y = origin_x + shift_x, origin_y + shift_y
+        shapes.append((layer, round((x - half_x - grow_x) * scale), round((y - half_y - grow_y) * scale),
+                       round((x + half_x + grow_x) * scale), round((y + half_y + grow_y) * scale)))
+    return shapes
+
+
+def read_tech(path, scale):
+    """Layers in order with the rules that pin access needs, the fixed vias
+    and the manufacturing grid, in DEF units"""
+    def units(value):
+        return round(float(value) * scale)
+
+    layers = collections.OrderedDict()
+    vias = {}
+    grid = 1
+    tokens = lef_tokens(path)
+    for token in tokens:
+        keyword = token.upper()
+        if keyword in ('LAYER', 'VIA', 'VIARULE', 'SITE', 'MACRO', 'NONDEFAULTRULE'):
+            name = next(tokens)
+            body = []
+            for word in tokens:
+                if word == name and body and body[-1] == 'END':
+                    body.pop()
+                    break
+                body.append(word)
+            if keyword == 'LAYER':
+                layers[name] = tech_layer(body, units)
+            elif keyword == 'VIA':
+                vias[name] = tech_via(body, units, scale)
+        elif keyword in ('UNITS', 'PROPERTYDEFINITIONS'):
+            previous = None
+            for word in tokens:
+                if previous == 'END' and word.upper() == keyword:
+                    break
+                previous = word
+        elif keyword == 'MANUFACTURINGGRID':
+            grid = max(1, units(next(tokens)))
+        elif keyword == 'END':
+            break
+    if not layers:
+        raise Unreadable(f'{path}: no layers')
+    return {'layers': layers, 'vias': vias, 'grid': grid}
+
+
+def tech_layer(body, units):
+    layer = {'type': None, 'direction': None, 'pitch': None, 'width': None, 'spacing': None,
+             'table': None, 'extension': None, 'enclosure': {}}
+    for words in lef_statements(body):
+        keyword = words[0]
+        if keyword == 'TYPE':
+            layer['type'] = words[1]
+        elif keyword == 'DIRECTION':
+            layer['direction'] = words[1]
+        elif keyword == 'PITCH':
+            layer['pitch'] = units(words[1])
+        elif keyword == 'WIDTH':
+            layer['width'] = units(words[1])
+        elif keyword == 'WIREEXTENSION':
+            layer['extension'] = units(words[1])
+        elif keyword == 'SPACING' and len(words) == 2:
+            layer['spacing'] = max(layer['spacing'] or 0, units(words[1]))
+        elif keyword == 'SPACINGTABLE' and words[1] == 'PARALLELRUNLENGTH':
+            index = words.index('WIDTH')
+            lengths = [units(word) for word in words[2:index]]
+            rows = []
+            while index < len(words) and words[index] == 'WIDTH':
+                values = [units(word) for word in words[index + 1:index + 2 + len(lengths)]]
+                rows.append((values[0], values[1:]))
+                index += 2 + len(lengths)
+            layer['table'] = (lengths, rows)
+        elif keyword == 'ENCLOSURE' and len(words) >= 4 and words[1] in ('BELOW', 'ABOVE'):
+            layer['enclosure'].setdefault(words[1], (units(words[2]), units(words[3])))
+        elif keyword == 'ENCLOSURE' and len(words) >= 3:
+            for side in ('BELOW', 'ABOVE'):
+                layer['enclosure'].setdefault(side, (units(words[1]), units(words[2])))
+    return layer
+
+
+def tech_via(body, units, scale):
+    shapes = []
+    params = {}
+    layer = None
+    for words in lef_statements(body):
+        keyword = words[0]
+        if keyword == 'LAYER':
+            layer = words[1]
+        elif keyword == 'RECT' and layer:
+            values = words[3:] if words[1] == 'MASK' else words[1:]
+            x0, y0, x1, y1 = (units(value) for value in values[:4])
+            shapes.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif keyword in ('CUTSIZE', 'CUTSPACING', 'ENCLOSURE', 'ORIGIN', 'OFFSET'):
+            params[keyword] = tuple(float(word) for word in words[1:])
+        elif keyword == 'ROWCOL':
+            params[keyword] = (int(words[1]), int(words[2]))
+        elif keyword == 'LAYERS':
+            params[keyword] = tuple(words[1:4])
+    if not shapes and 'CUTSIZE' in params and 'LAYERS' in params:
+        shapes = generated_via(params, scale)
+    return shapes
+
+
+def spacing(layer, width, length):
+    """Least spacing on a layer next to a shape of the given width (the
+    wider of the two) over parallel runs up to the given length"""
+    least = layer['spacing'] or 0
+    if layer['table']:
+        lengths, rows = layer['table']
+        values = rows[0][1]
+        for row_width, row_values in rows[1:]:
+            if width > row_width:
+                values = row_values
+        column = 0
+        for index, run in enumerate(lengths):
+            if length > run:
+                column = index
+        least = max(least, values[column])
+    return least
+
+
+def access_rules(tech, pin_layer):
+    """Via and wire sizes for reaching a pin on pin_layer through the cut
+    layer above it, on the routing layer above that"""
+    layers = tech['layers']
+    names = list(layers)
+    if pin_layer not in layers:
+        raise Unreadable(f'the technology LEF has no layer {pin_layer}')
+    above = names[names.index(pin_layer) + 1:]
+    cut = next((name for name in above if layers[name]['type'] == 'CUT'), None)
+    route = next((name for name in above if layers[name]['type'] == 'ROUTING'), None)
+    if cut is None or route is None:
+        raise Unreadable(f'the technology LEF has no cut and routing layer above {pin_layer}')
+    if layers[route]['direction'] != 'VERTICAL':
+        raise Unreadable(f'{route} is not vertical, and access is judged on vertical tracks only')
+    size = layers[cut].get('width')
+    if not size:
+        sizes = [shape[3] - shape[1] for shapes in tech['vias'].values() for shape in shapes
+                 if shape[0] == cut and sum(1 for other in shapes if other[0] == cut) == 1
+                 and shape[3] - shape[1] == shape[4] - shape[2]]
+        if not sizes:
+            raise Unreadable(f'no single-cut via on {cut} in the technology LEF')
+        size = min(sizes)
+    below = sorted(layers[cut]['enclosure'].get('BELOW', (0, 0)))
+    above_enclosure = sorted(layers[cut]['enclosure'].get('ABOVE', (0, 0)))
+    wire = layers[route]['width']
+    half = size / 2
+    pads = {(max(half + above_enclosure[0], wire / 2), max(half + above_enclosure[1], wire / 2)),
+            (max(half + above_enclosure[1], wire / 2), max(half + above_enclosure[0], wire / 2))}
+    return {'pin': pin_layer, 'cut': cut, 'route': route, 'cut_size': size,
+            'below': tuple(below), 'above': tuple(above_enclosure),
+            'bottoms': sorted({(half + below[0], half + below[1]), (half + below[1], half + below[0])}),
+            'pads': sorted(pads), 'wire': wire,
+            'extension': layers[route]['extension'] or wire / 2, 'grid': tech['grid']}
+
+
+def orient_point(x, y, orient):
+    turns, mirror = ORIENTS[orient]
+    if mirror:
+        y = -y
+    for _ in range(turns):
+        x, y = -y, x
+    return x, y
+
+
+def orient_rect(rect, orient):
+    x0, y0 = orient_point(rect[0], rect[1], orient)
+    x1, y1 = orient_point(rect[2], rect[3], orient)
+    return min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)
+
+
+def place_rect(rect, width, height, x, y, orient):
+    """A master's rectangle as placed with its cell at DEF (x, y) in the
+    given orientation, in the unit of the arguments"""
+    box = orient_rect((0, 0, width, height), orient)
+    placed = orient_rect(rect, orient)
+    return (placed[0] - box[0] + x, placed[1] - box[1] + y, placed[2] - box[0] + x, placed[3] - box[1] + y)
+
+
+def master_rects(masters, master, key, layer, place, scale):
+    """Rectangles of a pin (None for obstructions) of a placed master on one
+    layer, in DEF units"""
+    info = masters[master]
+    width, height = info['size']
+    _, x, y, orient = place
+    rects = []
+    for shape_layer, *rect in info['shapes'].get(key, []):
+        if shape_layer == layer:
+            box = place_rect(rect, width, height, x / scale, y / scale, orient)
+            rects.append(tuple(round(value * scale) for value in box))
+    return rects
+
+
+class AccessTargets:
+    """Pins to reach, binned so that a shape finds the pins near it"""
+
+    def __init__(self, targets, scale):
+        self.targets = targets
+        self.size = round(ACCESS_BIN * scale)
+        self.bins = collections.defaultdict(list)
+        margin = round(ACCESS_MARGIN * scale)
+        size = self.size
+        for index, target in enumerate(targets):
+            x0, y0, x1, y1 = target['box']
+            target['window'] = (x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+            target['shapes'] = []
+            for bx in range((x0 - margin) // size, (x1 + margin) // size + 1):
+                for by in range((y0 - margin) // size, (y1 + margin) // size + 1):
+                    self.bins[(bx, by)].append(index)
+
+    def add(self, layer, rect, net):
+        size = self.size
+        bx0, bx1 = int(rect[0] // size), int(rect[2] // size)
+        by0, by1 = int(rect[1] // size), int(rect[3] // size)
+        if bx0 == bx1 and by0 == by1:
+            found = self.bins.get((bx0, by0))
+            if not found:
+                return
+        elif (bx1 - bx0 + 1) * (by1 - by0 + 1) > 64:
+            found = range(len(self.targets))
+        else:
+            found = set()
+            for bx in range(bx0, bx1 + 1):
+                for by in range(by0, by1 + 1):
+                    found.update(self.bins.get((bx, by), ()))
+        for index in found:
+            target = self.targets[index]
+            window = target['window']
+            if rect[0] <= window[2] and rect[2] >= window[0] and rect[1] <= window[3] and rect[3] >= window[1]:
+                target['shapes'].append((layer, rect, net))
+
+
+def wire_rect(start, end, half):
+    (x0, y0, e0), (x1, y1, e1) = start, end
+    e0 = half if e0 is None else e0
+    e1 = half if e1 is None else e1
+    if x0 == x1:
+        if y0 > y1:
+            y0, y1, e0, e1 = y1, y0, e1, e0
+        return (x0 - half, y0 - e0, x0 + half, y1 + e1)
+    if y0 == y1:
+        if x0 > x1:
+            x0, x1, e0, e1 = x1, x0, e1, e0
+        return (x0 - e0, y0 - half, x1 + e1, y0 + half)
+    return (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+
+
+def def_point(tokens, index, last):
+    """Point ( x y [extension] ) at tokens[index] and the index after it"""
+    end = tokens.index(')', index)
+    values = tokens[index + 1:end]
+    x = last[0] if values[0] == '*' else int(values[0])
+    y = last[1] if values[1] == '*' else int(values[1])
+    extension = int(values[2]) if len(values) > 2 else None
+    return (x, y, extension), end + 1
+
+
+def route_shapes(tokens, special, widths, default_widths, vias, via_layers, keep, emit):
+    """Wires, patches and vias on the kept layers of one NETS or SPECIALNETS
+    statement, passed to emit(layer, rect)"""
+    count = len(tokens)
+    index = 0
+    routing = False
+    layer = None
+    last = None
+    width = 0
+    while index < count:
+        token = tokens[index]
+        if token == '+' or token == 'NEW':
+            keyword = tokens[index + 1] if token == '+' else token
+            if token == '+' and special and keyword in SPECIAL_OPTIONS:
+                index += 3
+                continue
+            if token == '+' and special and keyword in ('RECT', 'POLYGON'):
+                shape_layer = tokens[index + 2]
+                index += 3
+                if tokens[index] == 'MASK':
+                    index += 2
+                points = []
+                while index < count and tokens[index] == '(':
+                    point, index = def_point(tokens, index, points[-1] if points else None)
+                    points.append(point)
+                if shape_layer in keep and points:
+                    xs, ys = [point[0] for point in points], [point[1] for point in points]
+                    emit(shape_layer, (min(xs), min(ys), max(xs), max(ys)))
+                continue
+            if token == '+' and special and keyword == 'VIA':
+                name = tokens[index + 2]
+                index += 3
+                orient = 'N'
+                while index < count and tokens[index] != '(':
+                    if tokens[index] in ORIENTS:
+                        orient = tokens[index]
+                    index += 1
+                while index < count and tokens[index] == '(':
+                    point, index = def_point(tokens, index, None)
+                    for shape_layer, *rect in vias.get(name, ()):
+                        if shape_layer in keep:
+                            x0, y0, x1, y1 = orient_rect(rect, orient)
+                            emit(shape_layer, (point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+                continue
+            if token == '+' and keyword == 'SHIELD':
+                index += 3
+            elif token == '+' and keyword in ROUTING_STARTS:
+                index += 2
+            elif token == 'NEW' and routing:
+                index += 1
+            else:
+                routing = False
+                index += 2 if token == '+' else 1
+                continue
+            routing = True
+            layer = tokens[index]
+            index += 1
+            last = None
+            if special:
+                width = int(tokens[index])
+                index += 1
+            else:
+                width = widths.get(layer, 0)
+            continue
+        if not routing:
+            index += 1
+        elif token == '(':
+            point, index = def_point(tokens, index, last)
+            if last is not None and layer in keep:
+                emit(layer, wire_rect(last, point, width // 2))
+            last = point
+        elif token == 'RECT':
+            end = tokens.index(')', index + 2)
+            x0, y0, x1, y1 = (int(value) for value in tokens[index + 2:end])
+            if last is not None and layer in keep:
+                emit(layer, (last[0] + x0, last[1] + y0, last[0] + x1, last[1] + y1))
+            index = end + 1
+        elif token == 'VIRTUAL':
+            last, index = def_point(tokens, index + 1, last)
+        elif token == 'TAPER':
+            width = default_widths.get(layer, 0) if not special else width
+            index += 1
+        elif token in ('TAPERRULE', 'STYLE', 'MASK'):
+            index += 2
+        elif token in vias and last is not None:
+            index += 1
+            orient = 'N'
+            if index < count and tokens[index] in ORIENTS:
+                orient = tokens[index]
+                index += 1
+            columns, rows, step_x, step_y = 1, 1, 0, 0
+            if index < count and tokens[index] == 'DO':
+                columns, rows = int(tokens[index + 1]), int(tokens[index + 3])
+                step_x, step_y = int(tokens[index + 5]), int(tokens[index + 6])
+                index += 7
+            for shape_layer, *rect in vias[token]:
+                if shape_layer not in keep:
+                    continue
+                x0, y0, x1, y1 = orient_rect(rect, orient)
+                for column in range(columns):
+                    for row in range(rows):
+                        x = last[0] + column * step_x
+                        y = last[1] + row * step_y
+                        emit(shape_layer, (x + x0, y + y0, x + x1, y + y1))
+            bottom, top = via_layers.get(token, (layer, layer))
+            layer = top if layer == bottom else bottom
+        else:
+            index += 1
+
+
+def read_def_access(path, tech, rules, masters, definition, targets):
+    """Metal2 tracks of the DEF, and every shape of the routed and special
+    nets and of the placed masters on the pin and access layers near the
+    target pins"""
+    layers = tech['layers']
+    keep = {rules['pin'], rules['route']}
+    vias = dict(tech['vias'])
+    via_layers = {name: via_layer_pair(layers, shapes) for name, shapes in vias.items()}
+    default_widths = {name: layer['width'] for name, layer in layers.items()
+                      if layer['type'] == 'ROUTING' and layer['width']}
+    rule_widths = {}
+    tracks = []
+    bins = AccessTargets(targets, definition.scale)
+    section = None
+    statement = []
+    shapes = collections.Counter()
+    for line in open(path):
+        if section is None:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'TRACKS' and 'LAYER' in words:
+                if words[1] == 'X' and rules['route'] in words[words.index('LAYER') + 1:]:
+                    tracks.append((int(words[2]), int(words[4]), int(words[6])))
+            elif words[0] in ('VIAS', 'NONDEFAULTRULES', 'SPECIALNETS', 'NETS'):
+                section = words[0]
+            continue
+        words = line.split()
+        if words[:2] == ['END', section]:
+            section = None
+            statement = []
+            continue
+        statement += words
+        if not statement or statement[-1] != ';':
+            continue
+        if statement[0] != '-':
+            statement = []
+            continue
+        name = statement[1]
+        if section == 'VIAS':
+            vias[name] = def_via(statement)
+            via_layers[name] = via_layer_pair(layers, vias[name])
+        elif section == 'NONDEFAULTRULES':
+            widths = dict(default_widths)
+            for index, word in enumerate(statement):
+                if word == 'LAYER' and statement[index + 2] == 'WIDTH':
+                    widths[statement[index + 1]] = int(statement[index + 3])
+            rule_widths[name] = widths
+        else:
+            widths = default_widths
+            if section == 'NETS' and 'NONDEFAULTRULE' in statement:
+                widths = rule_widths.get(statement[statement.index('NONDEFAULTRULE') + 1], default_widths)
+
+            def emit(layer, rect, net=plain(name)):
+                shapes[layer] += 1
+                bins.add(layer, rect, net)
+
+            route_shapes(statement, section == 'SPECIALNETS', widths, default_widths, vias, via_layers,
+                         keep, emit)
+        statement = []
+
+    # Pin and obstruction shapes of the placed masters
+    size = bins.size
+    for instance, master in definition.cells.items():
+        info = masters.get(master)
+        place = definition.places.get(instance)
+        if info is None or place is None or info['size'] is None:
+            continue
+        x, y = place[1], place[2]
+        reach = round(max(info['size']) * definition.scale)
+        if (reach < size and not any((bx, by) in bins.bins for bx in (x // size, (x + reach) // size)
+                                     for by in (y // size, (y + reach) // size))):
+            continue
+        for key in info['shapes']:
+            label = f'{instance} {key}' if key else f'{instance} obstruction'
+            for layer in keep:
+                for rect in master_rects(masters, master, key, layer, place, definition.scale):
+                    shapes[layer] += 1
+                    bins.add(layer, rect, label)
+    return tracks, shapes
+
+
+def via_layer_pair(layers, shapes):
+    """Lowest and highest routing layer of a via"""
+    order = list(layers)
+    routing = sorted({shape[0] for shape in shapes if layers.get(shape[0], {}).get('type') == 'ROUTING'},
+                     key=order.index)
+    return (routing[0], routing[-1]) if routing else (None, None)
+
+
+def def_via(statement):
+    """Shapes of a via of the VIAS section, in DEF units"""
+    params = {}
+    shapes = []
+    index = 2
+    while index < len(statement):
+        if statement[index] != '+':
+            index += 1
+            continue
+        keyword = statement[index + 1]
+        index += 2
+        if keyword in ('RECT', 'POLYGON'):
+            layer = statement[index]
+            index += 1
+            if statement[index] == 'MASK':
+                index += 2
+            points = []
+            while index < len(statement) and statement[index] == '(':
+                point, index = def_point(statement, index, points[-1] if points else None)
+                points.append(point)
+            xs, ys = [point[0] for point in points], [point[1] for point in points]
+            shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+        elif keyword == 'LAYERS':
+            params[keyword] = tuple(statement[index:index + 3])
+        elif keyword in ('CUTSIZE', 'CUTSPACING', 'ENCLOSURE', 'ROWCOL', 'ORIGIN', 'OFFSET'):
+            values = []
+            while index < len(statement) and statement[index] not in ('+', ';'):
+                values.append(int(statement[index]))
+                index += 1
+            params[keyword] = tuple(values)
+    if 'CUTSIZE' in params and 'LAYERS' in params:
+        shapes += generated_via(params)
+    return shapes
+
+
+def strip_cover(rects, left, right):
+    """Intervals of y over which the rectangles cover the strip from left to
+    right without a gap"""
+    edges = sorted({rect[1] for rect in rects} | {rect[3] for rect in rects})
+    covered = []
+    for low, high in zip(edges, edges[1:]):
+        spans = sorted((rect[0], rect[2]) for rect in rects if rect[1] <= low and rect[3] >= high)
+        reach = left
+        for x0, x1 in spans:
+            if x0 > reach:
+                break
+            reach = max(reach, x1)
+        if reach >= right:
+            if covered and covered[-1][1] == low:
+                covered[-1][1] = high
+            else:
+                covered.append([low, high])
+    return covered
+
+
+def blocked_span(rect, x, half, low, high, space):
+    """Open interval of via centres y at which the shape [x - half, x + half]
+    x [y + low, y + high] comes closer than space to rect, or None"""
+    dx = max(rect[0] - (x + half), (x - half) - rect[2], 0)
+    if dx >= space:
+        return None
+    dy = space if dx == 0 else math.sqrt(space * space - dx * dx)
+    return (rect[1] - dy - high, rect[3] + dy - low)
+
+
+def first_free(candidates, spans, grid):
+    """Lowest point on the grid inside a closed candidate interval and
+    outside every open span, or None"""
+    spans = sorted(spans)
+    for low, high in candidates:
+        y = math.ceil(low / grid) * grid
+        moved = True
+        while moved and y <= high:
+            moved = False
+            for start, end in spans:
+                if start < y < end:
+                    y = math.ceil(end / grid) * grid
+                    moved = True
+        if y <= high:
+            return y
+    return None
+
+
+def pin_access(target, tracks, rules, layers):
+    """Tracks over the pin, each with the via place found or the shapes in
+    the way"""
+    pin_layer, route_layer = layers[rules['pin']], layers[rules['route']]
+    wire_half = rules['wire'] / 2
+    cut_half = rules['cut_size'] / 2
+    grid = rules['grid']
+    box = target['box']
+    foreign = [(layer, rect, net) for layer, rect, net in target['shapes']
+               if net not in (target['net'], target['label'])]
+    bottom_shapes = [(rect, net) for layer, rect, net in foreign if layer == rules['pin']]
+    top_shapes = [(rect, net) for layer, rect, net in foreign if layer == rules['route']]
+    results = []
+    for start, count, step in tracks:
+        first = max(0, math.ceil((box[0] - start) / step))
+        last = min(count - 1, (box[2] - start) // step)
+        for number in range(first, last + 1):
+            x = start + number * step
+            reach = step + rules['extension']
+            candidates = [(low + cut_half, high - cut_half)
+                          for low, high in strip_cover(target['rects'], x - cut_half, x + cut_half)
+                          if high - low >= 2 * cut_half]
+            result = {'x': x, 'fits': bool(candidates), 'via': None, 'blockers': set()}
+            results.append(result)
+            if not candidates:
+                continue
+
+            # Pad and wire on the track, in either direction
+            top_spans = {}
+            for pad_x, pad_y in rules['pads']:
+                for direction in (1, -1):
+                    parts = [(pad_x, -pad_y, pad_y),
+                             (wire_half, 0, reach) if direction > 0 else (wire_half, -reach, 0)]
+                    spans = []
+                    for rect, net in top_shapes:
+                        width = min(rect[2] - rect[0], rect[3] - rect[1])
+                        for half, low, high in parts:
+                            span = blocked_span(rect, x, half, low, high,
+                                                spacing(route_layer, max(width, 2 * half), high - low))
+                            if span:
+                                spans.append(span)
+                                if any(span[0] < top and span[1] > bottom for bottom, top in candidates):
+                                    result['blockers'].add((rules['route'], net))
+                    top_spans[(pad_x, pad_y, direction)] = spans
+
+            # Enclosure on the pin layer, which may reach past the pin shape
+            for enclosure_x, enclosure_y in rules['bottoms']:
+                size = (2 * min(enclosure_x, enclosure_y), 2 * max(enclosure_x, enclosure_y))
+                bottom_spans = []
+                for rect, net in bottom_shapes:
+                    width = min(rect[2] - rect[0], rect[3] - rect[1])
+                    span = blocked_span(rect, x, enclosure_x, -enclosure_y, enclosure_y,
+                                        spacing(pin_layer, max(width, size[0]), size[1]))
+                    if span:
+                        bottom_spans.append(span)
+                        if any(span[0] < top and span[1] > bottom for bottom, top in candidates):
+                            result['blockers'].add((rules['pin'], net))
+                for (pad_x, pad_y, direction), spans in top_spans.items():
+                    y = first_free(candidates, bottom_spans + spans, grid)
+                    if y is not None and result['via'] is None:
+                        result['via'] = (y, 'up' if direction > 0 else 'down')
+    return results
+
+
+def access_targets(definition, masters, places, rules):
+    """Open outputs of the spare cells and revision ties in the DEF"""
+    targets = []
+    for row in places:
+        instance = row['instance']
+        master = definition.cells.get(instance)
+        place = definition.places.get(instance)
+        if master != row['master'] or place is None:
+            continue
+        for pin in masters[master]['outputs']:
+            net = definition.net(instance, pin)
+            if net is not None and (len(definition.nets[net]) > 1 or definition.ports.get(net)):
+                continue
+            rects = master_rects(masters, master, pin, rules['pin'], place, definition.scale)
+            box = (min(rect[0] for rect in rects), min(rect[1] for rect in rects),
+                   max(rect[2] for rect in rects), max(rect[3] for rect in rects)) if rects \
+                else (place[1], place[2], place[1], place[2])
+            targets.append({'instance': instance, 'pin': pin, 'master': master, 'net': net,
+                            'label': f'{instance} {pin}', 'rects': rects, 'box': box})
+    return targets
+
+
+def check_access(args, definition, masters, places, report):
+    report.title('Router access')
+    try:
+        tech = read_tech(args.tech_lef, definition.scale)
+        rules = access_rules(tech, ACCESS_PIN_LAYER)
+    except (OSError, Unreadable, ValueError, IndexError, StopIteration) as error:
+        report.fail(f'access: cannot read the technology LEF {args.tech_lef}: {error}')
+        return
+    layers = tech['layers']
+    targets = access_targets(definition, masters, places, rules)
+    try:
+        tracks, shapes = read_def_access(args.def_file, tech, rules, masters, definition, targets)
+    except (OSError, Unreadable, ValueError, IndexError) as error:
+        report.fail(f'access: cannot read the routing of {args.def_file}: {error}')
+        return
+    if not tracks:
+        report.fail(f'access: the DEF has no vertical {rules["route"]} tracks')
+        return
+
+    scale = definition.scale
+    pin_name, cut_name, route_name = rules['pin'], rules['cut'], rules['route']
+    report.add('Open outputs are the spare and revision tie outputs that drive no other pin.')
+    report.add('')
+    report.add(f'{cut_name + " cut":20s} {rules["cut_size"] / scale:.3f} um, enclosed by '
+               f'{rules["below"][0] / scale:.3f} and {rules["below"][1] / scale:.3f} um in {pin_name}, '
+               f'{rules["above"][0] / scale:.3f} and {rules["above"][1] / scale:.3f} um in {route_name}')
+    report.add(f'{route_name + " wire":20s} {rules["wire"] / scale:.2f} um wide, end extension '
+               f'{rules["extension"] / scale:.2f} um')
+    report.add(f'{"spacing":20s} {pin_name} {spacing(layers[pin_name], 0, 0) / scale:.2f} um, '
+               f'{route_name} {spacing(layers[route_name], 0, 0) / scale:.2f} um, wider by the spacing tables')
+    report.add(f'{"grid":20s} {rules["grid"] / scale:.3f} um')
+    for start, count, step in tracks:
+        report.add(f'{"tracks":20s} {route_name} x = {start / scale:.2f} + n * {step / scale:.2f} um, '
+                   f'{count} tracks')
+    report.add(f'{"shapes read":20s} ' + ', '.join(f'{layer} {shapes[layer]}' for layer in sorted(shapes)))
+    report.add('')
+
+    rows = []
+    for target in targets:
+        results = pin_access(target, tracks, rules, layers)
+        free = [result for result in results if result['via']]
+        rows.append((target, results, free))
+
+    report.add(f'{"master":16s} {"pins":>5s} {"reachable":>9s} {"blocked":>7s} {"one_track":>9s}')
+    for master in sorted({row[0]['master'] for row in rows}) + ['all']:
+        chosen = [row for row in rows if master in ('all', row[0]['master'])]
+        reachable = sum(1 for row in chosen if row[2])
+        single = sum(1 for row in chosen if len(row[2]) == 1)
+        report.add(f'{master:16s} {len(chosen):5d} {reachable:9d} {len(chosen) - reachable:7d} {single:9d}')
+    report.add('')
+    report.add('The revision ties counted are the open one of each pair, and one_track counts')
+    report.add('the reachable pins that only one track reaches.')
+
+    blocked = [row for row in rows if not row[2]]
+    if blocked:
+        report.add('')
+        report.add('Blocked pins, with each track over the pin and what is in the way:')
+        report.add('')
+        report.add(f'{"instance":40s} {"pin":5s} {"master":16s} {"x_um":>8s} {"y_um":>8s}  track_x  in the way')
+    for target, results, _ in blocked:
+        place = definition.places[target['instance']]
+        lead = (f'{target["instance"]:40s} {target["pin"]:5s} {target["master"]:16s} '
+                f'{place[1] / scale:8.2f} {place[2] / scale:8.2f}')
+        if not results:
+            report.add(f'{lead}  -        no {rules["route"]} track over the pin')
+        for index, result in enumerate(results):
+            if not result['fits']:
+                reason = f'no {rules["cut"]} cut fits on the pin'
+            else:
+                reason = ', '.join(f'{layer} {net}' for layer, net in sorted(result['blockers'])) or '-'
+            report.add(f'{lead if index == 0 else " " * len(lead)}  {result["x"] / scale:7.2f}  {reason}')
+        report.fail(f'DEF: {target["instance"]} output {target["pin"]} cannot be reached by the router')
 
 
 # -----------------------------------------------------------------------------
@@ -984,6 +1754,12 @@ def check(args):
     report.add('            and gates, RESET_B from the reset net of most core-clock registers. Q goes')
     report.add('            only to the scan input of the next flop of its chain, and no chain ends on')
     report.add('            a spare flop.')
+    report.add('  access    The router can reach every open output of a spare cell or revision tie in the')
+    report.add('            DEF. On some Metal2 track over the pin, a Via1 cut lands on the pin\'s Metal1')
+    report.add('            shape, and its Metal1 and Metal2 enclosures and a Metal2 wire leaving it up or')
+    report.add('            down the track by one track pitch keep the layer spacing to every Metal1 and')
+    report.add('            Metal2 shape of another net or pin (routed and special nets, cell and macro')
+    report.add('            shapes). Vias off the tracks are not counted.')
     if args.used:
         report.add('  used      The listed cells are reported with their connections instead. Each has no')
         report.add('            floating input and is no longer all tied and open. A used flop keeps SCE,')
@@ -1271,6 +2047,11 @@ def check(args):
         report.add(f'{name:8s} reads revision ' + (f'0x{value:02X}' if value is not None else 'unknown')
                    + f', expected 0x{args.revision:02X}')
 
+    if definition:
+        check_access(args, definition, masters, places, report)
+    else:
+        report.fail('access: no DEF to judge the router access by')
+
     # Verdict
     report.add('')
     report.lines += report.problems
@@ -1292,6 +2073,37 @@ def check(args):
 
 def verilog_name(name):
     return re.escape('\\' + name + ' ') + '|' + re.escape(name) + r'(?=[\s(])'
+
+
+def cover_wires(args, instance, pin):
+    """DEF wires on the access layer along every track over a pin, reaching
+    one track pitch past the pin at both ends"""
+    if not args.lef or not args.tech_lef:
+        sys.exit('spare_cells.py: --cover needs --lef and --tech-lef')
+    masters = read_lef(args.lef)
+    definition = read_def(args.def_file, masters)
+    rules = access_rules(read_tech(args.tech_lef, definition.scale), ACCESS_PIN_LAYER)
+    if instance not in definition.places:
+        sys.exit(f'spare_cells.py: {instance} is not placed in {args.def_file}')
+    rects = master_rects(masters, definition.cells[instance], pin, rules['pin'], definition.places[instance],
+                         definition.scale)
+    if not rects:
+        sys.exit(f'spare_cells.py: {instance} has no {rules["pin"]} shape of {pin}')
+    low, high = min(rect[1] for rect in rects), max(rect[3] for rect in rects)
+    wires = []
+    for line in open(args.def_file):
+        words = line.split()
+        if words[:1] == ['NETS']:
+            break
+        if words[:2] == ['TRACKS', 'X'] and rules['route'] in words[words.index('LAYER') + 1:]:
+            start, count, step = int(words[2]), int(words[4]), int(words[6])
+            for number in range(count):
+                x = start + number * step
+                if min(rect[0] for rect in rects) <= x <= max(rect[2] for rect in rects):
+                    wires.append(f'{rules["route"]} ( {x} {low - step} ) ( * {high + step} )')
+    if not wires:
+        sys.exit(f'spare_cells.py: no {rules["route"]} track crosses {instance} {pin}')
+    return '\n      NEW '.join(wires)
 
 
 def break_views(args):
@@ -1342,7 +2154,22 @@ def break_views(args):
                                   nets, count=1, flags=re.M)
             definition = head + 'NETS ' + nets
             changed += count
-    wanted = 2
+    if args.cover:
+        name, pin, net = args.cover
+        wires = cover_wires(args, name, pin)
+        def_net = net.replace('[', '\\[').replace(']', '\\]')
+        head, nets = re.split(r'^NETS ', definition, maxsplit=1, flags=re.M)
+
+        def add_wires(match):
+            if match.group(2) == ';':
+                return f'{match.group(1)}+ ROUTED {wires} ;'
+            return f'{match.group(1)}+ ROUTED {wires}\n      NEW '
+
+        nets, count = re.subn(r'^(\s*- ' + re.escape(def_net) + r'\s.*?)(\+ ROUTED |;)', add_wires, nets,
+                              count=1, flags=re.M | re.S)
+        definition = head + 'NETS ' + nets
+        changed += count
+    wanted = 1 if args.cover else 2
     if changed < wanted:
         sys.exit(f'spare_cells.py: the fault changed only {changed} of netlist and DEF')
     os.makedirs(args.out, exist_ok=True)
@@ -1363,6 +2190,7 @@ def main():
     checker.add_argument('--places', default='flow/spare_places.csv')
     checker.add_argument('--grid', default='flow/spare_grid.py', help='generator of the places')
     checker.add_argument('--lef', action='append', required=True)
+    checker.add_argument('--tech-lef', required=True, help='technology LEF with the layer and via rules')
     checker.add_argument('--revision', type=lambda text: int(text, 0), default=0x01)
     checker.add_argument('--used', help='spare cells that a change uses, one a line with a reason')
     checker.add_argument('--base-netlist', help='netlist whose revision loads give the bits to read')
@@ -1376,6 +2204,10 @@ def main():
     fault.add_argument('--remove', metavar='INSTANCE')
     fault.add_argument('--float', nargs=2, metavar=('INSTANCE', 'PIN'))
     fault.add_argument('--move', nargs=3, metavar=('INSTANCE', 'PIN', 'NET'))
+    fault.add_argument('--cover', nargs=3, metavar=('INSTANCE', 'PIN', 'NET'),
+                       help='lay wires of NET over every track of an open output')
+    breaker.add_argument('--lef', action='append', help='cell LEF, for --cover')
+    breaker.add_argument('--tech-lef', help='technology LEF, for --cover')
 
     args = parser.parse_args()
     if args.command == 'check':
