@@ -313,6 +313,10 @@ global_route -end_incremental
 detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
 check_antennas
 
+# The Metal2 sites over the open spare outputs are free from here on
+source [file join [file dirname [info script]] spare_access.tcl]
+spare_access_release
+
 filler_placement $fill_cells
 check_placement
 global_connect
