@@ -55,7 +55,7 @@ $(LAYOUT_DIR)/cts.done: $(LAYOUT_DIR)/cts.sha
 # Routing and fill
 # -----------------------------------------------------------------------------
 
-ROUTE_INPUTS = $(LAYOUT_DIR)/cts.sha flow/route_layers.tcl
+ROUTE_INPUTS = $(LAYOUT_DIR)/cts.sha flow/route_layers.tcl flow/spare_access.tcl
 
 $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.done FORCE
 	$(call stamp,$(ROUTE_INPUTS))
@@ -80,7 +80,8 @@ $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/route.done
 
 # The ECO edits a copy of the final database into the fill stage of its own
 # variant, whose report and GDS steps then run as usual
-ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl flow/margins.mk
+ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl flow/margins.mk \
+             flow/spare_access.tcl
 
 $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.done FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -105,13 +106,20 @@ $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
 # Views of the ECO database, written to the hand-off folder beside the
 # synthesized netlist. The timing views come from a copy of the constraints
 # without the boundary driver, which names the slow library and would be
-# counted into every arc at the other corners.
+# counted into every arc at the other corners. Both grades read it through
+# koloa_thp_common.sdc, and the copy is searched for it afterwards.
 VIEW_SDC_DIR = $(LAYOUT_DIR)/view_constraints
 HANDOFF_WORK = $(LAYOUT_DIR)/handoff
+VIEW_GRADES  = 140 160
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift
 VIEW_LEFS    = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 PIN_ORDER    = $(HANDOFF_DIR)/$(DESIGN)_pins.txt
+
+# Layout, abstract, netlist and parasitics serve both grades. Each grade has
+# its own Liberty models and constraints, named as its constraint files
+# (koloa_thp for 140 MHz, koloa_thp_160 for 160 MHz).
+view_name = $(DESIGN)$(if $(filter 140,$(1)),,_$(1))
 
 VIEW_LIBS_slow = $(CELLLIST_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 VIEW_LIBS_typ  = $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -121,9 +129,10 @@ HANDOFF_INPUTS = $(SDC_FILES) flow/handoff.tcl flow/handoff_spef.tcl flow/handof
                  scripts/check_views.py scripts/check_views.tcl scripts/pin_order.py \
                  scripts/cell_list.py doc/integration.rst
 
-# $(call check_views,VIEWS,WORK)
+# $(call check_views,VIEWS,WORK,GRADES)
 # Reads back every view in VIEWS and compares the port slack with that under
-# the modes' own constraints from the hand-off work folder. The sessions run
+# the modes' own constraints from the hand-off work folder, for each grade
+# against its own models and constraints in WORK/GRADE. The sessions run
 # side by side on one thread each, and each reads the hand-off views alone
 # with the kit's libraries. At the models' table points the flat block is
 # timed twice: by openroad, as sign-off times it, and by the layout tool,
@@ -139,83 +148,101 @@ VIEW_SESSION     = VIEW_CORNER=$$0 VIEW_KIND=$${1%:*} VIEW_MODE=$${1\#*:} \
                    $$timer -no_splash -threads 1 -exit scripts/check_views.tcl > $$log 2>&1 \
                    || { grep -m3 -i error $$log; echo "failed: $$log"; exit 1; }
 
-define check_views
-	rm -rf $(2) && mkdir -p $(2) && cp $(HANDOFF_WORK)/reference_*.txt $(2)/
-	status=0; \
+# $(call check_grade_views,VIEWS,WORK,GRADE), one shell line that sets
+# status to 1 on a failure
+define check_grade_views
+	rm -rf $(2) && mkdir -p $(2) && cp $(HANDOFF_WORK)/$(3)/reference_*.txt $(2)/ || status=1; \
 	for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/check_views.py wrapper --netlist $(1)/6_final.v \
-	    --sdc $(1)/$(DESIGN)_func_$$corner.sdc --verilog $(2)/wrapper.v \
+	    --sdc $(1)/$(call view_name,$(3))_func_$$corner.sdc --verilog $(2)/wrapper.v \
 	    --port-sdc $(2)/wrapper_$$corner.sdc --wrapper-table-sdc $(2)/wrapper_table_$$corner.sdc \
 	    --table-sdc $(2)/table_$$corner.sdc || status=1; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \
 	  for session in $(VIEW_SESSIONS); do echo $$corner $$session; done; \
-	done | $(VIEW_SESSION_ENV) VIEW_DIR=$(1) VIEW_WORK=$(2) \
+	done | $(VIEW_SESSION_ENV) VIEW_DIR=$(1) VIEW_WORK=$(2) VIEW_NAME=$(call view_name,$(3)) \
 	  xargs -P $(LAYOUT_THREADS) -L 1 sh -c '$(VIEW_SESSION)' || status=1; \
-	python3 scripts/check_views.py check --views $(1) --work $(2) --report $(2)/report.txt || status=1; \
+	python3 scripts/check_views.py check --views $(1) --work $(2) --name $(call view_name,$(3)) \
+	  --period $(CORE_PERIOD_$(3)) --report $(2)/report.txt || status=1;
+endef
+
+define check_views
+	status=0; \
+	$(foreach grade,$(3),$(call check_grade_views,$(1),$(2)/$(grade),$(grade))) \
 	python3 scripts/pin_order.py check $(1)/6_final.def $(1)/$(DESIGN)_pins.txt doc/integration.rst \
 	  || status=1; \
 	exit $$status
 endef
 
 $(LAYOUT_DIR)/handoff.done: $(LAYOUT_DIR)/eco.done $(HANDOFF_INPUTS)
-	rm -rf $(VIEW_SDC_DIR) $(HANDOFF_WORK) && mkdir -p $(VIEW_SDC_DIR) $(HANDOFF_WORK) $(HANDOFF_DIR)
+	rm -rf $(VIEW_SDC_DIR) $(HANDOFF_WORK)
+	mkdir -p $(VIEW_SDC_DIR) $(addprefix $(HANDOFF_WORK)/,$(VIEW_GRADES)) $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/$(DESIGN)*.* $(HANDOFF_DIR)/6_final.* $(HANDOFF_DIR)/cell_list.py
 	cp $(SDC_FILES) $(VIEW_SDC_DIR)/
 	sed -i '/^set_driving_cell/d' $(VIEW_SDC_DIR)/koloa_thp_common.sdc
+	@if grep -n '^\s*set_driving_cell' $(VIEW_SDC_DIR)/*.sdc; then \
+	  echo "the view constraints still set a driving cell"; exit 1; fi
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(HANDOFF_DIR)/
 	cp scripts/cell_list.py $(HANDOFF_DIR)/
 	HANDOFF_DEF=$(HANDOFF_DIR)/6_final.def HANDOFF_LEFS="$(VIEW_LEFS)" HANDOFF_OUT=$(HANDOFF_DIR) \
 	HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/handoff_spef.tcl \
 	  > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
+	$(foreach grade,$(VIEW_GRADES),for corner in $(VIEW_CORNERS); do \
 	  HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
-	  HANDOFF_SDC=$(VIEW_SDC_DIR)/koloa_thp_func.sdc CELLLIST_DIR=$(CELLLIST_DIR) \
-	  SRAM_DIR=$(SRAM_DIR) $(PNR_RUN) -threads $(LAYOUT_THREADS) \
-	    flow/handoff.tcl > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
-	    || { tail -30 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
-	done
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
-	  SDC_MODE=$(mode) SDC_CORNER=$(corner) SDC_LEFS="$(VIEW_LEFS)" SDC_LIBS="$(VIEW_LIBS_$(corner))" \
+	  HANDOFF_SDC=$(VIEW_SDC_DIR)/$(call view_name,$(grade))_func.sdc \
+	  HANDOFF_MODEL=$(call view_name,$(grade)) \
+	  HANDOFF_SHARED=$(if $(filter $(firstword $(VIEW_GRADES)),$(grade)),1,0) \
+	  CELLLIST_DIR=$(CELLLIST_DIR) SRAM_DIR=$(SRAM_DIR) $(PNR_RUN) -threads $(LAYOUT_THREADS) \
+	    flow/handoff.tcl > $(HANDOFF_WORK)/$(grade)/view_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/$(grade)/view_$$corner.log; exit 1; }; \
+	done;) true
+	$(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	  SDC_MODE=$(mode) SDC_CORNER=$(corner) SDC_GRADE=$(grade) \
+	  SDC_LEFS="$(VIEW_LEFS)" SDC_LIBS="$(VIEW_LIBS_$(corner))" \
 	  SDC_DEF=$(HANDOFF_DIR)/6_final.def SDC_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
-	  SDC_SOURCE=$(PROJECT_DIR)/constraints/$(DESIGN)_$(mode).sdc \
-	  SDC_OUT=$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc \
-	  SDC_SLACK=$(HANDOFF_WORK)/reference_$(mode)_$(corner).txt \
+	  SDC_SOURCE=$(PROJECT_DIR)/constraints/$(call view_name,$(grade))_$(mode).sdc \
+	  SDC_OUT=$(HANDOFF_DIR)/$(call view_name,$(grade))_$(mode)_$(corner).sdc \
+	  SDC_SLACK=$(HANDOFF_WORK)/$(grade)/reference_$(mode)_$(corner).txt \
 	    openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/handoff_sdc.tcl \
-	    > $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/sdc_$(mode)_$(corner).log; exit 1; }; \
-	  )) true
-	@grep -h 'handoff_sdc:' $(HANDOFF_WORK)/sdc_*.log
+	    > $(HANDOFF_WORK)/$(grade)/sdc_$(mode)_$(corner).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(grade)/sdc_$(mode)_$(corner).log; exit 1; }; \
+	  ))) true
+	@grep -h 'handoff_sdc:' $(HANDOFF_WORK)/*/sdc_*.log
 	python3 scripts/cell_list.py netlist $(HANDOFF_DIR)/6_final.v
 	python3 scripts/pin_order.py write $(HANDOFF_DIR)/6_final.def $(PIN_ORDER)
-	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
+	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)/check,$(VIEW_GRADES))
 	touch $@
 
 handoff: $(LAYOUT_DIR)/handoff.done
 
 # Read-back of the views as they stand, or of VIEW_CHECK_VIEWS
-VIEW_CHECK_VIEWS ?= $(HANDOFF_DIR)
-VIEW_CHECK_WORK  ?= $(HANDOFF_WORK)/check
+VIEW_CHECK_VIEWS  ?= $(HANDOFF_DIR)
+VIEW_CHECK_WORK   ?= $(HANDOFF_WORK)/check
+VIEW_CHECK_GRADES ?= $(VIEW_GRADES)
 
 check-views: $(LAYOUT_DIR)/handoff.done
-	$(call check_views,$(VIEW_CHECK_VIEWS),$(VIEW_CHECK_WORK))
+	$(call check_views,$(VIEW_CHECK_VIEWS),$(VIEW_CHECK_WORK),$(VIEW_CHECK_GRADES))
 
 # The same read-back must reject a copy of the views with one fault each: a
 # LEF pin moved, a supply pin made a signal, a setup arc gone, an output made
 # an input, clock-to-output 5 ns longer, setup constraints 1 ps short, a bus
-# one bit short, two DEF pins swapped and an output delay gone
-VIEW_FAULTS = lef_pin lef_supply slow_setup typ_direction fast_output slow_setup_1ps netlist \
-              def_order sdc
-BROKEN_DIR  = $(HANDOFF_WORK)/broken
+# one bit short, two DEF pins swapped and an output delay gone. The faults
+# go into the shared views and one grade's models and constraints, and only
+# that grade is read back, since both grades are read by the same code.
+VIEW_FAULTS      = lef_pin lef_supply slow_setup typ_direction fast_output slow_setup_1ps netlist \
+                   def_order sdc
+VIEW_FAULT_GRADE = 140
+BROKEN_DIR       = $(HANDOFF_WORK)/broken
 
 check-views-fails: $(LAYOUT_DIR)/handoff.done
 	@rm -rf $(BROKEN_DIR) && mkdir -p $(BROKEN_DIR)
 	@for fault in $(VIEW_FAULTS); do \
-	  python3 scripts/break_views.py $(HANDOFF_DIR) $(BROKEN_DIR)/$$fault $$fault || exit 1; \
+	  python3 scripts/break_views.py --name $(call view_name,$(VIEW_FAULT_GRADE)) \
+	    $(HANDOFF_DIR) $(BROKEN_DIR)/$$fault $$fault || exit 1; \
 	  if $(MAKE) --no-print-directory -o $(LAYOUT_DIR)/handoff.done check-views \
 	       VIEW_CHECK_VIEWS=$(BROKEN_DIR)/$$fault VIEW_CHECK_WORK=$(BROKEN_DIR)/$${fault}_check \
-	       > $(BROKEN_DIR)/$$fault.log 2>&1; then \
+	       VIEW_CHECK_GRADES=$(VIEW_FAULT_GRADE) > $(BROKEN_DIR)/$$fault.log 2>&1; then \
 	    echo "check_views passed the views with fault $$fault"; exit 1; fi; \
 	  grep -h -m3 '^FAIL ' $(BROKEN_DIR)/$$fault.log \
 	    || { echo "the check failed on fault $$fault without naming it"; exit 1; }; \

@@ -8,6 +8,7 @@
 set corner   $::env(HANDOFF_CORNER)
 set cells    $::env(CELLLIST_DIR)
 set out      $::env(HANDOFF_OUT)
+set model    $::env(HANDOFF_MODEL)
 set design   koloa_thp
 
 set cell_lib [dict get {
@@ -33,10 +34,10 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 read_spef $spef
 
-# Abstract and netlist
+# Abstract and netlist, shared by the grades and written once
 # The netlist keeps the antenna diodes, whose pins the parasitics name, and
 # leaves out the cells that have no signal pin.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $::env(HANDOFF_SHARED)} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
   set physical {}
@@ -58,6 +59,8 @@ if {$corner eq "slow"} {
 }
 
 # Timing view
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+# Both grades model the one cell koloa_thp, so the library and cell keep
+# their names in each grade's model and only the file name tells the grade.
+write_timing_model -library_name ${design}_$corner $out/${model}_$corner.lib
 report_worst_slack -max
 report_worst_slack -min

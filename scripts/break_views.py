@@ -107,16 +107,18 @@ def sdc_no_output_delay(text):
     return '\n'.join(kept) + '\n'
 
 
+# File of each fault: the shared views, or the models and constraints of
+# the grade that NAME stands for
 CASES = {
-    'lef_pin':       (f'{DESIGN}.lef', lef_pin_moved),
-    'lef_supply':    (f'{DESIGN}.lef', lef_supply_signal),
-    'slow_setup':    (f'{DESIGN}_slow.lib', liberty_no_setup),
-    'typ_direction': (f'{DESIGN}_typ.lib', liberty_direction),
-    'fast_output':   (f'{DESIGN}_fast.lib', liberty_slow_output),
-    'slow_setup_1ps': (f'{DESIGN}_slow.lib', liberty_optimistic),
-    'netlist':       ('6_final.v', netlist_width),
-    'def_order':     ('6_final.def', def_pins_swapped),
-    'sdc':           (f'{DESIGN}_func_fast.sdc', sdc_no_output_delay),
+    'lef_pin':        (f'{DESIGN}.lef', lef_pin_moved),
+    'lef_supply':     (f'{DESIGN}.lef', lef_supply_signal),
+    'slow_setup':     ('NAME_slow.lib', liberty_no_setup),
+    'typ_direction':  ('NAME_typ.lib', liberty_direction),
+    'fast_output':    ('NAME_fast.lib', liberty_slow_output),
+    'slow_setup_1ps': ('NAME_slow.lib', liberty_optimistic),
+    'netlist':        ('6_final.v', netlist_width),
+    'def_order':      ('6_final.def', def_pins_swapped),
+    'sdc':            ('NAME_func_fast.sdc', sdc_no_output_delay),
 }
 
 
@@ -125,12 +127,14 @@ def main():
     parser.add_argument('views')
     parser.add_argument('out')
     parser.add_argument('case', choices=sorted(CASES))
+    parser.add_argument('--name', default=DESIGN, help='file name of the grade\'s models and constraints')
     args = parser.parse_args()
 
     views, out = Path(args.views), Path(args.out)
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     name, fault = CASES[args.case]
+    name = name.replace('NAME', args.name)
     for path in views.iterdir():
         if path.name != name:
             (out / path.name).symlink_to(path.resolve())

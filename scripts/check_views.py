@@ -12,6 +12,7 @@ DESIGN       = 'koloa_thp'
 CORNERS      = ('slow', 'typ', 'fast')
 MODES        = ('func', 'shift')
 MODEL_MODE   = 'func'
+CORE_CLOCK   = 'core_clk'
 SUPPLIES     = {'VDD': 'POWER', 'VSS': 'GROUND'}
 SUPPLY_LAYER = 'TopMetal2'
 PLACE_TOL_UM = 0.001
@@ -233,6 +234,13 @@ def read_sdc(path):
     return clocks, delays, cases, bounded
 
 
+def clock_period(path, clock):
+    for line in Path(path).read_text().splitlines():
+        if line.startswith('create_clock') and re.search(rf'-name {clock}\b', line):
+            return float(re.search(r'-period (\S+)', line).group(1))
+    return None
+
+
 def read_port_nets(path, ports):
     """Total resistance (ohm) and capacitance (pF) of each port's net"""
     names = {}
@@ -385,8 +393,8 @@ def compare_slack(report, label, left, right, tolerance, ports):
     return worst
 
 
-def check_timing(report, views, work, corner, mode, netlist, libraries):
-    sdc = views / f'{DESIGN}_{mode}_{corner}.sdc'
+def check_timing(report, views, work, name, period, corner, mode, netlist, libraries):
+    sdc = views / f'{name}_{mode}_{corner}.sdc'
     clocks, delays, cases, bounded = read_sdc(sdc)
     for port in netlist:
         if port not in delays and port not in clocks.values() and port not in cases:
@@ -398,6 +406,11 @@ def check_timing(report, views, work, corner, mode, netlist, libraries):
     report.note(f'{sdc.name}: port slack within {worst:.4f} ns of the mode\'s own SDC')
     if mode != MODEL_MODE:
         return
+
+    # The grade's own core period, so that constraints of the other grade fail
+    found = clock_period(sdc, CORE_CLOCK)
+    if found is None or abs(found - period) > 1e-6:
+        report.fail(f'{sdc.name}: {CORE_CLOCK} period {found} ns, the grade has {period} ns')
 
     # Ports that the flat block leaves untimed carry no arc
     quiet = {port for port, slack in reference.items() if slack == (None, None)}
@@ -500,7 +513,10 @@ def check(args):
     netlist = read_netlist(views / '6_final.v')
     lef_size, lef_pins = read_lef(views / f'{DESIGN}.lef')
     die, def_pins = read_def(views / '6_final.def')
-    libraries = {corner: read_liberty(views / f'{DESIGN}_{corner}.lib') for corner in CORNERS}
+    name = args.name
+    libraries = {corner: read_liberty(views / f'{name}_{corner}.lib') for corner in CORNERS}
+    report.note(f'grade: {name}_<corner>.lib and {name}_<mode>_<corner>.sdc, '
+                f'{CORE_CLOCK} at {args.period} ns')
 
     # Ports of every view
     def signal(pins):
@@ -520,7 +536,8 @@ def check(args):
     for corner in CORNERS:
         for mode in MODES:
             try:
-                check_timing(report, views, work, corner, mode, netlist, libraries)
+                check_timing(report, views, work, name, args.period, corner, mode, netlist,
+                             libraries)
             except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
                 report.fail(f'{mode} {corner}: cannot read the constraints or port slack: {error}')
 
@@ -545,6 +562,8 @@ def main():
     checking = commands.add_parser('check')
     checking.add_argument('--views', required=True)
     checking.add_argument('--work', required=True)
+    checking.add_argument('--name', default=DESIGN, help='file name of the grade\'s models and constraints')
+    checking.add_argument('--period', type=float, required=True, help='core clock period of the grade (ns)')
     checking.add_argument('--report', required=True)
     args = parser.parse_args()
     try:

@@ -9,7 +9,7 @@
 # layout tool, whose timer wrote the models. Mode table stands for the func
 # constraints at the models' own table points: an ideal edge at every input
 # and no load outside the outputs.
-foreach name {VIEW_KIND VIEW_MODE VIEW_CORNER VIEW_DIR VIEW_WORK VIEW_LEFS} {
+foreach name {VIEW_KIND VIEW_MODE VIEW_CORNER VIEW_DIR VIEW_WORK VIEW_LEFS VIEW_NAME} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 2
@@ -22,6 +22,7 @@ set views  $::env(VIEW_DIR)
 set work   $::env(VIEW_WORK)
 set libs   $::env(VIEW_LIBS_$corner)
 set lefs   $::env(VIEW_LEFS)
+set name   $::env(VIEW_NAME)
 
 # The kit's technology and cell LEFs first, then the SRAM's or, around the
 # model, the block's abstract
@@ -44,13 +45,13 @@ if {$kind in {flat router}} {
   if {$mode eq "table"} {
     read_sdc $work/table_$corner.sdc
   } else {
-    read_sdc $views/koloa_thp_${mode}_$corner.sdc
+    read_sdc $views/${name}_${mode}_$corner.sdc
   }
   read_spef $views/koloa_thp_$corner.spef
 } else {
   read_lef $views/koloa_thp.lef
   read_liberty [lindex $libs 0]
-  read_liberty $views/koloa_thp_$corner.lib
+  read_liberty $views/${name}_$corner.lib
   read_verilog $work/wrapper.v
   link_design koloa_thp_wrapper
   if {$mode eq "table"} {
