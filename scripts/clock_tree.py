@@ -4,7 +4,10 @@
 # -----------------------------------------------------------------------------
 """Count the clock tree cells of a netlist by kind: leaf and upper buffers of
 the tree builder for each clock, the trees below the clock gates, the delay
-chains at the roots, the SRAM branch and the gates themselves."""
+chains at the roots, the SRAM branch and the gates themselves. Then follow
+each clock port through the tree to the register clock pins and give the
+cells on the way (levels, clock gates counted) and the registers that each
+leaf drives."""
 
 import argparse
 import collections
@@ -57,6 +60,65 @@ def main():
         print(f'{kind:22s} {counts[kind]:6d}')
     buffers = sum(value for kind, value in counts.items() if kind != 'clock gate')
     print(f'{"tree buffers":22s} {buffers:6d}')
+    levels(args.netlist)
+
+
+CONNECTION = re.compile(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)')
+STATEMENT = re.compile(r'^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*)\)\s*;\s*$', re.S)
+
+
+def cells(netlist):
+    """Every cell instance with its pin connections"""
+    text = []
+    with open(netlist) as handle:
+        for line in handle:
+            if text or re.match(r'^\s*(sg13g2_|RM_)', line):
+                text.append(line)
+                if line.rstrip().endswith(';'):
+                    match = STATEMENT.match(''.join(text))
+                    text = []
+                    if match:
+                        pins = {pin: net.strip().lstrip('\\') for pin, net in CONNECTION.findall(match.group(3))}
+                        yield match.group(1), match.group(2).lstrip('\\'), pins
+
+
+def levels(netlist):
+    """Cells from each clock port to the register clock pins"""
+    drives = collections.defaultdict(list)
+    sinks = collections.Counter()
+    for master, name, pins in cells(netlist):
+        if master.startswith('sg13g2_buf_') and ('clkbuf' in name or 'clk' in name) and 'A' in pins:
+            drives[pins['A']].append(pins.get('X'))
+        elif master.startswith('sg13g2_slgcp_'):
+            drives[pins.get('CLK')].append(pins.get('GCLK'))
+        elif master.startswith('sg13g2_sdf') or master.startswith('sg13g2_df'):
+            sinks[pins.get('CLK')] += 1
+        elif master.startswith('RM_'):
+            sinks[pins.get('A_CLK')] += 1
+    print()
+    print(f'{"clock":12s} {"registers":>9s} {"levels":>9s} {"leaves":>7s} {"per leaf":>8s}')
+    for port in ('clk', 's_axi_aclk', 'rpt_clk'):
+        depth = {}
+        frontier = [(port, 0)]
+        registers = 0
+        level_range = []
+        leaves = []
+        while frontier:
+            net, level = frontier.pop()
+            if net in depth:
+                continue
+            depth[net] = level
+            if sinks[net]:
+                registers += sinks[net]
+                level_range.append(level)
+                leaves.append(sinks[net])
+            for out in drives.get(net, []):
+                if out:
+                    frontier.append((out, level + 1))
+        if not level_range:
+            sys.exit(f'clock_tree.py: no register reached from {port}')
+        print(f'{port:12s} {registers:9d} {min(level_range):4d} to {max(level_range):2d} {len(leaves):7d} '
+              f'{registers / len(leaves):8.2f}')
 
 
 if __name__ == '__main__':
