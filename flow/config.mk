@@ -67,7 +67,8 @@ export MAX_ROUTING_LAYER   = Metal5
 # Built against 6.25 ns, the netlist grew by 2% and the clock tree at a
 # density of 0.60 came out with 1,328 buffers and 10.2 mW at 140 MHz, over
 # the power bars of both grades. At 0.65 the registers sit closer, the tree
-# has 1,170 buffers and shorter data wires switch less (run 23).
+# has 1,170 buffers and shorter data wires switch less (run record Release
+# 1.2 Layout at 160 MHz).
 export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
