@@ -238,13 +238,30 @@ check-final-floorplan: $(FINAL_DONE)
 check-final-cells: $(FINAL_DONE)
 	python3 scripts/cell_list.py netlist $(FINAL_NETLIST)
 
+# Hand-off LEF against release 1.2's, PIN by PIN and without the antenna
+# statements, since the chip's slot and neighbours are the same
+# (tests/cases/checks/release_1_2_abstract.lef, written once by lef_same.py)
+LEF_REFERENCE = tests/cases/checks/release_1_2_abstract.lef
+
+lef-same: $(LAYOUT_DIR)/handoff.done
+	python3 scripts/lef_same.py check $(LEF_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
+
+# The same check must reject a copy with one pin moved by 0.01 um
+lef-same-fails: $(LAYOUT_DIR)/handoff.done
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/lef_same.py break $(HANDOFF_DIR)/$(DESIGN).lef $(CHECKS_DIR)/lef_pin_moved.lef
+	if python3 scripts/lef_same.py check $(LEF_REFERENCE) $(CHECKS_DIR)/lef_pin_moved.lef \
+	     > $(CHECKS_DIR)/lef_pin_moved.txt; then \
+	  echo "the LEF check passed a pin moved by 0.01 um"; exit 1; fi
+	grep -h '^FAIL PIN clk differs' $(CHECKS_DIR)/lef_pin_moved.txt
+
 # -----------------------------------------------------------------------------
 # Full sign-off
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew \
-             check-clock-slew check-final-floorplan check-final-cells spare-cells closure-paths \
-             grade-paths
+             check-clock-slew check-final-floorplan check-final-cells spare-cells lef-same \
+             closure-paths grade-paths
 
 # Own checks whose figures follow the clock periods, run again at 160 MHz
 GRADE_CHECKS = check-clock-skew closure-paths grade-paths
@@ -277,10 +294,10 @@ own-checks-fails:
 	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails \
 	  check-reset-known-fails-scan check-reset-known-fails-ports check-hold-area-fails \
 	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails check-views-fails \
-	  spare-cells-fails
+	  spare-cells-fails lef-same-fails
 
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
         check-reset-known-fails check-reset-known-fails-scan check-reset-known-fails-ports \
         check-hold-area check-hold-area-fails check-clock-skew check-clock-skew-fails \
         check-clock-slew check-clock-slew-fails check-clock-slew-no-limit-fails check-final-floorplan \
-        check-final-cells signoff own-checks-fails
+        check-final-cells lef-same lef-same-fails signoff own-checks-fails
