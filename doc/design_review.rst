@@ -643,3 +643,226 @@ ECO netlist and layout are those of the change's layout script.
      - The patch step of make, which stops with an error when the base
        changes under a patch; sign-off's frozen check, whose start is the base's
        final routed database as make rebuilds it
+
+8. 160 MHz Grade of Release 2.0
+===============================
+
+Release 2.0 adds a speed grade of 160 MHz on a new layout, which the
+Koloa-THP Specification, section 7.4, describes, and folds the function of
+rev2 into the RTL. The grade can break the block in the ways listed in the
+table below, with the test or run that covers each. The slacks of release
+1.2's layout at 6.25 ns are those of the run record Release 1.2 Layout at
+160 MHz. The runs named here run at both core periods, 7.142 ns and
+6.25 ns, and all twelve pass at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - At 6.25 ns the read data of u_fbb (A_DOUT[21] into
+       u_fbb.rd_data[21]) misses setup by 0.067 ns on the layout of release
+       1.2. A read captured a cycle later would reach the datapath after
+       cycle 2 of the slot, and the latency would grow.
+     - Serious
+     - No RTL change. The layout is built against 6.25 ns, with synthesis
+       and every repair at the 160 MHz constraints and a setup margin of
+       0.15 ns, and the SRAM branch leads the registers by 1.0 ns at the
+       slow corner in both grades. The Koloa-THP Specification, section
+       7.4, derives the read path at 6.25 ns.
+     - The slack check of sign-off in the configuration koloa_thp_160, with
+       its goal of +0.10 ns at the slow corner in func mode; make
+       grade-paths, which gives the worst slack of each group at both
+       grades (run record Release 2.0 Sign-Off); the latency assertion in
+       every run
+   * - F2
+     - The rounding and saturation of a rotation word (u_factor.word[1] into
+       u_factor.rot1_wr_data[45]) misses by 0.031 ns at 6.25 ns. A register
+       stage there would lengthen the ROTATE state, and SET_CYCLES would
+       read more than 37,066.
+     - Serious
+     - No RTL change. The layout closes the path as in F1.
+     - As F1; the engine unit bench, and +test=workload at both periods,
+       which read 37,066 cycles a set
+   * - F3
+     - The second cycle of the cancellation step (u_cancel.two_q[1] into
+       u_cancel.sum_re_q[18]) misses by 0.023 ns at 6.25 ns. The step from
+       v(k) to v(k+1) is fixed at two cycles, and a third would stretch the
+       slot past eight cycles.
+     - Serious
+     - No RTL change. The layout closes the path as in F1.
+     - As F1; +test=workload, which measures 8.000 cycles a vector at both
+       periods, and the goal bench_cycles_per_vector of both
+       configurations; the comparison of every output symbol with the
+       model
+   * - F4
+     - Five CORDIC stage adders keep only +0.056 to +0.083 ns at 6.25 ns on
+       the layout of release 1.2, under the room of +0.10 ns. A layout that
+       closes F1 to F3 at their cost leaves them under the bar, and a stage
+       added to the CORDIC would change its latency of 19 cycles and the
+       engine's 37,066 cycles a set.
+     - Minor
+     - The setup margin of 0.15 ns holds them like every other core path,
+       and no stage is added.
+     - The goal setup_slack_func_slow_1p08V_125C_ns of koloa_thp_160, at
+       least +0.10 ns; make grade-paths, which counts the endpoints of each
+       group below +0.10 ns
+   * - F5
+     - The CMAC ring (sum_re_q into ring_re of CMAC 0) keeps +0.109 ns at
+       6.25 ns. Each CMAC forms a product in each of eight consecutive
+       cycles of the slot, so a pipeline stage there would need a ninth.
+     - Minor
+     - As F4.
+     - As F4; +test=workload at both periods
+   * - F6
+     - ifft_ready drives the enables of the output queue directly and keeps
+       its budget of 3.2 ns, so it has 6.25 - 3.2 - 0.21 = 2.84 ns inside
+       the block against 3.73 ns at 7.142 ns, and +0.200 ns on the layout of
+       release 1.2. A register on it would delay the answer to the IFFT's
+       ready by a cycle, which the port sees.
+     - Minor
+     - The input stays unregistered, as the handshake requires, and its
+       budget stays in nanoseconds. The setup margin holds its paths as in
+       F4.
+     - The slack check of sign-off at 6.25 ns, port budgets included;
+       +test=backpressure at both periods, with ifft_ready low 45% of the
+       time
+   * - F7
+     - A register moved to fix a path crosses a clock gate, so that it loads
+       on the free clock where its group loads under the gate, or the
+       reverse, or it crosses a scan boundary into a chain of another
+       clock. The slack check passes and a load or a shift changes.
+     - Serious
+     - None was made. Release 2.0 makes no RTL change for timing, and
+       synthesis does not retime. Its RTL differs from that of release 1.2
+       only in the register unit and the revision ties.
+     - Sign-off's equiv of the final netlist against the RTL and its rtl
+       check, which match every register by name; the gate checks of the
+       unit benches; make check-scan-shift on the final netlist
+   * - F8
+     - The core reset waits 16 core cycles for the report side's idle
+       answer, 100 ns at 6.25 ns against 114.3 ns at 7.142 ns, with the
+       report clock unchanged. The lowest report clock whose answer is in
+       place at edge 19 rises from 43.1 to 49.3 MHz, and the floor of the
+       forced reset from 23.4 to 26.7 MHz.
+     - Minor
+     - None needed. At 125 MHz the answer takes
+       4 x 8.0 + 3 x 6.25 = 50.75 ns, 8.1 of the 16 cycles. The
+       Koloa-THP Specification, section 8.3, gives the bounds of both
+       grades, and the Koloa-THP Integration Notes, section 3, give them to
+       the chip.
+     - The reset monitors of the testbench at 6.25 ns, whose answer check
+       runs in every core reset of the runs at a report period of 8.0 ns,
+       inside 20.3 ns (+test=reset_min, +test=sweep_axi, +test=sweep_rpt,
+       +test=core_phases and drop_flags);
+       +test=core_reset at a report period of 50 ns, past the forced-reset
+       floor of both grades. The testbench's bound of 23.2 ns is that of
+       140 MHz, and no run uses a report period between 20.3 and 23.2 ns,
+       where it would expect an answer that the 160 MHz grade does not
+       promise.
+   * - F9
+     - A figure derived from the 140 MHz period stays in place at 160 MHz:
+       a max delay of 7.142 ns on the report crossings or the reset ports,
+       an AXI period of 14.284 ns, the skew bound of 0.143 ns, or the
+       flow's setup margin of 0.55 ns, set for the bar of +0.5 ns at
+       140 MHz. The first times the grade too loosely, the last builds the
+       block for 175 MHz at a cost in area and power.
+     - Serious
+     - The constraints are one set. The core period comes from
+       ::koloa_core_period, and the AXI period and the max delays follow
+       from it. The files of the 160 MHz grade set only that variable,
+       which every file clears at its end. The skew check takes 2% of the
+       grade's core period, and the flow's setup margin is the bar of
+       +0.10 ns and 0.05 ns for extraction. Port budgets and uncertainties
+       are the same nanoseconds in both grades.
+     - Sign-off's lock check, which holds both limits files to the locked
+       copies, which differ only in the two periods; its sdc check, which
+       holds the clocks of each configuration to the limits of its grade;
+       make check-clock-skew at both grades, 0.125 ns at 160 MHz, and
+       check-clock-skew-fails; make grade-paths, whose crossing groups
+       read the max delays of the grade
+   * - F10
+     - Sign-off adds the period of the first clock of the design
+       description to every testbench run, and design.json gives
+       7.142 ns. A 160 MHz configuration that named it would run its
+       testbench, gate-level simulation and workload power at 7.142 ns, so
+       its function at 6.25 ns would go untested and its power bar would be
+       met by a 140 MHz figure.
+     - Serious
+     - koloa_thp_160 names design_160.json, with clocks of 6.25, 12.5 and
+       8.0 ns and the same files and runs. +test=rpt_reset_symbol keeps its
+       report period of 7.05 ns, because its case still arises at 6.25 ns.
+     - The bench, gatesim and power checks of koloa_thp_160, which read
+       8 cycles a vector and 37,066 cycles a set at 6.25 ns; the design
+       check of both configurations in CI
+   * - F11
+     - The pin stage placed the symbol and IFFT pins from the macro
+       channels, so a macro moved for timing would move its pins, and the
+       LEF would differ from that of release 1.2, which the chip's slot
+       expects.
+     - Serious
+     - Every signal pin is placed from flow/pin_places.csv, the pins of
+       release 1.2's final layout, written once by flow/pin_list.py and
+       committed with it (Koloa-THP Specification, section 10.3).
+     - The pin stage of the layout flow, which reads every pin back and
+       stops where one differs from its row in layer, shape, place or
+       status, or where a port has no row; the read-back of the hand-off
+       views, which holds each LEF pin to the layer and place of its DEF
+       pin, and the pin order check; make check-floorplan, which fails
+       where the symbol or IFFT pins no longer face their channels
+   * - F12
+     - The minimum reset lengths were given in cycles (2 core cycles, 16 AXI
+       cycles), while the locked testbench times its minimum-length resets
+       in nanoseconds from the 140 MHz periods. At 6.25 ns those runs hold
+       2.29 core and 18.3 AXI cycles, so the minimum in cycles is never
+       tested at 160 MHz, and times taken from the 160 MHz periods would be
+       short at 140 MHz.
+     - Serious
+     - The minimum lengths are stated in nanoseconds, the same in both
+       grades, from the cycle counts at the slower clocks of 140 MHz:
+       14.3 ns, 229 ns and 16 ns, and 214.3 ns for the report reset at
+       power-up (Koloa-THP Specification, sections 8.4 and 8.5).
+     - +test=reset_min, +test=sweep_axi, +test=sweep_rpt and
+       +test=core_phases at both periods, which hold each reset for
+       14.284, 228.5 or 16 ns, no longer than its minimum, from a random
+       start state and in each cycle of an AXI write
+   * - F13
+     - SYM_DROP and SET_DROP are cleared by writes from AXI-clock registers
+       (wr_data, wr_addr, wr_strb and wr_req), so each flag ends paths from
+       axi_clk, timed as single-cycle paths of 6.25 ns. In release 1.3 they
+       were spare flip-flops chosen by their clock arrival on a frozen
+       tree.
+     - Serious
+     - The flags are bits of sat_flags_q in thp_regs, core registers
+       written through the register handshake like the four flags of
+       release 1.2, and placed and clocked by the flow like them, within
+       the skew bound of 0.125 ns.
+     - The slack check of sign-off between the two clocks in both modes at
+       both grades. On the layout of release 1.2 at 6.25 ns the paths from
+       axi_clk to core_clk keep +1.29 ns of setup, and +0.143 ns of hold
+       into sat_flags_q[3] at the fast corner. On the final layout at 6.25 ns
+       they keep +1.255 ns of setup and +0.112 ns of hold (make
+       grade-paths, run record Release 2.0 Sign-Off).
+       make check-clock-skew at both grades; +test=drop_flags at both
+       periods; the register unit bench, which fails on 21 faulty copies
+       of the flag rules
+   * - F14
+     - The workload at 160 MHz draws 14% more power at the same energy per
+       vector, and a layout built against 6.25 ns spends more on sizing and
+       the tree. The first layout so built read 41.48 mW and 47.04 mW, over
+       both bars, because its clock tree had leaves of 6.7 registers over
+       83 um against 5.9 and 75 um in release 1.2.
+     - Serious
+     - Each bar is a goal of its own configuration, 41.0 mW in koloa_thp
+       and 46.9 mW in koloa_thp_160, judged on the workload of its own
+       design description. The placement density went from 0.60 to 0.65,
+       which gave a tree of 1,183 buffers and 40.77 mW and 46.20 mW
+       (run record Release 1.2 Layout at 160 MHz).
+     - The power check and goals of sign-off in both configurations (run
+       record Release 2.0 Sign-Off); make unit-power, which gives the
+       share of the tree buffers

@@ -6,9 +6,10 @@ Koloa-THP Integration Notes
 ========
 
 ``koloa_thp`` is a hard block on IHP SG13G2 with three clocks, three
-asynchronous resets and four streams. Its ports and registers are given in the
-Koloa-THP Interface Specification. This note gives what the chip must provide
-around the block and what is handed over.
+asynchronous resets and four streams. Release 2.0 has two speed grades, 140 MHz
+and 160 MHz, on one layout (section 11). Its ports and registers are given in
+the Koloa-THP Interface Specification. This note gives what the chip must
+provide around the block and what is handed over.
 
 2. Clocks
 =========
@@ -16,24 +17,25 @@ around the block and what is handed over.
 2.1 Clock sources
 -----------------
 
-The block needs the three clocks in the table below. Each must run while its
-reset is asserted.
+The block needs the three clocks in the table below, at the frequencies of
+the speed grade at which the chip runs it (section 11). Each must run while
+its reset is asserted.
 
-============ ============ ================== ==================================
-Port         SDC clock    Frequency          Source
-============ ============ ================== ==================================
-clk          core_clk     140 MHz (7.142 ns) core clock source
-s_axi_aclk   axi_clk      70 MHz (14.284 ns) divided by two from the source of
-                                             clk
-rpt_clk      rpt_clk      125 MHz (8.0 ns)   return link, asynchronous
-============ ============ ================== ==================================
+============ ============ ================== ================== =========================
+Port         SDC clock    140 MHz grade      160 MHz grade      Source
+============ ============ ================== ================== =========================
+clk          core_clk     140 MHz (7.142 ns) 160 MHz (6.25 ns)  core clock source
+s_axi_aclk   axi_clk      70 MHz (14.284 ns) 80 MHz (12.5 ns)   divided by two from the
+                                                                source of clk
+rpt_clk      rpt_clk      125 MHz (8.0 ns)   125 MHz (8.0 ns)   return link, asynchronous
+============ ============ ================== ================== =========================
 
 2.2 Phase of s_axi_aclk
 -----------------------
 
 The block times all paths between core_clk and axi_clk as a single-cycle path
-of one core period. This holds only if s_axi_aclk and clk keep a fixed phase at
-the block's ports:
+of one core period, 7.142 ns or 6.25 ns by grade. This holds only if
+s_axi_aclk and clk keep a fixed phase at the block's ports, in both grades:
 
 * every rising edge of s_axi_aclk coincides with a rising edge of clk, so that
   s_axi_aclk rises with every other clk edge,
@@ -41,9 +43,10 @@ the block's ports:
   port by at most 0.20 ns, early or late, at all corners.
 
 The block's constraints add 0.20 ns to the setup and hold uncertainty of all
-paths between the two clocks and are met with that margin. The chip's clock
-tree must meet the arrival limit, and the integrator must add it as a
-chip-level constraint between the two clock ports.
+paths between the two clocks and are met with that margin. The limit is the
+same 0.20 ns at 80 MHz. The chip's clock tree must meet the arrival limit, and
+the integrator must add it as a chip-level constraint between the two clock
+ports.
 
 3. Resets
 =========
@@ -53,29 +56,30 @@ synchronized to its own clock inside the block, which both asserts and
 releases it on an edge of that clock. The resets may be asserted and released
 in any order, alone or together.
 
-The minimum low time of each reset is given in the table below. Its
-derivation is in the Koloa-THP Specification, section 8.4, and a shorter pulse
-is not supported.
+The minimum low time of each reset is given in the table below, in
+nanoseconds and the same in both speed grades. Its derivation is in the
+Koloa-THP Specification, section 8.4, and a shorter pulse is not supported.
 
-=============== ==================== ============================
-Reset           Clock that must run  Minimum low time
-=============== ==================== ============================
-rst_n           clk                  2 core cycles (14.3 ns)
-s_axi_aresetn   s_axi_aclk           16 AXI cycles (229 ns)
-rpt_rst_n       rpt_clk              2 rpt_clk cycles (16 ns)
-=============== ==================== ============================
+=============== ==================== ========== ================ ================
+Reset           Clock that must run  Minimum    140 MHz grade    160 MHz grade
+                                     low time
+=============== ==================== ========== ================ ================
+rst_n           clk                  14.3 ns    2 core cycles    2.29 core cycles
+s_axi_aresetn   s_axi_aclk           229 ns     16 AXI cycles    18.3 AXI cycles
+rpt_rst_n       rpt_clk              16 ns      2 rpt_clk cycles 2 rpt_clk cycles
+=============== ==================== ========== ================ ================
 
-All three resets must be asserted together at power-up, and rpt_rst_n must
-then stay low until at least 30 core cycles (214 ns) after rst_n falls. The
-core outputs (sym_ready and the ifft_* outputs) are undefined until 30 core
-cycles after rst_n falls, so the framer and the IFFT must ignore them until
-then. The core reset closes the
-AXI and report ports before it resets the core and waits for their answers. The
-report answer arrives in time while rpt_clk runs at 43 MHz or faster. With a
-slower or stopped rpt_clk the core reset is forced 30 core cycles after rst_n
-falls. Below 23.4 MHz the report port can then still be open when the core
-reset starts, and any beat that enters the report FIFO meanwhile is cleared
-with it.
+All three resets must be asserted together at power-up, and rpt_rst_n must then
+stay low until at least 214.3 ns after rst_n falls in either grade (30 core
+cycles at 140 MHz). The core outputs (sym_ready and the ifft_* outputs) are
+undefined until 30 core cycles after rst_n falls, so the framer and the IFFT
+must ignore them until then. The core reset closes the AXI and report ports
+before it resets the core and waits for their answers. The report answer
+arrives in time while rpt_clk runs at 43.1 MHz or faster at 140 MHz, and at
+49.3 MHz or faster at 160 MHz. With a slower or stopped rpt_clk the core reset
+is forced 30 core cycles after rst_n falls. Below 23.4 MHz at 140 MHz, or 26.7
+MHz at 160 MHz, the report port can then still be open when the core reset
+starts, and any beat that enters the report FIFO meanwhile is cleared with it.
 
 The effect of each reset alone, its outcome against a transfer in flight and
 the streams that it makes hunt for framing are given in the Koloa-THP
@@ -123,7 +127,8 @@ its edge, layer, centre and place along the edge, counted south to north on
 the west edge and west to east on the north and south edges. The same script
 reads the table above and fails the hand-off where the layout differs from it
 in edge, layer or order. A change of pin order must therefore be made in this
-table and in the pin placement script together.
+table and in the layout flow's list of pin places (flow/pin_places.csv)
+together.
 
 5. Neighbours
 =============
@@ -166,33 +171,47 @@ Section 9 gives the scan test protocol and the chain lengths.
 The views in the table below are built from a clean checkout by make handoff,
 from the database after the layout ECO, and make handoff then reads them back
 (section 7.4). They are written to build/flow/results beside the synthesized
-netlist and are not kept in the repository. The views of release 1.3 are
+netlist and are not kept in the repository. The views of release 1.3 were
 written in the same way from the database of the metal-only change rev2
-(section 10.3). make signoff builds them too,
-because the sign-off run depends on the hand-off.
+(section 10.3), and are built from a checkout of commit 0b91d75. make
+signoff builds the views too, because the sign-off run depends on the
+hand-off.
 
-================ ============================ ================ ==============================
-View             File                         Corner or mode   Written by
-================ ============================ ================ ==============================
-GDS              6_final.gds                  none             GDS step of the ECO variant
-LEF abstract     koloa_thp.lef                none             write_abstract_lef,
-                                                               flow/handoff.tcl
-Liberty model    koloa_thp_slow.lib           slow             write_timing_model,
-                 koloa_thp_typ.lib            typ              flow/handoff.tcl, one corner
-                 koloa_thp_fast.lib           fast             a session
-Netlist          6_final.v                    none             write_verilog,
-                                                               flow/handoff.tcl
-SPEF             koloa_thp_slow.spef          slow, C x 1.12   extract_parasitics,
-                 koloa_thp_typ.spef           typ, C x 1.00    flow/handoff_spef.tcl
-                 koloa_thp_fast.spef          fast, C x 0.88
-DEF              6_final.def                  none             ECO stage
-SDC              koloa_thp_func_CORNER.sdc    func at each     write_sdc,
-                                              corner           flow/handoff_sdc.tcl
-                 koloa_thp_shift_CORNER.sdc   shift at each
-                                              corner
-Pin order        koloa_thp_pins.txt           none             scripts/pin_order.py
-Cell-list script cell_list.py                 none             copy of scripts/cell_list.py
-================ ============================ ================ ==============================
+Release 2.0 is one layout for both speed grades (section 11). Its GDS, LEF,
+netlist, SPEF, DEF, pin order and cell-list script serve both grades. The
+Liberty models and the SDC files are written for each grade from the
+constraints of that grade, and the names of the 160 MHz files carry _160.
+The table below names the grade of each file.
+
+================ ============================== ======= ================ ==============================
+View             File                           Grade   Corner or mode   Written by
+================ ============================== ======= ================ ==============================
+GDS              6_final.gds                    both    none             GDS step of the ECO variant
+LEF abstract     koloa_thp.lef                  both    none             write_abstract_lef,
+                                                                         flow/handoff.tcl
+Liberty model    koloa_thp_slow.lib             140 MHz slow             write_timing_model,
+                 koloa_thp_typ.lib              140 MHz typ              flow/handoff.tcl, one corner
+                 koloa_thp_fast.lib             140 MHz fast             a session
+                 koloa_thp_160_slow.lib         160 MHz slow
+                 koloa_thp_160_typ.lib          160 MHz typ
+                 koloa_thp_160_fast.lib         160 MHz fast
+Netlist          6_final.v                      both    none             write_verilog,
+                                                                         flow/handoff.tcl
+SPEF             koloa_thp_slow.spef            both    slow, C x 1.12   extract_parasitics,
+                 koloa_thp_typ.spef             both    typ, C x 1.00    flow/handoff_spef.tcl
+                 koloa_thp_fast.spef            both    fast, C x 0.88
+DEF              6_final.def                    both    none             ECO stage
+SDC              koloa_thp_func_CORNER.sdc      140 MHz func at each     write_sdc,
+                                                        corner           flow/handoff_sdc.tcl
+                 koloa_thp_shift_CORNER.sdc     140 MHz shift at each
+                                                        corner
+                 koloa_thp_160_func_CORNER.sdc  160 MHz func at each
+                                                        corner
+                 koloa_thp_160_shift_CORNER.sdc 160 MHz shift at each
+                                                        corner
+Pin order        koloa_thp_pins.txt             both    none             scripts/pin_order.py
+Cell-list script cell_list.py                   both    none             copy of scripts/cell_list.py
+================ ============================== ======= ================ ==============================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C), with the SRAM views of the kit at 125 C, 25 C and -55 C.
@@ -208,11 +227,12 @@ the final layout of release 1.2, because the SPEF names their pins, and leaves
 out filler and tap cells. The layout flow's own 6_final.v leaves the diodes
 out, and read with the SPEF it annotates the nets that carry one only in part.
 
-The Liberty models are made from a copy of the func constraints without the
-boundary driving cell, because that cell names the slow library and would be
-counted into every arc at the other corners. The integrator must apply the
-clock phase limit of section 2.2 at the chip level, because no block view can
-carry it. Metal fill is not part of the hand-off (section 8).
+The Liberty models of each grade are made from a copy of that grade's func
+constraints without the boundary driving cell, because that cell names the slow
+library and would be counted into every arc at the other corners. The
+integrator must apply the clock phase limit of section 2.2 at the chip level,
+because no block view can carry it. Metal fill is not part of the hand-off
+(section 8).
 
 7. Timing Views
 ===============
@@ -267,9 +287,9 @@ by case analysis in that mode and have no arcs. The unread inputs
 and the constant outputs s_axi_bresp and s_axi_rresp have no arcs either.
 Shift-mode timing must use the netlist with the SPEF and the shift SDC.
 
-write_timing_model leaves out exceptions with -to or -through. The reset
-ports are bounded inside the block by a set_max_delay of one core period to
-the first synchronizer stage, and the models give them a plain setup and
+write_timing_model leaves out exceptions with -to or -through. The reset ports
+are bounded inside the block by a set_max_delay of one core period of the grade
+to the first synchronizer stage, and the models give them a plain setup and
 hold arc against their clock instead. The resets are asynchronous (section 3),
 and the chip must not time them as synchronous inputs.
 
@@ -454,7 +474,7 @@ Only the shift is constrained and signed off (mode shift, 40 ns on every
 clock, 12.0 ns of input and output budget on the scan ports). Capture with
 scan_en low at the functional period was not constrained as a mode of its
 own, and no test patterns were generated. Section 10.3 gives what release 1.3
-changes for scan test.
+changes for scan test, and section 11 what release 2.0 changes.
 
 10. Spare Cells and Revision
 ============================
@@ -519,10 +539,12 @@ A change made in the metal and via layers uses the spare cells as follows:
 * The revision is set in the same change. For each bit that changes, the
   wire of u_regs.revision[b] is moved to the other cell of its pair, which
   stands beside it. A change to revision 0x02 moves bit 1 from rev_lo_1 to
-  rev_hi_1. In the base layout another net's Metal2 runs on the only track
-  over rev_lo_0's output, so rev2 takes bit 0's 0 from the tie-low net of
-  bit 3 instead (section 10.3), and a later change that needs bit 0 at 0
-  must do the same.
+  rev_hi_1. In the layout of release 1.2 another net's Metal2 runs on the
+  only track over rev_lo_0's output, so rev2 takes bit 0's 0 from the
+  tie-low net of bit 3 instead (section 10.3), and a later change on that
+  layout that needs bit 0 at 0 must do the same. Release 2.0 reads 0x02
+  from its ties already, and make spare-cells checks that the router can
+  reach every open tie and spare output of its layout (section 11).
 
 A metal-only change must leave the following untouched:
 
@@ -589,3 +611,89 @@ patterns from the netlist of release 1.3 or by masking the two bits.
 On the layout of release 1.3, make spare-cells lists the spare cells that
 rev2 uses, checks every other spare cell as section 10.1 gives, and reads
 revision 0x02.
+
+11. Speed Grades of Release 2.0
+===============================
+
+Release 2.0 is a new layout of the block with the register map of release 1.3,
+judged by sign-off at two speed grades, 140 MHz and 160 MHz (Koloa-THP
+Specification, section 7.4). Both grades are one layout and one netlist. The
+grade is the clock set at which the chip runs the block, fixed by the chip's
+clock plan, and nothing in the block holds it. ID reads 0x4B545002 in both
+grades, so software cannot tell them apart, and a chip whose software needs the
+grade keeps it in registers or firmware of its own (Koloa-THP Interface
+Specification, section 4.1).
+
+The table below gives what the chip must provide in each grade.
+
+=============================== ========================== ==========================
+Item                            140 MHz grade              160 MHz grade
+=============================== ========================== ==========================
+clk                             7.142 ns                   6.25 ns
+s_axi_aclk, clk divided by two  14.284 ns                  12.5 ns
+arrival of s_axi_aclk against   within 0.20 ns             within 0.20 ns
+clk (section 2.2)
+rpt_clk                         8.0 ns                     8.0 ns
+rpt_clk for the report answer   43.1 MHz or faster         49.3 MHz or faster
+in time (section 3)
+port budgets                    as the Interface           the same in nanoseconds
+                                Specification, 2.2
+minimum reset lengths           14.3, 229 and 16 ns, and   the same
+                                214.3 ns at power-up
+scan shift                      25 MHz on every clock      the same
+workload power at typical       at most 41.0 mW            at most 46.9 mW
+Liberty models                  koloa_thp_CORNER.lib       koloa_thp_160_CORNER.lib
+SDC files                       koloa_thp_MODE_CORNER.sdc  koloa_thp_160_MODE_CORNER.sdc
+=============================== ========================== ==========================
+
+The timing views of a grade hold only at its clocks, so a chip timed at
+160 MHz must use the _160 models and SDC files. The SDC files of the two
+grades for one mode and corner give the same port delays, because the
+budgets and the clock arrivals of the one layout are the same in both. They
+differ in the clock periods and in the max delay of one core period on the
+reset ports and the report crossings. The block keeps the AXI and core
+registers that exchange data within 0.125 ns of each other, the bound of
+the 160 MHz grade, and the chip must hold the 0.20 ns between the clock
+ports in either grade.
+
+Against releases 1.2 and 1.3 the chip sees the changes in the table below.
+
+======================== ======================================================
+Item                     Release 2.0 against releases 1.2 and 1.3
+======================== ======================================================
+ports, pins, pin order   unchanged, every pin at its place of release 1.2
+LEF abstract             equal to that of release 1.2
+outline                  unchanged, 1320.96 x 2113.02 um
+port budgets             unchanged in nanoseconds
+clocks and resets        by grade, as sections 2 and 3 give
+register map             that of release 1.3 (revision 0x02)
+GDS, netlist, SPEF, DEF  a new layout, every layer changed
+scan chains              stitched again on the new layout
+spare cells              51 clusters, none used, revision 0x02 from the ties
+======================== ======================================================
+
+The layout flow places each pin from a list of the pins of release 1.2's
+final layout and stops where one differs from it (Koloa-THP Specification,
+section 10.3). The outline is unchanged and the abstract obstructs every
+layer over the whole die, so the LEF abstract is equal to that of release
+1.2, and a chip that integrates release 1.2 or 1.3 can keep its floorplan
+and its wiring to the pins. The other views must be taken from release 2.0
+as one set and never mixed with views of an earlier release, because every
+layer of the layout is new and each SDC holds only for the layout that it
+was written from (section 7.1). The chip's fill (section 8) must be run
+again on the merged GDS of release 2.0.
+
+In release 2.0 SYM_DROP and SET_DROP are bits of the flag register of the
+register unit, ordinary core registers in chains 0 to 5, where release 1.3
+held them in two spare flip-flops. The chains are stitched on the new
+layout, so their lengths and order are not those of section 9, and the
+chain report of the layout handed over governs. No scan patterns were
+generated for release 2.0, and patterns made for an earlier release do not
+apply to it.
+
+All 51 spare clusters are whole and unused, and the revision ties read
+0x02. make spare-cells checks that the router can reach every open output
+of a spare or revision tie cell, which the layout of release 1.2 did not
+give for rev_lo_0 (section 10.2). A later metal-only change on release 2.0
+can therefore take any cluster and move the wire of any revision bit to the
+other cell of its pair.

@@ -32,7 +32,7 @@ synchronized inside the block.
 =============== ==== ===== ========== ==============================================
 Name            Dir  Width Clock      Description
 =============== ==== ===== ========== ==============================================
-clk             in   1     core_clk   core clock, 140 MHz
+clk             in   1     core_clk   core clock, 140 or 160 MHz by speed grade
 rst_n           in   1     async      core reset, active low
 sym_data        in   48    core_clk   four 12-bit indices, stream k in
                                       [12k+11:12k]
@@ -50,7 +50,8 @@ rpt_data        in   32    rpt_clk    estimate entry, I in [15:0], Q in [31:16]
 rpt_valid       in   1     rpt_clk    rpt_data and rpt_last are valid
 rpt_last        in   1     rpt_clk    high on beat 1023 of a set
 rpt_ready       out  1     rpt_clk    the block accepts a beat
-s_axi_aclk      in   1     axi_clk    AXI clock, 70 MHz, from the clk source
+s_axi_aclk      in   1     axi_clk    AXI clock, half of clk (70 or 80 MHz), from
+                                      the clk source
 s_axi_aresetn   in   1     async      AXI reset, active low
 s_axi_awaddr    in   8     axi_clk    write byte address, bits [1:0] ignored
 s_axi_awvalid   in   1     axi_clk    write address valid
@@ -87,7 +88,8 @@ and chain 7 on s_axi_aclk, which all run from the one tester clock in shift.
 The budgets in the table below count from the mean clock arrival at the port
 registers. All inputs are driven by an sg13g2_buf_4 and all outputs drive
 20 fF. The ready signal that runs against a stream is held to the budget of
-its stream.
+its stream. The budgets are the same in both speed grades (Koloa-THP
+Specification, section 7.4).
 
 =============== ========== ================= =================
 Ports           Clock      Input delay (ns)  Output delay (ns)
@@ -179,9 +181,10 @@ Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. Only values of
 4.1 Register map
 ----------------
 
-The register map has two revisions, which the layout alone sets and ID
-reports. Revision 0x01 is the base of release 1.2, and revision 0x02 is the
-metal-only change rev2 of release 1.3 (Koloa-THP Specification, section
+The register map has two revisions, which ID reports. Revision 0x01 is that
+of release 1.2. Revision 0x02 is that of release 1.3, the metal-only change
+rev2 on release 1.2, and of release 2.0 at both of its speed grades, whose
+RTL carries the same registers (Koloa-THP Specification, sections 7.4 and
 10.6). The registers are 32 bits wide at the byte offsets given in the table
 below, which shows revision 0x02. Unmapped offsets read 0, and writes to them
 are ignored. All responses are OKAY. SCRATCH is written by byte lane as WSTRB
@@ -213,13 +216,21 @@ Bits not listed read 0.
 The two revisions differ only in the entries of the table below. Every other
 register, field, reset value and access is the same in both.
 
-======== ======= ============ ==================================================
-Revision Release ID reads     SAT_FLAGS
-======== ======= ============ ==================================================
-0x01     1.2     0x4B545001   [3:0] as above, [5:4] read 0 and writes to them
-                              are ignored
-0x02     1.3     0x4B545002   [5:0] as above
-======== ======= ============ ==================================================
+======== ============ ============ ==================================================
+Revision Releases     ID reads     SAT_FLAGS
+======== ============ ============ ==================================================
+0x01     1.2          0x4B545001   [3:0] as above, [5:4] read 0 and writes to them
+                                   are ignored
+0x02     1.3 and 2.0  0x4B545002   [5:0] as above
+======== ============ ============ ==================================================
+
+REVISION names the register map, not the layout or the speed grade. The two
+grades of release 2.0 are one layout and one netlist, and both read
+0x4B545002. The grade is the clock set at which the chip runs the block,
+fixed by the chip's clock plan, and software cannot read it from the block.
+A chip whose software needs the grade keeps it in registers or firmware of
+its own. Release 1.3 and release 2.0 read the same ID as well, and software
+written for revision 0x02 serves both unchanged.
 
 4.2 Fields
 ----------
@@ -229,9 +240,10 @@ The fields are defined in the table below.
 ================= =================================================================
 Field             Meaning
 ================= =================================================================
-REVISION          revision of the layout, 0x01 in release 1.2 and 0x02 in release
-                  1.3, set by the metal and via layers alone (Koloa-THP
-                  Integration Notes, section 10)
+REVISION          revision of the register map, 0x01 in release 1.2 and 0x02 in
+                  releases 1.3 and 2.0 at either speed grade, set by tie
+                  cells that the metal and via layers alone can change
+                  (Koloa-THP Integration Notes, section 10)
 EST_EN            1 stores received sets for the engine, 0 discards every new set
 CLR_COUNTS        writing 1 clears SETS_DONE, SETS_DROPPED, SYMS_DROPPED and
                   VECTORS, reads 0
@@ -322,9 +334,9 @@ Reads have no side effects.
 =========================
 
 With ROT_MACS = 2 the block sustains one vector every eight core cycles, 17.5
-million vectors per second at 140 MHz, so a symbol of 256 vectors takes 2,048
-core cycles. The sustained rate is reached with sym_valid and ifft_ready held
-high.
+million vectors per second at 140 MHz and 20.0 million at 160 MHz, so a symbol
+of 256 vectors takes 2,048 core cycles. The sustained rate is reached with
+sym_valid and ifft_ready held high.
 
 The latency from the read of the input buffer to the vector's entry into the
 output queue is at most 16 core cycles. Time in the output queue while
@@ -335,8 +347,8 @@ The report FIFO took 999 beats in 1000 rpt_clk cycles in its unit bench
 854 when every synchronizer bit was taken one edge late. A beat reaches the
 estimate writer one rpt_clk cycle plus four to five core cycles after it is
 accepted. An estimate set therefore needs at least 1024 rpt_clk cycles
-(8.2 us) on the link, and the engine then takes 37,066 core cycles (265 us)
-to factorize it.
+(8.2 us) on the link, and the engine then takes 37,066 core cycles (265 us
+at 140 MHz, 232 us at 160 MHz) to factorize it.
 
 6. Concurrent Requests
 ======================

@@ -7,14 +7,17 @@ Koloa-THP Specification
 
 Koloa-THP is the four-stream Tomlinson-Harashima precoder (THP) of a
 line-of-sight MIMO backhaul transmitter. It is one flat block, ``koloa_thp``,
-on IHP SG13G2 with a 140 MHz core clock and ten 256x48 single-port SRAM macros
-(RM_IHPSG13_1P_256x48_c2_bm_bist). The synthesized netlist of release 1.2,
-with the spare cells of section 10.5, holds 37,807 logic cells, buffers and
-ties aside (37,097 in release 1.1, 38,682 in release 1.0 and 38,848 at the
-first synthesis, against an early estimate of about 31,000), all taken from
-the approved cell list of section 12. Section 13 gives the count of each
-unit. Release 1.3 changes release 1.2 in the metal and via layers alone, on
-its spare cells and revision ties (section 10.6).
+on IHP SG13G2 with ten 256x48 single-port SRAM macros
+(RM_IHPSG13_1P_256x48_c2_bm_bist) and a core clock of 140 MHz, or 160 MHz in
+the faster speed grade of release 2.0 (section 7.4). The synthesized netlist of
+release 1.2, with the spare cells of section 10.5, holds 37,807 logic cells,
+buffers and ties aside (37,097 in release 1.1, 38,682 in release 1.0 and 38,848
+at the first synthesis, against an early estimate of about 31,000), all taken
+from the approved cell list of section 12. Section 13 gives the count of each
+unit. Release 1.3 changes release 1.2 in the metal and via layers alone, on its
+spare cells and revision ties (section 10.6). Release 2.0 is a new layout,
+which carries the function of release 1.3 in its RTL and is judged by sign-off
+at both speed grades.
 
 The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
 one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
@@ -314,12 +317,12 @@ SRAM wrapper checks it.
 5.3 Engine cycle count
 ----------------------
 
-The engine takes 37,066 core cycles for a set, 579 per subband and 10 more
-for the scan of the first subband. The engine unit bench (tests/unit/factor)
-and the +test=workload run of the testbench, which reads SET_CYCLES, both
-report this figure. That is 265 us at 140 MHz. A symbol at full rate lasts
-2,048 core cycles, so a new set can become active at most once every 18.1
-symbol periods. The plan had estimated at least 10,500 cycles. The engine
+The engine takes 37,066 core cycles for a set, 579 per subband and 10 more for
+the scan of the first subband. The engine unit bench (tests/unit/factor) and
+the +test=workload run of the testbench, which reads SET_CYCLES, both report
+this figure. That is 265 us at 140 MHz and 232 us at 160 MHz. A symbol at full
+rate lasts 2,048 core cycles, so a new set can become active at most once every
+18.1 symbol periods. The plan had estimated at least 10,500 cycles. The engine
 starts its operations in order, and an operation that needs the result of
 another waits out the 19-cycle CORDIC latency, so the CORDIC is idle for most
 of each subband.
@@ -380,16 +383,17 @@ stream slot. The memories and their packing do not change with ROT_MACS.
 7.1 Domains
 -----------
 
-The block has three clocks, listed in the table below.
+The block has three clocks, listed in the table below with their periods in
+the two speed grades of section 7.4.
 
-============ ============ ============ =============== ==========================
-SDC clock    Port         Period       Uncertainty     Relation
-                                       setup / hold
-============ ============ ============ =============== ==========================
-core_clk     clk          7.142 ns     0.21 / 0.05 ns  main clock, 140 MHz
-axi_clk      s_axi_aclk   14.284 ns    0.42 / 0.05 ns  70 MHz, synchronous
-rpt_clk      rpt_clk      8.0 ns       0.25 / 0.05 ns  125 MHz, asynchronous
-============ ============ ============ =============== ==========================
+============ ============ ============ ============ =============== ==================
+SDC clock    Port         Period,      Period,      Uncertainty     Relation
+                          140 MHz      160 MHz      setup / hold
+============ ============ ============ ============ =============== ==================
+core_clk     clk          7.142 ns     6.25 ns      0.21 / 0.05 ns  main clock
+axi_clk      s_axi_aclk   14.284 ns    12.5 ns      0.42 / 0.05 ns  synchronous
+rpt_clk      rpt_clk      8.0 ns       8.0 ns       0.25 / 0.05 ns  asynchronous
+============ ============ ============ ============ =============== ==================
 
 7.2 Phase of the AXI clock
 --------------------------
@@ -398,7 +402,7 @@ s_axi_aclk is divided outside the block from the source of clk and enters on
 its own port. Every rising edge of s_axi_aclk coincides with a rising edge of
 clk, so it rises with every other clk edge. The constraints create axi_clk with
 twice the core period and time all paths between core_clk and axi_clk as a
-single-cycle path of 7.142 ns.
+single-cycle path of one core period (7.142 ns, or 6.25 ns at 160 MHz).
 
 The arrival of s_axi_aclk at its port may differ from that of clk by at most
 0.20 ns either way. The constraints add this 0.20 ns to the uncertainty of the
@@ -419,10 +423,11 @@ the slack of each path, so the skew takes no share of the uncertainty. Two
 rules apply at both corners. Every setup and hold slack between the two
 clocks, with the 0.20 ns in the uncertainty, must be positive. The clock
 arrivals at a core register and an AXI register that exchange data must lie
-within 2% of the core period (0.143 ns) of each other, the tolerance that
-sign-off applies to registers on port paths around their mean arrival. The
-integrator must hold the port arrival difference as a chip-level
-constraint.
+within 2% of the core period of each other (0.143 ns at 140 MHz and 0.125 ns
+at 160 MHz), the tolerance that sign-off applies to registers on port paths
+around their mean arrival. Release 2.0 has one layout for both grades, so it
+is held to 0.125 ns. The integrator must hold the port arrival difference as
+a chip-level constraint.
 
 7.3 Report clock
 ----------------
@@ -433,8 +438,224 @@ acknowledges, the quiesce level and the idle answer each cross through the
 two-flop synchronizer thp_sync. The FIFO words cross as held data, which the
 core side reads no earlier than three core cycles after the write pointer
 moves. The constraints bound each of these paths to one core period
-(7.142 ns), the shorter of the two periods, so that the bits of one Gray step
-arrive within one period of either clock, and they have no hold check.
+(7.142 ns, or 6.25 ns at 160 MHz), the shorter of the two periods in either
+grade, so that the bits of one Gray step arrive within one period of either
+clock, and they have no hold check.
+
+7.4 Speed grades
+----------------
+
+Release 2.0 runs at two speed grades. The 140 MHz grade is that of the
+earlier releases. The 160 MHz grade runs the precoder at 20 Msym/s per
+stream, with the same eight core cycles a vector. Both grades are one
+layout and one netlist. The grade is the set of clock periods at which the
+chip runs the block, and sign-off judges the one layout twice, in the
+configurations koloa_thp (140 MHz) and koloa_thp_160 (160 MHz). Each
+includes the locked limits of its grade and the shared description of the
+layout (signoff/koloa_thp_block.toml). The figures of the two grades are
+given in the table below.
+
+==================================== ========================= =========================
+Figure                               140 MHz grade             160 MHz grade
+==================================== ========================= =========================
+core_clk period                      7.142 ns                  6.25 ns
+axi_clk period                       14.284 ns (70 MHz)        12.5 ns (80 MHz)
+rpt_clk period                       8.0 ns (125 MHz)          8.0 ns (125 MHz)
+setup uncertainty, core, AXI, report 0.21, 0.42, 0.25 ns       0.21, 0.42, 0.25 ns
+hold uncertainty                     0.05 ns                   0.05 ns
+port budgets (Koloa-THP Interface    2.9 to 7.9 ns by port     the same
+Specification, section 2.2)
+max delay, report crossings and      7.142 ns                  6.25 ns
+reset ports
+AXI against core register skew       0.143 ns                  0.125 ns
+setup slack, slow corner, func       at least +0.5 ns          at least +0.10 ns
+hold slack, fast corner              at least 0 ns             at least 0 ns
+workload power at typical            at most 41.0 mW           at most 46.9 mW
+vector rate                          17.5 million a second     20.0 million a second
+engine time for one set              265 us                    232 us
+sign-off configuration               koloa_thp                 koloa_thp_160
+design description                   design.json               design_160.json
+func and shift constraints           koloa_thp_func.sdc,       koloa_thp_160_func.sdc,
+                                     koloa_thp_shift.sdc       koloa_thp_160_shift.sdc
+==================================== ========================= =========================
+
+The grade sets the core period and what is derived from it: the AXI period
+of twice the core period, the single-cycle paths between core_clk and
+axi_clk (section 7.2), the max delay of one core period on the report
+crossings (section 7.3) and on the reset ports, and the skew bound of 2% of
+the core period. Nothing else changes with the grade. The function, the
+register map, the cycle schedule (8 cycles a vector, 37,066 cycles a set
+and a latency of 14 cycles against the bound of 16), the report clock, the
+uncertainties, the modes with the scan shift at 25 MHz, the outline, the
+pins and their order, the layers and the approved cell list are those of
+the 140 MHz grade. The port budgets stay the same in nanoseconds, because
+the delays of the neighbours outside the block do not shrink with the
+clock, so a port path loses inside the block all that the period loses.
+The minimum reset lengths are given in nanoseconds and hold for both grades
+(section 8.4).
+
+The constraints are one set, arranged by clock and interface.
+constraints/koloa_thp_func.sdc takes the core period from the Tcl variable
+::koloa_core_period, 7.142 ns when it is not set, and derives from it the
+AXI period and the max delays of the report crossings and reset ports. The
+port budgets and uncertainties are written in nanoseconds and are the same
+for both grades. The files of the 160 MHz grade
+set the variable to 6.25 and read the 140 MHz files, and every file clears
+the variable at its end, so that constraints read after it start again
+from 7.142 ns. The shift clocks are 40 ns in both grades. The project's
+skew check (make check-clock-skew) takes 2% of the core period of the grade
+that it runs at, and make signoff runs it at both.
+
+The layout is built against the 160 MHz grade. Synthesis and every timing
+repair read its constraints, and setup repair after the tree and in the ECO
+aims at 0.15 ns (flow/margins.mk). That is the bar of +0.10 ns at the slow
+corner, kept as room for later metal changes, and 0.05 ns by which
+extraction of the routed layout has moved slack against the flow's
+estimate. Release 1.2 was built with 0.55 ns for its bar of +0.5 ns at
+140 MHz. At 6.25 ns that margin would close the block at about 5.70 ns
+(175 MHz), and spend area and power that the bars of this section do not
+leave. The 140 MHz grade follows from the 160 MHz one. A path captured on
+core_clk has 7.142 - 6.25 = 0.892 ns more at 140 MHz, and one captured on
+axi_clk twice as much, so +0.10 ns at 160 MHz gives at least +0.99 ns
+against the bar of +0.5 ns. The paths within the report domain do not
+change with the grade.
+
+The final layout of release 1.2 was timed at 6.25 ns to decide the RTL work
+of release 2.0 (run record Release 1.2 Layout at 160 MHz). make grade-paths
+sorts the worst path of every endpoint into path groups, at the slow corner
+in func mode with 5% OCV on sign-off's parasitics, and counts the endpoints
+below 0 and below the room of +0.10 ns. The table below gives the groups,
+leaving out those with more than +0.95 ns at 6.25 ns (other ports, scan,
+SRAM address and write data, and the AXI and report domains).
+
+======================================= ========= ========== ========== ======= ==========
+Group                                   Endpoints 7.142 ns   6.25 ns    Below 0 Below
+                                                                                +0.10 ns
+======================================= ========= ========== ========== ======= ==========
+SRAM reads                              480       +0.825 ns  -0.067 ns  1       1
+engine division and partial products    161       +1.031 ns  +0.139 ns  0       0
+engine CORDIC                           1,566     +0.948 ns  +0.056 ns  0       5
+engine, other                           1,458     +0.861 ns  -0.031 ns  1       2
+cancellation recurrence                 422       +0.869 ns  -0.023 ns  1       1
+CMAC ring                               644       +1.001 ns  +0.109 ns  0       0
+ifft_ready input                        393       +1.092 ns  +0.200 ns  0       0
+AXI inputs                              53        +4.945 ns  +3.080 ns  0       0
+AXI outputs                             37        +5.276 ns  +3.491 ns  0       0
+axi_clk to core_clk                     141       +2.184 ns  +1.292 ns  0       0
+core_clk to axi_clk                     37        +3.632 ns  +2.740 ns  0       0
+rpt_clk to core_clk                     34        +5.298 ns  +4.405 ns  0       0
+core_clk to rpt_clk                     7         +6.291 ns  +5.399 ns  0       0
+reset recovery and removal              812       +1.681 ns  +0.789 ns  0       0
+other core registers                    888       +1.234 ns  +0.342 ns  0       0
+all endpoints                           14,828    +0.825 ns  -0.067 ns  3       9
+======================================= ========= ========== ========== ======= ==========
+
+The three endpoints below 0 are the read data of u_fbb (A_DOUT[21] into
+u_fbb.rd_data[21]), the rounding and saturation of a rotation word in the
+engine (u_factor.word[1] into u_factor.rot1_wr_data[45]) and the second cycle of
+the cancellation step (u_cancel.two_q[1] into u_cancel.sum_re_q[18]). The
+other six below +0.10 ns are five CORDIC stage adders, at +0.056 to
++0.083 ns, and a second bit of the same rotation word. Hold does not depend
+on the period. At the fast corner every group meets it in both modes at
+6.25 ns, with +0.022 ns at worst (scan_in[1] into a scan input of the
+engine), and the paths between core_clk and axi_clk keep +0.130 ns or
+more.
+
+No group needs an RTL change, and none can take a cycle more. The read
+data of a macro is due at the datapath in cycle 2 of the slot (section 4.2),
+the cancellation step from v(k) to v(k+1) is fixed at two cycles (section
+4.1), and the rotation words are written in the four cycles of the ROTATE
+state that SET_CYCLES counts. A cycle added to any of them would show in the
+latency, the slot or the register. Each failing group lies within 0.07 ns
+of zero, and the layout closes it. Built against 6.25 ns with the margin
+above, the layout places and sizes these paths for the shorter period,
+which the layout of release 1.2, built against 7.142 ns, had no cause to do.
+A first layout built in this way read +0.268 ns of setup at 160 MHz and
++1.160 ns at 140 MHz in sign-off, and +0.074 ns of hold. The groups with
+little room, the CORDIC stages, the CMAC ring and the ifft_ready input, are
+held by the same margin. ifft_ready drives the enables of the output queue
+directly (Koloa-THP Interface Specification, section 1), so with its budget
+of 3.2 ns it has 6.25 - 3.2 - 0.21 = 2.84 ns inside the block before the
+setup of the register.
+
+The read path of a macro runs from the macro's clock pin to the capture
+register of thp_sram. The macro is clocked by the SRAM branch, which leads
+the registers by 1.0 ns at the slow corner in both grades (SRAM_CLOCK_LEAD,
+section 11.1), and the first layout built against 6.25 ns had a lead of
+1.08 ns. At 6.25 ns the macro's clock edge therefore comes 7.25 ns before
+the capture edge. The macro takes 5.3 to 5.5 ns from clock to read data at
+the slow corner, or 5.565 to 5.775 ns with the late derate of 5%. With the
+setup of the capture register (0.325 ns) and the core uncertainty
+(0.21 ns), 0.94 to 1.15 ns are left for the read data wire, the enable
+multiplexer of the capture register and the derates of the two clock paths.
+At 7.142 ns the same path has 0.892 ns more. The lead takes from the setup
+of address and write data into the macros what it gives the read, and that
+group keeps +3.01 ns at 6.25 ns.
+
+The AXI ports keep their budget of 7.9 ns in and out. At 80 MHz a port path
+has 12.5 - 7.9 - 0.42 = 4.18 ns inside the block, against 5.96 ns at
+70 MHz. Every AXI port is registered on axi_clk, so the path inside is one
+register and at most a gate, and in the layout of release 1.2 at 6.25 ns
+the inputs keep +3.08 ns and the outputs +3.49 ns. The phase rule of
+section 7.2 holds unchanged at 80 MHz. s_axi_aclk is divided by two from
+the source of clk, each of its rising edges falls on a rising edge of clk,
+and its arrival at the port may differ from that of clk by at most 0.20 ns.
+The 0.20 ns stays in the uncertainty of the paths between the two clocks,
+which are single-cycle paths of 6.25 ns and keep +1.29 ns (axi_clk to
+core_clk) and +2.74 ns (core_clk to axi_clk) on that layout. The skew
+between the AXI and core registers that exchange data must stay within
+0.125 ns.
+
+The report clock stays at 8.0 ns, and the core period is still the shorter
+of the two. The report crossings are bounded by one core period, 6.25 ns,
+and keep +4.41 ns (rpt_clk to core_clk) and +5.40 ns (core_clk to rpt_clk)
+on the layout of release 1.2 at 6.25 ns. A FIFO word is read no earlier
+than three core cycles, 18.75 ns, after its write pointer moves. The core
+reset sequence waits 16 core cycles for the answer of the report side,
+which is 12% less time at 160 MHz, so the lowest report clock at which the
+answer comes in time rises. Section 8.3 gives the bounds of both grades.
+
+The locked testbench runs at both grades. Sign-off adds the period of the
+first clock of the design description to every testbench run, so the
+configuration koloa_thp_160 names a description of its own,
+design_160.json, with clocks of 6.25, 12.5 and 8.0 ns and the files and
+runs of design.json. Its testbench, gate-level simulation and workload power
+then run at 6.25 ns. All twelve runs pass at both periods. One run chose
+its report period for a phase against the 7.142 ns core clock.
++test=rpt_reset_symbol runs at 7.05 ns, because at some report clocks
+(11.3 ns is one) the engine takes the set stored behind its own before the
+link has finished the next set, and the case of the run does not arise. At
+6.25 ns the case still arises: the run checks STATUS.EST_SET_READY before
+the reset and the hunt on the cut set after it, and passes. Both
+descriptions therefore keep the same report periods.
+
+The bar of workload power at typical is 41.0 mW at 140 MHz, that of release
+1.2. At 160 MHz the same energy per vector, 2.34 nJ, gives
+41.0 x 160 / 140 = 46.9 mW. Each bar is a goal of its own sign-off
+configuration and is judged on the workload run of its own design
+description. The table below gives the figures.
+
+====================================== ========================== ==========================
+Layout                                 140 MHz                    160 MHz
+====================================== ========================== ==========================
+bar                                    41.0 mW                    46.9 mW
+release 1.2                            40.59 mW                   not run
+first layout built against 6.25 ns     41.48 mW                   47.04 mW
+release 2.0                            40.77 mW                   46.20 mW                  
+====================================== ========================== ==========================
+
+The first layout was over both bars because its clock tree came out with
+larger leaves than that of release 1.2, 6.7 registers a leaf buffer over
+spans of 83 um against 5.9 registers and 75 um, and so with larger leaf
+buffers. The placement of release 2.0 is denser (PLACE_DENSITY 0.65 against
+0.60), and its tree has 1,183 buffers and 85 gates, with 857 leaves of the
+core clock driving 7.2 registers each, against 1,439 buffers and 1,053
+leaves of 5.9 registers in release 1.2 and 1,070 buffers in release 1.0.
+Clock network power is 9.59 mW at 140 MHz (release 1.2: 9.31 mW), and the
+workload power keeps 0.23 mW under the bar at 140 MHz and 0.70 mW at
+160 MHz (run record Release 1.2 Layout at 160 MHz, section 4). Small
+changes of the placement have moved the tree's power by up to 0.9 mW in
+earlier layouts, so the margin at 140 MHz is thin.
 
 8. Resets
 =========
@@ -487,8 +708,8 @@ cleared. Which reset makes which stream hunt, and what that costs at the
 ports, is given in the Koloa-THP Interface Specification, section 6.3.
 Framing is regained without a reset of the neighbours. Words and beats
 discarded by a hunt are not counted in SYMS_DROPPED or SETS_DROPPED, and in
-release 1.3 they set neither SYM_DROP nor SET_DROP, so a set
-cut by a reset is not counted either. Only a malformed symbol or set that
+releases 1.3 and 2.0 they set neither SYM_DROP nor SET_DROP, so a set cut by
+a reset is not counted either. Only a malformed symbol or set that
 arrives after framing is gained is counted.
 
 8.3 Core reset sequence
@@ -553,38 +774,70 @@ idle answer rises. The answer then crosses back in up to three core periods.
 It must be in place at edge 19, which is 16 core periods after core_quiesce
 rose::
 
-    4 T_rpt + 3 T_core <= 16 T_core, so T_rpt <= 13 T_core / 4 = 23.2 ns (43 MHz).
+    4 T_rpt + 3 T_core <= 16 T_core, so T_rpt <= 13 T_core / 4.
 
-At 125 MHz the answer takes 4 x 8.0 + 3 x 7.142 = 53.4 ns, 7.5 core cycles. The
-same wait keeps a stale idle answer from being taken for as long as rpt_clk is
-faster than 1 / 46 ns (21.7 MHz), because the sample behind an answer read at
-edge 19 was taken at least 13 T_core - 2 T_rpt after core_quiesce rose. The AXI answer is in place by edge 14 in the worst
-case, a write and a read both handed over in the first AXI cycle after
-core_quiesce rose. The response channels are not waited for, so a master that
-holds s_axi_bready or s_axi_rready low cannot hold the core reset off.
+The report clock is the same in both grades, while the core cycles are 12%
+shorter at 160 MHz, so the wait is shorter in time. At 125 MHz the answer
+takes 4 x 8.0 + 3 x 7.142 = 53.4 ns (7.5 core cycles) against a wait of
+16 x 7.142 = 114.3 ns at 140 MHz, and 4 x 8.0 + 3 x 6.25 = 50.75 ns
+(8.1 core cycles) against 16 x 6.25 = 100 ns at 160 MHz. The same wait keeps
+a stale idle answer from being taken while 2 T_rpt < 13 T_core, because the
+sample behind an answer read at edge 19 was taken at least
+13 T_core - 2 T_rpt after core_quiesce rose. The AXI answer is in place by
+edge 14 in the worst case, a write and a read both handed over in the first
+AXI cycle after core_quiesce rose. The response channels are not waited
+for, so a master that holds s_axi_bready or s_axi_rready low cannot hold the
+core reset off.
 
-If rpt_clk is slower than 43 MHz the sequence can wait past edge 19. The
-forced reset at edge 30 still finds the report side closed while
-4 T_rpt + 3 T_core <= 27 T_core, that is down to 23.4 MHz. Below that, or with
-rpt_clk stopped, the core reset can start while rpt_ready is still high. Up to
-two beats can then enter the FIFO, and they are cleared with it.
+If rpt_clk is slower than the first bound, the sequence can wait past
+edge 19. The forced reset at edge 30 still finds the report side closed
+while 4 T_rpt + 3 T_core <= 27 T_core. Below that, or with rpt_clk stopped,
+the core reset can start while rpt_ready is still high. Up to two beats can
+then enter the FIFO, and they are cleared with it. The bounds on the report
+clock in each grade are given in the table below.
+
+============================== ==================== =================== ===================
+Bound                          Rule                 140 MHz grade       160 MHz grade
+============================== ==================== =================== ===================
+answer in place at edge 19     T_rpt <= 13 T_core/4 23.2 ns (43.1 MHz)  20.3 ns (49.3 MHz)
+stale answer never taken       T_rpt < 6.5 T_core   46.4 ns (21.6 MHz)  40.6 ns (24.7 MHz)
+report side closed at edge 30  T_rpt <= 6 T_core    42.8 ns (23.4 MHz)  37.5 ns (26.7 MHz)
+============================== ==================== =================== ===================
+
+Each bound on the frequency rises by 14% at 160 MHz, and the report clock of
+125 MHz stays well above all of them.
 
 8.4 Minimum reset lengths
 -------------------------
 
-Each reset must be held low for at least the time given in the table below.
-The clocks of the domain must run while the reset is low.
+Each reset must be held low for at least the time given in the table below,
+which is the same in both speed grades. The clocks of the domain must run
+while the reset is low. Each time is the cycle count of its rule at the
+clocks of the 140 MHz grade, the slower ones, rounded up, so it spans at
+least that count in either grade. The table gives the cycles that it spans
+in each grade.
 
-=============== =================== ===========================================
-Reset           Minimum low time    Set by
-=============== =================== ===========================================
-rst_n           2 core cycles,      capture by u_core_rst_sync, after which the
-                14.3 ns             sequence is self-timed
-s_axi_aresetn   16 AXI cycles,      the AXI master and interconnect that share
-                229 ns              the reset, the slave itself needs three
-rpt_rst_n       2 rpt_clk cycles,   capture by u_rpt_rst_sync, after which the
-                16 ns               FIFO clear handshake runs to its end
-=============== =================== ===========================================
+=============== ======== ================ ================ ==================================
+Reset           Minimum  140 MHz grade    160 MHz grade    Set by
+                low time
+=============== ======== ================ ================ ==================================
+rst_n           14.3 ns  2 core cycles    2.29 core cycles capture by u_core_rst_sync, after
+                                                           which the sequence is self-timed
+s_axi_aresetn   229 ns   16 AXI cycles    18.3 AXI cycles  the AXI master and interconnect
+                                                           that share the reset, the slave
+                                                           itself needs three cycles
+rpt_rst_n       16 ns    2 rpt_clk cycles 2 rpt_clk cycles capture by u_rpt_rst_sync, after
+                                                           which the FIFO clear handshake
+                                                           runs to its end
+=============== ======== ================ ================ ==================================
+
+Times taken from the 160 MHz periods (12.5 ns for rst_n and 200 ns for
+s_axi_aresetn) would be short at 140 MHz, and a minimum given in cycles
+would change in time with the grade. The locked testbench holds its
+minimum-length resets for 2 x 7.142 = 14.284 ns, 16 x 14.284 = 228.5 ns and
+2 x 8.0 = 16 ns at either period (+test=reset_min, +test=sweep_axi,
++test=sweep_rpt and +test=core_phases). These are no longer than the times
+of the table, so the runs cover them in both grades.
 
 A low level held across one core edge, with setup and hold met at the first
 synchronizer stage, is taken as a request, so two cycles guarantee one clean
@@ -596,7 +849,8 @@ of section 8.3 and not by the length of rst_n.
 The AXI slave is cleared within two s_axi_aclk edges of sampling its reset,
 and a request cleared there has its acknowledge low within one core cycle
 more. The next request waits for that acknowledge in any case. The figure of
-16 cycles leaves room for the master and interconnect on the same reset.
+229 ns, 16 AXI cycles at 70 MHz, leaves room for the master and interconnect
+on the same reset.
 
 The report reset is taken in two rpt_clk edges. The write side of the FIFO then
 holds its clear request until the core side has answered through its
@@ -610,18 +864,20 @@ The registers of the controller are reset by the far end of the request line,
 which settles from core_rst_req_n alone. Whatever the power-up state, a
 captured rst_n pulse reaches the far end at edge 30 and puts the controller
 into its reset state with core_rst_n low. All core registers are therefore
-defined 30 core edges after rst_n falls, for any pulse of at least two cycles.
+defined 30 core edges after rst_n falls, for any pulse of at least the
+minimum of section 8.4.
 Before that edge the core outputs sym_ready, ifft_valid, ifft_last and
 ifft_data can take any value.
 
 All three resets must be asserted together at power-up. The AXI slave opens
-only while core_quiesce is low, and its minimum reset of 16 AXI cycles already
-spans the 30 core edges. The report side, however, runs its clear handshake
-against the core side of the FIFO, which is undefined until edge 30. At
-power-up rpt_rst_n must therefore be held low until at least 30 core cycles
-(214 ns) after rst_n falls. With a shorter report reset rpt_ready can rise
-before the core is defined, and a four-state simulation of the synthesized
-netlist leaves it unknown. A beat taken then would be cleared when the core
+only while core_quiesce is low, and its minimum reset of 229 ns already spans
+the 30 core edges (32 core cycles at 140 MHz and 36.6 at 160 MHz). The
+report side, however, runs its clear handshake against the core side of the
+FIFO, which is undefined until edge 30. At power-up rpt_rst_n must therefore
+be held low until at least 214.3 ns after rst_n falls in either grade, which
+is 30 core cycles at 140 MHz and 34.3 at 160 MHz. With a shorter report
+reset rpt_ready can rise before the core is defined, and a four-state
+simulation of the synthesized netlist leaves it unknown. A beat taken then would be cleared when the core
 reset starts, but the port would have accepted a transfer while the logic
 behind it was in reset. The minimum lengths of section 8.4 apply to all
 later resets.
@@ -635,7 +891,9 @@ sign-off. Their settings are listed in the table below.
 ======= ============================ ========= ========= ==================
 Mode    Clocks                       scan_en   test_mode Use
 ======= ============================ ========= ========= ==================
-func    7.142, 14.284 and 8.0 ns     0         0         operation
+func    7.142, 14.284 and 8.0 ns,    0         0         operation
+        or 6.25, 12.5 and 8.0 ns
+        at 160 MHz
 shift   every clock port at 40 ns    1         1         scan shift
 ======= ============================ ========= ========= ==================
 
@@ -731,14 +989,27 @@ North-west and north-east        register interface, report FIFO, estimate
 10.3 Pins
 ---------
 
-The pins are placed by flow/pin_place.tcl from the placed macros. The symbol
-and IFFT pins are on the west edge on Metal3, in the framer's and the IFFT's
-port order. The symbol pins are centred on the input buffer channel at a pitch
-of 1.68 um, and the IFFT pins are spread at 2.10 um between the centres of the
-two rotation channels. On the north edge, on Metal4 at a pitch of 2.88 um, the
-AXI4-Lite pins are centred on the logic band and the report pins on the macro
-column. Clock, reset and scan pins are on the south edge on Metal4 at the same
-pitch. The order along each edge is given in the Koloa-THP Integration Notes.
+The symbol and IFFT pins are on the west edge on Metal3, in the framer's and
+the IFFT's port order. The symbol pins are centred on the input buffer
+channel at a pitch of 1.68 um, and the IFFT pins are spread at 2.10 um
+between the centres of the two rotation channels. On the north edge, on
+Metal4 at a pitch of 2.88 um, the AXI4-Lite pins are centred on the logic
+band and the report pins on the macro column. Clock, reset and scan pins are
+on the south edge on Metal4 at the same pitch. The order along each edge is
+given in the Koloa-THP Integration Notes.
+
+Up to release 1.2 the pin stage derived these places from the placed
+macros, so a macro that moved would have moved its pins. The chip's slot and
+neighbours stay the same in release 2.0, so every pin must stay at its
+place of release 1.2. flow/pin_place.tcl therefore places each signal pin
+from flow/pin_places.csv, a list of the layer, shape and place of every
+signal pin of the final layout of release 1.2 (built from commit 0b91d75).
+The script flow/pin_list.py wrote the list once from that layout's DEF, and
+both are committed. After placing the pins, the stage reads every pin back
+and stops where one differs from its row, or where a port has no row or a
+row no port. Supply pins are left to the power grid. The macros of release
+2.0 keep their places of section 10.2: no path of the 160 MHz grade asked
+for a move, so the list has not yet served a moved macro.
 
 10.4 Power grid
 ---------------
@@ -763,7 +1034,10 @@ pins in either orientation. Static IR drop must stay within 3% on each rail.
 Release 1.2 is a base for later changes made in the metal and via layers
 alone. It adds 51 clusters of spare cells (thp_spare_set, instance
 spare_set) and takes the revision field of the ID register from tie cells
-(thp_rev_ties). The function and the cycle schedule do not change.
+(thp_rev_ties). The function and the cycle schedule do not change. Release
+2.0 keeps the clusters and ties at the same places, and every cluster is
+whole again, because the function of the change of section 10.6 is now part
+of the RTL.
 
 Each cluster is one row of 15 kit cells, 50.88 um wide and 3.78 um high
 (192.3 um2). Its cells are listed in the table below in their order from
@@ -839,14 +1113,16 @@ Both files are committed with the script, and make spare-grid runs it again
 and fails where its output differs from them.
 
 ID[31:8] is the constant 0x4B5450, and ID[7:0] is the revision, 0x01 in the
-base of release 1.2 and 0x02 after the change of section 10.6 (Koloa-THP
-Interface Specification, section 4.1). Each revision bit b
+base of release 1.2, and 0x02 after the change of section 10.6 and in
+release 2.0 (Koloa-THP Interface Specification, section 4.1). Each revision bit b
 has a tie-high cell u_regs.u_revision.rev_hi_b (sg13g2_tiehi) and a tie-low
 cell u_regs.u_revision.rev_lo_b (sg13g2_tielo) side by side. The 16 cells
 form one row of 30.72 um below the u_regs cluster, with three rows between
-them, and start at the west end of the cluster. The net u_regs.revision[0] is
-wired to rev_hi_0 and the net of each other bit b to rev_lo_b, and the other
-cell of each pair has its output open. A new revision moves the wire of each
+them, and start at the west end of the cluster. In release 1.2 the net
+u_regs.revision[0] is wired to rev_hi_0 and the net of each other bit b to
+rev_lo_b. In release 2.0 the net of bit 1 is wired to rev_hi_1 and the net
+of each other bit b to rev_lo_b, bit 0 included, so that the ties read 0x02.
+The other cell of each pair has its output open. A new revision moves the wire of each
 bit that changes to the other cell of its pair, which is a change of metal
 and via layers only. Synthesis cannot fold the revision into the read logic
 of ID as a constant, because the synthesis script holds the nets
@@ -866,7 +1142,11 @@ flow/post_cts.tcl). No stage therefore merges, resizes, buffers, moves or
 removes a spare cell. In the final DEF of release 1.2 all 781 spare and
 revision cells stand FIXED at their listed places, the GDS holds each of
 them, and the revision reads 0x01 in the netlist and the DEF (make
-spare-cells).
+spare-cells). From release 2.0 make spare-cells reads 0x02 and also checks
+that the router can reach every open output of a spare or revision cell, on
+a Metal2 track over the pin with a Via1 and a stub of one track pitch clear
+of other nets. On the final layout of release 1.2 that check fails for 39 of
+the 671 open outputs, rev_lo_0 among them (section 10.6).
 
 The 765 spare cells take 9,809 um2, 1.5% of the 651,765 um2 of synthesized
 cells of release 1.1 and 1.2% of the 850,250 um2 of cells in the final layout
@@ -898,6 +1178,14 @@ SET_DROP (bit 5), and sets the revision to 0x02, so that ID reads 0x4B545002
 the cycle schedule do not change otherwise. The change uses only cells that
 the base already places: the spare cells of two clusters and the revision
 ties of bits 1 and 3. No cell is added, removed, moved or resized.
+
+From release 2.0 the function of rev2 is part of the RTL. SYM_DROP and
+SET_DROP are bits 4 and 5 of the flag register of thp_regs, beside the four
+flags of release 1.2, and follow the same rules as in release 1.3. The
+revision ties read 0x02 (section 10.5), and no spare cell is used. The rest
+of this section describes release 1.3 as it was built. Its change and
+sign-off configuration are no longer on the main line, and releases 1.3 and
+1.2 are built from a checkout of commit 0b91d75.
 
 Each flag is held in a spare flip-flop, which keeps its clock on clk, its
 reset on core_rst_n and its place in its scan chain. The clear term of each
@@ -994,9 +1282,9 @@ Metal5, Via4                               unchanged
 TopVia1, TopMetal1, TopVia2, TopMetal2     unchanged
 ========================================== ==============
 
-The base's RTL, testbench, constraints and flow are not edited, so that make
-rebuilds the database of release 1.2 unchanged. The change stands in
-eco/rev2/ as patches of the RTL, the reference model and the testbench, which
+At commit 0b91d75 the base's RTL, testbench, constraints and flow are those
+of release 1.2, so that make rebuilds its database unchanged. The change
+stands in eco/rev2/ as patches of the RTL, the reference model and the testbench, which
 make applies to a copy under build/, and as a layout script. In the patched
 RTL the flag logic is written in thp_regs, and spare_c47 and spare_c23 become
 instances of thp_spare_cluster_ff, which holds the same cells under the same
@@ -1016,7 +1304,7 @@ neighbouring nets and clock trunks whatever their wire type, and destroying
 a touched net's wiring would lose its Metal5 and Via4 shapes. The script runs
 at a fixed thread count, so that it gives the same layout each time.
 
-The change has a sign-off configuration of its own
+At the same commit the change has a sign-off configuration of its own
 (signoff/koloa_thp_rev2.toml, design koloa_thp_rev2), which includes the
 locked limits as the base's does. Its [frozen] table starts from the base's
 final routed database. It keeps the ports, pins, pin order, outline,
@@ -1090,6 +1378,12 @@ Release      Slow corner          Fast corner
 1.1          -0.023 to 0.031 ns   -0.043 to 0.044 ns
 1.2          -0.071 to 0.054 ns   -0.029 to 0.041 ns
 ============ ==================== ====================
+
+From release 2.0 the check takes its limit from the core period of the grade
+(section 7.2), and make signoff runs it at both grades on the one layout, so
+the pairs are held to 0.125 ns. The SRAM branch keeps its lead of 1.0 ns at
+the slow corner in both grades, and section 7.4 gives the read path at
+6.25 ns.
 
 In release 1.1 the tree also carries the 85 clock gates of section 11.3.
 Before the tree is built, the layout flow moves each gate to the middle of
@@ -1291,10 +1585,12 @@ ROTATE cycles that load them. The set counter is read only when a set ends,
 and a take clears it, so its value between sets is never used.
 
 Sign-off's power check simulates the +test=workload run of the testbench on
-the final netlist (637.7 us at the core period), with the activity of at
-least 95% of the pins, clock pins included, from a run without cell delays,
-so glitch power is left out. It reports the power at the typical corner on
-extracted parasitics, with the SRAMs' power from their Liberty. The table
+the final netlist (637.7 us at 7.142 ns), with the activity of at least 95%
+of the pins, clock pins included, from a run without cell delays, so glitch
+power is left out. It reports the power at the typical corner on extracted
+parasitics, with the SRAMs' power from their Liberty. From release 2.0 the
+configuration of each grade runs it at its own core period against its own
+bar (section 7.4). The table
 below gives its figures for the final layouts of the run records Release 1.0
 Final Sign-Off, Release 1.1 Sign-Off and Release 1.2 Sign-Off.
 
@@ -1443,7 +1739,8 @@ check of the final netlist enforces.
 
 Sign-off times the layout on the approved Liberty copies, listed as the
 corners of the sign-off configuration (signoff/koloa_thp.toml, restored in
-commit 67df79e). The whole sign-off runs of the run records First Sign-Off
+commit 67df79e, and from release 2.0 signoff/koloa_thp_block.toml, which the
+configurations of both grades include). The whole sign-off runs of the run records First Sign-Off
 and the ECO, Whole Sign-Off Pass and AXI Balance, and Sign-Off From a Clean
 Checkout timed it on the flow platform's copies of the kit's Liberty. The run
 record Sign-Off on the Approved Liberty times the same layout on the
@@ -1462,7 +1759,9 @@ plan showed that choosing the setting by cell count can give up both the
 throughput and the latency targets. The cell count at ROT_MACS = 2 is
 therefore recorded against the estimate of 31,000 cells and does not select
 the structure. The RTL frozen for release 1.0 gives 38,682 logic cells and 41,224 cells in
-all (run record Sign-Off From a Clean Checkout).
+all (run record Sign-Off From a Clean Checkout). The setting is the same in
+both speed grades. At 160 MHz the eight-cycle slot gives the 20 million
+vectors a second of section 7.4, which a 16-cycle slot would halve.
 
 The first synthesis counted the logic cells, buffers and ties aside, at both
 settings, as the table below shows (run record First Synthesis of the RTL).
@@ -1535,7 +1834,7 @@ block stays under the ceiling of 62,000 cells.
 
 RTL freeze was declared at commit d2e3090 for release 1.0. From then on an
 RTL change needs a reason from a report, a review or a failing test. The
-freeze was lifted for two changes. The first, in release 1.1, is the clock
+freeze was lifted for three changes. The first, in release 1.1, is the clock
 gating of section 11.3, which review finding C6 asked for, and the RTL of
 release 1.1 is that of commit a848358. The gated RTL of release 1.1 counts
 37,097 logic cells and 39,389 cells in all, with the registers unchanged at
@@ -1557,6 +1856,21 @@ the two drop flags in spare flip-flops and sets the revision to 0x02. Both
 the base and rev2 ended SIGNOFF PASS in one run of make signoff from a clean
 checkout of commit 0b91d75, and the base's final layout is byte for byte
 that of release 1.2 (run record Release 1.3 Sign-Off).
+
+The third, in release 2.0, folds the function of rev2 into the RTL as two
+more flag bits in thp_regs and sets the revision ties to 0x02 (sections
+10.5 and 10.6). No RTL change was made for timing, because the
+layout closes the groups that fail at 6.25 ns without an added cycle
+(section 7.4). The RTL of release 2.0 is that of commit ec0d62b.
+Synthesized against the constraints of the 160 MHz grade, it counts
+39,118 logic cells against release 1.2's 37,807. The same RTL synthesized
+against 7.142 ns counts 37,838: the two flag bits and their clear and read
+logic add 31 cells, and the 1,280 others come from synthesis against
+6.25 ns; which structures they are was not broken down. The RTL freeze of
+release 2.0 is declared at commit ec0d62b.
+Both grades use that netlist and one final layout, which the
+configurations koloa_thp and koloa_thp_160 judge (run record Release 2.0
+Sign-Off).
 
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal
