@@ -167,7 +167,8 @@ workload power at typical          40.771 mW    46.202 mW
 
 The power at 140 MHz keeps 0.23 mW under its bar. The trees of two layouts
 that differ in small ways have moved clock power by up to 0.9 mW in this
-run and in run 19, so a later layout change can take it over the bar.
+run and in the run record Spare Cells and Revision Ties, so a later layout
+change can take it over the bar.
 
 5. Spare outputs
 ================

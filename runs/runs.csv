@@ -34,3 +34,12 @@ rev2_probe,sign-off,2,37758,850250,0.825,0.000,0.023,,3,21_rev2_change.rst
 rev2_record,sign-off,2,37758,850250,0.825,0.000,0.023,,0,21_rev2_change.rst
 release_1_3_base,sign-off,2,37807,850250,0.825,0.000,0.022,,0,22_release_1_3_signoff.rst
 release_1_3_rev2,sign-off,2,37758,850250,0.825,0.000,0.023,,0,22_release_1_3_signoff.rst
+release_1_2_at_160,timing,2,37807,850250,-0.067,-0.121,0.022,,,23_grade_160_layout.rst
+grade_160_first_140,sign-off,2,,,1.160,0.000,0.074,,,23_grade_160_layout.rst
+grade_160_first_160,sign-off,2,,,0.268,0.000,0.074,,,23_grade_160_layout.rst
+density_065_140,sign-off,2,,,1.181,0.000,0.032,,,23_grade_160_layout.rst
+density_070_140,sign-off,2,,,1.179,0.000,0.024,,,23_grade_160_layout.rst
+grade_160_record_140,sign-off,2,39118,862573,1.176,0.000,0.031,,0,24_release_2_0_signoff.rst
+grade_160_record_160,sign-off,2,39118,862573,0.284,0.000,0.031,,0,24_release_2_0_signoff.rst
+release_2_0_140,sign-off,2,39118,862573,1.176,0.000,0.031,,0,24_release_2_0_signoff.rst
+release_2_0_160,sign-off,2,39118,862573,0.284,0.000,0.031,,0,24_release_2_0_signoff.rst
