@@ -340,12 +340,15 @@ check-cell-list:
 ci-flow: check-place check-place-fails check-floorplan check-floorplan-fails equiv early
 
 # Bench, mutants and coverage run once, with the 140 MHz description; the
-# lock and the design description are checked for both grades
+# lock and the design description are checked for both grades and for the
+# square derivative
 ci-signoff: celllist
 	signoff run -j $(THREADS) signoff/koloa_thp.toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD_DIR)/ci/function
 	signoff run -j $(THREADS) signoff/koloa_thp_160.toml --only lock,design \
 	  --out $(BUILD_DIR)/ci/function_160
+	signoff run -j $(THREADS) signoff/koloa_thp_sq.toml --only lock,design \
+	  --out $(BUILD_DIR)/ci/function_sq
 
 ci: ci-signoff unit check-cell-list ci-flow
 

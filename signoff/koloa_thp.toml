@@ -6,6 +6,15 @@ include = ["signoff/koloa_thp.limits.toml", "signoff/koloa_thp_block.toml"]
 design  = "design.json"
 
 # -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/1_synth.v"
+def   = "build/flow/results/6_final.def"
+gds   = "build/flow/results/6_final.gds"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 

@@ -10,6 +10,15 @@ name    = "koloa_thp_160"
 design  = "design_160.json"
 
 # -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/1_synth.v"
+def   = "build/flow/results/6_final.def"
+gds   = "build/flow/results/6_final.gds"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 

@@ -1,22 +1,19 @@
 # -----------------------------------------------------------------------------
-# koloa_thp_block.toml    The layout, corners, macros, crossings, scan and
-# structure of koloa_thp, which both speed grades judge
+# koloa_thp_block.toml    Corners, macros, crossings, scan and structure
 # -----------------------------------------------------------------------------
 #
 # Release 2.0 is one layout judged by two configurations: koloa_thp.toml at
-# 140 MHz and koloa_thp_160.toml at 160 MHz. Each includes its grade's
-# limits and this file, and names its own design description and modes.
+# 140 MHz and koloa_thp_160.toml at 160 MHz. The derivative koloa_thp_sq is
+# the same RTL in a layout of its own (koloa_thp_sq.toml). Each includes its
+# limits and this file, and names its own design description, modes and
+# layout files, since an included [files] table could not be set otherwise.
 
 # axi_clk is divided from the source of clk outside the block
 related_clocks = [["core_clk", "axi_clk"]]
 
-[files]
-synth = "build/flow/results/1_synth.v"
-def   = "build/flow/results/6_final.def"
-gds   = "build/flow/results/6_final.gds"
-
 # Over 10,000 cells a release leaves the kit's extra rules out too; the
-# extra rules run from signoff/koloa_thp_extra_drc.toml
+# extra rules run from signoff/koloa_thp_extra_drc.toml and
+# signoff/koloa_thp_sq_extra_drc.toml
 
 # -----------------------------------------------------------------------------
 # Corners
