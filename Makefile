@@ -12,6 +12,12 @@ BUILD_DIR   := $(shell mkdir -p build && cd build && pwd -P)
 THREADS     ?= 6
 ROT_MACS    ?= 2
 
+# Product: koloa_thp, release 2.0 at both grades on one layout, or the square
+# derivative koloa_thp_sq. Each has its own outline, floorplan files, flow
+# constraints, setup margin and build folder (flow/products).
+PRODUCT     ?= koloa_thp
+include flow/products/$(PRODUCT).mk
+
 include tools/tools.mk
 
 # -----------------------------------------------------------------------------
@@ -20,7 +26,6 @@ include tools/tools.mk
 
 RTL_FILELIST ?= rtl/files.f
 RTL_FILES     = $(abspath $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILELIST)))
-FLOW_SDC     ?= $(PROJECT_DIR)/constraints/koloa_thp_flow.sdc
 COMMON_SDC    = $(PROJECT_DIR)/constraints/koloa_thp_common.sdc
 FUNC_140_SDC  = $(PROJECT_DIR)/constraints/koloa_thp_func.sdc
 SHIFT_140_SDC = $(PROJECT_DIR)/constraints/koloa_thp_shift.sdc
@@ -29,6 +34,7 @@ SHIFT_160_SDC = $(PROJECT_DIR)/constraints/koloa_thp_160_shift.sdc
 
 # Speed grade of sign-off and the own checks: 140 (koloa_thp) or 160
 # (koloa_thp_160). Both judge the same layout; the grade picks the periods.
+# The derivative has the 140 MHz grade only.
 GRADE        ?= 140
 CORE_PERIOD_140 = 7.142
 CORE_PERIOD_160 = 6.25
@@ -36,11 +42,12 @@ CORE_PERIOD   = $(CORE_PERIOD_$(GRADE))
 GRADE_SUFFIX  = $(if $(filter 140,$(GRADE)),,_$(GRADE))
 FUNC_SDC      = $(FUNC_$(GRADE)_SDC)
 SHIFT_SDC     = $(SHIFT_$(GRADE)_SDC)
-# The layout is built against the 160 MHz grade: synthesis and the layout
-# flow take its periods (constraints/koloa_thp_flow.sdc sources the same file)
-LAYOUT_FUNC_SDC = $(FUNC_160_SDC)
+# Release 2.0 is built against the 160 MHz grade, the derivative against
+# 140 MHz: synthesis and the layout flow take the periods of the product's
+# layout grade, which its flow constraints also source
+LAYOUT_FUNC_SDC = $(FUNC_$(LAYOUT_GRADE)_SDC)
 SDC_FILES     = $(FLOW_SDC) $(COMMON_SDC) $(FUNC_140_SDC) $(SHIFT_140_SDC) $(FUNC_160_SDC) $(SHIFT_160_SDC)
-SIGNOFF_TOML  = signoff/koloa_thp$(GRADE_SUFFIX).toml
+SIGNOFF_TOML  = signoff/$(VIEW_NAME)$(GRADE_SUFFIX).toml
 
 # -----------------------------------------------------------------------------
 # Kit and cell list
@@ -87,7 +94,7 @@ FORCE:
 # Synthesis
 # -----------------------------------------------------------------------------
 
-FLOW_DIR     = $(BUILD_DIR)/flow
+FLOW_DIR     = $(PRODUCT_BUILD)/flow
 HANDOFF_DIR  = $(FLOW_DIR)/results
 SYNTH_DIR    = $(FLOW_DIR)/synth_rot$(ROT_MACS)
 NETLIST      = $(SYNTH_DIR)/netlist.v
@@ -124,25 +131,32 @@ REPORTS      = $(ORFS_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 LOGS         = $(ORFS_DIR)/logs/ihp-sg13g2/$(DESIGN)/base
 FLOORPLAN_MK = $(FLOW_DIR)/floorplan.mk
 
-# Core outline fixed at the RTL freeze (d2e3090), a die of 1320.96 x 2113.02 um.
-# An empty value sizes the core from the synthesized area, as before the freeze.
-FROZEN_CORE ?= 1280.64 2067.66
+# The product's frozen core (FROZEN_CORE): release 2.0's was fixed at the RTL
+# freeze (d2e3090), the derivative's from release 2.0's synthesized cells. An
+# empty value sizes the core from the synthesized area, as before the freeze.
 PLACED_DIR   = $(FLOW_DIR)/placed
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ORFS_DIR) \
        PROJECT_DIR=$(PROJECT_DIR) CELLLIST_DIR=$(CELLLIST_DIR) \
        FLOORPLAN_MK=$(FLOORPLAN_MK) LAYOUT_SDC=$(FLOW_SDC) NUM_CORES=$(THREADS) \
-       OPENROAD_EXE=$(PNR_EXE)
+       OPENROAD_EXE=$(PNR_EXE) $(PRODUCT_LAYOUT)
+
+# Floorplan files and setup margin of the product, passed to the flow
+PRODUCT_LAYOUT = MACRO_PLACEMENT_TCL=$(PROJECT_DIR)/$(MACRO_PLACE_TCL) \
+                 POST_MACRO_PLACE_TCL=$(PROJECT_DIR)/$(PIN_PLACE_TCL) \
+                 PIN_PLACES=$(if $(PIN_PLACES),$(abspath $(PIN_PLACES))) \
+                 SPARE_PLACES=$(abspath $(SPARE_PLACES)) MARGINS_MK=$(PROJECT_DIR)/$(MARGINS_MK) \
+                 $(if $(MACRO_PLACES),MACRO_PLACES=$(abspath $(MACRO_PLACES)))
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) $(KIT_FILES) flow/config.mk flow/floorplan.py \
-                   flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-                   flow/pin_place.tcl flow/pin_list.py flow/pin_places.csv \
-                   flow/tapcell.tcl flow/pdn.tcl \
-                   flow/spare_keep.tcl flow/spare_place.tcl flow/spare_places.csv
+                   flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl $(MACRO_PLACE_TCL) \
+                   flow/pin_place.tcl $(PIN_PLACE_TCL) flow/pin_list.py $(PIN_PLACES) $(MACRO_PLACES) \
+                   flow/tapcell.tcl flow/pdn.tcl $(MARGINS_MK) flow/products/$(PRODUCT).mk \
+                   flow/spare_keep.tcl flow/spare_place.tcl $(SPARE_PLACES)
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),FROZEN_CORE=$(FROZEN_CORE))
+	$(call stamp,$(FLOORPLAN_INPUTS),FROZEN_CORE=$(FROZEN_CORE) $(PRODUCT_LAYOUT))
 
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sha
 	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIB) \
@@ -215,27 +229,38 @@ check-place-fails: $(FLOW_DIR)/place.done
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEF) --lef $(SRAM_LEF) \
                   --floorplan $(FLOORPLAN_MK) --config flow/config.mk \
-                  --chains $(PLACED_DIR)/scan_chains.txt $(if $(FROZEN_CORE),--frozen-core $(FROZEN_CORE))
+                  --chains $(PLACED_DIR)/scan_chains.txt --targets $(FLOORPLAN_TARGETS) \
+                  $(if $(FROZEN_CORE),--frozen-core $(FROZEN_CORE))
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/place.done
 	$(FLOORPLAN_CHECK) $(PLACED_DIR)/placed.def
 
 # The same check must reject a copy with one SRAM turned and one pin moved
-# along its edge, and a floorplan whose logic has grown past 52% of the
-# frozen outline
+# along its edge, a copy with the estimate pair 20 um north of its listed
+# place, and a floorplan whose logic has grown past the product's starting
+# utilization (FLOORPLAN_GROWN)
 check-floorplan-fails: $(FLOW_DIR)/place.done
 	@mkdir -p $(CHECK_DIR)
 	sed -E -e '/^    - u_rot0a\.u_macro /s/\) N ;/) FS ;/' \
 	       -e '/^    - sym_data\[0\] /,/;/s/FIXED \( ([0-9]+) [0-9]+ \)/FIXED ( \1 900000 )/' \
 	  $(PLACED_DIR)/placed.def > $(CHECK_DIR)/placed_broken.def
-	if $(FLOORPLAN_CHECK) $(CHECK_DIR)/placed_broken.def; then \
+	if $(FLOORPLAN_CHECK) $(CHECK_DIR)/placed_broken.def | tee $(CHECK_DIR)/placed_broken.log; then \
 	  echo "check_floorplan.py passed a broken floorplan"; exit 1; fi
-	sed -E 's/^# utilization( *)= .*/# utilization\1= 0.5400/' $(FLOORPLAN_MK) > $(CHECK_DIR)/floorplan_grown.mk
+	@for fault in 'u_rot0a\.u_macro is placed FS, its pin edge must face' 'west edge order differs' \
+	              'symbol pins at .* are not opposite'; do \
+	  grep -q "$$fault" $(CHECK_DIR)/placed_broken.log \
+	    || { echo "check_floorplan.py missed: $$fault"; exit 1; }; done
+	awk '/^    - u_est[01]\.u_macro /{ $$8 += 20000; $$0 = "    " $$0 } 1' \
+	  $(PLACED_DIR)/placed.def > $(CHECK_DIR)/placed_moved.def
+	if $(FLOORPLAN_CHECK) $(CHECK_DIR)/placed_moved.def | tee $(CHECK_DIR)/placed_moved.log; then \
+	  echo "check_floorplan.py passed SRAMs off their listed places"; exit 1; fi
+	grep 'u_est0\.u_macro is at .* not at its place' $(CHECK_DIR)/placed_moved.log
+	sed -E 's/^# utilization( *)= .*/# utilization\1= $(FLOORPLAN_GROWN)/' $(FLOORPLAN_MK) > $(CHECK_DIR)/floorplan_grown.mk
 	if $(FLOORPLAN_CHECK:$(FLOORPLAN_MK)=$(CHECK_DIR)/floorplan_grown.mk) $(PLACED_DIR)/placed.def \
 	     > $(CHECK_DIR)/floorplan_grown.log; then \
 	  echo "check_floorplan.py passed logic grown past the frozen outline"; exit 1; fi
-	grep 'over 52% in the frozen outline' $(CHECK_DIR)/floorplan_grown.log
+	grep 'starting utilization .* is over .* in the frozen outline' $(CHECK_DIR)/floorplan_grown.log
 
 # Setup at the slow corner, from the flow constraints with placement parasitics
 TIMING_DIR = $(FLOW_DIR)/timing
@@ -279,9 +304,9 @@ equiv: $(FLOW_DIR)/place.done
 	$(call equivalence,$(EQUIV_DIR),$(PLACED_DIR)/placed.v,$(SYNTH_DIR))
 
 early: $(FLOW_DIR)/place.done
-	signoff run -j $(THREADS) signoff/koloa_thp.toml --early $(PLACED_DIR)/placed.def --out $(FLOW_DIR)/early
-	signoff run -j $(THREADS) signoff/koloa_thp_160.toml --early $(PLACED_DIR)/placed.def \
-	  --out $(FLOW_DIR)/early_160
+	$(foreach grade,$(PRODUCT_GRADES),signoff run -j $(THREADS) \
+	  signoff/$(VIEW_NAME)$(if $(filter 140,$(grade)),,_$(grade)).toml --early $(PLACED_DIR)/placed.def \
+	  --out $(FLOW_DIR)/early$(if $(filter 140,$(grade)),,_$(grade)) &&) true
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -292,8 +317,8 @@ picture: $(FLOW_DIR)/place.done
 	QT_QPA_PLATFORM=offscreen IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEF)" \
 	IMAGE_DEF=$(PLACED_DIR)/placed.def IMAGE_OUT=$(PLACED_DIR)/layout.png \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1
-	convert $(PLACED_DIR)/layout.png +dither -colors 32 runs/layout.png
-	@ls -l runs/layout.png
+	convert $(PLACED_DIR)/layout.png +dither -colors 32 $(LAYOUT_PICTURE)
+	@ls -l $(LAYOUT_PICTURE)
 
 # -----------------------------------------------------------------------------
 # Unit benches
@@ -320,14 +345,16 @@ unit-smoke:
 
 unit: unit-infra unit-datapath unit-factor unit-regs unit-smoke
 
-# The committed spare places and spare-set RTL are what flow/spare_grid.py
-# writes from the frozen core and the SRAM column
+# The committed spare places and spare-set RTL are what the product's
+# generator writes from its frozen core and macro places
+SPARE_GRID_DIR = $(PRODUCT_BUILD)/spare_grid
+
 spare-grid:
-	@mkdir -p $(BUILD_DIR)/spare_grid
-	python3 flow/spare_grid.py --macro-lef $(SRAM_LEF) --csv $(BUILD_DIR)/spare_grid/spare_places.csv \
-	  --rtl $(BUILD_DIR)/spare_grid/thp_spare_set.sv
-	cmp flow/spare_places.csv $(BUILD_DIR)/spare_grid/spare_places.csv
-	cmp rtl/thp_spare_set.sv $(BUILD_DIR)/spare_grid/thp_spare_set.sv
+	@mkdir -p $(SPARE_GRID_DIR)
+	python3 $(SPARE_GRID) --macro-lef $(SRAM_LEF) --csv $(SPARE_GRID_DIR)/spare_places.csv \
+	  --rtl $(SPARE_GRID_DIR)/thp_spare_set.sv $(if $(MACRO_PLACES),--macro-places $(MACRO_PLACES))
+	cmp $(SPARE_PLACES) $(SPARE_GRID_DIR)/spare_places.csv
+	cmp rtl/thp_spare_set.sv $(SPARE_GRID_DIR)/thp_spare_set.sv
 
 check-cell-list:
 	mkdir -p $(BUILD_DIR)/cell_list_test

@@ -5,7 +5,7 @@
 # The stages after placement run in a work folder of their own, seeded with
 # the placed database and the netlist it was made from, so that synthesis
 # and placement can be run again beside them.
-LAYOUT_DIR      = $(BUILD_DIR)/backend
+LAYOUT_DIR      = $(PRODUCT_BUILD)/backend
 LAYOUT_WORK     = $(LAYOUT_DIR)/orfs
 LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 LAYOUT_REPORTS  = $(LAYOUT_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
@@ -13,8 +13,9 @@ LAYOUT_LOGS     = $(LAYOUT_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 ECO_RESULTS     = $(LAYOUT_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 LAYOUT_THREADS ?= 4
 
-# Setup margin of the tree stage and the ECO, from the grade's bar
-include flow/margins.mk
+# Setup margin of the tree stage and the ECO, from the bar of the product's
+# layout grade
+include $(MARGINS_MK)
 
 # Parasitics for the ECO and the clock figures come from the open extractor,
 # as sign-off's do
@@ -32,13 +33,13 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
          PROJECT_DIR=$(PROJECT_DIR) CELLLIST_DIR=$(CELLLIST_DIR) \
          FLOORPLAN_MK=$(FLOORPLAN_MK) LAYOUT_SDC=$(FLOW_SDC) NUM_CORES=$(LAYOUT_THREADS) \
-         OPENROAD_EXE=$(PNR_EXE)
+         OPENROAD_EXE=$(PNR_EXE) $(PRODUCT_LAYOUT)
 
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
-CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk flow/margins.mk flow/cts.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk $(MARGINS_MK) flow/cts.tcl \
              flow/post_cts.tcl flow/clock_measure.tcl
 
 $(LAYOUT_DIR)/cts.sha: $(FLOW_DIR)/place.done FORCE
@@ -65,6 +66,40 @@ $(LAYOUT_DIR)/route.done: $(LAYOUT_DIR)/route.sha
 	$(LAYOUT) do-route > $(LAYOUT_DIR)/route.log 2>&1 || { tail -30 $(LAYOUT_DIR)/route.log; exit 1; }
 	touch $@
 
+# Global route alone, in a folder of its own, to judge a floorplan before
+# detailed routing: overflow and wire length from its log, the worst path of
+# every endpoint in the path groups of the grades, the tree and the
+# congestion map (make grt-report)
+GRT_DIR     = $(LAYOUT_DIR)/grt
+GRT_WORK    = $(GRT_DIR)/orfs
+GRT_RESULTS = $(GRT_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+
+$(GRT_DIR)/grt.done: $(LAYOUT_DIR)/cts.done $(ROUTE_INPUTS)
+	rm -rf $(GRT_DIR) && mkdir -p $(GRT_RESULTS)
+	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(GRT_RESULTS)/
+	$(subst WORK_HOME=$(LAYOUT_WORK),WORK_HOME=$(GRT_WORK),$(LAYOUT)) do-grt > $(GRT_DIR)/grt.log 2>&1 \
+	  || { tail -30 $(GRT_DIR)/grt.log; exit 1; }
+	touch $@
+
+grt-report: $(GRT_DIR)/grt.done
+	GRT_DB=$(GRT_RESULTS)/5_1_grt.odb GRT_OUT=$(GRT_DIR) GRT_SDC=$(FLOW_SDC) \
+	GRT_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/grt_report.tcl > $(GRT_DIR)/grt_report.log 2>&1 \
+	  || { tail -20 $(GRT_DIR)/grt_report.log; exit 1; }
+	python3 scripts/grade_paths.py $(GRT_DIR)/func_slow_max.paths --room $(SETUP_BAR) \
+	  --title "$(PRODUCT) at global route, func mode, slow corner, flow constraints" \
+	  > $(GRT_DIR)/grade_paths.txt
+	python3 flow/congestion_map.py --guides $(GRT_DIR)/route.guide --def $(GRT_DIR)/grt.def \
+	  --out $(GRT_DIR)/congestion.png > $(GRT_DIR)/congestion.txt
+	@grep -h 'clock_figure\|FLW-095' $(LAYOUT_LOGS)/4_1_cts.log | tail -8
+	@grep -h -A12 'Final congestion report' $(GRT_WORK)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.log | head -14
+	@grep -h 'wirelength' $(GRT_WORK)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.log | tail -2
+	@cat $(GRT_DIR)/grade_paths.txt $(GRT_DIR)/congestion.txt
+
+grt: $(GRT_DIR)/grt.done
+
+.PHONY: grt grt-report
+
 # -----------------------------------------------------------------------------
 # Final database and GDS
 # -----------------------------------------------------------------------------
@@ -80,7 +115,7 @@ $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/route.done
 
 # The ECO edits a copy of the final database into the fill stage of its own
 # variant, whose report and GDS steps then run as usual
-ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl flow/margins.mk \
+ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl $(MARGINS_MK) \
              flow/spare_access.tcl
 
 $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.done FORCE
@@ -110,7 +145,7 @@ $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
 # koloa_thp_common.sdc, and the copy is searched for it afterwards.
 VIEW_SDC_DIR = $(LAYOUT_DIR)/view_constraints
 HANDOFF_WORK = $(LAYOUT_DIR)/handoff
-VIEW_GRADES  = 140 160
+VIEW_GRADES  = $(PRODUCT_GRADES)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift
 VIEW_LEFS    = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -272,8 +307,8 @@ routed-picture: $(LAYOUT_DIR)/eco.done
 	IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_OUT=$(LAYOUT_DIR)/routed.png \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	python3 flow/mark_spares.py --die $$(awk '/^layout_image: die/ {print $$3, $$4, $$5, $$6}' $(LAYOUT_DIR)/picture.log) \
-	  $(LAYOUT_DIR)/routed.png runs/routed.png
-	@ls -l runs/routed.png
+	  --places $(SPARE_PLACES) $(LAYOUT_DIR)/routed.png $(ROUTED_PICTURE)
+	@ls -l $(ROUTED_PICTURE)
 
 cts: $(LAYOUT_DIR)/cts.done
 route: $(LAYOUT_DIR)/route.done

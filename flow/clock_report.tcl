@@ -22,3 +22,12 @@ read_sdc $::env(LAYOUT_SDC)
 read_corner_spefs $::env(REPORT_SPEF)
 
 report_clock_figures
+
+# Lead of the early branch at every SRAM: the registers' mean arrival less
+# the macro's clock arrival, at the slow corner
+set register_mean [mean_arrival [register_clock_pins core_clk]]
+foreach pin [sram_clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "clock_figure sram_at %-22s arrival %.3f  lead %.3f ns" \
+          [get_full_name $pin] $arrival [expr {$register_mean - $arrival}]]
+}

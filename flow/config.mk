@@ -40,6 +40,9 @@ export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
 # Die and core come from the synthesized area (floorplan.py).
 include $(FLOORPLAN_MK)
 
+# The product's floorplan files come from the command line
+# (flow/products); these are release 2.0's.
+
 # Spare cells and revision ties: dont_touch from the start of the floorplan,
 # placed and fixed with the rows (flow/spare_grid.py writes their places)
 export SPARE_PLACES        = $(FLOW_SCRIPTS)/spare_places.csv
@@ -47,6 +50,7 @@ export SPARE_PLACES        = $(FLOW_SCRIPTS)/spare_places.csv
 # Pins: every signal pin at its release 1.2 place (flow/pin_list.py wrote the
 # list from that layout), so that a macro move leaves them where they are
 export PIN_PLACES          = $(FLOW_SCRIPTS)/pin_places.csv
+export MACRO_PLACES
 export SPARE_PLACE_TCL     = $(FLOW_SCRIPTS)/spare_place.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/spare_keep.tcl
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
@@ -105,7 +109,8 @@ export CLOCK_DELAY_CELL       = sg13g2_buf_4
 # margin, one placement left a 360 um net on a nor3_1 at +0.12 ns. The
 # 140 MHz grade then has 0.892 ns more on every core path. Placement repair
 # keeps no margin (place_repair.tcl).
-include $(PROJECT_DIR)/flow/margins.mk
+MARGINS_MK ?= $(PROJECT_DIR)/flow/margins.mk
+include $(MARGINS_MK)
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN
 

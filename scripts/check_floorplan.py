@@ -4,6 +4,9 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import csv
+import json
+import os
 import re
 import sys
 
@@ -11,41 +14,22 @@ import sys
 # Targets
 # -----------------------------------------------------------------------------
 
-UTILIZATION      = 0.52
-UTILIZATION_TOL  = 0.005
-ASPECT           = 1.6
-ASPECT_TOL       = 0.005
-PLACED_MAX       = 0.70
-CHANNEL_UM       = 80.0
-BACK_GAP_UM      = 10.0
+# Outline, macro places, pairs and pin rules are the product's own and come
+# from its targets file (--targets). These hold for every product.
+ROW_HEIGHT_UM    = 3.78
 CHAIN_COUNT      = 8
 SIGNAL_LAYERS    = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
 GRID_LAYERS      = {'Metal1', 'Metal5', 'TopMetal1', 'TopMetal2'}
 SUPPLY_PIN_LAYER = 'TopMetal2'
 SRAM             = 'RM_IHPSG13_1P_256x48_c2_bm_bist'
+FIXED            = ('FIXED', 'FIRM', 'COVER')
 
-# SRAM pairs from north to south, upper macro first
-PAIRS = [
-    ('u_est0', 'u_est1'),
-    ('u_rot0a', 'u_rot0b'),
-    ('u_rot1a', 'u_rot1b'),
-    ('u_fba', 'u_fbb'),
-    ('u_inbuf0', 'u_inbuf1'),
-]
-
-# Port order along each edge: west south to north, north and south west to east
-EDGE_ORDER = {
-    'west': ['sym_data', 'sym_last', 'sym_valid', 'sym_ready',
-             'ifft_data', 'ifft_last', 'ifft_valid', 'ifft_ready'],
-    'north': ['s_axi_aclk', 's_axi_aresetn',
-              's_axi_awaddr', 's_axi_awvalid', 's_axi_awready',
-              's_axi_wdata', 's_axi_wstrb', 's_axi_wvalid', 's_axi_wready',
-              's_axi_bresp', 's_axi_bvalid', 's_axi_bready',
-              's_axi_araddr', 's_axi_arvalid', 's_axi_arready',
-              's_axi_rdata', 's_axi_rresp', 's_axi_rvalid', 's_axi_rready',
-              'rpt_clk', 'rpt_rst_n', 'rpt_data', 'rpt_valid', 'rpt_last', 'rpt_ready'],
-    'south': ['clk', 'rst_n', 'scan_en', 'test_mode', 'scan_in', 'scan_out'],
-}
+# The upper macro of a pair is unrotated and the lower one mirrored, so that
+# both pin edges face the channel. Only these two orientations keep the
+# macros' Metal4 supply pins upright, across the Metal5 straps.
+UPPER            = 'N'
+LOWER            = 'FS'
+ORIENTATIONS     = {'R0': 'N', 'MX': 'FS', 'N': 'N', 'FS': 'FS'}
 
 SCAN_FLOP   = re.compile(r'^sg13g2_sdfrbpq_\d$')
 LOCKUP      = re.compile(r'^sg13g2_dllrq_\d$')
@@ -93,6 +77,21 @@ def read_make_settings(paths):
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+def read_targets(path):
+    targets = json.load(open(path))
+    places = dict(targets.get('macro_places', {}))
+    if 'macro_list' in targets:
+        listed = os.path.join(os.path.dirname(path), targets['macro_list'])
+        lines = [line for line in open(listed) if line.strip() and not line.startswith('#')]
+        for row in csv.DictReader(lines):
+            places[row['instance']] = [row['x_um'], row['y_um'], row['orient']]
+    targets['macro_places'] = {wrapper: (float(x), float(y), ORIENTATIONS[orient])
+                               for wrapper, (x, y, orient) in places.items()}
+    if not targets['macro_places']:
+        raise ValueError(f'{path} places no macros')
+    return targets
 
 
 def read_def(path):
@@ -181,37 +180,45 @@ def port_key(name):
 # Checks
 # -----------------------------------------------------------------------------
 
-def check_outline(design, masters, settings, frozen_core, faults, figures):
+def core_box(design):
+    rows = design['rows']
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows),
+            max(row[3] for row in rows) + round(ROW_HEIGHT_UM * design['units']))
+
+
+def check_outline(design, masters, settings, targets, frozen_core, faults, figures):
     units = design['units']
     die = design['die']
     die_width = (die[2] - die[0]) / units
     die_height = (die[3] - die[1]) / units
-    core = (min(row[0] for row in design['rows']), min(row[1] for row in design['rows']),
-            max(row[2] for row in design['rows']), max(row[3] for row in design['rows']))
-    expected = [round(float(value) * units) for value in settings['CORE_AREA'].split()]
-    row_height = round(3.78 * units)
-    if (core[0], core[1], core[2]) != tuple(expected[:3]) or core[3] + row_height != expected[3]:
+    core = core_box(design)
+    expected = tuple(round(float(value) * units) for value in settings['CORE_AREA'].split())
+    if core != expected:
         faults.append(f'rows span {core}, not the core {expected} of the floorplan')
     aspect = die_height / die_width
+    target = targets['aspect']
     figures['die_um'] = f'{die_width:.2f} x {die_height:.2f}'
     figures['aspect'] = f'{aspect:.4f}'
-    if abs(aspect - ASPECT) > ASPECT_TOL:
-        faults.append(f'die aspect {aspect:.4f} is not {ASPECT}')
+    if abs(aspect - target['value']) > target['tolerance']:
+        faults.append(f'die aspect {aspect:.4f} is not {target["value"]}')
 
     # Once the outline is frozen, logic that shrinks lowers the starting
     # utilization, and only logic that grows past the plan breaks it
     start = float(settings['utilization'])
+    ceiling = targets['start_utilization']['ceiling']
+    tolerance = targets['start_utilization']['tolerance']
     figures['start_utilization'] = f'{100 * start:.2f}%'
     if frozen_core:
-        core_size = ((core[2] - core[0]) / units, (core[3] + row_height - core[1]) / units)
+        core_size = ((core[2] - core[0]) / units, (core[3] - core[1]) / units)
         if any(abs(size - frozen) > 0.005 for size, frozen in zip(core_size, frozen_core)):
             faults.append(f'core {core_size[0]:.2f} x {core_size[1]:.2f} um is not the frozen '
                           f'{frozen_core[0]:.2f} x {frozen_core[1]:.2f} um')
-        if start > UTILIZATION + UTILIZATION_TOL:
-            faults.append(f'starting utilization {100 * start:.2f}% is over {100 * UTILIZATION:.0f}% '
+        if start > ceiling + tolerance:
+            faults.append(f'starting utilization {100 * start:.2f}% is over {100 * ceiling:.4g}% '
                           f'in the frozen outline')
-    elif abs(start - UTILIZATION) > UTILIZATION_TOL:
-        faults.append(f'starting utilization {100 * start:.2f}% is not {100 * UTILIZATION:.0f}%')
+    elif abs(start - ceiling) > tolerance:
+        faults.append(f'starting utilization {100 * start:.2f}% is not {100 * ceiling:.4g}%')
 
     core_area = (expected[2] - expected[0]) * (expected[3] - expected[1]) / units ** 2
     area = 0.0
@@ -223,52 +230,94 @@ def check_outline(design, masters, settings, frozen_core, faults, figures):
         if master['class'] in ('CORE', 'BLOCK'):
             area += master['size'][0] * master['size'][1]
     placed = area / core_area
+    final = targets['final_utilization']['ceiling']
     figures['placed_utilization'] = f'{100 * placed:.2f}%'
-    if placed > PLACED_MAX:
-        faults.append(f'placed utilization {100 * placed:.2f}% is over {100 * PLACED_MAX:.0f}%')
+    if placed > final:
+        faults.append(f'placed utilization {100 * placed:.2f}% is over {100 * final:.4g}%')
 
 
-def check_macros(design, masters, faults, figures):
+def macro_boxes(design, masters, targets):
+    components = design['components']
+    boxes = {}
+    for wrapper in targets['macro_places']:
+        component = components.get(f'{wrapper}.u_macro')
+        if component and component['master'] == SRAM:
+            boxes[wrapper] = bbox(component, masters, design['units'])
+    return boxes
+
+
+def check_macros(design, masters, targets, faults, figures):
     units = design['units']
     components = design['components']
-    rows = design['rows']
-    core_ux = max(row[2] for row in rows)
-    core_ly = min(row[1] for row in rows)
-    boxes = {}
-    for upper, lower in PAIRS:
-        for wrapper, orient in ((upper, 'N'), (lower, 'FS')):
-            name = f'{wrapper}.u_macro'
-            component = components.get(name)
-            if component is None or component['master'] != SRAM:
-                faults.append(f'no SRAM {name}')
-                continue
-            if component['orient'] != orient:
-                faults.append(f'{name} is placed {component["orient"]}, its pin edge must '
-                              f'face the channel ({orient})')
-            if component['status'] not in ('FIXED', 'FIRM', 'COVER'):
-                faults.append(f'{name} is not fixed')
-            boxes[wrapper] = bbox(component, masters, units)
-    if len(boxes) != 2 * len(PAIRS):
-        return
+    core = core_box(design)
+    places = targets['macro_places']
+    boxes = macro_boxes(design, masters, targets)
 
-    xs = {box[0] for box in boxes.values()}
-    if len(xs) != 1 or max(box[2] for box in boxes.values()) != core_ux:
-        faults.append('SRAMs do not stand in one column against the east edge of the core')
-    if boxes[PAIRS[-1][1]][1] != core_ly:
-        faults.append('SRAM column does not start at the south edge of the core')
-
-    for upper, lower in PAIRS:
-        channel = (boxes[upper][1] - boxes[lower][3]) / units
-        if abs(channel - CHANNEL_UM) > 0.01:
-            faults.append(f'channel between {upper} and {lower} is {channel:.2f} um')
-    for (_, above), (below, _) in zip(PAIRS, PAIRS[1:]):
-        gap = (boxes[above][1] - boxes[below][3]) / units
-        if abs(gap - BACK_GAP_UM) > 0.01:
-            faults.append(f'gap between {above} and {below} is {gap:.2f} um')
-        keepout = (boxes[above][0], boxes[below][3], boxes[above][2], boxes[above][1])
-        if not any(inside(keepout, blockage) for blockage in design['blockages']):
-            faults.append(f'gap between {above} and {below} has no placement blockage')
+    # Every SRAM at its listed place
+    listed = {f'{wrapper}.u_macro' for wrapper in places}
+    for name, component in sorted(components.items()):
+        if component['master'] == SRAM and name not in listed:
+            faults.append(f'SRAM {name} has no place in the macro list')
+    for wrapper, (x, y, orient) in places.items():
+        name = f'{wrapper}.u_macro'
+        if wrapper not in boxes:
+            faults.append(f'no SRAM {name}')
+            continue
+        component = components[name]
+        if component['status'] not in FIXED:
+            faults.append(f'{name} is not fixed')
+        if component['orient'] not in (UPPER, LOWER):
+            faults.append(f'{name} is placed {component["orient"]}, not {UPPER} or {LOWER}, '
+                          f'so its Metal4 supply pins no longer cross the Metal5 straps')
+        if (component['x'], component['y'], component['orient']) != \
+                (round(x * units), round(y * units), orient):
+            at = (component['x'] / units, component['y'] / units)
+            faults.append(f'{name} is at ({at[0]:.2f}, {at[1]:.2f}) {component["orient"]}, '
+                          f'not at its place ({x:.2f}, {y:.2f}) {orient}')
+        if not inside(boxes[wrapper], core):
+            faults.append(f'{name} lies outside the core')
     figures['macros'] = {wrapper: (box[0] / units, box[1] / units) for wrapper, box in boxes.items()}
+
+    wrappers = sorted(boxes)
+    for index, first in enumerate(wrappers):
+        for second in wrappers[index + 1:]:
+            if overlaps(boxes[first], boxes[second]):
+                faults.append(f'{first} and {second} overlap')
+
+    # Facing pairs
+    channel_um = targets['channel_um']
+    for upper, lower in targets['pairs']:
+        if upper not in boxes or lower not in boxes:
+            faults.append(f'pair {upper} and {lower} has no place')
+            continue
+        for wrapper, orient in ((upper, UPPER), (lower, LOWER)):
+            placed = components[f'{wrapper}.u_macro']['orient']
+            if placed != orient:
+                faults.append(f'{wrapper}.u_macro is placed {placed}, its pin edge must '
+                              f'face the channel ({orient})')
+        if boxes[upper][0] != boxes[lower][0]:
+            faults.append(f'{upper} does not stand above {lower}')
+        channel = (boxes[upper][1] - boxes[lower][3]) / units
+        if abs(channel - channel_um) > 0.01:
+            faults.append(f'channel between {upper} and {lower} is {channel:.2f} um, '
+                          f'not {channel_um:g} um')
+
+    # Back-to-back gaps, where no cell could be reached, must be blocked
+    limit = round(targets['back_gap_um'] * units)
+    gaps = 0
+    for first in wrappers:
+        for second in wrappers:
+            low, high = boxes[first], boxes[second]
+            spans = []
+            if min(low[2], high[2]) > max(low[0], high[0]) and 0 < high[1] - low[3] <= limit:
+                spans.append((max(low[0], high[0]), low[3], min(low[2], high[2]), high[1]))
+            if min(low[3], high[3]) > max(low[1], high[1]) and 0 < high[0] - low[2] <= limit:
+                spans.append((low[2], max(low[1], high[1]), high[0], min(low[3], high[3])))
+            for gap in spans:
+                gaps += 1
+                if not any(inside(gap, blockage) for blockage in design['blockages']):
+                    faults.append(f'gap between {first} and {second} has no placement blockage')
+    figures['back_gaps'] = gaps
 
     for name, component in components.items():
         master = masters.get(component['master'])
@@ -281,11 +330,13 @@ def check_macros(design, masters, faults, figures):
                 break
 
 
-def check_pins(design, faults):
+def check_pins(design, masters, targets, faults):
     units = design['units']
     die = design['die']
+    pins = design['pins']
+    order = targets['pin_edges']
     edges = {'west': [], 'north': [], 'south': [], 'east': []}
-    for name, pin in design['pins'].items():
+    for name, pin in pins.items():
         if pin['special']:
             if pin['layer'] != SUPPLY_PIN_LAYER:
                 faults.append(f'supply pin {name} is on {pin["layer"]}, not {SUPPLY_PIN_LAYER}')
@@ -300,9 +351,9 @@ def check_pins(design, faults):
         edge = min(distances, key=distances.get)
         edges[edge].append((y if edge in ('west', 'east') else x, name))
 
-    for edge, names in EDGE_ORDER.items():
+    for edge, names in order.items():
         placed = [name for _, name in sorted(edges[edge])]
-        expected = sorted((name for name in design['pins'] if not design['pins'][name]['special']
+        expected = sorted((name for name in pins if not pins[name]['special']
                            and port_key(name)[0] in names),
                           key=lambda name: (names.index(port_key(name)[0]), port_key(name)[1]))
         if placed != expected:
@@ -310,25 +361,58 @@ def check_pins(design, faults):
                          min(len(placed), len(expected)))
             faults.append(f'{edge} edge order differs from position {wrong} on: '
                           f'{placed[wrong:wrong + 3]} where {expected[wrong:wrong + 3]} belong')
-    if edges['east']:
-        faults.append(f'pins on the east edge: {[name for _, name in edges["east"]][:5]}')
+    for edge in sorted(set(edges) - set(order)):
+        if edges[edge]:
+            faults.append(f'pins on the {edge} edge: {[name for _, name in edges[edge]][:5]}')
 
-    # Wide ports sit opposite their channels
-    pins = design['pins']
-    components = design['components']
-    def channel_span(upper, lower):
-        top = components[f'{upper}.u_macro']['y']
-        bottom = components[f'{lower}.u_macro']['y'] + round(118.78 * units)
-        return bottom, top
-    symbol = [pins[name]['at'][1] for name in pins if name.startswith('sym_') and pins[name]['at']]
-    low, high = channel_span('u_inbuf0', 'u_inbuf1')
-    if symbol and not (low - 30 * units <= min(symbol) and max(symbol) <= high + 30 * units):
-        faults.append('symbol pins are not opposite the input-buffer channel')
-    ifft = [pins[name]['at'][1] for name in pins if name.startswith('ifft_') and pins[name]['at']]
-    low, _ = channel_span('u_rot1a', 'u_rot1b')
-    _, high = channel_span('u_rot0a', 'u_rot0b')
-    if ifft and not (low <= min(ifft) and max(ifft) <= high):
-        faults.append('IFFT pins do not span the rotation channels')
+    boxes = macro_boxes(design, masters, targets)
+
+    def positions(ports, axis):
+        return [pins[name]['at'][axis] for name in pins
+                if port_key(name)[0] in ports and pins[name]['at'] and not pins[name]['special']]
+
+    # Wide ports opposite their channels
+    for rule in targets['pins_opposite_channels']:
+        if any(wrapper not in boxes for pair in rule['pairs'] for wrapper in pair):
+            continue
+        reach = round(rule['reach_um'] * units)
+        low = min(boxes[lower][3] for _, lower in rule['pairs']) - reach
+        high = max(boxes[upper][1] for upper, _ in rule['pairs']) + reach
+        found = positions(rule['ports'], 1)
+        channels = ', '.join('/'.join(pair) for pair in rule['pairs'])
+        if not found:
+            faults.append(f'no {rule["label"]} pins')
+        elif not (low <= min(found) and max(found) <= high):
+            faults.append(f'{rule["label"]} pins at y {min(found) / units:.2f} to '
+                          f'{max(found) / units:.2f} um are not opposite the channels of '
+                          f'{channels} ({low / units:.2f} to {high / units:.2f} um)')
+
+    # Ports over their macros
+    for rule in targets['pins_over_macros']:
+        if any(wrapper not in boxes for wrapper in rule['macros']):
+            continue
+        low = min(boxes[wrapper][0] for wrapper in rule['macros'])
+        high = max(boxes[wrapper][2] for wrapper in rule['macros'])
+        found = positions(rule['ports'], 0)
+        if not found:
+            faults.append(f'no {rule["label"]} pins')
+        elif not (low <= min(found) and max(found) <= high):
+            faults.append(f'{rule["label"]} pins at x {min(found) / units:.2f} to '
+                          f'{max(found) / units:.2f} um are not over their macros '
+                          f'({low / units:.2f} to {high / units:.2f} um)')
+
+    # No pin where a macro against the same edge of the core blocks its route
+    core = core_box(design)
+    for edge in targets['pins_clear_of_edge_macros']:
+        side, axis = {'west': (0, 1), 'south': (1, 0), 'east': (2, 1), 'north': (3, 0)}[edge]
+        for wrapper, box in sorted(boxes.items()):
+            if box[side] != core[side]:
+                continue
+            above = [name for position, name in sorted(edges[edge])
+                     if box[axis] <= position <= box[axis + 2]]
+            if above:
+                faults.append(f'{edge} pins {above[:3]} lie over {wrapper}, which stands against '
+                              f'the {edge} edge of the core')
 
 
 def check_layers(design, settings, faults):
@@ -434,7 +518,7 @@ def check_scan(design, masters, chains_file, faults, figures):
     for flop in sorted(flops):
         net = net_of.get((flop, 'SCE'))
         steps = 0
-        while net is not None and net != scan_en and steps < 20:
+        while net is not None and net != scan_en and steps < 200:
             source = driver.get(net, (None, None))[0]
             net = net_of.get((source, 'A')) if source and source != 'PIN' else None
             steps += 1
@@ -518,6 +602,7 @@ def main():
     parser.add_argument('--floorplan', required=True, help='make fragment written by flow/floorplan.py')
     parser.add_argument('--config', required=True, help='flow/config.mk')
     parser.add_argument('--chains', required=True, help='chain report of the stitching step')
+    parser.add_argument('--targets', required=True, help="the product's floorplan targets (JSON)")
     parser.add_argument('--frozen-core', nargs=2, type=float, metavar=('WIDTH', 'HEIGHT'),
                         help='core size in um fixed at the RTL freeze')
     args = parser.parse_args()
@@ -527,14 +612,15 @@ def main():
     try:
         masters = read_lef(args.lef)
         settings = read_make_settings([args.config, args.floorplan])
+        targets = read_targets(args.targets)
         design = read_def(args.def_file)
-        check_outline(design, masters, settings, args.frozen_core, faults, figures)
-        check_macros(design, masters, faults, figures)
-        check_pins(design, faults)
+        check_outline(design, masters, settings, targets, args.frozen_core, faults, figures)
+        check_macros(design, masters, targets, faults, figures)
+        check_pins(design, masters, targets, faults)
         check_layers(design, settings, faults)
         check_scan(design, masters, args.chains, faults, figures)
-    except (OSError, KeyError, AttributeError, ValueError) as error:
-        print(f'check_floorplan: FAIL: could not read the inputs ({error!r})')
+    except (OSError, KeyError, AttributeError, ValueError, TypeError) as error:
+        print(f'check_floorplan: FAIL: could not read the inputs ({type(error).__name__}: {error})')
         return 1
 
     for name, value in figures.items():

@@ -2,7 +2,7 @@
 # checks.mk    Own sign-off checks and the full sign-off run
 # -----------------------------------------------------------------------------
 
-CHECKS_DIR = $(BUILD_DIR)/checks
+CHECKS_DIR = $(PRODUCT_BUILD)/checks
 
 # The final layout is the ECO database, which sign-off also reads
 FINAL_DONE    ?= $(LAYOUT_DIR)/eco.done
@@ -238,18 +238,17 @@ check-final-floorplan: $(FINAL_DONE)
 check-final-cells: $(FINAL_DONE)
 	python3 scripts/cell_list.py netlist $(FINAL_NETLIST)
 
-# Hand-off LEF against release 1.2's, PIN by PIN and without the antenna
-# statements, since the chip's slot and neighbours are the same
-# (tests/cases/checks/release_1_2_abstract.lef, written once by lef_same.py)
-LEF_REFERENCE = tests/cases/checks/release_1_2_abstract.lef
-
+# Hand-off LEF against the product's reference (LEF_REFERENCE), PIN by PIN
+# and without the antenna statements: release 2.0 against release 1.2's,
+# since the chip's slot and neighbours are the same, and the derivative
+# against its own, written once from its pin list (both by lef_same.py)
 lef-same: $(LAYOUT_DIR)/handoff.done
-	python3 scripts/lef_same.py check $(LEF_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
+	python3 scripts/lef_same.py check $(LEF_REFERENCE) $(HANDOFF_DIR)/$(VIEW_NAME).lef
 
 # The same check must reject a copy with one pin moved by 0.01 um
 lef-same-fails: $(LAYOUT_DIR)/handoff.done
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/lef_same.py break $(HANDOFF_DIR)/$(DESIGN).lef $(CHECKS_DIR)/lef_pin_moved.lef
+	python3 scripts/lef_same.py break $(HANDOFF_DIR)/$(VIEW_NAME).lef $(CHECKS_DIR)/lef_pin_moved.lef
 	if python3 scripts/lef_same.py check $(LEF_REFERENCE) $(CHECKS_DIR)/lef_pin_moved.lef \
 	     > $(CHECKS_DIR)/lef_pin_moved.txt; then \
 	  echo "the LEF check passed a pin moved by 0.01 um"; exit 1; fi
@@ -272,22 +271,44 @@ FINAL_CHECKS = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DONE=$(FINAL_DONE) \
                RESET_NETLIST=$(FINAL_NETLIST) RESET_DONE=$(FINAL_DONE)
 
 # From a clean checkout to GDS, then sign-off and every own check at
-# 140 MHz, and sign-off and the own checks that follow the clock at 160 MHz,
-# on the same layout. Each check runs even after another has failed, and any
-# failure fails the target.
+# 140 MHz, and for release 2.0 sign-off and the own checks that follow the
+# clock at 160 MHz, on the same layout. Each check runs even after another
+# has failed, and any failure fails the target. PRODUCT=koloa_thp_sq signs
+# off the derivative.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run GRADE=140 SIGNOFF_OUT=$(BUILD_DIR)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory signoff-run GRADE=140 SIGNOFF_OUT=$(PRODUCT_BUILD)/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check GRADE=140 $(FINAL_CHECKS) || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-run GRADE=160 SIGNOFF_OUT=$(BUILD_DIR)/signoff/full_160 || status=1; \
-	for check in $(GRADE_CHECKS); do \
-	  echo "=== $$check at 160 MHz"; \
-	  $(MAKE) --no-print-directory $$check GRADE=160 $(FINAL_CHECKS) \
-	    || { status=1; echo "=== $$check at 160 MHz: FAIL"; }; \
+	for grade in $(filter-out 140,$(PRODUCT_GRADES)); do \
+	  $(MAKE) --no-print-directory signoff-run GRADE=$$grade SIGNOFF_OUT=$(PRODUCT_BUILD)/signoff/full_$$grade \
+	    || status=1; \
+	  for check in $(GRADE_CHECKS); do \
+	    echo "=== $$check at $$grade MHz"; \
+	    $(MAKE) --no-print-directory $$check GRADE=$$grade $(FINAL_CHECKS) \
+	      || { status=1; echo "=== $$check at $$grade MHz: FAIL"; }; \
+	  done; \
 	done; \
+	exit $$status
+
+# Release 2.1: the derivative from RTL to GDS with sign-off's release bars
+# and every own check, and release 2.0's layout rebuilt beside it in its own
+# folder, its final DEF byte for byte that of release 2.0's release run (run
+# record Release 2.0 Sign-Off) and its LEF held to release 1.2's
+RELEASE_2_0_DEF_MD5 = 6da5d5f4fe319be1e385ec26503995d4
+
+release-2-0-same:
+	$(MAKE) --no-print-directory PRODUCT=koloa_thp handoff
+	$(MAKE) --no-print-directory PRODUCT=koloa_thp lef-same
+	@echo "$(RELEASE_2_0_DEF_MD5)  $(BUILD_DIR)/backend/orfs/results/ihp-sg13g2/$(DESIGN)/eco/6_final.def" \
+	  | md5sum -c -
+
+release-2-1:
+	status=0; \
+	$(MAKE) --no-print-directory PRODUCT=koloa_thp_sq signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory release-2-0-same || status=1; \
 	exit $$status
 
 own-checks-fails:
@@ -300,4 +321,4 @@ own-checks-fails:
         check-reset-known-fails check-reset-known-fails-scan check-reset-known-fails-ports \
         check-hold-area check-hold-area-fails check-clock-skew check-clock-skew-fails \
         check-clock-slew check-clock-slew-fails check-clock-slew-no-limit-fails check-final-floorplan \
-        check-final-cells lef-same lef-same-fails signoff own-checks-fails
+        check-final-cells lef-same lef-same-fails signoff own-checks-fails release-2-0-same release-2-1

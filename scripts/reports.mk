@@ -2,9 +2,9 @@
 # reports.mk    Unit sizes and power, closure paths and spare cells
 # -----------------------------------------------------------------------------
 
-REPORTS_DIR = $(BUILD_DIR)/reports$(GRADE_SUFFIX)
+REPORTS_DIR = $(PRODUCT_BUILD)/reports$(GRADE_SUFFIX)
 SRAM_LIBS_slow = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-SIGNOFF_FULL  ?= $(BUILD_DIR)/signoff/full$(GRADE_SUFFIX)
+SIGNOFF_FULL  ?= $(PRODUCT_BUILD)/signoff/full$(GRADE_SUFFIX)
 
 # Logic cells and registers of each unit in the synthesized netlist, with
 # the engine broken down by its parts
@@ -95,7 +95,8 @@ closure-paths:
 # parasitics. GRADE_PATHS_DEF and SIGNOFF_FULL can name another layout.
 GRADE_PATHS_DIR  = $(REPORTS_DIR)/grade_paths
 GRADE_PATHS_DEF ?= $(FINAL_DEF)
-GRADE_PATHS_RUNS = func:slow:max:0.10 func:fast:min:0.0 shift:fast:min:0.0
+GRADE_PATHS_ROOM = $(SETUP_BAR)
+GRADE_PATHS_RUNS = func:slow:max:$(GRADE_PATHS_ROOM) func:fast:min:0.0 shift:fast:min:0.0
 
 grade-paths:
 	@rm -rf $(GRADE_PATHS_DIR) && mkdir -p $(GRADE_PATHS_DIR)
@@ -135,6 +136,7 @@ PYTHON_EXE         ?= python3
 define spare_cells
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/spare_cells.py check \
 	  --netlist $(1) --def $(2) --gds $(SPARE_GDS) --chains $(SPARE_CHAINS) \
+	  --places $(SPARE_PLACES) --grid $(SPARE_GRID) \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --tech-lef $(TECH_LEF) --revision $(SPARE_REVISION) \
 	  $(addprefix --used ,$(SPARE_USED)) $(addprefix --base-netlist ,$(SPARE_BASE_NETLIST)) --report $(3)
 endef
