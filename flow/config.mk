@@ -97,6 +97,13 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_ROOT_CELL   = sg13g2_buf_16
+
+# A product may aim the register tree at a slew below the clock-path limit
+# (CTS_SLEW_AIM, in ns), so that denser leaves keep room under it
+ifneq ($(CTS_SLEW_AIM),)
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} \
+                  -max_slew $(CTS_SLEW_AIM)
+endif
 export SRAM_CLUSTER_DIAMETER  = 400
 export SRAM_CLOCK_LEAD        = 1.0
 export CLOCK_DELAY_CELL       = sg13g2_buf_4

@@ -13,6 +13,11 @@ FROZEN_CORE      ?= 1492.32 1489.32
 FLOW_SDC         ?= $(PROJECT_DIR)/constraints/koloa_thp_sq_flow.sdc
 MARGINS_MK        = flow/sq/margins.mk
 
+# The tree aims at 0.13 ns, 0.02 ns under the clock-path limit of 0.15 ns:
+# the denser placement loads the leaves more than release 2.0's, which
+# reached 0.144 ns aiming at the limit itself
+CTS_SLEW_AIM      = 0.13
+
 # Floorplan files
 MACRO_PLACE_TCL   = flow/sq/macro_place.tcl
 MACRO_PLACES     ?= flow/sq/macro_places.csv
