@@ -29,3 +29,18 @@ koloa_thp_160,setup_slack_ns,0.284345
 koloa_thp_160,synth_cells,40923
 koloa_thp_160,timed_endpoints,29614
 koloa_thp_160,wire_length_um,2.26916e+06
+koloa_thp_sq,bench_cycles_per_vector,8
+koloa_thp_sq,bench_set_cycles,37066
+koloa_thp_sq,cell_area_um2,838567
+koloa_thp_sq,core_area_um2,2.22254e+06
+koloa_thp_sq,die_area_um2,2.35211e+06
+koloa_thp_sq,excepted_endpoints,170
+koloa_thp_sq,exceptions,10
+koloa_thp_sq,hold_slack_ns,0.055177
+koloa_thp_sq,max_delays_ns,7.142
+koloa_thp_sq,period_ns,7.142
+koloa_thp_sq,power_mw,40.6648
+koloa_thp_sq,setup_slack_ns,0.856573
+koloa_thp_sq,synth_cells,40214
+koloa_thp_sq,timed_endpoints,29614
+koloa_thp_sq,wire_length_um,2.2392e+06
