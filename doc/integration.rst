@@ -697,3 +697,168 @@ of a spare or revision tie cell, which the layout of release 1.2 did not
 give for rev_lo_0 (section 10.2). A later metal-only change on release 2.0
 can therefore take any cluster and move the wire of any revision bit to the
 other cell of its pair.
+
+12. Square Derivative koloa_thp_sq
+==================================
+
+Release 2.1 adds koloa_thp_sq, a second product of the block for a chip
+that gives the precoder a square slot. It is the RTL and register map of
+release 2.0 at the 140 MHz grade only, laid out in a square die of
+1532.64 x 1534.68 um (Koloa-THP Specification, section 10.7). Its ports,
+clocks, resets, port budgets, neighbours and scan test protocol are those of
+the 140 MHz grade in sections 2, 3, 5 and 9, and sections 6 to 8 apply to
+its views under the names of section 12.2. Release 2.0 does not change with
+it.
+
+The chip sees the differences from release 2.0 in the table below.
+
+========================= =====================================================
+Item                      koloa_thp_sq against release 2.0 (koloa_thp)
+========================= =====================================================
+speed grade               140 MHz only, with the clocks, budgets and reset
+                          lengths of the 140 MHz grade (section 11), and not
+                          signed off at 160 MHz
+outline                   die 1532.64 x 1534.68 um with the core
+                          1492.32 x 1489.32 um at (20.16, 22.68) um, against
+                          a die of 1320.96 x 2113.02 um
+ports and pin order       unchanged (section 12.1)
+pin places                new, from the floorplan of the derivative
+                          (section 12.1)
+LEF abstract              its own, equal neither to that of release 2.0 nor to
+                          that of release 1.2
+cell name of the views    koloa_thp_sq, where the views of release 2.0 name
+                          koloa_thp (section 12.2)
+register map              unchanged, ID reads 0x4B545002 (section 12.3)
+workload power at typical at most 41.0 mW, the bar of the 140 MHz grade
+scan chains               eight chains as in section 9, stitched on the layout
+                          of the derivative
+spare cells               the 51 clusters and revision ties of section 10, at
+                          places of the derivative, none used
+SRAM column               x 916.00 to 1512.48 um, y 22.68 to 1322.92 um, no
+                          fill on Metal1 to Metal4 inside the SRAM outlines
+                          (section 8)
+input-buffer SRAMs        x 20.16 to 616.64 um, y 22.68 to 340.24 um, the same
+                          rule for fill
+========================= =====================================================
+
+The ports, edges and pin order are those of release 2.0, but the die is
+square and the pins stand at new places, so a chip floorplan and wiring
+made for release 2.0 do not fit the derivative. The views of the two
+products must not be mixed, because each SDC and Liberty model holds only
+for the layout that it was written from (section 7.1).
+
+12.1 Pin Order of koloa_thp_sq
+------------------------------
+
+The pins of the derivative are placed by the layout flow from its committed
+pin list (flow/sq/pin_places.csv), in the order of the port lists of the
+neighbouring blocks, which is that of release 2.0. The edges, layers and the
+order along each edge are given in the table below. A bus runs from bit 0
+upwards.
+
+====== ======== ================ ==============================================
+Edge   Layer    Direction        Pins in order
+====== ======== ================ ==============================================
+West   Metal3   south to north   sym_data[0] to sym_data[47], sym_last,
+                                 sym_valid, sym_ready, then ifft_data[0] to
+                                 ifft_data[127], ifft_last, ifft_valid,
+                                 ifft_ready
+North  Metal4   west to east     s_axi_aclk, s_axi_aresetn, s_axi_awaddr,
+                                 s_axi_awvalid, s_axi_awready, s_axi_wdata,
+                                 s_axi_wstrb, s_axi_wvalid, s_axi_wready,
+                                 s_axi_bresp, s_axi_bvalid, s_axi_bready,
+                                 s_axi_araddr, s_axi_arvalid, s_axi_arready,
+                                 s_axi_rdata, s_axi_rresp, s_axi_rvalid,
+                                 s_axi_rready, then rpt_clk, rpt_rst_n,
+                                 rpt_data, rpt_valid, rpt_last, rpt_ready
+South  Metal4   west to east     clk, rst_n, scan_en, test_mode, scan_in,
+                                 scan_out
+====== ======== ================ ==============================================
+
+The places of the pin groups are given in the table below, with the span of
+the pin centres along their edge, counted from the die origin.
+
+=================== ====== ===== ===================== ========
+Group               Edge   Pins  Span of centres (um)  Pitch
+=================== ====== ===== ===================== ========
+symbol              west   51    y 139.44 to 223.44    1.68 um
+IFFT                west   131   y 536.34 to 809.34    2.10 um
+AXI4-Lite           north  101   x 323.04 to 608.16    2.88 um
+report              north  36    x 1162.56 to 1266.24  2.88 um
+clock, reset, scan  south  20    x 739.20 to 793.92    2.88 um
+=================== ====== ===== ===================== ========
+
+The symbol pins face the channel of the input-buffer SRAMs at the south end
+of the west edge, and the IFFT pins span the heights of the two rotation
+channels. On the north edge the AXI4-Lite pins are centred on the stretch
+west of the SRAM column and the report pins on the column. The clock, reset
+and scan pins stand on the south edge between the input-buffer SRAMs and the
+column. The framer and the IFFT should be placed beside the west edge in
+the same order, to keep the wide buses short.
+
+make PRODUCT=koloa_thp_sq handoff writes the pin order of the final layout
+to koloa_thp_sq_pins.txt with scripts/pin_order.py, in the format of section
+4, and fails where the layout differs from the first table of this section
+in edge, layer or order. A change of pin order must be made in that table
+and in flow/sq/pin_places.csv together.
+
+12.2 Hand-off Views of koloa_thp_sq
+-----------------------------------
+
+make PRODUCT=koloa_thp_sq handoff writes the views of the derivative to
+build/koloa_thp_sq/flow/results and reads them back as section 7.4 gives.
+The RTL and the signed-off database keep the cell name koloa_thp. The views
+are renamed when they are written, so that each file is named koloa_thp_sq*
+and names the cell koloa_thp_sq, and no view of one product can be taken for
+one of the other. The views are listed in the table below.
+
+================ ============================== ============== =====================
+View             File                           Corner or mode Cell name
+================ ============================== ============== =====================
+GDS              koloa_thp_sq.gds               none           top cell koloa_thp_sq
+LEF abstract     koloa_thp_sq.lef               none           MACRO koloa_thp_sq
+Liberty model    koloa_thp_sq_slow.lib          slow           cell koloa_thp_sq
+                 koloa_thp_sq_typ.lib           typ
+                 koloa_thp_sq_fast.lib          fast
+Netlist          koloa_thp_sq.v                 none           module koloa_thp_sq
+SPEF             koloa_thp_sq_slow.spef         slow, C x 1.12
+                 koloa_thp_sq_typ.spef          typ, C x 1.00
+                 koloa_thp_sq_fast.spef         fast, C x 0.88
+DEF              koloa_thp_sq.def               none           DESIGN koloa_thp_sq
+SDC              koloa_thp_sq_func_CORNER.sdc   func at each
+                                                corner
+                 koloa_thp_sq_shift_CORNER.sdc  shift at each
+                                                corner
+Pin order        koloa_thp_sq_pins.txt          none
+Cell-list script cell_list.py                   none
+================ ============================== ============== =====================
+
+CORNER is slow, typ or fast. The views are written in the way that section 6
+gives for the 140 MHz grade, from the layout of the derivative and its
+constraints, and the models hold the func mode as section 7.2 gives. The
+read-back of section 7.4 also checks that each view names the cell
+koloa_thp_sq, that the LEF size, the DEF die and the GDS bounding box equal
+the die of the derivative's final DEF, and that the area of each Liberty
+model equals that of the final DEF's cells within 0.5 um2. make
+check-views-fails adds copies of the views in which the LEF names the other
+product, a model is one fill cell larger and the GDS one row taller, and
+make lef-same holds the LEF to a reference of the derivative's own, written
+once from its first LEF, whose pins came from the pin list. The hand-off
+folder also holds the signed-off database (6_final.def and 6_final.gds,
+cell koloa_thp), which sign-off reads and which is not a view.
+
+12.3 Telling the Products Apart
+-------------------------------
+
+The register map is the same in both products. REVISION names the register
+map, not the layout (Koloa-THP Interface Specification, section 4.1), so
+both products read ID 0x4B545002, and software cannot tell them apart from
+the registers of the block. A chip whose software needs to know keeps it in
+registers or firmware of its own, as for the speed grade (section 11).
+
+The chip's integration knows which product it placed. The views of the
+derivative name the cell koloa_thp_sq, so a chip netlist that instantiates
+koloa_thp finds no such cell in them, and a chip netlist written for the
+derivative finds no koloa_thp_sq in the views of release 2.0. The LEF
+abstracts of the two products also differ in size and in the places of
+their pins.

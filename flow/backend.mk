@@ -149,24 +149,37 @@ VIEW_GRADES  = $(PRODUCT_GRADES)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift
 VIEW_LEFS    = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
-PIN_ORDER    = $(HANDOFF_DIR)/$(DESIGN)_pins.txt
+PIN_ORDER    = $(HANDOFF_DIR)/$(VIEW_NAME)_pins.txt
 
-# Layout, abstract, netlist and parasitics serve both grades. Each grade has
-# its own Liberty models and constraints, named as its constraint files
-# (koloa_thp for 140 MHz, koloa_thp_160 for 160 MHz).
-view_name = $(DESIGN)$(if $(filter 140,$(1)),,_$(1))
+# Layout, abstract, netlist and parasitics serve every grade of a product.
+# Each grade has its own Liberty models and constraints, named for the
+# product's top cell and the grade (koloa_thp and koloa_thp_160 for release
+# 2.0, koloa_thp_sq for the derivative) and written from the grade's
+# constraint files (sdc_name).
+view_name = $(VIEW_NAME)$(if $(filter 140,$(1)),,_$(1))
+sdc_name  = $(DESIGN)$(if $(filter 140,$(1)),,_$(1))
+
+# The derivative's database keeps the top cell koloa_thp, and its views are
+# named koloa_thp_sq, so a chip flow cannot take one product's views for the
+# other's. Its views are written to a work folder first and renamed into the
+# hand-off folder, which then holds no view named koloa_thp. Release 2.0's
+# GDS, DEF and netlist keep the database's file names (6_final).
+RENAMED_VIEWS = $(filter-out $(DESIGN),$(VIEW_NAME))
+VIEW_WRITTEN  = $(if $(RENAMED_VIEWS),$(HANDOFF_WORK)/database,$(HANDOFF_DIR))
+VIEW_STEM     = $(if $(RENAMED_VIEWS),$(VIEW_NAME),6_final)
 
 VIEW_LIBS_slow = $(CELLLIST_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 VIEW_LIBS_typ  = $(CELLLIST_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 VIEW_LIBS_fast = $(CELLLIST_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 HANDOFF_INPUTS = $(SDC_FILES) flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl \
-                 scripts/check_views.py scripts/check_views.tcl scripts/pin_order.py \
-                 scripts/cell_list.py doc/integration.rst
+                 scripts/rename_views.py scripts/check_views.py scripts/check_views.tcl \
+                 scripts/pin_order.py scripts/cell_list.py doc/integration.rst flow/products/$(PRODUCT).mk
 
 # $(call check_views,VIEWS,WORK,GRADES)
-# Reads back every view in VIEWS and compares the port slack with that under
-# the modes' own constraints from the hand-off work folder, for each grade
+# Reads back every view in VIEWS, holds its top cell name and size to the
+# product's own final DEF and compares the port slack with that under the
+# modes' own constraints from the hand-off work folder, for each grade
 # against its own models and constraints in WORK/GRADE. The sessions run
 # side by side on one thread each, and each reads the hand-off views alone
 # with the kit's libraries. At the models' table points the flat block is
@@ -174,7 +187,7 @@ HANDOFF_INPUTS = $(SDC_FILES) flow/handoff.tcl flow/handoff_spef.tcl flow/handof
 # whose timer wrote the models (session kind router).
 VIEW_SESSION_ENV = VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS_slow="$(VIEW_LIBS_slow)" \
                    VIEW_LIBS_typ="$(VIEW_LIBS_typ)" VIEW_LIBS_fast="$(VIEW_LIBS_fast)" \
-                   VIEW_ROUTER="$(PNR_EXE)"
+                   VIEW_ROUTER="$(PNR_EXE)" VIEW_CELL=$(VIEW_NAME) VIEW_STEM=$(VIEW_STEM)
 VIEW_SESSIONS    = model:func $(addprefix flat:,$(VIEW_MODES)) model:table flat:table router:table
 VIEW_SESSION     = VIEW_CORNER=$$0 VIEW_KIND=$${1%:*} VIEW_MODE=$${1\#*:} \
                    log=$$VIEW_WORK/$${1%:*}_$${1\#*:}_$$0.log; \
@@ -188,7 +201,7 @@ VIEW_SESSION     = VIEW_CORNER=$$0 VIEW_KIND=$${1%:*} VIEW_MODE=$${1\#*:} \
 define check_grade_views
 	rm -rf $(2) && mkdir -p $(2) && cp $(HANDOFF_WORK)/$(3)/reference_*.txt $(2)/ || status=1; \
 	for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/check_views.py wrapper --netlist $(1)/6_final.v \
+	  python3 scripts/check_views.py wrapper --netlist $(1)/$(VIEW_STEM).v --cell $(VIEW_NAME) \
 	    --sdc $(1)/$(call view_name,$(3))_func_$$corner.sdc --verilog $(2)/wrapper.v \
 	    --port-sdc $(2)/wrapper_$$corner.sdc --wrapper-table-sdc $(2)/wrapper_table_$$corner.sdc \
 	    --table-sdc $(2)/table_$$corner.sdc || status=1; \
@@ -197,21 +210,23 @@ define check_grade_views
 	  for session in $(VIEW_SESSIONS); do echo $$corner $$session; done; \
 	done | $(VIEW_SESSION_ENV) VIEW_DIR=$(1) VIEW_WORK=$(2) VIEW_NAME=$(call view_name,$(3)) \
 	  xargs -P $(LAYOUT_THREADS) -L 1 sh -c '$(VIEW_SESSION)' || status=1; \
-	python3 scripts/check_views.py check --views $(1) --work $(2) --name $(call view_name,$(3)) \
-	  --period $(CORE_PERIOD_$(3)) --report $(2)/report.txt || status=1;
+	$(PYTHON_EXE) scripts/check_views.py check --views $(1) --work $(2) --cell $(VIEW_NAME) \
+	  --stem $(VIEW_STEM) --name $(call view_name,$(3)) --period $(CORE_PERIOD_$(3)) \
+	  --final-def $(ECO_RESULTS)/6_final.def --kit-libs $(VIEW_LIBS_slow) \
+	  --report $(2)/report.txt || status=1;
 endef
 
 define check_views
 	status=0; \
 	$(foreach grade,$(3),$(call check_grade_views,$(1),$(2)/$(grade),$(grade))) \
-	python3 scripts/pin_order.py check $(1)/6_final.def $(1)/$(DESIGN)_pins.txt doc/integration.rst \
+	python3 scripts/pin_order.py check $(1)/$(VIEW_STEM).def $(1)/$(VIEW_NAME)_pins.txt doc/integration.rst \
 	  || status=1; \
 	exit $$status
 endef
 
 $(LAYOUT_DIR)/handoff.done: $(LAYOUT_DIR)/eco.done $(HANDOFF_INPUTS)
 	rm -rf $(VIEW_SDC_DIR) $(HANDOFF_WORK)
-	mkdir -p $(VIEW_SDC_DIR) $(addprefix $(HANDOFF_WORK)/,$(VIEW_GRADES)) $(HANDOFF_DIR)
+	mkdir -p $(VIEW_SDC_DIR) $(addprefix $(HANDOFF_WORK)/,$(VIEW_GRADES)) $(HANDOFF_DIR) $(VIEW_WRITTEN)
 	rm -f $(HANDOFF_DIR)/$(DESIGN)*.* $(HANDOFF_DIR)/6_final.* $(HANDOFF_DIR)/cell_list.py
 	cp $(SDC_FILES) $(VIEW_SDC_DIR)/
 	sed -i '/^set_driving_cell/d' $(VIEW_SDC_DIR)/koloa_thp_common.sdc
@@ -219,24 +234,27 @@ $(LAYOUT_DIR)/handoff.done: $(LAYOUT_DIR)/eco.done $(HANDOFF_INPUTS)
 	  echo "the view constraints still set a driving cell"; exit 1; fi
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(HANDOFF_DIR)/
 	cp scripts/cell_list.py $(HANDOFF_DIR)/
-	HANDOFF_DEF=$(HANDOFF_DIR)/6_final.def HANDOFF_LEFS="$(VIEW_LEFS)" HANDOFF_OUT=$(HANDOFF_DIR) \
+	HANDOFF_DEF=$(HANDOFF_DIR)/6_final.def HANDOFF_LEFS="$(VIEW_LEFS)" HANDOFF_OUT=$(VIEW_WRITTEN) \
 	HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/handoff_spef.tcl \
 	  > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
 	$(foreach grade,$(VIEW_GRADES),for corner in $(VIEW_CORNERS); do \
-	  HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
-	  HANDOFF_SDC=$(VIEW_SDC_DIR)/$(call view_name,$(grade))_func.sdc \
-	  HANDOFF_MODEL=$(call view_name,$(grade)) \
+	  HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_OUT=$(VIEW_WRITTEN) \
+	  HANDOFF_SDC=$(VIEW_SDC_DIR)/$(call sdc_name,$(grade))_func.sdc \
+	  HANDOFF_MODEL=$(call sdc_name,$(grade)) \
 	  HANDOFF_SHARED=$(if $(filter $(firstword $(VIEW_GRADES)),$(grade)),1,0) \
 	  CELLLIST_DIR=$(CELLLIST_DIR) SRAM_DIR=$(SRAM_DIR) $(PNR_RUN) -threads $(LAYOUT_THREADS) \
 	    flow/handoff.tcl > $(HANDOFF_WORK)/$(grade)/view_$$corner.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(grade)/view_$$corner.log; exit 1; }; \
 	done;) true
+	$(if $(RENAMED_VIEWS),$(PYTHON_EXE) scripts/rename_views.py --cell $(DESIGN) --name $(VIEW_NAME) \
+	  --out $(HANDOFF_DIR) $(HANDOFF_DIR)/6_final.gds $(HANDOFF_DIR)/6_final.def $(VIEW_WRITTEN)/*)
+	$(if $(RENAMED_VIEWS),rm -rf $(VIEW_WRITTEN))
 	$(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
 	  SDC_MODE=$(mode) SDC_CORNER=$(corner) SDC_GRADE=$(grade) \
 	  SDC_LEFS="$(VIEW_LEFS)" SDC_LIBS="$(VIEW_LIBS_$(corner))" \
-	  SDC_DEF=$(HANDOFF_DIR)/6_final.def SDC_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
-	  SDC_SOURCE=$(PROJECT_DIR)/constraints/$(call view_name,$(grade))_$(mode).sdc \
+	  SDC_DEF=$(HANDOFF_DIR)/$(VIEW_STEM).def SDC_SPEF=$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).spef \
+	  SDC_SOURCE=$(PROJECT_DIR)/constraints/$(call sdc_name,$(grade))_$(mode).sdc \
 	  SDC_OUT=$(HANDOFF_DIR)/$(call view_name,$(grade))_$(mode)_$(corner).sdc \
 	  SDC_SLACK=$(HANDOFF_WORK)/$(grade)/reference_$(mode)_$(corner).txt \
 	    openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/handoff_sdc.tcl \
@@ -244,8 +262,8 @@ $(LAYOUT_DIR)/handoff.done: $(LAYOUT_DIR)/eco.done $(HANDOFF_INPUTS)
 	    || { tail -20 $(HANDOFF_WORK)/$(grade)/sdc_$(mode)_$(corner).log; exit 1; }; \
 	  ))) true
 	@grep -h 'handoff_sdc:' $(HANDOFF_WORK)/*/sdc_*.log
-	python3 scripts/cell_list.py netlist $(HANDOFF_DIR)/6_final.v
-	python3 scripts/pin_order.py write $(HANDOFF_DIR)/6_final.def $(PIN_ORDER)
+	python3 scripts/cell_list.py netlist $(HANDOFF_DIR)/$(VIEW_STEM).v
+	python3 scripts/pin_order.py write $(HANDOFF_DIR)/$(VIEW_STEM).def $(PIN_ORDER)
 	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)/check,$(VIEW_GRADES))
 	touch $@
 
@@ -262,18 +280,23 @@ check-views: $(LAYOUT_DIR)/handoff.done
 # The same read-back must reject a copy of the views with one fault each: a
 # LEF pin moved, a supply pin made a signal, a setup arc gone, an output made
 # an input, clock-to-output 5 ns longer, setup constraints 1 ps short, a bus
-# one bit short, two DEF pins swapped and an output delay gone. The faults
-# go into the shared views and one grade's models and constraints, and only
-# that grade is read back, since both grades are read by the same code.
+# one bit short, two DEF pins swapped, an output delay gone, the LEF named
+# for the other product, a model one fill cell larger and a GDS one row
+# taller. The faults go into the shared views and one grade's models and
+# constraints, and only that grade is read back, since every grade is read
+# by the same code.
 VIEW_FAULTS      = lef_pin lef_supply slow_setup typ_direction fast_output slow_setup_1ps netlist \
-                   def_order sdc
+                   def_order sdc lef_other_name slow_area gds_taller
 VIEW_FAULT_GRADE = 140
 BROKEN_DIR       = $(HANDOFF_WORK)/broken
+OTHER_VIEW_NAME  = $(firstword $(filter-out $(VIEW_NAME),\
+                     $(shell sed -n 's/^VIEW_NAME *= *//p' flow/products/*.mk)))
 
 check-views-fails: $(LAYOUT_DIR)/handoff.done
 	@rm -rf $(BROKEN_DIR) && mkdir -p $(BROKEN_DIR)
 	@for fault in $(VIEW_FAULTS); do \
-	  python3 scripts/break_views.py --name $(call view_name,$(VIEW_FAULT_GRADE)) \
+	  $(PYTHON_EXE) scripts/break_views.py --name $(call view_name,$(VIEW_FAULT_GRADE)) \
+	    --cell $(VIEW_NAME) --stem $(VIEW_STEM) --other $(OTHER_VIEW_NAME) \
 	    $(HANDOFF_DIR) $(BROKEN_DIR)/$$fault $$fault || exit 1; \
 	  if $(MAKE) --no-print-directory -o $(LAYOUT_DIR)/handoff.done check-views \
 	       VIEW_CHECK_VIEWS=$(BROKEN_DIR)/$$fault VIEW_CHECK_WORK=$(BROKEN_DIR)/$${fault}_check \
@@ -310,12 +333,21 @@ routed-picture: $(LAYOUT_DIR)/eco.done
 	  --places $(SPARE_PLACES) $(LAYOUT_DIR)/routed.png $(ROUTED_PICTURE)
 	@ls -l $(ROUTED_PICTURE)
 
+# Release 2.0 and the derivative beside each other at one scale: both
+# pictures are 450 pixels across their dies, so the derivative's is widened
+# by the ratio of the die widths, 1532.64 over 1320.96 um
+routed-pictures-beside:
+	convert runs/routed.png -background white -gravity east -splice 20x0 \
+	  \( runs/routed_sq.png -resize 522x \) -gravity south +append +dither -colors 64 runs/routed_beside.png
+	@ls -l runs/routed_beside.png
+
 cts: $(LAYOUT_DIR)/cts.done
 route: $(LAYOUT_DIR)/route.done
 final: $(LAYOUT_DIR)/final.done
 eco: $(LAYOUT_DIR)/eco.done
 
-.PHONY: cts route final eco handoff check-views check-views-fails signoff-run routed-picture
+.PHONY: cts route final eco handoff check-views check-views-fails signoff-run routed-picture \
+        routed-pictures-beside
 
 # -----------------------------------------------------------------------------
 # Clock and hold-buffer figures of the ECO database

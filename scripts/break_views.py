@@ -10,7 +10,11 @@ import subprocess
 import sys
 from pathlib import Path
 
-DESIGN = 'koloa_thp'
+# A row and the smallest fill cell of the kit, and its boundary layer
+# (prBoundary), which the GDS's bounding box follows
+ROW_UM         = 3.78
+FILL_UM2       = 0.48 * ROW_UM
+BOUNDARY_LAYER = (189, 4)
 
 
 def pin_block(text, name, start='PIN', end='END'):
@@ -99,6 +103,35 @@ def def_pins_swapped(text):
             + first.group(1) + text[second.end(1):])
 
 
+def lef_other_name(text, cell, other):
+    broken, count = re.subn(rf'^(MACRO|  FOREIGN|END) {re.escape(cell)}\b', rf'\1 {other}', text, flags=re.M)
+    if count != 3:
+        raise ValueError(f'MACRO, FOREIGN and END of {cell} not found')
+    return broken
+
+
+def liberty_area(text):
+    """Area of a model one fill cell larger"""
+    broken = re.sub(r'^(    area : )([\d.]+);',
+                    lambda m: f'{m.group(1)}{float(m.group(2)) + FILL_UM2:.3f};', text, count=1, flags=re.M)
+    if broken == text:
+        raise ValueError('no cell area')
+    return broken
+
+
+def gds_taller(source, target):
+    """Boundary one row taller"""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(str(source))
+    top = layout.top_cell()
+    box = top.dbbox()
+    layer = layout.layer(*BOUNDARY_LAYER)
+    top.shapes(layer).insert(klayout.db.DBox(box.left, box.top, box.right, box.top + ROW_UM))
+    layout.write(str(target))
+
+
 def sdc_no_output_delay(text):
     kept = [line for line in text.splitlines()
             if not (line.startswith('set_output_delay') and '{sym_ready}' in line)]
@@ -107,18 +140,22 @@ def sdc_no_output_delay(text):
     return '\n'.join(kept) + '\n'
 
 
-# File of each fault: the shared views, or the models and constraints of
-# the grade that NAME stands for
+# File of each fault: the shared views, named for the top cell (CELL) or as
+# the layout (STEM), or the models and constraints of the grade that NAME
+# stands for
 CASES = {
-    'lef_pin':        (f'{DESIGN}.lef', lef_pin_moved),
-    'lef_supply':     (f'{DESIGN}.lef', lef_supply_signal),
+    'lef_pin':        ('CELL.lef', lef_pin_moved),
+    'lef_supply':     ('CELL.lef', lef_supply_signal),
     'slow_setup':     ('NAME_slow.lib', liberty_no_setup),
     'typ_direction':  ('NAME_typ.lib', liberty_direction),
     'fast_output':    ('NAME_fast.lib', liberty_slow_output),
     'slow_setup_1ps': ('NAME_slow.lib', liberty_optimistic),
-    'netlist':        ('6_final.v', netlist_width),
-    'def_order':      ('6_final.def', def_pins_swapped),
+    'netlist':        ('STEM.v', netlist_width),
+    'def_order':      ('STEM.def', def_pins_swapped),
     'sdc':            ('NAME_func_fast.sdc', sdc_no_output_delay),
+    'lef_other_name': ('CELL.lef', lef_other_name),
+    'slow_area':      ('NAME_slow.lib', liberty_area),
+    'gds_taller':     ('STEM.gds', gds_taller),
 }
 
 
@@ -127,28 +164,37 @@ def main():
     parser.add_argument('views')
     parser.add_argument('out')
     parser.add_argument('case', choices=sorted(CASES))
-    parser.add_argument('--name', default=DESIGN, help='file name of the grade\'s models and constraints')
+    parser.add_argument('--name', required=True, help='file name of the grade\'s models and constraints')
+    parser.add_argument('--cell', required=True, help='top cell of the views')
+    parser.add_argument('--stem', required=True, help='file name of the GDS, DEF and netlist')
+    parser.add_argument('--other', required=True, help='top cell of the other product\'s views')
     args = parser.parse_args()
 
     views, out = Path(args.views), Path(args.out)
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     name, fault = CASES[args.case]
-    name = name.replace('NAME', args.name)
+    for key, value in (('NAME', args.name), ('CELL', args.cell), ('STEM', args.stem)):
+        name = name.replace(key, value)
     for path in views.iterdir():
         if path.name != name:
             (out / path.name).symlink_to(path.resolve())
+    if name.endswith('.gds'):
+        fault(views / name, out / name)
+        print(f'break_views: {args.case}: {name} broken in {out}')
+        return 0
     text = (views / name).read_text()
-    broken = fault(text)
+    broken = fault(text, args.cell, args.other) if fault is lef_other_name else fault(text)
     if broken == text:
         raise SystemExit(f'break_views: {args.case} changed nothing')
     (out / name).write_text(broken)
 
     # The pin order is written from the layout, so a moved pin reaches it too
-    if name == '6_final.def':
-        (out / f'{DESIGN}_pins.txt').unlink()
+    if name == f'{args.stem}.def':
+        pins = out / f'{args.cell}_pins.txt'
+        pins.unlink()
         subprocess.run([sys.executable, str(Path(__file__).with_name('pin_order.py')), 'write',
-                        str(out / name), str(out / f'{DESIGN}_pins.txt')], check=True)
+                        str(out / name), str(pins)], check=True)
     print(f'break_views: {args.case}: {name} broken in {out}')
     return 0
 

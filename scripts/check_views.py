@@ -4,11 +4,13 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import itertools
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
-DESIGN       = 'koloa_thp'
+DESIGN       = 'koloa_thp'          # top cell of the database
 CORNERS      = ('slow', 'typ', 'fast')
 MODES        = ('func', 'shift')
 MODEL_MODE   = 'func'
@@ -16,6 +18,11 @@ CORE_CLOCK   = 'core_clk'
 SUPPLIES     = {'VDD': 'POWER', 'VSS': 'GROUND'}
 SUPPLY_LAYER = 'TopMetal2'
 PLACE_TOL_UM = 0.001
+
+# The model's area is the sum of its instances' Liberty areas, each held in
+# single precision. On release 2.0 it came within 0.06 um2 of the sum taken
+# from the final DEF, and one fill cell is 1.81 um2.
+AREA_TOL_UM2 = 0.5
 
 # Port slack read from the hand-off SDC must equal the slack under the mode's
 # own constraints to the digit that both tables give
@@ -71,11 +78,14 @@ def shape(ports):
 # Readers
 # -----------------------------------------------------------------------------
 
-def read_netlist(path):
+def read_netlist(path, cell):
+    """Ports of module CELL, or of the first module if none is so named"""
     text = Path(path).read_text()
-    body = re.search(r'module\s+' + DESIGN + r'\s*\((.*?)\);(.*?)endmodule', text, re.S)
-    if not body:
-        raise ValueError(f'{path}: no module {DESIGN}')
+    modules = re.findall(r'^module\s+(\S+)\s*\(', text, re.M)
+    if not modules:
+        raise ValueError(f'{path}: no module')
+    name = cell if cell in modules else modules[0]
+    body = re.search(r'^module\s+' + re.escape(name) + r'\s*\((.*?)\);(.*?)endmodule', text, re.S | re.M)
     ports = {}
     for direction, msb, lsb, names in re.findall(
             r'^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);', body.group(2), re.M):
@@ -85,10 +95,11 @@ def read_netlist(path):
                     ports[f'{name}[{index}]'] = direction
             else:
                 ports[name] = direction
-    return ports
+    return modules, ports
 
 
 def read_lef(path):
+    macro = None
     size = None
     pins = {}
     pin = None
@@ -97,9 +108,9 @@ def read_lef(path):
         words = line.split()
         if not words:
             continue
-        if words[0] == 'MACRO' and words[1] != DESIGN:
-            raise ValueError(f'{path}: macro {words[1]}, not {DESIGN}')
-        if words[0] == 'SIZE':
+        if words[0] == 'MACRO' and macro is None:
+            macro = words[1]
+        elif words[0] == 'SIZE':
             size = (float(words[1]), float(words[3]))
         elif words[0] == 'PIN':
             pin = {'direction': None, 'use': 'SIGNAL', 'shapes': []}
@@ -116,7 +127,7 @@ def read_lef(path):
             pin['shapes'].append((layer, tuple(round(float(v), 3) for v in words[1:5])))
     if size is None:
         raise ValueError(f'{path}: no SIZE')
-    return size, pins
+    return macro, size, pins
 
 
 ORIENT = {
@@ -162,8 +173,82 @@ def read_def(path):
     return die, pins
 
 
-def read_liberty(path):
+def read_def_head(path):
+    """Design name and die, from the lines ahead of the rows"""
+    design = units = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ['DESIGN']:
+                design = words[1]
+            elif words[:3] == ['UNITS', 'DISTANCE', 'MICRONS']:
+                units = float(words[3])
+            elif words[:1] == ['DIEAREA'] and units:
+                die = re.fullmatch(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;', line.strip())
+                if die:
+                    return design, [float(v) / units for v in die.groups()]
+                break
+    raise ValueError(f'{path}: no DIEAREA rectangle')
+
+
+def read_masters(path):
+    text = Path(path).read_text()
+    section = re.search(r'^COMPONENTS \d+ ;(.*?)^END COMPONENTS', text, re.S | re.M)
+    if not section:
+        raise ValueError(f'{path}: no COMPONENTS section')
+    return Counter(re.findall(r'^\s*- \S+ (\S+)', section.group(1), re.M))
+
+
+def cell_areas(paths):
+    areas = {}
+    for path in paths:
+        cell = None
+        for line in Path(path).read_text().splitlines():
+            group = re.match(r'\s*cell\s*\(\s*"?([^")]+?)"?\s*\)', line)
+            if group:
+                cell = group.group(1)
+                continue
+            area = re.match(r'\s*area\s*:\s*([\d.]+)', line)
+            if area and cell is not None and cell not in areas:
+                areas[cell] = float(area.group(1))
+    return areas
+
+
+def read_gds(path):
+    """Top cells and the bounding box of the first, in um"""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    tops = layout.top_cells()
+    if not tops:
+        raise ValueError(f'{path}: no top cell')
+    box = tops[0].dbbox()
+    return [top.name for top in tops], [box.left, box.bottom, box.right, box.top]
+
+
+def spef_design(path):
+    with open(path) as spef:
+        for line in itertools.islice(spef, 40):
+            match = re.match(r'\*DESIGN "(.*)"', line)
+            if match:
+                return match.group(1)
+    return None
+
+
+def sdc_design(path):
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r'current_design (\S+)', line)
+        if match:
+            return match.group(1)
+    return None
+
+
+def read_liberty(path, cell_name):
+    """Cell CELL_NAME, or the first cell if none is so named, with the
+    library's name and the names of all its cells"""
     cells = {}
+    library = None
     stack = []
     pin = None
     timing = None
@@ -172,8 +257,10 @@ def read_liberty(path):
         if group:
             kind, name = group.groups()
             stack.append(kind)
-            if kind == 'cell':
-                cell = cells.setdefault(name, {'pins': {}, 'pg_pins': {}})
+            if kind == 'library' and library is None:
+                library = name
+            elif kind == 'cell':
+                cell = cells.setdefault(name, {'pins': {}, 'pg_pins': {}, 'area': None})
             elif kind == 'pin' and 'cell' in stack:
                 pin = {'direction': None, 'arcs': set()}
                 cell['pins'][name] = pin
@@ -184,6 +271,8 @@ def read_liberty(path):
                 timing = {}
             continue
         attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+        if attribute and stack and stack[-1] == 'cell' and attribute.group(1) == 'area':
+            cell['area'] = float(attribute.group(2))
         if attribute and pin is not None:
             key, value = attribute.groups()
             if stack and stack[-1] == 'timing' and timing is not None:
@@ -198,9 +287,10 @@ def read_liberty(path):
                     timing = None
                 elif kind in ('pin', 'pg_pin'):
                     pin = None
-    if DESIGN not in cells:
-        raise ValueError(f'{path}: no cell {DESIGN}')
-    return cells[DESIGN]
+    if not cells:
+        raise ValueError(f'{path}: no cell')
+    name = cell_name if cell_name in cells else next(iter(cells))
+    return dict(cells[name], library=library, cells=sorted(cells))
 
 
 def sdc_ports(text):
@@ -287,18 +377,18 @@ def read_slack(path):
 # -----------------------------------------------------------------------------
 
 def write_wrapper(args):
-    ports = shape(read_netlist(args.netlist))
+    ports = shape(read_netlist(args.netlist, args.cell)[1])
     names = sorted(ports)
-    lines = [f'module {DESIGN}_wrapper ({", ".join(names)});']
+    lines = [f'module {args.cell}_wrapper ({", ".join(names)});']
     for base in names:
         direction, width = ports[base]
         lines.append(f'  {direction} {f"[{width - 1}:0] " if width else ""}{base};')
     connections = ', '.join(f'.{base}({base})' for base in names)
-    lines += [f'  {DESIGN} u_block ({connections});', 'endmodule', '']
+    lines += [f'  {args.cell} u_block ({connections});', 'endmodule', '']
     Path(args.verilog).write_text('\n'.join(lines))
 
     lines = Path(args.sdc).read_text().splitlines()
-    kept = [f'current_design {DESIGN}_wrapper']
+    kept = [f'current_design {args.cell}_wrapper']
     for line in lines:
         if line.split()[:1] and line.split()[0] in PORT_COMMANDS:
             kept.append(line)
@@ -393,7 +483,7 @@ def compare_slack(report, label, left, right, tolerance, ports):
     return worst
 
 
-def check_timing(report, views, work, name, period, corner, mode, netlist, libraries):
+def check_timing(report, views, work, cell, name, period, corner, mode, netlist, libraries):
     sdc = views / f'{name}_{mode}_{corner}.sdc'
     clocks, delays, cases, bounded = read_sdc(sdc)
     for port in netlist:
@@ -444,7 +534,7 @@ def check_timing(report, views, work, name, period, corner, mode, netlist, libra
     if not rows:
         report.fail(f'{corner} model: no port slack to compare')
         return
-    nets = read_port_nets(views / f'{DESIGN}_{corner}.spef', set(data) | set(clocks.values()))
+    nets = read_port_nets(views / f'{cell}_{corner}.spef', set(data) | set(clocks.values()))
     for port in sorted(set(data) | set(clocks.values())):
         if port not in nets:
             report.fail(f'{corner} SPEF: no net for port {port}')
@@ -505,18 +595,89 @@ def check_table_points(report, views, work, corner, netlist, data):
                 f'({low[1]} {low[2]}) to {high[0] * 1000:+.1f} ps ({high[1]} {high[2]})')
 
 
+def check_identity(report, views, args, modules, macro, lef_size, libraries):
+    """Top cell name and size of every view against the product's own final
+    DEF, so that no view of one product passes for the other's"""
+    cell, name, stem = args.cell, args.name, args.stem
+    final_design, final_die = read_def_head(args.final_def)
+    width, height = final_die[2] - final_die[0], final_die[3] - final_die[1]
+    report.note(f'top cell {cell}, die {width:.2f} x {height:.2f} um of {Path(args.final_def).name} '
+                f'(database {final_design})')
+
+    def named(view, found):
+        if found != cell:
+            report.fail(f'{view}: top cell {found}, not {cell}')
+
+    def same_box(view, box):
+        if any(abs(a - b) > PLACE_TOL_UM for a, b in zip(box, final_die)):
+            report.fail(f'{view}: {" ".join(f"{v:.3f}" for v in box)} um, the final DEF\'s die is '
+                        f'{" ".join(f"{v:.3f}" for v in final_die)} um')
+
+    # Names
+    named(f'netlist {stem}.v', cell if cell in modules else ' '.join(modules))
+    named(f'LEF {cell}.lef', macro)
+    design, die = read_def_head(views / f'{stem}.def')
+    named(f'DEF {stem}.def', design)
+    for corner, liberty in libraries.items():
+        view = f'{corner} Liberty {name}_{corner}.lib'
+        named(view, cell if cell in liberty['cells'] else ' '.join(liberty['cells']))
+        if liberty['library'] != f'{cell}_{corner}':
+            report.fail(f'{view}: library {liberty["library"]}, not {cell}_{corner}')
+        files = [(f'{corner} SPEF', f'{cell}_{corner}.spef', spef_design)]
+        files += [('SDC', f'{name}_{mode}_{corner}.sdc', sdc_design) for mode in MODES]
+        for kind, file, reader in files:
+            try:
+                named(f'{kind} {file}', reader(views / file))
+            except OSError as error:
+                report.fail(f'{kind} {file}: cannot be read: {error}')
+
+    # Sizes
+    if abs(lef_size[0] - width) > PLACE_TOL_UM or abs(lef_size[1] - height) > PLACE_TOL_UM:
+        report.fail(f'LEF {cell}.lef: SIZE {lef_size[0]} x {lef_size[1]} um, the final DEF\'s die is '
+                    f'{width:.3f} x {height:.3f} um')
+    same_box(f'DEF {stem}.def: DIEAREA', die)
+    try:
+        tops, box = read_gds(views / f'{stem}.gds')
+        named(f'GDS {stem}.gds', ' '.join(tops))
+        same_box(f'GDS {stem}.gds: bounding box of {tops[0]}', box)
+    except (ImportError, RuntimeError, OSError, ValueError) as error:
+        report.fail(f'GDS {stem}.gds: cannot be read: {error}')
+    areas = cell_areas(args.kit_libs)
+    masters = read_masters(args.final_def)
+    missing = sorted(set(masters) - set(areas))
+    if missing:
+        report.fail(f'kit Liberty: no area for {" ".join(missing)}')
+    area = sum(count * areas.get(master, float('nan')) for master, count in masters.items())
+    for corner, liberty in libraries.items():
+        view = f'{corner} Liberty {name}_{corner}.lib'
+        if liberty['area'] is None:
+            report.note(f'{view}: no area')
+        elif not abs(liberty['area'] - area) <= AREA_TOL_UM2:
+            report.fail(f'{view}: area {liberty["area"]:.3f} um2, the final DEF\'s instances '
+                        f'{area:.3f} um2')
+    report.note(f'names and sizes: netlist, LEF, DEF, GDS, and per corner Liberty, SPEF and SDC; '
+                f'instance area {area:.3f} um2')
+
+    # A view under the database's name in the derivative's folder
+    if cell != DESIGN:
+        for path in sorted(views.iterdir()):
+            if re.match(rf'{DESIGN}[._]', path.name) and not re.match(rf'{cell}[._]', path.name):
+                report.fail(f'{path.name}: named for {DESIGN}, not {cell}')
+
+
 def check(args):
     report = Report()
     views = Path(args.views)
     work = Path(args.work)
 
-    netlist = read_netlist(views / '6_final.v')
-    lef_size, lef_pins = read_lef(views / f'{DESIGN}.lef')
-    die, def_pins = read_def(views / '6_final.def')
+    modules, netlist = read_netlist(views / f'{args.stem}.v', args.cell)
+    macro, lef_size, lef_pins = read_lef(views / f'{args.cell}.lef')
+    die, def_pins = read_def(views / f'{args.stem}.def')
     name = args.name
-    libraries = {corner: read_liberty(views / f'{name}_{corner}.lib') for corner in CORNERS}
+    libraries = {corner: read_liberty(views / f'{name}_{corner}.lib', args.cell) for corner in CORNERS}
     report.note(f'grade: {name}_<corner>.lib and {name}_<mode>_<corner>.sdc, '
                 f'{CORE_CLOCK} at {args.period} ns')
+    check_identity(report, views, args, modules, macro, lef_size, libraries)
 
     # Ports of every view
     def signal(pins):
@@ -536,8 +697,8 @@ def check(args):
     for corner in CORNERS:
         for mode in MODES:
             try:
-                check_timing(report, views, work, name, args.period, corner, mode, netlist,
-                             libraries)
+                check_timing(report, views, work, args.cell, name, args.period, corner, mode,
+                             netlist, libraries)
             except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
                 report.fail(f'{mode} {corner}: cannot read the constraints or port slack: {error}')
 
@@ -559,10 +720,15 @@ def main():
     wrapper.add_argument('--port-sdc', required=True)
     wrapper.add_argument('--wrapper-table-sdc', required=True)
     wrapper.add_argument('--table-sdc', required=True)
+    wrapper.add_argument('--cell', required=True, help='top cell of the views')
     checking = commands.add_parser('check')
     checking.add_argument('--views', required=True)
     checking.add_argument('--work', required=True)
-    checking.add_argument('--name', default=DESIGN, help='file name of the grade\'s models and constraints')
+    checking.add_argument('--cell', required=True, help='top cell of the views')
+    checking.add_argument('--stem', required=True, help='file name of the GDS, DEF and netlist')
+    checking.add_argument('--name', required=True, help='file name of the grade\'s models and constraints')
+    checking.add_argument('--final-def', required=True, help='the product\'s own final DEF')
+    checking.add_argument('--kit-libs', nargs='+', required=True, help='Liberty files of the cells')
     checking.add_argument('--period', type=float, required=True, help='core clock period of the grade (ns)')
     checking.add_argument('--report', required=True)
     args = parser.parse_args()

@@ -9,7 +9,7 @@
 # layout tool, whose timer wrote the models. Mode table stands for the func
 # constraints at the models' own table points: an ideal edge at every input
 # and no load outside the outputs.
-foreach name {VIEW_KIND VIEW_MODE VIEW_CORNER VIEW_DIR VIEW_WORK VIEW_LEFS VIEW_NAME} {
+foreach name {VIEW_KIND VIEW_MODE VIEW_CORNER VIEW_DIR VIEW_WORK VIEW_LEFS VIEW_NAME VIEW_CELL VIEW_STEM} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 2
@@ -23,6 +23,8 @@ set work   $::env(VIEW_WORK)
 set libs   $::env(VIEW_LIBS_$corner)
 set lefs   $::env(VIEW_LEFS)
 set name   $::env(VIEW_NAME)
+set cell   $::env(VIEW_CELL)
+set stem   $::env(VIEW_STEM)
 
 # The kit's technology and cell LEFs first, then the SRAM's or, around the
 # model, the block's abstract
@@ -35,25 +37,25 @@ if {$kind in {flat router}} {
   foreach lib $libs {
     read_liberty $lib
   }
-  read_verilog $views/6_final.v
-  link_design koloa_thp
+  read_verilog $views/$stem.v
+  link_design $cell
 
   # Parasitics before the constraints, as in sign-off, and again after them,
   # because the reduced net models kept from the first read do not see a
   # later set_load.
-  read_spef $views/koloa_thp_$corner.spef
+  read_spef $views/${cell}_$corner.spef
   if {$mode eq "table"} {
     read_sdc $work/table_$corner.sdc
   } else {
     read_sdc $views/${name}_${mode}_$corner.sdc
   }
-  read_spef $views/koloa_thp_$corner.spef
+  read_spef $views/${cell}_$corner.spef
 } else {
-  read_lef $views/koloa_thp.lef
+  read_lef $views/$cell.lef
   read_liberty [lindex $libs 0]
   read_liberty $views/${name}_$corner.lib
   read_verilog $work/wrapper.v
-  link_design koloa_thp_wrapper
+  link_design ${cell}_wrapper
   if {$mode eq "table"} {
     read_sdc $work/wrapper_table_$corner.sdc
   } else {
