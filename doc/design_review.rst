@@ -866,3 +866,248 @@ table below, with the test or run that covers each. The slacks of release
      - The power check and goals of sign-off in both configurations (run
        record Release 2.0 Sign-Off); make unit-power, which gives the
        share of the tree buffers
+
+9. Square Derivative koloa_thp_sq of Release 2.1
+================================================
+
+Release 2.1 adds the derivative koloa_thp_sq, which the Koloa-THP
+Specification, section 10.7, describes: the RTL of release 2.0 at 140 MHz in
+a square die of 1532.64 x 1534.68 um at 61.87% starting utilization, with
+the macro column split and the pins on the same edges. Its plan was read
+against the released block, its floorplan check, its sign-off configurations
+and the sign-off command's rules for included files. That reading found the
+five faults in the table below, which were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R26
+     - The +0.5 ns setup bar of 140 MHz is lost with the 160 MHz margin.
+       The plan set the derivative's goal at +0.10 ns with the flow margin
+       of 0.15 ns of the 160 MHz grade. Release 2.0 meets the bar of
+       +0.5 ns only through that grade, so the derivative could pass
+       sign-off 0.35 ns under the bar.
+     - Serious
+     - A goal of +0.5 ns at the slow corner in func mode in the
+       configuration of the derivative, and a flow margin of 0.55 ns from
+       a setting of the product (flow/sq/margins.mk), so that the margin
+       and the layout of release 2.0 stay as they are.
+     - The goal setup_slack_func_slow_1p08V_125C_ns of koloa_thp_sq.toml
+       and the derivative's margin setting; the DEF of release 2.0
+       unchanged (make release-2-0-same)
+   * - R27
+     - The final utilization is over the floorplan check's 70% in the
+       square core. The final layouts of releases 1.0 to 2.0 would fill
+       69.7% to 70.7% of it, so the check fails, or the die must grow past
+       the locked goal.
+     - Serious
+     - The Koloa-THP Specification, section 10.7, states the derivative's
+       final ceiling as 73%, its start with the growth of release 2.0 and
+       room for repair. Routability is judged by the congestion map and the
+       overflow of the global route. Release 2.0 keeps 70%.
+     - The ceiling of 73% in the Specification and in
+       flow/sq/floorplan_targets.json; the check's figure of the final
+       layout (make PRODUCT=koloa_thp_sq check-final-floorplan); the
+       congestion maps of make grt-report in the run record Release 2.1
+       Floorplan
+   * - R28
+     - The outline is derived again by rounding the height to the nearest
+       row, which loses a row and lands over 62%, or from a later synthesis,
+       which can land over 62% and move the die after the pins and spare
+       cells are placed.
+     - Serious
+     - The core of 1492.32 x 1489.32 um, with the width rounded up to whole
+       sites and the height up to whole rows, is frozen from the first run
+       (FROZEN_CORE in flow/products/koloa_thp_sq.mk).
+     - The frozen core of the derivative, checked by make
+       PRODUCT=koloa_thp_sq check-floorplan from the first run on, in CI
+   * - R29
+     - An included block file holds [files], which cannot be overridden.
+       Included files add up and none can override another, so a
+       configuration of the derivative that includes the block file and
+       names its own layout files cannot be read.
+     - Minor
+     - [files] moves from signoff/koloa_thp_block.toml into the
+       configuration of each product. The derivative gets an extra DRC
+       configuration of its own (signoff/koloa_thp_sq_extra_drc.toml).
+     - signoff validate, and the lock and design checks of all three
+       configurations in CI
+   * - R30
+     - The views of both products are named koloa_thp, so a chip flow
+       given the LEF or Liberty model of the wrong product sees no name
+       mismatch. The LEF check against the abstract of release 1.2 fails
+       the derivative by construction.
+     - Serious
+     - The views of the derivative carry the top cell name koloa_thp_sq,
+       renamed when they are written, and the read-back checks each
+       view's name and size against its own DEF. The LEF check of the
+       derivative has a reference of its own, written once from its pin
+       list.
+     - The read-back of the derivative's views by name and size (make
+       PRODUCT=koloa_thp_sq check-views); its own LEF reference (make
+       lef-same against tests/cases/checks/koloa_thp_sq_abstract.lef); a
+       failing case of each (check-views-fails with the name faults,
+       lef-same-fails)
+
+The derivative can break the block, or release 2.0, in the ways listed in
+the table below, with the test or run that covers each. The figures of the
+first routed layout are those of the run record Release 2.1 Floorplan, and
+those of the final layout those of the run record Release 2.1 Sign-Off. The
+make targets named here run with PRODUCT=koloa_thp_sq unless the row names
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - A pair stands far from its reader or writer. With five pairs no
+       longer in one column, a pair placed away from its units makes a read
+       path that the early branch cannot reach in time, or it lengthens the
+       branch to that pair, whose smaller lead then leaves the hold into
+       the macro to buffers.
+     - Serious
+     - Each pair stands beside the units that write and read it, and the
+       input buffers stand at the west edge opposite the symbol pins. The
+       SRAM branch is built from the clock port after the register tree,
+       with its lead of 1.0 ns (Koloa-THP Specification, section 10.7). In
+       the final layout every macro leads by 0.976 to 1.002 ns, and hold
+       buffers take 2.30% of the cell area.
+     - make clock-figures, which gives the lead at every macro; the SRAM
+       reads group of make grade-paths; make check-hold-area; the slack
+       check of sign-off
+   * - Q2
+     - Congestion where the macro group turns a corner or ends. With the
+       estimate pair on the north edge beside the top of the column, global
+       route left 52 overflowing gcells, 50 of them on Metal2, and 99% of
+       the fillable area in use at (849.6, 1036.8) um, between the pair and
+       the column.
+     - Serious
+     - The estimate pair tops the column and the input buffers stand at
+       the west edge, which left 2 overflowing gcells and at most 90% of
+       the fillable area in use.
+     - make grt-report, the global route comparison of the run record
+       Release 2.1 Floorplan; the router's violation count and sign-off's
+       routing check on the final layout
+   * - Q3
+     - A floorplan check written for the floorplan of release 2.0. It
+       expects the symbol pins opposite the input-buffer channel, one
+       column of five pairs, a 1.6:1 die and 70% final, so it either fails
+       the square or is loosened for it.
+     - Serious
+     - The check takes every figure of the floorplan (frozen core, start
+       and final ceilings, aspect, macro places, pairs, channels and pin
+       rules) from the targets of the product, flow/floorplan_targets.json
+       for release 2.0 and flow/sq/floorplan_targets.json for the
+       derivative, and no target is looser than the Specification states.
+     - make check-floorplan and check-final-floorplan of each product;
+       check-floorplan-fails of each product, with an SRAM turned, a pin
+       moved along its edge, the estimate pair 20 um north of its listed
+       place and logic grown past the starting ceiling; CI runs both
+       products
+   * - Q4
+     - The final utilization is over the check's ceiling. The start is at
+       62% and the growth of release 2.0 takes the square core to 70.7%,
+       which leaves 2.3 points of the ceiling of 73% for repair at the
+       denser placement.
+     - Serious
+     - None in the check, whose ceiling is not raised. A final layout over
+       73% sends the floorplan back to be reworked.
+     - make check-final-floorplan in make signoff of the derivative, which
+       read 69.61% in the release run
+   * - Q5
+     - The setup bar of the 140 MHz grade is lost with the 160 MHz margin.
+       A derivative built with the margins of release 2.0 (flow/margins.mk)
+       or its 160 MHz constraints closes at about +0.15 ns, and a change of
+       flow/margins.mk for the derivative would move the layout of release
+       2.0.
+     - Serious
+     - The product names its margins (flow/sq/margins.mk, 0.55 ns) and its
+       flow constraints at 140 MHz (constraints/koloa_thp_sq_flow.sdc), as
+       in R26.
+     - The goal of +0.5 ns in signoff/koloa_thp_sq.toml; make grade-paths,
+       which counts the endpoints of each group below +0.5 ns; make
+       release-2-0-same
+   * - Q6
+     - A macro turned by 90 degrees to fit the square lays its Metal4 supply
+       pins along the Metal5 straps, which then cross none of them, and
+       the macro's supply is left open.
+     - Serious
+     - No macro is rotated. The upper macro of a pair is R0 and the lower
+       MX, so the supply pins stay upright and the straps cross them.
+     - make check-floorplan, which allows only those two orientations in a
+       pair, and check-floorplan-fails with an SRAM turned; make
+       check-place in CI, which fails on an unconnected supply; sign-off's
+       grid and IR drop checks
+   * - Q7
+     - A spare cluster is placed under a macro or outside the core. A grid
+       generated for the column of release 2.0, or from a macro list that
+       has since changed, puts a cluster under an SRAM, in a halo or a
+       back-to-back gap, or past the edge of the square core, and leaves
+       standard cells over 200 um from every cluster.
+     - Serious
+     - flow/sq/spare_grid.py places the clusters from the frozen core and
+       the macro list of the derivative, with the halos and gaps, and stops
+       where a free place lies over 198 um from every cluster.
+     - make spare-grid in CI, which generates the places again from the
+       macro list and fails on any difference; make spare-cells, which
+       reads 196.8 um at most and 671 of 671 open outputs reachable in the
+       final layout
+   * - Q8
+     - A change of a shared script for the derivative moves the layout of
+       release 2.0, which must rebuild byte for byte.
+     - Serious
+     - The settings of each product stand in flow/products, and a shared
+       script takes the figures of the product from them. Where a shared
+       change must move the layout of release 2.0, both of its grades are
+       signed off again in the release run, and the run record says why.
+     - make release-2-0-same in make release-2-1: the final DEF of release
+       2.0 against its MD5 (6da5d5f4...) and its LEF against that of
+       release 1.2
+   * - Q9
+     - A view or pin list of one product is handed over for the other. A
+       chip flow given the LEF of release 2.0 with the GDS of the
+       derivative, or a layout whose pins come from the list of release
+       2.0, sees no mismatch of name or pins.
+     - Serious
+     - The views of the derivative are named koloa_thp_sq* and name the
+       cell koloa_thp_sq, and its pins come from its own list
+       (flow/sq/pin_places.csv), which the pin stage reads back.
+     - make check-views and check-views-fails with the name faults; make
+       lef-same against tests/cases/checks/koloa_thp_sq_abstract.lef; the
+       read-back of the pin stage
+   * - Q10
+     - The clock-path slew is over 0.15 ns at the denser leaves. Release
+       2.0 reads 0.144 ns at the slow corner, and a denser placement gives
+       the leaf buffers more load.
+     - Serious
+     - The register tree of the derivative aims at 0.13 ns, 0.02 ns under
+       the limit (CTS_SLEW_AIM in flow/products/koloa_thp_sq.mk), and the
+       layout ECO upsizes the driver of each tree net that ends within 5 ps
+       of the limit (Koloa-THP Specification, section 11.4). The final
+       layout reads 0.143 ns at the slow corner, at the first buffer behind
+       a clock gate, whose net the aim does not cover: the margin left is
+       7 ps there.
+     - make check-clock-slew at every corner in both modes, and
+       check-clock-slew-fails
+   * - Q11
+     - The workload power is above the bar of 41.0 mW. Release 2.0 keeps
+       0.23 mW under it, and a longer SRAM branch, a denser tree or the
+       sizing for a margin of 0.55 ns can take the derivative over it.
+     - Serious
+     - The bar is the goal power_mw of signoff/koloa_thp_sq.toml, judged
+       on the workload of the 140 MHz description. The derivative draws
+       40.665 mW.
+     - The power check and goal of sign-off in koloa_thp_sq; make
+       unit-power, which gives the share of the tree

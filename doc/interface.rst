@@ -221,7 +221,7 @@ Revision Releases     ID reads     SAT_FLAGS
 ======== ============ ============ ==================================================
 0x01     1.2          0x4B545001   [3:0] as above, [5:4] read 0 and writes to them
                                    are ignored
-0x02     1.3 and 2.0  0x4B545002   [5:0] as above
+0x02     1.3 to 2.1   0x4B545002   [5:0] as above
 ======== ============ ============ ==================================================
 
 REVISION names the register map, not the layout or the speed grade. The two
@@ -230,7 +230,10 @@ grades of release 2.0 are one layout and one netlist, and both read
 fixed by the chip's clock plan, and software cannot read it from the block.
 A chip whose software needs the grade keeps it in registers or firmware of
 its own. Release 1.3 and release 2.0 read the same ID as well, and software
-written for revision 0x02 serves both unchanged.
+written for revision 0x02 serves both unchanged. So does the square
+derivative koloa_thp_sq of release 2.1, the same RTL in another layout,
+which software cannot tell from release 2.0 either (Koloa-THP Integration
+Notes, section 12.3).
 
 4.2 Fields
 ----------
@@ -241,7 +244,8 @@ The fields are defined in the table below.
 Field             Meaning
 ================= =================================================================
 REVISION          revision of the register map, 0x01 in release 1.2 and 0x02 in
-                  releases 1.3 and 2.0 at either speed grade, set by tie
+                  releases 1.3 to 2.1 at either speed grade and in both
+                  products, set by tie
                   cells that the metal and via layers alone can change
                   (Koloa-THP Integration Notes, section 10)
 EST_EN            1 stores received sets for the engine, 0 discards every new set

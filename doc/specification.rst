@@ -1318,6 +1318,314 @@ they took a tie. Their shift does not change. The project generates no scan
 patterns (Koloa-THP Integration Notes, section 9), so none are made for the
 changed block.
 
+10.7 Square derivative koloa_thp_sq
+-----------------------------------
+
+Release 2.1 adds koloa_thp_sq, a derivative of the block for a chip that
+gives the precoder a square slot. It is the RTL of release 2.0 (commit
+ec0d62b) unchanged, at the 140 MHz grade only, laid out in a square die
+15.7% smaller than that of release 2.0. Its ports, clocks, modes, port
+budgets, layers, approved cell list, register map and cycle schedule are
+those of koloa_thp, and its pins keep their edges and their order. The
+outline, the macro places, the logic regions, the SRAM branch, the power
+grid, the pin places and the spare places were designed again for the
+square, and this section gives them. Sections 10.1 to 10.6 describe
+koloa_thp, whose outline, macros, pins and spare places release 2.0 keeps.
+
+The make variable PRODUCT chooses the layout. make alone builds release 2.0
+from flow/products/koloa_thp.mk, and make PRODUCT=koloa_thp_sq builds the
+derivative from flow/products/koloa_thp_sq.mk in build/koloa_thp_sq, apart
+from the files of release 2.0. The settings of a product name its frozen
+core, flow constraints, setup margin, macro, pin and spare lists and
+floorplan targets, and each own check reads the targets of the product that
+it runs for. Sign-off judges the derivative in the configuration
+koloa_thp_sq (signoff/koloa_thp_sq.toml) against the locked limits of
+signoff/koloa_thp_sq.limits.toml. These are the limits of the 140 MHz grade
+with a die area goal of at most 2,352,200 um2.
+
+10.7.1 Outline
+~~~~~~~~~~~~~~
+
+The outline was derived once, from the synthesized cells and macros of
+release 2.0, which take 1,375,070 um2 (51.93% of the core of release 2.0).
+They fill 62% of the core of a square die with the ring margins of section
+10.1, 20.16 um on the east and west and 22.68 um on the north and south.
+The core width is rounded up to whole sites of 0.48 um and the height up to
+whole rows of 3.78 um, so that the rounding can only lower the utilization.
+The outlines of both products are given in the table below.
+
+================================ ======================== ========================
+Figure                           koloa_thp_sq             koloa_thp, release 2.0
+================================ ======================== ========================
+core                             1492.32 x 1489.32 um     1280.64 x 2067.66 um
+sites by rows                    3,109 by 394             2,668 by 547
+core origin                      (20.16, 22.68) um        (20.16, 22.68) um
+die                              1532.64 x 1534.68 um     1320.96 x 2113.02 um
+die area                         2,352,112 um2            2,791,215 um2
+die height over width            1.0013                   1.5996
+release 2.0's cells in the core  61.87%                   51.93%
+starting utilization ceiling     62%                      52%
+final utilization ceiling        73%                      70%
+================================ ======================== ========================
+
+The die is 15.7% smaller than that of release 2.0 and keeps within the
+locked goal. Like the core of release 2.0, the core of the derivative is
+frozen from its first run on (FROZEN_CORE in the settings of the product)
+and is not derived again from a later synthesis, which could move the die
+after the pins and the spare cells have been placed. Synthesized against
+the 140 MHz grade, the netlist of the derivative fills 61.70% of
+this core at the start (make PRODUCT=koloa_thp_sq check-floorplan).
+
+Scan insertion, buffering, repair and hold buffers grew release 2.0 from
+51.93% of its core at the start to 59.33% in the final layout. The final
+layouts of releases 1.0 to 2.0 would fill 69.7% to 70.7% of the square
+core, so the final ceiling of 70% of the floorplan check, which release 2.0
+keeps, cannot hold for the derivative. Its final ceiling is 73%. That is its
+start with the growth of release 2.0, 70.7%, and about 2.3 points
+(51,000 um2) of room for the repair of a denser placement. The ceiling
+bounds the growth of the logic only. Routability is judged by the
+congestion map and the overflow of the global route (run record Release 2.1
+Floorplan).
+
+10.7.2 Macro arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in facing pairs as in section 10.2. The upper macro of a
+pair is unrotated (R0) and the lower one mirrored about the x axis (MX), so
+that both pin edges face a channel of 80 um. Back-to-back macros are 10 um
+apart under a placement blockage, and each macro has a halo of 5 um. The
+column of five pairs of release 2.0 is 1627.8 um tall and does not fit the
+core height of 1489.32 um. Four pairs make a column of
+4 x (2 x 118.78 + 80) + 3 x 10 = 1300.24 um, so four pairs stand in a column
+against the east edge of the core and the fifth stands apart.
+flow/sq/macro_place.tcl places the macros from flow/sq/macro_places.csv,
+whose places are given in the table below as lower-left corners.
+
+================ ===================== ========= ================== ==================
+Pair             Upper (R0), lower     x (um)    y of lower and     Channel, y (um)
+                 (MX)                            upper (um)
+================ ===================== ========= ================== ==================
+estimate buffers u_est0, u_est1        916.00    1005.36, 1204.14   1124.14 to 1204.14
+rotation bank 0  u_rot0a, u_rot0b      916.00    677.80, 876.58     796.58 to 876.58
+rotation bank 1  u_rot1a, u_rot1b      916.00    350.24, 549.02     469.02 to 549.02
+feedback         u_fba, u_fbb          916.00    22.68, 221.46      141.46 to 221.46
+input buffers    u_inbuf0, u_inbuf1    20.16     22.68, 221.46      141.46 to 221.46
+================ ===================== ========= ================== ==================
+
+The column is flush with the east and south edges of the core, from x 916.00
+to 1512.48 um and from y 22.68 to 1322.92 um, and leaves a strip of 189 um
+free above it. The input-buffer pair is flush with the west and south
+edges, from x 20.16 to 616.64 um and from y 22.68 to 340.24 um.
+
+Each pair stands beside the units that write and read it. The feedback and
+rotation banks are read by the cancellation unit and the rotation array,
+whose results leave through the IFFT pins on the west edge. As in release
+2.0, their channels open to the west across the logic, and the two rotation
+channels stand at the height of the IFFT pins, so that the path from the
+channels through the rotation array and the output queue to the pins runs
+straight west. The feedback pair stands at the foot of the column, beside
+the cancellation unit in the south. The estimate buffers are written by the
+estimate writer from the report stream on the north edge and read by the
+engine. They top the column, under the strip where the report FIFO and the
+estimate writer sit below the report pins, with the engine at the west end
+of their channel. The input buffers are written from the symbol pins, so
+they stand against the west edge with their channel opposite those pins,
+and the symbol path enters the channel from the pins directly. The symbol
+input sits at the west end of that channel and the mapper, which reads the
+input buffers, at its east end.
+
+A second arrangement was laid out through global route with the same
+settings. It had the input buffers at the foot of the column and the
+estimate pair on the north edge west of the column
+(flow/sq/macro_places_north.csv), and it routed with 52 overflowing gcells
+against 2 and with 0.22 ns less setup slack at global route. The run record
+Release 2.1 Floorplan compares the two.
+
+10.7.3 Logic regions
+~~~~~~~~~~~~~~~~~~~~
+
+The placer is given no region, and the units settle beside the macros and
+pins that they serve. The table below gives the span of the cells named
+after each unit (10th to 90th percentile in x and in y) in the first routed
+layout.
+
+===================== ============================== ==========================================
+Unit                  Span (um)                      Beside
+===================== ============================== ==========================================
+symbol input          x 53 to 239, y 166 to 370      symbol pins, in the input-buffer channel
+mapper                x 392 to 613, y 170 to 355     east end of the input-buffer channel
+cancellation          x 558 to 855, y 117 to 484     between the input buffers and the
+                                                     feedback channel
+sequencer             x 437 to 912, y 378 to 548     west end of the channel of rotation bank 1
+rotation array        x 181 to 588, y 454 to 820     IFFT pins, at the height of the rotation
+                                                     channels
+output queue          x 36 to 200, y 552 to 794      IFFT pins on the west edge
+factorization engine  x 141 to 879, y 820 to 1376    west ends of the channels of the estimate
+                                                     buffers and rotation bank 0
+estimate writer       x 1058 to 1421, y 1160 to 1368 estimate channel and the strip above the
+                                                     column
+report FIFO           x 1203 to 1451, y 1376 to 1489 strip above the column, under the report
+                                                     pins
+register interface    x 376 to 828, y 1402 to 1501   north edge, under the AXI4-Lite pins
+===================== ============================== ==========================================
+
+10.7.4 Pins
+~~~~~~~~~~~
+
+The pins keep the edges, layers and order along each edge of release 2.0,
+which the Koloa-THP Integration Notes, section 12.1, give for the
+derivative. Their places follow the floorplan of the derivative, as the
+table below gives by group.
+
+================== ===== ====== ==== ===================== ======= ==============================
+Group              Edge  Layer  Pins Span of centres (um)  Pitch   Centred on
+================== ===== ====== ==== ===================== ======= ==============================
+symbol             west  Metal3 51   y 139.44 to 223.44    1.68 um the input-buffer channel,
+                                                                   y 181.46
+IFFT               west  Metal3 131  y 536.34 to 809.34    2.10 um the middle between the
+                                                                   rotation channels, y 509.02
+                                                                   and 836.58
+AXI4-Lite          north Metal4 101  x 323.04 to 608.16    2.88 um the north edge west of the
+                                                                   column
+report             north Metal4 36   x 1162.56 to 1266.24  2.88 um the column
+clock, reset, scan south Metal4 20   x 739.20 to 793.92    2.88 um the free stretch between the
+                                                                   input-buffer pair and the
+                                                                   column
+================== ===== ====== ==== ===================== ======= ==============================
+
+flow/sq/pin_place.tcl placed the pins of the first floorplan against the
+placed macros, and flow/pin_list.py wrote them once from that layout into
+flow/sq/pin_places.csv, which is committed with the script. From then on
+the pin stage places each signal pin from that list and reads every pin
+back, as for release 2.0 (section 10.3), so that a later macro move cannot
+move a pin. make lef-same holds the hand-off LEF of the derivative to a
+reference of its own (tests/cases/checks/koloa_thp_sq_abstract.lef),
+written once from that list, while the LEF of release 2.0 stays held to
+that of release 1.2.
+
+10.7.5 Power grid
+~~~~~~~~~~~~~~~~~
+
+The power grid is that of section 10.4, built by the same script
+(flow/pdn.tcl, shared and unchanged) over the square core: Metal1 rails,
+TopMetal1 straps at a pitch of 37.8 um, TopMetal2 straps at 75.6 um, a ring
+on TopMetal1 and TopMetal2, and Metal5 straps at 20 um over each macro. No
+macro is rotated by 90 degrees. The lower macro of a pair is only mirrored,
+so the supply pins of every macro stay upright on Metal4, and the Metal5
+straps cross them over the input-buffer pair as over the column. The block's
+supply pins are on TopMetal2, and static IR drop must stay within 3% on
+each rail.
+
+10.7.6 SRAM clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM branch is built as in section 11.1. The ten SRAM clock pins are
+taken off the core clock before the tree is built, and after the register
+tree they get a branch of their own from the clock port, which leads the
+registers by SRAM_CLOCK_LEAD, 1.0 ns at the slow corner. The root of the
+branch, an sg13g2_buf_16, stands beside the clk pin at x 739.2 um on the
+south edge, between the input-buffer pair and the foot of the column. The
+clock arrival and the lead at each macro of the final layout (routed and
+extracted, slow corner, make clock-figures) are given in the table below.
+
+=================== ============= ==========
+Clock pin           Arrival       Lead
+=================== ============= ==========
+u_est0              0.808 ns      1.001 ns
+u_est1              0.808 ns      1.002 ns
+u_rot0a             0.828 ns      0.981 ns
+u_rot0b             0.828 ns      0.981 ns
+u_rot1a             0.814 ns      0.996 ns
+u_rot1b             0.814 ns      0.996 ns
+u_fba               0.834 ns      0.976 ns
+u_fbb               0.834 ns      0.976 ns
+u_inbuf0            0.833 ns      0.976 ns
+u_inbuf1            0.833 ns      0.977 ns
+branch, mean        0.823 ns      0.986 ns
+registers, mean     1.810 ns
+=================== ============= ==========
+
+The leads lie between 0.976 and 1.002 ns, within 0.026 ns of each other,
+although the input buffers stand 300 um west of the column. The register
+tree aims at a clock-path slew of 0.13 ns, 0.02 ns under the limit of
+section 11.4 (CTS_SLEW_AIM in the settings of the product), because the
+denser placement loads its leaves more than that of release 2.0, which
+reached 0.144 ns aiming at the limit itself. The tree of the final layout
+has 1,465 buffers, 771 of them of drive 2, and 85 clock gates, and its
+worst clock-path slew is 0.143 ns at the slow corner, at a clock gate and
+at the first buffer behind one, whose nets the aim does not cover. The
+register clock pins read at most 0.124 ns.
+
+10.7.7 Spare cells and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the 51 clusters and the 16 revision ties of section
+10.5, from the same RTL (rtl/thp_spare_set.sv), at places of its own.
+flow/sq/spare_grid.py writes them to flow/sq/spare_places.csv from the
+frozen core and the macro list. The standard-cell area is the core less the
+macros with their halos and back-to-back gaps. A diamond lattice covers it
+with 42 grid clusters, so that every place of that area lies within 198 um
+(Manhattan distance) of a cluster centre, and the other 5 grid clusters of
+the RTL stand at the free places farthest from every cluster. The 4
+clusters of the control units stand at the median places of the units'
+cells in the first placement of the derivative, and the revision ties form
+one row below the cluster of u_regs, with three rows between them. make
+spare-grid runs the script again and fails where its output differs from
+the committed files.
+
+The clusters of the control units are listed in the table below with their
+distance from the median of the same cells in the final layout (make
+spare-cells).
+
+=========== ==================== ===================== ===================== ===========
+Cluster     Units                Cluster centre (um)   Median (um)           Distance
+=========== ==================== ===================== ===================== ===========
+spare_c47   u_regs, u_axi        626.88, 1464.75       640.08, 1468.53       17.0 um
+spare_c48   u_est_wr             1284.00, 1332.45      1294.32, 1340.01      17.9 um
+spare_c49   u_seq                814.08, 519.75        814.08, 519.75        0.0 um
+spare_c50   u_rpt_fifo           1296.00, 1358.91      1321.20, 1362.69      29.0 um
+=========== ==================== ===================== ===================== ===========
+
+In the final layout the farthest standard cell lies 196.8 um from
+its nearest cluster centre, no cell lies over 200 um, the revision ties read
+0x02, and the router can reach 671 of the 671 open outputs (make
+spare-cells).
+
+10.7.8 Timing and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs at the 140 MHz grade of section 7.4 and is judged at
+that grade alone. Release 2.0 meets the setup bar of +0.5 ns at 140 MHz
+through the margin of its 160 MHz grade. The derivative has no such grade
+and must meet the bar by itself. Synthesis and every timing repair read the
+140 MHz constraints (constraints/koloa_thp_sq_flow.sdc), and setup repair
+after the tree and in the ECO aims at 0.55 ns, as in release 1.2. That is
+the bar and the 0.05 ns by which extraction of the routed layout has moved
+slack against the flow's estimate. The margin is a setting of the product
+(flow/sq/margins.mk), so that flow/margins.mk of release 2.0 and its layout
+stay as they are. The bars of the derivative are given in the table below
+against those of release 2.0 at 140 MHz.
+
+=================================== ===================== =====================
+Figure                              koloa_thp_sq          koloa_thp at 140 MHz
+=================================== ===================== =====================
+layout built against                140 MHz               160 MHz
+setup margin of the flow            0.55 ns               0.15 ns
+setup slack, slow corner, func      at least +0.5 ns      at least +0.5 ns
+hold slack, fast corner             at least 0 ns         at least 0 ns
+workload power at typical           at most 41.0 mW       at most 41.0 mW
+AXI against core register skew      0.143 ns              0.143 ns
+clock-path slew                     0.15 ns               0.15 ns
+starting and final utilization      62% and 73%           52% and 70%
+sign-off configuration              koloa_thp_sq          koloa_thp
+=================================== ===================== =====================
+
+The configuration koloa_thp_sq holds the setup bar as the goal
+setup_slack_func_slow_1p08V_125C_ns, at least 0.5, and the power bar as the
+goal power_mw, at most 41.0. Release 2.0 draws 40.771 mW, 0.23 mW under the
+bar, and a denser placement raises the loads of the tree's leaves, so the
+power and the clock-path slew leave little room.
+
 11. Clock Tree, Scan and Clock Gating
 =====================================
 
@@ -1872,6 +2180,28 @@ Both grades use that netlist and one final layout, which the
 configurations koloa_thp and koloa_thp_160 judge (run record Release 2.0
 Sign-Off).
 
+Release 2.1 adds the derivative koloa_thp_sq of section 10.7. It leaves the
+RTL of release 2.0 (commit ec0d62b) as it is, so the RTL freeze of release
+2.0 stands for both products. Synthesized against the 140 MHz constraints,
+the derivative counts 37,838 logic cells, against 39,118 in release 2.0 and
+37,838 for the same RTL synthesized at 7.142 ns. make PRODUCT=koloa_thp_sq
+signoff builds and signs off the derivative with every own check. make
+release-2-1 runs that build with sign-off's release bars and rebuilds
+release 2.0 beside it, whose final DEF must match that of release 2.0 byte
+for byte (MD5 6da5d5f4...) and whose LEF must equal that of release 1.2
+(make release-2-0-same). The release run ended SIGNOFF PASS for
+koloa_thp_sq, with +0.857 ns of setup slack at the slow corner in func mode
+and 69.61% final utilization (run record Release 2.1 Sign-Off). Its workload
+power is 40.665 mW against 40.771 mW in release 2.0, because synthesis and
+repair against 140 MHz left 2.8% less cell area and 0.42 mW less internal
+power, and its tree of more but smaller buffers draws 0.17 mW less, while
+2.7% more wire capacitance at the typical corner adds 0.31 mW of switching
+power. Its clock tree has 1,465 buffers and 85 gates against 1,183 buffers
+and 85 gates in release 2.0.
+
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal
 die_area_um2, at most 2,791,300 um2.
+The outline of section 10.7 is frozen in the same way for the derivative.
+Its locked limits carry its die area of 2,352,112 um2 as the goal
+die_area_um2, at most 2,352,200 um2.

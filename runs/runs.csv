@@ -43,3 +43,10 @@ grade_160_record_140,sign-off,2,39118,862573,1.176,0.000,0.031,,0,24_release_2_0
 grade_160_record_160,sign-off,2,39118,862573,0.284,0.000,0.031,,0,24_release_2_0_signoff.rst
 release_2_0_140,sign-off,2,39118,862573,1.176,0.000,0.031,,0,24_release_2_0_signoff.rst
 release_2_0_160,sign-off,2,39118,862573,0.284,0.000,0.031,,0,24_release_2_0_signoff.rst
+sq_grt_north,global route,2,,,0.757,,,52,,25_release_2_1_floorplan.rst
+sq_grt_west,global route,2,,,0.981,,,2,,25_release_2_1_floorplan.rst
+sq_first_routed,detailed route,2,,,0.626,,0.015,,0,25_release_2_1_floorplan.rst
+sq_first_signoff,sign-off,2,37838,843810,0.627,0.000,0.067,,0,25_release_2_1_floorplan.rst
+sq_tree_aim,sign-off,2,37838,838567,0.857,0.000,0.055,,0,25_release_2_1_floorplan.rst
+sq_record,sign-off,2,37838,838567,0.857,0.000,0.055,,0,26_release_2_1_signoff.rst
+release_2_1_sq,sign-off,2,37838,838567,0.857,0.000,0.055,,0,26_release_2_1_signoff.rst

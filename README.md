@@ -3,7 +3,9 @@
 Koloa-THP is the four-stream Tomlinson-Harashima precoder of a line-of-sight
 MIMO backhaul transmitter. It is one flat block, `koloa_thp`, on IHP SG13G2
 with ten 256x48 single-port SRAMs and a restricted cell list, signed off at
-two speed grades on one layout: a 140 MHz and a 160 MHz core clock. For
+two speed grades on one layout: a 140 MHz and a 160 MHz core clock. The
+same RTL is also laid out as a second product, `koloa_thp_sq`, in a square
+die 15.7% smaller, signed off at 140 MHz. For
 every subcarrier it maps four 4096-QAM indices to constellation points,
 cancels the interference of earlier streams modulo the constellation span,
 rotates the result with two complex multiply-accumulates and sends one
@@ -11,16 +13,73 @@ rotates the result with two complex multiply-accumulates and sends one
 64 channel estimates from the return link into the rotation and feedback
 coefficients, which swap in at an OFDM symbol boundary.
 
-![Routed layout of koloa_thp, release 2.0](runs/routed.png)
+![Routed layouts of koloa_thp, release 2.0, and koloa_thp_sq, release 2.1, at one scale](runs/routed_beside.png)
 
-The picture shows the final routed block of release 2.0 (run record
-Release 2.0 Sign-Off in runs/): the SRAM column on the east edge in facing
-pairs, the datapath and engine in the west band, the symbol and IFFT pins
-on the west edge and the AXI4-Lite and report pins on the north edge. The
-rings mark the 51 spare clusters (white, and cyan for the four that belong
-to control units) and the revision ties (orange). runs/routed_rev2.png is
-the same picture of release 1.3 with the two clusters that its metal-only
-change used.
+The picture shows the final routed blocks of release 2.0 (left, run record
+Release 2.0 Sign-Off in runs/) and of the derivative koloa_thp_sq of
+release 2.1 (right, run record Release 2.1 Sign-Off) at one scale. Release
+2.0 has its SRAM column on the east edge in facing pairs, the datapath and
+engine in the west band, the symbol and IFFT pins on the west edge and the
+AXI4-Lite and report pins on the north edge. The derivative keeps four
+pairs in a column on the east edge and stands the input-buffer pair at the
+west edge opposite the symbol pins. The rings mark the 51 spare clusters
+(white, and cyan for the four that belong to control units) and the
+revision ties (orange). runs/routed.png and runs/routed_sq.png are the two
+pictures alone, and runs/routed_rev2.png is that of release 1.3 with the
+two clusters that its metal-only change used.
+
+## Release 2.1
+
+Release 2.1 adds the derivative koloa_thp_sq: the RTL of release 2.0
+(commit ec0d62b) unchanged, at the 140 MHz grade only, laid out in a square
+die of 1532.64 x 1534.68 um at 61.70% starting utilization (Specification,
+section 10.7). Four SRAM pairs stand in a column on the east edge (feedback,
+rotation bank 1, rotation bank 0 and the estimate buffers from the south),
+and the input-buffer pair stands at the west edge opposite the symbol pins.
+That arrangement was chosen over one with the estimate pair on the north
+edge after both were laid out through global route: 2 overflowing gcells
+against 52, 6% less wire and +0.22 ns more setup slack (run record Release
+2.1 Floorplan). The derivative is built with `make PRODUCT=koloa_thp_sq`,
+in build/koloa_thp_sq, against 140 MHz with a setup margin of 0.55 ns, and
+its hand-off views carry the top cell name koloa_thp_sq. Release 2.0 stays
+as it is and builds as before.
+
+Release 2.1 is the code of commit 2db1f12. `make release-2-1` from a
+clean checkout of it built the derivative from RTL to GDS, ended SIGNOFF
+PASS for koloa_thp_sq with sign-off's release bars and passed every own
+check, and rebuilt release 2.0 beside it: its final DEF came out byte for
+byte that of release 2.0 (MD5 6da5d5f4...) and its LEF equal to release
+1.2's PIN by PIN (run record Release 2.1 Sign-Off). Every figure of the
+table comes from that run unless its row names another.
+
+The table gives the targets of the derivative against release 2.0 at
+140 MHz.
+
+| Target | Specification | koloa_thp_sq (release 2.1) | koloa_thp at 140 MHz (release 2.0) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF PASS, every own check passing | SIGNOFF PASS |
+| Outline | square die within 2,352,200 um2, at most 62% at the start, at most 73% final | 1532.64 x 1534.68 um, 2,352,112 um2; 61.70% at the start, 69.61% final (`make check-final-floorplan`) | 2,791,215 um2; 51.93% and 59.33% |
+| Setup at slow corner with 5% OCV (func) | +0.5 ns | +0.857 ns, worst group SRAM reads (`make grade-paths`) | +1.176 ns |
+| Hold at the fast corner, func and shift | 0 ns | +0.055 ns | +0.031 ns |
+| Workload power at typical | at most 41.0 mW | 40.665 mW, clock network 9.41 mW | 40.771 mW, clock network 9.59 mW |
+| Throughput, engine time, latency | 8 cycles a vector, 37,066 cycles a set, 16 cycles | 8, 37,066, bound asserted in every run, on RTL and final netlist | same |
+| Skew of AXI against core registers that meet | 0.143 ns | 1,407 pairs, -0.044 to 0.049 ns at the slow corner, 0 over the limit (`make check-clock-skew`) | 1,407 pairs, -0.052 to 0.068 ns |
+| Clock-path slew at every tree pin, corner and mode | 0.15 ns | 0.143 / 0.097 / 0.071 ns slow, typical, fast | 0.144 / 0.098 / 0.083 ns |
+| Static IR drop, hold buffers | 3% per rail, under 8% | 0.705 mV, 2.30% | 0.577 mV, 2.27% |
+| Scan, outputs known after reset | eight chains; every output | 2,140 edges through 8 chains; 21 of 21 | 2,126 edges; 21 of 21 |
+| Logic cells (buffers and ties aside) | ceiling 62,000; stated against 39,118 and 37,838 | 37,838, the count of the same RTL synthesized at 7.142 ns | 39,118, synthesized at 6.25 ns |
+| Clock tree | report against 1,183 buffers and 85 gates | 1,465 buffers (771 of drive 2) and 85 gates; 997 core leaves of 6.2 registers, aimed at 0.13 ns (`make clock-gates`) | 1,183 buffers and 85 gates; 857 leaves of 7.2 |
+| SRAM branch lead, slow corner | about 1.0 ns at every macro | 0.976 to 1.002 ns (`make clock-figures`) | 1.036 ns mean |
+| Spare cells | 51 clusters, every cell within 200 um, revision 0x02, every open output reachable | 51 clusters, largest distance 196.8 um, 0x02, 671 of 671 (`make spare-cells`) | 197.4 um, 671 of 671 |
+| Pins, hand-off LEF | each at its place from a committed list; LEF equal to its own reference | 339 pins from flow/sq/pin_places.csv; LEF equal to tests/cases/checks/koloa_thp_sq_abstract.lef PIN by PIN (`make lef-same`) | 339 pins at release 1.2's places; LEF equal to release 1.2's |
+| Hand-off views | named koloa_thp_sq, read back by name and size | every view koloa_thp_sq*, cell koloa_thp_sq, read back (`make handoff`) | koloa_thp* |
+| Kit's extra DRC rules | one run on the final layout | 862 rules, 0 markers, 797 s (run of its own, `signoff/koloa_thp_sq_extra_drc.toml`) | 0 markers |
+| DRC, LVS, approved cells | clean | clean, no cell outside the list | clean |
+
+Each release builds from its own checkout. Release 2.1's `make
+release-2-1` signs off the derivative and checks release 2.0 beside it;
+`make PRODUCT=koloa_thp_sq signoff` signs off the derivative alone and
+`make signoff` release 2.0 at both grades, as at commit 1785648.
 
 ## Release 2.0
 
@@ -107,6 +166,16 @@ Notes, sections 6 to 9 and 11, list their files, grades, corners and
 writers, the port budgets, the tolerance of the models, the read-back, the
 metal fill that the chip must add and the scan test protocol.
 
+`make PRODUCT=koloa_thp_sq handoff` writes the derivative's views to
+build/koloa_thp_sq/flow/results, renamed as they are written so that every
+file is named koloa_thp_sq* and names the cell koloa_thp_sq (LEF MACRO,
+Liberty cell, GDS top cell, DEF design, netlist module, SPEF design), with a
+Liberty model for each corner and the SDC of each mode at each corner at
+140 MHz. The read-back holds each view's cell name and size to the
+derivative's own final DEF. The RTL and the signed-off database keep the
+name koloa_thp. The Integration Notes, section 12, list the derivative's
+pins and views and what differs from release 2.0.
+
 ## Open items
 
 These stay open, each written down in the specification, the integration
@@ -119,9 +188,25 @@ notes or the run records:
   change can take it over the bar (run record Release 1.2 Layout at
   160 MHz). Clock-path slew at the slow corner is 0.144 ns against the
   limit of 0.15 ns.
-- No macro moved in release 2.0, so the pin list has not yet been used with
-  a moved macro; the floorplan check still expects the symbol pins opposite
-  the input-buffer channel.
+- No macro moved in release 2.0 or in the derivative after its pin list was
+  written, so neither pin list has yet served a moved macro. The floorplan
+  check takes each product's macro places, pairs and pin rules from its own
+  targets file.
+- The derivative's workload power keeps 0.335 mW under the bar. Its tree
+  aims at 0.13 ns, 0.02 ns under the clock-path slew limit, but the nets
+  from a clock gate to its first buffer are not under that aim, and the
+  worst slew there is 0.143 ns at the slow corner, 7 ps under the limit
+  (run record Release 2.1 Floorplan). Two macro arrangements of the square
+  were compared, at global route only; the one not taken was not routed in
+  detail, and no third was laid out. The congestion estimate from the route
+  guides is not the router's own map.
+- The derivative's hand-off folder also holds the signed-off database
+  (6_final.def, 6_final.gds, top cell koloa_thp), which sign-off reads; it
+  is not a view. The renamed GDS view is checked by its cell name and
+  bounding box, and sign-off's DRC and LVS run on the database's GDS.
+- CI runs the derivative through global placement with its placement and
+  floorplan checks and its early sign-off; the rest of its flow runs in
+  make signoff and the release run only.
 - The own checks that do not depend on the clock (scan shift, outputs after
   reset, hold buffers, clock-path slew, floorplan, cell list, spare cells,
   LEF) run once, at 140 MHz, on the one layout. The bench, mutants and
@@ -133,7 +218,8 @@ notes or the run records:
   release run leaves the extra DRC rules out, as at a release of a block
   over 10,000 cells; they ran once on the final layout in a run of their
   own.
-- The block holds 39,118 logic cells against the early estimate of 31,000,
+- Release 2.0 holds 39,118 logic cells and the derivative 37,838 against
+  the early estimate of 31,000,
   under the 62,000 ceiling. The engine is about 9,000 cells over its
   estimate, with about half of its cells in its unrolled CORDIC pipeline,
   and takes 37,066 cycles a set, so a new set can become active at most
@@ -180,6 +266,11 @@ notes or the run records:
   commit c320dbf. The two commits after it change a comment of the layout
   settings and add the LEF check; the release run compared its figures with
   that record.
+- The derivative's record in runs/signoff.csv was written from its layout
+  of commit c043026. The commits after it rename the hand-off views and add
+  their read-back by name and size and the derivative's LEF reference, and
+  change no layout step; the release run of 2db1f12 built the same final
+  DEF and compared its 17 recorded figures with that record.
 
 ## Building and checking
 
@@ -188,7 +279,9 @@ command, which judges every check of the block), OpenROAD-flow-scripts in
 `$FLOW_HOME`, the IHP SG13G2 PDK in `$PDK_ROOT`, Verilator and the synthesis,
 layout, simulation and equivalence tools named in Koloa-THP Flow Tools
 (tools/), with the step that each one runs. `GRADE=160` runs a check or
-report at the 160 MHz grade; the default is 140.
+report at the 160 MHz grade; the default is 140. `PRODUCT=koloa_thp_sq`
+runs a target for the derivative (flow/products/koloa_thp_sq.mk); the
+default is release 2.0 (flow/products/koloa_thp.mk).
 
 | Command | What it does |
 |---|---|
@@ -196,13 +289,17 @@ report at the 160 MHz grade; the default is 140.
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make final` | clock tree, routing, fill and GDS from the placed design |
 | `make signoff` | everything from a clean checkout to GDS, a whole sign-off run of koloa_thp with every own check, and a whole run of koloa_thp_160 with the own checks that follow the clock |
+| `make PRODUCT=koloa_thp_sq signoff` | the same for the derivative: its layout in build/koloa_thp_sq, a whole sign-off run of koloa_thp_sq and every own check |
+| `make release-2-1` | the release run of release 2.1: the derivative's `signoff` with sign-off's release bars, and release 2.0 rebuilt to its hand-off views, its final DEF held to MD5 6da5d5f4... and its LEF to release 1.2's (`make release-2-0-same`) |
+| `make PRODUCT=koloa_thp_sq grt-report` | the layout through global route in a folder of its own, with its path groups, congestion, wire length and tree, to judge a floorplan; MACRO_PLACES, PIN_PLACES and SPARE_PLACES can name another arrangement |
+| `make routed-picture`, `make routed-pictures-beside` | the picture of the routed layout of the product, and both products' pictures at one scale |
 | `make handoff` | the hand-off views of both grades and their read-back |
 | `make own-checks-fails` | the negative cases of the own checks, each on a broken copy of its input, the hand-off views and the LEF included |
 | `make grade-paths`, `make closure-paths` | the worst path of every endpoint by path group, and the five worst paths of each class, after a whole sign-off run |
 | `make unit-cells`, `make unit-power` | cells and registers by unit, and workload power by unit |
 | `make power-idle`, `make clock-gates` | power with every port idle, and each clock gate's place, branch and enable slack with the tree cells by kind, levels and leaves |
 | `make spare-cells`, `make spare-grid`, `make lef-same` | the spare clusters and revision ties in the final views, their open outputs reachable; the regeneration of their places; the hand-off LEF against release 1.2's |
-| `signoff run signoff/koloa_thp_extra_drc.toml --only drc --out build/signoff/drc_extra` | the kit's extra DRC rules on the final layout, in a run of its own, after `make signoff` |
+| `signoff run signoff/koloa_thp_extra_drc.toml --only drc --out build/signoff/drc_extra` | the kit's extra DRC rules on the final layout, in a run of its own, after `make signoff`; signoff/koloa_thp_sq_extra_drc.toml does the same for the derivative |
 
 Build results go to build/, which is never committed.
 
@@ -214,9 +311,9 @@ Build results go to build/, which is never committed.
 | rtl/ | SystemVerilog RTL, one module per file, listed in rtl/files.f |
 | tb/, tests/ | the top-level testbench (locked), its case generator and cases, the unit benches and the references of the own checks |
 | model/ | the bit-accurate reference model and the model receiver |
-| constraints/ | SDC files of the modes func and shift, and of the 160 MHz grade |
-| flow/, scripts/ | layout scripts, the approved cell list script and the project's own checks |
+| constraints/ | SDC files of the modes func and shift, of the 160 MHz grade and of each product's layout flow |
+| flow/, scripts/ | layout scripts, the approved cell list script and the project's own checks; flow/products holds each product's settings and flow/sq the derivative's macro, pin and spare places, margins and floorplan targets |
 | tools/ | the synthesis script, the make include of the tools and their versions |
-| signoff/ | the sign-off configurations of both grades, their shared part and locked limits, and the extra DRC run |
+| signoff/ | the sign-off configurations of both grades and of the derivative, their shared part and locked limits, and the extra DRC runs |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the table of runs, a record of each run that decided something, and the layout pictures |
