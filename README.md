@@ -49,8 +49,10 @@ clean checkout of it built the derivative from RTL to GDS, ended SIGNOFF
 PASS for koloa_thp_sq with sign-off's release bars and passed every own
 check, and rebuilt release 2.0 beside it: its final DEF came out byte for
 byte that of release 2.0 (MD5 6da5d5f4...) and its LEF equal to release
-1.2's PIN by PIN (run record Release 2.1 Sign-Off). Every figure of the
-table comes from that run unless its row names another.
+1.2's PIN by PIN (run record Release 2.1 Sign-Off). The commits after it
+change only the README, documents, run records and the tools' README.
+Every figure of the table comes from that run unless its row names
+another.
 
 The table gives the targets of the derivative against release 2.0 at
 140 MHz.
