@@ -990,9 +990,10 @@ release 2.0.
    * - Q2
      - Congestion where the macro group turns a corner or ends. With the
        estimate pair on the north edge beside the top of the column, global
-       route left 52 overflowing gcells, 50 of them on Metal2, and 99% of
-       the fillable area in use at (849.6, 1036.8) um, between the pair and
-       the column.
+       route left 52 overflowing gcells in the exploration run and 84 on
+       the committed flow, most of them on Metal2, and up to 99% of the
+       fillable area in use near the corner between the pair and the
+       column.
      - Serious
      - The estimate pair tops the column and the input buffers stand at
        the west edge, which left 2 overflowing gcells and at most 90% of

@@ -1437,9 +1437,11 @@ input buffers, at its east end.
 A second arrangement was laid out through global route with the same
 settings. It had the input buffers at the foot of the column and the
 estimate pair on the north edge west of the column
-(flow/sq/macro_places_north.csv), and it routed with 52 overflowing gcells
-against 2 and with 0.22 ns less setup slack at global route. The run record
-Release 2.1 Floorplan compares the two.
+(flow/sq/macro_places_north.csv). On the committed flow it routed with 84
+overflowing gcells against 2 and 6% more wire, but kept 0.09 ns more setup
+slack at global route. The arrangement above was chosen for its routing and
+its data flow, and its final layout meets the setup bar with +0.857 ns. The
+run record Release 2.1 Floorplan compares the two.
 
 10.7.3 Logic regions
 ~~~~~~~~~~~~~~~~~~~~

@@ -49,24 +49,16 @@ buffers at the west edge where the symbol pins enter.
 
 Each arrangement was built from synthesis through the clock tree and global
 route with the same settings, in exploration runs of make grt-report at
-four layout threads. No pin list existed yet, so flow/sq/pin_place.tcl
-placed the pins against the macros of each arrangement, and the spare
-places were generated for each arrangement from its macro list. The north
-arrangement rebuilds with:
-
-.. code-block:: text
-
-   python3 flow/sq/spare_grid.py --macro-lef <SRAM LEF> \
-     --macro-places flow/sq/macro_places_north.csv --csv <folder>/spare_places_north.csv
-   make PRODUCT=koloa_thp_sq MACRO_PLACES=flow/sq/macro_places_north.csv PIN_PLACES= \
-     SPARE_PLACES=<folder>/spare_places_north.csv grt-report
-
-The west arrangement ran the same target with its own macro list
-(flow/sq/macro_places.csv), an empty PIN_PLACES and spare places generated
-from that list. make grt-report prints the tree figures of the clock tree
-stage, the router's congestion report and wire length, the worst path of
-each endpoint sorted into path groups, and an estimate of congestion from
-the route guides (flow/congestion_map.py).
+four threads. No pin list existed yet, so flow/sq/pin_place.tcl placed the
+pins against the macros of each arrangement, and the spare places were
+generated for each arrangement from its macro list, with unit clusters at
+guessed places. The tree then aimed at the slew limit itself. These runs
+came before the committed pin list, unit places and tree aim, so they do
+not rebuild from the committed code; section 4 gives the comparison rebuilt
+from it. make grt-report prints the tree figures of the clock tree stage,
+the router's congestion report and wire length, the worst path of each
+endpoint sorted into path groups, and an estimate of congestion from the
+route guides (flow/congestion_map.py).
 
 3. Global route
 ===============
@@ -103,18 +95,72 @@ that corner and just west of the column. The west arrangement has no such
 corner. Its column ends 189 um below the north edge, no macro stands on the
 north edge, and its tightest area stays at 90% of its tracks.
 
-4. Choice
+4. The comparison rerun on the committed code
+=============================================
+
+Both arrangements were built again through global route from the
+committed code of release 2.1, that is with the tree aimed at 0.13 ns
+(section 7), the committed pin list and spare places for the west
+arrangement, and pins and spare places generated from the macro list for
+the north one, with make grt-report at the default thread counts:
+
+.. code-block:: text
+
+   make PRODUCT=koloa_thp_sq grt-report
+   python3 flow/sq/spare_grid.py --macro-lef <SRAM LEF> \
+     --macro-places flow/sq/macro_places_north.csv --csv <folder>/spare_places_north.csv
+   make PRODUCT=koloa_thp_sq MACRO_PLACES=flow/sq/macro_places_north.csv PIN_PLACES= \
+     SPARE_PLACES=<folder>/spare_places_north.csv grt-report
+
+The congestion estimates of the two runs are runs/congestion_north.png and
+runs/congestion_west.png, which flow/congestion_map.py drew (black under
+half of the supply, then blue, green, yellow and red at the full supply;
+macros grey). The table below gives the figures of these runs.
+
+============================================= ========================= =========================
+Figure                                        north                     west
+============================================= ========================= =========================
+wire length                                   3,260,264 um              3,063,696 um
+usage of Metal2, usage of all layers          39.33%, 26.39%            37.27%, 24.42%
+overflowing gcells (router)                   84, 65 of them on Metal2  2
+tightest area, share of fillable (router)     95% at (892.8, 1209.6) um 90% at (878.4, 864.0) um
+gcells at or over supply (guide estimate)     5.98%                     5.50%
+largest demand over supply (guide estimate)   3.53                      2.43
+worst setup, all groups                       +0.929 ns                 +0.843 ns
+SRAM reads                                    +1.164 ns                 +1.178 ns
+cancellation recurrence                       +1.150 ns                 +0.843 ns
+engine CORDIC                                 +0.947 ns                 +0.882 ns
+CMAC ring                                     +1.146 ns                 +0.945 ns
+ifft_ready input                              +1.232 ns                 +1.115 ns
+core_clk mean arrival (placement estimate)    2.000 ns                  1.855 ns
+SRAM branch lead                              1.064 ns                  0.979 ns
+hold buffers after tree repair                1,337 cells, 1.52%        1,720 cells, 1.96%
+============================================= ========================= =========================
+
+With the aimed tree the setup figures turned. The north arrangement now
+keeps more slack at global route in most groups, by 0.31 ns in the
+cancellation recurrence, and needs fewer hold buffers, while the west one
+still routes with 2 overflowing gcells against 84, 6% less wire and a
+tightest area of 90% against 95%. Both meet the bar of +0.5 ns with over
+0.3 ns to spare at global route.
+
+5. Choice
 =========
 
-The west arrangement was chosen. It left 2 overflowing gcells against 52,
-used 189,001 um (6%) less wire and kept more setup slack in every group of
-the table, by 0.08 ns (cancellation recurrence) to 0.37 ns (ifft_ready
-input), and by 0.22 ns on the worst endpoint. Its tree came out 0.062 ns
-earlier on average and its hold repair took 248 fewer buffers. It also
-follows the data flow most directly: the symbol path enters the input-buffer
-channel from the pins, and the estimate pair stands under the strip where
-the report stream is written into it, with the engine at the west end of its
-channel.
+The west arrangement was chosen on the exploration runs of section 3, where
+it led in every figure, and it was kept after the rerun of section 4. Its
+advantage in routing held in both runs: 2 overflowing gcells against 52
+and 84, about 6% less wire and no corner of macros beside the top of the
+column. Its advantage in setup slack did not hold once the tree was aimed
+under the slew limit, and at global route it keeps less slack than the
+north arrangement in the rerun, +0.843 against +0.929 ns. Its final layout
+still meets the bar with +0.857 ns (run record Release 2.1 Sign-Off). It
+also follows the data flow most directly: the symbol path enters the
+input-buffer channel from the pins, and the estimate pair stands under the
+strip where the report stream is written into it, with the engine at the
+west end of its channel. The north arrangement was not routed in detail,
+so whether its setup lead would hold to the final layout, and at what cost
+in detailed routing, is not known.
 
 The pins of the chosen floorplan were then written once into
 flow/sq/pin_places.csv by flow/pin_list.py from its first placement, where
@@ -122,7 +168,7 @@ flow/sq/pin_place.tcl had placed them against the macros. The medians of
 the control units in that placement set the places of the four unit
 clusters (flow/sq/spare_grid.py).
 
-5. First routed layout
+6. First routed layout
 ======================
 
 The chosen floorplan was built through detailed route and the layout ECO,
@@ -175,7 +221,7 @@ both modes, after the ECO upsized 8 tree buffers whose nets ended near it.
 The core chains hold 1,023 to 1,038 flops each, and the rpt_clk and axi_clk
 chains 272 and 142.
 
-6. Tree aimed under the slew limit
+7. Tree aimed under the slew limit
 ==================================
 
 A whole sign-off run of the first routed layout (koloa_thp_sq.toml, without
@@ -213,10 +259,10 @@ whose nets the aim does not reach, so that 7 ps stay under the limit there.
 The aimed tree was kept and its layout became the final one (run record
 Release 2.1 Sign-Off).
 
-7. Not checked
+8. Not checked
 ==============
 
-The first routed layout was signed off once without --record (section 6),
+The first routed layout was signed off once without --record (section 7),
 and its extra DRC rules were not run. The north arrangement was not routed
 in detail or extracted, and no third arrangement was laid out. The slacks of
 the comparison rest on global-route parasitics and the tree figures on the

@@ -50,3 +50,5 @@ sq_first_signoff,sign-off,2,37838,843810,0.627,0.000,0.067,,0,25_release_2_1_flo
 sq_tree_aim,sign-off,2,37838,838567,0.857,0.000,0.055,,0,25_release_2_1_floorplan.rst
 sq_record,sign-off,2,37838,838567,0.857,0.000,0.055,,0,26_release_2_1_signoff.rst
 release_2_1_sq,sign-off,2,37838,838567,0.857,0.000,0.055,,0,26_release_2_1_signoff.rst
+sq_grt_north_rerun,global route,2,,,0.929,,,84,,25_release_2_1_floorplan.rst
+sq_grt_west_rerun,global route,2,,,0.843,,,2,,25_release_2_1_floorplan.rst

@@ -38,8 +38,9 @@ rotation bank 1, rotation bank 0 and the estimate buffers from the south),
 and the input-buffer pair stands at the west edge opposite the symbol pins.
 That arrangement was chosen over one with the estimate pair on the north
 edge after both were laid out through global route: 2 overflowing gcells
-against 52, 6% less wire and +0.22 ns more setup slack (run record Release
-2.1 Floorplan). The derivative is built with `make PRODUCT=koloa_thp_sq`,
+against 84 and 6% less wire, though the other kept 0.09 ns more setup slack
+at global route once the tree was aimed under the slew limit (run record
+Release 2.1 Floorplan). The derivative is built with `make PRODUCT=koloa_thp_sq`,
 in build/koloa_thp_sq, against 140 MHz with a setup margin of 0.55 ns, and
 its hand-off views carry the top cell name koloa_thp_sq. Release 2.0 stays
 as it is and builds as before.
