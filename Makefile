@@ -31,6 +31,8 @@ FUNC_140_SDC  = $(PROJECT_DIR)/constraints/koloa_thp_func.sdc
 SHIFT_140_SDC = $(PROJECT_DIR)/constraints/koloa_thp_shift.sdc
 FUNC_160_SDC  = $(PROJECT_DIR)/constraints/koloa_thp_160_func.sdc
 SHIFT_160_SDC = $(PROJECT_DIR)/constraints/koloa_thp_160_shift.sdc
+CAPTURE_140_SDC = $(PROJECT_DIR)/constraints/koloa_thp_capture.sdc
+CAPTURE_160_SDC = $(PROJECT_DIR)/constraints/koloa_thp_160_capture.sdc
 
 # Speed grade of sign-off and the own checks: 140 (koloa_thp) or 160
 # (koloa_thp_160). Both judge the same layout; the grade picks the periods.
@@ -42,11 +44,13 @@ CORE_PERIOD   = $(CORE_PERIOD_$(GRADE))
 GRADE_SUFFIX  = $(if $(filter 140,$(GRADE)),,_$(GRADE))
 FUNC_SDC      = $(FUNC_$(GRADE)_SDC)
 SHIFT_SDC     = $(SHIFT_$(GRADE)_SDC)
+CAPTURE_SDC   = $(CAPTURE_$(GRADE)_SDC)
 # Release 2.0 is built against the 160 MHz grade, the derivative against
 # 140 MHz: synthesis and the layout flow take the periods of the product's
 # layout grade, which its flow constraints also source
 LAYOUT_FUNC_SDC = $(FUNC_$(LAYOUT_GRADE)_SDC)
-SDC_FILES     = $(FLOW_SDC) $(COMMON_SDC) $(FUNC_140_SDC) $(SHIFT_140_SDC) $(FUNC_160_SDC) $(SHIFT_160_SDC)
+SDC_FILES     = $(FLOW_SDC) $(COMMON_SDC) $(FUNC_140_SDC) $(SHIFT_140_SDC) $(FUNC_160_SDC) $(SHIFT_160_SDC) \
+                $(CAPTURE_140_SDC) $(CAPTURE_160_SDC)
 SIGNOFF_TOML  = signoff/$(VIEW_NAME)$(GRADE_SUFFIX).toml
 
 # -----------------------------------------------------------------------------
@@ -386,3 +390,6 @@ ci: ci-signoff unit check-cell-list ci-flow
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/atpg.mk
+include scripts/stil.mk
+include scripts/patterns.mk

@@ -43,7 +43,10 @@ set report_sync_stages [get_pins {u_rpt_fifo.u_*_sync.stage1_q*/D}]
 # within one period of either clock, so a sample never mixes two steps
 set_max_delay $::koloa_core_period -ignore_clock_latency -to $report_sync_stages
 
-# Hold means nothing between clocks of arbitrary phase
+# Hold means nothing between clocks of arbitrary phase. In scan capture the
+# clocks are in step, but rpt_clk is pulsed alone and clk with s_axi_aclk in
+# another procedure (Integration Notes, the tester's sequence), so no crossing
+# launches and captures on one pulse.
 set_false_path -hold -to $report_sync_stages
 
 # A FIFO slot is read into the output register no earlier than three core
@@ -56,5 +59,6 @@ set report_reads [get_pins {u_rpt_fifo.out_data_q*/D}]
 # earliest read that its pointer allows
 set_max_delay $::koloa_core_period -ignore_clock_latency -from $report_slots -to $report_reads
 
-# Hold means nothing between clocks of arbitrary phase
+# Hold means nothing between clocks of arbitrary phase, and in scan capture
+# the slots and the read register never capture on one pulse
 set_false_path -hold -from $report_slots -to $report_reads

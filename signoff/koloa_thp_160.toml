@@ -30,6 +30,10 @@ sdc  = ["constraints/koloa_thp_160_func.sdc"]
 name = "shift"
 sdc  = ["constraints/koloa_thp_160_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/koloa_thp_160_capture.sdc"]
+
 # -----------------------------------------------------------------------------
 # Goals of the grade
 # -----------------------------------------------------------------------------

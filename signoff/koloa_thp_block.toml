@@ -74,8 +74,8 @@ reason = "asynchronous reset ports, each into the reset synchronizer of its own 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "rpt_rst_n", "s_axi_aresetn"]
-modes  = ["shift"]
-reason = "test mode passes each reset port straight to its domain, and the tester drives it in step with the shift clock"
+modes  = ["shift", "capture"]
+reason = "test mode passes each reset port straight to its domain, and the tester drives it in step with the test clock"
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -31,6 +31,10 @@ sdc  = ["constraints/koloa_thp_func.sdc"]
 name = "shift"
 sdc  = ["constraints/koloa_thp_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/koloa_thp_capture.sdc"]
+
 # -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
