@@ -192,9 +192,11 @@ check-clock-skew-fails: $(LAYOUT_CHECK_DONE)
 	@grep -h 'pairs over' $(CHECKS_DIR)/clock_skew_tight/clock_skew_slow.txt
 
 # Clock-path slew at every corner and mode
-SLEW_SDC_func  ?= $(FUNC_SDC)
-SLEW_SDC_shift ?= $(SHIFT_SDC)
-SLEW_RUNS      ?= func:slow func:typ func:fast shift:slow shift:typ shift:fast
+SLEW_SDC_func    ?= $(FUNC_SDC)
+SLEW_SDC_shift   ?= $(SHIFT_SDC)
+SLEW_SDC_capture ?= $(CAPTURE_SDC)
+SLEW_RUNS        ?= func:slow func:typ func:fast shift:slow shift:typ shift:fast \
+                    capture:slow capture:typ capture:fast
 
 check-clock-slew: $(LAYOUT_CHECK_DONE)
 	@mkdir -p $(LAYOUT_CHECK_DIR)
@@ -204,28 +206,36 @@ check-clock-slew: $(LAYOUT_CHECK_DONE)
 	  clock_slew_$(subst :,_,$(run)))) \
 	exit $$status
 
-# The same check must reject constraints that limit clock slew to 20 ps
+# The same check must reject func and capture constraints that limit clock
+# slew to 20 ps, each run on its own
+SLEW_FAIL_MODES = func capture
+
 check-clock-slew-fails: $(LAYOUT_CHECK_DONE)
-	@mkdir -p $(CHECKS_DIR)
-	if $(MAKE) --no-print-directory check-clock-slew SLEW_RUNS=func:slow \
+	@rm -rf $(CHECKS_DIR)/clock_slew_tight && mkdir -p $(CHECKS_DIR)
+	if $(MAKE) --no-print-directory check-clock-slew SLEW_RUNS="$(SLEW_FAIL_MODES:=:slow)" \
 	     SLEW_SDC_func=$(PROJECT_DIR)/tests/cases/checks/clock_slew_limit.sdc \
+	     SLEW_SDC_capture=$(PROJECT_DIR)/tests/cases/checks/clock_slew_limit_capture.sdc \
 	     LAYOUT_CHECK_DIR=$(CHECKS_DIR)/clock_slew_tight > $(CHECKS_DIR)/clock_slew_tight.log 2>&1; then \
 	  echo "the clock slew check passed a limit of 20 ps"; exit 1; fi
-	@tail -1 $(CHECKS_DIR)/clock_slew_tight/clock_slew_func_slow.txt
+	$(foreach mode,$(SLEW_FAIL_MODES),\
+	  grep -H '^FAIL: [0-9]* clock pins over the limit' $(CHECKS_DIR)/clock_slew_tight/clock_slew_$(mode)_slow.txt &&) true
 
 # It must also reject a copy of the constraints without the clock-path limit
 SLEW_BARE_DIR = $(CHECKS_DIR)/constraints_without_slew_limit
 
 check-clock-slew-no-limit-fails: $(LAYOUT_CHECK_DONE)
-	@rm -rf $(SLEW_BARE_DIR) && mkdir -p $(SLEW_BARE_DIR)
+	@rm -rf $(SLEW_BARE_DIR) $(CHECKS_DIR)/clock_slew_no_limit && mkdir -p $(SLEW_BARE_DIR)
 	cp $(SDC_FILES) $(SLEW_BARE_DIR)/
 	sed -i '/^ *set_max_transition .*-clock_path/d' $(SLEW_BARE_DIR)/*.sdc
 	! cmp -s $(FUNC_SDC) $(SLEW_BARE_DIR)/$(notdir $(FUNC_SDC))
-	if $(MAKE) --no-print-directory check-clock-slew SLEW_RUNS=func:slow \
+	! cmp -s $(CAPTURE_SDC) $(SLEW_BARE_DIR)/$(notdir $(CAPTURE_SDC))
+	if $(MAKE) --no-print-directory check-clock-slew SLEW_RUNS="$(SLEW_FAIL_MODES:=:slow)" \
 	     SLEW_SDC_func=$(SLEW_BARE_DIR)/$(notdir $(FUNC_SDC)) \
+	     SLEW_SDC_capture=$(SLEW_BARE_DIR)/$(notdir $(CAPTURE_SDC)) \
 	     LAYOUT_CHECK_DIR=$(CHECKS_DIR)/clock_slew_no_limit > $(CHECKS_DIR)/clock_slew_no_limit.log 2>&1; then \
 	  echo "the clock slew check passed constraints without a clock-path limit"; exit 1; fi
-	@tail -1 $(CHECKS_DIR)/clock_slew_no_limit/clock_slew_func_slow.txt
+	$(foreach mode,$(SLEW_FAIL_MODES),grep -Hx 'FAIL: the constraints set no clock-path slew limit (set_max_transition -clock_path)' \
+	  $(CHECKS_DIR)/clock_slew_no_limit/clock_slew_$(mode)_slow.txt &&) true
 
 # Floorplan targets and the approved cell list on the final layout. The
 # floorplan check counts every core cell in its placed utilization, so it

@@ -63,22 +63,27 @@ clock-gates: celllist
 	python3 scripts/clock_tree.py $(FINAL_NETLIST) | tee $(CLOCK_GATES_DIR)/tree.txt
 
 # Five worst paths of each class, setup at the slow corner and hold at the
-# fast corner in both modes, on sign-off's own parasitics
+# fast corner in every mode, on sign-off's own parasitics
 CLOSURE_DIR = $(REPORTS_DIR)/closure
-CLOSURE_RUNS = func:slow:max func:fast:min shift:slow:max shift:fast:min
+CLOSURE_RUNS = func:slow:max func:fast:min shift:slow:max shift:fast:min capture:slow:max capture:fast:min
 CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_typ  = typ_1p20V_25C
 CORNER_NAME_fast = fast_1p32V_m40C
-CLOSURE_SDC_func  = $(FUNC_SDC)
-CLOSURE_SDC_shift = $(SHIFT_SDC)
+CLOSURE_SDC_func    = $(FUNC_SDC)
+CLOSURE_SDC_shift   = $(SHIFT_SDC)
+CLOSURE_SDC_capture = $(CAPTURE_SDC)
 
 closure-paths:
 	@rm -rf $(CLOSURE_DIR) && mkdir -p $(CLOSURE_DIR)
 	set -e; for run in $(CLOSURE_RUNS); do \
 	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; delay=$${rest#*:}; \
 	  out=$(CLOSURE_DIR)/$${mode}_$${corner}_$${delay}; mkdir -p $$out; \
-	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	  case $$mode in func) sdc=$(CLOSURE_SDC_func);; shift) sdc=$(CLOSURE_SDC_shift);; esac; \
-	  case $$corner in slow) name=$(CORNER_NAME_slow);; fast) name=$(CORNER_NAME_fast);; esac; \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; name=$(CORNER_NAME_slow);; \
+	                   typ)  libs="$(CORNER_LIBS_typ)";  name=$(CORNER_NAME_typ);; \
+	                   fast) libs="$(CORNER_LIBS_fast)"; name=$(CORNER_NAME_fast);; \
+	                   *) echo "unknown corner $$corner"; exit 1;; esac; \
+	  case $$mode in func) sdc=$(CLOSURE_SDC_func);; shift) sdc=$(CLOSURE_SDC_shift);; \
+	                 capture) sdc=$(CLOSURE_SDC_capture);; *) echo "unknown mode $$mode"; exit 1;; esac; \
 	  PATHS_DEF=$(FINAL_DEF) PATHS_LEFS="$(LEF_FILES)" PATHS_LIBS="$$libs" PATHS_SDC=$$sdc \
 	  PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$$name.spef PATHS_DELAY=$$delay PATHS_OUT=$$out \
 	    openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/closure_paths.tcl > $$out.log 2>&1 \
@@ -91,12 +96,13 @@ closure-paths:
 
 # Worst path of every endpoint, sorted into the path groups of the speed
 # grades (Koloa-THP Specification, section 7.4): setup at the slow corner in
-# func mode and hold at the fast corner in both modes, on sign-off's own
-# parasitics. GRADE_PATHS_DEF and SIGNOFF_FULL can name another layout.
+# func and capture, and hold at the fast corner in every mode, on sign-off's
+# own parasitics. GRADE_PATHS_DEF and SIGNOFF_FULL can name another layout.
 GRADE_PATHS_DIR  = $(REPORTS_DIR)/grade_paths
 GRADE_PATHS_DEF ?= $(FINAL_DEF)
 GRADE_PATHS_ROOM = $(SETUP_BAR)
-GRADE_PATHS_RUNS = func:slow:max:$(GRADE_PATHS_ROOM) func:fast:min:0.0 shift:fast:min:0.0
+GRADE_PATHS_RUNS = func:slow:max:$(GRADE_PATHS_ROOM) func:fast:min:0.0 shift:fast:min:0.0 \
+                   capture:slow:max:$(GRADE_PATHS_ROOM) capture:fast:min:0.0
 
 grade-paths:
 	@rm -rf $(GRADE_PATHS_DIR) && mkdir -p $(GRADE_PATHS_DIR)
@@ -104,8 +110,11 @@ grade-paths:
 	  IFS=: read mode corner delay room <<< "$$run"; \
 	  out=$(GRADE_PATHS_DIR)/$${mode}_$${corner}_$${delay}; \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; name=$(CORNER_NAME_slow);; \
-	                   fast) libs="$(CORNER_LIBS_fast)"; name=$(CORNER_NAME_fast);; esac; \
-	  case $$mode in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; esac; \
+	                   typ)  libs="$(CORNER_LIBS_typ)";  name=$(CORNER_NAME_typ);; \
+	                   fast) libs="$(CORNER_LIBS_fast)"; name=$(CORNER_NAME_fast);; \
+	                   *) echo "unknown corner $$corner"; exit 1;; esac; \
+	  case $$mode in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; capture) sdc=$(CAPTURE_SDC);; \
+	                 *) echo "unknown mode $$mode"; exit 1;; esac; \
 	  PATHS_DEF=$(GRADE_PATHS_DEF) PATHS_LEFS="$(LEF_FILES)" PATHS_LIBS="$$libs" PATHS_SDC=$$sdc \
 	  PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$$name.spef PATHS_DELAY=$$delay PATHS_OUT=$$out.paths \
 	    openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/grade_paths.tcl > $$out.log 2>&1 \
