@@ -27,6 +27,11 @@ stil-protocol: $(STIL_DONE)
 	$(STIL) check --netlist $(STIL_NETLIST) --chains $(STIL_CHAINS) --view $(VIEW_NAME) \
 	  --protocol $(STIL_PROTOCOL) --report $(STIL_DIR)/protocol_report.txt
 
+# The placed netlist is already stitched, so CI reads its chains back there
+stil-placed: $(FLOW_DIR)/place.done
+	$(MAKE) --no-print-directory stil-protocol STIL_NETLIST=$(PLACED_DIR)/placed.v \
+	  STIL_DONE=$(FLOW_DIR)/place.done STIL_DIR=$(FLOW_DIR)/stil
+
 stil: $(STIL_DONE) $(STIL_PATTERNS)
 	@mkdir -p $(STIL_DIR)
 	$(STIL) protocol --netlist $(STIL_NETLIST) --view $(VIEW_NAME) --out $(STIL_PROTOCOL)
@@ -69,4 +74,4 @@ stil-fails: $(STIL_DONE) $(STIL_PATTERNS)
 	$(call stil_rejects,report_swapped,$(STIL_FAILS)/chains_swapped.txt,$(STIL_FAILS)/protocol.stil,$(STIL_FAILS)/patterns.stil,^    cell [0-9]* is )
 	$(call stil_rejects,load_bit_flipped,$(STIL_CHAINS),$(STIL_FAILS)/protocol.stil,$(STIL_FAILS)/load_bit_flipped.stil,first difference)
 
-.PHONY: stil-protocol stil stil-fails
+.PHONY: stil-protocol stil-placed stil stil-fails
