@@ -70,14 +70,14 @@ SIM_RUN   ?= $(SIM_EXE) sim
 SIM_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# $(call simulate,LOG,TOP,ARGUMENTS)
+# $(call simulate,LOG,TOP,ARGUMENTS[,THREADS])
 # A run passes when it exits 0 and its last bench line is BENCH PASS. Timing
 # checks of the SRAM model stay off, because its hold checks fire on every
 # zero-delay access and corrupt the data.
 define simulate
 	@mkdir -p $(dir $(1))
 	$(SIM_RUN) -notimingchecks $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v \
-	  $(3) --top $(2) --seed 1 > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+	  $(3) --top $(2) --seed 1 $(if $(4),--threads $(4)) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 	@grep 'BENCH' $(1) | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $(1); exit 1; }
 	@echo "$(2): BENCH PASS"
 endef
