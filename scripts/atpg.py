@@ -37,6 +37,8 @@ def main():
     parser.add_argument('--chain-count', type=int, default=8)
     parser.add_argument('--seed', type=int, default=2201)
     parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--second-flush', choices=('random', 'complement'), default='random',
+                        help='scan data of the second flush pattern')
     parser.add_argument('--random-only', action='store_true',
                         help='random patterns with good responses only')
     parser.add_argument('--sat-seconds', type=float, default=1800.0,
@@ -100,7 +102,7 @@ def run(arguments, start):
     log(start, f"faults: {faults.total} uncollapsed, {len(faults.representatives)} collapsed")
 
     # Patterns
-    generator = generate.Generator(setup, faults, arguments.seed, start)
+    generator = generate.Generator(setup, faults, arguments.seed, start, arguments.second_flush)
     generator.prepare()
     generator.random_phase()
     if arguments.random_only:

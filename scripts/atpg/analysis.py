@@ -19,6 +19,15 @@ def flush_bits(length):
     return np.array([(i // 2) % 2 for i in range(length)], dtype=np.uint8)
 
 
+def second_flush_bits(length, number, choice, seed):
+    if choice == 'complement':
+        return 1 - flush_bits(length)
+    if choice == 'random':
+        stream = np.random.Generator(np.random.PCG64([seed, number]))
+        return stream.integers(0, 2, size=length, dtype=np.uint8)
+    raise ValueError(f"unknown second flush {choice}")
+
+
 class Structure:
     def __init__(self, setup, faults):
         self.setup = setup

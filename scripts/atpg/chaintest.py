@@ -4,7 +4,6 @@
 
 import numpy as np
 
-from analysis import flush_bits
 from engine import ALL
 from model import CONST0, CONST1, NetlistError
 
@@ -14,7 +13,7 @@ CELL_CODE = 1_000_000
 
 
 class ChainTest:
-    def __init__(self, setup, shift_values):
+    def __init__(self, setup, shift_values, flushes):
         model, circuit = setup.model, setup.circuit
         gates = circuit.gates
         self.setup = setup
@@ -65,7 +64,8 @@ class ChainTest:
             self.to_cell.append(to_cell)
             self.to_out.append(np.array(to_out[:length], dtype=np.uint8))
 
-        self.flush_load = self.scan_data([flush_bits(length) for length in self.arrays['lengths']])
+        self.flushes = flushes
+        self.flush_loads = [self.scan_data(loads) for loads in flushes]
         self.reach = self.chain_reach()
 
     def chain_reach(self):
@@ -122,7 +122,7 @@ class ChainTest:
         return ''.join(text)
 
     def next_load(self, load):
-        """Scan-in data of the load after the flush, X where not yet known"""
+        """Scan-in data of the load after the flushes, X where not yet known"""
         loads = []
         for chain in self.setup.chains:
             if load is None:
@@ -131,22 +131,24 @@ class ChainTest:
                 loads.append([int(load[flop]) for flop in chain['cells']])
         return self.scan_data(loads)
 
-    def good_machine(self, second):
-        good = self.circuit.shift(self.arrays, self.sources, self.unknown, self.flush_load, second,
-                                  None, ([], [], [], []))
-        for number, chain in enumerate(self.setup.chains):
-            length = len(chain['cells'])
-            bits = flush_bits(length)
-            for j in range(length):
-                cell = length - 1 - j
-                expected = str(int(bits[cell]) ^ int(self.to_out[number][cell]))
-                seen = good[number * self.shift + j]
-                if seen != expected:
-                    raise NetlistError(f"flush of chain {number} shows {seen} at cell {cell}, "
-                                       f"expected {expected}: the good machine does not shift")
+    def good_machine(self, loads):
+        good = self.circuit.shift(self.arrays, self.sources, self.unknown, loads, None,
+                                  ([], [], [], []))
+        window = len(self.setup.chains) * self.shift
+        for flush, chains in enumerate(self.flushes):
+            for number, bits in enumerate(chains):
+                length = len(bits)
+                for j in range(length):
+                    cell = length - 1 - j
+                    expected = str(int(bits[cell]) ^ int(self.to_out[number][cell]))
+                    seen = good[flush * window + number * self.shift + j]
+                    if seen != expected:
+                        raise NetlistError(f"flush {flush} of chain {number} shows {seen} at "
+                                           f"cell {cell}, expected {expected}: the good machine "
+                                           f"does not shift")
         return good
 
-    def simulate(self, faults, candidates, second, good, splits=None, assignment=0):
+    def simulate(self, faults, candidates, loads, good, splits=None, assignment=0):
         """First failing strobe (cycle, chain) of each fault, cycle -1 if none"""
         count = len(self.setup.model.flops)
         given = candidates
@@ -167,24 +169,26 @@ class ChainTest:
         arrays = (faults.kind[candidates], faults.first[candidates], faults.second[candidates],
                   faults.stuck[candidates])
         cycle, chain, detected = self.circuit.shift(self.arrays, self.sources,
-                                                    (hi.ravel(), lo.ravel()), self.flush_load,
-                                                    second, good, arrays)
+                                                    (hi.ravel(), lo.ravel()), loads, good, arrays)
         place = {fault: position for position, fault in enumerate(candidates.tolist())}
         back = np.array([place[fault] for fault in given], dtype=np.int64)
         return cycle[back], chain[back], detected[back]
 
     def code(self, cycle, number):
-        cell = len(self.setup.chains[number]['cells']) - 1 - cycle
-        return CELL_CODE + number * 100_000 + cell
+        """Flush pattern and cell of an unload strobe"""
+        pattern, j = divmod(cycle, self.shift)
+        cell = len(self.setup.chains[number]['cells']) - 1 - j
+        return pattern, CELL_CODE + number * 100_000 + cell
 
     def run(self, faults, candidates, load=None, splits=None):
-        """Faults that the flush detects, with their observation codes. A fault
-        that leaves flops at their unknown power-up state may be tried with
-        every assignment of one or two of them and counts only if each fails.
-        The observation is always that of the run with every flop unknown."""
-        second = self.next_load(load)
-        good = self.good_machine(second)
-        cycle, chain, detected = self.simulate(faults, candidates, second, good)
+        """Faults that the flushes detect, with their patterns and observation
+        codes. A fault that leaves flops at their unknown power-up state may
+        be tried with every assignment of one or two of them and counts only
+        if each fails. The observation is always that of the run with every
+        flop unknown."""
+        loads = self.flush_loads + [self.next_load(load)]
+        good = self.good_machine(loads)
+        cycle, chain, detected = self.simulate(faults, candidates, loads, good)
         found, failing = {}, {}
         for fault, j, number, hit in zip(candidates, cycle.tolist(), chain.tolist(),
                                          detected.tolist()):
@@ -203,7 +207,7 @@ class ChainTest:
                      if fault in remaining and assignment < 1 << len(splits[fault])]
             if not tried:
                 break
-            _, _, detected = self.simulate(faults, tried, second, good, splits, assignment)
+            _, _, detected = self.simulate(faults, tried, loads, good, splits, assignment)
             remaining -= {fault for fault, hit in zip(tried, detected.tolist()) if not hit}
         for fault in remaining:
             found[fault] = failing[fault]

@@ -236,16 +236,17 @@ class Circuit:
         self._room_hi = np.zeros(self.net_count, dtype=np.uint64)
         self._room_lo = np.zeros(self.net_count, dtype=np.uint64)
 
-    def shift(self, arrays, sources, initial, first_load, second_load, good, faults):
-        """Chain test of the faults (kind, first, second, stuck arrays): first
-        strobe that is wrong or X and whether one is known wrong; with good
-        None, the good machine's strobes instead"""
+    def shift(self, arrays, sources, initial, loads, good, faults):
+        """Chain test of the faults (kind, first, second, stuck arrays) over
+        the scan loads in turn, each unloaded by the next: first strobe that
+        is wrong or X and whether one is known wrong; with good None, the
+        good machine's strobes instead"""
         library = self.library
         pointer = ctypes.c_void_p
         library.fs_shift.restype = ctypes.c_int
         library.fs_shift.argtypes = [pointer] + [ctypes.c_int] + [pointer] * 8 + \
             [ctypes.c_int, pointer, pointer, pointer, ctypes.c_int, pointer, ctypes.c_int,
-             pointer, pointer, pointer, ctypes.c_int, pointer, pointer, pointer, pointer,
+             pointer, pointer, pointer, ctypes.c_int, ctypes.c_int, pointer, pointer, pointer,
              pointer, pointer, ctypes.c_int, pointer, pointer, pointer, pointer, pointer, pointer,
              pointer]
 
@@ -261,8 +262,12 @@ class Circuit:
         clock_nets = ints(arrays['clock_ports'])
         scan_in, scan_out, lengths = (ints(arrays[key]) for key in ('scan_in', 'scan_out', 'lengths'))
         shift = int(arrays['shift'])
-        first = ctypes.create_string_buffer(first_load.encode(), len(first_load))
-        second = ctypes.create_string_buffer(second_load.encode(), len(second_load))
+        window = len(scan_in) * shift
+        count_loads = len(loads)
+        if any(len(load) != window for load in loads):
+            raise RuntimeError('chain test load of the wrong length')
+        load_data = ctypes.create_string_buffer(''.join(loads).encode(), window * count_loads)
+        strobes = window * (count_loads - 1)
         initial_hi = np.ascontiguousarray(initial[0].astype(np.uint64))
         initial_lo = np.ascontiguousarray(initial[1].astype(np.uint64))
         kinds, firsts, seconds, stucks = (ints(values) for values in faults)
@@ -272,7 +277,7 @@ class Circuit:
         detected = np.zeros(max(count, 1), dtype=np.int32)
         if good is None:
             good_buffer = None
-            good_out = ctypes.create_string_buffer(b'X' * len(first_load), len(first_load))
+            good_out = ctypes.create_string_buffer(b'X' * strobes, strobes)
         else:
             good_buffer = ctypes.create_string_buffer(good.encode(), len(good))
             good_out = None
@@ -280,8 +285,8 @@ class Circuit:
             self.handle, len(per_flop[0]), *[a.ctypes.data for a in per_flop],
             len(source_nets), source_nets.ctypes.data, source_hi.ctypes.data,
             source_lo.ctypes.data, len(clock_nets), clock_nets.ctypes.data, len(scan_in),
-            scan_in.ctypes.data, scan_out.ctypes.data, lengths.ctypes.data, shift, first, second,
-            good_buffer, good_out, initial_hi.ctypes.data, initial_lo.ctypes.data, count,
+            scan_in.ctypes.data, scan_out.ctypes.data, lengths.ctypes.data, shift, count_loads,
+            load_data, good_buffer, good_out, initial_hi.ctypes.data, initial_lo.ctypes.data, count,
             kinds.ctypes.data, firsts.ctypes.data, seconds.ctypes.data, stucks.ctypes.data,
             first_cycle.ctypes.data, first_chain.ctypes.data, detected.ctypes.data)
         if status != 0:

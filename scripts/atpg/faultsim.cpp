@@ -293,16 +293,16 @@ int fs_fault_values(void *handle, int kind, int a, int b, int stuck, int room, i
 }  // extern "C"
 
 // -----------------------------------------------------------------------------
-// Chain test: the flush load and its unload, cycle by cycle
+// Chain test: the flush loads and their unloads, cycle by cycle
 // -----------------------------------------------------------------------------
 
 struct ShiftSetup {
-    int flops, sources, clock_ports, chains, shift;
+    int flops, sources, clock_ports, chains, shift, loads;
     const int *q, *next, *clock, *reset, *scd, *sce, *d, *always_d;
     const int *source_nets;
     const word *source_hi, *source_lo;
     const int *clock_nets, *scan_in, *scan_out, *lengths;
-    const char *first_load, *second_load, *good;
+    const char *load_data, *good;
 };
 
 struct Injection {
@@ -366,9 +366,8 @@ static void mark_fanin(const Circuit &c, const ShiftTables &t, std::vector<char>
 }
 
 static void cycle_sources(const ShiftSetup &p, int cycle, std::vector<Value> &value) {
-    bool unload = cycle >= p.shift;
-    int j = unload ? cycle - p.shift : cycle;
-    const char *load = unload ? p.second_load : p.first_load;
+    int j = cycle % p.shift;
+    const char *load = p.load_data + (size_t)(cycle / p.shift) * p.chains * p.shift;
     for (int i = 0; i < p.sources; i++) value[p.source_nets[i]] = Value{p.source_hi[i], p.source_lo[i]};
     for (int i = 0; i < p.clock_ports; i++) value[p.clock_nets[i]] = Value{0, ALL};
     for (int n = 0; n < p.chains; n++) value[p.scan_in[n]] = bit_value(load[n * p.shift + j]);
@@ -395,10 +394,12 @@ static void good_shift(const Circuit &c, const ShiftSetup &p, ShiftTables &t, ch
         uint8_t *low = &t.low[(size_t)cycle * nets];
         for (size_t n = 0; n < nets; n++) low[n] = code_of(value[n]);
 
-        if (good_out && cycle >= p.shift)
+        if (good_out && cycle >= p.shift) {
+            int j = cycle % p.shift;
+            char *window = good_out + (size_t)(cycle / p.shift - 1) * p.chains * p.shift;
             for (int n = 0; n < p.chains; n++)
-                if (cycle - p.shift < p.lengths[n])
-                    good_out[n * p.shift + cycle - p.shift] = "01X"[low[p.scan_out[n]]];
+                if (j < p.lengths[n]) window[n * p.shift + j] = "01X"[low[p.scan_out[n]]];
+        }
 
         for (int f = 0; f < p.flops; f++) clock_low[f] = value[p.clock[f]];
         for (int i = 0; i < p.clock_ports; i++) value[p.clock_nets[i]] = Value{ALL, 0};
@@ -568,7 +569,8 @@ static void shift_group(const Circuit &c, const ShiftSetup &p, const ShiftTables
 
     for (int cycle = 0; cycle < t.cycles; cycle++) {
         bool unload = cycle >= p.shift;
-        int j = unload ? cycle - p.shift : cycle;
+        int j = cycle % p.shift;
+        const char *expect = p.good + (size_t)(unload ? cycle / p.shift - 1 : 0) * p.chains * p.shift;
         good_low = &t.low[(size_t)cycle * nets];
         good_high = &t.high[(size_t)cycle * cones];
         const uint8_t *good_now = &t.state[(size_t)cycle * p.flops];
@@ -596,7 +598,7 @@ static void shift_group(const Circuit &c, const ShiftSetup &p, const ShiftTables
             for (int n = 0; n < p.chains; n++) {
                 if (j >= p.lengths[n]) continue;
                 Value v = low_of(p.scan_out[n]);
-                char expected = p.good[n * p.shift + j];
+                char expected = expect[n * p.shift + j];
                 if (expected != '0' && expected != '1') continue;
                 word wrong = (expected == '1' ? (v.lo & ~v.hi) : (v.hi & ~v.lo)) & live;
                 word first = (wrong | (v.hi & v.lo)) & ~failed & (count == 64 ? ALL : (((word)1 << count) - 1));
@@ -604,7 +606,7 @@ static void shift_group(const Circuit &c, const ShiftSetup &p, const ShiftTables
                 while (first) {
                     int lane = __builtin_ctzll(first);
                     first &= first - 1;
-                    first_cycle[lane] = j;
+                    first_cycle[lane] = cycle - p.shift;
                     first_chain[lane] = n;
                 }
                 while (wrong) {
@@ -652,23 +654,25 @@ static void shift_group(const Circuit &c, const ShiftSetup &p, const ShiftTables
 
 extern "C" {
 
-// Returns 0, or -1 when the good machine's strobes are requested and faults given
+// Returns 0, or -1 when the good machine's strobes are requested and faults
+// given, or fewer than two loads are given
 int fs_shift(void *handle, int flops, const int *q, const int *next, const int *clock,
              const int *reset, const int *scd, const int *sce, const int *d, const int *always_d,
              int sources, const int *source_nets, const word *source_hi, const word *source_lo,
              int clock_ports, const int *clock_nets, int chains, const int *scan_in,
-             const int *scan_out, const int *lengths, int shift, const char *first_load,
-             const char *second_load, const char *good, char *good_out,
+             const int *scan_out, const int *lengths, int shift, int loads,
+             const char *load_data, const char *good, char *good_out,
              const word *initial_hi, const word *initial_lo, int count, const int *kind,
              const int *a, const int *b, const int *stuck, int *first_cycle, int *first_chain,
              int *detected) {
     Circuit &c = *(Circuit *)handle;
     if (good_out && count) return -1;
-    ShiftSetup p{flops, sources, clock_ports, chains, shift, q, next, clock, reset, scd, sce, d,
-                 always_d, source_nets, source_hi, source_lo, clock_nets, scan_in, scan_out,
-                 lengths, first_load, second_load, good};
+    if (loads < 2) return -1;
+    ShiftSetup p{flops, sources, clock_ports, chains, shift, loads, q, next, clock, reset, scd,
+                 sce, d, always_d, source_nets, source_hi, source_lo, clock_nets, scan_in,
+                 scan_out, lengths, load_data, good};
     ShiftTables t;
-    t.cycles = 2 * shift;
+    t.cycles = loads * shift;
     t.driver.assign(c.nets, -1);
     for (int g = 0; g < c.gates; g++) t.driver[c.gate_output[g]] = g;
     t.sce_start.assign(c.nets + 1, 0);

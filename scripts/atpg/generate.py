@@ -6,7 +6,7 @@ import time
 
 import numpy as np
 
-from analysis import Structure, flush_bits
+from analysis import Structure, flush_bits, second_flush_bits
 from chaintest import ChainTest
 from engine import ALL
 from faults import NONE
@@ -98,10 +98,11 @@ class Block:
 
 
 class Generator:
-    def __init__(self, setup, faults, seed, start):
+    def __init__(self, setup, faults, seed, start, second_flush='random'):
         self.setup = setup
         self.faults = faults
         self.seed = seed
+        self.second_flush = second_flush
         self.start = start
         self.random = np.random.Generator(np.random.PCG64(seed))
         self.patterns = []
@@ -208,35 +209,43 @@ class Generator:
         self.structure = Structure(setup, f)
         self.log("structure: constants and observability done")
 
-        # The flush is pattern 0, so a chain fault is first seen there
-        load = np.zeros(setup.flop_count, dtype=np.uint8)
-        for chain in setup.chains:
-            load[chain['cells']] = flush_bits(len(chain['cells']))
-        unload = load.astype(np.uint8) + ord('0')
-        self.patterns.append({'procedure': 'flush', 'pi': np.zeros(len(setup.pi_nets), np.uint8),
-                              'load': load, 'po': np.full(len(setup.po_nets), ord('X'), np.uint8),
-                              'unload': unload})
+        # Two leading flushes
+        # The second is loaded over the known state that the first leaves, so
+        # its unload strobes bits that a flop held in functional mode took
+        # from a known state rather than from the power-up X.
+        flushes = [[flush_bits(len(chain['cells'])) for chain in setup.chains],
+                   [second_flush_bits(len(chain['cells']), chain['number'], self.second_flush,
+                                      self.seed) for chain in setup.chains]]
+        for chains in flushes:
+            load = np.zeros(setup.flop_count, dtype=np.uint8)
+            for chain, bits in zip(setup.chains, chains):
+                load[chain['cells']] = bits
+            self.patterns.append({'procedure': 'flush',
+                                  'pi': np.zeros(len(setup.pi_nets), np.uint8), 'load': load,
+                                  'po': np.full(len(setup.po_nets), ord('X'), np.uint8),
+                                  'unload': load.astype(np.uint8) + ord('0')})
+        self.flush_count = len(flushes)
 
-        # Faults on the shift paths: the flush is simulated before any capture
-        # pattern exists, so the next load's scan data are X here and the
-        # observation points are taken again once pattern 1 is known
+        # Faults on the shift paths: the flushes are simulated before any
+        # capture pattern exists, so the next load's scan data are X here and
+        # the observation points are taken again once that load is known
         structure = self.structure
         self.shift_values = self.shift_constants()
         shift_obs, shift_pins = structure.observability(structure.shift_points, self.shift_values)
         candidates = [fault for fault in self.active.tolist()
                       if structure.observable(fault, shift_obs, shift_pins)]
-        self.chain_test = ChainTest(setup, self.shift_values)
+        self.chain_test = ChainTest(setup, self.shift_values, flushes)
         self.splits = {fault: self.unknown_flops(fault) for fault in candidates}
         found, split = self.chain_test.run(self.faults, candidates, splits=self.splits)
-        for fault, code in found.items():
+        for fault, (pattern, code) in found.items():
             self.fault_class[fault] = 'DC'
-            self.detect_pattern[fault] = 0
+            self.detect_pattern[fault] = pattern
             self.detect_code[fault] = code
         self.shift_candidates = set(candidates)
         self.shift_unknown = self.shift_candidates - set(found)
         self.active = np.array([f for f in self.active.tolist() if f not in found], dtype=np.int64)
         self.log(f"chain test: {len(candidates)} faults on the shift paths, {len(found)} detected "
-                 f"by the flush ({split} of them under every power-up state of the flops they "
+                 f"by the flushes ({split} of them under every power-up state of the flops they "
                  f"hold), {len(self.shift_unknown)} not")
 
     def unknown_flops(self, fault, limit=2):
@@ -277,9 +286,11 @@ class Generator:
         return sorted(flop for _, _, flop in ends[:limit])
 
     def chain_final(self):
-        """Flush again with pattern 1's load shifting in during the unload"""
-        load = self.patterns[1]['load'] if len(self.patterns) > 1 else None
-        if load is None:
+        """Flushes again with the first capture load shifting in last"""
+        first = self.flush_count
+        if len(self.patterns) > first:
+            load = self.patterns[first]['load']
+        else:
             load = np.zeros(self.setup.flop_count, dtype=np.uint8)
         candidates = sorted(f for f in self.shift_candidates
                             if self.fault_class[f] not in ('DS', 'DR'))
@@ -287,20 +298,20 @@ class Generator:
         lost = [f for f in candidates if self.fault_class[f] == 'DC' and f not in found]
         if lost:
             fault = lost[0]
-            raise RuntimeError(f"{len(lost)} faults detected by the flush with X scan data are "
-                               f"not detected with pattern 1's, first {self.faults.site(fault)} "
-                               f"sa{self.faults.stuck[fault]}")
+            raise RuntimeError(f"{len(lost)} faults detected by the flushes with X scan data are "
+                               f"not detected with pattern {first}'s, first "
+                               f"{self.faults.site(fault)} sa{self.faults.stuck[fault]}")
         gained = 0
-        for fault, code in found.items():
+        for fault, (pattern, code) in found.items():
             if self.fault_class[fault] != 'DC':
                 gained += 1
                 self.notes.pop(fault, None)
             self.fault_class[fault] = 'DC'
-            self.detect_pattern[fault] = 0
+            self.detect_pattern[fault] = pattern
             self.detect_code[fault] = code
         self.shift_unknown -= set(found)
-        self.log(f"chain test with pattern 1's load: {len(found)} detected, {gained} more than "
-                 f"with X scan data")
+        self.log(f"chain test with pattern {first}'s load: {len(found)} detected, {gained} more "
+                 f"than with X scan data")
 
     def shift_constants(self):
         structure, setup, model = self.structure, self.setup, self.setup.model
@@ -403,8 +414,8 @@ class Generator:
             if result[0] == 'UC' and fault in self.shift_candidates:
                 net = self.structure.site(fault)[0]
                 if self.shift_values[net] != int(self.faults.stuck[fault]):
-                    self.notes[fault] = 'held in capture, changes shifting but the flush ' \
-                                        'shows no known difference'
+                    self.notes[fault] = 'held in capture, changes shifting but the flushes ' \
+                                        'show no known difference'
                     continue
             self.fault_class[fault] = result[0]
             self.notes[fault] = result[1]
@@ -416,7 +427,7 @@ class Generator:
             raise RuntimeError(f"{len(conflicts)} faults are detected and structurally untestable")
         for fault in self.shift_unknown:
             if self.fault_class[fault] == 'ND' and fault not in self.notes:
-                self.notes[fault] = 'changes shifting but the flush shows no known difference'
+                self.notes[fault] = 'changes shifting but the flushes show no known difference'
         self.active = np.array(remaining, dtype=np.int64)
         self.log(f"structural classes done, {len(remaining)} faults left for the search")
 

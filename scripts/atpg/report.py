@@ -112,6 +112,7 @@ def write_summary(path, setup, faults, generator, arguments, md5, seconds):
     lines.append(f"netlist       {arguments.netlist}")
     lines.append(f"netlist_md5   {md5}")
     lines.append(f"seed          {arguments.seed}")
+    lines.append(f"second_flush  {arguments.second_flush}")
     lines.append(f"threads       {arguments.threads}")
     lines.append(f"run_time_s    {seconds:.1f}")
     lines.append("")
