@@ -270,7 +270,7 @@ lef-same-fails: $(LAYOUT_DIR)/handoff.done
 
 OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew \
              check-clock-slew check-final-floorplan check-final-cells spare-cells lef-same \
-             closure-paths grade-paths
+             closure-paths grade-paths atpg stil patterns patterns-untestable
 
 # Own checks whose figures follow the clock periods, run again at 160 MHz
 GRADE_CHECKS = check-clock-skew closure-paths grade-paths
@@ -321,14 +321,59 @@ release-2-1:
 	$(MAKE) --no-print-directory release-2-0-same || status=1; \
 	exit $$status
 
+# Release 2.2: both layouts from RTL to GDS, each final DEF byte for byte
+# that of its release (2.0 and 2.1), then sign-off with the release bars in
+# func, shift and capture, every own check with the scan test of the layout,
+# and the failing cases of the scan test. The two products run side by side,
+# each with its own log in the release folder. The failing cases of the
+# other own checks (make own-checks-fails) are run apart from it.
+RELEASE_DEF_MD5_koloa_thp    = $(RELEASE_2_0_DEF_MD5)
+RELEASE_DEF_MD5_koloa_thp_sq = cfed14f67a60293f07dce96a002e2a24
+RELEASE_DIR                  = $(BUILD_DIR)/release
+
+layout-same: $(FINAL_DONE)
+	echo "$(RELEASE_DEF_MD5_$(PRODUCT))  $(FINAL_DEF)" | md5sum -c -
+
+# Failing cases of the scan test, which the release run makes for each layout
+SCAN_TEST_FAILS = atpg-unit atpg-fails stil-fails patterns-fails patterns-untestable-fails
+
+scan-test-fails:
+	status=0; \
+	for check in $(SCAN_TEST_FAILS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "=== $$check: FAIL"; }; \
+	done; \
+	exit $$status
+
+release-product:
+	status=0; \
+	$(MAKE) --no-print-directory layout-same || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory scan-test-fails || status=1; \
+	exit $$status
+
+release-2-2: celllist
+	@mkdir -p $(RELEASE_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory PRODUCT=koloa_thp release-product > $(RELEASE_DIR)/koloa_thp.log 2>&1 & \
+	release_thp=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=koloa_thp_sq release-product > $(RELEASE_DIR)/koloa_thp_sq.log 2>&1 & \
+	release_sq=$$!; \
+	wait $$release_thp || status=1; \
+	wait $$release_sq || status=1; \
+	grep -H -E '^SIGNOFF |: OK$$|FAILED|^=== .*FAIL|^(PASS|FAIL)$$' $(RELEASE_DIR)/*.log; \
+	exit $$status
+
 own-checks-fails:
 	$(MAKE) --no-print-directory check-scan-shift-fails check-reset-known-fails \
 	  check-reset-known-fails-scan check-reset-known-fails-ports check-hold-area-fails \
 	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails check-views-fails \
-	  spare-cells-fails lef-same-fails
+	  spare-cells-fails lef-same-fails atpg-unit atpg-fails stil-fails patterns-fails \
+	  patterns-untestable-fails
 
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
         check-reset-known-fails check-reset-known-fails-scan check-reset-known-fails-ports \
         check-hold-area check-hold-area-fails check-clock-skew check-clock-skew-fails \
         check-clock-slew check-clock-slew-fails check-clock-slew-no-limit-fails check-final-floorplan \
-        check-final-cells lef-same lef-same-fails signoff own-checks-fails release-2-0-same release-2-1
+        check-final-cells lef-same lef-same-fails signoff own-checks-fails release-2-0-same release-2-1 \
+        layout-same scan-test-fails release-product release-2-2
