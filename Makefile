@@ -98,8 +98,12 @@ FORCE:
 # Synthesis
 # -----------------------------------------------------------------------------
 
+# Synthesized and placed netlists and the signed-off GDS and DEF stand in the
+# results folder, where sign-off reads them, and the hand-off views in a
+# folder of their own
 FLOW_DIR     = $(PRODUCT_BUILD)/flow
-HANDOFF_DIR  = $(FLOW_DIR)/results
+RESULTS_DIR  = $(FLOW_DIR)/results
+HANDOFF_DIR  = $(PRODUCT_BUILD)/handoff
 SYNTH_DIR    = $(FLOW_DIR)/synth_rot$(ROT_MACS)
 NETLIST      = $(SYNTH_DIR)/netlist.v
 
@@ -115,7 +119,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(call synthesize,$(SYNTH_DIR),$(ROT_MACS))
 	python3 scripts/cell_list.py netlist $@
-	mkdir -p $(HANDOFF_DIR) && cp $@ $(HANDOFF_DIR)/1_synth_rot$(ROT_MACS).v
+	mkdir -p $(RESULTS_DIR) && cp $@ $(RESULTS_DIR)/1_synth_rot$(ROT_MACS).v
 
 synth: $(NETLIST)
 
@@ -185,10 +189,10 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sha
 	VIEW_DB=$(RESULTS)/3_place.odb VIEW_OUT=$(PLACED_DIR) $(PNR_RUN) flow/write_views.tcl \
 	  > $(PLACED_DIR)/write_views.log 2>&1
 	cp $(REPORTS)/scan_chains.txt $(PLACED_DIR)/
-	mkdir -p $(HANDOFF_DIR)
-	cp $(NETLIST) $(HANDOFF_DIR)/1_synth.v
-	cp $(PLACED_DIR)/placed.def $(HANDOFF_DIR)/3_place.def
-	cp $(PLACED_DIR)/placed.v $(HANDOFF_DIR)/3_place.v
+	mkdir -p $(RESULTS_DIR)
+	cp $(NETLIST) $(RESULTS_DIR)/1_synth.v
+	cp $(PLACED_DIR)/placed.def $(RESULTS_DIR)/3_place.def
+	cp $(PLACED_DIR)/placed.v $(RESULTS_DIR)/3_place.v
 	touch $@
 
 floorplan: $(FLOW_DIR)/floorplan.done

@@ -1,14 +1,14 @@
 # -----------------------------------------------------------------------------
-# handoff.tcl    Abstract and timing view of one corner
+# handoff.tcl    Abstract and timing view of one corner and mode
 # -----------------------------------------------------------------------------
 
 # One corner is loaded a session. With several corners loaded, a view takes
 # the slow corner's clock-to-output at the fast one and hides hold misses at
 # the level above.
 set corner   $::env(HANDOFF_CORNER)
+set mode     $::env(HANDOFF_MODE)
 set cells    $::env(CELLLIST_DIR)
 set out      $::env(HANDOFF_OUT)
-set model    $::env(HANDOFF_MODEL)
 set design   koloa_thp
 
 set cell_lib [dict get {
@@ -34,7 +34,7 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 read_spef $spef
 
-# Abstract and netlist, shared by the grades and written once
+# Abstract and netlist, shared by every grade and mode and written once
 # The netlist keeps the antenna diodes, whose pins the parasitics name, and
 # leaves out the cells that have no signal pin.
 if {$corner eq "slow" && $::env(HANDOFF_SHARED)} {
@@ -59,8 +59,9 @@ if {$corner eq "slow" && $::env(HANDOFF_SHARED)} {
 }
 
 # Timing view
-# Both grades model the one cell koloa_thp, so the library and cell keep
-# their names in each grade's model and only the file name tells the grade.
-write_timing_model -library_name ${design}_$corner $out/${model}_$corner.lib
+# Both grades model the one cell koloa_thp, so only the file name tells the
+# grade. The library name carries the mode, so that a model read under
+# another mode's file name is found out.
+write_timing_model -library_name ${design}_${mode}_$corner $::env(HANDOFF_LIB)
 report_worst_slack -max
 report_worst_slack -min

@@ -13,8 +13,10 @@ from pathlib import Path
 # A row and the smallest fill cell of the kit, and its boundary layer
 # (prBoundary), which the GDS's bounding box follows
 ROW_UM         = 3.78
-FILL_UM2       = 0.48 * ROW_UM
+SITE_UM        = 0.48
+FILL_UM2       = SITE_UM * ROW_UM
 BOUNDARY_LAYER = (189, 4)
+METAL2_LAYER   = (10, 0)
 
 
 def pin_block(text, name, start='PIN', end='END'):
@@ -132,6 +134,47 @@ def gds_taller(source, target):
     layout.write(str(target))
 
 
+def gds_shape_moved(source, target):
+    """One Metal2 shape of the top cell one site to the east"""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(str(source))
+    shapes = layout.top_cell().shapes(layout.layer(*METAL2_LAYER))
+    if shapes.is_empty():
+        raise ValueError('no Metal2 shape in the top cell')
+    shape = next(iter(shapes.each()))
+    shape.transform(klayout.db.DTrans(SITE_UM, 0))
+    layout.write(str(target))
+
+
+def netlist_instance_renamed(text):
+    broken, count = re.subn(r'^( sg13g2_sdfrbpq_\d )(\S+)(\s+\()', r'\1\2_renamed\3', text, count=1, flags=re.M)
+    if count != 1:
+        raise ValueError('no scan flop to rename')
+    return broken
+
+
+def def_component_moved(text):
+    """One logic cell one site to the east"""
+    def moved(match):
+        return f'{match.group(1)}{int(match.group(2)) + round(SITE_UM * 1000)}{match.group(3)}'
+    broken, count = re.subn(r'^(    - \S+ sg13g2_nand2_1 \+ PLACED \( )(\d+)( \d+ \) \w+ ;)$', moved, text,
+                            count=1, flags=re.M)
+    if count != 1:
+        raise ValueError('no placed sg13g2_nand2_1')
+    return broken
+
+
+def library_renamed(text, cell):
+    """The capture model under the shift model's library name as well"""
+    broken, count = re.subn(r'^library \(\S+\) \{', f'library ({cell}_shift_slow) {{', text, count=1,
+                            flags=re.M)
+    if count != 1:
+        raise ValueError('no library statement')
+    return broken
+
+
 def sdc_no_output_delay(text):
     kept = [line for line in text.splitlines()
             if not (line.startswith('set_output_delay') and '{sym_ready}' in line)]
@@ -140,22 +183,30 @@ def sdc_no_output_delay(text):
     return '\n'.join(kept) + '\n'
 
 
-# File of each fault: the shared views, named for the top cell (CELL) or as
-# the layout (STEM), or the models and constraints of the grade that NAME
-# stands for
+# File of each fault: the shared views, named for the top cell (CELL), or the
+# models and constraints of the grade that NAME stands for. A third entry is
+# the file that the broken one is made from, and a fourth what the read-back
+# must say of it.
 CASES = {
-    'lef_pin':        ('CELL.lef', lef_pin_moved),
-    'lef_supply':     ('CELL.lef', lef_supply_signal),
-    'slow_setup':     ('NAME_slow.lib', liberty_no_setup),
-    'typ_direction':  ('NAME_typ.lib', liberty_direction),
-    'fast_output':    ('NAME_fast.lib', liberty_slow_output),
-    'slow_setup_1ps': ('NAME_slow.lib', liberty_optimistic),
-    'netlist':        ('STEM.v', netlist_width),
-    'def_order':      ('STEM.def', def_pins_swapped),
-    'sdc':            ('NAME_func_fast.sdc', sdc_no_output_delay),
-    'lef_other_name': ('CELL.lef', lef_other_name),
-    'slow_area':      ('NAME_slow.lib', liberty_area),
-    'gds_taller':     ('STEM.gds', gds_taller),
+    'lef_pin':            ('CELL.lef', lef_pin_moved),
+    'lef_supply':         ('CELL.lef', lef_supply_signal),
+    'slow_setup':         ('NAME_slow.lib', liberty_no_setup),
+    'typ_direction':      ('NAME_typ.lib', liberty_direction),
+    'fast_output':        ('NAME_fast.lib', liberty_slow_output),
+    'slow_setup_1ps':     ('NAME_slow.lib', liberty_optimistic),
+    'netlist':            ('CELL.v', netlist_width),
+    'def_order':          ('CELL.def', def_pins_swapped),
+    'sdc':                ('NAME_func_fast.sdc', sdc_no_output_delay),
+    'lef_other_name':     ('CELL.lef', lef_other_name),
+    'slow_area':          ('NAME_slow.lib', liberty_area),
+    'gds_taller':         ('CELL.gds', gds_taller),
+    'mode_model':         ('NAME_shift_slow.lib', None, 'NAME_capture_slow.lib',
+                           'library CELL_capture_slow, a model of the capture mode'),
+    'mode_model_renamed': ('NAME_shift_slow.lib', library_renamed, 'NAME_capture_slow.lib',
+                           'NAME_shift_slow.lib at its table points'),
+    'gds_shape':          ('CELL.gds', gds_shape_moved, 'CELL.gds', 'CELL.gds layer 10/0: XOR'),
+    'netlist_instance':   ('CELL.v', netlist_instance_renamed, 'CELL.v', 'CELL.v line'),
+    'def_component':      ('CELL.def', def_component_moved, 'CELL.def', 'CELL.def line'),
 }
 
 
@@ -166,31 +217,42 @@ def main():
     parser.add_argument('case', choices=sorted(CASES))
     parser.add_argument('--name', required=True, help='file name of the grade\'s models and constraints')
     parser.add_argument('--cell', required=True, help='top cell of the views')
-    parser.add_argument('--stem', required=True, help='file name of the GDS, DEF and netlist')
     parser.add_argument('--other', required=True, help='top cell of the other product\'s views')
     args = parser.parse_args()
 
     views, out = Path(args.views), Path(args.out)
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
-    name, fault = CASES[args.case]
-    for key, value in (('NAME', args.name), ('CELL', args.cell), ('STEM', args.stem)):
-        name = name.replace(key, value)
+    name, fault, source, says = (CASES[args.case] + (None, ''))[:4]
+
+    def named(pattern):
+        return pattern.replace('NAME', args.name).replace('CELL', args.cell)
+    name, source, says = named(name), named(source or name), named(says)
     for path in views.iterdir():
         if path.name != name:
             (out / path.name).symlink_to(path.resolve())
+    Path(f'{out}.says').write_text(says + '\n')
+    if fault is None:
+        shutil.copyfile(views / source, out / name)
+        print(f'break_views: {args.case}: {source} copied to {name} in {out}')
+        return 0
     if name.endswith('.gds'):
-        fault(views / name, out / name)
+        fault(views / source, out / name)
         print(f'break_views: {args.case}: {name} broken in {out}')
         return 0
-    text = (views / name).read_text()
-    broken = fault(text, args.cell, args.other) if fault is lef_other_name else fault(text)
+    text = (views / source).read_text()
+    if fault is lef_other_name:
+        broken = fault(text, args.cell, args.other)
+    elif fault is library_renamed:
+        broken = fault(text, args.cell)
+    else:
+        broken = fault(text)
     if broken == text:
         raise SystemExit(f'break_views: {args.case} changed nothing')
     (out / name).write_text(broken)
 
     # The pin order is written from the layout, so a moved pin reaches it too
-    if name == f'{args.stem}.def':
+    if name == f'{args.cell}.def':
         pins = out / f'{args.cell}_pins.txt'
         pins.unlink()
         subprocess.run([sys.executable, str(Path(__file__).with_name('pin_order.py')), 'write',

@@ -10,14 +10,14 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-DESIGN       = 'koloa_thp'          # top cell of the database
-CORNERS      = ('slow', 'typ', 'fast')
-MODES        = ('func', 'shift')
-MODEL_MODE   = 'func'
-CORE_CLOCK   = 'core_clk'
-SUPPLIES     = {'VDD': 'POWER', 'VSS': 'GROUND'}
-SUPPLY_LAYER = 'TopMetal2'
-PLACE_TOL_UM = 0.001
+CORNERS       = ('slow', 'typ', 'fast')
+MODES         = ('func', 'shift', 'capture')
+PERIOD_MODE   = 'func'              # the mode at the grade's core period
+CORE_CLOCK    = 'core_clk'
+SUPPLIES      = {'VDD': 'POWER', 'VSS': 'GROUND'}
+SUPPLY_LAYER  = 'TopMetal2'
+PLACE_TOL_UM  = 0.001
+UNNAMED_VIEWS = ('cell_list.py',)   # the one view not named for the top cell
 
 # The model's area is the sum of its instances' Liberty areas, each held in
 # single precision. On release 2.0 it came within 0.06 um2 of the sum taken
@@ -62,6 +62,12 @@ class Report:
 def bits(name):
     match = re.fullmatch(r'(.+)\[(\d+)\]', name)
     return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def model_file(name, mode, corner):
+    """Liberty model of a grade, mode and corner. The func models keep the
+    names they had before the test modes had models of their own."""
+    return f'{name}_{corner}.lib' if mode == 'func' else f'{name}_{mode}_{corner}.lib'
 
 
 def shape(ports):
@@ -447,7 +453,7 @@ def check_geometry(report, lef_size, lef_pins, die, def_pins):
                         f'not {use} on {SUPPLY_LAYER}')
 
 
-def check_arcs(report, corner, liberty, clocks, delays, cases, quiet):
+def check_arcs(report, view, liberty, clocks, delays, cases, quiet):
     ports_of = {clock: port for clock, port in clocks.items()}
     missing = 0
     for port in sorted(delays):
@@ -462,7 +468,7 @@ def check_arcs(report, corner, liberty, clocks, delays, cases, quiet):
                 needed = ('rising_edge',)
             for kind in needed:
                 if (related, kind) not in pin['arcs']:
-                    report.fail(f'{corner} Liberty: {port} has no {kind} arc from {related}')
+                    report.fail(f'{view}: {port} has no {kind} arc from {related}')
                     missing += 1
     return missing
 
@@ -485,6 +491,7 @@ def compare_slack(report, label, left, right, tolerance, ports):
 
 def check_timing(report, views, work, cell, name, period, corner, mode, netlist, libraries):
     sdc = views / f'{name}_{mode}_{corner}.sdc'
+    liberty = model_file(name, mode, corner)
     clocks, delays, cases, bounded = read_sdc(sdc)
     for port in netlist:
         if port not in delays and port not in clocks.values() and port not in cases:
@@ -494,45 +501,44 @@ def check_timing(report, views, work, cell, name, period, corner, mode, netlist,
     worst = compare_slack(report, f'{mode} {corner} SDC', flat, reference, SDC_TOL_NS,
                           sorted(set(reference) | set(flat)))
     report.note(f'{sdc.name}: port slack within {worst:.4f} ns of the mode\'s own SDC')
-    if mode != MODEL_MODE:
-        return
 
     # The grade's own core period, so that constraints of the other grade fail
-    found = clock_period(sdc, CORE_CLOCK)
-    if found is None or abs(found - period) > 1e-6:
-        report.fail(f'{sdc.name}: {CORE_CLOCK} period {found} ns, the grade has {period} ns')
+    if mode == PERIOD_MODE:
+        found = clock_period(sdc, CORE_CLOCK)
+        if found is None or abs(found - period) > 1e-6:
+            report.fail(f'{sdc.name}: {CORE_CLOCK} period {found} ns, the grade has {period} ns')
 
     # Ports that the flat block leaves untimed carry no arc
     quiet = {port for port, slack in reference.items() if slack == (None, None)}
     data = [port for port in sorted(delays)
             if port not in cases and port not in quiet and port not in bounded
             and port not in clocks.values()]
-    missing = check_arcs(report, corner, libraries[corner], clocks, delays, cases, quiet)
-    report.note(f'{corner} Liberty: {len(data)} data ports, {missing} arcs missing')
-    check_table_points(report, views, work, corner, netlist, data)
+    missing = check_arcs(report, liberty, libraries[mode, corner], clocks, delays, cases, quiet)
+    report.note(f'{liberty}: {len(data)} data ports, {missing} arcs missing')
+    check_table_points(report, work, liberty, mode, corner, netlist, data)
 
     # Under the hand-off constraints the model must neither miss where the
     # flat block passes nor pass where it misses. Their difference comes from
     # the driver outside, which sees each port net lumped on the model pin.
-    model = read_slack(work / f'model_func_{corner}.txt')
+    model = read_slack(work / f'model_{mode}_{corner}.txt')
     rows = []
     for port in data:
         for side, index in (('setup', 0), ('hold', 1)):
             flat, lumped = reference[port][index], model.get(port, (None, None))[index]
             if (flat is None) != (lumped is None):
-                report.fail(f'{corner} model: {port} {side} slack {lumped} against flat block {flat}')
+                report.fail(f'{liberty}: {port} {side} slack {lumped} against flat block {flat}')
                 continue
             if flat is None:
                 continue
             rows.append((lumped - flat, port, side))
             if lumped < 0 <= flat:
-                report.fail(f'{corner} model: {port} misses {side} with its budget '
+                report.fail(f'{liberty}: {port} misses {side} with its budget '
                             f'({lumped:.4f} ns), the flat block passes ({flat:.4f} ns)')
             if flat < 0 <= lumped:
-                report.fail(f'{corner} model: {port} passes {side} with its budget '
+                report.fail(f'{liberty}: {port} passes {side} with its budget '
                             f'({lumped:.4f} ns), the flat block misses ({flat:.4f} ns)')
     if not rows:
-        report.fail(f'{corner} model: no port slack to compare')
+        report.fail(f'{liberty}: no port slack to compare')
         return
     nets = read_port_nets(views / f'{cell}_{corner}.spef', set(data) | set(clocks.values()))
     for port in sorted(set(data) | set(clocks.values())):
@@ -540,10 +546,10 @@ def check_timing(report, views, work, cell, name, period, corner, mode, netlist,
             report.fail(f'{corner} SPEF: no net for port {port}')
     for label, (difference, port, side) in (('least', min(rows)), ('most', max(rows))):
         resistance, capacitance = nets.get(port, (0.0, 0.0))
-        report.note(f'{corner} model under the hand-off SDC: {label} {difference * 1000:+.1f} ps '
+        report.note(f'{liberty} under the hand-off SDC: {label} {difference * 1000:+.1f} ps '
                     f'against the flat block ({port} {side}, port net {resistance:.0f} ohm, '
                     f'{capacitance * 1000:.0f} fF)')
-    if corner == CORNERS[0]:
+    if corner == CORNERS[0] and mode == PERIOD_MODE:
         untimed = sorted(quiet - set(cases) - set(clocks.values()))
         report.note(f'no timed path in the block, no arc needed: {" ".join(untimed) or "none"}')
         report.note(f'held by case analysis: {" ".join(sorted(cases)) or "none"}')
@@ -551,23 +557,24 @@ def check_timing(report, views, work, cell, name, period, corner, mode, netlist,
                     f'{" ".join(sorted(bounded)) or "none"}')
 
 
-def check_table_points(report, views, work, corner, netlist, data):
+def check_table_points(report, work, liberty, mode, corner, netlist, data):
     """Model against the flat block at the model's own table points
 
     The model holds the flat block as the layout tool's timer saw it, so it is
     compared with a session of that timer; sign-off's timer differs from it by
     the timer term, which is reported. Only the late clock-to-output arcs may
     lie above the flat block (pessimistic), and by how much is reported."""
-    model = read_slack(work / f'model_table_{corner}.txt')
-    router = read_slack(work / f'router_table_{corner}.txt')
-    signoff = read_slack(work / f'flat_table_{corner}.txt')
+    model = read_slack(work / f'model_{mode}_table_{corner}.txt')
+    router = read_slack(work / f'router_{mode}_table_{corner}.txt')
+    signoff = read_slack(work / f'flat_{mode}_table_{corner}.txt')
+    label = f'{liberty} at its table points'
     pessimism = []
     timer = []
     for port in data:
         for side, index in (('setup', 0), ('hold', 1)):
             values = [table.get(port, (None, None))[index] for table in (model, router, signoff)]
             if len({value is None for value in values}) > 1:
-                report.fail(f'{corner} table points: {port} {side} slack model {values[0]}, '
+                report.fail(f'{label}: {port} {side} slack model {values[0]}, '
                             f'layout tool {values[1]}, sign-off timer {values[2]}')
                 continue
             if values[0] is None:
@@ -577,28 +584,28 @@ def check_table_points(report, views, work, corner, netlist, data):
             timer.append((flat - other, port, side))
             late_output = netlist[port] == 'output' and side == 'setup'
             if error > TABLE_TOL_NS or (not late_output and error < -TABLE_TOL_NS):
-                report.fail(f'{corner} table points: {port} {side} slack {lumped:.4f} ns in the '
+                report.fail(f'{label}: {port} {side} slack {lumped:.4f} ns in the '
                             f'model, {flat:.4f} ns in the flat block')
             if late_output:
                 pessimism.append((error, port))
     if not timer:
-        report.fail(f'{corner} table points: no port slack to compare')
+        report.fail(f'{label}: no port slack to compare')
         return
-    report.note(f'{corner} table points: inputs and early output arcs within '
+    report.note(f'{label}: inputs and early output arcs within '
                 f'{TABLE_TOL_NS * 1000:.2f} ps of the flat block')
     if pessimism:
         least = min(pessimism)
-        report.note(f'{corner} table points: late output arcs up to {-least[0] * 1000:.1f} ps '
+        report.note(f'{label}: late output arcs up to {-least[0] * 1000:.1f} ps '
                     f'pessimistic ({least[1]})')
     low, high = min(timer), max(timer)
-    report.note(f'{corner} timer term: layout tool minus sign-off timer {low[0] * 1000:+.1f} ps '
+    report.note(f'{corner} {mode} timer term: layout tool minus sign-off timer {low[0] * 1000:+.1f} ps '
                 f'({low[1]} {low[2]}) to {high[0] * 1000:+.1f} ps ({high[1]} {high[2]})')
 
 
 def check_identity(report, views, args, modules, macro, lef_size, libraries):
     """Top cell name and size of every view against the product's own final
     DEF, so that no view of one product passes for the other's"""
-    cell, name, stem = args.cell, args.name, args.stem
+    cell, name = args.cell, args.name
     final_design, final_die = read_def_head(args.final_def)
     width, height = final_die[2] - final_die[0], final_die[3] - final_die[1]
     report.note(f'top cell {cell}, die {width:.2f} x {height:.2f} um of {Path(args.final_def).name} '
@@ -614,15 +621,19 @@ def check_identity(report, views, args, modules, macro, lef_size, libraries):
                         f'{" ".join(f"{v:.3f}" for v in final_die)} um')
 
     # Names
-    named(f'netlist {stem}.v', cell if cell in modules else ' '.join(modules))
+    named(f'netlist {cell}.v', cell if cell in modules else ' '.join(modules))
     named(f'LEF {cell}.lef', macro)
-    design, die = read_def_head(views / f'{stem}.def')
-    named(f'DEF {stem}.def', design)
-    for corner, liberty in libraries.items():
-        view = f'{corner} Liberty {name}_{corner}.lib'
+    design, die = read_def_head(views / f'{cell}.def')
+    named(f'DEF {cell}.def', design)
+    for (mode, corner), liberty in libraries.items():
+        view = f'Liberty {model_file(name, mode, corner)}'
         named(view, cell if cell in liberty['cells'] else ' '.join(liberty['cells']))
-        if liberty['library'] != f'{cell}_{corner}':
-            report.fail(f'{view}: library {liberty["library"]}, not {cell}_{corner}')
+        library = f'{cell}_{mode}_{corner}'
+        if liberty['library'] != library:
+            others = [other for other in MODES if liberty['library'] == f'{cell}_{other}_{corner}']
+            held = f', a model of the {others[0]} mode' if others else ''
+            report.fail(f'{view}: library {liberty["library"]}{held}, not {library} of the {mode} mode')
+    for corner in CORNERS:
         files = [(f'{corner} SPEF', f'{cell}_{corner}.spef', spef_design)]
         files += [('SDC', f'{name}_{mode}_{corner}.sdc', sdc_design) for mode in MODES]
         for kind, file, reader in files:
@@ -635,34 +646,35 @@ def check_identity(report, views, args, modules, macro, lef_size, libraries):
     if abs(lef_size[0] - width) > PLACE_TOL_UM or abs(lef_size[1] - height) > PLACE_TOL_UM:
         report.fail(f'LEF {cell}.lef: SIZE {lef_size[0]} x {lef_size[1]} um, the final DEF\'s die is '
                     f'{width:.3f} x {height:.3f} um')
-    same_box(f'DEF {stem}.def: DIEAREA', die)
+    same_box(f'DEF {cell}.def: DIEAREA', die)
     try:
-        tops, box = read_gds(views / f'{stem}.gds')
-        named(f'GDS {stem}.gds', ' '.join(tops))
-        same_box(f'GDS {stem}.gds: bounding box of {tops[0]}', box)
+        tops, box = read_gds(views / f'{cell}.gds')
+        named(f'GDS {cell}.gds', ' '.join(tops))
+        same_box(f'GDS {cell}.gds: bounding box of {tops[0]}', box)
     except (ImportError, RuntimeError, OSError, ValueError) as error:
-        report.fail(f'GDS {stem}.gds: cannot be read: {error}')
+        report.fail(f'GDS {cell}.gds: cannot be read: {error}')
     areas = cell_areas(args.kit_libs)
     masters = read_masters(args.final_def)
     missing = sorted(set(masters) - set(areas))
     if missing:
         report.fail(f'kit Liberty: no area for {" ".join(missing)}')
     area = sum(count * areas.get(master, float('nan')) for master, count in masters.items())
-    for corner, liberty in libraries.items():
-        view = f'{corner} Liberty {name}_{corner}.lib'
+    for (mode, corner), liberty in libraries.items():
+        view = f'Liberty {model_file(name, mode, corner)}'
         if liberty['area'] is None:
             report.note(f'{view}: no area')
         elif not abs(liberty['area'] - area) <= AREA_TOL_UM2:
             report.fail(f'{view}: area {liberty["area"]:.3f} um2, the final DEF\'s instances '
                         f'{area:.3f} um2')
-    report.note(f'names and sizes: netlist, LEF, DEF, GDS, and per corner Liberty, SPEF and SDC; '
-                f'instance area {area:.3f} um2')
+    report.note(f'names and sizes: netlist, LEF, DEF, GDS, and per mode and corner Liberty, '
+                f'per corner SPEF and SDC; instance area {area:.3f} um2')
 
-    # A view under the database's name in the derivative's folder
-    if cell != DESIGN:
-        for path in sorted(views.iterdir()):
-            if re.match(rf'{DESIGN}[._]', path.name) and not re.match(rf'{cell}[._]', path.name):
-                report.fail(f'{path.name}: named for {DESIGN}, not {cell}')
+    # The folder holds the views of this product alone: in the derivative's,
+    # no file keeps the database's name, and the signed-off database
+    # (6_final.*) stays where sign-off reads it
+    for path in sorted(views.iterdir()):
+        if not re.match(rf'{cell}[._]', path.name) and path.name not in UNNAMED_VIEWS:
+            report.fail(f'{path.name}: in the hand-off folder, but not named for {cell}')
 
 
 def check(args):
@@ -670,13 +682,14 @@ def check(args):
     views = Path(args.views)
     work = Path(args.work)
 
-    modules, netlist = read_netlist(views / f'{args.stem}.v', args.cell)
+    modules, netlist = read_netlist(views / f'{args.cell}.v', args.cell)
     macro, lef_size, lef_pins = read_lef(views / f'{args.cell}.lef')
-    die, def_pins = read_def(views / f'{args.stem}.def')
+    die, def_pins = read_def(views / f'{args.cell}.def')
     name = args.name
-    libraries = {corner: read_liberty(views / f'{name}_{corner}.lib', args.cell) for corner in CORNERS}
-    report.note(f'grade: {name}_<corner>.lib and {name}_<mode>_<corner>.sdc, '
-                f'{CORE_CLOCK} at {args.period} ns')
+    libraries = {(mode, corner): read_liberty(views / model_file(name, mode, corner), args.cell)
+                 for mode in MODES for corner in CORNERS}
+    report.note(f'grade: {model_file(name, "func", "<corner>")}, {model_file(name, "<mode>", "<corner>")} '
+                f'and {name}_<mode>_<corner>.sdc for {", ".join(MODES)}, {CORE_CLOCK} at {args.period} ns')
     check_identity(report, views, args, modules, macro, lef_size, libraries)
 
     # Ports of every view
@@ -684,9 +697,9 @@ def check(args):
         return {name: pin['direction'] for name, pin in pins.items() if name not in SUPPLIES}
     compare_ports(report, netlist, 'LEF', signal(lef_pins))
     compare_ports(report, netlist, 'DEF', signal(def_pins))
-    for corner, liberty in libraries.items():
-        compare_ports(report, netlist, f'{corner} Liberty',
-                      {name: pin['direction'] for name, pin in liberty['pins'].items()})
+    for (mode, corner), liberty in libraries.items():
+        compare_ports(report, netlist, f'Liberty {model_file(name, mode, corner)}',
+                      {port: pin['direction'] for port, pin in liberty['pins'].items()})
     report.note(f'ports: {len(netlist)} bits in {len(shape(netlist))} ports of the netlist')
 
     # Abstract against layout
@@ -725,7 +738,6 @@ def main():
     checking.add_argument('--views', required=True)
     checking.add_argument('--work', required=True)
     checking.add_argument('--cell', required=True, help='top cell of the views')
-    checking.add_argument('--stem', required=True, help='file name of the GDS, DEF and netlist')
     checking.add_argument('--name', required=True, help='file name of the grade\'s models and constraints')
     checking.add_argument('--final-def', required=True, help='the product\'s own final DEF')
     checking.add_argument('--kit-libs', nargs='+', required=True, help='Liberty files of the cells')

@@ -5,6 +5,7 @@
 
 import argparse
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -76,7 +77,9 @@ def main():
             target = out / target_name(source, args.cell, args.name)
             if target.exists():
                 raise ValueError(f'{target} exists already')
-            if source.suffix == '.gds':
+            if args.cell == args.name:
+                shutil.copyfile(source, target)
+            elif source.suffix == '.gds':
                 rename_gds(source, target, args.cell, args.name)
             else:
                 target.write_text(rename_text(source, args.cell, args.name))
