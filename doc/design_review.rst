@@ -1112,3 +1112,251 @@ release 2.0.
        40.665 mW.
      - The power check and goal of sign-off in koloa_thp_sq; make
        unit-power, which gives the share of the tree
+
+10. Scan Capture and Test Patterns of Release 2.2
+=================================================
+
+Release 2.2 makes the scan test of both layouts a signed-off, delivered
+item, which the Koloa-THP Specification, sections 9 and 11.5, describes: a
+capture mode in every configuration, a STIL protocol with the chains,
+stuck-at patterns of both layouts with a gate-level check, and Liberty
+models of every mode. Its plan was read against the released block, its
+clock arrivals, its constraints and the sign-off command's description of
+modes, port limits and crossings. That reading found the five faults in the
+table below, which were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R31
+     - The locked limits bind the 40 ns clock entry and the 12.0 ns port
+       entry to the modes shift and capture. Copied in before a capture
+       mode exists, the port entry names a mode that matches nothing, and
+       sign-off's sdc check fails it in the early sign-off of every
+       configuration, so CI fails on main.
+     - Serious
+     - The lock copy lands in the same commit as the capture mode and its
+       constraints in koloa_thp, koloa_thp_160 and koloa_thp_sq (commit
+       d8aa265).
+     - Sign-off's lock and sdc checks in make early of all three
+       configurations in CI; sign-off's capture timing of the released
+       layouts, which reads the new entries in all three
+   * - R32
+     - With one capture pulse on all three clocks, the report tree reaches
+       its registers about 0.5 ns after the edge and the core tree 1.7 to
+       1.9 ns after it at the slow corner, so the 34 crossings from rpt_clk
+       into core_clk fail hold by up to 0.8 ns. Both released layouts would
+       have to change, against a power margin of 0.23 mW at 140 MHz.
+     - Serious
+     - Two capture procedures: clk and s_axi_aclk pulse together, and
+       rpt_clk pulses alone. No crossing between rpt_clk and the other
+       clocks launches and captures on one pulse, so the report crossings
+       keep their bound and false hold in capture, and the constraints give
+       the protocol as the proof beside the exception.
+     - Capture timing of the released layouts in sign-off (signoff run
+       --only timing with the capture mode), which passes at every corner
+       in all three configurations: hold +0.031 ns at the fast corner on
+       release 2.0 and +0.055 ns on koloa_thp_sq, setup +5.36 ns at the
+       slow corner on release 2.0. No layout changed.
+   * - R33
+     - A crossing timed with a common pulse assumes that the chip delivers
+       the tester clock to rpt_clk and clk at the same moment, which
+       nothing bounds, so a chip whose rpt_clk arrives 0.3 ns early fails
+       on the tester while sign-off passes.
+     - Serious
+     - rpt_clk never pulses with the other clocks in capture, as the
+       Koloa-THP Integration Notes, section 9.1, require of the tester's
+       sequence. The 0.20 ns bound between clk and s_axi_aclk stays in the
+       capture uncertainty.
+     - The capture constraints and sign-off's capture timing, for the
+       bound between clk and s_axi_aclk; the two procedures of the STIL
+       protocol (make stil, not yet run). Partial: no check fails a
+       protocol that pulses rpt_clk with clk, because the gate-level check
+       runs without delays.
+   * - R34
+     - A gate-level check that compares with ordinary inequality passes a
+       flop that returns X where the pattern expects 0 or 1, and neither a
+       flipped bit nor an injected stuck-at fault can show that.
+     - Minor
+     - An X or Z at a compared bit is a mismatch (case inequality). A third
+       failing case leaves a cell output that feeds a compared flop
+       undriven.
+     - make patterns and make patterns-fails, with the undriven output
+       among its failing cases. Not yet run.
+   * - R35
+     - With the resets held inactive in every capture, faults on the reset
+       pins and reset trees would be classed as held by the test pin states
+       and leave the coverage figure, though pulsing a reset port in test
+       detects them. The test coverage would be overstated by them.
+     - Serious
+     - Only ties, macro pins and the constant test_mode and scan_en of
+       capture make a fault untestable by structure. A fault blocked only
+       by a pin state that the protocol chooses counts as not detected,
+       unless a pattern of the reset procedure detects it (Koloa-THP
+       Specification, section 11.5.2).
+     - make atpg, which classes every fault and shows each untestable one
+       by a structural trace, and make atpg-fails. Not yet run.
+
+The reading found the following sound: the 40 ns clock entry against the
+shift uncertainties, crossings bounded by set_max_delay counting as bounded
+in capture, the rule of held ports with scan_en at 0, 1 and 0 in the three
+modes, the latches of the clock gates across the edges of scan_en, unknown
+SRAM read data stopping at the wrappers' read registers, each chain staying
+within one clock, and core and AXI hold in capture equal to that of func.
+Its test time of 1,032 cycles of 40 ns a pattern holds for release 2.0. The
+longest chain of koloa_thp_sq, 1,038 flops, gives it 1,039 (Koloa-THP
+Specification, section 11.5.1).
+
+The scan test can break the block, or pass a part that fails on the tester,
+in the ways listed in the table below, with the test or run that covers
+each. The capture timing of the released layouts was measured by sign-off's
+timing with the capture mode. The make targets of the test views (make stil,
+make atpg, make patterns and their failing cases) had not run when this
+table was written, and each row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - An exception of the functional constraints is false in capture,
+       where every clock comes from one tester clock. The false hold of the
+       report crossings holds in func because rpt_clk is asynchronous, but
+       with one pulse on all clocks those paths launch and capture together
+       and fail hold by up to 0.8 ns while sign-off passes.
+     - Serious
+     - The capture constraints read the shared exceptions, and each one
+       that capture keeps gives its reason in capture beside it. The false
+       hold of the report crossings rests on the two procedures. The paths
+       between core_clk and axi_clk carry no exception and are timed in
+       capture as in func.
+     - Capture timing in sign-off (signoff run, modes func, shift and
+       capture) in every configuration, and make early in CI. Partial: an
+       exception is read, not tested, and a wrong reason shows only on the
+       tester, because the gate-level check runs without delays.
+   * - T2
+     - A crossing whose clocks pulse together in a procedure has its hold
+       checked against that pulse. Between rpt_clk and core_clk the trees
+       differ by about 1.2 ns at the slow corner, and hold fails. Between
+       core_clk and axi_clk the trees are balanced, but a difference in
+       arrival at the clock ports in the chip adds to the skew.
+     - Serious
+     - rpt_clk pulses alone (R32). clk and s_axi_aclk pulse together, and
+       the paths between them are timed in capture at every corner with
+       0.20 ns for the port arrivals in the uncertainty (R33).
+     - Capture hold in sign-off at every corner, +0.031 ns on release 2.0
+       and +0.055 ns on koloa_thp_sq at the fast corner; make early in CI.
+       Partial for the report crossings, as R33.
+   * - T3
+     - The enable of a clock gate changes in the capture cycle, as scan_en
+       falls, and the gate's latch takes it late, or the generator
+       evaluates the gate with the value after the pulse. The gate passes
+       a pulse that the pattern did not expect, or stops one that it did,
+       and a whole group of registers captures wrongly.
+     - Serious
+     - scan_en falls at 0 ns, 30 ns before the pulse, while the clock is
+       low and the latch is open. Every enable comes from core_clk
+       registers of its unit (Koloa-THP Specification, section 11.3), so
+       within the capture cycle it changes only after the pulse, while the
+       latch holds. The generator evaluates each gate from the loaded
+       state, as the latch does.
+     - Setup and hold of every gate's enable in sign-off's capture timing;
+       make patterns, which simulates every gate with the kit's model of
+       sg13g2_slgcp_1 and its latch, and its failing case of sampled
+       detected faults. make patterns not yet run.
+   * - T4
+     - The reset pin of a flop is driven by logic that the capture pulse
+       changes, such as the reset controller or a synchronizer, so a reset
+       falls in the capture cycle and clears flops in a race with the pulse
+       that the generator does not model.
+     - Serious
+     - test_mode, high in capture, passes each reset port straight to its
+       domain past the synchronizers and the controller (Koloa-THP
+       Specification, section 8.1), and both capture procedures hold the
+       resets high. Only the reset procedure pulses them, with no clock.
+     - Sign-off's capture timing, which times any reset path launched by a
+       capture edge as a recovery or removal check; make patterns, which
+       simulates each procedure in the netlist (not yet run). Partial: no
+       check traces every reset pin to its port.
+   * - T5
+     - The read data of an SRAM is unknown at capture, because the arrays
+       hold no known contents and their BIST inputs are tied low. Where it
+       reaches a flop other than the wrapper's read register, or the
+       generator expects a 0 or 1 from it, the pattern expects a value that
+       the tester sees at random.
+     - Serious
+     - Within one capture the read data reaches only the read registers of
+       the wrappers. The generator takes it as unknown, expects X at those
+       flops and classes the faults that only it reaches as untestable
+       behind a macro output.
+     - make patterns with the kit's SRAM models, in which an X at a bit
+       expected 0 or 1 is a mismatch (R34); the structural trace of make
+       atpg. Not yet run.
+   * - T6
+     - The STIL lists a chain from its scan output, or takes the order from
+       the report of another netlist, so every load puts its bits into the
+       wrong flops and every pattern fails on the tester, though the
+       generator's view of the chains is right.
+     - Serious
+     - The protocol is written from the stitching of the final netlist,
+       each chain in order from its scan input, and a parser reads it back
+       and holds each chain's order to that netlist.
+     - make stil, which reads the protocol back against the final netlist,
+       and make stil-fails, which must reject a protocol whose chain order
+       differs. Not yet run.
+   * - T7
+     - The generator's model of a cell, a clock gate, an SRAM or an
+       unknown value differs from the kit's models, so a pattern passes in
+       the generator and fails in simulation or on the tester.
+     - Serious
+     - Every pattern is simulated on the final netlist with the kit's cell
+       and SRAM models under the STIL protocol, outside the generator. The
+       first patterns of each procedure shift serially through the chains,
+       and the rest set and read the flop states directly, with the
+       procedure simulated in the netlist.
+     - make patterns in the release run; make patterns-fails with its
+       three cases: sampled detected stuck-at faults, each caught where the
+       generator said, an undriven cell output and a flipped expected bit.
+       Not yet run. Partial: the serial shift covers only the first
+       patterns of each procedure.
+   * - T8
+     - The generator classes a fault untestable by structure, which takes
+       it out of the test coverage, but a pattern detects it in
+       simulation. The coverage is then overstated by every fault so
+       classed.
+     - Serious
+     - A fault is untestable by structure only in the four kinds of the
+       Koloa-THP Specification, section 11.5.2, each shown by a structural
+       trace from the fault. A fault that only a pin state of the protocol
+       blocks is not among them (R35).
+     - make atpg, which shows every untestable fault by its trace, and
+       make atpg-fails. Not yet run. Partial: the untestable faults are not
+       simulated against the final patterns.
+   * - T9
+     - The Liberty model of one mode is handed over under the name of
+       another, such as a capture model as the func model. A chip timed
+       with it checks its functional paths at 40 ns, or its test with the
+       wrong case values, and passes where the block fails.
+     - Serious
+     - Each model is written from the constraints of its mode and named
+       for it (koloa_thp_shift_slow.lib and koloa_thp_capture_slow.lib
+       beside koloa_thp_slow.lib), its library is named for the cell, mode
+       and corner (koloa_thp_capture_slow), and the read-back compares each
+       with the flat block under the constraints of its own mode.
+     - The read-back of every model in make handoff; make
+       check-views-fails, in which the capture model copied under the
+       shift model's name fails by its library name, and with the library
+       renamed as well by its table points. Partial: the shift and capture
+       models differ by 0.2 to 0.3 ps at their table points, so the second
+       case rests on the 0.11 ps tolerance of the read-back alone.

@@ -157,61 +157,85 @@ AXI master        uses 32-bit aligned accesses with AxPROT ignored, raises
                   s_axi_awvalid and s_axi_wvalid without waiting for a ready,
                   because the slave waits for both, and accepts that an access
                   not yet accepted is held off while the core is in reset
-Test controller   drives scan_en and test_mode high and all clock ports from one
-                  25 MHz tester clock for scan shift, and holds scan_en and
-                  test_mode low in operation
+Test controller   runs the scan test of section 9 from one 25 MHz tester clock,
+                  never pulses rpt_clk in the capture cycle of clk and
+                  s_axi_aclk, and holds scan_en and test_mode low in operation
 ================= ==================================================================
 
 Chains 0 to 5 shift on clk, chain 6 on rpt_clk and chain 7 on s_axi_aclk.
-Section 9 gives the scan test protocol and the chain lengths.
+Section 9 gives the scan test protocol, the pin states of test and the chain
+lengths.
 
 6. Hand-off Views
 =================
 
 The views in the table below are built from a clean checkout by make handoff,
 from the database after the layout ECO, and make handoff then reads them back
-(section 7.4). They are written to build/flow/results beside the synthesized
-netlist and are not kept in the repository. The views of release 1.3 were
-written in the same way from the database of the metal-only change rev2
-(section 10.3), and are built from a checkout of commit 0b91d75. make
-signoff builds the views too, because the sign-off run depends on the
-hand-off.
+(section 7.4). Up to release 2.1 they were written to build/flow/results
+beside the synthesized netlist. From release 2.2 the views of each product are
+written to a folder of their own, build/handoff for koloa_thp and
+build/koloa_thp_sq/handoff for the derivative, apart from the signed-off GDS
+and DEF (6_final.gds and 6_final.def in build/flow/results) that sign-off
+reads. The GDS, DEF and netlist of the hand-off are named for the top cell,
+as every other view is. No view is kept in the repository. The views of release 1.3
+were written in the same way from the database of the metal-only change rev2
+(section 10.3), and are built from a checkout of commit 0b91d75. make signoff
+builds the views too, because the sign-off run depends on the hand-off.
 
 Release 2.0 is one layout for both speed grades (section 11). Its GDS, LEF,
-netlist, SPEF, DEF, pin order and cell-list script serve both grades. The
-Liberty models and the SDC files are written for each grade from the
-constraints of that grade, and the names of the 160 MHz files carry _160.
-The table below names the grade of each file.
+netlist, SPEF, DEF, pin order and cell-list script serve both grades, and so
+do the test protocol and patterns of release 2.2, because the test runs at
+25 MHz in either grade. The Liberty models and the SDC files are written
+for each grade and mode from the constraints of that grade, and the names
+of the 160 MHz files carry _160. The models of shift and capture stand
+beside those of func from release 2.2. The table below names the grade of
+each file, where CORNER is slow, typ or fast.
 
-================ ============================== ======= ================ ==============================
-View             File                           Grade   Corner or mode   Written by
-================ ============================== ======= ================ ==============================
-GDS              6_final.gds                    both    none             GDS step of the ECO variant
-LEF abstract     koloa_thp.lef                  both    none             write_abstract_lef,
-                                                                         flow/handoff.tcl
-Liberty model    koloa_thp_slow.lib             140 MHz slow             write_timing_model,
-                 koloa_thp_typ.lib              140 MHz typ              flow/handoff.tcl, one corner
-                 koloa_thp_fast.lib             140 MHz fast             a session
-                 koloa_thp_160_slow.lib         160 MHz slow
-                 koloa_thp_160_typ.lib          160 MHz typ
-                 koloa_thp_160_fast.lib         160 MHz fast
-Netlist          6_final.v                      both    none             write_verilog,
-                                                                         flow/handoff.tcl
-SPEF             koloa_thp_slow.spef            both    slow, C x 1.12   extract_parasitics,
-                 koloa_thp_typ.spef             both    typ, C x 1.00    flow/handoff_spef.tcl
-                 koloa_thp_fast.spef            both    fast, C x 0.88
-DEF              6_final.def                    both    none             ECO stage
-SDC              koloa_thp_func_CORNER.sdc      140 MHz func at each     write_sdc,
-                                                        corner           flow/handoff_sdc.tcl
-                 koloa_thp_shift_CORNER.sdc     140 MHz shift at each
-                                                        corner
-                 koloa_thp_160_func_CORNER.sdc  160 MHz func at each
-                                                        corner
-                 koloa_thp_160_shift_CORNER.sdc 160 MHz shift at each
-                                                        corner
-Pin order        koloa_thp_pins.txt             both    none             scripts/pin_order.py
-Cell-list script cell_list.py                   both    none             copy of scripts/cell_list.py
-================ ============================== ======= ================ ==============================
+================ ================================ ======= ================ ==============================
+View             File                             Grade   Corner or mode   Written by
+================ ================================ ======= ================ ==============================
+GDS              koloa_thp.gds                    both    none             GDS step of the ECO variant
+LEF abstract     koloa_thp.lef                    both    none             write_abstract_lef,
+                                                                           flow/handoff.tcl
+Liberty model    koloa_thp_slow.lib               140 MHz slow             write_timing_model,
+                 koloa_thp_typ.lib                140 MHz typ              flow/handoff.tcl, one corner
+                 koloa_thp_fast.lib               140 MHz fast             a session
+                 koloa_thp_160_slow.lib           160 MHz slow
+                 koloa_thp_160_typ.lib            160 MHz typ
+                 koloa_thp_160_fast.lib           160 MHz fast
+                 koloa_thp_shift_CORNER.lib       140 MHz shift at each    as the models of func
+                                                          corner
+                 koloa_thp_capture_CORNER.lib     140 MHz capture at each
+                                                          corner
+                 koloa_thp_160_shift_CORNER.lib   160 MHz shift at each
+                                                          corner
+                 koloa_thp_160_capture_CORNER.lib 160 MHz capture at each
+                                                          corner
+Netlist          koloa_thp.v                      both    none             write_verilog,
+                                                                           flow/handoff.tcl
+SPEF             koloa_thp_slow.spef              both    slow, C x 1.12   extract_parasitics,
+                 koloa_thp_typ.spef               both    typ, C x 1.00    flow/handoff_spef.tcl
+                 koloa_thp_fast.spef              both    fast, C x 0.88
+DEF              koloa_thp.def                    both    none             ECO stage
+SDC              koloa_thp_func_CORNER.sdc        140 MHz func at each     write_sdc,
+                                                          corner           flow/handoff_sdc.tcl
+                 koloa_thp_shift_CORNER.sdc       140 MHz shift at each
+                                                          corner
+                 koloa_thp_capture_CORNER.sdc     140 MHz capture at each
+                                                          corner
+                 koloa_thp_160_func_CORNER.sdc    160 MHz func at each
+                                                          corner
+                 koloa_thp_160_shift_CORNER.sdc   160 MHz shift at each
+                                                          corner
+                 koloa_thp_160_capture_CORNER.sdc 160 MHz capture at each
+                                                          corner
+Test protocol    koloa_thp_protocol.stil          both    shift and        scripts/stil.py
+                                                          capture
+Patterns         koloa_thp_patterns.stil          both    shift and        scripts/stil.py, from the
+                                                          capture          generator's patterns
+Pin order        koloa_thp_pins.txt               both    none             scripts/pin_order.py
+Cell-list script cell_list.py                     both    none             copy of scripts/cell_list.py
+================ ================================ ======= ================ ==============================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C), with the SRAM views of the kit at 125 C, 25 C and -55 C.
@@ -227,9 +251,9 @@ the final layout of release 1.2, because the SPEF names their pins, and leaves
 out filler and tap cells. The layout flow's own 6_final.v leaves the diodes
 out, and read with the SPEF it annotates the nets that carry one only in part.
 
-The Liberty models of each grade are made from a copy of that grade's func
-constraints without the boundary driving cell, because that cell names the slow
-library and would be counted into every arc at the other corners. The
+The Liberty models of each grade and mode are made from a copy of that grade's
+mode constraints without the boundary driving cell, because that cell names
+the slow library and would be counted into every arc at the other corners. The
 integrator must apply the clock phase limit of section 2.2 at the chip level,
 because no block view can carry it. Metal fill is not part of the hand-off
 (section 8).
@@ -279,13 +303,25 @@ sign-off command's own Tcl file.
 7.2 Liberty Models
 ------------------
 
-Each model holds the func mode. Its delay arcs carry no on-chip variation, so
-the chip must apply the block's derates to the model instance as to any cell
-(0.95 early and 1.05 late on cell delays). scan_en and test_mode are held low
-by case analysis in that mode and have no arcs. The unread inputs
-(s_axi_awaddr[1:0], s_axi_araddr[1:0], rpt_data[2:0] and rpt_data[18:16])
-and the constant outputs s_axi_bresp and s_axi_rresp have no arcs either.
-Shift-mode timing must use the netlist with the SPEF and the shift SDC.
+Each model holds one mode. The models koloa_thp_CORNER.lib hold func, and
+from release 2.2 koloa_thp_shift_CORNER.lib and koloa_thp_capture_CORNER.lib
+hold the test modes. The 160 MHz grade and koloa_thp_sq name theirs in the
+same way (koloa_thp_160_shift_slow.lib, koloa_thp_sq_capture_fast.lib). The
+library inside each model is named for the cell, the mode and the corner
+(koloa_thp_capture_slow, and for func koloa_thp_func_slow, which was
+koloa_thp_slow up to release 2.1), in both grades, so that a model read
+under another mode's file name can be told apart. Their
+delay arcs carry no on-chip variation, so the chip must apply the block's
+derates to the model instance as to any cell (0.95 early and 1.05 late on
+cell delays). scan_en and test_mode are held by case analysis at the values
+of their mode (Koloa-THP Specification, section 9) and have no arcs. In the
+func models the unread inputs (s_axi_awaddr[1:0], s_axi_araddr[1:0],
+rpt_data[2:0] and rpt_data[18:16]) and the constant outputs s_axi_bresp and
+s_axi_rresp have no arcs either.
+
+The capture models time the three clocks at 40 ns in step. They cannot
+carry the two capture procedures of section 9.1, so a chip timed with them
+must still keep rpt_clk out of the capture cycle of clk and s_axi_aclk.
 
 write_timing_model leaves out exceptions with -to or -through. The reset ports
 are bounded inside the block by a set_max_delay of one core period of the grade
@@ -355,9 +391,9 @@ corner, or keep the margin of this table on their hold checks.
 7.4 Read-back
 -------------
 
-make handoff ends with scripts/check_views.py, which reads the LEF, the three
-models, the netlist, the DEF, the SPEF and the SDC files, and fails where they
-disagree. It checks the items in the table below.
+make handoff ends with scripts/check_views.py, which reads the LEF, the models
+of every mode, the netlist, the DEF, the SPEF and the SDC files, and fails
+where they disagree. It checks the items in the table below.
 
 ============================= ===================================================
 Views                         Check
@@ -370,7 +406,7 @@ LEF, DEF                      LEF size equal to the die, each LEF pin on the
 SDC, netlist                  every port given a delay, a clock or a case value
 SDC, netlist, SPEF            port slack read from the hand-off views alone
                               within 0.1 ps of that under the mode's own
-                              constraints on the layout, in both modes at every
+                              constraints on the layout, in every mode at every
                               corner
 Liberty, SDC                  setup and hold arcs on every timed data input and a
                               clock-to-output arc on every timed data output,
@@ -381,7 +417,13 @@ Liberty, SDC, SPEF            port slack of the model inside a wrapper at its
                               under the hand-off SDC, with its budget and the
                               chip's derates, never negative where the flat
                               block passes, never positive where it misses
+Liberty                       library named for the cell, the mode and the
+                              corner of its file
 DEF, pin order                the order of section 4
+GDS, DEF, netlist             the signed-off layout: an XOR of every GDS layer
+                              with the signed-off GDS empty and its texts the
+                              same, the DEF and the netlist equal line for
+                              line, each but for the top cell's name
 ============================= ===================================================
 
 The port slack under the mode's own constraints comes from a session that
@@ -391,8 +433,18 @@ time. It is not taken from a sign-off report. make check-views-fails breaks a
 copy of each view in turn (a LEF pin moved, VDD made a signal pin, a setup arc
 removed, an output made an input, a clock-to-output arc 5 ns longer, the setup
 constraints of one input 1 ps short, a bus one bit short in the netlist, two
-DEF pins swapped, an output delay removed) and fails unless the read-back
+DEF pins swapped, an output delay removed, and from release 2.2 a model of
+one mode handed over as that of another) and fails unless the read-back
 rejects every copy.
+
+The GDS and DEF are compared with those that the product's sign-off
+configuration reads, and the netlist with the final netlist of the layout
+flow (scripts/same_layout.py). That netlist leaves out the antenna diodes, so
+the hand-off netlist may differ from it by them alone, and each of them must
+be a diode of the final DEF on the same net. make check-views-fails also
+moves one Metal2 shape of the GDS by a site, renames one instance of the
+netlist and moves one cell of the DEF by a site, and fails unless the
+comparison rejects every copy.
 
 8. Metal Fill
 =============
@@ -441,40 +493,124 @@ Every flop of the block is a scan flop (sg13g2_sdfrbpq) on one of eight
 chains. Each chain holds the flops of one clock only, so no chain has a
 lockup latch, and each ends on a flop cleared by its domain's reset, so that
 scan_out is known after reset in operation. The table below gives the chains
-of the final layout of the run record Release 1.2 Sign-Off, from the layout
-flow's chain report (build/flow/placed/scan_chains.txt). The lengths can
-change with each placement, so the report of the layout handed over governs.
+of the final layouts of releases 2.0 and 2.1, from the layout flow's chain
+report of each. The lengths can change with each placement, so the test
+protocol of the layout handed over governs.
 
-======= ============ ============= ============ ==================
-Chain   Scan input   Scan output   Clock port   Flops
-======= ============ ============= ============ ==================
-0       scan_in[0]   scan_out[0]   clk          1,031
-1       scan_in[1]   scan_out[1]   clk          1,031
-2       scan_in[2]   scan_out[2]   clk          1,031
-3       scan_in[3]   scan_out[3]   clk          1,031
-4       scan_in[4]   scan_out[4]   clk          1,031
-5       scan_in[5]   scan_out[5]   clk          1,028
-6       scan_in[6]   scan_out[6]   rpt_clk      272
-7       scan_in[7]   scan_out[7]   s_axi_aclk   142
-======= ============ ============= ============ ==================
+======= ============ ============= ============ ============ ============
+Chain   Scan input   Scan output   Clock port   koloa_thp    koloa_thp_sq
+======= ============ ============= ============ ============ ============
+0       scan_in[0]   scan_out[0]   clk          1,031        1,031
+1       scan_in[1]   scan_out[1]   clk          1,031        1,031
+2       scan_in[2]   scan_out[2]   clk          1,031        1,031
+3       scan_in[3]   scan_out[3]   clk          1,031        1,031
+4       scan_in[4]   scan_out[4]   clk          1,031        1,023
+5       scan_in[5]   scan_out[5]   clk          1,030        1,038
+6       scan_in[6]   scan_out[6]   rpt_clk      272          272
+7       scan_in[7]   scan_out[7]   s_axi_aclk   142          142
+======= ============ ============= ============ ============ ============
 
-The test controller must drive the block as follows:
+Releases up to 2.1 signed off only the shift and gave no patterns. From
+release 2.2 capture is a mode of the constraints and of sign-off, and each
+layout is handed over with its test protocol and stuck-at patterns (section
+9.3). Section 10.3 gives what release 1.3 changed for scan test, section 11
+what release 2.0 changed, and section 13 what release 2.2 adds.
 
-* test_mode is held high for the whole test. Each reset port then drives its
-  domain directly, and the tester controls the resets.
-* scan_en is held high while the chains shift. Every flop then takes its scan
-  input and every clock gate is open.
-* clk, s_axi_aclk and rpt_clk are driven from one 25 MHz tester clock, in
-  step, while the chains shift. A chain shifts one flop on each rising edge.
-* A full load takes 1,031 shift cycles, the length of the longest chain.
-  The shorter chains must be padded at their scan inputs.
-* Outside test, scan_en and test_mode are held low.
+9.1 Tester's Sequence
+---------------------
 
-Only the shift is constrained and signed off (mode shift, 40 ns on every
-clock, 12.0 ns of input and output budget on the scan ports). Capture with
-scan_en low at the functional period was not constrained as a mode of its
-own, and no test patterns were generated. Section 10.3 gives what release 1.3
-changes for scan test, and section 11 what release 2.0 changes.
+The tester drives the block from one 25 MHz clock in cycles of 40 ns, with
+the procedures and timing of the Koloa-THP Specification, section 11.5.1.
+Inputs change at 0 ns, outputs are strobed at 25 ns, and a clock pulse is
+high from 30 to 35 ns. test_mode is held high for the whole test, so each
+reset port drives its domain directly and the tester controls the resets.
+The test runs in the steps below:
+
+1. Setup. One cycle with scan_en low, the resets high and no clock pulse.
+2. Load. scan_en is high, and clk, s_axi_aclk and rpt_clk pulse together in
+   every cycle, for 1,031 cycles on koloa_thp and 1,038 on koloa_thp_sq.
+   Each chain shifts one flop at each pulse, and the shorter chains take
+   filler bits ahead of their data. From the second pattern on, the same
+   cycles unload the pattern before, with scan_out strobed ahead of each
+   cycle's pulse.
+3. Procedure. scan_en is low, the pattern's functional inputs are applied
+   and its functional outputs strobed, and the pattern names one of three
+   procedures:
+
+   * capture_core, in which clk and s_axi_aclk pulse once, together, and
+     rpt_clk stays low,
+   * capture_report, in which rpt_clk pulses once, alone, and clk and
+     s_axi_aclk stay low,
+   * reset, which takes three cycles with no clock pulse and holds the
+     three reset ports low in the second.
+
+4. Unload. The load of the next pattern, or after the last pattern a shift
+   of its own.
+
+The chip must never pulse rpt_clk in the capture cycle of clk and
+s_axi_aclk. The report tree reaches its registers about 1.2 ns before the
+core tree at the slow corner, and nothing bounds the arrival of rpt_clk at
+its port against that of clk, so the block's constraints time no crossing
+between them on one pulse. The chip's test clock control must therefore
+gate rpt_clk apart from clk and s_axi_aclk. In the shift all three pulse
+together, which is safe because no chain crosses between clocks. In core
+capture clk and s_axi_aclk must pulse together and arrive at their ports
+within 0.20 ns of each other (section 2.2), because the paths between them
+are timed in capture with that bound.
+
+9.2 Pin States
+--------------
+
+The pins take the states in the table below in operation and in each step of
+the test. A pulse is high from 30 to 35 ns of its cycle.
+
+================== ========== ============= ============= ============== =============
+Pin                Operation  Load, unload  capture_core  capture_report reset
+================== ========== ============= ============= ============== =============
+test_mode          0          1             1             1              1
+scan_en            0          1             0             0              0
+clk, s_axi_aclk    running    pulse         pulse         0              0
+rpt_clk            running    pulse         0             pulse          0
+rst_n, rpt_rst_n,  section 3  1             1             1              0 in the
+s_axi_aresetn                                                            second cycle
+scan_in[7:0]       any        chain data    0             0              0
+scan_out[7:0]      unused     strobed       not compared  not compared   not compared
+functional inputs  in use     0             pattern       pattern        pattern
+functional outputs in use     not compared  strobed       strobed        strobed in the
+                                                                         first cycle
+================== ========== ============= ============= ============== =============
+
+9.3 Test Views
+--------------
+
+Each layout is handed over with the test files in the table below, in the
+folder of its views (section 6). VIEW is koloa_thp for release 2.0 and
+koloa_thp_sq for the derivative. The protocol and patterns of release 2.0
+serve both grades, and the models and SDC files of the 160 MHz grade are
+named koloa_thp_160 (section 6).
+
+============================== =====================================================
+File                           Content
+============================== =====================================================
+VIEW_protocol.stil             test protocol in STIL (IEEE 1450): the signals, the
+                               timing at 25 MHz, the load and unload, the procedures
+                               capture_core, capture_report and reset, the pin
+                               states of test, and each chain with its scan input
+                               and output, its length and its cells in order from
+                               the scan input, each with its clock
+VIEW_patterns.stil             the stuck-at patterns of the layout under that
+                               protocol, with the expected response of each
+VIEW_shift_CORNER.lib,         Liberty models of the test modes at each corner
+VIEW_capture_CORNER.lib        (section 7.2)
+VIEW_capture_CORNER.sdc        constraints of capture at each corner (section 7.1)
+============================== =====================================================
+
+make stil reads each protocol back with a parser and fails where the order
+of a chain differs from the stitching of the final netlist. make patterns
+simulates every pattern on the final netlist at gate level (Koloa-THP
+Specification, section 11.5.4). The patterns detect single stuck-at faults
+in one capture at 25 MHz. They test no delay fault and not the SRAM arrays,
+and their coverage is given in the Koloa-THP Specification, section 11.5.3.
 
 10. Spare Cells and Revision
 ============================
@@ -516,9 +652,8 @@ stays inside its cluster, and that each revision bit is driven by its tie
 cell. It fails on any difference.
 
 Each spare flip-flop is in one of chains 0 to 5, and none ends a chain. In
-the final layout of release 1.2 chains 0 to 5 hold 11, 9, 7, 5, 5 and 14 of
-them, counted in the lengths of section 9. The chain report of the layout
-handed over governs.
+the final layout of release 1.2 chains 0 to 5 held 11, 9, 7, 5, 5 and 14 of
+them. The chain report of the layout handed over governs.
 
 10.2 Metal-only change
 ----------------------
@@ -601,12 +736,12 @@ with the four flags of release 1.2.
 
 The flags are held in spare_set.spare_c47.spare_dff (SYM_DROP) and
 spare_set.spare_c23.spare_dff (SET_DROP). Both keep their clock, reset and
-place in their scan chains, so the chains of section 9 shift as before. In
+place in their scan chains, so the chains shift as before. In
 a capture cycle, however, they now take the flag logic, where in release 1.2
-they took a tied 0. The project generates no scan patterns, and none were
-generated for release 1.3. A tester that applies patterns made for release
-1.2 must account for the captured values of these two flip-flops, by new
-patterns from the netlist of release 1.3 or by masking the two bits.
+they took a tied 0. No scan patterns were generated for release 1.3. A
+tester that applies patterns made for release 1.2 must account for the
+captured values of these two flip-flops, by new patterns from the netlist
+of release 1.3 or by masking the two bits.
 
 On the layout of release 1.3, make spare-cells lists the spare cells that
 rev2 uses, checks every other spare cell as section 10.1 gives, and reads
@@ -640,9 +775,12 @@ port budgets                    as the Interface           the same in nanosecon
                                 Specification, 2.2
 minimum reset lengths           14.3, 229 and 16 ns, and   the same
                                 214.3 ns at power-up
-scan shift                      25 MHz on every clock      the same
+scan test                       25 MHz, section 9          the same
 workload power at typical       at most 41.0 mW            at most 46.9 mW
-Liberty models                  koloa_thp_CORNER.lib       koloa_thp_160_CORNER.lib
+Liberty models                  koloa_thp_CORNER.lib, and  koloa_thp_160_CORNER.lib,
+                                from release 2.2 for       and from release 2.2
+                                shift and capture          koloa_thp_160_MODE_CORNER.lib
+                                koloa_thp_MODE_CORNER.lib
 SDC files                       koloa_thp_MODE_CORNER.sdc  koloa_thp_160_MODE_CORNER.sdc
 =============================== ========================== ==========================
 
@@ -686,10 +824,10 @@ again on the merged GDS of release 2.0.
 In release 2.0 SYM_DROP and SET_DROP are bits of the flag register of the
 register unit, ordinary core registers in chains 0 to 5, where release 1.3
 held them in two spare flip-flops. The chains are stitched on the new
-layout, so their lengths and order are not those of section 9, and the
-chain report of the layout handed over governs. No scan patterns were
-generated for release 2.0, and patterns made for an earlier release do not
-apply to it.
+layout, so their lengths and order are not those of release 1.2, and the
+chain report of the layout handed over governs. Patterns made for an
+earlier release do not apply to it, and release 2.2 gives its own (section
+13).
 
 All 51 spare clusters are whole and unused, and the revision ties read
 0x02. make spare-cells checks that the router can reach every open output
@@ -806,36 +944,47 @@ and in flow/sq/pin_places.csv together.
 -----------------------------------
 
 make PRODUCT=koloa_thp_sq handoff writes the views of the derivative to
-build/koloa_thp_sq/flow/results and reads them back as section 7.4 gives.
+build/koloa_thp_sq/handoff (in release 2.1 to build/koloa_thp_sq/flow/results),
+and reads them back as section 7.4 gives.
 The RTL and the signed-off database keep the cell name koloa_thp. The views
 are renamed when they are written, so that each file is named koloa_thp_sq*
 and names the cell koloa_thp_sq, and no view of one product can be taken for
 one of the other. The views are listed in the table below.
 
-================ ============================== ============== =====================
-View             File                           Corner or mode Cell name
-================ ============================== ============== =====================
-GDS              koloa_thp_sq.gds               none           top cell koloa_thp_sq
-LEF abstract     koloa_thp_sq.lef               none           MACRO koloa_thp_sq
-Liberty model    koloa_thp_sq_slow.lib          slow           cell koloa_thp_sq
-                 koloa_thp_sq_typ.lib           typ
-                 koloa_thp_sq_fast.lib          fast
-Netlist          koloa_thp_sq.v                 none           module koloa_thp_sq
-SPEF             koloa_thp_sq_slow.spef         slow, C x 1.12
-                 koloa_thp_sq_typ.spef          typ, C x 1.00
-                 koloa_thp_sq_fast.spef         fast, C x 0.88
-DEF              koloa_thp_sq.def               none           DESIGN koloa_thp_sq
-SDC              koloa_thp_sq_func_CORNER.sdc   func at each
-                                                corner
-                 koloa_thp_sq_shift_CORNER.sdc  shift at each
-                                                corner
-Pin order        koloa_thp_sq_pins.txt          none
-Cell-list script cell_list.py                   none
-================ ============================== ============== =====================
+================ ================================ =============== =====================
+View             File                             Corner or mode  Cell name
+================ ================================ =============== =====================
+GDS              koloa_thp_sq.gds                 none            top cell koloa_thp_sq
+LEF abstract     koloa_thp_sq.lef                 none            MACRO koloa_thp_sq
+Liberty model    koloa_thp_sq_slow.lib            slow            cell koloa_thp_sq
+                 koloa_thp_sq_typ.lib             typ
+                 koloa_thp_sq_fast.lib            fast
+                 koloa_thp_sq_shift_CORNER.lib    shift at each
+                                                  corner
+                 koloa_thp_sq_capture_CORNER.lib  capture at each
+                                                  corner
+Netlist          koloa_thp_sq.v                   none            module koloa_thp_sq
+SPEF             koloa_thp_sq_slow.spef           slow, C x 1.12
+                 koloa_thp_sq_typ.spef            typ, C x 1.00
+                 koloa_thp_sq_fast.spef           fast, C x 0.88
+DEF              koloa_thp_sq.def                 none            DESIGN koloa_thp_sq
+SDC              koloa_thp_sq_func_CORNER.sdc     func at each
+                                                  corner
+                 koloa_thp_sq_shift_CORNER.sdc    shift at each
+                                                  corner
+                 koloa_thp_sq_capture_CORNER.sdc  capture at each
+                                                  corner
+Test protocol    koloa_thp_sq_protocol.stil       shift and
+                                                  capture
+Patterns         koloa_thp_sq_patterns.stil       shift and
+                                                  capture
+Pin order        koloa_thp_sq_pins.txt            none
+Cell-list script cell_list.py                     none
+================ ================================ =============== =====================
 
 CORNER is slow, typ or fast. The views are written in the way that section 6
 gives for the 140 MHz grade, from the layout of the derivative and its
-constraints, and the models hold the func mode as section 7.2 gives. The
+constraints, and each model holds its mode as section 7.2 gives. The
 read-back of section 7.4 also checks that each view names the cell
 koloa_thp_sq, that the LEF size, the DEF die and the GDS bounding box equal
 the die of the derivative's final DEF, and that the area of each Liberty
@@ -843,9 +992,16 @@ model equals that of the final DEF's cells within 0.5 um2. make
 check-views-fails adds copies of the views in which the LEF names the other
 product, a model is one fill cell larger and the GDS one row taller, and
 make lef-same holds the LEF to a reference of the derivative's own, written
-once from its first LEF, whose pins came from the pin list. The hand-off
-folder also holds the signed-off database (6_final.def and 6_final.gds,
-cell koloa_thp), which sign-off reads and which is not a view.
+once from its first LEF, whose pins came from the pin list.
+
+The signed-off database (6_final.def and 6_final.gds, cell koloa_thp), which
+sign-off reads, is not a view. In release 2.1 it stood in the hand-off folder
+beside the views. From release 2.2 the views stand in a folder of their own
+(section 6), and they must be the signed-off layout. A layout XOR of the
+renamed GDS against the signed-off GDS must find no difference but the name
+of the top cell, and the renamed netlist and DEF must equal the signed-off
+ones but for that name. make handoff checks both for each product
+(section 7.4).
 
 12.3 Telling the Products Apart
 -------------------------------
@@ -862,3 +1018,37 @@ koloa_thp finds no such cell in them, and a chip netlist written for the
 derivative finds no koloa_thp_sq in the views of release 2.0. The LEF
 abstracts of the two products also differ in size and in the places of
 their pins.
+
+13. Scan Test of Release 2.2
+============================
+
+Release 2.2 hands over the scan test of both products and changes neither
+RTL nor layout. Sign-off judges the final layouts of releases 2.0 and 2.1,
+byte for byte as released, in the modes func, shift and capture, and the
+capture timing passes on both (Koloa-THP Specification, section 9). The
+chip sees the changes in the table below against releases 2.0 and 2.1.
+
+======================== ======================================================
+Item                     Release 2.2 against releases 2.0 and 2.1
+======================== ======================================================
+GDS, LEF, netlist, SPEF, unchanged, from the same final DEFs
+DEF, pin order
+RTL and register map     unchanged, ID reads 0x4B545002
+ports and port budgets   unchanged, with 12.0 ns in and out on every port in
+                         both test modes
+modes                    capture added to func and shift
+Liberty models           shift and capture models added at every corner
+                         (section 7.2)
+SDC files                capture files added at every corner
+test views               a STIL protocol with the chains and the stuck-at
+                         patterns of each layout (section 9.3)
+hand-off folder          the views apart from the signed-off database
+                         (section 6)
+======================== ======================================================
+
+The views of the two products must still not be mixed (section 12), and the
+test files follow the same rule. The patterns of koloa_thp are made on its
+final netlist and do not apply to the derivative, whose chains differ in
+length and order, and the registers of the block cannot tell the products apart
+(section 12.3). The tester must therefore take the test files of the product
+that the chip places.

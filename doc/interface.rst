@@ -77,10 +77,11 @@ scan_out        out  8     per chain  scan chain outputs
 =============== ==== ===== ========== ==============================================
 
 The AXI4-Lite protection inputs (AxPROT) are not provided. scan_en and
-test_mode are held low in operation and high in scan shift. In the RTL scan_in
-is unconnected and scan_out is tied low. The chains are stitched in the layout
-flow and drive scan_out there. Chains 0 to 5 shift on clk, chain 6 on rpt_clk
-and chain 7 on s_axi_aclk, which all run from the one tester clock in shift.
+test_mode are held low in operation. In scan shift both are high, and in scan
+capture scan_en is low and test_mode high. In the RTL scan_in is unconnected
+and scan_out is tied low. The chains are stitched in the layout flow and drive
+scan_out there. Chains 0 to 5 shift on clk, chain 6 on rpt_clk and chain 7 on
+s_axi_aclk, which all run from the one tester clock in shift.
 
 2.2 Port timing
 ---------------
@@ -89,7 +90,8 @@ The budgets in the table below count from the mean clock arrival at the port
 registers. All inputs are driven by an sg13g2_buf_4 and all outputs drive
 20 fF. The ready signal that runs against a stream is held to the budget of
 its stream. The budgets are the same in both speed grades (Koloa-THP
-Specification, section 7.4).
+Specification, section 7.4). In scan shift and scan capture every port has a
+budget of 12.0 ns against the clock of its chain end or of its function.
 
 =============== ========== ================= =================
 Ports           Clock      Input delay (ns)  Output delay (ns)
@@ -98,7 +100,7 @@ sym_*           core_clk   2.9               2.9
 ifft_*          core_clk   3.2               3.2
 rpt_*           rpt_clk    4.0               4.0
 s_axi_*         axi_clk    7.9               7.9
-scan_*          core_clk   12.0 in shift     12.0 in shift
+scan_*          per chain  12.0 in test      12.0 in test
 =============== ========== ================= =================
 
 3. Stream Formats
@@ -221,7 +223,7 @@ Revision Releases     ID reads     SAT_FLAGS
 ======== ============ ============ ==================================================
 0x01     1.2          0x4B545001   [3:0] as above, [5:4] read 0 and writes to them
                                    are ignored
-0x02     1.3 to 2.1   0x4B545002   [5:0] as above
+0x02     1.3 to 2.2   0x4B545002   [5:0] as above
 ======== ============ ============ ==================================================
 
 REVISION names the register map, not the layout or the speed grade. The two
@@ -244,7 +246,7 @@ The fields are defined in the table below.
 Field             Meaning
 ================= =================================================================
 REVISION          revision of the register map, 0x01 in release 1.2 and 0x02 in
-                  releases 1.3 to 2.1 at either speed grade and in both
+                  releases 1.3 to 2.2 at either speed grade and in both
                   products, set by tie
                   cells that the metal and via layers alone can change
                   (Koloa-THP Integration Notes, section 10)

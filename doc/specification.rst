@@ -440,7 +440,8 @@ core side reads no earlier than three core cycles after the write pointer
 moves. The constraints bound each of these paths to one core period
 (7.142 ns, or 6.25 ns at 160 MHz), the shorter of the two periods in either
 grade, so that the bits of one Gray step arrive within one period of either
-clock, and they have no hold check.
+clock, and they have no hold check. In capture the test protocol keeps this
+true (section 9).
 
 7.4 Speed grades
 ----------------
@@ -475,8 +476,9 @@ vector rate                          17.5 million a second     20.0 million a se
 engine time for one set              265 us                    232 us
 sign-off configuration               koloa_thp                 koloa_thp_160
 design description                   design.json               design_160.json
-func and shift constraints           koloa_thp_func.sdc,       koloa_thp_160_func.sdc,
-                                     koloa_thp_shift.sdc       koloa_thp_160_shift.sdc
+mode constraints                     koloa_thp_func.sdc,       koloa_thp_160_func.sdc,
+                                     koloa_thp_shift.sdc,      koloa_thp_160_shift.sdc,
+                                     koloa_thp_capture.sdc     koloa_thp_160_capture.sdc
 ==================================== ========================= =========================
 
 The grade sets the core period and what is derived from it: the AXI period
@@ -502,9 +504,9 @@ port budgets and uncertainties are written in nanoseconds and are the same
 for both grades. The files of the 160 MHz grade
 set the variable to 6.25 and read the 140 MHz files, and every file clears
 the variable at its end, so that constraints read after it start again
-from 7.142 ns. The shift clocks are 40 ns in both grades. The project's
-skew check (make check-clock-skew) takes 2% of the core period of the grade
-that it runs at, and make signoff runs it at both.
+from 7.142 ns. The shift and capture clocks are 40 ns in both grades. The
+project's skew check (make check-clock-skew) takes 2% of the core period of
+the grade that it runs at, and make signoff runs it at both.
 
 The layout is built against the 160 MHz grade. Synthesis and every timing
 repair read its constraints, and setup repair after the tree and in the ECO
@@ -671,8 +673,9 @@ it. All other flops with a reset use an asynchronous reset pin driven by the
 reset of its domain, which in the core is core_rst_n from the reset controller
 of section 8.3. The report side sees the state of the core, and the core the
 state of the report side, only through thp_sync. The AXI slave reads the core's
-quiesce level directly, because axi_clk is synchronous to core_clk. In shift
-mode test_mode passes each port reset straight to its domain.
+quiesce level directly, because axi_clk is synchronous to core_clk. In the
+test modes, shift and capture, test_mode passes each port reset straight to
+its domain.
 
 8.2 Reset of one domain alone
 -----------------------------
@@ -741,7 +744,7 @@ end, whatever the further length of rst_n. The request also runs through a
 line of 28 flops without reset. Its far end resets the controller itself,
 which defines the controller's state at power-up and asserts core_rst_n even
 if an idle answer never comes, for instance because rpt_clk has stopped. In
-shift mode (test_mode = 1) core_rst_n follows rst_n directly.
+the test modes (test_mode = 1) core_rst_n follows rst_n directly.
 
 The events of the sequence are given in the table below, counted in core_clk
 edges. Edge 1 is the first edge that samples rst_n low, or high for the
@@ -885,8 +888,11 @@ later resets.
 9. Modes
 ========
 
-The block has two modes, named func and shift in the constraints and in
-sign-off. Their settings are listed in the table below.
+The block has three modes, named func, shift and capture in the constraints
+and in sign-off. Shift and capture are the two halves of the scan test of
+section 11.5. From release 2.2 every configuration (koloa_thp, koloa_thp_160
+and koloa_thp_sq) is signed off in all three. Their settings are listed in
+the table below.
 
 ======= ============================ ========= ========= ==================
 Mode    Clocks                       scan_en   test_mode Use
@@ -895,10 +901,52 @@ func    7.142, 14.284 and 8.0 ns,    0         0         operation
         or 6.25, 12.5 and 8.0 ns
         at 160 MHz
 shift   every clock port at 40 ns    1         1         scan shift
+capture every clock port at 40 ns    0         1         scan capture
 ======= ============================ ========= ========= ==================
 
-In shift mode test_mode bypasses the reset synchronizers and scan_en enables
-all clock gates and selects the scan input of all flops.
+In both test modes test_mode bypasses the reset synchronizers, so each reset
+port drives its domain directly, and every port has a budget of 12.0 ns in
+and out. In shift mode scan_en enables all clock gates and selects the scan
+input of all flops. In capture mode every flop takes its functional input and
+every clock gate follows its enable.
+
+A pattern captures with one of two procedures. Core capture (capture_core)
+pulses clk and s_axi_aclk once, together, and report capture
+(capture_report) pulses rpt_clk once, alone. One
+pulse on all three clocks is not used, because the report tree reaches its
+registers more than 1 ns before the core tree (table below), and the
+crossings from rpt_clk into core_clk would fail hold by up to 0.8 ns. With two
+procedures no crossing between rpt_clk and the other clocks launches and
+captures on one pulse. The report crossings therefore keep in capture their
+bound of one core period and their false hold (section 7.3). The capture
+protocol is the proof of that exception, and the constraints state it beside
+the exception. clk and s_axi_aclk pulse together, so the paths between
+core_clk and axi_clk are timed in capture as in func, with the 0.20 ns
+arrival bound of section 7.2 in their uncertainty.
+
+The mean clock arrivals at the registers in capture mode on the layout of
+release 2.0 are given in the table below.
+
+========== =========== =========== ===========
+Clock      Slow        Typical     Fast
+========== =========== =========== ===========
+core_clk   1.696 ns    1.080 ns    0.737 ns
+axi_clk    1.673 ns    1.043 ns    0.710 ns
+rpt_clk    0.478 ns    0.304 ns    0.207 ns
+========== =========== =========== ===========
+
+Capture timing passes at every corner on the released layouts in all three
+configurations (signoff run --only timing with the capture mode), so no
+layout changes for it. The worst slacks are given in the table below. The
+hold slack of release 2.0 in capture equals that in func.
+
+============== =========== ============================ ============================
+Configuration  Layout      Setup, slow corner           Hold, fast corner
+============== =========== ============================ ============================
+koloa_thp      release 2.0 +5.36 ns                     +0.031 ns
+koloa_thp_160  release 2.0 +4.47 ns                     +0.031 ns
+koloa_thp_sq   release 2.1 +5.26 ns                     +0.055 ns
+============== =========== ============================ ============================
 
 10. Floorplan
 =============
@@ -1314,9 +1362,9 @@ removed, moved or resized, and at most twice as many rerouted nets as the
 change connects. No clock net is rerouted.
 
 In scan capture the two flip-flops now take the flag logic, where in the base
-they took a tie. Their shift does not change. The project generates no scan
-patterns (Koloa-THP Integration Notes, section 9), so none are made for the
-changed block.
+they took a tie. Their shift does not change. No scan patterns were made for
+the base or the changed block. Patterns exist only for the layouts of
+releases 2.0 and 2.1 (section 11.5).
 
 10.7 Square derivative koloa_thp_sq
 -----------------------------------
@@ -1755,22 +1803,28 @@ Every flop is a scan flop of the sg13g2_sdfrbpq family. The flops form eight
 chains from scan_in[7:0] to scan_out[7:0], stitched by location after the first
 global placement. Each chain stays within one clock, so no lockup latch is
 needed and no scan path runs between clocks. The chains are divided among the
-clocks in proportion to their flops, with at least one each, as the table below
-shows for the final layout of the run record Release 1.2 Sign-Off. A chain is
-cut only between the groups of flops described below, so the core_clk chains
-differ by a few flops. The core_clk chains hold the 51 spare flip-flops of
-section 10.5 as well (11, 9, 7, 5, 5 and 14 in chains 0 to 5).
+clocks in proportion to their flops, with at least one each. A chain is cut
+only between the groups of flops described below, so the core_clk chains
+differ in length by up to 15 flops. The core_clk chains hold the 51 spare
+flip-flops of section 10.5 as well (11, 9, 7, 5, 5 and 14 in chains 0 to 5
+of release 1.2). The table below gives the flops of each clock, and the
+length range of chains 0 to 5, in the final layouts of releases 1.2, 2.0
+and 2.1 (run record Release 1.2 Sign-Off, and the chain reports of the
+released layouts).
 
-========== ============ ========== ================
-Chains     Clock        Flops      Flops a chain
-========== ============ ========== ================
-0 to 5     core_clk     6,183      1,028 to 1,031
-6          rpt_clk      272        272
-7          axi_clk      142        142
-========== ============ ========== ================
+========== ============ ===================== ===================== =====================
+Chains     Clock        Release 1.2           Release 2.0           koloa_thp_sq, 2.1
+========== ============ ===================== ===================== =====================
+0 to 5     core_clk     6,183, each 1,028     6,185, each 1,030     6,185, each 1,023
+                        to 1,031              to 1,031              to 1,038
+6          rpt_clk      272                   272                   272
+7          axi_clk      142                   142                   142
+all                     6,597                 6,599                 6,599
+========== ============ ===================== ===================== =====================
 
-The longest chain of 1,031 flops (1,028 in release 1.1) is 25% longer than
-eight equal chains would be, which lengthens the shift by as much.
+The longest chain, 1,031 flops in releases 1.2 and 2.0 (1,028 in release 1.1)
+and 1,038 in koloa_thp_sq, is 25% to 26% longer than eight equal chains would
+be, which lengthens the shift by as much.
 
 Every chain ends on a flop whose reset pin is driven by the reset of its clock
 domain, so scan_out is known once the resets of sections 8.4 and 8.5 have been
@@ -1969,11 +2023,11 @@ the clocks alone.
 11.4 Clock-path slew
 --------------------
 
-Each clock of both modes has a clock-path slew limit of 0.15 ns
-(set_max_transition -clock_path in the functional and shift constraints). The
-limit applies at all three corners to each pin of the clock tree: the clock
-ports, the tree buffers, the clock gates and the clock pins of registers and
-macros.
+Each clock of every mode has a clock-path slew limit of 0.15 ns
+(set_max_transition -clock_path in the functional, shift and capture
+constraints). The limit applies at all three corners to each pin of the
+clock tree: the clock ports, the tree buffers, the clock gates and the clock
+pins of registers and macros.
 
 The SRAMs set the limit. Their setup and hold at A_CLK are characterized
 against the clock slew, and at the slow corner the hold on address and enables
@@ -2022,11 +2076,196 @@ corner and 0.074 ns at the fast corner. In the run record Release 1.1
 Sign-Off, with the gates, it upsized one driver, and the worst pin read 0.134,
 0.102 and 0.085 ns. In the run record Release 1.2 Sign-Off the worst pin read
 0.141, 0.109 and 0.090 ns. The project's slew check (make check-clock-slew)
-reads the slew at each pin of the clock nets of the routed layout, in both
-modes, extracted with 1.12, 1.00 and 0.88 times the nominal capacitance at the
+reads the slew at each pin of the clock nets of the routed layout, in every
+mode, extracted with 1.12, 1.00 and 0.88 times the nominal capacitance at the
 slow, typical and fast corners. It fails where a pin is over the limit, where
 a clock has no limit, where a pin of a clock net is reached by no clock, or
 where no pin is found.
+
+11.5 Scan test
+--------------
+
+From release 2.2 the scan test of both layouts is signed off and handed
+over. It consists of a test protocol in STIL (IEEE 1450) with the chains of
+the layout, single stuck-at patterns of the final netlist from the project's
+own generator, a gate-level check of those patterns, and Liberty models of
+every mode (Koloa-THP Integration Notes, section 9). The tester runs at
+25 MHz, a cycle of 40 ns, in the modes shift and capture of section 9.
+
+11.5.1 Test protocol
+~~~~~~~~~~~~~~~~~~~~
+
+Each pattern loads the chains, applies one procedure and unloads the chains,
+and the unload of one pattern is shifted out while the next pattern loads. A
+load takes L shift cycles, where L is the longest chain, 1,031 flops in
+release 2.0 and 1,038 in koloa_thp_sq (section 11.2). A shorter chain is
+padded with filler bits ahead of its data at its scan input, and its unload
+is not compared after its last cell. The test starts with one setup cycle
+with test_mode high, scan_en low, the resets high and no clock pulse. The
+steps of a pattern are listed in the table below, and test_mode stays high
+in all of them.
+
+================ ====== ======= ==================== ============ ===========================
+Step             Cycles scan_en Clock pulses         Resets       Ports
+================ ====== ======= ==================== ============ ===========================
+load and unload  L      1       clk, s_axi_aclk and  high         scan_in driven, scan_out
+                                rpt_clk together                  strobed
+capture_core     1      0       clk and s_axi_aclk   high         functional inputs driven,
+                                together                          outputs strobed
+capture_report   1      0       rpt_clk alone        high         as capture_core
+reset            3      0       none                 low in the   as capture_core in the
+                                                     second cycle first cycle
+================ ====== ======= ==================== ============ ===========================
+
+The reset procedure strobes the outputs in its first cycle as a capture
+does, drives the three reset ports low for the second cycle and high again
+in the third. With test_mode high each reset port clears the flops of its
+domain directly, and the unload reads the result. The procedure serves the
+faults of the reset pins and trees (section 11.5.2).
+
+Every cycle has the timing given in the table below.
+
+=================== ==================
+Event               Time in the cycle
+=================== ==================
+inputs change       0 ns
+outputs strobed     25 ns
+clock pulse         30 ns to 35 ns
+=================== ==================
+
+The times follow from the port budgets of the test modes, 12.0 ns in and
+out, counted from the mean clock arrival at the registers, a (section 9). An
+input may change from 0 to 12.0 ns after a clock edge, and an output is
+valid from 12.0 ns before the next edge. The edge of the previous cycle
+falls at -10 ns, so an input that changes at 0 ns does so 10 - a ns after
+it and 2 + a ns before the end of its window. An output launched by that
+edge is valid at 18 + a ns and holds until the next edge at 30 + a ns, so
+the strobe at 25 ns lies 7 - a ns after the first and 5 + a ns before the
+second. With a from 0.207 to 1.696 ns, the strobe keeps at least 5.2 ns on
+either side, and the inputs at least 2.2 ns.
+
+In each shift cycle scan_out is therefore strobed before that cycle's shift
+edge, so the first strobe of an unload reads the last cell of each chain as
+the procedure left it. In a capture cycle the functional outputs are strobed
+before the pulse and show the loaded state.
+
+scan_en falls at 0 ns of a procedure's first cycle and rises at 0 ns of the
+next load, 30 ns before the next edge, while the clock is low and the
+latches of the clock gates are open. The enables of the gates come from
+core_clk registers (section 11.3), so in core capture each gate passes or
+stops the pulse as the loaded state gives. The SRAM macros are clocked in
+core capture, but their arrays hold no known contents in test, so their
+read data is unknown. Within one capture it reaches only the read registers
+of the wrappers, whose unload bits are not compared.
+
+A capture pattern takes L + 1 cycles and a reset pattern L + 3, and the last
+unload L more. A capture pattern therefore takes 1,032 cycles (41.28 us) on
+release 2.0 and 1,039 cycles (41.56 us) on koloa_thp_sq.
+
+11.5.2 Fault model
+~~~~~~~~~~~~~~~~~~
+
+The patterns target single stuck-at faults, stuck-at-0 and stuck-at-1 at
+every pin of every cell of the final netlist: logic cells, flip-flops, clock
+gates, tie cells and SRAM macros. The antenna diodes have no logic function
+and carry no fault. The faults are counted before and after equivalence
+collapsing, which keeps one fault of each set that no pattern can tell
+apart, such as the input and output faults of a buffer. The coverage is
+counted on the collapsed list.
+
+Each fault falls into one of the classes in the table below. The last
+column gives how the class enters the test coverage.
+
+======================== ============================================================== ==============
+Class                    Fault                                                          Test coverage
+======================== ============================================================== ==============
+detected                 a pattern applied under the protocol gives the opposite of     detected
+                         the expected value at a compared bit of the outputs or the
+                         unload
+untestable by structure  one of the four kinds below, each shown by a structural        left out
+                         trace from the fault
+redundant                a complete search finds no pattern of any procedure that       left out
+                         detects it
+aborted                  the search stopped at its limit with neither a pattern nor a   not detected
+                         proof
+not detected             every other fault                                              not detected
+======================== ============================================================== ==============
+
+A fault is untestable by structure in the four kinds listed in the table
+below, and in no other case.
+
+============================ ==================================================================
+Kind                         Structure
+============================ ==================================================================
+behind a tie                 a tie cell holds the site at its stuck value, or the site is fed
+                             only from ties and reaches no observed point, as in the logic
+                             cells of the spare clusters, whose outputs are open
+at a macro input             every path from the site ends at an SRAM input, which nothing
+                             observes within one capture
+behind a macro output        the site is reached only from SRAM read data, which nothing
+                             controls and which is unknown at capture
+held by test_mode or scan_en the constant test_mode of 1 or scan_en of 0 in capture blocks
+                             the site, and the shift does not detect it
+============================ ==================================================================
+
+The shift counts as part of a pattern. A fault that breaks the shift of a
+chain is detected by a pattern that shifts the opposite of its stuck value
+through it.
+
+A fault that only a pin state chosen by the protocol blocks is neither
+untestable nor redundant, because pulsing that pin would test it. The resets
+are held inactive in every capture, so a fault on a reset pin or a reset
+tree that shows only when a reset is pulsed counts as not detected unless a
+pattern of the reset procedure detects it. The search for redundancy
+therefore leaves the reset ports free.
+
+11.5.3 Coverage
+~~~~~~~~~~~~~~~
+
+Test coverage is the detected faults over all faults but the untestable and
+redundant ones. Fault coverage is the detected faults over all faults. The
+target is a test coverage of at least 97% on each layout. The figures of
+each layout are given in the table below, and make atpg gives the count of
+every class.
+
+================================ ============================== ==============================
+Figure                           koloa_thp, release 2.0         koloa_thp_sq, release 2.1
+================================ ============================== ==============================
+faults before collapsing         351,800                        341,046
+faults after collapsing          245,287                        242,265
+test coverage, at least 97%      97.03%                         97.12%
+fault coverage                   91.03%                         91.08%
+patterns                         2,147                          2,022
+test time at 25 MHz              88.7 ms (2,216,734 cycles)     84.1 ms (2,101,895 cycles)
+================================ ============================== ==============================
+
+11.5.4 Pattern check
+~~~~~~~~~~~~~~~~~~~~
+
+The generator runs with a fixed seed, so the same netlist gives the same
+patterns, and each pattern file records the MD5 of the netlist that it was
+made from. Every pattern must then pass a gate-level simulation of the final
+netlist with the kit's cell and SRAM models, through the scan ports under
+the STIL protocol (make patterns). The first patterns of each procedure
+shift serially through the chains. The others set and read the flop states
+directly, and their procedure is simulated in the netlist. An X or Z at a
+bit that the pattern expects to be 0 or 1 is a mismatch. The check must
+fail on a netlist with a stuck-at fault that the generator classes as
+detected, on a netlist with an undriven cell output that feeds a compared
+flop, and on a pattern file with one expected bit flipped (make
+patterns-fails).
+
+11.5.5 Not in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 tests stuck-at faults with one capture at 25 MHz and leaves out
+the items below:
+
+* at-speed (transition) capture, which needs clock control in the chip,
+* a test of the SRAM arrays, whose BIST inputs are tied low,
+* test points, or any other RTL change, to raise the coverage. If the test
+  coverage misses 97%, the run record of the patterns gives the faults that
+  would need one and how many they are.
 
 12. Approved Cell List
 ======================
@@ -2200,6 +2439,14 @@ power, and its tree of more but smaller buffers draws 0.17 mW less, while
 2.7% more wire capacitance at the typical corner adds 0.31 mW of switching
 power. Its clock tree has 1,465 buffers and 85 gates against 1,183 buffers
 and 85 gates in release 2.0.
+
+Release 2.2 adds the scan test of section 11.5 to both products. It leaves
+the RTL of release 2.0 (commit ec0d62b) and both layouts as they are, and
+sign-off judges the final DEFs of releases 2.0 and 2.1 (MD5 6da5d5f4... and
+cfed14f6...) in the modes func, shift and capture in all three
+configurations. Capture timing passes on both released layouts (section 9),
+so no layout changed. The coverage of the patterns is given in section
+11.5.3.
 
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal

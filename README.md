@@ -157,25 +157,30 @@ RTL and the Design Review, section 3).
 
 ## Hand-off views
 
-`make handoff` writes the views to build/flow/results and reads them back:
-the GDS, the LEF abstract, a SPEF for each of the slow, typical and fast
-corners, the final netlist and DEF, the pin order and the cell-list script,
-shared by both grades, and for each grade a Liberty timing model for each
-corner (koloa_thp_CORNER.lib, koloa_thp_160_CORNER.lib) and the SDC of each
-mode at each corner with every budget written out in numbers
-(koloa_thp_MODE_CORNER.sdc, koloa_thp_160_MODE_CORNER.sdc). Each grade's
-views are read back against its own constraints. The Koloa-THP Integration
-Notes, sections 6 to 9 and 11, list their files, grades, corners and
-writers, the port budgets, the tolerance of the models, the read-back, the
-metal fill that the chip must add and the scan test protocol.
+`make handoff` writes the views to build/handoff and reads them back: the
+GDS, DEF and final netlist (koloa_thp.gds, .def and .v), the LEF abstract, a
+SPEF for each of the slow, typical and fast corners, the pin order and the
+cell-list script, shared by both grades, and for each grade a Liberty timing
+model of each mode at each corner (koloa_thp_CORNER.lib for func,
+koloa_thp_shift_CORNER.lib, koloa_thp_capture_CORNER.lib and the same with
+koloa_thp_160) and the SDC of each mode at each corner with every budget
+written out in numbers (koloa_thp_MODE_CORNER.sdc,
+koloa_thp_160_MODE_CORNER.sdc). Each grade's views are read back against its
+own constraints, mode by mode, and the GDS, DEF and netlist are compared with
+the signed-off layout, which stays in build/flow/results for sign-off. The
+Koloa-THP Integration Notes, sections 6 to 9 and 11, list their files,
+grades, corners and writers, the port budgets, the tolerance of the models,
+the read-back, the metal fill that the chip must add and the scan test
+protocol.
 
 `make PRODUCT=koloa_thp_sq handoff` writes the derivative's views to
-build/koloa_thp_sq/flow/results, renamed as they are written so that every
+build/koloa_thp_sq/handoff, renamed as they are written so that every
 file is named koloa_thp_sq* and names the cell koloa_thp_sq (LEF MACRO,
 Liberty cell, GDS top cell, DEF design, netlist module, SPEF design), with a
-Liberty model for each corner and the SDC of each mode at each corner at
-140 MHz. The read-back holds each view's cell name and size to the
-derivative's own final DEF. The RTL and the signed-off database keep the
+Liberty model and the SDC of each mode at each corner at 140 MHz. The
+read-back holds each view's cell name and size to the derivative's own final
+DEF, and the renamed GDS, DEF and netlist must equal the signed-off layout
+but for the top cell's name. The RTL and the signed-off database keep the
 name koloa_thp. The Integration Notes, section 12, list the derivative's
 pins and views and what differs from release 2.0.
 
@@ -296,7 +301,8 @@ default is release 2.0 (flow/products/koloa_thp.mk).
 | `make release-2-1` | the release run of release 2.1: the derivative's `signoff` with sign-off's release bars, and release 2.0 rebuilt to its hand-off views, its final DEF held to MD5 6da5d5f4... and its LEF to release 1.2's (`make release-2-0-same`) |
 | `make PRODUCT=koloa_thp_sq grt-report` | the layout through global route in a folder of its own, with its path groups, congestion, wire length and tree, to judge a floorplan; MACRO_PLACES, PIN_PLACES and SPARE_PLACES can name another arrangement |
 | `make routed-picture`, `make routed-pictures-beside` | the picture of the routed layout of the product, and both products' pictures at one scale |
-| `make handoff` | the hand-off views of both grades and their read-back |
+| `make handoff` | the hand-off views of every grade and mode in build/handoff, their read-back and their comparison with the signed-off layout |
+| `make check-views`, `make check-views-layout`, `make check-views-fails` | the read-back alone, the comparison with the signed-off layout alone, and both on copies of the views with one fault each |
 | `make own-checks-fails` | the negative cases of the own checks, each on a broken copy of its input, the hand-off views and the LEF included |
 | `make grade-paths`, `make closure-paths` | the worst path of every endpoint by path group, and the five worst paths of each class, after a whole sign-off run |
 | `make unit-cells`, `make unit-power` | cells and registers by unit, and workload power by unit |
