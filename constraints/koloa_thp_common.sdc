@@ -45,7 +45,7 @@ set_max_delay $::koloa_core_period -ignore_clock_latency -to $report_sync_stages
 
 # Hold means nothing between clocks of arbitrary phase. In scan capture the
 # clocks are in step, but rpt_clk is pulsed alone and clk with s_axi_aclk in
-# another procedure (Integration Notes, the tester's sequence), so no crossing
+# another procedure (Koloa-THP Integration Notes, section 9.1), so no crossing
 # launches and captures on one pulse.
 set_false_path -hold -to $report_sync_stages
 
