@@ -10,7 +10,8 @@ from faults import CLASS_NAMES
 DETECTED = ('DS', 'DR', 'DC')
 UNTESTABLE = ('UT', 'UO', 'UI', 'UM', 'UC')
 CLOCK_PERIOD_NS = 40.0
-CAPTURE_CYCLES = {'flush': 0, 'capture_core': 1, 'capture_report': 1, 'reset': 2}
+CAPTURE_CYCLES = {'flush': 0, 'capture_core': 1, 'capture_report': 1, 'reset': 3}
+SETUP_CYCLES   = 1
 
 
 def member_classes(faults, generator):
@@ -79,7 +80,8 @@ def coverage(counts):
 
 def test_time(setup, generator):
     longest = max(len(chain['cells']) for chain in setup.chains)
-    cycles = sum(longest + CAPTURE_CYCLES[p['procedure']] for p in generator.patterns) + longest
+    cycles = SETUP_CYCLES + longest
+    cycles += sum(longest + CAPTURE_CYCLES[p['procedure']] for p in generator.patterns)
     return cycles, cycles * CLOCK_PERIOD_NS * 1e-9
 
 
