@@ -1175,10 +1175,12 @@ table below, which were fixed in the plan.
        sequence. The 0.20 ns bound between clk and s_axi_aclk stays in the
        capture uncertainty.
      - The capture constraints and sign-off's capture timing, for the
-       bound between clk and s_axi_aclk; the two procedures of the STIL
-       protocol (make stil, not yet run). Partial: no check fails a
-       protocol that pulses rpt_clk with clk, because the gate-level check
-       runs without delays.
+       bound between clk and s_axi_aclk. make stil holds capture_core to
+       rpt_clk low and capture_report to clk and s_axi_aclk low, and passed
+       on both layouts. Partial: make stil-fails has no case that pulses
+       rpt_clk with clk, and no simulation fails such a protocol by its
+       effect, because the gate-level check runs without delays. What the
+       chip's clock control does is outside the block's checks.
    * - R34
      - A gate-level check that compares with ordinary inequality passes a
        flop that returns X where the pattern expects 0 or 1, and neither a
@@ -1188,20 +1190,30 @@ table below, which were fixed in the plan.
        failing case leaves a cell output that feeds a compared flop
        undriven.
      - make patterns and make patterns-fails, with the undriven output
-       among its failing cases. Not yet run.
+       among its failing cases. On both layouts the undriven case failed
+       as it must, with X seen at the flop that the open output feeds
+       (u_factor.set_cycles[24] at pattern 2 on koloa_thp), and make
+       patterns found no mismatch on the patterns it simulated.
    * - R35
      - With the resets held inactive in every capture, faults on the reset
        pins and reset trees would be classed as held by the test pin states
        and leave the coverage figure, though pulsing a reset port in test
        detects them. The test coverage would be overstated by them.
      - Serious
-     - Only ties, macro pins and the constant test_mode and scan_en of
-       capture make a fault untestable by structure. A fault blocked only
-       by a pin state that the protocol chooses counts as not detected,
-       unless a pattern of the reset procedure detects it (Koloa-THP
-       Specification, section 11.5.2).
+     - Only ties, a missing path to an observation point, macro pins and
+       the constant test_mode and scan_en of capture make a fault
+       untestable by structure. A fault blocked only by a pin state that
+       the protocol chooses counts as not detected, unless a pattern of
+       the reset procedure detects it (Koloa-THP Specification, section
+       11.5.2).
      - make atpg, which classes every fault and shows each untestable one
-       by a structural trace, and make atpg-fails. Not yet run.
+       by a structural trace. On release 2.0 the reset procedure detects
+       999 collapsed faults (995 on koloa_thp_sq), 12 faults that reach
+       only a reset or clock pin in capture count as not detected, and
+       the class held by test_mode or scan_en keeps 18 faults, all behind
+       test_mode. make atpg-fails rejects a flop whose reset pin depends
+       on more than the reset ports, an unknown cell and a swapped chain
+       report.
 
 The reading found the following sound: the 40 ns clock entry against the
 shift uncertainties, crossings bounded by set_max_delay counting as bounded
@@ -1216,9 +1228,19 @@ Specification, section 11.5.1).
 The scan test can break the block, or pass a part that fails on the tester,
 in the ways listed in the table below, with the test or run that covers
 each. The capture timing of the released layouts was measured by sign-off's
-timing with the capture mode. The make targets of the test views (make stil,
-make atpg, make patterns and their failing cases) had not run when this
-table was written, and each row says so.
+timing with the capture mode. The make targets of the test views ran on
+both layouts before the release run, with the figures of the run record
+Release 2.2 Scan Test. make atpg and make stil ran on the final patterns of
+both layouts, and make patterns on the 2,147 final patterns of koloa_thp.
+The gate-level check of koloa_thp_sq, the sampled cases of make
+patterns-fails and the untestable sample ran on the earlier patterns of the
+generator with one flush (2,146 on koloa_thp, 2,021 on koloa_thp_sq). With
+the final patterns of koloa_thp, make patterns-fails failed as it must on
+five chain-test faults chosen from both flushes, the undriven output and the
+flipped bit. make stil-fails, make atpg-fails and make
+patterns-untestable-fails ran on koloa_thp. The release run (make
+release-2-2) repeats every one of these targets on the final patterns of
+both layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1273,8 +1295,9 @@ table was written, and each row says so.
        state, as the latch does.
      - Setup and hold of every gate's enable in sign-off's capture timing;
        make patterns, which simulates every gate with the kit's model of
-       sg13g2_slgcp_1 and its latch, and its failing case of sampled
-       detected faults. make patterns not yet run.
+       sg13g2_slgcp_1 and its latch and found no mismatch on either
+       layout, and make patterns-fails, which caught each sampled detected
+       fault at the pattern and cell that the generator named.
    * - T4
      - The reset pin of a flop is driven by logic that the capture pulse
        changes, such as the reset controller or a synchronizer, so a reset
@@ -1286,9 +1309,13 @@ table was written, and each row says so.
        Specification, section 8.1), and both capture procedures hold the
        resets high. Only the reset procedure pulses them, with no clock.
      - Sign-off's capture timing, which times any reset path launched by a
-       capture edge as a recovery or removal check; make patterns, which
-       simulates each procedure in the netlist (not yet run). Partial: no
-       check traces every reset pin to its port.
+       capture edge as a recovery or removal check. The generator stops
+       unless the reset pin of every flop is a function of the reset ports
+       alone with test_mode high, and make atpg-fails stops it with a flop
+       that drives a reset pin. make patterns simulates each procedure in
+       the netlist, the reset pattern serially, with no mismatch. Partial:
+       the gate-level check runs without delays, so a race between a reset
+       and the pulse rests on sign-off's timing alone.
    * - T5
      - The read data of an SRAM is unknown at capture, because the arrays
        hold no known contents and their BIST inputs are tied low. Where it
@@ -1301,8 +1328,12 @@ table was written, and each row says so.
        flops and classes the faults that only it reaches as untestable
        behind a macro output.
      - make patterns with the kit's SRAM models, in which an X at a bit
-       expected 0 or 1 is a mismatch (R34); the structural trace of make
-       atpg. Not yet run.
+       expected 0 or 1 is a mismatch (R34), with no mismatch on either
+       layout. make atpg classes 958 collapsed faults of release 2.0 as
+       behind a macro output (891 on koloa_thp_sq), and the 1,684 faults
+       that need a known SRAM output stay not detected. make
+       patterns-untestable passed a sampled fault behind a macro output
+       through every pattern on both layouts.
    * - T6
      - The STIL lists a chain from its scan output, or takes the order from
        the report of another netlist, so every load puts its bits into the
@@ -1312,9 +1343,12 @@ table was written, and each row says so.
      - The protocol is written from the stitching of the final netlist,
        each chain in order from its scan input, and a parser reads it back
        and holds each chain's order to that netlist.
-     - make stil, which reads the protocol back against the final netlist,
-       and make stil-fails, which must reject a protocol whose chain order
-       differs. Not yet run.
+     - make stil, which reads the protocol back chain by chain against the
+       stitching traced in the final netlist and the flow's chain report,
+       and passed on both layouts. make stil-fails rejected two cells
+       swapped, a wrong scan-out port, a swapped chain report and one
+       flipped load bit. CI reads back the chains of the placed netlist
+       (make stil-placed).
    * - T7
      - The generator's model of a cell, a clock gate, an SRAM or an
        unknown value differs from the kit's models, so a pattern passes in
@@ -1325,24 +1359,37 @@ table was written, and each row says so.
        first patterns of each procedure shift serially through the chains,
        and the rest set and read the flop states directly, with the
        procedure simulated in the netlist.
-     - make patterns in the release run; make patterns-fails with its
-       three cases: sampled detected stuck-at faults, each caught where the
-       generator said, an undriven cell output and a flipped expected bit.
-       Not yet run. Partial: the serial shift covers only the first
-       patterns of each procedure.
+     - make patterns, which applied all 2,147 patterns of koloa_thp, 7 of
+       them serially, and compared 14,049,413 bits with no mismatch, and
+       the 2,021 one-flush patterns of koloa_thp_sq with none. A serial run
+       of all 2,146 one-flush patterns of koloa_thp found no mismatch
+       either. make patterns-fails failed on all its cases: sampled
+       detected faults, each caught where the generator said, an undriven
+       cell output and a flipped expected bit. Partial: only the flushes
+       and the first two patterns of each procedure shift serially, and
+       the check samples the chain-test credits, it does not replay every
+       one.
    * - T8
      - The generator classes a fault untestable by structure, which takes
        it out of the test coverage, but a pattern detects it in
        simulation. The coverage is then overstated by every fault so
        classed.
      - Serious
-     - A fault is untestable by structure only in the four kinds of the
+     - A fault is untestable by structure only in the five kinds of the
        Koloa-THP Specification, section 11.5.2, each shown by a structural
        trace from the fault. A fault that only a pin state of the protocol
-       blocks is not among them (R35).
-     - make atpg, which shows every untestable fault by its trace, and
-       make atpg-fails. Not yet run. Partial: the untestable faults are not
-       simulated against the final patterns.
+       blocks is not among them (R35), and a fault that changes the shift
+       is never among them. The generator's first classification counted
+       8,708 collapsed scan-enable faults as held by scan_en. That class
+       now holds 18 faults, all behind test_mode (run record Release 2.2
+       Scan Test).
+     - make atpg, which shows every untestable fault by its trace. make
+       atpg-unit holds 105 collapsed faults of a hand-made netlist to
+       their known classes. make patterns-untestable passed one sampled
+       fault of each untestable kind and a redundant one through every
+       pattern on both layouts, and make patterns-untestable-fails
+       rejected a detected fault relabelled untestable. Partial: six
+       sampled faults are simulated, not every one.
    * - T9
      - The Liberty model of one mode is handed over under the name of
        another, such as a capture model as the func model. A chip timed
@@ -1352,11 +1399,14 @@ table was written, and each row says so.
      - Each model is written from the constraints of its mode and named
        for it (koloa_thp_shift_slow.lib and koloa_thp_capture_slow.lib
        beside koloa_thp_slow.lib), its library is named for the cell, mode
-       and corner (koloa_thp_capture_slow), and the read-back compares each
-       with the flat block under the constraints of its own mode.
+       and corner (koloa_thp_capture_slow, and koloa_thp_func_slow for the
+       func model, which keeps its file name), and the read-back compares
+       each with the flat block under the constraints of its own mode.
      - The read-back of every model in make handoff; make
        check-views-fails, in which the capture model copied under the
        shift model's name fails by its library name, and with the library
-       renamed as well by its table points. Partial: the shift and capture
-       models differ by 0.2 to 0.3 ps at their table points, so the second
-       case rests on the 0.11 ps tolerance of the read-back alone.
+       renamed as well by its table points. Both passed on both products.
+       Partial: the shift and capture models differ by only 0.2 to 0.3 ps
+       at their table points, so the library name is the real guard
+       against a swap, and the second case rests on the 0.11 ps tolerance
+       of the read-back alone.

@@ -177,19 +177,22 @@ written to a folder of their own, build/handoff for koloa_thp and
 build/koloa_thp_sq/handoff for the derivative, apart from the signed-off GDS
 and DEF (6_final.gds and 6_final.def in build/flow/results) that sign-off
 reads. The GDS, DEF and netlist of the hand-off are named for the top cell,
-as every other view is. No view is kept in the repository. The views of release 1.3
-were written in the same way from the database of the metal-only change rev2
-(section 10.3), and are built from a checkout of commit 0b91d75. make signoff
-builds the views too, because the sign-off run depends on the hand-off.
+as every other view is. The test protocol and patterns are written to a
+folder of their own as well (section 9.3). No view is kept in the
+repository. The views of release 1.3 were written in the same way from the
+database of the metal-only change rev2 (section 10.3), and are built from a
+checkout of commit 0b91d75. make signoff builds the views too, because the
+sign-off run depends on the hand-off.
 
 Release 2.0 is one layout for both speed grades (section 11). Its GDS, LEF,
 netlist, SPEF, DEF, pin order and cell-list script serve both grades, and so
-do the test protocol and patterns of release 2.2, because the test runs at
-25 MHz in either grade. The Liberty models and the SDC files are written
-for each grade and mode from the constraints of that grade, and the names
-of the 160 MHz files carry _160. The models of shift and capture stand
-beside those of func from release 2.2. The table below names the grade of
-each file, where CORNER is slow, typ or fast.
+do the test protocol and patterns of release 2.2 (section 9.3), because the
+test runs at 25 MHz in either grade. The Liberty models and the SDC files
+are written for each grade, mode and corner from the constraints of that
+grade, and the names of the 160 MHz files carry _160. The models of shift
+and capture stand beside those of func from release 2.2. The table below
+names the grade of each file in build/handoff, where CORNER is slow, typ or
+fast.
 
 ================ ================================ ======= ================ ==============================
 View             File                             Grade   Corner or mode   Written by
@@ -229,10 +232,6 @@ SDC              koloa_thp_func_CORNER.sdc        140 MHz func at each     write
                                                           corner
                  koloa_thp_160_capture_CORNER.sdc 160 MHz capture at each
                                                           corner
-Test protocol    koloa_thp_protocol.stil          both    shift and        scripts/stil.py
-                                                          capture
-Patterns         koloa_thp_patterns.stil          both    shift and        scripts/stil.py, from the
-                                                          capture          generator's patterns
 Pin order        koloa_thp_pins.txt               both    none             scripts/pin_order.py
 Cell-list script cell_list.py                     both    none             copy of scripts/cell_list.py
 ================ ================================ ======= ================ ==============================
@@ -306,18 +305,25 @@ sign-off command's own Tcl file.
 Each model holds one mode. The models koloa_thp_CORNER.lib hold func, and
 from release 2.2 koloa_thp_shift_CORNER.lib and koloa_thp_capture_CORNER.lib
 hold the test modes. The 160 MHz grade and koloa_thp_sq name theirs in the
-same way (koloa_thp_160_shift_slow.lib, koloa_thp_sq_capture_fast.lib). The
-library inside each model is named for the cell, the mode and the corner
-(koloa_thp_capture_slow, and for func koloa_thp_func_slow, which was
-koloa_thp_slow up to release 2.1), in both grades, so that a model read
-under another mode's file name can be told apart. Their
-delay arcs carry no on-chip variation, so the chip must apply the block's
-derates to the model instance as to any cell (0.95 early and 1.05 late on
-cell delays). scan_en and test_mode are held by case analysis at the values
-of their mode (Koloa-THP Specification, section 9) and have no arcs. In the
-func models the unread inputs (s_axi_awaddr[1:0], s_axi_araddr[1:0],
-rpt_data[2:0] and rpt_data[18:16]) and the constant outputs s_axi_bresp and
-s_axi_rresp have no arcs either.
+same way (koloa_thp_160_shift_slow.lib, koloa_thp_sq_capture_fast.lib).
+
+The library inside each model is named for the cell, the mode and the
+corner, in both grades (koloa_thp_capture_slow, koloa_thp_sq_shift_typ).
+The func models keep their file names, but from release 2.2 their libraries
+carry the mode as well (koloa_thp_func_slow, which was koloa_thp_slow up to
+release 2.1). A chip flow that names the library, in a link path for
+example, must follow the new name. The shift and capture models differ from
+each other by only 0.2 to 0.3 ps at the table points, so the library name
+is the practical guard against a model handed over for the wrong mode, and
+a chip flow should check it.
+
+The delay arcs of the models carry no on-chip variation, so the chip must
+apply the block's derates to the model instance as to any cell (0.95 early
+and 1.05 late on cell delays). scan_en and test_mode are held by case
+analysis at the values of their mode (Koloa-THP Specification, section 9)
+and have no arcs. In the func models the unread inputs (s_axi_awaddr[1:0],
+s_axi_araddr[1:0], rpt_data[2:0] and rpt_data[18:16]) and the constant
+outputs s_axi_bresp and s_axi_rresp have no arcs either.
 
 The capture models time the three clocks at 40 ns in step. They cannot
 carry the two capture procedures of section 9.1, so a chip timed with them
@@ -433,8 +439,9 @@ time. It is not taken from a sign-off report. make check-views-fails breaks a
 copy of each view in turn (a LEF pin moved, VDD made a signal pin, a setup arc
 removed, an output made an input, a clock-to-output arc 5 ns longer, the setup
 constraints of one input 1 ps short, a bus one bit short in the netlist, two
-DEF pins swapped, an output delay removed, and from release 2.2 a model of
-one mode handed over as that of another) and fails unless the read-back
+DEF pins swapped, an output delay removed, and from release 2.2 a capture
+model handed over as the shift model, once with its own library name and
+once with the library renamed as well) and fails unless the read-back
 rejects every copy.
 
 The GDS and DEF are compared with those that the product's sign-off
@@ -533,9 +540,10 @@ The test runs in the steps below:
    filler bits ahead of their data. From the second pattern on, the same
    cycles unload the pattern before, with scan_out strobed ahead of each
    cycle's pulse.
-3. Procedure. scan_en is low, the pattern's functional inputs are applied
-   and its functional outputs strobed, and the pattern names one of three
-   procedures:
+3. Procedure. Patterns 0 and 1 are flushes, which have no procedure, so
+   the next load follows at once. Every later pattern names one of three
+   procedures, in which scan_en is low, the pattern's functional inputs are
+   applied and its functional outputs strobed:
 
    * capture_core, in which clk and s_axi_aclk pulse once, together, and
      rpt_clk stays low,
@@ -552,11 +560,13 @@ s_axi_aclk. The report tree reaches its registers about 1.2 ns before the
 core tree at the slow corner, and nothing bounds the arrival of rpt_clk at
 its port against that of clk, so the block's constraints time no crossing
 between them on one pulse. The chip's test clock control must therefore
-gate rpt_clk apart from clk and s_axi_aclk. In the shift all three pulse
-together, which is safe because no chain crosses between clocks. In core
-capture clk and s_axi_aclk must pulse together and arrive at their ports
-within 0.20 ns of each other (section 2.2), because the paths between them
-are timed in capture with that bound.
+gate rpt_clk apart from clk and s_axi_aclk. No check of the block can show
+a breach of this rule in the chip, because the gate-level check of the
+patterns runs without delays. In the shift all three pulse together, which
+is safe because no chain crosses between clocks. In core capture clk and
+s_axi_aclk must pulse together and arrive at their ports within 0.20 ns of
+each other (section 2.2), because the paths between them are timed in
+capture with that bound.
 
 9.2 Pin States
 --------------
@@ -583,11 +593,11 @@ functional outputs in use     not compared  strobed       strobed        strobed
 9.3 Test Views
 --------------
 
-Each layout is handed over with the test files in the table below, in the
-folder of its views (section 6). VIEW is koloa_thp for release 2.0 and
-koloa_thp_sq for the derivative. The protocol and patterns of release 2.0
-serve both grades, and the models and SDC files of the 160 MHz grade are
-named koloa_thp_160 (section 6).
+make stil writes the test files of each layout to a folder of its own,
+build/stil for koloa_thp and build/koloa_thp_sq/stil for the derivative,
+beside the hand-off folder of section 6. The files are listed in the table
+below, where VIEW is koloa_thp for release 2.0 and koloa_thp_sq for the
+derivative. The protocol and patterns of release 2.0 serve both grades.
 
 ============================== =====================================================
 File                           Content
@@ -600,17 +610,33 @@ VIEW_protocol.stil             test protocol in STIL (IEEE 1450): the signals, t
                                the scan input, each with its clock
 VIEW_patterns.stil             the stuck-at patterns of the layout under that
                                protocol, with the expected response of each
-VIEW_shift_CORNER.lib,         Liberty models of the test modes at each corner
-VIEW_capture_CORNER.lib        (section 7.2)
-VIEW_capture_CORNER.sdc        constraints of capture at each corner (section 7.1)
 ============================== =====================================================
 
-make stil reads each protocol back with a parser and fails where the order
-of a chain differs from the stitching of the final netlist. make patterns
-simulates every pattern on the final netlist at gate level (Koloa-THP
-Specification, section 11.5.4). The patterns detect single stuck-at faults
-in one capture at 25 MHz. They test no delay fault and not the SRAM arrays,
-and their coverage is given in the Koloa-THP Specification, section 11.5.3.
+Each chain of the protocol names its clock port as ScanMasterClock. The
+clock of its cells is given in the user keyword CellClock, which the file
+declares (UserKeywords CellClock), as a clock port with the first and last
+cell that it clocks, counted from the scan input. Every chain of both
+layouts holds the cells of one clock, so CellClock repeats ScanMasterClock,
+and no chain inverts between its scan input and output (ScanInversion 0).
+
+The scan data of every chain in the pattern file run in shift order over
+the length of the longest chain, with filler bits ahead of the data of a
+shorter chain. The two flushes are load_unload calls with no procedure
+after them, each marked by a comment. The header annotates the design and
+the MD5 of the netlist that the patterns were made from. The files have
+been read only by the project's own parser, so the tester's own reader
+should be run on them before they are used.
+
+The Liberty models and SDC files of the test modes stand in the hand-off
+folder with the other views (sections 6 and 7.2).
+
+make stil reads the protocol and the patterns back and fails where a chain
+differs from the stitching of the final netlist, or where a pattern differs
+from the generator's file. make patterns simulates every pattern on the
+final netlist at gate level (Koloa-THP Specification, section 11.5.4). The
+patterns detect single stuck-at faults in one capture at 25 MHz. They test
+no delay fault and not the SRAM arrays, and their coverage is given in the
+Koloa-THP Specification, section 11.5.3.
 
 10. Spare Cells and Revision
 ============================
@@ -974,34 +1000,35 @@ SDC              koloa_thp_sq_func_CORNER.sdc     func at each
                                                   corner
                  koloa_thp_sq_capture_CORNER.sdc  capture at each
                                                   corner
-Test protocol    koloa_thp_sq_protocol.stil       shift and
-                                                  capture
-Patterns         koloa_thp_sq_patterns.stil       shift and
-                                                  capture
 Pin order        koloa_thp_sq_pins.txt            none
 Cell-list script cell_list.py                     none
 ================ ================================ =============== =====================
 
 CORNER is slow, typ or fast. The views are written in the way that section 6
 gives for the 140 MHz grade, from the layout of the derivative and its
-constraints, and each model holds its mode as section 7.2 gives. The
-read-back of section 7.4 also checks that each view names the cell
-koloa_thp_sq, that the LEF size, the DEF die and the GDS bounding box equal
-the die of the derivative's final DEF, and that the area of each Liberty
-model equals that of the final DEF's cells within 0.5 um2. make
-check-views-fails adds copies of the views in which the LEF names the other
-product, a model is one fill cell larger and the GDS one row taller, and
-make lef-same holds the LEF to a reference of the derivative's own, written
-once from its first LEF, whose pins came from the pin list.
+constraints, and each model holds its mode as section 7.2 gives, in a
+library named koloa_thp_sq_func_slow, koloa_thp_sq_capture_slow and so on.
+The test protocol and patterns of the derivative are written to
+build/koloa_thp_sq/stil (section 9.3). The read-back of section 7.4 also
+checks that each view names the cell koloa_thp_sq, that the LEF size, the
+DEF die and the GDS bounding box equal the die of the derivative's final
+DEF, and that the area of each Liberty model equals that of the final DEF's
+cells within 0.5 um2. make check-views-fails adds copies of the views in
+which the LEF names the other product, a model is one fill cell larger and
+the GDS one row taller, and make lef-same holds the LEF to a reference of
+the derivative's own, written once from its first LEF, whose pins came from
+the pin list.
 
 The signed-off database (6_final.def and 6_final.gds, cell koloa_thp), which
 sign-off reads, is not a view. In release 2.1 it stood in the hand-off folder
 beside the views. From release 2.2 the views stand in a folder of their own
-(section 6), and they must be the signed-off layout. A layout XOR of the
-renamed GDS against the signed-off GDS must find no difference but the name
-of the top cell, and the renamed netlist and DEF must equal the signed-off
-ones but for that name. make handoff checks both for each product
-(section 7.4).
+(section 6), and they must be the signed-off layout. A layout XOR of every
+layer of the renamed GDS against the signed-off GDS must find no difference
+but the name of the top cell, and the renamed DEF and netlist must equal
+the signed-off ones but for that name, with the antenna diodes of the
+netlist aside (section 7.4). make handoff checks both for each product.
+Before the release run the XOR of all 36 layers left no shape on either
+product, and neither DEF nor netlist differed in any other line.
 
 12.3 Telling the Products Apart
 -------------------------------
@@ -1026,7 +1053,11 @@ Release 2.2 hands over the scan test of both products and changes neither
 RTL nor layout. Sign-off judges the final layouts of releases 2.0 and 2.1,
 byte for byte as released, in the modes func, shift and capture, and the
 capture timing passes on both (Koloa-THP Specification, section 9). The
-chip sees the changes in the table below against releases 2.0 and 2.1.
+release run (make release-2-2) builds both products side by side, holds
+each final DEF to the MD5 of its release, signs each off with the release
+bars in the three modes and every own check, the scan test among them, and
+runs the failing cases of the scan test. The chip sees the changes in the
+table below against releases 2.0 and 2.1.
 
 ======================== ======================================================
 Item                     Release 2.2 against releases 2.0 and 2.1
@@ -1039,11 +1070,16 @@ ports and port budgets   unchanged, with 12.0 ns in and out on every port in
 modes                    capture added to func and shift
 Liberty models           shift and capture models added at every corner
                          (section 7.2)
+Liberty library names    the mode added in every model, so the func models
+                         keep their file names but name their libraries
+                         koloa_thp_func_CORNER and koloa_thp_sq_func_CORNER
+                         (section 7.2)
 SDC files                capture files added at every corner
 test views               a STIL protocol with the chains and the stuck-at
-                         patterns of each layout (section 9.3)
-hand-off folder          the views apart from the signed-off database
-                         (section 6)
+                         patterns of each layout, in build/stil and
+                         build/koloa_thp_sq/stil (section 9.3)
+hand-off folder          build/handoff and build/koloa_thp_sq/handoff, apart
+                         from the signed-off database (section 6)
 ======================== ======================================================
 
 The views of the two products must still not be mixed (section 12), and the

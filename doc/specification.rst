@@ -2089,21 +2089,20 @@ From release 2.2 the scan test of both layouts is signed off and handed
 over. It consists of a test protocol in STIL (IEEE 1450) with the chains of
 the layout, single stuck-at patterns of the final netlist from the project's
 own generator, a gate-level check of those patterns, and Liberty models of
-every mode (Koloa-THP Integration Notes, section 9). The tester runs at
-25 MHz, a cycle of 40 ns, in the modes shift and capture of section 9.
+every mode (Koloa-THP Integration Notes, sections 7.2 and 9). The tester runs
+at 25 MHz, a cycle of 40 ns, in the modes shift and capture of section 9.
 
 11.5.1 Test protocol
 ~~~~~~~~~~~~~~~~~~~~
 
-Each pattern loads the chains, applies one procedure and unloads the chains,
-and the unload of one pattern is shifted out while the next pattern loads. A
-load takes L shift cycles, where L is the longest chain, 1,031 flops in
-release 2.0 and 1,038 in koloa_thp_sq (section 11.2). A shorter chain is
-padded with filler bits ahead of its data at its scan input, and its unload
-is not compared after its last cell. The test starts with one setup cycle
-with test_mode high, scan_en low, the resets high and no clock pulse. The
-steps of a pattern are listed in the table below, and test_mode stays high
-in all of them.
+Each pattern loads the chains and applies one procedure, and the unload of
+one pattern is shifted out while the next pattern loads. A load takes L shift
+cycles, where L is the longest chain, 1,031 flops in release 2.0 and 1,038 in
+koloa_thp_sq (section 11.2). A shorter chain is padded with filler bits ahead
+of its data at its scan input, and its unload is not compared after its last
+cell. The test starts with one setup cycle with test_mode high, scan_en low,
+the resets high and no clock pulse. The steps of a pattern are listed in the
+table below, and test_mode stays high in all of them.
 
 ================ ====== ======= ==================== ============ ===========================
 Step             Cycles scan_en Clock pulses         Resets       Ports
@@ -2116,6 +2115,14 @@ capture_report   1      0       rpt_clk alone        high         as capture_cor
 reset            3      0       none                 low in the   as capture_core in the
                                                      second cycle first cycle
 ================ ====== ======= ==================== ============ ===========================
+
+The first two patterns are flushes, which test the chains themselves. A
+flush is a load with no procedure after it, and the next load unloads it.
+Pattern 0 loads 0011 repeated from cell 0, the cell next to the scan input,
+in every chain. Pattern 1 loads pseudo-random data drawn from the
+generator's seed and the chain number, and it is shifted in over the known
+state that pattern 0 leaves. The capture and reset patterns start at
+pattern 2.
 
 The reset procedure strobes the outputs in its first cycle as a capture
 does, drives the three reset ports low for the second cycle and high again
@@ -2158,9 +2165,10 @@ core capture, but their arrays hold no known contents in test, so their
 read data is unknown. Within one capture it reaches only the read registers
 of the wrappers, whose unload bits are not compared.
 
-A capture pattern takes L + 1 cycles and a reset pattern L + 3, and the last
-unload L more. A capture pattern therefore takes 1,032 cycles (41.28 us) on
-release 2.0 and 1,039 cycles (41.56 us) on koloa_thp_sq.
+A flush takes L cycles, a capture pattern L + 1 and a reset pattern L + 3.
+The setup cycle and a last unload of L cycles after the last pattern
+complete the test. A capture pattern therefore takes 1,032 cycles
+(41.28 us) on release 2.0 and 1,039 cycles (41.56 us) on koloa_thp_sq.
 
 11.5.2 Fault model
 ~~~~~~~~~~~~~~~~~~
@@ -2170,8 +2178,8 @@ every pin of every cell of the final netlist: logic cells, flip-flops, clock
 gates, tie cells and SRAM macros. The antenna diodes have no logic function
 and carry no fault. The faults are counted before and after equivalence
 collapsing, which keeps one fault of each set that no pattern can tell
-apart, such as the input and output faults of a buffer. The coverage is
-counted on the collapsed list.
+apart, such as the input and output faults of a buffer. The coverage target
+is counted on the collapsed list.
 
 Each fault falls into one of the classes in the table below. The last
 column gives how the class enters the test coverage.
@@ -2179,81 +2187,146 @@ column gives how the class enters the test coverage.
 ======================== ============================================================== ==============
 Class                    Fault                                                          Test coverage
 ======================== ============================================================== ==============
-detected                 a pattern applied under the protocol gives the opposite of     detected
-                         the expected value at a compared bit of the outputs or the
-                         unload
-untestable by structure  one of the four kinds below, each shown by a structural        left out
+detected                 a pattern applied under the protocol gives the known opposite  detected
+                         of the expected value at a compared bit of the outputs or the
+                         unload, in a capture, in the reset procedure or in the flushes
+untestable by structure  one of the five kinds below, each shown by a structural        left out
                          trace from the fault
-redundant                a complete search finds no pattern of any procedure that       left out
-                         detects it
+redundant                no pattern of any procedure, the shift included, detects it    left out
 aborted                  the search stopped at its limit with neither a pattern nor a   not detected
                          proof
 not detected             every other fault                                              not detected
 ======================== ============================================================== ==============
 
-A fault is untestable by structure in the four kinds listed in the table
+A fault is untestable by structure in the five kinds listed in the table
 below, and in no other case.
 
-============================ ==================================================================
-Kind                         Structure
-============================ ==================================================================
-behind a tie                 a tie cell holds the site at its stuck value, or the site is fed
-                             only from ties and reaches no observed point, as in the logic
-                             cells of the spare clusters, whose outputs are open
-at a macro input             every path from the site ends at an SRAM input, which nothing
-                             observes within one capture
-behind a macro output        the site is reached only from SRAM read data, which nothing
-                             controls and which is unknown at capture
-held by test_mode or scan_en the constant test_mode of 1 or scan_en of 0 in capture blocks
-                             the site, and the shift does not detect it
-============================ ==================================================================
+=============================== ===============================================================
+Kind                            Structure
+=============================== ===============================================================
+behind a tie                    a tie cell holds the site at its stuck value, or tie constants
+                                block every path from the site to an observation point
+no path to an observation point no path leads from the site to a flop, an output port or a
+                                scan output, as at the open outputs of the spare cells, which
+                                make up most of this kind
+at a macro input                every path from the site ends at an SRAM input, which nothing
+                                observes within one capture
+behind a macro output           the site is driven only from SRAM read data, which nothing
+                                controls and which is unknown at capture
+held by test_mode or scan_en    the constant test_mode of 1 or scan_en of 0 in capture holds
+                                or blocks the site, and the shift either reaches no
+                                observation point from it or holds it at its stuck value
+=============================== ===============================================================
 
-The shift counts as part of a pattern. A fault that breaks the shift of a
-chain is detected by a pattern that shifts the opposite of its stuck value
-through it.
+The last kind therefore keeps only faults that neither capture nor shift
+can detect. It holds 18 collapsed faults on each layout, all of them behind
+test_mode.
+
+The shift is part of every pattern. A fault that changes the shift is
+credited to the flushes only where a sequential three-valued simulation of
+them, as the tester applies them from every flop unknown and unloads them
+with the loads that follow, shows the known opposite of the known good
+value at a compared strobe. Where a fault leaves one or two flops unknown,
+it is simulated again with each of their power-up values and credited only
+if it fails under every one. The pattern and cell named for the fault are
+those of the first strobe at which the faulty machine is wrong or X,
+because that is where the gate-level check, which counts an X as a
+mismatch, sees it. A fault that changes the shift but that no flush shows
+counts as not detected, never as untestable or redundant.
 
 A fault that only a pin state chosen by the protocol blocks is neither
 untestable nor redundant, because pulsing that pin would test it. The resets
 are held inactive in every capture, so a fault on a reset pin or a reset
 tree that shows only when a reset is pulsed counts as not detected unless a
-pattern of the reset procedure detects it. The search for redundancy
-therefore leaves the reset ports free.
+pattern of the reset procedure detects it.
+
+The generator classes a fault redundant only where a SAT search on its cone
+finds no test in either capture procedure with the SRAM outputs left free,
+the fault cannot change the shift, and its effect reaches no reset or clock
+pin of a flop.
 
 11.5.3 Coverage
 ~~~~~~~~~~~~~~~
 
 Test coverage is the detected faults over all faults but the untestable and
 redundant ones. Fault coverage is the detected faults over all faults. The
-target is a test coverage of at least 97% on each layout. The figures of
-each layout are given in the table below, and make atpg gives the count of
-every class.
+target is a test coverage of at least 97% on each layout, counted on the
+collapsed faults. The figures of each layout are given in the table below,
+with those of the uncollapsed faults in parentheses. The count of each class
+is given in the run record Release 2.2 Scan Test, and make atpg writes it
+to the summary of every run.
 
 ================================ ============================== ==============================
 Figure                           koloa_thp, release 2.0         koloa_thp_sq, release 2.1
 ================================ ============================== ==============================
 faults before collapsing         351,800                        341,046
 faults after collapsing          245,287                        242,265
-test coverage, at least 97%      97.03%                         97.12%
-fault coverage                   91.03%                         91.08%
-patterns                         2,147                          2,022
-test time at 25 MHz              88.7 ms (2,216,734 cycles)     84.1 ms (2,101,895 cycles)
+test coverage, at least 97%      97.03% (97.02%)                97.12% (97.48%)
+fault coverage                   91.03% (89.63%)                91.08% (90.17%)
+flush patterns                   2                              2
+capture_core patterns            2,025                          1,905
+capture_report patterns          119                            114
+reset patterns                   1                              1
+all patterns                     2,147                          2,022
+tester cycles                    2,216,736                      2,101,897
+test time at 25 MHz              88.7 ms                        84.1 ms
 ================================ ============================== ==============================
+
+On release 2.0, 559 of the faults not detected are SCE faults of flops whose
+D and SCD pins are on one net. No test can detect them, but the generator
+does not prove them redundant, so they are counted as not detected.
 
 11.5.4 Pattern check
 ~~~~~~~~~~~~~~~~~~~~
 
 The generator runs with a fixed seed, so the same netlist gives the same
 patterns, and each pattern file records the MD5 of the netlist that it was
-made from. Every pattern must then pass a gate-level simulation of the final
-netlist with the kit's cell and SRAM models, through the scan ports under
-the STIL protocol (make patterns). The first patterns of each procedure
-shift serially through the chains. The others set and read the flop states
-directly, and their procedure is simulated in the netlist. An X or Z at a
-bit that the pattern expects to be 0 or 1 is a mismatch. The check must
-fail on a netlist with a stuck-at fault that the generator classes as
-detected, on a netlist with an undriven cell output that feeds a compared
-flop, and on a pattern file with one expected bit flipped (make
+made from. make stil writes the protocol and the patterns in STIL and reads
+both back with the project's parser. It fails where a chain of the protocol
+differs from the stitching traced in the final netlist or from the flow's
+chain report, or where a pattern read back differs from the generator's
+file. make stil-fails must see it reject two cells swapped, a wrong
+scan-out port, a swapped chain report and one flipped load bit.
+
+make patterns applies every pattern to the final netlist in a gate-level
+simulation with the kit's cell and SRAM models, through the scan ports in
+the cycle of section 11.5.1. The two flushes and the first two patterns of
+each procedure shift serially through the chains. The others are applied
+directly. Their load is forced onto the data node of each flop and taken by
+one clock edge with scan_en high, their procedure runs through the ports,
+and their unload is read at the flops. An X or Z at a bit that the pattern
+expects to be 0 or 1 is a mismatch (case inequality).
+
+The check must fail on the bad inputs in the table below (make
 patterns-fails).
+
+====================== ================================================ ===========================
+Case                   Bad input                                        Must fail at
+====================== ================================================ ===========================
+detected faults        five copies of the netlist, each with a stuck-at the pattern and cell, or
+                       fault that the generator classes as detected,    output, that the generator
+                       drawn with a fixed seed                          named
+undriven output        a copy with the output of a cell that feeds a    that flop, which shows X
+                       compared flop left undriven
+flipped bit            the pattern file with one expected bit flipped   that bit
+====================== ================================================ ===========================
+
+make patterns-untestable runs every pattern on six copies of the netlist,
+each with a sampled untestable or redundant fault, one of each class first,
+and fails where any pattern detects one. It must reject a detected fault
+relabelled untestable (make patterns-untestable-fails).
+
+The results of the gate-level check on the final netlists are given in the
+table below. On koloa_thp_sq it has simulated the 2,021 patterns of the
+generator with one flush. Its 2,022 final patterns passed make stil, and
+make release-2-2 simulates them.
+
+========================= ============ ========= ============= ==========
+Layout                    Patterns     Serially  Bits compared Mismatches
+========================= ============ ========= ============= ==========
+koloa_thp, release 2.0    2,147        7         14,049,413    0
+koloa_thp_sq, release 2.1 2,021        6         13,225,882    0
+========================= ============ ========= ============= ==========
 
 11.5.5 Not in release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

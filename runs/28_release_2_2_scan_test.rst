@@ -112,7 +112,7 @@ flush                  2                            2
 capture_core           2,025                        1,905
 capture_report         119                          114
 reset                  1                            1
-tester cycles          2,216,734                    2,101,895
+tester cycles          2,216,736                    2,101,897
 test time              88.7 ms                      84.1 ms
 run time               282 s                        314 s
 patterns.txt MD5       4ee47859fcc4c66de61808b2...  d2a3be454231201e8ec38b68...
