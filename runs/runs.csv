@@ -52,3 +52,12 @@ sq_record,sign-off,2,37838,838567,0.857,0.000,0.055,,0,26_release_2_1_signoff.rs
 release_2_1_sq,sign-off,2,37838,838567,0.857,0.000,0.055,,0,26_release_2_1_signoff.rst
 sq_grt_north_rerun,global route,2,,,0.929,,,84,,25_release_2_1_floorplan.rst
 sq_grt_west_rerun,global route,2,,,0.843,,,2,,25_release_2_1_floorplan.rst
+capture_koloa_thp,timing,2,,,5.364,0.000,0.031,,,27_release_2_2_capture_timing.rst
+capture_koloa_thp_160,timing,2,,,4.471,0.000,0.031,,,27_release_2_2_capture_timing.rst
+capture_koloa_thp_sq,timing,2,,,5.260,0.000,0.055,,,27_release_2_2_capture_timing.rst
+record_2_2_koloa_thp,sign-off,2,39118,862573,1.176,0.000,0.031,,0,27_release_2_2_capture_timing.rst
+record_2_2_koloa_thp_160,sign-off,2,39118,862573,0.284,0.000,0.031,,0,27_release_2_2_capture_timing.rst
+record_2_2_koloa_thp_sq,sign-off,2,37838,838567,0.857,0.000,0.055,,0,27_release_2_2_capture_timing.rst
+release_2_2_140,sign-off,2,39118,862573,1.176,0.000,0.031,,0,29_release_2_2_signoff.rst
+release_2_2_160,sign-off,2,39118,862573,0.284,0.000,0.031,,0,29_release_2_2_signoff.rst
+release_2_2_sq,sign-off,2,37838,838567,0.857,0.000,0.055,,0,29_release_2_2_signoff.rst

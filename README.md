@@ -5,7 +5,9 @@ MIMO backhaul transmitter. It is one flat block, `koloa_thp`, on IHP SG13G2
 with ten 256x48 single-port SRAMs and a restricted cell list, signed off at
 two speed grades on one layout: a 140 MHz and a 160 MHz core clock. The
 same RTL is also laid out as a second product, `koloa_thp_sq`, in a square
-die 15.7% smaller, signed off at 140 MHz. For
+die 15.7% smaller, signed off at 140 MHz. Both layouts are signed off in
+the modes func, scan shift and scan capture, and each has its own stuck-at
+test patterns (release 2.2). For
 every subcarrier it maps four 4096-QAM indices to constellation points,
 cancels the interference of earlier streams modulo the constellation span,
 rotates the result with two complex multiply-accumulates and sends one
@@ -27,6 +29,63 @@ west edge opposite the symbol pins. The rings mark the 51 spare clusters
 revision ties (orange). runs/routed.png and runs/routed_sq.png are the two
 pictures alone, and runs/routed_rev2.png is that of release 1.3 with the
 two clusters that its metal-only change used.
+
+## Release 2.2
+
+Release 2.2 makes the scan test of both layouts a signed-off, delivered
+item. The RTL is that of release 2.0 (commit ec0d62b), and neither layout
+changed: the new capture mode passed at every corner on the released
+layouts of 2.0 and 2.1 (run record Release 2.2 Capture Timing), so the
+final DEFs stay those of releases 2.0 and 2.1 (MD5 6da5d5f4... and
+cfed14f6...). Release 2.2 adds the following:
+
+- the scan capture mode (scan_en low, test_mode high, every clock at 40 ns)
+  in the constraints of both grades and in all three sign-off
+  configurations, with two capture procedures: clk and s_axi_aclk pulse
+  together, and rpt_clk pulses alone, so that no report crossing launches
+  and captures on one pulse (Specification, section 9),
+- a STIL test protocol with the chains of each layout, and the patterns in
+  STIL, read back against the final netlist's stitching (`make stil`),
+- single stuck-at patterns of both final netlists from the project's own
+  generator, since no installed tool generates patterns at this size
+  (`make atpg`, run record Release 2.2 Scan Test),
+- a gate-level check of every pattern on the final netlist with the kit's
+  cell and SRAM models through the scan ports (`make patterns`), which
+  fails on sampled stuck-at faults, an undriven cell output and a flipped
+  expected bit (`make patterns-fails`),
+- Liberty models of shift and capture at every corner beside those of
+  func, and the hand-off views of each product in a folder of their own,
+  compared with the signed-off layout (`make handoff`).
+
+The table gives the targets of the scan test and of the capture mode.
+
+| Target | Specification | koloa_thp (release 2.0 layout) | koloa_thp_sq (release 2.1 layout) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in func, shift and capture, every own check passing | SIGNOFF PASS for koloa_thp and koloa_thp_160, every own check passing | SIGNOFF PASS, every own check passing |
+| Capture, slow setup and fast hold | met at every corner | +5.364 ns and +0.031 ns at 140 MHz; +4.471 ns and +0.031 ns at 160 MHz | +5.260 ns and +0.055 ns |
+| Clock-path slew in capture | 0.15 ns at every tree pin and corner | 0.144 / 0.098 / 0.083 ns slow, typical, fast (`make check-clock-slew`) | 0.143 / 0.097 / 0.071 ns |
+| Test coverage, collapsed faults | at least 97% | 97.03% of 245,287 (97.02% of 351,800 uncollapsed) | 97.12% of 242,265 (97.48% of 341,046) |
+| Fault coverage | stated | 91.03% (89.63%) | 91.08% (90.17%) |
+| Patterns, test time at 25 MHz | stated | 2,147 (2 flush, 2,025 core capture, 119 report capture, 1 reset), 88.7 ms | 2,022 (2, 1,905, 114, 1), 84.1 ms |
+| Pattern repeatability | same netlist and seed, same file | byte-identical on a repeat run; MD5 4ee47859... | byte-identical; MD5 d2a3be45... |
+| Gate-level check | every pattern, no mismatch, X a mismatch | 2,147 patterns, 14,049,413 bits, 0 mismatches; three failing cases fail | 2,022 patterns, 13,232,481 bits, 0 mismatches; three failing cases fail |
+| STIL views | chain order equal to the final netlist | 8 chains of 1,031 to 142 cells read back equal; four faults rejected | 8 chains of 1,038 to 142 cells read back equal |
+| Models of every mode | func, shift and capture at every corner, read back | 18 models (2 grades x 3 modes x 3 corners) read back | 9 models read back |
+| Views against the signed-off layout | GDS, DEF and netlist equal but for the top cell's name | same files, named koloa_thp | GDS XOR empty on every layer, DEF and netlist equal but for the name |
+| Final DEF | byte for byte that of its release | MD5 6da5d5f4... | MD5 cfed14f6... |
+
+Release 2.2 is the code of commit 10cc305. `make release-2-2` from a clean
+checkout of it ran in 77 minutes: both final DEFs came out byte for byte
+those of releases 2.0 and 2.1, sign-off with its release bars ended SIGNOFF
+PASS for koloa_thp, koloa_thp_160 and koloa_thp_sq in func, shift and
+capture, every own check passed, and every failing case of the scan test
+failed as it must (run record Release 2.2 Sign-Off). Every figure of the
+table comes from that run, but for the capture slack, which comes from the
+capture timing of the released layouts (run record Release 2.2 Capture
+Timing) and which the release run's sign-off passed again. The commits
+after it correct the generator's cycle count by two (the setup cycle and
+the third reset cycle) and change only documents, run records and tools/
+README.rst.
 
 ## Release 2.1
 
@@ -208,10 +267,10 @@ notes or the run records:
   were compared, at global route only; the one not taken was not routed in
   detail, and no third was laid out. The congestion estimate from the route
   guides is not the router's own map.
-- The derivative's hand-off folder also holds the signed-off database
-  (6_final.def, 6_final.gds, top cell koloa_thp), which sign-off reads; it
-  is not a view. The renamed GDS view is checked by its cell name and
-  bounding box, and sign-off's DRC and LVS run on the database's GDS.
+- Sign-off's DRC and LVS run on the signed-off database's GDS. The
+  derivative's renamed GDS view is held to it by a layout XOR of every
+  layer, which compares merged geometry but not shape properties, the GDS
+  library name or text size and orientation.
 - CI runs the derivative through global placement with its placement and
   floorplan checks and its early sign-off; the rest of its flow runs in
   make signoff and the release run only.
@@ -233,7 +292,7 @@ notes or the run records:
   and takes 37,066 cycles a set, so a new set can become active at most
   once every 18.1 OFDM symbol periods.
 - The hand-off views were read back against the flat block but not used at
-  a chip level. The models hold the func mode only and carry no on-chip
+  a chip level. The models of func, shift and capture carry no on-chip
   variation (Integration Notes, section 7). Their tolerance against the
   flat block is derived at their own table points only. Under a driver
   outside, where each port net is lumped on the model pin, the difference
@@ -242,8 +301,34 @@ notes or the run records:
   up to 2.9 ps above the flat block at every table point, for a cause
   inside the model writer that was not found. The models of the two grades
   are equal but for one rounding, since no arc depends on the period.
-- Capture at the functional period with scan_en low is not constrained as a
-  mode of its own, and no test patterns were generated.
+- The test coverage of release 2.0 is 97.03%, 57 collapsed faults over the
+  target (run record Release 2.2 Scan Test). Of the 6,847 faults it leaves
+  undetected, 4,378 change the shift in a way that neither flush shows,
+  1,684 need a known value at an SRAM output, which a test point on each
+  read path would give, and 559 SCE faults of flops whose D and SCD pins
+  share one net are counted as not detected, though no test can detect
+  them, because the generator does not prove them redundant. The
+  generator's X treatment is pessimistic, so faults that the kit's models
+  would show can stay not detected.
+- The chain-test credits rest on the generator's own sequential simulation
+  of the flushes. The gate-level check confirms a random sample of them at
+  the named pattern and cell, not every one, and the second flush has no
+  case of its own in the generator's unit netlist.
+- No check fails a tester program that pulses rpt_clk with clk in capture,
+  because the gate-level check runs without delays; the rule rests on the
+  protocol (Integration Notes, section 9.1). scan_en is held by case
+  analysis in every mode, so its paths to the SCE pins are timed in none;
+  one session outside sign-off gave +24.5 ns of setup and +0.144 ns of hold
+  (run record Release 2.2 Capture Timing).
+- The STIL files are read back by the project's own parser only, which has
+  read no STIL but its own writer's. The shift and capture models differ by
+  0.2 to 0.3 ps at their table points, so their library names
+  (koloa_thp_shift_slow, koloa_thp_capture_slow) are the guard against a
+  swap. The func models keep their file names, but their library names now
+  carry the mode (koloa_thp_func_slow), which a chip flow that names the
+  library must follow.
+- At-speed (transition) capture, a test of the SRAM arrays, whose BIST
+  inputs are tied low, and test points are not part of release 2.2.
 - A report reset that comes while the rpt_last of a set is still in the
   report FIFO cuts that set (Interface Specification, section 6.3). The
   rule is read from the RTL, and no testbench run makes that case.
@@ -270,15 +355,12 @@ notes or the run records:
   none was proved. Sign-off's draw on the RTL of release 2.0 left the four
   survivors of the base and none in the flag logic, whose 21 hand-written
   faults the unit bench of tests/unit/regs catches.
-- The sign-off record (runs/signoff.csv) was written from the code of
-  commit c320dbf. The two commits after it change a comment of the layout
-  settings and add the LEF check; the release run compared its figures with
-  that record.
-- The derivative's record in runs/signoff.csv was written from its layout
-  of commit c043026. The commits after it rename the hand-off views and add
-  their read-back by name and size and the derivative's LEF reference, and
-  change no layout step; the release run of 2db1f12 built the same final
-  DEF and compared its 17 recorded figures with that record.
+- The sign-off record (runs/signoff.csv) of all three configurations was
+  written by whole runs with --record on the released layouts once the
+  capture mode was in the configurations (commit acae3dc). The commits
+  after it add the scan test, the hand-off folder and documents, and a
+  comment of the common constraints, and change no layout step; the release
+  run compared its figures with that record.
 
 ## Building and checking
 
@@ -286,18 +368,22 @@ The project needs the machine's installed tools: `signoff` (the sign-off
 command, which judges every check of the block), OpenROAD-flow-scripts in
 `$FLOW_HOME`, the IHP SG13G2 PDK in `$PDK_ROOT`, Verilator and the synthesis,
 layout, simulation and equivalence tools named in Koloa-THP Flow Tools
-(tools/), with the step that each one runs. `GRADE=160` runs a check or
+(tools/), with the step that each one runs. The pattern generator also
+needs the PyPI package python-sat (requirements.txt), which `make atpg`
+installs when it is missing. `GRADE=160` runs a check or
 report at the 160 MHz grade; the default is 140. `PRODUCT=koloa_thp_sq`
 runs a target for the derivative (flow/products/koloa_thp_sq.mk); the
 default is release 2.0 (flow/products/koloa_thp.mk).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock and design checks of both grades, the testbench, coverage and mutants, the unit benches, the cell list test, and the flow through global placement with its placement, floorplan, equivalence and early sign-off checks of both grades; .ci/run runs these targets one by one and adds the scan shift and reset checks of the placed netlist |
+| `make ci` | the test command: sign-off's lock and design checks of both grades, the testbench, coverage and mutants, the unit benches, the cell list test, and the flow through global placement with its placement, floorplan, equivalence and early sign-off checks of both grades; .ci/run runs these targets one by one and adds the scan shift and reset checks and the STIL chain read-back of the placed netlist, and the pattern generator on its unit netlist |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make final` | clock tree, routing, fill and GDS from the placed design |
 | `make signoff` | everything from a clean checkout to GDS, a whole sign-off run of koloa_thp with every own check, and a whole run of koloa_thp_160 with the own checks that follow the clock |
 | `make PRODUCT=koloa_thp_sq signoff` | the same for the derivative: its layout in build/koloa_thp_sq, a whole sign-off run of koloa_thp_sq and every own check |
+| `make release-2-2` | the release run of release 2.2: both products side by side, each from RTL to GDS with its final DEF held to its release's MD5 (`make layout-same`), `signoff` with sign-off's release bars in func, shift and capture and every own check, and the failing cases of the scan test (`make scan-test-fails`); logs in build/release |
+| `make atpg`, `make stil`, `make patterns` | the stuck-at patterns and fault classes of the final netlist, the STIL protocol, chains and patterns read back against it, and the gate-level check of every pattern; `make atpg-fails`, `make stil-fails`, `make patterns-fails` and `make patterns-untestable-fails` are their failing cases |
 | `make release-2-1` | the release run of release 2.1: the derivative's `signoff` with sign-off's release bars, and release 2.0 rebuilt to its hand-off views, its final DEF held to MD5 6da5d5f4... and its LEF to release 1.2's (`make release-2-0-same`) |
 | `make PRODUCT=koloa_thp_sq grt-report` | the layout through global route in a folder of its own, with its path groups, congestion, wire length and tree, to judge a floorplan; MACRO_PLACES, PIN_PLACES and SPARE_PLACES can name another arrangement |
 | `make routed-picture`, `make routed-pictures-beside` | the picture of the routed layout of the product, and both products' pictures at one scale |
@@ -320,8 +406,8 @@ Build results go to build/, which is never committed.
 | rtl/ | SystemVerilog RTL, one module per file, listed in rtl/files.f |
 | tb/, tests/ | the top-level testbench (locked), its case generator and cases, the unit benches and the references of the own checks |
 | model/ | the bit-accurate reference model and the model receiver |
-| constraints/ | SDC files of the modes func and shift, of the 160 MHz grade and of each product's layout flow |
-| flow/, scripts/ | layout scripts, the approved cell list script and the project's own checks; flow/products holds each product's settings and flow/sq the derivative's macro, pin and spare places, margins and floorplan targets |
+| constraints/ | SDC files of the modes func, shift and capture, of the 160 MHz grade and of each product's layout flow |
+| flow/, scripts/ | layout scripts, the approved cell list script, the project's own checks and the scan test (scripts/atpg.py and scripts/atpg/, the pattern generator; scripts/stil.py; scripts/pattern_sim.py); flow/products holds each product's settings and flow/sq the derivative's macro, pin and spare places, margins and floorplan targets |
 | tools/ | the synthesis script, the make include of the tools and their versions |
 | signoff/ | the sign-off configurations of both grades and of the derivative, their shared part and locked limits, and the extra DRC runs |
 | doc/ | specification, interface, integration notes and design review |
