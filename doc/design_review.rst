@@ -1239,8 +1239,9 @@ the final patterns of koloa_thp, make patterns-fails failed as it must on
 five chain-test faults chosen from both flushes, the undriven output and the
 flipped bit. make stil-fails, make atpg-fails and make
 patterns-untestable-fails ran on koloa_thp. The release run (make
-release-2-2) repeats every one of these targets on the final patterns of
-both layouts.
+release-2-2) then ran every one of these targets on the final patterns of
+both layouts, and each passed, or failed where it must (run record Release
+2.2 Sign-Off).
 
 .. list-table::
    :header-rows: 1

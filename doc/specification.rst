@@ -2519,7 +2519,9 @@ sign-off judges the final DEFs of releases 2.0 and 2.1 (MD5 6da5d5f4... and
 cfed14f6...) in the modes func, shift and capture in all three
 configurations. Capture timing passes on both released layouts (section 9),
 so no layout changed. The coverage of the patterns is given in section
-11.5.3.
+11.5.3. The release run of commit 10cc305 (make release-2-2) rebuilt both
+final DEFs byte for byte and ended SIGNOFF PASS for koloa_thp, koloa_thp_160
+and koloa_thp_sq in the three modes, with every own check passing.
 
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal

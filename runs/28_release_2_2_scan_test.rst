@@ -158,11 +158,11 @@ release 2.0     2,147     7 serially    14,049,413       0           about 2 min
 release 2.1     2,021     6 serially    13,225,882       0           about 2 min
 ==============  ========  ============  ===============  ==========  ==========
 
-The release 2.1 row is from the patterns of attempt 2 (one flush); attempt
-3's file was checked by make stil but not yet simulated on that layout when
-this record was written, and the release run repeats both (run record
-Release 2.2 Sign-Off). One run of release 2.0 shifted all 2,146 patterns of
-attempt 2 serially, 2,215,705 tester cycles with 0 mismatches, in 646 s.
+The release 2.1 row is from the patterns of attempt 2 (one flush). The
+release run simulated attempt 3's 2,022 patterns of release 2.1 with 0
+mismatches (run record Release 2.2 Sign-Off). One run of release 2.0
+shifted all 2,146 patterns of attempt 2 serially, 2,215,705 tester cycles
+with 0 mismatches, in 646 s.
 make patterns-fails failed as it must on five sampled detected faults, each
 at the pattern and cell that the generator named, on a cell output left
 undriven in front of a compared flop, which showed X, and on one flipped
