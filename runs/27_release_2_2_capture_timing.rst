@@ -43,6 +43,46 @@ koloa_thp_160  +4.471    +5.165    +0.111    +0.064    +0.030
 koloa_thp_sq   +5.260    +6.015    +0.129    +0.089    +0.055
 =============  ========  ========  ========  ========  ========
 
+The worst capture slack of each path group, in ns, is given in the table
+below for release 2.0 at 140 MHz and for release 2.1. Each endpoint counts
+in the group of its worst path at that corner, and none of the 14,834 setup
+and 14,793 hold endpoints is below 0. At 160 MHz every group of release
+2.0 is the same but for the report crossings, bounded at 6.25 ns: +4.471
+and +5.132 ns at the slow corner. A dash marks a group with no endpoint at
+that check: the report crossings have no hold check in capture, and the
+reset paths start at the ports in test mode, so they count under "other
+inputs".
+
+====================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+                                      koloa_thp (release 2.0)                 koloa_thp_sq (release 2.1)
+                                      --------------------------------------  --------------------------------------
+                                      Setup           Hold                    Setup           Hold
+Path group                            slow    typ     slow    typ     fast    slow    typ     slow    typ     fast
+====================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+ifft_ready input                      25.355  26.243  0.368   0.211   0.112   25.202  26.171  0.314   0.178   0.106
+AXI inputs                            26.445  26.867  0.374   0.208   0.122   26.274  26.757  0.367   0.207   0.124
+AXI outputs                           26.872  27.144  0.461   0.273   0.163   26.672  27.031  0.489   0.282   0.166
+other inputs                          22.795  24.692  0.282   0.153   0.080   21.788  24.100  0.300   0.152   0.073
+other outputs                         25.977  26.603  0.488   0.278   0.155   25.761  26.456  0.495   0.295   0.175
+crossing axi_clk to core_clk          35.005  36.818  0.818   0.347   0.112   34.178  36.298  0.851   0.379   0.138
+crossing core_clk to axi_clk          36.734  37.687  0.695   0.356   0.162   36.507  37.534  0.618   0.321   0.126
+crossing rpt_clk to core_clk          5.364   6.057   -       -       -       5.260   6.015   -       -       -
+crossing core_clk to rpt_clk          6.024   6.492   -       -       -       5.900   6.418   -       -       -
+reset recovery and removal            -       -       -       -       -       -       -       -       -       -
+scan data and enable pins             37.210  38.183  0.257   0.134   0.061   35.996  37.465  0.242   0.138   0.068
+SRAM reads                            34.034  36.396  -       -       -       33.715  36.204  -       -       -
+SRAM address and write data           37.060  38.091  0.111   0.064   0.030   36.659  37.882  0.129   0.089   0.055
+engine division and partial products  34.167  36.335  0.622   0.375   0.230   33.796  36.065  0.641   0.381   0.229
+engine CORDIC                         34.161  36.282  0.313   0.171   0.090   33.761  35.997  0.330   0.191   0.108
+engine other                          34.307  36.433  0.441   0.228   0.121   33.785  36.136  0.336   0.195   0.092
+cancellation recurrence               34.225  36.329  0.588   0.348   0.206   33.806  36.098  0.556   0.328   0.193
+CMAC ring                             34.126  36.264  0.501   0.294   0.174   33.825  36.074  0.369   0.221   0.114
+AXI domain                            37.096  38.543  0.520   0.302   0.185   37.706  38.430  0.527   0.309   0.187
+report domain                         35.348  37.001  0.488   0.284   0.172   35.831  37.315  0.477   0.279   0.167
+other core registers                  34.714  36.604  0.419   0.235   0.126   34.085  36.201  0.335   0.200   0.112
+all                                   5.364   6.057   0.111   0.064   0.030   5.260   6.015   0.129   0.089   0.055
+====================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
 The worst setup path of every configuration is a report crossing from a FIFO
 slot to the read register, held to one core period by its set_max_delay:
 
