@@ -67,11 +67,11 @@ The table gives the targets of the scan test and of the capture mode.
 | Test coverage, collapsed faults | at least 97% | 97.03% of 245,287 (97.02% of 351,800 uncollapsed) | 97.12% of 242,265 (97.48% of 341,046) |
 | Fault coverage | stated | 91.03% (89.63%) | 91.08% (90.17%) |
 | Patterns, test time at 25 MHz | stated | 2,147 (2 flush, 2,025 core capture, 119 report capture, 1 reset), 88.7 ms | 2,022 (2, 1,905, 114, 1), 84.1 ms |
-| Pattern repeatability | same netlist and seed, same file | byte-identical on a repeat run; MD5 4ee47859... | byte-identical; MD5 d2a3be45... |
+| Pattern repeatability | same netlist and seed, same file | byte-identical in a repeat working run and in the release run; MD5 4ee47859... | the same; MD5 d2a3be45... |
 | Gate-level check | every pattern, no mismatch, X a mismatch | 2,147 patterns, 14,049,413 bits, 0 mismatches; three failing cases fail | 2,022 patterns, 13,232,481 bits, 0 mismatches; three failing cases fail |
-| STIL views | chain order equal to the final netlist | 8 chains of 1,031 to 142 cells read back equal; four faults rejected | 8 chains of 1,038 to 142 cells read back equal |
+| STIL views | chain order equal to the final netlist | 8 chains of 1,031 to 142 cells read back equal; four bad copies rejected | 8 chains of 1,038 to 142 cells read back equal; four bad copies rejected |
 | Models of every mode | func, shift and capture at every corner, read back | 18 models (2 grades x 3 modes x 3 corners) read back | 9 models read back |
-| Views against the signed-off layout | GDS, DEF and netlist equal but for the top cell's name | same files, named koloa_thp | GDS XOR empty on every layer, DEF and netlist equal but for the name |
+| Views against the signed-off layout | GDS, DEF and netlist equal but for the top cell's name | koloa_thp.gds, .def and .v equal to the signed-off layout (`make check-views-layout`) | GDS XOR empty on every layer, DEF and netlist equal but for the name |
 | Final DEF | byte for byte that of its release | MD5 6da5d5f4... | MD5 cfed14f6... |
 
 Release 2.2 is the code of commit 10cc305. `make release-2-2` from a clean
