@@ -146,8 +146,11 @@ caught at pattern 2, chain 5, cell 397.
 ==========
 
 The failing cases of the other own checks (make own-checks-fails) are not
-part of the release run. Those that release 2.2 changed ran in the working
-builds: check-clock-slew-fails and check-clock-slew-no-limit-fails in func
-and capture on both products, and check-views-fails with its new faults
-(17 of 17 rejected on each product). The kit's extra DRC rules were not run,
+part of the release run. After it, make own-checks-fails ran on the working
+build of each product, whose final DEFs carry the same MD5 sums, from the
+code of commit 5329c17, and every case in it failed as it must on both
+products: the scan shift, reset, hold-area, skew and slew cases (func and
+capture), the 17 faults of the view read-back, the spare cells, the LEF,
+and the scan test's cases. It took about 60 minutes for each product.
+The kit's extra DRC rules were not run,
 since neither final layout changed.
