@@ -19,6 +19,7 @@ rtl/thp_factor.sv
 rtl/thp_reset_ctrl.sv
 rtl/thp_axi.sv
 rtl/thp_rev_ties.sv
+rtl/thp_mbist.sv
 rtl/thp_regs.sv
 rtl/thp_spare_cluster.sv
 rtl/thp_spare_set.sv

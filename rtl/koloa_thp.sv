@@ -187,6 +187,33 @@ module koloa_thp #(
   logic         out_sat;
   logic         q_sat;
 
+  // Memory test
+  logic         mbist_start;
+  logic         mbist_accept;
+  logic         mbist_busy;
+  logic         mbist_hold;
+  logic         mbist_quiet;
+  logic         mbist_done;
+  logic         mbist_rejected;
+  logic [9:0]   mbist_fail;
+  logic         mbist_diag_valid;
+  logic [3:0]   mbist_diag_macro;
+  logic [7:0]   mbist_diag_address;
+  logic [5:0]   mbist_diag_bit;
+  logic [3:0]   mbist_diag_element;
+  logic         test_on;
+  logic [9:0]   test_select;
+  logic         test_write;
+  logic         test_read;
+  logic [7:0]   test_address;
+  logic         test_value;
+  logic         test_checker;
+  logic [479:0] test_words;
+  logic         sym_quiet;
+  logic         est_quiet;
+  logic         seq_idle;
+  logic         out_idle;
+
   // Register handshake
   logic         wr_req;
   logic [7:2]   wr_addr;
@@ -215,7 +242,10 @@ module koloa_thp #(
     .inbuf_wr_en   (inbuf_wr_en),
     .inbuf_wr_addr (inbuf_wr_addr),
     .inbuf_wr_data (inbuf_wr_data),
-    .sym_dropped   (sym_dropped)
+    .sym_dropped   (sym_dropped),
+    .test_start    (mbist_accept),
+    .test_hold     (mbist_busy),
+    .quiet         (sym_quiet)
   );
 
   thp_seq #(.ROT_MACS(ROT_MACS)) u_seq (
@@ -251,7 +281,9 @@ module koloa_thp #(
     .coef_valid     (coef_valid),
     .active_bank    (active_bank),
     .swap_pending   (swap_pending),
-    .set_swapped    (set_swapped)
+    .set_swapped    (set_swapped),
+    .test_clear     (mbist_accept),
+    .idle           (seq_idle)
   );
 
   thp_mapper u_mapper (
@@ -301,7 +333,8 @@ module koloa_thp #(
     .ifft_last  (ifft_last),
     .ifft_valid (ifft_valid),
     .out_room   (out_room),
-    .vec_sent   (vec_sent)
+    .vec_sent   (vec_sent),
+    .idle       (out_idle)
   );
 
   // ---------------------------------------------------------------------------
@@ -341,7 +374,9 @@ module koloa_thp #(
     .est_wr_data   (est_wr_data),
     .set_dropped   (set_dropped),
     .est_sat       (est_sat),
-    .scan_en       (scan_en)
+    .scan_en       (scan_en),
+    .test_hold     (mbist_hold),
+    .quiet         (est_quiet)
   );
 
   thp_factor u_factor (
@@ -437,7 +472,54 @@ module koloa_thp #(
     .fb_sat        (fb_sat),
     .est_sat       (est_sat),
     .out_sat       (out_sat),
-    .q_sat         (q_sat)
+    .q_sat         (q_sat),
+    .mbist_start        (mbist_start),
+    .mbist_busy         (mbist_busy),
+    .mbist_done         (mbist_done),
+    .mbist_rejected     (mbist_rejected),
+    .mbist_fail         (mbist_fail),
+    .mbist_diag_valid   (mbist_diag_valid),
+    .mbist_diag_macro   (mbist_diag_macro),
+    .mbist_diag_address (mbist_diag_address),
+    .mbist_diag_bit     (mbist_diag_bit),
+    .mbist_diag_element (mbist_diag_element)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+
+  // A start is taken only while nothing is stored or in flight that the test
+  // would destroy: no set for the engine, no set half written, no symbol in
+  // the input buffers and no vector or coefficient read in flight
+  assign mbist_quiet = ~engine_busy & est_quiet & sym_quiet & seq_idle & out_idle;
+  assign mbist_hold  = mbist_accept | mbist_busy;
+
+  thp_mbist u_mbist (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .start_req    (mbist_start),
+    .quiet        (mbist_quiet),
+    .accept       (mbist_accept),
+    .busy         (mbist_busy),
+    .done         (mbist_done),
+    .rejected     (mbist_rejected),
+    .fail         (mbist_fail),
+    .diag_valid   (mbist_diag_valid),
+    .diag_macro   (mbist_diag_macro),
+    .diag_address (mbist_diag_address),
+    .diag_bit     (mbist_diag_bit),
+    .diag_element (mbist_diag_element),
+    .test_on      (test_on),
+    .test_select  (test_select),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_words   (test_words)
   );
 
   // ---------------------------------------------------------------------------
@@ -448,114 +530,204 @@ module koloa_thp #(
   thp_sram u_inbuf0 (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (inbuf_wr_en[0]),
     .wr_addr (inbuf_wr_addr),
     .wr_data (inbuf_wr_data),
     .rd_en   (inbuf_rd_en[0]),
     .rd_addr (inbuf_rd_addr),
-    .rd_data (inbuf0_rd_data)
+    .rd_data (inbuf0_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[0]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[47:0])
   );
 
   thp_sram u_inbuf1 (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (inbuf_wr_en[1]),
     .wr_addr (inbuf_wr_addr),
     .wr_data (inbuf_wr_data),
     .rd_en   (inbuf_rd_en[1]),
     .rd_addr (inbuf_rd_addr),
-    .rd_data (inbuf1_rd_data)
+    .rd_data (inbuf1_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[1]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[95:48])
   );
 
   // Estimate buffers
   thp_sram u_est0 (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (est_wr_en[0]),
     .wr_addr (est_wr_addr),
     .wr_data (est_wr_data),
     .rd_en   (est0_rd_en),
     .rd_addr (est0_rd_addr),
-    .rd_data (est0_rd_data)
+    .rd_data (est0_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[2]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[143:96])
   );
 
   thp_sram u_est1 (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (est_wr_en[1]),
     .wr_addr (est_wr_addr),
     .wr_data (est_wr_data),
     .rd_en   (est1_rd_en),
     .rd_addr (est1_rd_addr),
-    .rd_data (est1_rd_data)
+    .rd_data (est1_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[3]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[191:144])
   );
 
   // Rotation banks
   thp_sram u_rot0a (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (rot_wr_en[0]),
     .wr_addr (rot_wr_addr),
     .wr_data (rot0_wr_data),
     .rd_en   (rot_rd_en[0]),
     .rd_addr (rot_rd_addr),
-    .rd_data (rot0a_rd_data)
+    .rd_data (rot0a_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[4]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[239:192])
   );
 
   thp_sram u_rot0b (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (rot_wr_en[1]),
     .wr_addr (rot_wr_addr),
     .wr_data (rot0_wr_data),
     .rd_en   (rot_rd_en[1]),
     .rd_addr (rot_rd_addr),
-    .rd_data (rot0b_rd_data)
+    .rd_data (rot0b_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[5]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[287:240])
   );
 
   thp_sram u_rot1a (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (rot_wr_en[0]),
     .wr_addr (rot_wr_addr),
     .wr_data (rot1_wr_data),
     .rd_en   (rot_rd_en[0]),
     .rd_addr (rot_rd_addr),
-    .rd_data (rot1a_rd_data)
+    .rd_data (rot1a_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[6]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[335:288])
   );
 
   thp_sram u_rot1b (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (rot_wr_en[1]),
     .wr_addr (rot_wr_addr),
     .wr_data (rot1_wr_data),
     .rd_en   (rot_rd_en[1]),
     .rd_addr (rot_rd_addr),
-    .rd_data (rot1b_rd_data)
+    .rd_data (rot1b_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[7]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[383:336])
   );
 
   // Feedback banks
   thp_sram u_fba (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (fb_wr_en[0]),
     .wr_addr (fb_wr_addr),
     .wr_data (fb_wr_data),
     .rd_en   (fb_rd_en[0]),
     .rd_addr (fb_rd_addr),
-    .rd_data (fba_rd_data)
+    .rd_data (fba_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[8]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[431:384])
   );
 
   thp_sram u_fbb (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (fb_wr_en[1]),
     .wr_addr (fb_wr_addr),
     .wr_data (fb_wr_data),
     .rd_en   (fb_rd_en[1]),
     .rd_addr (fb_rd_addr),
-    .rd_data (fbb_rd_data)
+    .rd_data (fbb_rd_data),
+    .test_on      (test_on),
+    .test_select  (test_select[9]),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_address (test_address),
+    .test_value   (test_value),
+    .test_checker (test_checker),
+    .test_rd_data (test_words[479:432])
   );
 
   // ---------------------------------------------------------------------------

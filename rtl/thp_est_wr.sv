@@ -22,7 +22,10 @@ module thp_est_wr (
   output logic [47:0] est_wr_data,
 
   output logic        set_dropped,
-  output logic        est_sat
+  output logic        est_sat,
+
+  input  logic        test_hold,
+  output logic        quiet
 );
 
   // ---------------------------------------------------------------------------
@@ -67,7 +70,8 @@ module thp_est_wr (
 
   // A set that starts while est_en is low is discarded whole
   assign discard    = hunting_q | (beat_q == 10'd0 & ~est_en);
-  assign fifo_ready = ~fifo_reset & (discard | (half_free_q[beat_q[9]] & ~set_held_q));
+  // No beat is taken while the memory test runs, so arrivals wait in the FIFO
+  assign fifo_ready = ~fifo_reset & ~test_hold & (discard | (half_free_q[beat_q[9]] & ~set_held_q));
   assign pop        = fifo_valid & fifo_ready;
   assign store      = pop & ~discard;
 
@@ -135,6 +139,7 @@ module thp_est_wr (
 
   assign set_dropped = dropped_q;
   assign est_sat     = sat_q;
+  assign quiet       = (beat_q == 10'd0) & ~set_held_q & ~est_set_ready & (wr_en_q == 2'b00);
 
   // ---------------------------------------------------------------------------
   // Word assembly on gated clocks

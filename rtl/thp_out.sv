@@ -15,7 +15,8 @@ module thp_out #(
     output logic         ifft_last,
     output logic         ifft_valid,
     output logic         out_room,
-    output logic         vec_sent
+    output logic         vec_sent,
+    output logic         idle
 );
 
     // -----------------------------------------------------------------------
@@ -109,6 +110,7 @@ module thp_out #(
     end
 
     assign out_room = (credits < 2'(DEPTH));
+    assign idle     = (credits == 2'd0);
 
     // -----------------------------------------------------------------------
     // Latency check

@@ -33,7 +33,18 @@ module thp_regs (
   input  logic        fb_sat,
   input  logic        est_sat,
   input  logic        out_sat,
-  input  logic        q_sat
+  input  logic        q_sat,
+
+  output logic        mbist_start,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic        mbist_rejected,
+  input  logic [9:0]  mbist_fail,
+  input  logic        mbist_diag_valid,
+  input  logic [3:0]  mbist_diag_macro,
+  input  logic [7:0]  mbist_diag_address,
+  input  logic [5:0]  mbist_diag_bit,
+  input  logic [3:0]  mbist_diag_element
 );
 
   // ---------------------------------------------------------------------------
@@ -50,6 +61,9 @@ module thp_regs (
   localparam logic [7:2] ADDR_VECTORS      = 6'h07;
   localparam logic [7:2] ADDR_SET_CYCLES   = 6'h08;
   localparam logic [7:2] ADDR_SCRATCH      = 6'h09;
+  localparam logic [7:2] ADDR_MBIST_CTRL   = 6'h0A;
+  localparam logic [7:2] ADDR_MBIST_STATUS = 6'h0B;
+  localparam logic [7:2] ADDR_MBIST_DIAG   = 6'h0C;
 
   // ID[31:8] is constant; ID[7:0] is the revision, driven by tie cells that
   // a metal-only change can rewire (thp_rev_ties)
@@ -96,6 +110,15 @@ module thp_regs (
   assign write_sat_flags = write_now & (wr_addr == ADDR_SAT_FLAGS) & wr_strb[0];
   assign write_scratch   = write_now & (wr_addr == ADDR_SCRATCH);
   assign clear_counts    = write_ctrl & wr_strb[0] & wr_data[1];
+
+  // Memory test start, one cycle after its write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= write_now & (wr_addr == ADDR_MBIST_CTRL) & wr_strb[0] & wr_data[0];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Writable registers
@@ -211,6 +234,11 @@ module thp_regs (
       ADDR_VECTORS:      read_value = vectors_q;
       ADDR_SET_CYCLES:   read_value = set_cycles;
       ADDR_SCRATCH:      read_value = scratch_q;
+      ADDR_MBIST_CTRL:   read_value = 32'd0;
+      ADDR_MBIST_STATUS: read_value = {6'd0, mbist_fail, 12'd0, |mbist_fail, mbist_rejected, mbist_done,
+                                       mbist_busy};
+      ADDR_MBIST_DIAG:   read_value = {mbist_diag_valid, 3'd0, mbist_diag_element, 4'd0, mbist_diag_macro,
+                                       2'd0, mbist_diag_bit, mbist_diag_address};
       default:           read_value = 32'd0;
     endcase
   end

@@ -2,10 +2,10 @@
 // thp_rev_ties.sv    Revision field of the ID register from kit tie cells
 // ---------------------------------------------------------------------------
 //
-// ID[7:0] is the revision (Interface Specification, register map), 0x02:
-// the register map of revision 0x02, with SYM_DROP and SET_DROP. Each bit has a tie-high and a tie-low cell, placed side by side
-// by the floorplan (flow/spare_places.csv) and kept unchanged by every later
-// stage; the bit's net is wired to the cell of the base's level, and the
+// ID[7:0] is the revision (Interface Specification, register map), 0x03:
+// the register map of revision 0x03, with the memory test registers. Each
+// bit has a tie-high and a tie-low cell, placed side by side by the floorplan (flow/spare_places.csv) and kept unchanged by every
+// later stage; the bit's net is wired to the cell of the base's level, and the
 // other cell's output stays open. A new revision moves a bit's wire to the
 // other cell of its pair: a change of metal and via layers only.
 
@@ -33,7 +33,7 @@ module thp_rev_ties (
   (* keep *) sg13g2_tiehi rev_hi_7 (.L_HI(rev_hi[7]));
   (* keep *) sg13g2_tielo rev_lo_7 (.L_LO(rev_lo[7]));
 
-  // Revision 0x02
-  assign revision = {rev_lo[7:2], rev_hi[1], rev_lo[0]};
+  // Revision 0x03
+  assign revision = {rev_lo[7:2], rev_hi[1], rev_hi[0]};
 
 endmodule

@@ -41,7 +41,10 @@ module thp_seq #(
     output logic        coef_valid,
     output logic        active_bank,
     output logic        swap_pending,
-    output logic        set_swapped
+    output logic        set_swapped,
+
+    input  logic        test_clear,
+    output logic        idle
 );
 
     // -----------------------------------------------------------------------
@@ -252,8 +255,12 @@ module thp_seq #(
             swap_pending <= 1'b0;
             set_swapped  <= 1'b0;
         end else begin
-            set_swapped <= swap_now;
-            if (swap_now) begin
+            set_swapped <= swap_now & ~test_clear;
+            // The memory test leaves both banks invalid, as a reset does
+            if (test_clear) begin
+                bank_valid   <= '0;
+                swap_pending <= 1'b0;
+            end else if (swap_now) begin
                 active_bank  <= ~active_bank;
                 bank_valid   <= active_bank ? 2'b01 : 2'b10;
                 swap_pending <= 1'b0;
@@ -264,6 +271,10 @@ module thp_seq #(
     end
 
     assign coef_valid  = |bank_valid;
+
+    // No vector in flight and no read outstanding
+    assign idle = ~running & ~(|inbuf_rd_en) & ~(|fb_rd_en) & ~(|rot_rd_en)
+                & ~(|inbuf_pending) & ~(|fb_pending) & ~(|rot_pending);
     assign shadow_bank = ~active_bank;
 
     // -----------------------------------------------------------------------

@@ -19,7 +19,11 @@ module thp_sym_in (
   output logic [7:0]  inbuf_wr_addr,
   output logic [47:0] inbuf_wr_data,
 
-  output logic        sym_dropped
+  output logic        sym_dropped,
+
+  input  logic        test_start,
+  input  logic        test_hold,
+  output logic        quiet
 );
 
   // ---------------------------------------------------------------------------
@@ -32,7 +36,8 @@ module thp_sym_in (
   logic        stall;
 
   // A word that finds its buffer still full is held here until the buffer is
-  // released. sym_ready is already low by then, so nothing else arrives.
+  // released. sym_ready is already low by then, so nothing else arrives. A
+  // word taken in the cycle that starts the memory test waits here likewise.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid_q <= 1'b0;
@@ -65,8 +70,8 @@ module thp_sym_in (
   logic       dropped_next;
   logic       write;
 
-  assign stall = word_valid_q & ~hunting_q & full_q[target_q];
-  assign write = word_valid_q & ~hunting_q & ~full_q[target_q];
+  assign stall = word_valid_q & (test_hold | (~hunting_q & full_q[target_q]));
+  assign write = word_valid_q & ~test_hold & ~hunting_q & ~full_q[target_q];
 
   always_comb begin
     hunting_next = hunting_q;
@@ -75,7 +80,7 @@ module thp_sym_in (
     full_next    = full_q & ~inbuf_release;
     dropped_next = 1'b0;
 
-    if (word_valid_q && hunting_q) begin
+    if (word_valid_q && hunting_q && !test_hold) begin
       if (word_last_q) begin
         hunting_next = 1'b0;
         count_next   = 8'd0;
@@ -111,7 +116,7 @@ module thp_sym_in (
       count_q   <= count_next;
       full_q    <= full_next;
       dropped_q <= dropped_next;
-      sym_ready <= coef_valid & ~full_next[target_next];
+      sym_ready <= coef_valid & ~full_next[target_next] & ~test_start & ~test_hold;
     end
   end
 
@@ -126,5 +131,8 @@ module thp_sym_in (
 
   assign inbuf_full  = full_q;
   assign sym_dropped = dropped_q;
+
+  // No symbol in the buffers and no word on its way into them
+  assign quiet = (full_q == 2'b00) & (count_q == 8'd0) & ~(word_valid_q & ~hunting_q);
 
 endmodule
