@@ -19,6 +19,7 @@
     "rtl/thp_reset_ctrl.sv",
     "rtl/thp_axi.sv",
     "rtl/thp_rev_ties.sv",
+    "rtl/thp_mbist.sv",
     "rtl/thp_regs.sv",
     "rtl/thp_spare_cluster.sv",
     "rtl/thp_spare_set.sv",
@@ -78,10 +79,10 @@
       "+test=axi_reset,drop_flags",
       "+test=rpt_reset +rpt_phase_ns=3.3",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=sweep_axi",
-      "+test=sweep_rpt",
+      "+test=sweep_axi,mbist_quiet",
+      "+test=sweep_rpt,mbist_good",
       "+test=idle_sets",
-      "+test=axi_reset_symbol +rpt_period_ns=15.0",
+      "+test=axi_reset_symbol,mbist_straddle +rpt_period_ns=15.0",
       "+test=rpt_reset_symbol +rpt_period_ns=7.05",
       "+test=core_phases"
     ]

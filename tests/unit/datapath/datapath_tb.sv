@@ -120,6 +120,9 @@ module datapath_tb;
     logic         ifft_valid;
     logic         ifft_ready;
     logic         vec_sent;
+    logic         test_clear;
+    logic         seq_idle;
+    logic         out_idle;
 
     thp_seq #(.ROT_MACS(ROT_MACS)) u_seq (
         .clk            (clk),
@@ -154,7 +157,9 @@ module datapath_tb;
         .coef_valid     (coef_valid),
         .active_bank    (active_bank),
         .swap_pending   (swap_pending),
-        .set_swapped    (set_swapped)
+        .set_swapped    (set_swapped),
+        .test_clear     (test_clear),
+        .idle           (seq_idle)
     );
 
     thp_mapper u_mapper (
@@ -204,7 +209,8 @@ module datapath_tb;
         .ifft_last  (ifft_last),
         .ifft_valid (ifft_valid),
         .out_room   (out_room),
-        .vec_sent   (vec_sent)
+        .vec_sent   (vec_sent),
+        .idle       (out_idle)
     );
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -412,6 +418,22 @@ module datapath_tb;
     // -----------------------------------------------------------------------
     // Symbols 0 and 1 see a ready IFFT for the rate figure. Symbol 2 sees a
     // long stall, the rest random back-pressure.
+    // -----------------------------------------------------------------------
+    // Idle outputs for the memory test
+    // -----------------------------------------------------------------------
+    initial begin
+        test_clear = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && seq_idle && (|inbuf_rd_en || |fb_rd_en || |rot_rd_en)) begin
+            $error("sequencer idle with a read requested");
+        end
+        if (rst_n && out_idle && ifft_valid) begin
+            $error("output idle with a beat waiting");
+        end
+    end
+
     int errors;
     int sat_seen;
     int sat_expected;
@@ -478,6 +500,23 @@ module datapath_tb;
 
     task automatic finish();
         repeat (4) @(posedge clk);
+        if (!seq_idle || !out_idle || !coef_valid) begin
+            errors = errors + 1;
+            $error("after the last beat: sequencer idle %b, output idle %b, coef_valid %b", seq_idle, out_idle,
+                   coef_valid);
+        end
+
+        // The memory test start invalidates both banks
+        test_clear <= 1'b1;
+        @(posedge clk);
+        test_clear <= 1'b0;
+        @(posedge clk);
+        #0.1;
+        if (coef_valid || swap_pending || set_swapped) begin
+            errors = errors + 1;
+            $error("after test_clear: coef_valid %b, swap_pending %b, set_swapped %b", coef_valid, swap_pending,
+                   set_swapped);
+        end
         $display("FIGURE cycles_per_vector %0d", (last_beat - first_beat) / 255);
         $display("sets used by symbols: %0d %0d %0d %0d %0d %0d",
                  symbol_set[0], symbol_set[1], symbol_set[2], symbol_set[3], symbol_set[4], symbol_set[5]);

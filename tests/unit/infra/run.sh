@@ -31,8 +31,8 @@ declare -A files
 files[thp_sync]="$rtl/thp_sync.sv"
 files[thp_reset_sync]="$rtl/thp_reset_sync.sv"
 files[thp_clock_gate]="$rtl/thp_clock_gate.sv $cell_models"
-files[thp_sram]="$rtl/thp_sram.sv $sram_models"
-files[thp_sym_in]="$rtl/thp_sym_in.sv $rtl/thp_sram.sv $sram_models"
+files[thp_sram]="$rtl/thp_sram.sv $rtl/thp_clock_gate.sv $sram_models $cell_models"
+files[thp_sym_in]="$rtl/thp_sym_in.sv $rtl/thp_sram.sv $rtl/thp_clock_gate.sv $sram_models $cell_models"
 files[thp_rpt_fifo]="$rtl/thp_rpt_fifo.sv $rtl/thp_sync.sv $rtl/thp_reset_sync.sv"
 files[thp_rpt_fifo_late]="$rtl/thp_rpt_fifo.sv $bench/thp_sync_late.sv $rtl/thp_reset_sync.sv"
 files[thp_est_wr]="$rtl/thp_est_wr.sv $rtl/thp_clock_gate.sv $rtl/thp_sram.sv $sram_models $cell_models"
@@ -58,8 +58,11 @@ runs=(
 
 # Faults planted in a copy of one RTL file: bench, file, plusargs (comma
 # separated, - for none), sed expression. The fourth removes both guards
-# against a write pointer that reaches the core before wr_clear. The last
-# three hold the writer's control gate open or drop one of its terms.
+# against a write pointer that reaches the core before wr_clear. The next
+# three hold the writer's control gate open or drop one of its terms. The
+# last four break the memory test paths: the checkerboard on the even bits, a
+# read word leaving an unselected wrapper, a symbol word written during the
+# test, and a beat taken during the test.
 faults=(
   "thp_sync           thp_sync.sv        -  s/assign q = stage2_q/assign q = stage1_q/"
   "thp_reset_sync     thp_reset_sync.sv  -  s/stage2_q <= stage1_q/stage2_q <= async_rst_n/"
@@ -68,6 +71,10 @@ faults=(
   "thp_est_wr         thp_est_wr.sv      -  s/(control_load),/(1'b1),/"
   "thp_est_wr         thp_est_wr.sv      -  s/ | (|wr_en_q)//"
   "thp_est_wr         thp_est_wr.sv      -  s/ | dropped_q//"
+  "thp_sram           thp_sram.sv        -  s/(test_checker \& bit_index\[0\])/(test_checker \& ~bit_index[0])/"
+  "thp_sram           thp_sram.sv        -  s/.B (read_select_q)/.B (1'b1)/"
+  "thp_sym_in         thp_sym_in.sv      -  s/word_valid_q \& ~test_hold \& ~hunting_q/word_valid_q \& ~hunting_q/"
+  "thp_est_wr         thp_est_wr.sv      -  s/~fifo_reset \& ~test_hold \&/~fifo_reset \&/"
 )
 
 # ---------------------------------------------------------------------------

@@ -22,6 +22,8 @@ module thp_est_wr_tb;
   logic [47:0] est_wr_data;
   logic        set_dropped;
   logic        est_sat;
+  logic        test_hold = 1'b0;
+  logic        quiet;
 
   logic        rd_en [2];
   logic [7:0]  rd_addr [2];
@@ -33,12 +35,21 @@ module thp_est_wr_tb;
     thp_sram u_est (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (1'b0),
       .wr_en   (est_wr_en[h]),
       .wr_addr (est_wr_addr),
       .wr_data (est_wr_data),
       .rd_en   (rd_en[h]),
       .rd_addr (rd_addr[h]),
-      .rd_data (rd_data[h])
+      .rd_data (rd_data[h]),
+      .test_on      (1'b0),
+      .test_select  (1'b0),
+      .test_write   (1'b0),
+      .test_read    (1'b0),
+      .test_address (8'd0),
+      .test_value   (1'b0),
+      .test_checker (1'b0),
+      .test_rd_data ()
     );
   end
 
@@ -79,8 +90,12 @@ module thp_est_wr_tb;
   int          expected_sats = 0;
   int          seen_sats = 0;
   int          sets_read = 0;
+  bit          set_held = 1'b0;
 
   always @(posedge clk) begin
+    if (rst_n && est_start) begin
+      set_held = 1'b0;
+    end
     if (rst_n && fifo_reset) begin
       hunting = 1'b1;
       beat = 0;
@@ -99,6 +114,7 @@ module thp_est_wr_tb;
           current.push_back({entry, low_entry});
         end
         if (fifo_data[32] && beat == 1023) begin
+          set_held = 1'b1;
           expected_sets.push_back(current);
           current.delete();
           beat = 0;
@@ -119,6 +135,34 @@ module thp_est_wr_tb;
     if (rst_n && set_dropped) seen_drops++;
     if (rst_n && est_sat) seen_sats++;
   end
+
+  // ---------------------------------------------------------------------------
+  // Memory test hold and quiet
+  // ---------------------------------------------------------------------------
+
+  // quiet: between sets, no set held or offered and no word write in flight
+  int hold_edges = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && quiet !== ((hunting || beat == 0) && !set_held && !est_set_ready && est_wr_en == 2'b00)) begin
+      fail($sformatf("quiet %b at beat %0d, hunting %b, set held %b, set ready %b, write %b", quiet, beat, hunting,
+                     set_held, est_set_ready, est_wr_en));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && test_hold) begin
+      hold_edges++;
+      if (fifo_ready) fail("a beat taken while the memory test runs");
+    end
+  end
+
+  task automatic hold_for(input int cycles);
+    @(negedge clk);
+    test_hold = 1'b1;
+    repeat (cycles) @(negedge clk);
+    test_hold = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Control clock gate
@@ -328,6 +372,22 @@ module thp_est_wr_tb;
     join
     send(1024, 1023);
 
+    // Memory test between sets, with the next set waiting, then in mid-set
+    wait (!est_set_ready && !engine_busy && expected_sets.size() == 0);
+    @(negedge clk);
+    if (!quiet) fail("quiet low between sets with the engine idle");
+    fork
+      send(1024, 1023);
+      hold_for(300);
+    join
+    fork
+      send(1024, 1023);
+      begin
+        wait (beat == 301);
+        hold_for(150);
+      end
+    join
+
     // Deliberate fault: a lost half release stalls the writer for good
     if (test == "nodone") begin
       force est_half_done = 2'b00;
@@ -342,6 +402,7 @@ module thp_est_wr_tb;
     $display("thp_est_wr_tb: control gate open %0d cycles, closed %0d idle and %0d with a beat waiting",
              gate_openings, closed_idle, closed_waiting);
     if (gate_errors != 0) fail($sformatf("control gate wrong in %0d cycles", gate_errors));
+    if (hold_edges < 440) fail("the memory test holds did not run");
     if (closed_idle == 0 || closed_waiting == 0) fail("control gate never seen closed");
     if (errors == 0 && sets_read >= 11) begin
       $display("thp_est_wr_tb: %0d sets, %0d drops, %0d saturated beats", sets_read, seen_drops, seen_sats);

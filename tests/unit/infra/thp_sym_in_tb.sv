@@ -19,6 +19,9 @@ module thp_sym_in_tb;
   logic [7:0]  inbuf_wr_addr;
   logic [47:0] inbuf_wr_data;
   logic        sym_dropped;
+  logic        test_start = 1'b0;
+  logic        test_hold = 1'b0;
+  logic        quiet;
 
   logic        rd_en [2];
   logic [7:0]  rd_addr [2];
@@ -30,12 +33,21 @@ module thp_sym_in_tb;
     thp_sram u_inbuf (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (1'b0),
       .wr_en   (inbuf_wr_en[i]),
       .wr_addr (inbuf_wr_addr),
       .wr_data (inbuf_wr_data),
       .rd_en   (rd_en[i]),
       .rd_addr (rd_addr[i]),
-      .rd_data (rd_data[i])
+      .rd_data (rd_data[i]),
+      .test_on      (1'b0),
+      .test_select  (1'b0),
+      .test_write   (1'b0),
+      .test_read    (1'b0),
+      .test_address (8'd0),
+      .test_value   (1'b0),
+      .test_checker (1'b0),
+      .test_rd_data ()
     );
   end
 
@@ -63,7 +75,20 @@ module thp_sym_in_tb;
   int          seen_drops = 0;
   int          symbols_read = 0;
 
+  // Word in the port register: none, taken while hunting, or taken for a symbol
+  localparam int PORT_EMPTY   = 0;
+  localparam int PORT_HUNTING = 1;
+  localparam int PORT_SYMBOL  = 2;
+  int          port = PORT_EMPTY;
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      port = PORT_EMPTY;
+    end else if (sym_valid && sym_ready) begin
+      port = hunting ? PORT_HUNTING : PORT_SYMBOL;
+    end else if (!test_hold) begin
+      port = PORT_EMPTY;
+    end
     if (rst_n && sym_valid && sym_ready) begin
       if (hunting) begin
         if (sym_last) begin
@@ -108,6 +133,25 @@ module thp_sym_in_tb;
       if (!coef_valid) begin
         fail("sym_ready high without coef_valid");
       end
+    end
+  end
+
+  // quiet: no symbol in the buffers and no word on its way into them
+  always @(negedge clk) begin
+    if (rst_n && quiet !== (inbuf_full == 2'b00 && port != PORT_SYMBOL && current.size() == 0)) begin
+      fail($sformatf("quiet %b with buffers full %b, %0d words of a symbol taken, port register %0d",
+                     quiet, inbuf_full, current.size(), port));
+    end
+  end
+
+  // Nothing is written and sym_ready stays low through a memory test
+  int test_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && test_hold) begin
+      test_edges++;
+      if (inbuf_wr_en != 2'b00) fail("buffer written while the memory test runs");
+      if (sym_ready) fail("sym_ready high while the memory test runs");
     end
   end
 
@@ -210,6 +254,56 @@ module thp_sym_in_tb;
     serial++;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Memory test stand-in
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_buffers_empty();
+    while (inbuf_full != 2'b00 || expected_symbols.size() != 0) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  // test_start for one edge, then test_hold, as the controller's accept and busy
+  task automatic run_memory_test(input int cycles);
+    test_start = 1'b1;
+    @(negedge clk);
+    test_start = 1'b0;
+    if (sym_ready) fail("sym_ready high after the edge that starts the memory test");
+    test_hold = 1'b1;
+    repeat (cycles) @(negedge clk);
+    if (!quiet) fail("quiet low with the port idle through a memory test");
+    test_hold = 1'b0;
+  endtask
+
+  task automatic straddle_start(input int cycles);
+    logic [47:0] word;
+    #0.5;
+    while (!(sym_valid && sym_ready)) begin
+      @(negedge clk);
+      #0.5;
+    end
+    word = sym_data;
+    if (word[31:24] != 8'd0) fail("the straddling word is not the first of its symbol");
+    test_start = 1'b1;
+    @(negedge clk);
+    test_start = 1'b0;
+    if (sym_ready) fail("sym_ready high after the edge that starts the memory test");
+    if (quiet) fail("quiet high with a word of a symbol in the port register");
+    test_hold = 1'b1;
+    repeat (cycles) @(negedge clk);
+    test_hold = 1'b0;
+    #0.1;
+    if (inbuf_wr_en == 2'b00 || inbuf_wr_addr != 8'd0 || inbuf_wr_data !== word) begin
+      fail($sformatf("word %h not written to address 0 at the end of the memory test (write %b, address %0d)",
+                     word, inbuf_wr_en, inbuf_wr_addr));
+    end
+    straddled++;
+  endtask
+
+  int straddled = 0;
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -267,6 +361,20 @@ module thp_sym_in_tb;
     send(156, 155);
     for (int s = 0; s < 3; s++) send(256, 255);
 
+    // Memory test with the port idle between symbols
+    wait_buffers_empty();
+    run_memory_test(200);
+    for (int s = 0; s < 2; s++) send(256, 255);
+
+    // Memory test started by the first word of a symbol: the word waits in
+    // the port register and is written after the test
+    wait_buffers_empty();
+    fork
+      send(256, 255);
+      straddle_start(60);
+    join
+    for (int s = 0; s < 2; s++) send(256, 255);
+
     // Deliberate fault: the releases are lost, so the drain check must fail
     if (test == "norelease") begin
       force inbuf_release = 2'b00;
@@ -277,6 +385,7 @@ module thp_sym_in_tb;
     if (seen_drops != expected_drops) fail($sformatf("%0d drops, expected %0d", seen_drops, expected_drops));
     if (expected_symbols.size() != 0) fail($sformatf("%0d symbols never handed over", expected_symbols.size()));
     if (held_words == 0) fail("no word was ever held for a full buffer");
+    if (straddled != 1 || test_edges < 250) fail("the memory test cases did not run");
     if (errors == 0 && symbols_read >= 12) begin
       $display("thp_sym_in_tb: %0d symbols, %0d drops, %0d words held", symbols_read, seen_drops, held_words);
       $display("BENCH PASS");

@@ -102,6 +102,17 @@ module tb_regs;
   logic        out_sat       = 1'b0;
   logic        q_sat         = 1'b0;
 
+  logic        mbist_start;
+  logic        mbist_busy         = 1'b0;
+  logic        mbist_done         = 1'b0;
+  logic        mbist_rejected     = 1'b0;
+  logic [9:0]  mbist_fail         = 10'h0;
+  logic        mbist_diag_valid   = 1'b0;
+  logic [3:0]  mbist_diag_macro   = 4'h0;
+  logic [7:0]  mbist_diag_address = 8'h0;
+  logic [5:0]  mbist_diag_bit     = 6'h0;
+  logic [3:0]  mbist_diag_element = 4'h0;
+
   // ---------------------------------------------------------------------------
   // Units under test
   // ---------------------------------------------------------------------------
@@ -197,7 +208,17 @@ module tb_regs;
     .fb_sat        (fb_sat),
     .est_sat       (est_sat),
     .out_sat       (out_sat),
-    .q_sat         (q_sat)
+    .q_sat         (q_sat),
+    .mbist_start        (mbist_start),
+    .mbist_busy         (mbist_busy),
+    .mbist_done         (mbist_done),
+    .mbist_rejected     (mbist_rejected),
+    .mbist_fail         (mbist_fail),
+    .mbist_diag_valid   (mbist_diag_valid),
+    .mbist_diag_macro   (mbist_diag_macro),
+    .mbist_diag_address (mbist_diag_address),
+    .mbist_diag_bit     (mbist_diag_bit),
+    .mbist_diag_element (mbist_diag_element)
   );
 
   // ---------------------------------------------------------------------------
@@ -458,9 +479,12 @@ module tb_regs;
   localparam logic [7:0] VECTORS      = 8'h1C;
   localparam logic [7:0] SET_CYCLES   = 8'h20;
   localparam logic [7:0] SCRATCH      = 8'h24;
+  localparam logic [7:0] MBIST_CTRL   = 8'h28;
+  localparam logic [7:0] MBIST_STATUS = 8'h2C;
+  localparam logic [7:0] MBIST_DIAG   = 8'h30;
 
   task automatic check_reset_values();
-    read_check(ID, 32'h4B54_5002);
+    read_check(ID, 32'h4B54_5003);
     read_check(CTRL, 32'h0000_0001);
     read_check(SETS_DONE, 32'h0);
     read_check(SETS_DROPPED, 32'h0);
@@ -583,14 +607,14 @@ module tb_regs;
 
     // Read-only and unmapped offsets
     axi_write(ID, 32'hFFFF_FFFF, 4'hF);
-    read_check(ID, 32'h4B54_5002);
+    read_check(ID, 32'h4B54_5003);
     axi_write(STATUS, 32'hFFFF_FFFF, 4'hF);
     axi_write(SET_CYCLES, 32'hFFFF_FFFF, 4'hF);
     read_check(SET_CYCLES, 32'h0);
-    for (int offset = 40; offset < 256; offset += 4) begin
+    for (int offset = 52; offset < 256; offset += 4) begin
       axi_write(8'(offset), 32'hFFFF_FFFF, 4'hF);
     end
-    for (int offset = 40; offset < 256; offset += 28) begin
+    for (int offset = 52; offset < 256; offset += 28) begin
       read_check(8'(offset), 32'h0);
     end
     read_check(8'h26, 32'hEEBB_00DD);
@@ -1238,6 +1262,95 @@ module tb_regs;
     check_reset_values();
   endtask
 
+  // Memory test registers: the start pulse and the status and diagnosis fields
+  int mbist_pulses = 0;
+  int mbist_late   = 0;
+  bit mbist_start_before = 1'b0;
+  bit mbist_due = 1'b0;
+
+  always @(posedge clk) begin
+    if (mbist_start) begin
+      mbist_pulses++;
+      if (!mbist_due) mbist_late++;
+      if (mbist_start_before) fail("mbist_start high for more than one cycle");
+    end
+    mbist_start_before = mbist_start;
+    mbist_due = core_rst_n && wr_req && !wr_ack && wr_addr == MBIST_CTRL[7:2] && wr_strb[0] && wr_data[0];
+  end
+
+  task automatic expect_pulses(input int count, input string what);
+    repeat (4) @(posedge clk);
+    if (mbist_pulses != count || mbist_late != 0) begin
+      fail($sformatf("%0d start pulses after %s, %0d expected (%0d not one cycle after their write)", mbist_pulses,
+                     what, count, mbist_late));
+    end
+  endtask
+
+  task automatic test_mbist();
+    read_check(MBIST_CTRL, 32'h0);
+    read_check(MBIST_STATUS, 32'h0);
+    read_check(MBIST_DIAG, 32'h0);
+
+    // START needs bit 0 in lane 0
+    mbist_pulses = 0;
+    axi_write(MBIST_CTRL, 32'h0000_0001, 4'h1);
+    expect_pulses(1, "a write of 1");
+    axi_write(MBIST_CTRL, 32'hFFFF_FFFF, 4'hE);
+    expect_pulses(1, "a write without lane 0");
+    axi_write(MBIST_CTRL, 32'hFFFF_FFFE, 4'hF);
+    expect_pulses(1, "a write of 0 to bit 0");
+    axi_write(MBIST_STATUS, 32'hFFFF_FFFF, 4'hF);
+    axi_write(MBIST_DIAG, 32'hFFFF_FFFF, 4'hF);
+    axi_write(SCRATCH, 32'h0000_0001, 4'h1);
+    expect_pulses(1, "writes to other registers");
+    axi_write(MBIST_CTRL, 32'hFFFF_FFFF, 4'hF);
+    read_check(MBIST_CTRL, 32'h0);
+    expect_pulses(2, "a write of ones");
+    read_check(MBIST_STATUS, 32'h0);
+    read_check(MBIST_DIAG, 32'h0);
+
+    // Status fields
+    mbist_busy = 1'b1;
+    read_check(MBIST_STATUS, 32'h0000_0001);
+    mbist_busy = 1'b0;
+    mbist_done = 1'b1;
+    read_check(MBIST_STATUS, 32'h0000_0002);
+    mbist_done = 1'b0;
+    mbist_rejected = 1'b1;
+    read_check(MBIST_STATUS, 32'h0000_0004);
+    mbist_rejected = 1'b0;
+    for (int macro = 0; macro < 10; macro++) begin
+      mbist_fail = 10'(1 << macro);
+      read_check(MBIST_STATUS, 32'h0000_0008 | (32'h1 << (16 + macro)));
+    end
+    mbist_fail = 10'h3FF;
+    mbist_done = 1'b1;
+    read_check(MBIST_STATUS, 32'h03FF_000A);
+    mbist_fail = 10'h0;
+    mbist_done = 1'b0;
+
+    // Diagnosis fields
+    mbist_diag_valid   = 1'b1;
+    read_check(MBIST_DIAG, 32'h8000_0000);
+    mbist_diag_valid   = 1'b0;
+    mbist_diag_address = 8'hA5;
+    read_check(MBIST_DIAG, 32'h0000_00A5);
+    mbist_diag_address = 8'h0;
+    mbist_diag_bit     = 6'h2F;
+    read_check(MBIST_DIAG, 32'h0000_2F00);
+    mbist_diag_bit     = 6'h0;
+    mbist_diag_macro   = 4'h9;
+    read_check(MBIST_DIAG, 32'h0009_0000);
+    mbist_diag_macro   = 4'h0;
+    mbist_diag_element = 4'hC;
+    read_check(MBIST_DIAG, 32'h0C00_0000);
+    {mbist_diag_valid, mbist_diag_element, mbist_diag_macro, mbist_diag_bit, mbist_diag_address} = '1;
+    read_check(MBIST_DIAG, 32'h8F0F_3FFF);
+    {mbist_diag_valid, mbist_diag_element, mbist_diag_macro, mbist_diag_bit, mbist_diag_address} = '0;
+    read_check(MBIST_DIAG, 32'h0);
+
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
@@ -1251,6 +1364,7 @@ module tb_regs;
     monitors_on = 1'b1;
 
     test_map();
+    test_mbist();
     test_counters();
     test_same_cycle();
     test_drop_flags();

@@ -252,7 +252,7 @@ module tb_top_smoke;
     s_axi_aresetn = 1'b1;
     rpt_rst_n = 1'b1;
     axi_read(8'h00, value);
-    if (value !== 32'h4B54_5002) fail($sformatf("ID %08h", value));
+    if (value !== 32'h4B54_5003) fail($sformatf("ID %08h", value));
 
     // Control outputs are known once every reset has acted
     if ($isunknown({sym_ready, ifft_valid, rpt_ready, s_axi_awready, s_axi_wready,
