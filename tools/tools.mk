@@ -70,6 +70,9 @@ SIM_RUN   ?= $(SIM_EXE) sim
 SIM_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
+# Functional view of the kit's SRAM model, without its timing shell
+SIM_SRAM_FUNCTIONAL = -DFUNCTIONAL
+
 # $(call simulate,LOG,TOP,ARGUMENTS[,THREADS])
 # A run passes when it exits 0 and its last bench line is BENCH PASS. Timing
 # checks of the SRAM model stay off, because its hold checks fire on every
@@ -81,3 +84,19 @@ define simulate
 	@grep 'BENCH' $(1) | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $(1); exit 1; }
 	@echo "$(2): BENCH PASS"
 endef
+
+# $(call simulate_fails,LOG,TOP,ARGUMENTS[,THREADS])
+# The bench must end in BENCH FAIL and a non-zero exit on a broken input. A
+# run that ends without a bench verdict fails too.
+define simulate_fails
+	@mkdir -p $(dir $(1))
+	if $(SIM_RUN) -notimingchecks $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v \
+	  $(3) --top $(2) --seed 1 $(if $(4),--threads $(4)) > $(1) 2>&1; then \
+	  tail -20 $(1); echo "$(2): passed a broken input"; exit 1; fi
+	@grep 'BENCH' $(1) | tail -1 | grep -q '^BENCH FAIL' || { tail -20 $(1); exit 1; }
+	@echo "$(2): BENCH FAIL as expected"
+endef
+
+# Command line for scripts that call the simulator themselves; they append
+# --top TOP, the sources and plusargs
+SIM_COMMAND = $(SIM_RUN) -notimingchecks --seed 1 --threads 1 --build-threads 1
