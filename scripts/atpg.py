@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import os
+import re
 import sys
 import time
 
@@ -21,6 +22,11 @@ import report                                                   # noqa: E402
 
 TEST_MODE = 'test_mode'
 SCAN_ENABLE = 'scan_en'
+
+# Second count: faults that a macro or a test-mode constant blocks stay in
+# the denominator, as commercial ATPG counts them
+DETECTED = ('DS', 'DR', 'DC')
+EXCLUDED = ('UT', 'UO', 'RE')
 
 
 def main():
@@ -117,7 +123,51 @@ def run(arguments, start):
     report.write_faults(os.path.join(arguments.out, 'faults.txt'), setup, faults, generator)
     report.write_summary(os.path.join(arguments.out, 'summary.txt'), setup, faults, generator,
                          arguments, md5, time.time() - start)
+    add_blocked_count(os.path.join(arguments.out, 'summary.txt'))
     log(start, "done")
+
+
+# -----------------------------------------------------------------------------
+# Coverage with the blocked faults
+# -----------------------------------------------------------------------------
+
+# Read from the class table of the summary itself, so that the two counts
+# always come from the same figures
+def blocked_counts(text):
+    columns = {'uncollapsed': {}, 'collapsed': {}}
+    table = False
+    for line in text.splitlines():
+        if line.startswith('Faults by class'):
+            table = True
+            continue
+        if table and not line.strip():
+            break
+        if table:
+            match = re.match(r'^  ([A-Z]{2}|total)\b.*?(\d+)\s+(\d+)\s*$', line)
+            if not match:
+                raise NetlistError(f"summary class line not read: {line.strip()}")
+            columns['uncollapsed'][match.group(1)] = int(match.group(2))
+            columns['collapsed'][match.group(1)] = int(match.group(3))
+    lines = []
+    for label, counts in columns.items():
+        missing = [name for name in DETECTED + EXCLUDED + ('total',) if name not in counts]
+        if missing:
+            raise NetlistError(f"summary has no class {' '.join(missing)}")
+        kept = counts['total'] - sum(counts[name] for name in EXCLUDED)
+        value = sum(counts[name] for name in DETECTED) / kept if kept > 0 else 0.0
+        lines.append(f"{'test_coverage_' + label + '_with_blocked':<38} {100 * value:7.3f} %")
+    return lines
+
+
+def add_blocked_count(path):
+    lines = open(path).read().splitlines()
+    added = blocked_counts('\n'.join(lines))
+    place = next((index for index, line in enumerate(lines) if line.startswith('fault_coverage_collapsed')), None)
+    if place is None:
+        raise NetlistError(f"{path} has no fault_coverage_collapsed line")
+    lines[place + 1:place + 1] = ['', 'Test coverage with UI, UM and UC kept in the denominator'] + added
+    with open(path, 'w') as out:
+        out.write('\n'.join(lines) + '\n')
 
 
 def log(start, message):
