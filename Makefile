@@ -352,7 +352,7 @@ unit-smoke:
 	  $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SIM_SRAM)/$(SRAM).v \
 	  -f tests/unit/regs/smoke.f)
 
-unit: unit-infra unit-datapath unit-factor unit-regs unit-smoke
+unit: unit-infra unit-datapath unit-factor unit-regs unit-smoke unit-mbist
 
 # The committed spare places and spare-set RTL are what the product's
 # generator writes from its frozen core and macro places
@@ -397,3 +397,5 @@ include scripts/reports.mk
 include scripts/atpg.mk
 include scripts/stil.mk
 include scripts/patterns.mk
+include scripts/mbist_gate.mk
+include tests/unit/mbist/mbist.mk
