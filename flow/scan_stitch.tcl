@@ -273,6 +273,51 @@ foreach size $sizes {
   lappend chain_sources $source
 }
 
+# A chain of datapath flops alone, with no unit that ends on a reset flop,
+# borrows the nearest such unit from another chain of its domain
+proc has_reset_end {units} {
+  foreach unit $units {
+    if {[reset_driven [lindex $unit end]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+for {set chain 0} {$chain < [llength $chain_units]} {incr chain} {
+  set units [lindex $chain_units $chain]
+  if {[has_reset_end $units]} {
+    continue
+  }
+  lassign [[lindex $units end end] getLocation] end_x end_y
+  set donor -1
+  for {set other 0} {$other < [llength $chain_units]} {incr other} {
+    if {$other == $chain || [lindex $chain_sources $other] ne [lindex $chain_sources $chain]} {
+      continue
+    }
+    set other_units [lindex $chain_units $other]
+    for {set index 0} {$index < [llength $other_units]} {incr index} {
+      if {![reset_driven [lindex $other_units $index end]]} {
+        continue
+      }
+      lassign [[lindex $other_units $index 0] getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$donor < 0 || $distance < $nearest} {
+        set donor $other
+        set donor_index $index
+        set nearest $distance
+      }
+    }
+  }
+  if {$donor < 0} {
+    continue
+  }
+  set donor_units [lindex $chain_units $donor]
+  lset chain_units $chain [concat $units [list [lindex $donor_units $donor_index]]]
+  lset chain_units $donor [lreplace $donor_units $donor_index $donor_index]
+  utl::info FLW 938 "Chain $chain takes a unit that ends on a reset flop from chain $donor."
+}
+
 # A chain must end on a flop that its domain's reset clears, or scan_out stays
 # unknown after reset in functional mode. Where the serpentine ends on a flop
 # without reset, the unit ending on a reset flop that lies nearest to that

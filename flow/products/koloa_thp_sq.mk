@@ -25,7 +25,7 @@ PIN_PLACE_TCL     = flow/sq/pin_place.tcl
 PIN_PLACES       ?= flow/sq/pin_places.csv
 SPARE_GRID        = flow/sq/spare_grid.py
 SPARE_PLACES     ?= flow/sq/spare_places.csv
-FLOORPLAN_GROWN   = 0.6300
+FLOORPLAN_GROWN   = 0.6400
 FLOORPLAN_TARGETS = flow/sq/floorplan_targets.json
 
 # Hand-off views and their checks
