@@ -134,9 +134,10 @@ module thp_sram (
   end
 
   // Kit cells, so that synthesis cannot merge the gating into the OR of the
-  // controller and pull the toggling read data out of the channel
+  // controller and pull the toggling read data out of the channel. Drive 2,
+  // because the repair leaves a kept cell's long output net alone.
   for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_read_gate
-    (* keep *) sg13g2_and2_1 u_gate (
+    (* keep *) sg13g2_and2_2 u_gate (
       .A (rd_data[bit_index]),
       .B (read_select_q),
       .X (test_rd_data[bit_index])
