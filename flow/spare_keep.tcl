@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# spare_keep.tcl    Spare cells and revision ties held through the floorplan
+# spare_keep.tcl    Spare cells, revision ties and read gates held
 # -----------------------------------------------------------------------------
 
 # Sourced before the floorplan stage removes dead logic and splits tie nets.
@@ -50,3 +50,18 @@ if {$spare_count != $expected} {
   utl::error FLW 971 "Found $spare_count spare and revision cells, the place list holds $expected."
 }
 utl::info FLW 972 "Held $spare_count spare and revision cells and $tie_nets tie nets with dont_touch."
+
+# The read gates of the SRAM wrappers stay as written, 48 a wrapper. The
+# repair would otherwise merge them into the controller's OR and pull the
+# toggling read data out of the channels.
+set read_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_*.g_read_gate*.u_gate [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr read_gates
+  }
+}
+if {$read_gates != 480} {
+  utl::error FLW 967 "Found $read_gates read gates in the SRAM wrappers, expected 480."
+}
+utl::info FLW 968 "Held $read_gates read gates of the SRAM wrappers with dont_touch."

@@ -270,10 +270,10 @@ lef-same-fails: $(LAYOUT_DIR)/handoff.done
 
 OWN_CHECKS = check-scan-shift check-reset-known check-hold-area check-clock-skew \
              check-clock-slew check-final-floorplan check-final-cells spare-cells lef-same \
-             closure-paths grade-paths atpg stil patterns patterns-untestable
+             closure-paths grade-paths atpg stil patterns patterns-untestable mbist-gate mbist-sample
 
 # Own checks whose figures follow the clock periods, run again at 160 MHz
-GRADE_CHECKS = check-clock-skew closure-paths grade-paths
+GRADE_CHECKS = check-clock-skew closure-paths grade-paths mbist-gate
 
 # The chain report of the placed design also describes the final netlist,
 # because the stages after placement do not restitch
@@ -303,43 +303,30 @@ signoff:
 	done; \
 	exit $$status
 
-# Release 2.1: the derivative from RTL to GDS with sign-off's release bars
-# and every own check, and release 2.0's layout rebuilt beside it in its own
-# folder, its final DEF byte for byte that of release 2.0's release run (run
-# record Release 2.0 Sign-Off) and its LEF held to release 1.2's
-RELEASE_2_0_DEF_MD5 = 6da5d5f4fe319be1e385ec26503995d4
-
-release-2-0-same:
-	$(MAKE) --no-print-directory PRODUCT=koloa_thp handoff
-	$(MAKE) --no-print-directory PRODUCT=koloa_thp lef-same
-	@echo "$(RELEASE_2_0_DEF_MD5)  $(BUILD_DIR)/backend/orfs/results/ihp-sg13g2/$(DESIGN)/eco/6_final.def" \
-	  | md5sum -c -
-
-release-2-1:
-	status=0; \
-	$(MAKE) --no-print-directory PRODUCT=koloa_thp_sq signoff SIGNOFF_ARGS=--release || status=1; \
-	$(MAKE) --no-print-directory release-2-0-same || status=1; \
-	exit $$status
-
-# Release 2.2: both layouts from RTL to GDS, each final DEF byte for byte
-# that of its release (2.0 and 2.1), then sign-off with the release bars in
-# func, shift and capture, every own check with the scan test of the layout,
-# and the failing cases of the scan test. The two products run side by side,
-# each with its own log in the release folder. The failing cases of the
-# other own checks (make own-checks-fails) are run apart from it.
-RELEASE_DEF_MD5_koloa_thp    = $(RELEASE_2_0_DEF_MD5)
-RELEASE_DEF_MD5_koloa_thp_sq = cfed14f67a60293f07dce96a002e2a24
+# Release 2.3: both layouts from RTL to GDS, each final DEF byte for byte
+# that of the record runs of release 2.3 (run record Release 2.3 Layouts),
+# then sign-off with the release bars in func, shift and capture, every own
+# check with the scan test and the gate-level memory test of the layout, and
+# the failing cases of both tests. The two products run side by side, each
+# with its own log in the release folder. The failing cases of the other own
+# checks (make own-checks-fails) are run apart from it. Earlier releases are
+# built from their own commits with their own release targets.
+RELEASE_DEF_MD5_koloa_thp    = RECORD_MD5_THP
+RELEASE_DEF_MD5_koloa_thp_sq = RECORD_MD5_SQ
 RELEASE_DIR                  = $(BUILD_DIR)/release
 
 layout-same: $(FINAL_DONE)
 	echo "$(RELEASE_DEF_MD5_$(PRODUCT))  $(FINAL_DEF)" | md5sum -c -
 
-# Failing cases of the scan test, which the release run makes for each layout
-SCAN_TEST_FAILS = atpg-unit atpg-fails stil-fails patterns-fails patterns-untestable-fails
+# Failing cases of the scan test and of the memory test, which the release
+# run makes for each layout
+SCAN_TEST_FAILS   = atpg-unit atpg-fails stil-fails patterns-fails patterns-untestable-fails
+MEMORY_TEST_FAILS = unit-mbist-fails mbist-gate-fails
+TEST_FAILS        = $(SCAN_TEST_FAILS) $(MEMORY_TEST_FAILS)
 
 scan-test-fails:
 	status=0; \
-	for check in $(SCAN_TEST_FAILS); do \
+	for check in $(TEST_FAILS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \
@@ -352,7 +339,7 @@ release-product:
 	$(MAKE) --no-print-directory scan-test-fails || status=1; \
 	exit $$status
 
-release-2-2: celllist
+release-2-3: celllist
 	@mkdir -p $(RELEASE_DIR)
 	status=0; \
 	$(MAKE) --no-print-directory PRODUCT=koloa_thp release-product > $(RELEASE_DIR)/koloa_thp.log 2>&1 & \
@@ -369,11 +356,11 @@ own-checks-fails:
 	  check-reset-known-fails-scan check-reset-known-fails-ports check-hold-area-fails \
 	  check-clock-skew-fails check-clock-slew-fails check-clock-slew-no-limit-fails check-views-fails \
 	  spare-cells-fails lef-same-fails atpg-unit atpg-fails stil-fails patterns-fails \
-	  patterns-untestable-fails
+	  patterns-untestable-fails unit-mbist-fails mbist-gate-fails
 
 .PHONY: scan-shift-sim check-scan-shift check-scan-shift-fails reset-known-sim check-reset-known \
         check-reset-known-fails check-reset-known-fails-scan check-reset-known-fails-ports \
         check-hold-area check-hold-area-fails check-clock-skew check-clock-skew-fails \
         check-clock-slew check-clock-slew-fails check-clock-slew-no-limit-fails check-final-floorplan \
-        check-final-cells lef-same lef-same-fails signoff own-checks-fails release-2-0-same release-2-1 \
-        layout-same scan-test-fails release-product release-2-2
+        check-final-cells lef-same lef-same-fails signoff own-checks-fails \
+        layout-same scan-test-fails release-product release-2-3

@@ -78,19 +78,23 @@ define mbist_expect_fail
 endef
 
 # Stuck cells in the first and the last macro of the order, macro pins tied
-# in netlist copies, and a cycle count that the good run cannot meet
+# in netlist copies (a write enable stuck high among them), and a cycle count
+# that the good run cannot meet
 mbist-gate-fails: $(MBIST_GATE_DONE)
 	$(mbist_grade_known)
-	@rm -rf $(MBIST_FAILS) && mkdir -p $(MBIST_FAILS)/din_rot1a $(MBIST_FAILS)/addr_est1
+	@rm -rf $(MBIST_FAILS) && mkdir -p $(MBIST_FAILS)/din_rot1a $(MBIST_FAILS)/addr_est1 $(MBIST_FAILS)/wen_fbb
 	$(MBIST_GATE) tie --netlist $(MBIST_GATE_NETLIST) --models $(MBIST_GATE_MODELS) --macro 6 \
 	  --pin 'A_DIN[29]' --value 0 --out $(MBIST_FAILS)/din_rot1a/netlist.v
 	$(MBIST_GATE) tie --netlist $(MBIST_GATE_NETLIST) --models $(MBIST_GATE_MODELS) --macro 3 \
 	  --pin 'A_ADDR[3]' --value 1 --out $(MBIST_FAILS)/addr_est1/netlist.v
+	$(MBIST_GATE) tie --netlist $(MBIST_GATE_NETLIST) --models $(MBIST_GATE_MODELS) --macro 9 \
+	  --pin 'A_WEN' --value 1 --out $(MBIST_FAILS)/wen_fbb/netlist.v
 	@status=0; \
 	$(call mbist_expect_fail,cell_inbuf0,$(MBIST_GATE_NETLIST),--array-fault 0 0 0 0,--macro 0 --address 0 --bit 0 --element 2); \
 	$(call mbist_expect_fail,cell_fbb,$(MBIST_GATE_NETLIST),--array-fault 9 200 33 1,--macro 9 --address 200 --bit 33 --element 1); \
 	$(call mbist_expect_fail,din_rot1a,$(MBIST_FAILS)/din_rot1a/netlist.v,,--macro 6 --address 0 --bit 29 --element 2); \
 	$(call mbist_expect_fail,addr_est1,$(MBIST_FAILS)/addr_est1/netlist.v,,--macro 3 --address 8 --bit 0 --element 1); \
+	$(call mbist_expect_fail,wen_fbb,$(MBIST_FAILS)/wen_fbb/netlist.v,,--macro 9 --address 0 --bit 0 --element 1); \
 	if ( $(call mbist_run,$(MBIST_FAILS)/cycles,$(MBIST_GATE_NETLIST),Memory test expecting one cycle more,,MBIST_GATE_CYCLES=$$(($(MBIST_GATE_CYCLES) + 1))) ) \
 	     > $(MBIST_FAILS)/cycles.log 2>&1; then \
 	  echo "cycles: the memory test passed a count one cycle off"; status=1; \
