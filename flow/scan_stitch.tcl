@@ -247,6 +247,40 @@ proc reset_driven {flop} {
   return 0
 }
 
+# A flop whose Q reaches the D pin of another flop, directly or through
+# buffers and inverters, ends no chain: once the repair buffers its other
+# loads it can look like a synchronizer stage to the crossing checks
+proc feeds_flop {flop} {
+  set pending [list [[$flop findITerm Q] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* $master]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc chain_end {flop} {
+  return [expr {[reset_driven $flop] && ![feeds_flop $flop]}]
+}
+
 # Cut each domain's serpentine into its chains between units
 set chain_units {}
 set chain_sources {}
@@ -277,7 +311,7 @@ foreach size $sizes {
 # borrows the nearest such unit from another chain of its domain
 proc has_reset_end {units} {
   foreach unit $units {
-    if {[reset_driven [lindex $unit end]]} {
+    if {[chain_end [lindex $unit end]]} {
       return 1
     }
   }
@@ -297,7 +331,7 @@ for {set chain 0} {$chain < [llength $chain_units]} {incr chain} {
     }
     set other_units [lindex $chain_units $other]
     for {set index 0} {$index < [llength $other_units]} {incr index} {
-      if {![reset_driven [lindex $other_units $index end]]} {
+      if {![chain_end [lindex $other_units $index end]]} {
         continue
       }
       lassign [[lindex $other_units $index 0] getLocation] x y
@@ -327,12 +361,12 @@ set chain 0
 foreach units $chain_units source $chain_sources {
   set last [expr {[llength $units] - 1}]
   set chosen -1
-  if {[reset_driven [lindex $units $last end]]} {
+  if {[chain_end [lindex $units $last end]]} {
     set chosen $last
   } else {
     lassign [[lindex $units $last end] getLocation] end_x end_y
     for {set index 0} {$index < $last} {incr index} {
-      if {![reset_driven [lindex $units $index end]]} {
+      if {![chain_end [lindex $units $index end]]} {
         continue
       }
       lassign [[lindex $units $index 0] getLocation] x y
