@@ -22,10 +22,12 @@ MBIST_GATE_CYCLES  ?= 97350
 
 # MBIST_RUN is the folder of the run, holding its mbist_access.sv, and
 # MBIST_RUN_NETLIST the netlist simulated
+MBIST_GATE_PLUSARGS ?=
+
 mbist-gate-sim:
 	$(call simulate,$(MBIST_RUN)/sim.log,mbist_gate_tb,$(SIM_SRAM_FUNCTIONAL) $(SIM_MACROS) \
 	  $(MBIST_RUN_NETLIST) $(MBIST_RUN)/mbist_access.sv scripts/mbist_gate_tb.sv \
-	  +core_ns=$(CORE_PERIOD) +expect_cycles=$(MBIST_GATE_CYCLES),1)
+	  +core_ns=$(CORE_PERIOD) +expect_cycles=$(MBIST_GATE_CYCLES) $(MBIST_GATE_PLUSARGS),1)
 
 # $(call mbist_run,FOLDER,NETLIST,TITLE,ACCESS_OPTIONS,MAKE_SETTINGS)
 # One shell line. The run is timed and judged in FOLDER/report.txt, and its

@@ -262,6 +262,31 @@ module mbist_gate_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Activity window
+  // ---------------------------------------------------------------------------
+
+  // With +vcd=FILE the bench dumps +vcd_cycles core cycles of the test from
+  // its +vcd_from-th busy cycle, for the power of a memory-test run
+  initial begin
+    string  dump_file;
+    longint dump_from   = 0;
+    longint dump_cycles = 0;
+    if ($value$plusargs("vcd=%s", dump_file)) begin
+      void'($value$plusargs("vcd_from=%d", dump_from));
+      void'($value$plusargs("vcd_cycles=%d", dump_cycles));
+      wait (busy_cycles > dump_from);
+      @(posedge clk);
+      $dumpfile(dump_file);
+      $dumpvars(0, dut);
+      repeat (dump_cycles) @(posedge clk);
+      $dumpoff;
+      $dumpflush;
+      $display("window %0d core cycles from busy cycle %0d, %.1f ns", dump_cycles, dump_from,
+               dump_cycles * core_ns);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 

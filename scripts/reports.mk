@@ -47,6 +47,29 @@ power-idle: celllist
 	grep -q 'power_idle: done' $(POWER_IDLE_DIR)/power.log || { tail -20 $(POWER_IDLE_DIR)/power.log; exit 1; }
 	@sed -n '/^Group/,/^Total/p' $(POWER_IDLE_DIR)/power.log | tee $(POWER_IDLE_DIR)/power.txt
 
+# Power of a memory-test run: the gate-level memory test of the final
+# netlist dumps the test of one macro (u_rot0a, the fifth of the order, from
+# busy cycle 4 x 9,735), which is timed with the same parasitics and read
+# as power-idle reads its window
+POWER_MBIST_DIR    ?= $(REPORTS_DIR)/power_mbist
+POWER_MBIST_FROM   ?= 38940
+POWER_MBIST_CYCLES ?= 9735
+
+power-mbist: celllist
+	@rm -rf $(POWER_MBIST_DIR) && mkdir -p $(POWER_MBIST_DIR)
+	$(MBIST_GATE) access --netlist $(POWER_IDLE_NETLIST) --out $(POWER_MBIST_DIR)/mbist_access.sv \
+	  > $(POWER_MBIST_DIR)/access.log || { cat $(POWER_MBIST_DIR)/access.log; exit 1; }
+	$(MAKE) --no-print-directory mbist-gate-sim MBIST_RUN=$(POWER_MBIST_DIR) MBIST_RUN_NETLIST=$(POWER_IDLE_NETLIST) \
+	  MBIST_GATE_PLUSARGS="+vcd=$(POWER_MBIST_DIR)/power_mbist.vcd +vcd_from=$(POWER_MBIST_FROM) +vcd_cycles=$(POWER_MBIST_CYCLES)"
+	grep -q '^window $(POWER_MBIST_CYCLES) core cycles' $(POWER_MBIST_DIR)/sim.log
+	test -s $(POWER_MBIST_DIR)/power_mbist.vcd
+	POWER_DEF=$(POWER_IDLE_DEF) POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" POWER_LIBS="$(POWER_IDLE_LIBS)" POWER_SDC=$(FUNC_SDC) \
+	POWER_SPEF=$(POWER_IDLE_SPEF) POWER_VCD=$(POWER_MBIST_DIR)/power_mbist.vcd POWER_SCOPE=mbist_gate_tb/dut \
+	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/power_idle.tcl > $(POWER_MBIST_DIR)/power.log 2>&1 \
+	  || { tail -20 $(POWER_MBIST_DIR)/power.log; exit 1; }
+	grep -q 'power_idle: done' $(POWER_MBIST_DIR)/power.log || { tail -20 $(POWER_MBIST_DIR)/power.log; exit 1; }
+	@sed -n '/^Group/,/^Total/p' $(POWER_MBIST_DIR)/power.log | tee $(POWER_MBIST_DIR)/power.txt
+
 # Each clock gate's place, branch and enable slack at the slow corner, and
 # the clock tree cells by kind
 CLOCK_GATES_DIR = $(REPORTS_DIR)/clock_gates
@@ -196,4 +219,4 @@ ifneq ($(SPARE_USED),)
 endif
 	@echo "spare-cells-fails: PASS"
 
-.PHONY: unit-cells unit-power power-idle clock-gates closure-paths grade-paths spare-cells spare-cells-fails
+.PHONY: unit-cells unit-power power-idle power-mbist clock-gates closure-paths grade-paths spare-cells spare-cells-fails

@@ -35,6 +35,7 @@ PLAN = [
     ('Report input',         1200, ['u_rpt_fifo', 'u_est_wr']),
     ('Factorization engine', 9000, ['u_factor']),
     ('Register interface',   1500, ['u_axi', 'u_regs']),
+    ('Memory test',          1000, ['u_mbist']),
     ('Cells behind wrappers', 100, []),
 ]
 
