@@ -12,10 +12,10 @@ $moved setPlacementStatus PLACED
 $moved setLocation {*}[$partner getLocation]
 
 # One register cut off its ground
-set flop [$block findInst {u_seq.active_bank$_DFF_PP0_}]
+set flop [$block findInst {u_seq.active_bank$_DFFE_PP0P_}]
 if {$flop eq "NULL"} {
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       set flop $inst
       break
     }
