@@ -65,11 +65,13 @@ CLUSTER_W = sum(w for _, _, w in CLUSTER)
 # Centres of the control units' regions, in um: the median place of each
 # unit's cells in the final layout of release 1.1 (commit 494cbf6). For the
 # report FIFO only its core side counts, taken as its core-clock registers
-# (UNIT_CELLS), since the rest of it lies on the report clock.
+# (UNIT_CELLS), since the rest of it lies on the report clock. The
+# sequencer's is that of the first routed layout of release 2.3, where the
+# memory test's quiet terms and bank clear drew it 433 um north.
 UNIT_CENTRES = [
     ('regs_axi', 'u_regs u_axi', 456.96, 2041.20),
     ('est_wr', 'u_est_wr', 1004.16, 1682.10),
-    ('seq', 'u_seq', 663.36, 744.66),
+    ('seq', 'u_seq', 704.88, 1177.47),
     ('rpt_fifo', 'u_rpt_fifo', 980.64, 1829.52),
 ]
 

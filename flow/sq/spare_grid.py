@@ -51,10 +51,12 @@ BACK_GAP = 10.0
 GRID_CLUSTERS = 47
 
 # Centres of the control units, in um: the median place of each unit's cells
-# in the derivative's first placement (run record Release 2.1 Floorplan)
+# in the derivative's first placement (run record Release 2.1 Floorplan).
+# The register interface and the estimate writer take theirs from the first
+# routed layout of release 2.3, in which both had moved away from them.
 UNIT_CENTRES = [
-    ('regs_axi', 'u_regs u_axi', 626.90, 1466.60),
-    ('est_wr', 'u_est_wr', 1284.00, 1334.30),
+    ('regs_axi', 'u_regs u_axi', 390.48, 1122.66),
+    ('est_wr', 'u_est_wr', 1301.04, 1158.57),
     ('seq', 'u_seq', 814.30, 521.60),
     ('rpt_fifo', 'u_rpt_fifo', 1295.80, 1360.80),
 ]
