@@ -311,8 +311,8 @@ signoff:
 # with its own log in the release folder. The failing cases of the other own
 # checks (make own-checks-fails) are run apart from it. Earlier releases are
 # built from their own commits with their own release targets.
-RELEASE_DEF_MD5_koloa_thp    = RECORD_MD5_THP
-RELEASE_DEF_MD5_koloa_thp_sq = RECORD_MD5_SQ
+RELEASE_DEF_MD5_koloa_thp    = 7db622ea04de5c01112c11fb2bbcf11f
+RELEASE_DEF_MD5_koloa_thp_sq = 837e75ef61a9693fb0c9d64f5a131841
 RELEASE_DIR                  = $(BUILD_DIR)/release
 
 layout-same: $(FINAL_DONE)
