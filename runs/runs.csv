@@ -61,3 +61,12 @@ record_2_2_koloa_thp_sq,sign-off,2,37838,838567,0.857,0.000,0.055,,0,27_release_
 release_2_2_140,sign-off,2,39118,862573,1.176,0.000,0.031,,0,29_release_2_2_signoff.rst
 release_2_2_160,sign-off,2,39118,862573,0.284,0.000,0.031,,0,29_release_2_2_signoff.rst
 release_2_2_sq,sign-off,2,37838,838567,0.857,0.000,0.055,,0,29_release_2_2_signoff.rst
+mbist_first_grt_140,global route,2,,,-0.615,,,1308,,31_release_2_3_layouts.rst
+mbist_first_sq,timing,2,,,0.806,,0.049,,,31_release_2_3_layouts.rst
+mbist_gates_thp,timing,2,,,1.084,,0.020,,,31_release_2_3_layouts.rst
+mbist_gates_sq,timing,2,,,0.761,,0.045,,,31_release_2_3_layouts.rst
+mbist_capture_gate_thp,timing,2,,,1.166,,0.052,,,31_release_2_3_layouts.rst
+mbist_capture_gate_sq,timing,2,,,0.591,,0.055,,,31_release_2_3_layouts.rst
+record_2_3_koloa_thp,sign-off,2,39790,882608,1.069,0.000,0.044,,0,31_release_2_3_layouts.rst
+record_2_3_koloa_thp_160,sign-off,2,39790,882608,0.177,0.000,0.044,,0,31_release_2_3_layouts.rst
+record_2_3_koloa_thp_sq,sign-off,2,38776,864709,0.699,0.000,0.041,,0,31_release_2_3_layouts.rst
