@@ -1411,3 +1411,360 @@ both layouts, and each passed, or failed where it must (run record Release
        at their table points, so the library name is the real guard
        against a swap, and the second case rests on the 0.11 ps tolerance
        of the read-back alone.
+
+11. Memory Test of Release 2.3
+==============================
+
+Release 2.3 adds a memory built-in self-test of the ten SRAMs, started and
+read over AXI4-Lite, which the Koloa-THP Specification, section 6.1,
+describes, and rebuilds both layouts on it. Its plan was read against the
+released RTL of the symbol input, the estimate writer, the report FIFO and
+the wrappers, the floorplan check, the power and wire figures of release
+2.1 and the kit's SRAM model. That reading found the four faults in the
+table below, which were fixed in the plan.
+
+The runs named in the tables are the top-level testbench runs of the bench
+list, the fault-injection unit bench (make unit-mbist and its failing cases,
+make unit-mbist-fails), the mutants of the memory test RTL (make
+mbist-mutants), the gate-level memory test on each final netlist (make
+mbist-gate and its failing cases, make mbist-gate-fails), sign-off in func,
+shift and capture, and the sign-off power check. Their figures are given in
+the run record Release 2.3 Memory Test. The unit bench and the mutants
+were run on the RTL as it stands, and the top-level runs on the RTL before
+the read gates went to drive 2, which changed no function. The gate-level
+runs and the power checks were first made on layouts of the candidate RTL
+and then repeated on the final layouts of commit f69868f, in the record
+runs of the final layouts, the derivative's own checks of its record run
+and the release run of commit f69868f (make release-2-3). Each result names
+its run, and the scan and gate-level memory tests of the final layouts are
+given in the run record Release 2.3 Scan and Memory Tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R36
+     - With EST_EN at 1 and the writer between sets, a start is accepted
+       while beats of the next set are still in the report FIFO's
+       synchronizers, and rpt_ready, a rpt_clk register behind a two-flop
+       synchronizer, admits about three more beats. The writer pops and
+       counts them during the test, the wrapper multiplexers discard their
+       writes, and at rpt_last on beat 1023 the set is accepted and
+       factorized from March data. COEF_VALID rises with wrong coefficients
+       and no flag. A symbol word accepted in the start cycle, and the
+       rotation reads of vector 255 after its buffer release, fail the same
+       way.
+     - Serious
+     - A start is accepted only while the block is quiet: the engine idle,
+       the writer between sets with no set stored for the engine, no symbol
+       in the input buffers, and no vector in flight with its coefficient
+       reads, by the sequencer and the output credits. While the test runs
+       the symbol input takes no word into the buffers and the writer pops
+       no beat, so arrivals wait in the port register and the FIFO and are
+       taken after the test (Koloa-THP Specification, sections 6.4 and
+       6.5).
+     - +test=axi_reset_symbol,mbist_straddle: a symbol word and a report
+       set that straddle the start are stored whole and precoded
+       correctly after the test. +test=sweep_axi,mbist_quiet: a start is
+       rejected under each quiet condition and with test_mode high. Both
+       passed on the RTL at 140 and 160 MHz in sign-off's bench check.
+       The mutants that drop the quiet and hold terms of the symbol input
+       and the estimate writer are killed by make mbist-mutants, and the
+       one that drops set_held_q from the quiet term is equivalent.
+       Sign-off's netlist runs of the bench passed all 24 items (the
+       twelve runs on the synthesized and on the final netlist, each from
+       four power-up states) in the record runs of the final layouts of
+       koloa_thp, koloa_thp_160 and koloa_thp_sq.
+   * - R37
+     - The added cells, about 1,600 and 35,500 um2, raise the start
+       utilization to about 53.3% on koloa_thp and 63.3% on koloa_thp_sq,
+       over the floorplan check's frozen start ceilings, so CI fails at the
+       first landing of the new RTL.
+     - Serious
+     - The outlines stay. The start ceilings move to the figures of the 2.3
+       RTL with the reason written, and the final ceilings of 70% and 73%
+       stay (Koloa-THP Specification, section 10.1).
+     - The floorplan check of both products in CI and in make signoff. The
+       first 2.3 RTL started at 52.87% and 62.87%. The final RTL starts at
+       52.66% on koloa_thp and 62.55% on koloa_thp_sq, under the moved
+       ceilings of 52.7% and 62.6%, and the final layouts place at 60.09%
+       and 70.78%, under 70% and 73%. The final floorplan check passed on
+       both layouts in the release run of commit f69868f.
+   * - R38
+     - An AND-OR selector in the controller brings 144 read-data bits that
+       toggle in func from channels up to 330 um away, about 0.11 mW of
+       wire and, with the multiplexers on the functional request path,
+       about 0.18 mW, most of the 0.229 mW left under the 41.0 mW bar on
+       koloa_thp.
+     - Serious
+     - Each wrapper ANDs rd_data with its own registered select in 48 kit
+       cells sg13g2_and2_2, and the controller ORs the ten gated words, so
+       only constant wires leave the channels in func (Koloa-THP
+       Specification, section 6.3). Kit cells are used because synthesis
+       merged a plain AND into the controller's OR (row M10).
+     - The sign-off power check of koloa_thp, koloa_thp_160 and
+       koloa_thp_sq against 41.0 and 46.9 mW, and the workload power by
+       unit (make unit-power). The final candidate layouts drew 38.705 mW
+       (koloa_thp) and 38.443 mW (koloa_thp_sq). Partial: these layouts
+       hold 458 and 405 of the 480 read gates. The layout flow, at
+       placement for the most part, merged the others into AND-OR cells
+       fed by the read registers of two wrappers, the farthest 585 um and
+       395 um from its register.
+       The final layouts hold all 480 gates, which the layout keeps with
+       dont_touch, and drew 38.116 mW (koloa_thp), 43.200 mW
+       (koloa_thp_160) and 38.113 mW (koloa_thp_sq) in the record runs of
+       the final layouts. The 480 gates show no internal or switching
+       power in the workload run of any of the three, only leakage.
+   * - R39
+     - With the bit mask tied high every write drives all 48 bits, and
+       March C- on a solid and a checkerboard background changes the bits
+       of a word together. Of six coupling faults between neighbouring bits
+       of a word, two are detected. A_MEN and A_REN stuck at 1 change no
+       function of the kit's model.
+     - Serious
+     - A word element after March C- writes each word with the solid,
+       checkerboard and complemented patterns and reads it after each write
+       (Koloa-THP Specification, section 6.2). A_MEN and A_REN stuck at 1
+       are listed as undetectable, not claimed.
+     - make unit-mbist: the 120 inversion and idempotent coupling faults
+       between neighbouring bits of a word, 12 in each macro, are all
+       detected with the expected address and bit, 99 of them first by the
+       word element and 21 by element 7 on the checkerboard. A_MEN and
+       A_REN stuck at 1 pass in every macro and are listed as undetectable
+       (20 cases).
+
+The reading found the following sound: the multiplexers in front of the
+request registers, which leave the setup and hold of the macro pins and the
+SRAM read path as in release 2.0, a test read reaching rd_data in three
+cycles at both grades, the coverage of stuck-at, transition, aliasing and
+column coupling faults by March C- on both backgrounds, the resets as in
+release 2.2, the scanned selects with SRAM X stopping at rd_data, and the
+compare path within 6.25 ns. The last of these did not hold in the layout,
+where the select path missed 6.25 ns (row M9).
+
+The memory test can pass a faulty part, break operation or break the scan
+test in the ways listed in the table below, with the test or run that
+covers each. Rows M8 to M11 were found by the tests of the memory test and
+by the first layouts of its RTL, and each changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A fault in the compare (word_q, the expected pattern, the OR of the
+       gated words) or in a fail flag holds the result at pass. Every test
+       then passes and a part with a faulty memory ships.
+     - Serious
+     - The test of the test injects faults into the macros and requires a
+       fail that names the right macro. At gate level the memory test must
+       fail on a copy of each final netlist with an array fault and on one
+       with a stuck-at at a macro pin, so a compare or flag stuck at pass
+       in the netlist shows as a missed fail. The compare and the flags are
+       scan flops and logic, tested by the stuck-at patterns.
+     - make unit-mbist-fails, whose copy of thp_mbist with the compare
+       forced to pass fails the bench, as it must. make mbist-gate-fails
+       on an earlier layout of each product (koloa_thp netlist MD5
+       27c2e3f6...): an array fault in u_inbuf0 and in u_fbb, A_DIN[29] of
+       u_rot1a tied and A_ADDR[3] of u_est1 tied each failed at the right
+       macro. On the final netlist of koloa_thp_sq, make mbist-gate-fails
+       in the release run of commit f69868f failed as it must on every
+       case, A_WEN of u_fbb tied high among them. Its result on koloa_thp
+       is given in the run record Release 2.3 Sign-Off. The stuck-at
+       patterns of the final layouts reach 97.656% (koloa_thp) and
+       97.694% (koloa_thp_sq) test coverage, and make patterns found no
+       mismatch on either (run record Release 2.3 Scan and Memory
+       Tests).
+   * - M2
+     - A fault in the last macro of the order (u_fbb, macro 9) is missed,
+       because BUSY falls, or the select moves, before the last reads of
+       that macro have been compared five edges after their request.
+     - Serious
+     - Each macro ends with a drain of seven cycles. test_select, the macro
+       number and BUSY change at edge 7 after the last request and
+       read_select_q at edge 8, after the last compare at edge 5
+       (Koloa-THP Specification, section 6.3).
+     - make unit-mbist: all 40 detectable faults of u_fbb are diagnosed at
+       u_fbb, its word coupling faults in the word element, which is the
+       last element. make mbist-mutants kills a drain of six cycles and a
+       last macro of 8. make mbist-gate-fails fails at u_fbb, address 200,
+       bit 33. Partial: no case fails only at the last reads of u_fbb
+       (element 12 at address 255).
+   * - M3
+     - A start arrives in test mode or during scan: a scan load or a
+       capture sets the start request while test_mode is high, the test
+       runs in capture or in later patterns, and its requests write the
+       macros and the wrappers' request registers in a way that the
+       patterns do not expect.
+     - Serious
+     - test_mode high rejects every start and sets REJECTED, so BUSY stays
+       as loaded. In shift every flop takes its scan input. A loaded BUSY
+       of 1 acts for one capture like any loaded state, and its requests
+       reach only the wrappers' request registers.
+     - +test=sweep_axi,mbist_quiet, in which a start with test_mode high
+       sets REJECTED and leaves BUSY 0, passed on the RTL. make unit-mbist
+       repeats the case. make patterns simulated the 2,394 patterns of
+       koloa_thp and the 2,178 of koloa_thp_sq on the final netlists with
+       no mismatch, in the release run of commit f69868f and in the
+       derivative's record run.
+   * - M4
+     - A clock gate of the memory test in shift and capture: a gate closed
+       in shift stops its registers and breaks every chain that holds
+       them, and in capture a gate whose enable changes in the capture
+       cycle passes or stops a pulse that the pattern did not expect. This
+       holds for u_mbist.u_gate and for the ten u_capture_gate of the read
+       capture registers.
+     - Serious
+     - The SCE pin of every gate is on scan_en, so it passes every shift
+       pulse. Each enable is formed from the core reset and core_clk
+       registers (the start request and BUSY for u_mbist.u_gate, capture_q
+       for u_capture_gate), so in capture it changes only after the pulse
+       and follows the loaded state (Koloa-THP Specification, sections 6.8
+       and 11.3).
+     - Sign-off in shift and capture, with the setup and hold of each
+       gate's enable and the clock-path slew at its pins; the scan shift
+       simulation through every chain; make patterns. On the final
+       layouts sign-off passed in shift and capture in the record runs
+       and in the release run of commit f69868f, the scan shift
+       simulation passed on both layouts in the release run, and make
+       patterns found no mismatch. Partial: the own clock-path slew check
+       failed on both final layouts in the release run, with 7 clock pins
+       of koloa_thp and 2 of koloa_thp_sq over 0.150 ns at the slow
+       corner (worst 0.179 ns and 0.178 ns, at clock buffers). The gate
+       pins stay under the limit, at 0.144 ns and 0.140 ns at worst.
+   * - M5
+     - A diagnosis names the wrong macro, address, bit or element: the
+       expected pattern, the address or the macro number is one stage off
+       from the read that is compared, so a field failure is traced to the
+       wrong memory.
+     - Serious
+     - The address and element of each read travel along the same four
+       stages as the read, and the macro number holds until the drain ends
+       (Koloa-THP Specification, section 6.3). The test of the test checks
+       the macro, address, bit and element of every injected fault.
+     - make unit-mbist: 420 faults, 42 in each macro, of which 400 are
+       detected with every diagnosis field as the bench's reference run
+       gives it, 20 are listed as undetectable and none is missed. make
+       unit-mbist-fails fails when every expected macro is shifted by one.
+       make mbist-mutants kills a macro number off by one, an address from
+       the wrong stage and a bit search in the wrong order. make
+       mbist-gate-fails diagnosed its four faults at the right macro,
+       address, bit and element on an earlier layout of each product
+       (row M1). On the final netlist of koloa_thp_sq make
+       mbist-gate-fails diagnosed its five faults at the expected macro,
+       address, bit and element in the release run of commit f69868f, and
+       its result on koloa_thp is given in the run record Release 2.3
+       Sign-Off.
+   * - M6
+     - A read select, or test_on, left high in func: the wrapper's read
+       data toggles into the controller's OR in every functional read and
+       takes power from the 0.229 mW margin, and test_on high takes the
+       wrappers off their functional requesters altogether.
+     - Serious
+     - test_on and test_select are controller registers, reset to 0 and
+       cleared with BUSY at the end of the test, and every signal that the
+       controller drives to the wrappers is 0 while it is idle. read_select_q is a wrapper
+       register reset to 0 that follows test_select (Koloa-THP
+       Specification, section 6.3).
+     - make unit-mbist, which fails on a select high while the test is
+       idle. +test=sweep_rpt,mbist_good (the block runs again after a
+       test) and +test=sweep_axi,mbist_quiet (the block runs again after
+       a core reset during a test) passed on the RTL. make mbist-mutants kills a read gate
+       whose select is tied high. In the record runs of the final layouts
+       the 480 read gates show no internal or switching power in the
+       workload run (sign-off's power instances, all three
+       configurations), and the wrappers draw 4.86 mW on koloa_thp and
+       4.81 mW on koloa_thp_sq against 6.97 and 6.93 mW in releases 2.0
+       and 2.1 (make unit-power).
+   * - M7
+     - A memory-test run draws more power, or a larger static IR drop,
+       than func. The grid and the chip's supply were sized for func, so
+       the test fails or upsets the chip in the field. Every wrapper loads
+       the test address and pattern in every cycle, though only the
+       selected macro is accessed.
+     - Serious
+     - The test accesses one macro in each cycle, and the controller is
+       gated off in func. The power and static IR drop of a memory-test
+       run are stated beside those of the workload run, on both layouts.
+     - The power of a memory-test run on both final layouts (make
+       power-mbist, the test of u_rot0a at 140 MHz with sign-off's typical
+       parasitics): 19.61 mW on koloa_thp and 19.37 mW on koloa_thp_sq,
+       against 38.116 and 38.113 mW for the workload in the record runs.
+       Partial: the static IR drop of a memory-test run was not analysed.
+       The workload's is 0.541 and 0.831 mV.
+   * - M8
+     - A_WEN stuck at 1 on any macro passes the test. In a test read
+       data_q held the pattern that the read expects, so the kit's model
+       turned the read into a write of that pattern with write-through,
+       and the macro stored and returned exactly the expected word. In
+       func the same fault corrupts the memory on every read.
+     - Serious
+     - A read drives the complement of its expected word on the data pins,
+       and the controller keeps the expected value in a register of its
+       own for the compare (Koloa-THP Specification, sections 6.3 and
+       6.9).
+     - make unit-mbist: A_WEN stuck at 1 fails in all ten macros at
+       element 1, address 0, bit 0 (u_fbb: MBIST_STATUS 0x0200000A,
+       MBIST_DIAG 0x81090000). Before the fix the same ten cases passed.
+       At gate level, make mbist-gate-fails ties A_WEN of u_fbb high, and
+       on the final netlist of koloa_thp_sq the test failed at u_fbb,
+       address 0, bit 0, element 1 (FAIL_MACRO 0x200) in the release run
+       of commit f69868f.
+   * - M9
+     - The path from test_select in the controller through a channel, the
+       read gates and the OR to word_q missed 6.25 ns by 0.615 ns at
+       global route in the first koloa_thp layout of the release 2.3 RTL,
+       so the 160 MHz grade fails setup.
+     - Serious
+     - Each wrapper registers its select in read_select_q, so the compare
+       path starts in the channel. The drain of seven cycles covers the
+       added cycle, and the test time is unchanged (Koloa-THP
+       Specification, section 6.3).
+     - The global route of koloa_thp at 6.25 ns then gave +0.276 ns at
+       worst, on the SRAM reads. The unit bench and the top-level runs
+       count 97,350 cycles with BUSY high on the changed RTL.
+       The final layout of koloa_thp_160 closes setup at +0.177 ns, on an
+       SRAM read of u_fbb, in its record run.
+   * - M10
+     - Synthesis merged the wrappers' AND gating into the controller's OR
+       and placed the merged cells (a22oi) up to 290 um from the capture
+       registers, on rd_data nets that toggle with every functional read.
+       That is the loss that row R38 rules out.
+     - Serious
+     - The 48 gates of each wrapper are instantiated kit cells, kept
+       through synthesis, in drive 2 because the layout's repair does not
+       resize a kept cell (Koloa-THP Specification, section 6.3).
+     - The synthesized netlists hold all 480 gates. make mbist-mutants
+       kills a gate with its select tied high. Partial: the layout flow of
+       the final candidate layouts merged 22 of them on koloa_thp and 75
+       on koloa_thp_sq (row R38). The final layouts hold the gates with
+       dont_touch, and both final netlists contain all 480, but no check
+       counts them.
+   * - M11
+     - The clock trees of the rebuilt layouts varied by up to 0.8 mW from
+       one layout to the next, more than the 0.06 to 0.3 mW left under the
+       bars, so a layout could pass or fail the power bar by its tree
+       alone. The first koloa_thp_sq layout drew 41.294 mW, and the
+       koloa_thp layout with the kit read gates 41.728 mW, both over
+       41.0 mW. The 480 read capture registers drew 2.8 mW, almost all at
+       their clock pins, though at most half of them read in a cycle.
+     - Serious
+     - Each read capture register is clocked through a clock gate of its
+       own, u_capture_gate, enabled by capture_q, which saves about 2.3 mW
+       (Koloa-THP Specification, section 6.3).
+     - The sign-off power check of the final candidate layouts: 38.705 mW
+       on koloa_thp and 38.443 mW on koloa_thp_sq. make mbist-mutants
+       kills, with the wrapper bench, a gate enabled by read_q instead of
+       capture_q. The final layouts drew 38.116 mW (koloa_thp), 43.200 mW
+       (koloa_thp_160) and 38.113 mW (koloa_thp_sq) in their record runs,
+       2.9 mW, 3.7 mW and 2.9 mW under the bars.

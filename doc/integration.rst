@@ -7,8 +7,9 @@ Koloa-THP Integration Notes
 
 ``koloa_thp`` is a hard block on IHP SG13G2 with three clocks, three
 asynchronous resets and four streams. Release 2.0 has two speed grades, 140 MHz
-and 160 MHz, on one layout (section 11). Its ports and registers are given in
-the Koloa-THP Interface Specification. This note gives what the chip must
+and 160 MHz, on one layout (section 11). Release 2.3 adds a memory test of the
+ten SRAMs, which software starts over AXI4-Lite (section 14). Its ports and
+registers are given in the Koloa-THP Interface Specification. This note gives what the chip must
 provide around the block and what is handed over.
 
 2. Clocks
@@ -141,7 +142,8 @@ Neighbour         Requirement
 Framer            sends symbols of exactly 256 words with sym_last on word 255,
                   keeps sym_data and sym_last stable while sym_valid is high and
                   sym_ready is low, tolerates sym_ready low for as long as no
-                  coefficient set is active, and accepts the loss of framing
+                  coefficient set is active, the memory test included, and
+                  accepts the loss of framing
                   after a core reset that the Koloa-THP Interface
                   Specification, section 6.3, gives
 IFFT              accepts 256-beat symbols marked by ifft_last, and takes the
@@ -150,7 +152,8 @@ IFFT              accepts 256-beat symbols marked by ifft_last, and takes the
 Return link       sends sets of exactly 1024 beats in the order of the Koloa-THP
                   Interface Specification, section 3.3, with rpt_last on beat
                   1023, tolerates rpt_ready low for as long as the estimate
-                  buffer is full or either side is in reset, and accepts the loss
+                  buffer is full, either side is in reset or the memory test
+                  runs (up to 0.70 ms, section 14.3), and accepts the loss
                   of framing after a core or report reset that the Koloa-THP
                   Interface Specification, section 6.3, gives
 AXI master        uses 32-bit aligned accesses with AxPROT ignored, raises
@@ -636,7 +639,8 @@ from the generator's file. make patterns simulates every pattern on the
 final netlist at gate level (Koloa-THP Specification, section 11.5.4). The
 patterns detect single stuck-at faults in one capture at 25 MHz. They test
 no delay fault and not the SRAM arrays, and their coverage is given in the
-Koloa-THP Specification, section 11.5.3.
+Koloa-THP Specification, section 11.5.3. From release 2.3 the memory test of
+section 14 tests the arrays, in functional mode.
 
 10. Spare Cells and Revision
 ============================
@@ -1035,8 +1039,9 @@ product, and neither DEF nor netlist differed in any other line.
 
 The register map is the same in both products. REVISION names the register
 map, not the layout (Koloa-THP Interface Specification, section 4.1), so
-both products read ID 0x4B545002, and software cannot tell them apart from
-the registers of the block. A chip whose software needs to know keeps it in
+both products read the same ID, 0x4B545002 in releases 2.1 and 2.2 and
+0x4B545003 from release 2.3, and software cannot tell them apart from the
+registers of the block. A chip whose software needs to know keeps it in
 registers or firmware of its own, as for the speed grade (section 11).
 
 The chip's integration knows which product it placed. The views of the
@@ -1088,3 +1093,168 @@ final netlist and do not apply to the derivative, whose chains differ in
 length and order, and the registers of the block cannot tell the products apart
 (section 12.3). The tester must therefore take the test files of the product
 that the chip places.
+
+14. Memory Test of Release 2.3
+==============================
+
+Release 2.3 adds a memory built-in self-test of the ten SRAMs, which runs
+March C- on a solid and a checkerboard background and a word element on
+every macro through its functional port (Koloa-THP Specification, section
+6.1). Software starts it and reads its result over AXI4-Lite, in operation
+or on the tester. Both products are rebuilt on the RTL of release 2.3. The
+chip sees the changes in the table below against release 2.2.
+
+======================== ======================================================
+Item                     Release 2.3 against release 2.2
+======================== ======================================================
+ports, pins, pin order   unchanged on both products
+outline, LEF abstract    outline unchanged, so each LEF abstract must equal
+                         its reference pin by pin. make lef-same passed on
+                         both final layouts in the release run of commit
+                         f69868f, with 341 of 341 pins and no difference.
+clocks, resets, budgets  unchanged (sections 2 and 3)
+register map             revision 0x03, ID reads 0x4B545003, MBIST_CTRL,
+                         MBIST_STATUS and MBIST_DIAG at 0x28 to 0x30
+                         (Koloa-THP Interface Specification, section 4.1)
+streams                  held during the memory test (Koloa-THP Interface
+                         Specification, section 6.4)
+GDS, netlist, SPEF, DEF  new layouts on the same outlines, every layer changed
+scan chains and patterns stitched again with the test's registers, and a new
+                         protocol and new patterns for each layout (section
+                         9.3). On both layouts chains 0 to 4 hold 1,066
+                         cells, chain 5 1,063, chain 6 272 and chain 7 142,
+                         so a load takes 1,066 shift cycles (make stil, run
+                         record Release 2.3 Scan and Memory Tests).
+workload power bars      unchanged, 41.0 mW at 140 MHz and 46.9 mW at 160 MHz
+supply during the test   a memory-test run draws 19.61 mW on koloa_thp and
+                         19.37 mW on koloa_thp_sq at 140 MHz, against
+                         38.116 and 38.113 mW for the workload (make
+                         power-mbist and the record runs of the final
+                         layouts). Its static IR drop was not analysed. That
+                         of the workload is 0.541 and 0.831 mV.
+======================== ======================================================
+
+The views of release 2.3 must be taken as one set and never mixed with
+those of an earlier release, and the chip's fill (section 8) must be run
+again on the merged GDS.
+
+14.1 Sequence in the Field
+--------------------------
+
+The test overwrites every memory of the block, so it can start only while
+the block is quiet, and the block needs a new estimate set after it. The
+steps below run the test from software.
+
+1. Bring the block to quiet:
+
+   * The framer has stopped after the sym_last of its last symbol, so both
+     input buffers drain, and the IFFT has taken every beat of that symbol.
+     VECTORS has then grown by 256 for each symbol sent, and no credit of
+     the output queue is held.
+   * No estimate set is being sent. Either the return link stops its
+     reports, or CTRL.EST_EN is written to 0 and one set time of the link
+     (at least 8.2 us at 125 MHz) is waited for. A set that begins while
+     EST_EN is 0 is discarded and does not prevent a start.
+   * STATUS.ENGINE_BUSY and STATUS.EST_SET_READY read 0, so no set is being
+     factorized or stored for the engine.
+
+2. Write 0x00000001 to MBIST_CTRL with WSTRB[0] high.
+3. Read MBIST_STATUS. The start is decided at the edge at which the write
+   response rises, so this read already shows BUSY 1 for a running test,
+   or REJECTED 1 for a start that was not accepted (section 14.5).
+4. Poll MBIST_STATUS until BUSY reads 0, or wait the test time of section
+   14.3 after the write response and read it once. DONE reads 1 when BUSY
+   has fallen.
+5. Read the result. FAIL 0 is a pass. With FAIL 1, FAIL_MACRO has a bit for
+   each failing macro, and MBIST_DIAG gives the macro, element, address and
+   lowest failing bit of the first failing read (Koloa-THP Interface
+   Specification, section 4.2).
+6. Start operation again. Write CTRL.EST_EN to 1 if it was cleared, let the
+   return link send an estimate set, and wait for STATUS.COEF_VALID to read
+   1 before the framer sends symbols. sym_ready stays low until then.
+
+AXI4-Lite is served throughout, so other registers can be read during the
+test. sym_ready is low while the test runs, and the return link sees
+rpt_ready fall after about nine beats, which then wait in the report FIFO
+and are used after the test.
+
+14.2 Sequence on the Tester
+---------------------------
+
+On the tester the memory test runs in functional mode, not in the scan
+modes, so it is a separate test step after the scan test. test_mode and
+scan_en are held low, because test_mode high rejects every start. clk and
+s_axi_aclk run as in operation with the phase of section 2.2, rpt_clk runs,
+sym_valid and rpt_valid are held low and ifft_ready high. The steps are
+these:
+
+1. Assert all three resets together and release them as at power-up
+   (section 3).
+2. Wait until the AXI port opens, 32 core cycles after rst_n rises
+   (Koloa-THP Interface Specification, section 6.3).
+3. Read ID and write 0x00000001 to MBIST_CTRL. Right after reset the block
+   is quiet, so the start is accepted.
+4. Wait for BUSY to fall, by polling MBIST_STATUS or by waiting at least
+   97,350 core cycles after s_axi_bvalid of the write rises.
+5. Read MBIST_STATUS and MBIST_DIAG and compare them with the values of a
+   good part in the table below. A failing part is logged with both words.
+
+======================================== ============== ============
+Read                                     Register       Good part
+======================================== ============== ============
+after reset                              ID             0x4B545003
+after reset, before the start            MBIST_STATUS   0x00000000
+after the write response, while BUSY     MBIST_STATUS   0x00000001
+after BUSY has fallen                    MBIST_STATUS   0x00000002
+after BUSY has fallen                    MBIST_DIAG     0x00000000
+======================================== ============== ============
+
+At a core clock slower than the grade, the test takes 97,350 cycles of that
+clock, and the read path of the macros is not tested at speed.
+
+14.3 Test Time
+--------------
+
+BUSY is high for 97,350 core cycles, 9,735 for each macro (Koloa-THP
+Specification, section 6.7). The test times of the two grades are given in
+the table below. The AXI accesses that start and poll the test come on top.
+
+============= ============ ============
+Grade         Core period  Test time
+============= ============ ============
+140 MHz       7.142 ns     0.695 ms
+160 MHz       6.25 ns      0.608 ms
+============= ============ ============
+
+14.4 Memories After the Test
+----------------------------
+
+After a test every word of every good macro holds zero, because the last
+write to each word is the solid 0 pattern. Both coefficient banks are
+invalid, as after a core reset, so STATUS.COEF_VALID reads 0 and the block
+accepts no symbol until a new estimate set has been received, factorized
+and swapped in. The input and estimate buffers hold test data, which the
+block writes again before it reads it. A symbol word that the block took in
+the cycle of the start, and report beats that arrived during the test, are
+kept and used after it. A failing macro can hold any data.
+
+14.5 Rejected Start
+-------------------
+
+REJECTED reads 1 when a start came while the block was not quiet or while
+test_mode was high. A rejected start changes nothing else: the active
+coefficient set stays in use, no port is held, and DONE, FAIL, FAIL_MACRO
+and MBIST_DIAG keep the values of the last test. To retry, bring the block
+to quiet as step 1 of section 14.1 gives and write START again. REJECTED
+stays 1 until a start is accepted or the core is reset. A start written
+while BUSY is 1 is ignored and leaves every field as it was.
+
+14.6 Resets During the Test
+---------------------------
+
+A core reset stops the test and clears every field of MBIST_STATUS and
+MBIST_DIAG. The block then starts as after any core reset: the symbol and
+report streams hunt for framing and a new estimate set is needed (section
+3). The macros keep whatever the test had written, so a stopped test gives
+no result and must be run again. An AXI reset or a report reset does not
+stop the test, and its result can be read after it as usual.

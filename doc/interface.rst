@@ -9,8 +9,10 @@ The block ``koloa_thp`` has four functional interfaces and a test interface.
 The framer writes symbols on a 48-bit valid/ready stream, the precoded vectors
 leave on a 128-bit valid/ready stream to the IFFT, the return link delivers
 channel estimates on a 32-bit valid/ready stream in its own clock, and the
-registers are read and written over AXI4-Lite. Each stream transfers a word in
-a cycle where valid and ready are both high at the rising edge of its clock.
+registers are read and written over AXI4-Lite. From release 2.3 the registers
+also start a memory test of the ten SRAMs and report its result. Each stream
+transfers a word in a cycle where valid and ready are both high at the rising
+edge of its clock.
 
 Every input is sampled by registers of its own clock, and every output comes
 straight from a register of its own clock. The ready inputs (ifft_ready,
@@ -71,7 +73,8 @@ s_axi_rresp     out  2     axi_clk    read response, always OKAY (00)
 s_axi_rvalid    out  1     axi_clk    read data valid
 s_axi_rready    in   1     axi_clk    read data accepted
 scan_en         in   1     static     scan shift enable and clock gate test enable
-test_mode       in   1     static     bypasses the reset synchronizers
+test_mode       in   1     static     bypasses the reset synchronizers and
+                                      rejects a memory test start
 scan_in         in   8     per chain  scan chain inputs
 scan_out        out  8     per chain  scan chain outputs
 =============== ==== ===== ========== ==============================================
@@ -117,7 +120,7 @@ the odd integer 2u - 63.
 
 A symbol is malformed when sym_last is high on a word other than 255, or when
 word 255 arrives without sym_last. A malformed symbol is dropped whole,
-counted in SYMS_DROPPED and, in revision 0x02, flagged in SAT_FLAGS.SYM_DROP.
+counted in SYMS_DROPPED and, from revision 0x02, flagged in SAT_FLAGS.SYM_DROP.
 Framing resumes as follows:
 
 * an early sym_last ends the malformed symbol, and the next word is word 0 of
@@ -128,9 +131,9 @@ Framing resumes as follows:
 The input also hunts after the resets given in section 6.3, and words
 discarded in a hunt are neither counted nor flagged.
 
-sym_ready is low while no coefficient set is active, and while the input
+sym_ready is low while no coefficient set is active, while the input
 buffer that the next word goes to still holds a symbol that has not been
-read.
+read, and while the memory test runs (section 6.4).
 
 3.2 IFFT stream
 ---------------
@@ -152,8 +155,8 @@ matrix. rpt_last must be high on beat 1023 and low on every other beat.
 
 A set is malformed when rpt_last is high on a beat other than 1023, or when
 beat 1023 arrives without rpt_last. A malformed set is dropped, counted in
-SETS_DROPPED, flagged in SAT_FLAGS.SET_DROP in revision 0x02, and never becomes
-active. Framing resumes as for symbols:
+SETS_DROPPED, flagged in SAT_FLAGS.SET_DROP from revision 0x02, and never
+becomes active. Framing resumes as for symbols:
 
 * an early rpt_last ends the malformed set, and the next beat is beat 0 of a
   new set,
@@ -171,8 +174,9 @@ change of EST_EN in the middle of a set takes effect at the next set.
 The report FIFO holds eight beats. rpt_ready comes from a register and is
 high only while the FIFO has room for one more beat besides the one that may
 already be in its port register. The FIFO fills, and rpt_ready falls, while
-the estimate writer holds a whole set that the engine has not yet taken, or
-waits for the engine to release the half that the next beat goes to.
+the estimate writer holds a whole set that the engine has not yet taken,
+waits for the engine to release the half that the next beat goes to, or
+takes no beat because the memory test runs (section 6.4).
 
 Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. Only values of
 32760 and above saturate, to 2047, and set SAT_FLAGS.EST_SAT.
@@ -183,21 +187,23 @@ Each entry is stored as saturate((x + 8) >>> 4) in 12 bits. Only values of
 4.1 Register map
 ----------------
 
-The register map has two revisions, which ID reports. Revision 0x01 is that
-of release 1.2. Revision 0x02 is that of release 1.3, the metal-only change
-rev2 on release 1.2, and of release 2.0 at both of its speed grades, whose
-RTL carries the same registers (Koloa-THP Specification, sections 7.4 and
-10.6). The registers are 32 bits wide at the byte offsets given in the table
-below, which shows revision 0x02. Unmapped offsets read 0, and writes to them
-are ignored. All responses are OKAY. SCRATCH is written by byte lane as WSTRB
-selects. The fields of CTRL and SAT_FLAGS lie in byte lane 0 and are written
-only when WSTRB[0] is 1. The register file is in core_clk and is cleared only
-by the core reset.
+The register map has three revisions, which ID reports. Revision 0x01 is
+that of release 1.2. Revision 0x02 is that of release 1.3, the metal-only
+change rev2 on release 1.2, and of releases 2.0 to 2.2, whose RTL carries the
+same registers (Koloa-THP Specification, sections 7.4 and 10.6). Revision
+0x03 is that of release 2.3, which adds the registers of the memory test
+(Koloa-THP Specification, section 6.1). The registers are 32 bits wide at
+the byte offsets given in the table below, which shows revision 0x03.
+Offsets from 0x34 up are unmapped. They read 0, and writes to them are
+ignored. All responses are OKAY. SCRATCH is written by byte lane as WSTRB
+selects. The fields of CTRL, SAT_FLAGS and MBIST_CTRL lie in byte lane 0 and
+are written only when WSTRB[0] is 1. The register file is in core_clk and is
+cleared only by the core reset.
 
 ====== ============= ====== ========== ===========================================
 Offset Name          Access Reset      Fields
 ====== ============= ====== ========== ===========================================
-0x00   ID            RO     0x4B545002 [31:8] constant 0x4B5450, [7:0] REVISION
+0x00   ID            RO     0x4B545003 [31:8] constant 0x4B5450, [7:0] REVISION
 0x04   CTRL          RW     0x00000001 [0] EST_EN, [1] CLR_COUNTS
 0x08   STATUS        RO     0x00000000 [0] COEF_VALID, [1] ACTIVE_BANK,
                                        [2] SWAP_PENDING, [3] ENGINE_BUSY,
@@ -211,31 +217,47 @@ Offset Name          Access Reset      Fields
 0x1C   VECTORS       RO     0x00000000 [31:0] output beats sent, wraps
 0x20   SET_CYCLES    RO     0x00000000 [31:0] core cycles of the engine's last set
 0x24   SCRATCH       RW     0x00000000 [31:0] free for software
+0x28   MBIST_CTRL    WO     0x00000000 [0] START, reads 0
+0x2C   MBIST_STATUS  RO     0x00000000 [0] BUSY, [1] DONE, [2] REJECTED, [3] FAIL,
+                                       [25:16] FAIL_MACRO
+0x30   MBIST_DIAG    RO     0x00000000 [7:0] ADDRESS, [13:8] BIT, [19:16] MACRO,
+                                       [27:24] ELEMENT, [31] VALID
 ====== ============= ====== ========== ===========================================
 
 Bits not listed read 0.
 
-The two revisions differ only in the entries of the table below. Every other
-register, field, reset value and access is the same in both.
+The three revisions differ only in the entries of the table below. Every
+other register, field, reset value and access is the same in all three.
 
-======== ============ ============ ==================================================
-Revision Releases     ID reads     SAT_FLAGS
-======== ============ ============ ==================================================
-0x01     1.2          0x4B545001   [3:0] as above, [5:4] read 0 and writes to them
-                                   are ignored
-0x02     1.3 to 2.2   0x4B545002   [5:0] as above
-======== ============ ============ ==================================================
+======== ============ ============ ============================ =====================
+Revision Releases     ID reads     SAT_FLAGS                    0x28, 0x2C and 0x30
+======== ============ ============ ============================ =====================
+0x01     1.2          0x4B545001   [3:0] as above, [5:4] read 0 unmapped
+                                   and writes to them are
+                                   ignored
+0x02     1.3 to 2.2   0x4B545002   [5:0] as above               unmapped
+0x03     2.3          0x4B545003   [5:0] as above               MBIST_CTRL,
+                                                                MBIST_STATUS and
+                                                                MBIST_DIAG
+======== ============ ============ ============================ =====================
 
 REVISION names the register map, not the layout or the speed grade. The two
 grades of release 2.0 are one layout and one netlist, and both read
-0x4B545002. The grade is the clock set at which the chip runs the block,
-fixed by the chip's clock plan, and software cannot read it from the block.
-A chip whose software needs the grade keeps it in registers or firmware of
-its own. Release 1.3 and release 2.0 read the same ID as well, and software
-written for revision 0x02 serves both unchanged. So does the square
-derivative koloa_thp_sq of release 2.1, the same RTL in another layout,
-which software cannot tell from release 2.0 either (Koloa-THP Integration
-Notes, section 12.3).
+0x4B545002. Both grades and both products of release 2.3 read 0x4B545003. The
+grade is the clock set at which the chip runs the block, fixed by the chip's
+clock plan, and software cannot read it from the block. A chip whose software
+needs the grade keeps it in registers or firmware of its own. Release 1.3 and
+release 2.0 read the same ID as well, and software written for revision 0x02
+serves both unchanged. So does the square derivative koloa_thp_sq of release
+2.1, the same RTL in another layout, which software cannot tell from release
+2.0 either (Koloa-THP Integration Notes, section 12.3).
+
+Software written for revision 0x02 runs unchanged on revision 0x03, because
+offsets 0x00 to 0x24 keep every field, reset value and access. It must
+accept REVISION 0x03 where it checks the revision, and it must not write 1
+to bit 0 of offset 0x28, which revision 0x02 ignored and which now starts the
+memory test. Software that uses the memory test reads REVISION first and
+leaves 0x28 to 0x30 alone below 0x03, where they read 0.
 
 4.2 Fields
 ----------
@@ -245,11 +267,11 @@ The fields are defined in the table below.
 ================= =================================================================
 Field             Meaning
 ================= =================================================================
-REVISION          revision of the register map, 0x01 in release 1.2 and 0x02 in
-                  releases 1.3 to 2.2 at either speed grade and in both
-                  products, set by tie
-                  cells that the metal and via layers alone can change
-                  (Koloa-THP Integration Notes, section 10)
+REVISION          revision of the register map, 0x01 in release 1.2, 0x02 in
+                  releases 1.3 to 2.2 and 0x03 in release 2.3, at either speed
+                  grade and in both products, set by tie cells that the metal
+                  and via layers alone can change (Koloa-THP Integration
+                  Notes, section 10)
 EST_EN            1 stores received sets for the engine, 0 discards every new set
 CLR_COUNTS        writing 1 clears SETS_DONE, SETS_DROPPED, SYMS_DROPPED and
                   VECTORS, reads 0
@@ -262,8 +284,22 @@ FB_SAT            a feedback coefficient was saturated
 EST_SAT           a stored estimate entry was saturated
 OUT_SAT           an output sample was saturated
 Q_SAT             a rotation coefficient was saturated
-SYM_DROP          a malformed symbol was dropped (revision 0x02)
-SET_DROP          a malformed estimate set was dropped (revision 0x02)
+SYM_DROP          a malformed symbol was dropped (from revision 0x02)
+SET_DROP          a malformed estimate set was dropped (from revision 0x02)
+START             writing 1 requests a memory test, reads 0 (revision 0x03)
+BUSY              the memory test runs
+DONE              a memory test has run to its end since the last accepted start
+REJECTED          a start was rejected, because the block was not quiet or
+                  test_mode was high
+FAIL              OR of FAIL_MACRO
+FAIL_MACRO        bit 16 + m is set when a read of macro m failed in the test
+ADDRESS           word address of the first failing read
+BIT               lowest failing bit of the word of the first failing read
+MACRO             macro of the first failing read, numbered as in the Koloa-THP
+                  Specification, section 6.1 (0 u_inbuf0 to 9 u_fbb)
+ELEMENT           test element of the first failing read, 0 to 12 (Koloa-THP
+                  Specification, section 6.2)
+VALID             ADDRESS, BIT, MACRO and ELEMENT hold a failing read
 ================= =================================================================
 
 SYM_DROP and SET_DROP let software find a link fault by polling SAT_FLAGS
@@ -287,6 +323,31 @@ below.
   the clearing write leaves the flag set.
 * The core reset clears both flags. A write of CLR_COUNTS or of EST_EN, and
   an AXI or report reset, leave them unchanged.
+
+The memory test fields follow the rules below.
+
+* A write of 1 to START with WSTRB[0] high requests a test. A write of 0, or
+  with WSTRB[0] low, does nothing. The request reaches the test one core
+  cycle after the register file takes the write, at the core edge at which
+  s_axi_bvalid of that write rises, and is decided there.
+* The start is ignored while BUSY is 1, and no field changes.
+* The start is rejected while test_mode is 1, or while the block is not
+  quiet (Koloa-THP Specification, section 6.4). REJECTED is set, BUSY stays
+  0, and DONE, FAIL, FAIL_MACRO and MBIST_DIAG keep their values.
+* Otherwise the start is accepted. BUSY is set, DONE, REJECTED, FAIL_MACRO
+  and MBIST_DIAG are cleared, STATUS.COEF_VALID reads 0 from the same edge,
+  and a pending swap is cancelled.
+* BUSY falls and DONE rises at the same core edge, 97,350 core cycles after
+  the accepting edge. FAIL_MACRO and FAIL are final from that edge.
+* MBIST_DIAG is loaded at the first failing read of a test and then holds
+  until the next accepted start or core reset.
+* REJECTED is sticky until the next accepted start or core reset.
+* The core reset stops a test and clears every field. An AXI or report reset
+  leaves the test and its fields unchanged.
+
+A test that passes leaves MBIST_STATUS at 0x00000002 and MBIST_DIAG at
+0x00000000. A test that fails reads DONE and FAIL set, with one FAIL_MACRO
+bit for each failing macro, such as 0x0020000A for macro 5 alone.
 
 4.3 AXI4-Lite transfers
 -----------------------
@@ -356,6 +417,10 @@ accepted. An estimate set therefore needs at least 1024 rpt_clk cycles
 (8.2 us) on the link, and the engine then takes 37,066 core cycles (265 us
 at 140 MHz, 232 us at 160 MHz) to factorize it.
 
+The memory test holds the ports for the test time of the Koloa-THP
+Specification, section 6.7, and a new estimate set must then be received and
+factorized before symbols are accepted again.
+
 6. Concurrent Requests
 ======================
 
@@ -375,11 +440,22 @@ read handshake one edge or more before the      the read returns the old value
 write handshake
 write of CLR_COUNTS in the cycle of a counted   the clear wins and the event is not
 event                                           counted
-write of CLR_COUNTS in the cycle of a dropped   the drop is not counted, and in
+write of CLR_COUNTS in the cycle of a dropped   the drop is not counted, and from
 symbol or set                                   revision 0x02 it sets SYM_DROP or
                                                 SET_DROP
 write of 1 to a SAT_FLAGS bit in the cycle in   the flag stays set, for every flag
-which that flag is raised                       of either revision
+which that flag is raised                       of every revision
+write of START while BUSY is 1                  ignored, no field changes
+read of MBIST_STATUS with its handshake at the  BUSY, DONE and REJECTED as before
+same s_axi_aclk edge as the write handshake of  the start
+START
+read of MBIST_STATUS with its handshake one     the outcome of the start, BUSY or
+s_axi_aclk edge or more after the write         REJECTED set, or nothing changed
+handshake of START                              if the test was already busy
+read of MBIST_STATUS in the cycle in which      either the old or the new value,
+BUSY falls                                      the order is free, and DONE reads
+                                                1 whenever BUSY reads 0 after an
+                                                accepted start
 read of STATUS, a counter or SET_CYCLES in the  the value at the sampling edge is
 cycle in which it changes                       returned, either the old or the new,
                                                 the order is free
@@ -404,6 +480,10 @@ coefficient macro                               the shadow bank, and only while 
                                                 is free
 bank swap and engine write                      cannot meet, a swap follows only
                                                 the engine's last write of a set
+memory test and any functional access           cannot meet, a start is accepted
+                                                only while the block is quiet, and
+                                                during the test no unit accesses a
+                                                macro (section 6.4)
 =============================================== ===================================
 
 6.3 Resets against transfers
@@ -451,6 +531,16 @@ rpt_rst_n        report beat        rpt_ready is low from 3 rpt_clk cycles
                                     count, and a whole set already stored is
                                     kept.
 rpt_rst_n        other ports        no effect
+rst_n            memory test        The test stops when core_rst_n is
+                                    asserted, and every field of MBIST_STATUS
+                                    and MBIST_DIAG reads 0 after the reset.
+                                    Both banks are invalid, as after every
+                                    core reset.
+s_axi_aresetn    memory test        no effect, the test runs on and its
+                                    fields keep their values
+rpt_rst_n        memory test        no effect on the test. The FIFO is
+                                    cleared and, after the test, the writer
+                                    hunts to the next rpt_last.
 ================ ================== ===========================================
 
 A reset also decides the framing of each stream after it. The streams that
@@ -494,3 +584,34 @@ lost, until its port opens. The ports open as follows:
 * rpt_ready when both sides of the FIFO are out of reset, the clear handshake
   of its pointers has finished and core_quiesce is low,
 * sym_ready when a coefficient set is active.
+
+6.4 Memory test against transfers
+---------------------------------
+
+A memory test started while the block is quiet (Koloa-THP Specification,
+section 6.4) meets the transfers on each port as the table below gives. The
+accepting edge is the core edge at which BUSY rises.
+
+=============== ================================================ ================================
+Port            During the test                                  After the test
+=============== ================================================ ================================
+symbol          sym_ready is low from the cycle after the        the waiting word is stored as
+                accepting edge. A word offered in the cycle of   word 0 of the next symbol, and
+                the accepting edge, while sym_ready is still     sym_ready stays low until a new
+                high, is taken and waits in the port register.   coefficient set is active
+                No word is stored, dropped or counted.
+report          the estimate writer takes no beat. The FIFO      the writer takes the waiting
+                fills, and rpt_ready falls once it holds eight   beats in order, so a set that
+                beats and one more waits in its port register.   straddles the start is stored
+                No beat is lost.                                 whole and used as usual
+IFFT            ifft_valid stays low, because the start needs an vectors leave again once a set
+                empty output queue                               is active and symbols arrive
+AXI4-Lite       every access is served as usual                  as usual
+=============== ================================================ ================================
+
+The start marks both coefficient banks invalid, so STATUS.COEF_VALID reads 0
+from the accepting edge and a set waiting for its swap is discarded. After
+the test the block behaves as after a core reset without the hunt: the
+symbol input and the estimate writer keep their framing, and the first set
+received after the test, or one that straddles the start, becomes active
+when the engine has factorized it.

@@ -17,7 +17,9 @@ from the approved cell list of section 12. Section 13 gives the count of each
 unit. Release 1.3 changes release 1.2 in the metal and via layers alone, on its
 spare cells and revision ties (section 10.6). Release 2.0 is a new layout,
 which carries the function of release 1.3 in its RTL and is judged by sign-off
-at both speed grades.
+at both speed grades. Release 2.3 adds a memory built-in self-test of the ten
+SRAMs, which software starts over AXI4-Lite (section 6.1), and rebuilds both
+layouts on it.
 
 The OFDM symbol has 256 subcarriers in 64 subbands of four. The framer delivers
 one 48-bit word of four 4096-QAM indices per subcarrier. The block precodes the
@@ -26,7 +28,8 @@ four streams against the channel of the subcarrier's subband and sends one
 returns a 4x4 complex channel estimate per subband over the return link. A
 factorization engine turns each set of 64 estimates into rotation and feedback
 coefficients in a shadow bank, which becomes active at an OFDM symbol boundary.
-Control and status registers sit behind an AXI4-Lite slave.
+Control and status registers sit behind an AXI4-Lite slave, which also
+starts the memory test and reads its result.
 
 The ports, registers and stream formats are given in the Koloa-THP Interface
 Specification. The connection of the block into the chip is given in the
@@ -336,6 +339,8 @@ of its last write, and ENGINE_BUSY is high over the same cycles.
 All ten macros are 256x48 single-port SRAMs. Each is placed once inside the
 wrapper thp_sram, which ties the BIST inputs low, the bit mask (A_BM) high and
 A_DLY high, registers each request and captures the read word in a register.
+From release 2.3 the wrapper also takes the requests of the memory test in
+front of its request registers (section 6.3).
 A read requested in cycle t gives its data in cycle t+3, held until the next
 read completes. A write in cycle t is seen by a read requested in cycle t+1 or
 later. If a write and a read are requested in one cycle the write is done, and
@@ -376,6 +381,474 @@ and Q in the high 16 bits.
 
 The two active rotation macros deliver 96 coefficient bits per cycle of a
 stream slot. The memories and their packing do not change with ROT_MACS.
+
+6.1 Memory test
+---------------
+
+Release 2.3 adds a memory built-in self-test of the ten macros. Software
+starts it with a write to MBIST_CTRL and reads its result from MBIST_STATUS
+and MBIST_DIAG (Koloa-THP Interface Specification, section 4). The test runs
+at the core clock through the functional request path of each wrapper. The
+macros' BIST port is not used and stays tied off, with A_BIST_EN low, so the
+test covers what operation uses: the wrapper's request registers, the
+macro's functional pins, the array, the read data and the read capture
+register. The units that take part are listed in the table below.
+
+=============== ========== ================== ==================================================
+Unit            Module     Instance           Part in the memory test
+=============== ========== ================== ==================================================
+Controller      thp_mbist  u_mbist            March sequencer, address and pattern generator,
+                                              read compare, result and diagnosis registers,
+                                              clock gate u_mbist.u_gate
+SRAM wrappers   thp_sram   u_inbuf0 to u_fbb  test requests merged in front of the request
+                                              registers, pattern expansion, read select
+                                              register read_select_q, 48 read gates
+                                              (sg13g2_and2_2) and the clock gate
+                                              u_capture_gate of the read capture register
+Register file   thp_regs   u_regs             MBIST_CTRL, MBIST_STATUS, MBIST_DIAG and the
+                                              registered start request
+Symbol input    thp_sym_in u_sym_in           quiet term, word held in the port register,
+                                              sym_ready low during the test
+Estimate writer thp_est_wr u_est_wr           quiet term, no beat taken during the test
+Sequencer       thp_seq    u_seq              idle term, both banks marked invalid at the start
+Output queue    thp_out    u_out              idle term, no credit held
+=============== ========== ================== ==================================================
+
+The controller tests one macro at a time, in the fixed order of the table
+below, with one read or write in every core cycle. The number in the first
+column is the macro's number in MBIST_STATUS.FAIL_MACRO and
+MBIST_DIAG.MACRO.
+
+===== ======== ===========================================
+Macro Instance Memory
+===== ======== ===========================================
+0     u_inbuf0 input buffer 0
+1     u_inbuf1 input buffer 1
+2     u_est0   estimate buffer, subbands 0 to 31
+3     u_est1   estimate buffer, subbands 32 to 63
+4     u_rot0a  rotation, rows 0 and 1, bank 0
+5     u_rot0b  rotation, rows 0 and 1, bank 1
+6     u_rot1a  rotation, rows 2 and 3, bank 0
+7     u_rot1b  rotation, rows 2 and 3, bank 1
+8     u_fba    feedback, bank 0
+9     u_fbb    feedback, bank 1
+===== ======== ===========================================
+
+6.2 Algorithm
+-------------
+
+Every word written by the test is one of four patterns, set by two bits V
+and K: bit j of the word is V XOR (K AND j odd). The patterns are given in
+the table below.
+
+======= = = ===================================== ===============
+Pattern V K Bits                                  Word
+======= = = ===================================== ===============
+S0      0 0 every bit 0                           0x000000000000
+S1      1 0 every bit 1                           0xFFFFFFFFFFFF
+C       0 1 even bits 0, odd bits 1               0xAAAAAAAAAAAA
+~C      1 1 even bits 1, odd bits 0               0x555555555555
+======= = = ===================================== ===============
+
+Each macro gets March C- twice, first on a solid and then on a checkerboard
+background, and then a word element. March data d is written as the pattern
+(d, 0) on the solid background and as (d XOR address[0], 1) on the
+checkerboard, so that the checkerboard alternates by bit and by address.
+The elements are listed in the table below, with the number that
+MBIST_DIAG.ELEMENT reports.
+
+======= ============ ========= =====================================================
+Element Background   Order     Operations at each address
+======= ============ ========= =====================================================
+0       solid        up        w0
+1       solid        up        r0, w1
+2       solid        up        r1, w0
+3       solid        down      r0, w1
+4       solid        down      r1, w0
+5       solid        up        r0
+6 to 11 checkerboard as 0 to 5 as elements 0 to 5
+12      word         up        w S0, r S0, w C, r C, w S1, r S1, w ~C, r ~C,
+                               w S0, r S0, w ~C, r ~C, w S1, r S1, w C, r C,
+                               w S0, r S0
+======= ============ ========= =====================================================
+
+The bit mask is tied high, so every write drives all 48 bits. March C- alone
+changes the bits of a word together and would sensitize only two of the six
+coupling faults between neighbouring bits of one word. The nine patterns of
+the word element change each bit of every (even, odd) pair in both
+directions, once with its neighbour at 0 and once at 1, and read the word
+after every write, so every inversion and idempotent coupling fault between
+neighbouring bits of a word is sensitized and read.
+
+Elements 0 and 5 take one operation at each address and elements 1 to 4 two,
+so one background takes 10 x 256 = 2,560 operations. The word element takes
+18 x 256 = 4,608, and a macro 2 x 2,560 + 4,608 = 9,728. Each read is
+compared with the pattern that the element last wrote to that address. The
+last write to every address is S0, so a good macro holds zero in every word
+after its test.
+
+6.3 Test data path
+------------------
+
+The controller and the wrappers exchange the signals in the table below.
+Every signal that the controller drives to the wrappers comes from one of
+its registers and is 0 after reset, while the controller is idle and after
+a test.
+
+============= ===== ====== ===================================================
+Signal        Width Dir    Function
+============= ===== ====== ===================================================
+test_on       1     out    the wrappers take their requests from the
+                           controller, high while BUSY is high
+test_select   10    out    one-hot, bit m selects macro m
+test_write    1     out    write request
+test_read     1     out    read request
+test_address  8     out    word address
+test_value    1     out    V of the pattern in a write, V of the expected
+                           word inverted in a read
+test_checker  1     out    K of the pattern
+test_words    480   in     the ten gated read words, [48m+47:48m] from macro m
+============= ===== ====== ===================================================
+
+While test_on is high, each wrapper loads its request registers (write_q,
+read_q, address_q and data_q) from the controller instead of its functional
+requester. A write or read request reaches write_q or read_q only when the
+wrapper's own select is high, and data_q takes the 48-bit pattern expanded
+from test_value and test_checker inside the wrapper. The multiplexers stand
+in front of the request registers, which stay the last stage before the
+macro pins, so the setup and hold paths of the macro pins are those of
+release 2.0. Every wrapper takes the test address and pattern, but only the
+selected one reads or writes.
+
+A read drives the complement of its expected word onto the data pins. The
+controller inverts test_value in a read and keeps the expected V in a
+register of its own (expected_value) for the compare. A good macro ignores
+A_DIN in a read. A macro whose A_WEN is stuck at 1 turns every read into a
+write of data_q, and the kit's model also returns the written word. If
+data_q held the expected word, such a macro would store and return exactly
+that word and pass. With the complement on the pins, the first read of
+element 1 returns the complement and fails (section 6.9).
+
+Each wrapper registers its select on the core clock in read_select_q, which
+is reset to 0 and follows test_select one cycle later. It ANDs its read
+capture register rd_data with read_select_q in 48 kit cells sg13g2_and2_2
+(g_read_gate[b].u_gate), which drive test_words, and the controller ORs the
+ten words into its register word_q. In func every select is low, so only
+constant wires leave the SRAM channels and nothing in the compare toggles
+with functional reads.
+
+The select is registered in the wrapper because the path from test_select
+through the channel, the gates and the OR to word_q missed the 6.25 ns
+period by 0.615 ns at global route in the first layout of the release 2.3
+RTL. With read_select_q the compare path starts in the channel. The gates
+are instantiated kit cells because synthesis otherwise merged the AND into
+the controller's OR and placed the merged cells up to 290 um from the
+capture registers, on rd_data nets that toggle with every functional read,
+which is the loss that review finding R38 rules out (Koloa-THP Design
+Review, section 11). The gates have drive 2 because the layout's repair
+leaves the output net of a kept cell alone, and one such net of u_est1
+reached 313.9 fF at the slow corner, over the 300 fF limit of drive 1. The
+changes are described in the run record Release 2.3 Memory Test, section 3.
+
+The read capture register rd_data is clocked through a clock gate of its
+own, u_capture_gate (thp_clock_gate), with capture_q as its enable and
+scan_en as its test enable. It loads macro_dout at the edge after the
+macro's read, as before, and takes no clock in other cycles. Before release 2.3
+the 480 capture registers of the ten wrappers took the clock in every cycle
+and drew about 2.8 mW, almost all of it at their clock pins. The clock trees
+of the rebuilt layouts varied by up to 0.8 mW from one layout to the next,
+more than the 0.06 to 0.3 mW left under the power bars, and the gate saves
+about 2.3 mW (sign-off power check of the final candidate layouts, run
+record Release 2.3 Memory Test, section 4).
+
+The steps of a test read are given in the table below, counted in core
+edges from the edge that loads the controller's request registers.
+
+==== ==========================================================================
+Edge Step of a test read
+==== ==========================================================================
+0    test_read, test_address, test_value and test_checker loaded, and the
+     expected V in expected_value
+1    read_q, address_q and data_q of the wrapper loaded
+2    macro read at its clock edge, capture_q loaded
+3    rd_data loaded through u_capture_gate
+4    word_q loaded with the OR of the gated words
+5    FAIL_MACRO and MBIST_DIAG loaded if word_q differs from the expected
+     pattern, which the controller carries along the same four stages
+==== ==========================================================================
+
+After the last request of a macro the controller waits seven cycles before
+its select moves to the next macro. The last read is compared at edge 5,
+test_select moves at edge 7 and read_select_q at edge 8, so the macro's
+gated word still reaches word_q when its last read is compared.
+
+The controller has a clock gate of its own, u_mbist.u_gate
+(thp_clock_gate), whose enable is high while the core reset is asserted, in
+the cycle of a start request and while BUSY is high. It is closed in
+operation, so the controller's registers take no clock while no test runs.
+The block has 96 clock gates from release 2.3: the 85 of release 2.2,
+u_mbist.u_gate and the ten u_capture_gate.
+
+6.4 Start and quiet rule
+------------------------
+
+A write of 1 to MBIST_CTRL.START with WSTRB[0] high is registered by the
+register file as a start request of one cycle. The controller decides on it
+at the next core edge, called the accepting edge below, as the table below
+gives.
+
+==================================== ===================================================
+Condition at the accepting edge      Outcome
+==================================== ===================================================
+BUSY high                            ignored, no register changes
+test_mode high                       rejected, REJECTED set, BUSY left at 0, and
+                                     DONE, FAIL_MACRO and MBIST_DIAG unchanged
+block not quiet                      rejected as above
+otherwise                            accepted, BUSY set, DONE, REJECTED, FAIL_MACRO
+                                     and MBIST_DIAG cleared, both coefficient banks
+                                     marked invalid and a pending swap cancelled
+==================================== ===================================================
+
+The block is quiet when the test can destroy nothing that is stored or in
+flight. Each unit's condition is given in the table below, and all must
+hold in the cycle before the accepting edge.
+
+=============== =========================================================================
+Unit            Condition for quiet
+=============== =========================================================================
+Engine          not busy (STATUS.ENGINE_BUSY low)
+Estimate writer between sets, with the beat counter at 0, no whole set held or
+                waiting for the engine (STATUS.EST_SET_READY low) and no write to an
+                estimate buffer in flight
+Symbol input    neither input buffer full, word counter at 0, and no word waiting in the
+                port register to be written (a word that the input discards while it
+                hunts after a reset does not count)
+Sequencer       no vector slot running, and no input, feedback or rotation read
+                requested or outstanding
+Output queue    no credit held, so every vector has left on the IFFT port and its credit
+                has returned
+=============== =========================================================================
+
+A stalled IFFT therefore makes a start fail with REJECTED, and so does a
+framer that is still sending. A set that waits for its swap (SWAP_PENDING)
+does not prevent a start, and the start cancels the swap.
+
+6.5 Holds during the test
+-------------------------
+
+A word or beat can still arrive after the accepting edge, because sym_ready
+is a register and rpt_ready is a register of the report clock. The holds in
+the table below keep such arrivals whole for operation after the test.
+
+=============== ============================================ ================================
+Port or unit    During the test                              After the test
+=============== ============================================ ================================
+sym_ready       low from the cycle after the accepting edge  low until a new set is active
+symbol input    a word taken at the accepting edge waits in  the waiting word is written to
+                the port register, no word is written or     the input buffer
+                discarded
+estimate writer takes no beat from the report FIFO, from     takes the waiting beats in
+                the cycle of the accepting edge on           order, so a set that straddles
+                                                             the start is stored whole
+rpt_ready       falls when the report FIFO is full (eight    as in operation
+                beats, and one more in its port register)
+COEF_VALID      reads 0 from the accepting edge, both banks  0 until a new set is factorized
+                marked invalid                               and swapped in
+AXI4-Lite       served, every register can be read and       as in operation
+                written
+=============== ============================================ ================================
+
+No stored set reaches the engine during the test, because the writer takes
+no beat, and no vector starts, because both banks are invalid.
+
+6.6 End of the test and resets
+------------------------------
+
+BUSY falls and DONE rises at the same edge, 97,350 core edges after the
+accepting edge. FAIL_MACRO bit m is set by any read of macro m that differs
+from its expected pattern, and FAIL is the OR of FAIL_MACRO. MBIST_DIAG
+holds the first failing read of the whole test: the macro, the element, the
+address and the lowest failing bit of the word.
+
+After a test every word of every good macro holds zero. The coefficient
+banks are invalid, as after a core reset, and the block runs again once a
+new estimate set has been received, factorized and swapped in. The input
+and estimate buffers hold test data, which no later operation reads before
+writing it again.
+
+The effect of each reset during the test is given in the table below.
+
+=============== ===================================================================
+Reset           Effect on the memory test
+=============== ===================================================================
+rst_n           stops the test when core_rst_n is asserted and clears the
+                controller and every memory test field, BUSY, DONE, REJECTED,
+                FAIL_MACRO and MBIST_DIAG included. The macros keep whatever the
+                test had written, and the banks are invalid as after every core
+                reset.
+s_axi_aresetn   none, the test runs on and its registers keep their values
+rpt_rst_n       none on the test. The report FIFO is cleared, and after the test
+                the writer hunts to the next rpt_last (Koloa-THP Interface
+                Specification, section 6.3).
+=============== ===================================================================
+
+6.7 Test time
+-------------
+
+A macro takes its 9,728 operations and the seven cycles of its drain, 9,735
+core cycles, and the ten macros take 97,350. BUSY is therefore high for
+97,350 core cycles, from the accepting edge to the edge at which it falls.
+Counted from the edge at which the register file takes the write of START,
+one cycle earlier, the test takes 97,351 core cycles. The times at each
+grade are given in the table below.
+
+=================================== ================ ================
+Figure                              140 MHz grade    160 MHz grade
+=================================== ================ ================
+core period                         7.142 ns         6.25 ns
+BUSY high, 97,350 core cycles       0.695 ms         0.608 ms
+=================================== ================ ================
+
+The times of an AXI write and of the reads that poll MBIST_STATUS come on
+top (Koloa-THP Interface Specification, section 4.3).
+
+6.8 Scan of the controller
+--------------------------
+
+The 197 registers of thp_mbist in the RTL, the ten read_select_q of the
+wrappers and the start request of the register file are scan flops of the
+sg13g2_sdfrbpq family in chains 0 to 5 with the other core_clk flops
+(section 11.2). The final netlists of both release 2.3 layouts hold 6,807
+scan flops, 208 more than release 2.2. On both layouts chains 0 to 4 are
+1,066 cells long and chain 5 is 1,063, and the report and AXI chains keep
+272 and 142 cells (make stil on the final netlists, run record Release 2.3
+Scan and Memory Tests). The longest chain was 1,031 cells in release 2.0
+and 1,038 in release 2.1. test_on,
+test_select and read_select_q are scanned like every other register, so
+capture tests the test side of every request multiplexer and every read
+gate in the wrappers. The read data of a macro is unknown at capture and
+still stops at the wrapper's rd_data register, because word_q is one
+register further on.
+
+The SCE pins of u_mbist.u_gate and of the ten u_capture_gate are on scan_en
+like that of every gate (section 11.3). In shift they pass every pulse, and
+in capture each follows its enable as the loaded state sets it. A capture
+register therefore loads the macro output in capture only where the pattern
+loads capture_q with 1, as its load enable did in release 2.2.
+
+A start is rejected while test_mode is high, so no scan shift or capture
+can start a test. A start request loaded by a pattern with BUSY at 0 sets
+REJECTED in capture. A pattern that loads BUSY high makes the controller take one step
+in capture, like any other loaded state, and its requests reach only the
+wrappers' request registers within that capture.
+
+6.9 Faults covered
+------------------
+
+The memory test is built to detect the faults in the table below in every
+macro, and to name the faulty macro in FAIL_MACRO and the first failing
+read in MBIST_DIAG.
+
+===================== ======================================================================
+Fault                 Sensitized and read by
+===================== ======================================================================
+stuck-at cell         March C-, at the first read of the value that the cell cannot hold
+                      (element 1 or 2)
+transition fault      March C-, at the read after the write that fails to change the cell
+address aliasing      March C- on both backgrounds, for two addresses that reach one word
+address without cell  March C- on the checkerboard, which writes opposite words to
+                      neighbouring addresses
+column coupling       March C- in both orders, for inversion and idempotent coupling
+                      between cells of neighbouring addresses in one bit column
+word coupling         the word element (12), for inversion and idempotent coupling between
+                      neighbouring bits of one word, and the checkerboard for a state
+                      coupling
+pin stuck-at          the first read that the pin changes, for A_ADDR, A_DIN and A_DOUT
+                      stuck at 0 or 1, A_MEN and A_REN stuck at 0, and A_WEN stuck at 0
+                      or 1. A_WEN stuck at 1 fails at the first read of element 1, at
+                      address 0 and bit 0, because the read writes the complement of
+                      its expected word (section 6.3).
+===================== ======================================================================
+
+Two stuck-at faults on the functional pins are not detected. A_MEN and
+A_REN stuck at 1 change no function of the kit's model. A_MEN is write_q OR
+read_q, so it is already high in every access, and the model does nothing
+in a cycle with A_WEN and A_REN low. A_REN high in a write only updates the
+model's read register, which reaches rd_data only after a read. Both faults
+are listed as undetectable. The BIST pins, A_BM and A_DLY are tied, so the
+faults behind them are tied faults, tested neither by the memory test nor by
+scan.
+
+6.10 Cells, power and layout
+----------------------------
+
+The plan estimated about 1,000 cells for the controller and 600 for the
+test request path of the ten wrappers. In the synthesized netlist of the
+release 2.3 RTL (make unit-cells, koloa_thp synthesized at 6.25 ns) the
+memory test holds 1,426 logic cells and 197 registers, and the ten
+wrappers with their test path hold 1,584 logic cells and 1,080 registers.
+The block holds 39,790 logic cells and 6,807 registers, against 39,118 and
+6,599 in release 2.0 (record runs of the final layouts).
+
+The controller is placed beside the SRAM column, and its paths are timed as
+func paths at both grades. Both layouts are rebuilt on their release 2.0
+and 2.1 outlines, so the start utilization rises with the added cells.
+The final RTL starts at 52.66% on koloa_thp and 62.55% on koloa_thp_sq,
+against 51.93% and 61.70% in releases 2.0 and 2.1, and the start ceilings
+of the floorplan check move to these figures while the final ceilings of
+70% and 73% stay (section 10.1). The final layouts place at 60.09% and
+70.78%, under those ceilings (sign-off's placement figure in the record
+runs of the final layouts).
+
+In func the controller's clock is gated off and its outputs are constant,
+so its func power is that of its clock gate and leakage. Each wrapper adds
+read_select_q on the free clock, about 6 uW at its clock pin, and its
+capture register now takes the clock only after a read (section 6.3).
+The workload power of the final layouts is 38.116 mW for koloa_thp,
+43.200 mW for koloa_thp_160 and 38.113 mW for koloa_thp_sq, against
+40.771, 46.202 and 40.665 mW for releases 2.0 and 2.1 (sign-off's power
+check at the typical corner, record runs of the final layouts). The power
+of each unit at 140 MHz (make unit-power on the record runs, releases 2.0
+and 2.1 from the power instances of the release 2.2 run) is given in the
+table below in mW.
+
+==================================== ========= ========= ========= =========
+Unit                                 koloa_thp koloa_thp koloa_thp koloa_thp
+                                     2.0       2.3       _sq 2.1   _sq 2.3
+==================================== ========= ========= ========= =========
+SRAM wrappers                        6.97      4.86      6.93      4.81
+memory test                          0         0.01      0         0.01
+clock tree                           9.32      8.72      9.15      8.59
+repair, hold and port buffers        1.15      1.20      1.06      1.13
+factorization engine                 5.80      5.80      5.77      5.80
+rotation array                       6.99      6.92      7.16      7.07
+cancellation                         3.54      3.59      3.58      3.68
+total                                40.77     38.12     40.66     38.11
+==================================== ========= ========= ========= =========
+
+The smaller units are left out of the table, so the rows do not
+add up to the total. The wrappers draw about 2.1 mW less than before
+because each capture register loads only after a read, and the memory test
+itself draws 0.01 mW in func.
+
+A memory-test run was measured on one macro's test (u_rot0a, 9,735 core
+cycles at 140 MHz), simulated on the final netlist and timed with the
+typical parasitics of sign-off (make power-mbist). The figures are given
+in the table below beside the workload.
+
+=================================== ================ ================
+Figure                              koloa_thp        koloa_thp_sq
+=================================== ================ ================
+memory-test run                     19.61 mW         19.37 mW
+of which sequential                 11.47 mW         11.43 mW
+of which clock                      6.73 mW          6.58 mW
+of which combinational and macros   1.42 mW          1.37 mW
+workload run                        38.116 mW        38.113 mW
+static IR drop of the workload      0.541 mV         0.831 mV
+=================================== ================ ================
+
+A memory-test run draws about half the workload power. Its static IR drop
+was not analysed.
 
 7. Clocks
 =========
@@ -686,8 +1159,9 @@ The effect of each reset asserted alone is given in the table below.
 Reset           Effect
 =============== ===================================================================
 rst_n           closes the AXI and report ports, then clears the datapath,
-                sequencer, engine, estimate writer, register file and both
-                sides of the report FIFO, and marks both banks invalid
+                sequencer, engine, estimate writer, register file, memory
+                test controller and both sides of the report FIFO, and marks
+                both banks invalid
 s_axi_aresetn   returns the AXI slave to idle and drops outstanding responses,
                 and leaves the register file unchanged
 rpt_rst_n       clears both sides of the report FIFO, and the estimate writer
@@ -701,6 +1175,10 @@ No port accepts a transfer while the logic behind it is in reset:
   both pointers are cleared,
 * awready, wready and arready are low while either the AXI or the core domain is
   in reset.
+
+While the memory test runs, sym_ready is low and the estimate writer takes
+no beat from the report FIFO, which lowers rpt_ready when it is full
+(section 6.5).
 
 The symbol input and the estimate writer regain framing by a hunt. The input
 discards words up to and including the first word with sym_last that it
@@ -909,6 +1387,8 @@ port drives its domain directly, and every port has a budget of 12.0 ns in
 and out. In shift mode scan_en enables all clock gates and selects the scan
 input of all flops. In capture mode every flop takes its functional input and
 every clock gate follows its enable.
+The memory test of section 6.1 runs in func, and test_mode rejects its
+start in both test modes.
 
 A pattern captures with one of two procedures. Core capture (capture_core)
 pulses clk and s_axi_aclk once, together, and report capture
@@ -1001,6 +1481,19 @@ and its final layout reaches 58.87% (run record Release 1.2 Sign-Off). With
 the outline frozen, the floorplan check requires the frozen core and a
 starting utilization of at most 52%, so that only logic grown past the plan
 fails it.
+
+Release 2.3 keeps the outline, the macro places, the pins and the spare
+places. The plan put the memory test at about 1,600 cells and 35,500 um2,
+which raise the starting utilization to about 53.3% on koloa_thp and 63.3%
+on koloa_thp_sq, over the start ceilings of the floorplan check. The outline
+cannot grow, because the chip's slot and the pins are fixed, so the start
+ceilings move to the figures of the release 2.3 RTL, and the final ceilings
+of 70% and 73% stay. The RTL of release 2.3 starts at 52.87% on koloa_thp
+and 62.87% on koloa_thp_sq (floorplan check of the final candidate
+layouts), below the plan's estimate. The floorplan check takes start
+ceilings of 52.9% and 62.9% from these figures (flow/floorplan_targets.json
+and flow/sq/floorplan_targets.json), each with its reason written there,
+and keeps its tolerances.
 
 10.2 Macro column
 -----------------
@@ -1161,8 +1654,9 @@ Both files are committed with the script, and make spare-grid runs it again
 and fails where its output differs from them.
 
 ID[31:8] is the constant 0x4B5450, and ID[7:0] is the revision, 0x01 in the
-base of release 1.2, and 0x02 after the change of section 10.6 and in
-release 2.0 (Koloa-THP Interface Specification, section 4.1). Each revision bit b
+base of release 1.2, 0x02 after the change of section 10.6 and in releases
+2.0 to 2.2, and 0x03 from release 2.3 (Koloa-THP Interface Specification,
+section 4.1). Each revision bit b
 has a tie-high cell u_regs.u_revision.rev_hi_b (sg13g2_tiehi) and a tie-low
 cell u_regs.u_revision.rev_lo_b (sg13g2_tielo) side by side. The 16 cells
 form one row of 30.72 um below the u_regs cluster, with three rows between
@@ -1170,6 +1664,8 @@ them, and start at the west end of the cluster. In release 1.2 the net
 u_regs.revision[0] is wired to rev_hi_0 and the net of each other bit b to
 rev_lo_b. In release 2.0 the net of bit 1 is wired to rev_hi_1 and the net
 of each other bit b to rev_lo_b, bit 0 included, so that the ties read 0x02.
+In release 2.3 the nets of bits 0 and 1 are wired to rev_hi_0 and rev_hi_1,
+so that the ties read 0x03.
 The other cell of each pair has its output open. A new revision moves the wire of each
 bit that changes to the other cell of its pair, which is a change of metal
 and via layers only. Synthesis cannot fold the revision into the read logic
@@ -1841,6 +2337,9 @@ In the RTL scan_out is tied low. The four-state reset check (make
 check-reset-known) therefore judges the chain ends only on a stitched
 netlist, the placed one by default and the final one in make signoff.
 
+From release 2.3 chains 0 to 5 also hold the registers of the memory test
+controller and the read select registers of the wrappers (section 6.8).
+
 11.3 Clock gating
 -----------------
 
@@ -1887,7 +2386,17 @@ thp_est_wr           control, in a cycle that pops or resets the          19
                      reset (load condition)
 thp_regs             CTRL and SCRATCH, in a cycle that writes one of      33
                      them, and during reset
+thp_mbist            from release 2.3, in the cycle of a start request,   197
+                     while BUSY is high, and during reset (load
+                     condition, and valid data for the compare pipeline)
+thp_sram             from release 2.3, rd_data of each wrapper, in the    480
+                     cycle after a macro read (load condition), one gate
+                     per wrapper
 ==================== =================================================== ==========
+
+The enable of the memory test's gate takes the start request from the
+register file, a core_clk register of another unit, so its path still starts
+at a register of the core tree.
 
 The estimate writer's control gate opens for any change of its registers.
 One term, a change of the set-ready flag, is implied by the others in every
@@ -2340,6 +2849,17 @@ the items below:
   coverage misses 97%, the run record of the patterns gives the faults that
   would need one and how many they are.
 
+Release 2.3 adds the test of the SRAM arrays through the functional port
+(section 6.1). On the final netlists the patterns reach a test coverage of
+97.656% on koloa_thp and 97.694% on koloa_thp_sq in the count of release
+2.2, collapsed, and 95.454% and 95.442% with the faults that a macro or a
+test-mode constant blocks kept in the denominator. Of a random sample of
+40 memory-blocked faults, the gate-level memory test detects 19 on
+koloa_thp and 21 on koloa_thp_sq, and the sample changes neither coverage
+figure (make atpg and make mbist-sample in the release run of commit
+f69868f and in the derivative's record run, run record Release 2.3 Scan
+and Memory Tests).
+
 12. Approved Cell List
 ======================
 
@@ -2451,6 +2971,39 @@ CORDIC latency between dependent ones, so the pipeline is idle for most of
 each subband. The engine keeps this structure in every release, and the
 block stays under the ceiling of 62,000 cells.
 
+Release 2.3 adds two units to the table: the memory test controller
+(thp_mbist, estimated at 1,000 cells) and the test request path of the ten
+SRAM wrappers (600 cells in all), and the register file gains three
+registers (section 6.1). The table below gives each unit in the
+synthesized netlist of the release 2.3 RTL, counted as above (make
+unit-cells, koloa_thp synthesized at 6.25 ns).
+
+===================== ======== =========== ========== ======== ============
+Unit                  Estimate Logic cells Registers  Shared   Against plan
+===================== ======== =========== ========== ======== ============
+Symbol input          600      229         64         8        0.38 x
+Mapper                400      144         48         0        0.36 x
+Cancellation          4,000    5,299       374        346      1.32 x
+Rotation array        9,000    8,599       642        364      0.96 x
+Output queue          1,200    1,646       395        16       1.37 x
+Sequencer             800      225         82         7        0.28 x
+SRAM wrappers         2,500    1,584       1,080      333      0.63 x
+Report input          1,200    1,316       397        20       1.10 x
+Factorization engine  9,000    16,896      3,112      272      1.88 x
+Register interface    1,500    1,192       294        8        0.79 x
+Memory test           1,000    1,426       197        7        1.43 x
+Wrapped cells         100      477         34         292      4.77 x
+Reset controller      none     93          37         1
+Spare clusters        none     51          51         0
+Driving no register   none     612         0          0
+Total                 31,300   39,790      6,807
+===================== ======== =========== ========== ======== ============
+
+The block holds 39,790 logic cells, 672 more than the 39,118 of release
+2.0, and 6,807 registers, 208 more than its 6,599 (record runs of the final
+layouts). The memory test is 43% over its estimate, and the wrappers hold
+their test path well inside their own estimate.
+
 14. Status
 ==========
 
@@ -2522,6 +3075,23 @@ so no layout changed. The coverage of the patterns is given in section
 11.5.3. The release run of commit 10cc305 (make release-2-2) rebuilt both
 final DEFs byte for byte and ended SIGNOFF PASS for koloa_thp, koloa_thp_160
 and koloa_thp_sq in the three modes, with every own check passing.
+
+Release 2.3 adds the memory test of section 6.1, a change of function, so
+the RTL freeze of release 2.0 is lifted for it. The RTL gains the unit
+thp_mbist and the test request path of the wrappers, the symbol input and
+the estimate writer gain their holds, the register file gains MBIST_CTRL,
+MBIST_STATUS and MBIST_DIAG, and the revision ties read 0x03. The tests of
+the memory test and the first layouts of its RTL led to four more RTL
+changes before the freeze: a read drives the complement of its expected
+word, the wrapper registers its read select, the read gates are kit cells,
+and the read capture register has a clock gate of its own (section 6.3, run
+record Release 2.3 Memory Test). A new RTL freeze is declared once the
+memory test passes its tests and before the final layouts. The release 2.3
+RTL is frozen at commit b51e225, the last commit that changes it, and the
+final layouts of commit f69868f are built from it. Their record runs ended
+SIGNOFF PASS for koloa_thp, koloa_thp_160 and koloa_thp_sq. The release
+run of commit f69868f (make release-2-3) rebuilt both final DEFs byte for
+byte, and its result is given in the run record Release 2.3 Sign-Off.
 
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal
