@@ -70,3 +70,6 @@ mbist_capture_gate_sq,timing,2,,,0.591,,0.055,,,31_release_2_3_layouts.rst
 record_2_3_koloa_thp,sign-off,2,39790,882608,1.069,0.000,0.044,,0,31_release_2_3_layouts.rst
 record_2_3_koloa_thp_160,sign-off,2,39790,882608,0.177,0.000,0.044,,0,31_release_2_3_layouts.rst
 record_2_3_koloa_thp_sq,sign-off,2,38776,864709,0.699,0.000,0.041,,0,31_release_2_3_layouts.rst
+release_2_3_140,sign-off,2,39790,882608,1.069,0.000,0.044,,0,33_release_2_3_signoff.rst
+release_2_3_160,sign-off,2,39790,882608,0.177,0.000,0.044,,0,33_release_2_3_signoff.rst
+release_2_3_sq,sign-off,2,38776,864709,0.699,0.000,0.041,,0,33_release_2_3_signoff.rst

@@ -6,8 +6,9 @@ with ten 256x48 single-port SRAMs and a restricted cell list, signed off at
 two speed grades on one layout: a 140 MHz and a 160 MHz core clock. The
 same RTL is also laid out as a second product, `koloa_thp_sq`, in a square
 die 15.7% smaller, signed off at 140 MHz. Both layouts are signed off in
-the modes func, scan shift and scan capture, and each has its own stuck-at
-test patterns (release 2.2). For
+the modes func, scan shift and scan capture, each has its own stuck-at
+test patterns (release 2.2), and a memory test of the ten SRAMs runs from
+the register interface (release 2.3). For
 every subcarrier it maps four 4096-QAM indices to constellation points,
 cancels the interference of earlier streams modulo the constellation span,
 rotates the result with two complex multiply-accumulates and sends one
@@ -15,20 +16,98 @@ rotates the result with two complex multiply-accumulates and sends one
 64 channel estimates from the return link into the rotation and feedback
 coefficients, which swap in at an OFDM symbol boundary.
 
-![Routed layouts of koloa_thp, release 2.0, and koloa_thp_sq, release 2.1, at one scale](runs/routed_beside.png)
+![Routed layouts of koloa_thp and koloa_thp_sq, release 2.3, at one scale](runs/routed_beside.png)
 
-The picture shows the final routed blocks of release 2.0 (left, run record
-Release 2.0 Sign-Off in runs/) and of the derivative koloa_thp_sq of
-release 2.1 (right, run record Release 2.1 Sign-Off) at one scale. Release
-2.0 has its SRAM column on the east edge in facing pairs, the datapath and
-engine in the west band, the symbol and IFFT pins on the west edge and the
-AXI4-Lite and report pins on the north edge. The derivative keeps four
-pairs in a column on the east edge and stands the input-buffer pair at the
-west edge opposite the symbol pins. The rings mark the 51 spare clusters
+The picture shows the final routed blocks of release 2.3, koloa_thp (left)
+and the derivative koloa_thp_sq (right), at one scale (run record Release
+2.3 Layouts in runs/). koloa_thp has its SRAM column on the east edge in
+facing pairs, the datapath and engine in the west band, the symbol and IFFT
+pins on the west edge and the AXI4-Lite and report pins on the north edge.
+The derivative keeps four pairs in a column on the east edge and stands the
+input-buffer pair at the west edge opposite the symbol pins. The rings mark the 51 spare clusters
 (white, and cyan for the four that belong to control units) and the
 revision ties (orange). runs/routed.png and runs/routed_sq.png are the two
 pictures alone, and runs/routed_rev2.png is that of release 1.3 with the
 two clusters that its metal-only change used.
+
+## Release 2.3
+
+Release 2.3 adds a memory built-in self-test of the ten SRAMs, started and
+read over AXI4-Lite, and rebuilds both layouts on it (Specification,
+section 6.1; Interface Specification, section 4.1; Integration Notes,
+section 14). The controller, thp_mbist, tests one macro at a time through
+each wrapper's request path, ahead of the request registers, so the macro
+pins keep the timing of release 2.0: March C- on a solid and on a
+checkerboard background that alternates by bit and by address, then a word
+element that walks every neighbouring bit pair of each word through both
+directions of change. A read drives the complement of its expected word,
+so that a write enable stuck high fails. The test takes 97,350 core cycles
+(0.695 ms at 140 MHz, 0.608 ms at 160 MHz) and names the first failing
+macro, address, bit and element. A start is taken only while the block is
+quiet, the symbol input and the estimate writer hold while it runs, and
+both coefficient banks are invalid afterwards, as after reset. ID reads
+revision 0x03 (0x4B545003). The RTL of release 2.3 froze at commit
+b51e225, once the memory test passed its tests; only layout scripts,
+checks and records changed after it.
+
+Besides the memory test, the RTL changes in three places, each for a
+figure that release 2.0 had to hold (run record Release 2.3 Layouts): each
+wrapper registers its read select, because the select path missed 6.25 ns
+at global route; the read gates are kit cells held by the layout, because
+synthesis and the repair merged them into the controller's OR and pulled
+toggling read data out of the channels (finding R38); and each wrapper's
+read capture register has its own clock gate, because the clock tree of the
+rebuilt layouts varied by more than was left under the power bars. The
+last saves about 2.3 mW on both products. The control-unit spare clusters
+of the sequencer (koloa_thp) and of the register interface and estimate
+writer (koloa_thp_sq) moved to those units' new places; the 47 grid
+clusters of each product stay.
+
+The table gives the targets of release 2.3 against release 2.2, whose
+layouts are those of releases 2.0 and 2.1.
+
+| Target | Specification | koloa_thp, 140 MHz | koloa_thp_160 | koloa_thp_sq | Release 2.2 (layouts of 2.0 and 2.1) |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in func, shift and capture, every own check passing | SIGNOFF PASS in the release run; every own check passes but the clock-path slew; every failing case of the scan and memory tests fails | SIGNOFF PASS in the release run; the own checks of the grade pass | SIGNOFF PASS in the release run; every own check passes but the clock-path slew; every failing case of the scan and memory tests fails | SIGNOFF PASS, every own check passing |
+| Memory test, RTL | good memories pass at both grades; each fault model fails at its macro, address and bit | 12 testbench runs pass on RTL and both netlists; 420 injected faults, 400 diagnosed exactly, 20 undetectable by the kit's model (A_MEN and A_REN stuck at 1), none missed (`make unit-mbist`) | same RTL | same RTL | none |
+| Memory test, gate level | passes on each final netlist; fails on an array fault and on a tied macro pin, at the right macro | passes in 97,350 busy cycles; six failing cases fail, five of them diagnosed at their macros (`make mbist-gate`, `mbist-gate-fails`) | passes in 97,350 busy cycles (`make mbist-gate GRADE=160`) | passes in 97,350 busy cycles; six failing cases fail, five of them diagnosed at their macros (`make mbist-gate`, `mbist-gate-fails`) | none |
+| Setup at slow corner (func) | +0.5 ns at 140 MHz, +0.10 ns at 160 MHz | +1.069 ns | +0.177 ns (SRAM read, u_fbb) | +0.699 ns | +1.176, +0.284 and +0.857 ns |
+| Hold, every corner and mode | 0 ns | +0.044 ns | +0.044 ns | +0.041 ns | +0.031, +0.031 and +0.055 ns |
+| Workload power at typical | at most 41.0, 46.9 and 41.0 mW | 38.116 mW; SRAM wrappers 4.86 mW (6.97), memory test 0.01 mW (`make unit-power`) | 43.200 mW | 38.113 mW; SRAM wrappers 4.81 mW (6.93), memory test 0.01 mW | 40.771, 46.202 and 40.665 mW |
+| Power of a memory-test run | stated beside the workload power | 19.61 mW, the test of u_rot0a at typical (`make power-mbist`) | not run | 19.37 mW, the test of u_rot0a at typical (`make power-mbist`) | none |
+| Clock-path slew at every tree pin, corner and mode | 0.15 ns | 0.179 ns at the slow corner, 7 pins over (`make check-clock-slew`); 0.134 and 0.108 ns typical and fast | same layout | 0.178 ns at the slow corner, 2 pins over (`make check-clock-slew`); 0.143 and 0.120 ns typical and fast | 0.144 and 0.143 ns |
+| Skew of AXI against core registers that meet | 0.143 ns; 0.125 ns | 1,416 pairs, -0.096 to 0.092 ns, 0 over (`make check-clock-skew`) | the same pairs within 0.125 ns (`make check-clock-skew GRADE=160`) | 1,416 pairs, -0.046 to 0.051 ns, 0 over (`make check-clock-skew`) | 0 over in each |
+| Static IR drop, hold buffers | 3% per rail, under 8% of cell area | 0.541 mV; 2.25% (`make check-hold-area`) | 0.617 mV | 0.831 mV; 1.86% (`make check-hold-area`) | 0.577 and 0.705 mV; 2.27% and 2.30% |
+| Test coverage, project's count of release 2.2 | at least 97% | 97.66% of 251,992 collapsed faults (97.69% uncollapsed) (`make atpg`) | same netlist | 97.69% of 247,279 collapsed faults (98.04% uncollapsed) (`make atpg`) | 97.03% and 97.12% |
+| Test coverage, blocked faults kept | stated | 95.45% (93.72% uncollapsed) | same netlist | 95.44% (93.65% uncollapsed) | 94.82% and 94.91% |
+| Patterns, test time at 25 MHz | stated | 2,394, 102.2 ms; gate-level check of every pattern, 16,155,489 bits, 0 mismatches (`make patterns`) | same netlist | 2,178, 93.0 ms; gate-level check of every pattern, 14,704,593 bits, 0 mismatches (`make patterns`) | 2,147 and 2,022; 88.7 and 84.1 ms |
+| Memory-blocked faults that the memory test detects | sample of 40, stated | 19 of 40 (UI 15 of 36, UM 4 of 4) (`make mbist-sample`) | same netlist | 21 of 40 (UI 16 of 35, UM 5 of 5) (`make mbist-sample`) | none |
+| Scan chains | eight, balanced | 6,807 flops: 1,066 (five), 1,063, 272, 142 | same netlist | 6,807 flops: 1,066 (five), 1,063, 272, 142 | 6,599 flops, core chains of 1,031 |
+| Utilization | start at most 52.7% and 62.6% (2.3 RTL), final at most 70% and 73% | 52.66% at the start, 60.09% final (`make check-final-floorplan`) | same layout | 62.55%, 70.78% (`make check-final-floorplan`) | 51.93% and 61.70%; 59.33% and 69.61% |
+| Spare clusters, revision | 51 clusters, every cell within 200 um, revision 0x03, every open output reachable | 51 clusters, largest distance 197.4 um, 0x03, 671 of 671 open outputs reachable (`make spare-cells`) | same layout | 51 clusters, largest distance 196.9 um, 0x03, 671 of 671 open outputs reachable (`make spare-cells`) | 197.4 and 196.8 um, 0x02 |
+| Hand-off LEF | equal to its reference PIN by PIN | 341 of 341 pins equal to release 1.2's LEF PIN by PIN, antenna statements aside (`make lef-same`) | same layout | 341 of 341 pins equal (`make lef-same`) | equal |
+| Kit's extra DRC rules | one run on each final layout | 862 rules, 0 markers, 685 s | same layout | 862 rules, 0 markers, 624 s | 0 markers |
+| Logic cells (buffers and ties aside) | ceiling 62,000 | 39,790, memory test 1,426 (`make unit-cells`) | same netlist | 38,776 | 39,118 and 37,838 |
+| Final DEF | byte for byte that of the record run | MD5 7db622ea... | same layout | MD5 837e75ef... | 6da5d5f4... and cfed14f6... |
+
+Release 2.3 is the code of commit f69868f. `make release-2-3` from a
+clean checkout of it ran in 76 minutes: both final DEFs came out byte for
+byte those of the record runs, sign-off with its release bars ended
+SIGNOFF PASS for koloa_thp, koloa_thp_160 and koloa_thp_sq in func, shift
+and capture, every failing case of the scan test and of the memory test
+failed as it must, and every own check passed but the clock-path slew of
+both layouts, so the run exited with status 2 (run record Release 2.3
+Sign-Off, and Open items below). The sign-off, own-check and test figures
+of the table come from that run, whose sign-off figures equal those of the
+record runs; the workload power by unit and the power of a memory-test run
+were taken on the record runs' parasitics of the same layouts, and the
+kit's extra DRC rules ran once on each final layout in a run of their own
+(run record Release 2.3 Layouts). The commits after it change only the
+README, documents and run records.
+
+Each earlier release builds from its own commit: release 2.2 from 10cc305
+with `make release-2-2`, release 2.1 from 2db1f12 with `make release-2-1`,
+and release 2.0 from 1785648 with `make signoff SIGNOFF_ARGS=--release`.
 
 ## Release 2.2
 
@@ -248,22 +327,59 @@ pins and views and what differs from release 2.0.
 These stay open, each written down in the specification, the integration
 notes or the run records:
 
-- The power of the 140 MHz grade keeps 0.23 mW under its bar of 41.0 mW.
-  The placement density of 0.65 was the better of two values tried against
-  the first layout's 0.60, and the clock tree's power has moved by up to
-  0.9 mW between layouts that differ in small ways, so a later layout
-  change can take it over the bar (run record Release 1.2 Layout at
-  160 MHz). Clock-path slew at the slow corner is 0.144 ns against the
-  limit of 0.15 ns.
+- Clock-path slew at every tree pin misses its limit of 0.15 ns at the
+  slow corner on both final layouts, in every mode: 0.179 ns on koloa_thp
+  (seven pins: the SRAM branch's second level, the subtrees of the engine's
+  divide gate and of u_rot0b's capture gate) and 0.178 ns on the
+  derivative (two pins), against 0.144 and 0.143 ns in releases 2.0 and
+  2.1. Each over-limit net is driven by a buffer of drive 16, which the
+  ECO's slew step cannot upsize; the typical and fast corners stay under
+  the limit, and sign-off's clock checks pass. One attempt, splitting those
+  nets in the ECO, left two pins over (0.196 ns behind a clock gate cell,
+  which has one size); it was made after the release code commit and is
+  not in the release (run record Release 2.3 Layouts, section 6).
+- The clock tree's power moves by up to 0.9 mW between layouts that differ
+  in small ways (run records Release 1.2 Layout at 160 MHz and Release 2.3
+  Layouts). Release 2.3 leaves 2.9 mW under each 140 MHz bar and 3.7 mW
+  under the 160 MHz bar, since each wrapper's capture register now has its
+  own clock gate.
+- The memory test's 480 gated read wires run from the SRAM channels to the
+  OR in the controller. Global route reports overflow at the channel mouths
+  (2,041 tracks on 1,010 gcell edges on koloa_thp, 1,407 on 571 on the
+  derivative, against 3 and 2 in releases 2.0 and 2.1), which detailed
+  routing cleared with no violation. An OR chained through the channels in
+  column order would carry 48 wires between neighbouring channels instead,
+  and was not tried (run record Release 2.3 Layouts).
+- The memory test does not reach the macros' BIST port, which is tied off,
+  or the bit mask, which is tied high: A_MEN and A_REN stuck at 1 change no
+  function of the kit's model and are listed as undetectable, and of a
+  sample of 40 faults that the macros block in the scan test, the memory
+  test detects 19 on koloa_thp and 21 on the derivative: every sampled
+  fault on the macros' functional request path and outputs and every
+  bit-mask pin stuck at 0, and none on a BIST pin or a bit-mask pin stuck
+  at 1 (run record Release 2.3 Scan and Memory
+  Tests). The fault-injection bench defines each fault in code that its
+  reference run shares, and every memory-test simulation runs without
+  delays, so speed faults are left to timing analysis. Sign-off's draw of
+  mutants leaves two survivors in the controller's failing path (diag_valid
+  and first_bit), which only faulty memories reach; the fault-injection
+  bench catches the same kind of mutant in make mbist-mutants.
+- The IR drop of a memory-test run was not analysed apart; its power is
+  19.61 mW on koloa_thp and 19.37 mW on the derivative (the test of one
+  macro), against the workload's 38.1 mW, with the drop of the
+  workload at 0.54 and 0.83 mV.
+- make own-checks-fails, whose checks did not change in release 2.3 but the
+  spare-cell revision, the memory test's failing cases and the placement
+  check's broken register, was not run on the final 2.3 layouts; the
+  release run makes the failing cases of the scan test and of the memory
+  test, and CI those of the placement and floorplan checks.
 - No macro moved in release 2.0 or in the derivative after its pin list was
   written, so neither pin list has yet served a moved macro. The floorplan
   check takes each product's macro places, pairs and pin rules from its own
   targets file.
-- The derivative's workload power keeps 0.335 mW under the bar. Its tree
-  aims at 0.13 ns, 0.02 ns under the clock-path slew limit, but the nets
-  from a clock gate to its first buffer are not under that aim, and the
-  worst slew there is 0.143 ns at the slow corner, 7 ps under the limit
-  (run record Release 2.1 Floorplan). Two macro arrangements of the square
+- The derivative's tree aims at 0.13 ns, 0.02 ns under the clock-path
+  slew limit, but the nets from a clock gate to its first buffer are not
+  under that aim (run record Release 2.1 Floorplan). Two macro arrangements of the square
   were compared, at global route only; the one not taken was not routed in
   detail, and no third was laid out. The congestion estimate from the route
   guides is not the router's own map.
@@ -285,9 +401,10 @@ notes or the run records:
   release run leaves the extra DRC rules out, as at a release of a block
   over 10,000 cells; they ran once on the final layout in a run of their
   own.
-- Release 2.0 holds 39,118 logic cells and the derivative 37,838 against
-  the early estimate of 31,000,
-  under the 62,000 ceiling. The engine is about 9,000 cells over its
+- Release 2.3 holds 39,790 logic cells in koloa_thp and 38,776 in the
+  derivative against the early estimate of 31,000, under the 62,000
+  ceiling; the memory test's controller is 1,426 of them against its
+  estimate of 1,000. The engine is about 9,000 cells over its
   estimate, with about half of its cells in its unrolled CORDIC pipeline,
   and takes 37,066 cycles a set, so a new set can become active at most
   once every 18.1 OFDM symbol periods.
@@ -301,15 +418,17 @@ notes or the run records:
   up to 2.9 ps above the flat block at every table point, for a cause
   inside the model writer that was not found. The models of the two grades
   are equal but for one rounding, since no arc depends on the period.
-- The test coverage of release 2.0 is 97.03%, 57 collapsed faults over the
-  target (run record Release 2.2 Scan Test). Of the 6,847 faults it leaves
-  undetected, 4,378 change the shift in a way that neither flush shows,
-  1,684 need a known value at an SRAM output, which a test point on each
-  read path would give, and 559 SCE faults of flops whose D and SCD pins
-  share one net are counted as not detected, though no test can detect
-  them, because the generator does not prove them redundant. The
-  generator's X treatment is pessimistic, so faults that the kit's models
-  would show can stay not detected.
+- The test coverage of release 2.3 is 97.66% on koloa_thp, 1,552 collapsed
+  faults over the target, and 97.69% on the derivative (run record Release
+  2.3 Scan and Memory Tests). koloa_thp leaves 5,546 collapsed faults not
+  detected, against 6,847 in release 2.0, whose causes the release 2.2
+  record sorted: faults that change the shift in a way that neither flush
+  shows, faults that need a known value at an SRAM output, which a test
+  point on each read path would give, and SCE faults of flops whose D and
+  SCD pins share one net, which the generator does not prove redundant.
+  Those counts were not sorted again for release 2.3. The generator's X
+  treatment is pessimistic, so faults that the kit's models would show can
+  stay not detected.
 - The chain-test credits rest on the generator's own sequential simulation
   of the flushes. The gate-level check confirms a random sample of them at
   the named pattern and cell, not every one, and the second flush has no
@@ -327,8 +446,8 @@ notes or the run records:
   swap. The func models keep their file names, but their library names now
   carry the mode (koloa_thp_func_slow), which a chip flow that names the
   library must follow.
-- At-speed (transition) capture, a test of the SRAM arrays, whose BIST
-  inputs are tied low, and test points are not part of release 2.2.
+- At-speed (transition) capture and test points are not part of release
+  2.3.
 - A report reset that comes while the rpt_last of a set is still in the
   report FIFO cuts that set (Interface Specification, section 6.3). The
   rule is read from the RTL, and no testbench run makes that case.
@@ -356,11 +475,9 @@ notes or the run records:
   survivors of the base and none in the flag logic, whose 21 hand-written
   faults the unit bench of tests/unit/regs catches.
 - The sign-off record (runs/signoff.csv) of all three configurations was
-  written by whole runs with --record on the released layouts once the
-  capture mode was in the configurations (commit acae3dc). The commits
-  after it add the scan test, the hand-off folder and documents, and a
-  comment of the common constraints, and change no layout step; the release
-  run compared its figures with that record.
+  written by whole runs with --record on the final 2.3 layouts, which the
+  release code commit (f69868f) holds; the release run compared its figures
+  with that record.
 
 ## Building and checking
 
@@ -373,18 +490,19 @@ needs the PyPI package python-sat (requirements.txt), which `make atpg`
 installs when it is missing. `GRADE=160` runs a check or
 report at the 160 MHz grade; the default is 140. `PRODUCT=koloa_thp_sq`
 runs a target for the derivative (flow/products/koloa_thp_sq.mk); the
-default is release 2.0 (flow/products/koloa_thp.mk).
+default is koloa_thp at both grades (flow/products/koloa_thp.mk).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock and design checks of both grades, the testbench, coverage and mutants, the unit benches, the cell list test, and the flow through global placement with its placement, floorplan, equivalence and early sign-off checks of both grades; .ci/run runs these targets one by one and adds the scan shift and reset checks and the STIL chain read-back of the placed netlist, and the pattern generator on its unit netlist |
+| `make ci` | the test command: sign-off's lock and design checks of both grades, the testbench, coverage and mutants, the unit benches, the cell list test, and the flow through global placement with its placement, floorplan, equivalence and early sign-off checks of both grades; .ci/run runs these targets one by one and adds the scan shift and reset checks and the STIL chain read-back of the placed netlist, the pattern generator on its unit netlist, and the memory test's failing cases and mutants |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make final` | clock tree, routing, fill and GDS from the placed design |
 | `make signoff` | everything from a clean checkout to GDS, a whole sign-off run of koloa_thp with every own check, and a whole run of koloa_thp_160 with the own checks that follow the clock |
 | `make PRODUCT=koloa_thp_sq signoff` | the same for the derivative: its layout in build/koloa_thp_sq, a whole sign-off run of koloa_thp_sq and every own check |
-| `make release-2-2` | the release run of release 2.2: both products side by side, each from RTL to GDS with its final DEF held to its release's MD5 (`make layout-same`), `signoff` with sign-off's release bars in func, shift and capture and every own check, and the failing cases of the scan test (`make scan-test-fails`); logs in build/release |
+| `make release-2-3` | the release run of release 2.3: both products side by side, each from RTL to GDS with its final DEF held to the MD5 of its record run (`make layout-same`), `signoff` with sign-off's release bars in func, shift and capture and every own check, and the failing cases of the scan test and of the memory test (`make scan-test-fails`); logs in build/release. The release targets of releases 2.0 to 2.2 run at their own commits (section Release 2.3) |
+| `make unit-mbist`, `make unit-mbist-fails`, `make mbist-mutants` | the memory test's fault-injection bench (420 faults in the ten macros), its failing cases, and 36 mutants of the new RTL against it; all three run in CI |
+| `make mbist-gate`, `make mbist-gate-fails`, `make mbist-sample`, `make power-mbist` | the memory test on the product's final netlist at the grade's clock, its failing cases (array faults and tied macro pins, each diagnosed at its macro), 40 memory-blocked faults of the pattern generator's list injected into it, and the power of a memory-test run |
 | `make atpg`, `make stil`, `make patterns` | the stuck-at patterns and fault classes of the final netlist, the STIL protocol, chains and patterns read back against it, and the gate-level check of every pattern; `make atpg-fails`, `make stil-fails`, `make patterns-fails` and `make patterns-untestable-fails` are their failing cases |
-| `make release-2-1` | the release run of release 2.1: the derivative's `signoff` with sign-off's release bars, and release 2.0 rebuilt to its hand-off views, its final DEF held to MD5 6da5d5f4... and its LEF to release 1.2's (`make release-2-0-same`) |
 | `make PRODUCT=koloa_thp_sq grt-report` | the layout through global route in a folder of its own, with its path groups, congestion, wire length and tree, to judge a floorplan; MACRO_PLACES, PIN_PLACES and SPARE_PLACES can name another arrangement |
 | `make routed-picture`, `make routed-pictures-beside` | the picture of the routed layout of the product, and both products' pictures at one scale |
 | `make handoff` | the hand-off views of every grade and mode in build/handoff, their read-back and their comparison with the signed-off layout |
@@ -404,10 +522,10 @@ Build results go to build/, which is never committed.
 |---|---|
 | design.json, design_160.json | the design descriptions of the 140 MHz and 160 MHz grades: sources, clocks and the bench list |
 | rtl/ | SystemVerilog RTL, one module per file, listed in rtl/files.f |
-| tb/, tests/ | the top-level testbench (locked), its case generator and cases, the unit benches and the references of the own checks |
+| tb/, tests/ | the top-level testbench (lifted from the lock for release 2.3, which changed the lines that its register map moved), its case generator and locked cases, the unit benches with the memory test's fault-injection bench (tests/unit/mbist) and the references of the own checks |
 | model/ | the bit-accurate reference model and the model receiver |
 | constraints/ | SDC files of the modes func, shift and capture, of the 160 MHz grade and of each product's layout flow |
-| flow/, scripts/ | layout scripts, the approved cell list script, the project's own checks and the scan test (scripts/atpg.py and scripts/atpg/, the pattern generator; scripts/stil.py; scripts/pattern_sim.py); flow/products holds each product's settings and flow/sq the derivative's macro, pin and spare places, margins and floorplan targets |
+| flow/, scripts/ | layout scripts, the approved cell list script, the project's own checks, the scan test (scripts/atpg.py and scripts/atpg/, the pattern generator; scripts/stil.py; scripts/pattern_sim.py) and the gate-level memory test (scripts/mbist_gate.*); flow/products holds each product's settings and flow/sq the derivative's macro, pin and spare places, margins and floorplan targets |
 | tools/ | the synthesis script, the make include of the tools and their versions |
 | signoff/ | the sign-off configurations of both grades and of the derivative, their shared part and locked limits, and the extra DRC runs |
 | doc/ | specification, interface, integration notes and design review |
