@@ -1,6 +1,6 @@
 ..
    -----------------------------------------------------------------------------
-   32_release_2_3_scan_and_memory_test.rst    Scan and memory tests of the final layouts
+   32_release_2_3_scan_and_memory_test.rst    Scan and memory tests of 2.3
    -----------------------------------------------------------------------------
 
 =========================================
