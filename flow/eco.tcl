@@ -188,49 +188,165 @@ foreach corner {slow fast} {
 
 # Clock-path slew
 # The tree is built on placement parasitics. Extracted at the slow corner, a
-# few tree nets can end just over the clock-path limit of the constraints
-# (0.15 ns), so the driver of each tree net with a pin within 5 ps of it is
-# upsized one step, in up to three rounds.
-set clock_slew_target 0.145
+# few tree nets end over the clock-path limit of the constraints (0.15 ns):
+# long branches of gated subtrees and of the SRAM branch that cross the
+# crowded channel mouths, where their wires take detours. Each tree net with
+# a pin over 0.14 ns is mended at its driver. A buffer is upsized one step,
+# in up to three rounds, unless that takes the slew at its own input over the
+# aim: an upsized first buffer behind a clock gate, whose cell comes in one
+# size, raised the gate's output over the limit. A net that upsizing cannot
+# mend gets a repeater for its far loads, one for each side of the driver
+# that they lie on, halfway between the driver and their middle. Parasitics
+# are those of the routed database, so the repeaters are placed by these
+# rules alone and judged by the check of the final layout.
+set clock_slew_target 0.140
 set buffer_sizes      {2 4 8 16}
-set upsized           {}
-for {set round 0} {$round < 3} {incr round} {
+set repeater_cell     sg13g2_buf_8
+
+proc pin_slew {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+}
+
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_tree_drivers {target} {
   set drivers {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName]]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf_\d+|slgcp_1)$} [[$inst getMaster] getName]]} {
       continue
     }
-    set output [get_pins [$inst getName]/X]
-    if {![sta::is_clock $output]} {
+    set output [$inst findITerm [expr {[string match *slgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![sta::is_clock [get_pins [$inst getName]/[[$output getMTerm] getName]]]} {
       continue
     }
-    set worst [get_property $output slew_max]
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $load slew_max])}]
-      }
-    }
-    if {$worst > $clock_slew_target} {
+    set worst [net_worst_slew $net]
+    if {$worst > $target} {
       lappend drivers [list [$inst getName] $worst]
     }
   }
+  return [lsort -real -decreasing -index 1 $drivers]
+}
+
+set upsized   {}
+set downsized {}
+set stubborn  [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [clock_tree_drivers $clock_slew_target]
   if {![llength $drivers]} {
     break
   }
   foreach entry $drivers {
     lassign $entry name worst
-    regexp {^sg13g2_buf_(\d+)$} [get_property [get_cells $name] ref_name] -> size
-    set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
-    if {$next eq ""} {
-      utl::warn FLW 966 [format "Clock net of %s at %.3f ns, no larger buffer." $name $worst]
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set net    [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+    # A clock gate comes in one size: its buffers are made smaller instead,
+    # as long as their own nets stay under the aim
+    if {$master eq "sg13g2_slgcp_1"} {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_(\d+)$} [[$load getMaster] getName] -> size]} {
+          continue
+        }
+        set index [lsearch -exact $buffer_sizes $size]
+        if {$index <= 0} {
+          continue
+        }
+        set load_net [[$load findITerm X] getNet]
+        set slew_before [net_worst_slew $load_net]
+        replace_cell [get_cells [$load getName]] sg13g2_buf_[lindex $buffer_sizes [expr {$index - 1}]]
+        if {[net_worst_slew $load_net] > max($clock_slew_target, $slew_before)} {
+          replace_cell [get_cells [$load getName]] sg13g2_buf_$size
+        } else {
+          lappend downsized "[$load getName]:[lindex $buffer_sizes [expr {$index - 1}]]"
+        }
+      }
+      if {[net_worst_slew $net] > $clock_slew_target} {
+        dict set stubborn $name [net_worst_slew $net]
+      }
       continue
     }
-    replace_cell [get_cells $name] sg13g2_buf_$next
-    lappend upsized "$name:$next"
+    regexp {^sg13g2_buf_(\d+)$} $master -> size
+    set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
+    if {$next ne ""} {
+      set input_net [[$inst findITerm A] getNet]
+      set slew_before [net_worst_slew $input_net]
+      replace_cell [get_cells $name] sg13g2_buf_$next
+      if {[net_worst_slew $input_net] <= max($clock_slew_target, $slew_before)
+          && [net_worst_slew $net] < $worst} {
+        lappend upsized "$name:$next"
+        dict unset stubborn $name
+        continue
+      }
+      replace_cell [get_cells $name] sg13g2_buf_$size
+    }
+    dict set stubborn $name $worst
   }
 }
 utl::info FLW 965 "Upsized [llength $upsized] clock tree buffers for slew: $upsized"
+utl::info FLW 969 "Downsized [llength $downsized] buffers behind clock gates for slew: $downsized"
+
+# Repeaters for the far loads of the nets left over the aim
+set repeaters {}
+set dbu [$block getDbUnitsPerMicron]
+dict for {name worst} $stubborn {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    utl::warn FLW 966 [format "Clock net of gate %s at %.3f ns, no smaller buffer behind it." $name $worst]
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {[net_worst_slew $net] <= $clock_slew_target} {
+    continue
+  }
+  lassign [[$inst findITerm X] getAvgXY] ok driver_x driver_y
+  set sides [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [pin_slew $iterm] <= $clock_slew_target} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set dx [expr {$x - $driver_x}]
+    set dy [expr {$y - $driver_y}]
+    if {abs($dx) >= abs($dy)} {
+      set side [expr {$dx >= 0 ? "east" : "west"}]
+    } else {
+      set side [expr {$dy >= 0 ? "north" : "south"}]
+    }
+    dict lappend sides $side [list $iterm $x $y]
+  }
+  if {![dict size $sides]} {
+    utl::warn FLW 966 [format "Clock net of %s at %.3f ns at its driver, no far loads to move." $name $worst]
+    continue
+  }
+  dict for {side loads} $sides {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign $load iterm x y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    set place_x [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}]
+    set place_y [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $pins] -location [list $place_x $place_y] \
+      -buffer_name ${name}_${side} -net_name ${name}_${side}
+    lappend repeaters [format "%s:%s:%d" $name $side $count]
+  }
+}
+utl::info FLW 970 "Repeaters for far clock loads: $repeaters"
 
 # Port buffers
 # Hold repair on the routed database can take the buffer off an input port
