@@ -50,7 +50,8 @@ power-idle: celllist
 # Power of a memory-test run: the gate-level memory test of the final
 # netlist dumps the test of one macro (u_rot0a, the fifth of the order, from
 # busy cycle 4 x 9,735), which is timed with the same parasitics and read
-# as power-idle reads its window
+# as power-idle reads its window. The static drop of that power on each
+# supply net is set beside sign-off's drop at the workload's power.
 POWER_MBIST_DIR    ?= $(REPORTS_DIR)/power_mbist
 POWER_MBIST_FROM   ?= 38940
 POWER_MBIST_CYCLES ?= 9735
@@ -65,10 +66,16 @@ power-mbist: celllist
 	test -s $(POWER_MBIST_DIR)/power_mbist.vcd
 	POWER_DEF=$(POWER_IDLE_DEF) POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" POWER_LIBS="$(POWER_IDLE_LIBS)" POWER_SDC=$(FUNC_SDC) \
 	POWER_SPEF=$(POWER_IDLE_SPEF) POWER_VCD=$(POWER_MBIST_DIR)/power_mbist.vcd POWER_SCOPE=mbist_gate_tb/dut \
+	POWER_IR_DIR=$(POWER_MBIST_DIR) \
 	  openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/power_idle.tcl > $(POWER_MBIST_DIR)/power.log 2>&1 \
 	  || { tail -20 $(POWER_MBIST_DIR)/power.log; exit 1; }
 	grep -q 'power_idle: done' $(POWER_MBIST_DIR)/power.log || { tail -20 $(POWER_MBIST_DIR)/power.log; exit 1; }
 	@sed -n '/^Group/,/^Total/p' $(POWER_MBIST_DIR)/power.log | tee $(POWER_MBIST_DIR)/power.txt
+	test "$$(grep -c '^ir_drop V[DS][DS] worst' $(POWER_MBIST_DIR)/power.log)" = 2 || { tail -20 $(POWER_MBIST_DIR)/power.log; exit 1; }
+	@grep '^ir_drop' $(POWER_MBIST_DIR)/power.log | tee -a $(POWER_MBIST_DIR)/power.txt
+	@python3 -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; \
+	  print('workload ir_drop of sign-off (%s): %.3f mV %.3f %%' % (sys.argv[1], f['ir_drop_mv'], f['ir_drop_pct']))" \
+	  $(SIGNOFF_FULL)/report.json | tee -a $(POWER_MBIST_DIR)/power.txt
 
 # Each clock gate's place, branch and enable slack at the slow corner, and
 # the clock tree cells by kind
