@@ -156,7 +156,8 @@ PRODUCT_LAYOUT = MACRO_PLACEMENT_TCL=$(PROJECT_DIR)/$(MACRO_PLACE_TCL) \
                  PIN_PLACES=$(if $(PIN_PLACES),$(abspath $(PIN_PLACES))) \
                  SPARE_PLACES=$(abspath $(SPARE_PLACES)) MARGINS_MK=$(PROJECT_DIR)/$(MARGINS_MK) \
                  $(if $(MACRO_PLACES),MACRO_PLACES=$(abspath $(MACRO_PLACES))) \
-                 $(if $(CTS_SLEW_AIM),CTS_SLEW_AIM=$(CTS_SLEW_AIM))
+                 $(if $(CTS_SLEW_AIM),CTS_SLEW_AIM=$(CTS_SLEW_AIM)) \
+                 $(if $(SRAM_BUF_DISTANCE),SRAM_BUF_DISTANCE=$(SRAM_BUF_DISTANCE))
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(CELLLIST) $(KIT_FILES) flow/config.mk flow/floorplan.py \
                    flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl $(MACRO_PLACE_TCL) \

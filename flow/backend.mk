@@ -114,7 +114,12 @@ $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/route.done
 # -----------------------------------------------------------------------------
 
 # The ECO edits a copy of the final database into the fill stage of its own
-# variant, whose report and GDS steps then run as usual
+# variant, whose report and GDS steps then run as usual. It runs in two
+# passes (flow/eco.tcl), each on the open extractor's parasitics of the
+# layout that it reads: the first on the routed database, into a folder of
+# its own (ECO_FIRST), the second on the first's result.
+ECO_FIRST = $(LAYOUT_DIR)/eco_first
+
 ECO_INPUTS = $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/extract.tcl flow/clock_measure.tcl $(MARGINS_MK) \
              flow/spare_access.tcl
 
@@ -122,12 +127,18 @@ $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.done FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.sha
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	rm -rf $(ECO_RESULTS) $(ECO_FIRST) && mkdir -p $(ECO_RESULTS) $(ECO_FIRST)
 	$(call extract,$(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_DIR)/routed,$(LAYOUT_DIR)/extract_routed.log)
-	ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) LAYOUT_SDC=$(FLOW_SDC) \
+	ECO_PASS=first ECO_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_OUT=$(ECO_FIRST) LAYOUT_SDC=$(FLOW_SDC) \
 	ECO_SPEF=$(LAYOUT_DIR)/routed SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
 	CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(LAYOUT_DIR)/eco.log; exit 1; }
+	$(call extract,$(ECO_FIRST)/6_1_fill.def,$(LAYOUT_DIR)/eco_first,$(LAYOUT_DIR)/extract_eco_first.log)
+	ECO_PASS=second ECO_DB=$(ECO_FIRST)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS) LAYOUT_SDC=$(FLOW_SDC) \
+	ECO_SPEF=$(LAYOUT_DIR)/eco_first SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+	CELLLIST_DIR=$(CELLLIST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/eco.tcl > $(LAYOUT_DIR)/eco_second.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/eco_second.log; exit 1; }
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds > $(LAYOUT_DIR)/eco_final.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/eco_final.log; exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

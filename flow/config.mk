@@ -105,6 +105,7 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF
                   -max_slew $(CTS_SLEW_AIM)
 endif
 export SRAM_CLUSTER_DIAMETER  = 400
+export SRAM_BUF_DISTANCE
 export SRAM_CLOCK_LEAD        = 1.0
 export CLOCK_DELAY_CELL       = sg13g2_buf_4
 

@@ -2,6 +2,19 @@
 # eco.tcl    Timing repair on the routed database
 # -----------------------------------------------------------------------------
 
+# The ECO runs in two passes, each on the parasitics extracted from the
+# database that it reads (ECO_PASS). The first balances the AXI clock,
+# mends the clock-path slew and repairs timing. Its repeaters and resized
+# tree buffers move clock arrivals by more than its own timing sees, since
+# their new and rerouted nets have no extracted parasitics yet: the
+# repeaters ahead of the SRAMs took up to 0.048 ns of their hold. The second
+# pass repairs timing again on the extraction of the first pass's routed
+# result, and leaves the clock tree as it is.
+set eco_pass $::env(ECO_PASS)
+if {$eco_pass ni {first second}} {
+  utl::error FLW 971 "ECO_PASS is $eco_pass, not first or second."
+}
+
 set platform $::env(PLATFORM_DIR)
 set cells    $::env(CELLLIST_DIR)
 set sram     RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -15,6 +28,7 @@ read_db $::env(ECO_DB)
 
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] clock_measure.tcl]
+source [file join [file dirname [info script]] spare_access.tcl]
 
 # Parasitics before the constraints and again after them, in sign-off's
 # order: the port budgets take their reference register from the clock
@@ -75,7 +89,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+
+# The first pass takes off the Metal2 obstructions over the open spare
+# outputs once it is routed, so the second lays them again
+if {$eco_pass eq "second"} {
+  spare_access_reserve
+}
 global_route -start_incremental
+
+if {$eco_pass eq "first"} {
 
 # AXI clock balance
 # The tree stage balances axi_clk against core_clk on estimated wires, which
@@ -348,6 +370,8 @@ dict for {name worst} $stubborn {
 }
 utl::info FLW 970 "Repeaters for far clock loads: $repeaters"
 
+}
+
 # Port buffers
 # Hold repair on the routed database can take the buffer off an input port
 # and leave the port on a register pin, which the boundary rules forbid.
@@ -430,7 +454,6 @@ detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
 check_antennas
 
 # The Metal2 sites over the open spare outputs are free from here on
-source [file join [file dirname [info script]] spare_access.tcl]
 spare_access_release
 
 filler_placement $fill_cells
@@ -443,3 +466,8 @@ global_connect
 
 write_db  $::env(ECO_OUT)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
+
+# The first pass's layout, which the open extractor reads for the second
+if {$eco_pass eq "first"} {
+  write_def $::env(ECO_OUT)/6_1_fill.def
+}

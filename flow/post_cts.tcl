@@ -54,9 +54,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 978 "Held $spare_flops spare flip-flops with dont_touch after the tree."
 
 # The SRAMs stand in mirrored pairs with their clock pins side by side, so
-# each leaf of the branch drives one pair
+# each leaf of the branch drives one pair. A product may bound the length of
+# the branch's nets (SRAM_BUF_DISTANCE, in um): on a long column of pairs one
+# buffer otherwise drives the whole column, and its net crosses the channel
+# mouths. The register tree's delay below keeps the SRAMs' lead, which a
+# repeater that the ECO adds to the branch would take from their hold.
+set sram_args {}
+if {[info exists ::env(SRAM_BUF_DISTANCE)] && $::env(SRAM_BUF_DISTANCE) ne ""} {
+  lappend sram_args -distance_between_buffers $::env(SRAM_BUF_DISTANCE)
+}
 clock_tree_synthesis -clk_nets sram_clk -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(SRAM_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(SRAM_CLUSTER_DIAMETER) {*}$sram_args
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

@@ -11,6 +11,12 @@ FROZEN_CORE      ?= 1280.64 2067.66
 FLOW_SDC         ?= $(PROJECT_DIR)/constraints/koloa_thp_flow.sdc
 MARGINS_MK        = flow/margins.mk
 
+# The SRAM branch's nets are at most 250 um long (flow/post_cts.tcl): along
+# the column of five pairs one buffer drove four of them over 600 um and
+# ended at 0.179 ns of clock-path slew at the slow corner (run record
+# Release 2.3 Clock-Path Slew)
+SRAM_BUF_DISTANCE = 250
+
 # Floorplan files
 MACRO_PLACE_TCL   = flow/macro_place.tcl
 PIN_PLACE_TCL     = flow/pin_place.tcl
