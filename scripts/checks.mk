@@ -304,15 +304,16 @@ signoff:
 	exit $$status
 
 # Release 2.3: both layouts from RTL to GDS, each final DEF byte for byte
-# that of the record runs of release 2.3 (run record Release 2.3 Layouts),
+# that of the record runs of release 2.3 with the ECO's clock-path slew
+# step (run record Release 2.3 Clock-Path Slew),
 # then sign-off with the release bars in func, shift and capture, every own
 # check with the scan test and the gate-level memory test of the layout, and
 # the failing cases of both tests. The two products run side by side, each
 # with its own log in the release folder. The failing cases of the other own
 # checks (make own-checks-fails) are run apart from it. Earlier releases are
 # built from their own commits with their own release targets.
-RELEASE_DEF_MD5_koloa_thp    = 7db622ea04de5c01112c11fb2bbcf11f
-RELEASE_DEF_MD5_koloa_thp_sq = 837e75ef61a9693fb0c9d64f5a131841
+RELEASE_DEF_MD5_koloa_thp    = 7ffeb18eb5ad2edd66faa16a4f11f90e
+RELEASE_DEF_MD5_koloa_thp_sq = 5a9546a64be71d986eefe0bf71424f81
 RELEASE_DIR                  = $(BUILD_DIR)/release
 
 layout-same: $(FINAL_DONE)
