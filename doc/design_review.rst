@@ -1433,11 +1433,13 @@ the run record Release 2.3 Memory Test. The unit bench and the mutants
 were run on the RTL as it stands, and the top-level runs on the RTL before
 the read gates went to drive 2, which changed no function. The gate-level
 runs and the power checks were first made on layouts of the candidate RTL
-and then repeated on the final layouts of commit f69868f, in the record
-runs of the final layouts, the derivative's own checks of its record run
-and the release run of commit f69868f (make release-2-3). Each result names
-its run, and the scan and gate-level memory tests of the final layouts are
-given in the run record Release 2.3 Scan and Memory Tests.
+and then repeated on the final layouts of commit f1621bf, in their record
+runs and own checks and in the release run of commit f1621bf (make
+release-2-3, run record Release 2.3 Clock-Path Slew). The layouts of commit
+f69868f, whose release run missed the clock-path slew, are given in the run
+records Release 2.3 Layouts and Release 2.3 Sign-Off. Each result names its
+run, and the method of the scan and gate-level memory tests is given in the
+run record Release 2.3 Scan and Memory Tests.
 
 .. list-table::
    :header-rows: 1
@@ -1492,9 +1494,9 @@ given in the run record Release 2.3 Scan and Memory Tests.
      - The floorplan check of both products in CI and in make signoff. The
        first 2.3 RTL started at 52.87% and 62.87%. The final RTL starts at
        52.66% on koloa_thp and 62.55% on koloa_thp_sq, under the moved
-       ceilings of 52.7% and 62.6%, and the final layouts place at 60.09%
-       and 70.78%, under 70% and 73%. The final floorplan check passed on
-       both layouts in the release run of commit f69868f.
+       ceilings of 52.7% and 62.6%, and the final layouts place at 60.67%
+       and 70.79%, under 70% and 73%. The final floorplan check passed on
+       both layouts in the release run of commit f1621bf.
    * - R38
      - An AND-OR selector in the controller brings 144 read-data bits that
        toggle in func from channels up to 330 um away, about 0.11 mW of
@@ -1516,8 +1518,8 @@ given in the run record Release 2.3 Scan and Memory Tests.
        fed by the read registers of two wrappers, the farthest 585 um and
        395 um from its register.
        The final layouts hold all 480 gates, which the layout keeps with
-       dont_touch, and drew 38.116 mW (koloa_thp), 43.200 mW
-       (koloa_thp_160) and 38.113 mW (koloa_thp_sq) in the record runs of
+       dont_touch, and drew 38.334 mW (koloa_thp), 43.449 mW
+       (koloa_thp_160) and 38.130 mW (koloa_thp_sq) in the record runs of
        the final layouts. The 480 gates show no internal or switching
        power in the workload run of any of the three, only leakage.
    * - R39
@@ -1577,14 +1579,12 @@ by the first layouts of its RTL, and each changed the RTL.
        on an earlier layout of each product (koloa_thp netlist MD5
        27c2e3f6...): an array fault in u_inbuf0 and in u_fbb, A_DIN[29] of
        u_rot1a tied and A_ADDR[3] of u_est1 tied each failed at the right
-       macro. On the final netlist of koloa_thp_sq, make mbist-gate-fails
-       in the release run of commit f69868f failed as it must on every
-       case, A_WEN of u_fbb tied high among them. Its result on koloa_thp
-       is given in the run record Release 2.3 Sign-Off. The stuck-at
-       patterns of the final layouts reach 97.656% (koloa_thp) and
+       macro. On the final netlists of both products, make
+       mbist-gate-fails in the release run of commit f1621bf failed as it
+       must on every case, A_WEN of u_fbb tied high among them. The
+       stuck-at patterns of the final layouts reach 97.626% (koloa_thp) and
        97.694% (koloa_thp_sq) test coverage, and make patterns found no
-       mismatch on either (run record Release 2.3 Scan and Memory
-       Tests).
+       mismatch on either (run record Release 2.3 Clock-Path Slew).
    * - M2
      - A fault in the last macro of the order (u_fbb, macro 9) is missed,
        because BUSY falls, or the select moves, before the last reads of
@@ -1613,10 +1613,10 @@ by the first layouts of its RTL, and each changed the RTL.
        reach only the wrappers' request registers.
      - +test=sweep_axi,mbist_quiet, in which a start with test_mode high
        sets REJECTED and leaves BUSY 0, passed on the RTL. make unit-mbist
-       repeats the case. make patterns simulated the 2,394 patterns of
-       koloa_thp and the 2,178 of koloa_thp_sq on the final netlists with
-       no mismatch, in the release run of commit f69868f and in the
-       derivative's record run.
+       repeats the case. make patterns simulated the 2,413 patterns of
+       koloa_thp and the 2,202 of koloa_thp_sq on the final netlists with
+       no mismatch, in the own checks of the record runs and in the release
+       run of commit f1621bf.
    * - M4
      - A clock gate of the memory test in shift and capture: a gate closed
        in shift stops its registers and breaks every chain that holds
@@ -1635,13 +1635,14 @@ by the first layouts of its RTL, and each changed the RTL.
        gate's enable and the clock-path slew at its pins; the scan shift
        simulation through every chain; make patterns. On the final
        layouts sign-off passed in shift and capture in the record runs
-       and in the release run of commit f69868f, the scan shift
+       and in the release run of commit f1621bf, the scan shift
        simulation passed on both layouts in the release run, and make
-       patterns found no mismatch. Partial: the own clock-path slew check
-       failed on both final layouts in the release run, with 7 clock pins
-       of koloa_thp and 2 of koloa_thp_sq over 0.150 ns at the slow
-       corner (worst 0.179 ns and 0.178 ns, at clock buffers). The gate
-       pins stay under the limit, at 0.144 ns and 0.140 ns at worst.
+       patterns found no mismatch. The own clock-path slew check passed on
+       both final layouts in every mode and corner, at 0.144 ns and
+       0.147 ns at worst at the slow corner; the gate pins reach 0.144 ns
+       and 0.140 ns. The layouts of commit f69868f had 7 and 2 clock pins
+       over 0.150 ns at clock buffers (run record Release 2.3 Clock-Path
+       Slew).
    * - M5
      - A diagnosis names the wrong macro, address, bit or element: the
        expected pattern, the address or the macro number is one stage off
@@ -1660,11 +1661,9 @@ by the first layouts of its RTL, and each changed the RTL.
        the wrong stage and a bit search in the wrong order. make
        mbist-gate-fails diagnosed its four faults at the right macro,
        address, bit and element on an earlier layout of each product
-       (row M1). On the final netlist of koloa_thp_sq make
+       (row M1). On the final netlists of both products make
        mbist-gate-fails diagnosed its five faults at the expected macro,
-       address, bit and element in the release run of commit f69868f, and
-       its result on koloa_thp is given in the run record Release 2.3
-       Sign-Off.
+       address, bit and element in the release run of commit f1621bf.
    * - M6
      - A read select, or test_on, left high in func: the wrapper's read
        data toggles into the controller's OR in every functional read and
@@ -1683,7 +1682,7 @@ by the first layouts of its RTL, and each changed the RTL.
        whose select is tied high. In the record runs of the final layouts
        the 480 read gates show no internal or switching power in the
        workload run (sign-off's power instances, all three
-       configurations), and the wrappers draw 4.86 mW on koloa_thp and
+       configurations), and the wrappers draw 5.09 mW on koloa_thp and
        4.81 mW on koloa_thp_sq against 6.97 and 6.93 mW in releases 2.0
        and 2.1 (make unit-power).
    * - M7
@@ -1698,10 +1697,14 @@ by the first layouts of its RTL, and each changed the RTL.
        run are stated beside those of the workload run, on both layouts.
      - The power of a memory-test run on both final layouts (make
        power-mbist, the test of u_rot0a at 140 MHz with sign-off's typical
-       parasitics): 19.61 mW on koloa_thp and 19.37 mW on koloa_thp_sq,
-       against 38.116 and 38.113 mW for the workload in the record runs.
-       Partial: the static IR drop of a memory-test run was not analysed.
-       The workload's is 0.541 and 0.831 mV.
+       parasitics): 19.90 mW on koloa_thp and 19.39 mW on koloa_thp_sq,
+       against 38.334 and 38.130 mW for the workload in the record runs.
+       The same run's static IR drop (make power-mbist, every strap of the
+       supply pins a source) is 0.435 mV on VDD and 0.426 mV on VSS of
+       koloa_thp and 0.632 and 0.460 mV of koloa_thp_sq, against 0.636
+       and 0.792 mV for the workload in sign-off's IR check. Both drops are
+       static; the memory-test drop comes from the project's own analysis
+       and not from sign-off.
    * - M8
      - A_WEN stuck at 1 on any macro passes the test. In a test read
        data_q held the pattern that the read expects, so the kit's model
@@ -1717,9 +1720,9 @@ by the first layouts of its RTL, and each changed the RTL.
        element 1, address 0, bit 0 (u_fbb: MBIST_STATUS 0x0200000A,
        MBIST_DIAG 0x81090000). Before the fix the same ten cases passed.
        At gate level, make mbist-gate-fails ties A_WEN of u_fbb high, and
-       on the final netlist of koloa_thp_sq the test failed at u_fbb,
+       on the final netlists of both products the test failed at u_fbb,
        address 0, bit 0, element 1 (FAIL_MACRO 0x200) in the release run
-       of commit f69868f.
+       of commit f1621bf.
    * - M9
      - The path from test_select in the controller through a channel, the
        read gates and the OR to word_q missed 6.25 ns by 0.615 ns at
@@ -1733,8 +1736,8 @@ by the first layouts of its RTL, and each changed the RTL.
      - The global route of koloa_thp at 6.25 ns then gave +0.276 ns at
        worst, on the SRAM reads. The unit bench and the top-level runs
        count 97,350 cycles with BUSY high on the changed RTL.
-       The final layout of koloa_thp_160 closes setup at +0.177 ns, on an
-       SRAM read of u_fbb, in its record run.
+       The final layout of koloa_thp_160 closes setup at +0.173 ns, on a
+       CORDIC stage of the engine, in its record run.
    * - M10
      - Synthesis merged the wrappers' AND gating into the controller's OR
        and placed the merged cells (a22oi) up to 290 um from the capture
@@ -1765,6 +1768,6 @@ by the first layouts of its RTL, and each changed the RTL.
      - The sign-off power check of the final candidate layouts: 38.705 mW
        on koloa_thp and 38.443 mW on koloa_thp_sq. make mbist-mutants
        kills, with the wrapper bench, a gate enabled by read_q instead of
-       capture_q. The final layouts drew 38.116 mW (koloa_thp), 43.200 mW
-       (koloa_thp_160) and 38.113 mW (koloa_thp_sq) in their record runs,
-       2.9 mW, 3.7 mW and 2.9 mW under the bars.
+       capture_q. The final layouts drew 38.334 mW (koloa_thp), 43.449 mW
+       (koloa_thp_160) and 38.130 mW (koloa_thp_sq) in their record runs,
+       2.7 mW, 3.5 mW and 2.9 mW under the bars.

@@ -1111,7 +1111,7 @@ ports, pins, pin order   unchanged on both products
 outline, LEF abstract    outline unchanged, so each LEF abstract must equal
                          its reference pin by pin. make lef-same passed on
                          both final layouts in the release run of commit
-                         f69868f, with 341 of 341 pins and no difference.
+                         f1621bf, with 341 of 341 pins and no difference.
 clocks, resets, budgets  unchanged (sections 2 and 3)
 register map             revision 0x03, ID reads 0x4B545003, MBIST_CTRL,
                          MBIST_STATUS and MBIST_DIAG at 0x28 to 0x30
@@ -1126,12 +1126,14 @@ scan chains and patterns stitched again with the test's registers, and a new
                          so a load takes 1,066 shift cycles (make stil, run
                          record Release 2.3 Scan and Memory Tests).
 workload power bars      unchanged, 41.0 mW at 140 MHz and 46.9 mW at 160 MHz
-supply during the test   a memory-test run draws 19.61 mW on koloa_thp and
-                         19.37 mW on koloa_thp_sq at 140 MHz, against
-                         38.116 and 38.113 mW for the workload (make
+supply during the test   a memory-test run draws 19.90 mW on koloa_thp and
+                         19.39 mW on koloa_thp_sq at 140 MHz, against
+                         38.334 and 38.130 mW for the workload (make
                          power-mbist and the record runs of the final
-                         layouts). Its static IR drop was not analysed. That
-                         of the workload is 0.541 and 0.831 mV.
+                         layouts). Its static IR drop is 0.435 mV on VDD
+                         and 0.426 mV on VSS (koloa_thp), 0.632 and
+                         0.460 mV (koloa_thp_sq), against 0.636 and
+                         0.792 mV for the workload in sign-off.
 ======================== ======================================================
 
 The views of release 2.3 must be taken as one set and never mixed with

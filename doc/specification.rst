@@ -796,16 +796,16 @@ and 2.1 outlines, so the start utilization rises with the added cells.
 The final RTL starts at 52.66% on koloa_thp and 62.55% on koloa_thp_sq,
 against 51.93% and 61.70% in releases 2.0 and 2.1, and the start ceilings
 of the floorplan check move to these figures while the final ceilings of
-70% and 73% stay (section 10.1). The final layouts place at 60.09% and
-70.78%, under those ceilings (sign-off's placement figure in the record
+70% and 73% stay (section 10.1). The final layouts place at 60.67% and
+70.79%, under those ceilings (sign-off's placement figure in the record
 runs of the final layouts).
 
 In func the controller's clock is gated off and its outputs are constant,
 so its func power is that of its clock gate and leakage. Each wrapper adds
 read_select_q on the free clock, about 6 uW at its clock pin, and its
 capture register now takes the clock only after a read (section 6.3).
-The workload power of the final layouts is 38.116 mW for koloa_thp,
-43.200 mW for koloa_thp_160 and 38.113 mW for koloa_thp_sq, against
+The workload power of the final layouts is 38.334 mW for koloa_thp,
+43.449 mW for koloa_thp_160 and 38.130 mW for koloa_thp_sq, against
 40.771, 46.202 and 40.665 mW for releases 2.0 and 2.1 (sign-off's power
 check at the typical corner, record runs of the final layouts). The power
 of each unit at 140 MHz (make unit-power on the record runs, releases 2.0
@@ -816,39 +816,46 @@ table below in mW.
 Unit                                 koloa_thp koloa_thp koloa_thp koloa_thp
                                      2.0       2.3       _sq 2.1   _sq 2.3
 ==================================== ========= ========= ========= =========
-SRAM wrappers                        6.97      4.86      6.93      4.81
+SRAM wrappers                        6.97      5.09      6.93      4.81
 memory test                          0         0.01      0         0.01
-clock tree                           9.32      8.72      9.15      8.59
-repair, hold and port buffers        1.15      1.20      1.06      1.13
-factorization engine                 5.80      5.80      5.77      5.80
+clock tree                           9.32      8.70      9.15      8.61
+repair, hold and port buffers        1.15      1.18      1.06      1.13
+factorization engine                 5.80      5.82      5.77      5.80
 rotation array                       6.99      6.92      7.16      7.07
 cancellation                         3.54      3.59      3.58      3.68
-total                                40.77     38.12     40.66     38.11
+total                                40.77     38.33     40.66     38.13
 ==================================== ========= ========= ========= =========
 
 The smaller units are left out of the table, so the rows do not
-add up to the total. The wrappers draw about 2.1 mW less than before
+add up to the total. The wrappers draw 1.9 to 2.1 mW less than before
 because each capture register loads only after a read, and the memory test
 itself draws 0.01 mW in func.
 
 A memory-test run was measured on one macro's test (u_rot0a, 9,735 core
 cycles at 140 MHz), simulated on the final netlist and timed with the
-typical parasitics of sign-off (make power-mbist). The figures are given
-in the table below beside the workload.
+typical parasitics of sign-off (make power-mbist). The same run's power
+gives the static IR drop on each supply net, with every strap of the
+block's supply pins as a source, beside sign-off's drop at the workload's
+power. The figures are given in the table below.
 
 =================================== ================ ================
 Figure                              koloa_thp        koloa_thp_sq
 =================================== ================ ================
-memory-test run                     19.61 mW         19.37 mW
-of which sequential                 11.47 mW         11.43 mW
-of which clock                      6.73 mW          6.58 mW
-of which combinational and macros   1.42 mW          1.37 mW
-workload run                        38.116 mW        38.113 mW
-static IR drop of the workload      0.541 mV         0.831 mV
+memory-test run                     19.90 mW         19.39 mW
+of which sequential                 11.48 mW         11.43 mW
+of which clock                      6.89 mW          6.59 mW
+of which combinational and macros   1.53 mW          1.37 mW
+workload run                        38.334 mW        38.130 mW
+static IR drop, memory-test run     0.435 mV (VDD)   0.632 mV (VDD)
+                                    0.426 mV (VSS)   0.460 mV (VSS)
+static IR drop of the workload      0.636 mV         0.792 mV
 =================================== ================ ================
 
-A memory-test run draws about half the workload power. Its static IR drop
-was not analysed.
+A memory-test run draws about half the workload power, and its static IR
+drop on either supply net lies below the workload's on both layouts. The
+memory-test drop comes from the project's own analysis (make power-mbist),
+the workload's from sign-off's (record runs of the final layouts); both
+feed the grid over the straps of the supply pins.
 
 7. Clocks
 =========
@@ -2851,14 +2858,14 @@ the items below:
 
 Release 2.3 adds the test of the SRAM arrays through the functional port
 (section 6.1). On the final netlists the patterns reach a test coverage of
-97.656% on koloa_thp and 97.694% on koloa_thp_sq in the count of release
-2.2, collapsed, and 95.454% and 95.442% with the faults that a macro or a
+97.626% on koloa_thp and 97.694% on koloa_thp_sq in the count of release
+2.2, collapsed, and 95.423% and 95.442% with the faults that a macro or a
 test-mode constant blocks kept in the denominator. Of a random sample of
-40 memory-blocked faults, the gate-level memory test detects 19 on
-koloa_thp and 21 on koloa_thp_sq, and the sample changes neither coverage
-figure (make atpg and make mbist-sample in the release run of commit
-f69868f and in the derivative's record run, run record Release 2.3 Scan
-and Memory Tests).
+40 memory-blocked faults, the gate-level memory test detects 21 on each
+product, and the sample changes neither coverage figure (make atpg and
+make mbist-sample in the release run of commit f1621bf, run record
+Release 2.3 Clock-Path Slew; the method is given in run record Release 2.3
+Scan and Memory Tests).
 
 12. Approved Cell List
 ======================
@@ -3088,10 +3095,13 @@ and the read capture register has a clock gate of its own (section 6.3, run
 record Release 2.3 Memory Test). A new RTL freeze is declared once the
 memory test passes its tests and before the final layouts. The release 2.3
 RTL is frozen at commit b51e225, the last commit that changes it, and the
-final layouts of commit f69868f are built from it. Their record runs ended
-SIGNOFF PASS for koloa_thp, koloa_thp_160 and koloa_thp_sq. The release
-run of commit f69868f (make release-2-3) rebuilt both final DEFs byte for
-byte, and its result is given in the run record Release 2.3 Sign-Off.
+final layouts of commit f1621bf are built from it, after layout scripts
+changed for the clock-path slew (run record Release 2.3 Clock-Path Slew).
+Their record runs ended SIGNOFF PASS for koloa_thp, koloa_thp_160 and
+koloa_thp_sq. The release run of commit f1621bf (make release-2-3)
+rebuilt both final DEFs byte for byte, and its result is given in that run
+record. The first release run, of commit f69868f, is given in the run
+record Release 2.3 Sign-Off.
 
 The outline of section 10.1 stays fixed at the freeze of release 1.0. The
 locked sign-off limits carry its die area of 2,791,215 um2 as the goal

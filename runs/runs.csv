@@ -73,3 +73,14 @@ record_2_3_koloa_thp_sq,sign-off,2,38776,864709,0.699,0.000,0.041,,0,31_release_
 release_2_3_140,sign-off,2,39790,882608,1.069,0.000,0.044,,0,33_release_2_3_signoff.rst
 release_2_3_160,sign-off,2,39790,882608,0.177,0.000,0.044,,0,33_release_2_3_signoff.rst
 release_2_3_sq,sign-off,2,38776,864709,0.699,0.000,0.041,,0,33_release_2_3_signoff.rst
+slew_eco_one_pass_thp,sign-off,2,39790,,1.012,,-0.048,,0,34_release_2_3_clock_slew.rst
+slew_eco_one_pass_sq,sign-off,2,38776,864767,0.699,0.000,0.041,,0,34_release_2_3_clock_slew.rst
+slew_eco_two_pass_thp,timing,2,,,1.043,,0.057,,,34_release_2_3_clock_slew.rst
+slew_sram_cluster_150_thp,timing,2,,,1.044,,0.058,,,34_release_2_3_clock_slew.rst
+slew_sram_250_thp,timing,2,,,1.065,,0.038,,,34_release_2_3_clock_slew.rst
+record_2_3b_koloa_thp,sign-off,2,39790,898130,1.065,0.000,0.038,,0,34_release_2_3_clock_slew.rst
+record_2_3b_koloa_thp_160,sign-off,2,39790,898130,0.173,0.000,0.038,,0,34_release_2_3_clock_slew.rst
+record_2_3b_koloa_thp_sq,sign-off,2,38776,864767,0.699,0.000,0.041,,0,34_release_2_3_clock_slew.rst
+release_2_3b_140,sign-off,2,39790,898130,1.065,0.000,0.038,,0,34_release_2_3_clock_slew.rst
+release_2_3b_160,sign-off,2,39790,898130,0.173,0.000,0.038,,0,34_release_2_3_clock_slew.rst
+release_2_3b_sq,sign-off,2,38776,864767,0.699,0.000,0.041,,0,34_release_2_3_clock_slew.rst

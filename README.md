@@ -19,8 +19,9 @@ coefficients, which swap in at an OFDM symbol boundary.
 ![Routed layouts of koloa_thp and koloa_thp_sq, release 2.3, at one scale](runs/routed_beside.png)
 
 The picture shows the final routed blocks of release 2.3, koloa_thp (left)
-and the derivative koloa_thp_sq (right), at one scale (run record Release
-2.3 Layouts in runs/). koloa_thp has its SRAM column on the east edge in
+and the derivative koloa_thp_sq (right), at one scale, drawn by make
+routed-picture on the final layouts of commit f1621bf (run record Release
+2.3 Clock-Path Slew in runs/). koloa_thp has its SRAM column on the east edge in
 facing pairs, the datapath and engine in the west band, the symbol and IFFT
 pins on the west edge and the AXI4-Lite and report pins on the north edge.
 The derivative keeps four pairs in a column on the east edge and stands the
@@ -63,47 +64,61 @@ of the sequencer (koloa_thp) and of the register interface and estimate
 writer (koloa_thp_sq) moved to those units' new places; the 47 grid
 clusters of each product stay.
 
+The first release run of 2.3 (commit f69868f) passed every check but the
+clock-path slew, which stayed at 0.179 and 0.178 ns at the slow corner on
+long upper nets of the clock tree that cross the crowded channel mouths
+(run record Release 2.3 Sign-Off). The layout scripts then changed in three
+places (run record Release 2.3 Clock-Path Slew): the ECO's slew step takes
+back an upsize that raises the slew at the buffer's own input and gives a
+net that upsizing cannot mend a repeater for its far loads; the ECO runs a
+second pass that repairs timing on the extraction of the first pass's
+result; and koloa_thp's SRAM branch is built with nets of at most 250 um,
+so that no repeater delays the SRAMs' clocks. Both layouts were rebuilt
+and recorded again, and the release run was repeated on them.
+
 The table gives the targets of release 2.3 against release 2.2, whose
 layouts are those of releases 2.0 and 2.1.
 
 | Target | Specification | koloa_thp, 140 MHz | koloa_thp_160 | koloa_thp_sq | Release 2.2 (layouts of 2.0 and 2.1) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, shift and capture, every own check passing | SIGNOFF PASS in the release run; every own check passes but the clock-path slew; every failing case of the scan and memory tests fails | SIGNOFF PASS in the release run; the own checks of the grade pass | SIGNOFF PASS in the release run; every own check passes but the clock-path slew; every failing case of the scan and memory tests fails | SIGNOFF PASS, every own check passing |
+| Sign-off | SIGNOFF PASS in func, shift and capture, every own check passing | SIGNOFF PASS in the release run; every own check passes; every failing case of the scan and memory tests fails | SIGNOFF PASS in the release run; the own checks of the grade pass | SIGNOFF PASS in the release run; every own check passes; every failing case of the scan and memory tests fails | SIGNOFF PASS, every own check passing |
 | Memory test, RTL | good memories pass at both grades; each fault model fails at its macro, address and bit | 12 testbench runs pass on RTL and both netlists; 420 injected faults, 400 diagnosed exactly, 20 undetectable by the kit's model (A_MEN and A_REN stuck at 1), none missed (`make unit-mbist`) | same RTL | same RTL | none |
 | Memory test, gate level | passes on each final netlist; fails on an array fault and on a tied macro pin, at the right macro | passes in 97,350 busy cycles; six failing cases fail, five of them diagnosed at their macros (`make mbist-gate`, `mbist-gate-fails`) | passes in 97,350 busy cycles (`make mbist-gate GRADE=160`) | passes in 97,350 busy cycles; six failing cases fail, five of them diagnosed at their macros (`make mbist-gate`, `mbist-gate-fails`) | none |
-| Setup at slow corner (func) | +0.5 ns at 140 MHz, +0.10 ns at 160 MHz | +1.069 ns | +0.177 ns (SRAM read, u_fbb) | +0.699 ns | +1.176, +0.284 and +0.857 ns |
-| Hold, every corner and mode | 0 ns | +0.044 ns | +0.044 ns | +0.041 ns | +0.031, +0.031 and +0.055 ns |
-| Workload power at typical | at most 41.0, 46.9 and 41.0 mW | 38.116 mW; SRAM wrappers 4.86 mW (6.97), memory test 0.01 mW (`make unit-power`) | 43.200 mW | 38.113 mW; SRAM wrappers 4.81 mW (6.93), memory test 0.01 mW | 40.771, 46.202 and 40.665 mW |
-| Power of a memory-test run | stated beside the workload power | 19.61 mW, the test of u_rot0a at typical (`make power-mbist`) | not run | 19.37 mW, the test of u_rot0a at typical (`make power-mbist`) | none |
-| Clock-path slew at every tree pin, corner and mode | 0.15 ns | 0.179 ns at the slow corner, 7 pins over (`make check-clock-slew`); 0.134 and 0.108 ns typical and fast | same layout | 0.178 ns at the slow corner, 2 pins over (`make check-clock-slew`); 0.143 and 0.120 ns typical and fast | 0.144 and 0.143 ns |
-| Skew of AXI against core registers that meet | 0.143 ns; 0.125 ns | 1,416 pairs, -0.096 to 0.092 ns, 0 over (`make check-clock-skew`) | the same pairs within 0.125 ns (`make check-clock-skew GRADE=160`) | 1,416 pairs, -0.046 to 0.051 ns, 0 over (`make check-clock-skew`) | 0 over in each |
-| Static IR drop, hold buffers | 3% per rail, under 8% of cell area | 0.541 mV; 2.25% (`make check-hold-area`) | 0.617 mV | 0.831 mV; 1.86% (`make check-hold-area`) | 0.577 and 0.705 mV; 2.27% and 2.30% |
-| Test coverage, project's count of release 2.2 | at least 97% | 97.66% of 251,992 collapsed faults (97.69% uncollapsed) (`make atpg`) | same netlist | 97.69% of 247,279 collapsed faults (98.04% uncollapsed) (`make atpg`) | 97.03% and 97.12% |
-| Test coverage, blocked faults kept | stated | 95.45% (93.72% uncollapsed) | same netlist | 95.44% (93.65% uncollapsed) | 94.82% and 94.91% |
-| Patterns, test time at 25 MHz | stated | 2,394, 102.2 ms; gate-level check of every pattern, 16,155,489 bits, 0 mismatches (`make patterns`) | same netlist | 2,178, 93.0 ms; gate-level check of every pattern, 14,704,593 bits, 0 mismatches (`make patterns`) | 2,147 and 2,022; 88.7 and 84.1 ms |
-| Memory-blocked faults that the memory test detects | sample of 40, stated | 19 of 40 (UI 15 of 36, UM 4 of 4) (`make mbist-sample`) | same netlist | 21 of 40 (UI 16 of 35, UM 5 of 5) (`make mbist-sample`) | none |
+| Setup at slow corner (func) | +0.5 ns at 140 MHz, +0.10 ns at 160 MHz | +1.065 ns | +0.173 ns (CORDIC stage, u_factor.u_cordic) | +0.699 ns | +1.176, +0.284 and +0.857 ns |
+| Hold, every corner and mode | 0 ns | +0.038 ns | +0.038 ns | +0.041 ns | +0.031, +0.031 and +0.055 ns |
+| Workload power at typical | at most 41.0, 46.9 and 41.0 mW | 38.334 mW; SRAM wrappers 5.09 mW (6.97), memory test 0.01 mW (`make unit-power`) | 43.449 mW | 38.130 mW; SRAM wrappers 4.81 mW (6.93), memory test 0.01 mW | 40.771, 46.202 and 40.665 mW |
+| Power and static IR drop of a memory-test run | stated beside the workload power | 19.90 mW, the test of u_rot0a at typical; 0.435 mV on VDD, 0.426 mV on VSS (`make power-mbist`) | not run | 19.39 mW; 0.632 mV on VDD, 0.460 mV on VSS (`make power-mbist`) | none |
+| Clock-path slew at every tree pin, corner and mode | 0.15 ns | 0.144 ns at the slow corner, 0.106 and 0.091 ns typical and fast (`make check-clock-slew`) | same layout | 0.147 ns at the slow corner, 0.112 and 0.092 ns typical and fast (`make check-clock-slew`) | 0.144 and 0.143 ns |
+| Skew of AXI against core registers that meet | 0.143 ns; 0.125 ns | 1,416 pairs, -0.088 to 0.086 ns, 0 over (`make check-clock-skew`) | the same pairs within 0.125 ns (`make check-clock-skew GRADE=160`) | 1,416 pairs, -0.046 to 0.054 ns, 0 over (`make check-clock-skew`) | 0 over in each |
+| Static IR drop of the workload, hold buffers | 3% per rail, under 8% of cell area | 0.636 mV; 2.90% (`make check-hold-area`) | 0.725 mV | 0.792 mV; 1.86% (`make check-hold-area`) | 0.577 and 0.705 mV; 2.27% and 2.30% |
+| Test coverage, project's count of release 2.2 | at least 97% | 97.63% of 252,065 collapsed faults (97.47% uncollapsed) (`make atpg`) | same netlist | 97.69% of 247,279 collapsed faults (98.04% uncollapsed) (`make atpg`) | 97.03% and 97.12% |
+| Test coverage, blocked faults kept | stated | 95.42% (92.70% uncollapsed) | same netlist | 95.44% (93.65% uncollapsed) | 94.82% and 94.91% |
+| Patterns, test time at 25 MHz | stated | 2,413, 103.0 ms; gate-level check of every pattern, 16,284,653 bits, 0 mismatches (`make patterns`) | same netlist | 2,202, 94.0 ms; gate-level check of every pattern, 14,866,257 bits, 0 mismatches (`make patterns`) | 2,147 and 2,022; 88.7 and 84.1 ms |
+| Memory-blocked faults that the memory test detects | sample of 40, stated | 21 of 40 (UI 16 of 35, UM 5 of 5) (`make mbist-sample`) | same netlist | 21 of 40 (UI 16 of 35, UM 5 of 5) (`make mbist-sample`) | none |
 | Scan chains | eight, balanced | 6,807 flops: 1,066 (five), 1,063, 272, 142 | same netlist | 6,807 flops: 1,066 (five), 1,063, 272, 142 | 6,599 flops, core chains of 1,031 |
-| Utilization | start at most 52.7% and 62.6% (2.3 RTL), final at most 70% and 73% | 52.66% at the start, 60.09% final (`make check-final-floorplan`) | same layout | 62.55%, 70.78% (`make check-final-floorplan`) | 51.93% and 61.70%; 59.33% and 69.61% |
+| Utilization | start at most 52.7% and 62.6% (2.3 RTL), final at most 70% and 73% | 52.66% at the start, 60.67% final (`make check-final-floorplan`) | same layout | 62.55%, 70.79% (`make check-final-floorplan`) | 51.93% and 61.70%; 59.33% and 69.61% |
 | Spare clusters, revision | 51 clusters, every cell within 200 um, revision 0x03, every open output reachable | 51 clusters, largest distance 197.4 um, 0x03, 671 of 671 open outputs reachable (`make spare-cells`) | same layout | 51 clusters, largest distance 196.9 um, 0x03, 671 of 671 open outputs reachable (`make spare-cells`) | 197.4 and 196.8 um, 0x02 |
 | Hand-off LEF | equal to its reference PIN by PIN | 341 of 341 pins equal to release 1.2's LEF PIN by PIN, antenna statements aside (`make lef-same`) | same layout | 341 of 341 pins equal (`make lef-same`) | equal |
-| Kit's extra DRC rules | one run on each final layout | 862 rules, 0 markers, 685 s | same layout | 862 rules, 0 markers, 624 s | 0 markers |
+| Kit's extra DRC rules | one run on each final layout | 862 rules, 0 markers, in the record run | same layout | 862 rules, 0 markers, in the record run | 0 markers |
 | Logic cells (buffers and ties aside) | ceiling 62,000 | 39,790, memory test 1,426 (`make unit-cells`) | same netlist | 38,776 | 39,118 and 37,838 |
-| Final DEF | byte for byte that of the record run | MD5 7db622ea... | same layout | MD5 837e75ef... | 6da5d5f4... and cfed14f6... |
+| Final DEF | byte for byte that of the record run | MD5 7ffeb18e... | same layout | MD5 5a9546a6... | 6da5d5f4... and cfed14f6... |
 
-Release 2.3 is the code of commit f69868f. `make release-2-3` from a
-clean checkout of it ran in 76 minutes: both final DEFs came out byte for
-byte those of the record runs, sign-off with its release bars ended
-SIGNOFF PASS for koloa_thp, koloa_thp_160 and koloa_thp_sq in func, shift
-and capture, every failing case of the scan test and of the memory test
-failed as it must, and every own check passed but the clock-path slew of
-both layouts, so the run exited with status 2 (run record Release 2.3
-Sign-Off, and Open items below). The sign-off, own-check and test figures
-of the table come from that run, whose sign-off figures equal those of the
-record runs; the workload power by unit and the power of a memory-test run
-were taken on the record runs' parasitics of the same layouts, and the
-kit's extra DRC rules ran once on each final layout in a run of their own
-(run record Release 2.3 Layouts). The commits after it change only the
-README, documents and run records.
+Release 2.3 is the code of commit f1621bf. `make release-2-3` from a
+clean checkout of it ran in 82 minutes and exited with status 0: both
+final DEFs came out byte for byte those of the record runs, sign-off with
+its release bars ended SIGNOFF PASS for koloa_thp, koloa_thp_160 and
+koloa_thp_sq in func, shift and capture, every own check passed, the
+clock-path slew among them, and every failing case of the scan test and of
+the memory test failed as it must (run record Release 2.3 Clock-Path
+Slew). The sign-off, own-check and test figures of the table come from
+that run, whose figures equal those of the record runs; the workload power
+by unit and the power and IR drop of a memory-test run were taken on the
+record runs' parasitics of the same layouts, whose sign-off runs also read
+the kit's extra DRC rules, and make own-checks-fails ran on the same
+layouts apart from the release run. The commits after it change only the
+README, documents and run records. The first release run of 2.3, of commit
+f69868f, missed the clock-path slew and is given in the run record Release
+2.3 Sign-Off; its layouts are not released.
 
 Each earlier release builds from its own commit: release 2.2 from 10cc305
 with `make release-2-2`, release 2.1 from 2db1f12 with `make release-2-1`,
@@ -327,22 +342,21 @@ pins and views and what differs from release 2.0.
 These stay open, each written down in the specification, the integration
 notes or the run records:
 
-- Clock-path slew at every tree pin misses its limit of 0.15 ns at the
-  slow corner on both final layouts, in every mode: 0.179 ns on koloa_thp
-  (seven pins: the SRAM branch's second level, the subtrees of the engine's
-  divide gate and of u_rot0b's capture gate) and 0.178 ns on the
-  derivative (two pins), against 0.144 and 0.143 ns in releases 2.0 and
-  2.1. Each over-limit net is driven by a buffer of drive 16, which the
-  ECO's slew step cannot upsize; the typical and fast corners stay under
-  the limit, and sign-off's clock checks pass. One attempt, splitting those
-  nets in the ECO, left two pins over (0.196 ns behind a clock gate cell,
-  which has one size); it was made after the release code commit and is
-  not in the release (run record Release 2.3 Layouts, section 6).
+- The clock-path slew of the final layouts lies within 6 ps of its limit
+  on koloa_thp (0.144 ns at the output of u_rotate's second clock gate) and
+  within 3 ps on the derivative (0.147 ns) at the slow corner. The final
+  DEFs are held byte for byte by the release run, but a later layout change
+  near the channel mouths can move these nets over. The ECO's repeaters
+  are placed by rule and judged only by the check of the final layout, its
+  second pass does not mend the slew again, and the bound on the SRAM
+  branch's nets (250 um) is set for koloa_thp alone from the trials of run
+  record Release 2.3 Clock-Path Slew, where only 160 and 250 um were
+  tried.
 - The clock tree's power moves by up to 0.9 mW between layouts that differ
   in small ways (run records Release 1.2 Layout at 160 MHz and Release 2.3
-  Layouts). Release 2.3 leaves 2.9 mW under each 140 MHz bar and 3.7 mW
-  under the 160 MHz bar, since each wrapper's capture register now has its
-  own clock gate.
+  Layouts). Release 2.3 leaves 2.7 mW under koloa_thp's 140 MHz bar, 2.9 mW
+  under the derivative's and 3.5 mW under the 160 MHz bar, since each
+  wrapper's capture register now has its own clock gate.
 - The memory test's 480 gated read wires run from the SRAM channels to the
   OR in the controller. Global route reports overflow at the channel mouths
   (2,041 tracks on 1,010 gcell edges on koloa_thp, 1,407 on 571 on the
@@ -364,22 +378,25 @@ notes or the run records:
   mutants leaves two survivors in the controller's failing path (diag_valid
   and first_bit), which only faulty memories reach; the fault-injection
   bench catches the same kind of mutant in make mbist-mutants.
-- The IR drop of a memory-test run was not analysed apart; its power is
-  19.61 mW on koloa_thp and 19.37 mW on the derivative (the test of one
-  macro), against the workload's 38.1 mW, with the drop of the
-  workload at 0.54 and 0.83 mV.
-- make own-checks-fails, whose checks did not change in release 2.3 but the
-  spare-cell revision, the memory test's failing cases and the placement
-  check's broken register, was not run on the final 2.3 layouts; the
-  release run makes the failing cases of the scan test and of the memory
-  test, and CI those of the placement and floorplan checks.
+- The static IR drop of a memory-test run comes from the project's own
+  analysis of one macro's test (make power-mbist: 0.435 mV on koloa_thp's
+  VDD and 0.632 mV on the derivative's), not from sign-off, whose IR check
+  reads the workload's power only (0.636 and 0.792 mV). Both feed the grid
+  over the straps of the supply pins; the analysis is static, and the drop
+  while the test moves from one macro to the next was not simulated.
+- make own-checks-fails ran on the final 2.3 layouts of both products in
+  the build of the record runs, apart from the release run, which makes
+  the failing cases of the scan test and of the memory test only; CI makes
+  those of the placement and floorplan checks.
 - No macro moved in release 2.0 or in the derivative after its pin list was
   written, so neither pin list has yet served a moved macro. The floorplan
   check takes each product's macro places, pairs and pin rules from its own
   targets file.
 - The derivative's tree aims at 0.13 ns, 0.02 ns under the clock-path
   slew limit, but the nets from a clock gate to its first buffer are not
-  under that aim (run record Release 2.1 Floorplan). Two macro arrangements of the square
+  under that aim (run record Release 2.1 Floorplan); the ECO's slew step
+  mends such nets on the routed layout (run record Release 2.3 Clock-Path
+  Slew). Two macro arrangements of the square
   were compared, at global route only; the one not taken was not routed in
   detail, and no third was laid out. The congestion estimate from the route
   guides is not the router's own map.
@@ -418,9 +435,10 @@ notes or the run records:
   up to 2.9 ps above the flat block at every table point, for a cause
   inside the model writer that was not found. The models of the two grades
   are equal but for one rounding, since no arc depends on the period.
-- The test coverage of release 2.3 is 97.66% on koloa_thp, 1,552 collapsed
-  faults over the target, and 97.69% on the derivative (run record Release
-  2.3 Scan and Memory Tests). koloa_thp leaves 5,546 collapsed faults not
+- The test coverage of release 2.3 is 97.63% on koloa_thp, about 1,480
+  collapsed faults over the target, and 97.69% on the derivative (release
+  run of run record Release 2.3 Clock-Path Slew; run record Release 2.3
+  Scan and Memory Tests). koloa_thp leaves 5,619 collapsed faults not
   detected, against 6,847 in release 2.0, whose causes the release 2.2
   record sorted: faults that change the shift in a way that neither flush
   shows, faults that need a known value at an SRAM output, which a test
@@ -476,7 +494,7 @@ notes or the run records:
   faults the unit bench of tests/unit/regs catches.
 - The sign-off record (runs/signoff.csv) of all three configurations was
   written by whole runs with --record on the final 2.3 layouts, which the
-  release code commit (f69868f) holds; the release run compared its figures
+  release code commit (f1621bf) holds; the release run compared its figures
   with that record.
 
 ## Building and checking
