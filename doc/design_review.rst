@@ -1463,13 +1463,14 @@ run record Release 2.3 Scan and Memory Tests.
        way.
      - Serious
      - A start is accepted only while the block is quiet: the engine idle,
-       the writer between sets with no set stored for the engine, no symbol
-       in the input buffers, and no vector in flight with its coefficient
-       reads, by the sequencer and the output credits. While the test runs
-       the symbol input takes no word into the buffers and the writer pops
-       no beat, so arrivals wait in the port register and the FIFO and are
-       taken after the test (Koloa-THP Specification, sections 6.4 and
-       6.5).
+       the writer storing no set (between sets, hunting or discarding) and
+       with no set stored for the engine, no symbol in the input buffers,
+       and no vector in flight with its coefficient reads, by the sequencer
+       and the output credits. While the test runs the symbol input takes
+       no word into the buffers and the writer pops no beat, so arrivals
+       wait in the port register and the FIFO and are taken after the test,
+       by a hunt if one was under way (Koloa-THP Specification, sections
+       6.4 and 6.5).
      - +test=axi_reset_symbol,mbist_straddle: a symbol word and a report
        set that straddle the start are stored whole and precoded
        correctly after the test. +test=sweep_axi,mbist_quiet: a start is

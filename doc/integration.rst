@@ -141,11 +141,11 @@ Neighbour         Requirement
 ================= ==================================================================
 Framer            sends symbols of exactly 256 words with sym_last on word 255,
                   keeps sym_data and sym_last stable while sym_valid is high and
-                  sym_ready is low, tolerates sym_ready low for as long as no
-                  coefficient set is active, the memory test included, and
-                  accepts the loss of framing
-                  after a core reset that the Koloa-THP Interface
-                  Specification, section 6.3, gives
+                  sym_ready is low, tolerates sym_ready low in any cycle and
+                  for as long as no coefficient set is active or the memory
+                  test runs, and accepts the loss of framing after a core
+                  reset that the Koloa-THP Interface Specification, section
+                  6.3, gives
 IFFT              accepts 256-beat symbols marked by ifft_last, and takes the
                   first beat after a core reset as subcarrier 0, because a symbol
                   cut by the reset ends without ifft_last
@@ -1153,12 +1153,16 @@ steps below run the test from software.
      input buffers drain, and the IFFT has taken every beat of that symbol.
      VECTORS has then grown by 256 for each symbol sent, and no credit of
      the output queue is held.
-   * No estimate set is being sent. Either the return link stops its
-     reports, or CTRL.EST_EN is written to 0 and one set time of the link
-     (at least 8.2 us at 125 MHz) is waited for. A set that begins while
-     EST_EN is 0 is discarded and does not prevent a start.
-   * STATUS.ENGINE_BUSY and STATUS.EST_SET_READY read 0, so no set is being
-     factorized or stored for the engine.
+   * No estimate set is being received. Either the return link stops after
+     the rpt_last of a set, or CTRL.EST_EN is written to 0. A set that
+     begins while EST_EN is 0 is discarded and does not prevent a start.
+   * STATUS.ENGINE_BUSY and STATUS.EST_SET_READY are read until two reads
+     one set time of the link apart (at least 8.2 us at 125 MHz) both
+     return 0. One read is not enough, because a set begun before EST_EN
+     fell is still stored. While the writer holds the link off, the second
+     half of that set can still arrive after the engine has finished the
+     set before it, and in that time both bits read 0 but a start is
+     rejected (section 14.5).
 
 2. Write 0x00000001 to MBIST_CTRL with WSTRB[0] high.
 3. Read MBIST_STATUS. The start is decided at the edge at which the write
@@ -1238,7 +1242,8 @@ accepts no symbol until a new estimate set has been received, factorized
 and swapped in. The input and estimate buffers hold test data, which the
 block writes again before it reads it. A symbol word that the block took in
 the cycle of the start, and report beats that arrived during the test, are
-kept and used after it. A failing macro can hold any data.
+kept and used after it, unless a hunt or a discard was under way at the
+start, which then goes on. A failing macro can hold any data.
 
 14.5 Rejected Start
 -------------------

@@ -128,12 +128,21 @@ Framing resumes as follows:
 * a word 255 without sym_last starts a hunt, in which words are discarded up
   to and including the next word with sym_last.
 
+The drop is counted and flagged one core edge after the word that shows the
+fault is written to an input buffer. That is the second core edge after the
+block takes the word, or, for a word that waited in the port register, the
+second edge after sym_ready rises again.
+
 The input also hunts after the resets given in section 6.3, and words
 discarded in a hunt are neither counted nor flagged.
 
-sym_ready is low while no coefficient set is active, while the input
-buffer that the next word goes to still holds a symbol that has not been
-read, and while the memory test runs (section 6.4).
+sym_ready is low while no coefficient set is active, while both input
+buffers hold a symbol that has not been read, and while the memory test runs
+(section 6.4). sym_ready is a register, so it falls in the cycle after the
+block takes the word that fills the second buffer, and one more word is
+taken in that cycle. That word waits in the port register until a buffer is
+released and is written at the edge after sym_ready rises again, so no word
+is lost.
 
 3.2 IFFT stream
 ---------------
@@ -154,9 +163,11 @@ c = e mod 4. The beats are thus subband-major and row-major within each 4x4
 matrix. rpt_last must be high on beat 1023 and low on every other beat.
 
 A set is malformed when rpt_last is high on a beat other than 1023, or when
-beat 1023 arrives without rpt_last. A malformed set is dropped, counted in
-SETS_DROPPED, flagged in SAT_FLAGS.SET_DROP from revision 0x02, and never
-becomes active. Framing resumes as for symbols:
+beat 1023 arrives without rpt_last. A malformed set never becomes active. One
+that begins while CTRL.EST_EN is 1 is dropped, counted in SETS_DROPPED and
+flagged in SAT_FLAGS.SET_DROP from revision 0x02, at the core edge after the
+estimate writer takes the beat that shows the fault from the report FIFO.
+Framing resumes as for symbols:
 
 * an early rpt_last ends the malformed set, and the next beat is beat 0 of a
   new set,
@@ -167,9 +178,16 @@ The writer also hunts after the resets given in section 6.3, and beats
 discarded in a hunt are neither counted nor flagged, so a set cut by a reset
 is not counted either.
 
-CTRL.EST_EN is sampled at beat 0 of each set. A set that begins while it is 0
-is taken from the link and discarded whole, without a count or a flag. A
-change of EST_EN in the middle of a set takes effect at the next set.
+CTRL.EST_EN is sampled when the estimate writer takes beat 0 of a set from
+the report FIFO, one rpt_clk cycle and four to five core cycles after the
+port takes it (section 5). With EST_EN at 1 the writer takes beat 0 later
+while it holds a whole set that the engine has not taken, while it waits for
+the engine to release u_est0 and while the memory test runs, so a write of
+EST_EN in that time decides the set. A set that begins while EST_EN is 0 is
+discarded as in a hunt, up to and including the next beat with rpt_last, and
+is neither counted nor flagged, also when it is malformed. Such a set without
+rpt_last on beat 1023 therefore costs the next set as well. A change of
+EST_EN in the middle of a set takes effect at the next set.
 
 The report FIFO holds eight beats. rpt_ready comes from a register and is
 high only while the FIFO has room for one more beat besides the one that may
@@ -215,7 +233,8 @@ Offset Name          Access Reset      Fields
 0x18   SAT_FLAGS     RW1C   0x00000000 [0] FB_SAT, [1] EST_SAT, [2] OUT_SAT,
                                        [3] Q_SAT, [4] SYM_DROP, [5] SET_DROP
 0x1C   VECTORS       RO     0x00000000 [31:0] output beats sent, wraps
-0x20   SET_CYCLES    RO     0x00000000 [31:0] core cycles of the engine's last set
+0x20   SET_CYCLES    RO     0x00000000 [31:0] core cycles of the last set that the
+                                       engine finished, 0 before the first
 0x24   SCRATCH       RW     0x00000000 [31:0] free for software
 0x28   MBIST_CTRL    WO     0x00000000 [0] START, reads 0
 0x2C   MBIST_STATUS  RO     0x00000000 [0] BUSY, [1] DONE, [2] REJECTED, [3] FAIL,
@@ -274,9 +293,12 @@ REVISION          revision of the register map, 0x01 in release 1.2, 0x02 in
                   Notes, section 10)
 EST_EN            1 stores received sets for the engine, 0 discards every new set
 CLR_COUNTS        writing 1 clears SETS_DONE, SETS_DROPPED, SYMS_DROPPED and
-                  VECTORS, reads 0
+                  VECTORS, reads 0. The same write sets EST_EN from bit 0, so
+                  a clear that keeps sets stored writes 0x00000003
 COEF_VALID        a coefficient set is active and symbols are accepted
-ACTIVE_BANK       bank read by the datapath, 0 for the "a" macros, 1 for "b"
+ACTIVE_BANK       bank read by the datapath, 0 for the "a" macros, 1 for "b",
+                  set to 0 by the core reset and left unchanged by a memory
+                  test
 SWAP_PENDING      a finished set waits for a symbol boundary
 ENGINE_BUSY       the engine is factorizing a set
 EST_SET_READY     a whole well-formed set is stored and not yet taken
@@ -407,7 +429,8 @@ sym_valid and ifft_ready held high.
 
 The latency from the read of the input buffer to the vector's entry into the
 output queue is at most 16 core cycles. Time in the output queue while
-ifft_ready is low is not counted.
+ifft_ready is low is not counted. The gap that follows a stall of the IFFT
+is given in the Koloa-THP Specification, section 4.3.
 
 The report FIFO took 999 beats in 1000 rpt_clk cycles in its unit bench
 (tests/unit/infra/thp_rpt_fifo_tb.sv) with the core side always ready, and
@@ -460,6 +483,12 @@ read of STATUS, a counter or SET_CYCLES in the  the value at the sampling edge i
 cycle in which it changes                       returned, either the old or the new,
                                                 the order is free
 =============================================== ===================================
+
+The cycle of a write is the core cycle that ends at the edge at which the
+register file takes it (section 4.3). The cycle of a counted event is the
+cycle after the handshake for a beat that VECTORS counts, and the cycle
+after the swap for a swap that SETS_DONE counts (Koloa-THP Specification,
+section 5.1). The cycle of a drop is given in sections 3.1 and 3.3.
 
 6.2 Memories and coefficient banks
 ----------------------------------
@@ -565,11 +594,17 @@ therefore lost, or the whole next symbol if the reset fell between two
 symbols. After a core reset the IFFT stream starts again at subcarrier 0.
 
 The hunt of the estimate writer ends with the first beat with rpt_last that
-the writer takes from the report FIFO after the reset. A set is cut when its
-rpt_last has not left the FIFO at the reset, and its stored beats and the
-beats in the FIFO are dropped. If the return link goes on with the rest of a
-cut set, the hunt ends on the rpt_last of that set and the next set is kept.
-After a reset between two sets the whole next set is discarded. After a
+the writer takes from the report FIFO after the reset. The reset reaches the
+writer at the second core edge after the second rpt_clk edge that follows
+the fall of rpt_rst_n, or an edge later where a synchronizer resolves late.
+A set whose rpt_last the writer has not taken from the FIFO by then is cut,
+and its stored beats and the beats in the FIFO are dropped. A well-formed set
+whose rpt_last the port took four or more rpt_clk cycles before rpt_rst_n
+falls is therefore kept, and one taken later can be kept or cut by the phase
+of the clocks. A set is kept or dropped whole. If the rpt_last of a cut set
+is still to come on the link, the hunt ends on it and the next set is kept.
+A cut set whose rpt_last was already in the FIFO costs the next set as well,
+and after a reset between two sets the whole next set is discarded. After a
 report reset a set that is already stored whole, or already taken by the
 engine, is kept and becomes active as usual, and the active set stays in use
 until then.
@@ -596,22 +631,26 @@ accepting edge is the core edge at which BUSY rises.
 Port            During the test                                  After the test
 =============== ================================================ ================================
 symbol          sym_ready is low from the cycle after the        the waiting word is stored as
-                accepting edge. A word offered in the cycle of   word 0 of the next symbol, and
-                the accepting edge, while sym_ready is still     sym_ready stays low until a new
-                high, is taken and waits in the port register.   coefficient set is active
-                No word is stored, dropped or counted.
+                accepting edge. A word offered in the cycle of   word 0 of the next symbol, or
+                the accepting edge, while sym_ready is still     goes to the hunt if one was
+                high, is taken and waits in the port register.   under way, and sym_ready stays
+                No word is stored, dropped or counted.           low until a new coefficient
+                                                                 set is active
 report          the estimate writer takes no beat. The FIFO      the writer takes the waiting
-                fills, and rpt_ready falls once it holds eight   beats in order, so a set that
-                beats and one more waits in its port register.   straddles the start is stored
-                No beat is lost.                                 whole and used as usual
+                fills, and rpt_ready falls once it holds eight   beats in order and goes on
+                beats and one more waits in its port register.   with its set, hunt or discard,
+                No beat is lost.                                 so a set that straddles the
+                                                                 start is stored whole and used
+                                                                 as usual
 IFFT            ifft_valid stays low, because the start needs an vectors leave again once a set
                 empty output queue                               is active and symbols arrive
 AXI4-Lite       every access is served as usual                  as usual
 =============== ================================================ ================================
 
 The start marks both coefficient banks invalid, so STATUS.COEF_VALID reads 0
-from the accepting edge and a set waiting for its swap is discarded. After
-the test the block behaves as after a core reset without the hunt: the
-symbol input and the estimate writer keep their framing, and the first set
-received after the test, or one that straddles the start, becomes active
-when the engine has factorized it.
+from the accepting edge and a set waiting for its swap is discarded. Apart
+from these and its own fields the test changes no register, so ACTIVE_BANK,
+CTRL, the counters, SAT_FLAGS, SET_CYCLES and SCRATCH keep their values.
+After the test the symbol input and the estimate writer keep their framing,
+and the first set received after the test, or one that straddles the start,
+becomes active when the engine has factorized it.

@@ -77,8 +77,12 @@ The engine handles one subband at a time in these steps:
    and u_rot1 in each of four cycles.
 
 The CORDIC runs 16 iterations, one per pipeline stage, on a 23-bit datapath
-with a 180-degree pre-rotation and a gain correction in each operation. Its
-latency is 19 cycles. The schedule does not depend on the data.
+with a 180-degree pre-rotation where it is needed and a gain correction in
+each operation. Its latency is 19 cycles. The schedule does not depend on the
+data. Bit i (i = 0 to 15) of the 17-bit direction word is set where
+micro-rotation i turns counter-clockwise, and bit 16 where the pre-rotation
+is taken. In vectoring, the pre-rotation is taken for a negative x, and a
+micro-rotation turns counter-clockwise for a negative y.
 
 2.2 Precoding
 -------------
@@ -130,6 +134,14 @@ Condition  Subcarriers lost of 256      Margin
 20         6                            0.015
 30         58                           0.005
 =========  ===========================  ======
+
+The table holds one draw. The channels of a condition depend on the seed and
+on the conditions drawn before it, so seeds 1 to 6 and 2027 were each run
+with the conditions of the table and with 10, 12 and 14 alone (--conditions
+10 12 14), 14 draws in all. None lost an index at condition 10, where the
+smallest margin was 0.195. At condition 12 one draw (seed 1, conditions 10,
+12 and 14) lost two subcarriers, and the others kept a margin of at least
+0.027. At condition 14 eight of the 14 draws lost one to five subcarriers.
 
 3. Number Formats
 =================
@@ -183,9 +195,20 @@ b               magnitude floor(abs(num) 2^13 / R(k,k)) rounded half-up to
                 2^-12, then the sign applied
 b saturation    abs(num) >= 8 R(k,k) gives 32767 or -32768 and FB_SAT
 zero pivot      R(k,k) <= 0 gives b(k,j) = 0 for all j and FB_SAT
-zero column     vectoring of (0, 0) gives a fixed direction word, so Q stays
-                unitary
+zero column     vectoring of (0, 0) gives the direction word 0, every
+                micro-rotation clockwise and no pre-rotation (a turn of -99.88
+                degrees), so Q stays unitary
 =============== ================================================================
+
+Against the exact LQ factorization of the stored estimate, rounded to the
+words, every q of the bit-accurate model lies within 1 LSB in I and Q. The
+error of b grows as L(k,k) falls. Over 200 channels at each condition of the
+sweep of section 2.4 (model/factor_accuracy.py, seed 2027), the largest error
+of an unsaturated b was 1 LSB at condition 6, 2 at 10, 3 at 12, 5 at 14 and
+17, 7 at 20 and 15 at 30, and at most 1.81 m / L(k,k) LSB at every condition,
+where m is the largest I or Q value of the stored estimate. With 1,000
+channels at each condition (--channels 1000) the largest were 21 LSB and
+2.55 m / L(k,k) LSB, both at condition 30.
 
 For the channel diag(j, 1, 1, 1) the engine gives q(0,0) = -j exactly and
 q(k,k) = 2047 for k = 1 to 3 with Q_SAT, and all b are 0.
@@ -263,6 +286,16 @@ ifft_ready low, the sequencer starts a vector only when a credit is free, so
 the recurrence never stalls in the middle of a vector and ifft_ready drives no
 pipeline enable.
 
+A returned credit is counted free at the edge after the handshake of the
+beat that held it. The sequencer decides on a start in the next cycle, so
+the vector that takes the credit starts (cycle -1) in the third cycle after
+that handshake and sends its beat at the end of its cycle 14, 18 cycles after
+the beat that freed the credit (26 at ROT_MACS = 1, whose latency is given in
+section 13). After a stall that fills the queue, the IFFT therefore takes
+the three queued beats in consecutive cycles and the next beat 18 cycles
+after the first of them at the earliest, when its symbol is already whole in
+an input buffer. Beats then follow every eight cycles.
+
 5. Coefficient Sets
 ===================
 
@@ -290,7 +323,8 @@ active.
 
 In the swap cycle the active bank changes, only the new active bank is marked
 valid, and SETS_DONE counts the swap in the next cycle. COEF_VALID rises with
-the first swap after a core reset and stays high until the next core reset.
+the first swap after a core reset or a memory test, and stays high until the
+next core reset or accepted memory test start.
 
 Each coefficient read carries the bank bit of its own vector, taken when the
 vector's symbol starts. Reads that straddle a symbol boundary therefore use the
@@ -308,7 +342,8 @@ to 63). The estimate writer and the engine share the two halves by these rules:
 
 * The engine may start a set only after beat 1023 of that set has been stored
   together with rpt_last. A set whose rpt_last comes early, or is missing at
-  beat 1023, is dropped and counted, and never becomes active.
+  beat 1023, never becomes active, and is counted as dropped when it began
+  while EST_EN was 1.
 * When the engine takes the set, both halves belong to it.
 * Each half is released for writing when the engine has finished reading it.
   The writer may then store the next set's beats into that half.
@@ -330,8 +365,11 @@ starts its operations in order, and an operation that needs the result of
 another waits out the 19-cycle CORDIC latency, so the CORDIC is idle for most
 of each subband.
 
-SET_CYCLES counts from the cycle in which the engine takes a set to the cycle
-of its last write, and ENGINE_BUSY is high over the same cycles.
+ENGINE_BUSY is high from the cycle after the engine takes a set to the cycle
+of its last write. SET_CYCLES is loaded with the number of those cycles when
+ENGINE_BUSY falls and holds it until the next set ends, so it never reads a
+running count. It reads 0 until the first set ends after a core reset, and
+only the core reset clears it.
 
 6. Memories
 ===========
@@ -617,12 +655,13 @@ hold in the cycle before the accepting edge.
 Unit            Condition for quiet
 =============== =========================================================================
 Engine          not busy (STATUS.ENGINE_BUSY low)
-Estimate writer between sets, with the beat counter at 0, no whole set held or
-                waiting for the engine (STATUS.EST_SET_READY low) and no write to an
-                estimate buffer in flight
+Estimate writer between sets, hunting, or discarding a set begun while EST_EN is 0,
+                each with the beat counter at 0, no whole set held or waiting for the
+                engine (STATUS.EST_SET_READY low) and no write to an estimate buffer in
+                flight
 Symbol input    neither input buffer full, word counter at 0, and no word waiting in the
                 port register to be written (a word that the input discards while it
-                hunts after a reset does not count)
+                hunts does not count)
 Sequencer       no vector slot running, and no input, feedback or rotation read
                 requested or outstanding
 Output queue    no credit held, so every vector has left on the IFFT port and its credit
@@ -630,8 +669,11 @@ Output queue    no credit held, so every vector has left on the IFFT port and it
 =============== =========================================================================
 
 A stalled IFFT therefore makes a start fail with REJECTED, and so does a
-framer that is still sending. A set that waits for its swap (SWAP_PENDING)
-does not prevent a start, and the start cancels the swap.
+framer that is still sending, unless the symbol input hunts. A set that waits
+for its swap (SWAP_PENDING) does not prevent a start, and the start cancels
+the swap. In a quiet block a swap waits at most two cycles after the
+engine's last write, so this happens only when the engine ends a set just
+before the accepting edge.
 
 6.5 Holds during the test
 -------------------------
@@ -645,11 +687,13 @@ Port or unit    During the test                              After the test
 =============== ============================================ ================================
 sym_ready       low from the cycle after the accepting edge  low until a new set is active
 symbol input    a word taken at the accepting edge waits in  the waiting word is written to
-                the port register, no word is written or     the input buffer
-                discarded
+                the port register, no word is written or     the input buffer, or goes to
+                discarded                                    the hunt if one was under way
 estimate writer takes no beat from the report FIFO, from     takes the waiting beats in
-                the cycle of the accepting edge on           order, so a set that straddles
-                                                             the start is stored whole
+                the cycle of the accepting edge on           order and goes on with its set,
+                                                             hunt or discard, so a set that
+                                                             straddles the start is stored
+                                                             whole
 rpt_ready       falls when the report FIFO is full (eight    as in operation
                 beats, and one more in its port register)
 COEF_VALID      reads 0 from the accepting edge, both banks  0 until a new set is factorized
@@ -1197,8 +1241,9 @@ ports, is given in the Koloa-THP Interface Specification, section 6.3.
 Framing is regained without a reset of the neighbours. Words and beats
 discarded by a hunt are not counted in SYMS_DROPPED or SETS_DROPPED, and in
 releases 1.3 and 2.0 they set neither SYM_DROP nor SET_DROP, so a set cut by
-a reset is not counted either. Only a malformed symbol or set that
-arrives after framing is gained is counted.
+a reset is not counted either. Only a malformed symbol that arrives after
+framing is gained is counted, and a malformed set only when it also begins
+while EST_EN is 1.
 
 8.3 Core reset sequence
 -----------------------

@@ -466,12 +466,15 @@ notes or the run records:
   library must follow.
 - At-speed (transition) capture and test points are not part of release
   2.3.
-- A report reset that comes while the rpt_last of a set is still in the
-  report FIFO cuts that set (Interface Specification, section 6.3). The
-  rule is read from the RTL, and no testbench run makes that case.
+- A report reset cuts a set whose rpt_last the estimate writer has not yet
+  taken from the report FIFO, and keeps a well-formed set whose rpt_last
+  the port took four or more rpt_clk cycles before the reset (Interface
+  Specification, section 6.3). The rule and that bound are derived from
+  the RTL, and no testbench run makes that case.
 - With the 12-bit estimate and coefficient formats, the model receiver
-  starts to lose indices at a channel condition number of about 14, while
-  condition 12 and below are recovered (Specification, section 2.4).
+  lost indices in one of 14 draws of the condition sweep at a channel
+  condition number of 12 and in eight at 14, and in none at 10
+  (Specification, section 2.4).
 - At power-up the report reset must stay low until 214.3 ns after the core
   reset falls (Specification, section 8.5). The reset check covers the
   three resets asserted together at power-up.
@@ -541,7 +544,7 @@ Build results go to build/, which is never committed.
 | design.json, design_160.json | the design descriptions of the 140 MHz and 160 MHz grades: sources, clocks and the bench list |
 | rtl/ | SystemVerilog RTL, one module per file, listed in rtl/files.f |
 | tb/, tests/ | the top-level testbench (lifted from the lock for release 2.3, which changed the lines that its register map moved), its case generator and locked cases, the unit benches with the memory test's fault-injection bench (tests/unit/mbist) and the references of the own checks |
-| model/ | the bit-accurate reference model and the model receiver |
+| model/ | the bit-accurate reference model, the model receiver, the condition sweep and the engine's error against the exact factorization (Specification, sections 2.4 and 3) |
 | constraints/ | SDC files of the modes func, shift and capture, of the 160 MHz grade and of each product's layout flow |
 | flow/, scripts/ | layout scripts, the approved cell list script, the project's own checks, the scan test (scripts/atpg.py and scripts/atpg/, the pattern generator; scripts/stil.py; scripts/pattern_sim.py) and the gate-level memory test (scripts/mbist_gate.*); flow/products holds each product's settings and flow/sq the derivative's macro, pin and spare places, margins and floorplan targets |
 | tools/ | the synthesis script, the make include of the tools and their versions |
