@@ -1556,8 +1556,8 @@ placed in facing pairs. The upper macro of a pair is unrotated (R0) and the
 lower one mirrored about the x axis (MX), so that both pin edges face a common
 channel of 80 um. Back-to-back macros are 10 um apart under a placement
 blockage, and each macro has a placement halo of 5 um for pin access. From
-north to south the pairs are the estimate buffers, rotation bank 0, rotation
-bank 1, the feedback pair and the input buffers. The column is flush with
+north to south the pairs are the estimate buffers, rotation pair 0, rotation
+pair 1, the feedback pair and the input buffers. The column is flush with
 the east and south edges of the core and is 5 x (2 x 118.78 + 80) + 4 x 10 =
 1627.8 um tall. In the routed layout it leaves 440 um of the core free above
 it for the engine and the register interface, and a band of 684 um on the
@@ -2002,8 +2002,8 @@ Pair             Upper (R0), lower     x (um)    y of lower and     Channel, y (
                  (MX)                            upper (um)
 ================ ===================== ========= ================== ==================
 estimate buffers u_est0, u_est1        916.00    1005.36, 1204.14   1124.14 to 1204.14
-rotation bank 0  u_rot0a, u_rot0b      916.00    677.80, 876.58     796.58 to 876.58
-rotation bank 1  u_rot1a, u_rot1b      916.00    350.24, 549.02     469.02 to 549.02
+rotation pair 0  u_rot0a, u_rot0b      916.00    677.80, 876.58     796.58 to 876.58
+rotation pair 1  u_rot1a, u_rot1b      916.00    350.24, 549.02     469.02 to 549.02
 feedback         u_fba, u_fbb          916.00    22.68, 221.46      141.46 to 221.46
 input buffers    u_inbuf0, u_inbuf1    20.16     22.68, 221.46      141.46 to 221.46
 ================ ===================== ========= ================== ==================
@@ -2014,7 +2014,7 @@ free above it. The input-buffer pair is flush with the west and south
 edges, from x 20.16 to 616.64 um and from y 22.68 to 340.24 um.
 
 Each pair stands beside the units that write and read it. The feedback and
-rotation banks are read by the cancellation unit and the rotation array,
+rotation pairs are read by the cancellation unit and the rotation array,
 whose results leave through the IFFT pins on the west edge. As in release
 2.0, their channels open to the west across the logic, and the two rotation
 channels stand at the height of the IFFT pins, so that the path from the
@@ -2054,12 +2054,12 @@ symbol input          x 53 to 239, y 166 to 370      symbol pins, in the input-b
 mapper                x 392 to 613, y 170 to 355     east end of the input-buffer channel
 cancellation          x 558 to 855, y 117 to 484     between the input buffers and the
                                                      feedback channel
-sequencer             x 437 to 912, y 378 to 548     west end of the channel of rotation bank 1
+sequencer             x 437 to 912, y 378 to 548     west end of the channel of rotation pair 1
 rotation array        x 181 to 588, y 454 to 820     IFFT pins, at the height of the rotation
                                                      channels
 output queue          x 36 to 200, y 552 to 794      IFFT pins on the west edge
 factorization engine  x 141 to 879, y 820 to 1376    west ends of the channels of the estimate
-                                                     buffers and rotation bank 0
+                                                     buffers and rotation pair 0
 estimate writer       x 1058 to 1421, y 1160 to 1368 estimate channel and the strip above the
                                                      column
 report FIFO           x 1203 to 1451, y 1376 to 1489 strip above the column, under the report

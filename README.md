@@ -187,7 +187,7 @@ Release 2.1 adds the derivative koloa_thp_sq: the RTL of release 2.0
 (commit ec0d62b) unchanged, at the 140 MHz grade only, laid out in a square
 die of 1532.64 x 1534.68 um at 61.70% starting utilization (Specification,
 section 10.7). Four SRAM pairs stand in a column on the east edge (feedback,
-rotation bank 1, rotation bank 0 and the estimate buffers from the south),
+rotation pair 1, rotation pair 0 and the estimate buffers from the south),
 and the input-buffer pair stands at the west edge opposite the symbol pins.
 That arrangement was chosen over one with the estimate pair on the north
 edge after both were laid out through global route: 2 overflowing gcells
@@ -471,6 +471,15 @@ notes or the run records:
   the port took four or more rpt_clk cycles before the reset (Interface
   Specification, section 6.3). The rule and that bound are derived from
   the RTL, and no testbench run makes that case.
+- Several cycle rules of the Interface Specification and the Specification
+  were checked against the RTL by probe simulations that are not part of
+  the repository, and no committed testbench checks them at the ports: the
+  late fall of sym_ready and the word that then waits (section 3.1), the
+  cycles at which drops are counted (sections 3.1 and 3.3), the cycles of
+  VECTORS and SETS_DONE events against CLR_COUNTS (section 6.1), the
+  window in which ENGINE_BUSY and EST_SET_READY read 0 while a set is still
+  arriving (Integration Notes, section 14.1), and the 18-cycle gap after an
+  IFFT stall (Specification, section 4.3).
 - With the 12-bit estimate and coefficient formats, the model receiver
   lost indices in one of 14 draws of the condition sweep at a channel
   condition number of 12 and in eight at 14, and in none at 10
