@@ -131,7 +131,9 @@ Framing resumes as follows:
 The drop is counted and flagged one core edge after the word that shows the
 fault is written to an input buffer. That is the second core edge after the
 block takes the word, or, for a word that waited in the port register, the
-second edge after sym_ready rises again.
+second edge after its wait ends. The wait ends when sym_ready rises again or,
+for a word taken at the accepting edge of a memory test, when
+MBIST_STATUS.BUSY falls (section 6.4).
 
 The input also hunts after the resets given in section 6.3, and words
 discarded in a hunt are neither counted nor flagged.

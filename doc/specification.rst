@@ -62,17 +62,44 @@ The engine handles one subband at a time in these steps:
    pass of the subband before.
 2. Load. The words are read again, shifted, and stored as A = H^H in a register
    file of 32 real values in s2.17.
-3. Forward pass. Sixteen angle events in nine levels reduce A to R. A phase
-   event makes a complex entry real and turns the rest of its row by the same
-   angle, and a Givens event zeroes one entry of a column against the pivot
-   row. The pass takes 64 CORDIC operations, and the direction word of each
-   event is kept.
+3. Forward pass. The sixteen angle events in the table below reduce A to R
+   in nine levels, numbered from 0. A phase event on entry (i, j) vectors its
+   I and Q parts, which makes it real, and turns entries (i, c), c > j, by the
+   same angle. A Givens event on rows p and i vectors the I parts of entries
+   (p, j) and (i, j), which zeroes (i, j), and turns each pair (p, c) and
+   (i, c), c > j, I and Q parts alike. The events of a level use disjoint rows,
+   and all vectorings of a level are issued before its rotations. The pass
+   takes 64 CORDIC operations, and the direction word of each event is kept
+   under its event number.
+
+   ===== ===== ====== ======= ==============
+   Event Level Kind   Rows    Result
+   ===== ===== ====== ======= ==============
+   0     0     phase  0       (0, 0) real
+   1     0     phase  1       (1, 0) real
+   2     0     phase  2       (2, 0) real
+   3     0     phase  3       (3, 0) real
+   4     1     Givens 0 and 1 (1, 0) zero
+   5     1     Givens 2 and 3 (3, 0) zero
+   6     2     Givens 0 and 2 (2, 0) zero
+   7     3     phase  1       (1, 1) real
+   8     3     phase  2       (2, 1) real
+   9     3     phase  3       (3, 1) real
+   10    4     Givens 1 and 2 (2, 1) zero
+   11    5     Givens 1 and 3 (3, 1) zero
+   12    6     phase  2       (2, 2) real
+   13    6     phase  3       (3, 2) real
+   14    7     Givens 2 and 3 (3, 2) zero
+   15    8     phase  3       (3, 3) real
+   ===== ===== ====== ======= ==============
+
 4. Division. The six b(k,j) = conj(R(j,k)) / R(k,k) are formed in packing order
    by two radix-4 restoring dividers, one for I and one for Q, in 11 cycles a
    coefficient. Each feedback word is written as soon as its parts exist.
 5. Reverse pass. The register file is set to the identity, and the 16 stored
-   direction words are applied in reverse order with each micro-rotation
-   inverted, which leaves Q_r = Q^H in place after 88 CORDIC operations.
+   direction words are applied level by level, last level first, with each
+   micro-rotation inverted, which leaves Q_r = Q^H in place after 88 CORDIC
+   operations.
 6. Rotation words. The q(i,k) are rounded and written, one column k to u_rot0
    and u_rot1 in each of four cycles.
 
@@ -197,18 +224,28 @@ b saturation    abs(num) >= 8 R(k,k) gives 32767 or -32768 and FB_SAT
 zero pivot      R(k,k) <= 0 gives b(k,j) = 0 for all j and FB_SAT
 zero column     vectoring of (0, 0) gives the direction word 0, every
                 micro-rotation clockwise and no pre-rotation (a turn of -99.88
-                degrees), so Q stays unitary
+                degrees), so Q stays unitary. Every event of a zero column of
+                A, as for an all-zero receive row of H, vectors (0, 0)
 =============== ================================================================
 
-Against the exact LQ factorization of the stored estimate, rounded to the
-words, every q of the bit-accurate model lies within 1 LSB in I and Q. The
-error of b grows as L(k,k) falls. Over 200 channels at each condition of the
-sweep of section 2.4 (model/factor_accuracy.py, seed 2027), the largest error
-of an unsaturated b was 1 LSB at condition 6, 2 at 10, 3 at 12, 5 at 14 and
-17, 7 at 20 and 15 at 30, and at most 1.81 m / L(k,k) LSB at every condition,
-where m is the largest I or Q value of the stored estimate. With 1,000
-channels at each condition (--channels 1000) the largest were 21 LSB and
-2.55 m / L(k,k) LSB, both at condition 30.
+For a channel of condition number up to 30, the engine's words keep the
+bounds below against the exact LQ factorization of the stored estimate,
+rounded to the words. Above 30 the accuracy is not specified.
+
+* Every q lies within 2 LSB in I and Q.
+* Every unsaturated b(k,j) lies within 3 (1 + abs(b)) m / L_min LSB in I and
+  Q, where abs(b) is the magnitude of the exact b, m the largest magnitude of
+  an I or Q value of the stored estimate and L_min the smallest of L(0,0) to
+  L(k,k).
+
+The bounds are taken with margin from model/factor_accuracy.py, run with seeds
+1 to 12, --channels 5000 and --conditions 6 10 14 20 25 30 for each of its
+five spreads of the singular values (--spread sweep, flat, pair, low and
+geometric). Over these 1,800,000 channels the largest q error was 1 LSB up to
+condition 14 and 2 LSB above it, and the largest b error 1.89 (1 + abs(b))
+m / L_min LSB. Seeds 1 to 4 with --channels 1000 and --conditions 40 50 100
+300 1000 gave q errors of up to 2 LSB at 40, 4 at 50 and 72 at 1,000, and b
+errors within 2.23 (1 + abs(b)) m / L_min LSB.
 
 For the channel diag(j, 1, 1, 1) the engine gives q(0,0) = -j exactly and
 q(k,k) = 2047 for k = 1 to 3 with Q_SAT, and all b are 0.
