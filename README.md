@@ -480,6 +480,14 @@ notes or the run records:
   window in which ENGINE_BUSY and EST_SET_READY read 0 while a set is still
   arriving (Integration Notes, section 14.1), and the 18-cycle gap after an
   IFFT stall (Specification, section 4.3).
+- The engine's unit bench holds no channel with one all-zero receive row
+  0, 1 or 2 beside rows that are not zero. The coefficients of such a
+  channel depend on the order of the forward pass (Specification, section
+  2.1). The RTL matched the model bit for bit on 648 such subbands in a
+  probe simulation that is not part of the repository.
+- The accuracy bounds of Specification section 3 are taken from the
+  accuracy script's random channels of five spreads of singular values, and
+  are not proven.
 - With the 12-bit estimate and coefficient formats, the model receiver
   lost indices in one of 14 draws of the condition sweep at a channel
   condition number of 12 and in eight at 14, and in none at 10
